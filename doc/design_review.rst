@@ -1,0 +1,140 @@
+.. ============================================================================
+.. design_review.rst -- review findings and what covers them
+.. ============================================================================
+
+==================================
+Channel encoder: design review
+==================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding that held is listed below with its failing case, its severity,
+the fix and the test or run that covers it. Findings R1 to R10 come from the
+first review of the plan. Findings S1 to S4 come from a second reading of the
+plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A DCI followed by an LTE block with K = 6144, both offered at once. With
+       a pre-pass and an encoding pass, the first turbo output came about
+       1,750 cycles after the DCI.
+     - serious
+     - One encoding pass with zero-start windows and start-state correction;
+       the first block of a transport block loads over both ping-pong halves;
+       the loader has priority on the buffer port.
+     - bench case ``family_change`` (``FIGURE family_change_idle_cycles``);
+       unit bench of the turbo engine
+   * - R2
+     - NR TBS 256 gives BG2 with Zc = 36. One column in three 128-bit words
+       carries at most 36 valid bits a read, so an 18-beat output had at least
+       14 bubbles. Turbo with K below about 2,040 failed the same way.
+     - serious
+     - Dense circular-buffer fill for LDPC and polar through a write packer;
+       turbo packs several columns into a word where windows hold few rows.
+     - bench cases ``ldpc_bg2``, ``smoke`` and ``turbo``
+       (``FIGURE output_bubble_cycles``); unit bench of the rate matcher
+   * - R3
+     - NR, QPSK, one BG1 block with E = 12,672. The first beat must carry
+       e0, e6336, e1, e6337, but the plan streamed e0, e1, e2.
+     - serious
+     - The read side keeps one pointer per row of the bit interleaver of
+       TS 38.212, section 5.4.2.2.
+     - bench case ``nr_qm``; unit bench of the rate matcher
+   * - R4
+     - From a random start with the turbo engine idle, its clock gate stayed
+       closed through the synchronous reset, leaving stale half-full flags.
+     - serious
+     - The synchronised reset is ORed into every gate's enable; valid and
+       handshake flags stay on ungated clocks.
+     - bench runs with ``+reset=core`` during traffic on each engine; the
+       four-state reset simulation (planned with the first full layout pass)
+   * - R5
+     - The LDPC estimate left out the 37 kbit shift ROM, so the outline sized
+       for 6,500 um2 of cells would start near 49% utilisation.
+     - minor
+     - Estimates include the ROM; the outline and ``LDPC_ROW_UNITS`` are set
+       from the first synthesis.
+     - first synthesis record in ``runs/``
+   * - R6
+     - About 1,200 SRAM inputs need hold padding at the fast corner.
+     - minor
+     - Superseded by S2: the macro clock pins are clocked about 40 ps early.
+     - hold at FF after the clock tree (first full layout pass)
+   * - R7
+     - 150 ps of base slack on the output ports covers only the tighter ECO
+       output delay, not the 80 to 250 um of added route.
+     - minor
+     - The base closes with 350 ps on the output-stream ports and 150 ps on
+       the payload ports, and is timed with the ECO's pins as a what-if.
+     - what-if timing report at each base closure (first full layout pass)
+   * - R8
+     - A DCI with K = 63 and E = 108 gives N = 128, and N/256 rows truncated
+       to zero rows, so every position was frozen.
+     - minor
+     - One row per mask (its low N bits) for N up to 256, two rows for
+       N = 512.
+     - bench case ``polar`` with N = 32 to 512
+   * - R9
+     - Each 32-bit register write to the mask memory was a read-modify-write
+       on the port the polar engine reads, so a mask in use could tear.
+     - minor
+     - Masks are staged in a core-side register and committed between polar
+       blocks.
+     - bench run ``+regs=1``; unit bench of the polar engine
+   * - R10
+     - A = 256 gives Kb = 8 but K = 10 Zc. With Kb + 4 rows per block, the
+       core parity sat where the BG2 core rows read information columns 8
+       and 9, and k0 for rv 1 to 3 was two columns off.
+     - minor
+     - The schedule and the circular-buffer index use the graph's full
+       information width; columns from Kb upwards are zero and NULL.
+     - bench case ``ldpc_bg2`` with Kb = 6, 8, 9, 10 at every rv
+   * - S1
+     - DCI blocks A and B use mask row 5. B's descriptor is popped while A
+       encodes, then a commit for row 5 lands between A and B. B was encoded
+       with the new mask, although the plan says a block uses the mask
+       committed before its descriptor is popped.
+     - serious
+     - While a commit is pending no DCI descriptor is popped, and the row is
+       written only after every popped DCI has read its mask. Both rows of an
+       N = 512 mask commit together.
+     - bench run ``+regs=1``; unit bench of the polar engine
+   * - S2
+     - The macro needs its inputs held 50 ps after its own clock edge plus
+       10 ps of uncertainty. With the macro clock 40 ps late, new data must
+       not arrive before 100 ps, which adds hold delay on about 1,200 inputs
+       and takes 40 ps from the read paths.
+     - serious
+     - The macro clock pins are clocked about 40 ps early. The 40 ps is taken
+       from setup on the address, data and enable paths into the SRAMs, and
+       the read paths gain it.
+     - hold at FF and the count of hold buffers after the clock tree (first
+       full layout pass)
+   * - S3
+     - Word 0 of descriptor A is accepted, then ``rst_n`` is pulsed. The
+       scheduler still holds word 1 valid, and the encoder paired A's word 1
+       with B's word 0 from then on.
+     - serious
+     - Bit 0 of each descriptor word marks word 0. After a reset unmarked
+       words are discarded. The payload source restarts at a transport-block
+       boundary after a core reset.
+     - bench run with ``+reset=core`` between the two descriptor words
+   * - S4
+     - BG1 blocks with K = 8448, Qm = 2 and E = 6,402 leave 2 bits of the
+       first block in a beat that also needs 62 bits of the second block. The
+       figure counted about 175 bubbles although no complete beat was ready.
+     - serious
+     - A beat shared by two code blocks is ready only once both blocks' bits
+       are available, so the wait before it is not a bubble. The limit stays
+       0 for every ready beat.
+     - bench cases ``ldpc_bg1`` and ``nr_qm`` with E not a multiple of 64

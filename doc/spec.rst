@@ -1,0 +1,382 @@
+.. ============================================================================
+.. spec.rst -- channel encoder design specification
+.. ============================================================================
+
+=====================================
+Channel encoder: design specification
+=====================================
+
+1. Design
+=========
+
+The channel encoder is the downlink channel-coding block of a small-cell
+baseband SoC. One instance serves every carrier. It encodes transport blocks in
+three code families: LTE turbo (DL-SCH), NR LDPC (DL-SCH) and NR polar for DCI.
+Transport blocks arrive on a 64-bit payload stream, each announced by a
+descriptor from the layer-1 scheduler, and leave as rate-matched bits on a
+64-bit output stream to the scrambler. The ports, the descriptor, the streams
+and the registers are specified in the interface specification.
+
+The block is one flat level, ``channel_encoder``, in ASAP7. Its targets are
+given in the table below.
+
+=====================================  ===========================================
+Target                                 Value
+=====================================  ===========================================
+Core clock ``clk``                     1.0 GHz at SS, 0.63 V, 100 C
+Register clock ``reg_clk``             200 MHz, asynchronous to ``clk``
+Modes                                  ``func``, and ``shift`` at 100 MHz
+Setup and hold uncertainty             30 ps and 10 ps
+On-chip variation                      5%, and 10% on the SRAMs
+Descriptor link delay                  450 ps in and out
+Payload and output stream delay        400 ps in and out (base revision)
+Register port delay                    2.5 ns in and out
+Vt mix                                 SLVT on at most 25% of cells
+Routing layers                         M1 to M7, M8 and M9 for power
+Static IR drop                         3% per rail, 1.5 mW per accessed SRAM
+Size                                   about 50,000 cells and 11 SRAMs
+=====================================  ===========================================
+
+2. Function
+===========
+
+2.1 Data flow
+-------------
+
+Data flows west to east through the units in the table below. The front end,
+the engines and the rate matcher work on different code blocks at the same
+time, and across transport blocks, so a change of family does not drain the
+pipeline. Only one engine fills the rate matcher at a time.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+``desc_queue``     Descriptor port registers, word realignment, a 32-entry
+                   queue in the two-port register file
+``front_end``      Payload port registers, descriptor checks, transport-block
+                   CRC, segmentation, code-block CRC and fillers, per-block
+                   parameters, writes into the code-block buffer
+``cb_buffer``      256 rows of 384 bits in three banks, eight slots of 32 rows
+``job_dispatch``   In-order hand-off of code-block jobs to the engines and to
+                   the rate matcher
+``ldpc_engine``    NR LDPC for BG1 and BG2 at all 51 lifting sizes
+``turbo_engine``   LTE turbo encoding in eight windows with QPP interleaving
+``polar_engine``   DCI CRC, interleaving, frozen mask, transform and sub-block
+                   interleaving
+``rate_matcher``   Circular buffers in two halves, bit selection, the NR bit
+                   interleaver and the 64-bit output packer
+``output_stage``   Output skid buffer and port registers
+``reg_block``      Register port, clock-domain crossings, status and counters,
+                   mask staging and commit
+=================  ==========================================================
+
+2.2 Transport block processing
+------------------------------
+
+The front end checks each descriptor, takes the transport block's payload and
+appends the transport-block CRC. NR uses CRC16 for A up to 3824 and CRC24A
+above (TS 38.212, section 7.2.1). LTE uses CRC24A (TS 36.212, section 5.3.2.1).
+The block is then segmented. NR segmentation follows TS 38.212, section 5.2.2,
+with Kcb of 8448 for BG1 and 3840 for BG2. LTE segmentation follows TS 36.212,
+section 5.1.2, with the block sizes of the QPP table. Each code block of a
+segmented transport block carries CRC24B. NR filler bits sit at the end of the
+code block and LTE filler bits at the start of the first one. Filler bits are
+encoded as zeros and are never transmitted.
+
+For each code block the front end computes the job record used by the engines
+and the rate matcher. It holds the lifting size Zc and set index, K, K', Kb,
+the filler count, E, Ncb and the start position k0. E follows TS 38.212,
+section 5.4.2.1, and TS 36.212, section 5.1.4.1.2. Ncb and k0 follow the same
+sections. With LBRM, Nref = floor(TBS_LBRM / (C x 2/3)). Divisions use one
+sequential divider shared by the transport block's calculations.
+
+A DCI is not segmented. The front end writes the A payload bits to one buffer
+row, and the polar engine appends the CRC.
+
+2.3 LDPC engine
+---------------
+
+A code block's information columns of Zc bits are stored one column per
+buffer row, with the bits above Zc zero. The schedule always runs the graph's
+full information width, 22 columns for BG1 and 10 for BG2. Columns from Kb
+upwards hold only filler bits, are never read and count as zero.
+
+Each row unit holds a 384-bit row register. Every cycle one buffer row is read
+and broadcast to the row units. Each unit rotates it by its base-graph entry's
+shift, V mod Zc (TS 38.212, section 5.3.2), and XORs it into its row register
+in one cycle. The rotator is a two-sided logarithmic shifter, right by s and
+left by Zc - s, merged and masked, pipelined in two stages ahead of the
+accumulator. Row units work on a pair of rows at a time and read the union of
+the pair's columns. The shift values of the eight lifting sets are kept as
+logic, generated from the base-graph tables of TS 38.212, Tables 5.3.2-2 and
+5.3.2-3.
+
+The core rows 0 to 3 give the four core parity columns, which are solved from
+the row sums and written back to the buffer. The extension rows then read them
+like information columns. Each parity column goes through a two-column FIFO to
+the rate matcher. ``LDPC_ROW_UNITS`` sets the number of row units, from 1 to 3.
+
+2.4 Turbo engine
+----------------
+
+The engine encodes with the LTE turbo code of TS 36.212, section 5.1.3.2, in
+eight windows of K/8 bits. A ping-pong half holds one code block in
+window-major order, so that one read serves the eight QPP-interleaved accesses
+of a cycle, since the QPP interleaver is contention-free for windows of K/8.
+A loader moves buffer rows into that order, with priority on the code-block
+buffer port. The first block of a transport block is spread over both halves
+when both are free, so that it loads at two rows a cycle.
+
+There is one encoding pass. Each window starts from the zero state. Its true
+start state follows from the end states of the windows before it, and its
+parity is corrected at read-out by the zero-input response of that state,
+whose period is 7. Trellis termination follows TS 36.212, section 5.1.3.2.2.
+
+2.5 Polar engine
+----------------
+
+The engine implements the DCI chain of TS 38.212, sections 7.3.2 and 7.3.3, and
+the polar code of section 5.3.1 with n_max = 9, I_IL = 1 and n_PC = 0. The
+CRC24C is computed over 24 ones followed by the payload, and its last 16 bits
+are scrambled with the RNTI. After the input interleaver, the information bits
+are placed into the positions that the frozen mask leaves open. The transform
+runs one butterfly stage a cycle on a 512-bit register, and the sub-block
+interleaver of section 5.4.1.1 writes N bits to the circular buffer. Masks are
+loaded by software (interface specification, section 6.3), so the block
+follows whatever reliability order the mask encodes.
+
+2.6 Rate matcher
+----------------
+
+A half of the circular buffer is two macros, 256 words of 128 bits. The active
+engine fills one half while the other streams. LDPC and polar fill densely,
+columns back to back, through a write packer that holds the partial word,
+because the macros have no bit mask. Turbo writes whole words in its own
+transposed order.
+
+The read side streams E bits of each code block from k0, wrapping at Ncb and
+skipping filler and dummy bits. For NR it keeps one read pointer for each of
+the Qm rows of the bit interleaver, TS 38.212, section 5.4.2.2, each with a
+small prefetch. The read side has 128 bits a cycle against 64 out, so the output
+keeps 64 bits a cycle within a code block for every block size. A 64-bit packer
+joins the code blocks of a transport block with no padding between them.
+
+For DCI, Ncb is N and there are no filler bits. With E of at least N the bits
+repeat from 0. With puncturing, when K/E is at most 7/16, reading starts at
+N - E. Otherwise the first E bits are taken (shortening).
+
+3. Memories
+===========
+
+All SRAMs are ASAP7 platform macros behind wrapper modules, with read data
+registered at the macro. The instances are listed in the table below.
+
+=========  ==================  ====================  ==============================
+Instances  Macro               Organisation          Use
+=========  ==================  ====================  ==============================
+1          fakeregfile_64x64   64 x 64, 1 W + 1 R    descriptor queue
+3          fakeram_256x128     256 x 384 together    code-block buffer
+2          fakeram7_256x32     2 x 256 x 32          turbo ping-pong
+1          fakeram7_64x256     64 x 256              polar frozen masks
+4          fakeram_256x64      2 halves of 256 x 128 circular buffers
+=========  ==================  ====================  ==============================
+
+The capacities cover the worst cases in the table below.
+
+======================================  =========================  ==============
+Content                                 Worst case                 Capacity
+======================================  =========================  ==============
+LDPC code blocks in the buffer          8 x (22 + 4) rows, BG1     256 rows
+LDPC circular buffer                    66 x 384 bits              256 words
+Turbo circular buffer                   3 x 32 x 193 bits          256 words
+Turbo block in a ping-pong half         6144 bits                  8192 bits
+DCI circular buffer                     512 bits                   256 words
+======================================  =========================  ==============
+
+The fakeram Liberty views are typical only, so timing carries a 10% derate on
+the macros, and figures that rest on them are estimates.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+There are two asynchronous clock domains and two modes, given in the table
+below. SDC clock names are the port names.
+
+=======  ==========  ===========  =========
+Mode     ``clk``     ``reg_clk``  scan_en
+=======  ==========  ===========  =========
+func     1.000 ns    5.000 ns     0
+shift    10.0 ns     10.0 ns      1
+=======  ==========  ===========  =========
+
+Clock gates sit behind the ``clock_gate`` wrapper, an ASAP7 ICG with its test
+enable on ``scan_en``. There is one for each engine and row unit and one on the
+rate-matcher fill. Valid and handshake flags stay on ungated clocks. Scan is
+full, in 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``reg_clk``. No
+chain mixes clocks, and none ends on a synchroniser's first stage.
+
+Single bits cross between the domains through two-flop synchronisers. Register
+accesses, mask staging, commits and status snapshots cross by a
+request/acknowledge handshake with held data.
+
+4.2 Resets
+----------
+
+Each reset pin is synchronised by two flops in its own domain and then acts
+synchronously, so every flop is a plain scan flop. The synchronised reset is
+ORed into every clock gate's enable, because a closed gate would otherwise keep
+its registers out of reset.
+
+A core reset clears the descriptor queue, the front end, the buffers' control
+state, the engines, the rate matcher and the output stage. Transport blocks in
+flight are lost. The register-port side keeps working, answers accesses with
+read data 0 while the core is in reset, and shows the reset in STATUS bit 8.
+A register-port reset clears the register-port side and abandons an access in
+flight. The core keeps encoding.
+
+The minimum reset lengths follow from what each reset must clear.
+
+* ``rst_n``: two cycles for the synchroniser, one for the clock-gate latch to
+  open, and one for the gated registers to take the reset. The register side
+  must also see the core reset through its own two-flop synchroniser, which
+  needs the reset to last two ``reg_clk`` periods (10 ``clk`` cycles). Together
+  with two cycles of margin this is 16 ``clk`` cycles.
+* ``reg_rst_n``: two ``reg_clk`` cycles for the synchroniser, two for the
+  handshake flags to return to idle, and two for the core side to see the
+  request line low. With two cycles of margin this is 8 ``reg_clk`` cycles.
+
+5. Throughput
+=============
+
+5.1 Figures
+-----------
+
+The testbench measures the three figures in the table below and prints them as
+``FIGURE`` lines. The bounds are the specification's limits.
+
+===============================  =====  =================================================
+Figure                           Bound  Measuring condition
+===============================  =====  =================================================
+``ldpc_bg1_cycles``              300    Largest interval between the transfers of the
+                                        beats holding the first bits of code blocks r and
+                                        r + 1, r at least 1, in BG1 transport blocks with
+                                        K = 8448, Zc = 384 and E at most 12,800, with
+                                        ``out_tready`` high.
+``family_change_idle_cycles``    1000   Largest number of cycles with ``out_tvalid`` low
+                                        between the last beat of a transport block and
+                                        the first beat of the next one of another family,
+                                        with the second one's descriptor and payload
+                                        offered early and ``out_tready`` high.
+``output_bubble_cycles``         0      Cycles with ``out_tready`` high and ``out_tvalid``
+                                        low between beats b and b + 1 of one transport
+                                        block, where every code block with bits in beat
+                                        b + 1 also has bits in beat b.
+===============================  =====  =================================================
+
+A beat shared by the end of one code block and the start of the next is ready
+only once both blocks' bits are available. The wait before it therefore belongs
+to the start of the second block and is not a bubble, although the first
+block's last bit travels in that beat.
+
+5.2 LDPC budget
+---------------
+
+At two row units the BG1 budget is about 275 to 285 cycles, counted in the
+table below, so the schedule is designed against the 300-cycle bound.
+
+============================================  ======
+Step                                          Cycles
+============================================  ======
+Core rows, two pairs over 22 columns          44
+Core-parity solve and write-back              10
+Extension rows 4 to 45, 21 pairs, unions      190
+Buffer writes of the next code block          22
+Pipeline fill and drain                       8
+============================================  ======
+
+5.3 Family change
+-----------------
+
+The change to turbo is the tightest case. A K = 6144 block needs its 96 payload
+beats, a load that cannot finish before the last window's bits arrive (about
+100 cycles at two rows a cycle), one pass of 768 cycles and the first read. Its
+first output comes about 1,000 cycles after its first payload beat. After a
+DCI, whose own latency is about 100 cycles, the output idles about 900 cycles.
+
+6. Floorplan and power
+======================
+
+The outline is an L. Its bounding box is 1.3:1, and its northeast corner, 35%
+of the width by 40% of the height, is the modulation mapper's notch. The L
+covers 0.86 of the bounding box, so a core of area A has a bounding box of
+height sqrt(A / 1.118) and width 1.3 times that. The core area of the L is the
+cell and macro area over 0.46 at the start. The notch has no rows, cells,
+signal routing or power. The output pins are block pins on the notch's inner
+vertical edge, inside the bounding box.
+
+Macros keep their pin edge vertical, since fakeram pins are on M4 along the
+left edge. The regions are given in the table below.
+
+=========================  ==================================================
+Region                     Contents
+=========================  ==================================================
+West band                  payload and descriptor port registers, descriptor
+                           queue, front end
+West centre                the three code-block buffer macros as columns, pin
+                           edges facing the LDPC row units
+Centre                     LDPC row units and schedule
+South centre               turbo engine and ping-pong macros, polar engine and
+                           mask macro near the register port
+East, below the notch      circular buffers in two columns of two, pins facing
+                           west, rate matcher
+Inner corner of the notch  output stage, close to the base and ECO pins
+=========================  ==================================================
+
+A corridor along the east core edge below the notch is kept for the ECO's
+output routes and buffers. Signals route on M1 to M7. M8 and M9 carry the power
+mesh, with M1 and M2 rails. Power enters at bumps on a 50 um pitch for each
+rail.
+
+7. Timing budgets
+=================
+
+Port budgets count from the mean clock arrival at the port registers. They are
+given in the table below.
+
+=======================  ===========  ============  =========
+Ports                    Input delay  Output delay  Clock
+=======================  ===========  ============  =========
+``desc_*``               450 ps       450 ps        clk
+``pld_*``, ``out_*``     400 ps       400 ps        clk
+``reg_*``                2.5 ns       2.5 ns        reg_clk
+every port in shift      40%          40%           10 ns
+=======================  ===========  ============  =========
+
+An SRAM read costs about 240 ps at the slow corner, so read data is registered
+at the macro. Every SRAM input must be held 50 ps after the macro's clock
+edge, plus 10 ps of uncertainty. The macro clock pins are therefore clocked
+about 40 ps before the register tree, which leaves a hold requirement of about
+20 ps that the launching flop's clock-to-output delay covers. The 40 ps is
+taken from setup on the address, data and enable paths into the SRAMs, and the
+read paths gain it. The LDPC accumulate loop and the QPP recursion close in one
+cycle. Long paths are cut in the RTL before layout.
+
+8. Verification
+===============
+
+A Python reference model covers the whole chain of every family and makes the
+testbench's vectors. The model's NR functions are compared with the py3gpp
+package. The self-checking top-level testbench is written from this
+specification and the interface specification, independently of the RTL. One
+of its runs is the sustained workload that measures the
+throughput and gives the activity for power.
+
+9. Sign-off
+===========
+
+The installed ``signoff`` command is the sign-off, configured in
+``signoff/channel_encoder.toml``, which includes the specification's locked
+limits. What is not met yet is listed in ``signoff/pending`` with its figure.
