@@ -83,7 +83,8 @@ plan against the requirements.
      - minor
      - One row per mask (its low N bits) for N up to 256, two rows for
        N = 512.
-     - bench case ``polar`` with N = 32 to 512
+     - bench case ``polar`` with N = 64 to 512 (a DCI never gives N = 32,
+       since K is at least 36)
    * - R9
      - Each 32-bit register write to the mask memory was a read-modify-write
        on the port the polar engine reads, so a mask in use could tear.

@@ -1,0 +1,102 @@
+# ============================================================================
+# test_cases.py -- bench vectors in tests/cases
+# ============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+from model import polar
+from model.descriptor import POLAR, unpack
+from model.encoder import align_descriptors, check
+
+REPO = Path(__file__).resolve().parents[2]
+CASES = REPO / "tests" / "cases"
+NAMES = ("smoke", "ldpc_bg1", "ldpc_bg2", "nr_qm", "turbo", "polar",
+         "family_change", "errors", "workload")
+FILES = {"desc.hex": 16, "pld.hex": 17, "out.hex": 17, "regs.hex": 13,
+         "count.hex": 8, "blocks.hex": 17, "tbs.hex": 13}
+
+
+def read(name, file):
+    lines = (CASES / name / file).read_text().splitlines()
+    assert all(len(line) == FILES[file] for line in lines), file
+    return [int(line, 16) for line in lines]
+
+
+def test_regeneration_matches():
+    run = subprocess.run([sys.executable, "-m", "model.gen_cases", "--check"],
+                         cwd=REPO, capture_output=True, text=True)
+    assert run.returncode == 0, run.stdout + run.stderr
+
+
+def test_folder_size():
+    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
+    assert total < 15 * 2 ** 20
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_consistency(name):
+    assert sorted(path.name for path in (CASES / name).iterdir()) == sorted(FILES)
+    words, payload, output, regs = (read(name, file) for file in
+                                    ("desc.hex", "pld.hex", "out.hex", "regs.hex"))
+    counts = read(name, "count.hex")
+    assert counts == [len(words), len(payload), len(output), counts[3]]
+    assert len(regs) == max(counts[3], 1)
+
+    # TB table against the tlast flags of the output
+    tbs = read(name, "tbs.hex")
+    position = 0
+    for line in tbs:
+        first, beats = (line >> 24) & 0xFFFFFF, line & 0xFFFFFF
+        assert first == position and beats > 0
+        flags = [beat >> 64 for beat in output[first:first + beats]]
+        assert flags == [0] * (beats - 1) + [1]
+        position += beats
+    assert position == len(output)
+
+    # Code blocks tile each TB with no gap, and the last beat is zero-padded
+    blocks = read(name, "blocks.hex")
+    for index, line in enumerate(tbs):
+        family, first, beats = line >> 48, (line >> 24) & 0xFFFFFF, line & 0xFFFFFF
+        own = [block for block in blocks if block >> 52 == index]
+        assert own and all((block >> 48) & 0xF == family for block in own)
+        offset = 0
+        for block in own:
+            assert (block >> 24) & 0xFFFFFF == offset
+            offset += block & 0xFFFFFF
+        assert (offset + 63) // 64 == beats
+        assert (output[first + beats - 1] & ((1 << 64) - 1)) >> (offset - 64 * (beats - 1)) == 0
+
+
+@pytest.mark.parametrize("name", ("smoke", "polar", "family_change", "errors", "workload"))
+def test_masks_follow_frozen_sets(name):
+    staging = 0
+    rows = {}
+    for line in read(name, "regs.hex"):
+        address, data = line >> 32, line & 0xFFFFFFFF
+        if 0x40 <= address <= 0x7C:
+            word = (address - 0x40) // 4
+            staging = staging & ~(0xFFFFFFFF << (32 * word)) | (data << (32 * word))
+        elif address == 0x80:
+            row = data & 0x3F
+            rows[row] = staging & ((1 << 256) - 1)
+            if data >> 8 & 1:
+                rows[row + 1] = staging >> 256
+
+    pairs, _ = align_descriptors(read(name, "desc.hex"))
+    checked = 0
+    for word0, word1 in pairs:
+        fields = unpack(word0, word1)
+        if fields["family"] != POLAR or check(fields):
+            continue
+        k = fields["tbs"] + polar.CRC_LENGTH
+        n, frozen = polar.frozen_set(k, fields["g"])
+        mask = rows[fields["mask"]]
+        if n == polar.N_MAX:
+            mask |= rows[fields["mask"] + 1] << 256
+        assert [(mask >> i) & 1 for i in range(1 << n)] == frozen
+        checked += 1
+    assert checked > 0

@@ -1,0 +1,43 @@
+# Bench cases
+
+## 1. Contents
+
+Each folder holds one case for the top-level testbench, written by the Python reference model with fixed seeds. The cases are listed below.
+
+| Case | Contents |
+|---|---|
+| smoke | One small transport block of each family: LDPC BG2 (A = 256), turbo K = 40 and a DCI with N = 64 |
+| ldpc_bg1 | One BG1 transport block of six code blocks with K = 8448, Qm = 2 and E of 12,000 and 12,002 |
+| ldpc_bg2 | BG2 blocks with Kb of 6, 8, 9 and 10 at every redundancy version, and one two-block LBRM block with Ncb = 6000 |
+| nr_qm | LDPC blocks at Qm of 2 to 10 and one to four layers, with E not a multiple of 64 |
+| turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR |
+| polar | DCI at N = 64 to 512 with repetition, puncturing and shortening, several RNTIs, and a mask pair in rows 62 and 63 |
+| family_change | Every ordered pair of families, each as the shortest block of the first family followed by the largest code block of the second |
+| errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block |
+| workload | About 20,000 output beats of all three families back to back |
+
+A DCI of this encoder never uses N = 32. With K = A + 24 of at least 36 and E above K, TS 38.212 section 5.3.1 always gives N of 64 or more.
+
+## 2. Files
+
+All files are read with `$readmemh`, one value a line. The files are listed below.
+
+| File | Digits | Line contents |
+|---|---|---|
+| desc.hex | 16 | descriptor word, in link order |
+| pld.hex | 17 | payload beat, bit 64 = `pld_tlast` |
+| out.hex | 17 | expected output beat, bit 64 = `out_tlast` |
+| regs.hex | 13 | register write before traffic, {address[15:0], data[31:0]} |
+| count.hex | 8 | descriptor words, payload beats, output beats and register writes |
+| blocks.hex | 17 | code block, {tb[15:0], family[3:0], first bit offset in its transport block's output[23:0], e[23:0]} |
+| tbs.hex | 13 | transport block, {family[3:0], first beat in out.hex[23:0], beats[23:0]} |
+
+tbs.hex lists only the transport blocks that produce output, in output order, and the tb field of blocks.hex is a line number of tbs.hex. A dropped block has no line in either file. When a case has no register write, regs.hex holds one line of zeros and its count is 0.
+
+Payload bits past A in the last beat of a block carry random values in every case except smoke, since the encoder must ignore them. The payload of a dropped block is still sent up to its `pld_tlast`, except for a lone word 0 or an unmarked word, which has no payload.
+
+Each DCI mask is loaded through MASK_DATA0 to MASK_DATA15 and MASK_COMMIT. Mask bits above N are written as ones (frozen). A mask row serves every DCI of the case with the same K and E.
+
+## 3. Regeneration
+
+`python3 -m model.gen_cases` rewrites every case folder. `python3 -m model.gen_cases --check` regenerates into a temporary folder and exits with an error if any file here differs.
