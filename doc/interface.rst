@@ -188,7 +188,8 @@ clock domain when the read is requested.
 
 Mask row bit n set means that position u\ :sub:`n` is frozen. A block with
 N up to 256 uses the low N bits of its row. A block with N = 512 uses rows
-``mask`` and ``mask + 1``, which hold bits 0 to 255 and 256 to 511.
+``mask`` and ``mask + 1``, which hold bits 0 to 255 and 256 to 511. A DCI
+with N = 512 and ``mask`` = 63 is unsupported.
 Software writes a mask into the staging register and then writes MASK_COMMIT.
 A commit with pair set writes staging bits 255:0 to the row and bits 511:256 to
 the next row. From the commit until the rows are written, STATUS bit 1 reads 1,
@@ -210,13 +211,19 @@ Mask commit while a DCI using the row is       The DCI uses the old mask if its
 queued                                         descriptor was popped before the
                                                commit, else the new one.
 MASK_DATA write while a commit is pending      The write waits for the commit.
-Register access while the core is in reset     Completes, reads 0, has no effect;
-                                               STATUS bit 8 reads 1 afterwards.
+Register access while the core is in reset     Completes with no effect. ID reads
+                                               its value, STATUS reads 0x100 and
+                                               every other register reads 0.
 Core reset during a register access            The access completes with read
                                                data 0.
-Register-port reset during an access           The access is abandoned; the
-                                               core finishes any staging or
+Register-port reset during an access           The access is abandoned. The
+                                               core finishes any staging write or
                                                commit it had taken.
+Core reset during a commit                     The rows may be left unwritten, or
+                                               one row of a pair written, and a
+                                               staging write in flight may or may
+                                               not take effect. Software repeats
+                                               its commits after a core reset.
 ERROR write-one-to-clear and a new error in    The new error stays set.
 the same cycle
 =============================================  =================================
