@@ -1,0 +1,140 @@
+// ============================================================================
+// cb_buffer.sv -- code-block buffer, three banks with fixed priority
+// ============================================================================
+
+module cb_buffer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         fe_wr_valid,
+  output logic         fe_wr_ready,
+  input  logic [7:0]   fe_wr_row,
+  input  logic [383:0] fe_wr_data,
+
+  input  logic         turbo_req_valid,
+  output logic         turbo_req_ready,
+  input  logic         turbo_req_write,
+  input  logic [7:0]   turbo_req_row,
+  input  logic [383:0] turbo_req_data,
+
+  input  logic         ldpc_req_valid,
+  output logic         ldpc_req_ready,
+  input  logic         ldpc_req_write,
+  input  logic [7:0]   ldpc_req_row,
+  input  logic [383:0] ldpc_req_data,
+
+  input  logic         polar_req_valid,
+  output logic         polar_req_ready,
+  input  logic         polar_req_write,
+  input  logic [7:0]   polar_req_row,
+  input  logic [383:0] polar_req_data,
+
+  output logic         turbo_rd_valid,
+  output logic         ldpc_rd_valid,
+  output logic         polar_rd_valid,
+  output logic [383:0] rd_data
+);
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+
+  logic grant_turbo;
+  logic grant_ldpc;
+  logic grant_polar;
+  logic grant_fe;
+
+  assign turbo_req_ready = 1'b1;
+  assign ldpc_req_ready  = ~turbo_req_valid;
+  assign polar_req_ready = ~turbo_req_valid & ~ldpc_req_valid;
+  assign fe_wr_ready     = ~turbo_req_valid & ~ldpc_req_valid & ~polar_req_valid;
+
+  assign grant_turbo = turbo_req_valid;
+  assign grant_ldpc  = ldpc_req_valid & ldpc_req_ready;
+  assign grant_polar = polar_req_valid & polar_req_ready;
+  assign grant_fe    = fe_wr_valid & fe_wr_ready;
+
+  // Request mux
+  logic         bank_enable;
+  logic         bank_write;
+  logic [7:0]   bank_row;
+  logic [383:0] bank_data;
+
+  always_comb begin
+    bank_enable = grant_turbo | grant_ldpc | grant_polar | grant_fe;
+    bank_write  = 1'b1;
+    bank_row    = fe_wr_row;
+    bank_data   = fe_wr_data;
+    if (grant_turbo) begin
+      bank_write = turbo_req_write;
+      bank_row   = turbo_req_row;
+      bank_data  = turbo_req_data;
+    end else if (grant_ldpc) begin
+      bank_write = ldpc_req_write;
+      bank_row   = ldpc_req_row;
+      bank_data  = ldpc_req_data;
+    end else if (grant_polar) begin
+      bank_write = polar_req_write;
+      bank_row   = polar_req_row;
+      bank_data  = polar_req_data;
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  sram_cb_bank u_bank_0 (
+    .clk   (clk),
+    .ce    (bank_enable),
+    .we    (bank_write),
+    .addr  (bank_row),
+    .wdata (bank_data[127:0]),
+    .rdata (rd_data[127:0])
+  );
+
+  sram_cb_bank u_bank_1 (
+    .clk   (clk),
+    .ce    (bank_enable),
+    .we    (bank_write),
+    .addr  (bank_row),
+    .wdata (bank_data[255:128]),
+    .rdata (rd_data[255:128])
+  );
+
+  sram_cb_bank u_bank_2 (
+    .clk   (clk),
+    .ce    (bank_enable),
+    .we    (bank_write),
+    .addr  (bank_row),
+    .wdata (bank_data[383:256]),
+    .rdata (rd_data[383:256])
+  );
+
+  // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  logic [2:0] read_issue;
+  logic [2:0] read_macro;
+  logic [2:0] read_return;
+
+  assign read_issue = {grant_polar & ~polar_req_write,
+                       grant_ldpc  & ~ldpc_req_write,
+                       grant_turbo & ~turbo_req_write};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_macro  <= '0;
+      read_return <= '0;
+    end else begin
+      read_macro  <= read_issue;
+      read_return <= read_macro;
+    end
+  end
+
+  assign turbo_rd_valid = read_return[0];
+  assign ldpc_rd_valid  = read_return[1];
+  assign polar_rd_valid = read_return[2];
+
+endmodule

@@ -1,0 +1,59 @@
+// ============================================================================
+// fe_block_pkg.sv -- transport-block parameter record of the front end
+// ============================================================================
+
+package fe_block_pkg;
+
+  localparam logic [2:0] ERROR_NONE        = 3'b000;
+  localparam logic [2:0] ERROR_MALFORMED   = 3'b001;
+  localparam logic [2:0] ERROR_UNSUPPORTED = 3'b010;
+  localparam logic [2:0] ERROR_LENGTH      = 3'b100;
+
+  // ==========================================================================
+  // Transport-block parameters
+  // ==========================================================================
+
+  // Turbo blocks r < blocks_minus have size K-, the rest K+. LDPC and polar
+  // use the plus fields only. data_first is the payload share of block 0,
+  // data_plus and data_minus that of the others, and data_last the real
+  // payload bits of the last LDPC block, which is zero-padded to data_plus.
+  typedef struct packed {
+    logic [1:0]  family;
+    logic [2:0]  error;
+    logic [15:0] beats;
+    logic [5:0]  tail_bits;
+    logic        tb_crc;
+    logic        tb_crc16;
+    logic [8:0]  blocks;
+    logic [8:0]  blocks_minus;
+    logic        cb_crc;
+    logic [8:0]  row_width;
+    logic [4:0]  rows_plus;
+    logic [4:0]  rows_minus;
+    logic [13:0] data_first;
+    logic [13:0] data_plus;
+    logic [13:0] data_minus;
+    logic [13:0] data_last;
+    logic [8:0]  e_split;
+    logic        bg;
+    logic [2:0]  ils;
+    logic [8:0]  zc;
+    logic [4:0]  kb;
+    logic [13:0] k_plus;
+    logic [13:0] k_minus;
+    logic [13:0] kprime;
+    logic [5:0]  filler;
+    logic [7:0]  a;
+    logic [15:0] e_low;
+    logic [15:0] e_high;
+    logic [14:0] ncb_plus;
+    logic [14:0] ncb_minus;
+    logic [14:0] k0_plus;
+    logic [14:0] k0_minus;
+    logic [3:0]  qm;
+    logic [15:0] rnti;
+    logic [5:0]  mask;
+    logic [3:0]  log2n;
+  } fe_tb_t;
+
+endpackage

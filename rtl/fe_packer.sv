@@ -1,0 +1,159 @@
+// ============================================================================
+// fe_packer.sv -- packs bit chunks into code-block buffer rows
+// ============================================================================
+
+module fe_packer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         cancel,
+  input  logic         block_start,
+  input  logic [8:0]   row_width,
+  input  logic [5:0]   first_fill,
+  input  logic [4:0]   rows,
+  input  logic [2:0]   slot,
+
+  input  logic         chunk_valid,
+  input  logic [63:0]  chunk,
+  input  logic [6:0]   chunk_bits,
+  output logic         chunk_accept,
+
+  input  logic         flush,
+  output logic         block_done,
+
+  output logic         wr_valid,
+  input  logic         wr_ready,
+  output logic [7:0]   wr_row,
+  output logic [383:0] wr_data
+);
+
+  logic [8:0]   width;
+  logic [4:0]   rows_total;
+  logic [2:0]   slot_index;
+  logic [8:0]   fill;
+  logic [8:0]   room;
+  logic [4:0]   row_count;
+  logic         flushing;
+  logic         clear_all;
+
+  // Two row registers take turns. One is filled while the other holds the
+  // finished row until the buffer has taken it, and fe_wr_data comes
+  // straight from that one.
+  logic [383:0] row_a;
+  logic [383:0] row_b;
+  logic         current_b;
+
+  // ==========================================================================
+  // Placement
+  // ==========================================================================
+
+  // A chunk never spans more than two rows. Chunks are at most 64 bits, and
+  // for rows narrower than 64 bits the sender stops each chunk at the row
+  // end. The sender also clears the chunk bits above chunk_bits, so the bits
+  // beyond the row end are exactly those that chunk >> room returns. room is
+  // width - fill, kept in its own register.
+  logic         completes;
+  logic         emit_chunk;
+  logic [63:0]  live;
+  logic [63:0]  room_mask;
+  logic [127:0] shifted;
+  logic [2:0]   lane;
+  logic [383:0] placed;
+  logic [63:0]  overflow;
+
+  assign completes = (9'(chunk_bits) >= room);
+  assign live      = chunk_valid ? chunk : 64'd0;
+  assign room_mask = (room >= 9'd64) ? '1 : ((64'd1 << room[5:0]) - 64'd1);
+  assign shifted   = {64'd0, live & room_mask} << fill[5:0];
+  assign lane      = fill[8:6];
+  assign overflow  = (!emit_chunk || room >= 9'd64) ? 64'd0 : (chunk >> room[5:0]);
+
+  always_comb begin
+    for (int l = 0; l < 6; l++) begin
+      placed[64*l +: 64] = (lane == 3'(l)) ? shifted[63:0] : 64'd0;
+      if (l > 0 && lane == 3'(l - 1))
+        placed[64*l +: 64] = placed[64*l +: 64] | shifted[127:64];
+    end
+  end
+
+  // ==========================================================================
+  // Row emission
+  // ==========================================================================
+
+  // A chunk that is held back is placed again in the next cycle at the same
+  // position, which changes nothing, so the rows load without an enable
+  // from the accept decision.
+  logic emit_flush;
+  logic emit;
+  logic written;
+
+  assign chunk_accept = chunk_valid & ~flushing & (~completes | ~wr_valid);
+  assign emit_chunk   = chunk_accept & completes;
+  assign emit_flush   = flushing & ~wr_valid & ((fill != '0) | (row_count != rows_total));
+  assign emit         = emit_chunk | emit_flush;
+  assign written      = wr_valid & wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear_all || (written && current_b))
+      row_a <= current_b ? {320'd0, overflow} : placed;
+    else
+      row_a <= row_a | (current_b ? {320'd0, overflow} : placed);
+    if (clear_all || (written && !current_b))
+      row_b <= current_b ? placed : {320'd0, overflow};
+    else
+      row_b <= row_b | (current_b ? placed : {320'd0, overflow});
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      width      <= row_width;
+      rows_total <= rows;
+      slot_index <= slot;
+    end
+    if (emit)
+      wr_row <= {slot_index, row_count};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || cancel) begin
+      fill       <= '0;
+      room       <= '0;
+      row_count  <= '0;
+      flushing   <= 1'b0;
+      block_done <= 1'b0;
+      wr_valid   <= 1'b0;
+      current_b  <= 1'b0;
+      clear_all  <= 1'b1;
+    end else begin
+      clear_all <= 1'b0;
+      if (written)
+        wr_valid <= 1'b0;
+
+      if (block_start) begin
+        fill       <= 9'(first_fill);
+        room       <= row_width - 9'(first_fill);
+        row_count  <= '0;
+        flushing   <= 1'b0;
+        block_done <= 1'b0;
+      end else if (emit) begin
+        fill      <= emit_chunk ? 9'(chunk_bits) - room : 9'd0;
+        room      <= emit_chunk ? width + room - 9'(chunk_bits) : width;
+        row_count <= row_count + 5'd1;
+        current_b <= ~current_b;
+        wr_valid  <= 1'b1;
+      end else if (chunk_accept) begin
+        fill <= fill + 9'(chunk_bits);
+        room <= room - 9'(chunk_bits);
+      end else if (flushing && !wr_valid && row_count == rows_total) begin
+        flushing   <= 1'b0;
+        block_done <= 1'b1;
+      end
+
+      if (flush)
+        flushing <= 1'b1;
+    end
+  end
+
+  assign wr_data = current_b ? row_a : row_b;
+
+endmodule

@@ -1,0 +1,634 @@
+// ============================================================================
+// ldpc_engine.sv -- NR LDPC encoder engine
+// ============================================================================
+
+module ldpc_engine
+  import enc_pkg::*;
+#(
+  parameter int ROW_UNITS = 2
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         job_valid,
+  output logic         job_ready,
+  input  enc_job_t     job,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic         req_write,
+  output logic [7:0]   req_row,
+  output logic [383:0] req_data,
+  input  logic         rd_valid,
+  input  logic [383:0] rd_data,
+  input  logic         fill_grant,
+  input  logic [1:0]   fill_family,
+  output logic         col_valid,
+  input  logic         col_ready,
+  output logic [383:0] col_data,
+  output logic [8:0]   col_bits,
+  output logic         col_last,
+  output logic         slot_free,
+  output logic [2:0]   slot_index,
+  output logic         busy
+);
+
+  // One entry more than the row units, so that a group can reserve its
+  // entries while the previous group still drains
+  localparam int FIFO_DEPTH = ROW_UNITS + 1;
+
+  // ==========================================================================
+  // Job registers
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    JOB_IDLE,
+    JOB_RUN,
+    JOB_DRAIN
+  } job_state_t;
+
+  typedef struct packed {
+    logic [2:0]  slot;
+    logic        bg;
+    logic [2:0]  ils;
+    logic [8:0]  zc;
+    logic [4:0]  kb;
+    logic [14:0] ncb;
+    logic [2:0]  lift_shift;
+    logic [3:0]  lift_factor;
+    logic [6:0]  kg;
+    logic [6:0]  final_column;
+  } job_fields_t;
+
+  // The next job is taken once the current one has reserved its last column,
+  // so that its schedule fills while the current job drains. It becomes the
+  // active job as soon as the current one has no buffer access or solve left.
+  // Operations in flight carry their own Zc, so the two jobs may overlap in
+  // the pipeline.
+  job_state_t   job_state;
+  job_fields_t  next_job;
+  job_fields_t  active_job;
+  logic         next_loaded;
+  logic         job_accept;
+  logic         job_begin;
+  logic         release_slot;
+  logic         activate;
+  logic         stopped;
+  logic [383:0] zc_mask;
+
+  // Zc = a * 2^j, so j is the trailing zero count of Zc less one for set 0
+  function automatic logic [2:0] trailing_zeros(input logic [8:0] value);
+    logic [2:0] count;
+    count = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (value[index]) begin
+        count = 3'(index);
+      end
+    end
+    return count;
+  endfunction
+
+  logic [2:0] job_lift_shift;
+  logic [3:0] job_lift_factor;
+  logic [6:0] job_final_column;
+
+  assign job_lift_shift   = trailing_zeros(job.zc) - ((job.ils == 3'd0) ? 3'd1 : 3'd0);
+  assign job_lift_factor  = (job.ils == 3'd0) ? 4'd2 : {job.ils, 1'b1};
+  assign job_final_column = job.bg ? 7'd51 : 7'd67;
+
+  assign job_ready  = !next_loaded && ((job_state == JOB_IDLE) || stopped);
+  assign job_accept = job_valid && job_ready;
+  assign activate   = next_loaded && ((job_state == JOB_IDLE) || release_slot);
+
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      next_job.slot         <= job.slot;
+      next_job.bg           <= job.bg;
+      next_job.ils          <= job.ils;
+      next_job.zc           <= job.zc;
+      next_job.kb           <= job.kb;
+      next_job.ncb          <= job.ncb;
+      next_job.lift_shift   <= job_lift_shift;
+      next_job.lift_factor  <= job_lift_factor;
+      next_job.kg           <= job.bg ? 7'd10 : 7'd22;
+      next_job.final_column <= job_final_column;
+    end
+    if (activate) begin
+      active_job <= next_job;
+    end
+  end
+
+  // Thermometer of Zc, decoded in two parts to share the compares
+  function automatic logic [383:0] thermometer(input logic [8:0] value);
+    logic [383:0] mask;
+    for (int bit_index = 0; bit_index < 384; bit_index++) begin
+      mask[bit_index] = (5'(bit_index >> 4) < value[8:4]) ||
+                        ((5'(bit_index >> 4) == value[8:4]) && (4'(bit_index) < value[3:0]));
+    end
+    return mask;
+  endfunction
+
+  assign zc_mask = thermometer(active_job.zc);
+
+  // ==========================================================================
+  // Clock gate of the engine datapath
+  // ==========================================================================
+
+  logic engine_clk;
+  logic engine_active;
+  logic fifo_valid;
+  logic pipeline_empty;
+
+  assign engine_active = (job_state != JOB_IDLE) || next_loaded || job_valid || fifo_valid || !pipeline_empty;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (engine_active | rst),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // ==========================================================================
+  // Schedule and column limit of the next job
+  // ==========================================================================
+
+  logic                   sched_valid;
+  logic [4:0]             sched_column;
+  logic [ROW_UNITS-1:0]   sched_entry;
+  logic [ROW_UNITS*9-1:0] sched_right_shift;
+  logic [ROW_UNITS*9-1:0] sched_left_shift;
+  logic                   sched_start;
+  logic                   sched_extension;
+  logic                   sched_unload;
+  logic                   sched_unload_core;
+  logic [5:0]             sched_unload_base;
+  logic [1:0]             sched_unload_count;
+  logic [6:0]             sched_unload_column;
+  logic                   sched_zero;
+  logic                   sched_systematic;
+  logic                   sched_parity;
+  logic [1:0]             sched_parity_index;
+  logic                   sched_take;
+  logic                   stop_now;
+  logic                   limit_ready;
+  logic [3:1]             limit_reach;
+  logic [1:0]             reserve_count;
+
+  ldpc_schedule #(
+    .ROW_UNITS (ROW_UNITS)
+  ) u_schedule (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (job_begin),
+    .abort           (stop_now),
+    .bg              (next_job.bg),
+    .ils             (next_job.ils),
+    .lift_shift      (next_job.lift_shift),
+    .lift_factor     (next_job.lift_factor),
+    .zc              (next_job.zc),
+    .kb              (next_job.kb),
+    .take            (sched_take),
+    .op_valid        (sched_valid),
+    .op_column       (sched_column),
+    .op_entry        (sched_entry),
+    .op_right_shift  (sched_right_shift),
+    .op_left_shift   (sched_left_shift),
+    .op_start        (sched_start),
+    .op_extension    (sched_extension),
+    .op_unload       (sched_unload),
+    .op_unload_core  (sched_unload_core),
+    .op_unload_base  (sched_unload_base),
+    .op_unload_count  (sched_unload_count),
+    .op_unload_column (sched_unload_column),
+    .op_zero          (sched_zero),
+    .op_systematic    (sched_systematic),
+    .op_parity        (sched_parity),
+    .op_parity_index  (sched_parity_index)
+  );
+
+  ldpc_column_limit u_column_limit (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (job_accept),
+    .ncb          (job.ncb),
+    .lift_shift   (job_lift_shift),
+    .lift_factor  (job_lift_factor),
+    .final_column (job_final_column),
+    .consume      (reserve_count),
+    .ready        (limit_ready),
+    .reach        (limit_reach)
+  );
+
+  // ==========================================================================
+  // Operations and the request queue
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                   valid;
+    logic                   capture;
+    logic                   capture_last;
+    logic                   start;
+    logic                   unload_core;
+    logic [5:0]             unload_base;
+    logic [1:0]             unload_count;
+    logic [1:0]             push_count;
+    logic                   push_last;
+    logic [ROW_UNITS-1:0]   entry;
+    logic [ROW_UNITS*9-1:0] right_shift;
+    logic [ROW_UNITS*9-1:0] left_shift;
+    logic [8:0]             zc;
+  } op_t;
+
+  // Zero columns take no buffer cycle but keep their place in the queue
+  typedef struct packed {
+    logic       zero;
+    logic       write;
+    logic [7:0] row;
+    op_t        op;
+  } request_t;
+
+  request_t   queue [2];
+  logic [1:0] queue_count;
+  logic       queue_room;
+  logic       queue_pop;
+  logic       queue_push;
+  logic [1:0] queue_left;
+  request_t   new_request;
+
+  op_t op_d1;
+  op_t op_d2;
+  op_t op_b;
+  op_t op_a;
+  op_t op_x;
+
+  // ==========================================================================
+  // Output order bookkeeping
+  // ==========================================================================
+
+  // cursor is the next circular-buffer column to be given a FIFO entry.
+  // Entries are reserved when a request is queued, so credits count the
+  // FIFO entries that are neither filled nor promised.
+  logic [6:0] cursor;
+  logic [2:0] credits;
+  logic [2:0] write_queued;
+  logic [2:0] write_done;
+  logic       solved;
+  logic       solve_busy;
+  logic [3:0] reach;
+  logic       reserve_last;
+  logic       fifo_pop;
+  logic       capture_in_flight;
+  logic       run;
+
+  assign reach = {limit_reach, 1'b0};
+
+  assign run = (job_state == JOB_RUN) && !stopped && limit_ready;
+
+  assign capture_in_flight = (queue_count != 2'd0 && queue[0].op.capture) || (queue_count == 2'd2 && queue[1].op.capture) ||
+                             (op_d1.valid && op_d1.capture) || (op_d2.valid && op_d2.capture) || (op_b.valid && op_b.capture);
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  logic       write_wanted;
+  logic       reread_wanted;
+  logic       reread_zero;
+  logic       sched_parity_ready;
+  logic       sched_row_push;
+  logic [1:0] row_push_count;
+  logic       row_push_last;
+  logic       sched_capture;
+  logic       sched_ready;
+  logic       push_write;
+  logic       push_reread;
+  logic       push_step;
+  logic       parity_push;
+  logic [2:0] port_run;
+  logic       port_yield;
+
+  // Core parity write-back
+  assign write_wanted = solved && (write_queued != 3'd4);
+
+  // Reread of a systematic column that the core rows passed before it was due
+  assign reread_wanted = run && (cursor < active_job.kg) && (credits != 3'd0) &&
+                         sched_valid && sched_extension && !sched_capture;
+  assign reread_zero   = (cursor >= 7'(active_job.kb));
+
+  assign sched_parity_ready = !sched_parity || (3'(sched_parity_index) < write_queued);
+  assign sched_row_push     = sched_unload && !sched_unload_core;
+
+  always_comb begin
+    row_push_count = sched_unload_count;
+    row_push_last  = 1'b0;
+    for (int index = ROW_UNITS; index >= 1; index--) begin
+      if (index <= int'(sched_unload_count) && reach[index]) begin
+        row_push_count = 2'(index);
+        row_push_last  = 1'b1;
+      end
+    end
+  end
+
+  // A step that reads the next systematic column waits for a FIFO entry
+  assign sched_capture = sched_systematic && (7'(sched_column) == cursor);
+  assign sched_ready   = sched_valid && run && sched_parity_ready &&
+                         (!sched_capture || (credits != 3'd0)) &&
+                         (!sched_row_push || ((cursor == sched_unload_column) && (credits >= 3'(row_push_count))));
+
+  // Leave the port free one cycle in eight while the next job is still being
+  // written, because the front end has the lowest priority on the buffer
+  assign port_yield = (port_run == 3'd7) && !job_valid;
+
+  assign queue_room  = (queue_count != 2'd2);
+  assign push_write  = queue_room && write_wanted && !port_yield;
+  assign push_reread = queue_room && !push_write && reread_wanted && (reread_zero || !port_yield);
+  assign push_step   = queue_room && !push_write && !reread_wanted && sched_ready && (sched_zero || !port_yield);
+  assign sched_take  = push_step;
+  assign queue_push  = push_write || push_reread || push_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_run <= '0;
+    end else if ((push_write || (push_reread && !reread_zero) || (push_step && !sched_zero)) && !port_yield) begin
+      port_run <= port_run + 3'd1;
+    end else begin
+      port_run <= '0;
+    end
+  end
+
+  // Core parity columns enter the FIFO straight from the solve registers,
+  // once the write-back has turned the register ring back to p0
+  assign parity_push = run && solved && (write_done == 3'd4) && (cursor >= active_job.kg) && (cursor < active_job.kg + 7'd4) &&
+                       (credits != 3'd0) && !capture_in_flight;
+
+  always_comb begin
+    reserve_count = 2'd0;
+    reserve_last  = 1'b0;
+    if (push_reread || parity_push || (push_step && sched_capture)) begin
+      reserve_count = 2'd1;
+      reserve_last  = reach[1];
+    end else if (push_step && sched_row_push) begin
+      reserve_count = row_push_count;
+      reserve_last  = row_push_last;
+    end
+  end
+
+  assign stop_now = (reserve_count != 2'd0) && reserve_last;
+
+  always_comb begin
+    new_request = '0;
+    if (push_write) begin
+      new_request.write = 1'b1;
+      new_request.row   = {active_job.slot, 5'(active_job.kg + 7'(write_queued))};
+    end else if (push_reread) begin
+      new_request.zero            = reread_zero;
+      new_request.row             = {active_job.slot, cursor[4:0]};
+      new_request.op.valid        = 1'b1;
+      new_request.op.capture      = 1'b1;
+      new_request.op.capture_last = reach[1];
+      new_request.op.zc           = active_job.zc;
+    end else begin
+      new_request.zero            = sched_zero;
+      new_request.row             = {active_job.slot, sched_column};
+      new_request.op.valid        = 1'b1;
+      new_request.op.capture      = sched_capture;
+      new_request.op.capture_last = reach[1];
+      new_request.op.start        = sched_start;
+      new_request.op.unload_core  = sched_unload && sched_unload_core;
+      new_request.op.unload_base  = sched_unload_base;
+      new_request.op.unload_count = sched_unload_count;
+      new_request.op.push_count   = sched_row_push ? row_push_count : 2'd0;
+      new_request.op.push_last    = row_push_last;
+      new_request.op.entry        = sched_entry;
+      new_request.op.right_shift  = sched_right_shift;
+      new_request.op.left_shift   = sched_left_shift;
+      new_request.op.zc           = active_job.zc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cursor       <= '0;
+      credits      <= 3'(FIFO_DEPTH);
+      stopped      <= 1'b0;
+      write_queued <= '0;
+      write_done   <= '0;
+    end else begin
+      credits <= credits - 3'(reserve_count) + 3'(fifo_pop);
+      if (activate) begin
+        cursor       <= 7'd2;
+        stopped      <= 1'b0;
+        write_queued <= '0;
+        write_done   <= '0;
+      end else begin
+        cursor <= cursor + 7'(reserve_count);
+        if (stop_now) begin
+          stopped <= 1'b1;
+        end
+        if (push_write) begin
+          write_queued <= write_queued + 3'd1;
+        end
+        if (queue_pop && queue[0].write) begin
+          write_done <= write_done + 3'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Buffer port
+  // ==========================================================================
+
+  assign queue_pop  = (queue_count != 2'd0) && (queue[0].zero || req_ready);
+  assign queue_left = queue_count - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_left + 2'(queue_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (queue_push) begin
+      queue[queue_left[0]] <= new_request;
+    end
+  end
+
+  assign req_valid = (queue_count != 2'd0) && !queue[0].zero;
+  assign req_write = queue[0].write;
+  assign req_row   = queue[0].row;
+
+  // ==========================================================================
+  // Operation pipeline
+  // ==========================================================================
+
+  // d1 and d2 cover the buffer read latency, b holds the broadcast column,
+  // a the coarse rotation and x the fine rotation ahead of the row registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_d1.valid <= 1'b0;
+      op_d2.valid <= 1'b0;
+      op_b.valid  <= 1'b0;
+      op_a.valid  <= 1'b0;
+      op_x.valid  <= 1'b0;
+    end else begin
+      op_d1 <= (queue_pop && !queue[0].write) ? queue[0].op : '0;
+      op_d2 <= op_d1;
+      op_b  <= op_d2;
+      op_a  <= op_b;
+      op_x  <= op_a;
+    end
+  end
+
+  logic [383:0] broadcast;
+
+  always_ff @(posedge engine_clk) begin
+    broadcast <= rd_valid ? rd_data : '0;
+  end
+
+  // ==========================================================================
+  // Row units
+  // ==========================================================================
+
+  logic [ROW_UNITS*384-1:0] row_sum;
+  logic                     units_active;
+  logic [383:0]             rotate_mask;
+
+  assign units_active = op_b.valid || op_a.valid || op_x.valid;
+  assign rotate_mask  = thermometer(op_a.zc);
+
+  for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_row_unit
+    ldpc_row_unit u_row_unit (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .active      (units_active),
+      .column      (broadcast),
+      .right_high  (op_b.right_shift[unit*9+4 +: 5]),
+      .left_high   (op_b.left_shift[unit*9+4 +: 5]),
+      .right_low   (op_a.right_shift[unit*9 +: 4]),
+      .left_low    (op_a.left_shift[unit*9 +: 4]),
+      .zc_mask     (rotate_mask),
+      .restart     (op_x.valid && op_x.start),
+      .accumulate  (op_x.valid && op_x.entry[unit]),
+      .row_sum     (row_sum[unit*384 +: 384])
+    );
+  end
+
+  // ==========================================================================
+  // Core parity solve and write-back
+  // ==========================================================================
+
+  logic [383:0] parity_head;
+
+  ldpc_parity_solve #(
+    .ROW_UNITS (ROW_UNITS)
+  ) u_parity_solve (
+    .clk          (clk),
+    .data_clk     (engine_clk),
+    .rst          (rst),
+    .clear        (activate),
+    .bg           (active_job.bg),
+    .ils          (active_job.ils),
+    .zc           (active_job.zc),
+    .zc_mask      (zc_mask),
+    .unload       (op_x.valid && op_x.start && op_x.unload_core),
+    .unload_base  (op_x.unload_base),
+    .unload_count (op_x.unload_count),
+    .row_sum      (row_sum),
+    .advance      ((queue_pop && queue[0].write) || parity_push),
+    .busy         (solve_busy),
+    .solved       (solved),
+    .head         (parity_head)
+  );
+
+  assign req_data = parity_head;
+
+  // ==========================================================================
+  // Column FIFO
+  // ==========================================================================
+
+  logic [383:0] fifo_data;
+  logic [8:0]   fifo_bits;
+  logic         fifo_last;
+
+  ldpc_column_fifo #(
+    .ROW_UNITS (ROW_UNITS),
+    .DEPTH     (FIFO_DEPTH)
+  ) u_column_fifo (
+    .clk         (clk),
+    .data_clk    (engine_clk),
+    .rst         (rst),
+    .single_push (parity_push || (op_b.valid && op_b.capture)),
+    .single_data (parity_push ? parity_head : broadcast),
+    .single_last (parity_push ? reach[1] : op_b.capture_last),
+    .single_bits (parity_push ? active_job.zc : op_b.zc),
+    .row_push    ((op_x.valid && op_x.start) ? op_x.push_count : 2'd0),
+    .row_data    (row_sum),
+    .row_last    (op_x.push_last),
+    .row_bits    (op_x.zc),
+    .pop         (fifo_pop),
+    .head_valid  (fifo_valid),
+    .head_data   (fifo_data),
+    .head_bits   (fifo_bits),
+    .head_last   (fifo_last)
+  );
+
+  assign col_valid = fifo_valid && fill_grant && (fill_family == FAMILY_LDPC);
+  assign col_data  = fifo_data;
+  assign col_bits  = fifo_bits;
+  assign col_last  = fifo_last;
+  assign fifo_pop  = col_valid && col_ready;
+
+  // ==========================================================================
+  // Job sequence
+  // ==========================================================================
+
+  logic core_in_flight;
+
+  assign pipeline_empty = !op_d1.valid && !op_d2.valid && !op_b.valid && !op_a.valid && !op_x.valid;
+  assign core_in_flight = (op_d1.valid && op_d1.unload_core) || (op_d2.valid && op_d2.unload_core) ||
+                          (op_b.valid && op_b.unload_core) || (op_a.valid && op_a.unload_core) ||
+                          (op_x.valid && op_x.unload_core);
+
+  // The slot is free once every read of the job has been taken by the buffer
+  assign release_slot = (job_state == JOB_DRAIN) && (queue_count == 2'd0) && !core_in_flight &&
+                        !solve_busy && !write_wanted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_state   <= JOB_IDLE;
+      next_loaded <= 1'b0;
+      job_begin   <= 1'b0;
+      slot_free   <= 1'b0;
+    end else begin
+      job_begin <= job_accept;
+      slot_free <= release_slot;
+      if (job_accept) begin
+        next_loaded <= 1'b1;
+      end else if (activate) begin
+        next_loaded <= 1'b0;
+      end
+      if (activate) begin
+        job_state <= JOB_RUN;
+      end else if (release_slot) begin
+        job_state <= JOB_IDLE;
+      end else if (job_state == JOB_RUN && stopped) begin
+        job_state <= JOB_DRAIN;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_slot) begin
+      slot_index <= active_job.slot;
+    end
+  end
+
+  assign busy = (job_state != JOB_IDLE) || next_loaded || fifo_valid || !pipeline_empty;
+
+endmodule

@@ -1,0 +1,441 @@
+// ============================================================================
+// rate_matcher.sv -- circular buffers, bit selection and output packing
+// ============================================================================
+
+module rate_matcher
+  import enc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         rm_job_valid,
+  output logic         rm_job_ready,
+  input  enc_job_t     rm_job,
+
+  output logic         fill_grant,
+  output logic [1:0]   fill_family,
+
+  input  logic         col_valid,
+  output logic         col_ready,
+  input  logic [383:0] col_data,
+  input  logic [8:0]   col_bits,
+  input  logic         col_last,
+
+  input  logic         word_valid,
+  output logic         word_ready,
+  input  logic [7:0]   word_addr,
+  input  logic [127:0] word_data,
+  input  logic         word_last,
+
+  output logic         rm_valid,
+  input  logic         rm_ready,
+  output logic [63:0]  rm_data,
+  output logic         rm_last,
+
+  output logic         cb_done,
+  output logic         tb_done,
+  output logic         busy
+);
+
+  localparam int ROWS = 10;
+
+  typedef struct packed {
+    logic [3:0]  rows;
+    logic [15:0] row_bits;
+    logic [14:0] step;
+    logic [14:0] start_index;
+    logic [14:0] filler_start;
+    logic [14:0] filler_end;
+    logic [14:0] tail_bits;
+    logic        gap;
+    logic [14:0] valid_bits;
+  } read_params_t;
+
+  // ==========================================================================
+  // Job queue
+  // ==========================================================================
+
+  logic     queue_ready;
+  logic     queue_valid;
+  logic     queue_pop;
+  enc_job_t queue_job;
+
+  rm_job_fifo #(
+    .DEPTH (8)
+  ) u_job_fifo (
+    .clk        (clk),
+    .rst        (rst),
+    .push_valid (rm_job_valid),
+    .push_ready (queue_ready),
+    .push_job   (rm_job),
+    .pop_valid  (queue_valid),
+    .pop_ready  (queue_pop),
+    .pop_job    (queue_job)
+  );
+
+  // No transfer is taken while the unit is in reset
+  assign rm_job_ready = queue_ready & ~rst;
+
+  // ==========================================================================
+  // Half ownership
+  // ==========================================================================
+
+  logic         fill_busy;
+  logic         fill_half;
+  logic         fill_start;
+  logic         setup_half;
+  logic         read_busy;
+  logic         read_half;
+  logic         read_start;
+  logic [1:0]   half_full;
+  logic [1:0]   params_valid;
+  enc_job_t     half_job    [2];
+  read_params_t half_params [2];
+  enc_job_t     read_job;
+  read_params_t read_params;
+  enc_job_t     setup_job;
+
+  logic         setup_busy;
+  logic         setup_done;
+  read_params_t setup_result;
+  logic         packer_active;
+  logic         packer_last_taken;
+  logic         packer_done;
+  logic         reads_done;
+  logic         block_done;
+  logic         rows_idle;
+
+  assign fill_start = !fill_busy && queue_valid && !half_full[fill_half] && !setup_busy;
+  assign queue_pop  = fill_start;
+  assign read_start = !read_busy && rows_idle && half_full[read_half] && params_valid[read_half];
+
+  assign read_job    = half_job[read_half];
+  assign read_params = half_params[read_half];
+  assign setup_job   = half_job[setup_half];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_family  <= FAMILY_LDPC;
+      fill_busy    <= 1'b0;
+      fill_half    <= 1'b0;
+      setup_half   <= 1'b0;
+      read_busy    <= 1'b0;
+      read_half    <= 1'b0;
+      half_full    <= '0;
+      params_valid <= '0;
+    end else begin
+      if (fill_start) begin
+        fill_busy   <= 1'b1;
+        fill_family <= queue_job.family;
+        setup_half  <= fill_half;
+      end
+
+      if (packer_done) begin
+        fill_busy            <= 1'b0;
+        half_full[fill_half] <= 1'b1;
+        fill_half            <= ~fill_half;
+      end
+
+      if (setup_done)
+        params_valid[setup_half] <= 1'b1;
+
+      if (read_start)
+        read_busy <= 1'b1;
+
+      if (reads_done) begin
+        half_full[read_half]    <= 1'b0;
+        params_valid[read_half] <= 1'b0;
+        read_half               <= ~read_half;
+      end
+
+      if (block_done)
+        read_busy <= 1'b0;
+    end
+  end
+
+  // The half's job is held from the start of its fill to the end of its read
+  always_ff @(posedge clk) begin
+    if (fill_start)
+      half_job[fill_half] <= queue_job;
+    if (setup_done)
+      half_params[setup_half] <= setup_result;
+  end
+
+  assign fill_grant = packer_active & ~packer_last_taken & ~rst;
+
+  // ==========================================================================
+  // Read parameters
+  // ==========================================================================
+
+  rm_setup u_setup (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (fill_start),
+    .job          (setup_job),
+    .busy         (setup_busy),
+    .done         (setup_done),
+    .rows         (setup_result.rows),
+    .row_bits     (setup_result.row_bits),
+    .step         (setup_result.step),
+    .start_index  (setup_result.start_index),
+    .filler_start (setup_result.filler_start),
+    .filler_end   (setup_result.filler_end),
+    .tail_bits    (setup_result.tail_bits),
+    .gap          (setup_result.gap),
+    .valid_bits   (setup_result.valid_bits)
+  );
+
+  // ==========================================================================
+  // Fill side, on the gated clock
+  // ==========================================================================
+
+  logic         fill_clk;
+  logic         fill_col_ready;
+  logic         fill_word_ready;
+  logic         wr_valid;
+  logic [7:0]   wr_addr;
+  logic [127:0] wr_data;
+
+  // The reset opens the gate so that the synchronous reset reaches the packer
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (rst | packer_active),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  rm_fill_packer u_fill (
+    .clk        (clk),
+    .gated_clk  (fill_clk),
+    .rst        (rst),
+    .start      (fill_start),
+    .word_mode  (queue_job.family == FAMILY_TURBO),
+    .active     (packer_active),
+    .last_taken (packer_last_taken),
+    .done       (packer_done),
+    .col_valid  (col_valid),
+    .col_ready  (fill_col_ready),
+    .col_data   (col_data),
+    .col_bits   (col_bits),
+    .col_last   (col_last),
+    .word_valid (word_valid),
+    .word_ready (fill_word_ready),
+    .word_addr  (word_addr),
+    .word_data  (word_data),
+    .word_last  (word_last),
+    .wr_valid   (wr_valid),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+
+  assign col_ready  = fill_col_ready & ~rst;
+  assign word_ready = fill_word_ready & ~rst;
+
+  // ==========================================================================
+  // Circular buffer banks
+  // ==========================================================================
+
+  logic         read_valid;
+  logic [7:0]   read_addr;
+  logic [3:0]   bank_ce;
+  logic [3:0]   bank_we;
+  logic [7:0]   bank_addr  [4];
+  logic [63:0]  bank_rdata [4];
+  logic [127:0] read_data;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_we[bank]   = wr_valid && (fill_half == (bank >= 2));
+      bank_ce[bank]   = bank_we[bank] || (read_valid && (read_half == (bank >= 2)));
+      bank_addr[bank] = bank_we[bank] ? wr_addr : read_addr;
+    end
+  end
+
+  sram_cbuf_bank u_cbuf_0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (wr_data[63:0]),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_cbuf_bank u_cbuf_1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (wr_data[127:64]),
+    .rdata (bank_rdata[1])
+  );
+
+  sram_cbuf_bank u_cbuf_2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_addr[2]),
+    .wdata (wr_data[63:0]),
+    .rdata (bank_rdata[2])
+  );
+
+  sram_cbuf_bank u_cbuf_3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_addr[3]),
+    .wdata (wr_data[127:64]),
+    .rdata (bank_rdata[3])
+  );
+
+  assign read_data = read_half ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  logic                 run_mode;
+  logic                 run_valid;
+  logic                 run_ready;
+  logic [7:0]           run_addr;
+  logic [6:0]           run_offset;
+  logic [7:0]           run_length;
+  logic                 run_last;
+
+  logic                 issue_valid;
+  logic [3:0]           issue_row;
+  logic [8:0]           issue_length;
+  logic [ROWS-1:0][9:0] room;
+  logic [ROWS-1:0]      row_low;
+  logic [ROWS-1:0]      row_hungry;
+  logic [ROWS-1:0][5:0] row_tail;
+  logic [ROWS-1:0]      fetched;
+  logic                 data_valid;
+  logic [3:0]           data_row;
+  logic [5:0]           data_tail;
+  logic [6:0]           data_offset;
+  logic [7:0]           data_length;
+
+  assign run_mode = (read_job.family == FAMILY_TURBO);
+
+  turbo_cbuf_runs u_turbo_runs (
+    .clk        (clk),
+    .rst        (rst),
+    .start      (read_start & run_mode),
+    .job        (read_job),
+    .run_valid  (run_valid),
+    .run_ready  (run_ready),
+    .run_addr   (run_addr),
+    .run_offset (run_offset),
+    .run_length (run_length),
+    .run_last   (run_last)
+  );
+
+  rm_read_issue #(
+    .ROWS (ROWS)
+  ) u_issue (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (read_start),
+    .run_mode     (run_mode),
+    .rows         (read_params.rows),
+    .row_bits     (read_params.row_bits),
+    .step         (read_params.step),
+    .start_index  (read_params.start_index),
+    .filler_start (read_params.filler_start),
+    .filler_end   (read_params.filler_end),
+    .tail_bits    (read_params.tail_bits),
+    .gap          (read_params.gap),
+    .valid_bits   (read_params.valid_bits),
+    .e            (read_job.e),
+    .room         (room),
+    .low          (row_low),
+    .hungry       (row_hungry),
+    .tail         (row_tail),
+    .issue_valid  (issue_valid),
+    .issue_row    (issue_row),
+    .issue_length (issue_length),
+    .fetched      (fetched),
+    .reads_done   (reads_done),
+    .run_valid    (run_valid),
+    .run_ready    (run_ready),
+    .run_addr     (run_addr),
+    .run_offset   (run_offset),
+    .run_length   (run_length),
+    .run_last     (run_last),
+    .read_valid   (read_valid),
+    .read_addr    (read_addr),
+    .data_valid   (data_valid),
+    .data_row     (data_row),
+    .data_tail    (data_tail),
+    .data_offset  (data_offset),
+    .data_length  (data_length)
+  );
+
+  logic        chunk_valid;
+  logic        chunk_ready;
+  logic [69:0] chunk_data;
+  logic [6:0]  chunk_length;
+  logic        chunk_cb_last;
+  logic        chunk_tb_last;
+
+  rm_row_buffers #(
+    .ROWS (ROWS)
+  ) u_rows (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (read_start),
+    .rows          (read_params.rows),
+    .row_bits      (read_params.row_bits),
+    .last_cb       (read_job.last_cb),
+    .issue_valid   (issue_valid),
+    .issue_row     (issue_row),
+    .issue_length  (issue_length),
+    .room          (room),
+    .low           (row_low),
+    .hungry        (row_hungry),
+    .tail          (row_tail),
+    .fetched       (fetched),
+    .data_valid    (data_valid),
+    .data_row      (data_row),
+    .data_tail     (data_tail),
+    .data_offset   (data_offset),
+    .data_length   (data_length),
+    .read_data     (read_data),
+    .chunk_ready   (chunk_ready),
+    .chunk_valid   (chunk_valid),
+    .chunk_data    (chunk_data),
+    .chunk_length  (chunk_length),
+    .chunk_cb_last (chunk_cb_last),
+    .chunk_tb_last (chunk_tb_last),
+    .block_done    (block_done),
+    .idle          (rows_idle)
+  );
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  logic packer_busy;
+
+  rm_out_packer u_out (
+    .clk           (clk),
+    .rst           (rst),
+    .chunk_valid   (chunk_valid),
+    .chunk_ready   (chunk_ready),
+    .chunk_data    (chunk_data),
+    .chunk_length  (chunk_length),
+    .chunk_cb_last (chunk_cb_last),
+    .chunk_tb_last (chunk_tb_last),
+    .rm_valid      (rm_valid),
+    .rm_ready      (rm_ready),
+    .rm_data       (rm_data),
+    .rm_last       (rm_last),
+    .cb_done       (cb_done),
+    .tb_done       (tb_done),
+    .busy          (packer_busy)
+  );
+
+  assign busy = queue_valid | fill_busy | (|half_full) | read_busy | packer_busy;
+
+endmodule

@@ -1,0 +1,94 @@
+// ============================================================================
+// rm_out_packer.sv -- 64-bit output packer of the rate matcher
+// ============================================================================
+
+module rm_out_packer (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        chunk_valid,
+  output logic        chunk_ready,
+  input  logic [69:0] chunk_data,
+  input  logic [6:0]  chunk_length,
+  input  logic        chunk_cb_last,
+  input  logic        chunk_tb_last,
+
+  output logic        rm_valid,
+  input  logic        rm_ready,
+  output logic [63:0] rm_data,
+  output logic        rm_last,
+
+  output logic        cb_done,
+  output logic        tb_done,
+  output logic        busy
+);
+
+  // Holds up to 127 waiting bits plus one 70-bit chunk
+  localparam int WIDTH     = 200;
+  localparam int MAX_CHUNK = 70;
+
+  logic [WIDTH-1:0] pending;
+  logic [7:0]       count;
+  logic             flush;
+
+  logic             accept;
+  logic             output_free;
+  logic             emit;
+  logic             emit_last;
+  logic [WIDTH-1:0] placed;
+  logic [WIDTH-1:0] merged;
+
+  // A chunk is taken below two beats on the count alone, so the ready does not
+  // wait on rm_ready and a skipped chunk still leaves a whole beat
+  assign chunk_ready = !flush && !count[7];
+  assign accept      = chunk_valid && chunk_ready;
+  assign output_free = !rm_valid || rm_ready;
+  assign emit        = output_free && (count >= 8'd64 || flush);
+  assign emit_last   = flush && (count <= 8'd64);
+
+  assign placed = accept ? ({{(WIDTH - MAX_CHUNK){1'b0}}, chunk_data} << count) : '0;
+  assign merged = pending | placed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending  <= '0;
+      count    <= '0;
+      flush    <= 1'b0;
+      rm_valid <= 1'b0;
+      rm_last  <= 1'b0;
+      cb_done  <= 1'b0;
+      tb_done  <= 1'b0;
+    end else begin
+      cb_done <= accept && chunk_cb_last;
+      tb_done <= rm_valid && rm_ready && rm_last;
+
+      // Output register
+      if (emit) begin
+        rm_valid <= 1'b1;
+        rm_data  <= pending[63:0];
+        rm_last  <= emit_last;
+      end else if (rm_ready) begin
+        rm_valid <= 1'b0;
+      end
+
+      // Accumulator
+      if (emit && emit_last) begin
+        pending <= '0;
+        count   <= '0;
+        flush   <= 1'b0;
+      end else if (emit) begin
+        pending <= merged >> 64;
+        count   <= count - 8'd64 + (accept ? {1'b0, chunk_length} : 8'd0);
+      end else begin
+        pending <= merged;
+        count   <= count + (accept ? {1'b0, chunk_length} : 8'd0);
+      end
+
+      if (accept && chunk_tb_last)
+        flush <= 1'b1;
+    end
+  end
+
+  assign busy = rm_valid || (count != '0) || flush;
+
+endmodule

@@ -1,0 +1,432 @@
+// ============================================================================
+// rm_read_issue.sv -- row pointers and read scheduling of the rate matcher
+// ============================================================================
+
+module rm_read_issue #(
+  parameter int ROWS = 10
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 start,
+  input  logic                 run_mode,
+  input  logic [3:0]           rows,
+  input  logic [15:0]          row_bits,
+  input  logic [14:0]          step,
+  input  logic [14:0]          start_index,
+  input  logic [14:0]          filler_start,
+  input  logic [14:0]          filler_end,
+  input  logic [14:0]          tail_bits,
+  input  logic                 gap,
+  input  logic [14:0]          valid_bits,
+  input  logic [15:0]          e,
+
+  input  logic [ROWS-1:0][9:0] room,
+  input  logic [ROWS-1:0]      low,
+  input  logic [ROWS-1:0]      hungry,
+  input  logic [ROWS-1:0][5:0] tail,
+  output logic                 issue_valid,
+  output logic [3:0]           issue_row,
+  output logic [8:0]           issue_length,
+  output logic [ROWS-1:0]      fetched,
+  output logic                 reads_done,
+
+  input  logic                 run_valid,
+  output logic                 run_ready,
+  input  logic [7:0]           run_addr,
+  input  logic [6:0]           run_offset,
+  input  logic [7:0]           run_length,
+  input  logic                 run_last,
+
+  output logic                 read_valid,
+  output logic [7:0]           read_addr,
+  output logic                 data_valid,
+  output logic [3:0]           data_row,
+  output logic [5:0]           data_tail,
+  output logic [6:0]           data_offset,
+  output logic [7:0]           data_length
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    INIT,
+    FETCH
+  } phase_t;
+
+  phase_t phase;
+
+  // Block constants
+  logic        run;
+  logic [3:0]  row_count;
+  logic [15:0] bits_per_row;
+  logic [14:0] row_step;
+  logic [14:0] lower_end;
+  logic [14:0] upper_start;
+  logic [14:0] upper_bits;
+  logic        has_gap;
+  logic [14:0] valid_total;
+  logic [14:0] filler_bits;
+
+  // Row pointers
+  logic [14:0] position  [ROWS];
+  logic [14:0] distance  [ROWS];
+  logic [15:0] remaining [ROWS];
+  logic        upper     [ROWS];
+
+  // Row starts
+  logic [3:0]  init_row;
+  logic [14:0] init_index;
+  logic [15:0] init_sum;
+  logic [14:0] init_next;
+  logic        init_upper;
+
+  // Select
+  logic [ROWS-1:0] wanted;
+  logic [3:0]      slot_row;
+  logic            slot_on;
+  logic [3:0]      last_row;
+
+  // Decide
+  logic        decide_on;
+  logic [3:0]  decide_row;
+  logic [14:0] cand_position;
+  logic [14:0] cand_distance;
+  logic [15:0] cand_remaining;
+  logic        cand_upper;
+  logic [9:0]  decide_room;
+  logic [8:0]  to_word_end;
+  logic [8:0]  span;
+  logic [8:0]  distance_limit;
+  logic [8:0]  remaining_limit;
+  logic [8:0]  natural_length;
+  logic        room_fits;
+  logic [9:0]  room_end;
+  logic [8:0]  partial_length;
+  logic        room_partial;
+  logic        pointer_issue;
+  logic [8:0]  pointer_length;
+  logic [8:0]  first_length;
+
+  // Update
+  logic        update_valid;
+  logic [3:0]  update_row;
+  logic [14:0] update_position;
+  logic [14:0] update_distance;
+  logic [15:0] update_remaining;
+  logic        update_upper;
+  logic [8:0]  update_length;
+  logic        boundary;
+  logic [14:0] next_position;
+  logic [14:0] next_distance;
+  logic [15:0] next_remaining;
+  logic        next_upper;
+
+  // Turbo runs
+  logic        run_finished;
+  logic [7:0]  run_length_cut;
+  logic        run_take;
+  logic        run_read;
+
+  // Read requests
+  logic        second_valid;
+  logic [7:0]  second_addr;
+  logic [5:0]  second_tail;
+  logic [7:0]  second_length;
+  logic        tag_valid;
+  logic [3:0]  tag_row    [2];
+  logic [5:0]  tag_tail   [2];
+  logic [6:0]  tag_offset [2];
+  logic [7:0]  tag_length [2];
+  logic        fetch_complete;
+
+  // ==========================================================================
+  // Block constants
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run       <= 1'b0;
+      row_count <= 4'd1;
+    end else if (start && phase == IDLE) begin
+      run       <= run_mode;
+      row_count <= rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && phase == IDLE) begin
+      bits_per_row <= row_bits;
+      row_step     <= step;
+      lower_end    <= filler_start;
+      upper_start  <= filler_end;
+      upper_bits   <= tail_bits;
+      has_gap      <= gap;
+      valid_total  <= valid_bits;
+      filler_bits  <= filler_end - filler_start;
+    end
+  end
+
+  // ==========================================================================
+  // Row starts
+  // ==========================================================================
+
+  // Row j starts j * E/Qm valid bits after k0, counted modulo the valid bits
+  assign init_sum   = {1'b0, init_index} + {1'b0, row_step};
+  assign init_next  = (init_sum >= {1'b0, valid_total}) ? 15'(init_sum - {1'b0, valid_total}) : init_sum[14:0];
+  assign init_upper = (init_index >= lower_end);
+
+  // ==========================================================================
+  // Select
+  // ==========================================================================
+
+  // Every row drains at the same rate, so a row with little data committed
+  // goes first and may read part of a word. Any other row reads only when a
+  // whole word fits. Rows take turns after the last one chosen, and the row
+  // in the decide stage waits until its pointer is written back.
+  always_comb begin
+    for (int row = 0; row < ROWS; row++)
+      wanted[row] = (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0) &&
+                    !(decide_on && decide_row == 4'(row)) && (low[row] || hungry[row]);
+    if ((wanted & low) != '0)
+      wanted = wanted & low;
+
+    slot_on  = 1'b0;
+    slot_row = '0;
+    for (int offset = ROWS; offset >= 1; offset--) begin
+      if (wanted[(int'(last_row) + offset) % ROWS]) begin
+        slot_on  = 1'b1;
+        slot_row = 4'((int'(last_row) + offset) % ROWS);
+      end
+    end
+  end
+
+  // Candidate pointer, with the one written back in this cycle bypassed
+  always_ff @(posedge clk) begin
+    decide_row <= slot_row;
+    if (update_valid && update_row == slot_row) begin
+      cand_position  <= next_position;
+      cand_distance  <= next_distance;
+      cand_remaining <= next_remaining;
+      cand_upper     <= next_upper;
+    end else begin
+      cand_position  <= position[slot_row];
+      cand_distance  <= distance[slot_row];
+      cand_remaining <= remaining[slot_row];
+      cand_upper     <= upper[slot_row];
+    end
+  end
+
+  // ==========================================================================
+  // Decide
+  // ==========================================================================
+
+  assign decide_room     = room[decide_row];
+  assign to_word_end     = 9'd128 - {2'b00, cand_position[6:0]};
+  assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
+  assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
+
+  // A single row is chosen only every other cycle, so it reads up to two
+  // words at once to stay ahead of 64 bits a cycle
+  assign span = (row_count == 4'd1) ? to_word_end + 9'd128 : to_word_end;
+
+  always_comb begin
+    natural_length = span;
+    if (distance_limit < natural_length)
+      natural_length = distance_limit;
+    if (remaining_limit < natural_length)
+      natural_length = remaining_limit;
+  end
+
+  // Without room for the whole segment the row reads up to the last 64-bit
+  // boundary that fits. An odd length would leave a short piece of the word
+  // for a later read and waste that read.
+  assign room_fits      = (decide_room >= {1'b0, natural_length});
+  assign room_end       = ({3'b000, cand_position[6:0]} + decide_room) & 10'h3C0;
+  assign partial_length = 9'(room_end - {3'b000, cand_position[6:0]});
+  assign room_partial   = (room_end > {3'b000, cand_position[6:0]});
+  assign pointer_issue  = decide_on && !run && (cand_remaining != '0) && (room_fits || room_partial);
+  assign pointer_length = room_fits ? natural_length : partial_length;
+  assign first_length   = (pointer_length < to_word_end) ? pointer_length : to_word_end;
+
+  // Turbo runs, cut at E
+  assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length) ? remaining[0][7:0] : run_length;
+  assign run_take       = (phase == FETCH) && run && !run_finished && run_valid &&
+                          (remaining[0] == '0 || room[0] >= {2'b00, run_length_cut});
+  assign run_read       = run_take && (remaining[0] != '0);
+  assign run_ready      = run_take;
+
+  assign issue_valid  = pointer_issue | run_read;
+  assign issue_row    = run ? 4'd0 : decide_row;
+  assign issue_length = run ? {1'b0, run_length_cut} : pointer_length;
+
+  always_ff @(posedge clk) begin
+    update_row       <= decide_row;
+    update_position  <= cand_position;
+    update_distance  <= cand_distance;
+    update_remaining <= cand_remaining;
+    update_upper     <= cand_upper;
+    update_length    <= pointer_length;
+  end
+
+  // ==========================================================================
+  // Update
+  // ==========================================================================
+
+  assign boundary       = (update_distance[14:9] == '0) && (update_distance[8:0] == update_length);
+  assign next_remaining = update_remaining - {7'b0, update_length};
+
+  always_comb begin
+    if (!boundary) begin
+      next_position = update_position + {6'b0, update_length};
+      next_distance = update_distance - {6'b0, update_length};
+      next_upper    = update_upper;
+    end else if (!update_upper && has_gap) begin
+      next_position = upper_start;
+      next_distance = upper_bits;
+      next_upper    = 1'b1;
+    end else begin
+      next_position = '0;
+      next_distance = lower_end;
+      next_upper    = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Completion
+  // ==========================================================================
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (row >= int'(row_count) || fetch_complete)
+        fetched[row] = 1'b1;
+      else if (phase != FETCH)
+        fetched[row] = 1'b0;
+      else if (run)
+        fetched[row] = run_finished;
+      else
+        fetched[row] = (remaining[row] == '0) && !(update_valid && update_row == 4'(row));
+    end
+  end
+
+  assign reads_done = (phase == FETCH) && (&fetched) && !update_valid && !second_valid &&
+                      !read_valid && !tag_valid && !data_valid;
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase          <= IDLE;
+      last_row       <= '0;
+      decide_on      <= 1'b0;
+      update_valid   <= 1'b0;
+      run_finished   <= 1'b0;
+      fetch_complete <= 1'b0;
+      for (int row = 0; row < ROWS; row++)
+        remaining[row] <= '0;
+    end else begin
+      decide_on    <= (phase == FETCH) && slot_on && !reads_done;
+      update_valid <= pointer_issue;
+      if (slot_on)
+        last_row <= slot_row;
+
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            init_row       <= '0;
+            init_index     <= start_index;
+            run_finished   <= 1'b0;
+            fetch_complete <= 1'b0;
+            remaining[0]   <= e;
+            phase          <= run_mode ? FETCH : INIT;
+          end
+        end
+
+        INIT: begin
+          position[init_row]  <= init_upper ? init_index + filler_bits : init_index;
+          distance[init_row]  <= init_upper ? valid_total - init_index : lower_end - init_index;
+          upper[init_row]     <= init_upper;
+          remaining[init_row] <= bits_per_row;
+          init_index          <= init_next;
+          init_row            <= init_row + 4'd1;
+          if (init_row == row_count - 4'd1)
+            phase <= FETCH;
+        end
+
+        FETCH: begin
+          if (run_take) begin
+            remaining[0] <= remaining[0] - {8'b0, run_length_cut};
+            if (run_last)
+              run_finished <= 1'b1;
+          end
+
+          if (update_valid) begin
+            position[update_row]  <= next_position;
+            distance[update_row]  <= next_distance;
+            remaining[update_row] <= next_remaining;
+            upper[update_row]     <= next_upper;
+          end
+
+          if (reads_done) begin
+            fetch_complete <= 1'b1;
+            phase          <= IDLE;
+          end
+        end
+
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Read requests and tags
+  // ==========================================================================
+
+  // The tags follow the request through the macro and the wrapper register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid   <= 1'b0;
+      second_valid <= 1'b0;
+      tag_valid    <= 1'b0;
+      data_valid   <= 1'b0;
+    end else begin
+      read_valid   <= issue_valid | second_valid;
+      second_valid <= pointer_issue && (pointer_length != first_length);
+      tag_valid    <= read_valid;
+      data_valid   <= tag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pointer_issue) begin
+      second_addr   <= cand_position[14:7] + 8'd1;
+      second_tail   <= tail[decide_row] + first_length[5:0];
+      second_length <= 8'(pointer_length - first_length);
+    end
+
+    if (second_valid) begin
+      read_addr     <= second_addr;
+      tag_row[0]    <= 4'd0;
+      tag_tail[0]   <= second_tail;
+      tag_offset[0] <= 7'd0;
+      tag_length[0] <= second_length;
+    end else if (issue_valid) begin
+      read_addr     <= run ? run_addr : cand_position[14:7];
+      tag_row[0]    <= issue_row;
+      tag_tail[0]   <= tail[issue_row];
+      tag_offset[0] <= run ? run_offset : cand_position[6:0];
+      tag_length[0] <= run ? run_length_cut : 8'(first_length);
+    end
+
+    tag_row[1]    <= tag_row[0];
+    tag_tail[1]   <= tag_tail[0];
+    tag_offset[1] <= tag_offset[0];
+    tag_length[1] <= tag_length[0];
+    data_row      <= tag_row[1];
+    data_tail     <= tag_tail[1];
+    data_offset   <= tag_offset[1];
+    data_length   <= tag_length[1];
+  end
+
+endmodule
