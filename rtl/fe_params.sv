@@ -12,7 +12,7 @@ module fe_params
   input  logic        dq_valid,
   input  logic [63:0] dq_word0,
   input  logic [63:0] dq_word1,
-  output logic        desc_latch,
+  output logic        desc_release,
   input  logic        desc_popped,
 
   output logic        tb_valid,
@@ -27,8 +27,13 @@ module fe_params
   // Descriptor fields
   // ==========================================================================
 
+  // The descriptor stays at the queue head, stable, until the sequencer
+  // is done with it, so its words are read straight from dq_word0/1.
   logic [63:0] word0;
   logic [63:0] word1;
+
+  assign word0 = dq_word0;
+  assign word1 = dq_word1;
 
   logic [1:0]  family;
   logic [20:0] tbs;
@@ -375,25 +380,18 @@ module fe_params
   logic segmented;
   logic taken;
 
-  assign segmented  = (state >= P_SYMBOLS) && (state <= P_DONE);
-  assign desc_latch = (state == P_IDLE) && dq_valid;
-  assign tb_valid   = segmented && !taken;
-  assign tb_final   = (state == P_DONE) && (taken || tb_ready);
-  assign tb         = record;
-  assign busy       = (state != P_IDLE);
+  assign segmented    = (state >= P_SYMBOLS) && (state <= P_DONE);
+  assign tb_valid     = segmented && !taken;
+  assign tb_final     = (state == P_DONE) && (taken || tb_ready);
+  assign desc_release = tb_final && (record.family != FAMILY_POLAR);
+  assign tb           = record;
+  assign busy         = (state != P_IDLE);
 
   always_ff @(posedge clk) begin
     if (rst || state == P_IDLE)
       taken <= 1'b0;
     else if (tb_valid && tb_ready)
       taken <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (desc_latch) begin
-      word0 <= dq_word0;
-      word1 <= dq_word1;
-    end
   end
 
   always_ff @(posedge clk) begin

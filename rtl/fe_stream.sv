@@ -188,11 +188,11 @@ module fe_stream (
   logic         word_push;
   logic [63:0]  word;
   logic [63:0]  last_beat;
-  logic [127:0] tail_words;
   logic         tail_extra;
   logic         error_flush;
 
-  // Last beat with the CRC appended after bit A-1
+  // Last beat with the CRC appended after bit A-1. The CRC register holds
+  // its value until the next transport block starts.
   logic [6:0]   tail_length;
   logic [23:0]  tb_parity;
   logic [4:0]   parity_length;
@@ -228,11 +228,11 @@ module fe_stream (
         end
       end
       M_TAIL0: begin
-        word      = tail_words[63:0];
+        word      = tail_merge[63:0];
         word_push = window_space;
       end
       M_TAIL1: begin
-        word      = tail_words[127:64];
+        word      = tail_merge[127:64];
         word_push = window_space;
       end
       M_DRAIN: begin
@@ -320,10 +320,8 @@ module fe_stream (
     end
     if (state == M_RUN && crc_feed && last_expected)
       last_beat <= head_data;
-    if (state == M_CRC) begin
-      tail_words <= tail_merge;
+    if (state == M_CRC)
       tail_extra <= (tail_length + 7'(parity_length)) > 7'd64;
-    end
   end
 
   // ==========================================================================

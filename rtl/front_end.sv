@@ -52,7 +52,7 @@ module front_end
   // Descriptor parameters
   // ==========================================================================
 
-  logic   desc_latch;
+  logic   desc_release;
   logic   polar_pop;
   logic   params_busy;
   logic   tb_valid;
@@ -61,29 +61,30 @@ module front_end
   fe_tb_t tb;
 
   fe_params u_params (
-    .clk         (clk),
-    .rst         (rst),
-    .dq_valid    (dq_valid),
-    .dq_word0    (dq_word0),
-    .dq_word1    (dq_word1),
-    .desc_latch  (desc_latch),
-    .desc_popped (polar_pop),
-    .tb_valid    (tb_valid),
-    .tb_ready    (tb_take),
-    .tb          (tb),
-    .tb_final    (tb_final),
-    .busy        (params_busy)
+    .clk          (clk),
+    .rst          (rst),
+    .dq_valid     (dq_valid),
+    .dq_word0     (dq_word0),
+    .dq_word1     (dq_word1),
+    .desc_release (desc_release),
+    .desc_popped  (polar_pop),
+    .tb_valid     (tb_valid),
+    .tb_ready     (tb_take),
+    .tb           (tb),
+    .tb_final     (tb_final),
+    .busy         (params_busy)
   );
 
-  // A polar descriptor stays at the queue head until its payload has been
-  // checked, and leaves only while no mask commit is pending. The polar
-  // engine counts fe_polar_popped against its mask reads, so the pulse is
-  // given only for a DCI that will reach it.
+  // A descriptor leaves the queue once its parameters are complete. A polar
+  // one stays until its payload has been checked too, and leaves only while
+  // no mask commit is pending. The polar engine counts fe_polar_popped
+  // against its mask reads, so the pulse is given only for a DCI that will
+  // reach it.
   logic polar_pop_request;
   logic polar_pop_good;
 
   assign polar_pop       = polar_pop_request & ~mask_commit_pending;
-  assign dq_ready        = (desc_latch & (dq_word0[2:1] != FAMILY_POLAR)) | polar_pop;
+  assign dq_ready        = desc_release | polar_pop;
   assign fe_polar_popped = polar_pop & polar_pop_good;
 
   // ==========================================================================
@@ -168,14 +169,24 @@ module front_end
   logic [8:0]   narrow_room;
   logic         crc_ready;
 
+  // Chunks on their way to the packer, two entries deep so that a chunk
+  // is issued on registered state alone
+  typedef struct packed {
+    logic [63:0] data;
+    logic [6:0]  bits;
+    logic        first;
+    logic        last;
+    logic        crc;
+  } chunk_t;
+
+  chunk_t       chunk_new;
+  chunk_t       chunk_head;
+  chunk_t       chunk_spare;
+  logic [1:0]   chunk_count;
+  logic         chunk_push;
   logic         chunk_valid;
-  logic [63:0]  chunk;
-  logic [6:0]   chunk_bits;
-  logic         chunk_first;
-  logic         chunk_last;
-  logic         chunk_crc;
   logic         chunk_accept;
-  logic         chunk_free;
+  logic         chunk_room;
 
   logic         tb_good;
   logic         tb_popped;
@@ -223,10 +234,10 @@ module front_end
   logic [13:0] real_after;
 
   assign real_mask  = real_step[6] ? '1 : ((64'd1 << real_step) - 64'd1);
-  assign chunk_free = ~chunk_valid | chunk_accept;
-  assign issue_data = (state == B_DATA) && (step_phase == STEP_READY) && chunk_free &&
+  assign chunk_room = (chunk_count != 2'd2);
+  assign issue_data = (state == B_DATA) && (step_phase == STEP_READY) && chunk_room &&
                       (8'(real_step) <= window_bits);
-  assign issue_crc  = (state == B_CRC_WAIT) && chunk_free && crc_ready;
+  assign issue_crc  = (state == B_CRC_WAIT) && chunk_room && crc_ready;
   assign take_bits  = issue_data ? real_step : 7'd0;
   assign data_after = data_remaining - 14'(data_step);
   assign real_after = real_remaining - 14'(real_step);
@@ -245,6 +256,8 @@ module front_end
   assign stream_drain = (tb.error != ERROR_NONE);
   assign packer_start = slot_grant;
   assign packer_flush = (state == B_FLUSH) && !chunk_valid;
+  assign chunk_push   = issue_data | issue_crc;
+  assign chunk_valid  = (chunk_count != '0);
   assign window_flush = (state == B_WAIT) && packer_done && last_block;
 
   always_ff @(posedge clk) begin
@@ -259,7 +272,6 @@ module front_end
       fe_tb_dropped <= 1'b0;
       fe_error      <= '0;
       crc_ready     <= 1'b0;
-      chunk_valid   <= 1'b0;
       tb_good       <= 1'b0;
       tb_popped     <= 1'b0;
       tb_final_seen <= 1'b0;
@@ -275,8 +287,6 @@ module front_end
         tb_reported   <= 1'b1;
       end
 
-      if (chunk_accept)
-        chunk_valid <= 1'b0;
       if (verdict_good)
         tb_good <= 1'b1;
       if (polar_pop)
@@ -302,12 +312,6 @@ module front_end
 
       // Data chunk
       if (issue_data) begin
-        chunk_valid    <= 1'b1;
-        chunk          <= window_data & real_mask;
-        chunk_bits     <= data_step;
-        chunk_first    <= step_first;
-        chunk_last     <= step_last;
-        chunk_crc      <= current.cb_crc;
         step_first     <= 1'b0;
         data_remaining <= data_after;
         real_remaining <= real_after;
@@ -330,14 +334,8 @@ module front_end
 
       // CRC chunk
       if (issue_crc) begin
-        chunk_valid <= 1'b1;
-        chunk       <= {40'd0, cb_parity};
-        chunk_bits  <= 7'd24;
-        chunk_first <= 1'b0;
-        chunk_last  <= 1'b0;
-        chunk_crc   <= 1'b0;
-        crc_ready   <= 1'b0;
-        state       <= B_FLUSH;
+        crc_ready <= 1'b0;
+        state     <= B_FLUSH;
       end
 
       case (state)
@@ -390,7 +388,7 @@ module front_end
         end
 
         B_TB_END: begin
-          if (waiting == '0 && !job_release)
+          if (waiting == '0)
             state <= B_IDLE;
         end
 
@@ -413,12 +411,45 @@ module front_end
       endcase
 
       if (abandon) begin
-        chunk_valid <= 1'b0;
         crc_ready   <= 1'b0;
         tb_dropped  <= 1'b1;
         state       <= B_DRAIN;
       end
     end
+  end
+
+  // ==========================================================================
+  // Chunk FIFO
+  // ==========================================================================
+
+  always_comb begin
+    chunk_new = '0;
+    if (issue_crc) begin
+      chunk_new.data = {40'd0, cb_parity};
+      chunk_new.bits = 7'd24;
+    end else begin
+      chunk_new.data  = window_data & real_mask;
+      chunk_new.bits  = data_step;
+      chunk_new.first = step_first;
+      chunk_new.last  = step_last;
+      chunk_new.crc   = current.cb_crc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abandon)
+      chunk_count <= '0;
+    else
+      chunk_count <= chunk_count + 2'(chunk_push) - 2'(chunk_accept);
+  end
+
+  always_ff @(posedge clk) begin
+    if ((chunk_push && chunk_count == '0) ||
+        (chunk_accept && chunk_push && chunk_count == 2'd1) ||
+        (chunk_accept && chunk_count == 2'd2))
+      chunk_head <= (chunk_count == 2'd2) ? chunk_spare : chunk_new;
+    if (chunk_push && !chunk_accept && chunk_count == 2'd1)
+      chunk_spare <= chunk_new;
   end
 
   // ==========================================================================
@@ -429,7 +460,8 @@ module front_end
   // then lead the message and leave the CRC unchanged.
   logic [63:0] crc_data;
 
-  assign crc_data = chunk_first ? (chunk << (7'd64 - chunk_bits)) : chunk;
+  assign crc_data = chunk_head.first ? (chunk_head.data << (7'd64 - chunk_head.bits))
+                                     : chunk_head.data;
 
   fe_crc #(
     .WIDTH      (24),
@@ -437,9 +469,9 @@ module front_end
   ) u_crc24b (
     .clk        (clk),
     .rst        (rst),
-    .data_valid (chunk_accept & chunk_crc),
-    .data_first (chunk_first),
-    .data_last  (chunk_last),
+    .data_valid (chunk_accept & chunk_head.crc),
+    .data_first (chunk_head.first),
+    .data_last  (chunk_head.last),
     .data       (crc_data),
     .done       (cb_crc_done),
     .parity     (cb_parity)
@@ -459,8 +491,8 @@ module front_end
     .rows         (start_rows),
     .slot         (next_slot),
     .chunk_valid  (chunk_valid),
-    .chunk        (chunk),
-    .chunk_bits   (chunk_bits),
+    .chunk        (chunk_head.data),
+    .chunk_bits   (chunk_head.bits),
     .chunk_accept (chunk_accept),
     .flush        (packer_flush),
     .block_done   (packer_done),
@@ -515,7 +547,8 @@ module front_end
   // Jobs wait for the transport block's length check and its final
   // parameters, so a dropped transport block produces no output. One with
   // more blocks than slots would stall, so its oldest block is released
-  // once all eight slots hold its unreleased blocks.
+  // once all eight slots hold its unreleased blocks. The job record is
+  // formed from registers and is registered by the dispatch FIFO.
   logic       release_allowed;
   logic       release_first;
   logic [8:0] release_left;
@@ -526,8 +559,9 @@ module front_end
   assign release_allowed = tb_final_seen && !tb_dropped &&
                            ((tb_good && (current.family != FAMILY_POLAR || tb_popped)) ||
                             (waiting == 9'd8));
-  assign job_release     = (waiting != '0) && release_allowed && (!job_valid || job_ready) &&
-                           active && !abandon;
+  assign job_valid       = (waiting != '0) && release_allowed && active && !abandon;
+  assign job_release     = job_valid && job_ready;
+  assign job             = record;
 
   assign polar_pop_request = (current.family == FAMILY_POLAR) && !tb_popped &&
                              ((state == B_POP_WAIT) || (tb_good && !tb_dropped && active));
@@ -558,17 +592,12 @@ module front_end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      job_valid    <= 1'b0;
       release_slot <= '0;
       unreleased   <= '0;
       waiting      <= '0;
     end else begin
-      if (job_ready)
-        job_valid <= 1'b0;
-      if (job_release) begin
-        job_valid    <= 1'b1;
+      if (job_release)
         release_slot <= release_slot + 3'd1;
-      end
       if (tb_take)
         release_slot <= next_slot;
       unreleased <= unreleased + 9'(slot_grant) - 9'(job_release);
@@ -582,7 +611,6 @@ module front_end
 
   always_ff @(posedge clk) begin
     if (job_release) begin
-      job           <= record;
       release_first <= 1'b0;
       release_left  <= release_left - 9'd1;
       if (minus_release_left != '0)
