@@ -12,7 +12,8 @@ module turbo_cbuf_count (
   input  logic [14:0] k0,
   output logic        done,
   output logic [14:0] nv,
-  output logic [14:0] rank0
+  output logic [14:0] rank0,
+  output logic [14:0] start_position
 );
 
   // ==========================================================================
@@ -27,10 +28,11 @@ module turbo_cbuf_count (
     5'd3,  5'd19, 5'd11, 5'd27, 5'd7,  5'd23, 5'd15, 5'd31
   };
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     MODULO,
     SCAN,
+    DRAIN,
     FINISH
   } state_t;
 
@@ -41,10 +43,15 @@ module turbo_cbuf_count (
   logic [7:0]  rows;
   logic [14:0] columns_size;
   logic [4:0]  dummies;
+  logic [6:0]  null_reach;
 
-  assign rows         = 8'((k_reg + 14'd35) >> 5);
-  assign columns_size = {2'b0, rows, 5'b0};
-  assign dummies      = 5'(columns_size - 15'(k_reg) - 15'd4);
+  // Fixed for the job. They settle during the modulo steps.
+  always_ff @(posedge clk) begin
+    rows         <= 8'((k_reg + 14'd35) >> 5);
+    columns_size <= {2'b0, rows, 5'b0};
+    dummies      <= 5'(columns_size - 15'(k_reg) - 15'd4);
+    null_reach   <= 7'(dummies) + 7'(filler_reg);
+  end
 
   // ==========================================================================
   // Start position modulo Ncb
@@ -61,19 +68,21 @@ module turbo_cbuf_count (
   // Column scan
   // ==========================================================================
 
+  // Three stages: column geometry, null counts below each limit, and the
+  // running sums
   logic [4:0]  column;
   logic [14:0] column_start;
   logic [4:0]  column_p;
-  logic [6:0]  null_reach;
-  logic [1:0]  null_rows;
-  logic        parity_null;
-  logic [14:0] pair_start;
+  logic        geometry_valid;
+  logic [14:0] geometry_start;
+  logic [14:0] geometry_pair;
+  logic [1:0]  geometry_rows;
+  logic        geometry_parity;
+  logic        counts_valid;
+  logic [2:0]  counts_ncb;
+  logic [2:0]  counts_start;
 
-  assign column_p    = PERMUTATION[column];
-  assign null_reach  = 7'(dummies) + 7'(filler_reg);
-  assign null_rows   = (null_reach > 7'(column_p)) ? 2'((null_reach - 7'(column_p) + 7'd31) >> 5) : 2'd0;
-  assign parity_null = (5'(column_p + 5'd1) < dummies) && (column_p != 5'd31);
-  assign pair_start  = columns_size + {column_start[13:0], 1'b0};
+  assign column_p = PERMUTATION[column];
 
   // Null positions of this column below a limit: systematic rows, the
   // matching first-parity rows, and the second-parity dummy.
@@ -127,6 +136,10 @@ module turbo_cbuf_count (
         end
         SCAN: begin
           if (column == 5'd31)
+            state <= DRAIN;
+        end
+        DRAIN: begin
+          if (!geometry_valid && !counts_valid)
             state <= FINISH;
         end
         FINISH: begin
@@ -159,20 +172,40 @@ module turbo_cbuf_count (
       remainder   <= (trial >= {1'b0, ncb_reg}) ? 15'(trial - {1'b0, ncb_reg}) : trial[14:0];
       modulo_step <= modulo_step - 4'd1;
     end else if (state == SCAN) begin
-      nulls_ncb    <= nulls_ncb + 15'(nulls_below(ncb_reg, column_start, pair_start,
-                                                  null_rows, parity_null));
-      nulls_start  <= nulls_start + 15'(nulls_below(remainder, column_start, pair_start,
-                                                    null_rows, parity_null));
       column       <= column + 5'd1;
       column_start <= column_start + 15'(rows);
     end
+
+    // Column geometry
+    geometry_valid  <= (state == SCAN) && !start;
+    geometry_start  <= column_start;
+    geometry_pair   <= columns_size + {column_start[13:0], 1'b0};
+    geometry_rows   <= (null_reach > 7'(column_p)) ? 2'((null_reach - 7'(column_p) + 7'd31) >> 5)
+                                                    : 2'd0;
+    geometry_parity <= (5'(column_p + 5'd1) < dummies) && (column_p != 5'd31);
+
+    // Null counts
+    counts_valid <= geometry_valid && !start;
+    counts_ncb   <= nulls_below(ncb_reg, geometry_start, geometry_pair, geometry_rows,
+                                geometry_parity);
+    counts_start <= nulls_below(remainder, geometry_start, geometry_pair, geometry_rows,
+                                geometry_parity);
+
+    // Running sums
+    if (counts_valid && !start) begin
+      nulls_ncb   <= nulls_ncb + 15'(counts_ncb);
+      nulls_start <= nulls_start + 15'(counts_start);
+    end
   end
 
-  // The last parity position is the wrapped dummy of the second parity stream
-  logic [14:0] last_null;
-
-  assign last_null = (ncb_reg == 15'(3 * columns_size)) ? 15'd1 : 15'd0;
-  assign nv    = ncb_reg - nulls_ncb - last_null;
-  assign rank0 = remainder - nulls_start;
+  // Results, held in flops for the rest of the job. The last parity
+  // position is the wrapped dummy of the second parity stream.
+  always_ff @(posedge clk) begin
+    if (state == FINISH) begin
+      nv             <= ncb_reg - nulls_ncb - ((ncb_reg == 15'(3 * columns_size)) ? 15'd1 : 15'd0);
+      rank0          <= remainder - nulls_start;
+      start_position <= remainder;
+    end
+  end
 
 endmodule

@@ -40,7 +40,8 @@ module turbo_cbuf_runs
     .k0             (job.k0),
     .done           (count_done),
     .nv             (valid_bits),
-    .rank0          ()
+    .rank0          (),
+    .start_position ()
   );
 
   // ==========================================================================

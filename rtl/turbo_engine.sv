@@ -81,10 +81,15 @@ module turbo_engine
   // ==========================================================================
 
   logic [13:0] k;
+  logic [13:0] k_plus2;
+  logic [13:0] k_plus3;
+  logic [13:0] k_plus4;
+  logic [13:0] filler_plus1;
   logic [9:0]  window_length;
   logic [5:0]  filler;
   logic [14:0] ncb;
   logic [14:0] k0;
+  logic [15:0] e_bits;
   logic [2:0]  slot;
   logic [7:0]  rows;
   logic [14:0] columns_size;
@@ -96,10 +101,15 @@ module turbo_engine
       slot <= 3'd0;
     end else if (job_valid && job_ready) begin
       k             <= job.k;
+      k_plus2       <= job.k + 14'd2;
+      k_plus3       <= job.k + 14'd3;
+      k_plus4       <= job.k + 14'd4;
+      filler_plus1  <= 14'(job.filler) + 14'd1;
       window_length <= 10'(job.k >> 3);
       filler        <= job.filler;
       ncb           <= job.ncb;
       k0            <= job.k0;
+      e_bits        <= job.e;
       slot          <= job.slot;
     end
   end
@@ -119,7 +129,7 @@ module turbo_engine
                      : 3'(octal_sum);
 
   // ==========================================================================
-  // Constituent encoder helpers
+  // Constituent encoder functions
   // ==========================================================================
 
   // State bit 0 is the newest register, feedback 1 + D^2 + D^3 and parity
@@ -225,6 +235,8 @@ module turbo_engine
   logic        count_done;
   logic [14:0] valid_bits;
   logic [14:0] start_rank;
+  logic [14:0] start_position;
+  logic        window;
 
   turbo_cbuf_count u_count (
     .clk            (engine_clk),
@@ -236,8 +248,14 @@ module turbo_engine
     .k0             (k0),
     .done           (count_done),
     .nv             (valid_bits),
-    .rank0          (start_rank)
+    .rank0          (start_rank),
+    .start_position (start_position)
   );
+
+  // When E bits from k0 stay clear of the wrap at Ncb, only they are written
+  always_ff @(posedge engine_clk) begin
+    window <= (17'(start_rank) + 17'(e_bits) <= 17'(valid_bits));
+  end
 
   // ==========================================================================
   // Ping-pong buffers
@@ -423,7 +441,7 @@ module turbo_engine
   assign load_high = rd_data[31:0] << (9'd384 - load_tag_bit[1]);
 
   always_ff @(posedge engine_clk) begin
-    if (load_tag_valid[1] && phase == LOAD) begin
+    if (load_tag_valid[1] && rd_valid && phase == LOAD) begin
       if (load_tag_part[1])
         segment[load_tag_buffer[1]][load_tag_window[1]] <=
           segment[load_tag_buffer[1]][load_tag_window[1]] | load_high;
@@ -450,7 +468,7 @@ module turbo_engine
         if (load_advance)
           load_issued_all[load_buffer] <= 1'b1;
       end
-      if (load_tag_valid[1])
+      if (load_tag_valid[1] && rd_valid)
         load_returned[load_tag_buffer[1]] <= load_returned[load_tag_buffer[1]] + 5'd1;
       for (int i = 0; i < 2; i++) begin
         if (load_issued_all[i] && !load_full[i] && load_returned[i] == load_issued[i])
@@ -641,7 +659,7 @@ module turbo_engine
   assign second_end = chain_state;
 
   // ==========================================================================
-  // Shared row buffer
+  // Row buffer
   // ==========================================================================
 
   // Holds the slot row of the serial encoder during the pass and assembles
@@ -691,7 +709,7 @@ module turbo_engine
 
   assign first_request  = (phase == ENCODE)
                           && (first_phase == FIRST_READ || first_phase == FIRST_WRITE);
-  assign first_returned = first_tag[1];
+  assign first_returned = first_tag[1] && rd_valid;
 
   always_ff @(posedge engine_clk) begin
     first_tag <= {first_tag[0], (phase == ENCODE) && first_phase == FIRST_READ && req_ready};
@@ -931,6 +949,8 @@ module turbo_engine
   // row m of c and gives twelve bits, a parity item reads rows 16+m and m and
   // gives twelve interlaced pairs. Items past the stored rows carry only tail
   // bits and read nothing.
+  logic        packer_start;
+  logic        pack_satisfied;
   logic        gather_parity;
   logic [4:0]  gather_column;
   logic [4:0]  gather_row;
@@ -979,12 +999,13 @@ module turbo_engine
   logic        gather_last_item;
   logic        gather_row_last;
 
-  assign gather_row_last  = (gather_base + 14'd384 > k + 14'd4);
+  assign gather_row_last  = (gather_base + 14'd384 > k_plus4);
   assign gather_last_item = gather_parity && gather_column == 5'd31 && gather_row_last;
 
-  // The systematic gather runs beside the window pass. An item holding a tail
-  // bit waits for the end state it depends on, and the serial encoder keeps
-  // priority on the port.
+  // The systematic gather runs beside the window pass, and the serial encoder
+  // keeps priority on the port. An item holding a tail bit waits for the end
+  // state it depends on, except that with a window the two tail bits of the
+  // second encoder go to the packer as holes and are patched after the pass.
   logic        systematic_started;
   logic        systematic_done;
   logic        gather_active;
@@ -995,9 +1016,38 @@ module turbo_engine
   assign gather_active   = (systematic_started && !systematic_done) || (phase == PARITY);
   assign gather_hold     = first_request
                            || (!gather_parity && gather_row_last && gather_column_p >= 5'd28
-                               && (gather_column_p[1] ? !pass_done : first_phase != FIRST_DONE));
-  assign gather_issue    = gather_active && !gather_issue_done && !gather_hold
-                           && gather_credit < 5'(GATHER_DEPTH);
+                               && (gather_column_p[1] ? !pass_done && !window
+                                                      : first_phase != FIRST_DONE));
+
+  // Columns wholly before k0 are passed over when only E bits are written,
+  // and issue stops once the packer has them all
+  logic        gather_stop;
+  logic        gather_pass_over;
+  logic [14:0] gather_column_end;
+
+  assign gather_stop       = pack_satisfied && !packer_start;
+  assign gather_column_end = gather_parity ? columns_size + {gather_column_start[13:0], 1'b0}
+                                             + {6'b0, rows, 1'b0}
+                                           : gather_column_start + 15'(rows);
+  assign gather_pass_over  = window && gather_row == 5'd0 && !gather_second
+                             && gather_column_end <= start_position;
+
+  // Columns at or past Ncb hold nothing. The systematic gather ends there, and
+  // the parity gather jumps to the final item, which carries the end marker.
+  logic        gather_beyond;
+  logic [14:0] gather_column_first;
+  logic [4:0]  gather_final_row;
+
+  assign gather_column_first = gather_parity ? columns_size + {gather_column_start[13:0], 1'b0}
+                                             : gather_column_start;
+  // Row of index K+4 as ((x >> 7) * 43) >> 7, which equals x / 384 below 6400
+  assign gather_final_row    = 5'(((k_plus4 >> 7) * 14'd43) >> 7);
+  assign gather_beyond       = gather_row == 5'd0 && !gather_second && gather_column != 5'd31
+                               && gather_column_first >= ncb;
+
+  assign gather_issue = gather_active && !gather_issue_done && !gather_hold && !gather_stop
+                        && !gather_pass_over && !gather_beyond
+                        && gather_credit < 5'(GATHER_DEPTH);
 
   assign item_new = '{
     parity:       gather_parity,
@@ -1024,6 +1074,21 @@ module turbo_engine
       gather_second       <= 1'b0;
       gather_issue_done   <= 1'b0;
       gather_parity       <= (phase == MOVE) || (phase == PARITY);
+    end else if (gather_stop) begin
+      gather_issue_done <= 1'b1;
+    end else if (gather_beyond && !gather_issue_done) begin
+      if (gather_parity) begin
+        gather_column       <= 5'd31;
+        gather_row          <= gather_final_row;
+        gather_column_start <= 15'(31 * 32'(rows));
+      end else begin
+        gather_issue_done <= 1'b1;
+      end
+    end else if (gather_pass_over && !gather_issue_done) begin
+      gather_column       <= gather_column + 5'd1;
+      gather_column_start <= gather_column_start + 15'(rows);
+      if (gather_column == 5'd31)
+        gather_issue_done <= 1'b1;
     end else if (gather_issue) begin
       if (gather_reads && gather_parity && !gather_second && req_ready)
         gather_second <= 1'b1;
@@ -1091,11 +1156,11 @@ module turbo_engine
       begin
         logic [3:0] popped;
         popped = (item_pop && item_now.reads) ? (item_now.parity ? 4'd2 : 4'd1) : 4'd0;
-        if (gather_tag_valid[1]) begin
+        if (gather_tag_valid[1] && rd_valid) begin
           return_queue[return_tail] <= gather_lanes;
           return_tail               <= return_tail + 3'd1;
         end
-        return_count <= return_count + 4'(gather_tag_valid[1]) - popped;
+        return_count <= return_count + 4'(gather_tag_valid[1] && rd_valid) - popped;
         return_head  <= return_head + 3'(popped);
       end
     end
@@ -1105,11 +1170,14 @@ module turbo_engine
   logic        select_valid;
   logic [23:0] select_bits;
   logic [23:0] select_mask;
+  logic [23:0] select_hole;
+  logic        select_hole_which;
   logic        select_last;
 
   always_ff @(posedge engine_clk) begin
-    select_valid <= item_ready && (phase != IDLE);
-    select_last  <= item_now.last;
+    select_valid      <= item_ready && (phase != IDLE);
+    select_last       <= item_now.last;
+    select_hole_which <= 1'b0;
     for (int i = 0; i < 12; i++) begin
       logic [13:0] index;
       logic [7:0]  row;
@@ -1118,20 +1186,28 @@ module turbo_engine
       row   = item_now.row_base + 8'(i) + 8'(item_now.skip);
       if (!item_now.parity) begin
         position               = item_now.column_start + 15'(row);
-        select_mask[2 * i]     <= (index >= 14'(filler)) && (index <= k + 14'd3) && (position < ncb);
+        select_mask[2 * i]     <= (index >= 14'(filler)) && (index <= k_plus3) && (position < ncb)
+                                  && (!window || position >= start_position);
         select_bits[2 * i]     <= (index < k) ? lanes_first[i] : tail_systematic[2'(index - k)];
+        select_hole[2 * i]     <= !pass_done && (index == k_plus2 || index == k_plus3);
         select_mask[2 * i + 1] <= 1'b0;
         select_bits[2 * i + 1] <= 1'b0;
+        select_hole[2 * i + 1] <= 1'b0;
+        if (index == k_plus3)
+          select_hole_which <= 1'b1;
       end else begin
         position               = columns_size + {item_now.column_start[13:0], 1'b0}
                                  + {6'b0, row, 1'b0};
-        select_mask[2 * i]     <= (index >= 14'(filler) + 14'd1) && (index <= k + 14'd4)
-                                  && (position < ncb);
+        select_mask[2 * i]     <= (index >= filler_plus1) && (index <= k_plus4)
+                                  && (position < ncb) && (!window || position >= start_position);
         select_bits[2 * i]     <= (index < k) ? lanes_first[i]
                                   : (index == k) ? first_last_parity
                                   : tail_first[2'(index - k - 14'd1)];
-        select_mask[2 * i + 1] <= (index <= k + 14'd3) && (position + 15'd1 < ncb);
+        select_mask[2 * i + 1] <= (index <= k_plus3) && (position + 15'd1 < ncb)
+                                  && (!window || position + 15'd1 >= start_position);
         select_bits[2 * i + 1] <= (index < k) ? lanes_second[i] : tail_second[2'(index - k)];
+        select_hole[2 * i]     <= 1'b0;
+        select_hole[2 * i + 1] <= 1'b0;
       end
     end
   end
@@ -1142,6 +1218,10 @@ module turbo_engine
   logic [23:0] packed_bits;
   logic [4:0]  packed_count;
   logic        packed_last;
+  logic        packed_hole;
+  logic [4:0]  packed_hole_index;
+  logic        packed_hole_which;
+  logic [4:0]  hole_place;
   logic [4:0]  place [24];
   logic [23:0] compact;
 
@@ -1153,24 +1233,31 @@ module turbo_engine
       for (int i = n; i < 24; i++)
         compact[n] = compact[n] | (select_mask[i] && select_bits[i] && place[i] == 5'(n));
     end
+    hole_place = 5'd0;
+    for (int i = 0; i < 24; i++) begin
+      if (select_hole[i])
+        hole_place = place[i];
+    end
   end
 
   always_ff @(posedge engine_clk) begin
     packed_valid <= select_valid;
     packed_bits  <= compact;
-    packed_count <= 5'($countones(select_mask));
-    packed_last  <= select_last;
+    packed_count      <= 5'($countones(select_mask));
+    packed_last       <= select_last;
+    packed_hole       <= |(select_hole & select_mask);
+    packed_hole_index <= hole_place;
+    packed_hole_which <= select_hole_which;
   end
 
   // Packer input queue
-  logic [29:0] pack_queue [GATHER_DEPTH];
+  logic [36:0] pack_queue [GATHER_DEPTH];
   logic [2:0]  pack_head;
   logic [2:0]  pack_tail;
   logic [3:0]  pack_count;
   logic        pack_valid;
   logic        pack_ready;
   logic        pack_finished;
-  logic        packer_start;
 
   assign pack_valid = (pack_count != 4'd0);
 
@@ -1181,7 +1268,8 @@ module turbo_engine
       pack_count <= 4'd0;
     end else begin
       if (packed_valid) begin
-        pack_queue[pack_tail] <= {packed_last, packed_count, packed_bits};
+        pack_queue[pack_tail] <= {packed_hole_which, packed_hole_index, packed_hole, packed_last,
+                                  packed_count, packed_bits};
         pack_tail             <= pack_tail + 3'd1;
       end
       if (pack_valid && pack_ready)
@@ -1193,22 +1281,30 @@ module turbo_engine
   assign gather_credit = 5'(item_count) + 5'(select_valid) + 5'(packed_valid) + 5'(pack_count);
 
   turbo_packer u_packer (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (packer_start),
-    .nv         (valid_bits),
-    .rank0      (start_rank),
-    .in_valid   (pack_valid),
-    .in_ready   (pack_ready),
-    .in_bits    (pack_queue[pack_head][23:0]),
-    .in_count   (pack_queue[pack_head][28:24]),
-    .finish     (pack_queue[pack_head][29]),
-    .finished   (pack_finished),
-    .word_valid (word_valid),
-    .word_ready (word_ready),
-    .word_addr  (word_addr),
-    .word_data  (word_data),
-    .word_last  (word_last)
+    .clk           (clk),
+    .rst           (rst),
+    .start         (packer_start),
+    .nv            (valid_bits),
+    .rank0         (start_rank),
+    .window        (window),
+    .limit         (e_bits),
+    .in_valid      (pack_valid),
+    .in_ready      (pack_ready),
+    .in_bits       (pack_queue[pack_head][23:0]),
+    .in_count      (pack_queue[pack_head][28:24]),
+    .in_hole       (pack_queue[pack_head][30]),
+    .in_hole_index (pack_queue[pack_head][35:31]),
+    .in_hole_which (pack_queue[pack_head][36]),
+    .finish        (pack_queue[pack_head][29]),
+    .finished      (pack_finished),
+    .satisfied     (pack_satisfied),
+    .patch_valid   (pass_done),
+    .patch_bits    (tail_systematic[3:2]),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .word_addr     (word_addr),
+    .word_data     (word_data),
+    .word_last     (word_last)
   );
 
   // ==========================================================================
@@ -1341,8 +1437,14 @@ module turbo_engine
           if (systematic_started && !systematic_done && gather_issue_done
               && item_count == 4'd0 && !select_valid && !packed_valid)
             systematic_done <= 1'b1;
-          if (pass_done && first_phase == FIRST_DONE && systematic_done)
-            phase <= MOVE;
+          if (pass_done && first_phase == FIRST_DONE && systematic_done) begin
+            if (gather_stop) begin
+              phase     <= DRAIN;
+              slot_free <= 1'b1;
+            end else begin
+              phase <= MOVE;
+            end
+          end
         end
         MOVE: begin
           if (move_done)

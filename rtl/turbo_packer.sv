@@ -2,10 +2,14 @@
 // turbo_packer.sv -- packs valid circular-buffer bits into 128-bit words
 // ============================================================================
 
-// Bits arrive in circular-buffer order from w = 0. Layout position 0 is the
-// first valid bit at or after k0, so the stream starts at position
-// nv - rank0 and wraps at nv. The word holding the start position is written
-// in two pieces, the first is held until the second arrives.
+// Bits arrive in circular-buffer order. Layout position 0 is the first valid
+// bit at or after k0. When the whole buffer is written the stream starts at
+// w = 0, so at position nv - rank0, and wraps at nv. The word holding the
+// start position is then written in two pieces, the first is held until the
+// second arrives. When E bits from k0 do not reach the wrap (window set), the
+// stream starts at k0 and ends after limit bits, and the words past E are
+// not written. A bit may also arrive as a hole, whose value is not known yet.
+// Its word is held until patch_valid brings the two late bits.
 
 module turbo_packer (
   input  logic         clk,
@@ -13,13 +17,21 @@ module turbo_packer (
   input  logic         start,
   input  logic [14:0]  nv,
   input  logic [14:0]  rank0,
+  input  logic         window,
+  input  logic [15:0]  limit,
 
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [23:0]  in_bits,
   input  logic [4:0]   in_count,
+  input  logic         in_hole,
+  input  logic [4:0]   in_hole_index,
+  input  logic         in_hole_which,
   input  logic         finish,
   output logic         finished,
+  output logic         satisfied,
+  input  logic         patch_valid,
+  input  logic [1:0]   patch_bits,
 
   output logic         word_valid,
   input  logic         word_ready,
@@ -32,13 +44,18 @@ module turbo_packer (
   // Layout geometry
   // ==========================================================================
 
+  // Fixed for the job, so taken into flops at start
   logic [7:0]  last_word;
   logic [7:0]  last_length;
   logic [7:0]  total_words;
 
-  assign last_word   = 8'((nv - 15'd1) >> 7);
-  assign last_length = 8'(nv - {last_word, 7'b0});
-  assign total_words = last_word + 8'd1;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_word   <= 8'((nv - 15'd1) >> 7);
+      last_length <= 8'(nv - {8'((nv - 15'd1) >> 7), 7'b0});
+      total_words <= window ? 8'((limit + 16'd127) >> 7) : 8'((nv - 15'd1) >> 7) + 8'd1;
+    end
+  end
 
   // ==========================================================================
   // Placement
@@ -52,6 +69,8 @@ module turbo_packer (
   logic         flushing;
   logic         flushed;
   logic         finish_seen;
+  logic [15:0]  to_limit;
+  logic         limit_end;
 
   logic [7:0]   word_index;
   logic [6:0]   offset;
@@ -64,27 +83,84 @@ module turbo_packer (
   logic [7:0]   size;
 
   logic         seam_valid;
+  logic [7:0]   seam_addr;
   logic [127:0] seam_data;
 
+  logic         pending_hole;
+  logic [4:0]   pending_hole_index;
+  logic         pending_hole_which;
+  logic         hole_now;
+  logic [1:0]   word_holes;
+  logic [6:0]   word_hole_bit [2];
+  logic [1:0]   flush_holes;
+  logic [6:0]   flush_hole_bit [2];
+
   logic [1:0]   queue_count;
+  logic         out_valid;
+  logic [7:0]   out_addr;
+  logic [127:0] out_data;
+  logic         out_move;
   logic         push;
-  logic [7:0]   push_addr;
-  logic [127:0] push_data;
   logic [7:0]   written;
 
   assign word_index = position[14:7];
   assign offset     = position[6:0];
-  assign to_wrap    = nv - position;
-  assign room       = (to_wrap < 15'(8'd128 - 8'(offset))) ? 8'(to_wrap) : 8'd128 - 8'(offset);
-  assign take       = (8'(pending_count) < room) ? pending_count : 5'(room);
-  assign placed     = word | ((128'(pending_bits) & ((128'(1) << take) - 128'(1))) << offset);
-  assign word_end   = (pending_count != 5'd0) && (8'(take) == room);
-  assign wrap       = word_end && (15'(take) == to_wrap);
-  assign size       = (word_index == last_word) ? last_length : 8'd128;
 
-  // Load the next input once the pending bits are placed
-  assign in_ready = (pending_count == 5'd0 || 5'(take) == pending_count) && !flushing
-                    && !finish_seen && queue_count < 2'd2;
+
+  // Bits placed this cycle, up to the word end, the wrap or the limit. The
+  // room left before the word end or the wrap is kept in a flop, so that the
+  // take does not wait for a subtraction.
+  always_comb begin
+    take = (8'(pending_count) < room) ? pending_count : 5'(room);
+    if (window && to_limit < 16'(take))
+      take = 5'(to_limit);
+  end
+
+  // The word end and the limit are found by comparisons side by side, not
+  // from the take, to keep them short
+  logic         pending_fills;
+  logic         limit_first;
+
+  assign pending_fills = (8'(pending_count) >= room);
+  assign limit_first   = window && (to_limit < 16'(room));
+  assign limit_end     = window && (pending_count != 5'd0) && (16'(pending_count) >= to_limit)
+                         && (to_limit <= 16'(room));
+  assign word_end      = (pending_count != 5'd0) && ((pending_fills && !limit_first) || limit_end);
+  assign wrap          = word_end && (15'(take) == to_wrap);
+
+  // Pending bits past the take are placed too. They can only land past the
+  // wrap or past E in the last word, which is never read, so no mask is
+  // needed on this path.
+  assign placed = word | (128'(pending_bits) << offset);
+  assign size = (word_index == last_word) ? last_length : 8'd128;
+
+  // Room at the start position
+  logic [14:0] first_position;
+  logic [14:0] first_wrap;
+  logic [7:0]  first_room;
+
+  assign first_position = (window || rank0 == 15'd0) ? 15'd0 : nv - rank0;
+  assign first_wrap     = (window || rank0 == 15'd0) ? nv : rank0;
+  assign first_room     = (first_wrap < 15'(8'd128 - 8'(first_position[6:0])))
+                          ? 8'(first_wrap) : 8'd128 - 8'(first_position[6:0]);
+
+  // A hole among the bits placed now marks its word
+  assign hole_now = pending_hole && (pending_hole_index < take);
+
+  always_comb begin
+    flush_holes    = word_holes;
+    flush_hole_bit = word_hole_bit;
+    if (hole_now) begin
+      flush_holes[pending_hole_which]    = 1'b1;
+      flush_hole_bit[pending_hole_which] = offset + 7'(pending_hole_index);
+    end
+  end
+
+  // Load the next input once the pending bits are placed. Past the limit
+  // every input is taken and dropped, so that the gather drains.
+  assign in_ready = satisfied
+                    || ((pending_count == 5'd0 || 5'(take) == pending_count) && !flushing
+                        && !finish_seen && !out_valid);
 
   // ==========================================================================
   // Word flush
@@ -94,27 +170,24 @@ module turbo_packer (
   logic [127:0] flush_data;
   logic [7:0]   flush_covered;
 
-  assign flush_now     = (word_end || (flushing && covered != 8'd0)) && queue_count < 2'd2;
+  assign flush_now     = (word_end || (flushing && covered != 8'd0)) && !out_valid;
   assign flush_data    = word_end ? placed : word;
-  assign flush_covered = word_end ? covered + 8'(take) : covered;
+  assign flush_covered = word_end ? covered + room : covered;
 
-  always_comb begin
-    push      = 1'b0;
-    push_addr = word_index;
-    push_data = flush_data;
-    if (flush_now) begin
-      if (flush_covered == size) begin
-        push = 1'b1;
-      end else if (seam_valid) begin
-        push      = 1'b1;
-        push_data = flush_data | seam_data;
-      end
-    end
-  end
+  // A word with a hole is held, a partial word without a seam partner
+  // becomes the seam
+  assign push = flush_now && (flush_holes == 2'b00)
+                && (window || flush_covered == size || seam_valid);
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      position      <= (rank0 == 15'd0) ? 15'd0 : nv - rank0;
+      pending_hole  <= 1'b0;
+      word_holes    <= 2'b00;
+      position      <= first_position;
+      to_wrap       <= first_wrap;
+      to_limit      <= limit;
+      room          <= first_room;
+      satisfied     <= 1'b0;
       word          <= 128'd0;
       covered       <= 8'd0;
       pending_bits  <= 24'd0;
@@ -126,19 +199,43 @@ module turbo_packer (
     end else begin
 
       // Placement or hold for a full queue
-      if (!word_end || flush_now) begin
+      if (satisfied) begin
+        pending_count <= 5'd0;
+      end else if (!word_end || flush_now) begin
+        to_limit <= to_limit - 16'(take);
+        to_wrap  <= wrap ? nv : to_wrap - 15'(take);
+        if (!word_end)
+          room <= room - 8'(take);
+        else if (wrap)
+          room <= (nv < 15'd128) ? 8'(nv) : 8'd128;
+        else
+          room <= (to_wrap - 15'(take) < 15'd128) ? 8'(to_wrap - 15'(take)) : 8'd128;
         if (word_end) begin
-          word     <= 128'd0;
-          covered  <= 8'd0;
-          position <= wrap ? 15'd0 : position + 15'(take);
+          word       <= 128'd0;
+          covered    <= 8'd0;
+          word_holes <= 2'b00;
+          position   <= wrap ? 15'd0 : position + 15'(take);
         end else begin
-          word     <= placed;
-          covered  <= covered + 8'(take);
-          position <= position + 15'(take);
+          word          <= placed;
+          covered       <= covered + 8'(take);
+          word_holes    <= flush_holes;
+          word_hole_bit <= flush_hole_bit;
+          position      <= position + 15'(take);
         end
-        if (in_valid && in_ready) begin
-          pending_bits  <= in_bits;
-          pending_count <= in_count;
+        if (pending_hole && !hole_now)
+          pending_hole_index <= pending_hole_index - take;
+        if (hole_now)
+          pending_hole <= 1'b0;
+        if (limit_end) begin
+          satisfied     <= 1'b1;
+          flushed       <= 1'b1;
+          pending_count <= 5'd0;
+        end else if (in_valid && in_ready) begin
+          pending_bits       <= in_bits;
+          pending_count      <= in_count;
+          pending_hole       <= in_hole;
+          pending_hole_index <= in_hole_index;
+          pending_hole_which <= in_hole_which;
         end else begin
           pending_bits  <= pending_bits >> take;
           pending_count <= pending_count - take;
@@ -146,13 +243,14 @@ module turbo_packer (
       end
 
       // Seam capture
-      if (flush_now && flush_covered != size && !seam_valid) begin
+      if (flush_now && !window && flush_covered != size && !seam_valid) begin
         seam_valid <= 1'b1;
+        seam_addr  <= word_index;
         seam_data  <= flush_data;
       end
 
       // End of stream
-      if (in_valid && in_ready && finish)
+      if (in_valid && in_ready && finish && !satisfied)
         finish_seen <= 1'b1;
       if (finish_seen && pending_count == 5'd0 && !flushing)
         flushing <= 1'b1;
@@ -160,16 +258,91 @@ module turbo_packer (
         flushing <= 1'b0;
         flushed  <= 1'b1;
         if (flush_now) begin
-          word    <= 128'd0;
-          covered <= 8'd0;
+          word       <= 128'd0;
+          covered    <= 8'd0;
+          word_holes <= 2'b00;
         end
       end
     end
   end
 
   // ==========================================================================
+  // Held words
+  // ==========================================================================
+
+  // At most two holes, so at most two held words
+  logic         held_valid [2];
+  logic [7:0]   held_addr  [2];
+  logic [127:0] held_data  [2];
+  logic [1:0]   held_holes [2];
+  logic [6:0]   held_bit   [2][2];
+  logic         hold_now;
+  logic         hold_slot;
+  logic         release_now;
+  logic         release_slot;
+  logic [127:0] release_data;
+
+  assign hold_now     = flush_now && flush_holes != 2'b00;
+  assign hold_slot    = held_valid[0];
+  assign release_slot = !held_valid[0];
+  assign release_now  = patch_valid && (held_valid[0] || held_valid[1]) && !flush_now
+                        && !out_valid;
+
+  always_comb begin
+    release_data = held_data[release_slot];
+    for (int i = 0; i < 2; i++) begin
+      if (held_holes[release_slot][i])
+        release_data[held_bit[release_slot][i]] = patch_bits[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      held_valid[0] <= 1'b0;
+      held_valid[1] <= 1'b0;
+    end else begin
+      if (hold_now) begin
+        held_valid[hold_slot] <= 1'b1;
+        held_addr[hold_slot]  <= word_index;
+        held_data[hold_slot]  <= flush_data;
+        held_holes[hold_slot] <= flush_holes;
+        held_bit[hold_slot]   <= flush_hole_bit;
+      end
+      if (release_now)
+        held_valid[release_slot] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Word queue
   // ==========================================================================
+
+  // A flushed or released word waits one cycle in a register before the
+  // queue, which keeps the placement logic off the queue inputs.
+  assign out_move = out_valid && (queue_count != 2'd2 || (word_valid && word_ready));
+
+  // The data loads whenever the register is free, selected by the flush
+  // alone, and the valid flag decides whether it counts. This keeps the
+  // push decision off the 136 data enables.
+  logic seam_hit;
+
+  assign seam_hit = seam_valid && (word_index == seam_addr);
+
+  always_ff @(posedge clk) begin
+    if (!out_valid) begin
+      out_addr <= flush_now ? word_index : held_addr[release_slot];
+      out_data <= flush_now ? (flush_data | (seam_hit ? seam_data : 128'd0)) : release_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      out_valid <= 1'b0;
+    else if (push || release_now)
+      out_valid <= 1'b1;
+    else if (out_move)
+      out_valid <= 1'b0;
+  end
 
   logic [7:0]   queue_addr [2];
   logic [127:0] queue_data [2];
@@ -179,7 +352,7 @@ module turbo_packer (
       queue_count <= 2'd0;
       written     <= 8'd0;
     end else begin
-      case ({push, word_valid && word_ready})
+      case ({out_move, word_valid && word_ready})
         2'b10: queue_count <= queue_count + 2'd1;
         2'b01: queue_count <= queue_count - 2'd1;
         default: queue_count <= queue_count;
@@ -194,13 +367,13 @@ module turbo_packer (
       queue_addr[0] <= queue_addr[1];
       queue_data[0] <= queue_data[1];
     end
-    if (push) begin
+    if (out_move) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && word_valid && word_ready)) begin
-        queue_addr[0] <= push_addr;
-        queue_data[0] <= push_data;
+        queue_addr[0] <= out_addr;
+        queue_data[0] <= out_data;
       end else begin
-        queue_addr[1] <= push_addr;
-        queue_data[1] <= push_data;
+        queue_addr[1] <= out_addr;
+        queue_data[1] <= out_data;
       end
     end
   end
@@ -209,6 +382,7 @@ module turbo_packer (
   assign word_addr  = queue_addr[0];
   assign word_data  = queue_data[0];
   assign word_last  = word_valid && (written == total_words - 8'd1);
-  assign finished   = flushed && queue_count == 2'd0;
+  assign finished   = flushed && queue_count == 2'd0 && !out_valid && !held_valid[0]
+                      && !held_valid[1];
 
 endmodule

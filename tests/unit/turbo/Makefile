@@ -1,0 +1,79 @@
+# ============================================================================
+# Makefile -- unit test of the turbo engine and its run list
+# ============================================================================
+
+MAKEFLAGS += --no-print-directory
+
+ROOT      := $(abspath ../../..)
+BUILD     := $(ROOT)/build/turbo
+VERILATOR ?= verilator
+JOBS      ?= 2
+VFLAGS    := --binary --timing -j $(JOBS) --timescale 1ns/1ps -Wno-fatal \
+             -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND \
+             -Wno-WIDTHTRUNC -I$(ROOT)/rtl -I$(ROOT)/rtl/models
+
+RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
+             $(ROOT)/rtl/models/fakeram7_256x32.sv $(ROOT)/rtl/clock_gate.sv \
+             $(ROOT)/rtl/sram_pingpong.sv $(ROOT)/rtl/turbo_qpp_rom.sv \
+             $(ROOT)/rtl/turbo_rsc_block.sv $(ROOT)/rtl/turbo_cbuf_count.sv \
+             $(ROOT)/rtl/turbo_packer.sv $(ROOT)/rtl/turbo_cbuf_runs.sv \
+             $(ROOT)/rtl/turbo_engine.sv
+
+# ============================================================================
+# Runs: plusargs of each run
+# ============================================================================
+
+# Each run has its own vector set, so the random cases differ. The sweep
+# run has one case for every block size. CORRUPT=1 inverts one expected bit
+# in every run to show that the check fails.
+CORRUPT     ?= 0
+RUNS        := flow stall reset sweep
+flow_SEED   := 7
+flow_ARGS   := +stall=0 +seed=1
+stall_SEED  := 11
+stall_ARGS  := +stall=40 +seed=5
+reset_SEED  := 7
+reset_ARGS  := +stall=20 +seed=3 +reset_case=20 +reset_delay=900
+sweep_SEED  := 13
+sweep_GEN   := --sweep
+sweep_ARGS  := +stall=25 +seed=8
+
+.PHONY: all lint clean $(RUNS)
+
+# A run that ends without its summary line counts as one more failure
+all: $(RUNS)
+	@pass=0; fail=0; \
+	 for run in $(RUNS); do \
+	   log=$(BUILD)/$$run.log; \
+	   pass=$$((pass + $$(grep -cE "^case [0-9]+ K.*: PASS" $$log))); \
+	   fail=$$((fail + $$(grep -cE "^case [0-9]+ K.*: FAIL" $$log))); \
+	   grep -q "passed," $$log || fail=$$((fail + 1)); \
+	 done; \
+	 echo "$$pass passed, $$fail failed"; \
+	 test $$fail -eq 0
+
+$(BUILD)/vectors_%/count.hex: gen_turbo_vectors.py
+	@mkdir -p $(BUILD)
+	cd $(ROOT) && python3 tests/unit/turbo/gen_turbo_vectors.py --seed $($*_SEED) $($*_GEN) \
+	  --out $(BUILD)/vectors_$*
+
+$(BUILD)/obj/Vtb_turbo: $(RTL) tb_turbo.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_turbo -Mdir $(BUILD)/obj $(RTL) tb_turbo.sv \
+	  > $(BUILD)/verilator.log 2>&1 || (cat $(BUILD)/verilator.log; exit 1)
+
+$(RUNS): %: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_%/count.hex
+	$(BUILD)/obj/Vtb_turbo +vectors=$(BUILD)/vectors_$* $($*_ARGS) +corrupt=$(CORRUPT) \
+	  > $(BUILD)/$*.log 2>&1 || true
+	@grep "passed," $(BUILD)/$*.log || echo "$*: no result"
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY -I$(ROOT)/rtl -I$(ROOT)/rtl/models --top-module turbo_engine \
+	  $(RTL)
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY --top-module turbo_cbuf_runs $(ROOT)/rtl/enc_pkg.sv \
+	  $(ROOT)/rtl/turbo_cbuf_count.sv $(ROOT)/rtl/turbo_cbuf_runs.sv
+
+clean:
+	rm -rf $(BUILD)
