@@ -32,9 +32,10 @@ module ldpc_engine
   output logic         busy
 );
 
-  // One entry more than the row units, so that a group can reserve its
-  // entries while the previous group still drains
-  localparam int FIFO_DEPTH = ROW_UNITS + 1;
+  // Two entries more than the row units let a group reserve its entries
+  // while the last group still drains, because the rate matcher takes a
+  // column one 128-bit slice a cycle.
+  localparam int FIFO_DEPTH = ROW_UNITS + 2;
 
   // ==========================================================================
   // Job registers
@@ -52,18 +53,14 @@ module ldpc_engine
     logic [2:0]  ils;
     logic [8:0]  zc;
     logic [4:0]  kb;
-    logic [14:0] ncb;
     logic [2:0]  lift_shift;
     logic [3:0]  lift_factor;
     logic [6:0]  kg;
-    logic [6:0]  final_column;
   } job_fields_t;
 
-  // The next job is taken once the current one has reserved its last column,
-  // so that its schedule fills while the current job drains. It becomes the
-  // active job as soon as the current one has no buffer access or solve left.
-  // Operations in flight carry their own Zc, so the two jobs may overlap in
-  // the pipeline.
+  // The next job is taken once the current one has reserved its last column
+  // and becomes active when the current one has no buffer access left.
+  // Operations carry their own Zc because the two jobs overlap in the pipeline.
   job_state_t   job_state;
   job_fields_t  next_job;
   job_fields_t  active_job;
@@ -87,6 +84,7 @@ module ldpc_engine
     return count;
   endfunction
 
+  // Lifting factors of the offered job
   logic [2:0] job_lift_shift;
   logic [3:0] job_lift_factor;
   logic [6:0] job_final_column;
@@ -101,23 +99,21 @@ module ldpc_engine
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
-      next_job.slot         <= job.slot;
-      next_job.bg           <= job.bg;
-      next_job.ils          <= job.ils;
-      next_job.zc           <= job.zc;
-      next_job.kb           <= job.kb;
-      next_job.ncb          <= job.ncb;
-      next_job.lift_shift   <= job_lift_shift;
-      next_job.lift_factor  <= job_lift_factor;
-      next_job.kg           <= job.bg ? 7'd10 : 7'd22;
-      next_job.final_column <= job_final_column;
+      next_job.slot        <= job.slot;
+      next_job.bg          <= job.bg;
+      next_job.ils         <= job.ils;
+      next_job.zc          <= job.zc;
+      next_job.kb          <= job.kb;
+      next_job.lift_shift  <= job_lift_shift;
+      next_job.lift_factor <= job_lift_factor;
+      next_job.kg          <= job.bg ? 7'd10 : 7'd22;
     end
     if (activate) begin
       active_job <= next_job;
     end
   end
 
-  // Thermometer of Zc, decoded in two parts to share the compares
+  // Thermometer of Zc
   function automatic logic [383:0] thermometer(input logic [8:0] value);
     logic [383:0] mask;
     for (int bit_index = 0; bit_index < 384; bit_index++) begin
@@ -155,7 +151,6 @@ module ldpc_engine
   logic [4:0]             sched_column;
   logic [ROW_UNITS-1:0]   sched_entry;
   logic [ROW_UNITS*9-1:0] sched_right_shift;
-  logic [ROW_UNITS*9-1:0] sched_left_shift;
   logic                   sched_start;
   logic                   sched_extension;
   logic                   sched_unload;
@@ -176,27 +171,25 @@ module ldpc_engine
   ldpc_schedule #(
     .ROW_UNITS (ROW_UNITS)
   ) u_schedule (
-    .clk             (clk),
-    .rst             (rst),
-    .start           (job_begin),
-    .abort           (stop_now),
-    .bg              (next_job.bg),
-    .ils             (next_job.ils),
-    .lift_shift      (next_job.lift_shift),
-    .lift_factor     (next_job.lift_factor),
-    .zc              (next_job.zc),
-    .kb              (next_job.kb),
-    .take            (sched_take),
-    .op_valid        (sched_valid),
-    .op_column       (sched_column),
-    .op_entry        (sched_entry),
-    .op_right_shift  (sched_right_shift),
-    .op_left_shift   (sched_left_shift),
-    .op_start        (sched_start),
-    .op_extension    (sched_extension),
-    .op_unload       (sched_unload),
-    .op_unload_core  (sched_unload_core),
-    .op_unload_base  (sched_unload_base),
+    .clk              (clk),
+    .rst              (rst),
+    .start            (job_begin),
+    .abort            (stop_now),
+    .bg               (next_job.bg),
+    .ils              (next_job.ils),
+    .lift_shift       (next_job.lift_shift),
+    .lift_factor      (next_job.lift_factor),
+    .kb               (next_job.kb),
+    .take             (sched_take),
+    .op_valid         (sched_valid),
+    .op_column        (sched_column),
+    .op_entry         (sched_entry),
+    .op_right_shift   (sched_right_shift),
+    .op_start         (sched_start),
+    .op_extension     (sched_extension),
+    .op_unload        (sched_unload),
+    .op_unload_core   (sched_unload_core),
+    .op_unload_base   (sched_unload_base),
     .op_unload_count  (sched_unload_count),
     .op_unload_column (sched_unload_column),
     .op_zero          (sched_zero),
@@ -233,20 +226,20 @@ module ldpc_engine
     logic [1:0]             push_count;
     logic                   push_last;
     logic [ROW_UNITS-1:0]   entry;
-    logic [ROW_UNITS*9-1:0] right_shift;
-    logic [ROW_UNITS*9-1:0] left_shift;
     logic [8:0]             zc;
   } op_t;
 
   // Zero columns take no buffer cycle but keep their place in the queue
   typedef struct packed {
-    logic       zero;
-    logic       write;
-    logic [7:0] row;
-    op_t        op;
+    logic                   zero;
+    logic                   write;
+    logic [7:0]             row;
+    op_t                    op;
+    logic [ROW_UNITS*9-1:0] right_shift;
   } request_t;
 
-  request_t   queue [2];
+  request_t   queue_head;
+  request_t   queue_tail;
   logic [1:0] queue_count;
   logic       queue_room;
   logic       queue_pop;
@@ -260,13 +253,21 @@ module ldpc_engine
   op_t op_a;
   op_t op_x;
 
+  // Rotation amounts of the operations in d1 to a
+  logic [ROW_UNITS*9-1:0] right_d1;
+  logic [ROW_UNITS*9-1:0] right_d2;
+  logic [ROW_UNITS*9-1:0] right_b;
+  logic [ROW_UNITS*9-1:0] right_a;
+  logic [ROW_UNITS*9-1:0] left_d2;
+  logic [ROW_UNITS*9-1:0] left_b;
+  logic [ROW_UNITS*9-1:0] left_a;
+
   // ==========================================================================
   // Output order bookkeeping
   // ==========================================================================
 
-  // cursor is the next circular-buffer column to be given a FIFO entry.
-  // Entries are reserved when a request is queued, so credits count the
-  // FIFO entries that are neither filled nor promised.
+  // cursor is the next column to get a FIFO entry. Entries are reserved when
+  // a request is queued, so credits count entries neither filled nor promised.
   logic [6:0] cursor;
   logic [2:0] credits;
   logic [2:0] write_queued;
@@ -283,7 +284,7 @@ module ldpc_engine
 
   assign run = (job_state == JOB_RUN) && !stopped && limit_ready;
 
-  assign capture_in_flight = (queue_count != 2'd0 && queue[0].op.capture) || (queue_count == 2'd2 && queue[1].op.capture) ||
+  assign capture_in_flight = (queue_count != 2'd0 && queue_head.op.capture) || (queue_count == 2'd2 && queue_tail.op.capture) ||
                              (op_d1.valid && op_d1.capture) || (op_d2.valid && op_d2.capture) || (op_b.valid && op_b.capture);
 
   // ==========================================================================
@@ -309,7 +310,7 @@ module ldpc_engine
   // Core parity write-back
   assign write_wanted = solved && (write_queued != 3'd4);
 
-  // Reread of a systematic column that the core rows passed before it was due
+  // Reread of a skipped systematic column
   assign reread_wanted = run && (cursor < active_job.kg) && (credits != 3'd0) &&
                          sched_valid && sched_extension && !sched_capture;
   assign reread_zero   = (cursor >= 7'(active_job.kb));
@@ -328,7 +329,7 @@ module ldpc_engine
     end
   end
 
-  // A step that reads the next systematic column waits for a FIFO entry
+  // Systematic capture and step readiness
   assign sched_capture = sched_systematic && (7'(sched_column) == cursor);
   assign sched_ready   = sched_valid && run && sched_parity_ready &&
                          (!sched_capture || (credits != 3'd0)) &&
@@ -355,8 +356,7 @@ module ldpc_engine
     end
   end
 
-  // Core parity columns enter the FIFO straight from the solve registers,
-  // once the write-back has turned the register ring back to p0
+  // Core parity into the FIFO after the write-back
   assign parity_push = run && solved && (write_done == 3'd4) && (cursor >= active_job.kg) && (cursor < active_job.kg + 7'd4) &&
                        (credits != 3'd0) && !capture_in_flight;
 
@@ -374,6 +374,7 @@ module ldpc_engine
 
   assign stop_now = (reserve_count != 2'd0) && reserve_last;
 
+  // Request assembly
   always_comb begin
     new_request = '0;
     if (push_write) begin
@@ -399,12 +400,12 @@ module ldpc_engine
       new_request.op.push_count   = sched_row_push ? row_push_count : 2'd0;
       new_request.op.push_last    = row_push_last;
       new_request.op.entry        = sched_entry;
-      new_request.op.right_shift  = sched_right_shift;
-      new_request.op.left_shift   = sched_left_shift;
       new_request.op.zc           = active_job.zc;
+      new_request.right_shift     = sched_right_shift;
     end
   end
 
+  // Order and write-back counters
   always_ff @(posedge clk) begin
     if (rst) begin
       cursor       <= '0;
@@ -427,7 +428,7 @@ module ldpc_engine
         if (push_write) begin
           write_queued <= write_queued + 3'd1;
         end
-        if (queue_pop && queue[0].write) begin
+        if (queue_pop && queue_head.write) begin
           write_done <= write_done + 3'd1;
         end
       end
@@ -438,7 +439,7 @@ module ldpc_engine
   // Buffer port
   // ==========================================================================
 
-  assign queue_pop  = (queue_count != 2'd0) && (queue[0].zero || req_ready);
+  assign queue_pop  = (queue_count != 2'd0) && (queue_head.zero || req_ready);
   assign queue_left = queue_count - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -451,23 +452,26 @@ module ldpc_engine
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      queue[0] <= queue[1];
+      queue_head <= queue_tail;
     end
-    if (queue_push) begin
-      queue[queue_left[0]] <= new_request;
+    if (queue_push && queue_left[0]) begin
+      queue_tail <= new_request;
+    end else if (queue_push) begin
+      queue_head <= new_request;
     end
   end
 
-  assign req_valid = (queue_count != 2'd0) && !queue[0].zero;
-  assign req_write = queue[0].write;
-  assign req_row   = queue[0].row;
+  assign req_valid = (queue_count != 2'd0) && !queue_head.zero;
+  assign req_write = (queue_count != 2'd0) && queue_head.write;
+  assign req_row   = queue_head.row;
 
   // ==========================================================================
   // Operation pipeline
   // ==========================================================================
 
   // d1 and d2 cover the buffer read latency, b holds the broadcast column,
-  // a the coarse rotation and x the fine rotation ahead of the row registers
+  // a the coarse rotation and x the fine rotation ahead of the row registers.
+  // The left shift Zc - s of the two-sided rotator is formed on the way.
   always_ff @(posedge clk) begin
     if (rst) begin
       op_d1.valid <= 1'b0;
@@ -476,11 +480,26 @@ module ldpc_engine
       op_a.valid  <= 1'b0;
       op_x.valid  <= 1'b0;
     end else begin
-      op_d1 <= (queue_pop && !queue[0].write) ? queue[0].op : '0;
+      op_d1 <= (queue_pop && !queue_head.write) ? queue_head.op : '0;
       op_d2 <= op_d1;
       op_b  <= op_d2;
       op_a  <= op_b;
       op_x  <= op_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    right_d1 <= queue_head.right_shift;
+    right_d2 <= right_d1;
+    right_b  <= right_d2;
+    right_a  <= right_b;
+    left_b   <= left_d2;
+    left_a   <= left_b;
+  end
+
+  for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_left_shift
+    always_ff @(posedge clk) begin
+      left_d2[unit*9 +: 9] <= op_d1.zc - right_d1[unit*9 +: 9];
     end
   end
 
@@ -508,10 +527,10 @@ module ldpc_engine
       .scan_en     (scan_en),
       .active      (units_active),
       .column      (broadcast),
-      .right_high  (op_b.right_shift[unit*9+4 +: 5]),
-      .left_high   (op_b.left_shift[unit*9+4 +: 5]),
-      .right_low   (op_a.right_shift[unit*9 +: 4]),
-      .left_low    (op_a.left_shift[unit*9 +: 4]),
+      .right_high  (right_b[unit*9+4 +: 5]),
+      .left_high   (left_b[unit*9+4 +: 5]),
+      .right_low   (right_a[unit*9 +: 4]),
+      .left_low    (left_a[unit*9 +: 4]),
       .zc_mask     (rotate_mask),
       .restart     (op_x.valid && op_x.start),
       .accumulate  (op_x.valid && op_x.entry[unit]),
@@ -540,7 +559,7 @@ module ldpc_engine
     .unload_base  (op_x.unload_base),
     .unload_count (op_x.unload_count),
     .row_sum      (row_sum),
-    .advance      ((queue_pop && queue[0].write) || parity_push),
+    .advance      ((queue_pop && queue_head.write) || parity_push),
     .busy         (solve_busy),
     .solved       (solved),
     .head         (parity_head)
@@ -595,7 +614,7 @@ module ldpc_engine
                           (op_b.valid && op_b.unload_core) || (op_a.valid && op_a.unload_core) ||
                           (op_x.valid && op_x.unload_core);
 
-  // The slot is free once every read of the job has been taken by the buffer
+  // Slot release
   assign release_slot = (job_state == JOB_DRAIN) && (queue_count == 2'd0) && !core_in_flight &&
                         !solve_busy && !write_wanted;
 
@@ -624,7 +643,9 @@ module ldpc_engine
   end
 
   always_ff @(posedge clk) begin
-    if (release_slot) begin
+    if (rst) begin
+      slot_index <= '0;
+    end else if (release_slot) begin
       slot_index <= active_job.slot;
     end
   end

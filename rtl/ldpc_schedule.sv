@@ -13,14 +13,12 @@ module ldpc_schedule #(
   input  logic [2:0]               ils,
   input  logic [2:0]               lift_shift,
   input  logic [3:0]               lift_factor,
-  input  logic [8:0]               zc,
   input  logic [4:0]               kb,
   input  logic                     take,
   output logic                     op_valid,
   output logic [4:0]               op_column,
   output logic [ROW_UNITS-1:0]     op_entry,
   output logic [ROW_UNITS*9-1:0]   op_right_shift,
-  output logic [ROW_UNITS*9-1:0]   op_left_shift,
   output logic                     op_start,
   output logic                     op_extension,
   output logic                     op_unload,
@@ -49,8 +47,6 @@ module ldpc_schedule #(
     logic                   zero;
     logic                   systematic;
     logic                   parity;
-    logic [ROW_UNITS*9-1:0] residue;
-    logic [ROW_UNITS*9-1:0] low;
   } step_t;
 
   // ==========================================================================
@@ -125,9 +121,8 @@ module ldpc_schedule #(
     rom_step.unload_core  = (previous_base < 6'd4);
     rom_step.unload_base  = previous_base;
     rom_step.unload_count = previous_count;
-    rom_step.residue      = rom_value;
 
-    // Columns from Kb to Kg-1 are zero and are never read
+    // Zero, systematic and parity columns
     rom_step.zero          = (rom_column >= kb) && (rom_column < info_columns);
     rom_step.systematic    = (rom_column >= 5'd2) && (rom_column < info_columns);
     rom_step.parity        = (rom_column >= info_columns);
@@ -184,20 +179,22 @@ module ldpc_schedule #(
     return ({1'b0, value} >= scaled) ? 9'({1'b0, value} - scaled) : value;
   endfunction
 
-  step_t stage [STAGES];
-
+  step_t      stage_1;
+  step_t      stage_2;
+  step_t      stage_3;
+  step_t      stage_4;
+  step_t      stage_5;
+  logic [8:0] residue_1 [ROW_UNITS];
+  logic [8:0] residue_2 [ROW_UNITS];
+  logic [8:0] residue_3 [ROW_UNITS];
+  logic [8:0] residue_4 [ROW_UNITS];
+  logic [ROW_UNITS*9-1:0] shift_5;
+  logic [8:0] low_2     [ROW_UNITS];
+  logic [8:0] low_3     [ROW_UNITS];
+  logic [8:0] low_4     [ROW_UNITS];
   logic [8:0] low_mask;
-  logic [8:0] right_reduced [ROW_UNITS];
-  logic [8:0] right_kept    [ROW_UNITS];
 
   assign low_mask = 9'((10'd1 << lift_shift) - 10'd1);
-
-  always_comb begin
-    for (int unit = 0; unit < ROW_UNITS; unit++) begin
-      right_reduced[unit] = ((stage[3].residue[unit*9 +: 9] - 9'(lift_factor)) << lift_shift) | stage[3].low[unit*9 +: 9];
-      right_kept[unit]    = (stage[3].residue[unit*9 +: 9] << lift_shift) | stage[3].low[unit*9 +: 9];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -209,35 +206,36 @@ module ldpc_schedule #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage[0] <= (sequencer == SEQ_FLUSH) ? flush_step : rom_step;
+      stage_1 <= (sequencer == SEQ_FLUSH) ? flush_step : rom_step;
+      stage_2 <= stage_1;
+      stage_3 <= stage_2;
+      stage_4 <= stage_3;
+      stage_5 <= stage_4;
+    end
+  end
 
-      stage[1] <= stage[0];
-      for (int unit = 0; unit < ROW_UNITS; unit++) begin
-        stage[1].residue[unit*9 +: 9] <= reduce(reduce(stage[0].residue[unit*9 +: 9] >> lift_shift, lift_factor, 6), lift_factor, 5);
-        stage[1].low[unit*9 +: 9]     <= stage[0].residue[unit*9 +: 9] & low_mask;
-      end
+  for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_unit
+    logic [8:0] right_reduced;
+    logic [8:0] right_kept;
 
-      stage[2] <= stage[1];
-      for (int unit = 0; unit < ROW_UNITS; unit++) begin
-        stage[2].residue[unit*9 +: 9] <= reduce(reduce(stage[1].residue[unit*9 +: 9], lift_factor, 4), lift_factor, 3);
-      end
+    assign right_reduced = ((residue_4[unit] - 9'(lift_factor)) << lift_shift) | low_4[unit];
+    assign right_kept    = (residue_4[unit] << lift_shift) | low_4[unit];
 
-      stage[3] <= stage[2];
-      for (int unit = 0; unit < ROW_UNITS; unit++) begin
-        stage[3].residue[unit*9 +: 9] <= reduce(reduce(stage[2].residue[unit*9 +: 9], lift_factor, 2), lift_factor, 1);
-      end
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        residue_1[unit] <= (sequencer == SEQ_FLUSH) ? 9'd0 : rom_value[unit*9 +: 9];
 
-      // The last stage holds the right shift in residue and the left shift in
-      // low. Both outcomes of the final subtraction are formed in parallel.
-      stage[4] <= stage[3];
-      for (int unit = 0; unit < ROW_UNITS; unit++) begin
-        if (stage[3].residue[unit*9 +: 9] >= 9'(lift_factor)) begin
-          stage[4].residue[unit*9 +: 9] <= right_reduced[unit];
-          stage[4].low[unit*9 +: 9]     <= zc - right_reduced[unit];
-        end else begin
-          stage[4].residue[unit*9 +: 9] <= right_kept[unit];
-          stage[4].low[unit*9 +: 9]     <= zc - right_kept[unit];
-        end
+        residue_2[unit] <= reduce(reduce(residue_1[unit] >> lift_shift, lift_factor, 6), lift_factor, 5);
+        low_2[unit]     <= residue_1[unit] & low_mask;
+
+        residue_3[unit] <= reduce(reduce(residue_2[unit], lift_factor, 4), lift_factor, 3);
+        low_3[unit]     <= low_2[unit];
+
+        residue_4[unit] <= reduce(reduce(residue_3[unit], lift_factor, 2), lift_factor, 1);
+        low_4[unit]     <= low_3[unit];
+
+        // Last subtraction and shift back by j
+        shift_5[unit*9 +: 9] <= (residue_4[unit] >= 9'(lift_factor)) ? right_reduced : right_kept;
       end
     end
   end
@@ -246,7 +244,10 @@ module ldpc_schedule #(
   // Output slots
   // ==========================================================================
 
-  step_t slot [2];
+  step_t      slot_head;
+  step_t      slot_tail;
+  logic [ROW_UNITS*9-1:0] slot_head_shift;
+  logic [ROW_UNITS*9-1:0] slot_tail_shift;
 
   assign slot_push = advance && stage_valid[STAGES-1];
   assign slot_left = slot_count - 2'(take);
@@ -261,28 +262,33 @@ module ldpc_schedule #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      slot[0] <= slot[1];
+      slot_head       <= slot_tail;
+      slot_head_shift <= slot_tail_shift;
     end
-    if (slot_push) begin
-      slot[slot_left[0]] <= stage[STAGES-1];
+    if (slot_push && slot_left[0]) begin
+      slot_tail       <= stage_5;
+      slot_tail_shift <= shift_5;
+    end else if (slot_push) begin
+      slot_head       <= stage_5;
+      slot_head_shift <= shift_5;
     end
   end
 
+  assign op_right_shift = slot_head_shift;
+
   assign op_valid         = (slot_count != 2'd0);
-  assign op_column        = slot[0].column;
-  assign op_entry         = slot[0].entry;
-  assign op_right_shift   = slot[0].residue;
-  assign op_left_shift    = slot[0].low;
-  assign op_start         = slot[0].start;
-  assign op_extension     = slot[0].extension;
-  assign op_unload        = slot[0].unload;
-  assign op_unload_core   = slot[0].unload_core;
-  assign op_unload_base   = slot[0].unload_base;
-  assign op_unload_count  = slot[0].unload_count;
-  assign op_unload_column = slot[0].unload_column;
-  assign op_zero          = slot[0].zero;
-  assign op_systematic    = slot[0].systematic;
-  assign op_parity        = slot[0].parity;
-  assign op_parity_index  = 2'(slot[0].column - info_columns);
+  assign op_column        = slot_head.column;
+  assign op_entry         = slot_head.entry;
+  assign op_start         = slot_head.start;
+  assign op_extension     = slot_head.extension;
+  assign op_unload        = slot_head.unload;
+  assign op_unload_core   = slot_head.unload_core;
+  assign op_unload_base   = slot_head.unload_base;
+  assign op_unload_count  = slot_head.unload_count;
+  assign op_unload_column = slot_head.unload_column;
+  assign op_zero          = slot_head.zero;
+  assign op_systematic    = slot_head.systematic;
+  assign op_parity        = slot_head.parity;
+  assign op_parity_index  = 2'(slot_head.column - info_columns);
 
 endmodule

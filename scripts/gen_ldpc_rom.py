@@ -44,13 +44,14 @@ def row_groups(rows, units):
 # The engine sends systematic column j when a core step reads it with j next in
 # line and a FIFO entry free. The core steps are ordered so that these columns
 # arrive as entries come free at Zc = 384, where the rate matcher takes three
-# cycles a column, and the other columns fill the gaps.
+# cycles a column, and the other columns fill the gaps. The engine FIFO holds
+# two columns more than there are row units.
 FILL_CYCLES   = 3
-CREDIT_LAG    = 5
+CREDIT_LAG    = 8
 
 
 def core_order(groups, info_columns, units):
-    depth = units + 1
+    depth = units + 2
     cursor = 2
     released = []
     cycle = 0
