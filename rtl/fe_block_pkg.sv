@@ -14,9 +14,10 @@ package fe_block_pkg;
   // ==========================================================================
 
   // Turbo blocks r < blocks_minus have size K-, the rest K+. LDPC and polar
-  // use the plus fields only. data_first is the payload share of block 0,
-  // data_plus and data_minus that of the others, and data_last the real
-  // payload bits of the last LDPC block, which is zero-padded to data_plus.
+  // use the plus fields only. data_plus and data_minus are the payload
+  // shares of the blocks, less the fillers in block 0, and data_last the
+  // real payload bits of the last LDPC block, which is zero-padded to
+  // data_plus. Rows are Zc bits wide for LDPC and 384 otherwise.
   typedef struct packed {
     logic [1:0]  family;
     logic [2:0]  error;
@@ -27,10 +28,8 @@ package fe_block_pkg;
     logic [8:0]  blocks;
     logic [8:0]  blocks_minus;
     logic        cb_crc;
-    logic [8:0]  row_width;
     logic [4:0]  rows_plus;
     logic [4:0]  rows_minus;
-    logic [13:0] data_first;
     logic [13:0] data_plus;
     logic [13:0] data_minus;
     logic [13:0] data_last;

@@ -4,7 +4,8 @@
 
 module fe_crc #(
   parameter int               WIDTH      = 24,
-  parameter logic [WIDTH-1:0] POLYNOMIAL = 24'h864CFB
+  parameter logic [WIDTH-1:0] POLYNOMIAL = 24'h864CFB,
+  parameter bit               UNWIND     = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,6 +14,7 @@ module fe_crc #(
   input  logic             data_first,
   input  logic             data_last,
   input  logic [63:0]      data,
+  input  logic [5:0]       unwind,
 
   output logic             done,
   output logic [WIDTH-1:0] parity
@@ -85,6 +87,7 @@ module fe_crc #(
   logic             term_valid;
   logic             term_first;
   logic             term_last;
+  logic [5:0]       term_unwind;
   logic [WIDTH-1:0] state;
 
   always_comb begin
@@ -95,18 +98,45 @@ module fe_crc #(
   end
 
   always_ff @(posedge clk) begin
-    data_term  <= data_next;
-    term_first <= data_first;
-    term_last  <= data_last;
+    data_term   <= data_next;
+    term_first  <= data_first;
+    term_last   <= data_last;
+    term_unwind <= unwind;
   end
+
+  // ==========================================================================
+  // Unwinding
+  // ==========================================================================
+
+  // A last word with unused top bits adds that many zeros to the message.
+  // Each of them is taken back by one inverse step, x^-1 mod G, which
+  // exists because G has a constant term.
+  logic [5:0]       unwind_count;
+  logic             unwinding;
+  logic [WIDTH-1:0] state_back;
+
+  assign unwinding  = UNWIND && (unwind_count != '0);
+  assign state_back = {state[0], (state[WIDTH-1:1] ^ (state[0] ? POLYNOMIAL[WIDTH-1:1] : '0))};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      term_valid <= 1'b0;
-      done       <= 1'b0;
+      term_valid   <= 1'b0;
+      done         <= 1'b0;
+      unwind_count <= '0;
     end else begin
       term_valid <= data_valid;
-      done       <= term_valid & term_last;
+      done       <= 1'b0;
+      if (term_valid && term_last) begin
+        if (UNWIND && term_unwind != '0)
+          unwind_count <= term_unwind;
+        else
+          done <= 1'b1;
+      end
+      if (unwinding) begin
+        unwind_count <= unwind_count - 6'd1;
+        if (unwind_count == 6'd1)
+          done <= 1'b1;
+      end
     end
   end
 
@@ -116,6 +146,8 @@ module fe_crc #(
         state <= data_term;
       else
         state <= state_next ^ data_term;
+    end else if (unwinding) begin
+      state <= state_back;
     end
   end
 

@@ -15,34 +15,18 @@ module fe_divider (
   output logic [25:0] remainder
 );
 
-  // The run takes one cycle for each quotient bit that the operand
-  // lengths allow, so short quotients finish early.
-  function automatic logic [4:0] top_bit(input logic [25:0] value);
-    logic [4:0] position;
-    position = 5'd0;
-    for (int i = 0; i < 26; i++)
-      if (value[i])
-        position = 5'(i);
-    return position;
-  endfunction
-
-  logic [4:0]  dividend_top;
-  logic [4:0]  divisor_top;
-  logic [4:0]  quotient_bits;
-
-  assign dividend_top  = top_bit(dividend);
-  assign divisor_top   = top_bit({10'd0, divisor});
-  assign quotient_bits = (dividend_top > divisor_top) ? dividend_top - divisor_top + 5'd1 : 5'd1;
-
+  // The dividend is shifted out of the quotient register at the top while
+  // quotient bits enter at the bottom. The partial remainder is always
+  // below the divisor.
   logic        running;
   logic [4:0]  count;
-  logic [41:0] shifted_divisor;
+  logic [15:0] held_divisor;
+  logic [15:0] partial;
+  logic [16:0] trial;
   logic        fits;
-  logic [26:0] difference;
 
-  // One subtraction serves as compare and as the new remainder
-  assign difference = {1'b0, remainder} - {1'b0, shifted_divisor[25:0]};
-  assign fits       = (shifted_divisor[41:26] == '0) && !difference[26];
+  assign trial = {partial, quotient[25]} - {1'b0, held_divisor};
+  assign fits  = !trial[16];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,17 +45,17 @@ module fe_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      count           <= quotient_bits;
-      shifted_divisor <= {26'd0, divisor} << (quotient_bits - 5'd1);
-      remainder       <= dividend;
-      quotient        <= '0;
+      count        <= 5'd26;
+      held_divisor <= divisor;
+      partial      <= '0;
+      quotient     <= dividend;
     end else if (running) begin
-      count           <= count - 5'd1;
-      shifted_divisor <= shifted_divisor >> 1;
-      quotient        <= {quotient[24:0], fits};
-      if (fits)
-        remainder <= difference[25:0];
+      count        <= count - 5'd1;
+      partial      <= fits ? trial[15:0] : {partial[14:0], quotient[25]};
+      quotient     <= {quotient[24:0], fits};
     end
   end
+
+  assign remainder = {10'd0, partial};
 
 endmodule

@@ -34,14 +34,12 @@ module fe_packer (
   logic [8:0]   room;
   logic [4:0]   row_count;
   logic         flushing;
-  logic         clear_all;
 
-  // Two row registers take turns. One is filled while the other holds the
-  // finished row until the buffer has taken it, and fe_wr_data comes
-  // straight from that one.
-  logic [383:0] row_a;
-  logic [383:0] row_b;
-  logic         current_b;
+  // One row register feeds fe_wr_data while the buffer has not taken the
+  // row. The bits of the completing chunk beyond the row end wait in carry
+  // and start the next row once the write is done.
+  logic [383:0] row;
+  logic [63:0]  carry;
 
   // ==========================================================================
   // Placement
@@ -53,8 +51,6 @@ module fe_packer (
   // beyond the row end are exactly those that chunk >> room returns. room is
   // width - fill, kept in its own register.
   logic         completes;
-  logic         emit_chunk;
-  logic [63:0]  live;
   logic [63:0]  room_mask;
   logic [127:0] shifted;
   logic [2:0]   lane;
@@ -62,11 +58,10 @@ module fe_packer (
   logic [63:0]  overflow;
 
   assign completes = (9'(chunk_bits) >= room);
-  assign live      = chunk_valid ? chunk : 64'd0;
   assign room_mask = (room >= 9'd64) ? '1 : ((64'd1 << room[5:0]) - 64'd1);
-  assign shifted   = {64'd0, live & room_mask} << fill[5:0];
+  assign shifted   = {64'd0, chunk & room_mask} << fill[5:0];
   assign lane      = fill[8:6];
-  assign overflow  = (!emit_chunk || room >= 9'd64) ? 64'd0 : (chunk >> room[5:0]);
+  assign overflow  = (room >= 9'd64) ? 64'd0 : (chunk >> room[5:0]);
 
   always_comb begin
     for (int l = 0; l < 6; l++) begin
@@ -80,28 +75,30 @@ module fe_packer (
   // Row emission
   // ==========================================================================
 
-  // A chunk that is held back is placed again in the next cycle at the same
-  // position, which changes nothing, so the rows load without an enable
-  // from the accept decision.
+  // No chunk is taken while a row waits for the buffer, because the row
+  // register is also the write data. This costs a cycle for each row.
+  logic chunk_take;
+  logic emit_chunk;
   logic emit_flush;
   logic emit;
   logic written;
 
-  assign chunk_accept = chunk_valid & ~flushing & (~completes | ~wr_valid);
-  assign emit_chunk   = chunk_accept & completes;
+  assign chunk_take   = chunk_valid & ~flushing & ~wr_valid;
+  assign chunk_accept = chunk_take;
+  assign emit_chunk   = chunk_take & completes;
   assign emit_flush   = flushing & ~wr_valid & ((fill != '0) | (row_count != rows_total));
   assign emit         = emit_chunk | emit_flush;
   assign written      = wr_valid & wr_ready;
 
   always_ff @(posedge clk) begin
-    if (clear_all || (written && current_b))
-      row_a <= current_b ? {320'd0, overflow} : placed;
-    else
-      row_a <= row_a | (current_b ? {320'd0, overflow} : placed);
-    if (clear_all || (written && !current_b))
-      row_b <= current_b ? placed : {320'd0, overflow};
-    else
-      row_b <= row_b | (current_b ? placed : {320'd0, overflow});
+    if (rst || cancel)
+      row <= '0;
+    else if (written)
+      row <= {320'd0, carry};
+    else if (chunk_take)
+      row <= row | placed;
+    if (emit)
+      carry <= emit_chunk ? overflow : 64'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -122,10 +119,7 @@ module fe_packer (
       flushing   <= 1'b0;
       block_done <= 1'b0;
       wr_valid   <= 1'b0;
-      current_b  <= 1'b0;
-      clear_all  <= 1'b1;
     end else begin
-      clear_all <= 1'b0;
       if (written)
         wr_valid <= 1'b0;
 
@@ -139,9 +133,8 @@ module fe_packer (
         fill      <= emit_chunk ? 9'(chunk_bits) - room : 9'd0;
         room      <= emit_chunk ? width + room - 9'(chunk_bits) : width;
         row_count <= row_count + 5'd1;
-        current_b <= ~current_b;
         wr_valid  <= 1'b1;
-      end else if (chunk_accept) begin
+      end else if (chunk_take) begin
         fill <= fill + 9'(chunk_bits);
         room <= room - 9'(chunk_bits);
       end else if (flushing && !wr_valid && row_count == rows_total) begin
@@ -154,6 +147,6 @@ module fe_packer (
     end
   end
 
-  assign wr_data = current_b ? row_a : row_b;
+  assign wr_data = row;
 
 endmodule

@@ -13,12 +13,12 @@ module fe_params
   input  logic [63:0] dq_word0,
   input  logic [63:0] dq_word1,
   output logic        desc_release,
-  input  logic        desc_popped,
 
   output logic        tb_valid,
   input  logic        tb_ready,
   output fe_tb_t      tb,
   output logic        tb_final,
+  input  logic        tb_done,
 
   output logic        busy
 );
@@ -148,23 +148,26 @@ module fe_params
     return (odd == 9'd1) ? 3'd0 : 3'(odd[3:1]);
   endfunction
 
+  // ceil(log2(value)) from the top bit of value - 1
   function automatic logic [3:0] ceil_log2(input logic [15:0] value);
-    logic [3:0] result;
+    logic [15:0] below;
+    logic [3:0]  result;
+    below  = value - 16'd1;
     result = 4'd0;
-    for (int i = 0; i < 15; i++)
-      if (value > (16'd1 << i))
+    for (int i = 0; i < 16; i++)
+      if (below[i])
         result = 4'(i + 1);
-    return result;
+    return (value <= 16'd1) ? 4'd0 : result;
   endfunction
 
-  // Rows of 384 bits for a turbo block
+  // Rows of 384 bits for a turbo block, ceil(ceil(k / 128) / 3). The
+  // division by three is a multiplication by 43 / 128, exact below 128.
   function automatic logic [4:0] turbo_rows(input logic [13:0] k);
-    logic [4:0] rows;
-    rows = 5'd0;
-    for (int i = 0; i < 16; i++)
-      if (k > 14'(384 * i))
-        rows = 5'(i + 1);
-    return rows;
+    logic [6:0]  words;
+    logic [12:0] scaled;
+    words  = 7'((15'(k) + 15'd127) >> 7);
+    scaled = 13'(words + 7'd2) * 13'd43;
+    return 5'(scaled >> 7);
   endfunction
 
   // Next QPP block size, TS 36.212 Table 5.1.3-3
@@ -282,7 +285,6 @@ module fe_params
     P_LTE_SPLIT,
     P_LTE_FILLER,
     P_LTE_GEOMETRY,
-    P_LTE_WIDTH,
     P_SYMBOLS,
     P_SHARE,
     P_E,
@@ -297,7 +299,7 @@ module fe_params
     P_LTE_K0_RATIO,
     P_LTE_K0,
     P_DONE,
-    P_WAIT_POP
+    P_HOLD
   } state_t;
 
   state_t state;
@@ -308,39 +310,18 @@ module fe_params
   logic        too_long;
   logic        crc16;
   logic [21:0] b;
-  logic [21:0] b_prime;
-  logic [8:0]  c;
-  logic        single_block;
-  logic [13:0] data;
-  logic [4:0]  kb;
   logic [5:0]  search_low;
   logic [5:0]  search_high;
   logic [13:0] search_capacity;
-  logic [8:0]  zc;
+  logic        e_overflow;
   logic [14:0] n_coded;
-  logic [5:0]  per_symbol;
-  logic [23:0] symbols;
-  logic [23:0] share;
-  logic [8:0]  gamma;
-  logic [16:0] e_high;
-  logic [25:0] nref_dividend;
   logic [14:0] ncb;
-  logic [13:0] x;
-  logic [13:0] k_plus;
-  logic [13:0] k_minus;
   logic [3:0]  delta_shift;
-  logic [21:0] excess;
-  logic [7:0]  subblock_rows_plus;
-  logic [7:0]  subblock_rows_minus;
-  logic [14:0] kw_plus;
-  logic [14:0] kw_minus;
   logic        lte_minus;
   logic [23:0] n_ir;
   logic [5:0]  ratio;
 
   // Polar working values
-  logic [7:0]  polar_k;
-  logic [15:0] polar_e;
   logic [3:0]  log2_e;
   logic [3:0]  n2;
   logic        low_rate;
@@ -361,6 +342,35 @@ module fe_params
       polar_n = 4'd5;
   end
 
+  // Values that follow from the descriptor, which stays at the queue head,
+  // from the record, or from the last divider result. The divider keeps
+  // its quotient and remainder until it is started again.
+  logic [7:0]  polar_k;
+  logic [15:0] polar_e;
+  logic [5:0]  per_symbol;
+  logic [8:0]  c;
+  logic        single_block;
+  logic [8:0]  zc;
+  logic [21:0] b_prime;
+  logic [21:0] excess;
+  logic [13:0] lte_size;
+  logic [23:0] share;
+  logic [8:0]  gamma;
+  logic [25:0] nref_dividend;
+
+  assign polar_k       = 8'(tbs) + 8'd24;
+  assign polar_e       = g[15:0];
+  assign per_symbol    = 6'(layers) * 6'(qm);
+  assign c             = record.blocks;
+  assign single_block  = (record.blocks == 9'd1);
+  assign zc            = record.zc;
+  assign b_prime       = b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
+  assign excess        = (single_block ? 22'(record.k_plus) : 22'(product)) - b_prime;
+  assign lte_size      = single_block ? 14'(b) : quotient[13:0];
+  assign share         = quotient[23:0];
+  assign gamma         = remainder[8:0];
+  assign nref_dividend = 26'(soft_size) * 26'd3;
+
   // Search step
   logic [5:0] search_middle;
 
@@ -370,8 +380,77 @@ module fe_params
   logic [7:0]  lte_rows;
   logic [14:0] lte_kw;
 
-  assign lte_rows = lte_minus ? subblock_rows_minus : subblock_rows_plus;
-  assign lte_kw   = lte_minus ? kw_minus : kw_plus;
+  assign lte_rows = 8'(((lte_minus ? record.k_minus : record.k_plus) + 14'd35) >> 5);
+  assign lte_kw   = 15'(lte_rows) * 15'd96;
+
+  // ==========================================================================
+  // Operands
+  // ==========================================================================
+
+  // The divider and the multiplier take their operands in the cycle after
+  // the state starts them, and the state waits for the result with its
+  // sources unchanged, so the operands are selected by state and need no
+  // registers here.
+  always_comb begin
+    divide_dividend = 26'(g);
+    divide_divisor  = 16'(c);
+    multiply_a      = 16'(zc);
+    multiply_b      = 8'(ratio);
+    case (state)
+      P_NR_BLOCKS: begin
+        divide_dividend = 26'(b) + (bg ? 26'd3815 : 26'd8423);
+        divide_divisor  = bg ? 16'd3816 : 16'd8424;
+      end
+      P_NR_DATA: begin
+        divide_dividend = 26'(b) + 26'(c) - 26'd1;
+      end
+      P_LTE_BLOCKS: begin
+        divide_dividend = 26'(b) + 26'd6119;
+        divide_divisor  = 16'd6120;
+      end
+      P_LTE_SIZE: begin
+        divide_dividend = 26'(b_prime) + 26'(c) - 26'd1;
+      end
+      P_LTE_SPLIT: begin
+        multiply_a = 16'(record.k_plus);
+        multiply_b = 8'(c);
+      end
+      P_SYMBOLS: begin
+        divide_divisor = 16'(per_symbol);
+      end
+      P_SHARE: begin
+        divide_dividend = 26'(quotient[23:0]);
+      end
+      P_E: begin
+        multiply_a = share[15:0];
+        multiply_b = 8'(per_symbol);
+      end
+      P_NR_NREF: begin
+        divide_dividend = nref_dividend;
+        divide_divisor  = 16'(c) << 1;
+      end
+      P_NR_K0_PRODUCT: begin
+        multiply_a = (ncb == n_coded) ? 16'(zc) : 16'(ncb);
+        multiply_b = 8'(k0_factor(bg, rv));
+      end
+      P_NR_K0_RATIO: begin
+        divide_dividend = 26'(product);
+        divide_divisor  = 16'(n_coded);
+      end
+      P_LTE_NIR: begin
+        divide_dividend = 26'(soft_size);
+      end
+      P_LTE_K0_RATIO: begin
+        divide_dividend = 26'(ncb) + (26'(lte_rows) << 3) - 26'd1;
+        divide_divisor  = 16'(lte_rows) << 3;
+      end
+      P_LTE_K0: begin
+        multiply_a = 16'(lte_rows);
+        multiply_b = ((8'(ratio) * 8'(rv)) << 1) + 8'd2;
+      end
+      default: ;
+    endcase
+  end
 
   // The block builder takes a transport block once its segmentation is
   // known and starts on the payload while E, Ncb and k0 are still being
@@ -426,12 +505,7 @@ module fe_params
           record.mask      <= (family == FAMILY_POLAR) ? mask : '0;
           record.blocks    <= 9'd1;
           record.e_split   <= 9'd1;
-          per_symbol       <= 6'(layers) * 6'(qm);
-          c                <= 9'd1;
-          single_block     <= 1'b1;
           crc16            <= (tbs <= 21'd3824);
-          polar_k          <= 8'(tbs) + 8'd24;
-          polar_e          <= g[15:0];
           case (family)
             FAMILY_LDPC: begin
               too_short <= (tbs < 21'd24);
@@ -489,9 +563,7 @@ module fe_params
         end
 
         P_POLAR_START: begin
-          record.row_width  <= 9'd384;
           record.rows_plus  <= 5'd1;
-          record.data_first <= 14'(tbs);
           record.data_plus  <= 14'(tbs);
           record.data_last  <= 14'(tbs);
           record.k_plus     <= 14'(polar_k);
@@ -514,16 +586,11 @@ module fe_params
         // C = ceil(B / (Kcb - L))
         P_NR_BLOCKS: begin
           if (b <= (bg ? 22'd3840 : 22'd8448)) begin
-            data  <= 14'(b);
             state <= P_NR_DATA;
           end else if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(b) + (bg ? 26'd3815 : 26'd8423);
-            divide_divisor   <= bg ? 16'd3816 : 16'd8424;
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            c                <= quotient[8:0];
-            single_block     <= 1'b0;
             record.blocks    <= quotient[8:0];
             record.cb_crc    <= 1'b1;
             operation_issued <= 1'b0;
@@ -534,19 +601,14 @@ module fe_params
         // Payload bits per block, ceil(B / C), with the last block padded
         P_NR_DATA: begin
           if (single_block) begin
-            record.data_first <= data;
-            record.data_plus  <= data;
-            record.data_last  <= data;
-            record.kprime     <= data;
+            record.data_plus  <= 14'(b);
+            record.data_last  <= 14'(b);
+            record.kprime     <= 14'(b);
             state             <= P_NR_SEARCH_READ;
           end else if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(b) + 26'(c) - 26'd1;
-            divide_divisor   <= 16'(c);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            data              <= quotient[13:0];
-            record.data_first <= quotient[13:0];
             record.data_plus  <= quotient[13:0];
             record.data_last  <= quotient[13:0] + remainder[13:0] + 14'd1 - 14'(c);
             record.kprime     <= quotient[13:0] + 14'd24;
@@ -554,25 +616,25 @@ module fe_params
             state             <= P_NR_SEARCH_READ;
           end
           if (!bg)
-            kb <= 5'd22;
+            record.kb <= 5'd22;
           else if (b > 22'd640)
-            kb <= 5'd10;
+            record.kb <= 5'd10;
           else if (b > 22'd560)
-            kb <= 5'd9;
+            record.kb <= 5'd9;
           else if (b > 22'd192)
-            kb <= 5'd8;
+            record.kb <= 5'd8;
           else
-            kb <= 5'd6;
+            record.kb <= 5'd6;
           search_low  <= 6'd0;
           search_high <= 6'd50;
         end
 
         // Smallest Zc with Kb x Zc >= K', binary search over the sizes
         P_NR_SEARCH_READ: begin
-          search_capacity <= 14'(kb) * 14'(lifting_size(search_middle));
+          search_capacity <= 14'(record.kb) * 14'(lifting_size(search_middle));
           if (search_low == search_high) begin
-            zc    <= lifting_size(search_low);
-            state <= P_NR_GEOMETRY;
+            record.zc <= lifting_size(search_middle);
+            state     <= P_NR_GEOMETRY;
           end else begin
             state <= P_NR_SEARCH_STEP;
           end
@@ -587,11 +649,8 @@ module fe_params
         end
 
         P_NR_GEOMETRY: begin
-          record.zc        <= zc;
           record.ils       <= lifting_set(zc);
-          record.kb        <= kb;
-          record.row_width <= zc;
-          record.rows_plus <= kb;
+          record.rows_plus <= record.kb;
           record.k_plus    <= bg ? 14'(zc * 10) : 14'(zc * 22);
           n_coded          <= bg ? 15'(zc * 50) : 15'(zc * 66);
           state            <= P_SYMBOLS;
@@ -603,20 +662,13 @@ module fe_params
 
         P_LTE_BLOCKS: begin
           if (b <= 22'd6144) begin
-            b_prime <= b;
-            x       <= 14'(b);
-            state   <= P_LTE_ROUND;
+            state <= P_LTE_ROUND;
           end else if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(b) + 26'd6119;
-            divide_divisor   <= 16'd6120;
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            c                <= quotient[8:0];
-            single_block     <= 1'b0;
             record.blocks    <= quotient[8:0];
             record.cb_crc    <= 1'b1;
-            b_prime          <= b + 22'(quotient[8:0]) * 22'd24;
             operation_issued <= 1'b0;
             state            <= P_LTE_SIZE;
           end
@@ -626,48 +678,41 @@ module fe_params
         P_LTE_SIZE: begin
           if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(b_prime) + 26'(c) - 26'd1;
-            divide_divisor   <= 16'(c);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            x                <= quotient[13:0];
             operation_issued <= 1'b0;
             state            <= P_LTE_ROUND;
           end
         end
 
         P_LTE_ROUND: begin
-          k_plus <= turbo_round_up(x);
-          state  <= P_LTE_SPLIT;
+          record.k_plus <= turbo_round_up(lte_size);
+          state         <= P_LTE_SPLIT;
         end
 
         // C- = floor((C K+ - B') / (K+ - K-)), F = C+ K+ + C- K- - B'
         P_LTE_SPLIT: begin
-          if (k_plus <= 14'd512)
+          if (record.k_plus <= 14'd512)
             delta_shift <= 4'd3;
-          else if (k_plus <= 14'd1024)
+          else if (record.k_plus <= 14'd1024)
             delta_shift <= 4'd4;
-          else if (k_plus <= 14'd2048)
+          else if (record.k_plus <= 14'd2048)
             delta_shift <= 4'd5;
           else
             delta_shift <= 4'd6;
           if (single_block) begin
-            excess <= 22'(k_plus) - b_prime;
-            state  <= P_LTE_FILLER;
+            state <= P_LTE_FILLER;
           end else if (!operation_issued) begin
             multiply_start   <= 1'b1;
-            multiply_a       <= 16'(k_plus);
-            multiply_b       <= 8'(c);
             operation_issued <= 1'b1;
           end else if (multiply_done) begin
-            excess           <= 22'(product) - b_prime;
             operation_issued <= 1'b0;
             state            <= P_LTE_FILLER;
           end
         end
 
         P_LTE_FILLER: begin
-          k_minus <= single_block ? 14'd0 : k_plus - (14'd1 << delta_shift);
+          record.k_minus <= single_block ? 14'd0 : record.k_plus - (14'd1 << delta_shift);
           if (single_block) begin
             record.filler <= 6'(excess);
           end else begin
@@ -678,26 +723,13 @@ module fe_params
         end
 
         P_LTE_GEOMETRY: begin
-          record.row_width    <= 9'd384;
-          record.k_plus       <= k_plus;
-          record.k_minus      <= k_minus;
-          record.rows_plus    <= turbo_rows(k_plus);
-          record.rows_minus   <= turbo_rows(k_minus);
-          record.data_first   <= ((record.blocks_minus != '0) ? k_minus : k_plus) -
-                                 (record.cb_crc ? 14'd24 : 14'd0) - 14'(record.filler);
-          record.data_plus    <= k_plus - (record.cb_crc ? 14'd24 : 14'd0);
-          record.data_minus   <= k_minus - (record.cb_crc ? 14'd24 : 14'd0);
-          record.data_last    <= single_block ? k_plus - 14'(record.filler) : k_plus - 14'd24;
-          subblock_rows_plus  <= 8'((k_plus + 14'd35) >> 5);
-          subblock_rows_minus <= 8'((k_minus + 14'd35) >> 5);
+          record.rows_plus    <= turbo_rows(record.k_plus);
+          record.rows_minus   <= turbo_rows(record.k_minus);
+          record.data_plus    <= record.k_plus - (record.cb_crc ? 14'd24 : 14'd0);
+          record.data_minus   <= record.k_minus - (record.cb_crc ? 14'd24 : 14'd0);
+          record.data_last    <= single_block ? record.k_plus - 14'(record.filler) : record.k_plus - 14'd24;
           lte_minus           <= (record.blocks_minus != '0);
-          state               <= P_LTE_WIDTH;
-        end
-
-        P_LTE_WIDTH: begin
-          kw_plus  <= 15'(subblock_rows_plus) * 15'd96;
-          kw_minus <= 15'(subblock_rows_minus) * 15'd96;
-          state    <= P_SYMBOLS;
+          state               <= P_SYMBOLS;
         end
 
         // ----------------------------------------------------------------
@@ -707,11 +739,8 @@ module fe_params
         P_SYMBOLS: begin
           if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(g);
-            divide_divisor   <= 16'(per_symbol);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            symbols          <= quotient[23:0];
             operation_issued <= 1'b0;
             if (remainder != '0 || quotient[23:0] < 24'(c)) begin
               record.error <= ERROR_UNSUPPORTED;
@@ -724,17 +753,11 @@ module fe_params
 
         P_SHARE: begin
           if (single_block) begin
-            share <= symbols;
-            gamma <= '0;
             state <= P_E;
           end else if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(symbols);
-            divide_divisor   <= 16'(c);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
-            share            <= quotient[23:0];
-            gamma            <= remainder[8:0];
             operation_issued <= 1'b0;
             state            <= P_E;
           end
@@ -746,17 +769,16 @@ module fe_params
             record.error <= ERROR_UNSUPPORTED;
             state        <= P_DONE;
           end else if (single_block) begin
-            record.e_low <= g[15:0];
-            e_high       <= 17'(g[16:0]);
-            state        <= P_E_CHECK;
+            record.e_low  <= g[15:0];
+            record.e_high <= g[15:0];
+            e_overflow    <= (g[23:16] != '0);
+            state         <= P_E_CHECK;
           end else if (!operation_issued) begin
             multiply_start   <= 1'b1;
-            multiply_a       <= share[15:0];
-            multiply_b       <= 8'(per_symbol);
             operation_issued <= 1'b1;
           end else if (multiply_done) begin
             record.e_low     <= product[15:0];
-            e_high           <= 17'(product) + ((gamma != '0) ? 17'(per_symbol) : 17'd0);
+            {e_overflow, record.e_high} <= 17'(product) + ((gamma != '0) ? 17'(per_symbol) : 17'd0);
             record.e_split   <= c - gamma;
             operation_issued <= 1'b0;
             state            <= P_E_CHECK;
@@ -764,11 +786,9 @@ module fe_params
         end
 
         P_E_CHECK: begin
-          record.e_high <= e_high[15:0];
           ncb           <= n_coded;
           n_ir          <= soft_size;
-          nref_dividend <= 26'(soft_size) * 26'd3;
-          if (e_high[16] || (single_block && g[23:16] != '0)) begin
+          if (e_overflow) begin
             record.error <= ERROR_UNSUPPORTED;
             state        <= P_DONE;
           end else begin
@@ -795,8 +815,6 @@ module fe_params
         P_NR_NREF: begin
           if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= nref_dividend;
-            divide_divisor   <= 16'(c) << 1;
             operation_issued <= 1'b1;
           end else if (divide_done) begin
             if (quotient[14:0] < n_coded)
@@ -813,8 +831,6 @@ module fe_params
             state <= P_DONE;
           end else if (!operation_issued) begin
             multiply_start   <= 1'b1;
-            multiply_a       <= (ncb == n_coded) ? 16'(zc) : 16'(ncb);
-            multiply_b       <= 8'(k0_factor(bg, rv));
             operation_issued <= 1'b1;
           end else if (multiply_done) begin
             operation_issued <= 1'b0;
@@ -830,8 +846,6 @@ module fe_params
         P_NR_K0_RATIO: begin
           if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(product);
-            divide_divisor   <= 16'(n_coded);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
             ratio            <= quotient[5:0];
@@ -843,8 +857,6 @@ module fe_params
         P_NR_K0: begin
           if (!operation_issued) begin
             multiply_start   <= 1'b1;
-            multiply_a       <= 16'(zc);
-            multiply_b       <= 8'(ratio);
             operation_issued <= 1'b1;
           end else if (multiply_done) begin
             record.k0_plus   <= 15'(product);
@@ -863,8 +875,6 @@ module fe_params
             state <= P_LTE_NCB;
           end else if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(soft_size);
-            divide_divisor   <= 16'(c);
             operation_issued <= 1'b1;
           end else if (divide_done) begin
             n_ir             <= quotient[23:0];
@@ -887,8 +897,6 @@ module fe_params
         P_LTE_K0_RATIO: begin
           if (!operation_issued) begin
             divide_start     <= 1'b1;
-            divide_dividend  <= 26'(ncb) + (26'(lte_rows) << 3) - 26'd1;
-            divide_divisor   <= 16'(lte_rows) << 3;
             operation_issued <= 1'b1;
           end else if (divide_done) begin
             ratio            <= quotient[5:0];
@@ -913,8 +921,6 @@ module fe_params
             end
           end else if (!operation_issued) begin
             multiply_start   <= 1'b1;
-            multiply_a       <= 16'(lte_rows);
-            multiply_b       <= ((8'(ratio) * 8'(rv)) << 1) + 8'd2;
             operation_issued <= 1'b1;
           end
         end
@@ -923,17 +929,15 @@ module fe_params
         // Hand-over
         // ----------------------------------------------------------------
 
+        // The front end reads the record until it is done with the
+        // transport block, so the next descriptor waits
         P_DONE: begin
-          if (tb_final) begin
-            if (record.family == FAMILY_POLAR)
-              state <= P_WAIT_POP;
-            else
-              state <= P_IDLE;
-          end
+          if (tb_final)
+            state <= P_HOLD;
         end
 
-        P_WAIT_POP: begin
-          if (desc_popped)
+        P_HOLD: begin
+          if (tb_done)
             state <= P_IDLE;
         end
 

@@ -17,10 +17,12 @@ module fe_stream (
   input  logic [5:0]  tb_tail_bits,
   input  logic        tb_crc,
   input  logic        tb_crc16,
+  input  logic        tb_tolerant,
   input  logic        tb_abandon,
 
   output logic        verdict_good,
   output logic        length_error,
+  output logic        pad_taken,
 
   output logic [7:0]  window_bits,
   output logic [63:0] window_data,
@@ -62,9 +64,10 @@ module fe_stream (
   // Beat FIFO
   // ==========================================================================
 
-  // Four entries, because ready is registered and two beats can still
-  // arrive after the FIFO has been seen with two entries in use.
-  localparam int DEPTH = 4;
+  // Ready is registered, so two beats can still arrive after the FIFO has
+  // been seen with one entry in use. Three entries keep the full rate,
+  // since a beat is taken in the cycle after it lands.
+  localparam int DEPTH = 3;
 
   logic [64:0] entries [DEPTH];
   logic [1:0]  write_pointer;
@@ -96,33 +99,39 @@ module fe_stream (
       ready_reg     <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       count     <= count_next;
       ready_reg <= (count_next <= 3'(DEPTH - 2));
     end
   end
 
   // ==========================================================================
-  // Transport-block CRC
+  // Aligned words
   // ==========================================================================
 
-  // The payload is fed with (-A mod 64) leading zeros, which leave a CRC
-  // with zero start value unchanged, so the last word is always full.
+  // The payload is taken with (-A mod 64) leading zeros, so the last word
+  // of a transport block is full. Zeros in front leave a CRC with zero
+  // start value unchanged, and the same words fill the bit window, whose
+  // read offset starts behind the zeros. The CRC parity then follows as a
+  // word of its own.
   logic        crc_feed;
   logic        crc_first;
   logic        crc_last;
+  logic        beat_zero;
+  logic [63:0] beat_data;
   logic [63:0] crc_word;
   logic [63:0] previous_beat;
-  logic [6:0]  align_shift;
+  logic [5:0]  lead_bits;
   logic        crc24_done;
   logic [23:0] crc24_parity;
   logic        crc16_done;
   logic [15:0] crc16_parity;
 
-  assign align_shift = (tb_tail_bits == '0) ? 7'd64 : 7'(tb_tail_bits);
-  assign crc_word    = 64'({head_data, previous_beat} >> align_shift);
+  assign lead_bits   = 6'd0 - tb_tail_bits;
+  assign beat_data   = beat_zero ? 64'd0 : head_data;
+  assign crc_word    = 64'(({beat_data, previous_beat} << lead_bits) >> 64);
 
   // Aligned word register ahead of the XOR trees
   logic        aligned_valid;
@@ -150,6 +159,7 @@ module fe_stream (
     .data_first (aligned_first),
     .data_last  (aligned_last),
     .data       (aligned_word),
+    .unwind     (6'd0),
     .done       (crc24_done),
     .parity     (crc24_parity)
   );
@@ -164,6 +174,7 @@ module fe_stream (
     .data_first (aligned_first),
     .data_last  (aligned_last),
     .data       (aligned_word),
+    .unwind     (6'd0),
     .done       (crc16_done),
     .parity     (crc16_parity)
   );
@@ -172,12 +183,17 @@ module fe_stream (
   // Beat sequencing
   // ==========================================================================
 
+  // A transport block of more than eight code blocks is tolerant: after a
+  // length error it is completed rather than dropped, since some of its
+  // jobs may already be out. An early tlast is followed by zero beats up to
+  // the expected length, and a missing tlast ends the block at its expected
+  // length and drains the extra beats afterwards.
   typedef enum logic [2:0] {
     M_IDLE,
     M_RUN,
+    M_PAD,
     M_CRC,
-    M_TAIL0,
-    M_TAIL1,
+    M_TAIL,
     M_DRAIN
   } merge_state_t;
 
@@ -187,52 +203,42 @@ module fe_stream (
   logic         window_space;
   logic         word_push;
   logic [63:0]  word;
-  logic [63:0]  last_beat;
-  logic         tail_extra;
   logic         error_flush;
-
-  // Last beat with the CRC appended after bit A-1. The CRC register holds
-  // its value until the next transport block starts.
-  logic [6:0]   tail_length;
-  logic [23:0]  tb_parity;
-  logic [4:0]   parity_length;
-  logic [63:0]  tail_mask;
-  logic [127:0] tail_merge;
-
-  assign tail_length   = align_shift;
-  assign tb_parity     = tb_crc16 ? {8'd0, crc16_parity} : crc24_parity;
-  assign parity_length = tb_crc16 ? 5'd16 : 5'd24;
-  assign tail_mask     = (tail_length == 7'd64) ? '1 : ((64'd1 << tail_length) - 64'd1);
-  assign tail_merge    = {64'd0, last_beat & tail_mask} | (128'(tb_parity) << tail_length);
+  logic         mismatch;
+  logic         drain_after;
+  logic         padding;
 
   assign last_expected = (beat_index == tb_beats - 16'd1);
+  assign mismatch      = (last_expected != head_last);
 
   always_comb begin
-    pop          = 1'b0;
-    word_push    = 1'b0;
-    word         = head_data;
-    crc_feed     = 1'b0;
-    crc_first    = (beat_index == '0);
-    crc_last     = last_expected;
-    error_flush  = 1'b0;
+    pop         = 1'b0;
+    beat_zero   = 1'b0;
+    word_push   = 1'b0;
+    word        = crc_word;
+    crc_feed    = 1'b0;
+    crc_first   = (beat_index == '0);
+    crc_last    = last_expected;
+    error_flush = 1'b0;
     case (state)
       M_RUN: begin
         if (head_valid && window_space) begin
           pop = 1'b1;
-          if (last_expected != head_last) begin
+          if (mismatch && !tb_tolerant) begin
             error_flush = 1'b1;
           end else begin
             crc_feed  = 1'b1;
-            word_push = !(last_expected && tb_crc);
+            word_push = 1'b1;
           end
         end
       end
-      M_TAIL0: begin
-        word      = tail_merge[63:0];
+      M_PAD: begin
+        beat_zero = 1'b1;
+        crc_feed  = window_space;
         word_push = window_space;
       end
-      M_TAIL1: begin
-        word      = tail_merge[127:64];
+      M_TAIL: begin
+        word      = tb_crc16 ? {48'd0, crc16_parity} : {40'd0, crc24_parity};
         word_push = window_space;
       end
       M_DRAIN: begin
@@ -247,11 +253,13 @@ module fe_stream (
       state        <= M_IDLE;
       verdict_good <= 1'b0;
       length_error <= 1'b0;
+      drain_after  <= 1'b0;
     end else begin
       verdict_good <= 1'b0;
       length_error <= 1'b0;
       case (state)
         M_IDLE: begin
+          drain_after <= 1'b0;
           if (tb_start) begin
             if (tb_drain)
               state <= M_DRAIN;
@@ -266,12 +274,17 @@ module fe_stream (
             else
               state <= M_DRAIN;
           end else if (pop) begin
-            if (last_expected != head_last) begin
+            if (mismatch) begin
               length_error <= 1'b1;
-              if (head_last)
-                state <= M_IDLE;
-              else
-                state <= M_DRAIN;
+              if (!tb_tolerant)
+                state <= head_last ? M_IDLE : M_DRAIN;
+              else if (head_last)
+                state <= M_PAD;
+              else begin
+                verdict_good <= 1'b1;
+                drain_after  <= 1'b1;
+                state        <= M_CRC;
+              end
             end else if (last_expected) begin
               verdict_good <= 1'b1;
               if (tb_crc)
@@ -281,25 +294,23 @@ module fe_stream (
             end
           end
         end
-        M_CRC: begin
+        M_PAD: begin
           if (tb_abandon)
             state <= M_IDLE;
-          else if (tb_crc16 ? crc16_done : crc24_done)
-            state <= M_TAIL0;
-        end
-        M_TAIL0: begin
-          if (tb_abandon)
-            state <= M_IDLE;
-          else if (window_space) begin
-            if (tail_extra)
-              state <= M_TAIL1;
-            else
-              state <= M_IDLE;
+          else if (window_space && last_expected) begin
+            verdict_good <= 1'b1;
+            state        <= M_CRC;
           end
         end
-        M_TAIL1: begin
+        M_CRC: begin
+          if (tb_abandon)
+            state <= drain_after ? M_DRAIN : M_IDLE;
+          else if (tb_crc16 ? crc16_done : crc24_done)
+            state <= M_TAIL;
+        end
+        M_TAIL: begin
           if (tb_abandon || window_space)
-            state <= M_IDLE;
+            state <= drain_after ? M_DRAIN : M_IDLE;
         end
         M_DRAIN: begin
           if (pop && head_last)
@@ -316,12 +327,8 @@ module fe_stream (
       previous_beat <= '0;
     end else if (crc_feed) begin
       beat_index    <= beat_index + 16'd1;
-      previous_beat <= head_data;
+      previous_beat <= beat_data;
     end
-    if (state == M_RUN && crc_feed && last_expected)
-      last_beat <= head_data;
-    if (state == M_CRC)
-      tail_extra <= (tail_length + 7'(parity_length)) > 7'd64;
   end
 
   // ==========================================================================
@@ -329,13 +336,16 @@ module fe_stream (
   // ==========================================================================
 
   // Three words, read from a bit offset into the first one. A new word
-  // is placed behind the last valid one after this cycle's take.
+  // is placed behind the last valid one after this cycle's take. The first
+  // word of a transport block starts with the leading zeros, which the
+  // offset skips.
   logic [63:0] window [3];
   logic [1:0]  window_count;
   logic [5:0]  offset;
   logic [6:0]  offset_sum;
   logic        word_done;
   logic [1:0]  load_index;
+  logic        first_word;
 
   assign window_space = (window_count != 2'd3);
   assign window_bits  = (window_count == '0) ? 8'd0 : {window_count, 6'd0} - 8'(offset);
@@ -343,13 +353,14 @@ module fe_stream (
   assign offset_sum   = 7'(offset) + take_bits;
   assign word_done    = offset_sum[6];
   assign load_index   = window_count - 2'(word_done);
+  assign first_word   = word_push && crc_feed && (beat_index == '0);
 
   always_ff @(posedge clk) begin
     if (rst || flush || error_flush || tb_abandon) begin
       window_count <= '0;
       offset       <= '0;
     end else begin
-      offset       <= offset_sum[5:0];
+      offset       <= first_word ? lead_bits : offset_sum[5:0];
       window_count <= window_count - 2'(word_done) + 2'(word_push);
     end
   end
@@ -361,6 +372,41 @@ module fe_stream (
     end
     if (word_push)
       window[load_index] <= word;
+  end
+
+  // ==========================================================================
+  // Padding distance
+  // ==========================================================================
+
+  // After an early tlast, pad_distance counts the payload bits still to be
+  // taken before the first zero bit. The front end drops the transport
+  // block if that bit is taken before any of its jobs has left, so the
+  // outcome depends on the payload length alone.
+  logic [8:0] pad_distance;
+  logic       pad_touch;
+
+  assign pad_touch = padding && (9'(take_bits) > pad_distance);
+
+  always_ff @(posedge clk) begin
+    if (rst || tb_start || tb_abandon) begin
+      padding   <= 1'b0;
+      pad_taken <= 1'b0;
+    end else begin
+      pad_taken <= pad_touch;
+      if (pad_touch)
+        padding <= 1'b0;
+      if (state == M_RUN && pop && mismatch && tb_tolerant && head_last)
+        padding <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == M_RUN && first_word)
+      pad_distance <= 9'd64;
+    else if (state == M_RUN)
+      pad_distance <= 9'(window_bits) - 9'(take_bits) + 9'd64 + 9'(lead_bits);
+    else
+      pad_distance <= pad_distance - 9'(take_bits);
   end
 
   assign idle = (state == M_IDLE);

@@ -58,6 +58,7 @@ module front_end
   logic   tb_valid;
   logic   tb_take;
   logic   tb_final;
+  logic   tb_done;
   fe_tb_t tb;
 
   fe_params u_params (
@@ -67,11 +68,11 @@ module front_end
     .dq_word0     (dq_word0),
     .dq_word1     (dq_word1),
     .desc_release (desc_release),
-    .desc_popped  (polar_pop),
     .tb_valid     (tb_valid),
     .tb_ready     (tb_take),
     .tb           (tb),
     .tb_final     (tb_final),
+    .tb_done      (tb_done),
     .busy         (params_busy)
   );
 
@@ -91,12 +92,13 @@ module front_end
   // Payload stream
   // ==========================================================================
 
-  fe_tb_t      current;
   logic        stream_start;
   logic        stream_drain;
   logic        abandon;
   logic        verdict_good;
   logic        length_error;
+  logic        pad_taken;
+  logic        tolerant;
   logic [7:0]  window_bits;
   logic [63:0] window_data;
   logic [6:0]  take_bits;
@@ -113,13 +115,15 @@ module front_end
     .pld_tready   (pld_tready),
     .tb_start     (stream_start),
     .tb_drain     (stream_drain),
-    .tb_beats     (current.beats),
-    .tb_tail_bits (current.tail_bits),
-    .tb_crc       (current.tb_crc),
-    .tb_crc16     (current.tb_crc16),
+    .tb_beats     (tb.beats),
+    .tb_tail_bits (tb.tail_bits),
+    .tb_crc       (tb.tb_crc),
+    .tb_crc16     (tb.tb_crc16),
+    .tb_tolerant  (tolerant),
     .tb_abandon   (abandon),
     .verdict_good (verdict_good),
     .length_error (length_error),
+    .pad_taken    (pad_taken),
     .window_bits  (window_bits),
     .window_data  (window_data),
     .take_bits    (take_bits),
@@ -169,8 +173,9 @@ module front_end
   logic [8:0]   narrow_room;
   logic         crc_ready;
 
-  // Chunks on their way to the packer, two entries deep so that a chunk
-  // is issued on registered state alone
+  // Chunk register ahead of the packer. A new chunk may enter in the cycle
+  // the packer takes the old one, and the packer decides that from its
+  // own registers.
   typedef struct packed {
     logic [63:0] data;
     logic [6:0]  bits;
@@ -181,8 +186,6 @@ module front_end
 
   chunk_t       chunk_new;
   chunk_t       chunk_head;
-  chunk_t       chunk_spare;
-  logic [1:0]   chunk_count;
   logic         chunk_push;
   logic         chunk_valid;
   logic         chunk_accept;
@@ -213,20 +216,21 @@ module front_end
   logic [13:0]  start_real;
   logic [4:0]   start_rows;
   logic [5:0]   start_fill;
+  logic [8:0]   row_width;
 
   assign last_block  = (blocks_left == 9'd1);
   assign start_minus = (minus_blocks_left != '0);
-  assign start_data  = first_block ? current.data_first :
-                       start_minus ? current.data_minus : current.data_plus;
-  assign start_real  = last_block ? current.data_last : start_data;
-  assign start_rows  = start_minus ? current.rows_minus : current.rows_plus;
-  assign start_fill  = first_block ? current.filler : 6'd0;
+  assign start_data  = (start_minus ? tb.data_minus : tb.data_plus) - 14'(start_fill);
+  assign start_real  = last_block ? tb.data_last : start_data;
+  assign start_rows  = start_minus ? tb.rows_minus : tb.rows_plus;
+  assign start_fill  = first_block ? tb.filler : 6'd0;
+  assign row_width   = (tb.family == FAMILY_LDPC) ? tb.zc : 9'd384;
 
-  // Chunk sizing. Wide rows take the odd remainder first and then whole
-  // words, so the code-block CRC always sees full words after the first.
-  // Rows below 64 bits take each chunk up to the row end, and size every
-  // chunk afresh in two extra cycles. real_step stops at the payload end
-  // of a padded last block and the rest of the chunk is zero.
+  // Chunk sizing. Wide rows take whole words and the remainder last, so
+  // the code-block CRC sees full words before the last one. The last chunk
+  // is sized afresh in two extra cycles. Rows below 64 bits take each chunk
+  // up to the row end and size every chunk that way. real_step stops at the
+  // payload end of a padded last block and the rest of the chunk is zero.
   logic [63:0] real_mask;
   logic        issue_data;
   logic        issue_crc;
@@ -234,7 +238,7 @@ module front_end
   logic [13:0] real_after;
 
   assign real_mask  = real_step[6] ? '1 : ((64'd1 << real_step) - 64'd1);
-  assign chunk_room = (chunk_count != 2'd2);
+  assign chunk_room = !chunk_valid || chunk_accept;
   assign issue_data = (state == B_DATA) && (step_phase == STEP_READY) && chunk_room &&
                       (8'(real_step) <= window_bits);
   assign issue_crc  = (state == B_CRC_WAIT) && chunk_room && crc_ready;
@@ -243,27 +247,29 @@ module front_end
   assign real_after = real_remaining - 14'(real_step);
 
   // A transport block is abandoned on a length error, or when its final
-  // parameters turn out unsupported after its payload has started.
+  // parameters turn out unsupported after its payload has started. One of
+  // more than eight code blocks releases jobs before its payload ends, so
+  // after a length error it is completed with zero bits unless its first
+  // zero bit is taken before any of its jobs has left.
   logic active;
   logic slot_grant;
+  logic length_flag;
+  logic release_first;
 
+  assign tolerant     = (tb.blocks > 9'd8);
   assign active       = (state == B_ALLOC) || (state == B_DATA) || (state == B_CRC_WAIT) ||
                         (state == B_FLUSH) || (state == B_WAIT) || (state == B_TB_END);
-  assign abandon      = active && (length_error || (tb_final && tb.error != ERROR_NONE));
+  assign abandon      = active && ((length_error && !tolerant) || (pad_taken && release_first) ||
+                                   (tb_final && tb.error != ERROR_NONE));
   assign slot_grant   = (state == B_ALLOC) && !busy_slots[next_slot] && !abandon;
-  assign tb_take      = (state == B_IDLE) && tb_valid;
+  assign tb_take      = (state == B_IDLE) && tb_valid && stream_idle;
+  assign tb_done      = (state == B_IDLE);
   assign stream_start = tb_take;
   assign stream_drain = (tb.error != ERROR_NONE);
   assign packer_start = slot_grant;
   assign packer_flush = (state == B_FLUSH) && !chunk_valid;
   assign chunk_push   = issue_data | issue_crc;
-  assign chunk_valid  = (chunk_count != '0);
   assign window_flush = (state == B_WAIT) && packer_done && last_block;
-
-  always_ff @(posedge clk) begin
-    if (tb_take || tb_final)
-      current <= tb;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,13 +283,14 @@ module front_end
       tb_final_seen <= 1'b0;
       tb_dropped    <= 1'b0;
       tb_reported   <= 1'b0;
+      length_flag   <= 1'b0;
     end else begin
 
-      // Drop report, once the final parameters give its cause
+      // Error report, once the final parameters give its cause
       fe_tb_dropped <= 1'b0;
-      if (tb_dropped && tb_final_seen && !tb_reported) begin
+      if ((tb_dropped || length_flag) && tb_final_seen && !tb_reported) begin
         fe_tb_dropped <= 1'b1;
-        fe_error      <= (current.error != ERROR_NONE) ? current.error : ERROR_LENGTH;
+        fe_error      <= (tb.error != ERROR_NONE) ? tb.error : ERROR_LENGTH;
         tb_reported   <= 1'b1;
       end
 
@@ -293,6 +300,8 @@ module front_end
         tb_popped <= 1'b1;
       if (tb_final)
         tb_final_seen <= 1'b1;
+      if (length_error && active)
+        length_flag <= 1'b1;
       if (cb_crc_done && state == B_CRC_WAIT)
         crc_ready <= 1'b1;
 
@@ -301,7 +310,7 @@ module front_end
         if (narrow)
           data_step <= (14'(narrow_room) < data_remaining) ? 7'(narrow_room) : 7'(data_remaining);
         else
-          data_step <= (data_remaining[5:0] == '0) ? 7'd64 : 7'(data_remaining[5:0]);
+          data_step <= (data_remaining > 14'd64) ? 7'd64 : 7'(data_remaining);
         step_phase <= STEP_REAL;
       end
       if (state == B_DATA && step_phase == STEP_REAL) begin
@@ -316,16 +325,18 @@ module front_end
         data_remaining <= data_after;
         real_remaining <= real_after;
         if (narrow) begin
-          narrow_room <= (9'(data_step) == narrow_room) ? current.row_width
+          narrow_room <= (9'(data_step) == narrow_room) ? row_width
                                                         : narrow_room - 9'(data_step);
           step_phase  <= STEP_SIZE;
-        end else begin
+        end else if (data_after >= 14'd64) begin
           data_step <= 7'd64;
           real_step <= (real_after < 14'd64) ? 7'(real_after) : 7'd64;
           step_last <= (data_after == 14'd64);
+        end else begin
+          step_phase <= STEP_SIZE;
         end
         if (step_last) begin
-          if (current.cb_crc)
+          if (tb.cb_crc)
             state <= B_CRC_WAIT;
           else
             state <= B_FLUSH;
@@ -348,6 +359,7 @@ module front_end
             tb_popped         <= 1'b0;
             tb_final_seen     <= tb_final;
             tb_reported       <= 1'b0;
+            length_flag       <= 1'b0;
             tb_dropped        <= (tb.error != ERROR_NONE);
             if (tb.error != ERROR_NONE)
               state <= B_DRAIN;
@@ -360,8 +372,8 @@ module front_end
           if (slot_grant) begin
             data_remaining <= start_data;
             real_remaining <= start_real;
-            narrow         <= (current.row_width < 9'd64);
-            narrow_room    <= current.row_width;
+            narrow         <= (row_width < 9'd64);
+            narrow_room    <= row_width;
             step_first     <= 1'b1;
             step_phase     <= STEP_SIZE;
             crc_ready      <= 1'b0;
@@ -395,7 +407,7 @@ module front_end
         // The stream drains the payload up to tlast on its own
         B_DRAIN: begin
           if (stream_idle && tb_final_seen) begin
-            if (current.family == FAMILY_POLAR)
+            if (tb.family == FAMILY_POLAR)
               state <= B_POP_WAIT;
             else
               state <= B_IDLE;
@@ -432,47 +444,46 @@ module front_end
       chunk_new.bits  = data_step;
       chunk_new.first = step_first;
       chunk_new.last  = step_last;
-      chunk_new.crc   = current.cb_crc;
+      chunk_new.crc   = tb.cb_crc;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || abandon)
-      chunk_count <= '0;
-    else
-      chunk_count <= chunk_count + 2'(chunk_push) - 2'(chunk_accept);
+      chunk_valid <= 1'b0;
+    else if (chunk_push)
+      chunk_valid <= 1'b1;
+    else if (chunk_accept)
+      chunk_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if ((chunk_push && chunk_count == '0) ||
-        (chunk_accept && chunk_push && chunk_count == 2'd1) ||
-        (chunk_accept && chunk_count == 2'd2))
-      chunk_head <= (chunk_count == 2'd2) ? chunk_spare : chunk_new;
-    if (chunk_push && !chunk_accept && chunk_count == 2'd1)
-      chunk_spare <= chunk_new;
+    if (chunk_push)
+      chunk_head <= chunk_new;
   end
 
   // ==========================================================================
   // Code-block CRC
   // ==========================================================================
 
-  // The first chunk of a block is moved to the top of the word. The zeros
-  // then lead the message and leave the CRC unchanged.
-  logic [63:0] crc_data;
+  // Chunks are whole words up to the last one of the block, whose unused
+  // top bits enter the CRC as zeros. The CRC steps back over them.
+  logic [5:0] crc_unwind;
 
-  assign crc_data = chunk_head.first ? (chunk_head.data << (7'd64 - chunk_head.bits))
-                                     : chunk_head.data;
+  assign crc_unwind = 6'(7'd64 - chunk_head.bits);
 
   fe_crc #(
     .WIDTH      (24),
-    .POLYNOMIAL (24'h800063)
+    .POLYNOMIAL (24'h800063),
+    .UNWIND     (1'b1)
   ) u_crc24b (
     .clk        (clk),
     .rst        (rst),
     .data_valid (chunk_accept & chunk_head.crc),
     .data_first (chunk_head.first),
     .data_last  (chunk_head.last),
-    .data       (crc_data),
+    .data       (chunk_head.data),
+    .unwind     (crc_unwind),
     .done       (cb_crc_done),
     .parity     (cb_parity)
   );
@@ -486,7 +497,7 @@ module front_end
     .rst          (rst),
     .cancel       (abandon),
     .block_start  (packer_start),
-    .row_width    (current.row_width),
+    .row_width    (row_width),
     .first_fill   (start_fill),
     .rows         (start_rows),
     .slot         (next_slot),
@@ -550,44 +561,43 @@ module front_end
   // once all eight slots hold its unreleased blocks. The job record is
   // formed from registers and is registered by the dispatch FIFO.
   logic       release_allowed;
-  logic       release_first;
   logic [8:0] release_left;
   logic [8:0] minus_release_left;
   logic [8:0] low_e_left;
   enc_job_t   record;
 
   assign release_allowed = tb_final_seen && !tb_dropped &&
-                           ((tb_good && (current.family != FAMILY_POLAR || tb_popped)) ||
+                           ((tb_good && (tb.family != FAMILY_POLAR || tb_popped)) ||
                             (waiting == 9'd8));
   assign job_valid       = (waiting != '0) && release_allowed && active && !abandon;
   assign job_release     = job_valid && job_ready;
   assign job             = record;
 
-  assign polar_pop_request = (current.family == FAMILY_POLAR) && !tb_popped &&
+  assign polar_pop_request = (tb.family == FAMILY_POLAR) && !tb_popped &&
                              ((state == B_POP_WAIT) || (tb_good && !tb_dropped && active));
   assign polar_pop_good    = !tb_dropped;
 
   always_comb begin
     record          = '0;
-    record.family   = current.family;
+    record.family   = tb.family;
     record.slot     = release_slot;
     record.first_cb = release_first;
     record.last_cb  = (release_left == 9'd1);
-    record.bg       = current.bg;
-    record.ils      = current.ils;
-    record.zc       = current.zc;
-    record.kb       = current.kb;
-    record.k        = (minus_release_left != '0) ? current.k_minus : current.k_plus;
-    record.kprime   = current.kprime;
-    record.filler   = release_first ? current.filler : 6'd0;
-    record.a        = current.a;
-    record.e        = (low_e_left != '0) ? current.e_low : current.e_high;
-    record.ncb      = (minus_release_left != '0) ? current.ncb_minus : current.ncb_plus;
-    record.k0       = (minus_release_left != '0) ? current.k0_minus : current.k0_plus;
-    record.qm       = current.qm;
-    record.rnti     = current.rnti;
-    record.mask     = current.mask;
-    record.log2n    = current.log2n;
+    record.bg       = tb.bg;
+    record.ils      = tb.ils;
+    record.zc       = tb.zc;
+    record.kb       = tb.kb;
+    record.k        = (minus_release_left != '0) ? tb.k_minus : tb.k_plus;
+    record.kprime   = tb.kprime;
+    record.filler   = release_first ? tb.filler : 6'd0;
+    record.a        = tb.a;
+    record.e        = (low_e_left != '0) ? tb.e_low : tb.e_high;
+    record.ncb      = (minus_release_left != '0) ? tb.ncb_minus : tb.ncb_plus;
+    record.k0       = (minus_release_left != '0) ? tb.k0_minus : tb.k0_plus;
+    record.qm       = tb.qm;
+    record.rnti     = tb.rnti;
+    record.mask     = tb.mask;
+    record.log2n    = tb.log2n;
   end
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,7 @@ module ldpc_engine
   // Two entries more than the row units let a group reserve its entries
   // while the last group still drains, because the rate matcher takes a
   // column one 128-bit slice a cycle.
-  localparam int FIFO_DEPTH = ROW_UNITS + 2;
+  localparam int FIFO_DEPTH = ROW_UNITS + 1;
 
   // ==========================================================================
   // Job registers
@@ -70,7 +70,6 @@ module ldpc_engine
   logic         release_slot;
   logic         activate;
   logic         stopped;
-  logic [383:0] zc_mask;
 
   // Zc = a * 2^j, so j is the trailing zero count of Zc less one for set 0
   function automatic logic [2:0] trailing_zeros(input logic [8:0] value);
@@ -123,7 +122,6 @@ module ldpc_engine
     return mask;
   endfunction
 
-  assign zc_mask = thermometer(active_job.zc);
 
   // ==========================================================================
   // Clock gate of the engine datapath
@@ -258,9 +256,6 @@ module ldpc_engine
   logic [ROW_UNITS*9-1:0] right_d2;
   logic [ROW_UNITS*9-1:0] right_b;
   logic [ROW_UNITS*9-1:0] right_a;
-  logic [ROW_UNITS*9-1:0] left_d2;
-  logic [ROW_UNITS*9-1:0] left_b;
-  logic [ROW_UNITS*9-1:0] left_a;
 
   // ==========================================================================
   // Output order bookkeeping
@@ -470,8 +465,8 @@ module ldpc_engine
   // ==========================================================================
 
   // d1 and d2 cover the buffer read latency, b holds the broadcast column,
-  // a the coarse rotation and x the fine rotation ahead of the row registers.
-  // The left shift Zc - s of the two-sided rotator is formed on the way.
+  // a the column doubled to 2 Zc bits and x the rotated columns ahead of the
+  // row registers
   always_ff @(posedge clk) begin
     if (rst) begin
       op_d1.valid <= 1'b0;
@@ -493,20 +488,18 @@ module ldpc_engine
     right_d2 <= right_d1;
     right_b  <= right_d2;
     right_a  <= right_b;
-    left_b   <= left_d2;
-    left_a   <= left_b;
-  end
-
-  for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_left_shift
-    always_ff @(posedge clk) begin
-      left_d2[unit*9 +: 9] <= op_d1.zc - right_d1[unit*9 +: 9];
-    end
   end
 
   logic [383:0] broadcast;
+  logic [766:0] doubled;
 
   always_ff @(posedge engine_clk) begin
     broadcast <= rd_valid ? rd_data : '0;
+  end
+
+  // One copy of the column shifted up by Zc serves every row unit
+  always_ff @(posedge engine_clk) begin
+    doubled <= {383'd0, broadcast} | ({383'd0, broadcast} << op_b.zc);
   end
 
   // ==========================================================================
@@ -526,12 +519,10 @@ module ldpc_engine
       .rst         (rst),
       .scan_en     (scan_en),
       .active      (units_active),
-      .column      (broadcast),
-      .right_high  (right_b[unit*9+4 +: 5]),
-      .left_high   (left_b[unit*9+4 +: 5]),
-      .right_low   (right_a[unit*9 +: 4]),
-      .left_low    (left_a[unit*9 +: 4]),
+      .doubled     (doubled),
+      .shift       (right_a[unit*9 +: 9]),
       .zc_mask     (rotate_mask),
+      .entry       (op_a.valid && op_a.entry[unit]),
       .restart     (op_x.valid && op_x.start),
       .accumulate  (op_x.valid && op_x.entry[unit]),
       .row_sum     (row_sum[unit*384 +: 384])
@@ -554,7 +545,6 @@ module ldpc_engine
     .bg           (active_job.bg),
     .ils          (active_job.ils),
     .zc           (active_job.zc),
-    .zc_mask      (zc_mask),
     .unload       (op_x.valid && op_x.start && op_x.unload_core),
     .unload_base  (op_x.unload_base),
     .unload_count (op_x.unload_count),

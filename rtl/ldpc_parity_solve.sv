@@ -12,7 +12,6 @@ module ldpc_parity_solve #(
   input  logic                     bg,
   input  logic [2:0]               ils,
   input  logic [8:0]               zc,
-  input  logic [383:0]             zc_mask,
   input  logic                     unload,
   input  logic [5:0]               unload_base,
   input  logic [1:0]               unload_count,
@@ -24,50 +23,84 @@ module ldpc_parity_solve #(
 );
 
   // Core groups hold consecutive rows from row 0, so core row r always sits
-  // in row unit r mod ROW_UNITS.
-  localparam int UNIT_ROW_1 = 1 % ROW_UNITS;
-  localparam int UNIT_ROW_2 = 2 % ROW_UNITS;
+  // in row unit r mod ROW_UNITS
   localparam int UNIT_ROW_3 = 3 % ROW_UNITS;
 
-  // Until the solve, parity[0] holds the sum of the four core rows,
-  // parity[1] row 0, parity[3] row 3 and parity[2] row 2 (BG1) or row 1 (BG2).
-  // Afterwards the four registers turn as a ring, one step per advance.
-  logic [383:0] parity [4];
+  // Lifting sizes a * 2^j of TS 38.212 Table 5.3.2-1, that is every size up
+  // to 384 whose odd part is at most 15
+  function automatic bit lifting_size(input int value);
+    int odd_part;
+    if (value < 2 || value > 384) begin
+      return 1'b0;
+    end
+    odd_part = value;
+    while (odd_part % 2 == 0) begin
+      odd_part = odd_part / 2;
+    end
+    return odd_part <= 15;
+  endfunction
+
+  // With the core row sums l0..l3 and their total s, the double diagonal
+  // gives p0 = s rotated back by d, then p1 = l0 + r, p3 = l3 + r and
+  // p2 = l2 + p3 (BG1) or l1 + p1 (BG2), where r is p0 rotated by e.
+  // The registers hold s, l0, the pair sum (l2 + l3 or l0 + l1) and l3.
+  logic [383:0] total;
+  logic [383:0] row_0;
+  logic [383:0] pair;
+  logic [383:0] row_3;
 
   logic [3:0]   rows_done;
   logic [3:0]   rows_now;
   logic         solve_now;
+  logic [1:0]   index;
   logic [383:0] unload_sum;
-  logic [383:0] paired_row;
-  logic [383:0] top_bit;
-  logic [383:0] forward_one;
-  logic [383:0] back_one;
-  logic [383:0] back_105;
-  logic [383:0] parity_0;
-  logic [383:0] ring;
-  logic [383:0] parity_1;
-  logic [383:0] parity_3;
-  logic         first_rotated;
-  logic         shift_105;
+  logic [383:0] pair_sum;
 
   // ==========================================================================
   // Row collection
   // ==========================================================================
 
   always_comb begin
-    unload_sum = '0;
-    rows_now   = '0;
+    rows_now = '0;
     for (int unit = 0; unit < ROW_UNITS; unit++) begin
       if (unit < int'(unload_count)) begin
-        unload_sum = unload_sum ^ row_sum[unit*384 +: 384];
         rows_now[unload_base[1:0] + 2'(unit)] = 1'b1;
       end
     end
   end
 
-  assign paired_row = bg ? row_sum[UNIT_ROW_1*384 +: 384] : row_sum[UNIT_ROW_2*384 +: 384];
-  assign solve_now  = (rows_done == 4'hf) && !solved;
-  assign busy       = solve_now;
+  // With one or two row units every core group is full and lies on one side
+  // of row 2, so the sums need no gating per unit
+  if (4 % ROW_UNITS == 0) begin : g_whole_groups
+    logic pair_group;
+
+    assign pair_group = (unload_base[1] != bg);
+
+    always_comb begin
+      unload_sum = '0;
+      for (int unit = 0; unit < ROW_UNITS; unit++) begin
+        unload_sum = unload_sum ^ row_sum[unit*384 +: 384];
+      end
+    end
+
+    assign pair_sum = pair_group ? unload_sum : '0;
+  end else begin : g_split_groups
+    always_comb begin
+      unload_sum = '0;
+      pair_sum   = '0;
+      for (int unit = 0; unit < ROW_UNITS; unit++) begin
+        if (unit < int'(unload_count)) begin
+          unload_sum = unload_sum ^ row_sum[unit*384 +: 384];
+          if ((unload_base[1:0] + 2'(unit) >= 2'd2) != bg) begin
+            pair_sum = pair_sum ^ row_sum[unit*384 +: 384];
+          end
+        end
+      end
+    end
+  end
+
+  assign solve_now = (rows_done == 4'hf) && !solved;
+  assign busy      = solve_now;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -80,60 +113,98 @@ module ldpc_parity_solve #(
     end
   end
 
+  always_ff @(posedge data_clk) begin
+    if (clear) begin
+      total <= '0;
+      pair  <= '0;
+    end else if (unload) begin
+      total <= total ^ unload_sum;
+      pair  <= pair ^ pair_sum;
+      if (rows_now[0]) begin
+        row_0 <= row_sum[383:0];
+      end
+      if (rows_now[3]) begin
+        row_3 <= row_sum[UNIT_ROW_3*384 +: 384];
+      end
+    end
+  end
+
   // ==========================================================================
-  // Solve
+  // Rotations of the total
   // ==========================================================================
 
   // Rows 0 and 3 share the shift e on the first parity column and the
   // remaining row has d. BG1 has e = 1, d = 0 except set 6 (e = 0, d = 105).
   // BG2 has e = 1, d = 0 in sets 3 and 7 and e = 0, d = 1 in the others.
-  assign first_rotated = bg ? (ils != 3'd3 && ils != 3'd7) : (ils == 3'd6);
-  assign shift_105     = !bg && (ils == 3'd6) && (zc == 9'd208);
+  logic first_shifted;
+  logic back_by_105;
 
-  assign top_bit     = zc_mask & ~(zc_mask >> 1);
-  assign forward_one = (parity[0] >> 1) | (top_bit & {384{parity[0][0]}});
-  assign back_one    = ((parity[0] << 1) & zc_mask) | 384'(|(parity[0] & top_bit));
+  assign first_shifted = bg ? (ils == 3'd3 || ils == 3'd7) : (ils != 3'd6);
+  assign back_by_105   = !bg && (ils == 3'd6) && (zc == 9'd208);
+
+  // top_bit marks bit Zc - 1. It can sit only at the 51 lifting sizes, so
+  // the other bits of the one-bit rotations are plain wires.
+  logic [383:0] top_bit;
+  logic [383:0] forward_one;
+  logic [383:0] back_one;
+  logic [383:0] back_105;
+  logic [383:0] rotated;
+
+  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : g_top_bit
+    if (lifting_size(bit_index + 1)) begin : g_size
+      assign top_bit[bit_index] = (zc == 9'(bit_index + 1));
+    end else begin : g_none
+      assign top_bit[bit_index] = 1'b0;
+    end
+  end
+
+  assign forward_one = {1'b0, total[383:1]} | (top_bit & {384{total[0]}});
+  assign back_one    = {total[382:0] & ~top_bit[382:0], |(total & top_bit)};
 
   // Set 6 at Zc = 208 is the only case where 105 mod Zc is not 1
-  always_comb begin
-    back_105 = '0;
-    for (int bit_index = 0; bit_index < 208; bit_index++) begin
-      back_105[bit_index] = parity[0][(bit_index + 103) % 208];
+  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : g_set_6
+    if (bit_index < 208) begin : g_rotate
+      assign back_105[bit_index] = total[(bit_index + 103) % 208];
+    end else begin : g_clear
+      assign back_105[bit_index] = 1'b0;
     end
   end
 
-  assign parity_0 = !first_rotated ? parity[0] : (shift_105 ? back_105 : back_one);
-  assign ring     = !first_rotated ? forward_one : parity_0;
-  assign parity_1 = parity[1] ^ ring;
-  assign parity_3 = parity[3] ^ ring;
+  assign rotated = first_shifted ? forward_one : (back_by_105 ? back_105 : back_one);
+
+  // ==========================================================================
+  // Parity columns in order
+  // ==========================================================================
+
+  // The head register walks p0 to p3 twice, once for the write-back and
+  // once for the column FIFO, one column per advance
+  logic [1:0]   column_index;
+  logic [383:0] column_base;
+  logic [383:0] column_value;
+
+  assign column_index = solve_now ? 2'd0 : index + 2'd1;
+
+  always_comb begin
+    case (column_index)
+      2'd0:    column_base = first_shifted ? total : '0;
+      2'd1:    column_base = row_0;
+      2'd2:    column_base = pair;
+      default: column_base = row_3;
+    endcase
+  end
+
+  assign column_value = (column_index == 2'd0 && first_shifted) ? column_base : column_base ^ rotated;
+
+  always_ff @(posedge clk) begin
+    if (solve_now || advance) begin
+      index <= column_index;
+    end
+  end
 
   always_ff @(posedge data_clk) begin
-    if (clear) begin
-      parity[0] <= '0;
-    end else if (unload) begin
-      parity[0] <= parity[0] ^ unload_sum;
-      if (rows_now[0]) begin
-        parity[1] <= row_sum[383:0];
-      end
-      if (rows_now[bg ? 1 : 2]) begin
-        parity[2] <= paired_row;
-      end
-      if (rows_now[3]) begin
-        parity[3] <= row_sum[UNIT_ROW_3*384 +: 384];
-      end
-    end else if (solve_now) begin
-      parity[0] <= parity_0;
-      parity[1] <= parity_1;
-      parity[2] <= parity[2] ^ (bg ? parity_1 : parity_3);
-      parity[3] <= parity_3;
-    end else if (advance) begin
-      parity[0] <= parity[1];
-      parity[1] <= parity[2];
-      parity[2] <= parity[3];
-      parity[3] <= parity[0];
+    if (solve_now || advance) begin
+      head <= column_value;
     end
   end
-
-  assign head = parity[0];
 
 endmodule

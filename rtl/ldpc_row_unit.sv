@@ -7,12 +7,10 @@ module ldpc_row_unit (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         active,
-  input  logic [383:0] column,
-  input  logic [4:0]   right_high,
-  input  logic [4:0]   left_high,
-  input  logic [3:0]   right_low,
-  input  logic [3:0]   left_low,
+  input  logic [766:0] doubled,
+  input  logic [8:0]   shift,
   input  logic [383:0] zc_mask,
+  input  logic         entry,
   input  logic         restart,
   input  logic         accumulate,
   output logic [383:0] row_sum
@@ -29,20 +27,18 @@ module ldpc_row_unit (
   );
 
   ldpc_rotator u_rotator (
-    .clk        (gated_clk),
-    .column_in  (column),
-    .right_high (right_high),
-    .left_high  (left_high),
-    .right_low  (right_low),
-    .left_low   (left_low),
-    .zc_mask    (zc_mask),
-    .rotated    (rotated)
+    .clk     (gated_clk),
+    .doubled (doubled),
+    .shift   (shift),
+    .zc_mask (zc_mask),
+    .entry   (entry),
+    .rotated (rotated)
   );
 
   // Row register
   always_ff @(posedge gated_clk) begin
     if (restart) begin
-      row_sum <= accumulate ? rotated : '0;
+      row_sum <= rotated;
     end else if (accumulate) begin
       row_sum <= row_sum ^ rotated;
     end

@@ -436,6 +436,6 @@ module rate_matcher
     .busy          (packer_busy)
   );
 
-  assign busy = queue_valid | fill_busy | (|half_full) | read_busy | packer_busy;
+  assign busy = queue_valid | fill_busy | (|half_full) | read_busy | chunk_valid | packer_busy;
 
 endmodule

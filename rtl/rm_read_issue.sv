@@ -82,30 +82,49 @@ module rm_read_issue #(
 
   // Select
   logic [ROWS-1:0] wanted;
+  logic [ROWS-1:0] later;
+  logic [ROWS-1:0] has_bits;
+  logic [ROWS-1:0] prepare_mask;
+  logic [ROWS-1:0] decide_mask;
+  logic [ROWS-1:0] passed_mask;
   logic [3:0]      slot_row;
   logic            slot_on;
-  logic [3:0]      last_row;
 
-  // Decide
-  logic        decide_on;
-  logic [3:0]  decide_row;
+  // Prepare
+  logic        prepare_on;
+  logic [3:0]  prepare_row;
   logic [14:0] cand_position;
   logic [14:0] cand_distance;
   logic [15:0] cand_remaining;
   logic        cand_upper;
-  logic [9:0]  decide_room;
-  logic [8:0]  to_word_end;
-  logic [8:0]  span;
+  logic [7:0]  to_word_end;
   logic [8:0]  distance_limit;
   logic [8:0]  remaining_limit;
-  logic [8:0]  natural_length;
-  logic        room_fits;
-  logic [9:0]  room_end;
-  logic [8:0]  partial_length;
-  logic        room_partial;
+  logic [7:0]  one_word;
+  logic [8:0]  two_words;
+  logic [6:0]  to_half_end;
+  logic [7:0]  part_word;
+
+  // Decide
+  logic        decide_on;
+  logic [3:0]  decide_row;
+  logic [14:0] decide_position;
+  logic [14:0] decide_distance;
+  logic [15:0] decide_remaining;
+  logic        decide_upper;
+  logic [7:0]  word_length;
+  logic [8:0]  pair_length;
+  logic [7:0]  part_length;
+  logic [9:0]  decide_room;
+  logic        take_pair;
+  logic        take_word;
+  logic        take_part;
+  logic        stall;
+  logic        decide_accept;
+  logic        prepare_accept;
   logic        pointer_issue;
   logic [8:0]  pointer_length;
-  logic [8:0]  first_length;
+  logic [7:0]  first_length;
 
   // Update
   logic        update_valid;
@@ -123,12 +142,16 @@ module rm_read_issue #(
 
   // Turbo runs
   logic        run_finished;
+  logic [9:0]  run_room;
   logic [7:0]  run_length_cut;
   logic        run_take;
   logic        run_read;
+  logic        run_issued;
+  logic [7:0]  run_issued_length;
 
   // Read requests
   logic        second_valid;
+  logic [3:0]  second_row;
   logic [7:0]  second_addr;
   logic [5:0]  second_tail;
   logic [7:0]  second_length;
@@ -181,38 +204,85 @@ module rm_read_issue #(
 
   // Every row drains at the same rate, so a row with little data committed
   // goes first and may read part of a word. Any other row reads only when a
-  // whole word fits. Rows take turns after the last one chosen, and the row
-  // in the decide stage waits until its pointer is written back.
+  // whole word fits. Rows take turns after the last one chosen, and a row in
+  // the prepare or decide stage waits until its pointer is written back.
+  // The flags are a cycle old, so the choice starts at flops. A row that has
+  // just read its last bits may still be chosen once and then reads nothing.
   always_comb begin
-    for (int row = 0; row < ROWS; row++)
-      wanted[row] = (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0) &&
-                    !(decide_on && decide_row == 4'(row)) && (low[row] || hungry[row]);
+    wanted = has_bits & ~prepare_mask & ~decide_mask & (low | hungry);
     if ((wanted & low) != '0)
       wanted = wanted & low;
+    later = wanted & ~passed_mask;
+    if (later == '0)
+      later = wanted;
 
-    slot_on  = 1'b0;
+    slot_on  = (later != '0);
     slot_row = '0;
-    for (int offset = ROWS; offset >= 1; offset--) begin
-      if (wanted[(int'(last_row) + offset) % ROWS]) begin
-        slot_on  = 1'b1;
-        slot_row = 4'((int'(last_row) + offset) % ROWS);
-      end
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (later[row])
+        slot_row = 4'(row);
     end
   end
 
   // Candidate pointer, with the one written back in this cycle bypassed
   always_ff @(posedge clk) begin
-    decide_row <= slot_row;
-    if (update_valid && update_row == slot_row) begin
-      cand_position  <= next_position;
-      cand_distance  <= next_distance;
-      cand_remaining <= next_remaining;
-      cand_upper     <= next_upper;
-    end else begin
-      cand_position  <= position[slot_row];
-      cand_distance  <= distance[slot_row];
-      cand_remaining <= remaining[slot_row];
-      cand_upper     <= upper[slot_row];
+    if (prepare_accept) begin
+      prepare_row <= slot_row;
+      if (update_valid && update_row == slot_row) begin
+        cand_position  <= next_position;
+        cand_distance  <= next_distance;
+        cand_remaining <= next_remaining;
+        cand_upper     <= next_upper;
+      end else begin
+        cand_position  <= position[slot_row];
+        cand_distance  <= distance[slot_row];
+        cand_remaining <= remaining[slot_row];
+        cand_upper     <= upper[slot_row];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Prepare
+  // ==========================================================================
+
+  // Segment lengths of the candidate for one word, two words and up to the
+  // next 64-bit boundary, each cut at the next NULL bit or wrap and at the
+  // row's end. The decide stage then only compares them with the room.
+  assign to_word_end     = 8'd128 - {1'b0, cand_position[6:0]};
+  assign to_half_end     = 7'd64 - {1'b0, cand_position[5:0]};
+  assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
+  assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
+
+  always_comb begin
+    one_word = to_word_end;
+    if (distance_limit < {1'b0, one_word})
+      one_word = distance_limit[7:0];
+    if (remaining_limit < {1'b0, one_word})
+      one_word = remaining_limit[7:0];
+
+    two_words = {1'b0, to_word_end} + 9'd128;
+    if (distance_limit < two_words)
+      two_words = distance_limit;
+    if (remaining_limit < two_words)
+      two_words = remaining_limit;
+
+    part_word = (to_half_end < one_word[6:0] || one_word[7]) ? {1'b0, to_half_end} : one_word;
+  end
+
+  // The room is taken a cycle early. A row is chosen again only after its
+  // last read has reached the counts, and rooms of other rows only grow.
+  always_ff @(posedge clk) begin
+    if (decide_accept) begin
+      decide_room      <= room[prepare_row];
+      decide_row       <= prepare_row;
+      decide_position  <= cand_position;
+      decide_distance  <= cand_distance;
+      decide_remaining <= cand_remaining;
+      decide_upper     <= cand_upper;
+      word_length      <= one_word;
+      pair_length      <= two_words;
+      part_length      <= part_word;
     end
   end
 
@@ -220,52 +290,43 @@ module rm_read_issue #(
   // Decide
   // ==========================================================================
 
-  assign decide_room     = room[decide_row];
-  assign to_word_end     = 9'd128 - {2'b00, cand_position[6:0]};
-  assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
-  assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
+  // A read takes two words when they fit, else one word, else the part up to
+  // the next 64-bit boundary, so that no short piece of a word is left for a
+  // later read. The second word of a pair holds the port for one cycle, in
+  // which a waiting decision and the stages behind it hold.
+  assign stall          = second_valid;
+  assign decide_accept  = !(stall && decide_on);
+  assign prepare_accept = decide_accept || !prepare_on;
+  assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length});
+  assign take_word      = (decide_room >= {2'b00, word_length});
+  assign take_part      = (decide_room >= {2'b00, part_length});
+  assign pointer_issue  = decide_on && !run && !stall && (decide_remaining != '0) && (take_word || take_part);
+  assign pointer_length = take_pair ? pair_length :
+                          take_word ? {1'b0, word_length} : {1'b0, part_length};
+  assign first_length   = (take_word || take_pair) ? word_length : part_length;
 
-  // A single row is chosen only every other cycle, so it reads up to two
-  // words at once to stay ahead of 64 bits a cycle
-  assign span = (row_count == 4'd1) ? to_word_end + 9'd128 : to_word_end;
-
-  always_comb begin
-    natural_length = span;
-    if (distance_limit < natural_length)
-      natural_length = distance_limit;
-    if (remaining_limit < natural_length)
-      natural_length = remaining_limit;
-  end
-
-  // Without room for the whole segment the row reads up to the last 64-bit
-  // boundary that fits. An odd length would leave a short piece of the word
-  // for a later read and waste that read.
-  assign room_fits      = (decide_room >= {1'b0, natural_length});
-  assign room_end       = ({3'b000, cand_position[6:0]} + decide_room) & 10'h3C0;
-  assign partial_length = 9'(room_end - {3'b000, cand_position[6:0]});
-  assign room_partial   = (room_end > {3'b000, cand_position[6:0]});
-  assign pointer_issue  = decide_on && !run && (cand_remaining != '0) && (room_fits || room_partial);
-  assign pointer_length = room_fits ? natural_length : partial_length;
-  assign first_length   = (pointer_length < to_word_end) ? pointer_length : to_word_end;
-
-  // Turbo runs, cut at E
+  // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
+  // counts, so it is taken off the room here.
+  assign run_room       = room[0] - (run_issued ? {2'b00, run_issued_length} : 10'd0);
   assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length) ? remaining[0][7:0] : run_length;
   assign run_take       = (phase == FETCH) && run && !run_finished && run_valid &&
-                          (remaining[0] == '0 || room[0] >= {2'b00, run_length_cut});
+                          (remaining[0] == '0 || run_room >= {2'b00, run_length_cut});
   assign run_read       = run_take && (remaining[0] != '0);
   assign run_ready      = run_take;
 
-  assign issue_valid  = pointer_issue | run_read;
-  assign issue_row    = run ? 4'd0 : decide_row;
-  assign issue_length = run ? {1'b0, run_length_cut} : pointer_length;
+  // Reads reach the row counts one cycle after the decision
+  assign issue_valid  = update_valid | run_issued;
+  assign issue_row    = run ? 4'd0 : update_row;
+  assign issue_length = run ? {1'b0, run_issued_length} : update_length;
 
   always_ff @(posedge clk) begin
-    update_row       <= decide_row;
-    update_position  <= cand_position;
-    update_distance  <= cand_distance;
-    update_remaining <= cand_remaining;
-    update_upper     <= cand_upper;
-    update_length    <= pointer_length;
+    update_row        <= decide_row;
+    update_position   <= decide_position;
+    update_distance   <= decide_distance;
+    update_remaining  <= decide_remaining;
+    update_upper      <= decide_upper;
+    update_length     <= pointer_length;
+    run_issued_length <= run_length_cut;
   end
 
   // ==========================================================================
@@ -302,13 +363,13 @@ module rm_read_issue #(
       else if (phase != FETCH)
         fetched[row] = 1'b0;
       else if (run)
-        fetched[row] = run_finished;
+        fetched[row] = run_finished && !run_issued;
       else
         fetched[row] = (remaining[row] == '0) && !(update_valid && update_row == 4'(row));
     end
   end
 
-  assign reads_done = (phase == FETCH) && (&fetched) && !update_valid && !second_valid &&
+  assign reads_done = (phase == FETCH) && (&fetched) && !update_valid && !run_issued && !second_valid &&
                       !read_valid && !tag_valid && !data_valid;
 
   // ==========================================================================
@@ -318,18 +379,33 @@ module rm_read_issue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       phase          <= IDLE;
-      last_row       <= '0;
+      passed_mask    <= '0;
+      has_bits       <= '0;
+      prepare_on     <= 1'b0;
       decide_on      <= 1'b0;
+      prepare_mask   <= '0;
+      decide_mask    <= '0;
       update_valid   <= 1'b0;
+      run_issued     <= 1'b0;
       run_finished   <= 1'b0;
       fetch_complete <= 1'b0;
       for (int row = 0; row < ROWS; row++)
         remaining[row] <= '0;
     end else begin
-      decide_on    <= (phase == FETCH) && slot_on && !reads_done;
       update_valid <= pointer_issue;
-      if (slot_on)
-        last_row <= slot_row;
+      run_issued   <= run_read;
+      for (int row = 0; row < ROWS; row++)
+        has_bits[row] <= (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0);
+      if (decide_accept) begin
+        decide_on   <= prepare_on && !reads_done;
+        decide_mask <= reads_done ? '0 : prepare_mask;
+      end
+      if (prepare_accept) begin
+        prepare_on   <= (phase == FETCH) && slot_on && !reads_done;
+        prepare_mask <= ((phase == FETCH) && slot_on && !reads_done) ? ROWS'(1) << slot_row : '0;
+        if (slot_on)
+          passed_mask <= (ROWS'(2) << slot_row) - ROWS'(1);
+      end
 
       case (phase)
         IDLE: begin
@@ -391,8 +467,8 @@ module rm_read_issue #(
       tag_valid    <= 1'b0;
       data_valid   <= 1'b0;
     end else begin
-      read_valid   <= issue_valid | second_valid;
-      second_valid <= pointer_issue && (pointer_length != first_length);
+      read_valid   <= pointer_issue | run_read | second_valid;
+      second_valid <= pointer_issue && take_pair;
       tag_valid    <= read_valid;
       data_valid   <= tag_valid;
     end
@@ -400,23 +476,24 @@ module rm_read_issue #(
 
   always_ff @(posedge clk) begin
     if (pointer_issue) begin
-      second_addr   <= cand_position[14:7] + 8'd1;
+      second_row    <= decide_row;
+      second_addr   <= decide_position[14:7] + 8'd1;
       second_tail   <= tail[decide_row] + first_length[5:0];
-      second_length <= 8'(pointer_length - first_length);
+      second_length <= 8'(pair_length - {1'b0, word_length});
     end
 
     if (second_valid) begin
       read_addr     <= second_addr;
-      tag_row[0]    <= 4'd0;
+      tag_row[0]    <= second_row;
       tag_tail[0]   <= second_tail;
       tag_offset[0] <= 7'd0;
       tag_length[0] <= second_length;
-    end else if (issue_valid) begin
-      read_addr     <= run ? run_addr : cand_position[14:7];
-      tag_row[0]    <= issue_row;
-      tag_tail[0]   <= tail[issue_row];
-      tag_offset[0] <= run ? run_offset : cand_position[6:0];
-      tag_length[0] <= run ? run_length_cut : 8'(first_length);
+    end else if (pointer_issue || run_read) begin
+      read_addr     <= run ? run_addr : decide_position[14:7];
+      tag_row[0]    <= run ? 4'd0 : decide_row;
+      tag_tail[0]   <= run ? tail[0] + (run_issued ? run_issued_length[5:0] : 6'd0) : tail[decide_row];
+      tag_offset[0] <= run ? run_offset : decide_position[6:0];
+      tag_length[0] <= run ? run_length_cut : first_length;
     end
 
     tag_row[1]    <= tag_row[0];

@@ -47,8 +47,8 @@ module rm_row_buffers #(
   // carries the stream without interleaving and row 1 half of it.
   function automatic int capacity(int row);
     case (row)
-      0:       return 640;
-      1:       return 448;
+      0:       return 768;
+      1:       return 576;
       2, 3:    return 384;
       default: return 320;
     endcase
@@ -100,13 +100,17 @@ module rm_row_buffers #(
   logic [15:0] groups_after;
   logic [6:0]  chunk_groups;
   logic [6:0]  next_groups;
+  logic [7:0]  two_chunks;
+  logic [6:0]  group_bits;
   logic        final_chunk;
+  logic        slot_free;
   logic        consume;
   logic [9:0]  low_mark;
 
   // Shared read offset and clearing
   logic [5:0]  offset;
-  logic [7:0]  offset_after;
+  logic [5:0]  offset_after;
+  logic        crossing;
   logic        word_shift;
   logic        drop_word;
   logic [3:0]  clear_count;
@@ -165,19 +169,23 @@ module rm_row_buffers #(
   // ==========================================================================
 
   // Every row gives the same number of bits to each chunk, so all rows read
-  // at one offset and drop a whole 64-bit word when it passes 64
-  assign offset_after = {2'b00, offset} + {1'b0, chunk_groups};
-  assign word_shift   = consume && offset_after[6];
+  // at one offset and drop their first word when the offset passes 64. The
+  // drop drives every row bit, so whether the next chunk passes 64 is worked
+  // out a cycle ahead and the drop waits only on the consume.
+  assign offset_after = offset + chunk_groups[5:0];
+  assign word_shift   = consume && crossing;
 
   // The rows are cleared by dropping words, not by a reset term on every
-  // bit. A new block drops the word left by the last one, and after a reset
-  // the rows drop one word a cycle until they are empty.
-  assign drop_word = word_shift || start || (clear_count != '0);
+  // bit. A new block drops the two words that the last one may have left,
+  // and after a reset the rows drop one word a cycle until they are empty.
+  assign drop_word = word_shift || (clear_count != '0);
   assign idle      = !active && (clear_count == '0);
 
   always_ff @(posedge clk) begin
     if (rst)
       clear_count <= 4'(capacity(0) / 64);
+    else if (start)
+      clear_count <= 4'd2;
     else if (clear_count != '0)
       clear_count <= clear_count - 4'd1;
   end
@@ -186,8 +194,8 @@ module rm_row_buffers #(
   // active row less one 64-bit word.
   always_comb begin
     case (block_rows)
-      4'd1:    low_mark = 10'd576;
-      4'd2:    low_mark = 10'd384;
+      4'd1:    low_mark = 10'd704;
+      4'd2:    low_mark = 10'd512;
       4'd4:    low_mark = 10'd320;
       default: low_mark = 10'd256;
     endcase
@@ -205,6 +213,8 @@ module rm_row_buffers #(
     logic [CAPACITY-1:0] merged;
     logic                write;
     logic                take;
+    logic [9:0]          stored_in;
+    logic                ready;
 
     assign write  = segment_valid && (segment_row == 4'(row));
     assign take   = consume && (4'(row) < block_rows);
@@ -251,8 +261,21 @@ module rm_row_buffers #(
       end
     end
 
+    // Readiness for the next chunk, worked out for both outcomes of this
+    // cycle's chunk so that the late consume only picks one
+    assign stored_in = stored[row] + (write ? {2'b00, segment_length} : 10'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst || start)
+        ready <= 1'b0;
+      else if (take)
+        ready <= (stored_in >= {2'b00, two_chunks});
+      else
+        ready <= (stored_in >= {3'b000, chunk_groups});
+    end
+
     assign head[row]       = 64'(data[HEAD+63:0] >> offset);
-    assign row_ready[row]  = (4'(row) >= block_rows) || (stored[row] >= {3'b000, chunk_groups});
+    assign row_ready[row]  = (4'(row) >= block_rows) || ready;
     assign row_primed[row] = (4'(row) >= block_rows) ||
                              (fetched[row] ? (committed[row] == stored[row])
                                            : (stored[row] >= 10'(CAPACITY - 128)));
@@ -281,24 +304,37 @@ module rm_row_buffers #(
       assign interleaved[3][k] = 1'b0;
     end
     assign interleaved[5][k] = head[k % 10][k / 10];
-    assign chunk_mask[k]     = (7'(k) < chunk_length);
+    assign chunk_mask[k]     = (7'(k) < group_bits);
   end
 
-  always_comb begin
-    case (block_rows)
-      4'd1:    chunk_data = interleaved[0] & chunk_mask;
-      4'd2:    chunk_data = interleaved[1] & chunk_mask;
-      4'd4:    chunk_data = interleaved[2] & chunk_mask;
-      4'd6:    chunk_data = interleaved[3] & chunk_mask;
-      4'd8:    chunk_data = interleaved[4] & chunk_mask;
-      default: chunk_data = interleaved[5] & chunk_mask;
-    endcase
+  // The chunk waits in a register for the output packer
+  assign slot_free = !chunk_valid || chunk_ready;
+  assign consume   = streaming && (&row_ready) && slot_free;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      chunk_valid <= 1'b0;
+    else if (consume)
+      chunk_valid <= 1'b1;
+    else if (chunk_ready)
+      chunk_valid <= 1'b0;
   end
 
-  assign consume       = streaming && (&row_ready) && chunk_ready;
-  assign chunk_valid   = consume;
-  assign chunk_cb_last = final_chunk;
-  assign chunk_tb_last = final_chunk && block_tb_last;
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      case (block_rows)
+        4'd1:    chunk_data <= interleaved[0] & chunk_mask;
+        4'd2:    chunk_data <= interleaved[1] & chunk_mask;
+        4'd4:    chunk_data <= interleaved[2] & chunk_mask;
+        4'd6:    chunk_data <= interleaved[3] & chunk_mask;
+        4'd8:    chunk_data <= interleaved[4] & chunk_mask;
+        default: chunk_data <= interleaved[5] & chunk_mask;
+      endcase
+      chunk_length  <= group_bits;
+      chunk_cb_last <= final_chunk;
+      chunk_tb_last <= final_chunk && block_tb_last;
+    end
+  end
 
   // ==========================================================================
   // Block sequence
@@ -306,6 +342,7 @@ module rm_row_buffers #(
 
   assign groups_after = groups_left - {9'b0, chunk_groups};
   assign next_groups  = (groups_after < {9'b0, block_groups}) ? groups_after[6:0] : block_groups;
+  assign two_chunks   = {1'b0, chunk_groups} + {1'b0, next_groups};
 
   // Streaming starts once every row is full or holds all its bits, so the
   // block then leaves without a gap
@@ -316,24 +353,24 @@ module rm_row_buffers #(
       block_done <= 1'b0;
       block_rows <= 4'd1;
       offset     <= '0;
+      crossing   <= 1'b0;
     end else begin
       block_done <= 1'b0;
 
       if (start) begin
         active        <= 1'b1;
         streaming     <= 1'b0;
-        offset        <= '0;
         block_rows    <= rows;
         block_groups  <= groups_per_chunk(rows);
         block_tb_last <= last_cb;
         groups_left   <= row_bits;
         if (row_bits < {9'b0, groups_per_chunk(rows)}) begin
           chunk_groups <= row_bits[6:0];
-          chunk_length <= times_rows(rows, row_bits[6:0]);
+          group_bits   <= times_rows(rows, row_bits[6:0]);
           final_chunk  <= 1'b1;
         end else begin
           chunk_groups <= groups_per_chunk(rows);
-          chunk_length <= times_rows(rows, groups_per_chunk(rows));
+          group_bits   <= times_rows(rows, groups_per_chunk(rows));
           final_chunk  <= (row_bits == {9'b0, groups_per_chunk(rows)});
         end
       end
@@ -341,11 +378,17 @@ module rm_row_buffers #(
       if (active && !streaming && (&row_primed))
         streaming <= 1'b1;
 
+      if (start) begin
+        offset   <= '0;
+        crossing <= (row_bits >= 16'd64) && (groups_per_chunk(rows) == 7'd64);
+      end
+
       if (consume) begin
-        offset       <= offset_after[5:0];
+        offset       <= offset_after;
+        crossing     <= ({1'b0, offset_after} + next_groups) >= 7'd64;
         groups_left  <= groups_after;
         chunk_groups <= next_groups;
-        chunk_length <= times_rows(block_rows, next_groups);
+        group_bits   <= times_rows(block_rows, next_groups);
         final_chunk  <= (groups_after <= {9'b0, block_groups});
         if (final_chunk) begin
           active     <= 1'b0;

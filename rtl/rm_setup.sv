@@ -26,6 +26,7 @@ module rm_setup
 
   typedef enum logic [2:0] {
     IDLE,
+    FILLERS,
     BOUNDS,
     START_INDEX,
     DIVIDE_ROWS,
@@ -39,6 +40,9 @@ module rm_setup
   logic [15:0] filler_end_raw;
   logic        has_filler;
   logic        qm_supported;
+  logic [15:0] raw_start;
+  logic [15:0] raw_end;
+  logic        filler_present;
 
   // Divider
   logic [15:0] dividend;
@@ -91,20 +95,27 @@ module rm_setup
       case (state)
         IDLE: begin
           if (start)
-            state <= BOUNDS;
+            state <= FILLERS;
+        end
+
+        FILLERS: begin
+          raw_start      <= filler_start_raw;
+          raw_end        <= filler_end_raw;
+          filler_present <= has_filler;
+          rows           <= (ldpc && qm_supported) ? job.qm : 4'd1;
+          state          <= BOUNDS;
         end
 
         BOUNDS: begin
-          rows <= (ldpc && qm_supported) ? job.qm : 4'd1;
-          if (!has_filler) begin
+          if (!filler_present) begin
             filler_start <= job.ncb;
             gap          <= 1'b0;
           end else begin
-            filler_start <= (filler_start_raw < {1'b0, job.ncb}) ? 15'(filler_start_raw) : job.ncb;
-            gap          <= (filler_end_raw < {1'b0, job.ncb});
+            filler_start <= (raw_start < {1'b0, job.ncb}) ? 15'(raw_start) : job.ncb;
+            gap          <= (raw_end < {1'b0, job.ncb});
           end
-          filler_end <= 15'(filler_end_raw);
-          tail_bits  <= job.ncb - 15'(filler_end_raw);
+          filler_end <= 15'(raw_end);
+          tail_bits  <= job.ncb - 15'(raw_end);
           state      <= START_INDEX;
         end
 

@@ -30,6 +30,9 @@ module channel_encoder_tb;
   // many beats before its last beat leaves the port.
   localparam int COUNTER_SLACK   = 64;
 
+  // Output beats that can wait in the output stage after the core has let go of them
+  localparam int OUTPUT_HELD     = 4;
+
   localparam int FAMILY_LDPC  = 0;
   localparam int FAMILY_TURBO = 1;
   localparam int FAMILY_POLAR = 2;
@@ -445,6 +448,7 @@ module channel_encoder_tb;
   // ==========================================================================
 
   int     pld_next;
+  int     pld_limit;
   longint pld_offer_cycle [MAX_TBS];
 
   initial begin
@@ -452,6 +456,7 @@ module channel_encoder_tb;
     pld_tdata  = '0;
     pld_tlast  = 1'b0;
     pld_next   = 0;
+    pld_limit  = MAX_BEATS;
     for (int t = 0; t < MAX_TBS; t++) pld_offer_cycle[t] = -1;
   end
 
@@ -461,7 +466,7 @@ module channel_encoder_tb;
     if (source_hold) begin
       pld_tvalid <= 1'b0;
     end else if (!(pld_tvalid && !pld_tready)) begin
-      if (pld_next < payload_count && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
+      if (pld_next < payload_count && pld_next < pld_limit && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         pld_tvalid <= 1'b1;
         pld_tdata  <= pld_beats[pld_next][63:0];
         pld_tlast  <= pld_beats[pld_next][64];
@@ -891,12 +896,14 @@ module channel_encoder_tb;
   bit  access_core_reset;
   real access_start_time;
   int  access_low_beat;
+  int  access_low_payload;
 
   task automatic note_access_start();
-    access_epoch      = core_epoch;
-    access_core_reset = core_in_reset;
-    access_start_time = $realtime;
-    access_low_beat   = expected_beat;
+    access_epoch       = core_epoch;
+    access_core_reset  = core_in_reset;
+    access_start_time  = $realtime;
+    access_low_beat    = expected_beat;
+    access_low_payload = pld_next;
   endtask
 
   // A core reset near the access allows an answer of zero.
@@ -913,6 +920,21 @@ module channel_encoder_tb;
     int first_block;
     first_block = restart_tb < tb_count ? tb_block_first[restart_tb] : block_count;
     return blocks_before[beat] - first_block;
+  endfunction
+
+  // A TB is in flight over the whole access when its payload had started before
+  // the access and either its payload or its output is still unfinished after it.
+  // The output test leaves room for the beats that the output stage can hold.
+  function automatic bit tb_in_flight();
+    int payload_tb;
+    if (access_low_payload < payload_count) begin
+      payload_tb = pld_tb[access_low_payload];
+      if (access_low_payload > tb_pld_first[payload_tb] && pld_next < tb_pld_end[payload_tb]) return 1'b1;
+    end
+    if (current_tb < tb_count && access_low_payload > tb_pld_first[current_tb]
+        && expected_beat + OUTPUT_HELD < tb_out_first[current_tb] + tb_out_beats[current_tb])
+      return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic check_read(input logic [15:0] address, input logic [31:0] value);
@@ -932,6 +954,8 @@ module channel_encoder_tb;
       ADDR_STATUS: begin
         if (value[31:9] != 0 || value[7:2] > 32) fail($sformatf("STATUS read %08h", value));
         if (!tolerant && value[8]) fail($sformatf("STATUS read %08h: core in reset while rst_n is high", value));
+        if (normal_case && !tolerant && !value[0] && tb_in_flight())
+          fail($sformatf("STATUS read %08h: not busy while TB %0d is in flight", value, current_tb));
       end
       ADDR_ERROR: begin
         if (value[31:3] != 0) fail($sformatf("ERROR read %08h", value));
@@ -992,6 +1016,53 @@ module channel_encoder_tb;
     end
     if (!(value == ID_VALUE || (core_disturbed() && value == 0)))
       fail($sformatf("first read after a register-port reset returned %08h", value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Busy probes
+  // --------------------------------------------------------------------------
+
+  bit probes_on;
+  bit probe_armed;
+  int probe_segment;
+  int probes_checked;
+
+  initial begin
+    probes_on      = 1'b0;
+    probe_armed    = 1'b0;
+    probe_segment  = 0;
+    probes_checked = 0;
+  end
+
+  // The payload is held before the last beat of each tlast segment, where the
+  // front end may have nothing left to do but wait. STATUS must show busy then,
+  // for a dropped TB as well, because its payload is still being consumed.
+  task automatic arm_probe();
+    while (probe_segment < MAX_TBS && tb_pld_first[probe_segment] < payload_count
+           && (tb_pld_end[probe_segment] - tb_pld_first[probe_segment] < 2 || tb_pld_end[probe_segment] - 1 < pld_next + 2))
+      probe_segment++;
+    if (probe_segment < MAX_TBS && tb_pld_first[probe_segment] < payload_count) begin
+      pld_limit   = tb_pld_end[probe_segment] - 1;
+      probe_armed = 1'b1;
+    end else begin
+      probes_on = 1'b0;
+    end
+  endtask
+
+  task automatic busy_probe();
+    logic [31:0] value;
+    bit          completed;
+    int          start_payload;
+    start_payload = pld_next;
+    reg_access(1'b0, ADDR_STATUS, '0, value, completed);
+    if (completed && start_payload > tb_pld_first[probe_segment] && pld_next < tb_pld_end[probe_segment]) begin
+      if (!value[0])
+        fail($sformatf("STATUS read %08h: not busy with payload segment %0d held before its last beat", value, probe_segment));
+      probes_checked++;
+    end
+    probe_armed = 1'b0;
+    probe_segment++;
+    pld_limit = MAX_BEATS;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1071,8 +1142,35 @@ module channel_encoder_tb;
     stage_and_commit(mask_commit, 1'b0);
     wait_status(32'h0000_0002, "the restoring mask commit completed");
     $display("mask row %0d inverted and restored after the DCI of TB %0d was popped", commit_row[mask_commit], mask_tb);
+
+    if (spare_row >= 0) spare_commit_behind(spare_row);
     desc_limit     = MAX_WORDS;
     mask_test_done = 1'b1;
+  endtask
+
+  // Commits to a spare row as soon as the payload of a later DCI has been
+  // taken, so that the row is written while that DCI's engine still works from
+  // the mask row it has read. The DCI with the largest E keeps the engine
+  // busy longest.
+  task automatic spare_commit_behind(input int spare_row);
+    int target;
+    int largest;
+    target  = -1;
+    largest = 0;
+    for (int t = mask_tb + 1; t < tb_count; t++)
+      if (tb_family[t] == FAMILY_POLAR && int'(desc_words[2 * t][57:34]) > largest) begin
+        target  = t;
+        largest = int'(desc_words[2 * t][57:34]);
+      end
+    if (target < 0) return;
+
+    desc_limit = 2 * target;
+    for (int w = 0; w < 16; w++) write_register(ADDR_MASK_DATA + 16'(4 * w), $urandom);
+    desc_limit = MAX_WORDS;
+    while (pld_next < tb_pld_end[target]) @(negedge reg_clk);
+    write_register(ADDR_MASK_COMMIT, 32'(spare_row));
+    wait_status(32'h0000_0002, "the spare-row commit completed");
+    $display("mask commit to spare row %0d behind the payload of the DCI of TB %0d", spare_row, target);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1159,6 +1257,7 @@ module channel_encoder_tb;
       if (mask_tb >= 0) desc_limit = 2 * mask_tb + 2;
       mask_test_done = 1'b0;
     end
+    probes_on   = (regs_on != 0 || gaps_on != 0) && !core_resets;
     regs_loaded = 1'b1;
 
     // Traffic on the register port
@@ -1166,6 +1265,10 @@ module channel_encoder_tb;
       if (!mask_test_done) begin
         mask_commit_test();
         if (normal_case) write_register(ADDR_ERROR, 32'h7);
+      end else if (probes_on && !probe_armed) begin
+        arm_probe();
+      end else if (probe_armed && pld_next >= pld_limit) begin
+        busy_probe();
       end else if (reg_resets && next_reset <= 8 && !traffic_done) begin
         reg_reset_at = next_reset;
         read_checked(READ_LIST[next_reset % 7]);
@@ -1189,6 +1292,7 @@ module channel_encoder_tb;
       end
     end
     if (reg_resets && next_reset <= 8) $display("register-port resets: %0d of 8 done before the traffic ended", next_reset - 1);
+    if (probes_checked > 0) $display("STATUS showed busy at %0d payload holds", probes_checked);
 
     final_checks();
     report_figures();

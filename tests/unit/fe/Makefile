@@ -17,7 +17,7 @@ RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv fe_block_pkg.sv fe_crc.sv fe_di
              cb_buffer.sv job_dispatch.sv sram_cb_bank.sv sram_desc.sv) \
              $(addprefix $(ROOT)/rtl/models/,fakeram_256x128.sv fakeregfile_64x64.sv)
 
-CASES     := align errors family ldpc_bg1 ldpc_bg2 ldpc_many polar random reset turbo
+CASES     := align errors family ldpc_bg1 ldpc_bg2 ldpc_many polar random reset tolerant turbo
 
 # ============================================================================
 # Build

@@ -9,11 +9,12 @@ from math import ceil
 
 from model import descriptor, segmentation
 from model.descriptor import LDPC, POLAR, TURBO
-from model.encoder import (align_descriptors, beats_to_bits, check, code_blocks,
-                           pack_job, skip_to_last)
+from model.encoder import (align_descriptors, beats_to_bits, check, code_block_count,
+                           code_blocks, pack_job, skip_to_last)
 
 BEAT_BITS = 64
 ERROR_CODES = {"malformed": 1, "unsupported": 2, "length": 4}
+CB_SLOTS = 8
 
 # ----------------------------------------------------------------------------
 # Descriptors
@@ -61,6 +62,29 @@ class Stream:
             self.beats.append((self.random.getrandbits(BEAT_BITS), int(index == beats - 1)))
 
 
+def slot_payload_bits(fields):
+    # Payload bits that fill the first eight code blocks, whose jobs leave
+    # before the rest of the payload has arrived
+    if fields["family"] == LDPC:
+        shape = segmentation.nr_parameters(fields["tbs"], 2 if fields["bg"] else 1)
+        return CB_SLOTS * shape["data"]
+    shape = segmentation.lte_parameters(fields["tbs"])
+    return sum(k - shape["cb_crc"] for k in shape["sizes"][:CB_SLOTS]) - shape["filler"]
+
+
+def length_outcome(fields, taken, needed):
+    # A transport block of more than eight code blocks is completed after
+    # a length error when its payload reaches past the first eight blocks.
+    # Missing beats are zero. Returns the beats to encode, or None to drop.
+    if code_block_count(fields) <= CB_SLOTS:
+        return None
+    if not taken[-1][1]:
+        return taken
+    if BEAT_BITS * len(taken) < slot_payload_bits(fields):
+        return None
+    return taken + [(0, 0)] * (needed - len(taken))
+
+
 def expected(stream):
     words = stream.words[stream.reset_words:]
     pairs, misaligned = align_descriptors(words)
@@ -86,7 +110,9 @@ def expected(stream):
             if not taken[-1][1]:
                 position = skip_to_last(beats, position)
             errors.append(ERROR_CODES["length"])
-            continue
+            taken = length_outcome(fields, taken, needed)
+            if taken is None:
+                continue
         a = beats_to_bits(taken, fields["tbs"])
         blocks = code_blocks(fields, a, slot)
         for block_rows, job in blocks:
@@ -214,6 +240,26 @@ def case_errors(s):
     s.tb(good)
 
 
+def case_tolerant(s):
+    # Length errors of transport blocks with more than eight code blocks
+    for fields in (ldpc(36000, bg=1, rv=1, symbols=200), turbo(50000, rv=2, symbols=200)):
+        s.tb(fields, beat_change=-50)
+        s.tb(polar(40, 200))
+        s.tb(fields, beat_change=+3)
+        s.tb(ldpc(600, bg=1))
+        s.tb(fields, beat_change=-200)
+        s.tb(turbo(200, rv=1))
+        s.tb(fields)
+
+    # The payload ends exactly at, or one beat short of, the end of the
+    # eighth code block (turbo), or within the beat holding it (LDPC)
+    for fields, full in ((ldpc(36000, bg=1, symbols=200), 451), (turbo(50000, symbols=200), 694)):
+        beats = ceil(fields["tbs"] / BEAT_BITS)
+        s.tb(fields, beat_change=full - beats)
+        s.tb(fields, beat_change=full - 1 - beats)
+        s.tb(polar(12, 40))
+
+
 def case_family(s):
     s.tb(polar(12, 40))
     s.tb(turbo(6120, rv=0))
@@ -283,6 +329,7 @@ CASES = {
     "align": case_align,
     "family": case_family,
     "reset": case_reset,
+    "tolerant": case_tolerant,
     "random": case_random,
 }
 
