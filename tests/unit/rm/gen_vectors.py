@@ -1,0 +1,203 @@
+# ============================================================================
+# gen_vectors.py -- rate-matcher unit vectors from the model
+# ============================================================================
+
+import os
+import random
+import sys
+from math import ceil
+
+from model import encoder, ldpc, polar, ratematch, turbo
+from model.descriptor import LDPC, POLAR, TURBO
+
+BEAT_BITS   = 64
+COLUMN_BITS = 384
+WORD_BITS   = 128
+
+# ----------------------------------------------------------------------------
+# Cases: lists of descriptor fields, one transport block each
+# ----------------------------------------------------------------------------
+
+def nr(tbs, bg, g, rv=0, qm=2, layers=1, lbrm=0, soft=0):
+    return dict(family=LDPC, tbs=tbs, bg=bg - 1, g=g, rv=rv, qm=qm,
+                layers=layers, lbrm=lbrm, soft=soft)
+
+
+def dci(a_length, e, rnti=0x1234):
+    return dict(family=POLAR, tbs=a_length, g=e, rnti=rnti)
+
+
+def lte(tbs, g, rv=0, qm=2, layers=1, soft=3000000):
+    return dict(family=TURBO, tbs=tbs, g=g, rv=rv, qm=qm, layers=layers, soft=soft)
+
+
+CASES = {
+    # Three BG1 blocks of K = 8448 (Zc = 384), E near 12,800 and not a multiple of 64
+    "ldpc_bg1": [nr(25000, 1, 38334, rv=rv) for rv in (0, 2)],
+
+    # BG2 with Kb = 6, 8, 9 and 10 at every redundancy version
+    "ldpc_kb": [nr(tbs, 2, g, rv=rv, qm=qm)
+                for tbs, g, qm in ((100, 310, 2), (256, 1100, 4), (560, 1398, 6), (1000, 2200, 2))
+                for rv in range(4)],
+
+    # Every NR modulation order and layer count, E not a multiple of 64
+    "nr_qm": [nr(tbs, bg, g, rv=rv, qm=qm, layers=layers)
+              for tbs, bg, g, rv, qm, layers in (
+                  (3000, 1, 7004, 0, 2, 1), (3000, 1, 7016, 1, 4, 2),
+                  (2000, 2, 6042, 2, 6, 1), (2000, 2, 6048, 3, 6, 4),
+                  (5000, 1, 9992, 0, 8, 1), (5000, 1, 10032, 1, 8, 3),
+                  (4000, 2, 9010, 2, 10, 1), (4000, 2, 9080, 3, 10, 2),
+                  (9000, 1, 20010, 0, 10, 3))],
+
+    # E above and below Ncb, and limited-buffer rate matching
+    "ldpc_ncb": [nr(300, 2, 4000, rv=1, qm=2), nr(300, 2, 400, rv=3, qm=4),
+                 nr(4000, 1, 30000, rv=2, qm=6), nr(4000, 1, 1200, rv=0, qm=8),
+                 nr(6000, 1, 20000, rv=2, qm=4, lbrm=1, soft=6000),
+                 nr(6000, 2, 9000, rv=3, qm=2, lbrm=1, soft=8000),
+                 nr(20000, 1, 40000, rv=1, qm=10, lbrm=1, soft=20000)],
+
+    # Limited buffers with k0 among the fillers and fillers past Ncb
+    "ldpc_lbrm": [nr(100, 2, 620, rv=1, qm=2, lbrm=1, soft=267),
+                  nr(100, 2, 600, rv=3, qm=4, lbrm=1, soft=100),
+                  nr(100, 2, 1200, rv=2, qm=6, lbrm=1, soft=100),
+                  nr(300, 2, 3000, rv=1, qm=8, lbrm=1, soft=300),
+                  nr(24, 2, 2000, rv=0, qm=10, lbrm=1, soft=40)],
+
+    # Smallest lifting sizes, with many passes over a short buffer
+    "ldpc_small": [nr(24, 2, 2000, rv=0, qm=2), nr(24, 2, 1990, rv=2, qm=10),
+                   nr(40, 1, 1200, rv=1, qm=4), nr(24, 1, 702, rv=3, qm=6),
+                   nr(64, 2, 96, rv=0, qm=8)],
+
+    # Polar repetition, puncturing and shortening at N = 64 to 512
+    "polar": [dci(12, 48), dci(12, 100), dci(12, 140), dci(20, 90),
+              dci(40, 200), dci(40, 300), dci(60, 400), dci(100, 864),
+              dci(140, 1728, rnti=0xBEEF), dci(140, 8192), dci(30, 56)],
+
+    # Turbo K = 40 up to 6144 with fillers, every redundancy version, N_IR limiting Ncb
+    "turbo": [lte(16, 132, rv=0), lte(16, 400, rv=1, qm=4), lte(500, 1800, rv=2, qm=6),
+              lte(2000, 6000, rv=3, qm=8), lte(6120, 9000, rv=0, qm=2),
+              lte(12000, 36000, rv=1, qm=6, layers=2), lte(6120, 20000, rv=2, qm=2, soft=12000)],
+
+    # Families and block counts back to back
+    "mixed": [nr(1000, 2, 2200, rv=1, qm=4), dci(30, 108), nr(12000, 1, 30000, rv=0, qm=6),
+              lte(40, 300, rv=3, qm=2), dci(70, 432), nr(24, 2, 600, rv=2, qm=10),
+              lte(3000, 7000, rv=1, qm=4), dci(12, 48), nr(3000, 1, 6006, rv=3, qm=2)],
+}
+
+# ----------------------------------------------------------------------------
+# Fill data as the engines deliver it
+# ----------------------------------------------------------------------------
+
+def ldpc_columns(job, c, rng):
+    bg = 2 if job["bg"] else 1
+    zc = job["zc"]
+    d = ldpc.encode(c, bg, zc)
+    count = len(d) // zc
+
+    # The engine may stop after the column that reaches Ncb
+    if rng.random() < 0.5:
+        count = ceil(job["ncb"] / zc)
+    return [d[j * zc:(j + 1) * zc] for j in range(count)]
+
+
+def polar_columns(job, fields, a, rng):
+    k = job["k"]
+    _, frozen = polar.frozen_set(k, job["e"])
+    c = polar.attach_crc(a, fields["rnti"])
+    y = polar.subblock_interleave(polar.transform(polar.place(c, frozen)))
+    columns = []
+    position = 0
+    while position < len(y):
+        size = rng.randint(1, COLUMN_BITS)
+        columns.append(y[position:position + size])
+        position += size
+    return columns
+
+
+def turbo_words(job, c, rng):
+    # Valid bits of w from the first one at or after k0, wrapping at Ncb,
+    # 128 to a word, written in a shuffled word order
+    d0, d1, d2 = turbo.encode(c)
+    w = ratematch.lte_circular_buffer(d0, d1, d2, job["filler"])
+    ncb = job["ncb"]
+    bits = [w[(job["k0"] + j) % ncb] for j in range(ncb)]
+    bits = [bit for bit in bits if bit is not ratematch.NULL]
+    words = [bits[i:i + WORD_BITS] for i in range(0, len(bits), WORD_BITS)]
+    order = list(range(len(words)))
+    rng.shuffle(order)
+    return [(address, words[address]) for address in order]
+
+
+def to_int(bits):
+    value = 0
+    for index, bit in enumerate(bits):
+        value |= bit << index
+    return value
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_case(folder, tbs, rng):
+    jobs = []
+    columns = []
+    words = []
+    beats = []
+
+    for fields in tbs:
+        assert encoder.check(fields) is None, fields
+        a = [rng.randint(0, 1) for _ in range(fields["tbs"])]
+        blocks = encoder.build(fields, a)
+        output = []
+        spans = []
+        for job, _, c, bits in blocks:
+            jobs.append(encoder.pack_job(job))
+            if job["family"] == TURBO:
+                block_words = turbo_words(job, c, rng)
+                for index, (address, word) in enumerate(block_words):
+                    last = int(index == len(block_words) - 1)
+                    words.append((last << 136) | (address << 128) | to_int(word))
+                block_columns = []
+            elif job["family"] == LDPC:
+                block_columns = ldpc_columns(job, c, rng)
+            else:
+                block_columns = polar_columns(job, fields, a, rng)
+            for index, column in enumerate(block_columns):
+                last = int(index == len(block_columns) - 1)
+                columns.append((last << 393) | (len(column) << 384) | to_int(column))
+            spans.append((len(output), len(output) + len(bits) - 1))
+            output += bits
+
+        # A gap before a beat counts as a bubble only when every block with
+        # bits in the beat also has bits in the beat before it
+        count = ceil(len(output) / BEAT_BITS)
+        owners = [{r for r, (first, last) in enumerate(spans)
+                   if first // BEAT_BITS <= index <= last // BEAT_BITS} for index in range(count)]
+        for index in range(count):
+            chunk = output[index * BEAT_BITS:(index + 1) * BEAT_BITS]
+            inside = index > 0 and owners[index] <= owners[index - 1]
+            last = int(index == count - 1)
+            beats.append((int(inside) << 65) | (last << 64) | to_int(chunk))
+
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "jobs.hex"), "w") as handle:
+        handle.writelines(f"{value:036x}\n" for value in jobs)
+    with open(os.path.join(folder, "cols.hex"), "w") as handle:
+        handle.writelines(f"{value:099x}\n" for value in columns or [0])
+    with open(os.path.join(folder, "words.hex"), "w") as handle:
+        handle.writelines(f"{value:035x}\n" for value in words or [0])
+    with open(os.path.join(folder, "out.hex"), "w") as handle:
+        handle.writelines(f"{value:017x}\n" for value in beats)
+    with open(os.path.join(folder, "count.hex"), "w") as handle:
+        handle.write(f"{len(jobs):08x}\n{len(columns):08x}\n{len(beats):08x}\n{len(tbs):08x}\n"
+                     f"{len(words):08x}\n")
+
+
+def main():
+    root = sys.argv[1]
+    for name, tbs in CASES.items():
+        write_case(os.path.join(root, name), tbs, random.Random(name))
+
+
+if __name__ == "__main__":
+    main()
