@@ -33,7 +33,7 @@ plan against the requirements.
        the first block of a transport block loads over both ping-pong halves;
        the loader has priority on the buffer port.
      - bench case ``family_change`` (``FIGURE family_change_idle_cycles``);
-       unit bench of the turbo engine
+       unit bench of the turbo engine. Not met: 1,958 idle cycles (see S5)
    * - R2
      - NR TBS 256 gives BG2 with Zc = 36. One column in three 128-bit words
        carries at most 36 valid bits a read, so an 18-beat output had at least
@@ -139,3 +139,15 @@ plan against the requirements.
        are available, so the wait before it is not a bubble. The limit stays
        0 for every ready beat.
      - bench cases ``ldpc_bg1`` and ``nr_qm`` with E not a multiple of 64
+   * - S5
+     - The R1 fix writes each window's parity during the pass and corrects it
+       at read-out. A run of 64 bits in the parity part covers 32 rows of one
+       interleaver column, but a window holds only R/8 rows of a column (24 at
+       K = 6144), so every such run holds bits from the last 32 steps of the
+       pass. With shorter runs the output bubbles (R2). The built engine
+       gathers the parity after the pass and idles 1,958 cycles from LDPC to
+       turbo.
+     - serious
+     - Open. A faster pass, or a store that delivers whole interleaver columns
+       after the pass, needs an architecture change and its own review.
+     - bench case ``family_change``; listed in ``signoff/pending``

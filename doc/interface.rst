@@ -174,7 +174,8 @@ Address     Name             Access  Contents
 0x0008      ERROR            RW1C    [0] malformed, [1] unsupported, [2] length
 0x000C      TB_DONE          RO      transport blocks completed
 0x0010      CB_DONE          RO      code blocks completed
-0x0014      TB_DROPPED       RO      transport blocks dropped
+0x0014      TB_DROPPED       RO      transport blocks and malformed
+                                     descriptors dropped
 0x0040      MASK_DATA0..15   RW      staging register, word i holds bits
  ..0x007C                            32i + 31 to 32i
 0x0080      MASK_COMMIT      WO      [5:0] row, [8] pair

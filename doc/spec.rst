@@ -90,6 +90,12 @@ section 5.4.2.1, and TS 36.212, section 5.1.4.1.2. Ncb and k0 follow the same
 sections. With LBRM, Nref = floor(TBS_LBRM / (C x 2/3)). Divisions use one
 sequential divider shared by the transport block's calculations.
 
+When B' is not a multiple of C, K' is rounded up and the last code block is
+padded with zeros ahead of its CRC. A transport block's jobs are held until its
+payload length has been checked, so that a dropped block produces no output. A
+block of more than eight code blocks cannot be held whole, so the oldest held
+job is released when every slot is taken.
+
 A DCI is not segmented. The front end writes the A payload bits to one buffer
 row, and the polar engine appends the CRC.
 
@@ -114,7 +120,11 @@ logic, generated from the base-graph tables of TS 38.212, Tables 5.3.2-2 and
 The core rows 0 to 3 give the four core parity columns, which are solved from
 the row sums and written back to the buffer. The extension rows then read them
 like information columns. Each parity column goes through a two-column FIFO to
-the rate matcher. ``LDPC_ROW_UNITS`` sets the number of row units, from 1 to 3.
+the rate matcher. The FIFO holds ``LDPC_ROW_UNITS`` + 2 columns, because the
+rate matcher takes a column one 128-bit slice a cycle and a two-column FIFO
+stalled every extension group. ``LDPC_ROW_UNITS`` sets the number of row units,
+from 1 to 3. A BG1 block with Zc = 384 takes 263 to 274 cycles at two row units
+in the engine's unit testbench, 314 at one and 249 at three.
 
 2.4 Turbo engine
 ----------------
@@ -127,10 +137,20 @@ A loader moves buffer rows into that order, with priority on the code-block
 buffer port. The first block of a transport block is spread over both halves
 when both are free, so that it loads at two rows a cycle.
 
-There is one encoding pass. Each window starts from the zero state. Its true
-start state follows from the end states of the windows before it, and its
-parity is corrected at read-out by the zero-input response of that state,
-whose period is 7. Trellis termination follows TS 36.212, section 5.1.3.2.2.
+There is one encoding pass of the second constituent encoder. Each window
+starts from the zero state. Its true start state follows from the end states of
+the windows before it, and its parity is corrected by the zero-input response
+of that state, whose period is 7. The first constituent encoder runs serially
+from the code block in its buffer slot during the pass, and trellis
+termination follows TS 36.212, section 5.1.3.2.2.
+
+As built, the engine stores only the valid bits of the circular buffer, from
+the first valid bit at or after k0, 128 to a word, and lists them to the rate
+matcher as whole-word runs. Because the parity of windows 1 to 7 is known only
+after the pass, the corrected parity and the interleaver columns are gathered
+from the code block's buffer slot after the pass. A K = 6144 block with
+E = 12,800 writes its first word 269 cycles and its last word 1,908 cycles after
+its job is taken, so the family-change limit is not met (section 5.3).
 
 2.5 Polar engine
 ----------------
@@ -171,15 +191,15 @@ N - E. Otherwise the first E bits are taken (shortening).
 All SRAMs are ASAP7 platform macros behind wrapper modules, with read data
 registered at the macro. The instances are listed in the table below.
 
-=========  ==================  ====================  ==============================
-Instances  Macro               Organisation          Use
-=========  ==================  ====================  ==============================
-1          fakeregfile_64x64   64 x 64, 1 W + 1 R    descriptor queue
-3          fakeram_256x128     256 x 384 together    code-block buffer
-2          fakeram7_256x32     2 x 256 x 32          turbo ping-pong
-1          fakeram7_64x256     64 x 256              polar frozen masks
-4          fakeram_256x64      2 halves of 256 x 128 circular buffers
-=========  ==================  ====================  ==============================
+=========  ==================  ======================  ==================
+Instances  Macro               Organisation            Use
+=========  ==================  ======================  ==================
+1          fakeregfile_64x64   64 x 64, 1 W + 1 R      descriptor queue
+3          fakeram_256x128     256 x 384 together      code-block buffer
+2          fakeram7_256x32     2 x 256 x 32            turbo ping-pong
+1          fakeram7_64x256     64 x 256                polar frozen masks
+4          fakeram_256x64      2 halves of 256 x 128   circular buffers
+=========  ==================  ======================  ==================
 
 The capacities cover the worst cases in the table below.
 
@@ -302,9 +322,20 @@ Pipeline fill and drain                       8
 
 The change to turbo is the tightest case. A K = 6144 block needs its 96 payload
 beats, a load that cannot finish before the last window's bits arrive (about
-100 cycles at two rows a cycle), one pass of 768 cycles and the first read. Its
-first output comes about 1,000 cycles after its first payload beat. After a
-DCI, whose own latency is about 100 cycles, the output idles about 900 cycles.
+100 cycles at two rows a cycle), one pass of 768 cycles and the first read. The
+plan counted its first output about 1,000 cycles after its first payload beat,
+and about 900 idle cycles after a DCI.
+
+That count assumed that the parity could be written during the pass and
+corrected at read-out. A run of 64 or more bits in the parity part of the
+circular buffer covers 32 rows of one interleaver column, while a window holds
+only R/8 rows of each column (24 at K = 6144). Every such run therefore holds
+bits from the last 32 steps of the pass, so no parity word of 64-bit runs can
+be final before the pass ends, and shorter runs would leave bubbles in the
+output. The built engine measures 1,958 idle cycles from LDPC to turbo and
+1,521 from DCI to turbo. Meeting the limit needs a change of the turbo
+architecture, such as a faster pass or a store that delivers whole interleaver
+columns after the pass, which is open.
 
 6. Floorplan and power
 ======================
