@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk -- ORFS design configuration of channel_encoder
+# ============================================================================
+
+export DESIGN_NAME     = channel_encoder
+export DESIGN_NICKNAME = channel_encoder
+export PLATFORM        = asap7
+
+PROJECT_DIR    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LDPC_ROW_UNITS ?= 2
+ASAP7_DIR       = $(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = LDPC_ROW_UNITS $(LDPC_ROW_UNITS)
+
+SRAM_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The first Vt named gives the flops and clock buffers
+export ASAP7_USE_VT            = LVT SLVT
+export CORNER                  = WC
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 1
+
+# The stock full-adder map gives slow carry chains at the slow corner
+export ADDER_MAP_FILE :=
+
+# The LDPC shift ROM (about 150 kbit at two row units) and the other case
+# tables are meant to become logic, so the inferred-memory guard is raised
+export SYNTH_MEMORY_MAX_BITS = 262144
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the synthesised netlist
+-include $(OUTLINE_FILE)
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export MACRO_PLACE_HALO  = 4 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# After global placement stray cells leave the notch, and buffers added by
+# placement and repair get their supplies
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/notch_cleanup.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Reports and GDS
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/supply_rc.tcl
+
+# The fakeregfile has no GDS of its own, like the fakerams
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,92 @@
+# ============================================================================
+# flow.mk -- synthesis, floorplan and placement targets
+# ============================================================================
+
+LDPC_ROW_UNITS ?= 2
+FLOW_THREADS   ?= 6
+
+# The planned two row units build in build/flow, the others beside it
+FLOW_DIR ?= $(CURDIR)/build/flow$(if $(filter-out 2,$(LDPC_ROW_UNITS)),/rows$(LDPC_ROW_UNITS))
+
+FLOW_RESULTS = $(FLOW_DIR)/results
+FLOW_LOGS    = $(FLOW_DIR)/logs
+FLOW_OUTLINE = $(FLOW_RESULTS)/outline.mk
+FLOW_PLACED  = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The platform sets DONT_USE_CELLS itself, so it is given here on the command
+# line. DFFHQx4 is kept out because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(FLOW_DIR) \
+	RESULTS_DIR=$(FLOW_RESULTS) \
+	LOG_DIR=$(FLOW_LOGS) \
+	REPORTS_DIR=$(FLOW_DIR)/reports \
+	OBJECTS_DIR=$(FLOW_DIR)/objects \
+	LDPC_ROW_UNITS=$(LDPC_ROW_UNITS) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	OUTLINE_FILE=$(FLOW_OUTLINE)
+
+FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth synth-sweep floorplan place place-timing ci-flow check-floorplan signoff-early layout-image
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth:
+	$(ORFS) synth
+	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+synth-sweep:
+	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=1
+	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=2
+	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=3
+	python3 scripts/synth_counts.py build/flow/rows1 build/flow build/flow/rows3
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+
+$(FLOW_OUTLINE): $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl
+	FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_OPENROAD) flow/outline.tcl > $(FLOW_LOGS)/2_0_outline.log
+
+floorplan: synth
+	$(MAKE) --no-print-directory $(FLOW_OUTLINE)
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+place-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# ============================================================================
+# CI
+# ============================================================================
+
+ci-flow: floorplan
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_func \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_shift \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_MODE=shift
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(FLOW_PLACED) > $(FLOW_LOGS)/3_3_check_floorplan.log 2>&1; \
+		status=$$?; cat $(FLOW_LOGS)/3_3_check_floorplan.log; exit $$status
+
+signoff-early:
+	signoff run signoff/channel_encoder.toml --early $(FLOW_PLACED)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+layout-image:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+	IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=runs/placed.png klayout -zz -r scripts/layout_image.py

@@ -1,0 +1,81 @@
+# ============================================================================
+# macros.tcl -- SRAM placement along the data flow
+# ============================================================================
+
+source [file join [file dirname [info script]] lib.tcl]
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [notch_box] notch_x1 notch_y1
+
+set width    [expr {double([$die dx]) / $dbu}]
+set height   [expr {double([$die dy]) / $dbu}]
+set notch_x  [expr {double($notch_x1) / $dbu}]
+set notch_y  [expr {double($notch_y1) / $dbu}]
+set margin   [expr {double([core_margin]) / $dbu}]
+set corridor 10.8
+set channel  10.0
+
+# Pins of every SRAM are on its left edge, so only R0 and MY keep them
+# vertical and facing west or east
+proc place_sram {path x y orient} {
+  set inst [find_macro $path]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# ============================================================================
+# Descriptor queue
+# ============================================================================
+
+# North of the west band, pins toward the descriptor port registers
+place_sram u_desc_queue/u_ram/u_macro [expr {$margin + 14.0}] [expr {$height - $margin - 42.0}] R0
+
+# ============================================================================
+# Code-block buffer
+# ============================================================================
+
+# Three columns west of centre, pins east toward the LDPC row units
+set bank_x [expr {0.20 * $width}]
+set bank_y [expr {$height - $margin - 30.0 - 84.0}]
+foreach bank {0 1 2} {
+  place_sram u_cb_buffer/u_bank_$bank/u_macro $bank_x $bank_y MY
+  set bank_x [expr {$bank_x + 16.72 + $channel}]
+}
+
+# ============================================================================
+# Polar masks and turbo ping-pong
+# ============================================================================
+
+# South, beside the register port and under the buffer columns
+set south_y [expr {$margin + 4.0}]
+set mask_x  [expr {0.20 * $width}]
+place_sram u_polar/u_mask/u_macro $mask_x $south_y R0
+
+set pingpong_x [expr {$mask_x + 33.25 + $channel}]
+place_sram u_turbo/u_pingpong_0/u_macro $pingpong_x $south_y R0
+place_sram u_turbo/u_pingpong_1/u_macro [expr {$pingpong_x + 8.36 + $channel}] $south_y R0
+
+# ============================================================================
+# Circular buffers
+# ============================================================================
+
+# East below the notch in two columns of two, pins west toward the rate
+# matcher, clear of the ECO corridor. Half 0 is the west column.
+set east_x [expr {$width - $margin - $corridor - 2.0 - 16.72}]
+set west_x [expr {$east_x - 16.72 - $channel}]
+set low_y  [expr {$margin + 6.0}]
+set high_y [expr {$low_y + 42.0 + 2.0}]
+place_sram u_rate_matcher/u_cbuf_0/u_macro $west_x $low_y  R0
+place_sram u_rate_matcher/u_cbuf_1/u_macro $west_x $high_y R0
+place_sram u_rate_matcher/u_cbuf_2/u_macro $east_x $low_y  R0
+place_sram u_rate_matcher/u_cbuf_3/u_macro $east_x $high_y R0
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The circular buffers must clear the notch keep-out
+if {$high_y + 42.0 > $notch_y - $margin} {
+  error "circular buffers reach the notch keep-out"
+}

@@ -1,0 +1,36 @@
+# ============================================================================
+# scan_swap.tcl -- replace every DFFHQN by its SDFH scan twin
+# ============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx\d_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+# Each scan input loops back from the flop's own QN until the chains are
+# stitched after placement. That keeps SI driven without a tie cell per flop.
+foreach inst $flops {
+  regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set name  [$inst getName]
+  set clock [[$inst findITerm CLK] getNet]
+  set data  [[$inst findITerm D] getNet]
+  set state [[$inst findITerm QN] getNet]
+
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  [$scan_flop findITerm CLK] connect $clock
+  [$scan_flop findITerm D]   connect $data
+  [$scan_flop findITerm QN]  connect $state
+  [$scan_flop findITerm SE]  connect $scan_enable
+  [$scan_flop findITerm SI]  connect $state
+}
+
+puts "scan_swap: [llength $flops] flops replaced by SDFH"

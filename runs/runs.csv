@@ -1,0 +1,7 @@
+run,row_units,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,design_area_um2,cells,record
+synth_guard_4096,2,synthesis failed,,,,,,,,synth_memory_guard.rst
+synth_rows1,1,synthesis,,,,,,35877,226483,synth_row_units.rst
+synth_rows2,2,synthesis,,,,,,39537,259515,synth_row_units.rst
+synth_rows3,3,synthesis,,,,,,43050,292772,synth_row_units.rst
+place_rows2_stray_cells,2,detailed placement,-0.626,-607.975,0.009,0.193,not run,41036,262676,place_rows2.rst
+place_rows2,2,detailed placement,-0.626,-607.975,0.009,0.193,not run,41036,262676,place_rows2.rst
