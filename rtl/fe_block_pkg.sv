@@ -21,7 +21,7 @@ package fe_block_pkg;
   typedef struct packed {
     logic [1:0]  family;
     logic [2:0]  error;
-    logic [15:0] beats;
+    logic [15:0] last_beat;
     logic [5:0]  tail_bits;
     logic        tb_crc;
     logic        tb_crc16;

@@ -35,11 +35,13 @@ module fe_packer (
   logic [4:0]   row_count;
   logic         flushing;
 
-  // One row register feeds fe_wr_data while the buffer has not taken the
-  // row. The bits of the completing chunk beyond the row end wait in carry
-  // and start the next row once the write is done.
+  // A finished row moves to held, which feeds fe_wr_data until the buffer
+  // takes it, and the next row fills meanwhile. The engines have priority
+  // on the buffer port and may hold a row back for many cycles.
   logic [383:0] row;
+  logic [383:0] held;
   logic [63:0]  carry;
+  logic         row_full;
 
   // ==========================================================================
   // Placement
@@ -75,30 +77,35 @@ module fe_packer (
   // Row emission
   // ==========================================================================
 
-  // No chunk is taken while a row waits for the buffer, because the row
-  // register is also the write data. This costs a cycle for each row.
+  // A finished row is copied to held in the next cycle, once the previous
+  // row has been written. The bits beyond its end wait in carry and start
+  // the next row in the same copy cycle, together with a new chunk.
   logic chunk_take;
+  logic move;
   logic emit_chunk;
   logic emit_flush;
   logic emit;
   logic written;
 
-  assign chunk_take   = chunk_valid & ~flushing & ~wr_valid;
+  assign chunk_take   = chunk_valid & ~flushing & (~row_full | move);
   assign chunk_accept = chunk_take;
   assign emit_chunk   = chunk_take & completes;
-  assign emit_flush   = flushing & ~wr_valid & ((fill != '0) | (row_count != rows_total));
+  assign emit_flush   = flushing & ~row_full & ((fill != '0) | (row_count != rows_total));
   assign emit         = emit_chunk | emit_flush;
+  assign move         = row_full & ~wr_valid;
   assign written      = wr_valid & wr_ready;
 
   always_ff @(posedge clk) begin
     if (rst || cancel)
       row <= '0;
-    else if (written)
-      row <= {320'd0, carry};
+    else if (move)
+      row <= {320'd0, carry} | (chunk_take ? placed : 384'd0);
     else if (chunk_take)
       row <= row | placed;
     if (emit)
       carry <= emit_chunk ? overflow : 64'd0;
+    if (move)
+      held <= row;
   end
 
   always_ff @(posedge clk) begin
@@ -107,8 +114,8 @@ module fe_packer (
       rows_total <= rows;
       slot_index <= slot;
     end
-    if (emit)
-      wr_row <= {slot_index, row_count};
+    if (move)
+      wr_row <= {slot_index, row_count - 5'd1};
   end
 
   always_ff @(posedge clk) begin
@@ -119,9 +126,14 @@ module fe_packer (
       flushing   <= 1'b0;
       block_done <= 1'b0;
       wr_valid   <= 1'b0;
+      row_full   <= 1'b0;
     end else begin
       if (written)
         wr_valid <= 1'b0;
+      if (move) begin
+        row_full <= 1'b0;
+        wr_valid <= 1'b1;
+      end
 
       if (block_start) begin
         fill       <= 9'(first_fill);
@@ -133,11 +145,11 @@ module fe_packer (
         fill      <= emit_chunk ? 9'(chunk_bits) - room : 9'd0;
         room      <= emit_chunk ? width + room - 9'(chunk_bits) : width;
         row_count <= row_count + 5'd1;
-        wr_valid  <= 1'b1;
+        row_full  <= 1'b1;
       end else if (chunk_take) begin
         fill <= fill + 9'(chunk_bits);
         room <= room - 9'(chunk_bits);
-      end else if (flushing && !wr_valid && row_count == rows_total) begin
+      end else if (flushing && !wr_valid && !row_full && row_count == rows_total) begin
         flushing   <= 1'b0;
         block_done <= 1'b1;
       end
@@ -147,6 +159,6 @@ module fe_packer (
     end
   end
 
-  assign wr_data = row;
+  assign wr_data = held;
 
 endmodule

@@ -13,7 +13,7 @@ module fe_stream (
 
   input  logic        tb_start,
   input  logic        tb_drain,
-  input  logic [15:0] tb_beats,
+  input  logic [15:0] tb_last_beat,
   input  logic [5:0]  tb_tail_bits,
   input  logic        tb_crc,
   input  logic        tb_crc16,
@@ -208,7 +208,7 @@ module fe_stream (
   logic         drain_after;
   logic         padding;
 
-  assign last_expected = (beat_index == tb_beats - 16'd1);
+  assign last_expected = (beat_index == tb_last_beat);
   assign mismatch      = (last_expected != head_last);
 
   always_comb begin

@@ -115,7 +115,7 @@ module front_end
     .pld_tready   (pld_tready),
     .tb_start     (stream_start),
     .tb_drain     (stream_drain),
-    .tb_beats     (tb.beats),
+    .tb_last_beat (tb.last_beat),
     .tb_tail_bits (tb.tail_bits),
     .tb_crc       (tb.tb_crc),
     .tb_crc16     (tb.tb_crc16),
