@@ -276,9 +276,12 @@ module fe_stream (
           end else if (pop) begin
             if (mismatch) begin
               length_error <= 1'b1;
-              if (!tb_tolerant)
-                state <= head_last ? M_IDLE : M_DRAIN;
-              else if (head_last)
+              if (!tb_tolerant) begin
+                if (head_last)
+                  state <= M_IDLE;
+                else
+                  state <= M_DRAIN;
+              end else if (head_last)
                 state <= M_PAD;
               else begin
                 verdict_good <= 1'b1;
@@ -303,14 +306,21 @@ module fe_stream (
           end
         end
         M_CRC: begin
-          if (tb_abandon)
-            state <= drain_after ? M_DRAIN : M_IDLE;
-          else if (tb_crc16 ? crc16_done : crc24_done)
+          if (tb_abandon) begin
+            if (drain_after)
+              state <= M_DRAIN;
+            else
+              state <= M_IDLE;
+          end else if (tb_crc16 ? crc16_done : crc24_done)
             state <= M_TAIL;
         end
         M_TAIL: begin
-          if (tb_abandon || window_space)
-            state <= drain_after ? M_DRAIN : M_IDLE;
+          if (tb_abandon || window_space) begin
+            if (drain_after)
+              state <= M_DRAIN;
+            else
+              state <= M_IDLE;
+          end
         end
         M_DRAIN: begin
           if (pop && head_last)
