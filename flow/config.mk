@@ -31,10 +31,11 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(ASAP7_DIR)/lib/NLDM/$(
 # The first Vt named gives the flops and clock buffers
 export ASAP7_USE_VT            = LVT SLVT
 export CORNER                  = WC
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Flat synthesis removes job and record fields that no consumer reads, which
+# the module boundaries kept (runs/synth_flat.rst)
+export SYNTH_HIERARCHICAL      = 0
 export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 1
+export ABC_AREA                = 0
 
 # The stock full-adder map gives slow carry chains at the slow corner
 export ADDER_MAP_FILE :=

@@ -5,3 +5,5 @@ synth_rows2,2,synthesis,,,,,,39537,259515,synth_row_units.rst
 synth_rows3,3,synthesis,,,,,,43050,292772,synth_row_units.rst
 place_rows2_stray_cells,2,detailed placement,-0.626,-607.975,0.009,0.193,not run,41036,262676,place_rows2.rst
 place_rows2,2,detailed placement,-0.626,-607.975,0.009,0.193,not run,41036,262676,place_rows2.rst
+synth_flat_area,2,synthesis,,,,,,34079,216297,synth_flat.rst
+synth_flat_speed,2,synthesis,,,,,,34420,210984,synth_flat.rst
