@@ -252,6 +252,24 @@ def skip_to_last(beats, position):
     return position
 
 
+def held_payload_bits(fields):
+    if fields["family"] == LDPC:
+        shape = segmentation.nr_parameters(fields["tbs"], base_graph(fields))
+        return CB_SLOTS * shape["data"]
+    shape = segmentation.lte_parameters(fields["tbs"])
+    return sum(k - shape["cb_crc"] for k in shape["sizes"][:CB_SLOTS]) - shape["filler"]
+
+
+def completes_with_error(fields, taken, needed):
+    # Jobs of a block that cannot be held whole have left by the time its
+    # length error is seen, so the block is completed to keep the framing
+    if fields["family"] == POLAR or code_block_count(fields) <= CB_SLOTS:
+        return False
+    if len(taken) >= needed:
+        return True
+    return BEAT_BITS * len(taken) >= held_payload_bits(fields)
+
+
 def run_stream(words, beats, masks=None):
     masks = masks or {}
     pairs, misaligned = align_descriptors(words)
@@ -283,7 +301,9 @@ def run_stream(words, beats, masks=None):
             if not taken[-1][1]:
                 position = skip_to_last(beats, position)
             result["dropped"].append((index, "length"))
-            continue
+            if not completes_with_error(fields, taken, needed):
+                continue
+            taken = taken + [(0, 0)] * (needed - len(taken))
 
         a = beats_to_bits(taken, fields["tbs"])
         frozen = None

@@ -38,8 +38,29 @@ module ldpc_column_fifo #(
     return POINTER_BITS'(position % DEPTH);
   endfunction
 
-  // Row sums are older than a single column pushed in the same cycle
-  assign pushed = 3'(row_push) + 3'(single_push);
+  // ==========================================================================
+  // Input lanes
+  // ==========================================================================
+
+  // The engine never pushes a single column and row sums in one cycle, so a
+  // single column takes lane 0 and each entry chooses among ROW_UNITS lanes
+  logic [383:0]         lane_data [ROW_UNITS];
+  logic [ROW_UNITS-1:0] lane_last;
+  logic [8:0]           lane_bits;
+
+  assign pushed    = 3'(row_push) + 3'(single_push);
+  assign lane_bits = single_push ? single_bits : row_bits;
+
+  always_comb begin
+    for (int lane = 0; lane < ROW_UNITS; lane++) begin
+      lane_data[lane] = row_data[lane*384 +: 384];
+      lane_last[lane] = row_last && (lane == int'(row_push) - 1);
+    end
+    if (single_push) begin
+      lane_data[0] = single_data;
+      lane_last[0] = single_last;
+    end
+  end
 
   // ==========================================================================
   // Pointers
@@ -57,13 +78,10 @@ module ldpc_column_fifo #(
         read_pointer <= wrap(int'(read_pointer) + 1);
       end
       count <= count + pushed - 3'(pop);
-      for (int index = 0; index < ROW_UNITS; index++) begin
-        if (index < int'(row_push)) begin
-          entry_last[wrap(int'(write_pointer) + index)] <= row_last && (index == int'(row_push) - 1);
+      for (int lane = 0; lane < ROW_UNITS; lane++) begin
+        if (lane < int'(pushed)) begin
+          entry_last[wrap(int'(write_pointer) + lane)] <= lane_last[lane];
         end
-      end
-      if (single_push) begin
-        entry_last[wrap(int'(write_pointer) + int'(row_push))] <= single_last;
       end
     end
   end
@@ -73,21 +91,19 @@ module ldpc_column_fifo #(
   // ==========================================================================
 
   always_ff @(posedge data_clk) begin
-    for (int index = 0; index < ROW_UNITS; index++) begin
-      if (index < int'(row_push)) begin
-        entry_data[wrap(int'(write_pointer) + index)] <= row_data[index*384 +: 384];
-        entry_bits[wrap(int'(write_pointer) + index)] <= row_bits;
+    for (int lane = 0; lane < ROW_UNITS; lane++) begin
+      if (lane < int'(pushed)) begin
+        entry_data[wrap(int'(write_pointer) + lane)] <= lane_data[lane];
+        entry_bits[wrap(int'(write_pointer) + lane)] <= lane_bits;
       end
-    end
-    if (single_push) begin
-      entry_data[wrap(int'(write_pointer) + int'(row_push))] <= single_data;
-      entry_bits[wrap(int'(write_pointer) + int'(row_push))] <= single_bits;
     end
   end
 
   assign head_valid = (count != 3'd0);
   assign head_data  = entry_data[read_pointer];
-  assign head_bits  = entry_bits[read_pointer];
+  // Entries are not reset, so an empty FIFO shows zero rather than an
+  // unknown width to the rate matcher's ready logic
+  assign head_bits  = head_valid ? entry_bits[read_pointer] : 9'd0;
   assign head_last  = entry_last[read_pointer];
 
 endmodule

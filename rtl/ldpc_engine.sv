@@ -35,7 +35,7 @@ module ldpc_engine
   // Two entries more than the row units let a group reserve its entries
   // while the last group still drains, because the rate matcher takes a
   // column one 128-bit slice a cycle.
-  localparam int FIFO_DEPTH = ROW_UNITS + 1;
+  localparam int FIFO_DEPTH = ROW_UNITS + 2;
 
   // ==========================================================================
   // Job registers
@@ -112,14 +112,27 @@ module ldpc_engine
     end
   end
 
-  // Thermometer of Zc
-  function automatic logic [383:0] thermometer(input logic [8:0] value);
-    logic [383:0] mask;
-    for (int bit_index = 0; bit_index < 384; bit_index++) begin
-      mask[bit_index] = (5'(bit_index >> 4) < value[8:4]) ||
-                        ((5'(bit_index >> 4) == value[8:4]) && (4'(bit_index) < value[3:0]));
+  // Lifting sizes a * 2^j of TS 38.212 Table 5.3.2-1, that is every size up
+  // to 384 whose odd part is at most 15
+  function automatic bit lifting_size(input int value);
+    int odd_part;
+    if (value < 2 || value > 384) begin
+      return 1'b0;
     end
-    return mask;
+    odd_part = value;
+    while (odd_part % 2 == 0) begin
+      odd_part = odd_part / 2;
+    end
+    return odd_part <= 15;
+  endfunction
+
+  function automatic int next_lifting_size(input int position);
+    for (int size = position + 1; size <= 384; size++) begin
+      if (lifting_size(size)) begin
+        return size;
+      end
+    end
+    return 384;
   endfunction
 
 
@@ -353,7 +366,7 @@ module ldpc_engine
 
   // Core parity into the FIFO after the write-back
   assign parity_push = run && solved && (write_done == 3'd4) && (cursor >= active_job.kg) && (cursor < active_job.kg + 7'd4) &&
-                       (credits != 3'd0) && !capture_in_flight;
+                       (credits != 3'd0) && !capture_in_flight && !(op_x.valid && op_x.start && (op_x.push_count != 2'd0));
 
   always_comb begin
     reserve_count = 2'd0;
@@ -434,7 +447,14 @@ module ldpc_engine
   // Buffer port
   // ==========================================================================
 
-  assign queue_pop  = (queue_count != 2'd0) && (queue_head.zero || req_ready);
+  // The FIFO takes a single column or row sums in a cycle, never both. A
+  // capture lands two cycles after the row sums of a step popped two cycles
+  // before it, so such a capture waits one cycle.
+  logic push_clash;
+
+  assign push_clash = queue_head.op.capture && op_d2.valid && op_d2.start && (op_d2.push_count != 2'd0);
+
+  assign queue_pop  = (queue_count != 2'd0) && !push_clash && (queue_head.zero || req_ready);
   assign queue_left = queue_count - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -456,7 +476,7 @@ module ldpc_engine
     end
   end
 
-  assign req_valid = (queue_count != 2'd0) && !queue_head.zero;
+  assign req_valid = (queue_count != 2'd0) && !queue_head.zero && !push_clash;
   assign req_write = (queue_count != 2'd0) && queue_head.write;
   assign req_row   = queue_head.row;
 
@@ -511,7 +531,12 @@ module ldpc_engine
   logic [383:0]             rotate_mask;
 
   assign units_active = op_b.valid || op_a.valid || op_x.valid;
-  assign rotate_mask  = thermometer(op_a.zc);
+
+  // Bit t is kept when Zc > t. Bits between two lifting sizes share one
+  // compare, so only 51 compares remain.
+  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : g_rotate_mask
+    assign rotate_mask[bit_index] = (op_a.zc >= 9'(next_lifting_size(bit_index)));
+  end
 
   for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_row_unit
     ldpc_row_unit u_row_unit (

@@ -55,6 +55,7 @@ module ldpc_parity_solve #(
   logic [1:0]   index;
   logic [383:0] unload_sum;
   logic [383:0] pair_sum;
+  logic         pair_group;
 
   // ==========================================================================
   // Row collection
@@ -72,10 +73,6 @@ module ldpc_parity_solve #(
   // With one or two row units every core group is full and lies on one side
   // of row 2, so the sums need no gating per unit
   if (4 % ROW_UNITS == 0) begin : g_whole_groups
-    logic pair_group;
-
-    assign pair_group = (unload_base[1] != bg);
-
     always_comb begin
       unload_sum = '0;
       for (int unit = 0; unit < ROW_UNITS; unit++) begin
@@ -83,8 +80,11 @@ module ldpc_parity_solve #(
       end
     end
 
-    assign pair_sum = pair_group ? unload_sum : '0;
+    assign pair_group = (unload_base[1] != bg);
+    assign pair_sum   = unload_sum;
   end else begin : g_split_groups
+    assign pair_group = 1'b1;
+
     always_comb begin
       unload_sum = '0;
       pair_sum   = '0;
@@ -119,7 +119,9 @@ module ldpc_parity_solve #(
       pair  <= '0;
     end else if (unload) begin
       total <= total ^ unload_sum;
-      pair  <= pair ^ pair_sum;
+      if (pair_group) begin
+        pair <= pair ^ pair_sum;
+      end
       if (rows_now[0]) begin
         row_0 <= row_sum[383:0];
       end
@@ -162,13 +164,7 @@ module ldpc_parity_solve #(
   assign back_one    = {total[382:0] & ~top_bit[382:0], |(total & top_bit)};
 
   // Set 6 at Zc = 208 is the only case where 105 mod Zc is not 1
-  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : g_set_6
-    if (bit_index < 208) begin : g_rotate
-      assign back_105[bit_index] = total[(bit_index + 103) % 208];
-    end else begin : g_clear
-      assign back_105[bit_index] = 1'b0;
-    end
-  end
+  assign back_105 = {176'd0, total[102:0], total[207:103]};
 
   assign rotated = first_shifted ? forward_one : (back_by_105 ? back_105 : back_one);
 
@@ -186,14 +182,21 @@ module ldpc_parity_solve #(
 
   always_comb begin
     case (column_index)
-      2'd0:    column_base = first_shifted ? total : '0;
       2'd1:    column_base = row_0;
       2'd2:    column_base = pair;
       default: column_base = row_3;
     endcase
   end
 
-  assign column_value = (column_index == 2'd0 && first_shifted) ? column_base : column_base ^ rotated;
+  always_comb begin
+    if (column_index != 2'd0) begin
+      column_value = column_base ^ rotated;
+    end else if (first_shifted) begin
+      column_value = total;
+    end else begin
+      column_value = rotated;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (solve_now || advance) begin

@@ -19,17 +19,9 @@ module ldpc_rotator (
   assign level[9] = doubled;
 
   for (genvar step = 8; step >= 0; step--) begin : g_level
-    localparam int WIDTH = 384 + (1 << step) - 1;
+    localparam logic [766:0] USED = {767{1'b1}} >> (767 - 384 - (1 << step) + 1);
 
-    for (genvar bit_index = 0; bit_index < 767; bit_index++) begin : g_bit
-      if (bit_index + (1 << step) < 767 && bit_index < WIDTH) begin : g_used
-        assign level[step][bit_index] = shift[step] ? level[step + 1][bit_index + (1 << step)] : level[step + 1][bit_index];
-      end else if (bit_index < WIDTH) begin : g_top
-        assign level[step][bit_index] = !shift[step] && level[step + 1][bit_index];
-      end else begin : g_unused
-        assign level[step][bit_index] = 1'b0;
-      end
-    end
+    assign level[step] = (shift[step] ? (level[step + 1] >> (1 << step)) : level[step + 1]) & USED;
   end
 
   // Bits from Zc upwards are masked, and a row without an entry in this

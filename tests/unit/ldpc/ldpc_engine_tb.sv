@@ -337,6 +337,14 @@ module ldpc_engine_tb;
     end
   end
 
+  // The column FIFO has one input lane per row unit, so a single column and
+  // row sums must never arrive in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst && dut.u_column_fifo.single_push && (dut.u_column_fifo.row_push != 2'd0)) begin
+      fail("single column and row sums pushed to the column FIFO in one cycle");
+    end
+  end
+
   // ==========================================================================
   // Slot release
   // ==========================================================================
