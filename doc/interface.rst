@@ -127,7 +127,8 @@ blocks leave in descriptor order.
 5. Error outcomes
 =================
 
-A transport block with an error is dropped. It produces no output beat, its
+A transport block with an error is dropped, except as stated at the end of
+this section. It produces no output beat, its
 payload is consumed, the matching bit of the ERROR register is set and
 TB_DROPPED is incremented. The encoder then goes on with the next descriptor.
 The outcomes are listed in the table below.
@@ -143,6 +144,15 @@ length         ``pld_tlast`` early, or missing on beat ceil(A/64). An early
                ``pld_tlast`` ends the block. A missing one makes the front end
                discard beats up to and including the next ``pld_tlast``.
 =============  ==============================================================
+
+A transport block of more than eight code blocks cannot be held whole, so its
+first jobs may have left before its payload ends. Such a block with a length
+error is completed instead of dropped. With a missing ``pld_tlast`` the block
+ends at beat ceil(A/64), and later beats are discarded up to and including the
+next ``pld_tlast``. With an early ``pld_tlast`` the missing payload bits are
+taken as zero, unless the payload ends before the last payload bit of code
+block 7, in which case the block is dropped. A completed block sets ERROR bit 2
+and counts in both TB_DONE and TB_DROPPED.
 
 After any core reset, descriptor words are discarded until one with bit 0 set
 arrives.

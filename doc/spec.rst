@@ -110,15 +110,19 @@ upwards hold only filler bits, are never read and count as zero.
 Each row unit holds a 384-bit row register. Every cycle one buffer row is read
 and broadcast to the row units. Each unit rotates it by its base-graph entry's
 shift, V mod Zc (TS 38.212, section 5.3.2), and XORs it into its row register
-in one cycle. The rotator is a two-sided logarithmic shifter, right by s and
-left by Zc - s, merged and masked, pipelined in two stages ahead of the
-accumulator. Row units work on a pair of rows at a time and read the union of
+in one cycle. The broadcast column is doubled once (shifted up by Zc and ORed),
+and that copy is shared by the row units. Each unit's rotator is then a single
+right shift by s of the doubled column, masked to Zc bits and pipelined in two
+stages ahead of the accumulator. A rotator outputs zero when its row has no
+entry in the column. Row units work on a pair of rows at a time and read the union of
 the pair's columns. The shift values of the eight lifting sets are kept as
 logic, generated from the base-graph tables of TS 38.212, Tables 5.3.2-2 and
 5.3.2-3.
 
 The core rows 0 to 3 give the four core parity columns, which are solved from
-the row sums and written back to the buffer. The extension rows then read them
+the row sums and written back to the buffer. The solve needs rotations only by
+the shifts of the core's double-diagonal entries, which are +1, -1 and, for BG1
+set 6 at Zc = 208, -105, so it has no general shifter. The extension rows then read them
 like information columns. Each parity column goes through a two-column FIFO to
 the rate matcher. The FIFO holds ``LDPC_ROW_UNITS`` + 2 columns, because the
 rate matcher takes a column one 128-bit slice a cycle and a two-column FIFO
