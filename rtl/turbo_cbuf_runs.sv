@@ -54,13 +54,18 @@ module turbo_cbuf_runs
   logic [7:0]  last_word;
   logic [7:0]  last_length;
   logic [7:0]  word;
+  logic        word_is_last;
   logic [7:0]  length;
   logic        final_run;
+  logic        listing_step;
 
-  assign last_word   = 8'((valid_bits - 15'd1) >> 7);
-  assign last_length = 8'(valid_bits - {last_word, 7'b0});
-  assign length      = (word == last_word) ? last_length : 8'd128;
-  assign final_run   = (remaining <= 16'(length));
+  // The length of the partial last word and the word-end flag come from
+  // flops. Both outcomes of the final-run compare are formed beside the
+  // length select to keep the remaining count to one subtraction.
+  assign length       = word_is_last ? last_length : 8'd128;
+  assign final_run    = word_is_last ? (remaining <= 16'(last_length))
+                                     : (remaining <= 16'd128);
+  assign listing_step = listing && (!run_valid || run_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,11 +98,16 @@ module turbo_cbuf_runs
     if (start) begin
       remaining <= job.e;
       word      <= 8'd0;
-    end else if (listing && (!run_valid || run_ready)) begin
-      run_addr   <= word;
-      run_length <= length;
-      remaining  <= remaining - 16'(length);
-      word       <= (word == last_word) ? 8'd0 : word + 8'd1;
+    end else if (counting) begin
+      last_word    <= 8'((valid_bits - 15'd1) >> 7);
+      last_length  <= 8'(valid_bits[6:0] == 7'd0 ? 8'd128 : 8'(valid_bits[6:0]));
+      word_is_last <= (valid_bits <= 15'd128);
+    end else if (listing_step) begin
+      run_addr     <= word;
+      run_length   <= length;
+      remaining    <= remaining - 16'(length);
+      word         <= word_is_last ? 8'd0 : word + 8'd1;
+      word_is_last <= word_is_last ? (last_word == 8'd0) : (word + 8'd1 == last_word);
     end
   end
 

@@ -49,6 +49,7 @@ module turbo_engine
   localparam int WINDOWS      = 8;
   localparam int CHUNK_STRIDE = 26;
   localparam int GATHER_DEPTH = 8;
+  localparam int PACK_DEPTH   = 16;
 
   // ==========================================================================
   // Phases
@@ -76,15 +77,35 @@ module turbo_engine
     .gated_clk   (engine_clk)
   );
 
+  // Code-block buffer requests and their read tags
+  typedef enum logic [1:0] {
+    REQUEST_LOAD,
+    REQUEST_FIRST,
+    REQUEST_GATHER
+  } request_t;
+
+  logic       issue_valid;
+  logic       issue_write;
+  logic [7:0] issue_row;
+  logic       issue_ready;
+  request_t   issue_kind;
+  logic       read_accept;
+  logic       row_held;
+  request_t   req_kind;
+  logic       req_load_buffer;
+  logic [2:0] req_load_window;
+  logic       req_load_part;
+  logic [8:0] req_load_bit;
+  logic [4:0] req_gather_offset;
+
   // ==========================================================================
   // Job parameters
   // ==========================================================================
 
   logic [13:0] k;
-  logic [13:0] k_plus2;
-  logic [13:0] k_plus3;
   logic [13:0] k_plus4;
-  logic [13:0] filler_plus1;
+  logic [6:0]  filler_plus31;
+  logic [6:0]  filler_plus32;
   logic [9:0]  window_length;
   logic [5:0]  filler;
   logic [14:0] ncb;
@@ -95,16 +116,19 @@ module turbo_engine
   logic [14:0] columns_size;
   logic [4:0]  dummies;
   logic [2:0]  length_mod7;
+  logic [9:0]  rom_f1;
+  logic [9:0]  rom_f2;
+  logic [9:0]  f1;
+  logic [9:0]  f2;
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       slot <= 3'd0;
     end else if (job_valid && job_ready) begin
       k             <= job.k;
-      k_plus2       <= job.k + 14'd2;
-      k_plus3       <= job.k + 14'd3;
       k_plus4       <= job.k + 14'd4;
-      filler_plus1  <= 14'(job.filler) + 14'd1;
+      filler_plus31 <= 7'(job.filler) + 7'd31;
+      filler_plus32 <= 7'(job.filler) + 7'd32;
       window_length <= 10'(job.k >> 3);
       filler        <= job.filler;
       ncb           <= job.ncb;
@@ -114,19 +138,59 @@ module turbo_engine
     end
   end
 
-  assign rows         = 8'((k + 14'd35) >> 5);
-  assign columns_size = {2'b0, rows, 5'b0};
-  assign dummies      = 5'(columns_size - 15'(k) - 15'd4);
+  // Constants derived from K, settled during the setup wait
+  logic [4:0]  octal_sum;
+  logic [4:0]  load_batches;
+  logic [4:0]  gather_final_row;
+  logic [5:0]  stored_blocks;
+  logic [4:0]  stored_rows;
+  logic [14:0] pair_first_end;
+  logic [14:0] pair_last_end;
+  logic [14:0] pair_last_first;
+  logic [14:0] pair_last_position;
+  logic [7:0]  last_chunk;
+  logic [4:0]  first_final_bit;
+  logic [4:0]  first_final_row;
+  logic [3:0]  first_final_chunk_index;
+  logic [1:0]  setup_wait;
+  logic        setup_ready;
 
-  // L mod 7 from the octal digits of L, since 8 = 1 mod 7
-  logic [4:0] octal_sum;
+  // L mod 7 from the octal digits of L, since 8 = 1 mod 7. The row of index
+  // x is ((x >> 7) * 43) >> 7, which equals x / 384 below 16384.
+  always_ff @(posedge engine_clk) begin
+    rows                    <= 8'((k + 14'd35) >> 5);
+    columns_size            <= {2'b0, rows, 5'b0};
+    dummies                 <= 5'(5'd0 - 5'(k) - 5'd4);
+    octal_sum               <= 5'(window_length[2:0]) + 5'(window_length[5:3])
+                               + 5'(window_length[8:6]) + 5'(window_length[9]);
+    length_mod7             <= (octal_sum >= 5'd21) ? 3'(octal_sum - 5'd21)
+                             : (octal_sum >= 5'd14) ? 3'(octal_sum - 5'd14)
+                             : (octal_sum >= 5'd7)  ? 3'(octal_sum - 5'd7)
+                             : 3'(octal_sum);
+    load_batches            <= 5'((window_length + 10'd31) >> 5);
+    gather_final_row        <= 5'(((k_plus4 >> 7) * 14'd43) >> 7);
+    stored_blocks           <= 6'((k + 14'd383) >> 7);
+    stored_rows             <= 5'((12'(stored_blocks) * 12'd43) >> 7);
+    pair_first_end          <= columns_size + {6'b0, rows, 1'b0};
+    pair_last_end           <= 15'(3 * 32'(columns_size));
+    pair_last_first         <= pair_last_end - {6'b0, rows, 1'b0};
+    pair_last_position      <= pair_last_first + 15'(gather_final_row) * 15'd24;
+    last_chunk              <= 8'((k - 14'd1) >> 5);
+    first_final_bit         <= 5'(k) - 5'd1;
+    first_final_row         <= 5'((12'(last_chunk >> 2) * 12'd43) >> 7);
+    first_final_chunk_index <= 4'(last_chunk - 8'(first_final_row) * 8'd12);
+    f1                      <= rom_f1;
+    f2                      <= rom_f2;
+  end
 
-  assign octal_sum   = 5'(window_length[2:0]) + 5'(window_length[5:3])
-                     + 5'(window_length[8:6]) + 5'(window_length[9]);
-  assign length_mod7 = (octal_sum >= 5'd21) ? 3'(octal_sum - 5'd21)
-                     : (octal_sum >= 5'd14) ? 3'(octal_sum - 5'd14)
-                     : (octal_sum >= 5'd7)  ? 3'(octal_sum - 5'd7)
-                     : 3'(octal_sum);
+  always_ff @(posedge engine_clk) begin
+    if (phase != SETUP)
+      setup_wait <= 2'd0;
+    else if (!setup_ready)
+      setup_wait <= setup_wait + 2'd1;
+  end
+
+  assign setup_ready = (setup_wait == 2'd3);
 
   // ==========================================================================
   // Constituent encoder functions
@@ -185,13 +249,10 @@ module turbo_engine
   // QPP parameters
   // ==========================================================================
 
-  logic [9:0]  f1;
-  logic [9:0]  f2;
-
   turbo_qpp_rom u_qpp_rom (
     .k  (k),
-    .f1 (f1),
-    .f2 (f2)
+    .f1 (rom_f1),
+    .f2 (rom_f2)
   );
 
   // Step g and its increment 2 f2, held as quotient and remainder of L so
@@ -207,13 +268,13 @@ module turbo_engine
     if (phase == IDLE) begin
       divide_loaded <= 1'b0;
       divide_done   <= 1'b0;
-    end else if (phase == SETUP && !divide_loaded) begin
+    end else if (phase == SETUP && setup_ready && !divide_loaded) begin
       divide_loaded  <= 1'b1;
       step_rest      <= 11'(f1) + 11'(f2);
       step_quotient  <= 4'd0;
       slope_rest     <= {f2, 1'b0};
       slope_quotient <= 4'd0;
-    end else if (phase == SETUP && !divide_done) begin
+    end else if (phase == SETUP && divide_loaded && !divide_done) begin
       if (step_rest >= 11'(window_length)) begin
         step_rest     <= step_rest - 11'(window_length);
         step_quotient <= step_quotient + 4'd1;
@@ -323,7 +384,6 @@ module turbo_engine
   // Two segment buffers: one is filled from the slot while the other is
   // written to the ping-pong buffer.
   logic [4:0]  load_batch;
-  logic [4:0]  load_batches;
   logic [2:0]  load_window;
   logic        load_part;
   logic        load_reading;
@@ -344,7 +404,6 @@ module turbo_engine
   logic        load_request;
   logic        load_advance;
 
-  assign load_batches      = 5'((window_length + 10'd31) >> 5);
   assign load_buffer       = load_batch[0];
   assign load_write_buffer = load_write_batch[0];
   assign load_bit_now      = window_bit[load_window];
@@ -352,7 +411,7 @@ module turbo_engine
   assign load_writing      = (phase == LOAD) && load_full[load_write_buffer];
   assign load_request      = (phase == LOAD) && load_reading && !load_full[load_buffer]
                              && !load_issued_all[load_buffer];
-  assign load_advance      = load_request && req_ready && (!load_second || load_part)
+  assign load_advance      = load_request && issue_ready && (!load_second || load_part)
                              && load_window == 3'd7;
 
   // Window start positions in the slot, w L = 384 row + bit
@@ -366,7 +425,7 @@ module turbo_engine
       setup_row    <= 4'd0;
       setup_bit    <= 10'd0;
       setup_done   <= 1'b0;
-    end else if (phase == SETUP && !setup_done) begin
+    end else if (phase == SETUP && setup_ready && !setup_done) begin
       window_row[setup_window[2:0]] <= setup_row;
       window_bit[setup_window[2:0]] <= setup_bit[8:0];
       setup_window                  <= setup_window + 4'd1;
@@ -400,7 +459,7 @@ module turbo_engine
       load_window  <= 3'd0;
       load_part    <= 1'b0;
       load_reading <= 1'b1;
-    end else if (load_request && req_ready) begin
+    end else if (load_request && issue_ready) begin
       if (load_second && !load_part) begin
         load_part <= 1'b1;
       end else begin
@@ -425,11 +484,11 @@ module turbo_engine
   logic [31:0] load_high;
 
   always_ff @(posedge engine_clk) begin
-    load_tag_valid[0]  <= load_request && req_ready;
-    load_tag_buffer[0] <= load_buffer;
-    load_tag_window[0] <= load_window;
-    load_tag_part[0]   <= load_part;
-    load_tag_bit[0]    <= load_bit_now;
+    load_tag_valid[0]  <= read_accept && (req_kind == REQUEST_LOAD);
+    load_tag_buffer[0] <= req_load_buffer;
+    load_tag_window[0] <= req_load_window;
+    load_tag_part[0]   <= req_load_part;
+    load_tag_bit[0]    <= req_load_bit;
     load_tag_valid[1]  <= load_tag_valid[0];
     load_tag_buffer[1] <= load_tag_buffer[0];
     load_tag_window[1] <= load_tag_window[0];
@@ -437,7 +496,22 @@ module turbo_engine
     load_tag_bit[1]    <= load_tag_bit[0];
   end
 
-  assign load_low  = 32'(rd_data >> load_tag_bit[1]);
+  // The low part is picked as a 64-bit pair of 32-bit words, then shifted
+  // by the bit offset, which is far smaller than a 384-bit shifter
+  logic [415:0] load_source;
+  logic [63:0]  load_pair;
+
+  assign load_source = {32'd0, rd_data};
+
+  always_comb begin
+    load_pair = 64'd0;
+    for (int q = 0; q < 12; q++) begin
+      if (load_tag_bit[1][8:5] == 4'(q))
+        load_pair = load_source[32 * q +: 64];
+    end
+  end
+
+  assign load_low  = 32'(load_pair >> load_tag_bit[1][4:0]);
   assign load_high = rd_data[31:0] << (9'd384 - load_tag_bit[1]);
 
   always_ff @(posedge engine_clk) begin
@@ -463,7 +537,7 @@ module turbo_engine
       load_write_row   <= 3'd0;
       load_done        <= 1'b0;
     end else begin
-      if (load_request && req_ready) begin
+      if (load_request && issue_ready) begin
         load_issued[load_buffer] <= load_issued[load_buffer] + 5'd1;
         if (load_advance)
           load_issued_all[load_buffer] <= 1'b1;
@@ -663,19 +737,12 @@ module turbo_engine
   // ==========================================================================
 
   // Holds the slot row of the serial encoder during the pass and assembles
-  // the corrected second-parity rows afterwards.
+  // the corrected second-parity rows afterwards. The serial encoder rotates
+  // the row by one chunk a step, so it always works on bits 31:0 and the row
+  // is back in order after twelve steps.
   logic [383:0] row_buffer;
   logic         row_load;
-  logic         row_step;
-  logic [3:0]   row_chunk;
-  logic [31:0]  row_chunk_data;
-
-  always_ff @(posedge engine_clk) begin
-    if (row_load)
-      row_buffer <= rd_data;
-    else if (row_step)
-      row_buffer[32 * row_chunk +: 32] <= row_chunk_data;
-  end
+  logic         first_step;
 
   // ==========================================================================
   // First constituent encoder, serial over the slot rows
@@ -700,7 +767,6 @@ module turbo_engine
   logic [31:0] first_parity;
   logic [2:0]  first_after [32];
   logic        first_final_chunk;
-  logic [4:0]  first_final_bit;
 
   // The column gather shares the port, so the read is recognised by its tag
   logic        first_request;
@@ -712,23 +778,18 @@ module turbo_engine
   assign first_returned = first_tag[1] && rd_valid;
 
   always_ff @(posedge engine_clk) begin
-    first_tag <= {first_tag[0], (phase == ENCODE) && first_phase == FIRST_READ && req_ready};
+    first_tag <= {first_tag[0], read_accept && (req_kind == REQUEST_FIRST)};
   end
 
   turbo_rsc_block u_first_block (
     .state_in    (first_state),
-    .bits        (row_buffer[32 * first_chunk +: 32]),
+    .bits        (row_buffer[31:0]),
     .parity      (first_parity),
     .state_after (first_after)
   );
 
-  assign first_final_bit   = 5'(k - 14'd1);
-
-  always_comb begin
-    logic [13:0] chunk_start;
-    chunk_start       = 14'(first_row) * 14'd384 + 14'(first_chunk) * 14'd32;
-    first_final_chunk = (k - 14'd1 >= chunk_start) && (k - 14'd1 < chunk_start + 14'd32);
-  end
+  assign first_final_chunk = (5'(first_row) == first_final_row)
+                             && (first_chunk == first_final_chunk_index);
 
   always_ff @(posedge engine_clk) begin
     if (phase == LOAD) begin
@@ -741,7 +802,7 @@ module turbo_engine
       case (first_phase)
         FIRST_IDLE: first_phase <= FIRST_READ;
         FIRST_READ: begin
-          if (req_ready)
+          if (issue_ready)
             first_phase <= FIRST_WAIT;
         end
         FIRST_WAIT: begin
@@ -762,7 +823,7 @@ module turbo_engine
             first_phase <= FIRST_WRITE;
         end
         FIRST_WRITE: begin
-          if (req_ready) begin
+          if (issue_ready) begin
             first_row <= first_row + 4'd1;
             if ((14'(first_row) + 14'd1) * 14'd384 >= k)
               first_phase <= FIRST_DONE;
@@ -799,6 +860,7 @@ module turbo_engine
 
   logic [2:0]  move_window;
   logic [4:0]  move_chunk;
+  logic [7:0]  move_address;
   logic        move_issue_done;
   logic [1:0]  move_in_flight;
   logic [10:0] move_start;
@@ -814,6 +876,7 @@ module turbo_engine
   logic        move_row_full;
   logic        move_done;
   logic        move_final;
+  logic        move_row_write;
 
   // Chunk i of window w starts at t = 32(i-1)+4w, as 11-bit signed
   assign move_start = 11'(32 * move_chunk) - 11'd32 + 11'(4 * move_window);
@@ -827,56 +890,66 @@ module turbo_engine
 
   // Read tags
   logic        move_tag_valid [2];
-  logic [2:0]  move_tag_window[2];
+  logic [2:0]  move_tag_window;
   logic [5:0]  move_tag_low   [2];
   logic [5:0]  move_tag_count [2];
-  logic [2:0]  move_tag_mod7  [2];
+  logic [2:0]  move_tag_mod7;
   logic        move_tag_last  [2];
 
   always_ff @(posedge engine_clk) begin
     move_tag_valid[0]  <= move_issue;
-    move_tag_window[0] <= move_window;
+    move_tag_window    <= move_window;
     move_tag_low[0]    <= move_low;
     move_tag_count[0]  <= (move_start[10] || 11'(window_length) > move_start)
                           ? 6'(move_high - move_low) : 6'd0;
-    move_tag_mod7[0]   <= move_mod7;
+    move_tag_mod7      <= move_mod7;
     move_tag_last[0]   <= move_window == 3'd7 && 11'(window_length) - move_start <= 11'd32;
     move_tag_valid[1]  <= move_tag_valid[0];
-    move_tag_window[1] <= move_tag_window[0];
     move_tag_low[1]    <= move_tag_low[0];
     move_tag_count[1]  <= move_tag_count[0];
-    move_tag_mod7[1]   <= move_tag_mod7[0];
     move_tag_last[1]   <= move_tag_last[0];
   end
 
-  // Correction by the zero-input response of the true start state
+  // Correction by the zero-input response of the true start state, formed
+  // from the first tag stage and held beside the second
   logic [6:0]  move_pattern;
   logic [6:0]  move_rotated;
+  logic [31:0] move_correction_next;
   logic [31:0] move_correction;
   logic [31:0] move_corrected;
   logic [31:0] move_aligned;
 
-  assign move_pattern = zero_response(start_state[move_tag_window[1]]);
+  assign move_pattern = zero_response(start_state[move_tag_window]);
 
   always_comb begin
     for (int i = 0; i < 7; i++)
-      move_rotated[i] = move_pattern[(32'(move_tag_mod7[1]) + 32'(i)) % 7];
+      move_rotated[i] = move_pattern[(32'(move_tag_mod7) + 32'(i)) % 7];
     for (int p = 0; p < 32; p++)
-      move_correction[p] = move_rotated[p % 7];
+      move_correction_next[p] = move_rotated[p % 7];
+  end
+
+  always_ff @(posedge engine_clk) begin
+    move_correction <= move_correction_next;
   end
 
   assign move_corrected = parity_rdata ^ move_correction;
   assign move_aligned   = (move_corrected >> move_tag_low[1])
                           & ((32'(1) << move_tag_count[1]) - 32'(1) | {32{move_tag_count[1][5]}});
 
-  assign move_row_full = (move_slot == 4'd12);
-  assign move_push     = (phase == MOVE) && !move_row_full
+  // A row write waiting in the request register still reads the row buffer,
+  // so no slot is moved in until it is taken
+  assign move_row_full  = (move_slot == 4'd12);
+  assign move_row_write = (phase == MOVE)
+                          && (move_row_full || (move_final && move_fill == 8'd0
+                                                && move_slot != 4'd0 && move_in_flight == 2'd0));
+  assign move_push      = (phase == MOVE) && !move_row_full && !row_held
                          && (move_fill >= 8'd32 || (move_final && move_fill != 8'd0));
 
   always_ff @(posedge engine_clk) begin
     if (phase != MOVE) begin
       move_window     <= 3'd0;
       move_chunk      <= 5'd0;
+      move_address    <= 8'd0;
       move_issue_done <= 1'b0;
       move_in_flight  <= 2'd0;
       move_mod7       <= 3'd3;
@@ -896,14 +969,16 @@ module turbo_engine
       endcase
       if (move_issue) begin
         if (11'(window_length) - move_start <= 11'd32) begin
-          move_chunk  <= 5'd0;
-          move_window <= move_window + 3'd1;
-          move_mod7   <= 3'((32'(move_window) * 4 + 4 + 3) % 7);
+          move_chunk   <= 5'd0;
+          move_address <= 8'(move_window + 3'd1) * 8'(CHUNK_STRIDE);
+          move_window  <= move_window + 3'd1;
+          move_mod7    <= 3'((32'(move_window) * 4 + 4 + 3) % 7);
           if (move_window == 3'd7)
             move_issue_done <= 1'b1;
         end else begin
-          move_chunk <= move_chunk + 5'd1;
-          move_mod7  <= (move_mod7 >= 3'd3) ? move_mod7 - 3'd3 : move_mod7 + 3'd4;
+          move_chunk   <= move_chunk + 5'd1;
+          move_address <= move_address + 8'd1;
+          move_mod7    <= (move_mod7 >= 3'd3) ? move_mod7 - 3'd3 : move_mod7 + 3'd4;
         end
       end
 
@@ -929,8 +1004,7 @@ module turbo_engine
       end
 
       // Row write
-      if ((move_row_full || (move_final && move_fill == 8'd0 && move_slot != 4'd0
-                             && move_in_flight == 2'd0)) && req_ready) begin
+      if (move_row_write && issue_ready) begin
         move_slot      <= 4'd0;
         move_row_index <= move_row_index + 4'd1;
         if (move_final && move_fill == 8'd0)
@@ -954,32 +1028,34 @@ module turbo_engine
   logic        gather_parity;
   logic [4:0]  gather_column;
   logic [4:0]  gather_row;
-  logic [14:0] gather_column_start;
   logic        gather_second;
   logic        gather_issue_done;
   logic        gather_issue;
   logic        gather_reads;
-  logic [5:0]  gather_p;
   logic [4:0]  gather_offset;
   logic        gather_skip;
-  logic [13:0] gather_base;
+  logic [14:0] gather_row_position;
   logic [4:0]  gather_credit;
 
-  assign gather_p      = 6'(PERMUTATION[gather_column]) + 6'(gather_parity);
-  assign gather_offset = 5'(gather_p - 6'(dummies));
-  assign gather_skip   = (gather_p < 6'(dummies));
-  assign gather_base   = 14'(gather_row) * 14'd384;
-  assign gather_reads  = (gather_base < k);
+  // Column of the matrix read by a gather column, as {skip, offset}: the
+  // first row holding data is skipped when the column starts in the dummies
+  function automatic logic [5:0] column_shift(input logic [4:0] column,
+                                              input logic       parity,
+                                              input logic [4:0] dummy_count);
+    logic [5:0] p;
+    p = 6'(PERMUTATION[column]) + 6'(parity);
+    return {p < 6'(dummy_count), 5'(p - 6'(dummy_count))};
+  endfunction
 
+  assign gather_reads  = (gather_row < stored_rows);
+
+  // Matrix index and circular-buffer position of the item's lane 0
   typedef struct packed {
     logic        parity;
     logic        reads;
     logic        last;
-    logic [4:0]  offset;
-    logic        skip;
-    logic [13:0] base;
-    logic [7:0]  row_base;
-    logic [14:0] column_start;
+    logic [12:0] index;
+    logic [14:0] position;
   } item_t;
 
   item_t       item_queue [GATHER_DEPTH];
@@ -999,7 +1075,7 @@ module turbo_engine
   logic        gather_last_item;
   logic        gather_row_last;
 
-  assign gather_row_last  = (gather_base + 14'd384 > k_plus4);
+  assign gather_row_last  = (gather_row == gather_final_row);
   assign gather_last_item = gather_parity && gather_column == 5'd31 && gather_row_last;
 
   // The systematic gather runs beside the window pass, and the serial encoder
@@ -1023,85 +1099,100 @@ module turbo_engine
   // and issue stops once the packer has them all
   logic        gather_stop;
   logic        gather_pass_over;
-  logic [14:0] gather_column_end;
+  logic        gather_beyond;
+  logic [14:0] gather_column_first;
+  logic [15:0] gather_end_margin;
+  logic [15:0] gather_first_margin;
+  logic [14:0] gather_column_step;
 
   assign gather_stop       = pack_satisfied && !packer_start;
-  assign gather_column_end = gather_parity ? columns_size + {gather_column_start[13:0], 1'b0}
-                                             + {6'b0, rows, 1'b0}
-                                           : gather_column_start + 15'(rows);
   assign gather_pass_over  = window && gather_row == 5'd0 && !gather_second
-                             && gather_column_end <= start_position;
+                             && !gather_end_margin[15];
 
   // Columns at or past Ncb hold nothing. The systematic gather ends there, and
   // the parity gather jumps to the final item, which carries the end marker.
-  logic        gather_beyond;
-  logic [14:0] gather_column_first;
-  logic [4:0]  gather_final_row;
-
-  assign gather_column_first = gather_parity ? columns_size + {gather_column_start[13:0], 1'b0}
-                                             : gather_column_start;
-  // Row of index K+4 as ((x >> 7) * 43) >> 7, which equals x / 384 below 6400
-  assign gather_final_row    = 5'(((k_plus4 >> 7) * 14'd43) >> 7);
-  assign gather_beyond       = gather_row == 5'd0 && !gather_second && gather_column != 5'd31
-                               && gather_column_first >= ncb;
+  assign gather_beyond      = gather_row == 5'd0 && !gather_second && gather_column != 5'd31
+                              && !gather_first_margin[15];
+  assign gather_column_step = gather_parity ? {6'b0, rows, 1'b0} : 15'(rows);
 
   assign gather_issue = gather_active && !gather_issue_done && !gather_hold && !gather_stop
                         && !gather_pass_over && !gather_beyond
-                        && gather_credit < 5'(GATHER_DEPTH);
+                        && gather_credit < 5'(PACK_DEPTH) && item_count < 4'(GATHER_DEPTH);
 
   assign item_new = '{
-    parity:       gather_parity,
-    reads:        gather_reads,
-    last:         gather_last_item,
-    offset:       gather_offset,
-    skip:         gather_skip,
-    base:         gather_base,
-    row_base:     8'(gather_row) * 8'd12,
-    column_start: gather_column_start
+    parity:   gather_parity,
+    reads:    gather_reads,
+    last:     gather_last_item,
+    index:    {8'(gather_row) * 8'd12, gather_offset},
+    position: gather_row_position + (gather_skip ? (gather_parity ? 15'd2 : 15'd1) : 15'd0)
   };
 
   // Issue: one item per cycle, a parity item with reads takes two
   logic gather_read_request;
 
   assign gather_read_request = gather_issue && gather_reads;
-  assign item_push = gather_issue && (!gather_reads || (req_ready && (!gather_parity || gather_second)));
+  assign item_push = gather_issue && (!gather_reads || (issue_ready && (!gather_parity || gather_second)));
 
+  // The column's first position in the circular buffer is kept in a flop,
+  // and its end and first positions also as margins to the start position
+  // and to Ncb, so that the pass-over and Ncb checks are sign bits
   always_ff @(posedge engine_clk) begin
     if (!gather_active) begin
       gather_column       <= 5'd0;
       gather_row          <= 5'd0;
-      gather_column_start <= 15'd0;
       gather_second       <= 1'b0;
       gather_issue_done   <= 1'b0;
       gather_parity       <= (phase == MOVE) || (phase == PARITY);
+      gather_column_first <= (phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0;
+      gather_row_position <= (phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0;
+      gather_end_margin   <= 16'(start_position) - 16'((phase == MOVE) || (phase == PARITY)
+                                                           ? pair_first_end : 15'(rows));
+      gather_first_margin <= 16'((phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0)
+                             - 16'(ncb);
+      {gather_skip, gather_offset} <= column_shift(5'd0, (phase == MOVE) || (phase == PARITY),
+                                                   dummies);
     end else if (gather_stop) begin
       gather_issue_done <= 1'b1;
     end else if (gather_beyond && !gather_issue_done) begin
       if (gather_parity) begin
         gather_column       <= 5'd31;
         gather_row          <= gather_final_row;
-        gather_column_start <= 15'(31 * 32'(rows));
+        gather_column_first <= pair_last_first;
+        gather_row_position <= pair_last_position;
+        gather_end_margin   <= 16'(start_position) - 16'(pair_last_end);
+        gather_first_margin <= 16'(pair_last_first) - 16'(ncb);
+        {gather_skip, gather_offset} <= column_shift(5'd31, 1'b1, dummies);
       end else begin
         gather_issue_done <= 1'b1;
       end
     end else if (gather_pass_over && !gather_issue_done) begin
       gather_column       <= gather_column + 5'd1;
-      gather_column_start <= gather_column_start + 15'(rows);
+      gather_column_first <= gather_column_first + gather_column_step;
+      gather_row_position <= gather_column_first + gather_column_step;
+      gather_end_margin   <= gather_end_margin - 16'(gather_column_step);
+      gather_first_margin <= gather_first_margin + 16'(gather_column_step);
+      {gather_skip, gather_offset} <= column_shift(gather_column + 5'd1, gather_parity, dummies);
       if (gather_column == 5'd31)
         gather_issue_done <= 1'b1;
     end else if (gather_issue) begin
-      if (gather_reads && gather_parity && !gather_second && req_ready)
+      if (gather_reads && gather_parity && !gather_second && issue_ready)
         gather_second <= 1'b1;
       if (item_push) begin
         gather_second <= 1'b0;
         if (gather_row_last) begin
           gather_row          <= 5'd0;
           gather_column       <= gather_column + 5'd1;
-          gather_column_start <= gather_column_start + 15'(rows);
+          gather_column_first <= gather_column_first + gather_column_step;
+          gather_row_position <= gather_column_first + gather_column_step;
+          gather_end_margin   <= gather_end_margin - 16'(gather_column_step);
+          gather_first_margin <= gather_first_margin + 16'(gather_column_step);
+          {gather_skip, gather_offset} <= column_shift(gather_column + 5'd1, gather_parity,
+                                                       dummies);
           if (gather_column == 5'd31)
             gather_issue_done <= 1'b1;
         end else begin
-          gather_row <= gather_row + 5'd1;
+          gather_row          <= gather_row + 5'd1;
+          gather_row_position <= gather_row_position + (gather_parity ? 15'd24 : 15'd12);
         end
       end
     end
@@ -1113,8 +1204,8 @@ module turbo_engine
   logic [11:0] gather_lanes;
 
   always_ff @(posedge engine_clk) begin
-    gather_tag_valid[0]  <= gather_read_request && req_ready;
-    gather_tag_offset[0] <= gather_offset;
+    gather_tag_valid[0]  <= read_accept && (req_kind == REQUEST_GATHER);
+    gather_tag_offset[0] <= req_gather_offset;
     gather_tag_valid[1]  <= gather_tag_valid[0];
     gather_tag_offset[1] <= gather_tag_offset[0];
   end
@@ -1166,6 +1257,88 @@ module turbo_engine
     end
   end
 
+  // Lane limits of an item. Lane i has matrix index index + 32i and
+  // circular-buffer position position + i (systematic) or position + 2i
+  // (parity pair). Each condition on a lane becomes a lane limit here, so
+  // that the select stage needs only 4-bit compares.
+  function automatic logic [3:0] lane_limit(input logic [16:0] value);
+    if (value[16] || value == 17'd0)
+      return 4'd0;
+    if (value >= 17'd12)
+      return 4'd12;
+    return value[3:0];
+  endfunction
+
+  function automatic logic [16:0] down(input logic [16:0] value, input int amount);
+    return 17'($signed(value) >>> amount);
+  endfunction
+
+  logic        prepare_valid;
+  logic        prepare_last;
+  logic        prepare_parity;
+  logic [11:0] prepare_first;
+  logic [11:0] prepare_second;
+  logic [3:0]  prepare_index_low;
+  logic [3:0]  prepare_index_high;
+  logic [3:0]  prepare_second_high;
+  logic [3:0]  prepare_data_high;
+  logic [3:0]  prepare_position_low;
+  logic [3:0]  prepare_position_high;
+  logic [3:0]  prepare_second_low;
+  logic [3:0]  prepare_second_position_high;
+  logic [4:0]  prepare_tail;
+  logic        prepare_tail_near;
+
+  // Distances of lane 0 to K, to the filler end, to Ncb and to the start
+  logic        distance_valid;
+  logic        distance_last;
+  logic        distance_parity;
+  logic [11:0] distance_first;
+  logic [11:0] distance_second;
+  logic [16:0] distance_k;
+  logic [16:0] distance_fill;
+  logic [16:0] distance_ncb;
+  logic [16:0] distance_start;
+
+  always_ff @(posedge engine_clk) begin
+    distance_valid  <= item_ready && (phase != IDLE);
+    distance_last   <= item_now.last;
+    distance_parity <= item_now.parity;
+    distance_first  <= lanes_first;
+    distance_second <= lanes_second;
+    distance_k      <= 17'(k) - 17'(item_now.index);
+    distance_fill   <= 17'(item_now.parity ? filler_plus32 : filler_plus31) - 17'(item_now.index);
+    distance_ncb    <= 17'(ncb) - 17'(item_now.position);
+    distance_start  <= 17'(start_position) - 17'(item_now.position);
+  end
+
+  always_ff @(posedge engine_clk) begin
+    prepare_valid     <= distance_valid;
+    prepare_last      <= distance_last;
+    prepare_parity    <= distance_parity;
+    prepare_first     <= distance_first;
+    prepare_second    <= distance_second;
+    prepare_data_high <= lane_limit(down(distance_k + 17'd31, 5));
+    prepare_index_low <= lane_limit(down(distance_fill, 5));
+    prepare_tail      <= 5'(17'd0 - distance_k);
+    prepare_tail_near <= !distance_k[16] || distance_k >= 17'h1fffc;
+    if (!distance_parity) begin
+      prepare_index_high           <= lane_limit(down(distance_k + 17'd3, 5) + 17'd1);
+      prepare_second_high          <= 4'd0;
+      prepare_position_high        <= lane_limit(distance_ncb);
+      prepare_position_low         <= window ? lane_limit(distance_start) : 4'd0;
+      prepare_second_position_high <= 4'd0;
+      prepare_second_low           <= 4'd0;
+    end else begin
+      prepare_index_high           <= lane_limit(down(distance_k + 17'd4, 5) + 17'd1);
+      prepare_second_high          <= lane_limit(down(distance_k + 17'd3, 5) + 17'd1);
+      prepare_position_high        <= lane_limit(down(distance_ncb + 17'd1, 1));
+      prepare_position_low         <= window ? lane_limit(down(distance_start + 17'd1, 1)) : 4'd0;
+      prepare_second_position_high <= lane_limit(down(distance_ncb, 1));
+      prepare_second_low           <= window ? lane_limit(down(distance_start, 1)) : 4'd0;
+    end
+  end
+
   // Validity and values of the twelve matrix rows of an item
   logic        select_valid;
   logic [23:0] select_bits;
@@ -1173,112 +1346,130 @@ module turbo_engine
   logic [23:0] select_hole;
   logic        select_hole_which;
   logic        select_last;
+  logic        tail_bit_first;
+
+  assign tail_bit_first = (prepare_tail == 5'd0) ? first_last_parity
+                                                 : tail_first[2'(prepare_tail - 5'd1)];
 
   always_ff @(posedge engine_clk) begin
-    select_valid      <= item_ready && (phase != IDLE);
-    select_last       <= item_now.last;
-    select_hole_which <= 1'b0;
+    select_valid      <= prepare_valid;
+    select_last       <= prepare_last;
+    select_hole_which <= !prepare_parity && prepare_tail_near && prepare_tail == 5'd3;
     for (int i = 0; i < 12; i++) begin
-      logic [13:0] index;
-      logic [7:0]  row;
-      logic [14:0] position;
-      index = item_now.base + 14'(item_now.offset) + 14'(32 * i);
-      row   = item_now.row_base + 8'(i) + 8'(item_now.skip);
-      if (!item_now.parity) begin
-        position               = item_now.column_start + 15'(row);
-        select_mask[2 * i]     <= (index >= 14'(filler)) && (index <= k_plus3) && (position < ncb)
-                                  && (!window || position >= start_position);
-        select_bits[2 * i]     <= (index < k) ? lanes_first[i] : tail_systematic[2'(index - k)];
-        select_hole[2 * i]     <= !pass_done && (index == k_plus2 || index == k_plus3);
-        select_mask[2 * i + 1] <= 1'b0;
+      select_mask[2 * i]     <= 4'(i) >= prepare_index_low && 4'(i) < prepare_index_high
+                                && 4'(i) < prepare_position_high && 4'(i) >= prepare_position_low;
+      select_mask[2 * i + 1] <= 4'(i) < prepare_second_high && 4'(i) < prepare_second_position_high
+                                && 4'(i) >= prepare_second_low;
+      select_hole[2 * i + 1] <= 1'b0;
+      if (!prepare_parity) begin
+        select_bits[2 * i]     <= (4'(i) < prepare_data_high) ? prepare_first[i]
+                                                              : tail_systematic[prepare_tail[1:0]];
         select_bits[2 * i + 1] <= 1'b0;
-        select_hole[2 * i + 1] <= 1'b0;
-        if (index == k_plus3)
-          select_hole_which <= 1'b1;
+        select_hole[2 * i]     <= !pass_done && prepare_tail_near && 4'(i) == prepare_data_high
+                                  && prepare_tail[4:1] == 4'b0001;
       end else begin
-        position               = columns_size + {item_now.column_start[13:0], 1'b0}
-                                 + {6'b0, row, 1'b0};
-        select_mask[2 * i]     <= (index >= filler_plus1) && (index <= k_plus4)
-                                  && (position < ncb) && (!window || position >= start_position);
-        select_bits[2 * i]     <= (index < k) ? lanes_first[i]
-                                  : (index == k) ? first_last_parity
-                                  : tail_first[2'(index - k - 14'd1)];
-        select_mask[2 * i + 1] <= (index <= k_plus3) && (position + 15'd1 < ncb)
-                                  && (!window || position + 15'd1 >= start_position);
-        select_bits[2 * i + 1] <= (index < k) ? lanes_second[i] : tail_second[2'(index - k)];
+        select_bits[2 * i]     <= (4'(i) < prepare_data_high) ? prepare_first[i] : tail_bit_first;
+        select_bits[2 * i + 1] <= (4'(i) < prepare_data_high) ? prepare_second[i]
+                                                              : tail_second[prepare_tail[1:0]];
         select_hole[2 * i]     <= 1'b0;
-        select_hole[2 * i + 1] <= 1'b0;
       end
     end
   end
 
-  // Compaction. Each valid bit's place is the count of valid bits below it,
-  // taken as independent sums so that no 24-step chain forms.
+  // Compaction in two halves of twelve rows. Each valid bit's place in its
+  // half is the count of valid bits below it, and the upper half is joined
+  // on at the packer queue input.
   logic        packed_valid;
-  logic [23:0] packed_bits;
-  logic [4:0]  packed_count;
+  logic [11:0] packed_low;
+  logic [11:0] packed_high;
+  logic [3:0]  packed_low_count;
+  logic [3:0]  packed_high_count;
   logic        packed_last;
   logic        packed_hole;
-  logic [4:0]  packed_hole_index;
+  logic        packed_hole_high;
+  logic [3:0]  packed_hole_place;
   logic        packed_hole_which;
-  logic [4:0]  hole_place;
-  logic [4:0]  place [24];
+  logic [3:0]  place [24];
   logic [23:0] compact;
+  logic [3:0]  hole_place;
+  logic        hole_high;
 
   always_comb begin
     for (int i = 0; i < 24; i++)
-      place[i] = 5'($countones(select_mask & ((24'(1) << i) - 24'(1))));
-    for (int n = 0; n < 24; n++) begin
-      compact[n] = 1'b0;
-      for (int i = n; i < 24; i++)
-        compact[n] = compact[n] | (select_mask[i] && select_bits[i] && place[i] == 5'(n));
+      place[i] = 4'($countones(select_mask & ((24'(1) << i) - 24'(1) & ((i < 12) ? 24'h000fff
+                                                                                 : 24'hfff000))));
+    for (int n = 0; n < 12; n++) begin
+      compact[n]      = 1'b0;
+      compact[n + 12] = 1'b0;
+      for (int i = n; i < 12; i++) begin
+        compact[n]      = compact[n] | (select_mask[i] && select_bits[i] && place[i] == 4'(n));
+        compact[n + 12] = compact[n + 12]
+                          | (select_mask[i + 12] && select_bits[i + 12] && place[i + 12] == 4'(n));
+      end
     end
-    hole_place = 5'd0;
+    hole_place = 4'd0;
+    hole_high  = 1'b0;
     for (int i = 0; i < 24; i++) begin
-      if (select_hole[i])
+      if (select_hole[i]) begin
         hole_place = place[i];
+        hole_high  = (i >= 12);
+      end
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    packed_valid <= select_valid;
-    packed_bits  <= compact;
-    packed_count      <= 5'($countones(select_mask));
+    packed_valid      <= select_valid;
+    packed_low        <= compact[11:0];
+    packed_high       <= compact[23:12];
+    packed_low_count  <= 4'($countones(select_mask[11:0]));
+    packed_high_count <= 4'($countones(select_mask[23:12]));
     packed_last       <= select_last;
     packed_hole       <= |(select_hole & select_mask);
-    packed_hole_index <= hole_place;
+    packed_hole_high  <= hole_high;
+    packed_hole_place <= hole_place;
     packed_hole_which <= select_hole_which;
   end
 
-  // Packer input queue
-  logic [36:0] pack_queue [GATHER_DEPTH];
-  logic [2:0]  pack_head;
-  logic [2:0]  pack_tail;
-  logic [3:0]  pack_count;
+  logic [23:0] packed_bits;
+  logic [4:0]  packed_count;
+  logic [4:0]  packed_hole_index;
+
+  assign packed_bits       = 24'(packed_low) | (24'(packed_high) << packed_low_count);
+  assign packed_count      = 5'(packed_low_count) + 5'(packed_high_count);
+  assign packed_hole_index = packed_hole_high ? 5'(packed_low_count) + 5'(packed_hole_place)
+                                              : 5'(packed_hole_place);
+
+  // Packer input queue. It holds every item in flight behind the item queue,
+  // so its depth sets how far the gather may run ahead of the packer.
+  logic [36:0] pack_queue [PACK_DEPTH];
+  logic [3:0]  pack_head;
+  logic [3:0]  pack_tail;
+  logic [4:0]  pack_count;
   logic        pack_valid;
   logic        pack_ready;
   logic        pack_finished;
 
-  assign pack_valid = (pack_count != 4'd0);
+  assign pack_valid = (pack_count != 5'd0);
 
   always_ff @(posedge engine_clk) begin
     if (phase == IDLE) begin
-      pack_head  <= 3'd0;
-      pack_tail  <= 3'd0;
-      pack_count <= 4'd0;
+      pack_head  <= 4'd0;
+      pack_tail  <= 4'd0;
+      pack_count <= 5'd0;
     end else begin
       if (packed_valid) begin
         pack_queue[pack_tail] <= {packed_hole_which, packed_hole_index, packed_hole, packed_last,
                                   packed_count, packed_bits};
-        pack_tail             <= pack_tail + 3'd1;
+        pack_tail             <= pack_tail + 4'd1;
       end
       if (pack_valid && pack_ready)
-        pack_head <= pack_head + 3'd1;
-      pack_count <= pack_count + 4'(packed_valid) - 4'(pack_valid && pack_ready);
+        pack_head <= pack_head + 4'd1;
+      pack_count <= pack_count + 5'(packed_valid) - 5'(pack_valid && pack_ready);
     end
   end
 
-  assign gather_credit = 5'(item_count) + 5'(select_valid) + 5'(packed_valid) + 5'(pack_count);
+  assign gather_credit = 5'(item_count) + 5'(distance_valid) + 5'(prepare_valid)
+                         + 5'(select_valid) + 5'(packed_valid) + pack_count;
 
   turbo_packer u_packer (
     .clk           (clk),
@@ -1311,48 +1502,84 @@ module turbo_engine
   // Row buffer writers
   // ==========================================================================
 
-  assign row_load       = (phase == ENCODE) && (first_phase == FIRST_WAIT) && first_returned;
-  assign row_step       = ((phase == ENCODE) && (first_phase == FIRST_STEP)) || move_push;
-  assign row_chunk      = (phase == MOVE) ? move_slot : first_chunk;
-  assign row_chunk_data = (phase == MOVE) ? move_buffer[31:0] : {first_parity[30:0], first_carry};
+  assign row_load   = (phase == ENCODE) && (first_phase == FIRST_WAIT) && first_returned;
+  assign first_step = (phase == ENCODE) && (first_phase == FIRST_STEP);
+
+  always_ff @(posedge engine_clk) begin
+    if (row_load)
+      row_buffer <= rd_data;
+    else if (first_step)
+      row_buffer <= {first_parity[30:0], first_carry, row_buffer[383:32]};
+    else if (move_push)
+      row_buffer[32 * move_slot +: 32] <= move_buffer[31:0];
+  end
 
   // ==========================================================================
   // Code-block buffer port
   // ==========================================================================
 
+  // Requests leave from a register. The read tags travel with it and start
+  // their two-cycle count when the buffer accepts the read.
+  assign issue_ready = !req_valid || req_ready;
+  assign read_accept = req_valid && req_ready && !req_write;
+  assign row_held    = req_valid && req_write;
+  assign req_data    = row_buffer;
+
   always_comb begin
-    req_valid = 1'b0;
-    req_write = 1'b0;
-    req_row   = {slot, 5'd0};
-    req_data  = row_buffer;
+    issue_valid = 1'b0;
+    issue_write = 1'b0;
+    issue_kind  = REQUEST_GATHER;
+    issue_row   = {slot, 5'd0};
     case (phase)
       LOAD: begin
-        req_valid = load_request;
-        req_row   = {slot, 1'b0, 4'(window_row[load_window] + 4'(load_part))};
+        issue_valid = load_request;
+        issue_kind  = REQUEST_LOAD;
+        issue_row   = {slot, 1'b0, 4'(window_row[load_window] + 4'(load_part))};
       end
       ENCODE: begin
         if (first_request) begin
-          req_valid = 1'b1;
-          req_write = (first_phase == FIRST_WRITE);
-          req_row   = (first_phase == FIRST_WRITE) ? {slot, 1'b1, first_row} : {slot, 1'b0, first_row};
+          issue_valid = 1'b1;
+          issue_write = (first_phase == FIRST_WRITE);
+          issue_kind  = REQUEST_FIRST;
+          issue_row   = (first_phase == FIRST_WRITE) ? {slot, 1'b1, first_row}
+                                                     : {slot, 1'b0, first_row};
         end else begin
-          req_valid = gather_read_request;
-          req_row   = {slot, 1'b0, gather_row[3:0]};
+          issue_valid = gather_read_request;
+          issue_row   = {slot, 1'b0, gather_row[3:0]};
         end
       end
       MOVE: begin
-        req_valid = move_row_full || (move_final && move_fill == 8'd0 && move_slot != 4'd0
-                                      && move_in_flight == 2'd0);
-        req_write = 1'b1;
-        req_row   = {slot, 1'b0, move_row_index};
+        issue_valid = move_row_write;
+        issue_write = 1'b1;
+        issue_row   = {slot, 1'b0, move_row_index};
       end
       PARITY: begin
-        req_valid = gather_read_request;
-        req_row   = (gather_parity && !gather_second) ? {slot, 1'b1, gather_row[3:0]}
-                                                      : {slot, 1'b0, gather_row[3:0]};
+        issue_valid = gather_read_request;
+        issue_row   = (gather_parity && !gather_second) ? {slot, 1'b1, gather_row[3:0]}
+                                                        : {slot, 1'b0, gather_row[3:0]};
       end
-      default: req_valid = 1'b0;
+      default: issue_valid = 1'b0;
     endcase
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      req_valid <= 1'b0;
+    else if (issue_ready)
+      req_valid <= issue_valid;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (issue_ready) begin
+      req_write         <= issue_write;
+      req_row           <= issue_row;
+      req_kind          <= issue_kind;
+      req_load_buffer   <= load_buffer;
+      req_load_window   <= load_window;
+      req_load_part     <= load_part;
+      req_load_bit      <= load_bit_now;
+      req_gather_offset <= gather_offset;
+    end
   end
 
   // ==========================================================================
@@ -1373,24 +1600,34 @@ module turbo_engine
     end
   end
 
-  always_comb begin
-    parity_ce    = 1'b0;
-    parity_we    = 1'b0;
-    parity_addr  = 8'(chunk_window) * 8'(CHUNK_STRIDE) + 8'(chunk_index[chunk_window]);
-    parity_wdata = chunk_data;
+  // Chunk writes go through a register on their way to the macro. The move
+  // reads start well after the last write, so they cannot meet it.
+  logic        parity_write;
+  logic [7:0]  parity_write_addr;
+  logic [31:0] parity_write_data;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      parity_write <= 1'b0;
+    else
+      parity_write <= chunk_write || pass_flushing;
+  end
+
+  always_ff @(posedge engine_clk) begin
     if (chunk_write) begin
-      parity_ce = 1'b1;
-      parity_we = 1'b1;
-    end else if (pass_flushing) begin
-      parity_ce    = 1'b1;
-      parity_we    = 1'b1;
-      parity_addr  = 8'(flush_window[2:0]) * 8'(CHUNK_STRIDE) + 8'(chunk_index[flush_window[2:0]]);
-      parity_wdata = chunk[flush_window[2:0]];
-    end else if (move_issue) begin
-      parity_ce   = 1'b1;
-      parity_addr = 8'(move_window) * 8'(CHUNK_STRIDE) + 8'(move_chunk);
+      parity_write_addr <= 8'(chunk_window) * 8'(CHUNK_STRIDE) + 8'(chunk_index[chunk_window]);
+      parity_write_data <= chunk_data;
+    end else begin
+      parity_write_addr <= 8'(flush_window[2:0]) * 8'(CHUNK_STRIDE)
+                           + 8'(chunk_index[flush_window[2:0]]);
+      parity_write_data <= chunk[flush_window[2:0]];
     end
   end
+
+  assign parity_ce    = parity_write || move_issue;
+  assign parity_we    = parity_write;
+  assign parity_addr  = parity_write ? parity_write_addr : move_address;
+  assign parity_wdata = parity_write_data;
 
   // ==========================================================================
   // Sequencer
@@ -1435,9 +1672,10 @@ module turbo_engine
             packer_start       <= 1'b1;
           end
           if (systematic_started && !systematic_done && gather_issue_done
-              && item_count == 4'd0 && !select_valid && !packed_valid)
+              && item_count == 4'd0 && !distance_valid && !prepare_valid && !select_valid
+              && !packed_valid)
             systematic_done <= 1'b1;
-          if (pass_done && first_phase == FIRST_DONE && systematic_done) begin
+          if (pass_done && first_phase == FIRST_DONE && systematic_done && !req_valid) begin
             if (gather_stop) begin
               phase     <= DRAIN;
               slot_free <= 1'b1;
@@ -1451,7 +1689,7 @@ module turbo_engine
             phase <= PARITY;
         end
         PARITY: begin
-          if (gather_issue_done) begin
+          if (gather_issue_done && !req_valid) begin
             phase     <= DRAIN;
             slot_free <= 1'b1;
           end

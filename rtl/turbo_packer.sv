@@ -48,6 +48,7 @@ module turbo_packer (
   logic [7:0]  last_word;
   logic [7:0]  last_length;
   logic [7:0]  total_words;
+  logic [7:0]  final_word;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -55,13 +56,13 @@ module turbo_packer (
       last_length <= 8'(nv - {8'((nv - 15'd1) >> 7), 7'b0});
       total_words <= window ? 8'((limit + 16'd127) >> 7) : 8'((nv - 15'd1) >> 7) + 8'd1;
     end
+    final_word <= total_words - 8'd1;
   end
 
   // ==========================================================================
   // Placement
   // ==========================================================================
 
-  logic [14:0]  position;
   logic [127:0] word;
   logic [7:0]   covered;
   logic [23:0]  pending_bits;
@@ -83,6 +84,7 @@ module turbo_packer (
   logic [7:0]   size;
 
   logic         seam_valid;
+  logic         seam_load;
   logic [7:0]   seam_addr;
   logic [127:0] seam_data;
 
@@ -101,20 +103,48 @@ module turbo_packer (
   logic [127:0] out_data;
   logic         out_move;
   logic         push;
-  logic [7:0]   written;
-
-  assign word_index = position[14:7];
-  assign offset     = position[6:0];
-
 
   // Bits placed this cycle, up to the word end, the wrap or the limit. The
   // room left before the word end or the wrap is kept in a flop, so that the
-  // take does not wait for a subtraction.
+  // take does not wait for a subtraction, and a flag says whether the room
+  // ends at the wrap. A count marked far is at least 160,
+  // more than any room or take, and otherwise below 192, so its compares
+  // need only the low eight bits.
+  logic         limit_far;
+  logic         wrap_far;
+  logic         room_is_wrap;
+  logic [7:0]   limit_near;
+  logic [7:0]   wrap_near;
+
+  assign limit_near = to_limit[7:0];
+  assign wrap_near  = to_wrap[7:0];
+
+  // The smallest of the three is picked from compares made side by side
+  logic         limit_takes;
+
+  assign limit_takes = window && !limit_far && limit_near < 8'(pending_count)
+                       && limit_near < room;
+
   always_comb begin
-    take = (8'(pending_count) < room) ? pending_count : 5'(room);
-    if (window && to_limit < 16'(take))
-      take = 5'(to_limit);
+    if (limit_takes)
+      take = 5'(limit_near);
+    else if (8'(pending_count) < room)
+      take = pending_count;
+    else
+      take = 5'(room);
   end
+
+  // Counts go down by the take in their low byte, and the high part picks
+  // its decremented copy on a borrow
+  logic [8:0]   limit_low;
+  logic [8:0]   wrap_low;
+  logic [15:0]  limit_next;
+  logic [14:0]  wrap_next;
+
+  assign limit_low  = {1'b0, limit_near} - 9'(take);
+  assign wrap_low   = {1'b0, wrap_near} - 9'(take);
+  assign limit_next = {limit_low[8] ? to_limit[15:8] - 8'd1 : to_limit[15:8], limit_low[7:0]};
+  assign wrap_next  = {wrap_low[8] ? to_wrap[14:8] - 7'd1 : to_wrap[14:8], wrap_low[7:0]};
 
   // The word end and the limit are found by comparisons side by side, not
   // from the take, to keep them short
@@ -122,11 +152,11 @@ module turbo_packer (
   logic         limit_first;
 
   assign pending_fills = (8'(pending_count) >= room);
-  assign limit_first   = window && (to_limit < 16'(room));
-  assign limit_end     = window && (pending_count != 5'd0) && (16'(pending_count) >= to_limit)
-                         && (to_limit <= 16'(room));
+  assign limit_first   = window && !limit_far && (limit_near < room);
+  assign limit_end     = window && !limit_far && (pending_count != 5'd0)
+                         && (8'(pending_count) >= limit_near) && (limit_near <= room);
   assign word_end      = (pending_count != 5'd0) && ((pending_fills && !limit_first) || limit_end);
-  assign wrap          = word_end && (15'(take) == to_wrap);
+  assign wrap          = word_end && room_is_wrap && !limit_first;
 
   // Pending bits past the take are placed too. They can only land past the
   // wrap or past E in the last word, which is never read, so no mask is
@@ -158,9 +188,11 @@ module turbo_packer (
 
   // Load the next input once the pending bits are placed. Past the limit
   // every input is taken and dropped, so that the gather drains.
-  assign in_ready = satisfied
-                    || ((pending_count == 5'd0 || 5'(take) == pending_count) && !flushing
-                        && !finish_seen && !out_valid);
+  logic takes_all;
+
+  assign takes_all = (8'(pending_count) <= room)
+                     && !(window && !limit_far && limit_near < 8'(pending_count));
+  assign in_ready  = satisfied || (takes_all && !flushing && !finish_seen && !out_valid);
 
   // ==========================================================================
   // Word flush
@@ -183,44 +215,61 @@ module turbo_packer (
     if (rst || start) begin
       pending_hole  <= 1'b0;
       word_holes    <= 2'b00;
-      position      <= first_position;
+      word_index    <= first_position[14:7];
+      offset        <= first_position[6:0];
       to_wrap       <= first_wrap;
       to_limit      <= limit;
+      limit_far     <= (limit >= 16'd192);
+      wrap_far      <= (first_wrap >= 15'd192);
       room          <= first_room;
+      room_is_wrap  <= (first_room == 8'(first_wrap)) && (first_wrap <= 15'd128);
       satisfied     <= 1'b0;
       word          <= 128'd0;
       covered       <= 8'd0;
       pending_bits  <= 24'd0;
       pending_count <= 5'd0;
       seam_valid    <= 1'b0;
+      seam_load     <= 1'b0;
       finish_seen   <= 1'b0;
       flushing      <= 1'b0;
       flushed       <= 1'b0;
     end else begin
 
+      // Far flags trail their counts by one cycle, except at a wrap
+      limit_far <= (to_limit >= 16'd192);
+      if (!satisfied && word_end && flush_now && wrap)
+        wrap_far <= (nv >= 15'd192);
+      else
+        wrap_far <= (to_wrap >= 15'd192);
+
       // Placement or hold for a full queue
       if (satisfied) begin
         pending_count <= 5'd0;
       end else if (!word_end || flush_now) begin
-        to_limit <= to_limit - 16'(take);
-        to_wrap  <= wrap ? nv : to_wrap - 15'(take);
+        to_limit <= limit_next;
+        to_wrap  <= wrap ? nv : wrap_next;
         if (!word_end)
           room <= room - 8'(take);
         else if (wrap)
           room <= (nv < 15'd128) ? 8'(nv) : 8'd128;
         else
-          room <= (to_wrap - 15'(take) < 15'd128) ? 8'(to_wrap - 15'(take)) : 8'd128;
+          room <= (wrap_far || wrap_low[7]) ? 8'd128 : wrap_low[7:0];
+        if (word_end && wrap)
+          room_is_wrap <= (nv <= 15'd128);
+        else if (word_end)
+          room_is_wrap <= !wrap_far && (!wrap_low[7] || wrap_low[7:0] == 8'd128);
         if (word_end) begin
           word       <= 128'd0;
           covered    <= 8'd0;
           word_holes <= 2'b00;
-          position   <= wrap ? 15'd0 : position + 15'(take);
+          word_index <= wrap ? 8'd0 : word_index + 8'd1;
+          offset     <= 7'd0;
         end else begin
           word          <= placed;
           covered       <= covered + 8'(take);
           word_holes    <= flush_holes;
           word_hole_bit <= flush_hole_bit;
-          position      <= position + 15'(take);
+          offset        <= offset + 7'(take);
         end
         if (pending_hole && !hole_now)
           pending_hole_index <= pending_hole_index - take;
@@ -242,11 +291,13 @@ module turbo_packer (
         end
       end
 
-      // Seam capture
+      // Seam capture. The data is taken from the output register a cycle
+      // later, which keeps the flush decision off its 128 enables.
+      seam_load <= 1'b0;
       if (flush_now && !window && flush_covered != size && !seam_valid) begin
         seam_valid <= 1'b1;
+        seam_load  <= 1'b1;
         seam_addr  <= word_index;
-        seam_data  <= flush_data;
       end
 
       // End of stream
@@ -270,17 +321,22 @@ module turbo_packer (
   // Held words
   // ==========================================================================
 
-  // At most two holes, so at most two held words
+  // At most two holes, so at most two held words. A word with holes is
+  // flushed into the output register without being pushed, and is copied
+  // from there into a free held slot in the next cycle.
   logic         held_valid [2];
   logic [7:0]   held_addr  [2];
   logic [127:0] held_data  [2];
   logic [1:0]   held_holes [2];
   logic [6:0]   held_bit   [2][2];
   logic         hold_now;
+  logic         hold_pending;
   logic         hold_slot;
   logic         release_now;
   logic         release_slot;
   logic [127:0] release_data;
+  logic [1:0]   out_holes;
+  logic [6:0]   out_hole_bit [2];
 
   assign hold_now     = flush_now && flush_holes != 2'b00;
   assign hold_slot    = held_valid[0];
@@ -298,19 +354,27 @@ module turbo_packer (
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
+      hold_pending  <= 1'b0;
       held_valid[0] <= 1'b0;
       held_valid[1] <= 1'b0;
     end else begin
-      if (hold_now) begin
+      hold_pending <= hold_now;
+      if (hold_pending)
         held_valid[hold_slot] <= 1'b1;
-        held_addr[hold_slot]  <= word_index;
-        held_data[hold_slot]  <= flush_data;
-        held_holes[hold_slot] <= flush_holes;
-        held_bit[hold_slot]   <= flush_hole_bit;
-      end
       if (release_now)
         held_valid[release_slot] <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_pending) begin
+      held_addr[hold_slot]  <= out_addr;
+      held_data[hold_slot]  <= out_data;
+      held_holes[hold_slot] <= out_holes;
+      held_bit[hold_slot]   <= out_hole_bit;
+    end
+    if (seam_load)
+      seam_data <= out_data;
   end
 
   // ==========================================================================
@@ -328,10 +392,16 @@ module turbo_packer (
 
   assign seam_hit = seam_valid && (word_index == seam_addr);
 
+  logic [127:0] seam_word;
+
+  assign seam_word = seam_load ? out_data : seam_data;
+
   always_ff @(posedge clk) begin
     if (!out_valid) begin
-      out_addr <= flush_now ? word_index : held_addr[release_slot];
-      out_data <= flush_now ? (flush_data | (seam_hit ? seam_data : 128'd0)) : release_data;
+      out_addr     <= flush_now ? word_index : held_addr[release_slot];
+      out_data     <= flush_now ? (flush_data | (seam_hit ? seam_word : 128'd0)) : release_data;
+      out_holes    <= flush_holes;
+      out_hole_bit <= flush_hole_bit;
     end
   end
 
@@ -344,45 +414,62 @@ module turbo_packer (
       out_valid <= 1'b0;
   end
 
-  logic [7:0]   queue_addr [2];
-  logic [127:0] queue_data [2];
+  // Two-entry queue with its own valid and last flags, so that every word_*
+  // output leaves a flop. A word is last when it is the final one queued.
+  logic [7:0]   queue_addr  [2];
+  logic [127:0] queue_data  [2];
+  logic         queue_last  [2];
+  logic         queue_valid [2];
+  logic [7:0]   queued;
+  logic         word_take;
+  logic         out_last;
+
+  assign word_take   = queue_valid[0] && word_ready;
+  assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]);
+  assign out_last    = (queued == final_word);
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      queue_count <= 2'd0;
-      written     <= 8'd0;
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+      queue_last[0]  <= 1'b0;
+      queued         <= 8'd0;
     end else begin
-      case ({out_move, word_valid && word_ready})
-        2'b10: queue_count <= queue_count + 2'd1;
-        2'b01: queue_count <= queue_count - 2'd1;
-        default: queue_count <= queue_count;
-      endcase
-      if (word_valid && word_ready)
-        written <= written + 8'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_valid && word_ready) begin
-      queue_addr[0] <= queue_addr[1];
-      queue_data[0] <= queue_data[1];
-    end
-    if (out_move) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && word_valid && word_ready)) begin
-        queue_addr[0] <= out_addr;
-        queue_data[0] <= out_data;
-      end else begin
-        queue_addr[1] <= out_addr;
-        queue_data[1] <= out_data;
+      if (out_move)
+        queued <= queued + 8'd1;
+      if (word_take) begin
+        queue_valid[0] <= queue_valid[1] || out_move;
+        queue_valid[1] <= queue_valid[1] && out_move;
+        queue_last[0]  <= queue_valid[1] ? queue_last[1] : out_move && out_last;
+      end else if (out_move) begin
+        queue_valid[0] <= 1'b1;
+        queue_valid[1] <= queue_valid[0];
+        if (!queue_valid[0])
+          queue_last[0] <= out_last;
       end
     end
   end
 
-  assign word_valid = (queue_count != 2'd0);
+  always_ff @(posedge clk) begin
+    if (word_take) begin
+      queue_addr[0] <= queue_valid[1] ? queue_addr[1] : out_addr;
+      queue_data[0] <= queue_valid[1] ? queue_data[1] : out_data;
+    end else if (!queue_valid[0]) begin
+      queue_addr[0] <= out_addr;
+      queue_data[0] <= out_data;
+    end
+    if (out_move && queue_valid[0] && !(word_take && !queue_valid[1])) begin
+      queue_addr[1] <= out_addr;
+      queue_data[1] <= out_data;
+      queue_last[1] <= out_last;
+    end
+  end
+
+  assign word_valid = queue_valid[0];
   assign word_addr  = queue_addr[0];
   assign word_data  = queue_data[0];
-  assign word_last  = word_valid && (written == total_words - 8'd1);
-  assign finished   = flushed && queue_count == 2'd0 && !out_valid && !held_valid[0]
-                      && !held_valid[1];
+  assign word_last  = queue_last[0];
+  assign finished   = flushed && !queue_valid[0] && !out_valid && !hold_pending
+                      && !held_valid[0] && !held_valid[1];
 
 endmodule
