@@ -21,12 +21,9 @@ module turbo_cbuf_count (
   // ==========================================================================
 
   // Inter-column permutation, TS 36.212 Table 5.1.4-1
-  localparam logic [4:0] PERMUTATION [32] = '{
-    5'd0,  5'd16, 5'd8,  5'd24, 5'd4,  5'd20, 5'd12, 5'd28,
-    5'd2,  5'd18, 5'd10, 5'd26, 5'd6,  5'd22, 5'd14, 5'd30,
-    5'd1,  5'd17, 5'd9,  5'd25, 5'd5,  5'd21, 5'd13, 5'd29,
-    5'd3,  5'd19, 5'd11, 5'd27, 5'd7,  5'd23, 5'd15, 5'd31
-  };
+  function automatic logic [4:0] permutation(input logic [4:0] column);
+    return {column[0], column[1], column[2], column[3], column[4]};
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE,
@@ -108,7 +105,7 @@ module turbo_cbuf_count (
   logic [2:0]  counts_ncb;
   logic [2:0]  counts_start;
 
-  assign column_p = PERMUTATION[column];
+  assign column_p = permutation(column);
 
   // Systematic positions below a limit, clipped to 0..3 since no column
   // holds more than three null rows

@@ -39,12 +39,9 @@ module turbo_engine
   // ==========================================================================
 
   // Inter-column permutation, TS 36.212 Table 5.1.4-1
-  localparam logic [4:0] PERMUTATION [32] = '{
-    5'd0,  5'd16, 5'd8,  5'd24, 5'd4,  5'd20, 5'd12, 5'd28,
-    5'd2,  5'd18, 5'd10, 5'd26, 5'd6,  5'd22, 5'd14, 5'd30,
-    5'd1,  5'd17, 5'd9,  5'd25, 5'd5,  5'd21, 5'd13, 5'd29,
-    5'd3,  5'd19, 5'd11, 5'd27, 5'd7,  5'd23, 5'd15, 5'd31
-  };
+  function automatic logic [4:0] permutation(input logic [4:0] column);
+    return {column[0], column[1], column[2], column[3], column[4]};
+  endfunction
 
   localparam int WINDOWS      = 8;
   localparam int CHUNK_STRIDE = 26;
@@ -578,7 +575,7 @@ module turbo_engine
   // ==========================================================================
 
   logic [9:0]  address_rest;
-  logic [2:0]  address_window [WINDOWS];
+  logic [WINDOWS-1:0][2:0] address_window;
   logic [9:0]  step_window_rest;
   logic [2:0]  step_window [WINDOWS];
   logic [9:0]  pass_time;
@@ -626,7 +623,7 @@ module turbo_engine
   // Pipeline to the read data
   logic        pass_valid     [2];
   logic [1:0]  pass_lane      [2];
-  logic [2:0]  pass_source    [2][WINDOWS];
+  logic [WINDOWS-1:0][2:0] pass_source [2];
   logic        pass_last      [2];
 
   always_ff @(posedge engine_clk) begin
@@ -679,7 +676,7 @@ module turbo_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    if (phase == LOAD) begin
+    if (rst || phase == LOAD) begin
       for (int w = 0; w < WINDOWS; w++) begin
         window_state[w] <= 3'd0;
         chunk_bit[w]    <= 5'(32 - 4 * w);
@@ -1043,7 +1040,7 @@ module turbo_engine
                                               input logic       parity,
                                               input logic [4:0] dummy_count);
     logic [5:0] p;
-    p = 6'(PERMUTATION[column]) + 6'(parity);
+    p = 6'(permutation(column)) + 6'(parity);
     return {p < 6'(dummy_count), 5'(p - 6'(dummy_count))};
   endfunction
 
@@ -1088,7 +1085,7 @@ module turbo_engine
   logic        gather_hold;
   logic [4:0]  gather_column_p;
 
-  assign gather_column_p = PERMUTATION[gather_column];
+  assign gather_column_p = permutation(gather_column);
   assign gather_active   = (systematic_started && !systematic_done) || (phase == PARITY);
   assign gather_hold     = first_request
                            || (!gather_parity && gather_row_last && gather_column_p >= 5'd28
@@ -1119,13 +1116,13 @@ module turbo_engine
                         && !gather_pass_over && !gather_beyond
                         && gather_credit < 5'(PACK_DEPTH) && item_count < 4'(GATHER_DEPTH);
 
-  assign item_new = '{
-    parity:   gather_parity,
-    reads:    gather_reads,
-    last:     gather_last_item,
-    index:    {8'(gather_row) * 8'd12, gather_offset},
-    position: gather_row_position + (gather_skip ? (gather_parity ? 15'd2 : 15'd1) : 15'd0)
-  };
+  always_comb begin
+    item_new.parity   = gather_parity;
+    item_new.reads    = gather_reads;
+    item_new.last     = gather_last_item;
+    item_new.index    = {8'(gather_row) * 8'd12, gather_offset};
+    item_new.position = gather_row_position + (gather_skip ? (gather_parity ? 15'd2 : 15'd1) : 15'd0);
+  end
 
   // Issue: one item per cycle, a parity item with reads takes two
   logic gather_read_request;

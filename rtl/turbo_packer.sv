@@ -93,9 +93,9 @@ module turbo_packer (
   logic         pending_hole_which;
   logic         hole_now;
   logic [1:0]   word_holes;
-  logic [6:0]   word_hole_bit [2];
+  logic [1:0][6:0] word_hole_bit;
   logic [1:0]   flush_holes;
-  logic [6:0]   flush_hole_bit [2];
+  logic [1:0][6:0] flush_hole_bit;
 
   logic [1:0]   queue_count;
   logic         out_valid;
@@ -223,7 +223,9 @@ module turbo_packer (
       wrap_far      <= (first_wrap >= 15'd192);
       room          <= first_room;
       room_is_wrap  <= (first_room == 8'(first_wrap)) && (first_wrap <= 15'd128);
-      satisfied     <= 1'b0;
+      // An idle packer counts as satisfied so that it places nothing from the
+      // job inputs, which are unknown until the first start
+      satisfied     <= rst;
       word          <= 128'd0;
       covered       <= 8'd0;
       pending_bits  <= 24'd0;
@@ -328,7 +330,7 @@ module turbo_packer (
   logic [7:0]   held_addr  [2];
   logic [127:0] held_data  [2];
   logic [1:0]   held_holes [2];
-  logic [6:0]   held_bit   [2][2];
+  logic [1:0][6:0] held_bit [2];
   logic         hold_now;
   logic         hold_pending;
   logic         hold_slot;
@@ -336,7 +338,7 @@ module turbo_packer (
   logic         release_slot;
   logic [127:0] release_data;
   logic [1:0]   out_holes;
-  logic [6:0]   out_hole_bit [2];
+  logic [1:0][6:0] out_hole_bit;
 
   assign hold_now     = flush_now && flush_holes != 2'b00;
   assign hold_slot    = held_valid[0];
