@@ -47,31 +47,78 @@ module rate_matcher
     logic [14:0] start_index;
     logic [14:0] filler_start;
     logic [14:0] filler_end;
+    logic [14:0] filler_bits;
     logic [14:0] tail_bits;
     logic        gap;
     logic [14:0] valid_bits;
   } read_params_t;
 
+  // Fields of a job that the rate matcher reads. The others are not stored.
+  typedef struct packed {
+    logic [1:0]  family;
+    logic        last_cb;
+    logic [8:0]  zc;
+    logic [13:0] k;
+    logic [13:0] kprime;
+    logic [5:0]  filler;
+    logic [15:0] e;
+    logic [14:0] ncb;
+    logic [14:0] k0;
+    logic [3:0]  qm;
+  } job_fields_t;
+
+  function automatic job_fields_t kept_fields(enc_job_t job);
+    job_fields_t fields;
+    fields.family  = job.family;
+    fields.last_cb = job.last_cb;
+    fields.zc      = job.zc;
+    fields.k       = job.k;
+    fields.kprime  = job.kprime;
+    fields.filler  = job.filler;
+    fields.e       = job.e;
+    fields.ncb     = job.ncb;
+    fields.k0      = job.k0;
+    fields.qm      = job.qm;
+    return fields;
+  endfunction
+
+  function automatic enc_job_t restored_job(job_fields_t fields);
+    enc_job_t job;
+    job         = '0;
+    job.family  = fields.family;
+    job.last_cb = fields.last_cb;
+    job.zc      = fields.zc;
+    job.k       = fields.k;
+    job.kprime  = fields.kprime;
+    job.filler  = fields.filler;
+    job.e       = fields.e;
+    job.ncb     = fields.ncb;
+    job.k0      = fields.k0;
+    job.qm      = fields.qm;
+    return job;
+  endfunction
+
   // ==========================================================================
   // Job queue
   // ==========================================================================
 
-  logic     queue_ready;
-  logic     queue_valid;
-  logic     queue_pop;
-  enc_job_t queue_job;
+  logic        queue_ready;
+  logic        queue_valid;
+  logic        queue_pop;
+  job_fields_t queue_fields;
 
   rm_job_fifo #(
-    .DEPTH (8)
+    .DEPTH (4),
+    .WIDTH ($bits(job_fields_t))
   ) u_job_fifo (
     .clk        (clk),
     .rst        (rst),
     .push_valid (rm_job_valid),
     .push_ready (queue_ready),
-    .push_job   (rm_job),
+    .push_job   (kept_fields(rm_job)),
     .pop_valid  (queue_valid),
     .pop_ready  (queue_pop),
-    .pop_job    (queue_job)
+    .pop_job    (queue_fields)
   );
 
   // No transfer is taken while the unit is in reset
@@ -90,7 +137,7 @@ module rate_matcher
   logic         read_start;
   logic [1:0]   half_full;
   logic [1:0]   params_valid;
-  enc_job_t     half_job    [2];
+  job_fields_t  half_job    [2];
   read_params_t half_params [2];
   enc_job_t     read_job;
   read_params_t read_params;
@@ -110,9 +157,9 @@ module rate_matcher
   assign queue_pop  = fill_start;
   assign read_start = !read_busy && rows_idle && half_full[read_half] && params_valid[read_half];
 
-  assign read_job    = half_job[read_half];
+  assign read_job    = restored_job(half_job[read_half]);
   assign read_params = half_params[read_half];
-  assign setup_job   = half_job[setup_half];
+  assign setup_job   = restored_job(half_job[setup_half]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +174,7 @@ module rate_matcher
     end else begin
       if (fill_start) begin
         fill_busy   <= 1'b1;
-        fill_family <= queue_job.family;
+        fill_family <= queue_fields.family;
         setup_half  <= fill_half;
       end
 
@@ -157,7 +204,7 @@ module rate_matcher
   // The half's job is held from the start of its fill to the end of its read
   always_ff @(posedge clk) begin
     if (fill_start)
-      half_job[fill_half] <= queue_job;
+      half_job[fill_half] <= queue_fields;
     if (setup_done)
       half_params[setup_half] <= setup_result;
   end
@@ -181,6 +228,7 @@ module rate_matcher
     .start_index  (setup_result.start_index),
     .filler_start (setup_result.filler_start),
     .filler_end   (setup_result.filler_end),
+    .filler_bits  (setup_result.filler_bits),
     .tail_bits    (setup_result.tail_bits),
     .gap          (setup_result.gap),
     .valid_bits   (setup_result.valid_bits)
@@ -210,7 +258,7 @@ module rate_matcher
     .gated_clk  (fill_clk),
     .rst        (rst),
     .start      (fill_start),
-    .word_mode  (queue_job.family == FAMILY_TURBO),
+    .word_mode  (queue_fields.family == FAMILY_TURBO),
     .active     (packer_active),
     .last_taken (packer_last_taken),
     .done       (packer_done),
@@ -288,7 +336,15 @@ module rate_matcher
     .rdata (bank_rdata[3])
   );
 
-  assign read_data = read_half ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+  // The read data select has a register of its own, away from the job and
+  // parameter selects on read_half. Both change only with no read in flight.
+  logic data_half;
+
+  always_ff @(posedge clk) begin
+    data_half <= read_half;
+  end
+
+  assign read_data = data_half ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
 
   // ==========================================================================
   // Read side
@@ -314,6 +370,8 @@ module rate_matcher
   logic [3:0]           data_row;
   logic [5:0]           data_tail;
   logic [6:0]           data_offset;
+  logic [6:0]           data_turn;
+  logic [7:0]           data_end;
   logic [7:0]           data_length;
 
   assign run_mode = (read_job.family == FAMILY_TURBO);
@@ -344,6 +402,7 @@ module rate_matcher
     .start_index  (read_params.start_index),
     .filler_start (read_params.filler_start),
     .filler_end   (read_params.filler_end),
+    .filler_size  (read_params.filler_bits),
     .tail_bits    (read_params.tail_bits),
     .gap          (read_params.gap),
     .valid_bits   (read_params.valid_bits),
@@ -369,6 +428,8 @@ module rate_matcher
     .data_row     (data_row),
     .data_tail    (data_tail),
     .data_offset  (data_offset),
+    .data_turn    (data_turn),
+    .data_end     (data_end),
     .data_length  (data_length)
   );
 
@@ -400,6 +461,8 @@ module rate_matcher
     .data_row      (data_row),
     .data_tail     (data_tail),
     .data_offset   (data_offset),
+    .data_turn     (data_turn),
+    .data_end      (data_end),
     .data_length   (data_length),
     .read_data     (read_data),
     .chunk_ready   (chunk_ready),

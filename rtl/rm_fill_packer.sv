@@ -34,7 +34,6 @@ module rm_fill_packer (
   logic         words;
   logic         taking;
   logic [1:0]   slice_index;
-  logic [1:0]   slices_minus_one;
   logic         slice_last;
   logic         take_slice;
   logic         take_word;
@@ -45,6 +44,8 @@ module rm_fill_packer (
   // Datapath
   logic [7:0]   slice_bits;
   logic [127:0] slice_mask;
+  logic [127:0] tail_mask;
+  logic [7:0]   tail_bits;
   logic [127:0] slice_data;
   logic [127:0] stage_data;
   logic [7:0]   stage_bits;
@@ -60,8 +61,9 @@ module rm_fill_packer (
 
   // A column is taken as up to three 128-bit slices, one a cycle
   assign taking           = active & ~last_taken;
-  assign slices_minus_one = 2'((col_bits - 9'd1) >> 7);
-  assign slice_last       = (slice_index == slices_minus_one);
+  assign slice_last       = (slice_index == 2'd2) ||
+                            (slice_index == 2'd1 && col_bits <= 9'd256) ||
+                            (slice_index == 2'd0 && col_bits <= 9'd128);
   assign take_slice       = taking & ~words & col_valid;
   assign take_word        = taking & words & word_valid;
   assign col_ready        = taking & ~words & slice_last;
@@ -127,13 +129,11 @@ module rm_fill_packer (
   // ==========================================================================
 
   // Slice select and mask
-  assign slice_bits = slice_last ? {1'b0, col_bits[6:0] - 7'd1} + 8'd1 : 8'd128;
+  assign tail_bits  = (col_bits[6:0] == '0) ? 8'd128 : {1'b0, col_bits[6:0]};
+  assign tail_mask  = ~({128{1'b1}} << tail_bits);
+  assign slice_bits = slice_last ? tail_bits : 8'd128;
+  assign slice_mask = slice_last ? tail_mask : '1;
   assign slice_data = col_data[128 * slice_index +: 128];
-
-  always_comb begin
-    for (int i = 0; i < 128; i++)
-      slice_mask[i] = (8'(i) < slice_bits);
-  end
 
   // Append at the partial count
   assign merged     = {128'b0, partial} | ({128'b0, stage_data} << partial_bits);

@@ -2,26 +2,25 @@
 // rm_job_fifo.sv -- job queue of the rate matcher
 // ============================================================================
 
-module rm_job_fifo
-  import enc_pkg::*;
-#(
-  parameter int DEPTH = 8
+module rm_job_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 96
 ) (
-  input  logic     clk,
-  input  logic     rst,
+  input  logic             clk,
+  input  logic             rst,
 
-  input  logic     push_valid,
-  output logic     push_ready,
-  input  enc_job_t push_job,
+  input  logic             push_valid,
+  output logic             push_ready,
+  input  logic [WIDTH-1:0] push_job,
 
-  output logic     pop_valid,
-  input  logic     pop_ready,
-  output enc_job_t pop_job
+  output logic             pop_valid,
+  input  logic             pop_ready,
+  output logic [WIDTH-1:0] pop_job
 );
 
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  enc_job_t            storage [DEPTH];
+  logic [WIDTH-1:0]    storage [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   count;

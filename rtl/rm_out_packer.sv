@@ -24,19 +24,21 @@ module rm_out_packer (
 );
 
   // Holds up to 127 waiting bits plus one 70-bit chunk
-  localparam int WIDTH     = 200;
+  localparam int WIDTH     = 256;
   localparam int MAX_CHUNK = 70;
+  localparam int SPREAD    = MAX_CHUNK + 63;
 
-  logic [WIDTH-1:0] pending;
-  logic [7:0]       count;
-  logic             flush;
+  logic [WIDTH-1:0]  pending;
+  logic [7:0]        count;
+  logic              flush;
 
-  logic             accept;
-  logic             output_free;
-  logic             emit;
-  logic             emit_last;
-  logic [WIDTH-1:0] placed;
-  logic [WIDTH-1:0] merged;
+  logic              accept;
+  logic              output_free;
+  logic              emit;
+  logic              emit_last;
+  logic [SPREAD-1:0] spread;
+  logic [WIDTH-1:0]  held;
+  logic [WIDTH-1:0]  shifted;
 
   // A chunk is taken below two beats on the count alone, so the ready does not
   // wait on rm_ready and a skipped chunk still leaves a whole beat
@@ -46,8 +48,13 @@ module rm_out_packer (
   assign emit        = output_free && (count >= 8'd64 || flush);
   assign emit_last   = flush && (count <= 8'd64);
 
-  assign placed = accept ? ({{(WIDTH - MAX_CHUNK){1'b0}}, chunk_data} << count) : '0;
-  assign merged = pending | placed;
+  // The chunk is shifted within a word from the count alone. The word it
+  // lands in is picked after the late emit decision: a chunk is only taken
+  // with an emit when at least one whole beat waits, so it then starts in
+  // word 0 of the shifted accumulator.
+  assign spread  = accept ? SPREAD'({{(SPREAD - MAX_CHUNK){1'b0}}, chunk_data} << count[5:0]) : '0;
+  assign held    = pending | (count[6] ? WIDTH'({spread, 64'b0}) : WIDTH'(spread));
+  assign shifted = {64'b0, pending[WIDTH-1:64]} | WIDTH'(spread);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,10 +84,10 @@ module rm_out_packer (
         count   <= '0;
         flush   <= 1'b0;
       end else if (emit) begin
-        pending <= merged >> 64;
+        pending <= shifted;
         count   <= count - 8'd64 + (accept ? {1'b0, chunk_length} : 8'd0);
       end else begin
-        pending <= merged;
+        pending <= held;
         count   <= count + (accept ? {1'b0, chunk_length} : 8'd0);
       end
 

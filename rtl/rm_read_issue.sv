@@ -16,6 +16,7 @@ module rm_read_issue #(
   input  logic [14:0]          start_index,
   input  logic [14:0]          filler_start,
   input  logic [14:0]          filler_end,
+  input  logic [14:0]          filler_size,
   input  logic [14:0]          tail_bits,
   input  logic                 gap,
   input  logic [14:0]          valid_bits,
@@ -44,6 +45,8 @@ module rm_read_issue #(
   output logic [3:0]           data_row,
   output logic [5:0]           data_tail,
   output logic [6:0]           data_offset,
+  output logic [6:0]           data_turn,
+  output logic [7:0]           data_end,
   output logic [7:0]           data_length
 );
 
@@ -87,8 +90,14 @@ module rm_read_issue #(
   logic [ROWS-1:0] prepare_mask;
   logic [ROWS-1:0] decide_mask;
   logic [ROWS-1:0] passed_mask;
+  logic [ROWS-1:0] slot_pick;
   logic [3:0]      slot_row;
   logic            slot_on;
+  logic            slot_bypass;
+  logic [14:0]     pick_position;
+  logic [14:0]     pick_distance;
+  logic [15:0]     pick_remaining;
+  logic            pick_upper;
 
   // Prepare
   logic        prepare_on;
@@ -185,7 +194,7 @@ module rm_read_issue #(
       upper_bits   <= tail_bits;
       has_gap      <= gap;
       valid_total  <= valid_bits;
-      filler_bits  <= filler_end - filler_start;
+      filler_bits  <= filler_size;
     end
   end
 
@@ -216,11 +225,31 @@ module rm_read_issue #(
     if (later == '0)
       later = wanted;
 
-    slot_on  = (later != '0);
-    slot_row = '0;
-    for (int row = ROWS - 1; row >= 0; row--) begin
-      if (later[row])
-        slot_row = 4'(row);
+    slot_on   = (later != '0);
+    slot_pick = later & ~(later - ROWS'(1));
+    slot_row  = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (slot_pick[row])
+        slot_row = slot_row | 4'(row);
+    end
+  end
+
+  // The pointer is picked with the one-hot choice, so that the wide select
+  // does not wait for the row number
+  always_comb begin
+    slot_bypass    = 1'b0;
+    pick_position  = '0;
+    pick_distance  = '0;
+    pick_remaining = '0;
+    pick_upper     = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (slot_pick[row]) begin
+        slot_bypass    = slot_bypass | (update_valid && update_row == 4'(row));
+        pick_position  = pick_position | position[row];
+        pick_distance  = pick_distance | distance[row];
+        pick_remaining = pick_remaining | remaining[row];
+        pick_upper     = pick_upper | upper[row];
+      end
     end
   end
 
@@ -228,16 +257,16 @@ module rm_read_issue #(
   always_ff @(posedge clk) begin
     if (prepare_accept) begin
       prepare_row <= slot_row;
-      if (update_valid && update_row == slot_row) begin
+      if (slot_bypass) begin
         cand_position  <= next_position;
         cand_distance  <= next_distance;
         cand_remaining <= next_remaining;
         cand_upper     <= next_upper;
       end else begin
-        cand_position  <= position[slot_row];
-        cand_distance  <= distance[slot_row];
-        cand_remaining <= remaining[slot_row];
-        cand_upper     <= upper[slot_row];
+        cand_position  <= pick_position;
+        cand_distance  <= pick_distance;
+        cand_remaining <= pick_remaining;
+        cand_upper     <= pick_upper;
       end
     end
   end
@@ -402,9 +431,9 @@ module rm_read_issue #(
       end
       if (prepare_accept) begin
         prepare_on   <= (phase == FETCH) && slot_on && !reads_done;
-        prepare_mask <= ((phase == FETCH) && slot_on && !reads_done) ? ROWS'(1) << slot_row : '0;
+        prepare_mask <= ((phase == FETCH) && !reads_done) ? slot_pick : '0;
         if (slot_on)
-          passed_mask <= (ROWS'(2) << slot_row) - ROWS'(1);
+          passed_mask <= slot_pick | (slot_pick - ROWS'(1));
       end
 
       case (phase)
@@ -503,6 +532,8 @@ module rm_read_issue #(
     data_row      <= tag_row[1];
     data_tail     <= tag_tail[1];
     data_offset   <= tag_offset[1];
+    data_turn     <= tag_offset[1] - {1'b0, tag_tail[1]};
+    data_end      <= {1'b0, tag_offset[1]} + tag_length[1];
     data_length   <= tag_length[1];
   end
 

@@ -28,6 +28,8 @@ module rm_row_buffers #(
   input  logic [3:0]           data_row,
   input  logic [5:0]           data_tail,
   input  logic [6:0]           data_offset,
+  input  logic [6:0]           data_turn,
+  input  logic [7:0]           data_end,
   input  logic [7:0]           data_length,
   input  logic [127:0]         read_data,
 
@@ -43,14 +45,14 @@ module rm_row_buffers #(
   // Geometry
   // ==========================================================================
 
-  // A row holds the bits in flight for it plus a word of room. Row 0 alone
-  // carries the stream without interleaving and row 1 half of it.
-  function automatic int capacity(int row);
-    case (row)
-      0:       return 768;
-      1:       return 576;
-      2, 3:    return 384;
-      default: return 320;
+  // A row holds the bits in flight for it plus a word of room. With one row
+  // it alone carries the stream, with two rows half of it.
+  function automatic logic [9:0] capacity(logic [3:0] row_count);
+    case (row_count)
+      4'd1:    return 10'd768;
+      4'd2:    return 10'd512;
+      4'd4:    return 10'd384;
+      default: return 10'd256;
     endcase
   endfunction
 
@@ -88,49 +90,74 @@ module rm_row_buffers #(
     endcase
   endfunction
 
-  localparam int PLACE_BITS = capacity(0);
+  // Storage is ten lanes of four 64-bit words. Lane r is the start of row
+  // r. With four rows or fewer lane r + 4 continues row r, and with one row
+  // lane 8 continues lane 4.
+  localparam int LANE_WORDS = 4;
+  localparam int LANE_BITS  = 64 * LANE_WORDS;
 
   // Block
-  logic        active;
-  logic        streaming;
-  logic [3:0]  block_rows;
-  logic [6:0]  block_groups;
-  logic        block_tb_last;
-  logic [15:0] groups_left;
-  logic [15:0] groups_after;
-  logic [6:0]  chunk_groups;
-  logic [6:0]  next_groups;
-  logic [7:0]  two_chunks;
-  logic [6:0]  group_bits;
-  logic        final_chunk;
-  logic        slot_free;
-  logic        consume;
-  logic [9:0]  low_mark;
+  logic            active;
+  logic            streaming;
+  logic [3:0]      block_rows;
+  logic [ROWS-1:0] row_active;
+  logic [6:0]      block_groups;
+  logic            block_tb_last;
+  logic [15:0]     groups_rest;
+  logic [6:0]      later_groups;
+  logic [1:0]      sizing;
+  logic [6:0]      chunk_groups;
+  logic [6:0]      next_groups;
+  logic [7:0]      two_chunks;
+  logic            advance;
+  logic [6:0]      group_bits;
+  logic            final_chunk;
+  logic            slot_free;
+  logic            consume;
+  logic [9:0]      block_capacity;
+  logic [9:0]      low_mark;
+  logic            chain_four;
+  logic            chain_eight;
 
   // Shared read offset and clearing
-  logic [5:0]  offset;
-  logic [5:0]  offset_after;
-  logic        crossing;
-  logic        word_shift;
-  logic        drop_word;
-  logic [3:0]  clear_count;
+  logic [5:0]      offset;
+  logic [5:0]      offset_after;
+  logic            crossing;
+  logic            word_shift;
+  logic            drop_word;
+  logic [2:0]      clear_count;
+  logic            linked;
 
   // Alignment
   logic                  segment_valid;
   logic [127:0]          segment;
-  logic [3:0]            segment_row;
+  logic [ROWS-1:0]       segment_pick;
   logic [5:0]            segment_tail;
   logic [7:0]            segment_length;
-  logic [127:0]          length_mask;
+  logic [127:0]          read_window;
+  logic [127:0]          read_masked;
+  logic [63:0]           above_tail;
   logic [191:0]          aligned;
-  logic [PLACE_BITS-1:0] placed;
+  logic [3:0]            write_word;
+  logic [1:0]            write_part;
+  logic [1:0]            write_slot;
+  logic [LANE_BITS-1:0]  rotated;
+
+  // Lanes
+  logic [LANE_BITS-1:0] lane_data   [ROWS];
+  logic [LANE_BITS-1:0] lane_merged [ROWS];
+  logic [63:0]          lane_in     [ROWS];
+  logic [3:0]           lane_row    [ROWS];
+  logic [1:0]           lane_part   [ROWS];
 
   // Rows
   logic [9:0]      level     [ROWS];
   logic [9:0]      stored    [ROWS];
   logic [9:0]      committed [ROWS];
   logic [63:0]     head      [ROWS];
-  logic [ROWS-1:0] row_ready;
+  logic [ROWS-1:0] row_taken;
+  logic [ROWS-1:0] row_kept;
+  logic            all_ready;
   logic [ROWS-1:0] row_primed;
 
   // Chunk
@@ -141,28 +168,53 @@ module rm_row_buffers #(
   // Read data alignment
   // ==========================================================================
 
-  always_comb begin
-    for (int i = 0; i < 128; i++)
-      length_mask[i] = (8'(i) < data_length);
-  end
+  // First stage keeps the bits of the segment and rotates them so that its
+  // first bit sits at the row's tail position. The rotation is modulo 128,
+  // so bits below the tail are the ones that belong in the third word.
+  assign read_window = ({128{1'b1}} << data_offset) & ~({128{1'b1}} << data_end);
+  assign read_masked = read_data & read_window;
 
-  // First stage drops the bits ahead of the segment
   always_ff @(posedge clk) begin
     if (rst)
       segment_valid <= 1'b0;
     else
       segment_valid <= data_valid;
-    segment        <= (read_data >> data_offset) & length_mask;
-    segment_row    <= data_row;
+    segment        <= 128'({read_masked, read_masked} >> data_turn);
+    segment_pick   <= ROWS'(1) << data_row;
     segment_tail   <= data_tail;
     segment_length <= data_length;
   end
 
   // Second stage places the segment above the row's valid bits. The bit
   // position within a 64-bit word was fixed when the read was chosen, so
-  // the level only selects the word.
-  assign aligned = {64'b0, segment} << segment_tail;
-  assign placed  = {{(PLACE_BITS - 192){1'b0}}, aligned} << {level[segment_row][9:6], 6'b0};
+  // the level only selects the word, given as a part of the row and a slot
+  // in that lane. The word is counted before this cycle's drop, so that the
+  // late drop only picks between a word and the one above it.
+  assign above_tail = {64{1'b1}} << segment_tail;
+  assign aligned    = {segment[63:0] & ~above_tail, segment[127:64], segment[63:0] & above_tail};
+
+  always_comb begin
+    write_word = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (segment_pick[row])
+        write_word = write_word | level[row][9:6];
+    end
+  end
+
+  assign write_part = write_word[3:2];
+  assign write_slot = write_word[1:0];
+
+  // The three words of the segment, rotated to their slots
+  always_comb begin
+    for (int slot = 0; slot < LANE_WORDS; slot++) begin
+      case ((slot + LANE_WORDS - int'(write_slot)) % LANE_WORDS)
+        0:       rotated[64 * slot +: 64] = aligned[63:0];
+        1:       rotated[64 * slot +: 64] = aligned[127:64];
+        2:       rotated[64 * slot +: 64] = aligned[191:128];
+        default: rotated[64 * slot +: 64] = '0;
+      endcase
+    end
+  end
 
   // ==========================================================================
   // Shared offset and clearing
@@ -175,30 +227,91 @@ module rm_row_buffers #(
   assign offset_after = offset + chunk_groups[5:0];
   assign word_shift   = consume && crossing;
 
-  // The rows are cleared by dropping words, not by a reset term on every
+  // The lanes are cleared by dropping words, not by a reset term on every
   // bit. A new block drops the two words that the last one may have left,
-  // and after a reset the rows drop one word a cycle until they are empty.
+  // and after a reset the lanes drop one word a cycle until they are empty.
+  // Lanes are not linked while clearing, so that words left in a lane of
+  // the last block cannot move into the row that the lane now continues.
   assign drop_word = word_shift || (clear_count != '0);
+  assign linked    = (clear_count == '0);
   assign idle      = !active && (clear_count == '0);
 
   always_ff @(posedge clk) begin
     if (rst)
-      clear_count <= 4'(capacity(0) / 64);
+      clear_count <= 3'(LANE_WORDS);
     else if (start)
-      clear_count <= 4'd2;
+      clear_count <= 3'd2;
     else if (clear_count != '0)
-      clear_count <= clear_count - 4'd1;
+      clear_count <= clear_count - 3'd1;
   end
 
-  // A row below the mark may read part of a word. The mark is the smallest
-  // active row less one 64-bit word.
+  // Lane links, capacity and the mark below which a row may read part of a
+  // word, all fixed for the block
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_four     <= 1'b0;
+      chain_eight    <= 1'b0;
+      block_capacity <= capacity(4'd1);
+      low_mark       <= capacity(4'd1) - 10'd64;
+    end else if (start) begin
+      chain_four     <= (rows <= 4'd4);
+      chain_eight    <= (rows == 4'd1);
+      block_capacity <= capacity(rows);
+      low_mark       <= capacity(rows) - 10'd64;
+    end
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
   always_comb begin
-    case (block_rows)
-      4'd1:    low_mark = 10'd704;
-      4'd2:    low_mark = 10'd512;
-      4'd4:    low_mark = 10'd320;
-      default: low_mark = 10'd256;
-    endcase
+    for (int lane = 0; lane < ROWS; lane++) begin
+      lane_row[lane]  = 4'(lane);
+      lane_part[lane] = 2'd0;
+      if (lane >= 4 && lane < 8 && chain_four) begin
+        lane_row[lane]  = 4'(lane - 4);
+        lane_part[lane] = 2'd1;
+      end
+      if (lane == 8 && chain_eight) begin
+        lane_row[lane]  = 4'd0;
+        lane_part[lane] = 2'd2;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < ROWS; lane++) begin : gen_lane
+    logic [LANE_WORDS-1:0] write_enable;
+    logic [LANE_BITS-1:0]  write_mask;
+    logic                  hit;
+
+    // A segment covers three slots from the level, and wraps into the next
+    // part of the row
+    assign hit = segment_valid && segment_pick[lane_row[lane]];
+
+    always_comb begin
+      for (int slot = 0; slot < LANE_WORDS; slot++) begin
+        write_enable[slot] = hit &&
+          (((lane_part[lane] == write_part) && (slot >= int'(write_slot))) ||
+           ((int'(lane_part[lane]) == int'(write_part) + 1) && (slot + 1 < int'(write_slot))));
+        write_mask[64 * slot +: 64] = {64{write_enable[slot]}};
+      end
+    end
+
+    assign lane_merged[lane] = lane_data[lane] | (rotated & write_mask);
+
+    if (lane < 4) begin : gen_linked
+      assign lane_in[lane] = (linked && chain_four) ? lane_merged[lane + 4][63:0] : '0;
+    end else if (lane == 4) begin : gen_linked_eight
+      assign lane_in[lane] = (linked && chain_eight) ? lane_merged[8][63:0] : '0;
+    end else begin : gen_end
+      assign lane_in[lane] = '0;
+    end
+
+    // Bits above the level are kept at zero, so that a segment can be ORed in
+    always_ff @(posedge clk) begin
+      lane_data[lane] <= drop_word ? {lane_in[lane], lane_merged[lane][LANE_BITS-1:64]} : lane_merged[lane];
+    end
   end
 
   // ==========================================================================
@@ -206,24 +319,16 @@ module rm_row_buffers #(
   // ==========================================================================
 
   for (genvar row = 0; row < ROWS; row++) begin : gen_row
-    localparam int CAPACITY = capacity(row);
-    localparam int HEAD     = head_bits(row);
+    localparam int HEAD = head_bits(row);
 
-    logic [CAPACITY-1:0] data;
-    logic [CAPACITY-1:0] merged;
-    logic                write;
-    logic                take;
-    logic [9:0]          stored_in;
-    logic                ready;
+    logic       write;
+    logic       take;
+    logic [9:0] stored_in;
+    logic       ready_taken;
+    logic       ready_kept;
 
-    assign write  = segment_valid && (segment_row == 4'(row));
-    assign take   = consume && (4'(row) < block_rows);
-    assign merged = data | (write ? placed[CAPACITY-1:0] : '0);
-
-    // Bits above the level are kept at zero, so that a segment can be ORed in
-    always_ff @(posedge clk) begin
-      data <= drop_word ? merged >> 64 : merged;
-    end
+    assign write = segment_valid && segment_pick[row];
+    assign take  = consume && row_active[row];
 
     // Counts of the row. Level is the end of its data, used offset included.
     // Stored leaves the used offset out, and committed adds the reads in
@@ -238,7 +343,7 @@ module rm_row_buffers #(
         level[row]     <= '0;
         stored[row]    <= '0;
         committed[row] <= '0;
-        room[row]      <= 10'(CAPACITY);
+        room[row]      <= rst ? capacity(4'd1) : capacity(rows);
         tail[row]      <= '0;
         low[row]       <= 1'b0;
         hungry[row]    <= 1'b0;
@@ -265,20 +370,15 @@ module rm_row_buffers #(
     // cycle's chunk so that the late consume only picks one
     assign stored_in = stored[row] + (write ? {2'b00, segment_length} : 10'd0);
 
-    always_ff @(posedge clk) begin
-      if (rst || start)
-        ready <= 1'b0;
-      else if (take)
-        ready <= (stored_in >= {2'b00, two_chunks});
-      else
-        ready <= (stored_in >= {3'b000, chunk_groups});
-    end
+    assign ready_taken = !rst && !start && (stored_in >= {2'b00, two_chunks});
+    assign ready_kept  = !rst && !start && (stored_in >= {3'b000, chunk_groups});
 
-    assign head[row]       = 64'(data[HEAD+63:0] >> offset);
-    assign row_ready[row]  = (4'(row) >= block_rows) || ready;
-    assign row_primed[row] = (4'(row) >= block_rows) ||
+    assign head[row]       = 64'(lane_data[row][HEAD+63:0] >> offset);
+    assign row_taken[row]  = !row_active[row] || ready_taken;
+    assign row_kept[row]   = !row_active[row] || ready_kept;
+    assign row_primed[row] = !row_active[row] ||
                              (fetched[row] ? (committed[row] == stored[row])
-                                           : (stored[row] >= 10'(CAPACITY - 128)));
+                                           : (stored[row] >= block_capacity - 10'd64));
   end
 
   // ==========================================================================
@@ -304,12 +404,20 @@ module rm_row_buffers #(
       assign interleaved[3][k] = 1'b0;
     end
     assign interleaved[5][k] = head[k % 10][k / 10];
-    assign chunk_mask[k]     = (7'(k) < group_bits);
   end
+
+  assign chunk_mask = ~({70{1'b1}} << group_bits);
 
   // The chunk waits in a register for the output packer
   assign slot_free = !chunk_valid || chunk_ready;
-  assign consume   = streaming && (&row_ready) && slot_free;
+  assign consume   = streaming && all_ready && slot_free;
+
+  // The rows' readiness is joined before the register, so that the consume
+  // that drives every lane bit starts at one flop. The late consume only
+  // picks between the two joined outcomes.
+  always_ff @(posedge clk) begin
+    all_ready <= consume ? &row_taken : &row_kept;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -340,9 +448,12 @@ module rm_row_buffers #(
   // Block sequence
   // ==========================================================================
 
-  assign groups_after = groups_left - {9'b0, chunk_groups};
-  assign next_groups  = (groups_after < {9'b0, block_groups}) ? groups_after[6:0] : block_groups;
-  assign two_chunks   = {1'b0, chunk_groups} + {1'b0, next_groups};
+  // The current chunk, the one after it and the groups behind both are kept
+  // in registers, so that the readiness compare starts at flops. The first
+  // two sizes are shifted in during the two cycles after the start, before
+  // any row can be primed.
+  assign later_groups = (groups_rest < {9'b0, block_groups}) ? groups_rest[6:0] : block_groups;
+  assign advance      = consume || (sizing != '0);
 
   // Streaming starts once every row is full or holds all its bits, so the
   // block then leaves without a gap
@@ -352,8 +463,10 @@ module rm_row_buffers #(
       streaming  <= 1'b0;
       block_done <= 1'b0;
       block_rows <= 4'd1;
+      row_active <= ROWS'(1);
       offset     <= '0;
       crossing   <= 1'b0;
+      sizing     <= '0;
     end else begin
       block_done <= 1'b0;
 
@@ -361,35 +474,36 @@ module rm_row_buffers #(
         active        <= 1'b1;
         streaming     <= 1'b0;
         block_rows    <= rows;
+        row_active    <= (ROWS'(1) << rows) - ROWS'(1);
         block_groups  <= groups_per_chunk(rows);
         block_tb_last <= last_cb;
-        groups_left   <= row_bits;
-        if (row_bits < {9'b0, groups_per_chunk(rows)}) begin
-          chunk_groups <= row_bits[6:0];
-          group_bits   <= times_rows(rows, row_bits[6:0]);
-          final_chunk  <= 1'b1;
-        end else begin
-          chunk_groups <= groups_per_chunk(rows);
-          group_bits   <= times_rows(rows, groups_per_chunk(rows));
-          final_chunk  <= (row_bits == {9'b0, groups_per_chunk(rows)});
-        end
+        groups_rest   <= row_bits;
+        chunk_groups  <= '0;
+        next_groups   <= '0;
+        offset        <= '0;
+        sizing        <= 2'd2;
+      end else if (sizing != '0) begin
+        sizing <= sizing - 2'd1;
       end
 
       if (active && !streaming && (&row_primed))
         streaming <= 1'b1;
 
-      if (start) begin
-        offset   <= '0;
-        crossing <= (row_bits >= 16'd64) && (groups_per_chunk(rows) == 7'd64);
+      if (advance && !start) begin
+        chunk_groups <= next_groups;
+        next_groups  <= later_groups;
+        groups_rest  <= groups_rest - {9'b0, later_groups};
+        two_chunks   <= {1'b0, next_groups} + {1'b0, later_groups};
+        group_bits   <= times_rows(block_rows, next_groups);
+        final_chunk  <= (later_groups == '0);
+        if (sizing != '0)
+          crossing <= (next_groups >= 7'd64);
+        else
+          crossing <= ({1'b0, offset_after} + next_groups) >= 7'd64;
       end
 
       if (consume) begin
-        offset       <= offset_after;
-        crossing     <= ({1'b0, offset_after} + next_groups) >= 7'd64;
-        groups_left  <= groups_after;
-        chunk_groups <= next_groups;
-        group_bits   <= times_rows(block_rows, next_groups);
-        final_chunk  <= (groups_after <= {9'b0, block_groups});
+        offset <= offset_after;
         if (final_chunk) begin
           active     <= 1'b0;
           streaming  <= 1'b0;

@@ -19,6 +19,7 @@ module rm_setup
   output logic [14:0] start_index,
   output logic [14:0] filler_start,
   output logic [14:0] filler_end,
+  output logic [14:0] filler_bits,
   output logic [14:0] tail_bits,
   output logic        gap,
   output logic [14:0] valid_bits
@@ -29,6 +30,7 @@ module rm_setup
     FILLERS,
     BOUNDS,
     START_INDEX,
+    START_PICK,
     DIVIDE_ROWS,
     DIVIDE_STEP
   } state_t;
@@ -43,6 +45,10 @@ module rm_setup
   logic [15:0] raw_start;
   logic [15:0] raw_end;
   logic        filler_present;
+  logic        k0_lower;
+  logic        k0_filler;
+  logic        k0_upper;
+  logic [14:0] k0_above;
 
   // Divider
   logic [15:0] dividend;
@@ -120,13 +126,22 @@ module rm_setup
         end
 
         START_INDEX: begin
-          valid_bits <= gap ? filler_start + tail_bits : filler_start;
-          if (job.k0 < filler_start)
+          valid_bits  <= gap ? filler_start + tail_bits : filler_start;
+          filler_bits <= filler_end - filler_start;
+          k0_lower    <= (job.k0 < filler_start);
+          k0_filler   <= gap && (job.k0 < filler_end);
+          k0_upper    <= gap && (job.k0 < job.ncb);
+          k0_above    <= job.k0 - filler_end;
+          state       <= START_PICK;
+        end
+
+        START_PICK: begin
+          if (k0_lower)
             start_index <= job.k0;
-          else if (gap && job.k0 < filler_end)
+          else if (k0_filler)
             start_index <= filler_start;
-          else if (gap && job.k0 < job.ncb)
-            start_index <= job.k0 - filler_end + filler_start;
+          else if (k0_upper)
+            start_index <= k0_above + filler_start;
           else
             start_index <= '0;
 
