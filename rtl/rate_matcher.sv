@@ -239,11 +239,14 @@ module rate_matcher
   // ==========================================================================
 
   logic         fill_clk;
+  logic         fill_word_mode;
   logic         fill_col_ready;
   logic         fill_word_ready;
   logic         wr_valid;
   logic [7:0]   wr_addr;
   logic [127:0] wr_data;
+
+  assign fill_word_mode = (queue_fields.family == FAMILY_TURBO);
 
   // The reset opens the gate so that the synchronous reset reaches the packer
   clock_gate u_fill_gate (
@@ -258,7 +261,7 @@ module rate_matcher
     .gated_clk  (fill_clk),
     .rst        (rst),
     .start      (fill_start),
-    .word_mode  (queue_fields.family == FAMILY_TURBO),
+    .word_mode  (fill_word_mode),
     .active     (packer_active),
     .last_taken (packer_last_taken),
     .done       (packer_done),

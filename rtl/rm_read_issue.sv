@@ -444,7 +444,10 @@ module rm_read_issue #(
             run_finished   <= 1'b0;
             fetch_complete <= 1'b0;
             remaining[0]   <= e;
-            phase          <= run_mode ? FETCH : INIT;
+            if (run_mode)
+              phase <= FETCH;
+            else
+              phase <= INIT;
           end
         end
 
