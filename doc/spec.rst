@@ -181,8 +181,15 @@ transposed order.
 The read side streams E bits of each code block from k0, wrapping at Ncb and
 skipping filler and dummy bits. For NR it keeps one read pointer for each of
 the Qm rows of the bit interleaver, TS 38.212, section 5.4.2.2, each with a
-small prefetch. The read side has 128 bits a cycle against 64 out, so the output
-keeps 64 bits a cycle within a code block for every block size. A 64-bit packer
+small prefetch. A row must hold the reads in flight, about nine cycles from the
+choice of a read to its data, so the prefetch is sized by the Qm in use: 768,
+512, 384 and 256 bits a row for one row, two rows, four rows and six rows or
+more, in ten lanes of 256 bits that are linked when fewer rows are used. The
+read side has 128 bits a cycle against 64 out, so the output keeps 64 bits a
+cycle within a code block. The exception is a circular buffer that averages
+fewer than about 75 valid bits per 128-bit word, which needs Ncb below about
+350 bits with fillers. Such a Ncb needs a TBS_LBRM far below any that
+TS 38.214 gives, and the data stays correct, but the output can then bubble. A 64-bit packer
 joins the code blocks of a transport block with no padding between them.
 
 For DCI, Ncb is N and there are no filler bits. With E of at least N the bits
