@@ -242,9 +242,13 @@ module reg_block (
   end
 
   // Staging register
+  // Word writes are decoded per word, because Verilator mis-simulates the
+  // variable-offset part select that Yosys writes for the indexed form
   always_ff @(posedge clk) begin
-    if (perform && cross_we && staging_word)
-      staging[32 * cross_word[3:0] +: 32] <= cross_wdata;
+    for (int word = 0; word < 16; word++) begin
+      if (perform && cross_we && staging_word && cross_word[3:0] == 4'(word))
+        staging[32 * word +: 32] <= cross_wdata;
+    end
   end
 
   assign commit_data = staging;

@@ -1507,8 +1507,13 @@ module turbo_engine
       row_buffer <= rd_data;
     else if (first_step)
       row_buffer <= {first_parity[30:0], first_carry, row_buffer[383:32]};
-    else if (move_push)
-      row_buffer[32 * move_slot +: 32] <= move_buffer[31:0];
+    else if (move_push) begin
+      // Decoded per slot to avoid a variable-offset part select
+      for (int slot = 0; slot < 12; slot++) begin
+        if (move_slot == 4'(slot))
+          row_buffer[32 * slot +: 32] <= move_buffer[31:0];
+      end
+    end
   end
 
   // ==========================================================================
