@@ -7,3 +7,4 @@ place_rows2_stray_cells,2,detailed placement,-0.626,-607.975,0.009,0.193,not run
 place_rows2,2,detailed placement,-0.626,-607.975,0.009,0.193,not run,41036,262676,place_rows2.rst
 synth_flat_area,2,synthesis,,,,,,34079,216297,synth_flat.rst
 synth_flat_speed,2,synthesis,,,,,,34420,210984,synth_flat.rst
+place_flat,2,detailed placement,-0.009,-0.062,0.009,0.194,not run,33067,195712,place_flat.rst

@@ -124,3 +124,15 @@ The outline is sized from the netlist, so it follows the count. At two row
 units the scan netlist has 31,960 um2 of cells, and the L core at 46% comes
 to 90,163 um2 in a 375.6 by 288.9 um bounding box, against about 230 by
 177 um in the plan.
+
+4. Choice of LDPC_ROW_UNITS
+===========================
+
+The rule of the plan picks the setting nearest 50,000 cells, which is one row
+unit (226,483). No setting comes near that figure, because every unit is
+several times its estimate, and a row unit accounts for only about 33,000 of
+the 260,000 cells. One row unit also misses the specification's limit of 300
+cycles for a BG1 block (314 cycles in the LDPC unit testbench, against 263 to
+274 at two units). ``LDPC_ROW_UNITS`` therefore stays at 2, the value the
+300-cycle figure assumes, while the units are reduced. The choice is to be
+made again from the counts once the netlist is near its target size.
