@@ -355,7 +355,12 @@ The outline is an L. Its bounding box is 1.3:1, and its northeast corner, 35%
 of the width by 40% of the height, is the modulation mapper's notch. The L
 covers 0.86 of the bounding box, so a core of area A has a bounding box of
 height sqrt(A / 1.118) and width 1.3 times that. The core area of the L is the
-cell and macro area over 0.46 at the start. The notch has no rows, cells,
+cell and macro area over 0.46 at the start. The flat netlist of run
+``place_flat`` has 25,343 um2 of cells, with every flop counted at the size of
+its scan flop, and the SRAMs take 9,515 um2. The L core is therefore
+75,777 um2 and the bounding box 344.7 by 265.1 um, with a notch of 120.7 by
+106.1 um. The plan's 230 by 177 um assumed about 6,500 um2 of cells. The
+notch has no rows, cells,
 signal routing or power. The output pins are block pins on the notch's inner
 vertical edge, inside the bounding box.
 
