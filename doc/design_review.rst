@@ -56,8 +56,9 @@ plan against the requirements.
      - serious
      - The synchronised reset is ORed into every gate's enable; valid and
        handshake flags stay on ungated clocks.
-     - bench runs with ``+reset=core`` during traffic on each engine; the
-       four-state reset simulation (planned with the first full layout pass)
+     - bench runs with ``+reset=core`` during traffic on every family; the
+       four-state reset simulation ``tests/reset_x``, which also requires
+       every clock gate to be open while the reset is asserted
    * - R5
      - The LDPC estimate left out the 37 kbit shift ROM, so the outline sized
        for 6,500 um2 of cells would start near 49% utilisation.
