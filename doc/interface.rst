@@ -192,7 +192,10 @@ Address     Name             Access  Contents
 ==========  ===============  ======  =============================================
 
 Counters wrap at 2\ :sup:`32`. STATUS and the counters are sampled in the core
-clock domain when the read is requested.
+clock domain when the read is requested. STATUS bit 0 is high while any unit
+works on a transport block. It can stay high for about 1,000 cycles after the
+block's last output beat, because the turbo engine finishes its encoding pass
+even when a short E has already been read out.
 
 6.3 Polar masks
 ---------------

@@ -287,6 +287,13 @@ def case_errors():
     row = mask_row(case, 100 + polar.CRC_LENGTH, 200)
     add_tb(case, dict(dci, tbs=100, g=200, mask=row), expect="length", beats=1)
     follow()
+
+    # Blocks of more than eight code blocks are completed: the early tlast
+    # comes after code block 7's payload, and the long payload is cut
+    add_tb(case, dict(ldpc, tbs=36000, g=2000), expect="length", beats=500)
+    follow()
+    add_tb(case, dict(turbo, tbs=50000, g=1800), expect="length", beats=785, last=784)
+    follow()
     return case
 
 

@@ -1194,6 +1194,9 @@ module channel_encoder_tb;
     done_blocks = normal_case ? block_count - (restart_tb < tb_count ? tb_block_first[restart_tb] : block_count) : block_count;
 
     expect_register(ADDR_ID,      ID_VALUE,      "ID");
+    // An engine may finish its own pass after the last beat of a short E,
+    // so busy is polled until it clears before STATUS is held to zero
+    wait_status(32'h0000_0001, "idle after the traffic");
     expect_register(ADDR_STATUS,  32'h0,         "STATUS");
     expect_register(ADDR_TB_DONE, 32'(done_tbs), "TB_DONE");
     expect_register(ADDR_CB_DONE, 32'(done_blocks), "CB_DONE");
