@@ -18,10 +18,10 @@ memories in the south and the circular buffers below the notch.
 ## Targets and results
 
 The table below sets the specification's targets against the measured
-figures. The bench figures come from `signoff run --only bench,mutants` at
-commit aa08e4d, the placement figures from run `place_flat` at commit 27a3cb4,
-whose RTL differs from aa08e4d only in the wording of two part-select writes
-and two state choices. The base revision is not signed off.
+figures. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` at
+commit b7291a7, the placement figures from run `place_flat` at commit 27a3cb4,
+whose RTL differs from b7291a7 only in the wording of two part-select writes and
+two state choices. The base revision is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,8 +32,8 @@ and two state choices. The base revision is not signed off.
 | Placed setup slack, SS, 1.0 GHz, 5% OCV, 30 ps | within about 5% of the period | -9.2 ps, 19 endpoints | `place_flat` |
 | Utilisation of the L | 46% at the start | 45.5% after global placement | `place_flat` |
 | SLVT cells | at most 25% | 12.8% after synthesis | `place_flat` |
-| Coverage | 90% of lines and branches | passes (three items) | `signoff --only coverage` at aa08e4d |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (not met), 15 of 20 | `signoff --only mutants` at aa08e4d |
+| Coverage | 90% of lines and branches | 95.9% of lines, 92.1% of branches | `signoff --only coverage` at b7291a7 |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (not met), 15 of 20 | `signoff --only mutants` at b7291a7 |
 
 The outline of `place_flat` is a 344.7 by 265.1 um bounding box with a
 120.7 by 106.1 um notch, and an L core of 75,777 um2 (25,343 um2 of scan-netlist
@@ -48,7 +48,7 @@ Closed:
 - RTL of every unit at full size, with unit testbenches against the model
   (ldpc 24, turbo 359, rate matcher 27, front end 22, others 12 passed).
 - The self-checking top-level testbench: twelve runs, all passing, with
-  coverage above the bars.
+  coverage above the bars (95.9% of lines, 92.1% of branches).
 - The four-state reset simulation under Icarus (11 checks passing).
 - Constraints for `func` and `shift`, the L floorplan, macro and pin placement,
   power grid, scan flop swap and placement, held by `scripts/check_floorplan.py`
