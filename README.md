@@ -20,8 +20,8 @@ memories in the south and the circular buffers below the notch.
 The table below sets the specification's targets against the measured
 figures. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` at
 commit b7291a7, the placement figures from run `place_flat` at commit 27a3cb4,
-whose RTL differs from b7291a7 only in the wording of two part-select writes and
-two state choices. The base revision is not signed off.
+whose RTL differs from b7291a7 only in the wording of two part-select writes.
+The base revision is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
