@@ -7,11 +7,19 @@ set block [ord::get_db_block]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Synchronizer stages stay plain flops, so that no scan path joins a
+# crossing's first stage
 set flops {}
+set kept  0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFFHQNx\d_ASAP7_75t_} [[$inst getMaster] getName]]} {
-    lappend flops $inst
+  if {![regexp {^DFFHQNx\d_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[regexp {u_\w*sync\.stage_[12]} [$inst getName]]} {
+    incr kept
+    continue
+  }
+  lappend flops $inst
 }
 
 # Each scan input loops back from the flop's own QN until the chains are
@@ -33,4 +41,12 @@ foreach inst $flops {
   [$scan_flop findITerm SI]  connect $state
 }
 
-puts "scan_swap: [llength $flops] flops replaced by SDFH"
+puts "scan_swap: [llength $flops] flops replaced by SDFH, $kept synchronizer flops kept"
+
+# The flow times scan_en free, so that shift paths get hold repair. The
+# sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en switches only in shift mode, which sign-off times at 10 ns. The
+# flow leaves its setup to that mode and keeps its hold.
+set_false_path -setup -from [get_ports scan_en]

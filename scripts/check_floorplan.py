@@ -232,35 +232,162 @@ check("macros", len(macros) == 11 and not bad_macros,
 # Scan
 # ============================================================================
 
+SCAN_FLOP       = re.compile(r"^SDFH\w*_ASAP7_75t_")
+PLAIN_FLOP      = re.compile(r"^(DFF|SDFL|DHL|DLL)\w*_ASAP7_75t_")
+INVERTER        = re.compile(r"^(CK)?INV\w*_ASAP7_75t_")
+SYNC_STAGE      = re.compile(r"u_\w*sync\.stage_[12]\b")
+SYNC_FIRST      = re.compile(r"u_\w*sync\.stage_1\b")
+CHAINS          = 16
+CHAIN_CLOCKS    = ["clk"] * (CHAINS - 1) + ["reg_clk"]
+MAX_IMBALANCE   = 0.02
 
-def source_port(net, depth=0):
-    """Port that drives a net, followed back through buffers."""
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm.getName()
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal() and BUFFER_PATTERN.match(iterm.getInst().getMaster().getName()) and depth < 20:
-            upstream = iterm.getInst().findITerm("A").getNet()
-            return source_port(upstream, depth + 1) if upstream is not None else None
+
+def source_port(net, through_gates=False):
+    """Input port that drives a net, followed back through buffers and,
+    for clock nets, through clock gates."""
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst   = driver.getInst()
+        master = inst.getMaster().getName()
+        if BUFFER_PATTERN.match(master):
+            net = inst.findITerm("A").getNet()
+        elif through_gates and master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return None
     return None
 
 
-plain_flops = []
-scan_flops  = 0
+def scan_targets(net):
+    """Scan inputs and scan_out ports reached from a net through buffers
+    and inverters."""
+    found   = []
+    pending = [net]
+    seen    = {net.getName()}
+    while pending:
+        net = pending.pop()
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
+                found.append(("port", bterm.getName()))
+        for iterm in net.getITerms():
+            inst   = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin    = iterm.getMTerm().getName()
+            if pin == "SI" and SCAN_FLOP.match(master):
+                found.append(("flop", inst))
+            elif pin == "A" and (BUFFER_PATTERN.match(master) or INVERTER.match(master)):
+                output = inst.findITerm("Y").getNet()
+                if output is not None and output.getName() not in seen:
+                    seen.add(output.getName())
+                    pending.append(output)
+    return found
+
+
+def trace_chain(chain):
+    """Flops from scan_in[chain] to scan_out[chain] in shift order, and the
+    first fault found on the way."""
+    bterm = block.findBTerm("scan_in[%d]" % chain)
+    if bterm is None or bterm.getNet() is None:
+        return [], "scan_in[%d] is not connected" % chain
+    net     = bterm.getNet()
+    where   = bterm.getName()
+    flops   = []
+    members = set()
+    while True:
+        targets = scan_targets(net)
+        if len(targets) != 1:
+            return flops, "%s reaches %d scan inputs" % (where, len(targets))
+        kind, target = targets[0]
+        if kind == "port":
+            if target != "scan_out[%d]" % chain:
+                return flops, "ends at %s" % target
+            return flops, None if flops else "holds no flop"
+        if target.getName() in members:
+            return flops, "loops back to %s" % target.getName()
+        members.add(target.getName())
+        flops.append(target)
+        where = target.getName()
+        net   = target.findITerm("QN").getNet()
+        if net is None:
+            return flops, "%s has no QN net" % where
+
+
+# Flops and enables
+scan_flops   = []
+sync_flops   = []
+plain_flops  = []
 loose_enable = []
 for inst in block.getInsts():
     master = inst.getMaster().getName()
-    if re.match(r"^(DFFHQN|DFFHQx|DFFLQ)", master):
-        plain_flops.append(inst.getName())
-    elif master.startswith("SDFH"):
-        scan_flops += 1
-        net = inst.findITerm("SE").getNet()
-        if net is None or source_port(net) != "scan_en":
+    if SCAN_FLOP.match(master):
+        scan_flops.append(inst)
+    elif PLAIN_FLOP.match(master):
+        if SYNC_STAGE.search(inst.getName()):
+            sync_flops.append(inst)
+        else:
+            plain_flops.append(inst.getName())
+    if SCAN_FLOP.match(master) or master.startswith("ICG"):
+        if source_port(inst.findITerm("SE").getNet()) != "scan_en":
             loose_enable.append(inst.getName())
-check("scan flops", scan_flops > 0 and not plain_flops,
-      "%d SDFH, %d plain flops %s" % (scan_flops, len(plain_flops), plain_flops[:3]))
+check("scan flops", bool(scan_flops) and not plain_flops,
+      "%d SDFH, %d synchronizer flops, %d other plain flops %s" %
+      (len(scan_flops), len(sync_flops), len(plain_flops), plain_flops[:3]))
 check("scan enable", not loose_enable,
-      "%d scan flops whose SE is not driven from scan_en %s" % (len(loose_enable), loose_enable[:3]))
+      "%d scan flops or clock gates whose SE is not driven from scan_en %s" %
+      (len(loose_enable), loose_enable[:3]))
+
+# Chains
+chains = []
+faults = []
+for chain in range(CHAINS):
+    flops, fault = trace_chain(chain)
+    chains.append(flops)
+    if fault is not None:
+        faults.append("chain %d: %s" % (chain, fault))
+check("scan chains", not faults, "%d of %d chains run from scan_in to scan_out %s" %
+      (CHAINS - len(faults), CHAINS, faults[:2]))
+
+owners = {}
+for chain, flops in enumerate(chains):
+    for inst in flops:
+        owners.setdefault(inst.getName(), []).append(chain)
+off_chain = [inst.getName() for inst in scan_flops if inst.getName() not in owners]
+shared    = [name for name, owner in owners.items() if len(owner) > 1]
+check("chain membership", not off_chain and not shared,
+      "%d SDFH on no chain %s, %d on two" % (len(off_chain), off_chain[:2], len(shared)))
+
+clock_of = {}
+wrong_clock = []
+for chain, flops in enumerate(chains):
+    for inst in flops:
+        net  = inst.findITerm("CLK").getNet()
+        name = net.getName() if net is not None else None
+        if name not in clock_of:
+            clock_of[name] = source_port(net, through_gates=True)
+        if clock_of[name] != CHAIN_CLOCKS[chain]:
+            wrong_clock.append("%s on chain %d from %s" % (inst.getName(), chain, clock_of[name]))
+check("chain clocks", not wrong_clock,
+      "%d flops off their chain's clock (0 to %d on clk, %d on reg_clk) %s" %
+      (len(wrong_clock), CHAINS - 2, CHAINS - 1, wrong_clock[:2]))
+
+sync_ends = ["chain %d: %s" % (chain, flops[-1].getName())
+             for chain, flops in enumerate(chains) if flops and SYNC_FIRST.search(flops[-1].getName())]
+check("chain ends", not sync_ends, "%d chains end on a synchronizer's first stage %s" %
+      (len(sync_ends), sync_ends[:2]))
+
+core_lengths = [len(flops) for flops in chains[:CHAINS - 1]]
+mean_length  = sum(core_lengths) / float(len(core_lengths))
+imbalance    = max(abs(length - mean_length) for length in core_lengths) / max(mean_length, 1.0)
+check("chain balance", mean_length > 0 and imbalance <= MAX_IMBALANCE,
+      "core chains %d to %d flops, %.1f%% from their mean of %.1f" %
+      (min(core_lengths), max(core_lengths), 100 * imbalance, mean_length))
 
 # ============================================================================
 # Routing layers
