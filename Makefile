@@ -8,7 +8,8 @@ THREADS ?= 4
 
 UNITS := ldpc turbo rm fe misc
 
-.PHONY: test model-test cases-check unit-test reset-x signoff-function
+.PHONY: test model-test cases-check unit-test reset-x signoff-function \
+        signoff signoff-run power-sources scan-shift reset-x-netlist layout-figures eco-whatif
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -31,5 +32,32 @@ reset-x:
 
 signoff-function:
 	signoff run signoff/channel_encoder.toml --only lock,design,bench,coverage,mutants
+
+# ----------------------------------------------------------------------------
+# Sign-off of the base revision
+# ----------------------------------------------------------------------------
+
+# Rebuilds the base from RTL to GDS, runs the whole sign-off and then the
+# checks that sign-off does not make. Every step runs, and any failure fails
+# the target.
+SIGNOFF_STEPS := signoff-run scan-shift reset-x-netlist layout-figures eco-whatif
+
+signoff: final power-sources
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "==== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "==== make $$step FAILED"; failed=$$((failed + 1)); }; \
+	done; echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run signoff/channel_encoder.toml --record
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb signoff/power_sources.toml
+
+scan-shift:
+	$(MAKE) -C tests/scan_shift NETLIST=$(FLOW_RESULTS)/6_final.v THREADS=3
+
+reset-x-netlist:
+	$(MAKE) -C tests/reset_x NETLIST=$(FLOW_RESULTS)/6_final.v
 
 include flow/flow.mk

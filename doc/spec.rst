@@ -387,6 +387,45 @@ output routes and buffers. Signals route on M1 to M7. M8 and M9 carry the power
 mesh, with M1 and M2 rails. Power enters at bumps on a 50 um pitch for each
 rail.
 
+6.1 Scan chains
+---------------
+
+Every flop except the five synchronizer stages is replaced by its SDFH scan
+flop after floorplanning, and the flops are stitched by location after global
+placement. The core flops are split into 15 upright stripes of equal count,
+which become chains 0 to 14 in the order of their ``scan_in`` pins along the
+south edge. Each chain runs north on the west half of its stripe and back south
+on the east half, so both ends lie near the pins. Chain 15 holds the
+register-port flops on ``reg_clk``. SDFH has only an inverted output, so every
+hop of a chain inverts. ``scan_en`` also enables every clock gate, so gated
+flops shift. The synchronizer stages stay plain flops, so no scan path reaches
+a crossing's first stage. The chain lengths are given in the table below.
+
+=========  ===========  ===========  ==========
+Chains     Clock        Flops each   Inverting
+=========  ===========  ===========  ==========
+0 to 14    ``clk``      1,629        yes
+15         ``reg_clk``  130          no
+=========  ===========  ===========  ==========
+
+The flow times ``scan_en`` free so that the shift paths get hold repair, and
+leaves its setup to the shift mode, whose period is 10 ns. The sign-off modes
+hold ``scan_en`` by case analysis in ``func`` and at 1 in ``shift``.
+
+6.2 Clock trees
+---------------
+
+The trees are built from BUFx12 buffers and estimated on M5, whose resistance
+is far below the platform's clock wire figure. The SRAM clock pins are taken
+off the clock net before the tree is built, since the tree builder would give
+the macros a tree of their own, clocked well ahead of the flops. After the tree
+each SRAM clock pin is driven by a short chain of BUFx2 buffers beside the
+macro, fed from a tree buffer 60 to 200 ps ahead of the target. The chain length
+is set by measurement so that the macro clock arrives 40 ps before the flops'
+mean at the slow corner (section 7). The SDC is then read again, so that the
+port budgets count from the built tree's mean arrival, and timing is repaired
+at the slow and the fast corner with 10 ps of hold margin.
+
 7. Timing budgets
 =================
 

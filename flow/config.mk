@@ -67,15 +67,41 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ============================================================================
 
-# After global placement stray cells leave the notch, and buffers added by
-# placement and repair get their supplies
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/notch_cleanup.tcl
+# After global placement stray cells leave the notch and the scan flops are
+# stitched by location. Buffers added by placement and repair get their
+# supplies.
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+
+# Repair sees the slow and the fast corner (CORNERS is set from the clock
+# tree on, in flow.mk). The SRAMs have one view, used at both.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The router stops after 20 passes so that a run ends in bounded time, and
+# whatever it leaves is counted by the sign-off routing check
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ============================================================================
 # Reports and GDS

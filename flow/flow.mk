@@ -30,9 +30,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	OUTLINE_FILE=$(FLOW_OUTLINE)
 
+# From the clock tree on, timing repair loads the slow and the fast corner
+FLOW_CORNERS = CORNERS="WC BC"
+
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts route final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -64,6 +67,19 @@ place: floorplan
 
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# ============================================================================
+# Clock tree, routing and GDS
+# ============================================================================
+
+cts: place
+	$(ORFS) cts $(FLOW_CORNERS)
+
+route: cts
+	$(ORFS) route $(FLOW_CORNERS)
+
+final: route
+	$(ORFS) finish $(FLOW_CORNERS)
 
 # ============================================================================
 # CI

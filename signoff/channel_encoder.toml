@@ -2,7 +2,7 @@
 # channel_encoder.toml -- sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/channel_encoder.limits.toml"
+include = ["signoff/channel_encoder.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -55,3 +55,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_reset_sync.stage_1", "u_reg_reset_sync.stage_1"]
+reason = "each reset input is sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_block.cross_req", "u_reg_block.core_ack", "u_reset_sync.reset_out"]
+reason = "request and acknowledge of the register access handshake, and the core's reset state read by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.cross_word", "u_reg_block.cross_we", "u_reg_block.cross_wdata"]
+reason = "held by the register port while cross_req is high, and used only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.cross_rdata"]
+reason = "held by the core while core_ack is high, and loaded into reg_rdata only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bump feed points are in signoff/power_sources.toml, written from the
+# final database by scripts/power_sources.py
+[power]
+mode     = "func"
+workload = "case=workload"

@@ -1,0 +1,207 @@
+# ============================================================================
+# cts_post.tcl -- SRAM clocks, port budgets and repair after the tree
+# ============================================================================
+
+set block       [ord::get_db_block]
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+# ============================================================================
+# Constraints with the built tree
+# ============================================================================
+
+# Port budgets count from the mean arrival of the built tree, so the SDC is
+# read again. The flow keeps scan_en free, as before the tree.
+set ::clock_tree_built 1
+source [file join $project_dir constraints func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+# scan_en switches only in shift mode, which sign-off times at 10 ns. The
+# flow leaves its setup to that mode and keeps its hold.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    utl::error FLW 911 "cts_post: no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean clock arrival at the flops
+set flop_arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[string match {*DFF*} [get_property [get_cells -of_objects $pin] ref_name]] ||
+      [string match {SDFH*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_arrivals [pin_arrival $pin]
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "cts_post: flop clock arrival min %.1f mean %.1f max %.1f ps" \
+  [tcl::mathfunc::min {*}$flop_arrivals] $flop_mean [tcl::mathfunc::max {*}$flop_arrivals]]
+
+# The SRAMs are clocked 40 ps before the flops' mean at the slow corner,
+# which covers their 50 ps input hold and gives the read paths the time
+set sram_lead   40
+set sram_target [expr {$flop_mean - $sram_lead}]
+
+# Taps are the tree's buffers ahead of any clock gate
+set taps  {}
+set nets  {}
+foreach name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
+  lappend nets [$block findNet $name]
+}
+while {[llength $nets] > 0} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend taps [list [$output getNet] [pin_arrival [get_pins [sta_name [$inst getName]]/Y]] {*}[center [$inst getBBox]]]
+    lappend nets [$output getNet]
+  }
+}
+if {[llength $taps] == 0} {
+  utl::error FLW 912 "cts_post: the clock tree has no buffers to tap"
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set dbu           [$block getDbUnitsPerMicron]
+
+# Near an SRAM the tree's buffers are already within about 50 ps of the
+# flops' mean, so each SRAM pin takes an earlier tap and a chain of buffers
+# beside the macro. The tap is the nearest buffer 60 to 200 ps ahead of the
+# target.
+proc early_tap {taps goal x y} {
+  set best          ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$arrival <= $goal - 60 && $arrival >= $goal - 200 && $distance < $best_distance} {
+      set best          [list $net $arrival]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc sram_pin {iterm} {
+  return [get_pins [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc build_chain {block master index stages tap iterm x y} {
+  foreach inst [$block getInsts] {
+    if {[string match "sram_clock_buffer_${index}_*" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  $iterm disconnect
+  foreach net [$block getNets] {
+    if {[string match "sram_clock_${index}_*" [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set input $tap
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_${index}_$stage"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+  $iterm connect $input
+}
+
+# First guess at 18 ps a stage, then each pass corrects the stage count
+# from the measured arrival
+set stage_delay 18
+set hung  {}
+set index 0
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set macro [$iterm getInst]
+  set box   [$macro getBBox]
+  lassign [center [$iterm getBBox]] pin_x pin_y
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set chain_x [expr {[$box xMin] - 6 * $dbu}]
+  } else {
+    set chain_x [expr {[$box xMax] + 5 * $dbu}]
+  }
+  set tap [early_tap $taps $sram_target $chain_x $pin_y]
+  if {$tap eq ""} {
+    utl::error FLW 913 "cts_post: no clock tap early enough for [$macro getName]"
+  }
+  lassign $tap tap_net tap_arrival
+  set stages [expr {max(1, round(($sram_target - $tap_arrival - 20) / double($stage_delay)))}]
+  build_chain $block $buffer_master $index $stages $tap_net $iterm $chain_x $pin_y
+  lappend hung [list $index $iterm $tap_net $chain_x $pin_y $stages 0]
+  incr index
+}
+global_connect
+
+# Each pass corrects the stage count from the measured arrival. A pin
+# still late with one stage moves to an earlier tap by what is left over.
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set adjusted {}
+  set changed  0
+  foreach item $hung {
+    lassign $item index iterm tap_net chain_x chain_y stages shift
+    set error [expr {[pin_arrival [sram_pin $iterm]] - $sram_target}]
+    puts [format "cts_post: pass %d %-36s %-4s %2d stages error %+.1f ps" $pass [[$iterm getInst] getName] [[$iterm getMTerm] getName] $stages $error]
+    if {$pass < 6 && abs($error) > 9} {
+      set wanted [expr {$stages - round($error / double($stage_delay))}]
+      if {$wanted < 1} {
+        set shift [expr {$shift + $error - ($stages - 1) * $stage_delay}]
+        set tap   [early_tap $taps [expr {$sram_target - $shift}] $chain_x $chain_y]
+        if {$tap ne ""} {
+          set tap_net [lindex $tap 0]
+        }
+        set wanted 1
+      }
+      set stages $wanted
+      build_chain $block $buffer_master $index $stages $tap_net $iterm $chain_x $chain_y
+      incr changed
+    }
+    lappend adjusted [list $index $iterm $tap_net $chain_x $chain_y $stages $shift]
+  }
+  set hung $adjusted
+  if {$changed == 0} {
+    break
+  }
+  global_connect
+}
+puts [format "cts_post: flop mean arrival %.1f ps, SRAM target %.1f ps" $flop_mean $sram_target]
+
+# ============================================================================
+# Timing repair and legalisation
+# ============================================================================
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,28 @@
+# ============================================================================
+# cts_pre.tcl -- clock wire model and SRAM clock pins
+# ============================================================================
+
+# The tree is routed on M5, whose resistance lies far below the platform's
+# clock wire estimate
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the flops. Their clock pins leave the clock net here and are
+# hung on the register tree once it is built (cts_post.tcl).
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 910 "cts_pre: [$inst getName] [[$iterm getMTerm] getName] has no clock net"
+      }
+      lappend ::sram_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
