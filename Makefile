@@ -60,4 +60,8 @@ scan-shift:
 reset-x-netlist:
 	$(MAKE) -C tests/reset_x NETLIST=$(FLOW_RESULTS)/6_final.v
 
+eco-whatif:
+	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(CURDIR)/build/eco_whatif \
+	  openroad -no_init -exit -threads 2 flow/eco_whatif.tcl
+
 include flow/flow.mk

@@ -5,6 +5,10 @@
 include = ["signoff/channel_encoder.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The flat netlist holds about 200,000 cells, so every tool gets twice its
+# default time
+patience = 2
+
 [files]
 synth = "build/flow/results/1_synth.v"
 odb   = "build/flow/results/6_final.odb"
