@@ -60,6 +60,9 @@ scan-shift:
 reset-x-netlist:
 	$(MAKE) -C tests/reset_x NETLIST=$(FLOW_RESULTS)/6_final.v
 
+layout-figures:
+	$(PYTHON) scripts/layout_figures.py --odb $(FLOW_RESULTS)/6_final.odb --out build/figures --threads 2
+
 eco-whatif:
 	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(CURDIR)/build/eco_whatif \
 	  openroad -no_init -exit -threads 2 flow/eco_whatif.tcl

@@ -99,9 +99,10 @@ export TNS_END_PERCENT        = 100
 # Routing
 # ============================================================================
 
-# The router stops after 20 passes so that a run ends in bounded time, and
-# whatever it leaves is counted by the sign-off routing check
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router needs about 40 GB for the flat netlist and more as it goes, so
+# it stops after eight passes to end in bounded time. Whatever it leaves is
+# counted by the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ============================================================================
 # Reports and GDS
