@@ -5,14 +5,29 @@
 ROOT      := $(abspath ../..)
 RTL_DIR   ?= $(ROOT)/rtl
 CASE      ?= $(ROOT)/tests/cases/smoke
-SOURCES   ?= rtl
-NETLIST   ?= $(ROOT)/build/flow/results/1_synth.v
 BUILD     ?= $(ROOT)/build/xsim/reset_x
 PLUSARGS  ?=
 IVERILOG  ?= iverilog
 VVP       ?= vvp
 YOSYS     ?= yosys
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Naming a netlist selects the netlist run
+ifneq ($(origin NETLIST),undefined)
+SOURCES   ?= netlist
+endif
+SOURCES   ?= rtl
+NETLIST   ?= build/flow/results/6_final.v
+
+# A relative NETLIST counts from the repository root
+NETLIST_PATH := $(if $(filter /%,$(NETLIST)),$(NETLIST),$(ROOT)/$(NETLIST))
+
+# Cell models are built once for this run and the scan shift simulation
+CELL_DIR  ?= $(ROOT)/build/scan/cells
+CELLS     := $(CELL_DIR)/asap7_cells.v
+
+# Start state of the netlist flops: random from SEED, or x
+FLOP_START ?= random
+SEED       ?= 1
 
 SHELL     := /bin/bash
 MAKEFLAGS += --no-print-directory
@@ -25,7 +40,6 @@ PACKAGES     := $(RTL_DIR)/enc_pkg.sv \
                 $(filter-out $(RTL_DIR)/enc_pkg.sv,$(wildcard $(RTL_DIR)/*_pkg.sv))
 DESIGN       := $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/*.sv))
 MODELS       := $(wildcard $(RTL_DIR)/models/*.sv)
-MACRO_MODELS := $(filter-out %/ICGx2_ASAP7_75t_L.sv,$(MODELS))
 BENCH        := $(CURDIR)/reset_x_tb.sv
 
 rtl_FILES     = $(PACKAGES) $(DESIGN) $(MODELS)
@@ -36,13 +50,11 @@ generic_FILES   = $(BUILD)/generic/generic.v $(MODELS)
 generic_DEFINES = -DNETLIST
 generic_NETLIST = $(BUILD)/generic/generic.v
 
-# The kit has RVT models only. The LVT and SLVT cells have the same function,
-# so each gets a renamed copy of the RVT model, and the kit clock gate replaces
-# the project model of ICGx2_ASAP7_75t_L.
-KIT_COPIES      = $(BUILD)/kit/cells_L.v $(BUILD)/kit/cells_SL.v $(BUILD)/kit/cells_R.v
-netlist_FILES   = $(NETLIST) $(KIT_COPIES) $(MACRO_MODELS)
+netlist_FILES   = $(NETLIST_PATH) $(CELLS) $(MODELS) $(BUILD)/cones/probe_cones.v
 netlist_DEFINES = -DNETLIST
-netlist_NETLIST = $(NETLIST)
+netlist_NETLIST = $(NETLIST_PATH)
+netlist_CONES   = $(BUILD)/cones/probe_cones.json
+netlist_SEED    = $(if $(filter random,$(FLOP_START)),$(SEED))
 
 .PHONY: all run clean
 
@@ -66,10 +78,14 @@ all:
 	        failed=$$((failed + 1)); echo "FAIL $$source:$$name $$rest"; \
 	      fi; \
 	    done < <(sed -n 's/^CHECK //p' $$log); \
+	    grep "^NOTE" $$log; \
+	    while read -r name reason; do \
+	      failed=$$((failed + 1)); echo "FAIL $$source:probe_$$name $$reason"; \
+	    done < <(sed -n 's/^PROBE MISSING //p' $$log); \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL $$source: no result (log in $(BUILD)/$$source.log)"; \
-	    grep -E "error|sorry" $(BUILD)/$$source.log | head -20; \
+	    grep -E "error|sorry|No rule to make target" $(BUILD)/$$source.log | head -20; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -79,9 +95,10 @@ all:
 # One source
 # ============================================================================
 
-run: $($(SOURCE)_FILES)
+run: $($(SOURCE)_FILES) $($(SOURCE)_CONES)
 	@mkdir -p $(BUILD)/$(SOURCE)
 	python3 probes.py --probes probes.txt $(if $($(SOURCE)_NETLIST),--netlist $($(SOURCE)_NETLIST)) \
+	  $(if $($(SOURCE)_CONES),--cones $($(SOURCE)_CONES)) $(if $($(SOURCE)_SEED),--seed $($(SOURCE)_SEED)) \
 	  --output $(BUILD)/$(SOURCE)/probes.svh
 	$(IVERILOG) -g2012 $($(SOURCE)_DEFINES) -I $(BUILD)/$(SOURCE) -s reset_x_tb \
 	  -o $(BUILD)/$(SOURCE)/sim.vvp $(BENCH) $($(SOURCE)_FILES)
@@ -89,7 +106,7 @@ run: $($(SOURCE)_FILES)
 	cat $(BUILD)/$(SOURCE)/sim.log
 
 # ============================================================================
-# Generic-cell netlist and kit cell copies
+# Generic-cell netlist, probe cones and ASAP7 cell models
 # ============================================================================
 
 $(BUILD)/generic/generic.v: $(PACKAGES) $(DESIGN) $(MODELS) generic.ys
@@ -97,9 +114,16 @@ $(BUILD)/generic/generic.v: $(PACKAGES) $(DESIGN) $(MODELS) generic.ys
 	printf "%s\n" $(PACKAGES) $(DESIGN) $(MODELS) > $(BUILD)/generic/sources.f
 	cd $(BUILD)/generic && $(YOSYS) -q -l yosys.log -s $(CURDIR)/generic.ys
 
-$(BUILD)/kit/cells_%.v:
-	@mkdir -p $(BUILD)/kit
-	cat $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+# Logic from the registers to each probe, for a flat netlist without the probe nets
+$(BUILD)/cones/probe_cones.json $(BUILD)/cones/probe_cones.v &: $(PACKAGES) $(DESIGN) $(MODELS) cones.ys probes.txt
+	@mkdir -p $(BUILD)/cones
+	printf "%s\n" $(PACKAGES) $(DESIGN) $(MODELS) > $(BUILD)/cones/sources.f
+	awk '$$1 != "gate" { names = names " w:" $$2 } END { print "select -set probes" names }' probes.txt \
+	  > $(BUILD)/cones/probes.ys
+	cd $(BUILD)/cones && $(YOSYS) -q -l yosys.log -s $(CURDIR)/cones.ys
+
+$(CELLS): $(ROOT)/tests/scan_shift/cell_models.py
+	$(MAKE) -s -C $(ROOT)/tests/scan_shift cells CELL_DIR=$(CELL_DIR)
 
 clean:
 	rm -rf $(BUILD)

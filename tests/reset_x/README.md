@@ -2,9 +2,9 @@
 
 ## 1. Design
 
-The testbench `reset_x_tb` starts the channel encoder from the simulator's all-unknown state and checks that the resets define every control output and the internal control state behind it. It runs under Icarus Verilog (`-g2012`), where every register and memory starts at x.
+The testbench `reset_x_tb` starts the channel encoder from an unknown state and checks that the resets define every control output and the internal control state behind it. It runs under Icarus Verilog (`-g2012`). In the RTL run every register and memory starts at x.
 
-Every input is driven to a known value from time 0, with `scan_en` low and `out_tready` high. `clk` runs at 1.0 ns and `reg_clk` at 5.0 ns, offset so that the two never share an edge. `rst_n` is held low for exactly 16 `clk` cycles and `reg_rst_n` for exactly 8 `reg_clk` cycles, the minimum lengths of the specification. The bench then idles for 300 `clk` cycles, reads ID and STATUS, loads the masks of the case through the register port and sends the case's descriptors and payload. The default case is `tests/cases/smoke`, one small transport block of each family.
+Every input is driven to a known value from time 0, with `scan_en` and `scan_in` low and `out_tready` high. `clk` runs at 1.0 ns and `reg_clk` at 5.0 ns, offset so that the two never share an edge. `rst_n` is held low for exactly 16 `clk` cycles and `reg_rst_n` for exactly 8 `reg_clk` cycles, the minimum lengths of the specification. The bench then idles for 300 `clk` cycles, reads ID and STATUS, loads the masks of the case through the register port and sends the case's descriptors and payload. The default case is `tests/cases/smoke`, one small transport block of each family.
 
 All values are sampled at the falling edge of their clock, where a zero-delay netlist has settled. A value is unknown when `(^value) === 1'bx`, which also catches z.
 
@@ -32,7 +32,7 @@ A clock gate whose enable misses the reset either stays closed, leaving the regi
 
 ## 3. Internal probes
 
-The probes are nets of the top module `channel_encoder`, listed in `probes.txt` by group. They are read by hierarchical reference, which this bench may use because it is not the sign-off testbench. The groups are listed below.
+The probes are nets of the top module `channel_encoder`, listed in `probes.txt` by group. The bench reads them by hierarchical reference, which it may do because it is not the sign-off testbench. The groups are listed below.
 
 | Group | Nets | Rule |
 |---|---|---|
@@ -41,26 +41,85 @@ The probes are nets of the top module `channel_encoder`, listed in `probes.txt` 
 | data | `dq_level`, `fe_error`, `fill_family`, `fe_job`, `dispatch_job`, `rm_job`, `rm_data`, `rm_last`, `reg_rst` | known while the qualifying valid is high |
 | gate | the seven `ICGx2_ASAP7_75t_L` instances | open during reset, known after it |
 
-`probes.py` writes `probes.svh` for each source. Synthesis removes nets that drive nothing and may split buses into single bits, so for a netlist the script joins split bits, reads missing bits as 0 and prints a `NOTE` line for each net that is gone. A clock gate that cannot be found stops the build. In a netlist run a z bit on an internal probe is taken as a net left floating by synthesis and is not counted, since it cannot hold state.
+`probes.py` writes `probes.svh` for each source. In the RTL and the generic netlist the probes are read by name. How they are found in a placed netlist is described in section 5.2. A probe that cannot be found prints a `PROBE MISSING` line, and make counts it as a failure named `probe_<net>`. The checks still run on the other probes. A clock gate that cannot be found stops the build.
 
 ## 4. Sources
 
-The make variable `SOURCES` selects what is simulated, one run for each entry. The sources are listed below.
+The make variable `SOURCES` selects what is simulated, one run for each entry. Naming a netlist with `NETLIST` selects the netlist source. The sources are listed below.
 
 | Source | Files |
 |---|---|
 | rtl | `rtl/*.sv` with the packages first, and `rtl/models/*.sv` |
 | generic | a flat netlist of Yosys generic cells from `generic.ys`, with don't-care constants tied low and with the macros and clock gates as instances of `rtl/models/*.sv` |
-| netlist | the netlist named by `NETLIST` (default `build/flow/results/1_synth.v`), the macro models of `rtl/models/` and the ASAP7 cell models |
+| netlist | the flat ASAP7 netlist named by `NETLIST` (default `build/flow/results/6_final.v`), the ASAP7 cell models, `rtl/models/*.sv` and the probe cones of section 5.2 |
 
-The ASAP7 kit ships behavioural models for its RVT cells only, in `$FLOW_HOME/platforms/asap7/verilog/stdcell`. The LVT and SLVT cells have the same functions, so the run makes a copy of the RVT models for each threshold under `build/`, with `_ASAP7_75t_R` renamed to `_ASAP7_75t_L` or `_ASAP7_75t_SL`. The kit's `ICGx2_ASAP7_75t_L` then takes the place of the project's model of that cell. No kit file is kept in the repository.
+## 5. Gate-level netlist
 
-## 5. Running
+### 5.1 Models
+
+The standard cells take the models that `tests/scan_shift/cell_models.py` builds from the kit Liberty into `build/scan/cells/` (`CELL_DIR`), the same models that the scan shift simulation uses. The clock gate `ICGx2_ASAP7_75t_L` and the five SRAM macros take the project models in `rtl/models/`. The clock-gate model latches `ENA | SE` while `CLK` is low and gives `GCLK = CLK & latch`, and the bench holds `scan_en` low, so every gate follows its functional enable. A cell without a model stops the Icarus compile, and make reports the source as failed with no result.
+
+### 5.2 Probe mapping
+
+The placed netlist is flat and keeps almost none of the probe nets. Its registers survive as flops named after the register and bit, with the Yosys cell type appended (`u_reg_block.core_ack$_SDFF_PP0_`). Each flop has a QN output only, so a register bit reads as the inverse of that flop's QN.
+
+`cones.ys` rebuilds the logic between the registers and each probe from the RTL. It runs the flow's own Yosys steps up to the cell mapping, so the registers get the names, widths and state encodings of the netlist, then cuts the design at every flop, latch, clock gate and macro and keeps only what drives a probe. The result is the module `probe_cones` (`build/xsim/reset_x/cones/`), whose inputs are register bits and whose outputs are the probes. `probes.py` connects each input bit to `~QN` of the flop that carries any of the bit's names in the RTL, or else to a netlist net of that name (macro outputs). Top-level inputs are connected to the ports of the same name.
+
+The probe cones are built from `rtl/`, so the netlist must come from the same RTL. Register bits that synthesis removed cannot be found. They are handled as listed below.
+
+| Case | Handling |
+|---|---|
+| a data probe reads some register bits that are not in the netlist | the bits read as 0, and a `NOTE` line names the probe, the count and the registers |
+| an idle or ready probe reads a register bit that is not in the netlist | `PROBE MISSING`, fails the run |
+| no register behind a probe is in the netlist | `PROBE MISSING`, fails the run |
+
+On the placed netlist of the current RTL three probes get a note. `fe_job` reads 8 bits of `u_front_end.u_params.record` as 0, and `dispatch_job` and `rm_job` read 8 bits of `u_job_dispatch.entries[0]` and `entries[1]` as 0, because synthesis removed these flops.
+
+### 5.3 Start state
+
+By default every flop of the netlist starts at a random value drawn from `SEED`, as silicon leaves it at power-up, instead of at x. `probes.py` writes the start values into `probes.svh` as assignments to the state register `IQN` of each cell model, so the mechanism depends on the models of section 5.1. Latches, macros and undriven nets still start at x. The netlist run therefore checks reset from a random start in the gate-level logic. The four-state check of every register that the reset misses is left to the RTL run.
+
+`FLOP_START=x` starts every flop at x instead. On the placed netlist that run fails `ports_known_traffic`, `state_known_traffic`, `smoke_output_beats` and `state_idle_after_traffic`, because a four-state simulator cannot resolve a register whose next state reads its own output on two paths. The first such register is `u_ldpc.u_schedule.group_base[3]`, which is loaded at the start of a job and has no reset. Its D input is built as `(QN | A) & ~QN`, which equals `A & ~QN` and is 0 at the load for either value of QN, but which stays x while QN is x. The path of the x from there is listed below.
+
+| Step | Signal | First x |
+|---|---|---|
+| 1 | `u_ldpc.u_schedule.group_base[3]` | never leaves x |
+| 2 | extension bit of `stage_1` to `stage_5` and `op_extension` in the LDPC schedule | every step of the first job |
+| 3 | `reread_wanted` and `queue_push`, then `u_ldpc.queue_count` | cycle 1,158 |
+| 4 | probe `ldpc_req_valid` | cycle 1,159 |
+| 5 | `queue_pop`, then the valid bits of `op_d1`, `op_d2` and `op_b`, which are part of `engine_active` | cycles 1,159 to 1,161 |
+| 6 | `u_ldpc.u_clock_gate.enable` and the output of the LDPC clock gates | cycle 1,165 |
+| 7 | the rate matcher, then `out_tvalid` and `out_tlast` | cycle 1,189 |
+
+### 5.4 Failure modes
+
+The ways in which a netlist run fails are listed below.
+
+| Symptom | Cause |
+|---|---|
+| `FAIL netlist: no result` with a make error about the netlist | `NETLIST` names a file that does not exist |
+| `FAIL netlist: no result` with Icarus errors | a cell or macro without a model, or a netlist that Icarus cannot read |
+| `FAIL netlist:probe_<net>` | the probe's registers are not in the netlist (section 5.2) |
+| a gate output or control flag goes x during traffic | an x from an undriven net, a floating input or a macro read reaches control logic, or the run starts at x (section 5.3) |
+| `core_reset_end` or `state_idle_after_traffic` reports a flag at 1 | a flop that the reset should clear does not, for example because its D input is tied |
+
+## 6. Running
 
 The default runs the RTL on the smoke case. `SOURCES="rtl generic"` adds the generic netlist.
 
     make -C tests/reset_x
-    make -C tests/reset_x SOURCES=netlist NETLIST=build/flow/results/6_final.v
+    make -C tests/reset_x NETLIST=build/flow/results/6_final.v
+    make -C tests/reset_x NETLIST=build/flow/results/6_final.v SEED=7
     make -C tests/reset_x CASE=$PWD/tests/cases/polar
 
-The last line is `N passed, N failed`, and make exits non-zero when a check fails or a source cannot be compiled or run. Logs are written to `build/xsim/reset_x/`. An RTL run of the smoke case takes about a minute and a run of the synthesised ASAP7 netlist about seven. The generic netlist takes about 20 minutes, most of it in the Icarus compile of the one flat module.
+The make variables of the netlist run are listed below.
+
+| Variable | Default | Use |
+|---|---|---|
+| `NETLIST` | `build/flow/results/6_final.v` | netlist under test, relative to the repository root unless absolute |
+| `FLOP_START` | `random` | `random` or `x` (section 5.3) |
+| `SEED` | 1 | seed of the random start state |
+| `CELL_DIR` | `build/scan/cells` | folder of the cell models |
+| `BUILD` | `build/xsim/reset_x` | logs, probe cones and simulation files |
+
+The last line is `N passed, N failed`, and make exits non-zero when a check fails, a probe is missing or a source cannot be compiled or run. An RTL run of the smoke case takes under half a minute. A run of a placed netlist takes two to three minutes on one thread once the probe cones exist. The cones take about one and a half minutes and are built again only when the RTL or the probe list changes. The generic netlist takes about 16 minutes, most of it in the Icarus compile of the one flat module.
