@@ -99,10 +99,10 @@ export TNS_END_PERCENT        = 100
 # Routing
 # ============================================================================
 
-# The router needs about 40 GB for the flat netlist and more as it goes, so
-# it stops after eight passes to end in bounded time. Whatever it leaves is
-# counted by the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The router needs 47 GB and swap for the flat netlist, and each of its
+# passes takes about 40 minutes on the build machine, so it stops after the
+# first. Whatever it leaves is counted by the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ============================================================================
 # Reports and GDS

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_image.py -- PNG of a placed DEF, rendered by KLayout
+# layout_image.py -- PNG of a placed or routed DEF, rendered by KLayout
 # ============================================================================
 
 import glob
@@ -31,8 +31,9 @@ view.max_hier()
 # Layers
 # ============================================================================
 
-# Outlines, cells and blockages only, so the floorplan reads at a glance
-shown = ("M4", "M9", "OUTLINE", "BLOCKAGE", "PLACEMENT")
+# Outlines, cells and blockages by default, so the floorplan reads at a
+# glance. A routed picture names its own layers.
+shown = tuple(os.environ.get("IMAGE_LAYERS", "M4,M9,OUTLINE,BLOCKAGE,PLACEMENT").split(","))
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
