@@ -70,14 +70,17 @@ plan against the requirements.
      - About 1,200 SRAM inputs need hold padding at the fast corner.
      - minor
      - Superseded by S2: the macro clock pins are clocked about 40 ps early.
-     - hold at FF after the clock tree (first full layout pass)
+     - hold at FF after the clock tree (``runs/first_pass.rst``): 37 of the
+       10,012 hold buffers serve SRAM inputs
    * - R7
      - 150 ps of base slack on the output ports covers only the tighter ECO
        output delay, not the 80 to 250 um of added route.
      - minor
      - The base closes with 350 ps on the output-stream ports and 150 ps on
        the payload ports, and is timed with the ECO's pins as a what-if.
-     - what-if timing report at each base closure (first full layout pass)
+     - ``make eco-whatif``. Not met on the clock-tree database: the output
+       stream has 96.6 ps against 350 ps (``out_tready`` into the output
+       stage's enables), and the what-if ends at -402.8 ps
    * - R8
      - A DCI with K = 63 and E = 108 gives N = 128, and N/256 rows truncated
        to zero rows, so every position was frozen.
@@ -120,8 +123,9 @@ plan against the requirements.
      - The macro clock pins are clocked about 40 ps early. The 40 ps is taken
        from setup on the address, data and enable paths into the SRAMs, and
        the read paths gain it.
-     - hold at FF and the count of hold buffers after the clock tree (first
-       full layout pass)
+     - hold at FF and the count of hold buffers after the clock tree
+       (``runs/first_pass.rst``): SRAMs clocked 28 to 34 ps before the flops'
+       mean, 37 hold buffers at SRAM inputs
    * - S3
      - Word 0 of descriptor A is accepted, then ``rst_n`` is pulsed. The
        scheduler still holds word 1 valid, and the encoder paired A's word 1
@@ -152,3 +156,20 @@ plan against the requirements.
      - Open. A faster pass, or a store that delivers whole interleaver columns
        after the pass, needs an architecture change and its own review.
      - bench case ``family_change``; listed in ``signoff/pending``
+   * - S6
+     - The SRAM clock pins are driven by BUFx2 chains. At TT their clock pins
+       see about 108 ps of slew against the 60 ps that sign-off allows, and
+       57 clock pins of ``clk`` are over the limit.
+     - serious
+     - Open. The chains get BUFx4 stages, and the leaf nets of the turbo
+       engine's gated tree get shorter wires.
+     - ``make layout-figures`` on the clock-tree database
+   * - S7
+     - Scan chains stitched by location join flops on different clock
+       branches, and the skew between neighbours needs 8,370 hold buffers on
+       shift paths, most of the 10,012 in the design.
+     - minor
+     - Open. The chains are to be reordered after the clock tree by leaf
+       buffer, so that neighbours share a branch.
+     - hold buffer count of the clock-tree and global-route stages
+       (``runs/first_pass.rst``)

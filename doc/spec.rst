@@ -466,3 +466,26 @@ throughput and gives the activity for power.
 The installed ``signoff`` command is the sign-off, configured in
 ``signoff/channel_encoder.toml``, which includes the specification's locked
 limits. What is not met yet is listed in ``signoff/pending`` with its figure.
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen at commit aa08e4d, which is the RTL of the first full layout
+pass (``runs/first_pass.rst``). After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names that
+reason. The outline at freeze is given in the table below.
+
+=============================  ==================================
+Quantity                       Value
+=============================  ==================================
+Die                            344.736 x 265.140 um
+Core inset                     2.16 um on every side
+Notch                          120.7 x 106.1 um, northeast
+Core area of the L             75,981 um2
+Utilisation of the L           45.6% after global placement
+=============================  ==================================
+
+Three changes are already known to need a reason of this kind. The output
+stage misses the ECO readiness margin of finding R7, the turbo engine misses
+the family-change limit (finding S5), and the netlist is larger than the
+size limit allows.

@@ -100,8 +100,8 @@ export TNS_END_PERCENT        = 100
 # ============================================================================
 
 # The router needs 47 GB and swap for the flat netlist, and each of its
-# passes takes about 40 minutes on the build machine, so it stops after the
-# first. Whatever it leaves is counted by the sign-off routing check.
+# passes takes about 40 minutes on the build machine, so it stops after
+# passes 0 and 1. Whatever it leaves is counted by the sign-off routing check.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ============================================================================

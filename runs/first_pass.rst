@@ -5,7 +5,7 @@ First full pass of the base revision
 1. Run
 ======
 
-The RTL and flow of commit COMMIT_FLOW were taken from synthesis to GDS with
+The RTL and flow of commit 9f00a72 were taken from synthesis to GDS with
 ``make final`` (two LDPC row units, eight flow threads up to the clock tree,
 seven in detailed routing), and the whole sign-off ran on the result with
 ``make signoff``. From the clock tree on, timing repair loads the slow (SS)
@@ -88,16 +88,116 @@ and keeps its hold.
 4. Detailed routing
 ===================
 
-The first detailed route, at ten threads, was stopped by the kernel's
-out-of-memory killer 15 minutes in, at 39.9 GB, during the first pass. The
-router's memory grows with its thread count on this design, so the run was
-repeated at seven threads.
+Global routing left no overflow, with 20.4% of the routing resources used
+(M2 39%, M3 32%, M4 20%, M5 and M6 9%, M7 1%) and 1.62 m of wire. Detailed
+routing is limited by memory, not by congestion. The table below gives the
+three attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Threads
+     - Result
+   * - 1
+     - 10
+     - stopped by the kernel's out-of-memory killer in the first pass at
+       39.9 GB, 15 minutes in
+   * - 2
+     - 7
+     - 21.3 GB at 10% and 38.3 GB at 20% of the first pass, so the memory
+       does not follow the thread count; stopped by hand
+   * - 3
+     - 8, with 47 GB of swap
+     - first pass done in 39 minutes at a peak of 47.8 GB (18 GB in swap),
+       70,950 violations; the second pass ran at about 40 minutes, so eight
+       passes would not have ended in the time available
+
+The router's own lines for attempt 3::
+
+   Completing 100% with 47216 violations.
+   elapsed time = 00:39:07, memory = 45897.10 (MB).
+   [INFO DRT-0199]   Number of violations = 70950.
+   [INFO DRT-0267] cpu time = 04:43:15, elapsed time = 00:39:18, memory = 45878.50 (MB), peak = 47755.23 (MB)
+
+The flow now stops the router after passes 0 and 1
+(``DETAILED_ROUTE_END_ITERATION = 1`` counts from 0), so that the pass reaches
+GDS in bounded time, dirty as it is. A clean route needs the netlist
+brought towards its planned size first.
 
 5. Sign-off
 ===========
 
+The whole sign-off run has not been made on this pass, because the routed
+database was not finished when this record was written. Parts of the
+sign-off were run on the earlier databases, with their own output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Database
+     - Result
+   * - ``equiv``, ``structure``, ``crossings``
+     - global route (``5_1_grt.odb``)
+     - pass (equiv compared with ``scan_en`` at 0, in 102 s)
+   * - ``size``
+     - synthesis
+     - fail, 177,695 logic cells against 150,000
+   * - ``sdc``, ``constrained``, ``exceptions``, taps
+     - global placement (``--early``)
+     - pass
+   * - ``gatesim``, synthesised netlist
+     - synthesis
+     - pass, twelve runs from three random starts and all ones, 272 s
+
+The project's own checks on the databases before routing are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - ``scripts/check_floorplan.py``
+     - global placement
+     - 22 of 22 pass
+   * - ``tests/scan_shift``
+     - placement
+     - 16 of 16 chains flushed
+   * - ``tests/reset_x``, netlist
+     - placement and clock tree
+     - 11 of 11 pass
+   * - ``scripts/layout_figures.py``
+     - clock tree
+     - fails: 57 ``clk`` pins over 60 ps of slew at TT (worst 166.5 ps);
+       utilisation 47.5% of the L, SLVT 5.8% of cells, ``clk`` skew 112 ps at
+       SS, SRAMs 28 to 34 ps ahead of the flops' mean
+   * - ``flow/eco_whatif.tcl``
+     - clock tree
+     - fails: output stream 96.6 ps against 350 ps, what-if -402.8 ps at
+       ``out_tready``; payload 311.6 ps against 150 ps
+
 6. What follows
 ===============
 
+The netlist is four times its planned size, and that sets the router's memory
+and time. The next step is to shrink the units towards 50,000 cells, which
+also shortens every other stage. Along with it:
+
+* The SRAM clock chains get BUFx4 stages, so that the macro clock pins meet
+  60 ps of slew at TT, and the chain length is corrected with a per-pin stage
+  delay instead of a fixed 18 ps.
+* The scan chains are reordered after the tree by clock leaf. Of the 10,012
+  hold buffers, 8,370 sit on shift paths and 37 at SRAM inputs.
+* The output stage registers ``out_tready`` ahead of its enables, or fans it
+  out through a dedicated tree at the notch corner, for the 350 ps of R7.
+
 7. What was not run
 ===================
+
+The whole ``signoff run``, the DRC and LVS decks, power and IR drop, timing
+with extracted parasitics, the scan shift and the reset simulation on the
+final netlist, and the layout figures and ECO what-if on the routed database
+were not run on this pass.

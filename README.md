@@ -10,61 +10,75 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Placed design](runs/placed.png)
 
-The picture is the detailed placement of run `place_flat`
-(runs/place_flat.rst): the L outline with its northeast notch, the descriptor
-queue and the code-block buffer columns in the west, the turbo and polar
-memories in the south and the circular buffers below the notch.
+The picture is the detailed placement of run `first_pass`
+(runs/first_pass.rst), drawn by `make layout-image`: the L outline with its
+northeast notch, the descriptor queue and the code-block buffer columns in the
+west, the turbo and polar memories in the south and the circular buffers below
+the notch.
 
 ## Targets and results
 
 The table below sets the specification's targets against the measured
-figures. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` at
-commit b7291a7, the placement figures from run `place_flat` at commit 27a3cb4,
-whose RTL differs from b7291a7 only in the wording of two part-select writes.
-The base revision is not signed off.
+figures. The bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on a clean clone of commit 9f00a72, the
+layout figures from run `first_pass` (runs/first_pass.rst), whose RTL is the
+frozen RTL of commit aa08e4d and whose flow is that of commit 9f00a72.
+Timing before detailed routing is the flow's own estimate. The base revision is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `ldpc_bg1_cycles` | at most 300 | 290 | bench, `+case=ldpc_bg1` |
 | `output_bubble_cycles` | 0 | 0 | bench, every run |
 | `family_change_idle_cycles` | at most 1000 | 1884 (not met) | bench, `+case=family_change` |
-| Cells | about 50,000; sign-off allows 150,000 logic cells | 195,712 cells, 177,433 logic cells (not met) | `place_flat` |
-| Placed setup slack, SS, 1.0 GHz, 5% OCV, 30 ps | within about 5% of the period | -9.2 ps, 19 endpoints | `place_flat` |
-| Utilisation of the L | 46% at the start | 45.5% after global placement | `place_flat` |
-| SLVT cells | at most 25% | 12.8% after synthesis | `place_flat` |
-| Coverage | 90% of lines and branches | 95.9% of lines, 92.1% of branches | `signoff --only coverage` at b7291a7 |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (not met), 15 of 20 | `signoff --only mutants` at b7291a7 |
+| Cells | about 50,000; sign-off allows 150,000 logic cells | 195,801 cells, 177,695 logic cells (not met) | `first_pass`, synthesis |
+| Setup slack, SS, 5% OCV, 30 ps | 0 or more | +0.3 ps after the clock tree and after global routing (flow estimate) | `first_pass` |
+| Hold slack, FF | 0 or more | +9.1 ps after the clock tree (flow estimate) | `first_pass` |
+| Routing | no violation | 70,950 after the router's first pass (not met) | `first_pass` |
+| Utilisation of the L | 46% at the start | 45.6% after global placement, 47.5% after the clock tree | `first_pass` |
+| SLVT cells | at most 25% | 5.8% | `first_pass`, layout figures |
+| Clock-pin slew at TT | at most 60 ps | 57 `clk` pins over, worst 166.5 ps (not met) | `first_pass`, layout figures after the tree |
+| SRAM clock lead on the flops' mean | about 40 ps | 28 to 34 ps (SS to FF) | `first_pass`, layout figures after the tree |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 96.6 ps (not met), 311.6 ps | `make eco-whatif` after the tree |
+| Scan chains | 16, flushed | 16 of 16 flushed on the placed netlist | `make -C tests/scan_shift` |
+| Coverage | 90% of lines and branches | 95.9% of lines, 92.1% of branches | bench |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (not met), 15 of 20 | bench |
 
-The outline of `place_flat` is a 344.7 by 265.1 um bounding box with a
-120.7 by 106.1 um notch, and an L core of 75,777 um2 (25,343 um2 of scan-netlist
-cells and 9,515 um2 of SRAMs at 46%). The design is one flat level, so there
-is no flat-timing check across levels.
+The design is one flat level, so there is no flat-timing check across levels.
 
 ## Closed and open
 
 Closed:
 - The reference model of every family, compared with py3gpp where that package
   has the function (141 tests), and nine bench cases generated from it.
-- RTL of every unit at full size, with unit testbenches against the model
-  (ldpc 24, turbo 359, rate matcher 27, front end 22, others 12 passed).
+- RTL of every unit at full size, with unit testbenches against the model.
+  The RTL is frozen (section 9.1 of `doc/spec.rst`).
 - The self-checking top-level testbench: twelve runs, all passing, with
-  coverage above the bars (95.9% of lines, 92.1% of branches).
-- The four-state reset simulation under Icarus (11 checks passing).
-- Constraints for `func` and `shift`, the L floorplan, macro and pin placement,
-  power grid, scan flop swap and placement, held by `scripts/check_floorplan.py`
-  (17 checks).
+  coverage above the bars.
+- The four-state reset simulation under Icarus, on the RTL and on the flat
+  netlist (11 checks each).
+- Scan: every flop but the synchronizer stages is a scan flop, stitched by
+  location into 16 chains held by `scripts/check_floorplan.py` (22 checks) and
+  flushed by `tests/scan_shift`.
+- Clock trees with the SRAMs clocked ahead of the flops, timing repair at the
+  slow and fast corners, global routing with no overflow.
+- The project's own layout checks: layout figures, ECO what-if, scan shift,
+  netlist reset simulation, each seen to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
-- Size: 177,433 logic cells against 150,000 allowed and about 50,000 planned.
-- `family_change_idle_cycles`: the turbo engine gathers its parity after the
-  encoding pass, so a change to turbo idles 1,884 cycles. The plan's layout
-  cannot meet the limit (finding S5 of `doc/design_review.rst`), and an
-  architecture change is needed.
-- Mutants: 25 of 30 caught against 26; the five survivors change nothing that
-  a port can show.
-- Placed setup slack of -9.2 ps on the LDPC column FIFO.
-- Scan stitching, clock trees, routing, GDS and the whole sign-off run have
-  not been done.
+- Size: 177,695 logic cells against 150,000 allowed and about 50,000 planned.
+  The router needs 47 GB and swap for this netlist and about 40 minutes a
+  pass, so the base was routed with one pass and is not clean.
+- `family_change_idle_cycles`: 1,884 against 1,000 (finding S5).
+- ECO readiness (R7): `out_tready` feeds the output stage's enables, which
+  leaves 96.6 ps on the output stream against 350 ps.
+- Clock-pin slew at TT on the SRAM clock chains and some leaf nets
+  (finding S6).
+- Mutants: 25 of 30 caught against 26.
+- The whole `signoff run` of the base has not been made: the routed database
+  was not finished when this README was written (runs/first_pass.rst).
+  Sign-off checks run so far pass `equiv`, `structure` and `crossings` on the
+  global-route netlist and `sdc`, `constrained` and `exceptions` on the placed
+  database.
 
 ## Running
 
@@ -78,16 +92,23 @@ testbenches, the four-state reset simulation, `signoff run
 signoff/channel_encoder.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its own checks, `signoff run --early` on
 the placed database, and the floorplan check. It ends with a line
-`N passed, N failed` over these steps and takes about an hour on the build
+`N passed, N failed` over these steps and takes about 40 minutes on the build
 machine, most of it in synthesis and global placement.
 
-`make place place-timing` continues the flow to detailed placement and writes
-the slow-corner timing report.
+`make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
+writes the bump feed points, and then runs the whole sign-off (`signoff run
+signoff/channel_encoder.toml --record`) and the project's own layout checks:
+the scan shift simulation through every chain of the final netlist
+(`make scan-shift`), the four-state reset simulation on that netlist
+(`make reset-x-netlist`), the layout figures (`make layout-figures`) and the
+ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
+needs about 40 GB of memory and more as it runs, so the build machine ran it
+with swap space; the whole target takes several hours.
 
 Tools the project needs, all installed on the build machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, Python 3 with NumPy, and `signoff`, the sign-off command. Only
-a `signoff` verdict of SIGNOFF PASS counts as signed off.
+Icarus Verilog, KLayout, Python 3 with NumPy, and `signoff`, the sign-off
+command. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
@@ -96,10 +117,10 @@ a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` behavioural SRAM and clock-gate models |
 | `tb/` | top-level testbench |
 | `model/` | Python reference model and the case generator |
-| `tests/` | model tests, unit testbenches, bench cases (`tests/cases/`) |
-| `constraints/` | SDC by mode |
+| `tests/` | model tests, unit testbenches, bench cases (`tests/cases/`), reset and scan simulations, fail-once tests of the layout scripts |
+| `constraints/` | SDC by mode, and the ECO revision's functional SDC |
 | `flow/` | flow configuration and Tcl stages |
 | `scripts/` | generators and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits, bump feed points, pending items |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, design review |
