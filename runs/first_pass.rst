@@ -54,10 +54,10 @@ the 10,644 taps and the filler.
      - no overflow, 20.4% of the routing resources, 441 hold buffers
    * - detailed route
      - 
+     - 36,150 (with taps)
      - 
      - 
-     - 
-     - 
+     - 9,132 violations after passes 0 and 1
 
 3. Clock trees
 ==============
@@ -91,7 +91,7 @@ and keeps its hold.
 Global routing left no overflow, with 20.4% of the routing resources used
 (M2 39%, M3 32%, M4 20%, M5 and M6 9%, M7 1%) and 1.62 m of wire. Detailed
 routing is limited by memory, not by congestion. The table below gives the
-three attempts.
+four attempts.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,13 @@ three attempts.
      - 8, with 47 GB of swap
      - first pass done in 39 minutes at a peak of 47.8 GB (18 GB in swap),
        70,950 violations; the second pass ran at about 40 minutes, so eight
-       passes would not have ended in the time available
+       passes would not have ended in the time available; stopped by hand
+   * - 4
+     - 8, with swap, passes 0 and 1
+     - the same first pass, then 9,132 violations after the second; the
+       routed database was written
 
-The router's own lines for attempt 3::
+The router's own lines for the first pass (equal in attempts 3 and 4)::
 
    Completing 100% with 47216 violations.
    elapsed time = 00:39:07, memory = 45897.10 (MB).
@@ -122,14 +126,20 @@ The router's own lines for attempt 3::
 
 The flow now stops the router after passes 0 and 1
 (``DETAILED_ROUTE_END_ITERATION = 1`` counts from 0), so that the pass reaches
-GDS in bounded time, dirty as it is. A clean route needs the netlist
-brought towards its planned size first.
+GDS in bounded time, dirty as it is. A clean route needs the netlist brought
+towards its planned size first. The second pass took 40 minutes and left
+9,132 violations::
+
+   Completing 100% with 8152 violations.
+   [INFO DRT-0199]   Number of violations = 9132.
+   [INFO DRT-0267] cpu time = 10:08:19, elapsed time = 01:29:31, memory = 42137.04 (MB), peak = 47796.44 (MB)
 
 5. Sign-off
 ===========
 
-The whole sign-off run has not been made on this pass, because the routed
-database was not finished when this record was written. Parts of the
+The whole sign-off run has not been made on this pass. The routed database
+(9,132 router violations) was written shortly before this record, and
+fill, extraction and GDS were still running. Parts of the
 sign-off were run on the earlier databases, with their own output folders:
 
 .. list-table::

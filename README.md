@@ -33,7 +33,7 @@ Timing before detailed routing is the flow's own estimate. The base revision is 
 | Cells | about 50,000; sign-off allows 150,000 logic cells | 195,801 cells, 177,695 logic cells (not met) | `first_pass`, synthesis |
 | Setup slack, SS, 5% OCV, 30 ps | 0 or more | +0.3 ps after the clock tree and after global routing (flow estimate) | `first_pass` |
 | Hold slack, FF | 0 or more | +9.1 ps after the clock tree (flow estimate) | `first_pass` |
-| Routing | no violation | 70,950 after the router's first pass (not met) | `first_pass` |
+| Routing | no violation | 9,132 after the router's passes 0 and 1 (not met) | `first_pass` |
 | Utilisation of the L | 46% at the start | 45.6% after global placement, 47.5% after the clock tree | `first_pass` |
 | SLVT cells | at most 25% | 5.8% | `first_pass`, layout figures |
 | Clock-pin slew at TT | at most 60 ps | 57 `clk` pins over, worst 166.5 ps (not met) | `first_pass`, layout figures after the tree |
@@ -67,15 +67,17 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 - Size: 177,695 logic cells against 150,000 allowed and about 50,000 planned.
   The router needs 47 GB and swap for this netlist and about 40 minutes a
-  pass, so the base was routed with one pass and is not clean.
+  pass, so the base was routed with two passes and is not clean (9,132
+  violations).
 - `family_change_idle_cycles`: 1,884 against 1,000 (finding S5).
 - ECO readiness (R7): `out_tready` feeds the output stage's enables, which
   leaves 96.6 ps on the output stream against 350 ps.
 - Clock-pin slew at TT on the SRAM clock chains and some leaf nets
   (finding S6).
 - Mutants: 25 of 30 caught against 26.
-- The whole `signoff run` of the base has not been made: the routed database
-  was not finished when this README was written (runs/first_pass.rst).
+- The whole `signoff run` of the base has not been made: fill, extraction and
+  GDS of the routed database were still running when this README was written
+  (runs/first_pass.rst).
   Sign-off checks run so far pass `equiv`, `structure` and `crossings` on the
   global-route netlist and `sdc`, `constrained` and `exceptions` on the placed
   database.
