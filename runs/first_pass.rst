@@ -137,10 +137,10 @@ towards its planned size first. The second pass took 40 minutes and left
 5. Sign-off
 ===========
 
-The whole sign-off run has not been made on this pass. The routed database
-(9,132 router violations) was written shortly before this record, and
-fill, extraction and GDS were still running. Parts of the
-sign-off were run on the earlier databases, with their own output folders:
+The whole sign-off run has not been made on this pass. The final database
+(9,132 router violations) was written shortly before this record, and its
+GDS was still being merged. Parts of the sign-off were run with their own
+output folders, as the table below gives.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,9 @@ sign-off were run on the earlier databases, with their own output folders:
    * - ``gatesim``, synthesised netlist
      - synthesis
      - pass, twelve runs from three random starts and all ones, 272 s
+   * - ``placement``, ``macros``, ``grid``, ``antenna``
+     - final (``6_final.odb``)
+     - pass (the kit has no antenna rules)
 
 The project's own checks on the databases before routing are given in the
 table below.
@@ -174,11 +177,11 @@ table below.
      - global placement
      - 22 of 22 pass
    * - ``tests/scan_shift``
-     - placement
-     - 16 of 16 chains flushed
+     - placement, and final (``make scan-shift``)
+     - 16 of 16 chains flushed on each
    * - ``tests/reset_x``, netlist
-     - placement and clock tree
-     - 11 of 11 pass
+     - placement, clock tree, and final (``make reset-x-netlist``)
+     - 11 of 11 pass on each
    * - ``scripts/layout_figures.py``
      - clock tree
      - fails: 57 ``clk`` pins over 60 ps of slew at TT (worst 166.5 ps);
@@ -188,6 +191,15 @@ table below.
      - clock tree
      - fails: output stream 96.6 ps against 350 ps, what-if -402.8 ps at
        ``out_tready``; payload 311.6 ps against 150 ps
+
+The flow's own drop analysis in the final report, fed by its default
+sources rather than the bumps, read 13.67% on VDD at SS for 343 mW::
+
+   Worstcase IR drop: 8.61e-02 V
+   Percentage drop  : 13.67 %
+
+That is far over the 3% limit. Sign-off's ``ir`` check, fed at the bumps of
+``signoff/power_sources.toml``, has not run yet, so the grid is open.
 
 6. What follows
 ===============
@@ -207,7 +219,6 @@ also shortens every other stage. Along with it:
 7. What was not run
 ===================
 
-The whole ``signoff run``, the DRC and LVS decks, power and IR drop, timing
-with extracted parasitics, the scan shift and the reset simulation on the
-final netlist, and the layout figures and ECO what-if on the routed database
-were not run on this pass.
+The whole ``signoff run``, the DRC and LVS decks, sign-off's power and IR
+drop, timing with extracted parasitics, and the layout figures and ECO what-if
+on the routed database were not run on this pass.

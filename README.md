@@ -39,7 +39,8 @@ Timing before detailed routing is the flow's own estimate. The base revision is 
 | Clock-pin slew at TT | at most 60 ps | 57 `clk` pins over, worst 166.5 ps (not met) | `first_pass`, layout figures after the tree |
 | SRAM clock lead on the flops' mean | about 40 ps | 28 to 34 ps (SS to FF) | `first_pass`, layout figures after the tree |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 96.6 ps (not met), 311.6 ps | `make eco-whatif` after the tree |
-| Scan chains | 16, flushed | 16 of 16 flushed on the placed netlist | `make -C tests/scan_shift` |
+| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist | `make scan-shift` |
+| Reset simulation | no unknown control output | 11 of 11 on the RTL and on the final netlist | `make reset-x`, `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 95.9% of lines, 92.1% of branches | bench |
 | Mutants | 26 of 30 and 14 of 20 | 25 of 30 (not met), 15 of 20 | bench |
 
@@ -75,12 +76,14 @@ Open, each listed in `signoff/pending` with its figure:
 - Clock-pin slew at TT on the SRAM clock chains and some leaf nets
   (finding S6).
 - Mutants: 25 of 30 caught against 26.
-- The whole `signoff run` of the base has not been made: fill, extraction and
-  GDS of the routed database were still running when this README was written
-  (runs/first_pass.rst).
-  Sign-off checks run so far pass `equiv`, `structure` and `crossings` on the
-  global-route netlist and `sdc`, `constrained` and `exceptions` on the placed
-  database.
+- The whole `signoff run` of the base has not been made: the final database
+  was written shortly before this README, and its GDS was still being merged
+  (runs/first_pass.rst). Sign-off checks run so far pass `placement`,
+  `macros`, `grid` and `antenna` on the final database, `equiv`, `structure`
+  and `crossings` on the global-route netlist and `sdc`, `constrained` and
+  `exceptions` on the placed database.
+- Power grid: the flow's own drop analysis read 13.67% on VDD at SS against
+  3%; sign-off's `ir` check at the bumps has not run.
 
 ## Running
 
