@@ -52,7 +52,9 @@ Closed:
 - The reference model of every family, compared with py3gpp where that package
   has the function (141 tests), and nine bench cases generated from it.
 - RTL of every unit at full size, with unit testbenches against the model.
-  The RTL is frozen (section 9.1 of `doc/spec.rst`).
+  The RTL is frozen at commit aa08e4d (section 9.1 of `doc/spec.rst`): after
+  the freeze an RTL change needs a reason from a report, a review finding or a
+  failing test.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
