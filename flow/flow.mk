@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts route final ci-flow check-floorplan signoff-early layout-image layout-image-final
+.PHONY: synth synth-sweep floorplan place place-timing cts route final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -106,8 +106,3 @@ signoff-early:
 layout-image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
 	IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=runs/placed.png klayout -zz -r scripts/layout_image.py
-
-# The routed picture shows the macros, M5 to M7 and the M9 mesh
-layout-image-final:
-	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=runs/layout.png IMAGE_LAYERS=M5,M6,M7,M9,OUTLINE,BLOCKAGE \
-	  klayout -zz -r scripts/layout_image.py
