@@ -138,8 +138,8 @@ towards its planned size first. The second pass took 40 minutes and left
 ===========
 
 The whole sign-off run has not been made on this pass. The final database
-(9,132 router violations) was written shortly before this record, and its
-GDS was still being merged. Parts of the sign-off were run with their own
+(9,132 router violations) and its GDS were written shortly before this
+record. Parts of the sign-off were run with their own
 output folders, as the table below gives.
 
 .. list-table::
@@ -163,6 +163,9 @@ output folders, as the table below gives.
    * - ``placement``, ``macros``, ``grid``, ``antenna``
      - final (``6_final.odb``)
      - pass (the kit has no antenna rules)
+   * - ``gatesim``
+     - synthesised and final netlists
+     - pass, every run from three random starts and all ones, 548 s
 
 The project's own checks on the databases before routing are given in the
 table below.
@@ -220,5 +223,5 @@ also shortens every other stage. Along with it:
 ===================
 
 The whole ``signoff run``, the DRC and LVS decks, sign-off's power and IR
-drop, timing with extracted parasitics, and the layout figures and ECO what-if
+drop, sign-off timing with extracted parasitics, the ``rtl`` comparison, and the layout figures and ECO what-if
 on the routed database were not run on this pass.

@@ -79,9 +79,9 @@ Open, each listed in `signoff/pending` with its figure:
   (finding S6).
 - Mutants: 25 of 30 caught against 26.
 - The whole `signoff run` of the base has not been made: the final database
-  was written shortly before this README, and its GDS was still being merged
-  (runs/first_pass.rst). Sign-off checks run so far pass `placement`,
-  `macros`, `grid` and `antenna` on the final database, `equiv`, `structure`
+  and GDS were written shortly before this README (runs/first_pass.rst).
+  Sign-off checks run so far pass `placement`, `macros`, `grid` and `antenna`
+  on the final database, `gatesim` on the synthesised and final netlists, `equiv`, `structure`
   and `crossings` on the global-route netlist and `sdc`, `constrained` and
   `exceptions` on the placed database.
 - Power grid: the flow's own drop analysis read 13.67% on VDD at SS against
