@@ -84,6 +84,16 @@ input_ns  = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
 # ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Bounding box of the L at 46% starting utilisation: 321.516 x 247.320 um,
+# from the synthesised netlist of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 79518
+
+# ----------------------------------------------------------------------------
 # Throughput, from the testbench's FIGURE lines
 # ----------------------------------------------------------------------------
 
