@@ -77,7 +77,16 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
 
-export PLACE_DENSITY          = 0.62
+# The L is at 40% after synthesis. At a density of 0.62 the second pass
+# packed the cells into one mass and left the west edge, the south and the
+# region below the notch empty, and the first pass's router met end-of-line
+# and spacing markers on M2 and M3 at the cells' pins. One site of padding
+# on each side of every cell, in global and in detailed placement, leaves
+# the router a track between neighbours' pins, and a lower density spreads
+# the cells over the L.
+export PLACE_DENSITY          = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
@@ -108,11 +117,6 @@ export CAP_MARGIN  = 20
 # ============================================================================
 # Routing
 # ============================================================================
-
-# The router needs 47 GB and swap for the flat netlist, and each of its
-# passes takes about 40 minutes on the build machine, so it stops after
-# passes 0 and 1. Whatever it leaves is counted by the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 

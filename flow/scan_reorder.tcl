@@ -5,8 +5,12 @@
 # A shift path between flops on different leaves of the tree sees their skew
 # as hold time, and before this step most of the flow's hold buffers sat on
 # scan inputs. Each chain keeps its flops and its stripe, but its flops are
-# regrouped so that every leaf net's flops follow each other, and the leaf
-# groups keep the chain's old route along the stripe.
+# regrouped so that every leaf net's flops follow each other. Ordered along
+# the stripe alone, 1,301 of the second pass's leaf changes still needed hold
+# buffers (2,141 of them), every one where the next leaf was clocked later.
+# The leaf groups are therefore taken in bands of clock latency, latest
+# first, so that a change of band always steps to an earlier clock, and in
+# the chain's old order within a band.
 
 set block [ord::get_db_block]
 
@@ -69,6 +73,9 @@ proc reorder_reaches_end {net chain} {
 # ============================================================================
 
 set chain_count 16
+
+# Width of a latency band at the slow corner, in ps
+set reorder_band 10.0
 set ::reorder_passed {}
 set transitions_before 0
 set transitions_after  0
@@ -107,10 +114,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach member $members {
       incr sum [lindex $member 1]
     }
-    lappend ranked [list $leaf [expr {double($sum) / [llength $members]}]]
+    set first [lindex $members 0 0]
+    set latency [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
+    set band [expr {-int(floor($latency / $reorder_band))}]
+    lappend ranked [list $leaf [expr {double($sum) / [llength $members]}] $band]
   }
   set order {}
-  foreach group [lsort -real -index 1 $ranked] {
+  foreach group [lsort -integer -index 2 [lsort -real -index 1 $ranked]] {
     foreach member [dict get $groups [lindex $group 0]] {
       lappend order [lindex $member 0]
     }
