@@ -14,7 +14,8 @@ from pathlib import Path
 
 from model import polar, segmentation
 from model.descriptor import LDPC, POLAR, TURBO, pack
-from model.encoder import BEAT_BITS, bits_to_int, check, run_stream
+from model.encoder import (BEAT_BITS, DCI_MAX_A, DCI_MAX_E, DCI_MIN_A, LDPC_MIN_A, MAX_E,
+                           TURBO_MIN_A, bits_to_int, check, run_stream)
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -25,6 +26,9 @@ MASK_WORDS  = 16
 MASK_BITS   = 512
 PAIR_BIT    = 8
 SOFT_LARGE  = 1 << 20
+
+# Largest G of one code block at Qm = 2 and one layer
+LARGEST_G   = MAX_E - MAX_E % 2
 
 # ----------------------------------------------------------------------------
 # Case construction
@@ -208,27 +212,42 @@ def case_polar():
 def case_family_change():
     case = new_case("family_change")
 
-    def short(family):
+    # Smallest A and G of each family, so the output ends as early as possible
+    def shortest(family):
         if family == LDPC:
-            add_ldpc(case, 24, 2, 128)
+            add_ldpc(case, LDPC_MIN_A, 2, 2)
         elif family == TURBO:
-            add_turbo(case, 16, 132)
+            add_turbo(case, TURBO_MIN_A, 2)
         else:
-            add_dci(case, 12, 50, 0x0101)
+            add_dci(case, DCI_MIN_A, DCI_MIN_A + polar.CRC_LENGTH + 1, 0x0101)
 
-    def large(family):
+    # One code block of the largest K with the largest E: BG1 K = 8448 with
+    # Zc = 384, turbo K = 6144, and a DCI with N = 512
+    def largest(family, rv, g=LARGEST_G):
         if family == LDPC:
-            add_ldpc(case, 8424, 1, 12800)
+            add_ldpc(case, 8424, 1, g, rv=rv)
         elif family == TURBO:
-            add_turbo(case, 6120, 12800)
+            add_turbo(case, 6120, g, rv=rv)
         else:
-            add_dci(case, 140, 1024, 0x0202)
+            add_dci(case, DCI_MAX_A, DCI_MAX_E, 0x0202)
 
-    for before in (LDPC, TURBO, POLAR):
-        for after in (LDPC, TURBO, POLAR):
-            if before != after:
-                short(before)
-                large(after)
+    # Every ordered pair, at each redundancy version of the second block.
+    # A DCI has no redundancy version.
+    changes = [(before, after) for after in (TURBO, LDPC, POLAR)
+               for before in (LDPC, TURBO, POLAR) if before != after]
+    for rv in range(4):
+        for before, after in changes:
+            if after != POLAR or rv == 0:
+                shortest(before)
+                largest(after, rv)
+
+    # Turbo K = 6144 with the smallest E, after and before another family
+    for before, rv in ((LDPC, 0), (POLAR, 2)):
+        shortest(before)
+        largest(TURBO, rv, g=2)
+    for after in (LDPC, POLAR):
+        largest(TURBO, 3, g=2)
+        largest(after, 0)
     return case
 
 

@@ -8,9 +8,9 @@ from pathlib import Path
 
 import pytest
 
-from model import polar
-from model.descriptor import POLAR, unpack
-from model.encoder import align_descriptors, check
+from model import polar, segmentation
+from model.descriptor import LDPC, POLAR, TURBO, unpack
+from model.encoder import DCI_MAX_E, MAX_E, align_descriptors, check
 
 REPO = Path(__file__).resolve().parents[2]
 CASES = REPO / "tests" / "cases"
@@ -100,3 +100,50 @@ def test_masks_follow_frozen_sets(name):
         assert [(mask >> i) & 1 for i in range(1 << n)] == frozen
         checked += 1
     assert checked > 0
+
+
+def family_change_role(fields):
+    family, a, g = fields["family"], fields["tbs"], fields["g"]
+    per_symbol = fields["qm"] * fields["layers"]
+    if family == POLAR:
+        if a + polar.CRC_LENGTH + 1 == g and a == 12:
+            return "shortest"
+        if g == DCI_MAX_E and polar.code_exponent(a + polar.CRC_LENGTH, g) == polar.N_MAX:
+            return "largest"
+        return None
+    if g == per_symbol and a == (24 if family == LDPC else 16):
+        return "shortest"
+    if family == LDPC:
+        shape = segmentation.nr_parameters(a, fields["bg"] + 1)
+        size = (shape["c"], shape["k"], shape["zc"]) == (1, 8448, 384)
+    else:
+        shape = segmentation.lte_parameters(a)
+        size = (shape["c"], shape["sizes"]) == (1, [6144])
+    if size and g + per_symbol > MAX_E:
+        return "largest"
+    return None
+
+
+def test_family_change_pairs():
+    pairs, _ = align_descriptors(read("family_change", "desc.hex"))
+    fields = [unpack(word0, word1) for word0, word1 in pairs]
+    assert len(fields) % 2 == 0 and not any(check(tb) for tb in fields)
+
+    # Shortest TB of one family, then the largest code block of another
+    seen = set()
+    for first, second in zip(fields[0::2], fields[1::2]):
+        assert first["family"] != second["family"]
+        if family_change_role(first) == "shortest" and family_change_role(second) == "largest":
+            rv = second["rv"] if second["family"] != POLAR else 0
+            seen.add((first["family"], second["family"], rv))
+
+    families = (LDPC, TURBO, POLAR)
+    expected = {(before, after, rv) for before in families for after in families if before != after
+                for rv in (range(4) if after != POLAR else (0,))}
+    assert expected <= seen, sorted(expected - seen)
+
+    # Turbo K = 6144 with the smallest E after and before another family
+    short_turbo = [index for index, tb in enumerate(fields) if tb["family"] == TURBO
+                   and tb["tbs"] == 6120 and tb["g"] == tb["qm"] * tb["layers"]]
+    assert any(index % 2 == 1 for index in short_turbo)
+    assert any(index % 2 == 0 for index in short_turbo)

@@ -12,7 +12,7 @@ Each folder holds one case for the top-level testbench, written by the Python re
 | nr_qm | LDPC blocks at Qm of 2 to 10 and one to four layers, with E not a multiple of 64 |
 | turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR |
 | polar | DCI at N = 64 to 512 with repetition, puncturing and shortening, several RNTIs, and a mask pair in rows 62 and 63 |
-| family_change | Every ordered pair of families, each as the shortest block of the first family followed by the largest code block of the second |
+| family_change | Every ordered pair of families, each as the shortest block of the first family (smallest A and G) followed by one code block of the largest K with the largest E of the second: turbo K = 6144 and LDPC BG1 K = 8448 with G = 65,534 at every redundancy version, and a DCI with A = 140 and E = 8192 (N = 512). Also turbo K = 6144 with G = 2 after and before another family |
 | errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block |
 | workload | About 20,000 output beats of all three families back to back |
 
