@@ -46,10 +46,10 @@
       "+case=nr_qm +gaps=1",
       "+case=turbo",
       "+case=polar +regs=1 +ready=random",
-      "+case=family_change",
+      "+case=family_change +pairs=1",
       "+case=errors +ready=random +gaps=1",
       "+case=workload",
-      "+case=family_change +reset=core +ready=random",
+      "+case=family_change +pairs=1 +reset=core +ready=random",
       "+case=family_change +reset=both +gaps=1",
       "+case=workload +reset=min"
     ]

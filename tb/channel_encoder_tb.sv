@@ -33,6 +33,9 @@ module channel_encoder_tb;
   // Output beats that can wait in the output stage after the core has let go of them
   localparam int OUTPUT_HELD     = 4;
 
+  // Payload beats of a turbo TB with K = 6144
+  localparam int TURBO_LONG_BEATS = 96;
+
   localparam int FAMILY_LDPC  = 0;
   localparam int FAMILY_TURBO = 1;
   localparam int FAMILY_POLAR = 2;
@@ -114,6 +117,7 @@ module channel_encoder_tb;
   string ready_mode;
   int    gaps_on;
   int    regs_on;
+  int    pairs_on;
   int    seed;
   real   clk_period;
 
@@ -326,6 +330,7 @@ module channel_encoder_tb;
     if (!$value$plusargs("ready=%s", ready_mode)) ready_mode = "high";
     if (!$value$plusargs("gaps=%d", gaps_on)) gaps_on = 0;
     if (!$value$plusargs("regs=%d", regs_on)) regs_on = 0;
+    if (!$value$plusargs("pairs=%d", pairs_on)) pairs_on = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     void'($urandom(seed));
@@ -384,6 +389,9 @@ module channel_encoder_tb;
   int     reg_resets_done    = 0;
   int     register_accesses  = 0;
   bit     checks_on          = 1'b0;
+  int     pair_words         = MAX_WORDS;
+  int     pair_beats         = MAX_BEATS;
+  bit     drain_request      = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -432,7 +440,8 @@ module channel_encoder_tb;
       if (desc_stale) begin
         desc_valid <= 1'b1;
         desc_data  <= desc_stale_word;
-      end else if (desc_next < desc_limit && desc_next < descriptor_count && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
+      end else if (desc_next < desc_limit && desc_next < pair_words && desc_next < descriptor_count
+                   && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         desc_valid <= 1'b1;
         desc_data  <= desc_words[desc_next];
         if (normal_case && desc_next % 2 == 0 && desc_offer_cycle[desc_next / 2] < 0)
@@ -466,7 +475,8 @@ module channel_encoder_tb;
     if (source_hold) begin
       pld_tvalid <= 1'b0;
     end else if (!(pld_tvalid && !pld_tready)) begin
-      if (pld_next < payload_count && pld_next < pld_limit && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
+      if (pld_next < payload_count && pld_next < pld_limit && pld_next < pair_beats
+          && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         pld_tvalid <= 1'b1;
         pld_tdata  <= pld_beats[pld_next][63:0];
         pld_tlast  <= pld_beats[pld_next][64];
@@ -474,6 +484,32 @@ module channel_encoder_tb;
           pld_offer_cycle[pld_tb[pld_next]] = cycle;
       end else begin
         pld_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pairs from an idle encoder
+  // ==========================================================================
+
+  // With +pairs=1 the TBs are offered two at a time, each pair only once every
+  // earlier output beat has been taken and STATUS shows the encoder idle. The
+  // second TB of a pair then finds no work of an earlier pair done ahead of it.
+  task automatic release_pair(input int first);
+    pair_words = 2 * (first + 2);
+    pair_beats = first + 2 < tb_count ? tb_pld_first[first + 2] : MAX_BEATS;
+  endtask
+
+  initial begin : pair_control
+    wait (setup_done);
+    if (pairs_on != 0) begin
+      if (!normal_case) fail("+pairs needs a case without dropped TBs");
+      release_pair(0);
+      for (int t = 2; t < tb_count; t += 2) begin
+        while (expected_beat < tb_out_first[t]) @(negedge clk);
+        drain_request = 1'b1;
+        while (drain_request) @(negedge clk);
+        release_pair(t);
       end
     end
   end
@@ -653,11 +689,13 @@ module channel_encoder_tb;
   localparam int MID_OUTPUT    = 1;
   localparam int DESC_SPLIT    = 2;
   localparam int ANY_TIME      = 3;
+  localparam int MID_PASS      = 4;
 
   // Waits for the trigger of one event. found stays 0 when no TB ahead can trigger it.
-  task automatic wait_trigger(input int kind, input int family, output bit found);
+  task automatic wait_trigger(input int kind, input int family, input int offset, output bit found);
     int  target;
     int  split_word;
+    int  delay;
     bit  possible;
 
     found  = 1'b0;
@@ -692,11 +730,13 @@ module channel_encoder_tb;
       possible = 1'b0;
       for (int t = current_tb; t < tb_count; t++) begin
         if (tb_family[t] != family) continue;
-        if (kind == AFTER_PAYLOAD && expected_beat <= tb_out_first[t]) begin
+        if (kind == MID_OUTPUT && tb_out_beats[t] < 2) continue;
+        if (kind == MID_PASS && tb_pld_end[t] - tb_pld_first[t] < TURBO_LONG_BEATS) continue;
+        if ((kind == AFTER_PAYLOAD || kind == MID_PASS) && expected_beat <= tb_out_first[t]) begin
           possible = 1'b1;
           if (tb_pld_end[t] <= pld_next) target = t;
         end
-        if (kind == MID_OUTPUT && tb_out_beats[t] >= 2) begin
+        if (kind == MID_OUTPUT) begin
           if (expected_beat - tb_out_first[t] < tb_out_beats[t] / 2) possible = 1'b1;
           if (t == current_tb && expected_beat - tb_out_first[t] == tb_out_beats[t] / 2) target = t;
         end
@@ -705,6 +745,22 @@ module channel_encoder_tb;
     end
     if (target < 0) return;
     if (kind == AFTER_PAYLOAD) repeat ($urandom_range(40, 5)) @(negedge clk);
+
+    // A K = 6144 block is loaded after its last payload beat and then encoded
+    // in one pass of at least 768 cycles. Its resets come 150 to 1050 cycles
+    // after that beat, in three windows of 300 cycles, so that at least one
+    // falls inside the pass however long the load takes. Each must also come
+    // before the block's first output beat.
+    if (kind == MID_PASS) begin
+      delay = $urandom_range(offset + 300, offset);
+      repeat (delay) @(negedge clk);
+      if (expected_beat > tb_out_first[target] || traffic_done) begin
+        $display("reset in the pass of turbo TB %0d not placed: its output began within %0d cycles of its payload", target, delay);
+        return;
+      end
+      $display("core reset %0d placed %0d cycles after the payload of turbo TB %0d, before its first output beat",
+               restart_count + 1, delay, target);
+    end
     found = 1'b1;
   endtask
 
@@ -722,6 +778,8 @@ module channel_encoder_tb;
     repeat (offset) @(negedge clk);
   endtask
 
+  // The offset counts clk cycles from the start of a register access, or for
+  // MID_PASS from the last payload beat of the TB.
   int event_kind   [32];
   int event_family [32];
   int event_offset [32];
@@ -767,9 +825,12 @@ module channel_encoder_tb;
       add_event(AFTER_PAYLOAD, FAMILY_TURBO, 10);
       add_event(AFTER_PAYLOAD, FAMILY_POLAR, 15);
       if (!min_resets) begin
+        add_event(MID_PASS,   FAMILY_TURBO, 150);
+        add_event(MID_PASS,   FAMILY_TURBO, 450);
+        add_event(MID_PASS,   FAMILY_TURBO, 750);
         add_event(MID_OUTPUT, FAMILY_LDPC,  20);
-        add_event(MID_OUTPUT, FAMILY_TURBO, 25);
         add_event(MID_OUTPUT, FAMILY_POLAR, 30);
+        add_event(MID_OUTPUT, FAMILY_TURBO, 25);
       end
     end
 
@@ -778,12 +839,12 @@ module channel_encoder_tb;
       for (int offset = 1; offset < 36; offset += 3) add_event(ANY_TIME, 0, offset);
 
     for (int i = 0; i < event_count; i++) begin
-      wait_trigger(event_kind[i], event_family[i], found);
+      wait_trigger(event_kind[i], event_family[i], event_offset[i], found);
       if (!found) begin
         $display("core reset event %0d skipped: no TB ahead can trigger it", i);
         continue;
       end
-      align_to_register(event_offset[i]);
+      if (event_kind[i] != MID_PASS) align_to_register(event_offset[i]);
       length     = min_resets ? 16 : $urandom_range(40, 16);
       reg_length = 0;
       if (reset_mode == "both" || (min_resets && i % 2 == 1)) reg_length = min_resets ? 8 : $urandom_range(12, 8);
@@ -1268,6 +1329,9 @@ module channel_encoder_tb;
       if (!mask_test_done) begin
         mask_commit_test();
         if (normal_case) write_register(ADDR_ERROR, 32'h7);
+      end else if (drain_request) begin
+        wait_status(32'h0000_0001, "the encoder idle before the next pair");
+        drain_request = 1'b0;
       end else if (probes_on && !probe_armed) begin
         arm_probe();
       end else if (probe_armed && pld_next >= pld_limit) begin
@@ -1307,12 +1371,28 @@ module channel_encoder_tb;
   // Throughput figures
   // ==========================================================================
 
+  function automatic string family_name(input int family);
+    case (family)
+      FAMILY_LDPC:  return "LDPC";
+      FAMILY_TURBO: return "turbo";
+      default:      return "DCI";
+    endcase
+  endfunction
+
+  function automatic int descriptor_field(input int tb, input int low, input int width);
+    return int'((desc_words[2 * tb] >> low) & ((64'd1 << width) - 1));
+  endfunction
+
   task automatic report_figures();
-    bit steady;
-    int worst;
-    int pairs;
-    int first_beat;
-    int next_beat;
+    bit    steady;
+    int    worst;
+    int    pairs;
+    int    first_beat;
+    int    next_beat;
+    int    pair_worst [3][3];
+    int    pair_count [3][3];
+    string change;
+    string noun;
 
     steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0;
 
@@ -1333,18 +1413,41 @@ module channel_encoder_tb;
     if (case_name == "family_change" && steady) begin
       worst = 0;
       pairs = 0;
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++) begin
+          pair_worst[i][j] = -1;
+          pair_count[i][j] = 0;
+        end
+
       for (int t = 0; t + 1 < tb_count; t++) begin
         if (tb_family[t] == tb_family[t + 1]) continue;
         first_beat = tb_out_first[t];
         next_beat  = tb_out_first[t + 1];
+        change     = $sformatf("family change %s to %s, TB %0d (A %0d, G %0d) to TB %0d (A %0d, G %0d%s)",
+                               family_name(tb_family[t]), family_name(tb_family[t + 1]),
+                               t, descriptor_field(t, 3, 21), descriptor_field(t, 34, 24),
+                               t + 1, descriptor_field(t + 1, 3, 21), descriptor_field(t + 1, 34, 24),
+                               tb_family[t + 1] == FAMILY_POLAR ? "" : $sformatf(", rv %0d", descriptor_field(t + 1, 25, 2)));
         if (desc_offer_cycle[t + 1] >= beat_cycle[first_beat] || pld_offer_cycle[t + 1] >= beat_cycle[first_beat]) begin
-          $display("TB %0d was not offered before TB %0d started its output", t + 1, t);
+          $display("%s: not measured, TB %0d was offered after TB %0d started its output", change, t + 1, t);
           continue;
         end
-        $display("family change %0d to %0d after TB %0d: %0d idle cycles", tb_family[t], tb_family[t + 1], t, idle_before[next_beat]);
+        $display("%s: %0d idle cycles", change, idle_before[next_beat]);
         if (idle_before[next_beat] > worst) worst = idle_before[next_beat];
+        if (idle_before[next_beat] > pair_worst[tb_family[t]][tb_family[t + 1]])
+          pair_worst[tb_family[t]][tb_family[t + 1]] = idle_before[next_beat];
+        pair_count[tb_family[t]][tb_family[t + 1]]++;
         pairs++;
       end
+
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++)
+          if (pair_count[i][j] > 0) begin
+            noun = "changes";
+            if (pair_count[i][j] == 1) noun = "change";
+            $display("family change %s to %s: at most %0d idle cycles, %0d %s measured",
+                     family_name(i), family_name(j), pair_worst[i][j], pair_count[i][j], noun);
+          end
       if (pairs > 0) $display("FIGURE family_change_idle_cycles %0d", worst);
     end
 

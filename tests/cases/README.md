@@ -16,6 +16,8 @@ Each folder holds one case for the top-level testbench, written by the Python re
 | errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block |
 | workload | About 20,000 output beats of all three families back to back |
 
+The family_change TBs come in pairs. With `+pairs=1` the bench offers each pair only once every earlier output beat has been taken and STATUS shows the encoder idle, so that the second TB of a pair gains nothing from work done during an earlier pair.
+
 A DCI of this encoder never uses N = 32. With K = A + 24 of at least 36 and E above K, TS 38.212 section 5.3.1 always gives N of 64 or more.
 
 ## 2. Files
