@@ -318,7 +318,8 @@ Figure                           Bound  Measuring condition
                                         between the last beat of a transport block and
                                         the first beat of the next one of another family,
                                         with the second one's descriptor and payload
-                                        offered early and ``out_tready`` high.
+                                        offered before the first one's first output
+                                        beat and ``out_tready`` high.
 ``output_bubble_cycles``         0      Cycles with ``out_tready`` high and ``out_tvalid``
                                         low between beats b and b + 1 of one transport
                                         block, where every code block with bits in beat
@@ -329,6 +330,13 @@ A beat shared by the end of one code block and the start of the next is ready
 only once both blocks' bits are available. The wait before it therefore belongs
 to the start of the second block and is not a bubble, although the first
 block's last bit travels in that beat.
+
+The family-change figure is taken over every ordered pair of families, each
+pair offered to an idle encoder (STATUS bit 0 low). The first transport block
+is the shortest of its family, with the smallest A and G. The second is one
+code block of the largest size with the largest E that the interface
+specification allows: turbo with K = 6144 and LDPC BG1 with K = 8448 and
+Zc = 384, each at every redundancy version, and a DCI with N = 512.
 
 5.2 LDPC budget
 ---------------
