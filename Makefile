@@ -70,4 +70,119 @@ eco-whatif:
 	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(CURDIR)/build/eco_whatif \
 	  openroad -no_init -exit -threads 2 flow/eco_whatif.tcl
 
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO runs on a copy of the routed base. ECO_BASE names another base
+# folder holding 6_final.odb and 6_final.spef.
+ECO_BASE    ?= $(FLOW_RESULTS)
+ECO_DIR     ?= $(CURDIR)/build/eco
+ECO_RESULTS  = $(ECO_DIR)/results
+ECO_THREADS ?= $(THREADS)
+ECO_LIST    ?= runs/eco_disturbance.csv
+ECO_RUN     ?= eco on $(ECO_BASE)
+
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(ECO_DIR) \
+	RESULTS_DIR=$(ECO_RESULTS) \
+	LOG_DIR=$(ECO_DIR)/logs \
+	REPORTS_DIR=$(ECO_DIR)/reports \
+	OBJECTS_DIR=$(ECO_DIR)/objects \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	OUTLINE_FILE=$(ECO_BASE)/outline.mk \
+	SDC_FILE=$(CURDIR)/constraints/eco_func.sdc \
+	$(FLOW_CORNERS)
+
+.PHONY: eco eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance layout-picture
+
+eco:
+	@test -f $(ECO_BASE)/6_final.odb || { echo "no routed base $(ECO_BASE)/6_final.odb"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_4_eco_base.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_BASE_SPEF=$(if $(wildcard $(ECO_BASE)/6_final.spef),$(ECO_BASE)/6_final.spef)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-disturbance
+
+eco-disturbance:
+	$(PYTHON) scripts/eco_disturbance.py $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	  --list $(ECO_LIST) --run "$(ECO_RUN), commit $$(git rev-parse --short HEAD)"
+
+eco-signoff-run:
+	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record
+
+eco-scan-shift:
+	$(MAKE) -C tests/scan_shift NETLIST=$(ECO_RESULTS)/6_final.v BUILD=$(CURDIR)/build/scan/shift_eco THREADS=3
+
+eco-reset-x-netlist:
+	$(MAKE) -C tests/reset_x NETLIST=$(ECO_RESULTS)/6_final.v BUILD=$(CURDIR)/build/xsim/reset_x_eco
+
+eco-layout-figures:
+	$(PYTHON) scripts/layout_figures.py --odb $(ECO_RESULTS)/6_final.odb \
+	  --spef build/signoff/channel_encoder_eco/parasitics/TT.spef --out build/figures_eco --threads 2
+
+# Floorplan picture of the routed base for the README
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_RUN ?= routed base
+
+layout-picture:
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_ODB) runs/layout.svg --png runs/layout.png \
+	  --note "$(PICTURE_RUN), commit $$(git rev-parse --short HEAD)"
+
+# make signoff rebuilds the ECO after the base and signs off both
+signoff: eco
+SIGNOFF_STEPS += eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One folder for each revision. HANDOFF_BASE names another base folder.
+HANDOFF_DIR       ?= $(CURDIR)/build/handoff
+HANDOFF_BASE      ?= $(FLOW_RESULTS)
+HANDOFF_REVISIONS ?= base eco
+
+# Each view is written in a session of its own, so that no timing model
+# sees another corner's libraries
+HANDOFF_VIEWS := lef func shift slow typ fast
+
+.PHONY: handoff handoff-base handoff-eco
+
+handoff:
+	@failed=0; for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff-$$revision || failed=$$((failed + 1)); \
+	done; echo "make handoff: $$failed revisions failed"; [ $$failed -eq 0 ]
+
+handoff-base:
+	$(call handoff_views,base,$(HANDOFF_BASE),constraints/func.sdc)
+
+handoff-eco:
+	$(call handoff_views,eco,$(ECO_RESULTS),constraints/eco_func.sdc)
+
+# $(1) revision, $(2) results folder, $(3) functional SDC
+define handoff_views
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+	  test -f $(2)/$$file || { echo "handoff $(1): no $(2)/$$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	cp $(2)/6_final.gds  $(HANDOFF_DIR)/$(1)/channel_encoder.gds
+	cp $(2)/6_final.v    $(HANDOFF_DIR)/$(1)/channel_encoder.v
+	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/channel_encoder.spef
+	@for view in $(HANDOFF_VIEWS); do \
+	  sdc=$(3); [ $$view = shift ] && sdc=constraints/shift.sdc; \
+	  echo "handoff $(1): $$view"; \
+	  HANDOFF_VIEW=$$view HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
+	  HANDOFF_SDC=$(CURDIR)/$$sdc HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/handoff.tcl \
+	    > $(HANDOFF_DIR)/$(1)/logs/$$view.log 2>&1 \
+	    || { echo "handoff $(1): $$view failed, see $(HANDOFF_DIR)/$(1)/logs/$$view.log"; exit 1; }; \
+	done
+	@ls $(HANDOFF_DIR)/$(1)
+endef
+
 include flow/flow.mk
