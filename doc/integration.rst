@@ -1,0 +1,257 @@
+.. ============================================================================
+.. integration.rst -- what chip integration needs of the block
+.. ============================================================================
+
+=========================================
+Channel encoder: integration notes
+=========================================
+
+1. Design
+=========
+
+The channel encoder is one flat hard block, ``channel_encoder``, in ASAP7,
+with a core clock of 1.0 GHz, a 200 MHz register clock and 11 SRAM macros.
+Its outline is an L: the bounding box is 1.3:1, and its northeast corner (35%
+of the width, 40% of the height) is a notch that belongs to the modulation
+mapper. The die at RTL freeze is 321.516 x 247.320 um with a notch of 112.5 x
+99.1 um, and the core is inset by 2.16 um on every side, along the notch too.
+The notch holds no rows, cells, signal routing or power.
+
+The block is delivered in two revisions. The base revision has the output
+stream on the notch's inner vertical edge. The ECO revision moves the output
+stream to the east edge below the notch and tightens two port budgets. Both
+come from the same RTL, and the ECO revision is made by a script on the
+routed base database (section 8).
+
+Figures marked open in this document have not yet been measured on the final
+routed database of either revision.
+
+2. Pins
+=======
+
+Every pin is a stub 0.5 um deep on the M4 or M5 track grid, drawn at the
+layer's wire width, with its outer edge on the die boundary or, for the base
+output stream, on the notch's inner vertical edge. Bit 0 of a bus
+is placed first in the direction of placement. The exact coordinates are in
+the hand-off LEF of each revision. The pins of the base revision are placed as
+given in the table below.
+
+==================  =====  =========================================  ============================================
+Edge                Layer  Ports, in order of placement               Placement
+==================  =====  =========================================  ============================================
+West                M4     ``pld_tdata[0:63]``, ``pld_tlast``,        south to north from 10 um above the core,
+                           ``pld_tvalid``, ``pld_tready``,            at (core height - 20 um) / 133, rounded
+                           ``desc_data[0:63]``, ``desc_valid``,       down to whole 0.048 um tracks
+                           ``desc_ready``
+South, west half    M5     ``scan_in[0:15]``, ``reg_clk``,            west to east from 10 um east of the core
+                           ``reg_rst_n``, ``reg_req``, ``reg_we``,    edge, at 0.768 um
+                           ``reg_addr[0:15]``, ``reg_wdata[0:31]``,
+                           ``reg_ack``, ``reg_rdata[0:31]``
+South, centre       M5     ``scan_en``, ``rst_n``, ``clk``            west to east at 0.768 um, ``clk`` on the
+                                                                      die's centre line
+South, east half    M5     ``scan_out[0:15]``                         west to east from 10 um east of the centre
+                                                                      line, at 0.768 um
+Notch inner edge    M4     ``out_tdata[0:63]``, ``out_tlast``,        south to north from 2 um above the notch's
+                           ``out_tready``, ``out_tvalid``             south edge, at (notch height - 2.16 um -
+                                                                      4 um) / 67, rounded down to whole tracks
+==================  =====  =========================================  ============================================
+
+The ECO revision keeps every pin but the output stream, which it places as
+given in the table below. The pitch is the base revision's.
+
+==================  =====  =========================================  ============================================
+Edge                Layer  Ports, in order of placement               Placement
+==================  =====  =========================================  ============================================
+East below notch    M4     ``out_tdata[0:63]``, ``out_tlast``,        north to south from 4.16 um below the
+                           ``out_tready``, ``out_tvalid``             notch's south edge, on the M4 track grid,
+                                                                      at the base pitch
+==================  =====  =========================================  ============================================
+
+A corridor 10.8 um wide along the east core edge below the notch was kept free
+of logic in the base revision for the ECO's routes and buffers.
+
+3. Clocks
+=========
+
+There are two clocks, given in the table below. They are asynchronous to each
+other and have no fixed phase. Every signal between them crosses through a
+two-flop synchroniser or a request and acknowledge handshake with held data,
+so the top needs no timing between the two clocks at the block's ports.
+
+=============  ======  =============  ==============  ==========================================
+Clock          Pin     ``func``       ``shift``       Ports timed against it
+=============  ======  =============  ==============  ==========================================
+``clk``        south   1.000 ns       10.0 ns         ``desc_*``, ``pld_*``, ``out_*``,
+                                                      ``scan_en``, ``scan_in[0:14]``,
+                                                      ``scan_out[0:14]``
+``reg_clk``    south   5.000 ns       10.0 ns         ``reg_*``, ``scan_in[15]``, ``scan_out[15]``
+=============  ======  =============  ==============  ==========================================
+
+Each clock drives its own tree inside the block, built from BUFx12 buffers.
+The SRAMs are clocked about 40 ps before the flops. The insertion delay of
+``clk`` from its pin to the mean of the port registers is contained in the
+Liberty models of section 9. Its figure on the final database is open.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes.
+
+4. Port budgets
+===============
+
+Every budget counts from the mean clock arrival at the block's port
+registers, so the top's clock must reach the block's clock pin at the point
+that balances the top's registers against that mean. The budgets of both
+revisions are given in the table below. Each is the delay outside the block,
+in both directions, and the early delay is 0 everywhere.
+
+=========================  ===========  ===========  ==========
+Ports                      Base         ECO          Clock
+=========================  ===========  ===========  ==========
+``desc_*``                 450 ps       450 ps       ``clk``
+``pld_*``                  400 ps       500 ps       ``clk``
+``out_*``                  400 ps       550 ps       ``clk``
+``reg_*``                  2.5 ns       2.5 ns       ``reg_clk``
+``scan_en``, ``scan_*``    400 ps       400 ps       own clock
+every port in ``shift``    4.0 ns       4.0 ns       own clock
+=========================  ===========  ===========  ==========
+
+Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. No logic
+stands between a pin and its first or last register, except the output
+stream's two-way multiplexer on ``out_tdata`` and ``out_tlast`` and the four
+flops that ``out_tready`` reaches. The slack at each port group on the final
+databases is open.
+
+5. Resets
+=========
+
+Both resets are active low. Each is synchronised by two flops in its own
+domain and then acts synchronously, so assertion and release may come at any
+time. A reset of one domain alone leaves the other working. The minimum
+lengths in the table below are set by what each reset must clear.
+
+==============  ==========================  ==========================
+Reset           Clock                       Minimum low time
+==============  ==========================  ==========================
+``rst_n``       ``clk``                     16 ``clk`` cycles
+``reg_rst_n``   ``reg_clk``                 8 ``reg_clk`` cycles
+==============  ==========================  ==========================
+
+While ``rst_n`` is low, ``desc_ready``, ``pld_tready`` and ``out_tvalid`` are
+low. While ``reg_rst_n`` is low, ``reg_ack`` is low. The behaviour of each
+reset is specified in the interface specification, section 8.
+
+6. Power
+========
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domain of its own. The grid is an M8 and M9 mesh with straps 1.6 um wide at a
+6.4 um pitch, tied down to the M1 and M2 rails and to the SRAM pins. Power
+enters at bumps on M9 as given in the table below.
+
+==========  ========  ========================  ==========================================
+Rail        Pitch     First bump from the die   Feeds
+==========  ========  ========================  ==========================================
+``VDD``     50 um     (25 um, 25 um)            every VDD strap of M9 wholly under its
+                                                16 um pad
+``VSS``     50 um     (50 um, 50 um)            every VSS strap of M9 wholly under its
+                                                16 um pad
+==========  ========  ========================  ==========================================
+
+Bumps over the notch belong to the mapper and feed nothing in the block.
+The specification allows 3% static drop on each rail, counting 1.5 mW for
+each accessed SRAM. That limit is the block's own share, and the top's grid
+drop comes on top of it. The figures of the final databases are given in the
+table below.
+
+===================================  ==========  ==========
+Figure                               Base        ECO
+===================================  ==========  ==========
+Static drop on ``VDD``, TT           open        open
+Static drop on ``VSS``, TT           open        open
+Power at TT over the workload run    open        open
+===================================  ==========  ==========
+
+The workload is the testbench's sustained run (``+case=workload``), and
+sign-off takes the activity from it. The SRAM power comes from their typical
+Liberty views.
+
+7. Scan
+=======
+
+Scan is full, with 16 chains of SDFH flops shifted by ``scan_en`` high. Chains
+0 to 14 run on ``clk`` and chain 15 on ``reg_clk``, and no chain mixes clocks.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The SDFH flop has only an
+inverted output, so every hop inverts, and the lengths and inversion of each
+chain are given in the specification, section 6.1. ``scan_en`` also opens
+every clock gate. The five synchroniser stages are plain flops outside the
+chains. In the ``shift`` mode both clocks run at 10 ns, and every port has
+40% of the period outside the block.
+
+8. ECO revision
+===============
+
+The ECO revision is built by ``make eco`` from the routed base database. Its
+differences from the base are given in the table below.
+
+==================================  ===================================================
+Item                                ECO revision
+==================================  ===================================================
+Output stream pins                  east edge below the notch, north to south
+                                    (section 2)
+Payload budget                      500 ps in and out
+Output stream budget                550 ps in and out
+RTL, netlist function, scan chains  unchanged
+Clock trees                         unchanged: no clock cell added, moved or resized
+SRAMs and flops                     unchanged in place, and no flop added
+Cells added or moved                at most 2% of the base's standard cells, listed
+                                    in ``runs/``; figure open
+Nets rerouted                       the output stream's nets and the nets of the
+                                    buffers that the ECO adds
+==================================  ===================================================
+
+Scan shift keeps the base constraints. The ECO revision has its own sign-off
+configuration, which holds it to the locked limits, its port budgets and the
+base database's clock tree, logic, ports and outline.
+
+9. Hand-off views
+=================
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco``. They are given in the table
+below.
+
+==============================  ==================================================  =========
+File                            Contents                                            Estimate
+==============================  ==================================================  =========
+``channel_encoder.gds``         layout, SRAM cells empty                            no
+``channel_encoder.lef``         abstract with pins and obstructions                 no
+``channel_encoder_slow.lib``    timing model at SS, 0.63 V, 100 C                   yes
+``channel_encoder_typ.lib``     timing model at TT                                  no
+``channel_encoder_fast.lib``    timing model at FF                                  yes
+``channel_encoder.v``           final netlist                                       no
+``channel_encoder.spef``        extracted parasitics                                no
+``channel_encoder_func.sdc``    functional constraints as signed off                no
+``channel_encoder_shift.sdc``   scan shift constraints as signed off                no
+==============================  ==================================================  =========
+
+The SRAMs have only a typical Liberty view, which the block's timing uses at
+every corner with a 10% derate. The slow and fast models therefore rest on it
+and are estimates. The timing models are written without the ports' driving
+cell, one corner in each session. The platform's SRAM macros have no layout,
+so their cells in the GDS are empty and must be merged from the macro
+supplier's layout.
+
+10. Known limits
+================
+
+The limits known at this time are listed below.
+
+* Neither revision is signed off yet. What is open stands in
+  ``signoff/pending`` with its figure.
+* ``family_change_idle_cycles`` is 1,863 against the specification's 1,000, so
+  a change to turbo can idle the output stream for about 1,860 cycles
+  (specification, section 5.3).
+* The output stream's margin for the ECO (150 ps on the payload and 350 ps
+  on the output stream in the base) is not yet met in the base.
+* The kit's technology LEF has no overlap layer, so the abstract is a
+  rectangle. The notch carries no obstruction in it, and the top must allow
+  the mapper inside the block's bounding box.
+* Timing at SS and FF rests on the SRAMs' typical views (section 9).
