@@ -136,6 +136,9 @@ layout-picture:
 
 # make signoff rebuilds the ECO after the base and signs off both
 signoff: eco
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+eco: final power-sources
+endif
 SIGNOFF_STEPS += eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
 
 # ----------------------------------------------------------------------------
