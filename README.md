@@ -126,6 +126,17 @@ ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
 needs about 40 GB of memory and more as it runs, so the build machine ran it
 with swap space; the whole target takes several hours.
 
+`make eco` builds the ECO revision on a copy of the routed base
+(`build/flow/results`, or the folder named by `ECO_BASE`) with
+`eco/eco.tcl`, writes its database, netlist, SPEF and GDS to
+`build/eco/results`, and lists the instances that it added, moved or resized
+with `scripts/eco_disturbance.py`. `make signoff` builds it after the base,
+runs `signoff run signoff/channel_encoder_eco.toml --record`, and repeats the
+scan shift, netlist reset and layout figure checks on it. `make handoff`
+writes the GDS, LEF, Liberty at the slow, typical and fast corners, netlist,
+SPEF and SDC of each mode of both revisions into `build/handoff`. Chip
+integration is described in `doc/integration.rst`.
+
 Tools the project needs, all installed on the build machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, Python 3 with NumPy, and `signoff`, the sign-off
@@ -143,5 +154,6 @@ command. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `flow/` | flow configuration and Tcl stages |
 | `scripts/` | generators and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, bump feed points, pending items |
+| `eco/` | ECO revision script |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
