@@ -235,7 +235,10 @@ File                            Contents                                        
 The SRAMs have only a typical Liberty view, which the block's timing uses at
 every corner with a 10% derate. The slow and fast models therefore rest on it
 and are estimates. The timing models are written without the ports' driving
-cell, one corner in each session. The platform's SRAM macros have no layout,
+cell, one corner in each session. The SDC files are written by the timer from
+the project's constraints of each mode (the ECO revision's own functional
+constraints for its views), so every port budget carries the register clock
+pin that it counts from, and the source comments are left out. The platform's SRAM macros have no layout,
 so their cells in the GDS are empty and must be merged from the macro
 supplier's layout.
 
