@@ -24,14 +24,25 @@ model-test:
 cases-check:
 	$(PYTHON) -m model.gen_cases --check
 
+# Every unit runs, so that one failure hides no other
 unit-test:
-	@for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit THREADS=2 || exit 1; done
+	@failed=0; \
+	for unit in $(UNITS); do \
+	  $(MAKE) -C tests/unit/$$unit THREADS=$(THREADS) JOBS=$(THREADS) || failed=$$((failed + 1)); \
+	done; \
+	echo "unit-test: $$failed of $(words $(UNITS)) units failed"; \
+	[ $$failed -eq 0 ]
 
 reset-x:
 	$(MAKE) -C tests/reset_x
 
+# A run empties its folder, so this one keeps its own and leaves the whole
+# sign-off run's reports in place. SIGNOFF_JOBS caps the tool's cores.
+SIGNOFF_JOBS ?=
+
 signoff-function:
-	signoff run signoff/channel_encoder.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/channel_encoder.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/channel_encoder.function $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 # ----------------------------------------------------------------------------
 # Sign-off of the base revision

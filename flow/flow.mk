@@ -88,12 +88,25 @@ final: route
 # CI
 # ============================================================================
 
-ci-flow: floorplan
+CI_MODES = func shift
+
+.PHONY: ci-place ci-checks $(addprefix ci-check-,$(CI_MODES))
+
+ci-flow: ci-place
+	$(MAKE) --no-print-directory ci-checks
+
+ci-place: floorplan
 	$(ORFS) 3_3_place_gp
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_func \
-		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_MODE=func
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_shift \
-		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_MODE=shift
+
+# The checks take no prerequisite, so that CI runs them beside the early
+# sign-off run and never places a second time after a failed placement.
+# Each mode has its own session, and the two run side by side.
+ci-checks:
+	$(MAKE) --no-print-directory -k -j $(words $(CI_MODES)) --output-sync=target $(addprefix ci-check-,$(CI_MODES))
+
+$(addprefix ci-check-,$(CI_MODES)): ci-check-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_$* \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/$*.sdc CHECK_MODE=$*
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_PLACED) > $(FLOW_LOGS)/3_3_check_floorplan.log 2>&1; \
