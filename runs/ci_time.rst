@@ -1,0 +1,223 @@
+=======
+CI time
+=======
+
+1. Runs
+=======
+
+CI was reported to take 31 to 40 minutes against an aim of 20. Each run below
+started from a fresh clone of the commit named, with an empty ``HOME``, and
+was held to three cores of the build machine by ``taskset``. The machine ran
+other layout jobs at the same time, so every time below is longer than CI
+would see alone, and only times taken under the same limit are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Load average
+   * - ``before``
+     - 7ce2543
+     - the steps of the old ``.ci/run`` one after another, each under
+       ``/usr/bin/time``, placement with ``FLOW_THREADS=3``
+     - 2.2 at the start, not sampled later
+   * - ``lanes``
+     - 2a73605
+     - ``CI_THREADS=3 .ci/run`` under ``/usr/bin/time``
+     - 8.1 to 22.4, median 16.1
+   * - ``final``
+     - 4c8dafe
+     - ``CI_THREADS=3 .ci/run`` under ``/usr/bin/time``
+     - 9.4 to 17.9, median 15.3
+
+The early sign-off run used three cores in all three runs and took 5:23 in
+``before`` against 7:13 and 6:50 later, so the later runs met a busier
+machine and their gains are understated.
+
+2. Where the time went
+======================
+
+The old ``.ci/run`` ran its steps one after another. The table below gives
+run ``before`` step by step, with the flow split by its logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall (m:s)
+     - CPU (s)
+   * - ``model-test``, ``cases-check``, pip
+     - 0:14
+     - 15
+   * - ``unit-test``
+     - 2:48
+     - 282
+   * - ``reset-x``
+     - 0:23
+     - 23
+   * - ``signoff-function``
+     - 15:40
+     - 2,504
+   * - ``ci-flow``: synthesis
+     - 8:02
+     - 506
+   * - ``ci-flow``: outline and floorplan to power grid
+     - 0:53
+     - 67
+   * - ``ci-flow``: global placement
+     - 11:13
+     - 971
+   * - ``ci-flow``: checks, functional then shift
+     - 1:27
+     - 122
+   * - ``signoff-early``
+     - 5:23
+     - 480
+   * - ``check-floorplan``
+     - 0:15
+     - 15
+   * - total
+     - 46:34
+     - 4,987
+
+Inside ``signoff-function`` the tool runs its checks side by side, so their
+times overlap. The mutants decide its length.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 129 s
+   PASS  coverage     3 of 3 items passed, 138 s
+   PASS  mutants      2 of 2 items passed, 938 s
+
+Synthesis is one Yosys run on the flat design, and half of it is one ABC
+mapping on one core.
+
+.. code-block:: text
+
+   Time spent: 49% 1x abc (236 sec), 19% 215x opt_expr (95 sec), ...
+
+Global placement is timing- and routability-driven, and extra threads barely
+help it. It took 626 s on three threads in ``before`` and 670 s and 613 s on
+one thread in the later runs, with the same database each time (the flow's
+own summary gives the same checksum, ``5ffe8d7442e3cc69d5bd``, and the logs
+differ only in times and thread count). The early sign-off run first times
+six sessions (two modes at three corners), as many at once as it has cores,
+and then audits the two modes one after the other, which took 3.5 to 4.1
+minutes of its length in every run. Nothing was done twice. Synthesis ran once, the placement
+targets found their inputs up to date, and each testbench was compiled once
+for each parameter set that it runs.
+
+3. Changes
+==========
+
+The flow (synthesis to global placement) and the function checks share no
+input, so ``.ci/run`` now runs them as two lanes side by side. The flow lane
+runs ``make ci-place`` and then ``signoff-early``. The function lane runs
+``model-test``, ``cases-check``, ``unit-test``, ``reset-x`` and
+``signoff-function``, then waits for the placement and runs ``ci-checks``
+and ``check-floorplan``. ``CI_THREADS`` (14 by default) is split between
+them. The flow lane gets ``CI_THREADS / 7`` threads, one or two, since
+placement does not use more, and the function lane gets the rest, passed to
+the unit testbenches' compiles and to ``signoff -j``. The early run keeps
+the tool's default core count, which its six timing sessions bound.
+
+Each step writes its own log, which is printed whole with the step's status
+and time when the step ends, under a lock so that the lanes do not
+interleave. The run ends with a summary of every step, and a step that
+failed, or never wrote its status, fails CI. The steps after the placement
+run even when the placement failed, as before, and then fail on the missing
+database.
+
+``ci-flow`` is now ``ci-place`` followed by ``ci-checks``, which runs the
+functional and shift checks in two sessions at once (87 s to 46 s on a
+placed database) with ``make -k`` so that one failure does not stop the
+other. A deliberately broken shift SDC (one unmatched port) failed the shift
+check and the target while the functional check still ran and passed.
+``ci-checks`` has no prerequisite, so that CI never starts a second
+placement after a failed one. ``unit-test`` now runs every unit and fails at
+the end if any failed, where it used to stop at the first. With a unit that
+does not exist it reported one of two units failed and exited with status 2.
+``signoff-function`` writes to ``build/signoff/channel_encoder.function``,
+so that it no longer empties the whole sign-off run's folder.
+
+No check, bench run, mutant, case or coverage item was dropped, and no bound
+changed. The function checks gave the same figures and the same eight
+surviving mutants (three of 30 over all modules, five of 20 in control
+logic) at two cores as at three.
+
+4. Results
+==========
+
+The table below compares the runs step by step. In the lanes the step times
+overlap, and the total is the wall time of the whole ``.ci/run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``before`` (m:s)
+     - ``lanes`` (m:s)
+     - ``final`` (m:s)
+   * - ``model-test``, ``cases-check``
+     - 0:13
+     - 0:14
+     - 0:19
+   * - ``unit-test``
+     - 2:48
+     - 2:53
+     - 3:48
+   * - ``reset-x``
+     - 0:23
+     - 0:19
+     - 0:27
+   * - ``signoff-function``
+     - 15:40 (3 cores)
+     - 24:23 (2 cores)
+     - 23:39 (2 cores)
+   * - ``ci-place`` (``ci-flow`` before)
+     - 20:24
+     - 21:36
+     - 21:24
+   * - ``ci-checks``
+     - 1:27
+     - 0:52
+     - 0:54
+   * - ``signoff-early``
+     - 5:23
+     - 7:13
+     - 6:50
+   * - ``check-floorplan``
+     - 0:15
+     - 0:17
+     - 0:17
+   * - whole run
+     - 46:34
+     - 29:00
+     - 29:27
+   * - CPU of the whole run (s)
+     - 4,987
+     - 4,765
+     - 4,804
+
+On three cores the run fell from 46.6 to 29.5 minutes, and the two lanes
+ended within 15 s of each other (flow 28:14, function 28:13 before its last
+two checks).
+
+5. Open
+=======
+
+CI was not run with its default 14 threads, because the measurements were
+held to three cores. From the steps above, the flow lane would still take
+about 25 to 27 minutes at this load (placement about 21, early run about 4.5
+with six sessions at once), while the function lane would need about 8 on
+12 threads. The same steps one after another on 15 cores come to about 35
+minutes, which matches the 31 to 40 reported. These two figures are
+estimates, not runs.
+
+The aim of 20 minutes is therefore not reached. What is left is one chain of
+mostly single-threaded work (synthesis with its single ABC mapping, global
+placement, and the early run's two audits), which the CI scripts cannot
+shorten without changing the flow's settings or the checks themselves.

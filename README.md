@@ -108,13 +108,23 @@ The test command, which CI runs through `.ci/run`, is
     bash .ci/run
 
 It installs the Python packages the model imports (py3gpp and pytest), then
-runs the model's tests, the check of the committed bench cases, the unit
-testbenches, the four-state reset simulation, `signoff run
-signoff/channel_encoder.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with its own checks, `signoff run --early` on
-the placed database, and the floorplan check. It ends with a line
-`N passed, N failed` over these steps and takes about 40 minutes on the build
-machine, most of it in synthesis and global placement.
+runs two lanes side by side. The flow lane synthesizes and places the design
+up to global placement (`make ci-place`) and then runs `signoff run --early`
+on the placed database. The function lane runs the model's tests, the check
+of the committed bench cases, the unit testbenches, the four-state reset
+simulation and `signoff run signoff/channel_encoder.toml --only
+lock,design,bench,coverage,mutants`, and once the placement exists, the
+flow's own checks in both modes (`make ci-checks`) and the floorplan check.
+`CI_THREADS` (14 by default) sets the threads that the lanes share. Each
+step's log is printed whole when the step ends, with its status and time, and
+the run ends with a summary and a line `N passed, N failed`. `make test` runs
+the same steps one after another.
+
+Synthesis, global placement and the early sign-off run follow one another
+and are mostly single-threaded, so they set the time of CI. On three cores
+of the loaded build machine CI took 46.6 minutes as single steps (run
+`before`) and 29.5 minutes in lanes (run `final`), both in the run record
+"CI time". The aim of 20 minutes is not reached.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
