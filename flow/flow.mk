@@ -100,7 +100,7 @@ ci-place: floorplan
 
 # The checks take no prerequisite, so that CI runs them beside the early
 # sign-off run and never places a second time after a failed placement.
-# Each mode has its own session, and the two run side by side.
+# Each mode has its own OpenROAD run, and the two run side by side.
 ci-checks:
 	$(MAKE) --no-print-directory -k -j $(words $(CI_MODES)) --output-sync=target $(addprefix ci-check-,$(CI_MODES))
 

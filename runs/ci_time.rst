@@ -104,7 +104,7 @@ help it. It took 626 s on three threads in ``before`` and 670 s and 613 s on
 one thread in the later runs, with the same database each time (the flow's
 own summary gives the same checksum, ``5ffe8d7442e3cc69d5bd``, and the logs
 differ only in times and thread count). The early sign-off run first times
-six sessions (two modes at three corners), as many at once as it has cores,
+six timing runs (two modes at three corners), as many at once as it has cores,
 and then audits the two modes one after the other, which took 3.5 to 4.1
 minutes of its length in every run. Nothing was done twice. Synthesis ran once, the placement
 targets found their inputs up to date, and each testbench was compiled once
@@ -122,7 +122,7 @@ and ``check-floorplan``. ``CI_THREADS`` (14 by default) is split between
 them. The flow lane gets ``CI_THREADS / 7`` threads, one or two, since
 placement does not use more, and the function lane gets the rest, passed to
 the unit testbenches' compiles and to ``signoff -j``. The early run keeps
-the tool's default core count, which its six timing sessions bound.
+the tool's default core count, which its six timing runs bound.
 
 Each step writes its own log, which is printed whole with the step's status
 and time when the step ends, under a lock so that the lanes do not
@@ -132,7 +132,7 @@ run even when the placement failed, as before, and then fail on the missing
 database.
 
 ``ci-flow`` is now ``ci-place`` followed by ``ci-checks``, which runs the
-functional and shift checks in two sessions at once (87 s to 46 s on a
+functional and shift checks in two OpenROAD runs at once (87 s to 46 s on a
 placed database) with ``make -k`` so that one failure does not stop the
 other. A deliberately broken shift SDC (one unmatched port) failed the shift
 check and the target while the functional check still ran and passed.
@@ -212,7 +212,7 @@ two checks).
 CI was not run with its default 14 threads, because the measurements were
 held to three cores. From the steps above, the flow lane would still take
 about 25 to 27 minutes at this load (placement about 21, early run about 4.5
-with six sessions at once), while the function lane would need about 8 on
+with six timing runs at once), while the function lane would need about 8 on
 12 threads. The same steps one after another on 15 cores come to about 35
 minutes, which matches the 31 to 40 reported. These two figures are
 estimates, not runs.
