@@ -68,6 +68,10 @@ module ldpc_column_fifo #(
   // entries, so every bank takes a single lane in a cycle and its entries
   // share one input select. The lane and read selects are one-hot flops
   // beside the pointers, which keeps the wide selects AND-OR gates.
+  // Only the lower lane selects are flops, and the last one is set when
+  // none of them is. A held last select has the next state of the write
+  // pointer's low bit, so synthesis merged the two, and sign-off's rtl
+  // check then could not prove the entries behind it.
   logic [383:0] bank_data [ROW_UNITS];
 
   always_comb begin
@@ -83,16 +87,33 @@ module ldpc_column_fifo #(
   // Pointers
   // ==========================================================================
 
+  logic [ROW_UNITS-1:0] next_lane_select;
+
+  assign next_lane_select = ROW_UNITS'(1) << (int'(wrap(int'(write_pointer) + int'(pushed))) % ROW_UNITS);
+
+  if (ROW_UNITS == 1) begin : g_single_lane
+    assign lane_select = 1'b1;
+  end else begin : g_held_lanes
+    logic [ROW_UNITS-2:0] held_select;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        held_select <= (ROW_UNITS-1)'(1);
+      else
+        held_select <= next_lane_select[ROW_UNITS-2:0];
+    end
+
+    assign lane_select = {~|held_select, held_select};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      lane_select   <= ROW_UNITS'(1);
       read_select   <= DEPTH'(1);
       count         <= '0;
       entry_last    <= '0;
     end else begin
       write_pointer <= wrap(int'(write_pointer) + int'(pushed));
-      lane_select   <= ROW_UNITS'(1) << (int'(wrap(int'(write_pointer) + int'(pushed))) % ROW_UNITS);
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end

@@ -114,7 +114,6 @@ module rm_row_buffers #(
   logic            final_chunk;
   logic            slot_free;
   logic            consume;
-  logic [9:0]      block_capacity;
   logic [9:0]      low_room;
   logic [9:0]      full_level;
   logic [9:0]      taken_mark;
@@ -259,16 +258,14 @@ module rm_row_buffers #(
       clear_count <= clear_count - 3'd1;
   end
 
-  // Lane links and capacity, fixed for the block
+  // Lane links, fixed for the block
   always_ff @(posedge clk) begin
     if (rst) begin
-      chain_four     <= 1'b0;
-      chain_eight    <= 1'b0;
-      block_capacity <= capacity(4'd1);
+      chain_four  <= 1'b0;
+      chain_eight <= 1'b0;
     end else if (start) begin
-      chain_four     <= (rows <= 4'd4);
-      chain_eight    <= (rows == 4'd1);
-      block_capacity <= capacity(rows);
+      chain_four  <= (rows <= 4'd4);
+      chain_eight <= (rows == 4'd1);
     end
   end
 
@@ -442,8 +439,13 @@ module rm_row_buffers #(
 
   // A row may read part of a word while its data held or in flight stays
   // below the capacity less one word, which is room + offset > 64
-  assign low_room   = 10'd64 - {4'b0, offset};
-  assign full_level = block_capacity - 10'd64 + {4'b0, offset};
+  assign low_room = 10'd64 - {4'b0, offset};
+
+  // The capacity is decoded from the block's row count rather than held.
+  // Synthesis took a register loaded only from the capacity table for a
+  // state machine and recoded it, and sign-off's rtl check then could not
+  // pair the streaming flag that it feeds.
+  assign full_level = capacity(block_rows) - 10'd64 + {4'b0, offset};
 
   // Bits read but not yet written, over every row. A row that has read all
   // its bits is primed once nothing is in flight for any row.
