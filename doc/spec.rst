@@ -562,6 +562,11 @@ turn, ``out_tready`` into four flops       ``out_tready`` (``make eco-whatif``)
 Duplicate and constant registers removed   sign-off ``rtl``: 547 registers of the RTL
 in the descriptor queue, the LDPC job      without a partner in the netlist
 and the column limit
+LDPC column FIFO holds one lane select     sign-off ``rtl``: 1,537 of 22,865 registers of
+and derives the other, rate-matcher        the synthesised netlist not shown equal to the
+capacity decoded from the row count        RTL, behind a lane select that synthesis
+                                           merged and a capacity table that it recoded
+                                           as a state machine
 =========================================  =================================================
 
 Every throughput figure is unchanged but ``family_change_idle_cycles``, which
