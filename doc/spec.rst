@@ -381,12 +381,12 @@ The outline is an L. Its bounding box is 1.3:1, and its northeast corner, 35%
 of the width by 40% of the height, is the modulation mapper's notch. The L
 covers 0.86 of the bounding box, so a core of area A has a bounding box of
 height sqrt(A / 1.118) and width 1.3 times that. The core area of the L is the
-cell and macro area over 0.46 at the start. The flat netlist of run
-``place_flat`` has 25,343 um2 of cells, with every flop counted at the size of
-its scan flop, and the SRAMs take 9,515 um2. The L core is therefore
-75,777 um2 and the bounding box 344.7 by 265.1 um, with a notch of 120.7 by
-106.1 um. The plan's 230 by 177 um assumed about 6,500 um2 of cells. The
-notch has no rows, cells,
+cell and macro area over 0.46 at the start. The outline was fixed at the RTL
+freeze from the synthesised netlist of that RTL (146,092 cells, flops counted
+at the size of their scan flops) and the SRAMs' 9,515 um2. The die is
+321.516 by 247.320 um (79,518 um2, the specification's limit), the core is
+inset by 2.16 um, the notch is 112.5 by 99.1 um, and the L core is
+65,761 um2. Later layouts keep this die. The notch has no rows, cells,
 signal routing or power. The output pins are block pins on the notch's inner
 vertical edge, inside the bounding box.
 
@@ -409,7 +409,15 @@ Inner corner of the notch  output stage, close to the base and ECO pins
 =========================  ==================================================
 
 A corridor along the east core edge below the notch is kept for the ECO's
-output routes and buffers. Signals route on M1 to M7. M8 and M9 carry the power
+output routes and buffers.
+
+Global placement spreads the cells to a density of 0.55 with one site of
+padding on each side of every cell, in global and in detailed placement. At
+0.62 without padding the cells of the second pass formed one mass and left
+the west edge, the south and the region below the notch empty, while the
+first pass's router met end-of-line and spacing markers at the cells' pins on
+M2 and M3. The padding leaves the router a track between the pins of
+neighbouring cells. Signals route on M1 to M7. M8 and M9 carry the power
 mesh, with M1 and M2 rails. Power enters at bumps on a 50 um pitch for each
 rail.
 
@@ -453,6 +461,9 @@ measurement, with each pin's own delay a stage, so that the macro clock arrives
 40 ps before the flops' mean at the slow corner (section 7). Each scan chain
 is then regrouped by clock leaf net, keeping its flops and its stripe, so that
 neighbours on a chain share a branch and the shift paths see little skew. The
+leaf groups are taken in bands of 10 ps of clock arrival at the slow corner,
+latest band first, and in the chain's old order within a band, so that a
+change of band always steps to an earlier clock. The
 SDC is read again, so that the port budgets count from the built tree's mean
 arrival, and timing is repaired at the slow and the fast corner with 10 ps of
 hold margin.
