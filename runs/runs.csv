@@ -13,3 +13,4 @@ first_pass_signoff,2,sign-off of the routed database (extracted),-0.047,-0.769,-
 second_pass_place,2,detailed placement,0.011,0.000,0.009,,not run,20342,139154,second_pass.rst
 second_pass,2,global route,0.0002,0.000,0.010,0,not run,21765,151049,second_pass.rst
 eco_trial_first_pass,2,ECO trial to global route on the first pass (port paths only; detailed route stopped at 20 GB),-0.1815,,-0.0044,,not run,,201218,eco_trial_first_pass.rst
+second_pass_spread_grt,2,global route (second-pass netlist spread over the L),0.00017,0.000,,0,not run,21764,150755,second_pass_spread.rst

@@ -120,4 +120,56 @@ effect on the detailed router has not been measured yet.
 5. Detailed routing
 ===================
 
-PENDING
+The router finished clean: no marker after six passes, in 2 h 56 min of
+wall time on eight threads (``5_2_route``, 10,417 s in ``detailed_route``),
+with a peak of 46.5 GB. The machine has 47 GB and swap, and other jobs ran
+beside it, so about 24 GB of swap were in use during passes 0 to 2 and their
+times are longer than the router alone would take. Pin access took 13 s. The
+table below gives each pass from the router's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Wall time
+     - Memory at its end (GB)
+   * - 0
+     - 59,781
+     - 57 min
+     - 38.0 (peak 42.6)
+   * - 1
+     - 8,649
+     - 66 min
+     - 32.5 (peak 45.4)
+   * - 2
+     - 6,051
+     - 33 min
+     - 32.1
+   * - 3
+     - 114
+     - 14 min
+     - 28.0
+   * - 4
+     - 5
+     - 1.4 min
+     - 28.0
+   * - 5
+     - 0
+     - 0.7 min
+     - 28.1
+
+Pass 0 left about the same markers as in the first pass (70,950), mostly
+end-of-line keep-out on M2 (22,983), M2 shorts (5,125) and M2 end-of-line
+spacing (4,338), and pass 1 left 8,649 against 9,132. The spread placement
+and the padding therefore did not change the first passes much. The first
+pass's router was stopped after pass 1, where it still had 9,132 markers,
+and this run shows that passes 3 to 5 clear them. The routed design has
+1.255 m of wire and 1.80 million vias, 321 mm of it on M2 and 500 mm on M3.
+
+The layer adjustments of section 4 were set for the next run to cut the
+first passes' M2 work. Their global route was repeated on this run's
+clock-tree database with the stage's repair (``5_1_grt`` in a folder of its
+own, four threads, 32 min). It gave no overflow, setup +1.1 ps and 691 hold
+buffers (692 with the platform's adjustments), with 1.552 m of wire. No
+detailed route has been run on it.
