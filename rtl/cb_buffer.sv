@@ -15,6 +15,7 @@ module cb_buffer (
   output logic         turbo_req_ready,
   input  logic         turbo_req_write,
   input  logic [7:0]   turbo_req_row,
+  input  logic [2:0]   turbo_req_bank,
   input  logic [383:0] turbo_req_data,
 
   input  logic         ldpc_req_valid,
@@ -54,21 +55,25 @@ module cb_buffer (
   assign grant_polar = polar_req_valid & polar_req_ready;
   assign grant_fe    = fe_wr_valid & fe_wr_ready;
 
-  // Request mux
+  // Request mux. A turbo write may cover only some banks, the others are
+  // left without an access.
   logic         bank_enable;
+  logic [2:0]   bank_select;
   logic         bank_write;
   logic [7:0]   bank_row;
   logic [383:0] bank_data;
 
   always_comb begin
     bank_enable = grant_turbo | grant_ldpc | grant_polar | grant_fe;
+    bank_select = 3'b111;
     bank_write  = 1'b1;
     bank_row    = fe_wr_row;
     bank_data   = fe_wr_data;
     if (grant_turbo) begin
-      bank_write = turbo_req_write;
-      bank_row   = turbo_req_row;
-      bank_data  = turbo_req_data;
+      bank_write  = turbo_req_write;
+      bank_row    = turbo_req_row;
+      bank_data   = turbo_req_data;
+      bank_select = turbo_req_write ? turbo_req_bank : 3'b111;
     end else if (grant_ldpc) begin
       bank_write = ldpc_req_write;
       bank_row   = ldpc_req_row;
@@ -86,7 +91,7 @@ module cb_buffer (
 
   sram_cb_bank u_bank_0 (
     .clk   (clk),
-    .ce    (bank_enable),
+    .ce    (bank_enable & bank_select[0]),
     .we    (bank_write),
     .addr  (bank_row),
     .wdata (bank_data[127:0]),
@@ -95,7 +100,7 @@ module cb_buffer (
 
   sram_cb_bank u_bank_1 (
     .clk   (clk),
-    .ce    (bank_enable),
+    .ce    (bank_enable & bank_select[1]),
     .we    (bank_write),
     .addr  (bank_row),
     .wdata (bank_data[255:128]),
@@ -104,7 +109,7 @@ module cb_buffer (
 
   sram_cb_bank u_bank_2 (
     .clk   (clk),
-    .ce    (bank_enable),
+    .ce    (bank_enable & bank_select[2]),
     .we    (bank_write),
     .addr  (bank_row),
     .wdata (bank_data[383:256]),

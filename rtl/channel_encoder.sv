@@ -148,6 +148,7 @@ module channel_encoder
   logic         turbo_req_ready;
   logic         turbo_req_write;
   logic [7:0]   turbo_req_row;
+  logic [2:0]   turbo_req_bank;
   logic [383:0] turbo_req_data;
   logic         ldpc_req_valid;
   logic         ldpc_req_ready;
@@ -175,6 +176,7 @@ module channel_encoder
     .turbo_req_ready (turbo_req_ready),
     .turbo_req_write (turbo_req_write),
     .turbo_req_row   (turbo_req_row),
+    .turbo_req_bank  (turbo_req_bank),
     .turbo_req_data  (turbo_req_data),
     .ldpc_req_valid  (ldpc_req_valid),
     .ldpc_req_ready  (ldpc_req_ready),
@@ -272,6 +274,9 @@ module channel_encoder
   logic [7:0]   word_addr;
   logic [127:0] word_data;
   logic         word_last;
+  logic [23:0]  turbo_segment_words;
+  logic [23:0]  turbo_segment_last;
+  logic [7:0]   turbo_frontier;
   logic         turbo_busy;
 
   turbo_engine u_turbo (
@@ -285,16 +290,18 @@ module channel_encoder
     .req_ready   (turbo_req_ready),
     .req_write   (turbo_req_write),
     .req_row     (turbo_req_row),
+    .req_bank    (turbo_req_bank),
     .req_data    (turbo_req_data),
     .rd_valid    (turbo_rd_valid),
     .rd_data     (cb_rd_data),
-    .fill_grant  (fill_grant),
-    .fill_family (fill_family),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_addr   (word_addr),
     .word_data   (word_data),
     .word_last   (word_last),
+    .segment_words (turbo_segment_words),
+    .segment_last  (turbo_segment_last),
+    .frontier      (turbo_frontier),
     .slot_free   (turbo_slot_free),
     .slot_index  (turbo_slot_index),
     .busy        (turbo_busy)
@@ -391,6 +398,9 @@ module channel_encoder
     .word_addr    (word_addr),
     .word_data    (word_data),
     .word_last    (word_last),
+    .turbo_segment_words (turbo_segment_words),
+    .turbo_segment_last  (turbo_segment_last),
+    .turbo_frontier      (turbo_frontier),
     .rm_valid     (rm_valid),
     .rm_ready     (rm_ready),
     .rm_data      (rm_data),

@@ -27,6 +27,9 @@ module rate_matcher
   input  logic [7:0]   word_addr,
   input  logic [127:0] word_data,
   input  logic         word_last,
+  input  logic [23:0]  turbo_segment_words,
+  input  logic [23:0]  turbo_segment_last,
+  input  logic [7:0]   turbo_frontier,
 
   output logic         rm_valid,
   input  logic         rm_ready,
@@ -39,6 +42,10 @@ module rate_matcher
 );
 
   localparam int ROWS = 10;
+
+  // Words that a turbo half must hold before its read may start while the
+  // engine is still filling it
+  localparam int TURBO_LEAD = 24;
 
   typedef struct packed {
     logic [3:0]  rows;
@@ -160,7 +167,45 @@ module rate_matcher
   assign fill_start  = !fill_busy && queue_valid && !half_full[fill_half] && !setup_pending;
   assign queue_pop   = fill_start;
   assign setup_start = setup_pending && !setup_busy && !setup_done && !params_ready;
-  assign read_start  = !read_busy && rows_idle && half_full[read_half] && params_ready;
+  // A turbo half may also be read while it is filled, once the engine's
+  // frontier is far enough ahead (section Rate matcher of the specification)
+  logic [7:0] turbo_frontier_seen;
+  logic [8:0] turbo_total_words;
+  logic       turbo_streaming;
+
+  always_ff @(posedge clk) begin
+    turbo_frontier_seen <= turbo_frontier;
+  end
+
+  assign turbo_total_words = 9'(turbo_segment_words[7:0]) + 9'(turbo_segment_words[15:8])
+                             + 9'(turbo_segment_words[23:16]);
+  assign turbo_streaming   = fill_busy && (fill_half == read_half)
+                             && (fill_family == FAMILY_TURBO) && !half_full[read_half]
+                             && (9'(turbo_frontier_seen) >= turbo_total_words
+                                 || turbo_frontier_seen >= 8'(TURBO_LEAD));
+  assign read_start  = !read_busy && rows_idle && params_ready
+                       && (half_full[read_half] || turbo_streaming);
+
+  // While a turbo half is read during its fill, a run is not taken in a cycle
+  // whose word write would meet its read at the macro port
+  logic run_hold;
+
+  assign run_hold = word_valid && word_ready && (fill_half == read_half);
+
+  // The engine's layout of a half is taken with its words, since the engine
+  // may start its next block before the half is read
+  logic [47:0] turbo_layout [2];
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_ready)
+      turbo_layout[fill_half] <= {turbo_segment_last, turbo_segment_words};
+  end
+
+  // Once its fill is over, every word of a half can be read
+  logic [7:0] turbo_streamed_frontier;
+
+  assign turbo_streamed_frontier = (fill_busy && fill_half == read_half
+                                    && fill_family == FAMILY_TURBO) ? turbo_frontier_seen : 8'hff;
 
   assign read_job    = restored_job(half_job[read_half]);
   assign setup_job   = restored_job(half_job[setup_half]);
@@ -391,10 +436,13 @@ module rate_matcher
   assign run_mode = (read_job.family == FAMILY_TURBO);
 
   turbo_cbuf_runs u_turbo_runs (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (read_start & run_mode),
-    .job        (read_job),
+    .clk           (clk),
+    .rst           (rst),
+    .start         (read_start & run_mode),
+    .e             (read_job.e),
+    .segment_words (turbo_layout[read_half][23:0]),
+    .segment_last  (turbo_layout[read_half][47:24]),
+    .frontier      (turbo_streamed_frontier),
     .run_valid  (run_valid),
     .run_ready  (run_ready),
     .run_addr   (run_addr),
@@ -431,6 +479,7 @@ module rate_matcher
     .fetched      (fetched),
     .reads_done   (reads_done),
     .run_valid    (run_valid),
+    .run_hold     (run_hold),
     .run_ready    (run_ready),
     .run_addr     (run_addr),
     .run_offset   (run_offset),

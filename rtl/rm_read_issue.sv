@@ -33,6 +33,7 @@ module rm_read_issue #(
   output logic                 reads_done,
 
   input  logic                 run_valid,
+  input  logic                 run_hold,
   output logic                 run_ready,
   input  logic [7:0]           run_addr,
   input  logic [6:0]           run_offset,
@@ -157,6 +158,10 @@ module rm_read_issue #(
   logic        run_read;
   logic        run_issued;
   logic [7:0]  run_issued_length;
+  logic [7:0]  run_part;
+  logic [7:0]  run_left;
+  logic        run_whole;
+  logic [7:0]  run_piece;
 
   // Read requests
   logic        second_valid;
@@ -335,13 +340,20 @@ module rm_read_issue #(
   assign first_length   = (take_word || take_pair) ? word_length : part_length;
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
-  // counts, so it is taken off the room here.
+  // counts, so it is taken off the room here. A run that does not fit is
+  // read in parts, the first part as far as the room goes, because the row
+  // is primed only near full and a run shorter than a word can leave it
+  // short of that.
   assign run_room       = room[0] - (run_issued ? {2'b00, run_issued_length} : 10'd0);
-  assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length) ? remaining[0][7:0] : run_length;
-  assign run_take       = (phase == FETCH) && run && !run_finished && run_valid &&
-                          (remaining[0] == '0 || run_room >= {2'b00, run_length_cut});
+  assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length - run_part)
+                          ? remaining[0][7:0] : run_length - run_part;
+  assign run_left       = run_length_cut;
+  assign run_whole      = (run_room >= {2'b00, run_left});
+  assign run_piece      = run_whole ? run_left : run_room[7:0];
+  assign run_take       = (phase == FETCH) && run && !run_finished && run_valid && !run_hold &&
+                          (remaining[0] == '0 || run_room != 10'd0);
   assign run_read       = run_take && (remaining[0] != '0);
-  assign run_ready      = run_take;
+  assign run_ready      = run_take && (run_whole || remaining[0] == '0);
 
   // Reads reach the row counts one cycle after the decision
   assign issue_valid  = update_valid | run_issued;
@@ -355,7 +367,7 @@ module rm_read_issue #(
     update_remaining  <= decide_remaining;
     update_upper      <= decide_upper;
     update_length     <= pointer_length;
-    run_issued_length <= run_length_cut;
+    run_issued_length <= run_piece;
   end
 
   // ==========================================================================
@@ -417,6 +429,7 @@ module rm_read_issue #(
       update_valid   <= 1'b0;
       run_issued     <= 1'b0;
       run_finished   <= 1'b0;
+      run_part       <= 8'd0;
       fetch_complete <= 1'b0;
       for (int row = 0; row < ROWS; row++)
         remaining[row] <= '0;
@@ -442,6 +455,7 @@ module rm_read_issue #(
             init_row       <= '0;
             init_index     <= start_index;
             run_finished   <= 1'b0;
+            run_part       <= 8'd0;
             fetch_complete <= 1'b0;
             remaining[0]   <= e;
             if (run_mode)
@@ -464,8 +478,9 @@ module rm_read_issue #(
 
         FETCH: begin
           if (run_take) begin
-            remaining[0] <= remaining[0] - {8'b0, run_length_cut};
-            if (run_last)
+            remaining[0] <= remaining[0] - {8'b0, run_piece};
+            run_part     <= run_whole ? 8'd0 : run_part + run_piece;
+            if (run_last && run_whole)
               run_finished <= 1'b1;
           end
 
@@ -524,8 +539,8 @@ module rm_read_issue #(
       read_addr     <= run ? run_addr : decide_position[14:7];
       tag_row[0]    <= run ? 4'd0 : decide_row;
       tag_tail[0]   <= run ? tail[0] + (run_issued ? run_issued_length[5:0] : 6'd0) : tail[decide_row];
-      tag_offset[0] <= run ? run_offset : decide_position[6:0];
-      tag_length[0] <= run ? run_length_cut : first_length;
+      tag_offset[0] <= run ? run_offset + 7'(run_part) : decide_position[6:0];
+      tag_length[0] <= run ? run_piece : first_length;
     end
 
     tag_row[1]    <= tag_row[0];

@@ -17,17 +17,20 @@ module turbo_engine
   input  logic         req_ready,
   output logic         req_write,
   output logic [7:0]   req_row,
+  output logic [2:0]   req_bank,
   output logic [383:0] req_data,
   input  logic         rd_valid,
   input  logic [383:0] rd_data,
 
-  input  logic         fill_grant,
-  input  logic [1:0]   fill_family,
   output logic         word_valid,
   input  logic         word_ready,
   output logic [7:0]   word_addr,
   output logic [127:0] word_data,
   output logic         word_last,
+
+  output logic [23:0]  segment_words,
+  output logic [23:0]  segment_last,
+  output logic [7:0]   frontier,
 
   output logic         slot_free,
   output logic [2:0]   slot_index,
@@ -35,180 +38,18 @@ module turbo_engine
 );
 
   // ==========================================================================
-  // Constants
+  // Constants and functions
   // ==========================================================================
+
+  localparam int WINDOWS = 8;
+
+  localparam logic PART_SYSTEMATIC = 1'b0;
+  localparam logic PART_PARITY     = 1'b1;
 
   // Inter-column permutation, TS 36.212 Table 5.1.4-1
   function automatic logic [4:0] permutation(input logic [4:0] column);
     return {column[0], column[1], column[2], column[3], column[4]};
   endfunction
-
-  localparam int WINDOWS      = 8;
-  localparam int CHUNK_STRIDE = 26;
-  localparam int GATHER_DEPTH = 8;
-  localparam int PACK_DEPTH   = 16;
-
-  // ==========================================================================
-  // Phases
-  // ==========================================================================
-
-  typedef enum logic [3:0] {
-    IDLE,
-    SETUP,
-    LOAD,
-    ENCODE,
-    MOVE,
-    PARITY,
-    DRAIN
-  } phase_t;
-
-  phase_t phase;
-  logic   engine_clk;
-
-  // The synchronous reset is ORed into the enable so that a closed gate can
-  // never hold off the reset of the datapath.
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (rst | busy | job_valid),
-    .test_enable (scan_en),
-    .gated_clk   (engine_clk)
-  );
-
-  // Code-block buffer requests and their read tags
-  typedef enum logic [1:0] {
-    REQUEST_LOAD,
-    REQUEST_FIRST,
-    REQUEST_GATHER
-  } request_t;
-
-  logic       issue_valid;
-  logic       issue_write;
-  logic [7:0] issue_row;
-  logic       issue_ready;
-  request_t   issue_kind;
-  logic       read_accept;
-  logic       row_held;
-  request_t   req_kind;
-  logic       req_load_buffer;
-  logic [2:0] req_load_window;
-  logic       req_load_part;
-  logic       req_load_split;
-  logic [8:0] req_load_bit;
-  logic [4:0] req_gather_offset;
-
-  // ==========================================================================
-  // Job parameters
-  // ==========================================================================
-
-  logic [13:0] k;
-  logic [13:0] k_plus4;
-  logic [6:0]  filler_plus31;
-  logic [6:0]  filler_plus32;
-  logic [9:0]  window_length;
-  logic [5:0]  filler;
-  logic [14:0] ncb;
-  logic [14:0] k0;
-  logic [15:0] e_bits;
-  logic [2:0]  slot;
-  logic [7:0]  rows;
-  logic [14:0] columns_size;
-  logic [4:0]  dummies;
-  logic [2:0]  length_mod7;
-  logic [9:0]  rom_f1;
-  logic [9:0]  rom_f2;
-  logic [9:0]  f1;
-  logic [9:0]  f2;
-
-  logic job_accept;
-  logic job_clk;
-
-  assign job_accept = job_valid && job_ready;
-
-  clock_gate u_job_gate (
-    .clk         (clk),
-    .enable      (rst | job_accept),
-    .test_enable (scan_en),
-    .gated_clk   (job_clk)
-  );
-
-  always_ff @(posedge job_clk) begin
-    k             <= job.k;
-    k_plus4       <= job.k + 14'd4;
-    filler_plus31 <= 7'(job.filler) + 7'd31;
-    filler_plus32 <= 7'(job.filler) + 7'd32;
-    window_length <= 10'(job.k >> 3);
-    filler        <= job.filler;
-    ncb           <= job.ncb;
-    k0            <= job.k0;
-    e_bits        <= job.e;
-  end
-
-  always_ff @(posedge engine_clk) begin
-    if (rst)
-      slot <= 3'd0;
-    else if (job_accept)
-      slot <= job.slot;
-  end
-
-  // Constants derived from K, settled during the setup wait
-  logic [4:0]  octal_sum;
-  logic [4:0]  load_batches;
-  logic [4:0]  gather_final_row;
-  logic [5:0]  stored_blocks;
-  logic [4:0]  stored_rows;
-  logic [14:0] pair_first_end;
-  logic [14:0] pair_last_end;
-  logic [14:0] pair_last_first;
-  logic [14:0] pair_last_position;
-  logic [7:0]  last_chunk;
-  logic [4:0]  first_final_bit;
-  logic [2:0]  first_back_steps;
-  logic [4:0]  first_final_row;
-  logic [3:0]  first_final_chunk_index;
-  logic [1:0]  setup_wait;
-  logic        setup_ready;
-
-  // L mod 7 from the octal digits of L, since 8 = 1 mod 7. The row of index
-  // x is ((x >> 7) * 43) >> 7, which equals x / 384 below 16384.
-  always_ff @(posedge engine_clk) begin
-    rows                    <= 8'((k + 14'd35) >> 5);
-    columns_size            <= {2'b0, rows, 5'b0};
-    dummies                 <= 5'(5'd0 - 5'(k) - 5'd4);
-    octal_sum               <= 5'(window_length[2:0]) + 5'(window_length[5:3])
-                               + 5'(window_length[8:6]) + 5'(window_length[9]);
-    length_mod7             <= (octal_sum >= 5'd21) ? 3'(octal_sum - 5'd21)
-                             : (octal_sum >= 5'd14) ? 3'(octal_sum - 5'd14)
-                             : (octal_sum >= 5'd7)  ? 3'(octal_sum - 5'd7)
-                             : 3'(octal_sum);
-    load_batches            <= 5'((window_length + 10'd31) >> 5);
-    gather_final_row        <= 5'(((k_plus4 >> 7) * 14'd43) >> 7);
-    stored_blocks           <= 6'((k + 14'd383) >> 7);
-    stored_rows             <= 5'((12'(stored_blocks) * 12'd43) >> 7);
-    pair_first_end          <= columns_size + {6'b0, rows, 1'b0};
-    pair_last_end           <= 15'(3 * 32'(columns_size));
-    pair_last_first         <= pair_last_end - {6'b0, rows, 1'b0};
-    pair_last_position      <= pair_last_first + 15'(gather_final_row) * 15'd24;
-    last_chunk              <= 8'((k - 14'd1) >> 5);
-    first_final_bit         <= {2'(k[4:3] - 2'd1), 3'd7};
-    first_back_steps        <= 3'((6'(first_final_bit) + 6'd4) % 6'd7);
-    first_final_row         <= 5'((12'(last_chunk >> 2) * 12'd43) >> 7);
-    first_final_chunk_index <= 4'(last_chunk - 8'(first_final_row) * 8'd12);
-    f1                      <= rom_f1;
-    f2                      <= rom_f2;
-  end
-
-  always_ff @(posedge engine_clk) begin
-    if (phase != SETUP)
-      setup_wait <= 2'd0;
-    else if (!setup_ready)
-      setup_wait <= setup_wait + 2'd1;
-  end
-
-  assign setup_ready = (setup_wait == 2'd3);
-
-  // ==========================================================================
-  // Constituent encoder functions
-  // ==========================================================================
 
   // State bit 0 is the newest register, feedback 1 + D^2 + D^3 and parity
   // 1 + D + D^3 (TS 36.212 section 5.1.3.2.1)
@@ -259,6 +100,166 @@ module turbo_engine
     return {parity, systematic};
   endfunction
 
+  // Seven bits rotated so that bit i becomes bit (i + amount) mod 7
+  function automatic logic [6:0] rotate7(input logic [6:0] pattern, input logic [2:0] amount);
+    logic [6:0] result;
+    for (int i = 0; i < 7; i++)
+      result[i] = pattern[(i + 32'(amount)) % 7];
+    return result;
+  endfunction
+
+  function automatic logic [2:0] mod7_add(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = 4'(a) + 4'(b);
+    return (sum >= 4'd7) ? 3'(sum - 4'd7) : 3'(sum);
+  endfunction
+
+  function automatic logic [2:0] mod7_sub(input logic [2:0] a, input logic [2:0] b);
+    return (a >= b) ? a - b : 3'(4'(a) + 4'd7 - 4'(b));
+  endfunction
+
+  // ==========================================================================
+  // Phases
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    LOAD,
+    PASS,
+    CHAIN,
+    MERGE,
+    PARITY,
+    FINISH
+  } phase_t;
+
+  phase_t phase;
+  logic   engine_clk;
+
+  // The synchronous reset is ORed into the enable so that a closed gate can
+  // never hold off the reset of the datapath
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rst | busy | job_valid),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // ==========================================================================
+  // Job parameters
+  // ==========================================================================
+
+  logic [13:0] k;
+  logic [5:0]  filler;
+  logic [14:0] ncb;
+  logic [14:0] k0;
+  logic [15:0] e_bits;
+  logic [9:0]  window_length;
+  logic [2:0]  slot;
+
+  logic job_accept;
+  logic job_clk;
+
+  assign job_accept = job_valid && job_ready;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (rst | job_accept),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    k             <= job.k;
+    filler        <= job.filler;
+    ncb           <= job.ncb;
+    k0            <= job.k0;
+    e_bits        <= job.e;
+    window_length <= 10'(job.k >> 3);
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      slot <= 3'd0;
+    else if (job_accept)
+      slot <= job.slot;
+  end
+
+  // Constants derived from K, settled during the setup wait. The window
+  // starts and their residues serve the loader, the accumulators and the
+  // corrections.
+  logic [7:0]  rows;
+  logic [14:0] columns_size;
+  logic [4:0]  dummies;
+  logic [6:0]  null_reach;
+  logic [4:0]  octal_sum;
+  logic [2:0]  length_mod7;
+  logic [2:0]  k_less1_mod7;
+  logic [3:0]  load_batches;
+  logic [4:0]  slot_rows_used;
+  logic [4:0]  tail_segment_index;
+  logic [4:0]  capture_segments;
+  logic [1:0]  stagger;
+  logic [12:0] window_start [WINDOWS+1];
+  logic [2:0]  window_mod7  [WINDOWS];
+  logic [5:0]  window_word  [WINDOWS];
+  logic [5:0]  clean_first  [WINDOWS];
+  logic [5:0]  tail_word    [WINDOWS];
+  logic [6:0]  tail_end     [WINDOWS];
+  logic [6:0]  tail_begin   [WINDOWS];
+  logic [9:0]  rom_f1;
+  logic [9:0]  rom_f2;
+  logic [9:0]  f1;
+  logic [9:0]  f2;
+  logic [1:0]  setup_wait;
+  logic        setup_ready;
+
+  function automatic logic [2:0] mod7_of(input logic [13:0] value);
+    return 3'(value % 14'd7);
+  endfunction
+
+  always_ff @(posedge engine_clk) begin
+    rows               <= 8'((k + 14'd35) >> 5);
+    columns_size       <= {2'b0, rows, 5'b0};
+    dummies            <= 5'(columns_size - 15'(k) - 15'd4);
+    null_reach         <= 7'(dummies) + 7'(filler);
+    octal_sum          <= 5'(window_length[2:0]) + 5'(window_length[5:3])
+                          + 5'(window_length[8:6]) + 5'(window_length[9]);
+    length_mod7        <= (octal_sum >= 5'd21) ? 3'(octal_sum - 5'd21)
+                        : (octal_sum >= 5'd14) ? 3'(octal_sum - 5'd14)
+                        : (octal_sum >= 5'd7)  ? 3'(octal_sum - 5'd7)
+                        : 3'(octal_sum);
+    k_less1_mod7       <= mod7_of(k - 14'd1);
+    load_batches       <= 4'((window_length + 10'd63) >> 6);
+    slot_rows_used     <= 5'((15'(k) + 15'd383) / 15'd384);
+    tail_segment_index <= 5'((rows - 8'd1) / 8'd12);
+    capture_segments   <= (tail_segment_index >= slot_rows_used) ? tail_segment_index + 5'd1
+                                                                 : slot_rows_used;
+    stagger            <= window_length[0] ? 2'd2 : 2'd1;
+    for (int w = 0; w <= WINDOWS; w++)
+      window_start[w] <= 13'(32'(window_length) * w);
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_mod7[w] <= 3'((32'(length_mod7) * w) % 7);
+      window_word[w] <= 6'(window_start[w] >> 7);
+      clean_first[w] <= 6'((window_start[w] + 13'd127) >> 7);
+      tail_word[w]   <= 6'((window_start[w + 1] - 13'd1) >> 7);
+      tail_end[w]    <= window_start[w + 1][6:0];
+      tail_begin[w]  <= (window_start[w] >= {(window_start[w + 1] - 13'd1) >> 7, 7'd0})
+                        ? window_start[w][6:0] : 7'd0;
+    end
+    f1 <= rom_f1;
+    f2 <= rom_f2;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (phase != SETUP)
+      setup_wait <= 2'd0;
+    else if (!setup_ready)
+      setup_wait <= setup_wait + 2'd1;
+  end
+
+  assign setup_ready = (setup_wait == 2'd3);
+
   // ==========================================================================
   // QPP parameters
   // ==========================================================================
@@ -270,7 +271,7 @@ module turbo_engine
   );
 
   // Step g and its increment 2 f2, held as quotient and remainder of L so
-  // that the eight window addresses share one remainder (contention-free).
+  // that the eight window addresses share one remainder (contention-free)
   logic [10:0] step_rest;
   logic [3:0]  step_quotient;
   logic [10:0] slope_rest;
@@ -303,15 +304,17 @@ module turbo_engine
   end
 
   // ==========================================================================
-  // Circular-buffer counts
+  // Circular-buffer layout
   // ==========================================================================
 
+  // The valid bits of w are stored in read order in up to three segments,
+  // each from a word boundary: A from k0 to the end of its part, B the other
+  // part, C the first part up to k0. At most E bits are stored.
   logic        count_start;
   logic        count_done;
   logic [14:0] valid_bits;
   logic [14:0] start_rank;
   logic [14:0] start_position;
-  logic        window;
 
   turbo_cbuf_count u_count (
     .clk            (engine_clk),
@@ -327,70 +330,188 @@ module turbo_engine
     .start_position (start_position)
   );
 
-  // When E bits from k0 stay clear of the wrap at Ncb, only they are written
+  typedef enum logic [2:0] {
+    LAYOUT_WAIT,
+    LAYOUT_SPLIT,
+    LAYOUT_LIMIT,
+    LAYOUT_WORDS,
+    LAYOUT_SEARCH,
+    LAYOUT_DROP,
+    LAYOUT_READY
+  } layout_t;
+
+  layout_t     layout_state;
+  logic        count_fresh;
+  logic        start_in_systematic;
+  logic [14:0] systematic_bits;
+  logic [14:0] segment_budget [3];
+  logic [14:0] segment_size   [3];
+  logic        segment_part   [3];
+  logic [4:0]  segment_column [3];
+  logic [8:0]  segment_drop   [3];
+  logic [7:0]  segment_base   [3];
+  logic [7:0]  words          [3];
+  logic [7:0]  last_length    [3];
+  logic [14:0] stored_bits;
+  logic [14:0] search_position;
+  logic [8:0]  search_size;
+  logic [4:0]  search_column;
+  logic        layout_ready;
+  logic [7:0]  total_words;
+
+  assign layout_ready = (layout_state == LAYOUT_READY);
+
+  // Valid bits before a position of a column, from the null rows at its head
+  function automatic logic [8:0] valid_before(input logic [8:0] offset, input logic parity,
+                                              input logic [4:0] column, input logic [4:0] nd,
+                                              input logic [6:0] reach);
+    logic [8:0] nulls;
+    nulls = 9'd0;
+    for (int r = 0; r < 3; r++) begin
+      if (8'(32 * r) + 8'(column) < 8'(reach)) begin
+        if (parity ? (9'(2 * r) < offset) : (9'(r) < offset))
+          nulls = nulls + 9'd1;
+      end
+    end
+    if (parity && 6'(column) + 6'd1 < 6'(nd) && offset > 9'd1)
+      nulls = nulls + 9'd1;
+    return offset - nulls;
+  endfunction
+
+  // The count's done flag of the last job drops the cycle after its start
   always_ff @(posedge engine_clk) begin
-    window <= (17'(start_rank) + 17'(e_bits) <= 17'(valid_bits));
+    if (rst || job_accept)
+      count_fresh <= 1'b0;
+    else if (count_start)
+      count_fresh <= 1'b1;
   end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || job_accept) begin
+      layout_state <= LAYOUT_WAIT;
+    end else begin
+      case (layout_state)
+        LAYOUT_WAIT: begin
+          if (count_done && count_fresh)
+            layout_state <= LAYOUT_SPLIT;
+        end
+        LAYOUT_SPLIT: begin
+          start_in_systematic <= (start_position < columns_size);
+          systematic_bits     <= (ncb > columns_size) ? 15'(k) + 15'd4 - 15'(filler) : valid_bits;
+          stored_bits         <= (17'(e_bits) < 17'(valid_bits)) ? 15'(e_bits) : valid_bits;
+          layout_state        <= LAYOUT_LIMIT;
+        end
+        LAYOUT_LIMIT: begin
+          if (start_in_systematic) begin
+            segment_size[0] <= systematic_bits - start_rank;
+            segment_size[1] <= valid_bits - systematic_bits;
+            segment_size[2] <= start_rank;
+          end else begin
+            segment_size[0] <= valid_bits - start_rank;
+            segment_size[1] <= systematic_bits;
+            segment_size[2] <= start_rank - systematic_bits;
+          end
+          segment_part[0]   <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
+          segment_part[1]   <= start_in_systematic ? PART_PARITY : PART_SYSTEMATIC;
+          segment_part[2]   <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
+          search_position   <= start_in_systematic ? start_position : start_position - columns_size;
+          search_size       <= start_in_systematic ? 9'(rows) : {rows, 1'b0};
+          search_column     <= 5'd0;
+          layout_state      <= LAYOUT_WORDS;
+        end
+        LAYOUT_WORDS: begin
+          begin
+            logic [14:0] left;
+            left = stored_bits;
+            for (int s = 0; s < 3; s++) begin
+              logic [14:0] taken;
+              taken = (segment_size[s] < left) ? segment_size[s] : left;
+              segment_budget[s] <= taken;
+              words[s]          <= 8'((taken + 15'd127) >> 7);
+              last_length[s]    <= (taken[6:0] == 7'd0) ? 8'd128 : 8'(taken[6:0]);
+              left = left - taken;
+            end
+          end
+          layout_state <= LAYOUT_SEARCH;
+        end
+        LAYOUT_SEARCH: begin
+          if (search_position >= 15'(search_size)) begin
+            search_position <= search_position - 15'(search_size);
+            search_column   <= search_column + 5'd1;
+          end else begin
+            layout_state <= LAYOUT_DROP;
+          end
+        end
+        LAYOUT_DROP: begin
+          segment_column[0] <= search_column;
+          segment_column[1] <= 5'd0;
+          segment_column[2] <= 5'd0;
+          segment_drop[0]   <= valid_before(9'(search_position), segment_part[0],
+                                            permutation(search_column), dummies, null_reach);
+          segment_drop[1]   <= 9'd0;
+          segment_drop[2]   <= 9'd0;
+          segment_base[0]   <= 8'd0;
+          segment_base[1]   <= words[0];
+          segment_base[2]   <= words[0] + words[1];
+          total_words       <= words[0] + words[1] + words[2];
+          layout_state      <= LAYOUT_READY;
+        end
+        default: layout_state <= layout_state;
+      endcase
+    end
+  end
+
+  assign segment_words = {words[2], words[1], words[0]};
+  assign segment_last  = {last_length[2], last_length[1], last_length[0]};
 
   // ==========================================================================
   // Ping-pong buffers
   // ==========================================================================
 
-  // One code block is held as follows while it is encoded.
-  //
-  //   ping-pong 0, row n        c in window-major order, bit 8j+w holds
-  //                             c[wL+4n+j], so one read serves all windows
-  //   ping-pong 1, row 26w+i    zero-state second parity of window w, chunk i
-  //                             holding t = 32(i-1)+4w to 32i+4w-1
-  //   slot rows 0 to 15         c from the front end, later the corrected
-  //                             second parity z'
-  //   slot rows 16 to 31        first parity shifted by one, bit x = z[x-1]
-  //
-  // The first parity is encoded serially from c in the slot, the second by
-  // the eight windows. Both parities end up in natural order in the slot, and
-  // the shift puts z[x-1] beside its partner z'[x] of the same interleaver
-  // row. A 384-bit slot row then gives twelve rows of any sub-block
-  // interleaver column, which the column gather turns into circular-buffer
-  // words (see turbo_packer).
+  // Row n of the window-major block (bit 8j + w holds c[wL + 4n + j]) is
+  // kept in macro n[0] at address n >> 1, so the loader writes two rows a
+  // cycle and a pass read goes to one macro
+  logic        pp_ce   [2];
+  logic        pp_we   [2];
+  logic [7:0]  pp_addr [2];
+  logic [31:0] pp_wdata [2];
+  logic [31:0] pp_rdata [2];
 
-  logic        input_ce;
-  logic        input_we;
-  logic [7:0]  input_addr;
-  logic [31:0] input_wdata;
-  logic [31:0] input_rdata;
-  logic        parity_ce;
-  logic        parity_we;
-  logic [7:0]  parity_addr;
-  logic [31:0] parity_wdata;
-  logic [31:0] parity_rdata;
+  for (genvar m = 0; m < 2; m++) begin : g_pingpong
+    sram_pingpong u_pingpong (
+      .clk   (clk),
+      .ce    (pp_ce[m]),
+      .we    (pp_we[m]),
+      .addr  (pp_addr[m]),
+      .wdata (pp_wdata[m]),
+      .rdata (pp_rdata[m])
+    );
+  end
 
-  sram_pingpong u_pingpong_0 (
-    .clk   (clk),
-    .ce    (input_ce),
-    .we    (input_we),
-    .addr  (input_addr),
-    .wdata (input_wdata),
-    .rdata (input_rdata)
-  );
+  // ==========================================================================
+  // Code-block buffer requests
+  // ==========================================================================
 
-  sram_pingpong u_pingpong_1 (
-    .clk   (clk),
-    .ce    (parity_ce),
-    .we    (parity_we),
-    .addr  (parity_addr),
-    .wdata (parity_wdata),
-    .rdata (parity_rdata)
-  );
+  typedef enum logic [2:0] {
+    KIND_NONE,
+    KIND_LOAD,
+    KIND_MERGE,
+    KIND_CAPTURE,
+    KIND_FIRST
+  } kind_t;
+
+  logic         issue_ready;
+  logic         read_accept;
+  kind_t        req_kind;
 
   // ==========================================================================
   // Loader: code-block rows to window-major ping-pong rows
   // ==========================================================================
 
-  // A batch covers offsets 32b..32b+31 of every window. Each window's 32 bits
+  // A batch covers offsets 64b..64b+63 of every window. Each window's bits
   // need one slot row, or two where they cross a row boundary. Two segment
-  // buffers alternate, one filled from the slot while the other is written to
-  // the ping-pong buffer.
-  logic [4:0]  load_batch;
+  // buffers alternate, one filled from the slot while the other is written.
+  logic [3:0]  load_batch;
   logic [2:0]  load_window;
   logic        load_part;
   logic        load_reading;
@@ -398,48 +519,47 @@ module turbo_engine
   logic [4:0]  load_returned [2];
   logic        load_issued_all [2];
   logic        load_full     [2];
-  logic [4:0]  load_write_batch;
-  logic [2:0]  load_write_row;
+  logic [3:0]  load_write_batch;
+  logic [2:0]  load_write_pair;
   logic        load_writing;
-  logic [31:0] segment [2][WINDOWS];
+  logic [63:0] segment [2][WINDOWS];
   logic        load_done;
-
   logic        load_buffer;
   logic        load_write_buffer;
   logic        load_second;
-  logic [3:0]  load_row;
+  logic [4:0]  load_row;
   logic [8:0]  load_bit_now;
   logic        load_request;
+  logic        load_grant;
   logic        load_step;
   logic        load_advance;
+  logic [2:0]  load_base_mod7;
 
   assign load_buffer       = load_batch[0];
   assign load_write_buffer = load_write_batch[0];
-  assign load_second       = (load_bit_now > 9'd352);
+  assign load_second       = (load_bit_now > 9'd320);
   assign load_writing      = (phase == LOAD) && load_full[load_write_buffer];
   assign load_request      = (phase == LOAD) && load_reading && !load_full[load_buffer]
                              && !load_issued_all[load_buffer];
-  assign load_step         = load_request && issue_ready && (!load_second || load_part);
+  assign load_step         = load_grant && (!load_second || load_part);
   assign load_advance      = load_step && load_window == 3'd7;
 
-  // Slot position of the window being read, w L + 32 b = 384 row + bit. The
-  // next window is L further on, and a new batch starts 32 bits past the
-  // start of the last one.
-  logic [3:0]  batch_row;
+  // Slot position of the window being read, w L + 64 b = 384 row + bit
+  logic [4:0]  batch_row;
   logic [8:0]  batch_bit;
-  logic [3:0]  batch_row_next;
+  logic [4:0]  batch_row_next;
   logic [8:0]  batch_bit_next;
   logic [10:0] load_sum;
 
-  assign batch_row_next = (batch_bit >= 9'd352) ? batch_row + 4'd1 : batch_row;
-  assign batch_bit_next = (batch_bit >= 9'd352) ? batch_bit - 9'd352 : batch_bit + 9'd32;
+  assign batch_row_next = (batch_bit >= 9'd320) ? batch_row + 5'd1 : batch_row;
+  assign batch_bit_next = (batch_bit >= 9'd320) ? batch_bit - 9'd320 : batch_bit + 9'd64;
   assign load_sum       = 11'(load_bit_now) + 11'(window_length);
 
   always_ff @(posedge engine_clk) begin
     if (phase != LOAD) begin
-      batch_row    <= 4'd0;
+      batch_row    <= 5'd0;
       batch_bit    <= 9'd0;
-      load_row     <= 4'd0;
+      load_row     <= 5'd0;
       load_bit_now <= 9'd0;
     end else if (load_advance) begin
       batch_row    <= batch_row_next;
@@ -448,10 +568,10 @@ module turbo_engine
       load_bit_now <= batch_bit_next;
     end else if (load_step) begin
       if (load_sum >= 11'd768) begin
-        load_row     <= load_row + 4'd2;
+        load_row     <= load_row + 5'd2;
         load_bit_now <= 9'(load_sum - 11'd768);
       end else if (load_sum >= 11'd384) begin
-        load_row     <= load_row + 4'd1;
+        load_row     <= load_row + 5'd1;
         load_bit_now <= 9'(load_sum - 11'd384);
       end else begin
         load_bit_now <= 9'(load_sum);
@@ -459,77 +579,90 @@ module turbo_engine
     end
   end
 
-  // Read side
+  // Read side. The residue (K - 1 - i) mod 7 of the batch's first bit of
+  // window 0 steps down by one a batch, since 64 = 1 mod 7.
   always_ff @(posedge engine_clk) begin
     if (phase != LOAD) begin
-      load_batch   <= 5'd0;
-      load_window  <= 3'd0;
-      load_part    <= 1'b0;
-      load_reading <= 1'b1;
-    end else if (load_request && issue_ready) begin
+      load_batch     <= 4'd0;
+      load_window    <= 3'd0;
+      load_part      <= 1'b0;
+      load_reading   <= 1'b1;
+      load_base_mod7 <= k_less1_mod7;
+    end else if (load_grant) begin
       if (load_second && !load_part) begin
         load_part <= 1'b1;
       end else begin
         load_part   <= 1'b0;
         load_window <= load_window + 3'd1;
         if (load_window == 3'd7) begin
-          load_batch <= load_batch + 5'd1;
-          if (load_batch + 5'd1 == load_batches)
+          load_batch     <= load_batch + 4'd1;
+          load_base_mod7 <= mod7_sub(load_base_mod7, 3'd1);
+          if (load_batch + 4'd1 == load_batches)
             load_reading <= 1'b0;
         end
       end
     end
   end
 
-  // Read return tags, exactly two cycles after an accepted read
+  // Read return tags, two cycles after an accepted read
   logic        load_tag_valid  [2];
   logic        load_tag_buffer [2];
   logic [2:0]  load_tag_window [2];
   logic        load_tag_part   [2];
   logic        load_tag_split  [2];
   logic [8:0]  load_tag_bit    [2];
-  logic [31:0] load_value;
-  logic [31:0] load_first;
+  logic [3:0]  load_tag_batch  [2];
+  logic [2:0]  load_tag_mod7   [2];
+  logic        req_load_buffer;
+  logic [2:0]  req_load_window;
+  logic        req_load_part;
+  logic        req_load_split;
+  logic [8:0]  req_load_bit;
+  logic [3:0]  req_load_batch;
+  logic [2:0]  req_load_mod7;
 
   always_ff @(posedge engine_clk) begin
-    load_tag_valid[0]  <= read_accept && (req_kind == REQUEST_LOAD);
+    load_tag_valid[0]  <= read_accept && (req_kind == KIND_LOAD);
     load_tag_buffer[0] <= req_load_buffer;
     load_tag_window[0] <= req_load_window;
     load_tag_part[0]   <= req_load_part;
     load_tag_split[0]  <= req_load_split;
     load_tag_bit[0]    <= req_load_bit;
+    load_tag_batch[0]  <= req_load_batch;
+    load_tag_mod7[0]   <= req_load_mod7;
     load_tag_valid[1]  <= load_tag_valid[0];
     load_tag_buffer[1] <= load_tag_buffer[0];
     load_tag_window[1] <= load_tag_window[0];
     load_tag_part[1]   <= load_tag_part[0];
     load_tag_split[1]  <= load_tag_split[0];
     load_tag_bit[1]    <= load_tag_bit[0];
+    load_tag_batch[1]  <= load_tag_batch[0];
+    load_tag_mod7[1]   <= load_tag_mod7[0];
   end
 
-  // The bits are picked as a 64-bit pair of 32-bit words, then shifted by
-  // the bit offset, which is far smaller than a 384-bit shifter. The second
-  // read of a window that crosses a row takes the pair {word 0, zero}, which
-  // the same shift turns into the high part.
-  logic [415:0] load_source;
-  logic [63:0]  load_pair;
+  // The bits are picked as 96 bits at a word boundary, then shifted by the
+  // bit offset. The second read of a window that crosses a row places its
+  // low words above the part that the first read left.
+  logic [447:0] load_source;
+  logic [95:0]  load_window_bits;
+  logic [63:0]  load_value;
+  logic [63:0]  load_first;
+  logic         load_return;
 
-  assign load_source = {32'd0, rd_data};
+  assign load_source = {64'd0, rd_data};
 
   always_comb begin
-    load_pair = {rd_data[31:0], 32'd0};
+    load_window_bits = (load_tag_bit[1][8:5] == 4'd11) ? {rd_data[63:0], 32'd0}
+                                                       : {rd_data[31:0], 64'd0};
     if (!load_tag_part[1]) begin
       for (int q = 0; q < 12; q++) begin
         if (load_tag_bit[1][8:5] == 4'(q))
-          load_pair = load_source[32 * q +: 64];
+          load_window_bits = load_source[32 * q +: 96];
       end
     end
   end
 
-  assign load_value = 32'(load_pair >> load_tag_bit[1][4:0]);
-
-  // Low part of a crossing window
-  logic load_return;
-
+  assign load_value  = 64'(load_window_bits >> load_tag_bit[1][4:0]);
   assign load_return = load_tag_valid[1] && rd_valid && phase == LOAD;
 
   always_ff @(posedge engine_clk) begin
@@ -537,10 +670,14 @@ module turbo_engine
       load_first <= load_value;
   end
 
+  logic [63:0] load_entry;
+
+  assign load_entry = load_tag_part[1] ? load_first | load_value : load_value;
+
   for (genvar b = 0; b < 2; b++) begin : g_segment_buffer
     for (genvar w = 0; w < WINDOWS; w++) begin : g_segment_window
       logic        segment_clk;
-      logic [31:0] entry;
+      logic [63:0] entry;
 
       clock_gate u_segment_gate (
         .clk         (clk),
@@ -551,10 +688,52 @@ module turbo_engine
       );
 
       always_ff @(posedge segment_clk) begin
-        entry <= load_tag_part[1] ? load_first | load_value : load_value;
+        entry <= load_entry;
       end
 
       assign segment[b][w] = entry;
+    end
+  end
+
+  // Class sums of c by (K - 1 - i) mod 7. Since the zero-input transition
+  // has period 7, they give the first encoder's end state, and with it the
+  // first encoder's tail bits, before the pass starts.
+  logic [6:0]  class_sum;
+  logic [63:0] class_bits;
+  logic [6:0]  class_part;
+  logic [2:0]  class_base;
+  logic [10:0] class_limit;
+
+  assign class_limit = 11'(window_length) - {load_tag_batch[1], 6'd0};
+
+  always_comb begin
+    class_base = mod7_sub(load_tag_mod7[1], window_mod7[load_tag_window[1]]);
+    for (int o = 0; o < 64; o++)
+      class_bits[o] = load_entry[o] && (11'(o) < class_limit);
+    class_part = 7'd0;
+    for (int j = 0; j < 7; j++) begin
+      logic sum;
+      sum = 1'b0;
+      for (int o = j; o < 64; o += 7)
+        sum = sum ^ class_bits[o];
+      class_part[mod7_sub(class_base, 3'(j))] = sum;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (phase == SETUP)
+      class_sum <= 7'd0;
+    else if (load_return && !load_tag_split[1])
+      class_sum <= class_sum ^ class_part;
+  end
+
+  logic [2:0] first_state_end;
+
+  always_comb begin
+    first_state_end = 3'd0;
+    for (int j = 0; j < 7; j++) begin
+      if (class_sum[j])
+        first_state_end = first_state_end ^ zero_steps(3'b001, 3'(j));
     end
   end
 
@@ -567,11 +746,11 @@ module turbo_engine
         load_issued_all[i] <= 1'b0;
         load_full[i]       <= 1'b0;
       end
-      load_write_batch <= 5'd0;
-      load_write_row   <= 3'd0;
+      load_write_batch <= 4'd0;
+      load_write_pair  <= 3'd0;
       load_done        <= 1'b0;
     end else begin
-      if (load_request && issue_ready) begin
+      if (load_grant) begin
         load_issued[load_buffer] <= load_issued[load_buffer] + 5'd1;
         if (load_advance)
           load_issued_all[load_buffer] <= 1'b1;
@@ -583,27 +762,29 @@ module turbo_engine
           load_full[i] <= 1'b1;
       end
       if (load_writing) begin
-        load_write_row <= load_write_row + 3'd1;
-        if (load_write_row == 3'd7) begin
+        load_write_pair <= load_write_pair + 3'd1;
+        if (load_write_pair == 3'd7) begin
           load_full[load_write_buffer]       <= 1'b0;
           load_issued_all[load_write_buffer] <= 1'b0;
           load_issued[load_write_buffer]     <= 5'd0;
           load_returned[load_write_buffer]   <= 5'd0;
-          load_write_batch                   <= load_write_batch + 5'd1;
-          if (load_write_batch + 5'd1 == load_batches)
+          load_write_batch                   <= load_write_batch + 4'd1;
+          if (load_write_batch + 4'd1 == load_batches)
             load_done <= 1'b1;
         end
       end
     end
   end
 
-  // Row n of the batch, bit 8j+w = window w offset 4n+j
-  logic [31:0] load_row_data;
+  // Rows 2p and 2p + 1 of the batch, bit 8j + w = window w offset 4r + j
+  logic [31:0] load_row_data [2];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int w = 0; w < WINDOWS; w++)
-        load_row_data[8 * j + w] = segment[load_write_buffer][w][{load_write_row, 2'(j)}];
+    for (int m = 0; m < 2; m++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int w = 0; w < WINDOWS; w++)
+          load_row_data[m][8 * j + w] = segment[load_write_buffer][w][{load_write_pair, 1'(m), 2'(j)}];
+      end
     end
   end
 
@@ -629,20 +810,19 @@ module turbo_engine
   assign rest_carry = (rest_sum >= 11'(window_length));
   assign step_sum   = 11'(step_window_rest) + slope_rest;
   assign step_carry = (step_sum >= 11'(window_length));
-  assign pass_issue = (phase == ENCODE) && pass_started && !pass_issue_done;
+  assign pass_issue = (phase == PASS) && pass_started && !pass_issue_done;
 
   always_ff @(posedge engine_clk) begin
     if (phase == LOAD) begin
       pass_started    <= 1'b0;
       pass_issue_done <= 1'b0;
-    end else if (phase == ENCODE && !pass_started) begin
+    end else if (phase == PASS && !pass_started) begin
       pass_started <= 1'b1;
     end else if (pass_issue && pass_time == window_length - 10'd1) begin
       pass_issue_done <= 1'b1;
     end
   end
 
-  // Gated recursion registers
   logic recursion_clk;
 
   clock_gate u_recursion_gate (
@@ -673,143 +853,344 @@ module turbo_engine
   end
 
   // Pipeline to the read data
-  logic        pass_valid     [2];
-  logic [1:0]  pass_lane      [2];
+  logic        pass_valid  [2];
+  logic [1:0]  pass_lane   [2];
+  logic        pass_macro  [2];
   logic [WINDOWS-1:0][2:0] pass_source [2];
-  logic        pass_last      [2];
+  logic        pass_last   [2];
+  logic [7:0]  pass_row;
+
+  assign pass_row = 8'(address_rest >> 2);
 
   always_ff @(posedge engine_clk) begin
     pass_valid[0]  <= pass_issue;
     pass_lane[0]   <= address_rest[1:0];
+    pass_macro[0]  <= pass_row[0];
     pass_source[0] <= address_window;
     pass_last[0]   <= pass_issue && (pass_time == window_length - 10'd1);
     pass_valid[1]  <= pass_valid[0];
     pass_lane[1]   <= pass_lane[0];
+    pass_macro[1]  <= pass_macro[0];
     pass_source[1] <= pass_source[0];
     pass_last[1]   <= pass_last[0];
   end
 
-  // Window encoders and parity chunks
   logic [WINDOWS-1:0][2:0] window_state;
-  logic [WINDOWS-1:0][4:0] chunk_bit;
-  logic [4:0]  chunk_index  [WINDOWS];
-  logic [31:0] chunk [WINDOWS];
-  logic [7:0]  pass_slice;
-  logic        chunk_write;
-  logic [2:0]  chunk_window;
-  logic        chunk_done;
-  logic [2:0]  chunk_done_window;
-  logic        pass_flushing;
-  logic [3:0]  flush_window;
-  logic        pass_done;
-  logic        chain_running;
-  logic [3:0]  chain_window;
-  logic [2:0]  chain_state;
-  logic [2:0]  start_state [WINDOWS];
-  logic [2:0]  second_end;
+  logic [WINDOWS-1:0]      source_bit;
+  logic [WINDOWS-1:0]      parity_bit;
+  logic [7:0]              pass_slice;
 
-  logic [WINDOWS-1:0] source_bit;
-  logic [WINDOWS-1:0] parity_bit;
-
-  assign pass_slice = input_rdata[8 * pass_lane[1] +: 8];
+  assign pass_slice = pp_rdata[pass_macro[1]][8 * pass_lane[1] +: 8];
 
   always_comb begin
-    chunk_write  = 1'b0;
-    chunk_window = 3'd0;
     for (int w = 0; w < WINDOWS; w++) begin
       source_bit[w] = pass_slice[pass_source[1][w]];
       parity_bit[w] = rsc_parity(window_state[w], source_bit[w]);
-      if (pass_valid[1] && !pass_last[1] && chunk_bit[w] == 5'd31) begin
-        chunk_write  = 1'b1;
-        chunk_window = 3'(w);
-      end
     end
   end
 
   always_ff @(posedge engine_clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (rst || phase == LOAD)
+        window_state[w] <= 3'd0;
+      else if (pass_valid[1])
+        window_state[w] <= rsc_next(window_state[w], source_bit[w]);
+    end
+  end
+
+  // ==========================================================================
+  // Second parity: natural-order words into slot rows 16 to 31
+  // ==========================================================================
+
+  // Window w's zero-start parity shifts into a 128-bit accumulator, newest
+  // bit at the top. A word aligned to its natural position is written into
+  // one bank of the slot as soon as it is complete. Window w runs w x d
+  // cycles late, with d - L odd, so that no two windows complete a word in
+  // the same cycle. The first word of a window keeps the previous window's
+  // bits unknown until the merge after the pass.
+  localparam int DELAY = 2 * (WINDOWS - 1);
+
+  logic [DELAY-1:0] delayed_valid;
+  logic [DELAY-1:0] delayed_last;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || phase != PASS) begin
+      delayed_valid <= '0;
+      delayed_last  <= '0;
+    end else begin
+      delayed_valid <= {delayed_valid[DELAY-2:0], pass_valid[1]};
+      delayed_last  <= {delayed_last[DELAY-2:0], pass_valid[1] && pass_last[1]};
+    end
+  end
+
+  logic [WINDOWS-1:0] lane_valid;
+  logic [WINDOWS-1:0] lane_last;
+  logic [WINDOWS-1:0] lane_bit;
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_delay
+    if (w == 0) begin : g_direct
+      assign lane_valid[w] = pass_valid[1];
+      assign lane_last[w]  = pass_valid[1] && pass_last[1];
+      assign lane_bit[w]   = parity_bit[w];
+    end else begin : g_line
+      logic [2*w-1:0] line;
+
+      always_ff @(posedge engine_clk) begin
+        line <= {line[2*w-2:0], parity_bit[w]};
+      end
+
+      assign lane_valid[w] = (stagger == 2'd2) ? delayed_valid[2 * w - 1] : delayed_valid[w - 1];
+      assign lane_last[w]  = (stagger == 2'd2) ? delayed_last[2 * w - 1] : delayed_last[w - 1];
+      assign lane_bit[w]   = (stagger == 2'd2) ? line[2 * w - 1] : line[w - 1];
+    end
+  end
+
+  logic [127:0] accumulator [WINDOWS];
+  logic [6:0]   accumulate_bit [WINDOWS];
+  logic [5:0]   accumulate_word [WINDOWS];
+  logic [WINDOWS-1:0] word_complete;
+  logic [WINDOWS-1:0] window_finished;
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_accumulator
+    logic         accumulate_clk;
+    logic [127:0] bits;
+
+    clock_gate u_accumulate_gate (
+      .clk         (clk),
+      .enable      (rst | lane_valid[w]),
+      .test_enable (scan_en),
+      .gated_clk   (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk) begin
+      bits <= {lane_bit[w], bits[127:1]};
+    end
+
+    assign accumulator[w] = bits;
+
+    assign word_complete[w] = lane_valid[w] && accumulate_bit[w] == 7'd127;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (rst || phase == LOAD) begin
+        accumulate_bit[w]  <= window_start[w][6:0];
+        accumulate_word[w] <= window_word[w];
+        window_finished[w] <= 1'b0;
+      end else if (lane_valid[w]) begin
+        accumulate_bit[w] <= accumulate_bit[w] + 7'd1;
+        if (accumulate_bit[w] == 7'd127)
+          accumulate_word[w] <= accumulate_word[w] + 6'd1;
+        if (lane_last[w])
+          window_finished[w] <= 1'b1;
+      end
+    end
+  end
+
+  // One shared select of a window's accumulator serves the word writes and
+  // the merge
+  logic [2:0]   select_window;
+  logic [127:0] selected_next;
+  logic [127:0] selected;
+  logic         parity_write;
+  logic [5:0]   parity_word;
+
+  always_comb begin
+    parity_write  = |word_complete;
+    select_window = 3'd0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (word_complete[w])
+        select_window = 3'(w);
+    end
+  end
+
+  assign selected      = accumulator[(phase == MERGE) ? merge_window : select_window];
+  assign selected_next = {lane_bit[select_window], selected[127:1]};
+  assign parity_word   = accumulate_word[select_window];
+
+  // ==========================================================================
+  // Start-state chain
+  // ==========================================================================
+
+  logic [2:0]  start_state [WINDOWS];
+  logic        chain_running;
+  logic [3:0]  chain_window;
+  logic [2:0]  chain_state;
+  logic        chain_done;
+  logic [2:0]  second_end;
+
+  always_ff @(posedge engine_clk) begin
     if (rst || phase == LOAD) begin
-      for (int w = 0; w < WINDOWS; w++)
-        chunk_index[w] <= (w == 0) ? 5'd1 : 5'd0;
-      pass_flushing <= 1'b0;
-      flush_window  <= 4'd0;
-      pass_done     <= 1'b0;
       chain_running <= 1'b0;
       chain_window  <= 4'd0;
       chain_state   <= 3'd0;
-    end else if (phase == ENCODE) begin
-      if (pass_valid[1] && pass_last[1])
-        pass_flushing <= 1'b1;
-      for (int w = 0; w < WINDOWS; w++) begin
-        if (chunk_done && chunk_done_window == 3'(w))
-          chunk_index[w] <= chunk_index[w] + 5'd1;
-      end
-
-      // Last partial chunk of every window
-      if (pass_flushing) begin
-        flush_window <= flush_window + 4'd1;
-        if (flush_window == 4'd7) begin
-          pass_flushing <= 1'b0;
-          chain_running <= 1'b1;
-        end
-      end
-
-      // True start states from the zero-state end states
-      if (chain_running) begin
-        start_state[chain_window[2:0]] <= chain_state;
-        chain_state  <= zero_steps(chain_state, length_mod7) ^ window_state[chain_window[2:0]];
-        chain_window <= chain_window + 4'd1;
-        if (chain_window == 4'd7) begin
-          chain_running <= 1'b0;
-          pass_done     <= 1'b1;
-        end
+      chain_done    <= 1'b0;
+    end else if (phase == CHAIN && !chain_running && !chain_done) begin
+      chain_running <= 1'b1;
+    end else if (chain_running) begin
+      start_state[chain_window[2:0]] <= chain_state;
+      chain_state  <= zero_steps(chain_state, length_mod7) ^ window_state[chain_window[2:0]];
+      chain_window <= chain_window + 4'd1;
+      if (chain_window == 4'd7) begin
+        chain_running <= 1'b0;
+        chain_done    <= 1'b1;
       end
     end
   end
 
   assign second_end = chain_state;
 
-  // Window encoders step with the read data. Parity bits shift in from the
-  // top, so a chunk is in place when its last bit arrives. The final partial
-  // chunk of a window is left high in its word and is brought down by the
-  // parity move.
-  logic chunk_clk;
+  // Zero-input response of every window's true start state, held per window
+  logic [6:0] response [WINDOWS];
 
-  clock_gate u_chunk_gate (
-    .clk         (clk),
-    .enable      (rst | (phase == LOAD) | pass_valid[1]),
-    .test_enable (scan_en),
-    .gated_clk   (chunk_clk)
-  );
-
-  always_ff @(posedge chunk_clk) begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      chunk[w] <= {parity_bit[w], chunk[w][31:1]};
-      if (rst || phase == LOAD) begin
-        window_state[w] <= 3'd0;
-        chunk_bit[w]    <= 5'(32 - 4 * w);
-      end else begin
-        window_state[w] <= rsc_next(window_state[w], source_bit[w]);
-        chunk_bit[w]    <= chunk_bit[w] + 5'd1;
-      end
-    end
+  always_ff @(posedge engine_clk) begin
+    for (int w = 0; w < WINDOWS; w++)
+      response[w] <= zero_response(start_state[w]);
   end
 
   // ==========================================================================
-  // Row buffer
+  // Tail bits, TS 36.212 section 5.1.3.2.2
   // ==========================================================================
 
-  // Holds the slot row of the serial encoder during the pass and assembles
-  // the corrected second-parity rows afterwards. Both rotate the row by one
-  // chunk a step and put their chunk in at the top, so the row is back in
-  // order after twelve steps.
-  logic [383:0] row_buffer;
-  logic         row_load;
-  logic         first_step;
+  logic [5:0] first_tail;
+  logic [5:0] second_tail;
+  logic       first_last_parity;
+
+  assign first_tail  = terminate(first_state_end);
+  assign second_tail = terminate(second_end);
+
+  // x = tail[2:0], z = tail[5:3]. Stream d0 ends x1[0] z1[1] x2[0] z2[1],
+  // d1 ends z1[0] x1[2] z2[0] x2[2], d2 ends x1[1] z1[2] x2[1] z2[2].
+  logic [4:0] tail_systematic;
+  logic [4:0] tail_pair_first;
+  logic [4:0] tail_pair_second;
+  logic [1:0] patch_bits;
+
+  assign tail_systematic  = {second_tail[4], second_tail[0], first_tail[4], first_tail[0], 1'b0};
+  assign tail_pair_first  = {second_tail[2], second_tail[3], first_tail[2], first_tail[3],
+                             first_last_parity};
+  assign tail_pair_second = {1'b0, second_tail[5], second_tail[1], first_tail[5], first_tail[1]};
+  assign patch_bits       = {second_tail[4], second_tail[0]};
+
+  // ==========================================================================
+  // Merge of the words where a window ends inside a word
+  // ==========================================================================
+
+  // The word is read back, and its three parts come from the earlier windows
+  // (kept), the ending window's accumulator (moved down to its place) and the
+  // next window's first bits, written during the pass. The last two are
+  // corrected by the response of their own window. Where the next window ends
+  // inside this word its bits come from its own merge, and the upper part is
+  // kept as read.
+  typedef enum logic [2:0] {
+    MERGE_NEXT,
+    MERGE_READ,
+    MERGE_WAIT,
+    MERGE_WRITE,
+    MERGE_DONE
+  } merge_t;
+
+  merge_t       merge_state;
+  logic [2:0]   merge_window;
+  logic         merge_request;
+  logic         merge_grant;
+  logic [1:0]   merge_tag;
+  logic [127:0] merge_word;
+  logic [5:0]   merge_address;
+
+  assign merge_address = tail_word[merge_window];
+  assign merge_request = (merge_state == MERGE_READ) || (merge_state == MERGE_WRITE);
+
+  always_ff @(posedge engine_clk) begin
+    merge_tag <= {merge_tag[0], read_accept && (req_kind == KIND_MERGE)};
+  end
+
+  // Correction of one word by a window's response, bit i taking response
+  // bit (i + 2 q - wL) mod 7 for word q
+  function automatic logic [127:0] correction(input logic [6:0] pattern, input logic [2:0] amount);
+    logic [6:0]   turned;
+    logic [127:0] result;
+    turned = rotate7(pattern, amount);
+    for (int i = 0; i < 128; i++)
+      result[i] = turned[i % 7];
+    return result;
+  endfunction
+
+  logic [2:0]   merge_phase_word;
+  logic [127:0] merge_slot_word;
+  logic [127:0] merge_piece;
+  logic [127:0] merge_low_mask;
+  logic [127:0] merge_high_mask;
+  logic [2:0]   merge_next_window;
+  logic [127:0] merge_result;
+
+  assign merge_phase_word  = mod7_of(14'(2 * 32'(merge_address)));
+  assign merge_next_window = merge_window + 3'd1;
+  assign merge_slot_word   = rd_data[128 * (32'(merge_address) % 3) +: 128];
+  assign merge_piece       = selected >> (8'd128 - 8'(tail_end[merge_window]));
+  assign merge_low_mask    = ~({128{1'b1}} << tail_begin[merge_window]);
+  assign merge_high_mask   = {128{1'b1}} << tail_end[merge_window];
+
+  always_comb begin
+    logic [127:0] own;
+    logic [127:0] next;
+    own  = merge_piece ^ correction(response[merge_window],
+                                    mod7_sub(merge_phase_word, window_mod7[merge_window]));
+    next = merge_slot_word;
+    if (merge_window != 3'd7
+        && (tail_word[merge_next_window] != merge_address || tail_end[merge_next_window] == 7'd0))
+      next = next ^ correction(response[merge_next_window],
+                               mod7_sub(merge_phase_word, window_mod7[merge_next_window]));
+    merge_result = (merge_slot_word & merge_low_mask) | (next & merge_high_mask)
+                   | (own & ~merge_low_mask & ~merge_high_mask);
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || phase != MERGE) begin
+      merge_state  <= MERGE_NEXT;
+      merge_window <= 3'd0;
+    end else begin
+      case (merge_state)
+        MERGE_NEXT: begin
+          if (tail_end[merge_window] != 7'd0)
+            merge_state <= MERGE_READ;
+          else if (merge_window == 3'd7)
+            merge_state <= MERGE_DONE;
+          else
+            merge_window <= merge_window + 3'd1;
+        end
+        MERGE_READ: begin
+          if (merge_grant)
+            merge_state <= MERGE_WAIT;
+        end
+        MERGE_WAIT: begin
+          if (merge_tag[1] && rd_valid) begin
+            merge_word  <= merge_result;
+            merge_state <= MERGE_WRITE;
+          end
+        end
+        MERGE_WRITE: begin
+          if (merge_grant) begin
+            if (merge_window == 3'd7) begin
+              merge_state <= MERGE_DONE;
+            end else begin
+              merge_window <= merge_window + 3'd1;
+              merge_state  <= MERGE_NEXT;
+            end
+          end
+        end
+        default: merge_state <= merge_state;
+      endcase
+    end
+  end
 
   // ==========================================================================
   // First constituent encoder, serial over the slot rows
   // ==========================================================================
 
+  // It runs once the systematic columns are gathered, and writes the first
+  // parity shifted by one (bit x = z[x - 1]) over c, row by row, so that
+  // z[x - 1] sits beside its partner z'[x] of the same interleaver row
   typedef enum logic [2:0] {
     FIRST_IDLE,
     FIRST_READ,
@@ -824,31 +1205,38 @@ module turbo_engine
   logic [3:0]  first_chunk;
   logic [2:0]  first_state;
   logic        first_carry;
-  logic [2:0]  first_end;
-  logic        first_last_parity;
   logic [31:0] first_parity;
   logic [2:0]  first_after;
   logic [31:0] first_keep;
   logic [31:0] first_bits;
   logic        first_final_chunk;
-
-  // The column gather shares the port, so the read is recognised by its tag
   logic        first_request;
+  logic        first_grant;
   logic [1:0]  first_tag;
   logic        first_returned;
+  logic        systematic_done;
+  logic [383:0] row_buffer;
+  logic [4:0]  first_final_bit;
+  logic [7:0]  last_chunk;
+  logic [4:0]  first_final_row;
+  logic [3:0]  first_final_chunk_index;
 
-  assign first_request  = (phase == ENCODE)
-                          && (first_phase == FIRST_READ || first_phase == FIRST_WRITE);
+  always_ff @(posedge engine_clk) begin
+    last_chunk              <= 8'((k - 14'd1) >> 5);
+    first_final_bit         <= {2'(k[4:3] - 2'd1), 3'd7};
+    first_final_row         <= 5'((12'(last_chunk >> 2) * 12'd43) >> 7);
+    first_final_chunk_index <= 4'(last_chunk - 8'(first_final_row) * 8'd12);
+  end
+
+  assign first_request  = (first_phase == FIRST_READ || first_phase == FIRST_WRITE);
   assign first_returned = first_tag[1] && rd_valid;
 
   always_ff @(posedge engine_clk) begin
-    first_tag <= {first_tag[0], read_accept && (req_kind == REQUEST_FIRST)};
+    first_tag <= {first_tag[0], read_accept && (req_kind == KIND_FIRST)};
   end
 
   // Bits past K in the final chunk are cleared, so the chunk ends with 31 - b
-  // zero-input steps after the last bit b. Seven such steps are the identity,
-  // so (b + 4) mod 7 more of them give back the end state. K is a multiple of
-  // 8, so b is 7, 15, 23 or 31.
+  // zero-input steps after the last bit b
   assign first_keep = first_final_chunk ? 32'hffffffff >> (5'd31 - first_final_bit) : 32'hffffffff;
   assign first_bits = row_buffer[31:0] & first_keep;
 
@@ -859,24 +1247,25 @@ module turbo_engine
     .state_out (first_after)
   );
 
-  // The final chunk is flagged a step ahead to keep the compare off the mask
-  // path
   logic first_final_row_now;
 
   assign first_final_row_now = (5'(first_row) == first_final_row);
 
   always_ff @(posedge engine_clk) begin
-    if (phase == LOAD) begin
+    if (rst || phase == IDLE || phase == LOAD) begin
       first_phase <= FIRST_IDLE;
       first_row   <= 4'd0;
       first_chunk <= 4'd0;
       first_state <= 3'd0;
       first_carry <= 1'b0;
-    end else if (phase == ENCODE) begin
+    end else begin
       case (first_phase)
-        FIRST_IDLE: first_phase <= FIRST_READ;
+        FIRST_IDLE: begin
+          if (systematic_done)
+            first_phase <= FIRST_READ;
+        end
         FIRST_READ: begin
-          if (issue_ready)
+          if (first_grant)
             first_phase <= FIRST_WAIT;
         end
         FIRST_WAIT: begin
@@ -889,10 +1278,8 @@ module turbo_engine
         FIRST_STEP: begin
           first_carry <= first_parity[31];
           first_state <= first_after;
-          if (first_final_chunk) begin
-            first_end         <= zero_steps(first_after, first_back_steps);
+          if (first_final_chunk)
             first_last_parity <= first_parity[first_final_bit];
-          end
           first_chunk       <= first_chunk + 4'd1;
           first_final_chunk <= first_final_row_now
                                && first_final_chunk_index == first_chunk + 4'd1;
@@ -900,7 +1287,7 @@ module turbo_engine
             first_phase <= FIRST_WRITE;
         end
         FIRST_WRITE: begin
-          if (issue_ready) begin
+          if (first_grant) begin
             first_row <= first_row + 4'd1;
             if ((14'(first_row) + 14'd1) * 14'd384 >= k)
               first_phase <= FIRST_DONE;
@@ -910,786 +1297,21 @@ module turbo_engine
         end
         default: first_phase <= first_phase;
       endcase
-    end else if (phase == IDLE) begin
-      first_phase <= FIRST_IDLE;
     end
   end
 
-  // ==========================================================================
-  // Tail bits, TS 36.212 section 5.1.3.2.2
-  // ==========================================================================
-
-  logic [5:0]  first_tail;
-  logic [5:0]  second_tail;
-  logic [3:0]  tail_systematic;
-  logic [3:0]  tail_first;
-  logic [3:0]  tail_second;
-
-  assign first_tail      = terminate(first_end);
-  assign second_tail     = terminate(second_end);
-  assign tail_systematic = {second_tail[4], second_tail[0], first_tail[4], first_tail[0]};
-  assign tail_first      = {second_tail[2], second_tail[3], first_tail[2], first_tail[3]};
-  assign tail_second     = {second_tail[5], second_tail[1], first_tail[5], first_tail[1]};
-
-  // ==========================================================================
-  // Parity move: zero-state chunks to corrected natural rows
-  // ==========================================================================
-
-  logic [2:0]  move_window;
-  logic [4:0]  move_chunk;
-  logic [7:0]  move_address;
-  logic        move_issue_done;
-  logic [1:0]  move_in_flight;
-  logic [10:0] move_start;
-  logic [2:0]  move_mod7;
-  logic [5:0]  move_low;
-  logic [5:0]  move_high;
-  logic        move_issue;
-  logic [127:0] move_buffer;
-  logic [7:0]   move_fill;
-  logic        move_push;
-  logic [3:0]  move_slot;
-  logic [3:0]  move_row_index;
-  logic        move_row_full;
-  logic        move_done;
-  logic        move_final;
-  logic        move_row_write;
-
-  // Chunk i of window w starts at t = 32(i-1)+4w, as 11-bit signed
-  assign move_start = 11'(32 * move_chunk) - 11'd32 + 11'(4 * move_window);
-  assign move_low   = move_start[10] ? 6'(11'd0 - move_start) : 6'd0;
-  assign move_high  = (11'(window_length) - move_start >= 11'd32) ? 6'd32
-                    : 6'(11'(window_length) - move_start);
-
-  // The final chunk of a window was flushed before its word filled, so its
-  // bits sit at the top of the word. Its low bit and the phase of its
-  // correction move up by the unfilled part.
-  logic       move_window_end;
-  logic [4:0] move_lift;
-  logic [2:0] move_lift_mod7;
-  logic [5:0] move_tag_low_next;
-  logic [2:0] move_mod7_next;
-
-  assign move_window_end   = (11'(window_length) - move_start <= 11'd32);
-  assign move_lift         = move_window_end ? 5'(5'(4 * move_window) - window_length[4:0]) : 5'd0;
-  assign move_lift_mod7    = 3'(move_lift % 5'd7);
-  assign move_tag_low_next = move_low + 6'(move_lift);
-  assign move_mod7_next    = (move_mod7 >= move_lift_mod7) ? move_mod7 - move_lift_mod7
-                                                           : move_mod7 + 3'd7 - move_lift_mod7;
-
-  // Issue while the buffer can take every chunk in flight, even when the
-  // row write is held off
-  assign move_issue = (phase == MOVE) && !move_issue_done
-                      && (9'(move_fill) + 9'(move_in_flight) * 9'd32 + 9'd32 <= 9'd128);
-
-  // Read tags
-  logic        move_tag_valid [2];
-  logic [2:0]  move_tag_window;
-  logic [5:0]  move_tag_low   [2];
-  logic [5:0]  move_tag_count [2];
-  logic [2:0]  move_tag_mod7;
-  logic        move_tag_last  [2];
-
-  always_ff @(posedge engine_clk) begin
-    move_tag_valid[0]  <= move_issue;
-    move_tag_window    <= move_window;
-    move_tag_low[0]    <= move_tag_low_next;
-    move_tag_count[0]  <= (move_start[10] || 11'(window_length) > move_start)
-                          ? 6'(move_high - move_low) : 6'd0;
-    move_tag_mod7      <= move_mod7_next;
-    move_tag_last[0]   <= move_window == 3'd7 && move_window_end;
-    move_tag_valid[1]  <= move_tag_valid[0];
-    move_tag_low[1]    <= move_tag_low[0];
-    move_tag_count[1]  <= move_tag_count[0];
-    move_tag_last[1]   <= move_tag_last[0];
-  end
-
-  // Correction by the zero-input response of the true start state, formed
-  // from the first tag stage and held beside the second
-  logic [6:0]   move_pattern;
-  logic [6:0]   move_rotated_next;
-  logic [6:0]   move_rotated;
-  logic [31:0]  move_correction;
-  logic [31:0]  move_corrected;
-  logic [5:0]   move_upper;
-  logic [31:0]  move_mask;
-  logic [7:0]   move_place;
-  logic [127:0] move_placed;
-
-  assign move_pattern = zero_response(start_state[move_tag_window]);
-
-  always_comb begin
-    for (int i = 0; i < 7; i++)
-      move_rotated_next[i] = move_pattern[(32'(move_tag_mod7) + 32'(i)) % 7];
-    for (int p = 0; p < 32; p++)
-      move_correction[p] = move_rotated[p % 7];
-  end
-
-  always_ff @(posedge engine_clk) begin
-    move_rotated <= move_rotated_next;
-  end
-
-  assign move_corrected = parity_rdata ^ move_correction;
-
-  // The kept bits are masked where they stand and then moved to the fill
-  // point in one shift. The issue rule keeps the fill at or below 128 bits.
-  assign move_upper  = move_tag_low[1] + move_tag_count[1];
-  assign move_mask   = (32'hffffffff << move_tag_low[1])
-                       & 32'((33'd1 << move_upper) - 33'd1);
-  assign move_place  = move_fill + 8'd32 - 8'(move_tag_low[1]);
-  assign move_placed = 128'((160'(move_corrected & move_mask) << move_place) >> 32);
-
-  // A row write waiting in the request register still reads the row buffer,
-  // so no slot is moved in until it is taken. A last row that is not full is
-  // padded with empty slots until its first slot is back at the bottom.
-  logic move_pad;
-
-  assign move_pad       = move_final && move_fill == 8'd0 && move_slot != 4'd0
-                          && move_in_flight == 2'd0;
-  assign move_row_full  = (move_slot == 4'd12);
-  assign move_row_write = (phase == MOVE) && move_row_full;
-  assign move_push      = (phase == MOVE) && !move_row_full && !row_held
-                          && (move_fill >= 8'd32 || (move_final && move_fill != 8'd0) || move_pad);
-
-  always_ff @(posedge engine_clk) begin
-    if (phase != MOVE) begin
-      move_window     <= 3'd0;
-      move_chunk      <= 5'd0;
-      move_address    <= 8'd0;
-      move_issue_done <= 1'b0;
-      move_in_flight  <= 2'd0;
-      move_mod7       <= 3'd3;
-      move_buffer     <= 128'd0;
-      move_fill       <= 8'd0;
-      move_slot       <= 4'd0;
-      move_row_index  <= 4'd0;
-      move_done       <= 1'b0;
-      move_final      <= 1'b0;
-    end else begin
-
-      // Reads, one chunk at a time per window
-      case ({move_issue, move_tag_valid[1]})
-        2'b10: move_in_flight <= move_in_flight + 2'd1;
-        2'b01: move_in_flight <= move_in_flight - 2'd1;
-        default: move_in_flight <= move_in_flight;
-      endcase
-      if (move_issue) begin
-        if (move_window_end) begin
-          move_chunk   <= 5'd0;
-          move_address <= 8'(move_window + 3'd1) * 8'(CHUNK_STRIDE);
-          move_window  <= move_window + 3'd1;
-          move_mod7    <= 3'((32'(move_window) * 4 + 4 + 3) % 7);
-          if (move_window == 3'd7)
-            move_issue_done <= 1'b1;
-        end else begin
-          move_chunk   <= move_chunk + 5'd1;
-          move_address <= move_address + 8'd1;
-          move_mod7    <= (move_mod7 >= 3'd3) ? move_mod7 - 3'd3 : move_mod7 + 3'd4;
-        end
-      end
-
-      // Append corrected bits, then move whole 32-bit slots into the row
-      begin
-        logic [127:0] buffer_next;
-        logic [7:0]   fill_next;
-        buffer_next = move_buffer;
-        fill_next   = move_fill;
-        if (move_tag_valid[1]) begin
-          buffer_next = buffer_next | move_placed;
-          fill_next   = fill_next + 8'(move_tag_count[1]);
-          if (move_tag_last[1])
-            move_final <= 1'b1;
-        end
-        if (move_push) begin
-          move_slot   <= move_slot + 4'd1;
-          buffer_next = buffer_next >> 32;
-          fill_next   = (fill_next >= 8'd32) ? fill_next - 8'd32 : 8'd0;
-        end
-        move_buffer <= buffer_next;
-        move_fill   <= fill_next;
-      end
-
-      // Row write
-      if (move_row_write && issue_ready) begin
-        move_slot      <= 4'd0;
-        move_row_index <= move_row_index + 4'd1;
-        if (move_final && move_fill == 8'd0)
-          move_done <= 1'b1;
-      end
-      if (move_final && move_fill == 8'd0 && move_slot == 4'd0 && move_in_flight == 2'd0)
-        move_done <= 1'b1;
-    end
-  end
-
-  // ==========================================================================
-  // Column gather
-  // ==========================================================================
-
-  // Items run column by column over the slot rows. A systematic item reads
-  // row m of c and gives twelve bits, a parity item reads rows 16+m and m and
-  // gives twelve interlaced pairs. Items past the stored rows carry only tail
-  // bits and read nothing.
-  logic        packer_start;
-  logic        pack_satisfied;
-  logic        gather_parity;
-  logic [4:0]  gather_column;
-  logic [4:0]  gather_row;
-  logic        gather_second;
-  logic        gather_issue_done;
-  logic        gather_issue;
-  logic        gather_reads;
-  logic [4:0]  gather_offset;
-  logic        gather_skip;
-  logic [14:0] gather_row_position;
-  logic [4:0]  gather_credit;
-
-  // Column of the matrix read by a gather column, as {skip, offset}: the
-  // first row holding data is skipped when the column starts in the dummies
-  function automatic logic [5:0] column_shift(input logic [4:0] column,
-                                              input logic       parity,
-                                              input logic [4:0] dummy_count);
-    logic [5:0] p;
-    p = 6'(permutation(column)) + 6'(parity);
-    return {p < 6'(dummy_count), 5'(p - 6'(dummy_count))};
-  endfunction
-
-  assign gather_reads  = (gather_row < stored_rows);
-
-  // Matrix index and circular-buffer position of the item's lane 0
-  typedef struct packed {
-    logic        parity;
-    logic        reads;
-    logic        last;
-    logic [12:0] index;
-    logic [14:0] position;
-  } item_t;
-
-  item_t [GATHER_DEPTH-1:0] item_queue;
-  logic [2:0]  item_head;
-  logic [2:0]  item_tail;
-  logic [3:0]  item_count;
-  logic        item_push;
-  logic        item_pop;
-  item_t       item_new;
-  item_t       item_now;
-
-  logic [3:0][11:0] return_queue;
-  logic [1:0]  return_head;
-  logic [1:0]  return_tail;
-  logic [2:0]  return_count;
-
-  logic        gather_last_item;
-  logic        gather_row_last;
-
-  assign gather_row_last  = (gather_row == gather_final_row);
-  assign gather_last_item = gather_parity && gather_column == 5'd31 && gather_row_last;
-
-  // The systematic gather runs beside the window pass, and the serial encoder
-  // keeps priority on the port. An item holding a tail bit waits for the end
-  // state it depends on, except that with a window the two tail bits of the
-  // second encoder go to the packer as holes and are patched after the pass.
-  logic        systematic_started;
-  logic        systematic_done;
-  logic        gather_active;
-  logic        gather_hold;
-  logic [4:0]  gather_column_p;
-
-  assign gather_column_p = permutation(gather_column);
-  assign gather_active   = (systematic_started && !systematic_done) || (phase == PARITY);
-  assign gather_hold     = first_request
-                           || (!gather_parity && gather_row_last && gather_column_p >= 5'd28
-                               && (gather_column_p[1] ? !pass_done && !window
-                                                      : first_phase != FIRST_DONE));
-
-  // Columns wholly before k0 are passed over when only E bits are written,
-  // and issue stops once the packer has them all
-  logic        gather_stop;
-  logic        gather_pass_over;
-  logic        gather_beyond;
-  logic [14:0] gather_column_first;
-  logic [15:0] gather_end_margin;
-  logic [15:0] gather_first_margin;
-  logic [14:0] gather_column_step;
-
-  assign gather_stop       = pack_satisfied && !packer_start;
-  assign gather_pass_over  = window && gather_row == 5'd0 && !gather_second
-                             && !gather_end_margin[15];
-
-  // Columns at or past Ncb hold nothing. The systematic gather ends there, and
-  // the parity gather jumps to the final item, which carries the end marker.
-  assign gather_beyond      = gather_row == 5'd0 && !gather_second && gather_column != 5'd31
-                              && !gather_first_margin[15];
-  assign gather_column_step = gather_parity ? {6'b0, rows, 1'b0} : 15'(rows);
-
-  assign gather_issue = gather_active && !gather_issue_done && !gather_hold && !gather_stop
-                        && !gather_pass_over && !gather_beyond
-                        && gather_credit < 5'(PACK_DEPTH) && item_count < 4'(GATHER_DEPTH);
-
-  always_comb begin
-    item_new.parity   = gather_parity;
-    item_new.reads    = gather_reads;
-    item_new.last     = gather_last_item;
-    item_new.index    = {8'(gather_row) * 8'd12, gather_offset};
-    item_new.position = gather_row_position + (gather_skip ? (gather_parity ? 15'd2 : 15'd1) : 15'd0);
-  end
-
-  // Issue: one item per cycle, a parity item with reads takes two
-  logic gather_read_request;
-
-  assign gather_read_request = gather_issue && gather_reads;
-  assign item_push = gather_issue && (!gather_reads || (issue_ready && (!gather_parity || gather_second)));
-
-  // The column's first position in the circular buffer is kept in a flop,
-  // and its end and first positions also as margins to the start position
-  // and to Ncb, so that the pass-over and Ncb checks are sign bits
-  always_ff @(posedge engine_clk) begin
-    if (!gather_active) begin
-      gather_column       <= 5'd0;
-      gather_row          <= 5'd0;
-      gather_second       <= 1'b0;
-      gather_issue_done   <= 1'b0;
-      gather_parity       <= (phase == MOVE) || (phase == PARITY);
-      gather_column_first <= (phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0;
-      gather_row_position <= (phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0;
-      gather_end_margin   <= 16'(start_position) - 16'((phase == MOVE) || (phase == PARITY)
-                                                           ? pair_first_end : 15'(rows));
-      gather_first_margin <= 16'((phase == MOVE) || (phase == PARITY) ? columns_size : 15'd0)
-                             - 16'(ncb);
-      {gather_skip, gather_offset} <= column_shift(5'd0, (phase == MOVE) || (phase == PARITY),
-                                                   dummies);
-    end else if (gather_stop) begin
-      gather_issue_done <= 1'b1;
-    end else if (gather_beyond && !gather_issue_done) begin
-      if (gather_parity) begin
-        gather_column       <= 5'd31;
-        gather_row          <= gather_final_row;
-        gather_column_first <= pair_last_first;
-        gather_row_position <= pair_last_position;
-        gather_end_margin   <= 16'(start_position) - 16'(pair_last_end);
-        gather_first_margin <= 16'(pair_last_first) - 16'(ncb);
-        {gather_skip, gather_offset} <= column_shift(5'd31, 1'b1, dummies);
-      end else begin
-        gather_issue_done <= 1'b1;
-      end
-    end else if (gather_pass_over && !gather_issue_done) begin
-      gather_column       <= gather_column + 5'd1;
-      gather_column_first <= gather_column_first + gather_column_step;
-      gather_row_position <= gather_column_first + gather_column_step;
-      gather_end_margin   <= gather_end_margin - 16'(gather_column_step);
-      gather_first_margin <= gather_first_margin + 16'(gather_column_step);
-      {gather_skip, gather_offset} <= column_shift(gather_column + 5'd1, gather_parity, dummies);
-      if (gather_column == 5'd31)
-        gather_issue_done <= 1'b1;
-    end else if (gather_issue) begin
-      if (gather_reads && gather_parity && !gather_second && issue_ready)
-        gather_second <= 1'b1;
-      if (item_push) begin
-        gather_second <= 1'b0;
-        if (gather_row_last) begin
-          gather_row          <= 5'd0;
-          gather_column       <= gather_column + 5'd1;
-          gather_column_first <= gather_column_first + gather_column_step;
-          gather_row_position <= gather_column_first + gather_column_step;
-          gather_end_margin   <= gather_end_margin - 16'(gather_column_step);
-          gather_first_margin <= gather_first_margin + 16'(gather_column_step);
-          {gather_skip, gather_offset} <= column_shift(gather_column + 5'd1, gather_parity,
-                                                       dummies);
-          if (gather_column == 5'd31)
-            gather_issue_done <= 1'b1;
-        end else begin
-          gather_row          <= gather_row + 5'd1;
-          gather_row_position <= gather_row_position + (gather_parity ? 15'd24 : 15'd12);
-        end
-      end
-    end
-  end
-
-  // Read tags for the lane extraction
-  logic        gather_tag_valid  [2];
-  logic [4:0]  gather_tag_offset [2];
-  logic [11:0] gather_lanes;
-
-  always_ff @(posedge engine_clk) begin
-    gather_tag_valid[0]  <= read_accept && (req_kind == REQUEST_GATHER);
-    gather_tag_offset[0] <= req_gather_offset;
-    gather_tag_valid[1]  <= gather_tag_valid[0];
-    gather_tag_offset[1] <= gather_tag_offset[0];
-  end
-
-  always_comb begin
-    for (int i = 0; i < 12; i++)
-      gather_lanes[i] = rd_data[32 * i + 32'(gather_tag_offset[1])];
-  end
-
-  // Item and return queues
-  logic        item_ready;
-  logic [11:0] lanes_first;
-  logic [11:0] lanes_second;
-
-  assign item_now     = item_queue[item_head];
-  assign item_ready   = (item_count != 4'd0)
-                        && (!item_now.reads || return_count >= (item_now.parity ? 3'd2 : 3'd1));
-  assign item_pop     = item_ready;
-  assign lanes_first  = return_queue[return_head];
-  assign lanes_second = return_queue[return_head + 2'd1];
-
-  always_ff @(posedge engine_clk) begin
-    if (phase == IDLE) begin
-      item_head    <= 3'd0;
-      item_tail    <= 3'd0;
-      item_count   <= 4'd0;
-      return_head  <= 2'd0;
-      return_tail  <= 2'd0;
-      return_count <= 3'd0;
-    end else begin
-      if (item_push)
-        item_tail <= item_tail + 3'd1;
-      item_count <= item_count + 4'(item_push) - 4'(item_pop);
-      if (item_pop)
-        item_head <= item_head + 3'd1;
-
-      begin
-        logic [2:0] popped;
-        popped = (item_pop && item_now.reads) ? (item_now.parity ? 3'd2 : 3'd1) : 3'd0;
-        if (gather_tag_valid[1] && rd_valid)
-          return_tail <= return_tail + 2'd1;
-        return_count <= return_count + 3'(gather_tag_valid[1] && rd_valid) - popped;
-        return_head  <= return_head + 2'(popped);
-      end
-    end
-  end
-
-  // Queue entries on their own clock gates
-  for (genvar i = 0; i < GATHER_DEPTH; i++) begin : g_item_entry
-    logic  entry_clk;
-    item_t entry;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (rst | (item_push && item_tail == 3'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= item_new;
-    end
-
-    assign item_queue[i] = entry;
-  end
-
-  // Returns arrive in order and the head item takes its one or two as soon
-  // as they are in, so at most two wait at a clock edge
-  for (genvar i = 0; i < 4; i++) begin : g_return_entry
-    logic        entry_clk;
-    logic [11:0] entry;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (rst | (gather_tag_valid[1] && rd_valid && return_tail == 2'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= gather_lanes;
-    end
-
-    assign return_queue[i] = entry;
-  end
-
-  // Lane limits of an item. Lane i has matrix index index + 32i and
-  // circular-buffer position position + i (systematic) or position + 2i
-  // (parity pair). Each condition on a lane becomes a lane limit here, so
-  // that the select stage needs only 4-bit compares.
-  function automatic logic [3:0] lane_limit(input logic [16:0] value);
-    if (value[16] || value == 17'd0)
-      return 4'd0;
-    if (value >= 17'd12)
-      return 4'd12;
-    return value[3:0];
-  endfunction
-
-  function automatic logic [16:0] down(input logic [16:0] value, input int amount);
-    return 17'($signed(value) >>> amount);
-  endfunction
-
-  logic        prepare_valid;
-  logic        prepare_last;
-  logic        prepare_parity;
-  logic [11:0] prepare_first;
-  logic [11:0] prepare_second;
-  logic [3:0]  prepare_index_low;
-  logic [3:0]  prepare_index_high;
-  logic [3:0]  prepare_second_high;
-  logic [3:0]  prepare_data_high;
-  logic [3:0]  prepare_position_low;
-  logic [3:0]  prepare_position_high;
-  logic [3:0]  prepare_second_low;
-  logic [3:0]  prepare_second_position_high;
-  logic [4:0]  prepare_tail;
-  logic        prepare_tail_near;
-
-  // Distances of lane 0 to K, to the filler end, to Ncb and to the start
-  logic        distance_valid;
-  logic        distance_last;
-  logic        distance_parity;
-  logic [11:0] distance_first;
-  logic [11:0] distance_second;
-  logic [16:0] distance_k;
-  logic [16:0] distance_fill;
-  logic [16:0] distance_ncb;
-  logic [16:0] distance_start;
-
-  always_ff @(posedge engine_clk) begin
-    distance_valid  <= item_ready && (phase != IDLE);
-    distance_last   <= item_now.last;
-    distance_parity <= item_now.parity;
-    distance_first  <= lanes_first;
-    distance_second <= lanes_second;
-    distance_k      <= 17'(k) - 17'(item_now.index);
-    distance_fill   <= 17'(item_now.parity ? filler_plus32 : filler_plus31) - 17'(item_now.index);
-    distance_ncb    <= 17'(ncb) - 17'(item_now.position);
-    distance_start  <= 17'(start_position) - 17'(item_now.position);
-  end
-
-  always_ff @(posedge engine_clk) begin
-    prepare_valid     <= distance_valid;
-    prepare_last      <= distance_last;
-    prepare_parity    <= distance_parity;
-    prepare_first     <= distance_first;
-    prepare_second    <= distance_second;
-    prepare_data_high <= lane_limit(down(distance_k + 17'd31, 5));
-    prepare_index_low <= lane_limit(down(distance_fill, 5));
-    prepare_tail      <= 5'(17'd0 - distance_k);
-    prepare_tail_near <= !distance_k[16] || distance_k >= 17'h1fffc;
-    if (!distance_parity) begin
-      prepare_index_high           <= lane_limit(down(distance_k + 17'd3, 5) + 17'd1);
-      prepare_second_high          <= 4'd0;
-      prepare_position_high        <= lane_limit(distance_ncb);
-      prepare_position_low         <= window ? lane_limit(distance_start) : 4'd0;
-      prepare_second_position_high <= 4'd0;
-      prepare_second_low           <= 4'd0;
-    end else begin
-      prepare_index_high           <= lane_limit(down(distance_k + 17'd4, 5) + 17'd1);
-      prepare_second_high          <= lane_limit(down(distance_k + 17'd3, 5) + 17'd1);
-      prepare_position_high        <= lane_limit(down(distance_ncb + 17'd1, 1));
-      prepare_position_low         <= window ? lane_limit(down(distance_start + 17'd1, 1)) : 4'd0;
-      prepare_second_position_high <= lane_limit(down(distance_ncb, 1));
-      prepare_second_low           <= window ? lane_limit(down(distance_start, 1)) : 4'd0;
-    end
-  end
-
-  // Validity and values of the twelve matrix rows of an item
-  logic        select_valid;
-  logic [23:0] select_bits;
-  logic [23:0] select_mask;
-  logic [23:0] select_hole;
-  logic        select_hole_which;
-  logic        select_last;
-  logic        tail_bit_first;
-
-  assign tail_bit_first = (prepare_tail == 5'd0) ? first_last_parity
-                                                 : tail_first[2'(prepare_tail - 5'd1)];
-
-  always_ff @(posedge engine_clk) begin
-    select_valid      <= prepare_valid;
-    select_last       <= prepare_last;
-    select_hole_which <= !prepare_parity && prepare_tail_near && prepare_tail == 5'd3;
-    for (int i = 0; i < 12; i++) begin
-      select_mask[2 * i]     <= 4'(i) >= prepare_index_low && 4'(i) < prepare_index_high
-                                && 4'(i) < prepare_position_high && 4'(i) >= prepare_position_low;
-      select_mask[2 * i + 1] <= 4'(i) < prepare_second_high && 4'(i) < prepare_second_position_high
-                                && 4'(i) >= prepare_second_low;
-      select_hole[2 * i + 1] <= 1'b0;
-      if (!prepare_parity) begin
-        select_bits[2 * i]     <= (4'(i) < prepare_data_high) ? prepare_first[i]
-                                                              : tail_systematic[prepare_tail[1:0]];
-        select_bits[2 * i + 1] <= 1'b0;
-        select_hole[2 * i]     <= !pass_done && prepare_tail_near && 4'(i) == prepare_data_high
-                                  && prepare_tail[4:1] == 4'b0001;
-      end else begin
-        select_bits[2 * i]     <= (4'(i) < prepare_data_high) ? prepare_first[i] : tail_bit_first;
-        select_bits[2 * i + 1] <= (4'(i) < prepare_data_high) ? prepare_second[i]
-                                                              : tail_second[prepare_tail[1:0]];
-        select_hole[2 * i]     <= 1'b0;
-      end
-    end
-  end
-
-  // Compaction in two halves of twelve rows. Each valid bit's place in its
-  // half is the count of valid bits below it, and the upper half is joined
-  // on at the packer queue input.
-  logic        packed_valid;
-  logic [11:0] packed_low;
-  logic [11:0] packed_high;
-  logic [3:0]  packed_low_count;
-  logic [3:0]  packed_high_count;
-  logic        packed_last;
-  logic        packed_hole;
-  logic        packed_hole_high;
-  logic [3:0]  packed_hole_place;
-  logic        packed_hole_which;
-  logic [3:0]  place [24];
-  logic [23:0] compact;
-  logic [3:0]  hole_place;
-  logic        hole_high;
-
-  always_comb begin
-    for (int i = 0; i < 24; i++)
-      place[i] = 4'($countones(select_mask & ((24'(1) << i) - 24'(1) & ((i < 12) ? 24'h000fff
-                                                                                 : 24'hfff000))));
-    for (int n = 0; n < 12; n++) begin
-      compact[n]      = 1'b0;
-      compact[n + 12] = 1'b0;
-      for (int i = n; i < 12; i++) begin
-        compact[n]      = compact[n] | (select_mask[i] && select_bits[i] && place[i] == 4'(n));
-        compact[n + 12] = compact[n + 12]
-                          | (select_mask[i + 12] && select_bits[i + 12] && place[i + 12] == 4'(n));
-      end
-    end
-    hole_place = 4'd0;
-    hole_high  = 1'b0;
-    for (int i = 0; i < 24; i++) begin
-      if (select_hole[i]) begin
-        hole_place = place[i];
-        hole_high  = (i >= 12);
-      end
-    end
-  end
-
-  always_ff @(posedge engine_clk) begin
-    packed_valid      <= select_valid;
-    packed_low        <= compact[11:0];
-    packed_high       <= compact[23:12];
-    packed_low_count  <= 4'($countones(select_mask[11:0]));
-    packed_high_count <= 4'($countones(select_mask[23:12]));
-    packed_last       <= select_last;
-    packed_hole       <= |(select_hole & select_mask);
-    packed_hole_high  <= hole_high;
-    packed_hole_place <= hole_place;
-    packed_hole_which <= select_hole_which;
-  end
-
-  logic [23:0] packed_bits;
-  logic [4:0]  packed_count;
-  logic [4:0]  packed_hole_index;
-
-  assign packed_bits       = 24'(packed_low) | (24'(packed_high) << packed_low_count);
-  assign packed_count      = 5'(packed_low_count) + 5'(packed_high_count);
-  assign packed_hole_index = packed_hole_high ? 5'(packed_low_count) + 5'(packed_hole_place)
-                                              : 5'(packed_hole_place);
-
-  // Packer input queue. It holds every item in flight behind the item queue,
-  // so its depth sets how far the gather may run ahead of the packer. A job
-  // has at most two holes, so their places wait in a queue of their own and
-  // an entry carries only the hole flag.
-  logic [PACK_DEPTH-1:0][30:0] pack_queue;
-  logic [30:0] pack_entry;
-  logic [3:0]  pack_head;
-  logic [3:0]  pack_tail;
-  logic [4:0]  pack_count;
-  logic        pack_valid;
-  logic        pack_ready;
-  logic        pack_take;
-  logic        pack_finished;
-  logic [1:0][5:0] hole_queue;
-  logic [5:0]      hole_entry;
-  logic        hole_head;
-  logic        hole_tail;
-
-  assign pack_valid = (pack_count != 5'd0);
-  assign pack_entry = pack_queue[pack_head];
-  assign pack_take  = pack_valid && pack_ready;
-  assign hole_entry = hole_queue[hole_head];
-
-  always_ff @(posedge engine_clk) begin
-    if (phase == IDLE) begin
-      pack_head  <= 4'd0;
-      pack_tail  <= 4'd0;
-      pack_count <= 5'd0;
-      hole_head  <= 1'b0;
-      hole_tail  <= 1'b0;
-    end else begin
-      if (packed_valid)
-        pack_tail <= pack_tail + 4'd1;
-      if (pack_take)
-        pack_head <= pack_head + 4'd1;
-      pack_count <= pack_count + 5'(packed_valid) - 5'(pack_take);
-      if (packed_valid && packed_hole) begin
-        hole_queue[hole_tail] <= {packed_hole_which, packed_hole_index};
-        hole_tail             <= !hole_tail;
-      end
-      if (pack_take && pack_entry[30])
-        hole_head <= !hole_head;
-    end
-  end
-
-  // Gated queue entries
-  for (genvar i = 0; i < PACK_DEPTH; i++) begin : g_pack_entry
-    logic        entry_clk;
-    logic [30:0] entry;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (rst | (packed_valid && pack_tail == 4'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= {packed_hole, packed_last, packed_count, packed_bits};
-    end
-
-    assign pack_queue[i] = entry;
-  end
-
-  assign gather_credit = 5'(item_count) + 5'(distance_valid) + 5'(prepare_valid)
-                         + 5'(select_valid) + 5'(packed_valid) + pack_count;
-
-  turbo_packer u_packer (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .start         (packer_start),
-    .nv            (valid_bits),
-    .rank0         (start_rank),
-    .window        (window),
-    .limit         (e_bits),
-    .in_valid      (pack_valid),
-    .in_ready      (pack_ready),
-    .in_bits       (pack_entry[23:0]),
-    .in_count      (pack_entry[28:24]),
-    .in_hole       (pack_entry[30]),
-    .in_hole_index (hole_entry[4:0]),
-    .in_hole_which (hole_entry[5]),
-    .finish        (pack_entry[29]),
-    .finished      (pack_finished),
-    .satisfied     (pack_satisfied),
-    .patch_valid   (pass_done),
-    .patch_bits    (tail_systematic[3:2]),
-    .word_valid    (word_valid),
-    .word_ready    (word_ready),
-    .word_addr     (word_addr),
-    .word_data     (word_data),
-    .word_last     (word_last)
-  );
-
-  // ==========================================================================
-  // Row buffer writers
-  // ==========================================================================
-
-  assign row_load   = (phase == ENCODE) && (first_phase == FIRST_WAIT) && first_returned;
-  assign first_step = (phase == ENCODE) && (first_phase == FIRST_STEP);
-
-  logic [31:0] row_insert;
-  logic        row_clk;
-
-  assign row_insert = first_step ? {first_parity[30:0], first_carry} : move_buffer[31:0];
+  // The row rotates by one chunk a step and takes the parity in at the top,
+  // so it is back in order after twelve steps
+  logic row_load;
+  logic first_step;
+  logic row_clk;
+
+  assign row_load   = (first_phase == FIRST_WAIT) && first_returned;
+  assign first_step = (first_phase == FIRST_STEP);
 
   clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (rst | row_load | first_step | move_push),
+    .enable      (rst | row_load | first_step),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
@@ -1698,55 +1320,503 @@ module turbo_engine
     if (row_load)
       row_buffer <= rd_data;
     else
-      row_buffer <= {row_insert, row_buffer[383:32]};
+      row_buffer <= {first_parity[30:0], first_carry, row_buffer[383:32]};
+  end
+
+  // ==========================================================================
+  // Column tile and emission
+  // ==========================================================================
+
+  // The systematic segments are emitted during the pass, the parity
+  // segments after the merge. A segment walks its columns from its start
+  // column, capturing the group of eight columns that holds the next one.
+  typedef enum logic [2:0] {
+    TILE_IDLE,
+    TILE_SEGMENT,
+    TILE_START,
+    TILE_COLUMN,
+    TILE_CAPTURE,
+    TILE_EMIT,
+    TILE_FLUSH,
+    TILE_DONE
+  } tile_t;
+
+  tile_t       tile_state;
+  logic        tile_mode;
+  logic [2:0]  tile_segment;
+  logic [4:0]  tile_column;
+  logic [1:0]  tile_chunk;
+  logic [14:0] tile_budget;
+  logic        tile_captured;
+  logic        tile_captured_mode;
+  logic [1:0]  tile_captured_group;
+  logic [4:0]  capture_issue_segment;
+  logic        capture_issue_half;
+  logic        capture_issue_done;
+  logic [4:0]  capture_returned;
+  logic        capture_request;
+  logic        capture_grant;
+  logic        tile_go;
+  logic        tile_mode_request;
+  logic        parity_emitted;
+
+  // Capture reads: row m of c or z, and row 16 + m of z' for parity. A
+  // segment past the stored rows holds only tail bits and reads nothing.
+  logic        capture_reads;
+  logic        capture_synthetic;
+
+  assign capture_reads   = (capture_issue_segment < slot_rows_used);
+  assign capture_request = (tile_state == TILE_CAPTURE) && !capture_issue_done && capture_reads;
+
+  logic        capture_tag_valid   [2];
+  logic        capture_tag_half    [2];
+  logic [4:0]  capture_tag_segment [2];
+  logic        req_capture_half;
+  logic [4:0]  req_capture_segment;
+
+  always_ff @(posedge engine_clk) begin
+    capture_tag_valid[0]   <= read_accept && (req_kind == KIND_CAPTURE);
+    capture_tag_half[0]    <= req_capture_half;
+    capture_tag_segment[0] <= req_capture_segment;
+    capture_tag_valid[1]   <= capture_tag_valid[0];
+    capture_tag_half[1]    <= capture_tag_half[0];
+    capture_tag_segment[1] <= capture_tag_segment[0];
+  end
+
+  // The tile takes one capture a cycle, so a capture without a read waits
+  // until the reads in flight are back
+  assign capture_synthetic = (tile_state == TILE_CAPTURE) && !capture_issue_done && !capture_reads
+                             && !capture_tag_valid[0] && !capture_tag_valid[1]
+                             && !(req_valid && req_kind == KIND_CAPTURE);
+
+  // Correction of the second parity as it is captured. A word that lies in
+  // one window and was written during the pass gets that window's response;
+  // the merged words are already corrected.
+  logic [383:0] capture_corrected;
+
+  always_comb begin
+    capture_corrected = rd_data;
+    for (int bank = 0; bank < 3; bank++) begin
+      logic [5:0] word_index;
+      logic [2:0] window_index;
+      logic       clean;
+      word_index   = 6'(3 * 32'(capture_tag_segment[1]) + bank);
+      window_index = 3'd0;
+      for (int w = 1; w < WINDOWS; w++) begin
+        if (word_index >= clean_first[w])
+          window_index = 3'(w);
+      end
+      clean = 1'b1;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (tail_end[w] != 7'd0 && word_index == tail_word[w])
+          clean = 1'b0;
+      end
+      if (capture_tag_half[1] && clean)
+        capture_corrected[128 * bank +: 128] = rd_data[128 * bank +: 128]
+          ^ correction(response[window_index],
+                       mod7_sub(mod7_of(14'(2 * 32'(word_index))), window_mod7[window_index]));
+    end
+  end
+
+  logic         tile_capture_valid;
+  logic         tile_capture_half;
+  logic [4:0]   tile_capture_segment;
+  logic [383:0] tile_capture_data;
+
+  always_comb begin
+    tile_capture_valid   = capture_tag_valid[1] && rd_valid;
+    tile_capture_half    = capture_tag_half[1];
+    tile_capture_segment = capture_tag_segment[1];
+    tile_capture_data    = capture_corrected;
+    if (capture_synthetic) begin
+      tile_capture_valid   = 1'b1;
+      tile_capture_half    = capture_issue_half;
+      tile_capture_segment = capture_issue_segment;
+      tile_capture_data    = '0;
+    end
+  end
+
+  // Lane of column P[8g + u] is P[8g + u] - Nd (+ 1 for the shifted pairs)
+  logic [4:0]   lane_offset;
+  logic [119:0] tile_data;
+
+  assign lane_offset = 5'(5'd0 - dummies + 5'(tile_mode));
+
+  turbo_tile u_tile (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .group           (tile_captured_group),
+    .lane_offset     (lane_offset),
+    .capture_valid   (tile_capture_valid),
+    .capture_half    (tile_capture_half),
+    .capture_segment (tile_capture_segment),
+    .capture_data    (tile_capture_data),
+    .tail_row        (rows - 8'd1),
+    .tail_mask       (tile_mode ? 5'b11111 : 5'b11110),
+    .tail_first      (tile_mode ? tail_pair_first : tail_systematic),
+    .tail_second     (tail_pair_second),
+    .emit_column     (tile_column[2:0]),
+    .emit_chunk      (tile_chunk),
+    .emit_data       (tile_data)
+  );
+
+  // Column geometry: data rows, null rows at the head, chunks
+  logic [4:0]   column_p;
+  logic         column_carry;
+  logic [7:0]   column_rows;
+  logic [2:0]   column_nulls;
+  logic [1:0]   column_null_count;
+  logic [1:0]   column_last_chunk;
+  logic [7:0]   chunk_rows;
+  logic [7:0]   chunk_count;
+  logic         chunk_is_last;
+  logic         column_wrap_null;
+  logic         column_hole;
+
+  assign column_p     = permutation(tile_column);
+  assign column_carry = tile_mode ? (6'(column_p) + 6'd1 < 6'(dummies)) : (column_p < dummies);
+  assign column_rows  = rows - 8'(column_carry);
+
+  always_comb begin
+    for (int r = 0; r < 3; r++)
+      column_nulls[r] = (8'(32 * (r + 32'(column_carry))) + 8'(column_p) < 8'(null_reach));
+    column_null_count = 2'(column_nulls[0]) + 2'(column_nulls[1]) + 2'(column_nulls[2]);
+    column_last_chunk = 2'((column_rows - 8'd1) / 8'd60);
+  end
+
+  assign chunk_is_last    = (tile_chunk == column_last_chunk);
+  assign chunk_rows       = chunk_is_last ? column_rows - 8'd60 * 8'(tile_chunk) : 8'd60;
+  assign column_wrap_null = tile_mode && column_p == 5'd31;
+  assign column_hole      = !tile_mode && (column_p == 5'd30 || column_p == 5'd31);
+
+  always_comb begin
+    chunk_count = tile_mode ? {chunk_rows[6:0], 1'b0} : chunk_rows;
+    if (tile_chunk == 2'd0)
+      chunk_count = chunk_count - 8'(column_null_count);
+    if (chunk_is_last && column_wrap_null)
+      chunk_count = chunk_count - 8'd1;
+  end
+
+  // Systematic bits are the even bits of the tile. The head rows lose their
+  // null bits: positions 0, 2 and 4 for pairs, 0 to 2 for systematic.
+  logic [119:0] chunk_raw;
+  logic [5:0]   head_mask;
+  logic [5:0]   head_bits;
+  logic [2:0]   head_kept;
+  logic [119:0] chunk_data;
+
+  always_comb begin
+    chunk_raw = tile_data;
+    head_mask = {1'b0, column_nulls[2], 1'b0, column_nulls[1], 1'b0, column_nulls[0]};
+    if (!tile_mode) begin
+      chunk_raw = '0;
+      for (int i = 0; i < 60; i++)
+        chunk_raw[i] = tile_data[2 * i];
+      head_mask = {3'b000, column_nulls};
+    end
+    if (tile_chunk != 2'd0)
+      head_mask = 6'd0;
+    head_bits = 6'd0;
+    head_kept = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      if (!head_mask[i]) begin
+        head_bits[head_kept] = chunk_raw[i];
+        head_kept = head_kept + 3'd1;
+      end
+    end
+    chunk_data = (120'(chunk_raw[119:6]) << head_kept) | 120'(head_bits);
+  end
+
+  // Packer input
+  logic        pack_valid;
+  logic        pack_ready;
+  logic        pack_segment_ready;
+  logic [6:0]  pack_count;
+  logic        pack_last;
+  logic        pack_hole;
+  logic        segment_begin;
+  logic        pack_holding;
+  logic        pack_idle;
+
+  assign pack_valid = (tile_state == TILE_EMIT);
+  assign pack_count = (15'(chunk_count) > tile_budget) ? 7'(tile_budget) : 7'(chunk_count);
+  assign pack_last  = (15'(chunk_count) >= tile_budget)
+                      || (chunk_is_last && tile_column == 5'd31);
+  assign pack_hole  = column_hole && chunk_is_last && (15'(chunk_count) <= tile_budget);
+
+  // Segment selection: the next segment of the current mode with bits. The
+  // bits that the packer drops at a segment start count in its budget.
+  logic        segment_found;
+  logic [1:0]  segment_next;
+
+  always_comb begin
+    segment_found = 1'b0;
+    segment_next  = 2'd0;
+    for (int s = 2; s >= 0; s--) begin
+      if (3'(s) >= tile_segment && segment_part[s] == tile_mode && segment_budget[s] != 15'd0) begin
+        segment_found = 1'b1;
+        segment_next  = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || phase == IDLE || phase == LOAD) begin
+      tile_state         <= TILE_IDLE;
+      tile_captured      <= 1'b0;
+      systematic_done    <= 1'b0;
+      parity_emitted     <= 1'b0;
+      capture_returned   <= 5'd0;
+      tile_mode          <= PART_SYSTEMATIC;
+    end else begin
+      case (tile_state)
+        TILE_IDLE: begin
+          if (tile_go) begin
+            tile_mode    <= tile_mode_request;
+            tile_segment <= 3'd0;
+            tile_state   <= TILE_SEGMENT;
+          end
+        end
+        TILE_SEGMENT: begin
+          if (!segment_found) begin
+            tile_state <= TILE_DONE;
+            if (tile_mode == PART_SYSTEMATIC)
+              systematic_done <= 1'b1;
+            else
+              parity_emitted <= 1'b1;
+          end else if (pack_segment_ready) begin
+            tile_segment <= 3'(segment_next);
+            tile_column  <= segment_column[segment_next];
+            tile_budget  <= segment_budget[segment_next] + 15'(segment_drop[segment_next]);
+            tile_state   <= TILE_START;
+          end
+        end
+        TILE_START: begin
+          tile_state <= TILE_COLUMN;
+        end
+        TILE_COLUMN: begin
+          tile_chunk <= 2'd0;
+          if (tile_captured && tile_captured_mode == tile_mode
+              && tile_captured_group == tile_column[4:3]) begin
+            tile_state <= TILE_EMIT;
+          end else begin
+            tile_captured         <= 1'b0;
+            tile_captured_mode    <= tile_mode;
+            tile_captured_group   <= tile_column[4:3];
+            capture_issue_segment <= 5'd0;
+            capture_issue_half    <= 1'b0;
+            capture_issue_done    <= 1'b0;
+            capture_returned      <= 5'd0;
+            tile_state            <= TILE_CAPTURE;
+          end
+        end
+        TILE_CAPTURE: begin
+          if (capture_grant || capture_synthetic) begin
+            if (tile_mode == PART_PARITY && !capture_issue_half) begin
+              capture_issue_half <= 1'b1;
+            end else begin
+              capture_issue_half <= 1'b0;
+              if (capture_issue_segment + 5'd1 == capture_segments)
+                capture_issue_done <= 1'b1;
+              capture_issue_segment <= capture_issue_segment + 5'd1;
+            end
+          end
+          if (tile_capture_valid && (tile_mode == PART_SYSTEMATIC || tile_capture_half))
+            capture_returned <= capture_returned + 5'd1;
+          if (capture_returned == capture_segments) begin
+            tile_captured <= 1'b1;
+            tile_state    <= TILE_EMIT;
+          end
+        end
+        TILE_EMIT: begin
+          if (pack_ready) begin
+            tile_budget <= tile_budget - 15'(pack_count);
+            if (pack_last) begin
+              tile_state   <= TILE_FLUSH;
+              tile_segment <= tile_segment + 3'd1;
+            end else if (chunk_is_last) begin
+              tile_column <= tile_column + 5'd1;
+              tile_state  <= TILE_COLUMN;
+            end else begin
+              tile_chunk <= tile_chunk + 2'd1;
+            end
+          end
+        end
+        TILE_FLUSH: begin
+          tile_state <= TILE_SEGMENT;
+        end
+        TILE_DONE: begin
+          if (tile_go && tile_mode_request != tile_mode) begin
+            tile_mode    <= tile_mode_request;
+            tile_segment <= 3'd0;
+            tile_state   <= TILE_SEGMENT;
+          end
+        end
+        default: tile_state <= TILE_IDLE;
+      endcase
+    end
+  end
+
+  assign segment_begin = (tile_state == TILE_START);
+
+  // The systematic segments go once the layout is known and the load is
+  // over, the parity segments once the merge and the first encoder are done
+  assign tile_mode_request = (phase == PARITY) ? PART_PARITY : PART_SYSTEMATIC;
+  assign tile_go           = layout_ready
+                             && ((phase == PARITY) || (phase >= PASS && tile_state == TILE_IDLE));
+
+  turbo_packer u_packer (
+    .clk           (clk),
+    .rst           (rst || phase == IDLE),
+    .scan_en       (scan_en),
+    .segment_start (segment_begin),
+    .segment_base  (segment_base[tile_segment[1:0]]),
+    .segment_drop  (segment_drop[tile_segment[1:0]]),
+    .segment_ready (pack_segment_ready),
+    .in_valid      (pack_valid),
+    .in_ready      (pack_ready),
+    .in_data       (chunk_data),
+    .in_count      (pack_count),
+    .in_last       (pack_last),
+    .in_hole       (pack_hole),
+    .in_hole_index (column_p == 5'd31),
+    .patch_valid   (chain_done),
+    .patch_bits    (patch_bits),
+    .holding       (pack_holding),
+    .total_words   (total_words),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .word_addr     (word_addr),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .idle          (pack_idle)
+  );
+
+  // ==========================================================================
+  // Frontier
+  // ==========================================================================
+
+  // Words written in layout order. A parity segment counts word by word; a
+  // systematic segment only when complete, since its held words are written
+  // last.
+  logic [7:0] written [3];
+  logic       word_taken;
+  logic [1:0] word_segment;
+
+  assign word_taken   = word_valid && word_ready;
+  assign word_segment = (words[2] != 8'd0 && word_addr >= segment_base[2]) ? 2'd2
+                      : (words[1] != 8'd0 && word_addr >= segment_base[1]) ? 2'd1 : 2'd0;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || job_accept) begin
+      written[0] <= 8'd0;
+      written[1] <= 8'd0;
+      written[2] <= 8'd0;
+      frontier   <= 8'd0;
+    end else begin
+      if (word_taken)
+        written[word_segment] <= written[word_segment] + 8'd1;
+      begin
+        logic [7:0] reach;
+        logic       open;
+        reach = 8'd0;
+        open  = 1'b1;
+        for (int s = 0; s < 3; s++) begin
+          if (open) begin
+            if (written[s] == words[s]) begin
+              reach = reach + words[s];
+            end else begin
+              if (segment_part[s] == PART_PARITY)
+                reach = reach + written[s];
+              open = 1'b0;
+            end
+          end
+        end
+        frontier <= layout_ready ? reach : 8'd0;
+      end
+    end
   end
 
   // ==========================================================================
   // Code-block buffer port
   // ==========================================================================
 
-  // Requests leave from a register. The read tags travel with it and start
-  // their two-cycle count when the buffer accepts the read.
+  // Requests leave from a register. Turbo requests are never refused by the
+  // buffer, so a second-parity word is written in the cycle after it is
+  // complete and needs no holding register. Priority: second-parity words,
+  // loader, merge, capture, first encoder.
+  logic         issue_valid;
+  logic         issue_write;
+  logic [7:0]   issue_row;
+  logic [2:0]   issue_bank;
+  logic         issue_full_row;
+  kind_t        issue_kind;
+  logic         word_register_load;
+  logic [127:0] word_register_next;
+  logic [127:0] word_register;
+  logic         req_full_row;
+
   assign issue_ready = !req_valid || req_ready;
   assign read_accept = req_valid && req_ready && !req_write;
-  assign row_held    = req_valid && req_write;
-  assign req_data    = row_buffer;
+
+  function automatic logic [2:0] bank_of(input logic [5:0] word_index);
+    return 3'b001 << (32'(word_index) % 3);
+  endfunction
+
+  function automatic logic [3:0] row_of(input logic [5:0] word_index);
+    return 4'(32'(word_index) / 3);
+  endfunction
 
   always_comb begin
-    issue_valid = 1'b0;
-    issue_write = 1'b0;
-    issue_kind  = REQUEST_GATHER;
-    issue_row   = {slot, 5'd0};
-    case (phase)
-      LOAD: begin
-        issue_valid = load_request;
-        issue_kind  = REQUEST_LOAD;
-        issue_row   = {slot, 1'b0, 4'(load_row + 4'(load_part))};
+    issue_valid        = 1'b0;
+    issue_write        = 1'b0;
+    issue_row          = {slot, 5'd0};
+    issue_bank         = 3'b111;
+    issue_full_row     = 1'b1;
+    issue_kind         = KIND_NONE;
+    word_register_load = 1'b0;
+    word_register_next = selected_next;
+    load_grant         = 1'b0;
+    merge_grant        = 1'b0;
+    capture_grant      = 1'b0;
+    first_grant        = 1'b0;
+    if (issue_ready) begin
+      if (parity_write) begin
+        issue_valid        = 1'b1;
+        issue_write        = 1'b1;
+        issue_row          = {slot, 1'b1, row_of(parity_word)};
+        issue_bank         = bank_of(parity_word);
+        issue_full_row     = 1'b0;
+        word_register_load = 1'b1;
+      end else if (load_request) begin
+        issue_valid = 1'b1;
+        issue_kind  = KIND_LOAD;
+        issue_row   = {slot, 5'(load_row + 5'(load_part))};
+        load_grant  = 1'b1;
+      end else if (merge_request) begin
+        issue_valid        = 1'b1;
+        issue_write        = (merge_state == MERGE_WRITE);
+        issue_kind         = KIND_MERGE;
+        issue_row          = {slot, 1'b1, row_of(merge_address)};
+        issue_bank         = (merge_state == MERGE_WRITE) ? bank_of(merge_address) : 3'b111;
+        issue_full_row     = 1'b0;
+        word_register_load = 1'b1;
+        word_register_next = merge_word;
+        merge_grant        = 1'b1;
+      end else if (capture_request) begin
+        issue_valid   = 1'b1;
+        issue_kind    = KIND_CAPTURE;
+        issue_row     = {slot, capture_issue_half, 4'(capture_issue_segment)};
+        capture_grant = 1'b1;
+      end else if (first_request) begin
+        issue_valid = 1'b1;
+        issue_write = (first_phase == FIRST_WRITE);
+        issue_kind  = KIND_FIRST;
+        issue_row   = {slot, 1'b0, first_row};
+        first_grant = 1'b1;
       end
-      ENCODE: begin
-        if (first_request) begin
-          issue_valid = 1'b1;
-          issue_write = (first_phase == FIRST_WRITE);
-          issue_kind  = REQUEST_FIRST;
-          issue_row   = (first_phase == FIRST_WRITE) ? {slot, 1'b1, first_row}
-                                                     : {slot, 1'b0, first_row};
-        end else begin
-          issue_valid = gather_read_request;
-          issue_row   = {slot, 1'b0, gather_row[3:0]};
-        end
-      end
-      MOVE: begin
-        issue_valid = move_row_write;
-        issue_write = 1'b1;
-        issue_row   = {slot, 1'b0, move_row_index};
-      end
-      PARITY: begin
-        issue_valid = gather_read_request;
-        issue_row   = (gather_parity && !gather_second) ? {slot, 1'b1, gather_row[3:0]}
-                                                        : {slot, 1'b0, gather_row[3:0]};
-      end
-      default: issue_valid = 1'b0;
-    endcase
+    end
   end
 
   always_ff @(posedge engine_clk) begin
@@ -1758,94 +1828,73 @@ module turbo_engine
 
   always_ff @(posedge engine_clk) begin
     if (issue_ready) begin
-      req_write         <= issue_write;
-      req_row           <= issue_row;
-      req_kind          <= issue_kind;
-      req_load_buffer   <= load_buffer;
-      req_load_window   <= load_window;
-      req_load_part     <= load_part;
-      req_load_split    <= load_second && !load_part;
-      req_load_bit      <= load_bit_now;
-      req_gather_offset <= gather_offset;
+      req_write           <= issue_write;
+      req_row             <= issue_row;
+      req_bank            <= issue_bank;
+      req_full_row        <= issue_full_row;
+      req_kind            <= issue_kind;
+      req_load_buffer     <= load_buffer;
+      req_load_window     <= load_window;
+      req_load_part       <= load_part;
+      req_load_split      <= load_second && !load_part;
+      req_load_bit        <= load_bit_now;
+      req_load_batch      <= load_batch;
+      req_load_mod7       <= load_base_mod7;
+      req_capture_half    <= capture_issue_half;
+      req_capture_segment <= capture_issue_segment;
     end
   end
+
+  logic word_register_clk;
+
+  clock_gate u_word_register_gate (
+    .clk         (clk),
+    .enable      (rst | word_register_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_register_clk)
+  );
+
+  always_ff @(posedge word_register_clk) begin
+    word_register <= word_register_next;
+  end
+
+  assign req_data = req_full_row ? row_buffer : {3{word_register}};
 
   // ==========================================================================
   // Ping-pong ports
   // ==========================================================================
 
   always_comb begin
-    input_ce    = 1'b0;
-    input_we    = 1'b0;
-    input_addr  = {load_write_batch, load_write_row};
-    input_wdata = load_row_data;
-    if (phase == LOAD && load_writing) begin
-      input_ce = 1'b1;
-      input_we = 1'b1;
-    end else if (pass_issue) begin
-      input_ce   = 1'b1;
-      input_addr = 8'(address_rest >> 2);
+    for (int m = 0; m < 2; m++) begin
+      pp_ce[m]    = 1'b0;
+      pp_we[m]    = 1'b0;
+      pp_addr[m]  = 8'd0;
+      pp_wdata[m] = load_row_data[m];
+      if (phase == LOAD && load_writing) begin
+        pp_ce[m]   = 1'b1;
+        pp_we[m]   = 1'b1;
+        pp_addr[m] = {1'b0, load_write_batch, load_write_pair};
+      end else if (pass_issue && pass_row[0] == 1'(m)) begin
+        pp_ce[m]   = 1'b1;
+        pp_addr[m] = pass_row >> 1;
+      end
     end
   end
-
-  // Chunk writes go through a register on their way to the macro. The move
-  // reads start well after the last write, so they cannot meet it.
-  logic        parity_write;
-  logic [7:0]  parity_write_addr;
-  logic [31:0] parity_write_data;
-
-  // A full chunk is written in the cycle after its last bit, when it has
-  // settled in its register, so that the chunk and flush writes share one
-  // window select
-  logic [2:0] parity_window;
-
-  assign parity_window = chunk_done ? chunk_done_window : flush_window[2:0];
-
-  always_ff @(posedge engine_clk) begin
-    if (rst) begin
-      chunk_done   <= 1'b0;
-      parity_write <= 1'b0;
-    end else begin
-      chunk_done   <= chunk_write;
-      parity_write <= chunk_done || pass_flushing;
-    end
-  end
-
-  always_ff @(posedge engine_clk) begin
-    chunk_done_window <= chunk_window;
-    parity_write_addr <= 8'(parity_window) * 8'(CHUNK_STRIDE) + 8'(chunk_index[parity_window]);
-    parity_write_data <= chunk[parity_window];
-  end
-
-  assign parity_ce    = parity_write || move_issue;
-  assign parity_we    = parity_write;
-  assign parity_addr  = parity_write ? parity_write_addr : move_address;
-  assign parity_wdata = parity_write_data;
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  logic grant_turbo;
-
-  assign grant_turbo = fill_grant && (fill_family == FAMILY_TURBO);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase              <= IDLE;
-      slot_free          <= 1'b0;
-      count_start        <= 1'b0;
-      packer_start       <= 1'b0;
-      systematic_started <= 1'b0;
-      systematic_done    <= 1'b0;
+      phase       <= IDLE;
+      slot_free   <= 1'b0;
+      count_start <= 1'b0;
     end else begin
-      slot_free    <= 1'b0;
-      count_start  <= 1'b0;
-      packer_start <= 1'b0;
+      slot_free   <= 1'b0;
+      count_start <= 1'b0;
       case (phase)
         IDLE: begin
-          systematic_started <= 1'b0;
-          systematic_done    <= 1'b0;
           if (job_valid) begin
             phase       <= SETUP;
             count_start <= 1'b1;
@@ -1857,39 +1906,28 @@ module turbo_engine
         end
         LOAD: begin
           if (load_done)
-            phase <= ENCODE;
+            phase <= PASS;
         end
-        ENCODE: begin
-          if (!systematic_started && grant_turbo && count_done) begin
-            systematic_started <= 1'b1;
-            packer_start       <= 1'b1;
-          end
-          if (systematic_started && !systematic_done && gather_issue_done
-              && item_count == 4'd0 && !distance_valid && !prepare_valid && !select_valid
-              && !packed_valid)
-            systematic_done <= 1'b1;
-          if (pass_done && first_phase == FIRST_DONE && systematic_done && !req_valid) begin
-            if (gather_stop) begin
-              phase     <= DRAIN;
-              slot_free <= 1'b1;
-            end else begin
-              phase <= MOVE;
-            end
-          end
+        PASS: begin
+          if (&window_finished)
+            phase <= CHAIN;
         end
-        MOVE: begin
-          if (move_done)
+        CHAIN: begin
+          if (chain_done)
+            phase <= MERGE;
+        end
+        MERGE: begin
+          if (merge_state == MERGE_DONE && first_phase == FIRST_DONE && !req_valid)
             phase <= PARITY;
         end
         PARITY: begin
-          if (gather_issue_done && !req_valid) begin
-            phase     <= DRAIN;
+          if (parity_emitted && pack_idle) begin
+            phase     <= FINISH;
             slot_free <= 1'b1;
           end
         end
-        DRAIN: begin
-          if (pack_finished && !packer_start)
-            phase <= IDLE;
+        FINISH: begin
+          phase <= IDLE;
         end
         default: phase <= IDLE;
       endcase

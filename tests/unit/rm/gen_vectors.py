@@ -115,17 +115,37 @@ def polar_columns(job, fields, a, rng):
 
 
 def turbo_words(job, c, rng):
-    # Valid bits of w from the first one at or after k0, wrapping at Ncb,
-    # 128 to a word, written in a shuffled word order
+    # Valid bits of w in read order, from the first one at or after k0, in up
+    # to three segments that each start on a word: to the end of the part
+    # that holds k0, the other part, then the first part up to k0. At most E
+    # bits are stored. Words are written in layout order, so that the
+    # frontier is the count written.
     d0, d1, d2 = turbo.encode(c)
     w = ratematch.lte_circular_buffer(d0, d1, d2, job["filler"])
     ncb = job["ncb"]
-    bits = [w[(job["k0"] + j) % ncb] for j in range(ncb)]
-    bits = [bit for bit in bits if bit is not ratematch.NULL]
-    words = [bits[i:i + WORD_BITS] for i in range(0, len(bits), WORD_BITS)]
-    order = list(range(len(words)))
-    rng.shuffle(order)
-    return [(address, words[address]) for address in order]
+    rows = ratematch.subblock_rows(job["k"] + 4)
+    k0 = job["k0"] % ncb
+    systematic_end = min(32 * rows, ncb)
+
+    def valid(low, high):
+        return [w[p] for p in range(low, high) if w[p] is not ratematch.NULL]
+
+    if k0 < 32 * rows:
+        parts = [valid(k0, systematic_end), valid(32 * rows, ncb), valid(0, k0)]
+    else:
+        parts = [valid(k0, ncb), valid(0, systematic_end), valid(32 * rows, k0)]
+    left = min(job["e"], sum(len(part) for part in parts))
+    words, counts, lasts = [], [], []
+    for part in parts:
+        taken = part[:left]
+        left -= len(taken)
+        segment = [taken[i:i + WORD_BITS] for i in range(0, len(taken), WORD_BITS)]
+        counts.append(len(segment))
+        lasts.append(len(segment[-1]) if segment else 128)
+        words += segment
+    layout = sum(count << (8 * index) for index, count in enumerate(counts))
+    layout |= sum(last << (24 + 8 * index) for index, last in enumerate(lasts))
+    return list(enumerate(words)), layout
 
 
 def to_int(bits):
@@ -143,6 +163,7 @@ def write_case(folder, tbs, rng):
     columns = []
     words = []
     beats = []
+    layouts = []
 
     for fields in tbs:
         assert encoder.check(fields) is None, fields
@@ -152,8 +173,10 @@ def write_case(folder, tbs, rng):
         spans = []
         for job, _, c, bits in blocks:
             jobs.append(encoder.pack_job(job))
+            layout = 0
             if job["family"] == TURBO:
-                block_words = turbo_words(job, c, rng)
+                block_words, layout = turbo_words(job, c, rng)
+                layout |= len(words) << 48
                 for index, (address, word) in enumerate(block_words):
                     last = int(index == len(block_words) - 1)
                     words.append((last << 136) | (address << 128) | to_int(word))
@@ -162,6 +185,7 @@ def write_case(folder, tbs, rng):
                 block_columns = ldpc_columns(job, c, rng)
             else:
                 block_columns = polar_columns(job, fields, a, rng)
+            layouts.append(layout)
             for index, column in enumerate(block_columns):
                 last = int(index == len(block_columns) - 1)
                 columns.append((last << 393) | (len(column) << 384) | to_int(column))
@@ -186,6 +210,8 @@ def write_case(folder, tbs, rng):
         handle.writelines(f"{value:099x}\n" for value in columns or [0])
     with open(os.path.join(folder, "words.hex"), "w") as handle:
         handle.writelines(f"{value:035x}\n" for value in words or [0])
+    with open(os.path.join(folder, "layouts.hex"), "w") as handle:
+        handle.writelines(f"{value:016x}\n" for value in layouts)
     with open(os.path.join(folder, "out.hex"), "w") as handle:
         handle.writelines(f"{value:017x}\n" for value in beats)
     with open(os.path.join(folder, "count.hex"), "w") as handle:

@@ -50,6 +50,9 @@ module rm_tb;
   logic [7:0]   word_addr;
   logic [127:0] word_data;
   logic         word_last;
+  logic [23:0]  turbo_segment_words;
+  logic [23:0]  turbo_segment_last;
+  logic [7:0]   turbo_frontier;
   logic         rm_valid;
   logic         rm_ready;
   logic [63:0]  rm_data;
@@ -77,6 +80,9 @@ module rm_tb;
     .word_addr    (word_addr),
     .word_data    (word_data),
     .word_last    (word_last),
+    .turbo_segment_words (turbo_segment_words),
+    .turbo_segment_last  (turbo_segment_last),
+    .turbo_frontier      (turbo_frontier),
     .rm_valid     (rm_valid),
     .rm_ready     (rm_ready),
     .rm_data      (rm_data),
@@ -93,6 +99,7 @@ module rm_tb;
   logic [$bits(enc_job_t)-1:0] jobs    [MAX_JOBS];
   logic [393:0]                columns [MAX_COLUMNS];
   logic [136:0]                words   [MAX_WORDS];
+  logic [63:0]                 layouts [MAX_JOBS];
   logic [65:0]                 beats   [MAX_BEATS];
   logic [31:0]                 counts  [5];
 
@@ -124,6 +131,7 @@ module rm_tb;
     if (word_count > 0)
       $readmemh({vectors, "/words.hex"}, words, 0, word_count - 1);
     $readmemh({vectors, "/out.hex"}, beats, 0, beat_count - 1);
+    $readmemh({vectors, "/layouts.hex"}, layouts, 0, job_count - 1);
   end
 
   function automatic bit chance(int percent);
@@ -160,6 +168,13 @@ module rm_tb;
   assign word_data = words[word_index][127:0];
   assign word_addr = words[word_index][135:128];
   assign word_last = words[word_index][136];
+
+  // The layout and frontier of the turbo block being filled, as the engine
+  // gives them. Words come in layout order, so the frontier is the count
+  // taken so far.
+  assign turbo_segment_words = layouts[fill_index][23:0];
+  assign turbo_segment_last  = layouts[fill_index][47:24];
+  assign turbo_frontier      = 8'(word_index - int'(layouts[fill_index][63:48]));
 
   always @(posedge clk) begin
     if (rst) begin

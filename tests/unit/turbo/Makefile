@@ -16,7 +16,7 @@ RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
              $(ROOT)/rtl/models/fakeram7_256x32.sv $(ROOT)/rtl/clock_gate.sv \
              $(ROOT)/rtl/sram_pingpong.sv $(ROOT)/rtl/turbo_qpp_rom.sv \
              $(ROOT)/rtl/turbo_rsc_block.sv $(ROOT)/rtl/turbo_cbuf_count.sv \
-             $(ROOT)/rtl/turbo_packer.sv $(ROOT)/rtl/turbo_cbuf_runs.sv \
+             $(ROOT)/rtl/turbo_packer.sv $(ROOT)/rtl/turbo_tile.sv $(ROOT)/rtl/turbo_cbuf_runs.sv \
              $(ROOT)/rtl/turbo_engine.sv
 
 # ============================================================================

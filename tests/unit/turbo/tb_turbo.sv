@@ -69,6 +69,7 @@ module tb_turbo;
   logic         req_ready;
   logic         req_write;
   logic [7:0]   req_row;
+  logic [2:0]   req_bank;
   logic [383:0] req_data;
   logic         rd_valid;
   logic [383:0] rd_data;
@@ -78,6 +79,9 @@ module tb_turbo;
   logic [7:0]   word_addr;
   logic [127:0] word_data;
   logic         word_last;
+  logic [23:0]  segment_words;
+  logic [23:0]  segment_last;
+  logic [7:0]   frontier;
   logic         slot_free;
   logic [2:0]   slot_index;
   logic         busy;
@@ -93,16 +97,18 @@ module tb_turbo;
     .req_ready   (req_ready),
     .req_write   (req_write),
     .req_row     (req_row),
+    .req_bank    (req_bank),
     .req_data    (req_data),
     .rd_valid    (rd_valid),
     .rd_data     (rd_data),
-    .fill_grant  (fill_grant),
-    .fill_family (FAMILY_TURBO),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_addr   (word_addr),
     .word_data   (word_data),
     .word_last   (word_last),
+    .segment_words (segment_words),
+    .segment_last  (segment_last),
+    .frontier      (frontier),
     .slot_free   (slot_free),
     .slot_index  (slot_index),
     .busy        (busy)
@@ -117,10 +123,13 @@ module tb_turbo;
   logic       run_last;
 
   turbo_cbuf_runs u_runs (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (run_start),
-    .job        (job),
+    .clk           (clk),
+    .rst           (rst),
+    .start         (run_start),
+    .e             (job.e),
+    .segment_words (segment_words),
+    .segment_last  (segment_last),
+    .frontier      (frontier),
     .run_valid  (run_valid),
     .run_ready  (run_ready),
     .run_addr   (run_addr),
@@ -137,12 +146,28 @@ module tb_turbo;
   // Code-block buffer model, read data two cycles after the request
   // ==========================================================================
 
+  // The buffer never refuses a turbo request, which the engine relies on
+  // for its second-parity word writes
+
   logic [383:0] cb_memory [256];
   logic [383:0] read_pipe [2];
   logic         read_valid_pipe [2];
 
+  assign req_ready = 1'b1;
+
   always @(posedge clk) begin
-    req_ready <= ($urandom_range(99) >= 32'(stall_percent));
+    if (trace > 3 && u_dut.pack_valid && u_dut.pack_ready)
+      $display("cycle %0d chunk column %0d chunk %0d count %0d last %0d budget %0d group %0d", cycle,
+               u_dut.tile_column, u_dut.tile_chunk, u_dut.pack_count, u_dut.pack_last, u_dut.tile_budget,
+               u_dut.tile_captured_group);
+    if (trace > 3 && u_dut.tile_capture_valid)
+      $display("cycle %0d capture segment %0d half %0d", cycle, u_dut.tile_capture_segment,
+               u_dut.tile_capture_half);
+  end
+
+  always @(posedge clk) begin
+    if (trace > 2 && req_valid)
+      $display("cycle %0d %s row %0d bank %b", cycle, req_write ? "write" : "read", req_row, req_bank);
   end
 
   always @(posedge clk) begin
@@ -151,7 +176,9 @@ module tb_turbo;
     read_valid_pipe[1] <= read_valid_pipe[0];
     read_pipe[1]       <= read_pipe[0];
     if (req_valid && req_ready && req_write)
-      cb_memory[req_row] <= req_data;
+      for (int bank = 0; bank < 3; bank++)
+        if (req_bank[bank])
+          cb_memory[req_row][128 * bank +: 128] <= req_data[128 * bank +: 128];
   end
 
   assign rd_valid = read_valid_pipe[1];
@@ -168,7 +195,7 @@ module tb_turbo;
   logic         fill_complete;
 
   always @(posedge clk) begin
-    word_ready <= ($urandom_range(99) >= 32'(stall_percent));
+    word_ready <= fill_grant && ($urandom_range(99) >= 32'(stall_percent));
   end
 
   always @(posedge clk) begin
