@@ -277,6 +277,7 @@ module channel_encoder
   logic [23:0]  turbo_segment_words;
   logic [23:0]  turbo_segment_last;
   logic [7:0]   turbo_frontier;
+  logic         turbo_stream_ready;
   logic         turbo_busy;
 
   turbo_engine u_turbo (
@@ -302,6 +303,7 @@ module channel_encoder
     .segment_words (turbo_segment_words),
     .segment_last  (turbo_segment_last),
     .frontier      (turbo_frontier),
+    .stream_ready  (turbo_stream_ready),
     .slot_free   (turbo_slot_free),
     .slot_index  (turbo_slot_index),
     .busy        (turbo_busy)
@@ -401,6 +403,7 @@ module channel_encoder
     .turbo_segment_words (turbo_segment_words),
     .turbo_segment_last  (turbo_segment_last),
     .turbo_frontier      (turbo_frontier),
+    .turbo_stream_ready  (turbo_stream_ready),
     .rm_valid     (rm_valid),
     .rm_ready     (rm_ready),
     .rm_data      (rm_data),

@@ -30,6 +30,7 @@ module rate_matcher
   input  logic [23:0]  turbo_segment_words,
   input  logic [23:0]  turbo_segment_last,
   input  logic [7:0]   turbo_frontier,
+  input  logic         turbo_stream_ready,
 
   output logic         rm_valid,
   input  logic         rm_ready,
@@ -42,10 +43,6 @@ module rate_matcher
 );
 
   localparam int ROWS = 10;
-
-  // Words that a turbo half must hold before its read may start while the
-  // engine is still filling it
-  localparam int TURBO_LEAD = 24;
 
   typedef struct packed {
     logic [3:0]  rows;
@@ -170,27 +167,18 @@ module rate_matcher
   // A turbo half may also be read while it is filled, once the engine's
   // frontier is far enough ahead (section Rate matcher of the specification)
   logic [7:0] turbo_frontier_seen;
-  logic [8:0] turbo_total_words;
+  logic       turbo_stream_seen;
   logic       turbo_streaming;
 
   always_ff @(posedge clk) begin
     turbo_frontier_seen <= turbo_frontier;
+    turbo_stream_seen   <= turbo_stream_ready;
   end
 
-  assign turbo_total_words = 9'(turbo_segment_words[7:0]) + 9'(turbo_segment_words[15:8])
-                             + 9'(turbo_segment_words[23:16]);
-  assign turbo_streaming   = fill_busy && (fill_half == read_half)
-                             && (fill_family == FAMILY_TURBO) && !half_full[read_half]
-                             && (9'(turbo_frontier_seen) >= turbo_total_words
-                                 || turbo_frontier_seen >= 8'(TURBO_LEAD));
+  assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
+                           && !half_full[read_half] && turbo_stream_seen;
   assign read_start  = !read_busy && rows_idle && params_ready
                        && (half_full[read_half] || turbo_streaming);
-
-  // While a turbo half is read during its fill, a run is not taken in a cycle
-  // whose word write would meet its read at the macro port
-  logic run_hold;
-
-  assign run_hold = word_valid && word_ready && (fill_half == read_half);
 
   // The engine's layout of a half is taken with its words, since the engine
   // may start its next block before the half is read
@@ -294,6 +282,11 @@ module rate_matcher
   // Fill side, on the gated clock
   // ==========================================================================
 
+  logic         run_request;
+  logic         run_hold;
+  logic         run_contends;
+  logic         same_half;
+  logic         read_urgent;
   logic         fill_clk;
   logic         fill_word_mode;
   logic         fill_col_ready;
@@ -326,7 +319,7 @@ module rate_matcher
     .col_data   (col_data),
     .col_bits   (col_bits),
     .col_last   (col_last),
-    .word_valid (word_valid),
+    .word_valid (word_valid & ~run_contends),
     .word_ready (fill_word_ready),
     .word_addr  (word_addr),
     .word_data  (word_data),
@@ -337,7 +330,7 @@ module rate_matcher
   );
 
   assign col_ready  = fill_col_ready & ~rst;
-  assign word_ready = fill_word_ready & ~rst;
+  assign word_ready = fill_word_ready & ~rst & ~run_contends;
 
   // ==========================================================================
   // Circular buffer banks
@@ -451,6 +444,15 @@ module rate_matcher
     .run_last   (run_last)
   );
 
+  // While a turbo half is read during its fill, a word write and a run's
+  // read must not meet at the macro port a cycle later. The read wins while
+  // its row holds less than half of its capacity, the fill otherwise, so the
+  // read keeps its 64 bits a cycle and the fill takes the rest.
+  assign same_half    = fill_busy && (fill_half == read_half);
+  assign read_urgent  = (room[0] >= 10'd384);
+  assign run_contends = same_half && read_urgent && run_request;
+  assign run_hold     = same_half && !read_urgent && word_valid && fill_word_ready;
+
   rm_read_issue #(
     .ROWS (ROWS)
   ) u_issue (
@@ -479,6 +481,7 @@ module rate_matcher
     .fetched      (fetched),
     .reads_done   (reads_done),
     .run_valid    (run_valid),
+    .run_request  (run_request),
     .run_hold     (run_hold),
     .run_ready    (run_ready),
     .run_addr     (run_addr),

@@ -33,6 +33,7 @@ module rm_read_issue #(
   output logic                 reads_done,
 
   input  logic                 run_valid,
+  output logic                 run_request,
   input  logic                 run_hold,
   output logic                 run_ready,
   input  logic [7:0]           run_addr,
@@ -350,8 +351,9 @@ module rm_read_issue #(
   assign run_left       = run_length_cut;
   assign run_whole      = (run_room >= {2'b00, run_left});
   assign run_piece      = run_whole ? run_left : run_room[7:0];
-  assign run_take       = (phase == FETCH) && run && !run_finished && run_valid && !run_hold &&
+  assign run_request    = (phase == FETCH) && run && !run_finished && run_valid &&
                           (remaining[0] == '0 || run_room != 10'd0);
+  assign run_take       = run_request && !run_hold;
   assign run_read       = run_take && (remaining[0] != '0);
   assign run_ready      = run_take && (run_whole || remaining[0] == '0);
 

@@ -31,6 +31,7 @@ module turbo_engine
   output logic [23:0]  segment_words,
   output logic [23:0]  segment_last,
   output logic [7:0]   frontier,
+  output logic         stream_ready,
 
   output logic         slot_free,
   output logic [2:0]   slot_index,
@@ -989,6 +990,7 @@ module turbo_engine
 
   // One shared select of a window's accumulator serves the word writes and
   // the merge
+  logic [2:0]   merge_window;
   logic [2:0]   select_window;
   logic [127:0] selected_next;
   logic [127:0] selected;
@@ -1091,7 +1093,6 @@ module turbo_engine
   } merge_t;
 
   merge_t       merge_state;
-  logic [2:0]   merge_window;
   logic         merge_request;
   logic         merge_grant;
   logic [1:0]   merge_tag;
@@ -1329,13 +1330,14 @@ module turbo_engine
 
   // The systematic segments are emitted during the pass, the parity
   // segments after the merge. A segment walks its columns from its start
-  // column, capturing the group of eight columns that holds the next one.
+  // column. Two tiles are used in turn: while the columns of one group are
+  // emitted from one tile, the next group is captured into the other, so the
+  // fill outruns the 64 bits a cycle of the read side.
   typedef enum logic [2:0] {
     TILE_IDLE,
     TILE_SEGMENT,
     TILE_START,
     TILE_COLUMN,
-    TILE_CAPTURE,
     TILE_EMIT,
     TILE_FLUSH,
     TILE_DONE
@@ -1347,9 +1349,17 @@ module turbo_engine
   logic [4:0]  tile_column;
   logic [1:0]  tile_chunk;
   logic [14:0] tile_budget;
-  logic        tile_captured;
-  logic        tile_captured_mode;
-  logic [1:0]  tile_captured_group;
+  logic        buffer_valid [2];
+  logic        buffer_mode  [2];
+  logic [1:0]  buffer_group [2];
+  logic        emit_buffer;
+  logic        capture_busy;
+  logic        capture_buffer;
+  logic        capture_mode;
+  logic [1:0]  capture_group;
+  logic        capture_start;
+  logic        capture_target;
+  logic [1:0]  capture_next_group;
   logic [4:0]  capture_issue_segment;
   logic        capture_issue_half;
   logic        capture_issue_done;
@@ -1366,7 +1376,7 @@ module turbo_engine
   logic        capture_synthetic;
 
   assign capture_reads   = (capture_issue_segment < slot_rows_used);
-  assign capture_request = (tile_state == TILE_CAPTURE) && !capture_issue_done && capture_reads;
+  assign capture_request = capture_busy && !capture_issue_done && capture_reads;
 
   logic        capture_tag_valid   [2];
   logic        capture_tag_half    [2];
@@ -1385,7 +1395,7 @@ module turbo_engine
 
   // The tile takes one capture a cycle, so a capture without a read waits
   // until the reads in flight are back
-  assign capture_synthetic = (tile_state == TILE_CAPTURE) && !capture_issue_done && !capture_reads
+  assign capture_synthetic = capture_busy && !capture_issue_done && !capture_reads
                              && !capture_tag_valid[0] && !capture_tag_valid[1]
                              && !(req_valid && req_kind == KIND_CAPTURE);
 
@@ -1438,28 +1448,82 @@ module turbo_engine
 
   // Lane of column P[8g + u] is P[8g + u] - Nd (+ 1 for the shifted pairs)
   logic [4:0]   lane_offset;
+  logic [119:0] buffer_data [2];
   logic [119:0] tile_data;
 
-  assign lane_offset = 5'(5'd0 - dummies + 5'(tile_mode));
+  assign lane_offset = 5'(5'd0 - dummies + 5'(capture_mode));
 
-  turbo_tile u_tile (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .group           (tile_captured_group),
-    .lane_offset     (lane_offset),
-    .capture_valid   (tile_capture_valid),
-    .capture_half    (tile_capture_half),
-    .capture_segment (tile_capture_segment),
-    .capture_data    (tile_capture_data),
-    .tail_row        (rows - 8'd1),
-    .tail_mask       (tile_mode ? 5'b11111 : 5'b11110),
-    .tail_first      (tile_mode ? tail_pair_first : tail_systematic),
-    .tail_second     (tail_pair_second),
-    .emit_column     (tile_column[2:0]),
-    .emit_chunk      (tile_chunk),
-    .emit_data       (tile_data)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_tile
+    turbo_tile u_tile (
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .group           (capture_group),
+      .lane_offset     (lane_offset),
+      .capture_valid   (tile_capture_valid && capture_buffer == 1'(b)),
+      .capture_half    (tile_capture_half),
+      .capture_segment (tile_capture_segment),
+      .capture_data    (tile_capture_data),
+      .tail_row        (rows - 8'd1),
+      .tail_mask       (capture_mode ? 5'b11111 : 5'b11110),
+      .tail_first      (capture_mode ? tail_pair_first : tail_systematic),
+      .tail_second     (tail_pair_second),
+      .emit_column     (tile_column[2:0]),
+      .emit_chunk      (tile_chunk),
+      .emit_data       (buffer_data[b])
+    );
+  end
+
+  assign tile_data = buffer_data[emit_buffer];
+
+  // Tile holding the group of the current column, if any
+  logic       column_hit;
+  logic       column_hit_buffer;
+
+  always_comb begin
+    column_hit        = 1'b0;
+    column_hit_buffer = 1'b0;
+    for (int b = 1; b >= 0; b--) begin
+      if (buffer_valid[b] && buffer_mode[b] == tile_mode && buffer_group[b] == tile_column[4:3]) begin
+        column_hit        = 1'b1;
+        column_hit_buffer = 1'(b);
+      end
+    end
+  end
+
+  // Captures: the current column's group when no tile holds it, and while a
+  // group is emitted, the next group into the other tile
+  assign capture_next_group = tile_column[4:3] + 2'd1;
+
+  // No group is fetched ahead when the last segment of the mode ends in the
+  // current group
+  logic        segment_later;
+  logic [11:0] group_rest;
+  logic        prefetch_useful;
+
+  always_comb begin
+    segment_later = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      if (3'(s) > tile_segment && segment_part[s] == tile_mode && segment_budget[s] != 15'd0)
+        segment_later = 1'b1;
+    end
+  end
+
+  assign group_rest      = 12'(4'd8 - 4'(tile_column[2:0])) * (tile_mode ? 12'd386 : 12'd193);
+  assign prefetch_useful = segment_later || (tile_budget > 15'(group_rest));
+
+  always_comb begin
+    capture_start      = 1'b0;
+    capture_target     = !emit_buffer;
+    if (!capture_busy) begin
+      if (tile_state == TILE_COLUMN && !column_hit)
+        capture_start = 1'b1;
+      else if (tile_state == TILE_EMIT && prefetch_useful
+               && !(buffer_valid[!emit_buffer] && buffer_mode[!emit_buffer] == tile_mode
+                    && buffer_group[!emit_buffer] == capture_next_group))
+        capture_start = 1'b1;
+    end
+  end
 
   // Column geometry: data rows, null rows at the head, chunks
   logic [4:0]   column_p;
@@ -1563,12 +1627,52 @@ module turbo_engine
 
   always_ff @(posedge engine_clk) begin
     if (rst || phase == IDLE || phase == LOAD) begin
-      tile_state         <= TILE_IDLE;
-      tile_captured      <= 1'b0;
-      systematic_done    <= 1'b0;
-      parity_emitted     <= 1'b0;
-      capture_returned   <= 5'd0;
-      tile_mode          <= PART_SYSTEMATIC;
+      capture_busy    <= 1'b0;
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+    end else begin
+      if (capture_start) begin
+        capture_busy                  <= 1'b1;
+        capture_buffer                <= capture_target;
+        capture_mode                  <= tile_mode;
+        capture_group                 <= (tile_state == TILE_COLUMN) ? tile_column[4:3]
+                                                                     : capture_next_group;
+        buffer_valid[capture_target]  <= 1'b0;
+        buffer_mode[capture_target]   <= tile_mode;
+        buffer_group[capture_target]  <= (tile_state == TILE_COLUMN) ? tile_column[4:3]
+                                                                     : capture_next_group;
+        capture_issue_segment         <= 5'd0;
+        capture_issue_half            <= 1'b0;
+        capture_issue_done            <= 1'b0;
+        capture_returned              <= 5'd0;
+      end else if (capture_busy) begin
+        if (capture_grant || capture_synthetic) begin
+          if (capture_mode == PART_PARITY && !capture_issue_half) begin
+            capture_issue_half <= 1'b1;
+          end else begin
+            capture_issue_half <= 1'b0;
+            if (capture_issue_segment + 5'd1 == capture_segments)
+              capture_issue_done <= 1'b1;
+            capture_issue_segment <= capture_issue_segment + 5'd1;
+          end
+        end
+        if (tile_capture_valid && (capture_mode == PART_SYSTEMATIC || tile_capture_half))
+          capture_returned <= capture_returned + 5'd1;
+        if (capture_returned == capture_segments) begin
+          capture_busy                 <= 1'b0;
+          buffer_valid[capture_buffer] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || phase == IDLE || phase == LOAD) begin
+      tile_state      <= TILE_IDLE;
+      systematic_done <= 1'b0;
+      parity_emitted  <= 1'b0;
+      tile_mode       <= PART_SYSTEMATIC;
+      emit_buffer     <= 1'b0;
     end else begin
       case (tile_state)
         TILE_IDLE: begin
@@ -1597,36 +1701,9 @@ module turbo_engine
         end
         TILE_COLUMN: begin
           tile_chunk <= 2'd0;
-          if (tile_captured && tile_captured_mode == tile_mode
-              && tile_captured_group == tile_column[4:3]) begin
-            tile_state <= TILE_EMIT;
-          end else begin
-            tile_captured         <= 1'b0;
-            tile_captured_mode    <= tile_mode;
-            tile_captured_group   <= tile_column[4:3];
-            capture_issue_segment <= 5'd0;
-            capture_issue_half    <= 1'b0;
-            capture_issue_done    <= 1'b0;
-            capture_returned      <= 5'd0;
-            tile_state            <= TILE_CAPTURE;
-          end
-        end
-        TILE_CAPTURE: begin
-          if (capture_grant || capture_synthetic) begin
-            if (tile_mode == PART_PARITY && !capture_issue_half) begin
-              capture_issue_half <= 1'b1;
-            end else begin
-              capture_issue_half <= 1'b0;
-              if (capture_issue_segment + 5'd1 == capture_segments)
-                capture_issue_done <= 1'b1;
-              capture_issue_segment <= capture_issue_segment + 5'd1;
-            end
-          end
-          if (tile_capture_valid && (tile_mode == PART_SYSTEMATIC || tile_capture_half))
-            capture_returned <= capture_returned + 5'd1;
-          if (capture_returned == capture_segments) begin
-            tile_captured <= 1'b1;
-            tile_state    <= TILE_EMIT;
+          if (column_hit) begin
+            emit_buffer <= column_hit_buffer;
+            tile_state  <= TILE_EMIT;
           end
         end
         TILE_EMIT: begin
@@ -1697,6 +1774,10 @@ module turbo_engine
   // Frontier
   // ==========================================================================
 
+  // Parity words written before the rate matcher may read a half that is
+  // still being filled
+  localparam int STREAM_LEAD = 12;
+
   // Words written in layout order. A parity segment counts word by word; a
   // systematic segment only when complete, since its held words are written
   // last.
@@ -1713,7 +1794,8 @@ module turbo_engine
       written[0] <= 8'd0;
       written[1] <= 8'd0;
       written[2] <= 8'd0;
-      frontier   <= 8'd0;
+      frontier     <= 8'd0;
+      stream_ready <= 1'b0;
     end else begin
       if (word_taken)
         written[word_segment] <= written[word_segment] + 8'd1;
@@ -1734,6 +1816,18 @@ module turbo_engine
           end
         end
         frontier <= layout_ready ? reach : 8'd0;
+      end
+
+      // The read may start once the parity fill is under way, since the
+      // systematic segments are complete long before the first parity word
+      begin
+        logic [8:0] parity_written;
+        parity_written = 9'd0;
+        for (int s = 0; s < 3; s++) begin
+          if (segment_part[s] == PART_PARITY)
+            parity_written = parity_written + 9'(written[s]);
+        end
+        stream_ready <= layout_ready && (parity_written >= 9'(STREAM_LEAD) || frontier == total_words);
       end
     end
   end
@@ -1921,7 +2015,8 @@ module turbo_engine
             phase <= PARITY;
         end
         PARITY: begin
-          if (parity_emitted && pack_idle) begin
+          // The engine's clock stops in IDLE, so no request may be left
+          if (parity_emitted && pack_idle && !capture_busy && !req_valid) begin
             phase     <= FINISH;
             slot_free <= 1'b1;
           end

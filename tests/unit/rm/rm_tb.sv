@@ -53,6 +53,7 @@ module rm_tb;
   logic [23:0]  turbo_segment_words;
   logic [23:0]  turbo_segment_last;
   logic [7:0]   turbo_frontier;
+  logic         turbo_stream_ready;
   logic         rm_valid;
   logic         rm_ready;
   logic [63:0]  rm_data;
@@ -83,6 +84,7 @@ module rm_tb;
     .turbo_segment_words (turbo_segment_words),
     .turbo_segment_last  (turbo_segment_last),
     .turbo_frontier      (turbo_frontier),
+    .turbo_stream_ready  (turbo_stream_ready),
     .rm_valid     (rm_valid),
     .rm_ready     (rm_ready),
     .rm_data      (rm_data),
@@ -175,6 +177,8 @@ module rm_tb;
   assign turbo_segment_words = layouts[fill_index][23:0];
   assign turbo_segment_last  = layouts[fill_index][47:24];
   assign turbo_frontier      = 8'(word_index - int'(layouts[fill_index][63:48]));
+  assign turbo_stream_ready  = turbo_frontier >= 8'd12 || turbo_frontier == 8'(layouts[fill_index][7:0]
+                               + layouts[fill_index][15:8] + layouts[fill_index][23:16]);
 
   always @(posedge clk) begin
     if (rst) begin

@@ -82,6 +82,7 @@ module tb_turbo;
   logic [23:0]  segment_words;
   logic [23:0]  segment_last;
   logic [7:0]   frontier;
+  logic         stream_ready;
   logic         slot_free;
   logic [2:0]   slot_index;
   logic         busy;
@@ -109,6 +110,7 @@ module tb_turbo;
     .segment_words (segment_words),
     .segment_last  (segment_last),
     .frontier      (frontier),
+    .stream_ready  (stream_ready),
     .slot_free   (slot_free),
     .slot_index  (slot_index),
     .busy        (busy)
@@ -159,7 +161,7 @@ module tb_turbo;
     if (trace > 3 && u_dut.pack_valid && u_dut.pack_ready)
       $display("cycle %0d chunk column %0d chunk %0d count %0d last %0d budget %0d group %0d", cycle,
                u_dut.tile_column, u_dut.tile_chunk, u_dut.pack_count, u_dut.pack_last, u_dut.tile_budget,
-               u_dut.tile_captured_group);
+               u_dut.emit_buffer);
     if (trace > 3 && u_dut.tile_capture_valid)
       $display("cycle %0d capture segment %0d half %0d", cycle, u_dut.tile_capture_segment,
                u_dut.tile_capture_half);
