@@ -167,16 +167,14 @@ module rate_matcher
   // A turbo half may also be read while it is filled, once the engine's
   // frontier is far enough ahead (section Rate matcher of the specification)
   logic [7:0] turbo_frontier_seen;
-  logic       turbo_stream_seen;
   logic       turbo_streaming;
 
   always_ff @(posedge clk) begin
     turbo_frontier_seen <= turbo_frontier;
-    turbo_stream_seen   <= turbo_stream_ready;
   end
 
   assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
-                           && !half_full[read_half] && turbo_stream_seen;
+                           && !half_full[read_half] && turbo_stream_ready;
   assign read_start  = !read_busy && rows_idle && params_ready
                        && (half_full[read_half] || turbo_streaming);
 
@@ -449,7 +447,7 @@ module rate_matcher
   // its row holds less than half of its capacity, the fill otherwise, so the
   // read keeps its 64 bits a cycle and the fill takes the rest.
   assign same_half    = fill_busy && (fill_half == read_half);
-  assign read_urgent  = (room[0] >= 10'd384);
+  assign read_urgent  = (room[0] >= 10'd320);
   assign run_contends = same_half && read_urgent && run_request;
   assign run_hold     = same_half && !read_urgent && word_valid && fill_word_ready;
 

@@ -915,7 +915,7 @@ module turbo_engine
   logic [DELAY-1:0] delayed_last;
 
   always_ff @(posedge engine_clk) begin
-    if (rst || phase != PASS) begin
+    if (rst || phase == LOAD) begin
       delayed_valid <= '0;
       delayed_last  <= '0;
     end else begin
@@ -1146,6 +1146,21 @@ module turbo_engine
                    | (own & ~merge_low_mask & ~merge_high_mask);
   end
 
+  // Next window at or after the current one whose end needs a merge
+  logic       merge_found;
+  logic [2:0] merge_next;
+
+  always_comb begin
+    merge_found = 1'b0;
+    merge_next  = 3'd0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (3'(w) >= merge_window && tail_end[w] != 7'd0) begin
+        merge_found = 1'b1;
+        merge_next  = 3'(w);
+      end
+    end
+  end
+
   always_ff @(posedge engine_clk) begin
     if (rst || phase != MERGE) begin
       merge_state  <= MERGE_NEXT;
@@ -1153,12 +1168,12 @@ module turbo_engine
     end else begin
       case (merge_state)
         MERGE_NEXT: begin
-          if (tail_end[merge_window] != 7'd0)
-            merge_state <= MERGE_READ;
-          else if (merge_window == 3'd7)
+          if (merge_found) begin
+            merge_window <= merge_next;
+            merge_state  <= MERGE_READ;
+          end else begin
             merge_state <= MERGE_DONE;
-          else
-            merge_window <= merge_window + 3'd1;
+          end
         end
         MERGE_READ: begin
           if (merge_grant)
@@ -1353,8 +1368,16 @@ module turbo_engine
   logic        buffer_mode  [2];
   logic [1:0]  buffer_group [2];
   logic        emit_buffer;
+  logic        buffer_first [2];
   logic        capture_busy;
   logic        capture_buffer;
+  logic [1:0]  capture_halves;
+  logic [1:0]  capture_start_halves;
+  logic [1:0]  capture_start_group;
+  logic        capture_start_mode;
+  logic [5:0]  capture_needed;
+  logic        capture_last_half;
+  logic        capture_retail;
   logic        capture_mode;
   logic [1:0]  capture_group;
   logic        capture_start;
@@ -1363,7 +1386,7 @@ module turbo_engine
   logic [4:0]  capture_issue_segment;
   logic        capture_issue_half;
   logic        capture_issue_done;
-  logic [4:0]  capture_returned;
+  logic [5:0]  capture_returned;
   logic        capture_request;
   logic        capture_grant;
   logic        tile_go;
@@ -1512,16 +1535,71 @@ module turbo_engine
   assign group_rest      = 12'(4'd8 - 4'(tile_column[2:0])) * (tile_mode ? 12'd386 : 12'd193);
   assign prefetch_useful = segment_later || (tile_budget > 15'(group_rest));
 
+  // The first parity group and the one after it get their first half (z)
+  // while the pass is still running, once the first encoder is done, so that
+  // after the merge they need only their second half (z')
+  logic        parity_found;
+  logic [1:0]  parity_first_group;
+  logic        precapture_done [2];
+  logic        precapture;
+  logic        precapture_buffer;
+
   always_comb begin
-    capture_start      = 1'b0;
-    capture_target     = !emit_buffer;
+    parity_found       = 1'b0;
+    parity_first_group = 2'd0;
+    for (int s = 2; s >= 0; s--) begin
+      if (segment_part[s] == PART_PARITY && segment_budget[s] != 15'd0) begin
+        parity_found       = 1'b1;
+        parity_first_group = segment_column[s][4:3];
+      end
+    end
+  end
+
+  assign precapture_buffer = precapture_done[0];
+  assign precapture        = layout_ready && parity_found && first_phase == FIRST_DONE
+                             && (phase == PASS || phase == CHAIN || phase == MERGE)
+                             && !precapture_done[1];
+
+  // A tile that holds the first half of a group needs only the second
+  function automatic logic [1:0] halves_for(input logic first, input logic mode);
+    if (mode == PART_SYSTEMATIC)
+      return 2'b01;
+    return first ? 2'b10 : 2'b11;
+  endfunction
+
+  always_comb begin
+    capture_start        = 1'b0;
+    capture_target       = !emit_buffer;
+    capture_start_group  = tile_column[4:3];
+    capture_start_mode   = tile_mode;
+    capture_start_halves = 2'b11;
     if (!capture_busy) begin
-      if (tile_state == TILE_COLUMN && !column_hit)
+      if (precapture) begin
+        capture_start        = 1'b1;
+        capture_target       = precapture_buffer;
+        capture_start_group  = parity_first_group + 2'(precapture_buffer);
+        capture_start_mode   = PART_PARITY;
+        capture_start_halves = 2'b01;
+      end else if (tile_state == TILE_COLUMN && !column_hit) begin
         capture_start = 1'b1;
-      else if (tile_state == TILE_EMIT && prefetch_useful
-               && !(buffer_valid[!emit_buffer] && buffer_mode[!emit_buffer] == tile_mode
-                    && buffer_group[!emit_buffer] == capture_next_group))
-        capture_start = 1'b1;
+        for (int b = 0; b < 2; b++) begin
+          if (buffer_first[b] && buffer_mode[b] == tile_mode && buffer_group[b] == tile_column[4:3])
+            capture_target = 1'(b);
+        end
+        capture_start_halves = halves_for(buffer_first[capture_target]
+                                          && buffer_mode[capture_target] == tile_mode
+                                          && buffer_group[capture_target] == tile_column[4:3],
+                                          tile_mode);
+      end else if (tile_state == TILE_EMIT && prefetch_useful
+                   && !(buffer_valid[!emit_buffer] && buffer_mode[!emit_buffer] == tile_mode
+                        && buffer_group[!emit_buffer] == capture_next_group)) begin
+        capture_start        = 1'b1;
+        capture_start_group  = capture_next_group;
+        capture_start_halves = halves_for(buffer_first[!emit_buffer]
+                                          && buffer_mode[!emit_buffer] == tile_mode
+                                          && buffer_group[!emit_buffer] == capture_next_group,
+                                          tile_mode);
+      end
     end
   end
 
@@ -1625,42 +1703,65 @@ module turbo_engine
     end
   end
 
+  // A capture reads its halves one after the other, all segments of the
+  // first half it needs, then all of the second. A tile whose first half was
+  // taken during the pass takes the segment with the tail row of that half
+  // again, since the second encoder's tail bits are known only after it.
+  assign capture_last_half = (capture_halves != 2'b11) || capture_issue_half;
+
   always_ff @(posedge engine_clk) begin
     if (rst || phase == IDLE || phase == LOAD) begin
-      capture_busy    <= 1'b0;
-      buffer_valid[0] <= 1'b0;
-      buffer_valid[1] <= 1'b0;
+      capture_busy       <= 1'b0;
+      buffer_valid[0]    <= 1'b0;
+      buffer_valid[1]    <= 1'b0;
+      buffer_first[0]    <= 1'b0;
+      buffer_first[1]    <= 1'b0;
+      precapture_done[0] <= 1'b0;
+      precapture_done[1] <= 1'b0;
     end else begin
       if (capture_start) begin
-        capture_busy                  <= 1'b1;
-        capture_buffer                <= capture_target;
-        capture_mode                  <= tile_mode;
-        capture_group                 <= (tile_state == TILE_COLUMN) ? tile_column[4:3]
-                                                                     : capture_next_group;
-        buffer_valid[capture_target]  <= 1'b0;
-        buffer_mode[capture_target]   <= tile_mode;
-        buffer_group[capture_target]  <= (tile_state == TILE_COLUMN) ? tile_column[4:3]
-                                                                     : capture_next_group;
-        capture_issue_segment         <= 5'd0;
-        capture_issue_half            <= 1'b0;
-        capture_issue_done            <= 1'b0;
-        capture_returned              <= 5'd0;
+        capture_busy                 <= 1'b1;
+        capture_buffer               <= capture_target;
+        capture_mode                 <= capture_start_mode;
+        capture_group                <= capture_start_group;
+        capture_halves               <= capture_start_halves;
+        capture_needed               <= (capture_start_halves == 2'b11) ? {capture_segments, 1'b0}
+                                      : {1'b0, capture_segments} + 6'(capture_start_halves == 2'b10);
+        buffer_valid[capture_target] <= 1'b0;
+        if (capture_start_halves != 2'b10)
+          buffer_first[capture_target] <= 1'b0;
+        buffer_mode[capture_target]  <= capture_start_mode;
+        buffer_group[capture_target] <= capture_start_group;
+        capture_issue_segment        <= (capture_start_halves == 2'b10) ? tail_segment_index : 5'd0;
+        capture_issue_half           <= 1'b0;
+        capture_retail               <= (capture_start_halves == 2'b10);
+        capture_issue_done           <= 1'b0;
+        capture_returned             <= 6'd0;
+        if (precapture)
+          precapture_done[capture_target] <= 1'b1;
       end else if (capture_busy) begin
         if (capture_grant || capture_synthetic) begin
-          if (capture_mode == PART_PARITY && !capture_issue_half) begin
-            capture_issue_half <= 1'b1;
-          end else begin
-            capture_issue_half <= 1'b0;
-            if (capture_issue_segment + 5'd1 == capture_segments)
+          if (capture_retail) begin
+            capture_retail        <= 1'b0;
+            capture_issue_segment <= 5'd0;
+            capture_issue_half    <= 1'b1;
+          end else if (capture_issue_segment + 5'd1 == capture_segments) begin
+            capture_issue_segment <= 5'd0;
+            capture_issue_half    <= 1'b1;
+            if (capture_last_half)
               capture_issue_done <= 1'b1;
+          end else begin
             capture_issue_segment <= capture_issue_segment + 5'd1;
           end
         end
-        if (tile_capture_valid && (capture_mode == PART_SYSTEMATIC || tile_capture_half))
-          capture_returned <= capture_returned + 5'd1;
-        if (capture_returned == capture_segments) begin
-          capture_busy                 <= 1'b0;
-          buffer_valid[capture_buffer] <= 1'b1;
+        if (tile_capture_valid)
+          capture_returned <= capture_returned + 6'd1;
+        if (capture_returned == capture_needed) begin
+          capture_busy <= 1'b0;
+          if (capture_halves == 2'b01 && capture_mode == PART_PARITY)
+            buffer_first[capture_buffer] <= 1'b1;
+          else
+            buffer_valid[capture_buffer] <= 1'b1;
         end
       end
     end
@@ -1776,7 +1877,7 @@ module turbo_engine
 
   // Parity words written before the rate matcher may read a half that is
   // still being filled
-  localparam int STREAM_LEAD = 12;
+  localparam int STREAM_LEAD = 8;
 
   // Words written in layout order. A parity segment counts word by word; a
   // systematic segment only when complete, since its held words are written
@@ -2002,16 +2103,19 @@ module turbo_engine
           if (load_done)
             phase <= PASS;
         end
+        // The chain needs only the window states, which are final once the
+        // last step is read. The delayed second-parity words finish during
+        // the chain, and the merge waits for them.
         PASS: begin
-          if (&window_finished)
+          if (pass_valid[1] && pass_last[1])
             phase <= CHAIN;
         end
         CHAIN: begin
-          if (chain_done)
+          if (chain_done && &window_finished)
             phase <= MERGE;
         end
         MERGE: begin
-          if (merge_state == MERGE_DONE && first_phase == FIRST_DONE && !req_valid)
+          if (merge_state == MERGE_DONE && first_phase == FIRST_DONE && !req_valid && !parity_write)
             phase <= PARITY;
         end
         PARITY: begin
