@@ -1364,25 +1364,24 @@ module turbo_engine
   logic [4:0]  tile_column;
   logic [1:0]  tile_chunk;
   logic [14:0] tile_budget;
-  logic        buffer_valid [2];
-  logic        buffer_mode  [2];
-  logic [1:0]  buffer_group [2];
-  logic        emit_buffer;
-  logic        buffer_first [2];
+  logic        store_full;
+  logic        store_first;
+  logic        store_mode;
+  logic [4:0]  store_column;
+  logic        held_valid;
+  logic        held_mode;
+  logic [4:0]  held_column;
+  logic        tile_transfer;
   logic        capture_busy;
-  logic        capture_buffer;
   logic [1:0]  capture_halves;
   logic [1:0]  capture_start_halves;
-  logic [1:0]  capture_start_group;
+  logic [4:0]  capture_start_column;
   logic        capture_start_mode;
   logic [5:0]  capture_needed;
   logic        capture_last_half;
   logic        capture_retail;
   logic        capture_mode;
-  logic [1:0]  capture_group;
   logic        capture_start;
-  logic        capture_target;
-  logic [1:0]  capture_next_group;
   logic [4:0]  capture_issue_segment;
   logic        capture_issue_half;
   logic        capture_issue_done;
@@ -1469,98 +1468,93 @@ module turbo_engine
     end
   end
 
-  // Lane of column P[8g + u] is P[8g + u] - Nd (+ 1 for the shifted pairs)
+  // Lane of column P[j] is P[j] - Nd (+ 1 for the shifted pairs)
   logic [4:0]   lane_offset;
-  logic [119:0] buffer_data [2];
   logic [119:0] tile_data;
+  logic [4:0]   held_slot;
 
   assign lane_offset = 5'(5'd0 - dummies + 5'(capture_mode));
 
-  for (genvar b = 0; b < 2; b++) begin : g_tile
-    turbo_tile u_tile (
-      .clk             (clk),
-      .rst             (rst),
-      .scan_en         (scan_en),
-      .group           (capture_group),
-      .lane_offset     (lane_offset),
-      .capture_valid   (tile_capture_valid && capture_buffer == 1'(b)),
-      .capture_half    (tile_capture_half),
-      .capture_segment (tile_capture_segment),
-      .capture_data    (tile_capture_data),
-      .tail_row        (rows - 8'd1),
-      .tail_mask       (capture_mode ? 5'b11111 : 5'b11110),
-      .tail_first      (capture_mode ? tail_pair_first : tail_systematic),
-      .tail_second     (tail_pair_second),
-      .emit_column     (tile_column[2:0]),
-      .emit_chunk      (tile_chunk),
-      .emit_data       (buffer_data[b])
-    );
-  end
+  assign held_slot = tile_column - held_column;
 
-  assign tile_data = buffer_data[emit_buffer];
+  turbo_tile u_tile (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .first_column    (store_column),
+    .lane_offset     (lane_offset),
+    .capture_valid   (tile_capture_valid),
+    .capture_half    (tile_capture_half),
+    .capture_segment (tile_capture_segment),
+    .capture_data    (tile_capture_data),
+    .tail_row        (rows - 8'd1),
+    .tail_mask       (capture_mode ? 5'b11111 : 5'b11110),
+    .tail_first      (capture_mode ? tail_pair_first : tail_systematic),
+    .tail_second     (tail_pair_second),
+    .transfer        (tile_transfer),
+    .emit_column     (held_slot[2:0]),
+    .emit_chunk      (tile_chunk),
+    .emit_data       (tile_data)
+  );
 
-  // Tile holding the group of the current column, if any
-  logic       column_hit;
-  logic       column_hit_buffer;
+  // The emit store holds the eight columns from held_column, the capture
+  // store those from store_column. A group starts at the column that needs
+  // it, so groups follow a segment from its start column.
+  logic column_hit;
+  logic store_ready;
+  logic store_has_first;
+
+  assign column_hit      = held_valid && held_mode == tile_mode && held_slot < 5'd8;
+  assign store_ready     = store_full && store_mode == tile_mode && store_column == tile_column;
+  assign store_has_first = store_first && store_mode == tile_mode;
+  assign tile_transfer   = (tile_state == TILE_COLUMN) && !column_hit && store_ready;
+
+  // While a group is emitted, the capture store takes the next one: the
+  // rest of the segment, or the start of the next segment of the mode
+  logic        segment_later;
+  logic [4:0]  segment_later_column;
+  logic [11:0] group_rest;
+  logic        prefetch_wanted;
+  logic [4:0]  prefetch_column;
 
   always_comb begin
-    column_hit        = 1'b0;
-    column_hit_buffer = 1'b0;
-    for (int b = 1; b >= 0; b--) begin
-      if (buffer_valid[b] && buffer_mode[b] == tile_mode && buffer_group[b] == tile_column[4:3]) begin
-        column_hit        = 1'b1;
-        column_hit_buffer = 1'(b);
+    segment_later        = 1'b0;
+    segment_later_column = 5'd0;
+    for (int s = 2; s >= 0; s--) begin
+      if (3'(s) > tile_segment && segment_part[s] == tile_mode && segment_budget[s] != 15'd0) begin
+        segment_later        = 1'b1;
+        segment_later_column = segment_column[s];
       end
     end
   end
 
-  // Captures: the current column's group when no tile holds it, and while a
-  // group is emitted, the next group into the other tile
-  assign capture_next_group = tile_column[4:3] + 2'd1;
+  assign group_rest      = 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193);
+  assign prefetch_wanted = (tile_budget > 15'(group_rest)) || segment_later;
+  assign prefetch_column = (tile_budget > 15'(group_rest)) ? held_column + 5'd8 : segment_later_column;
 
-  // No group is fetched ahead when the last segment of the mode ends in the
-  // current group
-  logic        segment_later;
-  logic [11:0] group_rest;
-  logic        prefetch_useful;
-
-  always_comb begin
-    segment_later = 1'b0;
-    for (int s = 0; s < 3; s++) begin
-      if (3'(s) > tile_segment && segment_part[s] == tile_mode && segment_budget[s] != 15'd0)
-        segment_later = 1'b1;
-    end
-  end
-
-  assign group_rest      = 12'(4'd8 - 4'(tile_column[2:0])) * (tile_mode ? 12'd386 : 12'd193);
-  assign prefetch_useful = segment_later || (tile_budget > 15'(group_rest));
-
-  // The first parity group and the one after it get their first half (z)
-  // while the pass is still running, once the first encoder is done, so that
-  // after the merge they need only their second half (z')
+  // The first parity group gets its first half (z) while the pass is still
+  // running, once the first encoder is done, so that after the merge it
+  // needs only its second half (z')
   logic        parity_found;
-  logic [1:0]  parity_first_group;
-  logic        precapture_done [2];
+  logic [4:0]  parity_first_column;
+  logic        precapture_done;
   logic        precapture;
-  logic        precapture_buffer;
 
   always_comb begin
-    parity_found       = 1'b0;
-    parity_first_group = 2'd0;
+    parity_found        = 1'b0;
+    parity_first_column = 5'd0;
     for (int s = 2; s >= 0; s--) begin
       if (segment_part[s] == PART_PARITY && segment_budget[s] != 15'd0) begin
-        parity_found       = 1'b1;
-        parity_first_group = segment_column[s][4:3];
+        parity_found        = 1'b1;
+        parity_first_column = segment_column[s];
       end
     end
   end
 
-  assign precapture_buffer = precapture_done[0];
-  assign precapture        = layout_ready && parity_found && first_phase == FIRST_DONE
-                             && (phase == PASS || phase == CHAIN || phase == MERGE)
-                             && !precapture_done[1];
+  assign precapture = layout_ready && parity_found && first_phase == FIRST_DONE
+                      && (phase == PASS || phase == CHAIN || phase == MERGE) && !precapture_done;
 
-  // A tile that holds the first half of a group needs only the second
+  // A store that holds the first half of a group needs only the second
   function automatic logic [1:0] halves_for(input logic first, input logic mode);
     if (mode == PART_SYSTEMATIC)
       return 2'b01;
@@ -1569,35 +1563,23 @@ module turbo_engine
 
   always_comb begin
     capture_start        = 1'b0;
-    capture_target       = !emit_buffer;
-    capture_start_group  = tile_column[4:3];
+    capture_start_column = tile_column;
     capture_start_mode   = tile_mode;
     capture_start_halves = 2'b11;
     if (!capture_busy) begin
       if (precapture) begin
         capture_start        = 1'b1;
-        capture_target       = precapture_buffer;
-        capture_start_group  = parity_first_group + 2'(precapture_buffer);
+        capture_start_column = parity_first_column;
         capture_start_mode   = PART_PARITY;
         capture_start_halves = 2'b01;
-      end else if (tile_state == TILE_COLUMN && !column_hit) begin
-        capture_start = 1'b1;
-        for (int b = 0; b < 2; b++) begin
-          if (buffer_first[b] && buffer_mode[b] == tile_mode && buffer_group[b] == tile_column[4:3])
-            capture_target = 1'(b);
-        end
-        capture_start_halves = halves_for(buffer_first[capture_target]
-                                          && buffer_mode[capture_target] == tile_mode
-                                          && buffer_group[capture_target] == tile_column[4:3],
-                                          tile_mode);
-      end else if (tile_state == TILE_EMIT && prefetch_useful
-                   && !(buffer_valid[!emit_buffer] && buffer_mode[!emit_buffer] == tile_mode
-                        && buffer_group[!emit_buffer] == capture_next_group)) begin
+      end else if (tile_state == TILE_COLUMN && !column_hit && !store_ready) begin
         capture_start        = 1'b1;
-        capture_start_group  = capture_next_group;
-        capture_start_halves = halves_for(buffer_first[!emit_buffer]
-                                          && buffer_mode[!emit_buffer] == tile_mode
-                                          && buffer_group[!emit_buffer] == capture_next_group,
+        capture_start_halves = halves_for(store_has_first && store_column == tile_column, tile_mode);
+      end else if (tile_state == TILE_EMIT && prefetch_wanted
+                   && !(store_full && store_mode == tile_mode && store_column == prefetch_column)) begin
+        capture_start        = 1'b1;
+        capture_start_column = prefetch_column;
+        capture_start_halves = halves_for(store_has_first && store_column == prefetch_column,
                                           tile_mode);
       end
     end
@@ -1711,34 +1693,37 @@ module turbo_engine
 
   always_ff @(posedge engine_clk) begin
     if (rst || phase == IDLE || phase == LOAD) begin
-      capture_busy       <= 1'b0;
-      buffer_valid[0]    <= 1'b0;
-      buffer_valid[1]    <= 1'b0;
-      buffer_first[0]    <= 1'b0;
-      buffer_first[1]    <= 1'b0;
-      precapture_done[0] <= 1'b0;
-      precapture_done[1] <= 1'b0;
+      capture_busy    <= 1'b0;
+      store_full      <= 1'b0;
+      store_first     <= 1'b0;
+      held_valid      <= 1'b0;
+      precapture_done <= 1'b0;
     end else begin
+      if (tile_transfer) begin
+        held_valid  <= 1'b1;
+        held_mode   <= store_mode;
+        held_column <= store_column;
+        store_full  <= 1'b0;
+        store_first <= 1'b0;
+      end
       if (capture_start) begin
         capture_busy                 <= 1'b1;
-        capture_buffer               <= capture_target;
         capture_mode                 <= capture_start_mode;
-        capture_group                <= capture_start_group;
         capture_halves               <= capture_start_halves;
         capture_needed               <= (capture_start_halves == 2'b11) ? {capture_segments, 1'b0}
                                       : {1'b0, capture_segments} + 6'(capture_start_halves == 2'b10);
-        buffer_valid[capture_target] <= 1'b0;
+        store_full                   <= 1'b0;
         if (capture_start_halves != 2'b10)
-          buffer_first[capture_target] <= 1'b0;
-        buffer_mode[capture_target]  <= capture_start_mode;
-        buffer_group[capture_target] <= capture_start_group;
+          store_first <= 1'b0;
+        store_mode                   <= capture_start_mode;
+        store_column                 <= capture_start_column;
         capture_issue_segment        <= (capture_start_halves == 2'b10) ? tail_segment_index : 5'd0;
         capture_issue_half           <= 1'b0;
         capture_retail               <= (capture_start_halves == 2'b10);
         capture_issue_done           <= 1'b0;
         capture_returned             <= 6'd0;
         if (precapture)
-          precapture_done[capture_target] <= 1'b1;
+          precapture_done <= 1'b1;
       end else if (capture_busy) begin
         if (capture_grant || capture_synthetic) begin
           if (capture_retail) begin
@@ -1759,9 +1744,9 @@ module turbo_engine
         if (capture_returned == capture_needed) begin
           capture_busy <= 1'b0;
           if (capture_halves == 2'b01 && capture_mode == PART_PARITY)
-            buffer_first[capture_buffer] <= 1'b1;
+            store_first <= 1'b1;
           else
-            buffer_valid[capture_buffer] <= 1'b1;
+            store_full <= 1'b1;
         end
       end
     end
@@ -1773,7 +1758,6 @@ module turbo_engine
       systematic_done <= 1'b0;
       parity_emitted  <= 1'b0;
       tile_mode       <= PART_SYSTEMATIC;
-      emit_buffer     <= 1'b0;
     end else begin
       case (tile_state)
         TILE_IDLE: begin
@@ -1802,10 +1786,8 @@ module turbo_engine
         end
         TILE_COLUMN: begin
           tile_chunk <= 2'd0;
-          if (column_hit) begin
-            emit_buffer <= column_hit_buffer;
-            tile_state  <= TILE_EMIT;
-          end
+          if (column_hit)
+            tile_state <= TILE_EMIT;
         end
         TILE_EMIT: begin
           if (pack_ready) begin
@@ -1877,7 +1859,7 @@ module turbo_engine
 
   // Parity words written before the rate matcher may read a half that is
   // still being filled
-  localparam int STREAM_LEAD = 8;
+  localparam int STREAM_LEAD = 12;
 
   // Words written in layout order. A parity segment counts word by word; a
   // systematic segment only when complete, since its held words are written

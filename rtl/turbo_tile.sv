@@ -7,7 +7,7 @@ module turbo_tile (
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic [1:0]   group,
+  input  logic [4:0]   first_column,
   input  logic [4:0]   lane_offset,
 
   input  logic         capture_valid,
@@ -20,6 +20,7 @@ module turbo_tile (
   input  logic [4:0]   tail_first,
   input  logic [4:0]   tail_second,
 
+  input  logic         transfer,
   input  logic [2:0]   emit_column,
   input  logic [1:0]   emit_chunk,
   output logic [119:0] emit_data
@@ -31,64 +32,80 @@ module turbo_tile (
 
   // A column holds 17 segments of twelve data rows. Row t of a segment sits
   // at bits 2t (first stream: c, or z shifted by one) and 2t + 1 (second
-  // parity). Column slot u of group g is column P[8g + u], whose lane in a
-  // 32-bit block of a slot row is 4 ((bitrev3(u) + e / 4) mod 8) + e mod 4,
-  // with e = bitrev2(g) + lane_offset.
+  // parity). Slot u holds read-out column j = first_column + u, whose
+  // interleaver column is P[j]. In a 32-bit block of a slot row its lane is
+  // P[j] + lane_offset. The eight columns lie in at most two aligned groups
+  // of eight, and within an aligned group g the lanes are
+  // 4 ((bitrev3(j mod 8) + e / 4) mod 8) + e mod 4, with e = bitrev2(g) +
+  // lane_offset.
   localparam int SEGMENTS = 17;
-
-  logic [4:0] lane_base;
-  logic [1:0] lane_low;
-  logic [2:0] lane_turn;
-
-  assign lane_base = 5'({group[0], group[1]}) + lane_offset;
-  assign lane_low  = lane_base[1:0];
-  assign lane_turn = lane_base[4:2];
 
   function automatic logic [2:0] reverse3(input logic [2:0] value);
     return {value[0], value[1], value[2]};
   endfunction
 
+  function automatic logic [4:0] permutation(input logic [4:0] column);
+    return {column[0], column[1], column[2], column[3], column[4]};
+  endfunction
+
+  logic [1:0] group_low;
+  logic [1:0] group_high;
+  logic [4:0] base_low;
+  logic [4:0] base_high;
+
+  assign group_low  = first_column[4:3];
+  assign group_high = first_column[4:3] + 2'd1;
+  assign base_low   = 5'({group_low[0], group_low[1]}) + lane_offset;
+  assign base_high  = 5'({group_high[0], group_high[1]}) + lane_offset;
+
+  // Per slot: which aligned group, which of its eight lanes, which column
+  logic [7:0]      slot_high;
+  logic [7:0][2:0] slot_lane;
+  logic [7:0][4:0] slot_columns;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      logic [4:0] column;
+      column          = first_column + 5'(u);
+      slot_high[u]    = (4'(first_column[2:0]) + 4'(u) >= 4'd8);
+      slot_lane[u]    = reverse3(column[2:0]) + (slot_high[u] ? base_high[4:2] : base_low[4:2]);
+      slot_columns[u] = permutation(column);
+    end
+  end
+
   // ==========================================================================
   // Capture
   // ==========================================================================
 
-  // Eight lanes of every block, turned so that bit u belongs to slot u
-  logic [11:0][7:0] lanes;
+  logic [11:0][7:0] lanes_low;
+  logic [11:0][7:0] lanes_high;
   logic [11:0][7:0] slots;
 
   always_comb begin
     for (int block = 0; block < 12; block++) begin
-      for (int k = 0; k < 8; k++)
-        lanes[block][k] = capture_data[32 * block + 4 * k + 32'(lane_low)];
+      for (int k = 0; k < 8; k++) begin
+        lanes_low[block][k]  = capture_data[32 * block + 4 * k + 32'(base_low[1:0])];
+        lanes_high[block][k] = capture_data[32 * block + 4 * k + 32'(base_high[1:0])];
+      end
       for (int u = 0; u < 8; u++)
-        slots[block][u] = lanes[block][3'(reverse3(3'(u)) + lane_turn)];
+        slots[block][u] = slot_high[u] ? lanes_high[block][slot_lane[u]] : lanes_low[block][slot_lane[u]];
     end
   end
 
   // Tail bits of the last data row replace the slot data. Only columns 27
-  // to 31 can have them, and the group decides which slots those are.
-  logic [7:0] tail_row_local;
+  // to 31 can have them.
   logic [4:0] tail_segment;
   logic [3:0] tail_block;
 
-  assign tail_row_local = tail_row;
-  assign tail_segment   = 5'(tail_row_local / 8'd12);
-  assign tail_block     = 4'(tail_row_local - 8'(tail_segment) * 8'd12);
+  assign tail_segment = 5'(tail_row / 8'd12);
+  assign tail_block   = 4'(tail_row - 8'(tail_segment) * 8'd12);
 
-  function automatic logic [4:0] slot_column(input logic [1:0] g, input logic [2:0] u);
-    return {reverse3(u), g[0], g[1]};
-  endfunction
-
+  logic [7:0][2:0]  slot_tails;
   logic [11:0][7:0] captured;
 
-  logic [7:0][4:0] slot_columns;
-  logic [7:0][2:0] slot_tails;
-
   always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      slot_columns[u] = slot_column(group, 3'(u));
-      slot_tails[u]   = 3'(slot_columns[u] - 5'd27);
-    end
+    for (int u = 0; u < 8; u++)
+      slot_tails[u] = 3'(slot_columns[u] - 5'd27);
   end
 
   always_comb begin
@@ -106,9 +123,13 @@ module turbo_tile (
   // Storage
   // ==========================================================================
 
-  // One clock gate per segment and stream replaces a load enable on every
-  // flop, since the kit has no flop with an enable
+  // The capture store fills segment by segment, each segment and stream on
+  // a clock gate of its own since the kit has no flop with an enable. A
+  // transfer copies it whole into the emit store, so the next group can be
+  // captured while this one is emitted, and only the emit store needs the
+  // read-out select.
   logic [7:0][SEGMENTS-1:0][23:0] store;
+  logic [7:0][SEGMENTS-1:0][23:0] held;
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
     for (genvar half = 0; half < 2; half++) begin : g_half
@@ -137,6 +158,19 @@ module turbo_tile (
     end
   end
 
+  logic transfer_clk;
+
+  clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (rst | transfer),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    held <= store;
+  end
+
   // ==========================================================================
   // Emission
   // ==========================================================================
@@ -148,7 +182,7 @@ module turbo_tile (
     for (int part = 0; part < 5; part++) begin
       for (int chunk = 0; chunk < 4; chunk++) begin
         if (emit_chunk == 2'(chunk) && 5 * chunk + part < SEGMENTS)
-          emit_data[24 * part +: 24] = store[emit_column][5 * chunk + part];
+          emit_data[24 * part +: 24] = held[emit_column][5 * chunk + part];
       end
     end
   end

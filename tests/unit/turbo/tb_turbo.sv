@@ -161,7 +161,7 @@ module tb_turbo;
     if (trace > 3 && u_dut.pack_valid && u_dut.pack_ready)
       $display("cycle %0d chunk column %0d chunk %0d count %0d last %0d budget %0d group %0d", cycle,
                u_dut.tile_column, u_dut.tile_chunk, u_dut.pack_count, u_dut.pack_last, u_dut.tile_budget,
-               u_dut.emit_buffer);
+               u_dut.held_column);
     if (trace > 3 && u_dut.tile_capture_valid)
       $display("cycle %0d capture segment %0d half %0d", cycle, u_dut.tile_capture_segment,
                u_dut.tile_capture_half);
