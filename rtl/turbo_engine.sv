@@ -199,6 +199,7 @@ module turbo_engine
   logic [3:0]  load_batches;
   logic [4:0]  slot_rows_used;
   logic [4:0]  tail_segment_index;
+  logic [3:0]  tail_block_index;
   logic [4:0]  capture_segments;
   logic [1:0]  stagger;
   logic [12:0] window_start [WINDOWS+1];
@@ -215,8 +216,22 @@ module turbo_engine
   logic [1:0]  setup_wait;
   logic        setup_ready;
 
+  // Residues mod 7 from octal digit sums, since 8 = 1 mod 7, and quotients
+  // by 3 as (x 43) >> 7, exact below 128: no divider is built
+  function automatic logic [2:0] mod7_fold(input logic [5:0] value);
+    logic [3:0] sum;
+    sum = 4'(value[5:3]) + 4'(value[2:0]);
+    return (sum >= 4'd14) ? 3'(sum - 4'd14) : (sum >= 4'd7) ? 3'(sum - 4'd7) : 3'(sum);
+  endfunction
+
   function automatic logic [2:0] mod7_of(input logic [13:0] value);
-    return 3'(value % 14'd7);
+    logic [5:0] sum;
+    sum = 6'(value[2:0]) + 6'(value[5:3]) + 6'(value[8:6]) + 6'(value[11:9]) + 6'(value[13:12]);
+    return mod7_fold(sum);
+  endfunction
+
+  function automatic logic [5:0] third(input logic [6:0] value);
+    return 6'((14'(value) * 14'd43) >> 7);
   endfunction
 
   always_ff @(posedge engine_clk) begin
@@ -232,15 +247,16 @@ module turbo_engine
                         : 3'(octal_sum);
     k_less1_mod7       <= mod7_of(k - 14'd1);
     load_batches       <= 4'((window_length + 10'd63) >> 6);
-    slot_rows_used     <= 5'((15'(k) + 15'd383) / 15'd384);
-    tail_segment_index <= 5'((rows - 8'd1) / 8'd12);
-    capture_segments   <= (tail_segment_index >= slot_rows_used) ? tail_segment_index + 5'd1
-                                                                 : slot_rows_used;
+    slot_rows_used     <= 5'((((15'(k) + 15'd383) >> 7) * 15'd43) >> 7);
+    tail_segment_index <= 5'(third(7'((rows - 8'd1) >> 2)));
+    tail_block_index   <= 4'((rows - 8'd1) - 8'(tail_segment_index) * 8'd12);
+    capture_segments   <= (tail_segment_index >= slot_rows_used && tail_segment_index != 5'd16)
+                          ? tail_segment_index + 5'd1 : slot_rows_used;
     stagger            <= window_length[0] ? 2'd2 : 2'd1;
     for (int w = 0; w <= WINDOWS; w++)
       window_start[w] <= 13'(32'(window_length) * w);
     for (int w = 0; w < WINDOWS; w++) begin
-      window_mod7[w] <= 3'((32'(length_mod7) * w) % 7);
+      window_mod7[w] <= mod7_fold(6'(6'(length_mod7) * 6'(w)));
       window_word[w] <= 6'(window_start[w] >> 7);
       clean_first[w] <= 6'((window_start[w] + 13'd127) >> 7);
       tail_word[w]   <= 6'((window_start[w + 1] - 13'd1) >> 7);
@@ -1125,9 +1141,12 @@ module turbo_engine
   logic [2:0]   merge_next_window;
   logic [127:0] merge_result;
 
-  assign merge_phase_word  = mod7_of(14'(2 * 32'(merge_address)));
+  assign merge_phase_word  = mod7_of({7'd0, merge_address, 1'b0});
   assign merge_next_window = merge_window + 3'd1;
-  assign merge_slot_word   = rd_data[128 * (32'(merge_address) % 3) +: 128];
+  assign merge_slot_word   = (merge_address - 6'(3 * 32'(third(7'(merge_address)))) == 6'd2)
+                             ? rd_data[383:256]
+                             : (merge_address - 6'(3 * 32'(third(7'(merge_address)))) == 6'd1)
+                             ? rd_data[255:128] : rd_data[127:0];
   assign merge_piece       = selected >> (8'd128 - 8'(tail_end[merge_window]));
   assign merge_low_mask    = ~({128{1'b1}} << tail_begin[merge_window]);
   assign merge_high_mask   = {128{1'b1}} << tail_end[merge_window];
@@ -1446,7 +1465,7 @@ module turbo_engine
       if (capture_tag_half[1] && clean)
         capture_corrected[128 * bank +: 128] = rd_data[128 * bank +: 128]
           ^ correction(response[window_index],
-                       mod7_sub(mod7_of(14'(2 * 32'(word_index))), window_mod7[window_index]));
+                       mod7_sub(mod7_of({7'd0, word_index, 1'b0}), window_mod7[window_index]));
     end
   end
 
@@ -1487,7 +1506,8 @@ module turbo_engine
     .capture_half    (tile_capture_half),
     .capture_segment (tile_capture_segment),
     .capture_data    (tile_capture_data),
-    .tail_row        (rows - 8'd1),
+    .tail_segment    (tail_segment_index),
+    .tail_block      (tail_block_index),
     .tail_mask       (capture_mode ? 5'b11111 : 5'b11110),
     .tail_first      (capture_mode ? tail_pair_first : tail_systematic),
     .tail_second     (tail_pair_second),
@@ -1606,7 +1626,8 @@ module turbo_engine
     for (int r = 0; r < 3; r++)
       column_nulls[r] = (8'(32 * (r + 32'(column_carry))) + 8'(column_p) < 8'(null_reach));
     column_null_count = 2'(column_nulls[0]) + 2'(column_nulls[1]) + 2'(column_nulls[2]);
-    column_last_chunk = 2'((column_rows - 8'd1) / 8'd60);
+    column_last_chunk = (column_rows > 8'd180) ? 2'd3 : (column_rows > 8'd120) ? 2'd2
+                      : (column_rows > 8'd60) ? 2'd1 : 2'd0;
   end
 
   assign chunk_is_last    = (tile_chunk == column_last_chunk);
@@ -1630,13 +1651,27 @@ module turbo_engine
   logic [2:0]   head_kept;
   logic [119:0] chunk_data;
 
+  // Data row 192 (K = 6144 only) holds tail bits alone, put in here
+  logic [119:0] tile_row_data;
+  logic [2:0]   column_tail;
+
+  assign column_tail = 3'(column_p - 5'd27);
+
   always_comb begin
-    chunk_raw = tile_data;
+    tile_row_data = tile_data;
+    if (tile_chunk == 2'd3 && tail_segment_index == 5'd16 && column_p >= 5'd27) begin
+      tile_row_data[24] = tile_mode ? tail_pair_first[column_tail] : tail_systematic[column_tail];
+      tile_row_data[25] = tile_mode ? tail_pair_second[column_tail] : 1'b0;
+    end
+  end
+
+  always_comb begin
+    chunk_raw = tile_row_data;
     head_mask = {1'b0, column_nulls[2], 1'b0, column_nulls[1], 1'b0, column_nulls[0]};
     if (!tile_mode) begin
       chunk_raw = '0;
       for (int i = 0; i < 60; i++)
-        chunk_raw[i] = tile_data[2 * i];
+        chunk_raw[i] = tile_row_data[2 * i];
       head_mask = {3'b000, column_nulls};
     end
     if (tile_chunk != 2'd0)
@@ -1938,11 +1973,11 @@ module turbo_engine
   assign read_accept = req_valid && req_ready && !req_write;
 
   function automatic logic [2:0] bank_of(input logic [5:0] word_index);
-    return 3'b001 << (32'(word_index) % 3);
+    return 3'b001 << (word_index - 6'(3 * 32'(third(7'(word_index)))));
   endfunction
 
   function automatic logic [3:0] row_of(input logic [5:0] word_index);
-    return 4'(32'(word_index) / 3);
+    return 4'(third(7'(word_index)));
   endfunction
 
   always_comb begin

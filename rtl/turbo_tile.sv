@@ -15,7 +15,8 @@ module turbo_tile (
   input  logic [4:0]   capture_segment,
   input  logic [383:0] capture_data,
 
-  input  logic [7:0]   tail_row,
+  input  logic [4:0]   tail_segment,
+  input  logic [3:0]   tail_block,
   input  logic [4:0]   tail_mask,
   input  logic [4:0]   tail_first,
   input  logic [4:0]   tail_second,
@@ -30,7 +31,9 @@ module turbo_tile (
   // Geometry
   // ==========================================================================
 
-  // A column holds 17 segments of twelve data rows. Row t of a segment sits
+  // A column holds 16 segments of twelve data rows. A 17th segment would hold
+  // only data row 192, which exists at K = 6144 alone and holds tail bits
+  // there, so the engine puts those in at read-out. Row t of a segment sits
   // at bits 2t (first stream: c, or z shifted by one) and 2t + 1 (second
   // parity). Slot u holds read-out column j = first_column + u, whose
   // interleaver column is P[j]. In a 32-bit block of a slot row its lane is
@@ -38,7 +41,7 @@ module turbo_tile (
   // of eight, and within an aligned group g the lanes are
   // 4 ((bitrev3(j mod 8) + e / 4) mod 8) + e mod 4, with e = bitrev2(g) +
   // lane_offset.
-  localparam int SEGMENTS = 17;
+  localparam int SEGMENTS = 16;
 
   function automatic logic [2:0] reverse3(input logic [2:0] value);
     return {value[0], value[1], value[2]};
@@ -94,11 +97,6 @@ module turbo_tile (
 
   // Tail bits of the last data row replace the slot data. Only columns 27
   // to 31 can have them.
-  logic [4:0] tail_segment;
-  logic [3:0] tail_block;
-
-  assign tail_segment = 5'(tail_row / 8'd12);
-  assign tail_block   = 4'(tail_row - 8'(tail_segment) * 8'd12);
 
   logic [7:0][2:0]  slot_tails;
   logic [11:0][7:0] captured;
@@ -176,7 +174,7 @@ module turbo_tile (
   // ==========================================================================
 
   // Five segments of one column a cycle, from segment 5 x chunk. The last
-  // chunk has two segments, the rest of it reads as zero.
+  // chunk has one segment, the rest of it reads as zero.
   always_comb begin
     emit_data = '0;
     for (int part = 0; part < 5; part++) begin

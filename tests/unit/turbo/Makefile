@@ -25,9 +25,11 @@ RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
 
 # Each run has its own vector set, so the random cases differ. The sweep
 # run has one case for every block size. CORRUPT=1 inverts one expected bit
-# in every run to show that the check fails.
+# in every run to show that the check fails. The late run grants the fill
+# up to 1,200 cycles after the job, so that the systematic columns and the
+# first encoder follow the pass of the largest block.
 CORRUPT     ?= 0
-RUNS        := flow stall reset sweep
+RUNS        := flow stall reset sweep late
 flow_SEED   := 7
 flow_ARGS   := +stall=0 +seed=1
 stall_SEED  := 11
@@ -37,6 +39,8 @@ reset_ARGS  := +stall=20 +seed=3 +reset_case=20 +reset_delay=900
 sweep_SEED  := 13
 sweep_GEN   := --sweep
 sweep_ARGS  := +stall=25 +seed=8
+late_SEED   := 17
+late_ARGS   := +stall=10 +seed=9 +grant_wait=1200
 
 .PHONY: all lint clean $(RUNS)
 

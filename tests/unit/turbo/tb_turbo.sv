@@ -24,6 +24,7 @@ module tb_turbo;
   int    reset_case;
   int    reset_delay;
   int    trace;
+  int    grant_wait;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -40,6 +41,8 @@ module tb_turbo;
       reset_delay = 300;
     if (!$value$plusargs("trace=%d", trace))
       trace = 0;
+    if (!$value$plusargs("grant_wait=%d", grant_wait))
+      grant_wait = 40;
     void'($urandom(seed));
   end
 
@@ -331,8 +334,9 @@ module tb_turbo;
       job_request = 1'b0;
     end
 
-    // Grant the fill after a random wait
-    repeat ($urandom_range(40)) @(posedge clk);
+    // Grant the fill after a random wait. A long wait holds the systematic
+    // columns, and with them the first encoder, until after the pass.
+    repeat ($urandom_range(grant_wait)) @(posedge clk);
     fill_grant <= 1'b1;
 
     timeout = 0;
