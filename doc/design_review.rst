@@ -13,7 +13,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each finding that held is listed below with its failing case, its severity,
 the fix and the test or run that covers it. Findings R1 to R10 come from the
 first review of the plan. Findings S1 to S4 come from a second reading of the
-plan against the requirements.
+plan against the requirements. Findings F1 to F5 come from the review of the
+turbo redesign for the family-change figure (specification, sections 2.4,
+2.6 and 5.3), made on the proposal before its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +158,13 @@ plan against the requirements.
        gathers the parity after the pass and idles 1,958 cycles from LDPC to
        turbo.
      - serious
-     - Open. A faster pass, or a store that delivers whole interleaver columns
-       after the pass, needs an architecture change and its own review.
-     - bench case ``family_change``; listed in ``signoff/pending``
+     - The second parity is written in natural order during the pass, the
+       columns are turned through a tile of eight columns, and the rate
+       matcher reads a turbo half while it fills (specification, sections
+       2.4 and 2.6). Reviewed as F1 to F5. DCI to turbo now idles 970 cycles,
+       LDPC to turbo 851.
+     - bench run ``+case=family_change +pairs=1`` (every pair, rv 0 to 3,
+       G = 65,534 and G = 2)
    * - S6
      - The SRAM clock pins are driven by BUFx2 chains, and the clock tree is
        built for M5 wires but routed on any layer. On the final database 57
@@ -183,3 +189,62 @@ plan against the requirements.
        9,571 to 2,815. The second pass, with 61 more clock gates, took 4,710.
      - hold buffer count of the clock-tree and global-route stages
        (``runs/first_pass.rst``)
+   * - F1
+     - K = 6144, rv 0, with the fill grant late. The first encoder writes z
+       over c in slot rows 0 to 15, and the proposal gave only a port
+       priority. It could rewrite a row before the last systematic group had
+       read it, so systematic bits of later groups would come from z.
+     - serious
+     - The first encoder starts only once every systematic segment has been
+       emitted, which is after every capture of c. A late grant delays the
+       first encoder and the parity, not the data.
+     - unit bench ``tests/unit/turbo``, run ``late`` (fill granted up to
+       1,200 cycles after the job, 57 cases against the model)
+   * - F2
+     - LDPC to turbo, K = 6144, rv 0, E = 12,800, streaming read. The fill
+       and the read use the same single-port macros of a half, and the mux
+       lets a write win silently, so a read in the same cycle returns the
+       previous word.
+     - serious
+     - The read has the port while its row holds at most 448 bits, the fill
+       otherwise. A word is not taken in a cycle in which a run is taken, nor
+       a run in a cycle in which a word is taken.
+     - bench cases ``family_change +pairs=1``, ``turbo`` and ``workload``,
+       every beat against the model; rate-matcher unit bench with turbo words
+       given in layout order with their frontier (27 runs)
+   * - F3
+     - K = 6144, rv 1, E = 12,800. A fill of about 50 bits a cycle from one
+       tile cannot keep 24 words ahead of a read of 64 bits a cycle, and
+       word 75 of segment B comes one cycle before it is needed, or about 30
+       cycles late when the port is shared.
+     - throughput
+     - A capture store and an emit store: the next group is captured while
+       the last is emitted, and the first parity group's z half is taken
+       during the pass. The read starts once 12 parity words are written, so
+       the lead is counted from the parity fill and not from the systematic
+       words. No bubble in any bench run. The margin rests on simulation and
+       is not proved.
+     - ``FIGURE output_bubble_cycles`` 0 in every bench run, with the
+       family-change blocks at rv 0 to 3 and G = 65,534 and G = 2
+   * - F4
+     - An idle encoder, a DCI with A = 12 and E = 50, then a turbo block with
+       A = 6,120, G = 12,800 and rv 3. The DCI's last beat comes only about
+       16 cycles after the turbo job, not 138 as the proposal's budget
+       assumed, so the proposal's 1,024 cycles from the job miss 1,000.
+     - budget
+     - The time after the pass was cut: chain at the last step, merge only
+       where a window ends inside a word, z half of the first parity group
+       taken during the pass. The budget of specification section 5.3 is
+       counted from this pair: 971 with 29 cycles of margin.
+     - bench run ``+case=family_change +pairs=1``, DCI to turbo at rv 0 to 3:
+       970
+   * - F5
+     - A turbo transport block of two K = 6144 blocks, rv 3, E = 12,800. The
+       next block's fill starts while the first block's half is still read,
+       and the run list took the segment sizes live from the engine, so the
+       first block's segment B ended at the next block's length.
+     - serious
+     - The rate matcher keeps the layout of each half, taken from the engine
+       with the half's words.
+     - bench case ``turbo`` (two K = 6144 blocks with 16 fillers at rv 0 to
+       3), bench case ``workload``

@@ -141,27 +141,88 @@ in the engine's unit testbench, 314 at one and 245 at three.
 ----------------
 
 The engine encodes with the LTE turbo code of TS 36.212, section 5.1.3.2, in
-eight windows of K/8 bits. A ping-pong half holds one code block in
-window-major order, so that one read serves the eight QPP-interleaved accesses
-of a cycle, since the QPP interleaver is contention-free for windows of K/8.
-A loader moves buffer rows into that order, with priority on the code-block
-buffer port. The first block of a transport block is spread over both halves
-when both are free, so that it loads at two rows a cycle.
+eight windows of L = K/8 bits, and writes the code block's circular buffer in
+read order, so that the rate matcher can read it while the parity is still
+being written (section 2.6).
 
-There is one encoding pass of the second constituent encoder. Each window
-starts from the zero state. Its true start state follows from the end states of
-the windows before it, and its parity is corrected by the zero-input response
-of that state, whose period is 7. The first constituent encoder runs serially
-from the code block in its buffer slot during the pass, and trellis
-termination follows TS 36.212, section 5.1.3.2.2.
+**Load.** The two ping-pong macros hold the block in window-major order. Row n
+(bit 8j + w holds c[wL + 4n + j]) lies in macro n mod 2 at address n/2, so
+one read serves the eight QPP-interleaved accesses of a cycle, since the QPP
+interleaver is contention-free for windows of K/8, and the loader writes two
+rows a cycle. It takes 64 offsets of every window at a time from the
+code-block buffer into one of two segment buffers of 8 x 64 bits, one or two
+slot reads a window. While the bits pass, it adds them up in seven classes of
+(K - 1 - i) mod 7. The zero-input state transition has period 7, so the
+classes give the first constituent encoder's end state, and with it its tail
+bits, before the pass starts. A K = 6144 block loads in 129 cycles.
 
-As built, the engine stores only the valid bits of the circular buffer, from
-the first valid bit at or after k0, 128 to a word, and lists them to the rate
-matcher as whole-word runs. Because the parity of windows 1 to 7 is known only
-after the pass, the corrected parity and the interleaver columns are gathered
-from the code block's buffer slot after the pass. A K = 6144 block with
-E = 12,800 writes its first word 269 cycles and its last word 1,908 cycles after
-its job is taken, so the family-change limit is not met (section 5.3).
+**Pass.** The second constituent encoder runs once, one step a cycle in each
+window, each window from the zero state. Its true start state follows from
+the end states of the windows before it (an eight-cycle chain after the last
+step), and its parity is corrected by the zero-input response of that state.
+Window w shifts its zero-start parity into a 128-bit accumulator. A word
+aligned to its natural position is written into one bank of slot rows 16 to 31
+in the cycle after it is complete, so the second parity ends up in natural
+order in the slot. Window w runs w x d cycles late, with d = 1 for even L and
+d = 2 for odd L. Two windows w and w' then complete words in cycles that differ
+by (w - w')(d - L) mod 128, which is never 0 because d - L is odd, so one
+write a cycle suffices. The code-block buffer never refuses a turbo request,
+which these writes rely on. Where a window ends inside a word, that word is
+merged after the chain by one read-modify-write: the ending window's last bits
+come from its accumulator, and both windows' parts are corrected there. Every
+other word lies in one window and is corrected when it is read into the tile.
+
+**Systematic columns and first encoder.** During the pass the systematic
+columns are read from the code block in slot rows 0 to 15 through the column
+tile and written to the circular buffer. The bits x'_K and z'_K+1 of the last
+row of columns 30 and 31 are known only after the chain, so their two words
+are held back and written once patched. Then the first constituent encoder
+runs serially, 32 steps a cycle, and writes its parity shifted by one (bit x
+holds z[x - 1]) over c, so that z[x - 1] lies beside its partner z'[x] of the
+same interleaver row. It must not start before every systematic column has
+been read, and it does not need the rate matcher, but the systematic columns
+do, so a late fill grant delays the first encoder.
+
+**Column tile.** The corner turn from slot rows to interleaver columns is a
+tile of eight read-out columns j to j + 7, 16 segments of twelve data rows,
+each row a pair of bits (c or z, and z'). Data row t of a column is its matrix
+row less one where row 0 is a dummy, which makes the data rows of slot row m
+the rows 12m to 12m + 11 of every column. A capture reads slot row m, and row
+16 + m for parity, and writes segment m of all eight columns at once. The
+lanes of the eight columns in a 32-bit block are fixed by the sub-block
+permutation. Tail bits, z[K - 1] and the wrap of pair column 31 (always NULL,
+since Nd is at least 4) come from registers, and data row 192 (K = 6144 only)
+is made of them alone. The tile has a capture store and an emit store: a
+transfer copies a captured group into the emit store, which then gives one
+column after the other while the next group is captured. Emission takes five
+segments a cycle (120 bits), drops the null rows at a column's head (dummy,
+fillers) and stops at the segment's end. Once the first encoder is done, the
+first parity group's z half is captured, so that after the merge it needs
+only its z' half.
+
+The table below gives the tile's sizes.
+
+================================  =============================================
+Quantity                          Value
+================================  =============================================
+Columns a group                   8, from the first column that needs them
+Capture of a group                16 slot reads (systematic), 32 (parity)
+Storage                           2 x 8 x 16 x 24 bits (capture and emit)
+Emission                          120 bits a cycle, 24 words of 128 bits for a
+                                  parity group of K = 6144
+================================  =============================================
+
+**Layout.** The engine stores min(E, nv) valid bits of w in read order, in up
+to three segments that each start on a word boundary: A from k0 to the end of
+its part (systematic part, or Ncb), B the other part, C the first part up to
+k0. Systematic segments are written during the pass, parity segments after the
+merge, each in its column order. A segment starts mid-column only when k0 is
+at least Ncb (k0 is taken mod Ncb), and the bits before k0 are then dropped by
+the packer. The packer joins the emitted bits into 128-bit words, one a cycle.
+The engine gives the rate matcher the word count and last-word length of each
+segment, the frontier (the words written in layout order, a systematic
+segment counting only once complete) and a stream flag, set once 12 parity
+words are written or the whole layout is.
 
 2.5 Polar engine
 ----------------
@@ -182,8 +243,8 @@ follows whatever reliability order the mask encodes.
 A half of the circular buffer is two macros, 256 words of 128 bits. The active
 engine fills one half while the other streams. LDPC and polar fill densely,
 columns back to back, through a write packer that holds the partial word,
-because the macros have no bit mask. Turbo writes whole words in its own
-transposed order.
+because the macros have no bit mask. Turbo writes whole words in the layout of
+section 2.4, and may be read while it fills.
 
 The read side streams E bits of each code block from k0, wrapping at Ncb and
 skipping filler and dummy bits. For NR it keeps one read pointer for each of
@@ -210,6 +271,25 @@ For DCI, Ncb is N and there are no filler bits. With E of at least N the bits
 repeat from 0. With puncturing, when K/E is at most 7/16, reading starts at
 N - E. Otherwise the first E bits are taken (shortening).
 
+A turbo half is read as runs over its segments' words, from word 0, wrapping
+to word 0 after the last word of the last segment until E bits are read. The
+layout of each half is kept with the half, taken from the engine with its
+words, since the engine may start its next block before the half is read. A
+run that does not fit the room of its row is read in parts, because the row is
+primed only near full and segment ends leave runs shorter than a word.
+
+A turbo half may be read while it is filled, once the engine's stream flag is
+set and the read of the other half is done. A run is then issued only below
+the frontier. The fill and the read share the half's single-port macros, so a
+word write and a read must not meet: the read has the port while its row holds
+at most 448 bits, the fill otherwise, and a word is not taken in a cycle in
+which a run is taken, nor a run in a cycle in which a word is taken. The
+streaming rate is set by this sharing. The engine's parity fill, with the
+capture of the next group hidden behind the emission of the last, keeps up
+with the 64 bits a cycle of the read once the 12-word lead is in. No bubble
+arises inside a code block in any bench run. This rests on simulation and is
+not proved.
+
 3. Memories
 ===========
 
@@ -234,7 +314,7 @@ Content                                 Worst case                 Capacity
 LDPC code blocks in the buffer          8 x (22 + 4) rows, BG1     256 rows
 LDPC circular buffer                    66 x 384 bits              256 words
 Turbo circular buffer                   3 x 32 x 193 bits          256 words
-Turbo block in a ping-pong half         6144 bits                  8192 bits
+Turbo block in the ping-pong macros     6144 bits                  16,384 bits
 DCI circular buffer                     512 bits                   256 words
 ======================================  =========================  ==============
 
@@ -357,22 +437,82 @@ Pipeline fill and drain                       8
 5.3 Family change
 -----------------
 
-The change to turbo is the tightest case. A K = 6144 block needs its 96 payload
-beats, a load that cannot finish before the last window's bits arrive (about
-100 cycles at two rows a cycle), one pass of 768 cycles and the first read. The
-plan counted its first output about 1,000 cycles after its first payload beat,
-and about 900 idle cycles after a DCI.
+The change to turbo is the tightest case. A K = 6144 block needs its payload,
+a load of 129 cycles and a pass of 771 cycles before any parity bit is final,
+so the time after the pass decides the figure. The engine therefore writes
+the second parity in natural order during the pass, turns columns through a
+tile of eight columns with the capture of the next group hidden behind the
+emission of the last, and lets the rate matcher read the half while it fills
+(sections 2.4 and 2.6).
 
-That count assumed that the parity could be written during the pass and
-corrected at read-out. A run of 64 or more bits in the parity part of the
-circular buffer covers 32 rows of one interleaver column, while a window holds
-only R/8 rows of each column (24 at K = 6144). Every such run therefore holds
-bits from the last 32 steps of the pass, so no parity word of 64-bit runs can
-be final before the pass ends, and shorter runs would leave bubbles in the
-output. The bench measures 1,863 idle cycles from LDPC to turbo and 1,533
-from DCI to turbo. Meeting the limit needs a change of the turbo
-architecture, such as a faster pass or a store that delivers whole interleaver
-columns after the pass, which is open.
+The built engine of the freeze gathered its parity after the pass at 12 bits a
+cycle and was read only once its fill was complete. The table below gives its
+timeline in the bench case ``family_change`` of the freeze (rv 0, E = 12,800),
+in cycles of ``clk`` from the start of the run, taken from a trace of the
+bench (not part of the repository).
+
+===============================================  =============  =============
+Event                                            LDPC to turbo  DCI to turbo
+===============================================  =============  =============
+First payload beat of the turbo block taken      1139           3795
+Turbo descriptor popped                          1247           3881
+Last payload beat                                1307           3968
+Turbo job taken (J)                              1324           4666
+Load start, load end                             1332, 1581     4674, 4923
+Pass start, pass end                             1582, 2351     4924, 5693
+Parity move, parity gather                       2369 to 3253   5711 to 6595
+First, last circular-buffer word                 1605, 3253     4947, 6595
+Rate-matcher read start, first read              3256, 3312     6598, 6654
+First output beat of the turbo block             3326           6668
+Last beat of the block before                    1462           4900
+Idle cycles                                      1863           1767
+===============================================  =============  =============
+
+With the redesign the figure is the same at every redundancy version, since
+the read waits for 12 parity words in every layout. The table below gives the
+timeline of the two worst pairs in the bench case ``family_change +pairs=1``
+(every pair from an idle encoder, second block K = 6144 with G = 65,534), rv 0
+for LDPC to turbo and rv 3 for DCI to turbo.
+
+===============================================  =============  =============
+Event                                            LDPC to turbo  DCI to turbo
+===============================================  =============  =============
+First payload beat of the turbo block taken      1139           27575
+Turbo descriptor popped                          1247           27685
+Last payload beat                                1307           27706
+Turbo job taken (J)                              1324           27720
+Load start, load end                             1332, 1461     27728, 27857
+Pass start, last step                            1461, 2232     27857, 28628
+Chain and merge done, parity phase               2244           28640
+First circular-buffer word (systematic)          1490           27886
+Read start (12 parity words written)             2292           28688
+First output beat of the turbo block             2311           28707
+Last circular-buffer word                        2464           28888
+Last beat of the block before                    1459           27736
+Idle cycles                                      851            970
+===============================================  =============  =============
+
+The budget of the worst pair, DCI to turbo at rv 3, is given in the table
+below. The DCI leaves its last beat 16 cycles after the turbo job is taken.
+LDPC to turbo has 135 cycles of head start and comes to 851.
+
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+Head start (DCI's last beat after J)                            -16
+Setup                                                           8
+Load, 12 batches of 64 offsets                                  129
+Pass, 768 steps and the read pipeline                           771
+Start-state chain, merge (none at K = 6144)                     12
+Second half of the first parity group, 12 parity words          48
+Read start to first output beat                                 19
+Idle                                                            971
+Margin to the limit of 1,000                                    29
+==============================================================  ======
+
+The short-E pair (DCI to turbo, G = 2, rv 2) comes to 947, since its two bits
+lie in the parity part. The figures of every pair are recorded in section
+9.1.
 
 6. Floorplan and power
 ======================
@@ -570,10 +710,15 @@ turn, ``out_tready`` into four flops       ``out_tready`` (``make eco-whatif``)
 Duplicate and constant registers removed   sign-off ``rtl``: 547 registers of the RTL
 in the descriptor queue, the LDPC job      without a partner in the netlist
 and the column limit
+Turbo engine: natural-order second parity  ``family_change_idle_cycles`` 1,863 against
+written during the pass, column tile,      1,000 (finding S5)
+circular-buffer layout in read order,
+rate matcher reads a turbo half while it
+fills
 =========================================  =================================================
 
-Every throughput figure is unchanged but ``family_change_idle_cycles``, which
-fell from 1884 to 1863. The synthesised netlist has 132,800 logic cells. The
+Every throughput figure is unchanged by the first five changes but
+``family_change_idle_cycles``, which fell from 1884 to 1863. The synthesised netlist has 132,800 logic cells. The
 RTL is frozen again with these changes, and the outline that follows from
 their synthesis is given in the table below.
 
@@ -586,3 +731,32 @@ Notch                          112.5 x 99.1 um, northeast
 Core area of the L             65,761 um2
 Utilisation of the L           46% at synthesis
 =============================  ==================================
+
+The turbo change (last row above) was measured with the extended bench case
+(``+case=family_change +pairs=1``), and the same bench was run on the RTL of
+the freeze. The idle cycles of each pair are given in the table below, the
+largest over rv 0 to 3 (after the change they are the same at every rv). The
+short-E pairs have a second block with G = 2.
+
+=======================  =====================  =====================
+Pair                     Before (freeze)        After
+=======================  =====================  =====================
+LDPC to turbo            2,642                  851
+DCI to turbo             2,761                  970
+turbo to LDPC            358                    397
+DCI to LDPC              354                    354
+LDPC to DCI              78                     78
+turbo to DCI             117                    161
+LDPC to turbo, G = 2     203                    44
+DCI to turbo, G = 2      1,387                  947
+turbo (G = 2) to LDPC    248                    301
+turbo (G = 2) to DCI     19                     47
+=======================  =====================  =====================
+
+``ldpc_bg1_cycles`` stays at 290 and ``output_bubble_cycles`` at 0 in every
+bench run. Synthesis (``make synth``, ``scripts/synth_counts.py``) gives
+158,556 logic cells and 29,560 flops, against 132,800 and 22,774 before, so
+the size limit of 150,000 logic cells is not met. A trial mapping of the turbo
+engine alone gives 14,200 cells for the column tile (6,144 flops and its
+read-out select), 4,600 for the word packer and 23,100 for the rest, against
+about 21,000 for the whole engine of the freeze.
