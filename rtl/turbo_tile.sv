@@ -62,17 +62,21 @@ module turbo_tile (
   assign base_high  = 5'({group_high[0], group_high[1]}) + lane_offset;
 
   // Per slot: which aligned group, which of its eight lanes, which column
-  logic [7:0]      slot_high;
-  logic [7:0][2:0] slot_lane;
-  logic [7:0][4:0] slot_columns;
+  logic [7:0]  slot_high;
+  logic [23:0] slot_lane;
+  logic [39:0] slot_columns;
+  logic [23:0] slot_tails;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
       logic [4:0] column;
-      column          = first_column + 5'(u);
-      slot_high[u]    = (4'(first_column[2:0]) + 4'(u) >= 4'd8);
-      slot_lane[u]    = reverse3(column[2:0]) + (slot_high[u] ? base_high[4:2] : base_low[4:2]);
-      slot_columns[u] = permutation(column);
+      logic [4:0] permuted;
+      column                  = first_column + 5'(u);
+      permuted                = permutation(column);
+      slot_high[u]            = (4'(first_column[2:0]) + 4'(u) >= 4'd8);
+      slot_lane[3 * u +: 3]   = reverse3(column[2:0]) + (slot_high[u] ? base_high[4:2] : base_low[4:2]);
+      slot_columns[5 * u +: 5] = permuted;
+      slot_tails[3 * u +: 3]  = 3'(permuted - 5'd27);
     end
   end
 
@@ -80,39 +84,26 @@ module turbo_tile (
   // Capture
   // ==========================================================================
 
-  logic [11:0][7:0] lanes_low;
-  logic [11:0][7:0] lanes_high;
-  logic [11:0][7:0] slots;
+  // Bit 12u + row of captured is data row row of slot u. Tail bits of the
+  // last data row replace the slot data. Only columns 27 to 31 can have them.
+  logic [95:0] captured;
 
   always_comb begin
     for (int block = 0; block < 12; block++) begin
+      logic [7:0] lanes_low;
+      logic [7:0] lanes_high;
       for (int k = 0; k < 8; k++) begin
-        lanes_low[block][k]  = capture_data[32 * block + 4 * k + 32'(base_low[1:0])];
-        lanes_high[block][k] = capture_data[32 * block + 4 * k + 32'(base_high[1:0])];
+        lanes_low[k]  = capture_data[32 * block + 4 * k + 32'(base_low[1:0])];
+        lanes_high[k] = capture_data[32 * block + 4 * k + 32'(base_high[1:0])];
       end
-      for (int u = 0; u < 8; u++)
-        slots[block][u] = slot_high[u] ? lanes_high[block][slot_lane[u]] : lanes_low[block][slot_lane[u]];
-    end
-  end
-
-  // Tail bits of the last data row replace the slot data. Only columns 27
-  // to 31 can have them.
-
-  logic [7:0][2:0]  slot_tails;
-  logic [11:0][7:0] captured;
-
-  always_comb begin
-    for (int u = 0; u < 8; u++)
-      slot_tails[u] = 3'(slot_columns[u] - 5'd27);
-  end
-
-  always_comb begin
-    captured = slots;
-    if (capture_segment == tail_segment) begin
       for (int u = 0; u < 8; u++) begin
-        if (slot_columns[u] >= 5'd27 && tail_mask[slot_tails[u]])
-          captured[tail_block][u] = capture_half ? tail_second[slot_tails[u]]
-                                                 : tail_first[slot_tails[u]];
+        logic [2:0] lane;
+        lane = slot_lane[3 * u +: 3];
+        captured[12 * u + block] = slot_high[u] ? lanes_high[lane] : lanes_low[lane];
+        if (capture_segment == tail_segment && 4'(block) == tail_block
+            && slot_columns[5 * u +: 5] >= 5'd27 && tail_mask[slot_tails[3 * u +: 3]])
+          captured[12 * u + block] = capture_half ? tail_second[slot_tails[3 * u +: 3]]
+                                                  : tail_first[slot_tails[3 * u +: 3]];
       end
     end
   end
@@ -126,8 +117,11 @@ module turbo_tile (
   // transfer copies it whole into the emit store, so the next group can be
   // captured while this one is emitted, and only the emit store needs the
   // read-out select.
-  logic [7:0][SEGMENTS-1:0][23:0] store;
-  logic [7:0][SEGMENTS-1:0][23:0] held;
+  // Bit 24 (16u + segment) + 2 row + stream of store and held
+  localparam int BITS = 8 * SEGMENTS * 24;
+
+  logic [BITS-1:0] store;
+  logic [BITS-1:0] held;
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
     for (genvar half = 0; half < 2; half++) begin : g_half
@@ -145,12 +139,11 @@ module turbo_tile (
         logic [11:0] bits;
 
         always_ff @(posedge segment_clk) begin
-          for (int row = 0; row < 12; row++)
-            bits[row] <= captured[row][u];
+          bits <= captured[12 * u +: 12];
         end
 
         for (genvar row = 0; row < 12; row++) begin : g_row
-          assign store[u][segment][2 * row + half] = bits[row];
+          assign store[24 * (SEGMENTS * u + segment) + 2 * row + half] = bits[row];
         end
       end
     end
@@ -180,7 +173,7 @@ module turbo_tile (
     for (int part = 0; part < 5; part++) begin
       for (int chunk = 0; chunk < 4; chunk++) begin
         if (emit_chunk == 2'(chunk) && 5 * chunk + part < SEGMENTS)
-          emit_data[24 * part +: 24] = held[emit_column][5 * chunk + part];
+          emit_data[24 * part +: 24] = held[24 * (SEGMENTS * 32'(emit_column) + 5 * chunk + part) +: 24];
       end
     end
   end
