@@ -373,6 +373,13 @@ module tb_turbo;
     end
     reading <= 1'b0;
     errors   = read_errors;
+
+    // The list ends with its last run
+    repeat (2) @(posedge clk);
+    if (u_runs.listing) begin
+      $display("case %0d: run list still listing after its last run", index);
+      errors++;
+    end
     runs     = read_runs;
     position = read_position;
     saw_last = read_last;
