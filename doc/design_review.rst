@@ -35,7 +35,8 @@ turbo redesign for the family-change figure (specification, sections 2.4,
        the first block of a transport block loads over both ping-pong halves;
        the loader has priority on the buffer port.
      - bench case ``family_change`` (``FIGURE family_change_idle_cycles``);
-       unit bench of the turbo engine. Not met: 1,958 idle cycles (see S5)
+       unit bench of the turbo engine. Met after the redesign of S5: 970 idle
+       cycles
    * - R2
      - NR TBS 256 gives BG2 with Zc = 36. One column in three 128-bit words
        carries at most 36 valid bits a read, so an 18-beat output had at least

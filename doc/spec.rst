@@ -340,9 +340,9 @@ shift    10.0 ns     10.0 ns      1
 Clock gates sit behind the ``clock_gate`` wrapper, an ASAP7 ICG with its test
 enable on ``scan_en``. There is one for each engine and row unit and one on the
 rate-matcher fill. Wide storage registers of the turbo engine (loader segments,
-gather and packer queues, row buffer, parity chunks, QPP recursion, job
-registers and the packer's words) have gates of their own in place of hold
-multiplexers, because the kit has no flop with an enable. Valid and handshake
+second-parity accumulators, tile segments and emit store, row buffer, QPP
+recursion, job registers and the packer's words) have gates of their own in
+place of hold multiplexers, because the kit has no flop with an enable. Valid and handshake
 flags stay on ungated clocks. Scan is
 full, in 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``reg_clk``. No
 chain mixes clocks, and none ends on a synchroniser's first stage.
