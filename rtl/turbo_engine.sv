@@ -979,11 +979,14 @@ module turbo_engine
       .gated_clk   (accumulate_clk)
     );
 
+    // Every shift inverts, so the odd bits hold the complement. The kit's
+    // flops have only an inverted output, and a plain shift would cost an
+    // inverter for every bit.
     always_ff @(posedge accumulate_clk) begin
-      bits <= {lane_bit[w], bits[127:1]};
+      bits <= ~{lane_bit[w], bits[127:1]};
     end
 
-    assign accumulator[w] = bits;
+    assign accumulator[w] = bits ^ {64{2'b10}};
 
     assign word_complete[w] = lane_valid[w] && accumulate_bit[w] == 7'd127;
   end

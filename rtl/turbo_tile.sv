@@ -158,24 +158,35 @@ module turbo_tile (
     .gated_clk   (transfer_clk)
   );
 
+  // The emit store keeps the complement. The kit's flops have only an
+  // inverted output, so a true copy would cost an inverter for every bit.
   always_ff @(posedge transfer_clk) begin
-    held <= store;
+    held <= ~store;
   end
 
   // ==========================================================================
   // Emission
   // ==========================================================================
 
-  // Five segments of one column a cycle, from segment 5 x chunk. The last
-  // chunk has one segment, the rest of it reads as zero.
+  // Column first, then five segments of it from segment 5 x chunk. The
+  // last chunk has one segment, the rest of it reads as zero.
+  logic [24*SEGMENTS-1:0] column_bits;
+
   always_comb begin
-    emit_data = '0;
-    for (int part = 0; part < 5; part++) begin
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        if (emit_chunk == 2'(chunk) && 5 * chunk + part < SEGMENTS)
-          emit_data[24 * part +: 24] = held[24 * (SEGMENTS * 32'(emit_column) + 5 * chunk + part) +: 24];
-      end
+    column_bits = '0;
+    for (int u = 0; u < 8; u++) begin
+      if (emit_column == 3'(u))
+        column_bits = ~held[24 * SEGMENTS * u +: 24 * SEGMENTS];
     end
+  end
+
+  always_comb begin
+    case (emit_chunk)
+      2'd0:    emit_data = column_bits[0 +: 120];
+      2'd1:    emit_data = column_bits[120 +: 120];
+      2'd2:    emit_data = column_bits[240 +: 120];
+      default: emit_data = 120'(column_bits[360 +: 24]);
+    endcase
   end
 
 endmodule
