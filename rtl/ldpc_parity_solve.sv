@@ -148,12 +148,15 @@ module ldpc_parity_solve #(
     end
   end
 
+  // Rows 0 and 3 are kept as complements. They are straight copies of the
+  // row units' registers, and the kit's flops have only an inverted output,
+  // so a true copy would cost an inverter for every bit.
   always_ff @(posedge register_clk[2]) begin
-    row_0 <= row_sum[383:0];
+    row_0 <= ~row_sum[383:0];
   end
 
   always_ff @(posedge register_clk[3]) begin
-    row_3 <= row_sum[UNIT_ROW_3*384 +: 384];
+    row_3 <= ~row_sum[UNIT_ROW_3*384 +: 384];
   end
 
   // ==========================================================================
@@ -220,9 +223,9 @@ module ldpc_parity_solve #(
   assign total_only    = column_select[0] && rotate_select[0];
 
   assign column_base = (total & {384{total_only}}) |
-                       (row_0 & {384{column_select[1]}}) |
+                       (~row_0 & {384{column_select[1]}}) |
                        (pair & {384{column_select[2]}}) |
-                       (row_3 & {384{column_select[3]}});
+                       (~row_3 & {384{column_select[3]}});
 
   assign column_value = column_base ^ (rotated & {384{!total_only}});
 

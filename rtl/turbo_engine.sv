@@ -704,11 +704,13 @@ module turbo_engine
         .gated_clk   (segment_clk)
       );
 
+      // Kept as the complement, which the flop's inverted output gives back
+      // without an inverter on the way to the ping-pong write data
       always_ff @(posedge segment_clk) begin
-        entry <= load_entry;
+        entry <= ~load_entry;
       end
 
-      assign segment[b][w] = entry;
+      assign segment[b][w] = ~entry;
     end
   end
 
