@@ -1117,7 +1117,6 @@ module turbo_engine
   logic         merge_request;
   logic         merge_grant;
   logic [1:0]   merge_tag;
-  logic [127:0] merge_word;
   logic [5:0]   merge_address;
 
   assign merge_address = tail_word[merge_window];
@@ -1204,10 +1203,8 @@ module turbo_engine
             merge_state <= MERGE_WAIT;
         end
         MERGE_WAIT: begin
-          if (merge_tag[1] && rd_valid) begin
-            merge_word  <= merge_result;
+          if (merge_tag[1] && rd_valid)
             merge_state <= MERGE_WRITE;
-          end
         end
         MERGE_WRITE: begin
           if (merge_grant) begin
@@ -2018,8 +2015,6 @@ module turbo_engine
         issue_row          = {slot, 1'b1, row_of(merge_address)};
         issue_bank         = (merge_state == MERGE_WRITE) ? bank_of(merge_address) : 3'b111;
         issue_full_row     = 1'b0;
-        word_register_load = 1'b1;
-        word_register_next = merge_word;
         merge_grant        = 1'b1;
       end else if (capture_request) begin
         issue_valid   = 1'b1;
@@ -2033,6 +2028,14 @@ module turbo_engine
         issue_row   = {slot, 1'b0, first_row};
         first_grant = 1'b1;
       end
+    end
+
+    // A merged word goes into the word register as its read returns, and
+    // waits there for its write. No second-parity word is complete in the
+    // merge phase.
+    if (merge_state == MERGE_WAIT && merge_tag[1] && rd_valid) begin
+      word_register_load = 1'b1;
+      word_register_next = merge_result;
     end
   end
 
