@@ -704,13 +704,11 @@ module turbo_engine
         .gated_clk   (segment_clk)
       );
 
-      // Kept as the complement, which the flop's inverted output gives back
-      // without an inverter on the way to the ping-pong write data
       always_ff @(posedge segment_clk) begin
-        entry <= ~load_entry;
+        entry <= load_entry;
       end
 
-      assign segment[b][w] = ~entry;
+      assign segment[b][w] = entry;
     end
   end
 
@@ -1100,8 +1098,9 @@ module turbo_engine
   // ==========================================================================
 
   // The word is read back, and its three parts come from the earlier windows
-  // (kept), the ending window's accumulator (moved down to its place) and the
-  // next window's first bits, written during the pass. The last two are
+  // (kept), the ending window's accumulator (turned to its place through the
+  // packer's rotator, which takes no chunk meanwhile) and the next window's
+  // first bits, written during the pass. The last two are
   // corrected by the response of their own window. Where the next window ends
   // inside this word its bits come from its own merge, and the upper part is
   // kept as read.
@@ -1140,6 +1139,7 @@ module turbo_engine
   logic [2:0]   merge_phase_word;
   logic [127:0] merge_slot_word;
   logic [127:0] merge_piece;
+  logic [127:0] pack_rotated;
   logic [127:0] merge_low_mask;
   logic [127:0] merge_high_mask;
   logic [2:0]   merge_next_window;
@@ -1151,7 +1151,7 @@ module turbo_engine
                              ? rd_data[383:256]
                              : (merge_address - 6'(3 * 32'(third(7'(merge_address)))) == 6'd1)
                              ? rd_data[255:128] : rd_data[127:0];
-  assign merge_piece       = selected >> (8'd128 - 8'(tail_end[merge_window]));
+  assign merge_piece       = pack_rotated;
   assign merge_low_mask    = ~({128{1'b1}} << tail_begin[merge_window]);
   assign merge_high_mask   = {128{1'b1}} << tail_end[merge_window];
 
@@ -1880,6 +1880,10 @@ module turbo_engine
     .in_hole_index (column_p == 5'd31),
     .patch_valid   (chain_done),
     .patch_bits    (patch_bits),
+    .borrow        (merge_state == MERGE_WAIT),
+    .borrow_data   (selected),
+    .borrow_turn   (tail_end[merge_window]),
+    .borrow_result (pack_rotated),
     .holding       (pack_holding),
     .total_words   (total_words),
     .word_valid    (word_valid),

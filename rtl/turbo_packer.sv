@@ -6,7 +6,8 @@
 // segment may begin inside a column, and the bits before its start are
 // dropped as they arrive. A bit marked as a hole (a tail bit of the second
 // encoder, known only after the pass) keeps its word back until it is
-// patched.
+// patched. The merge of the turbo engine borrows the rotator, and no chunk
+// is taken while it does.
 
 module turbo_packer (
   input  logic         clk,
@@ -29,6 +30,11 @@ module turbo_packer (
   input  logic         patch_valid,
   input  logic [1:0]   patch_bits,
   output logic         holding,
+
+  input  logic         borrow,
+  input  logic [127:0] borrow_data,
+  input  logic [6:0]   borrow_turn,
+  output logic [127:0] borrow_result,
 
   input  logic [7:0]   total_words,
   output logic         word_valid,
@@ -69,10 +75,10 @@ module turbo_packer (
 
   assign skip  = (drop >= 9'(in_count));
   assign added = skip ? 8'd0 : 8'(in_count) - 8'(drop);
-  assign turn  = fill - 7'(drop);
+  assign turn  = borrow ? borrow_turn : fill - 7'(drop);
   assign total = 9'(fill) + 9'(added);
 
-  assign rotate_stage[0] = {8'd0, in_data};
+  assign rotate_stage[0] = borrow ? borrow_data : {8'd0, in_data};
 
   for (genvar step = 0; step < 7; step++) begin : g_rotate
     localparam int STEP = 1 << step;
@@ -82,16 +88,17 @@ module turbo_packer (
                                     : rotate_stage[step];
   end
 
-  assign rotated   = rotate_stage[7];
-  assign kept      = ~({128{1'b1}} << fill);
-  assign merged    = (partial & kept) | (rotated & ~kept);
-  assign completes = !skip && total[8:7] != 2'b00;
+  assign rotated       = rotate_stage[7];
+  assign borrow_result = rotated;
+  assign kept          = ~({128{1'b1}} << fill);
+  assign merged        = (partial & kept) | (rotated & ~kept);
+  assign completes     = !skip && total[8:7] != 2'b00;
 
   // A chunk that completes a word waits for a free output register, and a
   // segment end with bits left over takes one more cycle for the flush
   assign out_free = !out_valid || word_ready;
-  assign take     = in_valid && !flushing && (out_free || !completes);
-  assign in_ready = !flushing && (out_free || (in_valid && !completes));
+  assign take     = in_valid && !flushing && !borrow && (out_free || !completes);
+  assign in_ready = !flushing && !borrow && (out_free || (in_valid && !completes));
 
   // ==========================================================================
   // Holes
