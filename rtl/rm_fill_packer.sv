@@ -55,6 +55,7 @@ module rm_fill_packer (
   logic [127:0] kept;
   logic [127:0] merged;
   logic [8:0]   pack_total;
+  logic [127:0] wr_inverted;
 
   // ==========================================================================
   // Control, on the free-running clock
@@ -166,13 +167,13 @@ module rm_fill_packer (
 
       if (take_word) begin
         wr_addr <= word_addr;
-        wr_data <= word_data;
+        wr_inverted <= ~word_data;
       end
 
       if (stage_valid) begin
         if (pack_total[8:7] != 2'b00) begin
           wr_addr      <= word_pointer;
-          wr_data      <= merged;
+          wr_inverted  <= ~merged;
           partial      <= rotated;
           partial_bits <= 7'(pack_total - 9'd128);
           word_pointer <= word_pointer + 8'd1;
@@ -184,11 +185,15 @@ module rm_fill_packer (
 
       if (flush) begin
         wr_addr      <= word_pointer;
-        wr_data      <= partial;
+        wr_inverted  <= ~partial;
         partial_bits <= '0;
         word_pointer <= '0;
       end
     end
   end
+
+  // The write data is held as its complement, since the kit's flops have only
+  // an inverted output and the macros take it true
+  assign wr_data = ~wr_inverted;
 
 endmodule
