@@ -37,46 +37,25 @@ module turbo_tile (
   // at bits 2t (first stream: c, or z shifted by one) and 2t + 1 (second
   // parity). Slot u holds read-out column j = first_column + u, whose
   // interleaver column is P[j]. In a 32-bit block of a slot row its lane is
-  // P[j] + lane_offset. The eight columns lie in at most two aligned groups
-  // of eight, and within an aligned group g the lanes are
-  // 4 ((bitrev3(j mod 8) + e / 4) mod 8) + e mod 4, with e = bitrev2(g) +
-  // lane_offset.
+  // P[j] + lane_offset.
   localparam int SEGMENTS = 16;
-
-  function automatic logic [2:0] reverse3(input logic [2:0] value);
-    return {value[0], value[1], value[2]};
-  endfunction
 
   function automatic logic [4:0] permutation(input logic [4:0] column);
     return {column[0], column[1], column[2], column[3], column[4]};
   endfunction
 
-  logic [1:0] group_low;
-  logic [1:0] group_high;
-  logic [4:0] base_low;
-  logic [4:0] base_high;
-
-  assign group_low  = first_column[4:3];
-  assign group_high = first_column[4:3] + 2'd1;
-  assign base_low   = 5'({group_low[0], group_low[1]}) + lane_offset;
-  assign base_high  = 5'({group_high[0], group_high[1]}) + lane_offset;
-
-  // Per slot: which aligned group, which of its eight lanes, which column
-  logic [7:0]  slot_high;
-  logic [23:0] slot_lane;
-  logic [39:0] slot_columns;
-  logic [23:0] slot_tails;
+  // Per slot: interleaver column, tail index and lane mask
+  logic [39:0]  slot_columns;
+  logic [23:0]  slot_tails;
+  logic [255:0] slot_lanes;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      logic [4:0] column;
       logic [4:0] permuted;
-      column                  = first_column + 5'(u);
-      permuted                = permutation(column);
-      slot_high[u]            = (4'(first_column[2:0]) + 4'(u) >= 4'd8);
-      slot_lane[3 * u +: 3]   = reverse3(column[2:0]) + (slot_high[u] ? base_high[4:2] : base_low[4:2]);
+      permuted                 = permutation(first_column + 5'(u));
       slot_columns[5 * u +: 5] = permuted;
-      slot_tails[3 * u +: 3]  = 3'(permuted - 5'd27);
+      slot_tails[3 * u +: 3]   = 3'(permuted - 5'd27);
+      slot_lanes[32 * u +: 32] = 32'd1 << (permuted + lane_offset);
     end
   end
 
@@ -84,22 +63,15 @@ module turbo_tile (
   // Capture
   // ==========================================================================
 
-  // Bit 12u + row of captured is data row row of slot u. Tail bits of the
-  // last data row replace the slot data. Only columns 27 to 31 can have them.
+  // Bit 12u + row of captured is data row row of slot u, the block's bit
+  // under the slot's lane mask. Tail bits of the last data row replace the
+  // slot data. Only columns 27 to 31 can have them.
   logic [95:0] captured;
 
   always_comb begin
     for (int block = 0; block < 12; block++) begin
-      logic [7:0] lanes_low;
-      logic [7:0] lanes_high;
-      for (int k = 0; k < 8; k++) begin
-        lanes_low[k]  = capture_data[32 * block + 4 * k + 32'(base_low[1:0])];
-        lanes_high[k] = capture_data[32 * block + 4 * k + 32'(base_high[1:0])];
-      end
       for (int u = 0; u < 8; u++) begin
-        logic [2:0] lane;
-        lane = slot_lane[3 * u +: 3];
-        captured[12 * u + block] = slot_high[u] ? lanes_high[lane] : lanes_low[lane];
+        captured[12 * u + block] = |(capture_data[32 * block +: 32] & slot_lanes[32 * u +: 32]);
         if (capture_segment == tail_segment && 4'(block) == tail_block
             && slot_columns[5 * u +: 5] >= 5'd27 && tail_mask[slot_tails[3 * u +: 3]])
           captured[12 * u + block] = capture_half ? tail_second[slot_tails[3 * u +: 3]]
