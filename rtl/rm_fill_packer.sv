@@ -55,7 +55,6 @@ module rm_fill_packer (
   logic [127:0] kept;
   logic [127:0] merged;
   logic [8:0]   pack_total;
-  logic [127:0] wr_inverted;
 
   // ==========================================================================
   // Control, on the free-running clock
@@ -167,13 +166,13 @@ module rm_fill_packer (
 
       if (take_word) begin
         wr_addr <= word_addr;
-        wr_inverted <= ~word_data;
+        wr_data <= word_data;
       end
 
       if (stage_valid) begin
         if (pack_total[8:7] != 2'b00) begin
           wr_addr      <= word_pointer;
-          wr_inverted  <= ~merged;
+          wr_data      <= merged;
           partial      <= rotated;
           partial_bits <= 7'(pack_total - 9'd128);
           word_pointer <= word_pointer + 8'd1;
@@ -185,15 +184,11 @@ module rm_fill_packer (
 
       if (flush) begin
         wr_addr      <= word_pointer;
-        wr_inverted  <= ~partial;
+        wr_data      <= partial;
         partial_bits <= '0;
         word_pointer <= '0;
       end
     end
   end
-
-  // The write data is held as its complement, since the kit's flops have only
-  // an inverted output and the macros take it true
-  assign wr_data = ~wr_inverted;
 
 endmodule

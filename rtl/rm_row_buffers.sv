@@ -319,16 +319,10 @@ module rm_row_buffers #(
 
     assign lane_shifted[lane] = drop_word ? {lane_in[lane], lane_data[lane][LANE_BITS-1:64]} : lane_data[lane];
 
-    // Bits above the level are kept at zero, so that a segment can be ORed
-    // in. The lane holds the complement, which the kit's flops give back on
-    // their inverted output, so the hold and shift paths need no inverters.
-    logic [LANE_BITS-1:0] stored;
-
+    // Bits above the level are kept at zero, so that a segment can be ORed in
     always_ff @(posedge clk) begin
-      stored <= ~(lane_shifted[lane] | (rotated & write_mask));
+      lane_data[lane] <= lane_shifted[lane] | (rotated & write_mask);
     end
-
-    assign lane_data[lane] = ~stored;
   end
 
   // ==========================================================================
