@@ -141,24 +141,24 @@ module turbo_tile (
   // ==========================================================================
 
   // Column first, then five segments of it from segment 5 x chunk. The
-  // last chunk has one segment, the rest of it reads as zero.
+  // last chunk has one segment, the rest of it reads as zero. Both selects
+  // are one-hot, so each bit is an AND-OR.
+  logic [7:0]             column_onehot;
+  logic [3:0]             chunk_onehot;
   logic [24*SEGMENTS-1:0] column_bits;
+
+  assign column_onehot = 8'd1 << emit_column;
+  assign chunk_onehot  = 4'd1 << emit_chunk;
 
   always_comb begin
     column_bits = '0;
-    for (int u = 0; u < 8; u++) begin
-      if (emit_column == 3'(u))
-        column_bits = ~held[24 * SEGMENTS * u +: 24 * SEGMENTS];
-    end
+    for (int u = 0; u < 8; u++)
+      column_bits = column_bits | (~held[24 * SEGMENTS * u +: 24 * SEGMENTS] & {24 * SEGMENTS{column_onehot[u]}});
   end
 
-  always_comb begin
-    case (emit_chunk)
-      2'd0:    emit_data = column_bits[0 +: 120];
-      2'd1:    emit_data = column_bits[120 +: 120];
-      2'd2:    emit_data = column_bits[240 +: 120];
-      default: emit_data = 120'(column_bits[360 +: 24]);
-    endcase
-  end
+  assign emit_data = (column_bits[0 +: 120] & {120{chunk_onehot[0]}})
+                   | (column_bits[120 +: 120] & {120{chunk_onehot[1]}})
+                   | (column_bits[240 +: 120] & {120{chunk_onehot[2]}})
+                   | (120'(column_bits[360 +: 24]) & {120{chunk_onehot[3]}});
 
 endmodule
