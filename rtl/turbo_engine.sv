@@ -668,14 +668,17 @@ module turbo_engine
 
   assign load_source = {64'd0, rd_data};
 
+  logic [11:0] load_word_onehot;
+
+  assign load_word_onehot = 12'd1 << load_tag_bit[1][8:5];
+
   always_comb begin
     load_window_bits = (load_tag_bit[1][8:5] == 4'd11) ? {rd_data[63:0], 32'd0}
                                                        : {rd_data[31:0], 64'd0};
     if (!load_tag_part[1]) begin
-      for (int q = 0; q < 12; q++) begin
-        if (load_tag_bit[1][8:5] == 4'(q))
-          load_window_bits = load_source[32 * q +: 96];
-      end
+      load_window_bits = '0;
+      for (int q = 0; q < 12; q++)
+        load_window_bits = load_window_bits | (load_source[32 * q +: 96] & {96{load_word_onehot[q]}});
     end
   end
 
@@ -793,14 +796,22 @@ module turbo_engine
     end
   end
 
-  // Rows 2p and 2p + 1 of the batch, bit 8j + w = window w offset 4r + j
+  // Rows 2p and 2p + 1 of the batch, bit 8j + w = window w offset 4r + j,
+  // with the pair as a one-hot select
   logic [31:0] load_row_data [2];
+  logic [7:0]  load_pair_onehot;
+
+  assign load_pair_onehot = 8'd1 << load_write_pair;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       for (int j = 0; j < 4; j++) begin
-        for (int w = 0; w < WINDOWS; w++)
-          load_row_data[m][8 * j + w] = segment[load_write_buffer][w][{load_write_pair, 1'(m), 2'(j)}];
+        for (int w = 0; w < WINDOWS; w++) begin
+          load_row_data[m][8 * j + w] = 1'b0;
+          for (int p = 0; p < 8; p++)
+            load_row_data[m][8 * j + w] = load_row_data[m][8 * j + w]
+              | (load_pair_onehot[p] & segment[load_write_buffer][w][{3'(p), 1'(m), 2'(j)}]);
+        end
       end
     end
   end
@@ -1025,7 +1036,18 @@ module turbo_engine
     end
   end
 
-  assign selected      = accumulator[(phase == MERGE) ? merge_window : select_window];
+  // Words complete one window at a time, so word_complete is one-hot and the
+  // select is an AND-OR
+  logic [WINDOWS-1:0] select_onehot;
+
+  assign select_onehot = (phase == MERGE) ? 8'd1 << merge_window : word_complete;
+
+  always_comb begin
+    selected = '0;
+    for (int w = 0; w < WINDOWS; w++)
+      selected = selected | (accumulator[w] & {128{select_onehot[w]}});
+  end
+
   assign selected_next = {lane_bit[select_window], selected[127:1]};
   assign parity_word   = accumulate_word[select_window];
 
