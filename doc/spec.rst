@@ -169,8 +169,10 @@ by (w - w')(d - L) mod 128, which is never 0 because d - L is odd, so one
 write a cycle suffices. The code-block buffer never refuses a turbo request,
 which these writes rely on. Where a window ends inside a word, that word is
 merged after the chain by one read-modify-write: the ending window's last bits
-come from its accumulator, and both windows' parts are corrected there. Every
-other word lies in one window and is corrected when it is read into the tile.
+come from its accumulator, and both windows' parts are corrected there. The
+accumulator is turned into place by the packer's rotator, which takes no
+chunk while the merge waits for its read. Every other word lies in one window
+and is corrected when it is read into the tile.
 
 **Systematic columns and first encoder.** During the pass the systematic
 columns are read from the code block in slot rows 0 to 15 through the column
@@ -196,9 +198,11 @@ is made of them alone. The tile has a capture store and an emit store: a
 transfer copies a captured group into the emit store, which then gives one
 column after the other while the next group is captured. Emission takes five
 segments a cycle (120 bits), drops the null rows at a column's head (dummy,
-fillers) and stops at the segment's end. Once the first encoder is done, the
-first parity group's z half is captured, so that after the merge it needs
-only its z' half.
+fillers) and stops at the segment's end. The emit store holds the complement
+of the captured bits, because the kit's flops have only an inverted output and
+a true copy would need an inverter for every bit. Once the first encoder is
+done, the first parity group's z half is captured, so that after the merge it
+needs only its z' half.
 
 The table below gives the tile's sizes.
 
@@ -715,6 +719,10 @@ written during the pass, column tile,      1,000 (finding S5)
 circular-buffer layout in read order,
 rate matcher reads a turbo half while it
 fills
+Turbo tile and engine selects one-hot,     sign-off ``size``: 163,219 logic cells against
+emit store, accumulators and core-parity   150,000 after the turbo change
+rows in inverted polarity, merge through
+the packer's rotator
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -732,31 +740,34 @@ Core area of the L             65,761 um2
 Utilisation of the L           46% at synthesis
 =============================  ==================================
 
-The turbo change (last row above) was measured with the extended bench case
-(``+case=family_change +pairs=1``), and the same bench was run on the RTL of
-the freeze. The idle cycles of each pair are given in the table below, the
-largest over rv 0 to 3 (after the change they are the same at every rv). The
-short-E pairs have a second block with G = 2.
+The turbo change (second last row above) was measured with the extended
+bench case (``+case=family_change +pairs=1``), and the same bench was run on
+the RTL of the freeze and again after the area cut (last row). The idle cycles
+of each pair are given in the table below, the largest over rv 0 to 3 (after
+the change they are the same at every rv). The short-E pairs have a second
+block with G = 2.
 
-=======================  =====================  =====================
-Pair                     Before (freeze)        After
-=======================  =====================  =====================
-LDPC to turbo            2,642                  851
-DCI to turbo             2,761                  970
-turbo to LDPC            358                    397
-DCI to LDPC              354                    354
-LDPC to DCI              78                     78
-turbo to DCI             117                    161
-LDPC to turbo, G = 2     203                    44
-DCI to turbo, G = 2      1,387                  947
-turbo (G = 2) to LDPC    248                    301
-turbo (G = 2) to DCI     19                     47
-=======================  =====================  =====================
+=======================  ===============  ===============  ===============
+Pair                     Before (freeze)  Turbo change     Area cut
+=======================  ===============  ===============  ===============
+LDPC to turbo            2,642            851              851
+DCI to turbo             2,761            970              970
+turbo to LDPC            358              397              395
+DCI to LDPC              354              354              354
+LDPC to DCI              78               78               78
+turbo to DCI             117              161              159
+LDPC to turbo, G = 2     203              44               44
+DCI to turbo, G = 2      1,387            947              947
+turbo (G = 2) to LDPC    248              301              301
+turbo (G = 2) to DCI     19               47               47
+=======================  ===============  ===============  ===============
 
 ``ldpc_bg1_cycles`` stays at 290 and ``output_bubble_cycles`` at 0 in every
-bench run. Synthesis (``make synth``, ``scripts/synth_counts.py``) gives
-158,556 logic cells and 29,560 flops, against 132,800 and 22,774 before, so
-the size limit of 150,000 logic cells is not met. A trial mapping of the turbo
-engine alone gives 14,200 cells for the column tile (6,144 flops and its
-read-out select), 4,600 for the word packer and 23,100 for the rest, against
-about 21,000 for the whole engine of the freeze.
+bench run. Synthesis of the turbo change (``make synth``,
+``scripts/synth_counts.py``) gave 163,219 logic cells and 29,560 flops, against
+132,800 and 22,774 at the freeze. The area cut brings the count to
+149,496 logic cells and 29,432 flops (commit 4479b74), below the limit of
+150,000 by 504 cells. The cut is recorded in the run record *Turbo area after
+the family-change redesign*. Counts of the flat synthesis move by about 2,000
+cells between equivalent netlists, because ABC's result depends on the
+netlist's order.

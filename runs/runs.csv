@@ -12,3 +12,5 @@ first_pass,2,detailed routing (passes 0 and 1),0.0003,0.000,0.009,0,9132,26325,2
 first_pass_signoff,2,sign-off of the routed database (extracted),-0.047,-0.769,-0.003,0,140,26325,201191,first_pass.rst
 second_pass_place,2,detailed placement,0.011,0.000,0.009,,not run,20342,139154,second_pass.rst
 second_pass,2,global route,0.0002,0.000,0.010,0,not run,21765,151049,second_pass.rst
+synth_turbo_redesign,2,synthesis,,,,,,23530,179373,synth_turbo_area.rst
+synth_turbo_area,2,synthesis,,,,,,22372,164743,synth_turbo_area.rst
