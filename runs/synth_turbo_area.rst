@@ -20,12 +20,13 @@ a merge and a word packer. Synthesis of its last commit, 2f4d486, with
 The redesign's own record gave 158,556 for commit 7f0a0f5. The next commit
 but one, 70d624f, rewrote the tile in flat vectors for Icarus, and its
 read-out became a select by a computed bit index over all 3,072 bits of the
-emit store.
+emit store. That is the likely cause of the difference, but 7f0a0f5 was not
+synthesised again.
 
 The netlist held 14,568 inverters. 5,304 of them stood between the QN output
 of one flop and the D input of the next, because the kit's flops have only an
 inverted output and a true copy or shift needs an inverter for every bit.
-Counted by the flop that drives them, the largest groups were these:
+Counted by the flop that they feed, the largest groups were these:
 
 .. code-block:: text
 
