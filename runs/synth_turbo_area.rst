@@ -121,6 +121,11 @@ The table below gives the flat synthesis after each step (``make synth``,
      - 29,432
      - 22,372
 
+A second ``make synth`` of 4479b74 into ``build/flow``, with two flow threads,
+gave the same 149,496 logic cells, so the flow repeats itself on one netlist.
+``signoff run signoff/channel_encoder.toml --only size`` then passed (2 of 2
+items, 164,743 cells).
+
 The count of 4479b74 is 504 cells below the limit, less than the spread
 between equivalent netlists (section 4), so a later change anywhere in the
 design can take it over the limit again.
@@ -146,6 +151,8 @@ passed 11 of 11.
 * On top of 4479b74, the rate matcher's complements gave 150,444 logic cells,
   and together with the loader's complemented segment buffers 150,318, both
   above the 149,496 of 4479b74 and above the limit. Neither was committed.
+* The merge's bank select of the read word as a one-hot AND-OR gave 149,950.
+  It was not committed.
 * Flat counts of equivalent netlists differ by about 2,000 cells. The tile's
   one-hot read-out saved 1,634 cells when mapped alone, yet 9061d33 came out
   1,757 cells above its parent. Single steps below that size cannot be told
