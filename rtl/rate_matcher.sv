@@ -27,6 +27,10 @@ module rate_matcher
   input  logic [7:0]   word_addr,
   input  logic [127:0] word_data,
   input  logic         word_last,
+  input  logic [23:0]  turbo_segment_words,
+  input  logic [23:0]  turbo_segment_last,
+  input  logic [7:0]   turbo_frontier,
+  input  logic         turbo_stream_ready,
 
   output logic         rm_valid,
   input  logic         rm_ready,
@@ -160,7 +164,34 @@ module rate_matcher
   assign fill_start  = !fill_busy && queue_valid && !half_full[fill_half] && !setup_pending;
   assign queue_pop   = fill_start;
   assign setup_start = setup_pending && !setup_busy && !setup_done && !params_ready;
-  assign read_start  = !read_busy && rows_idle && half_full[read_half] && params_ready;
+  // A turbo half may also be read while it is filled, once the engine's
+  // frontier is far enough ahead (section Rate matcher of the specification)
+  logic [7:0] turbo_frontier_seen;
+  logic       turbo_streaming;
+
+  always_ff @(posedge clk) begin
+    turbo_frontier_seen <= turbo_frontier;
+  end
+
+  assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
+                           && !half_full[read_half] && turbo_stream_ready;
+  assign read_start  = !read_busy && rows_idle && params_ready
+                       && (half_full[read_half] || turbo_streaming);
+
+  // The engine's layout of a half is taken with its words, since the engine
+  // may start its next block before the half is read
+  logic [47:0] turbo_layout [2];
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_ready)
+      turbo_layout[fill_half] <= {turbo_segment_last, turbo_segment_words};
+  end
+
+  // Once its fill is over, every word of a half can be read
+  logic [7:0] turbo_streamed_frontier;
+
+  assign turbo_streamed_frontier = (fill_busy && fill_half == read_half
+                                    && fill_family == FAMILY_TURBO) ? turbo_frontier_seen : 8'hff;
 
   assign read_job    = restored_job(half_job[read_half]);
   assign setup_job   = restored_job(half_job[setup_half]);
@@ -249,6 +280,11 @@ module rate_matcher
   // Fill side, on the gated clock
   // ==========================================================================
 
+  logic         run_request;
+  logic         run_hold;
+  logic         run_contends;
+  logic         same_half;
+  logic         read_urgent;
   logic         fill_clk;
   logic         fill_word_mode;
   logic         fill_col_ready;
@@ -281,7 +317,7 @@ module rate_matcher
     .col_data   (col_data),
     .col_bits   (col_bits),
     .col_last   (col_last),
-    .word_valid (word_valid),
+    .word_valid (word_valid & ~run_contends),
     .word_ready (fill_word_ready),
     .word_addr  (word_addr),
     .word_data  (word_data),
@@ -292,7 +328,7 @@ module rate_matcher
   );
 
   assign col_ready  = fill_col_ready & ~rst;
-  assign word_ready = fill_word_ready & ~rst;
+  assign word_ready = fill_word_ready & ~rst & ~run_contends;
 
   // ==========================================================================
   // Circular buffer banks
@@ -391,10 +427,13 @@ module rate_matcher
   assign run_mode = (read_job.family == FAMILY_TURBO);
 
   turbo_cbuf_runs u_turbo_runs (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (read_start & run_mode),
-    .job        (read_job),
+    .clk           (clk),
+    .rst           (rst),
+    .start         (read_start & run_mode),
+    .e             (read_job.e),
+    .segment_words (turbo_layout[read_half][23:0]),
+    .segment_last  (turbo_layout[read_half][47:24]),
+    .frontier      (turbo_streamed_frontier),
     .run_valid  (run_valid),
     .run_ready  (run_ready),
     .run_addr   (run_addr),
@@ -402,6 +441,15 @@ module rate_matcher
     .run_length (run_length),
     .run_last   (run_last)
   );
+
+  // While a turbo half is read during its fill, a word write and a run's
+  // read must not meet at the macro port a cycle later. The read wins while
+  // its row holds less than half of its capacity, the fill otherwise, so the
+  // read keeps its 64 bits a cycle and the fill takes the rest.
+  assign same_half    = fill_busy && (fill_half == read_half);
+  assign read_urgent  = (room[0] >= 10'd320);
+  assign run_contends = same_half && read_urgent && run_request;
+  assign run_hold     = same_half && !read_urgent && word_valid && fill_word_ready;
 
   rm_read_issue #(
     .ROWS (ROWS)
@@ -431,6 +479,8 @@ module rate_matcher
     .fetched      (fetched),
     .reads_done   (reads_done),
     .run_valid    (run_valid),
+    .run_request  (run_request),
+    .run_hold     (run_hold),
     .run_ready    (run_ready),
     .run_addr     (run_addr),
     .run_offset   (run_offset),

@@ -14,3 +14,5 @@ second_pass_place,2,detailed placement,0.011,0.000,0.009,,not run,20342,139154,s
 second_pass,2,global route,0.0002,0.000,0.010,0,not run,21765,151049,second_pass.rst
 eco_trial_first_pass,2,ECO trial to global route on the first pass (port paths only; detailed route stopped at 20 GB),-0.1815,,-0.0044,,not run,,201218,eco_trial_first_pass.rst
 second_pass_spread_grt,2,global route (second-pass netlist spread over the L),0.00017,0.000,,0,not run,21764,150755,second_pass_spread.rst
+synth_turbo_redesign,2,synthesis,,,,,,23530,179373,synth_turbo_area.rst
+synth_turbo_area,2,synthesis,,,,,,22372,164743,synth_turbo_area.rst
