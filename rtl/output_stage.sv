@@ -1,10 +1,11 @@
 // ============================================================================
-// output_stage.sv -- alternating output registers on the output stream
+// output_stage.sv -- port registers and skid entry of the output stream
 // ============================================================================
 
 module output_stage (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        rm_valid,
   output logic        rm_ready,
@@ -17,105 +18,69 @@ module output_stage (
   output logic        out_tlast
 );
 
-  logic [63:0] data_a;
-  logic [63:0] data_b;
-  logic        last_a;
-  logic        last_b;
-  logic        valid_a;
-  logic        valid_b;
-  logic        select_a;
-  logic        select_b;
-  logic        previous_select_b;
-  logic        consumed;
-  logic        transfer;
+  logic        port_clk;
   logic        accept;
-  logic        back_valid;
-  logic        load_b;
-  logic        space;
-
-  // Port multiplexers. The select is kept in two one-hot flops so that each
-  // multiplexer gets both polarities without an inverter on the output path.
-  assign out_tdata = ({64{select_a}} & data_a) | ({64{select_b}} & data_b);
-  assign out_tlast = (select_a & last_a) | (select_b & last_b);
+  logic        advance;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [63:0] skid_data;
+  logic        skid_last;
 
   // Handshakes
-  assign transfer = out_tvalid & out_tready;
-  assign accept   = rm_valid & rm_ready;
+  assign accept  = rm_valid & rm_ready;
+  assign advance = out_tready | ~out_tvalid;
 
-  // The register that left the port last cycle keeps its valid flag for one
-  // more cycle, because out_tready must not reach the register enables. The
-  // change of select marks it free in that cycle.
-  assign consumed   = select_b ^ previous_select_b;
-  assign back_valid = ((select_b & valid_a) | (select_a & valid_b)) & ~consumed;
+  // The port data registers take out_tready through this gate's enable, not
+  // through a multiplexer at each flop, so that the pin drives one gate and
+  // three flops in all.
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (rst | advance),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
-  // Beats fill the port register when it is empty, else the other one
-  assign load_b = accept & (select_b ^ out_tvalid);
-
-  // Room for a beat next cycle when nothing leaves now
-  assign space = ~back_valid & ~(out_tvalid & accept);
-
-  // Port flops, the only ones behind out_tready
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_a <= 1'b1;
-      select_b <= 1'b0;
-    end else if (transfer) begin
-      select_a <= select_b;
-      select_b <= select_a;
-    end
+  // Port data, straight to the pins
+  always_ff @(posedge port_clk) begin
+    if (skid_valid)
+      out_tdata <= skid_data;
+    else
+      out_tdata <= rm_data;
   end
+
+  // out_tlast is low whenever out_tvalid is, since it must be known in every
+  // cycle and rm_last is only defined with rm_valid.
+  always_ff @(posedge port_clk) begin
+    if (rst)
+      out_tlast <= 1'b0;
+    else if (skid_valid)
+      out_tlast <= skid_last;
+    else
+      out_tlast <= accept & rm_last;
+  end
+
+  // Valid flags and the registered ready
+  assign skid_valid_next = ~advance & (skid_valid | accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       rm_ready   <= 1'b0;
     end else begin
-      out_tvalid <= accept | (transfer ? back_valid : out_tvalid);
-      rm_ready   <= out_tready | space;
+      out_tvalid <= ~advance | skid_valid | accept;
+      skid_valid <= skid_valid_next;
+      rm_ready   <= ~skid_valid_next;
     end
   end
 
+  // Skid entry. It takes every accepted beat, which is harmless while it is
+  // empty and keeps out_tready off its enable.
   always_ff @(posedge clk) begin
-    if (rst)
-      previous_select_b <= 1'b0;
-    else
-      previous_select_b <= select_b;
-  end
-
-  // Register A
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_a <= 1'b0;
-      last_a  <= 1'b0;
-    end else if (accept && !load_b) begin
-      valid_a <= 1'b1;
-      last_a  <= rm_last;
-    end else if (consumed && select_b) begin
-      valid_a <= 1'b0;
+    if (accept) begin
+      skid_data <= rm_data;
+      skid_last <= rm_last;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept && !load_b)
-      data_a <= rm_data;
-  end
-
-  // Register B
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_b <= 1'b0;
-      last_b  <= 1'b0;
-    end else if (load_b) begin
-      valid_b <= 1'b1;
-      last_b  <= rm_last;
-    end else if (consumed && select_a) begin
-      valid_b <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_b)
-      data_b <= rm_data;
   end
 
 endmodule
