@@ -407,7 +407,6 @@ module channel_encoder
   output_stage u_output_stage (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .rm_valid   (rm_valid),
     .rm_ready   (rm_ready),
     .rm_data    (rm_data),

@@ -31,7 +31,6 @@ CELLS     := $(RTL)/models/ICGx2_ASAP7_75t_L.sv $(RTL)/reset_sync.sv \
              $(RTL)/synchronizer.sv $(RTL)/clock_gate.sv
 POLAR     := $(RTL)/enc_pkg.sv $(RTL)/polar_constants_pkg.sv $(MODELS) \
              $(RTL)/clock_gate.sv $(RTL)/sram_mask.sv $(RTL)/polar_engine.sv
-GATE      := $(RTL)/models/ICGx2_ASAP7_75t_L.sv $(RTL)/clock_gate.sv
 REGS      := $(RTL)/synchronizer.sv $(RTL)/reset_sync.sv $(RTL)/reg_block.sv
 VECTORS   := $(BUILD)/polar_vectors
 
@@ -71,7 +70,7 @@ polar_SRC                := $(POLAR) tb_polar.sv
 polar_ARGS               := +vectors=$(VECTORS)
 
 output_stage_TOP         := tb_output_stage
-output_stage_SRC         := $(GATE) $(RTL)/output_stage.sv tb_output_stage.sv
+output_stage_SRC         := $(RTL)/output_stage.sv tb_output_stage.sv
 
 reg_block_TOP            := tb_reg_block
 reg_block_SRC            := $(REGS) tb_reg_block.sv
@@ -80,7 +79,7 @@ reg_block_SRC            := $(REGS) tb_reg_block.sv
 polar_4state_SRC         := timescale.sv $(POLAR) tb_polar.sv
 polar_4state_ARGS        := +vectors=$(VECTORS)
 
-output_stage_4state_SRC  := timescale.sv $(GATE) $(RTL)/output_stage.sv tb_output_stage.sv
+output_stage_4state_SRC  := timescale.sv $(RTL)/output_stage.sv tb_output_stage.sv
 
 reg_block_4state_SRC     := timescale.sv $(REGS) tb_reg_block.sv
 

@@ -6,7 +6,6 @@ module tb_output_stage;
 
   logic        clk = 1'b0;
   logic        rst;
-  logic        scan_en = 1'b0;
   logic        rm_valid;
   logic        rm_ready;
   logic [63:0] rm_data;
@@ -21,7 +20,6 @@ module tb_output_stage;
   output_stage dut (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .rm_valid   (rm_valid),
     .rm_ready   (rm_ready),
     .rm_data    (rm_data),
@@ -155,16 +153,6 @@ module tb_output_stage;
     if (rst && reset_applied) begin
       assert (!rm_ready && !out_tvalid)
         else fail("ready or valid in reset");
-    end
-  end
-
-  // The port gate must be open in every cycle of reset, the first one of a
-  // reset in mid-traffic included
-  always @(posedge clk) begin
-    if (rst) begin
-      #0.5;
-      assert (dut.port_clk === 1'b1)
-        else fail("port gate closed in reset");
     end
   end
 

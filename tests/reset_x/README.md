@@ -39,7 +39,7 @@ The probes are nets of the top module `channel_encoder`, listed in `probes.txt` 
 | idle | `rst`, descriptor queue and front-end valid and pulse lines, the four job valid lines, engine request and read valids, the `busy` of every unit and `core_busy`, `fill_grant`, column and word valids, slot frees, `rm_valid`, `cb_done`, `tb_done`, `mask_commit_pending`, `commit_valid` | known in every cycle, 0 after reset and when idle |
 | ready | every ready line between units | known in every cycle |
 | data | `dq_level`, `fe_error`, `fill_family`, `fe_job`, `dispatch_job`, `rm_job`, `rm_data`, `rm_last`, `reg_rst` | known while the qualifying valid is high |
-| gate | the eight `ICGx2_ASAP7_75t_L` instances of `probes.txt` | open during reset, known after it |
+| gate | the seven `ICGx2_ASAP7_75t_L` instances | open during reset, known after it |
 
 `probes.py` writes `probes.svh` for each source. In the RTL and the generic netlist the probes are read by name. How they are found in a placed netlist is described in section 5.2. A probe that cannot be found prints a `PROBE MISSING` line, and make counts it as a failure named `probe_<net>`. The checks still run on the other probes. A clock gate that cannot be found stops the build.
 
