@@ -66,8 +66,11 @@ FIGURES_SPEF ?= build/signoff/channel_encoder/parasitics/TT.spef
 layout-figures:
 	$(PYTHON) scripts/layout_figures.py --odb $(FLOW_RESULTS)/6_final.odb --spef $(FIGURES_SPEF) --out build/figures --threads 2
 
+# The what-if can also read an earlier stage, such as 4_cts.odb
+ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
 eco-whatif:
-	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(CURDIR)/build/eco_whatif \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT_DIR=$(CURDIR)/build/eco_whatif \
 	  openroad -no_init -exit -threads 2 flow/eco_whatif.tcl
 
 include flow/flow.mk

@@ -75,6 +75,7 @@ export MAX_ROUTING_LAYER = M7
 # stitched by location. Buffers added by placement and repair get their
 # supplies.
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
 
 export PLACE_DENSITY          = 0.62
