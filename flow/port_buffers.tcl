@@ -1,5 +1,5 @@
 # ============================================================================
-# port_buffers.tcl -- output-stream port buffers beside the output stage
+# port_buffers.tcl -- output-stream port buffers and port-path repair
 # ============================================================================
 
 # The output stage sits at the notch's inner corner, up to 90 um from its
@@ -48,6 +48,10 @@ proc buffer_net {inst direction} {
   return "NULL"
 }
 
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
 proc location_um {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
@@ -84,6 +88,27 @@ foreach name [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
   replace_cell [$buffer getName] $output_master
   place_inst -name [$buffer getName] -location [location_um $source] -status PLACED
   incr moved
+
+  # Flops that launch the port path, through buffers
+  set drivers [list $source]
+  if {![is_flop $source]} {
+    set drivers {}
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      while {$driver ne "" && [is_buffer $driver]} {
+        set driver [net_driver [buffer_net $driver in]]
+      }
+      lappend drivers $driver
+    }
+  }
+  foreach driver $drivers {
+    if {$driver ne "" && [is_flop $driver]} {
+      set port_flops([$driver getName]) $driver
+    }
+  }
 }
 # remove_buffers takes every buffer of the design when its names match
 # nothing, so the names are checked first
@@ -95,12 +120,29 @@ if {[llength $removed] > 0} {
 }
 puts "port_buffers: $moved output buffers made $output_master beside their drivers, [llength $removed] repair buffers removed"
 
+# The tree step later regroups the scan chains, and a long scan hop on a
+# port flop's only output gave it 166 ps of clock to output as an SDFHx1 and
+# 112 ps as an SDFHx3, so every port flop is made an SDFHx4 here
+set resized 0
+foreach name [array names port_flops] {
+  set master [[$port_flops($name) getMaster] getName]
+  if {[regsub {^SDFHx[123]_} $master SDFHx4_ larger]} {
+    if {![replace_cell [sta::find_instance $name] $larger]} {
+      utl::error FLW 924 "port_buffers: $name cannot become $larger"
+    }
+    incr resized
+  }
+}
+puts "port_buffers: [array size port_flops] port flops, $resized made SDFHx4"
+
 # ============================================================================
 # out_tready
 # ============================================================================
 
 # The input buffer moves to the middle of its loads, which sit with the
-# output stage
+# output stage. A buffer at the pin would leave the ECO's route from the
+# east edge to the external driver alone, and halfway was tried and drew a
+# hold buffer onto the pin's own wire after the tree.
 set buffer [lindex [net_loads [[$block findBTerm out_tready] getNet]] 0]
 if {$buffer eq "" || ![is_buffer $buffer]} {
   utl::error FLW 922 "port_buffers: out_tready has no input buffer"
@@ -114,7 +156,40 @@ foreach load $loads {
   set sum_y [expr {$sum_y + $y}]
 }
 set count [llength $loads]
+set x [expr {$sum_x / $count}]
+set y [expr {$sum_y / $count}]
 replace_cell [$buffer getName] $input_master
-place_inst -name [$buffer getName] -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -status PLACED
-puts [format "port_buffers: out_tready buffer made %s at (%.1f, %.1f) um, %d loads" \
-  $input_master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+place_inst -name [$buffer getName] -location [list $x $y] -status PLACED
+puts [format "port_buffers: out_tready buffer made %s at (%.1f, %.1f) um, %d loads" $input_master $x $y $count]
+
+# ============================================================================
+# Repair to the review margin
+# ============================================================================
+
+# The base must leave 350 ps on every output-stream port for the ECO's longer
+# routes, and the flow's own repair stops at zero slack. These ports are
+# therefore repaired here against their budget raised by that margin and by
+# 50 ps that the clock tree later takes from them (late port flops, early
+# capture), and the design's budgets are set back afterwards. Larger scan
+# flops are allowed for this repair alone, since a port select drives 17
+# multiplexers.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set base_budget    400
+set review_margin  350
+set tree_allowance 50
+set margin_budget  [expr {$base_budget + $review_margin + $tree_allowance}]
+
+set_input_delay  -clock clk -max $margin_budget [get_ports out_tready]
+set_output_delay -clock clk -max $margin_budget [get_ports {out_tvalid out_tlast out_tdata[*]}]
+unset_dont_use {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+report_worst_slack -max
+repair_timing -setup -setup_margin 0
+report_worst_slack -max
+
+# Reading the SDC again would not lower the raised budgets, because the
+# written SDC adds its delays with -add_delay
+set_dont_use $::env(DONT_USE_CELLS)
+set_input_delay  -clock clk -max $base_budget [get_ports out_tready]
+set_output_delay -clock clk -max $base_budget [get_ports {out_tvalid out_tlast out_tdata[*]}]
