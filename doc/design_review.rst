@@ -77,13 +77,17 @@ plan against the requirements.
        output delay, not the 80 to 250 um of added route.
      - minor
      - The base closes with 350 ps on the output-stream ports and 150 ps on
-       the payload ports, and is timed with the ECO's pins as a what-if.
-     - ``make eco-whatif``. Not met. On the final database of the first pass
-       the output stream had 131.2 ps against 350 ps at ``out_tready``. The
-       output stage now takes ``out_tready`` into four flops, and on the
-       clock-tree database of the second pass the output stream has 203.8 ps,
-       limited by the port multiplexer's select fanout and a BUFx2 port
-       buffer (what-if -267.8 ps)
+       the payload ports, and is timed with the ECO's pins as a what-if. The
+       output stage has a select pair for each 16-bit group and takes
+       ``out_tready`` into ten flops. Before detailed placement the flow
+       puts a BUFx6f port buffer beside each port gate, makes the port flops
+       SDFHx4 and repairs the stream against the margin.
+     - ``make eco-whatif``. Met on the clock-tree database of run
+       ``output_stage_r7``: 361.9 ps on the output stream and 348.5 ps on the
+       payload, and 111.0 and 248.5 ps with the ECO's pins and budgets. Not
+       yet measured on a routed database. Before this, 131.2 ps at
+       ``out_tready`` (first pass, final database) and 203.8 ps through the
+       port multiplexer (second pass, clock-tree database)
    * - R8
      - A DCI with K = 63 and E = 108 gives N = 128, and N/256 rows truncated
        to zero rows, so every position was frozen.

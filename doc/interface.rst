@@ -18,9 +18,10 @@ is seen at the ports, so that the block can be verified from it alone.
 Every port is registered at the block edge. No logic stands between a pin and
 its first register, or between the last register and an output pin, except on
 the output stream. There ``out_tdata`` and ``out_tlast`` pass through one
-two-way multiplexer whose selects are flops, and ``out_tready`` reaches four
-flops (two selects, ``out_tvalid`` and the stage's own ready). Bit 0 of a
-data bus is the earliest bit in time. The ports are listed in the table below.
+two-way multiplexer whose selects are flops, a pair for each group of 16 bits,
+and ``out_tready`` reaches ten flops (the eight selects, ``out_tvalid`` and the
+stage's own ready). Bit 0 of a data bus is the earliest bit in time. The
+ports are listed in the table below.
 
 =================  =====  =====  =========  ======================================
 Port               Dir    Width  Clock      Function

@@ -65,7 +65,8 @@ Unit               Function
                    interleaving
 ``rate_matcher``   Circular buffers in two halves, bit selection, the NR bit
                    interleaver and the 64-bit output packer
-``output_stage``   Two output registers used in turn, with port selects
+``output_stage``   Two output registers used in turn, with a pair of port
+                   selects for each 16-bit group
 ``reg_block``      Register port, clock-domain crossings, status and counters,
                    mask staging and commit
 =================  ==========================================================
@@ -562,10 +563,15 @@ turn, ``out_tready`` into four flops       ``out_tready`` (``make eco-whatif``)
 Duplicate and constant registers removed   sign-off ``rtl``: 547 registers of the RTL
 in the descriptor queue, the LDPC job      without a partner in the netlist
 and the column limit
+Output stage with a select pair for each   finding R7: 203.8 ps against 350 ps through one
+16-bit group, ``out_tready`` into ten      select's 71 multiplexers, on the clock-tree
+flops                                      database of run ``second_pass``
+                                           (``make eco-whatif``)
 =========================================  =================================================
 
 Every throughput figure is unchanged but ``family_change_idle_cycles``, which
-fell from 1884 to 1863. The synthesised netlist has 132,800 logic cells. The
+fell from 1884 to 1863. The synthesised netlist has 132,800 logic cells, and
+133,021 with the select pairs of the last row (run ``output_stage_r7``). The
 RTL is frozen again with these changes, and the outline that follows from
 their synthesis is given in the table below.
 
