@@ -65,7 +65,8 @@ Unit               Function
                    interleaving
 ``rate_matcher``   Circular buffers in two halves, bit selection, the NR bit
                    interleaver and the 64-bit output packer
-``output_stage``   Two output registers used in turn, with port selects
+``output_stage``   Two output registers used in turn, with a pair of port
+                   selects for each 16-bit group
 ``reg_block``      Register port, clock-domain crossings, status and counters,
                    mask staging and commit
 =================  ==========================================================
@@ -739,14 +740,21 @@ Turbo tile and engine selects one-hot,     sign-off ``size``: 163,219 logic cell
 emit store, accumulators and core-parity   150,000 after the turbo change
 rows in inverted polarity, merge through
 the packer's rotator
+Output stage with a select pair for each   finding R7: 203.8 ps against 350 ps through one
+16-bit group, ``out_tready`` into ten      select's 71 multiplexers, on the clock-tree
+flops                                      database of run ``second_pass``
+                                           (``make eco-whatif``)
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
 ``family_change_idle_cycles``, which fell from 1884 to 1863, and the
 synthesised netlist of those five had 132,800 logic cells. The outline was
 fixed from that netlist and is given in the table below. The turbo changes
-of the last two rows took the figure to 970 (section 5.3) and the netlist to
-149,496 logic cells, inside the same outline.
+took the figure to 970 (section 5.3) and the netlist to 149,496 logic cells
+(commit 4479b74), inside the same outline. With the lane-select and capacity
+change as well, synthesis gave 150,432 logic cells (commit 35688b1), over
+the specification's limit, before the select pairs of the last row were
+added.
 
 =============================  ==================================
 Quantity                       Value

@@ -1,5 +1,5 @@
 // ============================================================================
-// output_stage.sv -- alternating output registers on the output stream
+// output_stage.sv -- alternating output registers with per-group selects
 // ============================================================================
 
 module output_stage (
@@ -17,6 +17,9 @@ module output_stage (
   output logic        out_tlast
 );
 
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 64 / GROUPS;
+
   logic [63:0] data_a;
   logic [63:0] data_b;
   logic        last_a;
@@ -33,14 +36,40 @@ module output_stage (
   logic        load_b;
   logic        space;
 
-  // Port multiplexers. The select is kept in two one-hot flops so that each
-  // multiplexer gets both polarities without an inverter on the output path.
-  assign out_tdata = ({64{select_a}} & data_a) | ({64{select_b}} & data_b);
-  assign out_tlast = (select_a & last_a) | (select_b & last_b);
-
   // Handshakes
   assign transfer = out_tvalid & out_tready;
   assign accept   = rm_valid & rm_ready;
+
+  // Port selects and multiplexers
+  // Each group of output bits has its own pair of one-hot select flops, so
+  // that no select drives more than one group's multiplexers. The pairs are
+  // equal, and keep stops synthesis from merging them into one.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_select_a;
+    logic group_select_b;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_select_a <= 1'b1;
+        group_select_b <= 1'b0;
+      end else if (transfer) begin
+        group_select_a <= group_select_b;
+        group_select_b <= group_select_a;
+      end
+    end
+
+    assign out_tdata[group*GROUP_BITS +: GROUP_BITS] =
+      ({GROUP_BITS{group_select_a}} & data_a[group*GROUP_BITS +: GROUP_BITS]) |
+      ({GROUP_BITS{group_select_b}} & data_b[group*GROUP_BITS +: GROUP_BITS]);
+  end
+
+  assign out_tlast = (g_group[GROUPS-1].group_select_a & last_a) |
+                     (g_group[GROUPS-1].group_select_b & last_b);
+
+  // The control logic reads the first pair
+  assign select_a = g_group[0].group_select_a;
+  assign select_b = g_group[0].group_select_b;
 
   // The register that left the port last cycle keeps its valid flag for one
   // more cycle, because out_tready must not reach the register enables. The
@@ -54,17 +83,8 @@ module output_stage (
   // Room for a beat next cycle when nothing leaves now
   assign space = ~back_valid & ~(out_tvalid & accept);
 
-  // Port flops, the only ones behind out_tready
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_a <= 1'b1;
-      select_b <= 1'b0;
-    end else if (transfer) begin
-      select_a <= select_b;
-      select_b <= select_a;
-    end
-  end
-
+  // Port valid and the registered ready, the only other flops behind
+  // out_tready
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
