@@ -179,4 +179,7 @@ checks were not run on this netlist, so the pairing of the eight select flops
 with the RTL and the port flops' skew against the mean are not proved. The
 unit tests, ``make reset-x`` and ``signoff run --only design,bench`` passed on
 commit 9c8e7b9, with ``ldpc_bg1_cycles`` at 290 and ``output_bubble_cycles``
-at 0.
+at 0. ``signoff run --only coverage,mutants`` on the same RTL gave 96.4% of
+lines and 93.5% of branches, and caught 27 of 30 mutants and 15 of 20 in
+control logic, as on the second pass. The one mutant drawn in the output
+stage was proved equivalent, and no survivor lies in it.
