@@ -174,9 +174,20 @@ The run stops at the clock tree. Routing, extraction and the what-if on a
 final database are not run, so the margins above rest on placement
 parasitics. The scan regrouping after the tree decides which port flop gets
 a long hop, and the 12 ps between builds D and ``output_stage_r7`` is of the
-same size as that spread. Sign-off's ``clocks``, ``rtl`` and ``gatesim``
-checks were not run on this netlist, so the pairing of the eight select flops
-with the RTL and the port flops' skew against the mean are not proved. The
+same size as that spread. Sign-off's ``clocks`` and ``gatesim`` checks were
+not run on this netlist, so the port flops' skew against the mean is not
+judged. Its ``rtl`` check was run alone on the clock-tree netlist, through a
+scratch copy of the configuration that pointed the final database at
+``4_cts.odb``::
+
+   FAIL  rtl          5 of 6 items passed, 666 s
+         fail registers: 1537 of 22868 registers' next states differ from the RTL: u_ldpc.u_column_fifo.entry_data[0], ... and 1532 more
+
+These are the LDPC column FIFO's 1,536 data bits and the rate matcher's
+``streaming`` flag, as on the second pass. The check also left 123 registers
+of the front end, the engines and the rate matcher undecided. None of these
+is in the output stage, so the eight select flops pair with the RTL and are
+proved. The
 unit tests, ``make reset-x`` and ``signoff run --only design,bench`` passed on
 commit 9c8e7b9, with ``ldpc_bg1_cycles`` at 290 and ``output_bubble_cycles``
 at 0. ``signoff run --only coverage,mutants`` on the same RTL gave 96.4% of
