@@ -53,8 +53,8 @@ set mask_x  [expr {0.20 * $width}]
 place_sram u_polar/u_mask/u_macro $mask_x $south_y R0
 
 set pingpong_x [expr {$mask_x + 33.25 + $channel}]
-place_sram u_turbo/u_pingpong_0/u_macro $pingpong_x $south_y R0
-place_sram u_turbo/u_pingpong_1/u_macro [expr {$pingpong_x + 8.36 + $channel}] $south_y R0
+place_sram {u_turbo/g_pingpong\W+0\W+/u_pingpong/u_macro} $pingpong_x $south_y R0
+place_sram {u_turbo/g_pingpong\W+1\W+/u_pingpong/u_macro} [expr {$pingpong_x + 8.36 + $channel}] $south_y R0
 
 # ============================================================================
 # Circular buffers

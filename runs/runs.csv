@@ -16,3 +16,4 @@ eco_trial_first_pass,2,ECO trial to global route on the first pass (port paths o
 second_pass_spread_grt,2,global route (second-pass netlist spread over the L),0.00017,0.000,,0,not run,21764,150755,second_pass_spread.rst
 synth_turbo_redesign,2,synthesis,,,,,,23530,179373,synth_turbo_area.rst
 synth_turbo_area,2,synthesis,,,,,,22372,164743,synth_turbo_area.rst
+second_pass_spread,2,sign-off of the routed database (extracted; layout and timing checks only),-0.0225,-0.0652,-0.0046,0,0,21764,150755,second_pass_spread.rst

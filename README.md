@@ -8,98 +8,108 @@ at 1.0 GHz with 11 SRAM macros. The specification is in `doc/spec.rst`, the
 ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
-![Placed design](runs/placed.png)
+![Routed floorplan](runs/layout.png)
 
-The picture is the detailed placement of run `second_pass`
-(runs/second_pass.rst, RTL of commit 26cea21), drawn by `make layout-image`: the L outline with its
-northeast notch, the descriptor queue and the code-block buffer columns in the
-west, the turbo and polar memories in the south and the circular buffers below
-the notch.
+The picture is the routed layout of run `second_pass_spread`
+(runs/second_pass_spread.rst), drawn by `make layout-picture` from its
+database: each unit's cells by colour, the SRAMs in grey, the pins by group
+and the mapper's notch in the northeast.
 
 ## Targets and results
 
 The table below sets the specification's targets against the measured
-figures. Two layouts are reported. Run `first_pass` (runs/first_pass.rst) took
-the RTL frozen at commit aa08e4d to GDS, and the whole sign-off ran on it once
-(`runs/signoff.csv`). Its reports called for the RTL changes of commit 26cea21
-(section 9.1 of `doc/spec.rst`), whose run `second_pass`
-(runs/second_pass.rst) has reached global routing. Bench, coverage and mutant
-figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit 26cea21. Timing of `second_pass` is the flow's own estimate. The base
-revision is not signed off.
+figures. The RTL on this branch is the frozen RTL with the changes of
+section 9.1 of `doc/spec.rst`, the last of them the turbo redesign for the
+family-change figure. Its bench figures come from `signoff run
+signoff/channel_encoder.toml --only design,bench` on commit 35688b1, and its
+size from `make synth`. No layout of this RTL exists yet. The layout
+figures come from run `second_pass_spread`, which placed and routed the
+netlist of the previous RTL (commit 26cea21) with the flow of commit 296e50d,
+and from `signoff run --only` on it (layout, timing and netlist checks, not
+the bench). The only whole sign-off run so far is that of `first_pass`
+(runs/first_pass.rst, `runs/signoff.csv`). The base revision is not signed
+off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | bench, `+case=ldpc_bg1` |
-| `output_bubble_cycles` | 0 | 0 | bench, every run |
-| `family_change_idle_cycles` | at most 1000 | 1863 (not met) | bench, `+case=family_change` |
-| Cells | about 50,000; sign-off allows 150,000 logic cells | 146,092 cells, 132,800 logic cells (177,695 in `first_pass`) | `second_pass`, synthesis |
-| Setup slack, SS, 5% OCV, 30 ps | 0 or more | -47.0 ps with extraction (`first_pass`); +0.2 ps after global routing (`second_pass`, flow estimate) | sign-off; flow |
-| Hold slack, every corner | 0 or more | -3.1 ps at FF (`first_pass`); +10.0 ps after global routing (`second_pass`, flow estimate) | sign-off; flow |
-| Routing | no marker, no short | 8,136 markers, 740 shorts (`first_pass`, router stopped after two passes); no global-route overflow (`second_pass`) | sign-off; flow |
-| DRC and LVS | clean | 140 DRC markers, 434 shorts (`first_pass`) | sign-off |
-| Slew | at most 320 ps | 84 to 100 pins over, worst 367 ps at FF (`first_pass`) | sign-off |
-| Static IR drop, TT | at most 3% per rail | 11.9% on VDD, 12.2% on VSS (`first_pass`); 1.25% and 1.78% for the new grid on the first pass's placement | sign-off; runs/power_grid_study.rst |
-| Utilisation of the L | 46% at the start | 45.7% after global placement, 47.5% after the clock tree | `second_pass` |
-| SLVT cells | at most 25% | 5.6% | `second_pass`, layout figures |
-| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 43 tree pins over, worst 106.9 ps (not met); sign-off's check at the registers' clock pins passes at 50.6 ps (`first_pass`) | `second_pass`, layout figures after the tree |
-| SRAM clock lead on the flops' mean | about 40 ps | 25.0 ps at SS | `second_pass`, layout figures after the tree |
-| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 203.8 ps (not met), 351.6 ps | `second_pass`, ECO what-if after the tree |
-| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist of `first_pass` | `make scan-shift` |
-| Reset simulation | no unknown control output | 11 of 11 on the RTL of 26cea21, and on the final netlist of `first_pass` | `make reset-x`, `make reset-x-netlist` |
-| Coverage | 90% of lines and branches | 96.4% of lines, 93.5% of branches | bench |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | bench |
+| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 35688b1 |
+| `output_bubble_cycles` | 0 | 0 | bench on 35688b1, every run |
+| `family_change_idle_cycles` | at most 1000 | 970 (DCI to turbo; LDPC to turbo 851; each pair in section 5.3 of `doc/spec.rst`) | bench on 35688b1, `+case=family_change +pairs=1` |
+| Logic cells | sign-off allows 150,000 | 149,496 for the turbo redesign alone (commit 4479b74); 150,432 with the rtl-check change joined (commit 35688b1, not met); 151,569 with the output stage's select pairs as well (commit fec205e, not met) | `make synth`, runs/synth_turbo_area.rst |
+| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
+| Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
+| DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows) | `second_pass_spread`, sign-off `drc` |
+| LVS | every pin on its net | clean, 0 shorts, 0 opens | `second_pass_spread`, sign-off `lvs` |
+| Setup and hold, SS and FF, both modes | 0 or more | setup -22.5 ps at SS in func (11 endpoints), hold -4.6 ps at FF in both modes (14 endpoints), with no repair of the routed database yet (not met) | `second_pass_spread`, sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 43 to 55 pins over 320 ps of slew, worst 378 ps at FF (not met) | `second_pass_spread`, sign-off `electrical` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 70.0 ps at SS (4 port registers), clock-pin slew 87.2 ps at TT (3 pins) (not met) | `second_pass_spread`, sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.08% on VDD, 1.93% on VSS, at the bumps with the workload's power | `second_pass_spread`, sign-off `ir` |
+| Utilisation of the L | 46% at the start | 47.9% routed | `second_pass_spread`, layout figures |
+| SLVT cells | at most 25% | 5.6% | `second_pass_spread`, layout figures |
+| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps (not met) | `second_pass_spread`, layout figures with sign-off's extraction |
+| SRAM clock lead on the flops' mean | about 40 ps | 21.4 ps at TT | `second_pass_spread`, layout figures |
+| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; passes on the synthesised and placed netlists of the current RTL | sign-off `rtl` |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
+| Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
+| Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
+| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on the turbo redesign (commit 2f4d486) |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench on the turbo redesign (commit 2f4d486) |
 
 The design is one flat level, so there is no flat-timing check across levels.
+The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
+only the routing over and around them, and LVS takes each as a black box
+with its LEF pins. Their power and their part of the IR drop rest on the
+Liberty views and the 1.5 mW that the specification adds for each, so they
+are estimates.
 
 ## Closed and open
 
 Closed:
 - The reference model of every family, compared with py3gpp where that package
-  has the function (141 tests), and nine bench cases generated from it.
-- RTL of every unit at full size, with unit testbenches against the model.
-  The RTL was frozen at commit aa08e4d and changed after it only for the
-  reports listed in section 9.1 of `doc/spec.rst`, which also gives the
-  outline of the frozen RTL of commit 26cea21.
-- Size: 132,800 logic cells against the 150,000 that sign-off allows.
+  has the function, and the bench cases generated from it.
+- RTL of every unit at full size, with unit testbenches against the model,
+  frozen and changed since only for the reports in section 9.1 of
+  `doc/spec.rst`.
+- The family-change figure, 970 against 1,000 at the largest E of every
+  family and every rv, after the turbo engine was rebuilt (sections 2.4, 2.6
+  and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
+  `doc/design_review.rst`), at 149,496 logic cells.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage and mutant counts above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
-  netlist (11 checks each).
-- Scan: every flop but the synchronizer stages is a scan flop, stitched by
-  location into 16 chains and regrouped by clock leaf after the tree, held by
-  `scripts/check_floorplan.py` (22 checks) and flushed by `tests/scan_shift`.
-- Clock trees with the SRAMs clocked ahead of the flops, timing repair at the
-  slow and fast corners, global routing with no overflow.
-- A routed database and GDS of the base (`first_pass`), and one whole
-  `signoff run` on it with `--record`. Of its checks, `lock`, `design`,
-  `bench`, `coverage`, `gatesim`, `equiv`, `structure`, `crossings`,
-  `placement`, `macros`, `grid`, `power`, `parasitics`, `corners`, `clocks`,
-  `sdc`, `constrained` and `exceptions` pass.
-- The project's own layout checks: layout figures, ECO what-if, scan shift,
-  netlist reset simulation, each seen to fail on a bad input.
+  netlist.
+- Scan: 16 chains stitched by location and regrouped by clock leaf and
+  clock latency after the tree, held by `scripts/check_floorplan.py` and
+  flushed by `tests/scan_shift`.
+- Detailed routing to zero markers (`second_pass_spread`), with the cells
+  spread over the L. The router needs six passes, about three hours and
+  46.5 GB at eight threads for this netlist (table in
+  runs/second_pass_spread.rst), so the build machine needs swap space beside
+  its 47 GB when other jobs run.
+- DRC and LVS of that layout pass in sign-off.
+- The ECO revision's script (`make eco`), its disturbance list and sign-off
+  configuration, and the hand-off views (`make handoff`), tried on the first
+  pass's database (runs/eco_trial_first_pass.rst).
 
-Open, each listed in `signoff/pending` with its figure from `first_pass`:
-- `second_pass` has not been routed in detail, so its routing, DRC, LVS,
-  timing with extraction, drop and `rtl` comparison are not known yet.
-- In `first_pass`: the router stopped after two passes (8,136 markers, 740
-  shorts, 140 DRC markers, 434 LVS shorts), -47.0 ps of setup and -3.1 ps of
-  hold with extraction, 84 to 100 pins over the slew limit, and 11.9% and
-  12.2% of static drop. The grid, the slew margins and the clock routing were
-  changed for these (runs/first_pass.rst, section 6).
-- `rtl`: in `first_pass`, 9,422 of 24,296 registers were not shown equal to
-  the RTL, because synthesis widened register arrays and merged equal
-  registers. Arrays are now mapped to flops before synthesis and the
-  duplicates are gone from the RTL. On the global-route netlist of
-  `second_pass` 1,537 registers are left, the LDPC column FIFO's data bits
-  behind two complementary lane selects that synthesis merges, and one flag
-  of the rate matcher (runs/second_pass.rst, section 5).
-- `family_change_idle_cycles`: 1,863 against 1,000 (finding S5).
-- ECO readiness (R7): `out_tready` now reaches four flops, but the output
-  data leaves 203.8 ps against 350 ps through the port multiplexer and a
-  weak port buffer.
-- Clock-pin slew at TT in the project's own check, which holds every tree pin
-  to 60 ps (finding S6).
+Open, each listed in `signoff/pending`:
+- No layout of the current RTL exists yet. Its routing, timing with
+  extraction, drop and `rtl` comparison on the final netlist are therefore
+  not known, and the whole sign-off has to run on it.
+- On the routed `second_pass_spread`: setup -22.5 ps and hold -4.6 ps with
+  extraction, 43 to 55 pins over the slew limit, and sign-off's `clocks`
+  (port skew 70.0 ps against 50 ps, three register clock pins over 60 ps of
+  slew). The scripted repair of
+  the routed database is not written yet.
+- The project's clock-slew check on `second_pass_spread`: 280 tree pins over
+  60 ps at TT, worst 143.4 ps, on tree-level nets of up to 16 leaf buffers;
+  skew 104.9 ps, SRAM lead 21.4 ps against about 40 ps.
+- ECO readiness (R7) is met on a clock-tree database of the new output stage
+  (runs/output_stage_r7.rst) and has to be measured again on the final
+  database.
+- Size: 150,432 logic cells against 150,000 once the turbo redesign and the
+  rtl-check change were joined. Flat synthesis of equal netlists differed by
+  up to about 2,000 cells (runs/synth_turbo_area.rst).
+- CI takes about 29 minutes against the aim of 20 (runs/ci_time.rst).
 
 ## Running
 
