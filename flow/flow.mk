@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route route final ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route route route-repair final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -50,6 +50,38 @@ synth-sweep:
 	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=2
 	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=3
 	python3 scripts/synth_counts.py build/flow/rows1 build/flow build/flow/rows3
+
+# ============================================================================
+# One unit alone
+# ============================================================================
+
+# make unit-timing UNIT=turbo_engine synthesises one unit with the flow's
+# script and lists its register paths at the slow corner without wires
+UNIT       ?= turbo_engine
+UNIT_SLACK ?= 250
+UNIT_DIR    = $(CURDIR)/build/unit_timing/$(UNIT)
+
+ORFS_UNIT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(UNIT_DIR) \
+	RESULTS_DIR=$(UNIT_DIR)/results \
+	LOG_DIR=$(UNIT_DIR)/logs \
+	REPORTS_DIR=$(UNIT_DIR)/reports \
+	OBJECTS_DIR=$(UNIT_DIR)/objects \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	DESIGN_NAME=$(UNIT) \
+	DESIGN_NICKNAME=$(UNIT) \
+	VERILOG_TOP_PARAMS= \
+	SDC_FILE=$(CURDIR)/constraints/unit.sdc
+
+.PHONY: unit-timing
+
+unit-timing:
+	$(ORFS_UNIT) synth
+	$(ORFS_UNIT) run RUN_SCRIPT=$(CURDIR)/flow/unit_timing.tcl RUN_LOG_NAME_STEM=unit_timing UNIT_SLACK=$(UNIT_SLACK) \
+	  | grep -v '^read_liberty'
 
 # ============================================================================
 # Floorplan and placement
@@ -81,6 +113,22 @@ global-route: cts
 route: cts
 	$(ORFS) route $(FLOW_CORNERS)
 
+# Repair of the routed database. The router's own result is kept as
+# 5_2_route_drt.odb, and the repaired database takes the name that the fill
+# and final stages read.
+ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=5 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=5
+
+route-repair:
+	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \
+	    [ ! $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_3_route_repair.done ] && \
+	    [ ! flow/route_repair.tcl -nt $(FLOW_RESULTS)/5_3_route_repair.done ]; then \
+	  echo "route-repair: up to date"; exit 0; fi; \
+	if [ ! -f $(FLOW_RESULTS)/5_2_route_drt.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
+	  cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb; fi; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
+	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS) $(if $(ROUTE_REPAIR_SPEF_DIR),ROUTE_REPAIR_SPEF_DIR=$(ROUTE_REPAIR_SPEF_DIR)) && \
+	touch $(FLOW_RESULTS)/5_3_route_repair.done
+
 final: route
 	$(ORFS) finish $(FLOW_CORNERS)
 
@@ -95,8 +143,11 @@ CI_MODES = func shift
 ci-flow: ci-place
 	$(MAKE) --no-print-directory ci-checks
 
+# CI judges the floorplan, the constraints and the chains on a placed
+# database, none of which rests on where timing or congestion move a cell,
+# so its global placement is neither timing- nor routability-driven
 ci-place: floorplan
-	$(ORFS) 3_3_place_gp
+	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # The checks take no prerequisite, so that CI runs them beside the early
 # sign-off run and never places a second time after a failed placement.

@@ -1,5 +1,5 @@
 # ============================================================================
-# notch_cleanup.tcl -- move stray placed cells out of the notch
+# notch_cleanup.tcl -- move stray cells out of the notch and corridor
 # ============================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
@@ -32,5 +32,31 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "notch_cleanup: $moved cells moved out of the notch"
+
+# ============================================================================
+# ECO corridor
+# ============================================================================
+
+# The corridor's blockage is soft, which global placement does not see, so
+# a cell placed into it goes west to the corridor's edge
+set moved 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$area xMin] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    $inst setLocation [expr {[$area xMin] - ([$box xMax] - [$box xMin])}] [$box yMin]
+    incr moved
+  }
+}
+puts "notch_cleanup: $moved cells moved out of the ECO corridor"
 
 global_connect

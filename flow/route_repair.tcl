@@ -1,0 +1,167 @@
+# ============================================================================
+# route_repair.tcl -- timing and slew repair of the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Nets that repair changes get global-route estimates. Every other net keeps
+# the extraction of its routed wires, read for each corner on its own, since
+# one SPEF read for both corners left the fast corner's hold off.
+if {![grt::have_routes]} {
+  utl::error FLW 930 "route_repair: the routed database holds no global routes"
+}
+estimate_parasitics -global_routing
+define_process_corner -ext_model_index 0 X
+
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_SPEF_DIR]} {
+  set spef_slow [file join $::env(ROUTE_REPAIR_SPEF_DIR) SS.spef]
+  set spef_fast [file join $::env(ROUTE_REPAIR_SPEF_DIR) FF.spef]
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_slow $::env(RESULTS_DIR)/5_3_route_repair_in.spef
+  set spef_fast $spef_slow
+  write_spef $spef_slow
+}
+read_spef -corner WC $spef_slow
+read_spef -corner BC $spef_fast
+
+proc report_state {label} {
+  puts "route_repair: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "routed"
+
+# ============================================================================
+# Snapshot of every net's pins
+# ============================================================================
+
+# A net whose pins change, move or get another master loses its wires, so
+# that the router takes it up again
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port [$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+set signature [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signature [$net getName] [net_signature $net]
+}
+
+set placement [dict create]
+foreach inst [$block getInsts] {
+  dict set placement [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placement $name] &&
+      [lindex [dict get $placement $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental
+
+# ============================================================================
+# Wires of the changed nets
+# ============================================================================
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placement $name]} {
+    incr added
+  } elseif {[lindex [dict get $placement $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "route_repair: $added cells added, $resized resized, $changed nets to route again"
+global_connect
+
+# ============================================================================
+# Detailed route of the changed nets
+# ============================================================================
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1 {*}$route_args
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 931 "route_repair: nets left unrouted"
+}
+
+# ============================================================================
+# Timing after the new wires
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_route_repair.spef
+read_spef -corner WC $::env(RESULTS_DIR)/5_3_route_repair.spef
+read_spef -corner BC $::env(RESULTS_DIR)/5_3_route_repair.spef
+report_state "repaired"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
