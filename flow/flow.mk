@@ -125,6 +125,7 @@ route-repair:
 	  echo "route-repair: up to date"; exit 0; fi; \
 	if [ ! -f $(FLOW_RESULTS)/5_2_route_drt.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
 	  cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb; fi; \
+	$(if $(ROUTE_REPAIR_SPEF_DIR),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract $(FLOW_CORNERS) &&) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
 	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS) $(if $(ROUTE_REPAIR_SPEF_DIR),ROUTE_REPAIR_SPEF_DIR=$(ROUTE_REPAIR_SPEF_DIR)) && \
 	touch $(FLOW_RESULTS)/5_3_route_repair.done

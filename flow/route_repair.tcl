@@ -23,16 +23,16 @@ if {![grt::have_routes]} {
   utl::error FLW 930 "route_repair: the routed database holds no global routes"
 }
 estimate_parasitics -global_routing
-define_process_corner -ext_model_index 0 X
 
+# Extraction rewrites the wires in a form that the router then reads as
+# open, so the routed database is extracted in a session of its own
+# (route_extract.tcl) unless sign-off's parasitics are given
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_SPEF_DIR]} {
   set spef_slow [file join $::env(ROUTE_REPAIR_SPEF_DIR) SS.spef]
   set spef_fast [file join $::env(ROUTE_REPAIR_SPEF_DIR) FF.spef]
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef_slow $::env(RESULTS_DIR)/5_3_route_repair_in.spef
   set spef_fast $spef_slow
-  write_spef $spef_slow
 }
 read_spef -corner WC $spef_slow
 read_spef -corner BC $spef_fast
@@ -123,6 +123,9 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[info exists ::env(ROUTE_REPAIR_LIST)]} {
+    puts "route_repair: net $name"
+  }
   incr changed
 }
 set added 0
@@ -154,14 +157,15 @@ if {![design_is_routed]} {
   utl::error FLW 931 "route_repair: nets left unrouted"
 }
 
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # ============================================================================
 # Timing after the new wires
 # ============================================================================
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_route_repair.spef
 read_spef -corner WC $::env(RESULTS_DIR)/5_3_route_repair.spef
 read_spef -corner BC $::env(RESULTS_DIR)/5_3_route_repair.spef
 report_state "repaired"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

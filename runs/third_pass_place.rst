@@ -1,0 +1,102 @@
+=====================================================
+Third pass of the base revision, placement
+=====================================================
+
+1. Run
+======
+
+The RTL of commit c7528e9 (the turbo redesign for the family-change figure,
+the rate-matcher and LDPC changes for the ``rtl`` check and the output stage
+of finding R7, doc/spec.rst section 9.1) was synthesised and placed with
+``make place FLOW_THREADS=8`` and the flow of the same commit. It is the
+first placement of that RTL. The layouts before it (``second_pass``,
+``second_pass_spread``) were built from commit 26cea21, before the turbo
+redesign, and the syntheses of the redesign (runs/synth_turbo_area.rst) and
+of the output stage (runs/output_stage_r7.rst) reported only cell counts and
+port paths.
+
+2. Result
+=========
+
+Synthesis gave 166,742 cells, 151,569 of them logic cells, and 29,432 flops,
+the same counts as commit fec205e. Global placement took 10 min 46 s, and the
+L was at 40% after it. Setup at the slow corner misses by far more than the
+flow can repair. The placement stage's repair (``flow/port_buffers.tcl``)
+took the worst slack from -392.9 ps to -279.9 ps and left 4,371 endpoints
+failing:
+
+.. code-block:: text
+
+   0*    |  0   |    0 |   0 |  0 |   0 | +0.0% | -392.940 | -46333.3 | -1211110.5 | 4391 | u_turbo.u_packer.g_held\[0\].slot_data\[109\]$_DFF_P_/D
+   final | 26   | 2239 | 119 | 40 | 223 | +0.1% | -279.886 | -33073.9 |  -918202.4 | 4371 | u_turbo.u_tile.g_segment\[0\].g_half\[1\].g_slot\[2\].bits\[8\]$_DFF_P_/D
+
+The table below gives the worst slack of each group of failing paths, by
+start and end register, on the database before that repair (SS, ideal clocks,
+placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Worst slack (ps)
+     - Endpoints
+   * - ``u_turbo.tile_column``
+     - ``u_turbo.u_packer``
+     - -392.9
+     - 583
+   * - ``u_turbo.tile_column``
+     - ``u_turbo.word_register``
+     - -382.0
+     - 127
+   * - ``u_turbo.capture_tag_segment``
+     - ``u_turbo.u_tile``
+     - -361.0
+     - 3,072
+   * - ``u_turbo.tile_column``
+     - turbo tile control registers
+     - -278.2 to -144.1
+     - 72
+   * - ``u_turbo.load_tag_bit``
+     - ``u_turbo.class_sum``
+     - -144.8
+     - 7
+   * - ``u_rate_matcher.u_issue``
+     - ``u_rate_matcher.u_fill``
+     - -131.6
+     - 129
+   * - ``u_rate_matcher.half_job``
+     - ``u_rate_matcher.u_setup``
+     - -127.5
+     - 20
+   * - ``u_desc_queue.dq_word0``
+     - ``u_front_end.u_params``
+     - -46.8
+     - 1
+   * - others in the rate matcher, front end and turbo engine
+     - 
+     - -43.7 to -0.4
+     - 437
+
+The turbo paths run through 30 to 35 gates from the tile's column and
+capture registers, across the one-hot read-out and capture selects that
+cut the tile's area. The rate matcher's paths pass an adder and compare and
+then a select that is buffered to about 50 loads.
+
+3. Consequence
+==============
+
+This RTL cannot close at 1.0 GHz by repair, so the clock tree, routing and
+sign-off were not run on it. The turbo engine and the rate matcher are
+pipelined where the table shows, and the design is placed again. The unit
+loop ``make unit-timing UNIT=<module>`` (flow/unit_timing.tcl) synthesises one
+module alone and lists its register groups at the slow corner without wires.
+On this RTL it gave -158.5 ps for the turbo tile's capture group and +7.1 ps
+for ``tile_column`` to the packer, so placement adds about 250 ps to such a
+path.
+
+4. Not run
+==========
+
+Clock tree, routing and every sign-off check. The hold side was not looked
+at.
