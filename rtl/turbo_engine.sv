@@ -234,6 +234,14 @@ module turbo_engine
     return 6'((14'(value) * 14'd43) >> 7);
   endfunction
 
+  function automatic logic [2:0] bank_of(input logic [5:0] word_index);
+    return 3'b001 << (word_index - 6'(3 * 32'(third(7'(word_index)))));
+  endfunction
+
+  function automatic logic [3:0] row_of(input logic [5:0] word_index);
+    return 4'(third(7'(word_index)));
+  endfunction
+
   always_ff @(posedge engine_clk) begin
     rows               <= 8'((k + 14'd35) >> 5);
     columns_size       <= {2'b0, rows, 5'b0};
@@ -403,6 +411,11 @@ module turbo_engine
       count_fresh <= 1'b1;
   end
 
+  // The layout registers take no reset, so that the reset's fanout stays
+  // off their enables. Every one is written again before LAYOUT_READY.
+  logic [1:0]  layout_segment;
+  logic [14:0] layout_left;
+
   always_ff @(posedge engine_clk) begin
     if (rst || job_accept) begin
       layout_state <= LAYOUT_WAIT;
@@ -412,70 +425,79 @@ module turbo_engine
           if (count_done && count_fresh)
             layout_state <= LAYOUT_SPLIT;
         end
-        LAYOUT_SPLIT: begin
-          start_in_systematic <= (start_position < columns_size);
-          systematic_bits     <= (ncb > columns_size) ? 15'(k) + 15'd4 - 15'(filler) : valid_bits;
-          stored_bits         <= (17'(e_bits) < 17'(valid_bits)) ? 15'(e_bits) : valid_bits;
-          layout_state        <= LAYOUT_LIMIT;
-        end
-        LAYOUT_LIMIT: begin
-          if (start_in_systematic) begin
-            segment_size[0] <= systematic_bits - start_rank;
-            segment_size[1] <= valid_bits - systematic_bits;
-            segment_size[2] <= start_rank;
-          end else begin
-            segment_size[0] <= valid_bits - start_rank;
-            segment_size[1] <= systematic_bits;
-            segment_size[2] <= start_rank - systematic_bits;
-          end
-          segment_part[0]   <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
-          segment_part[1]   <= start_in_systematic ? PART_PARITY : PART_SYSTEMATIC;
-          segment_part[2]   <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
-          search_position   <= start_in_systematic ? start_position : start_position - columns_size;
-          search_size       <= start_in_systematic ? 9'(rows) : {rows, 1'b0};
-          search_column     <= 5'd0;
-          layout_state      <= LAYOUT_WORDS;
-        end
+        LAYOUT_SPLIT:  layout_state <= LAYOUT_LIMIT;
+        LAYOUT_LIMIT:  layout_state <= LAYOUT_WORDS;
         LAYOUT_WORDS: begin
-          begin
-            logic [14:0] left;
-            left = stored_bits;
-            for (int s = 0; s < 3; s++) begin
-              logic [14:0] taken;
-              taken = (segment_size[s] < left) ? segment_size[s] : left;
-              segment_budget[s] <= taken;
-              words[s]          <= 8'((taken + 15'd127) >> 7);
-              last_length[s]    <= (taken[6:0] == 7'd0) ? 8'd128 : 8'(taken[6:0]);
-              left = left - taken;
-            end
-          end
-          layout_state <= LAYOUT_SEARCH;
+          if (layout_segment == 2'd2)
+            layout_state <= LAYOUT_SEARCH;
         end
         LAYOUT_SEARCH: begin
-          if (search_position >= 15'(search_size)) begin
-            search_position <= search_position - 15'(search_size);
-            search_column   <= search_column + 5'd1;
-          end else begin
+          if (search_position < 15'(search_size))
             layout_state <= LAYOUT_DROP;
-          end
         end
-        LAYOUT_DROP: begin
-          segment_column[0] <= search_column;
-          segment_column[1] <= 5'd0;
-          segment_column[2] <= 5'd0;
-          segment_drop[0]   <= valid_before(9'(search_position), segment_part[0],
-                                            permutation(search_column), dummies, null_reach);
-          segment_drop[1]   <= 9'd0;
-          segment_drop[2]   <= 9'd0;
-          segment_base[0]   <= 8'd0;
-          segment_base[1]   <= words[0];
-          segment_base[2]   <= words[0] + words[1];
-          total_words       <= words[0] + words[1] + words[2];
-          layout_state      <= LAYOUT_READY;
-        end
-        default: layout_state <= layout_state;
+        LAYOUT_DROP:   layout_state <= LAYOUT_READY;
+        default:       layout_state <= layout_state;
       endcase
     end
+  end
+
+  // Split, limits, one segment's words a cycle, start column, drop
+  always_ff @(posedge engine_clk) begin
+    case (layout_state)
+      LAYOUT_SPLIT: begin
+        start_in_systematic <= (start_position < columns_size);
+        systematic_bits     <= (ncb > columns_size) ? 15'(k) + 15'd4 - 15'(filler) : valid_bits;
+        stored_bits         <= (17'(e_bits) < 17'(valid_bits)) ? 15'(e_bits) : valid_bits;
+      end
+      LAYOUT_LIMIT: begin
+        if (start_in_systematic) begin
+          segment_size[0] <= systematic_bits - start_rank;
+          segment_size[1] <= valid_bits - systematic_bits;
+          segment_size[2] <= start_rank;
+        end else begin
+          segment_size[0] <= valid_bits - start_rank;
+          segment_size[1] <= systematic_bits;
+          segment_size[2] <= start_rank - systematic_bits;
+        end
+        segment_part[0] <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
+        segment_part[1] <= start_in_systematic ? PART_PARITY : PART_SYSTEMATIC;
+        segment_part[2] <= start_in_systematic ? PART_SYSTEMATIC : PART_PARITY;
+        search_position <= start_in_systematic ? start_position : start_position - columns_size;
+        search_size     <= start_in_systematic ? 9'(rows) : {rows, 1'b0};
+        search_column   <= 5'd0;
+        layout_segment  <= 2'd0;
+        layout_left     <= stored_bits;
+      end
+      LAYOUT_WORDS: begin
+        logic [14:0] taken;
+        taken = (segment_size[layout_segment] < layout_left) ? segment_size[layout_segment] : layout_left;
+        segment_budget[layout_segment] <= taken;
+        words[layout_segment]          <= 8'((taken + 15'd127) >> 7);
+        last_length[layout_segment]    <= (taken[6:0] == 7'd0) ? 8'd128 : 8'(taken[6:0]);
+        layout_left                    <= layout_left - taken;
+        layout_segment                 <= layout_segment + 2'd1;
+      end
+      LAYOUT_SEARCH: begin
+        if (search_position >= 15'(search_size)) begin
+          search_position <= search_position - 15'(search_size);
+          search_column   <= search_column + 5'd1;
+        end
+      end
+      LAYOUT_DROP: begin
+        segment_column[0] <= search_column;
+        segment_column[1] <= 5'd0;
+        segment_column[2] <= 5'd0;
+        segment_drop[0]   <= valid_before(9'(search_position), segment_part[0],
+                                          permutation(search_column), dummies, null_reach);
+        segment_drop[1]   <= 9'd0;
+        segment_drop[2]   <= 9'd0;
+        segment_base[0]   <= 8'd0;
+        segment_base[1]   <= words[0];
+        segment_base[2]   <= words[0] + words[1];
+        total_words       <= words[0] + words[1] + words[2];
+      end
+      default: ;
+    endcase
   end
 
   assign segment_words = {words[2], words[1], words[0]};
@@ -717,33 +739,53 @@ module turbo_engine
 
   // Class sums of c by (K - 1 - i) mod 7. Since the zero-input transition
   // has period 7, they give the first encoder's end state, and with it the
-  // first encoder's tail bits, before the pass starts.
+  // first encoder's tail bits, before the pass starts. The limit and the
+  // class of the first bit are registered from the first tag stage, and the
+  // seven sums of a read are added into the classes a cycle after it
+  // returns, because the whole sum after the bit shift failed setup.
   logic [6:0]  class_sum;
   logic [63:0] class_bits;
+  logic [6:0]  class_raw;
   logic [6:0]  class_part;
   logic [2:0]  class_base;
   logic [10:0] class_limit;
+  logic [6:0]  class_pending;
+  logic [2:0]  class_pending_base;
+  logic        class_pending_valid;
 
-  assign class_limit = 11'(window_length) - {load_tag_batch[1], 6'd0};
+  always_ff @(posedge engine_clk) begin
+    class_limit <= 11'(window_length) - {load_tag_batch[0], 6'd0};
+    class_base  <= mod7_sub(load_tag_mod7[0], window_mod7[load_tag_window[0]]);
+  end
 
   always_comb begin
-    class_base = mod7_sub(load_tag_mod7[1], window_mod7[load_tag_window[1]]);
     for (int o = 0; o < 64; o++)
       class_bits[o] = load_entry[o] && (11'(o) < class_limit);
-    class_part = 7'd0;
     for (int j = 0; j < 7; j++) begin
       logic sum;
       sum = 1'b0;
       for (int o = j; o < 64; o += 7)
         sum = sum ^ class_bits[o];
-      class_part[mod7_sub(class_base, 3'(j))] = sum;
+      class_raw[j] = sum;
     end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    class_pending_valid <= load_return && !load_tag_split[1];
+    class_pending       <= class_raw;
+    class_pending_base  <= class_base;
+  end
+
+  always_comb begin
+    class_part = 7'd0;
+    for (int j = 0; j < 7; j++)
+      class_part[mod7_sub(class_pending_base, 3'(j))] = class_pending[j];
   end
 
   always_ff @(posedge engine_clk) begin
     if (phase == SETUP)
       class_sum <= 7'd0;
-    else if (load_return && !load_tag_split[1])
+    else if (class_pending_valid)
       class_sum <= class_sum ^ class_part;
   end
 
@@ -975,7 +1017,8 @@ module turbo_engine
 
   logic [127:0] accumulator [WINDOWS];
   logic [6:0]   accumulate_bit [WINDOWS];
-  logic [5:0]   accumulate_word [WINDOWS];
+  logic [3:0]   accumulate_row  [WINDOWS];
+  logic [2:0]   accumulate_bank [WINDOWS];
   logic [WINDOWS-1:0] word_complete;
   logic [WINDOWS-1:0] window_finished;
 
@@ -1006,12 +1049,15 @@ module turbo_engine
     for (int w = 0; w < WINDOWS; w++) begin
       if (rst || phase == LOAD) begin
         accumulate_bit[w]  <= window_start[w][6:0];
-        accumulate_word[w] <= window_word[w];
+        accumulate_row[w]  <= row_of(window_word[w]);
+        accumulate_bank[w] <= bank_of(window_word[w]);
         window_finished[w] <= 1'b0;
       end else if (lane_valid[w]) begin
         accumulate_bit[w] <= accumulate_bit[w] + 7'd1;
-        if (accumulate_bit[w] == 7'd127)
-          accumulate_word[w] <= accumulate_word[w] + 6'd1;
+        if (accumulate_bit[w] == 7'd127) begin
+          accumulate_row[w]  <= accumulate_bank[w][2] ? accumulate_row[w] + 4'd1 : accumulate_row[w];
+          accumulate_bank[w] <= {accumulate_bank[w][1:0], accumulate_bank[w][2]};
+        end
         if (lane_last[w])
           window_finished[w] <= 1'b1;
       end
@@ -1025,7 +1071,8 @@ module turbo_engine
   logic [127:0] selected_next;
   logic [127:0] selected;
   logic         parity_write;
-  logic [5:0]   parity_word;
+  logic [3:0]   parity_row;
+  logic [2:0]   parity_bank;
 
   always_comb begin
     parity_write  = |word_complete;
@@ -1037,19 +1084,25 @@ module turbo_engine
   end
 
   // Words complete one window at a time, so word_complete is one-hot and the
-  // select is an AND-OR
+  // select is an AND-OR. No word completes in the merge phase, and the
+  // registered merge window is zero outside it.
+  logic [WINDOWS-1:0] merge_onehot;
   logic [WINDOWS-1:0] select_onehot;
 
-  assign select_onehot = (phase == MERGE) ? 8'd1 << merge_window : word_complete;
+  assign select_onehot = merge_onehot | word_complete;
 
   always_comb begin
-    selected = '0;
-    for (int w = 0; w < WINDOWS; w++)
-      selected = selected | (accumulator[w] & {128{select_onehot[w]}});
+    selected    = '0;
+    parity_row  = 4'd0;
+    parity_bank = 3'd0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      selected    = selected | (accumulator[w] & {128{select_onehot[w]}});
+      parity_row  = parity_row | (accumulate_row[w] & {4{word_complete[w]}});
+      parity_bank = parity_bank | (accumulate_bank[w] & {3{word_complete[w]}});
+    end
   end
 
   assign selected_next = {lane_bit[select_window], selected[127:1]};
-  assign parity_word   = accumulate_word[select_window];
 
   // ==========================================================================
   // Start-state chain
@@ -1140,7 +1193,6 @@ module turbo_engine
   logic [1:0]   merge_tag;
   logic [5:0]   merge_address;
 
-  assign merge_address = tail_word[merge_window];
   assign merge_request = (merge_state == MERGE_READ) || (merge_state == MERGE_WRITE);
 
   always_ff @(posedge engine_clk) begin
@@ -1158,37 +1210,55 @@ module turbo_engine
     return result;
   endfunction
 
+  // Everything the merged word needs from the window is registered. The
+  // window is set two cycles or more before its read returns, and the word
+  // from the window select failed setup into the word register.
   logic [2:0]   merge_phase_word;
+  logic [2:0]   merge_next_window;
+  logic [6:0]   merge_own_turned;
+  logic [6:0]   merge_next_turned;
+  logic [2:0]   merge_bank;
+  logic [6:0]   merge_begin;
+  logic [6:0]   merge_end;
   logic [127:0] merge_slot_word;
-  logic [127:0] merge_piece;
-  logic [127:0] pack_rotated;
+  logic [127:0] merge_own;
+  logic [127:0] merge_next_word;
   logic [127:0] merge_low_mask;
   logic [127:0] merge_high_mask;
-  logic [2:0]   merge_next_window;
+  logic [127:0] pack_rotated;
   logic [127:0] merge_result;
 
   assign merge_phase_word  = mod7_of({7'd0, merge_address, 1'b0});
   assign merge_next_window = merge_window + 3'd1;
-  assign merge_slot_word   = (merge_address - 6'(3 * 32'(third(7'(merge_address)))) == 6'd2)
-                             ? rd_data[383:256]
-                             : (merge_address - 6'(3 * 32'(third(7'(merge_address)))) == 6'd1)
-                             ? rd_data[255:128] : rd_data[127:0];
-  assign merge_piece       = pack_rotated;
-  assign merge_low_mask    = ~({128{1'b1}} << tail_begin[merge_window]);
-  assign merge_high_mask   = {128{1'b1}} << tail_end[merge_window];
+
+  always_ff @(posedge engine_clk) begin
+    merge_onehot     <= (phase == MERGE) ? 8'd1 << merge_window : 8'd0;
+    merge_own_turned <= rotate7(response[merge_window],
+                                mod7_sub(merge_phase_word, window_mod7[merge_window]));
+    merge_next_turned <= (merge_window != 3'd7
+                          && (tail_word[merge_next_window] != merge_address
+                              || tail_end[merge_next_window] == 7'd0))
+                         ? rotate7(response[merge_next_window],
+                                   mod7_sub(merge_phase_word, window_mod7[merge_next_window]))
+                         : 7'd0;
+    merge_bank       <= bank_of(merge_address);
+    merge_begin      <= tail_begin[merge_window];
+    merge_end        <= tail_end[merge_window];
+  end
+
+  assign merge_slot_word = (rd_data[383:256] & {128{merge_bank[2]}})
+                         | (rd_data[255:128] & {128{merge_bank[1]}})
+                         | (rd_data[127:0] & {128{merge_bank[0]}});
+  assign merge_low_mask  = ~({128{1'b1}} << merge_begin);
+  assign merge_high_mask = {128{1'b1}} << merge_end;
 
   always_comb begin
-    logic [127:0] own;
-    logic [127:0] next;
-    own  = merge_piece ^ correction(response[merge_window],
-                                    mod7_sub(merge_phase_word, window_mod7[merge_window]));
-    next = merge_slot_word;
-    if (merge_window != 3'd7
-        && (tail_word[merge_next_window] != merge_address || tail_end[merge_next_window] == 7'd0))
-      next = next ^ correction(response[merge_next_window],
-                               mod7_sub(merge_phase_word, window_mod7[merge_next_window]));
-    merge_result = (merge_slot_word & merge_low_mask) | (next & merge_high_mask)
-                   | (own & ~merge_low_mask & ~merge_high_mask);
+    for (int i = 0; i < 128; i++) begin
+      merge_own[i]       = pack_rotated[i] ^ merge_own_turned[i % 7];
+      merge_next_word[i] = merge_slot_word[i] ^ merge_next_turned[i % 7];
+    end
+    merge_result = (merge_slot_word & merge_low_mask) | (merge_next_word & merge_high_mask)
+                   | (merge_own & ~merge_low_mask & ~merge_high_mask);
   end
 
   // Next window at or after the current one whose end needs a merge
@@ -1214,7 +1284,8 @@ module turbo_engine
       case (merge_state)
         MERGE_NEXT: begin
           if (merge_found) begin
-            merge_window <= merge_next;
+            merge_window  <= merge_next;
+            merge_address <= tail_word[merge_next];
             merge_state  <= MERGE_READ;
           end else begin
             merge_state <= MERGE_DONE;
@@ -1466,16 +1537,18 @@ module turbo_engine
 
   // Correction of the second parity as it is captured. A word that lies in
   // one window and was written during the pass gets that window's response;
-  // the merged words are already corrected.
+  // the merged words are already corrected. The turned response of each bank
+  // is formed from the first tag stage and registered, because the window
+  // search on the segment index ahead of the 384-bit XOR failed setup.
+  logic [6:0]   capture_turned [3];
   logic [383:0] capture_corrected;
 
-  always_comb begin
-    capture_corrected = rd_data;
+  always_ff @(posedge engine_clk) begin
     for (int bank = 0; bank < 3; bank++) begin
       logic [5:0] word_index;
       logic [2:0] window_index;
       logic       clean;
-      word_index   = 6'(3 * 32'(capture_tag_segment[1]) + bank);
+      word_index   = 6'(3 * 32'(capture_tag_segment[0]) + bank);
       window_index = 3'd0;
       for (int w = 1; w < WINDOWS; w++) begin
         if (word_index >= clean_first[w])
@@ -1486,10 +1559,18 @@ module turbo_engine
         if (tail_end[w] != 7'd0 && word_index == tail_word[w])
           clean = 1'b0;
       end
-      if (capture_tag_half[1] && clean)
-        capture_corrected[128 * bank +: 128] = rd_data[128 * bank +: 128]
-          ^ correction(response[window_index],
-                       mod7_sub(mod7_of({7'd0, word_index, 1'b0}), window_mod7[window_index]));
+      capture_turned[bank] <= (capture_tag_half[0] && clean)
+                              ? rotate7(response[window_index],
+                                        mod7_sub(mod7_of({7'd0, word_index, 1'b0}),
+                                                 window_mod7[window_index]))
+                              : 7'd0;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int i = 0; i < 128; i++)
+        capture_corrected[128 * bank + i] = rd_data[128 * bank + i] ^ capture_turned[bank][i % 7];
     end
   end
 
@@ -1572,7 +1653,12 @@ module turbo_engine
     end
   end
 
-  assign group_rest      = 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193);
+  // The rest of the group is registered, since held_column and tile_column
+  // settle at least a cycle before TILE_EMIT, where it is used
+  always_ff @(posedge engine_clk) begin
+    group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193);
+  end
+
   assign prefetch_wanted = (tile_budget > 15'(group_rest)) || segment_later;
   assign prefetch_column = (tile_budget > 15'(group_rest)) ? held_column + 5'd8 : segment_later_column;
 
@@ -1629,43 +1715,60 @@ module turbo_engine
     end
   end
 
-  // Column geometry: data rows, null rows at the head, chunks
+  // Column geometry: data rows, null rows at the head, bits of each chunk.
+  // It is registered from tile_column, which changes only on the way to
+  // TILE_START or TILE_COLUMN, so it is current by TILE_EMIT. The chunk
+  // count from the column's permuted index failed setup into the packer and
+  // the tile control.
   logic [4:0]   column_p;
   logic         column_carry;
-  logic [7:0]   column_rows;
   logic [2:0]   column_nulls;
-  logic [1:0]   column_null_count;
   logic [1:0]   column_last_chunk;
-  logic [7:0]   chunk_rows;
-  logic [7:0]   chunk_count;
-  logic         chunk_is_last;
+  logic [7:0]   column_counts [4];
   logic         column_wrap_null;
   logic         column_hole;
+  logic         column_final;
+  logic         column_tail_row;
+  logic [2:0]   column_tail;
+  logic         column_wrap_index;
+  logic [7:0]   chunk_count;
+  logic         chunk_is_last;
 
   assign column_p     = permutation(tile_column);
   assign column_carry = tile_mode ? (6'(column_p) + 6'd1 < 6'(dummies)) : (column_p < dummies);
-  assign column_rows  = rows - 8'(column_carry);
 
-  always_comb begin
+  always_ff @(posedge engine_clk) begin
+    logic [7:0] data_rows;
+    logic [2:0] nulls;
+    logic [1:0] last;
+    data_rows = rows - 8'(column_carry);
     for (int r = 0; r < 3; r++)
-      column_nulls[r] = (8'(32 * (r + 32'(column_carry))) + 8'(column_p) < 8'(null_reach));
-    column_null_count = 2'(column_nulls[0]) + 2'(column_nulls[1]) + 2'(column_nulls[2]);
-    column_last_chunk = (column_rows > 8'd180) ? 2'd3 : (column_rows > 8'd120) ? 2'd2
-                      : (column_rows > 8'd60) ? 2'd1 : 2'd0;
+      nulls[r] = (8'(32 * (r + 32'(column_carry))) + 8'(column_p) < 8'(null_reach));
+    last = (data_rows > 8'd180) ? 2'd3 : (data_rows > 8'd120) ? 2'd2
+         : (data_rows > 8'd60) ? 2'd1 : 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      logic [7:0] chunk_rows;
+      logic [7:0] count;
+      chunk_rows = (2'(c) == last) ? data_rows - 8'd60 * 8'(c) : 8'd60;
+      count      = tile_mode ? {chunk_rows[6:0], 1'b0} : chunk_rows;
+      if (c == 0)
+        count = count - 8'(nulls[0]) - 8'(nulls[1]) - 8'(nulls[2]);
+      if (2'(c) == last && tile_mode && column_p == 5'd31)
+        count = count - 8'd1;
+      column_counts[c] <= count;
+    end
+    column_nulls      <= nulls;
+    column_last_chunk <= last;
+    column_wrap_null  <= tile_mode && column_p == 5'd31;
+    column_hole       <= !tile_mode && (column_p == 5'd30 || column_p == 5'd31);
+    column_final      <= (tile_column == 5'd31);
+    column_tail_row   <= (column_p >= 5'd27);
+    column_tail       <= 3'(column_p - 5'd27);
+    column_wrap_index <= (column_p == 5'd31);
   end
 
-  assign chunk_is_last    = (tile_chunk == column_last_chunk);
-  assign chunk_rows       = chunk_is_last ? column_rows - 8'd60 * 8'(tile_chunk) : 8'd60;
-  assign column_wrap_null = tile_mode && column_p == 5'd31;
-  assign column_hole      = !tile_mode && (column_p == 5'd30 || column_p == 5'd31);
-
-  always_comb begin
-    chunk_count = tile_mode ? {chunk_rows[6:0], 1'b0} : chunk_rows;
-    if (tile_chunk == 2'd0)
-      chunk_count = chunk_count - 8'(column_null_count);
-    if (chunk_is_last && column_wrap_null)
-      chunk_count = chunk_count - 8'd1;
-  end
+  assign chunk_is_last = (tile_chunk == column_last_chunk);
+  assign chunk_count   = column_counts[tile_chunk];
 
   // Systematic bits are the even bits of the tile. The head rows lose their
   // null bits: positions 0, 2 and 4 for pairs, 0 to 2 for systematic.
@@ -1677,13 +1780,10 @@ module turbo_engine
 
   // Data row 192 (K = 6144 only) holds tail bits alone, put in here
   logic [119:0] tile_row_data;
-  logic [2:0]   column_tail;
-
-  assign column_tail = 3'(column_p - 5'd27);
 
   always_comb begin
     tile_row_data = tile_data;
-    if (tile_chunk == 2'd3 && tail_segment_index == 5'd16 && column_p >= 5'd27) begin
+    if (tile_chunk == 2'd3 && tail_segment_index == 5'd16 && column_tail_row) begin
       tile_row_data[24] = tile_mode ? tail_pair_first[column_tail] : tail_systematic[column_tail];
       tile_row_data[25] = tile_mode ? tail_pair_second[column_tail] : 1'b0;
     end
@@ -1711,22 +1811,60 @@ module turbo_engine
     chunk_data = (120'(chunk_raw[119:6]) << head_kept) | 120'(head_bits);
   end
 
-  // Packer input
-  logic        pack_valid;
-  logic        pack_ready;
-  logic        pack_segment_ready;
-  logic [6:0]  pack_count;
-  logic        pack_last;
-  logic        pack_hole;
-  logic        segment_begin;
-  logic        pack_holding;
-  logic        pack_idle;
+  // Chunk size against the segment's budget
+  logic [6:0]  chunk_take;
+  logic        chunk_final;
+  logic        chunk_hole;
+  logic [15:0] budget_left;
+  logic        budget_over;
 
-  assign pack_valid = (tile_state == TILE_EMIT);
-  assign pack_count = (15'(chunk_count) > tile_budget) ? 7'(tile_budget) : 7'(chunk_count);
-  assign pack_last  = (15'(chunk_count) >= tile_budget)
-                      || (chunk_is_last && tile_column == 5'd31);
-  assign pack_hole  = column_hole && chunk_is_last && (15'(chunk_count) <= tile_budget);
+  assign budget_left = 16'(tile_budget) - 16'(chunk_count);
+  assign budget_over = budget_left[15] || budget_left == 16'd0;
+  assign chunk_take  = budget_left[15] ? 7'(tile_budget) : 7'(chunk_count);
+  assign chunk_final = budget_over || (chunk_is_last && column_final);
+  assign chunk_hole  = column_hole && chunk_is_last && !budget_left[15];
+
+  // Packer input register. A chunk waits here for the packer, so that the
+  // tile read-out and the packer's rotator are timed in separate cycles.
+  logic         emit_ready;
+  logic         emit_take;
+  logic         emit_clk;
+  logic         pack_valid;
+  logic         pack_ready;
+  logic         pack_segment_ready;
+  logic [119:0] pack_data;
+  logic [6:0]   pack_count;
+  logic         pack_last;
+  logic         pack_hole;
+  logic         pack_hole_index;
+  logic         segment_begin;
+  logic         pack_holding;
+  logic         pack_idle;
+
+  assign emit_ready = !pack_valid || pack_ready;
+  assign emit_take  = (tile_state == TILE_EMIT) && emit_ready;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || phase == IDLE)
+      pack_valid <= 1'b0;
+    else if (emit_ready)
+      pack_valid <= (tile_state == TILE_EMIT);
+  end
+
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (rst | emit_take),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    pack_data       <= chunk_data;
+    pack_count      <= chunk_take;
+    pack_last       <= chunk_final;
+    pack_hole       <= chunk_hole;
+    pack_hole_index <= column_wrap_index;
+  end
 
   // Segment selection: the next segment of the current mode with bits. The
   // bits that the packer drops at a segment start count in its budget.
@@ -1833,7 +1971,7 @@ module turbo_engine
               systematic_done <= 1'b1;
             else
               parity_emitted <= 1'b1;
-          end else if (pack_segment_ready) begin
+          end else if (pack_segment_ready && !pack_valid) begin
             tile_segment <= 3'(segment_next);
             tile_column  <= segment_column[segment_next];
             tile_budget  <= segment_budget[segment_next] + 15'(segment_drop[segment_next]);
@@ -1849,9 +1987,9 @@ module turbo_engine
             tile_state <= TILE_EMIT;
         end
         TILE_EMIT: begin
-          if (pack_ready) begin
-            tile_budget <= tile_budget - 15'(pack_count);
-            if (pack_last) begin
+          if (emit_ready) begin
+            tile_budget <= budget_over ? 15'd0 : 15'(budget_left);
+            if (chunk_final) begin
               tile_state   <= TILE_FLUSH;
               tile_segment <= tile_segment + 3'd1;
             end else if (chunk_is_last) begin
@@ -1895,16 +2033,16 @@ module turbo_engine
     .segment_ready (pack_segment_ready),
     .in_valid      (pack_valid),
     .in_ready      (pack_ready),
-    .in_data       (chunk_data),
+    .in_data       (pack_data),
     .in_count      (pack_count),
     .in_last       (pack_last),
     .in_hole       (pack_hole),
-    .in_hole_index (column_p == 5'd31),
+    .in_hole_index (pack_hole_index),
     .patch_valid   (chain_done),
     .patch_bits    (patch_bits),
     .borrow        (merge_state == MERGE_WAIT),
     .borrow_data   (selected),
-    .borrow_turn   (tail_end[merge_window]),
+    .borrow_turn   (merge_end),
     .borrow_result (pack_rotated),
     .holding       (pack_holding),
     .total_words   (total_words),
@@ -2000,14 +2138,6 @@ module turbo_engine
   assign issue_ready = !req_valid || req_ready;
   assign read_accept = req_valid && req_ready && !req_write;
 
-  function automatic logic [2:0] bank_of(input logic [5:0] word_index);
-    return 3'b001 << (word_index - 6'(3 * 32'(third(7'(word_index)))));
-  endfunction
-
-  function automatic logic [3:0] row_of(input logic [5:0] word_index);
-    return 4'(third(7'(word_index)));
-  endfunction
-
   always_comb begin
     issue_valid        = 1'b0;
     issue_write        = 1'b0;
@@ -2025,8 +2155,8 @@ module turbo_engine
       if (parity_write) begin
         issue_valid        = 1'b1;
         issue_write        = 1'b1;
-        issue_row          = {slot, 1'b1, row_of(parity_word)};
-        issue_bank         = bank_of(parity_word);
+        issue_row          = {slot, 1'b1, parity_row};
+        issue_bank         = parity_bank;
         issue_full_row     = 1'b0;
         word_register_load = 1'b1;
       end else if (load_request) begin
@@ -2039,7 +2169,7 @@ module turbo_engine
         issue_write        = (merge_state == MERGE_WRITE);
         issue_kind         = KIND_MERGE;
         issue_row          = {slot, 1'b1, row_of(merge_address)};
-        issue_bank         = (merge_state == MERGE_WRITE) ? bank_of(merge_address) : 3'b111;
+        issue_bank         = (merge_state == MERGE_WRITE) ? merge_bank : 3'b111;
         issue_full_row     = 1'b0;
         merge_grant        = 1'b1;
       end else if (capture_request) begin
@@ -2171,7 +2301,7 @@ module turbo_engine
         end
         PARITY: begin
           // The engine's clock stops in IDLE, so no request may be left
-          if (parity_emitted && pack_idle && !capture_busy && !req_valid) begin
+          if (parity_emitted && pack_idle && !pack_valid && !capture_busy && !req_valid) begin
             phase     <= FINISH;
             slot_free <= 1'b1;
           end
