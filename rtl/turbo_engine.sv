@@ -690,13 +690,17 @@ module turbo_engine
 
   assign load_source = {64'd0, rd_data};
 
+  // The word select is decoded from the first tag stage
   logic [11:0] load_word_onehot;
+  logic        load_word_last;
 
-  assign load_word_onehot = 12'd1 << load_tag_bit[1][8:5];
+  always_ff @(posedge engine_clk) begin
+    load_word_onehot <= 12'd1 << load_tag_bit[0][8:5];
+    load_word_last   <= (load_tag_bit[0][8:5] == 4'd11);
+  end
 
   always_comb begin
-    load_window_bits = (load_tag_bit[1][8:5] == 4'd11) ? {rd_data[63:0], 32'd0}
-                                                       : {rd_data[31:0], 64'd0};
+    load_window_bits = load_word_last ? {rd_data[63:0], 32'd0} : {rd_data[31:0], 64'd0};
     if (!load_tag_part[1]) begin
       load_window_bits = '0;
       for (int q = 0; q < 12; q++)
@@ -1042,7 +1046,31 @@ module turbo_engine
 
     assign accumulator[w] = bits ^ {64{2'b10}};
 
-    assign word_complete[w] = lane_valid[w] && accumulate_bit[w] == 7'd127;
+  end
+
+  // A word's completion is registered a cycle ahead from the delay line's
+  // earlier tap, because the stagger select ahead of the 128-bit accumulator
+  // select failed setup into the word register
+  logic [WINDOWS-1:0] lane_valid_next;
+
+  assign lane_valid_next[0] = pass_valid[0];
+
+  for (genvar w = 1; w < WINDOWS; w++) begin : g_valid_next
+    if (w == 1) begin : g_first
+      assign lane_valid_next[w] = (stagger == 2'd2) ? delayed_valid[0] : pass_valid[1];
+    end else begin : g_later
+      assign lane_valid_next[w] = (stagger == 2'd2) ? delayed_valid[2 * w - 2] : delayed_valid[w - 2];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (rst || phase == LOAD)
+        word_complete[w] <= 1'b0;
+      else
+        word_complete[w] <= lane_valid_next[w]
+                            && (lane_valid[w] ? accumulate_bit[w] == 7'd126 : accumulate_bit[w] == 7'd127);
+    end
   end
 
   always_ff @(posedge engine_clk) begin
@@ -1477,6 +1505,7 @@ module turbo_engine
   logic [2:0]  tile_segment;
   logic [4:0]  tile_column;
   logic [1:0]  tile_chunk;
+  logic [3:0]  tile_chunk_onehot;
   logic [14:0] tile_budget;
   logic        store_full;
   logic        store_first;
@@ -1601,6 +1630,15 @@ module turbo_engine
 
   assign held_slot = tile_column - held_column;
 
+  // The read-out column is registered as a one-hot select. Neither
+  // tile_column nor held_column changes in the cycle before TILE_EMIT or
+  // during it, and the subtraction ahead of the column select failed setup.
+  logic [7:0]   emit_column_onehot;
+
+  always_ff @(posedge engine_clk) begin
+    emit_column_onehot <= 8'd1 << held_slot[2:0];
+  end
+
   turbo_tile u_tile (
     .clk             (clk),
     .rst             (rst),
@@ -1617,8 +1655,8 @@ module turbo_engine
     .tail_first      (capture_mode ? tail_pair_first : tail_systematic),
     .tail_second     (tail_pair_second),
     .transfer        (tile_transfer),
-    .emit_column     (held_slot[2:0]),
-    .emit_chunk      (tile_chunk),
+    .emit_column     (emit_column_onehot),
+    .emit_chunk      (tile_chunk_onehot),
     .emit_data       (tile_data)
   );
 
@@ -1982,7 +2020,8 @@ module turbo_engine
           tile_state <= TILE_COLUMN;
         end
         TILE_COLUMN: begin
-          tile_chunk <= 2'd0;
+          tile_chunk        <= 2'd0;
+          tile_chunk_onehot <= 4'b0001;
           if (column_hit)
             tile_state <= TILE_EMIT;
         end
@@ -1996,7 +2035,8 @@ module turbo_engine
               tile_column <= tile_column + 5'd1;
               tile_state  <= TILE_COLUMN;
             end else begin
-              tile_chunk <= tile_chunk + 2'd1;
+              tile_chunk        <= tile_chunk + 2'd1;
+              tile_chunk_onehot <= {tile_chunk_onehot[2:0], 1'b0};
             end
           end
         end

@@ -22,8 +22,8 @@ module turbo_tile (
   input  logic [4:0]   tail_second,
 
   input  logic         transfer,
-  input  logic [2:0]   emit_column,
-  input  logic [1:0]   emit_chunk,
+  input  logic [7:0]   emit_column,
+  input  logic [3:0]   emit_chunk,
   output logic [119:0] emit_data
 );
 
@@ -44,9 +44,13 @@ module turbo_tile (
     return {column[0], column[1], column[2], column[3], column[4]};
   endfunction
 
-  // Per slot: interleaver column, tail index and lane mask
+  // Per slot: interleaver column, tail index and lane mask. The lane index
+  // is registered, because the sum ahead of the 32-bit decoder failed setup.
+  // A read returns at least three cycles after the first column and the
+  // offset are set, and a capture without a read has no data bits.
   logic [39:0]  slot_columns;
   logic [23:0]  slot_tails;
+  logic [39:0]  slot_lane_index;
   logic [255:0] slot_lanes;
 
   always_comb begin
@@ -55,8 +59,13 @@ module turbo_tile (
       permuted                 = permutation(first_column + 5'(u));
       slot_columns[5 * u +: 5] = permuted;
       slot_tails[3 * u +: 3]   = 3'(permuted - 5'd27);
-      slot_lanes[32 * u +: 32] = 32'd1 << (permuted + lane_offset);
+      slot_lanes[32 * u +: 32] = 32'd1 << slot_lane_index[5 * u +: 5];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 8; u++)
+      slot_lane_index[5 * u +: 5] <= slot_columns[5 * u +: 5] + lane_offset;
   end
 
   // ==========================================================================
@@ -142,13 +151,13 @@ module turbo_tile (
 
   // Column first, then five segments of it from segment 5 x chunk. The
   // last chunk has one segment, the rest of it reads as zero. Both selects
-  // are one-hot, so each bit is an AND-OR.
+  // come in one-hot, so each bit is an AND-OR.
   logic [7:0]             column_onehot;
   logic [3:0]             chunk_onehot;
   logic [24*SEGMENTS-1:0] column_bits;
 
-  assign column_onehot = 8'd1 << emit_column;
-  assign chunk_onehot  = 4'd1 << emit_chunk;
+  assign column_onehot = emit_column;
+  assign chunk_onehot  = emit_chunk;
 
   always_comb begin
     column_bits = '0;
