@@ -224,6 +224,10 @@ k0. Systematic segments are written during the pass, parity segments after the
 merge, each in its column order. A segment starts mid-column only when k0 is
 at least Ncb (k0 is taken mod Ncb), and the bits before k0 are then dropped by
 the packer. The packer joins the emitted bits into 128-bit words, one a cycle.
+A chunk passes a register between the tile and the packer, so that the
+tile's read-out and the packer's rotator are timed in separate cycles. The
+register adds one cycle to every segment, and the packer is not offered the
+next segment until it is empty.
 The engine gives the rate matcher the word count and last-word length of each
 segment, the frontier (the words written in layout order, a systematic
 segment counting only once complete) and a stream flag, set once 12 parity
@@ -497,9 +501,13 @@ Last beat of the block before                    1459           27736
 Idle cycles                                      851            970
 ===============================================  =============  =============
 
+The packer's input register (section 2.4) was added after this trace and
+delays the parity words by one cycle, so the two pairs now come to 852 and
+971 cycles.
+
 The budget of the worst pair, DCI to turbo at rv 3, is given in the table
 below. The DCI leaves its last beat 16 cycles after the turbo job is taken.
-LDPC to turbo has 135 cycles of head start and comes to 851.
+LDPC to turbo has 135 cycles of head start and comes to 852.
 
 ==============================================================  ======
 Step                                                            Cycles
@@ -509,13 +517,13 @@ Setup                                                           8
 Load, 12 batches of 64 offsets                                  129
 Pass, 768 steps and the read pipeline                           771
 Start-state chain, merge (none at K = 6144)                     12
-Second half of the first parity group, 12 parity words          48
+Second half of the first parity group, 12 parity words          49
 Read start to first output beat                                 19
-Idle                                                            971
-Margin to the limit of 1,000                                    29
+Idle                                                            972
+Margin to the limit of 1,000                                    28
 ==============================================================  ======
 
-The short-E pair (DCI to turbo, G = 2, rv 2) comes to 947, since its two bits
+The short-E pair (DCI to turbo, G = 2, rv 2) comes to 948, since its two bits
 lie in the parity part. The figures of every pair are recorded in section
 9.1.
 
@@ -744,6 +752,12 @@ Output stage with a select pair for each   finding R7: 203.8 ps against 350 ps t
 16-bit group, ``out_tready`` into ten      select's 71 multiplexers, on the clock-tree
 flops                                      database of run ``second_pass``
                                            (``make eco-whatif``)
+Turbo engine: packer input register,       placed setup of commit c7528e9 at SS: -392.9 ps
+column geometry, capture correction,       from ``tile_column`` into the packer, -361.0 ps
+class sums, merge terms and parity word    into the tile's capture store, -144.8 ps into
+locations registered ahead of use, layout  the class sums, 4,391 failing endpoints
+words one segment a cycle, layout          (run record *Turbo engine setup at 1 GHz*)
+registers without reset
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -753,7 +767,7 @@ fixed from that netlist and is given in the table below. The turbo changes
 took the figure to 970 (section 5.3) and the netlist to 149,496 logic cells
 (commit 4479b74), inside the same outline. With the lane-select and capacity
 change as well, synthesis gave 150,432 logic cells (commit 35688b1), over
-the specification's limit, before the select pairs of the last row were
+the specification's limit, before the select pairs of the output stage were
 added.
 
 =============================  ==================================
@@ -766,27 +780,27 @@ Core area of the L             65,761 um2
 Utilisation of the L           46% at synthesis
 =============================  ==================================
 
-The turbo change (second last row above) was measured with the extended
-bench case (``+case=family_change +pairs=1``), and the same bench was run on
-the RTL of the freeze and again after the area cut (last row). The idle cycles
-of each pair are given in the table below, the largest over rv 0 to 3 (after
-the change they are the same at every rv). The short-E pairs have a second
-block with G = 2.
+The turbo change was measured with the extended bench case
+(``+case=family_change +pairs=1``), and the same bench was run on the RTL of
+the freeze, again after the turbo area cut and after the turbo setup change
+(commit 0f8acf2). The idle cycles of each pair are given in the table below,
+the largest over rv 0 to 3 (after the turbo change they are the same at every
+rv). The short-E pairs have a second block with G = 2.
 
-=======================  ===============  ===============  ===============
-Pair                     Before (freeze)  Turbo change     Area cut
-=======================  ===============  ===============  ===============
-LDPC to turbo            2,642            851              851
-DCI to turbo             2,761            970              970
-turbo to LDPC            358              397              395
-DCI to LDPC              354              354              354
-LDPC to DCI              78               78               78
-turbo to DCI             117              161              159
-LDPC to turbo, G = 2     203              44               44
-DCI to turbo, G = 2      1,387            947              947
-turbo (G = 2) to LDPC    248              301              301
-turbo (G = 2) to DCI     19               47               47
-=======================  ===============  ===============  ===============
+=======================  ===============  ===============  ===============  ===============
+Pair                     Before (freeze)  Turbo change     Area cut         Turbo setup
+=======================  ===============  ===============  ===============  ===============
+LDPC to turbo            2,642            851              851              852
+DCI to turbo             2,761            970              970              971
+turbo to LDPC            358              397              395              394
+DCI to LDPC              354              354              354              354
+LDPC to DCI              78               78               78               78
+turbo to DCI             117              161              159              158
+LDPC to turbo, G = 2     203              44               44               45
+DCI to turbo, G = 2      1,387            947              947              948
+turbo (G = 2) to LDPC    248              301              301              301
+turbo (G = 2) to DCI     19               47               47               47
+=======================  ===============  ===============  ===============  ===============
 
 ``ldpc_bg1_cycles`` stays at 290 and ``output_bubble_cycles`` at 0 in every
 bench run. Synthesis of the turbo change (``make synth``,
@@ -797,3 +811,10 @@ bench run. Synthesis of the turbo change (``make synth``,
 the family-change redesign*. Counts of the flat synthesis move by about 2,000
 cells between equivalent netlists, because ABC's result depends on the
 netlist's order.
+
+The turbo setup change (last row of the change table) adds about 380 flops:
+the packer's input register, the registered column geometry and selects, and
+the registers that form the capture and merge corrections a cycle early. Flat
+synthesis of commit b6b443a gave 149,368 logic cells and 29,792 flops. It is
+recorded, with the placed slack before and after, in the run record *Turbo
+engine setup at 1 GHz*.

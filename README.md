@@ -34,7 +34,7 @@ off.
 |---|---|---|---|
 | `ldpc_bg1_cycles` | at most 300 | 290 | bench on 35688b1 |
 | `output_bubble_cycles` | 0 | 0 | bench on 35688b1, every run |
-| `family_change_idle_cycles` | at most 1000 | 970 (DCI to turbo; LDPC to turbo 851; each pair in section 5.3 of `doc/spec.rst`) | bench on 35688b1, `+case=family_change +pairs=1` |
+| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on b6b443a, `+case=family_change +pairs=1` |
 | Logic cells | sign-off allows 150,000 | 149,496 for the turbo redesign alone (commit 4479b74); 150,432 with the rtl-check change joined (commit 35688b1, not met); 151,569 with the output stage's select pairs as well (commit fec205e, not met) | `make synth`, runs/synth_turbo_area.rst |
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
 | Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
@@ -73,7 +73,8 @@ Closed:
 - The family-change figure, 970 against 1,000 at the largest E of every
   family and every rv, after the turbo engine was rebuilt (sections 2.4, 2.6
   and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
-  `doc/design_review.rst`), at 149,496 logic cells.
+  `doc/design_review.rst`), at 149,496 logic cells. The turbo engine's setup
+  change (section 9.1) adds one cycle, to 971.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage and mutant counts above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
