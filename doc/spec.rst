@@ -782,8 +782,9 @@ Utilisation of the L           46% at synthesis
 
 The turbo change was measured with the extended bench case
 (``+case=family_change +pairs=1``), and the same bench was run on the RTL of
-the freeze, again after the turbo area cut and after the turbo setup change
-(commit 0f8acf2). The idle cycles of each pair are given in the table below,
+the freeze, again after the turbo area cut (the same figures on commit
+f0f541a) and after the turbo setup change (the same figures on commits
+0f8acf2 and b6b443a). The idle cycles of each pair are given in the table below,
 the largest over rv 0 to 3 (after the turbo change they are the same at every
 rv). The short-E pairs have a second block with G = 2.
 

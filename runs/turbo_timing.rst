@@ -170,13 +170,14 @@ placement with another turbo engine is a different placement.
 4.3 Function and size
 ---------------------
 
-The turbo unit bench passed 416 of 416 runs at both commits, and
-``make reset-x`` 11 of 11 at 0f8acf2. The top bench
+The turbo unit bench passed 416 of 416 runs, and ``make reset-x`` 11 of 11,
+at both commits. The top bench
 (``signoff run signoff/channel_encoder.toml --only design,bench``) passed
 16 of 16 at both, with ``ldpc_bg1_cycles`` 290, ``output_bubble_cycles`` 0
-and ``family_change_idle_cycles`` 971, one cycle over the 970 of the area
-cut, through the packer's input register. Each pair is given in section 9.1
-of the specification.
+and ``family_change_idle_cycles`` 971. The same bench on f0f541a gave 970,
+so the packer's input register costs one cycle of the margin. The turbo
+pairs into LDPC and DCI (G = 65,534) came out one cycle shorter, at 394 and
+158. Each pair is given in section 9.1 of the specification.
 
 The flat synthesis gave the counts below. The changes add about 380 flops.
 The logic cells fell, but by less than the spread of about 2,000 cells
