@@ -72,9 +72,10 @@ capture lanes as the worst turbo groups::
    _185802_/Y (OAI21x1_ASAP7_75t_L)                           28.5  1011.3
    -67.4   slack (VIOLATED)
 
-The start point ``window_start`` of the placed reports is the stagger
-register, which synthesis merged with ``window_start[7][0]`` since both load
-bit 0 of the window length.
+The start point ``window_start[7][0]`` of the placed reports is taken to be
+the stagger register, which synthesis can merge with it since both load bit 0
+of the window length. The netlist's names do not show this, but the group
+was gone once the word completion no longer waited on the stagger select.
 
 3. Runs
 =======
@@ -85,7 +86,10 @@ FLOW_THREADS=2`` (flow/unit_timing.tcl), and the whole design was placed with
 The placed groups were listed from ``3_place.odb`` and
 ``3_4_place_resized.odb`` with ``estimate_parasitics -placement`` (SS, ideal
 clocks, 30 ps uncertainty) by worst slack for each start and end register
-group. The flat count is from ``scripts/synth_counts.py``.
+group. The flat count is from ``scripts/synth_counts.py``. The placement
+log's own ``worst slack max -108.33`` (b6b443a) is that of the output-stream
+port step, which repairs against budgets of 800 ps and then sets them back,
+and is not a figure of the specification's constraints.
 
 4. Results
 ==========
@@ -175,9 +179,8 @@ at both commits. The top bench
 (``signoff run signoff/channel_encoder.toml --only design,bench``) passed
 16 of 16 at both, with ``ldpc_bg1_cycles`` 290, ``output_bubble_cycles`` 0
 and ``family_change_idle_cycles`` 971. The same bench on f0f541a gave 970,
-so the packer's input register costs one cycle of the margin. The turbo
-pairs into LDPC and DCI (G = 65,534) came out one cycle shorter, at 394 and
-158. Each pair is given in section 9.1 of the specification.
+so the packer's input register costs one cycle of the margin. The pairs
+from turbo to LDPC and to DCI came out one cycle shorter, at 394 and 158. Each pair is given in section 9.1 of the specification.
 
 The flat synthesis gave the counts below. The changes add about 380 flops.
 The logic cells fell, but by less than the spread of about 2,000 cells
