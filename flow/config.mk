@@ -78,14 +78,14 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
 
-# The L is at 40% after synthesis. At a density of 0.62 the second pass
-# packed the cells into one mass and left the west edge, the south and the
-# region below the notch empty, and the first pass's router met end-of-line
-# and spacing markers on M2 and M3 at the cells' pins. One site of padding
-# on each side of every cell, in global and in detailed placement, leaves
-# the router a track between neighbours' pins, and a lower density spreads
-# the cells over the L.
-export PLACE_DENSITY          = 0.55
+# At a density of 0.62 the second pass packed the cells into one mass and
+# left the west edge, the south and the region below the notch empty, and
+# the first pass's router met end-of-line and spacing markers on M2 and M3
+# at the cells' pins. One site of padding on each side of every cell, in
+# global and in detailed placement, leaves the router a track between
+# neighbours' pins. The netlists after the freeze fill about 50% of the
+# fixed L (flow/outline.tcl), and 0.60 still spreads them over it.
+export PLACE_DENSITY          = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
@@ -105,6 +105,11 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# Tree nets whose far sinks pass this slew on the M5 estimate get a cloned
+# driver (flow/clock_split.tcl). Extraction of the second pass's routed tree
+# read slower than the estimate, so the bar lies well under 60 ps.
+export CLOCK_SPLIT_SLEW       = 45
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -1,5 +1,5 @@
 # ============================================================================
-# outline.tcl -- L outline sized from the synthesised netlist
+# outline.tcl -- fixed L outline and its utilisation
 # ============================================================================
 
 read_db $::env(FLOW_RESULTS)/1_synth.odb
@@ -32,26 +32,26 @@ foreach inst [$block getInsts] {
 # Outline
 # ============================================================================
 
-set utilization  0.46
-set aspect       1.3
+# The outline was sized at the freeze from that netlist (46% of the L) and is
+# now fixed by the specification's die-area goal. Later netlists are placed
+# in it, and their utilisation is reported here.
+set width        321.516
+set height       247.320
 set notch_width  0.35
 set notch_height 0.40
 set margin       2.16
 set site_width   0.054
 set row_height   0.27
 
-# The notch takes its share of the core, so the L alone meets the target
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect * (1.0 - $notch_width * $notch_height)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width  [expr {ceil($aspect * $height / (2 * $site_width)) * 2 * $site_width}]
+set core_width  [expr {$width - 2 * $margin}]
+set core_height [expr {$height - 2 * $margin}]
+set notch_area  [expr {(floor($notch_width * $width / $site_width) * $site_width + $margin) *
+                       (floor($notch_height * $height / $row_height) * $row_height + $margin)}]
+set l_area      [expr {$core_width * $core_height - $notch_area}]
 
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "L core %.1f um2, outline %.3f x %.3f um" $core_area $width $height]
+puts [format "outline %.3f x %.3f um, L core about %.0f um2, utilisation %.1f%%" \
+  $width $height $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 set out [open $::env(FLOW_RESULTS)/outline.mk w]
 puts $out [format "export DIE_AREA  = 0 0 %.3f %.3f" $width $height]
