@@ -5,6 +5,7 @@
 module cb_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         fe_wr_valid,
   output logic         fe_wr_ready,
@@ -90,30 +91,33 @@ module cb_buffer (
   // ==========================================================================
 
   sram_cb_bank u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_enable & bank_select[0]),
-    .we    (bank_write),
-    .addr  (bank_row),
-    .wdata (bank_data[127:0]),
-    .rdata (rd_data[127:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_enable & bank_select[0]),
+    .we      (bank_write),
+    .addr    (bank_row),
+    .wdata   (bank_data[127:0]),
+    .rdata   (rd_data[127:0])
   );
 
   sram_cb_bank u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_enable & bank_select[1]),
-    .we    (bank_write),
-    .addr  (bank_row),
-    .wdata (bank_data[255:128]),
-    .rdata (rd_data[255:128])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_enable & bank_select[1]),
+    .we      (bank_write),
+    .addr    (bank_row),
+    .wdata   (bank_data[255:128]),
+    .rdata   (rd_data[255:128])
   );
 
   sram_cb_bank u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_enable & bank_select[2]),
-    .we    (bank_write),
-    .addr  (bank_row),
-    .wdata (bank_data[383:256]),
-    .rdata (rd_data[383:256])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_enable & bank_select[2]),
+    .we      (bank_write),
+    .addr    (bank_row),
+    .wdata   (bank_data[383:256]),
+    .rdata   (rd_data[383:256])
   );
 
   // ==========================================================================

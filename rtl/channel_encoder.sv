@@ -74,6 +74,7 @@ module channel_encoder
   desc_queue u_desc_queue (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_ready         (desc_ready),
@@ -168,6 +169,7 @@ module channel_encoder
   cb_buffer u_cb_buffer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .fe_wr_valid     (fe_wr_valid),
     .fe_wr_ready     (fe_wr_ready),
     .fe_wr_row       (fe_wr_row),

@@ -5,6 +5,7 @@
 module desc_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        desc_valid,
   input  logic [63:0] desc_data,
@@ -120,13 +121,14 @@ module desc_queue (
   logic [63:0] ram_read_data;
 
   sram_desc u_ram (
-    .clk   (clk),
-    .we    (ram_write),
-    .waddr (ram_write_address),
-    .wdata (link_data),
-    .re    (ram_read),
-    .raddr (ram_read_address),
-    .rdata (ram_read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (ram_write),
+    .waddr   (ram_write_address),
+    .wdata   (link_data),
+    .re      (ram_read),
+    .raddr   (ram_read_address),
+    .rdata   (ram_read_data)
   );
 
   // ==========================================================================

@@ -415,12 +415,13 @@ module polar_engine
   assign mask_wdata = (commit_state == COMMIT_HIGH) ? commit_data[511:256] : commit_data[255:0];
 
   sram_mask u_mask (
-    .clk   (clk),
-    .ce    (mask_ce),
-    .we    (mask_we),
-    .addr  (mask_addr),
-    .wdata (mask_wdata),
-    .rdata (mask_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mask_ce),
+    .we      (mask_we),
+    .addr    (mask_addr),
+    .wdata   (mask_wdata),
+    .rdata   (mask_rdata)
   );
 
   // One row for N up to 256, rows mask and mask+1 for N = 512

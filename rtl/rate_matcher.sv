@@ -351,39 +351,43 @@ module rate_matcher
   end
 
   sram_cbuf_bank u_cbuf_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (wr_data[63:0]),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (wr_data[63:0]),
+    .rdata   (bank_rdata[0])
   );
 
   sram_cbuf_bank u_cbuf_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (wr_data[127:64]),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (wr_data[127:64]),
+    .rdata   (bank_rdata[1])
   );
 
   sram_cbuf_bank u_cbuf_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (wr_data[63:0]),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (wr_data[63:0]),
+    .rdata   (bank_rdata[2])
   );
 
   sram_cbuf_bank u_cbuf_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (wr_data[127:64]),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (wr_data[127:64]),
+    .rdata   (bank_rdata[3])
   );
 
   // The read data select has a register of its own, away from the job and

@@ -4,6 +4,7 @@
 
 module sram_desc (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        we,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -15,6 +16,7 @@ module sram_desc (
   logic [63:0] macro_rdata;
   logic        read_pending;
   logic [63:0] rdata_reg;
+  logic        read_clk;
 
   fakeregfile_64x64 u_macro (
     .wclk      (clk),
@@ -33,9 +35,15 @@ module sram_desc (
     read_pending <= re;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      rdata_reg <= macro_rdata;
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_reg <= macro_rdata;
   end
 
   assign rdata = rdata_reg;

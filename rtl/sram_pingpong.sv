@@ -4,6 +4,7 @@
 
 module sram_pingpong (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -14,6 +15,7 @@ module sram_pingpong (
   logic [31:0] macro_rdata;
   logic        read_pending;
   logic [31:0] rdata_reg;
+  logic        read_clk;
 
   fakeram7_256x32 u_macro (
     .clk     (clk),
@@ -25,14 +27,21 @@ module sram_pingpong (
   );
 
   // The macro's rd_out is undefined after a cycle without a read, so the
-  // output register loads only in the cycle after a read.
+  // output register loads only in the cycle after a read, through a clock
+  // gate of its own.
   always_ff @(posedge clk) begin
     read_pending <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      rdata_reg <= macro_rdata;
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_reg <= macro_rdata;
   end
 
   assign rdata = rdata_reg;

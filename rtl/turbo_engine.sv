@@ -496,12 +496,13 @@ module turbo_engine
 
   for (genvar m = 0; m < 2; m++) begin : g_pingpong
     sram_pingpong u_pingpong (
-      .clk   (clk),
-      .ce    (pp_ce[m]),
-      .we    (pp_we[m]),
-      .addr  (pp_addr[m]),
-      .wdata (pp_wdata[m]),
-      .rdata (pp_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pp_ce[m]),
+      .we      (pp_we[m]),
+      .addr    (pp_addr[m]),
+      .wdata   (pp_wdata[m]),
+      .rdata   (pp_rdata[m])
     );
   end
 

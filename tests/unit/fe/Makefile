@@ -12,10 +12,10 @@ SEEDS     ?= 1 2
 VFLAGS    := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
              --top-module fe_tb -Mdir $(BUILD)/obj
 
-RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv fe_block_pkg.sv fe_crc.sv fe_divider.sv \
+RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv fe_block_pkg.sv clock_gate.sv fe_crc.sv fe_divider.sv \
              fe_packer.sv fe_params.sv fe_stream.sv front_end.sv desc_queue.sv \
              cb_buffer.sv job_dispatch.sv sram_cb_bank.sv sram_desc.sv) \
-             $(addprefix $(ROOT)/rtl/models/,fakeram_256x128.sv fakeregfile_64x64.sv)
+             $(addprefix $(ROOT)/rtl/models/,ICGx2_ASAP7_75t_L.sv fakeram_256x128.sv fakeregfile_64x64.sv)
 
 CASES     := align errors family ldpc_bg1 ldpc_bg2 ldpc_many polar random reset tolerant turbo
 

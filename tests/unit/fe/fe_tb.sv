@@ -91,6 +91,7 @@ module fe_tb;
   desc_queue u_desc_queue (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (1'b0),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_ready         (desc_ready),
@@ -163,6 +164,7 @@ module fe_tb;
   cb_buffer u_cb_buffer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .fe_wr_valid     (fe_wr_valid),
     .fe_wr_ready     (fe_wr_ready),
     .fe_wr_row       (fe_wr_row),

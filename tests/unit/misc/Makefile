@@ -25,13 +25,14 @@ MAKEFLAGS += --no-print-directory
 # ============================================================================
 
 MODELS    := $(wildcard $(RTL)/models/*.sv)
-SRAMS     := $(addprefix $(RTL)/,sram_cb_bank.sv sram_cbuf_bank.sv \
+SRAMS     := $(addprefix $(RTL)/,clock_gate.sv sram_cb_bank.sv sram_cbuf_bank.sv \
              sram_pingpong.sv sram_mask.sv sram_desc.sv)
 CELLS     := $(RTL)/models/ICGx2_ASAP7_75t_L.sv $(RTL)/reset_sync.sv \
              $(RTL)/synchronizer.sv $(RTL)/clock_gate.sv
 POLAR     := $(RTL)/enc_pkg.sv $(RTL)/polar_constants_pkg.sv $(MODELS) \
              $(RTL)/clock_gate.sv $(RTL)/sram_mask.sv $(RTL)/polar_engine.sv
-REGS      := $(RTL)/synchronizer.sv $(RTL)/reset_sync.sv $(RTL)/reg_block.sv
+REGS      := $(RTL)/models/ICGx2_ASAP7_75t_L.sv $(RTL)/clock_gate.sv \
+             $(RTL)/synchronizer.sv $(RTL)/reset_sync.sv $(RTL)/reg_block.sv
 VECTORS   := $(BUILD)/polar_vectors
 
 # ============================================================================

@@ -27,15 +27,15 @@ module tb_sram #(
   // ==========================================================================
 
   if (KIND == 0) begin : g_cb_bank
-    sram_cb_bank dut (.clk, .ce, .we, .addr, .wdata, .rdata);
+    sram_cb_bank dut (.clk, .scan_en(1'b0), .ce, .we, .addr, .wdata, .rdata);
   end else if (KIND == 1) begin : g_cbuf_bank
-    sram_cbuf_bank dut (.clk, .ce, .we, .addr, .wdata, .rdata);
+    sram_cbuf_bank dut (.clk, .scan_en(1'b0), .ce, .we, .addr, .wdata, .rdata);
   end else if (KIND == 2) begin : g_pingpong
-    sram_pingpong dut (.clk, .ce, .we, .addr, .wdata, .rdata);
+    sram_pingpong dut (.clk, .scan_en(1'b0), .ce, .we, .addr, .wdata, .rdata);
   end else if (KIND == 3) begin : g_mask
-    sram_mask dut (.clk, .ce, .we, .addr, .wdata, .rdata);
+    sram_mask dut (.clk, .scan_en(1'b0), .ce, .we, .addr, .wdata, .rdata);
   end else begin : g_desc
-    sram_desc dut (.clk, .we, .waddr(addr), .wdata, .re, .raddr, .rdata);
+    sram_desc dut (.clk, .scan_en(1'b0), .we, .waddr(addr), .wdata, .re, .raddr, .rdata);
   end
 
   // ==========================================================================
