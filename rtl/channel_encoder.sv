@@ -214,6 +214,7 @@ module channel_encoder
   job_dispatch u_job_dispatch (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .job_valid       (fe_job_valid),
     .job_ready       (fe_job_ready),
     .job             (fe_job),
@@ -451,6 +452,7 @@ module channel_encoder
     .reg_rdata           (reg_rdata),
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .core_busy           (core_busy),
     .mask_commit_pending (mask_commit_pending),
     .dq_level            (dq_level),

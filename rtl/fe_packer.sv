@@ -5,6 +5,7 @@
 module fe_packer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         cancel,
   input  logic         block_start,
@@ -39,7 +40,7 @@ module fe_packer (
   // takes it, and the next row fills meanwhile. The engines have priority
   // on the buffer port and may hold a row back for many cycles.
   logic [383:0] row;
-  logic [383:0] held;
+  logic [383:0] held_inverted;
   logic [63:0]  carry;
   logic         row_full;
 
@@ -104,8 +105,22 @@ module fe_packer (
       row <= row | placed;
     if (emit)
       carry <= emit_chunk ? overflow : 64'd0;
-    if (move)
-      held <= row;
+  end
+
+  // Held is loaded through a clock gate and keeps the complement of the
+  // row. The kit's flops have only an inverted output, so a true copy
+  // would cost an inverter for every bit.
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (rst | move),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_inverted <= ~row;
   end
 
   always_ff @(posedge clk) begin
@@ -159,6 +174,6 @@ module fe_packer (
     end
   end
 
-  assign wr_data = held;
+  assign wr_data = ~held_inverted;
 
 endmodule

@@ -5,6 +5,7 @@
 module fe_stream (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        pld_tvalid,
   input  logic [63:0] pld_tdata,
@@ -86,9 +87,25 @@ module fe_stream (
   assign head_data  = entries[read_pointer][63:0];
   assign head_last  = entries[read_pointer][64];
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entries[write_pointer] <= {link_last, link_data};
+  // Each entry has its own clock gate in place of a load enable, and keeps
+  // the complement of the port flops, which gives a true copy without an
+  // inverter on the kit's inverted-output flops
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [64:0] entry_inverted;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_inverted <= ~{link_last, link_data};
+    end
+
+    assign entries[index] = ~entry_inverted;
   end
 
   always_ff @(posedge clk) begin

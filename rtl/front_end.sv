@@ -44,10 +44,6 @@ module front_end
   output logic         fe_busy
 );
 
-  // The front end has no clock gate
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
-
   // ==========================================================================
   // Descriptor parameters
   // ==========================================================================
@@ -109,6 +105,7 @@ module front_end
   fe_stream u_stream (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .pld_tvalid   (pld_tvalid),
     .pld_tdata    (pld_tdata),
     .pld_tlast    (pld_tlast),
@@ -495,6 +492,7 @@ module front_end
   fe_packer u_packer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .cancel       (abandon),
     .block_start  (packer_start),
     .row_width    (row_width),

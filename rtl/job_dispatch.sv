@@ -7,6 +7,7 @@ module job_dispatch
 (
   input  logic     clk,
   input  logic     rst,
+  input  logic     scan_en,
 
   input  logic     job_valid,
   output logic     job_ready,
@@ -125,10 +126,24 @@ module job_dispatch
   assign job_ready = (count != COUNT_BITS'(DEPTH));
   assign push      = job_valid & job_ready;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      if (push && write_select[i])
-        entries[i] <= packed_job;
+  // Each entry has its own clock gate in place of a load enable on its
+  // flops
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    stored_job_t entry;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst | (push & write_select[index])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= packed_job;
+    end
+
+    assign entries[index] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module reg_block (
 
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_busy,
   input  logic         mask_commit_pending,
   input  logic [5:0]   dq_level,
@@ -243,12 +244,24 @@ module reg_block (
 
   // Staging register
   // Word writes are decoded per word, because Verilator mis-simulates the
-  // variable-offset part select that Yosys writes for the indexed form
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 16; word++) begin
-      if (perform && cross_we && staging_word && cross_word[3:0] == 4'(word))
-        staging[32 * word +: 32] <= cross_wdata;
+  // variable-offset part select that Yosys writes for the indexed form.
+  // Each word has its own clock gate in place of a load enable.
+  for (genvar word = 0; word < 16; word++) begin : g_staging
+    logic        word_clk;
+    logic [31:0] value;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (perform & cross_we & staging_word & (cross_word[3:0] == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= cross_wdata;
     end
+
+    assign staging[32 * word +: 32] = value;
   end
 
   assign commit_data = staging;

@@ -200,6 +200,7 @@ module fe_tb;
   job_dispatch u_job_dispatch (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .job_valid       (fe_job_valid),
     .job_ready       (fe_job_ready),
     .job             (fe_job),

@@ -80,6 +80,7 @@ module tb_reg_block;
     .reg_rdata           (reg_rdata),
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .core_busy           (core_busy),
     .mask_commit_pending (mask_commit_pending),
     .dq_level            (dq_level),
