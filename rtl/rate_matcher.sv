@@ -116,6 +116,7 @@ module rate_matcher
   ) u_job_fifo (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (rm_job_valid),
     .push_ready (queue_ready),
     .push_job   (kept_fields(rm_job)),
@@ -245,10 +246,24 @@ module rate_matcher
     end
   end
 
-  // The half's job is held from the start of its fill to the end of its read
-  always_ff @(posedge clk) begin
-    if (fill_start)
-      half_job[fill_half] <= queue_fields;
+  // The half's job is held from the start of its fill to the end of its
+  // read, behind a clock gate for each half
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic        job_clk;
+    job_fields_t job_fields;
+
+    clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (fill_start & (fill_half == 1'(half))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_fields <= queue_fields;
+    end
+
+    assign half_job[half] = job_fields;
   end
 
   assign fill_grant = packer_active & ~packer_last_taken & ~rst;
@@ -307,6 +322,7 @@ module rate_matcher
     .clk        (clk),
     .gated_clk  (fill_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .start      (fill_start),
     .word_mode  (fill_word_mode),
     .active     (packer_active),
@@ -460,6 +476,7 @@ module rate_matcher
   ) u_issue (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (read_start),
     .run_mode     (run_mode),
     .rows         (read_params.rows),

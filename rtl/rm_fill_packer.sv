@@ -6,6 +6,7 @@ module rm_fill_packer (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         word_mode,
@@ -160,7 +161,6 @@ module rm_fill_packer (
       word_pointer <= '0;
     end else begin
       if (take_slice) begin
-        stage_data <= slice_data;
         stage_bits <= slice_bits;
       end
 
@@ -189,6 +189,20 @@ module rm_fill_packer (
         word_pointer <= '0;
       end
     end
+  end
+
+  // The staged slice loads through a clock gate of its own
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (active & take_slice),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= slice_data;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module rm_job_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             push_valid,
   output logic             push_ready,
@@ -26,9 +27,18 @@ module rm_job_fifo #(
   assign pop_valid  = held;
   assign pop_job    = entry;
 
-  always_ff @(posedge clk) begin
-    if (push_valid && !held)
-      entry <= push_job;
+  // The entry loads through a clock gate in place of a load enable
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push_valid & ~held),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= push_job;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module rm_read_issue #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 start,
   input  logic                 run_mode,
@@ -395,6 +396,52 @@ module rm_read_issue #(
     end
   end
 
+  // Each row's position, distance and side load through a clock gate of
+  // their own, from the setup in INIT and from the update in FETCH
+  logic [14:0] load_position;
+  logic [14:0] load_distance;
+  logic        load_upper;
+
+  always_comb begin
+    if (phase == INIT) begin
+      load_position = init_upper ? init_index + filler_bits : init_index;
+      load_distance = init_upper ? valid_total - init_index : lower_end - init_index;
+      load_upper    = init_upper;
+    end else begin
+      load_position = next_position;
+      load_distance = next_distance;
+      load_upper    = next_upper;
+    end
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic        row_load;
+    logic        row_clk;
+    logic [14:0] row_position;
+    logic [14:0] row_distance;
+    logic        row_upper;
+
+    assign row_load = !rst && (((phase == INIT) && (init_row == 4'(row)))
+                               || ((phase == FETCH) && update_valid && (update_row == 4'(row))));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (row_load),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_position <= load_position;
+      row_distance <= load_distance;
+      row_upper    <= load_upper;
+    end
+
+    assign position[row] = row_position;
+    assign distance[row] = row_distance;
+    assign upper[row]    = row_upper;
+  end
+
   // ==========================================================================
   // Completion
   // ==========================================================================
@@ -468,9 +515,6 @@ module rm_read_issue #(
         end
 
         INIT: begin
-          position[init_row]  <= init_upper ? init_index + filler_bits : init_index;
-          distance[init_row]  <= init_upper ? valid_total - init_index : lower_end - init_index;
-          upper[init_row]     <= init_upper;
           remaining[init_row] <= bits_per_row;
           init_index          <= init_next;
           init_row            <= init_row + 4'd1;
@@ -486,12 +530,8 @@ module rm_read_issue #(
               run_finished <= 1'b1;
           end
 
-          if (update_valid) begin
-            position[update_row]  <= next_position;
-            distance[update_row]  <= next_distance;
+          if (update_valid)
             remaining[update_row] <= next_remaining;
-            upper[update_row]     <= next_upper;
-          end
 
           if (reads_done) begin
             fetch_complete <= 1'b1;
