@@ -26,7 +26,7 @@ module ldpc_column_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][383:0] entry_data;
+  logic [DEPTH-1:0][383:0] entry_inverted;
   logic [DEPTH-1:0][8:0]   entry_bits;
   logic [DEPTH-1:0]        entry_last;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -132,7 +132,9 @@ module ldpc_column_fifo #(
 
   // Each entry has its own clock gate in place of a load enable on every
   // data flop. The entries are packed arrays, because an unpacked array
-  // written under several clocks is taken for a memory by synthesis.
+  // written under several clocks is taken for a memory by synthesis. The
+  // data is kept as its complement, which the row registers' inverted
+  // outputs give without an inverter.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic write;
     logic gated_clk;
@@ -147,7 +149,7 @@ module ldpc_column_fifo #(
     );
 
     always_ff @(posedge gated_clk) begin
-      entry_data[index] <= bank_data[index % ROW_UNITS];
+      entry_inverted[index] <= ~bank_data[index % ROW_UNITS];
       entry_bits[index] <= lane_bits;
     end
   end
@@ -160,7 +162,7 @@ module ldpc_column_fifo #(
     head_column = '0;
     head_width  = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      head_column = head_column | (entry_data[index] & {384{read_select[index]}});
+      head_column = head_column | (~entry_inverted[index] & {384{read_select[index]}});
       head_width  = head_width | (entry_bits[index] & {9{read_select[index]}});
     end
   end

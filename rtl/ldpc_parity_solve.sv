@@ -132,21 +132,30 @@ module ldpc_parity_solve #(
     );
   end
 
+  // The total and the pair sum are kept as complements, which the sums
+  // leave as they are, because every use reads them true and the kit's
+  // flops have only an inverted output
+  logic [383:0] total_inverted;
+  logic [383:0] pair_inverted;
+
   always_ff @(posedge register_clk[0]) begin
     if (clear) begin
-      total <= '0;
+      total_inverted <= '1;
     end else begin
-      total <= total ^ unload_sum;
+      total_inverted <= total_inverted ^ unload_sum;
     end
   end
 
   always_ff @(posedge register_clk[1]) begin
     if (clear) begin
-      pair <= '0;
+      pair_inverted <= '1;
     end else begin
-      pair <= pair ^ pair_sum;
+      pair_inverted <= pair_inverted ^ pair_sum;
     end
   end
+
+  assign total = ~total_inverted;
+  assign pair  = ~pair_inverted;
 
   // Rows 0 and 3 are kept as complements. They are straight copies of the
   // row units' registers, and the kit's flops have only an inverted output,
