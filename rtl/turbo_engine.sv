@@ -686,9 +686,17 @@ module turbo_engine
   assign load_value  = 64'(load_window_bits >> load_tag_bit[1][4:0]);
   assign load_return = load_tag_valid[1] && rd_valid && phase == LOAD;
 
-  always_ff @(posedge engine_clk) begin
-    if (load_return && load_tag_split[1])
-      load_first <= load_value;
+  logic load_first_clk;
+
+  clock_gate u_load_first_gate (
+    .clk         (clk),
+    .enable      (rst | (load_return & load_tag_split[1])),
+    .test_enable (scan_en),
+    .gated_clk   (load_first_clk)
+  );
+
+  always_ff @(posedge load_first_clk) begin
+    load_first <= load_value;
   end
 
   logic [63:0] load_entry;
