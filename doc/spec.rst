@@ -138,6 +138,10 @@ its 384 flops. ``LDPC_ROW_UNITS`` sets the number of row units,
 from 1 to 3. A BG1 block with Zc = 384 takes 263 to 274 cycles at two row units
 in the engine's unit testbench, 314 at one and 245 at three.
 
+The FIFO entries, the total and pair sum of the core-parity solve and its rows
+0 and 3 hold the complement of their values. The kit's flops have only an
+inverted output, and every reader of these registers takes them true.
+
 2.4 Turbo engine
 ----------------
 
@@ -299,7 +303,8 @@ not proved.
 ===========
 
 All SRAMs are ASAP7 platform macros behind wrapper modules, with read data
-registered at the macro. The instances are listed in the table below.
+registered at the macro. The read register loads through a clock gate of its
+own in the cycle after a read. The instances are listed in the table below.
 
 =========  ==================  ======================  ==================
 Instances  Macro               Organisation            Use
@@ -344,11 +349,17 @@ shift    10.0 ns     10.0 ns      1
 
 Clock gates sit behind the ``clock_gate`` wrapper, an ASAP7 ICG with its test
 enable on ``scan_en``. There is one for each engine and row unit and one on the
-rate-matcher fill. Wide storage registers of the turbo engine (loader segments,
-second-parity accumulators, tile segments and emit store, row buffer, QPP
+rate-matcher fill. Wide storage registers of the turbo engine (loader segments
+and split first part, second-parity accumulators, tile segments and emit store, row buffer, QPP
 recursion, job registers and the packer's words) have gates of their own in
-place of hold multiplexers, because the kit has no flop with an enable. Valid and handshake
-flags stay on ungated clocks. Scan is
+place of hold multiplexers, because the kit has no flop with an enable. So do
+the SRAM read registers, the mask staging words, the entries of the payload
+FIFO and of the dispatcher, the row packer's held row, and in the rate matcher
+the job entry, the job of each half, the fill's staged slice and the read
+pointers of each interleaver row. The held row and the payload FIFO entries
+are copies of other flops and keep the complement, because the kit's flops
+have only an inverted output.
+Valid and handshake flags stay on ungated clocks. Scan is
 full, in 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``reg_clk``. No
 chain mixes clocks, and none ends on a synchroniser's first stage.
 
@@ -361,8 +372,10 @@ request/acknowledge handshake with held data.
 
 Each reset pin is synchronised by two flops in its own domain and then acts
 synchronously, so every flop is a plain scan flop. The synchronised reset is
-ORed into every clock gate's enable, because a closed gate would otherwise keep
-its registers out of reset.
+ORed into the enable of every clock gate whose registers have a reset, because
+a closed gate would otherwise keep them out of reset. Registers without a
+reset, such as the SRAM read registers and the mask staging, load only on
+their own condition.
 
 A core reset clears the descriptor queue, the front end, the buffers' control
 state, the engines, the rate matcher and the output stage. Transport blocks in
@@ -744,6 +757,11 @@ Output stage with a select pair for each   finding R7: 203.8 ps against 350 ps t
 16-bit group, ``out_tready`` into ten      select's 71 multiplexers, on the clock-tree
 flops                                      database of run ``second_pass``
                                            (``make eco-whatif``)
+SRAM read registers, mask staging, job     sign-off ``size``: 151,569 logic cells against
+entries, payload FIFO, held row and        150,000 after the output stage's select pairs
+rate-matcher registers behind clock        (commit fec205e)
+gates, LDPC core-parity sums and column
+FIFO entries in inverted polarity
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -753,8 +771,10 @@ fixed from that netlist and is given in the table below. The turbo changes
 took the figure to 970 (section 5.3) and the netlist to 149,496 logic cells
 (commit 4479b74), inside the same outline. With the lane-select and capacity
 change as well, synthesis gave 150,432 logic cells (commit 35688b1), over
-the specification's limit, before the select pairs of the last row were
-added.
+the specification's limit, and the select pairs took it to 151,569 (commit
+fec205e). The size cut (last row) brings the netlist to 143,191 logic cells
+and 29,432 flops (commit 1df921f), recorded in the run record *Logic cells
+under the size limit*.
 
 =============================  ==================================
 Quantity                       Value
@@ -766,27 +786,28 @@ Core area of the L             65,761 um2
 Utilisation of the L           46% at synthesis
 =============================  ==================================
 
-The turbo change (second last row above) was measured with the extended
-bench case (``+case=family_change +pairs=1``), and the same bench was run on
-the RTL of the freeze and again after the area cut (last row). The idle cycles
+The turbo change was measured with the extended bench case
+(``+case=family_change +pairs=1``), and the same bench was run on the RTL of
+the freeze, after the area cut and after the size cut (commit 1df921f, in
+``signoff run --only design,bench``). The idle cycles
 of each pair are given in the table below, the largest over rv 0 to 3 (after
 the change they are the same at every rv). The short-E pairs have a second
 block with G = 2.
 
-=======================  ===============  ===============  ===============
-Pair                     Before (freeze)  Turbo change     Area cut
-=======================  ===============  ===============  ===============
-LDPC to turbo            2,642            851              851
-DCI to turbo             2,761            970              970
-turbo to LDPC            358              397              395
-DCI to LDPC              354              354              354
-LDPC to DCI              78               78               78
-turbo to DCI             117              161              159
-LDPC to turbo, G = 2     203              44               44
-DCI to turbo, G = 2      1,387            947              947
-turbo (G = 2) to LDPC    248              301              301
-turbo (G = 2) to DCI     19               47               47
-=======================  ===============  ===============  ===============
+=======================  ===============  ===============  ===============  ===============
+Pair                     Before (freeze)  Turbo change     Area cut         Size cut
+=======================  ===============  ===============  ===============  ===============
+LDPC to turbo            2,642            851              851              851
+DCI to turbo             2,761            970              970              970
+turbo to LDPC            358              397              395              395
+DCI to LDPC              354              354              354              354
+LDPC to DCI              78               78               78               78
+turbo to DCI             117              161              159              159
+LDPC to turbo, G = 2     203              44               44               44
+DCI to turbo, G = 2      1,387            947              947              947
+turbo (G = 2) to LDPC    248              301              301              301
+turbo (G = 2) to DCI     19               47               47               47
+=======================  ===============  ===============  ===============  ===============
 
 ``ldpc_bg1_cycles`` stays at 290 and ``output_bubble_cycles`` at 0 in every
 bench run. Synthesis of the turbo change (``make synth``,
@@ -796,4 +817,5 @@ bench run. Synthesis of the turbo change (``make synth``,
 150,000 by 504 cells. The cut is recorded in the run record *Turbo area after
 the family-change redesign*. Counts of the flat synthesis move by about 2,000
 cells between equivalent netlists, because ABC's result depends on the
-netlist's order.
+netlist's order. The size cut leaves 6,809 cells below the limit (143,191
+logic cells, commit 1df921f), more than three times that spread.

@@ -19,12 +19,12 @@ and the mapper's notch in the northeast.
 
 The table below sets the specification's targets against the measured
 figures. The RTL on this branch is the frozen RTL with the changes of
-section 9.1 of `doc/spec.rst`, the last of them the turbo redesign for the
-family-change figure. Its bench figures come from `signoff run
-signoff/channel_encoder.toml --only design,bench` on commit 35688b1, and its
-size from `make synth`. No layout of this RTL exists yet. The layout
-figures come from run `second_pass_spread`, which placed and routed the
-netlist of the previous RTL (commit 26cea21) with the flow of commit 296e50d,
+section 9.1 of `doc/spec.rst`, the last of them the size cut. Its bench
+figures come from `signoff run signoff/channel_encoder.toml --only
+design,bench` on commit 1df921f, and its size from `make synth`. No layout
+of this RTL exists yet. The layout figures come from run
+`second_pass_spread`, which placed and routed the netlist of the previous
+RTL (commit 26cea21) with the flow of commit 296e50d,
 and from `signoff run --only` on it (layout, timing and netlist checks, not
 the bench). The only whole sign-off run so far is that of `first_pass`
 (runs/first_pass.rst, `runs/signoff.csv`). The base revision is not signed
@@ -32,10 +32,10 @@ off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 35688b1 |
-| `output_bubble_cycles` | 0 | 0 | bench on 35688b1, every run |
-| `family_change_idle_cycles` | at most 1000 | 970 (DCI to turbo; LDPC to turbo 851; each pair in section 5.3 of `doc/spec.rst`) | bench on 35688b1, `+case=family_change +pairs=1` |
-| Logic cells | sign-off allows 150,000 | 149,496 for the turbo redesign alone (commit 4479b74); 150,432 with the rtl-check change joined (commit 35688b1, not met); 151,569 with the output stage's select pairs as well (commit fec205e, not met) | `make synth`, runs/synth_turbo_area.rst |
+| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 1df921f |
+| `output_bubble_cycles` | 0 | 0 | bench on 1df921f, every run |
+| `family_change_idle_cycles` | at most 1000 | 970 (DCI to turbo; LDPC to turbo 851; each pair in section 5.3 of `doc/spec.rst`) | bench on 1df921f, `+case=family_change +pairs=1` |
+| Logic cells | sign-off allows 150,000 | 143,191 after the size cut (commit 1df921f); 151,569 before it (commit fec205e, not met) | `make synth`, sign-off `size`, runs/synth_size_cut.rst |
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
 | Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
 | DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows) | `second_pass_spread`, sign-off `drc` |
