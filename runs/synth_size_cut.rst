@@ -113,10 +113,11 @@ the table below.
 
 The table below gives the flat synthesis (``make synth FLOW_THREADS=2``,
 ``scripts/synth_counts.py``). The three middle rows are working copies that
-were not committed as such: the first held the front-end, dispatcher and
-staging gates and the rate matcher's half jobs, the second added the LDPC
-complements, the payload FIFO and the fill's slice and write word with the
-staging words and the slice as complements, and the third added the SRAM
+were not committed as such. The first held the gates of the held row, the
+dispatcher and the staging words and of each half's job and turbo layout.
+The second dropped the half's gates and added the LDPC complements, the
+payload FIFO and gates on the fill's slice and write word, with the staging
+words, the slice and the write word as complements. The third added the SRAM
 wrappers and the column FIFO.
 
 .. list-table::
@@ -184,6 +185,30 @@ turbo 416, rate matcher 27, front end 22, cells, SRAMs, polar and registers
 ``+case=family_change +pairs=1`` gave the figure of the area cut
 (specification, section 9.1), 970 for DCI to turbo at worst.
 
+Sign-off's ``rtl`` check was run on the synthesised netlists of both commits,
+with a scratch copy of the configuration whose database was ``1_synth.odb``.
+Neither passes, and the two fail alike:
+
+.. code-block:: text
+
+   c7528e9   FAIL registers: 10083 of 29532 registers' next states differ from the RTL
+             fail macros: 3 of 1212 macro inputs differ from the RTL: u_cb_buffer.u_bank_2.u_macro/ce_in, ...
+   1df921f   FAIL registers: 10073 of 29531 registers' next states differ from the RTL
+             fail macros: 3 of 1212 macro inputs differ from the RTL: u_cb_buffer.u_bank_2.u_macro/ce_in, ...
+
+The registers left unproved are those of the turbo tile (6,144), the
+loader's segment buffers (1,024), the second-parity accumulators (896), the
+packer (596), the row buffer (384), the front end's payload stream, whose
+state machine synthesis recoded (258), the read registers of the second bank
+of each circular-buffer half (128), whose read flag synthesis merged with the
+first bank's, and a few dozen control registers of the turbo engine. The two
+lists differ only in some dozens of control bits of the turbo engine and the
+CRC units. Apart from the circular-buffer read registers, which were
+unmatched before the change as well, none of the registers that this change
+gated or inverted is among them. The check passed on the RTL before the
+turbo redesign, so the failure came with that redesign and stands in
+``signoff/pending`` under ``channel_encoder:rtl``.
+
 5. What did not work
 ====================
 
@@ -212,5 +237,6 @@ turbo 416, rate matcher 27, front end 22, cells, SRAMs, polar and registers
 
 No placement or timing was run on this netlist. The enable paths of the 50
 new clock gates, their effect on the clock tree, whose skew and slew items
-are still open in ``signoff/pending``, and the SRAM read paths, which now
-reach the flops without a multiplexer, are not measured.
+are still open in ``signoff/pending``, on the shift hold buffers of finding
+S7 in ``doc/design_review.rst``, and the SRAM read paths, which now reach the
+flops without a multiplexer, are not measured.
