@@ -48,7 +48,7 @@ off.
 | SLVT cells | at most 25% | 5.6% | `second_pass_spread`, layout figures |
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps (not met) | `second_pass_spread`, layout figures with sign-off's extraction |
 | SRAM clock lead on the flops' mean | about 40 ps | 21.4 ps at TT | `second_pass_spread`, layout figures |
-| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; passes on the synthesised and placed netlists of the current RTL | sign-off `rtl` |
+| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; 10,073 of 29,531 on the synthesised netlist of the current RTL (commit 1df921f), 10,083 before the size cut, mostly in the turbo engine (not met) | sign-off `rtl`, runs/synth_size_cut.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
 | Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
@@ -74,6 +74,9 @@ Closed:
   family and every rv, after the turbo engine was rebuilt (sections 2.4, 2.6
   and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
   `doc/design_review.rst`), at 149,496 logic cells.
+- The size limit: 143,191 logic cells against 150,000 after hold
+  multiplexers gave way to clock gates (runs/synth_size_cut.rst), 6,809
+  below the limit against a spread of about 2,000 between equal netlists.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage and mutant counts above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
@@ -106,9 +109,11 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7) is met on a clock-tree database of the new output stage
   (runs/output_stage_r7.rst) and has to be measured again on the final
   database.
-- Size: 150,432 logic cells against 150,000 once the turbo redesign and the
-  rtl-check change were joined. Flat synthesis of equal netlists differed by
-  up to about 2,000 cells (runs/synth_turbo_area.rst).
+- Sign-off's `rtl` check on the synthesised netlist of the current RTL:
+  about 10,000 registers not shown equal, in the turbo engine's tile,
+  loader, accumulators and packer, the front end's payload stream and the
+  circular-buffer read registers, since the turbo redesign
+  (runs/synth_size_cut.rst).
 - CI takes about 29 minutes against the aim of 20 (runs/ci_time.rst).
 
 ## Running
