@@ -240,3 +240,13 @@ new clock gates, their effect on the clock tree, whose skew and slew items
 are still open in ``signoff/pending``, on the shift hold buffers of finding
 S7 in ``doc/design_review.rst``, and the SRAM read paths, which now reach the
 flops without a multiplexer, are not measured.
+
+``flow/outline.tcl``, read alone on each synthesised database, gives the L at
+46% utilisation shown below. Both exceed the die goal of 79,518 um2 that was
+fixed at the freeze, so the outline of the current RTL has to be settled
+before its layout. The floorplan was not run.
+
+.. code-block:: text
+
+   c7528e9   cell area 24608.1 um2, macro area 9514.8 um2, outline 341.280 x 262.440 um (89,566 um2)
+   1df921f   cell area 23819.6 um2, macro area 9514.8 um2, outline 337.068 x 259.200 um (87,368 um2)
