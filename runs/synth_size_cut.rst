@@ -184,6 +184,8 @@ turbo 416, rate matcher 27, front end 22, cells, SRAMs, polar and registers
 ``family_change_idle_cycles`` 970. Every pair of the extended case
 ``+case=family_change +pairs=1`` gave the figure of the area cut
 (specification, section 9.1), 970 for DCI to turbo at worst.
+``signoff run --only coverage,mutants`` passed with 96.4% of lines, 93.6% of
+branches and 27 of 30 mutants caught, 16 of 20 in control logic.
 
 Sign-off's ``rtl`` check was run on the synthesised netlists of both commits,
 with a scratch copy of the configuration whose database was ``1_synth.odb``.

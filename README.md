@@ -52,8 +52,8 @@ off.
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
 | Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
-| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on the turbo redesign (commit 2f4d486) |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench on the turbo redesign (commit 2f4d486) |
+| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
 
 The design is one flat level, so there is no flat-timing check across levels.
 The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
