@@ -74,6 +74,7 @@ module channel_encoder
   desc_queue u_desc_queue (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_ready         (desc_ready),
@@ -168,6 +169,7 @@ module channel_encoder
   cb_buffer u_cb_buffer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .fe_wr_valid     (fe_wr_valid),
     .fe_wr_ready     (fe_wr_ready),
     .fe_wr_row       (fe_wr_row),
@@ -212,6 +214,7 @@ module channel_encoder
   job_dispatch u_job_dispatch (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .job_valid       (fe_job_valid),
     .job_ready       (fe_job_ready),
     .job             (fe_job),
@@ -449,6 +452,7 @@ module channel_encoder
     .reg_rdata           (reg_rdata),
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .core_busy           (core_busy),
     .mask_commit_pending (mask_commit_pending),
     .dq_level            (dq_level),

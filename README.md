@@ -19,12 +19,12 @@ and the mapper's notch in the northeast.
 
 The table below sets the specification's targets against the measured
 figures. The RTL on this branch is the frozen RTL with the changes of
-section 9.1 of `doc/spec.rst`, the last of them the turbo redesign for the
-family-change figure. Its bench figures come from `signoff run
-signoff/channel_encoder.toml --only design,bench` on commit 35688b1, and its
-size from `make synth`. No layout of this RTL exists yet. The layout
-figures come from run `second_pass_spread`, which placed and routed the
-netlist of the previous RTL (commit 26cea21) with the flow of commit 296e50d,
+section 9.1 of `doc/spec.rst`, the last of them the size cut. Its bench
+figures come from `signoff run signoff/channel_encoder.toml --only
+design,bench` on commit 1df921f, and its size from `make synth`. No layout
+of this RTL exists yet. The layout figures come from run
+`second_pass_spread`, which placed and routed the netlist of the previous
+RTL (commit 26cea21) with the flow of commit 296e50d,
 and from `signoff run --only` on it (layout, timing and netlist checks, not
 the bench). The only whole sign-off run so far is that of `first_pass`
 (runs/first_pass.rst, `runs/signoff.csv`). The base revision is not signed
@@ -32,10 +32,10 @@ off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 35688b1 |
-| `output_bubble_cycles` | 0 | 0 | bench on 35688b1, every run |
+| `ldpc_bg1_cycles` | at most 300 | 290 | bench on b6b443a and on 1df921f |
+| `output_bubble_cycles` | 0 | 0 | bench on b6b443a and on 1df921f, every run |
 | `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on b6b443a, `+case=family_change +pairs=1` |
-| Logic cells | sign-off allows 150,000 | 149,496 for the turbo redesign alone (commit 4479b74); 150,432 with the rtl-check change joined (commit 35688b1, not met); 151,569 with the output stage's select pairs as well (commit fec205e, not met) | `make synth`, runs/synth_turbo_area.rst |
+| Logic cells | sign-off allows 150,000 | 143,191 after the size cut (commit 1df921f); 149,368 with the turbo setup change alone (commit b6b443a); 151,569 before both (commit fec205e, not met) | `make synth`, sign-off `size`, runs/synth_size_cut.rst |
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
 | Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
 | DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows) | `second_pass_spread`, sign-off `drc` |
@@ -48,12 +48,12 @@ off.
 | SLVT cells | at most 25% | 5.6% | `second_pass_spread`, layout figures |
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps (not met) | `second_pass_spread`, layout figures with sign-off's extraction |
 | SRAM clock lead on the flops' mean | about 40 ps | 21.4 ps at TT | `second_pass_spread`, layout figures |
-| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; passes on the synthesised and placed netlists of the current RTL | sign-off `rtl` |
+| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; 10,073 of 29,531 on the synthesised netlist of the current RTL (commit 1df921f), 10,083 before the size cut, mostly in the turbo engine (not met) | sign-off `rtl`, runs/synth_size_cut.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
 | Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
-| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on the turbo redesign (commit 2f4d486) |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench on the turbo redesign (commit 2f4d486) |
+| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
 
 The design is one flat level, so there is no flat-timing check across levels.
 The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
@@ -75,6 +75,9 @@ Closed:
   and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
   `doc/design_review.rst`), at 149,496 logic cells. The turbo engine's setup
   change (section 9.1) adds one cycle, to 971.
+- The size limit: 143,191 logic cells against 150,000 after hold
+  multiplexers gave way to clock gates (runs/synth_size_cut.rst), 6,809
+  below the limit against a spread of about 2,000 between equal netlists.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage and mutant counts above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
@@ -107,9 +110,11 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7) is met on a clock-tree database of the new output stage
   (runs/output_stage_r7.rst) and has to be measured again on the final
   database.
-- Size: 150,432 logic cells against 150,000 once the turbo redesign and the
-  rtl-check change were joined. Flat synthesis of equal netlists differed by
-  up to about 2,000 cells (runs/synth_turbo_area.rst).
+- Sign-off's `rtl` check on the synthesised netlist of the current RTL:
+  about 10,000 registers not shown equal, in the turbo engine's tile,
+  loader, accumulators and packer, the front end's payload stream and the
+  circular-buffer read registers, since the turbo redesign
+  (runs/synth_size_cut.rst).
 - CI takes about 29 minutes against the aim of 20 (runs/ci_time.rst).
 
 ## Running
