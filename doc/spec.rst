@@ -552,7 +552,8 @@ freeze from the synthesised netlist of that RTL (146,092 cells, flops counted
 at the size of their scan flops) and the SRAMs' 9,515 um2. The die is
 321.516 by 247.320 um (79,518 um2, the specification's limit), the core is
 inset by 2.16 um, the notch is 112.5 by 99.1 um, and the L core is
-65,761 um2. Later layouts keep this die. The notch has no rows, cells,
+65,761 um2. Later layouts keep this die, and the flow reports the share of
+the L that each netlist fills. The notch has no rows, cells,
 signal routing or power. The output pins are block pins on the notch's inner
 vertical edge, inside the bounding box.
 
@@ -577,12 +578,14 @@ Inner corner of the notch  output stage, close to the base and ECO pins
 A corridor along the east core edge below the notch is kept for the ECO's
 output routes and buffers.
 
-Global placement spreads the cells to a density of 0.55 with one site of
+Global placement spreads the cells to a density of 0.60 with one site of
 padding on each side of every cell, in global and in detailed placement. At
 0.62 without padding the cells of the second pass formed one mass and left
 the west edge, the south and the region below the notch empty, while the
 first pass's router met end-of-line and spacing markers at the cells' pins on
-M2 and M3. The padding leaves the router a track between the pins of
+M2 and M3. The netlists after the freeze fill about 50% of the fixed L, so
+the density is 0.60 rather than the 0.55 of the second pass.
+The padding leaves the router a track between the pins of
 neighbouring cells. Signals route on M1 to M7. M8 and M9 carry the power
 mesh, with M1 and M2 rails. Power enters at bumps on a 50 um pitch for each
 rail.

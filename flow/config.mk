@@ -105,11 +105,6 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-
-# Tree nets whose far sinks pass this slew on the M5 estimate get a cloned
-# driver (flow/clock_split.tcl). Extraction of the second pass's routed tree
-# read slower than the estimate, so the bar lies well under 60 ps.
-export CLOCK_SPLIT_SLEW       = 45
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -18,7 +18,6 @@ unset_case_analysis [get_ports scan_en]
 # scan_en switches only in shift mode, which sign-off times at 10 ns. The
 # flow leaves its setup to that mode and keeps its hold.
 set_false_path -setup -from [get_ports scan_en]
-source [file join $project_dir flow clock_split.tcl]
 source [file join $project_dir flow scan_reorder.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
