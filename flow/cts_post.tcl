@@ -26,8 +26,14 @@ report_worst_slack -max
 # SRAM clock pins on the register tree
 # ============================================================================
 
-proc sta_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
+# Pins by their database names, which carry the escaped brackets of
+# generate blocks already
+proc sta_pin {inst pin} {
+  set found [sta::find_pin "[$inst getName]/$pin"]
+  if {$found eq "" || $found eq "NULL"} {
+    utl::error FLW 914 "cts_post: no timing pin [$inst getName]/$pin"
+  }
+  return $found
 }
 
 proc pin_arrival {pin} {
@@ -77,7 +83,7 @@ while {[llength $nets] > 0} {
     if {[$output getNet] eq "NULL"} {
       continue
     }
-    lappend taps [list [$output getNet] [pin_arrival [get_pins [sta_name [$inst getName]]/Y]] {*}[center [$inst getBBox]]]
+    lappend taps [list [$output getNet] [pin_arrival [sta_pin $inst Y]] {*}[center [$inst getBBox]]]
     lappend nets [$output getNet]
   }
 }
@@ -112,7 +118,7 @@ proc early_tap {taps latest x y} {
 }
 
 proc sram_pin {iterm} {
-  return [get_pins [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
 }
 
 # The first stage sits at the tap, so that the tap's load does not follow

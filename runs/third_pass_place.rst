@@ -1,5 +1,5 @@
 =====================================================
-Third pass of the base revision, placement
+Third pass of the base revision
 =====================================================
 
 1. Run
@@ -87,16 +87,62 @@ then a select that is buffered to about 50 loads.
 ==============
 
 This RTL cannot close at 1.0 GHz by repair, so the clock tree, routing and
-sign-off were not run on it. The turbo engine and the rate matcher are
-pipelined where the table shows, and the design is placed again. The unit
-loop ``make unit-timing UNIT=<module>`` (flow/unit_timing.tcl) synthesises one
+sign-off were not run on it. The turbo engine and the rate matcher were
+pipelined where the table shows (run records *Turbo engine setup at 1 GHz*
+and *Rate matcher and front end setup at 1 GHz*). The unit loop
+``make unit-timing UNIT=<module>`` (flow/unit_timing.tcl) synthesises one
 module alone and lists its register groups at the slow corner without wires.
 On this RTL it gave -158.5 ps for the turbo tile's capture group and +7.1 ps
 for ``tile_column`` to the packer, so placement adds about 250 ps to such a
 path.
 
-4. Not run
+This placement also used a die of 341.280 x 262.440 um, since
+``flow/outline.tcl`` still sized the outline from the netlist, against the
+321.516 x 247.320 um fixed at the freeze. The outline is now fixed in that
+script, which reports the utilisation of the L instead.
+
+4. Placement of the turbo setup change and the size cut
+=======================================================
+
+Commit 35cbd57 joins the turbo engine's setup change (commit b6b443a) and
+the size cut (commit 1df921f, run record *Logic cells under the size limit*)
+with the fixed outline and a placement density of 0.60. It was taken through
+placement with ``make place FLOW_THREADS=6``. The table below compares the
+two placements (SS, ideal clocks, placement parasitics, after the placement
+stage's repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Logic cells
+     - Flops
+     - Die (um)
+     - Utilisation of the L
+     - Worst setup (ps)
+     - Failing endpoints
+   * - c7528e9
+     - 151,569
+     - 29,432
+     - 341.280 x 262.440
+     - 46% (larger die)
+     - -279.9
+     - 4,371
+   * - 35cbd57
+     - 142,815
+     - 29,792
+     - 321.516 x 247.320
+     - 50.9%
+     - +5.0
+     - 0
+
+Global placement took 9 min 7 s on six threads. The placement stage's own
+port step (``flow/port_buffers.tcl``) prints -79.9 ps after its repair, but
+that figure is against its 800 ps port budgets, not the project's
+constraints.
+
+5. Not run
 ==========
 
-Clock tree, routing and every sign-off check. The hold side was not looked
-at.
+On c7528e9: the clock tree, routing and every sign-off check; the hold side
+was not looked at. On 35cbd57 the later stages are in the sections below.
