@@ -280,7 +280,7 @@ module rate_matcher
   // Fill side, on the gated clock
   // ==========================================================================
 
-  logic         run_request;
+  logic         run_pending;
   logic         run_hold;
   logic         run_contends;
   logic         same_half;
@@ -446,9 +446,12 @@ module rate_matcher
   // read must not meet at the macro port a cycle later. The read wins while
   // its row holds less than half of its capacity, the fill otherwise, so the
   // read keeps its 64 bits a cycle and the fill takes the rest.
+  // An urgent row has at least 320 bits of room and a run in flight takes
+  // at most 255, so the pending run is known to request without the room
+  // subtraction. That keeps the adder off the word-accept select.
   assign same_half    = fill_busy && (fill_half == read_half);
   assign read_urgent  = (room[0] >= 10'd320);
-  assign run_contends = same_half && read_urgent && run_request;
+  assign run_contends = same_half && read_urgent && run_pending;
   assign run_hold     = same_half && !read_urgent && word_valid && fill_word_ready;
 
   rm_read_issue #(
@@ -479,7 +482,7 @@ module rate_matcher
     .fetched      (fetched),
     .reads_done   (reads_done),
     .run_valid    (run_valid),
-    .run_request  (run_request),
+    .run_pending  (run_pending),
     .run_hold     (run_hold),
     .run_ready    (run_ready),
     .run_addr     (run_addr),

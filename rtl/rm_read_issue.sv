@@ -33,7 +33,7 @@ module rm_read_issue #(
   output logic                 reads_done,
 
   input  logic                 run_valid,
-  output logic                 run_request,
+  output logic                 run_pending,
   input  logic                 run_hold,
   output logic                 run_ready,
   input  logic [7:0]           run_addr,
@@ -154,7 +154,11 @@ module rm_read_issue #(
   // Turbo runs
   logic        run_finished;
   logic [9:0]  run_room;
-  logic [7:0]  run_length_cut;
+  logic [7:0]  run_rest;
+  logic        run_cut;
+  logic [15:0] run_after_whole;
+  logic [15:0] run_after_part;
+  logic        run_request;
   logic        run_take;
   logic        run_read;
   logic        run_issued;
@@ -346,13 +350,19 @@ module rm_read_issue #(
   // is primed only near full and a run shorter than a word can leave it
   // short of that.
   assign run_room       = room[0] - (run_issued ? {2'b00, run_issued_length} : 10'd0);
-  assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length - run_part)
-                          ? remaining[0][7:0] : run_length - run_part;
-  assign run_left       = run_length_cut;
-  assign run_whole      = (run_room >= {2'b00, run_left});
-  assign run_piece      = run_whole ? run_left : run_room[7:0];
-  assign run_request    = (phase == FETCH) && run && !run_finished && run_valid &&
-                          (remaining[0] == '0 || run_room != 10'd0);
+  assign run_rest       = run_length - run_part;
+  assign run_cut        = (remaining[0][15:8] == '0) && (remaining[0][7:0] < run_rest);
+  assign run_left       = run_cut ? remaining[0][7:0] : run_rest;
+
+  // Both outcomes of the room compare are worked out beside it, so that the
+  // compare selects the new count instead of feeding a subtraction
+  assign run_whole       = run_cut ? (run_room >= {2'b00, remaining[0][7:0]}) : (run_room >= {2'b00, run_rest});
+  assign run_piece       = run_whole ? run_left : run_room[7:0];
+  assign run_after_whole = run_cut ? 16'd0 : remaining[0] - {8'b0, run_rest};
+  assign run_after_part  = remaining[0] - {8'b0, run_room[7:0]};
+
+  assign run_pending    = (phase == FETCH) && run && !run_finished && run_valid;
+  assign run_request    = run_pending && (remaining[0] == '0 || run_room != 10'd0);
   assign run_take       = run_request && !run_hold;
   assign run_read       = run_take && (remaining[0] != '0);
   assign run_ready      = run_take && (run_whole || remaining[0] == '0);
@@ -480,8 +490,8 @@ module rm_read_issue #(
 
         FETCH: begin
           if (run_take) begin
-            remaining[0] <= remaining[0] - {8'b0, run_piece};
-            run_part     <= run_whole ? 8'd0 : run_part + run_piece;
+            remaining[0] <= run_whole ? run_after_whole : run_after_part;
+            run_part     <= run_whole ? 8'd0 : run_part + run_room[7:0];
             if (run_last && run_whole)
               run_finished <= 1'b1;
           end

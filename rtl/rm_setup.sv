@@ -41,6 +41,9 @@ module rm_setup
   logic [15:0] filler_start_raw;
   logic [15:0] filler_end_raw;
   logic        has_filler;
+  logic        filler_kept;
+  logic        filler_start_high;
+  logic        filler_end_high;
   logic        qm_supported;
   logic        k0_lower;
   logic        k0_filler;
@@ -103,20 +106,26 @@ module rm_setup
             state <= FILLERS;
         end
 
+        // The filler bounds are registered before they are cut at Ncb, to
+        // keep the subtraction and the compare out of one cycle
         FILLERS: begin
-          if (!has_filler) begin
-            filler_start <= job.ncb;
-            gap          <= 1'b0;
-          end else begin
-            filler_start <= (filler_start_raw < {1'b0, job.ncb}) ? 15'(filler_start_raw) : job.ncb;
-            gap          <= (filler_end_raw < {1'b0, job.ncb});
-          end
-          filler_end <= 15'(filler_end_raw);
-          rows       <= (ldpc && qm_supported) ? job.qm : 4'd1;
-          state      <= BOUNDS;
+          filler_start      <= 15'(filler_start_raw);
+          filler_end        <= 15'(filler_end_raw);
+          filler_start_high <= filler_start_raw[15];
+          filler_end_high   <= filler_end_raw[15];
+          filler_kept       <= has_filler;
+          rows              <= (ldpc && qm_supported) ? job.qm : 4'd1;
+          state             <= BOUNDS;
         end
 
         BOUNDS: begin
+          if (!filler_kept) begin
+            filler_start <= job.ncb;
+            gap          <= 1'b0;
+          end else begin
+            filler_start <= ({filler_start_high, filler_start} < {1'b0, job.ncb}) ? filler_start : job.ncb;
+            gap          <= ({filler_end_high, filler_end} < {1'b0, job.ncb});
+          end
           tail_bits <= job.ncb - filler_end;
           state     <= START_INDEX;
         end
