@@ -358,9 +358,9 @@ module fe_params
   logic [8:0]  gamma;
   logic [25:0] nref_dividend;
 
-  assign polar_k       = 8'(tbs) + 8'd24;
+  // B of a polar block is K, and it is registered, so K is read from it
+  assign polar_k       = b[7:0];
   assign polar_e       = g[15:0];
-  assign per_symbol    = 6'(layers) * 6'(qm);
   assign c             = record.blocks;
   assign single_block  = (record.blocks == 9'd1);
   assign zc            = record.zc;
@@ -505,6 +505,7 @@ module fe_params
           record.mask      <= (family == FAMILY_POLAR) ? mask : '0;
           record.blocks    <= 9'd1;
           record.e_split   <= 9'd1;
+          per_symbol       <= 6'(layers) * 6'(qm);
           crc16            <= (tbs <= 21'd3824);
           case (family)
             FAMILY_LDPC: begin
