@@ -136,7 +136,6 @@ module rate_matcher
   logic         fill_start;
   logic         setup_pending;
   logic         setup_start;
-  logic         setup_half;
   logic         pending_half;
   logic         params_ready;
   logic         read_busy;
@@ -144,6 +143,7 @@ module rate_matcher
   logic         read_start;
   logic [1:0]   half_full;
   job_fields_t  half_job [2];
+  job_fields_t  setup_fields;
   enc_job_t     read_job;
   read_params_t read_params;
   enc_job_t     setup_job;
@@ -194,7 +194,7 @@ module rate_matcher
                                     && fill_family == FAMILY_TURBO) ? turbo_frontier_seen : 8'hff;
 
   assign read_job    = restored_job(half_job[read_half]);
-  assign setup_job   = restored_job(half_job[setup_half]);
+  assign setup_job   = restored_job(setup_fields);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,7 +202,6 @@ module rate_matcher
       fill_busy     <= 1'b0;
       fill_half     <= 1'b0;
       setup_pending <= 1'b0;
-      setup_half    <= 1'b0;
       pending_half  <= 1'b0;
       params_ready  <= 1'b0;
       read_busy     <= 1'b0;
@@ -216,10 +215,8 @@ module rate_matcher
         pending_half  <= fill_half;
       end
 
-      if (setup_start) begin
+      if (setup_start)
         setup_pending <= 1'b0;
-        setup_half    <= pending_half;
-      end
 
       if (packer_done) begin
         fill_busy            <= 1'b0;
@@ -249,6 +246,13 @@ module rate_matcher
   always_ff @(posedge clk) begin
     if (fill_start)
       half_job[fill_half] <= queue_fields;
+  end
+
+  // The setup reads its own copy of the job, taken as it starts, so that
+  // the half select stays out of its arithmetic
+  always_ff @(posedge clk) begin
+    if (setup_start)
+      setup_fields <= half_job[pending_half];
   end
 
   assign fill_grant = packer_active & ~packer_last_taken & ~rst;

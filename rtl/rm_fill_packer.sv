@@ -152,6 +152,14 @@ module rm_fill_packer (
   assign merged     = (partial & kept) | (rotated & ~kept);
   assign pack_total = {2'b00, partial_bits} + {1'b0, stage_bits};
 
+  // The stage loads every cycle and is read only when its valid flag is
+  // set. An enable there would put the slice handshake on 136 flops at the
+  // end of the column data path from the LDPC engine.
+  always_ff @(posedge gated_clk) begin
+    stage_data <= slice_data;
+    stage_bits <= slice_bits;
+  end
+
   // The packer leaves every fill with an empty partial word, so a new fill
   // needs no clear while the gate is still closed
   always_ff @(posedge gated_clk) begin
@@ -159,11 +167,6 @@ module rm_fill_packer (
       partial_bits <= '0;
       word_pointer <= '0;
     end else begin
-      if (take_slice) begin
-        stage_data <= slice_data;
-        stage_bits <= slice_bits;
-      end
-
       if (take_word) begin
         wr_addr <= word_addr;
         wr_data <= word_data;

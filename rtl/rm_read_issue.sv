@@ -115,6 +115,14 @@ module rm_read_issue #(
   logic [8:0]  two_words;
   logic [6:0]  to_half_end;
   logic [7:0]  part_word;
+  logic [8:0]  to_pair_end;
+  logic        distance_below_word;
+  logic        remaining_below_word;
+  logic        distance_below_pair;
+  logic        remaining_below_pair;
+  logic        distance_below_half;
+  logic        remaining_below_half;
+  logic        remaining_below_limit;
 
   // Decide
   logic        decide_on;
@@ -293,20 +301,39 @@ module rm_read_issue #(
   assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
   assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
 
+  // Each is the least of three bounds, with the three compares made side
+  // by side rather than one after the other. The 64-bit boundary is never
+  // beyond the word end, so the part needs only its own bound.
+  assign to_pair_end           = {1'b0, to_word_end} + 9'd128;
+  assign distance_below_word   = (distance_limit < {1'b0, to_word_end});
+  assign remaining_below_word  = (remaining_limit < {1'b0, to_word_end});
+  assign distance_below_pair   = (distance_limit < to_pair_end);
+  assign remaining_below_pair  = (remaining_limit < to_pair_end);
+  assign distance_below_half   = (distance_limit < {2'b00, to_half_end});
+  assign remaining_below_half  = (remaining_limit < {2'b00, to_half_end});
+  assign remaining_below_limit = (remaining_limit < distance_limit);
+
   always_comb begin
-    one_word = to_word_end;
-    if (distance_limit < {1'b0, one_word})
-      one_word = distance_limit[7:0];
-    if (remaining_limit < {1'b0, one_word})
+    if (distance_below_word ? remaining_below_limit : remaining_below_word)
       one_word = remaining_limit[7:0];
+    else if (distance_below_word)
+      one_word = distance_limit[7:0];
+    else
+      one_word = to_word_end;
 
-    two_words = {1'b0, to_word_end} + 9'd128;
-    if (distance_limit < two_words)
-      two_words = distance_limit;
-    if (remaining_limit < two_words)
+    if (distance_below_pair ? remaining_below_limit : remaining_below_pair)
       two_words = remaining_limit;
+    else if (distance_below_pair)
+      two_words = distance_limit;
+    else
+      two_words = to_pair_end;
 
-    part_word = (to_half_end < one_word[6:0] || one_word[7]) ? {1'b0, to_half_end} : one_word;
+    if (distance_below_half ? remaining_below_limit : remaining_below_half)
+      part_word = remaining_limit[7:0];
+    else if (distance_below_half)
+      part_word = distance_limit[7:0];
+    else
+      part_word = {1'b0, to_half_end};
   end
 
   // The room is taken a cycle early. A row is chosen again only after its
@@ -345,11 +372,12 @@ module rm_read_issue #(
   assign first_length   = (take_word || take_pair) ? word_length : part_length;
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
-  // counts, so it is taken off the room here. A run that does not fit is
-  // read in parts, the first part as far as the room goes, because the row
-  // is primed only near full and a run shorter than a word can leave it
-  // short of that.
-  assign run_room       = room[0] - (run_issued ? {2'b00, run_issued_length} : 10'd0);
+  // counts, so it is taken off the room here. Its length register is zero
+  // when no run was read, so that no select stands before the subtraction.
+  // A run that does not fit is read in parts, the first part as far as the
+  // room goes, because the row is primed only near full and a run shorter
+  // than a word can leave it short of that.
+  assign run_room       = room[0] - {2'b00, run_issued_length};
   assign run_rest       = run_length - run_part;
   assign run_cut        = (remaining[0][15:8] == '0) && (remaining[0][7:0] < run_rest);
   assign run_left       = run_cut ? remaining[0][7:0] : run_rest;
@@ -379,7 +407,7 @@ module rm_read_issue #(
     update_remaining  <= decide_remaining;
     update_upper      <= decide_upper;
     update_length     <= pointer_length;
-    run_issued_length <= run_piece;
+    run_issued_length <= run_read ? run_piece : 8'd0;
   end
 
   // ==========================================================================
@@ -550,7 +578,7 @@ module rm_read_issue #(
     end else if (pointer_issue || run_read) begin
       read_addr     <= run ? run_addr : decide_position[14:7];
       tag_row[0]    <= run ? 4'd0 : decide_row;
-      tag_tail[0]   <= run ? tail[0] + (run_issued ? run_issued_length[5:0] : 6'd0) : tail[decide_row];
+      tag_tail[0]   <= run ? tail[0] + run_issued_length[5:0] : tail[decide_row];
       tag_offset[0] <= run ? run_offset + 7'(run_part) : decide_position[6:0];
       tag_length[0] <= run ? run_piece : first_length;
     end

@@ -143,14 +143,13 @@ module rm_row_buffers #(
   logic [63:0]           above_tail;
   logic [191:0]          aligned;
   logic [3:0]            write_word;
-  logic [3:0]            target_word;
   logic [1:0]            write_part;
   logic [1:0]            write_slot;
   logic [LANE_BITS-1:0]  rotated;
 
   // Lanes
   logic [LANE_BITS-1:0] lane_data    [ROWS];
-  logic [LANE_BITS-1:0] lane_shifted [ROWS];
+  logic [LANE_BITS-1:0] lane_merged  [ROWS];
   logic [63:0]          lane_in      [ROWS];
   logic [3:0]           lane_row     [ROWS];
   logic [1:0]           lane_part    [ROWS];
@@ -199,9 +198,10 @@ module rm_row_buffers #(
   // Second stage places the segment above the row's valid bits. The bit
   // position within a 64-bit word was fixed when the read was chosen, so
   // the level only selects the word, given as a part of the row and a slot
-  // in that lane. The segment goes where its words sit after this cycle's
-  // drop, so the drop shifts only stored bits. A row that drops its head
-  // word always holds data above it, so the target word stays above zero.
+  // in that lane. The segment is placed before this cycle's drop, which then
+  // shifts it with the stored bits, so that the late drop only selects the
+  // lane's next value. A row that drops its head word always holds data
+  // above it, so the drop never takes a segment word.
   assign above_tail = {64{1'b1}} << segment_tail;
   assign aligned    = {segment[63:0] & ~above_tail, segment[127:64], segment[63:0] & above_tail};
 
@@ -213,9 +213,8 @@ module rm_row_buffers #(
     end
   end
 
-  assign target_word = write_word - {3'b000, drop_word};
-  assign write_part  = target_word[3:2];
-  assign write_slot  = target_word[1:0];
+  assign write_part = write_word[3:2];
+  assign write_slot = write_word[1:0];
 
   // The three words of the segment, rotated to their slots
   always_comb begin
@@ -306,19 +305,19 @@ module rm_row_buffers #(
       end
     end
 
+    // Bits above the level are kept at zero, so that a segment can be ORed in
+    assign lane_merged[lane] = lane_data[lane] | (rotated & write_mask);
+
     if (lane < 4) begin : gen_linked
-      assign lane_in[lane] = (linked && chain_four) ? lane_data[lane + 4][63:0] : '0;
+      assign lane_in[lane] = (linked && chain_four) ? lane_merged[lane + 4][63:0] : '0;
     end else if (lane == 4) begin : gen_linked_eight
-      assign lane_in[lane] = (linked && chain_eight) ? lane_data[8][63:0] : '0;
+      assign lane_in[lane] = (linked && chain_eight) ? lane_merged[8][63:0] : '0;
     end else begin : gen_end
       assign lane_in[lane] = '0;
     end
 
-    assign lane_shifted[lane] = drop_word ? {lane_in[lane], lane_data[lane][LANE_BITS-1:64]} : lane_data[lane];
-
-    // Bits above the level are kept at zero, so that a segment can be ORed in
     always_ff @(posedge clk) begin
-      lane_data[lane] <= lane_shifted[lane] | (rotated & write_mask);
+      lane_data[lane] <= drop_word ? {lane_in[lane], lane_merged[lane][LANE_BITS-1:64]} : lane_merged[lane];
     end
   end
 
