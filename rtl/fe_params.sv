@@ -364,12 +364,17 @@ module fe_params
   assign c             = record.blocks;
   assign single_block  = (record.blocks == 9'd1);
   assign zc            = record.zc;
-  assign b_prime       = b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
   assign excess        = (single_block ? 22'(record.k_plus) : 22'(product)) - b_prime;
   assign lte_size      = single_block ? 14'(b) : quotient[13:0];
   assign share         = quotient[23:0];
   assign gamma         = remainder[8:0];
-  assign nref_dividend = 26'(soft_size) * 26'd3;
+  assign nref_dividend = 26'(n_ir) * 26'd3;
+
+  // B' follows its sources by a cycle. The block count is final two cycles
+  // before the divider samples it, and the filler state comes later still.
+  always_ff @(posedge clk) begin
+    b_prime <= b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
+  end
 
   // Search step
   logic [5:0] search_middle;
@@ -805,7 +810,9 @@ module fe_params
         // ----------------------------------------------------------------
 
         // Nref = floor(3 TBS_LBRM / 2C). A quotient of 2^15 or more cannot
-        // limit Ncb, so the divider is skipped then.
+        // limit Ncb, so the divider is skipped then. TBS_LBRM is read from
+        // n_ir, which holds the descriptor's value on the NR path, to keep
+        // the descriptor word out of this compare.
         P_NR_LIMIT: begin
           if (!lbrm || nref_dividend >= (26'(c) << 16))
             state <= P_NR_K0_PRODUCT;
