@@ -84,6 +84,9 @@ module rm_read_issue #(
   logic [15:0] init_sum;
   logic [14:0] init_next;
   logic        init_upper;
+  logic        init_wrap;
+  logic        init_upper_next;
+  logic [15:0] wrap_bound;
 
   // Select
   logic [ROWS-1:0] wanted;
@@ -213,6 +216,7 @@ module rm_read_issue #(
       has_gap      <= gap;
       valid_total  <= valid_bits;
       filler_bits  <= filler_size;
+      wrap_bound   <= {1'b0, filler_start} + {1'b0, valid_bits};
     end
   end
 
@@ -221,9 +225,14 @@ module rm_read_issue #(
   // ==========================================================================
 
   // Row j starts j * E/Qm valid bits after k0, counted modulo the valid bits
-  assign init_sum   = {1'b0, init_index} + {1'b0, row_step};
-  assign init_next  = (init_sum >= {1'b0, valid_total}) ? 15'(init_sum - {1'b0, valid_total}) : init_sum[14:0];
-  assign init_upper = (init_index >= lower_end);
+  assign init_sum  = {1'b0, init_index} + {1'b0, row_step};
+  assign init_wrap = (init_sum >= {1'b0, valid_total});
+  assign init_next = init_wrap ? 15'(init_sum - {1'b0, valid_total}) : init_sum[14:0];
+
+  // Whether the next start lies above the fillers is registered with it, so
+  // that the row's pointer is selected by a flop. After a wrap the sum is
+  // compared with the lower end plus the valid bits.
+  assign init_upper_next = init_wrap ? (init_sum >= wrap_bound) : (init_sum >= {1'b0, lower_end});
 
   // ==========================================================================
   // Select
@@ -494,6 +503,7 @@ module rm_read_issue #(
           if (start) begin
             init_row       <= '0;
             init_index     <= start_index;
+            init_upper     <= (start_index >= filler_start);
             run_finished   <= 1'b0;
             run_part       <= 8'd0;
             fetch_complete <= 1'b0;
@@ -511,6 +521,7 @@ module rm_read_issue #(
           upper[init_row]     <= init_upper;
           remaining[init_row] <= bits_per_row;
           init_index          <= init_next;
+          init_upper          <= init_upper_next;
           init_row            <= init_row + 4'd1;
           if (init_row == row_count - 4'd1)
             phase <= FETCH;
