@@ -226,8 +226,9 @@ module fe_params
   logic        multiply_running;
   logic        multiply_done;
   logic [3:0]  multiply_count;
-  logic [23:0] multiply_addend;
+  logic [15:0] multiply_held;
   logic [7:0]  multiply_bits;
+  logic [16:0] multiply_sum;
   logic [23:0] product;
 
   always_ff @(posedge clk) begin
@@ -245,18 +246,20 @@ module fe_params
     end
   end
 
+  // The partial product shifts right under a fixed operand, so that each
+  // step is a 16-bit addition rather than a 24-bit one
+  assign multiply_sum = {1'b0, product[23:8]} + (multiply_bits[0] ? {1'b0, multiply_held} : 17'd0);
+
   always_ff @(posedge clk) begin
     if (multiply_start) begin
-      multiply_count  <= 4'd8;
-      multiply_addend <= {8'd0, multiply_a};
-      multiply_bits   <= multiply_b;
-      product         <= '0;
+      multiply_count <= 4'd8;
+      multiply_held  <= multiply_a;
+      multiply_bits  <= multiply_b;
+      product        <= '0;
     end else if (multiply_running) begin
-      multiply_count  <= multiply_count - 4'd1;
-      multiply_addend <= multiply_addend << 1;
-      multiply_bits   <= multiply_bits >> 1;
-      if (multiply_bits[0])
-        product <= product + multiply_addend;
+      multiply_count <= multiply_count - 4'd1;
+      multiply_bits  <= multiply_bits >> 1;
+      product        <= {multiply_sum, product[7:1]};
     end
   end
 
@@ -360,7 +363,6 @@ module fe_params
 
   // B of a polar block is K, and it is registered, so K is read from it
   assign polar_k       = b[7:0];
-  assign polar_e       = g[15:0];
   assign c             = record.blocks;
   assign single_block  = (record.blocks == 9'd1);
   assign zc            = record.zc;
@@ -511,6 +513,7 @@ module fe_params
           record.blocks    <= 9'd1;
           record.e_split   <= 9'd1;
           per_symbol       <= 6'(layers) * 6'(qm);
+          polar_e          <= g[15:0];
           crc16            <= (tbs <= 21'd3824);
           case (family)
             FAMILY_LDPC: begin
