@@ -315,6 +315,7 @@ module fe_params
   logic [21:0] b;
   logic [5:0]  search_low;
   logic [5:0]  search_high;
+  logic [5:0]  search_middle;
   logic [13:0] search_capacity;
   logic        e_overflow;
   logic [14:0] n_coded;
@@ -377,11 +378,6 @@ module fe_params
   always_ff @(posedge clk) begin
     b_prime <= b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
   end
-
-  // Search step
-  logic [5:0] search_middle;
-
-  assign search_middle = 6'((7'(search_low) + 7'(search_high)) >> 1);
 
   // Sub-block interleaver rows and Kw of the block size in work
   logic [7:0]  lte_rows;
@@ -634,11 +630,14 @@ module fe_params
             record.kb <= 5'd8;
           else
             record.kb <= 5'd6;
-          search_low  <= 6'd0;
-          search_high <= 6'd50;
+          search_low    <= 6'd0;
+          search_high   <= 6'd50;
+          search_middle <= 6'd25;
         end
 
-        // Smallest Zc with Kb x Zc >= K', binary search over the sizes
+        // Smallest Zc with Kb x Zc >= K', binary search over the sizes. The
+        // middle of the range is registered with its bounds, so that the
+        // table and the product start at a flop.
         P_NR_SEARCH_READ: begin
           search_capacity <= 14'(record.kb) * 14'(lifting_size(search_middle));
           if (search_low == search_high) begin
@@ -650,10 +649,13 @@ module fe_params
         end
 
         P_NR_SEARCH_STEP: begin
-          if (search_capacity >= record.kprime)
-            search_high <= search_middle;
-          else
-            search_low <= search_middle + 6'd1;
+          if (search_capacity >= record.kprime) begin
+            search_high   <= search_middle;
+            search_middle <= 6'((7'(search_low) + 7'(search_middle)) >> 1);
+          end else begin
+            search_low    <= search_middle + 6'd1;
+            search_middle <= 6'((7'(search_middle) + 7'd1 + 7'(search_high)) >> 1);
+          end
           state <= P_NR_SEARCH_READ;
         end
 
