@@ -356,6 +356,7 @@ module fe_params
   logic        single_block;
   logic [8:0]  zc;
   logic [21:0] b_prime;
+  logic [25:0] ceil_dividend;
   logic [21:0] excess;
   logic [13:0] lte_size;
   logic [23:0] share;
@@ -373,10 +374,20 @@ module fe_params
   assign gamma         = remainder[8:0];
   assign nref_dividend = 26'(n_ir) * 26'd3;
 
-  // B' follows its sources by a cycle. The block count is final two cycles
-  // before the divider samples it, and the filler state comes later still.
+  // B' follows its sources by a cycle. It is read in the filler state, long
+  // after the block count is written.
   always_ff @(posedge clk) begin
     b_prime <= b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
+  end
+
+  // Dividend of ceil(B / C) for NR and ceil(B' / C) for LTE, registered in
+  // the same way, because the divider samples it in the cycle after the
+  // block count is written
+  always_ff @(posedge clk) begin
+    if (record.family == FAMILY_TURBO)
+      ceil_dividend <= 26'(b) + (record.cb_crc ? 26'(c) * 26'd24 : 26'd0) + 26'(c) - 26'd1;
+    else
+      ceil_dividend <= 26'(b) + 26'(c) - 26'd1;
   end
 
   // Sub-block interleaver rows and Kw of the block size in work
@@ -405,14 +416,14 @@ module fe_params
         divide_divisor  = bg ? 16'd3816 : 16'd8424;
       end
       P_NR_DATA: begin
-        divide_dividend = 26'(b) + 26'(c) - 26'd1;
+        divide_dividend = ceil_dividend;
       end
       P_LTE_BLOCKS: begin
         divide_dividend = 26'(b) + 26'd6119;
         divide_divisor  = 16'd6120;
       end
       P_LTE_SIZE: begin
-        divide_dividend = 26'(b_prime) + 26'(c) - 26'd1;
+        divide_dividend = ceil_dividend;
       end
       P_LTE_SPLIT: begin
         multiply_a = 16'(record.k_plus);
