@@ -268,7 +268,8 @@ joins the code blocks of a transport block with no padding between them.
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
 which starts once the read of the code block before it has started, because
-the parameters have one register set. When a code block streams for fewer
+the parameters have one register set. The setup works on its own copy of the
+job, taken as it starts. When a code block streams for fewer
 cycles than that, the gap before the next code block grows by the difference.
 No bubble arises inside a code block.
 
@@ -744,6 +745,13 @@ Output stage with a select pair for each   finding R7: 203.8 ps against 350 ps t
 16-bit group, ``out_tready`` into ten      select's 71 multiplexers, on the clock-tree
 flops                                      database of run ``second_pass``
                                            (``make eco-whatif``)
+Rate-matcher setup on its own copy of the  placed setup at SS on commit c7528e9: -131.6 ps
+job, filler bounds registered before the   from the read issue into the fill packer, -127.5
+cut at Ncb, read-issue bounds compared     ps from the half's job into the setup, -43.7 ps in
+side by side, run counts from both room    the row buffers, -36.6 ps from the run list, and
+outcomes, fill stage without enable, row   -46.8 and -38.3 ps into the front end's
+lanes merged before the drop, front-end    parameters (runs/rm_timing.rst)
+B' and symbols per layer registered
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -797,3 +805,14 @@ bench run. Synthesis of the turbo change (``make synth``,
 the family-change redesign*. Counts of the flat synthesis move by about 2,000
 cells between equivalent netlists, because ABC's result depends on the
 netlist's order.
+
+The rate-matcher and front-end timing change (last row of the table of
+changes) keeps every cycle. The unit tests of both units give the same
+cycle counts on every case, and the bench gives the figures of the area cut
+above for every family-change pair, with ``ldpc_bg1_cycles`` at 290 and
+``output_bubble_cycles`` at 0. On the placed design of commit 01c1c22
+(``make place FLOW_THREADS=4``, placement parasitics at SS) the rate
+matcher's worst group is -18.7 ps and the front end's -51.3 ps, which the
+next commit addresses. Flat synthesis of that commit gave 150,754 logic
+cells and 29,575 flops. The figures of each placement are in the run record
+*Rate matcher and front-end parameters at 1 GHz*.
