@@ -810,9 +810,10 @@ The rate-matcher and front-end timing change (last row of the table of
 changes) keeps every cycle. The unit tests of both units give the same
 cycle counts on every case, and the bench gives the figures of the area cut
 above for every family-change pair, with ``ldpc_bg1_cycles`` at 290 and
-``output_bubble_cycles`` at 0. On the placed design of commit 01c1c22
+``output_bubble_cycles`` at 0. On the placed design of commit 37f200a
 (``make place FLOW_THREADS=4``, placement parasitics at SS) the rate
-matcher's worst group is -18.7 ps and the front end's -51.3 ps, which the
-next commit addresses. Flat synthesis of that commit gave 150,754 logic
-cells and 29,575 flops. The figures of each placement are in the run record
+matcher's worst group is -2.7 ps. The front end's parameter sequencer still
+misses by 58.9 ps, from the block count through the select and subtraction
+of the LTE excess. Flat synthesis of that commit gave 150,384 logic cells
+and 29,600 flops. The figures of each placement are in the run record
 *Rate matcher and front-end parameters at 1 GHz*.

@@ -11,7 +11,7 @@ path of both units had more than 250 ps of slack when the unit was
 synthesised alone (``make unit-timing``). The misses came from wire, fanout
 buffers and from structures that flat synthesis built differently.
 
-Three placements were made on the RTL of this record with ``make place
+Four placements were made on the RTL of this record with ``make place
 FLOW_THREADS=4`` (flat synthesis, timing-driven global placement and the
 flow's repair at placement). Each was read on ``3_place.odb`` with placement
 parasitics, ideal clocks, SS, a period of 1,000 ps and 30 ps of uncertainty,
@@ -31,7 +31,7 @@ Placement   RTL commit                       Rate-matcher and front-end misses
 1           d68c490                          eight groups, worst -86.8 ps
 2           1c2e849                          three groups, worst -141.0 ps
 3           01c1c22                          two groups, worst -51.3 ps
-4           37f200a                          PLACE4
+4           37f200a                          one group, worst -58.9 ps
 ==========  ===============================  ================================
 
 2. Cause
@@ -58,8 +58,8 @@ selects from the candidate pointer::
 The consume of the row buffers fed a 4-bit decrement of the target word
 before the decode that selects 2,560 lane bits (-29.9 ps), the slice
 handshake of the fill packer stood at the end of the LDPC column data path
-(-49.7 ps), and B' in the front end came through a product, an addition and
-a subtraction in the cycle that shifts the excess (-54.3 ps).
+(-49.7 ps), and the LTE excess in the front end came from the block count through
+B' and a subtraction in the cycle that shifts it (-54.3 ps).
 
 In the second placement synthesis built the 24-bit accumulation of the
 front end's multiplier as a ripple of MAJx2 cells::
@@ -111,28 +111,28 @@ unchanged.
 ==========
 
 The table below gives the worst slack of each group that missed on c7528e9
-or in one of the placements, placed and with the unit alone. A dash in the unit columns means no path of
-the group under 400 ps.
+or in one of the placements, placed and with the unit alone. A dash in the
+unit columns means no path of the group under 400 ps.
 
-=====================================  ========  ======  ======  ======  ======  ======
-Group (start -> end)                   c7528e9   Pl. 1   Pl. 2   Pl. 3   Unit    Unit
-                                                                         before  after
-=====================================  ========  ======  ======  ======  ======  ======
-u_issue -> u_fill                      -131.6    > 20    268.6   127.4   -       -
-half_job or setup_fields -> u_setup    -127.5    > 20    124.5   117.1   -       -
-setup_half -> u_setup                  -30.6     -82.2   gone    gone    -       gone
-u_rows -> u_rows                       -43.7     12.5    35.0    42.4    -       -
-u_turbo_runs -> u_issue                -36.6     > 20    102.5   65.9    -       -
-u_issue -> u_issue                     -29.7     -86.8   -41.7   -18.7   273.3   347.0
-u_issue -> turbo_layout                -27.3     > 20    368.4   276.2   -       -
-u_issue -> u_turbo.written             -20.0     > 20    402.9   319.0   -       -
-u_issue -> u_turbo_runs                > -0.4    -37.4   118.6   73.7    -       -
-u_out -> u_rows                        > -0.4    -29.9   60.7    128.0   -       -
-u_ldpc.u_column_fifo -> u_fill         > -0.4    -49.7   60.2    107.0   -       -
-dq_word0 -> u_params                   -46.8     -4.1    -32.7   197.1   port    port
-dq_word1 -> u_params                   > -15.7   -27.2   485.2   456.9   port    port
-u_params -> u_params                   -38.3     -54.3   -141.0  -51.3   333.2   361.9
-=====================================  ========  ======  ======  ======  ======  ======
+=====================================  ========  ======  ======  ======  ======  ======  ======
+Group (start -> end)                   c7528e9   Pl. 1   Pl. 2   Pl. 3   Pl. 4   Unit    Unit
+                                                                                 before  after
+=====================================  ========  ======  ======  ======  ======  ======  ======
+u_issue -> u_fill                      -131.6    > 20    268.6   127.4   212.8   -       -
+half_job or setup_fields -> u_setup    -127.5    > 20    124.5   117.1   106.2   -       -
+setup_half -> u_setup                  -30.6     -82.2   gone    gone    gone    -       gone
+u_rows -> u_rows                       -43.7     12.5    35.0    42.4    38.4    -       -
+u_turbo_runs -> u_issue                -36.6     > 20    102.5   65.9    46.5    -       -
+u_issue -> u_issue                     -29.7     -86.8   -41.7   -18.7   -2.7    273.3   347.0
+u_issue -> turbo_layout                -27.3     > 20    368.4   276.2   364.7   -       -
+u_issue -> u_turbo.written             -20.0     > 20    402.9   319.0   483.1   -       -
+u_issue -> u_turbo_runs                > -0.4    -37.4   118.6   73.7    50.9    -       -
+u_out -> u_rows                        > -0.4    -29.9   60.7    128.0   137.0   -       -
+u_ldpc.u_column_fifo -> u_fill         > -0.4    -49.7   60.2    107.0   43.5    -       -
+dq_word0 -> u_params                   -46.8     -4.1    -32.7   197.1   244.4   port    port
+dq_word1 -> u_params                   > -15.7   -27.2   485.2   456.9   447.8   port    port
+u_params -> u_params                   -38.3     -54.3   -141.0  -51.3   -58.9   333.2   361.9
+=====================================  ========  ======  ======  ======  ======  ======  ======
 
 The unit columns are commit f0f541a (the RTL of c7528e9) and the last commit
 of each unit, ba7f01e for the rate matcher and 37f200a for the front end.
@@ -145,8 +145,9 @@ move by up to 80 ps between syntheses of the unit: on commit 01c1c22 the
 lifting-size search of the front end had 228.6 ps, and it has more than
 400 ps since its middle is kept in a register (commit a5cd0ce).
 
-Flat synthesis (``scripts/synth_counts.py``) gave 150,754 logic cells and
-29,575 flops on commit 01c1c22, against 151,569 logic cells on c7528e9.
+Flat synthesis (``scripts/synth_counts.py``) gave 150,384 logic cells and
+29,600 flops on commit 37f200a (150,754 and 29,575 on 01c1c22), against
+151,569 logic cells on c7528e9.
 The changes add about 140 flops (the setup's copy of the job, B', the
 dividend and the registered bounds), and ABC's spread between equivalent
 netlists is larger than the logic they add.
@@ -158,11 +159,17 @@ the specification's section 9.1. ``make reset-x`` passes 11 of 11.
 5. Not done
 ===========
 
-* PLACE4_NOTE
-* The read issue's worst group on placement 3 is -18.7 ps, into the
-  registered ``init_upper``, so it meets the bar of -20 ps that the later
-  repair closes by 1.3 ps only. The same logic moved by up to 30 ps between
-  placements.
+* The front end's parameter sequencer still misses by 58.9 ps on placement
+  4 (commit 37f200a). The path is not B' but the select of the minuend of
+  the LTE excess: the block count is decoded to ``single_block``, which
+  selects K+ or the product ahead of a 22-bit subtraction and the shift into
+  ``blocks_minus``. Registering the excess in the split state, which always
+  comes first, is the next step. It was not made, because no placement was
+  left to confirm it.
+* The read issue's worst group is -2.7 ps on placement 4 and was -18.7 ps on
+  placement 3, on the same RTL. The front end's stream unit, which was not
+  changed, shows -14.4 ps on placement 4. Groups move by up to 30 ps between
+  placements of equivalent netlists.
 * The placements use four flow threads and ``3_place.odb``, while the
   figures of c7528e9 are from eight threads and ``3_4_place_resized.odb``.
   The second placement, read at both points, differed by at most 6 ps in
@@ -174,4 +181,4 @@ the specification's section 9.1. ``make reset-x`` passes 11 of 11.
   ``setup_half`` and ``multiply_addend`` gone), equivalence, coverage and
   mutants.
 * The turbo engine's groups are unchanged by this work and still miss by up
-  to 272 ps on placement 3.
+  to 223.5 ps on placement 4.

@@ -18,3 +18,4 @@ synth_turbo_redesign,2,synthesis,,,,,,23530,179373,synth_turbo_area.rst
 synth_turbo_area,2,synthesis,,,,,,22372,164743,synth_turbo_area.rst
 second_pass_spread,2,sign-off of the routed database (extracted; layout and timing checks only),-0.0225,-0.0652,-0.0046,0,0,21764,150755,second_pass_spread.rst
 rm_timing_place3,2,placement (3_place.odb with placement parasitics; setup only),-0.2721,-884.110,,,not run,22540,150754,rm_timing.rst
+rm_timing_place4,2,placement (3_place.odb with placement parasitics; setup only),-0.2235,-717.287,,,not run,22573,150384,rm_timing.rst
