@@ -276,7 +276,8 @@ joins the code blocks of a transport block with no padding between them.
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
 which starts once the read of the code block before it has started, because
-the parameters have one register set. When a code block streams for fewer
+the parameters have one register set. The setup works on its own copy of the
+job, taken as it starts. When a code block streams for fewer
 cycles than that, the gap before the next code block grows by the difference.
 No bubble arises inside a code block.
 
@@ -779,6 +780,13 @@ entries, payload FIFO, held row and        150,000 after the output stage's sele
 rate-matcher registers behind clock        (commit fec205e)
 gates, LDPC core-parity sums and column
 FIFO entries in inverted polarity
+Rate-matcher setup on its own copy of the  placed setup at SS on commit c7528e9: -131.6 ps
+job, filler bounds registered before the   from the read issue into the fill packer, -127.5
+cut at Ncb, read-issue bounds compared     ps from the half's job into the setup, -43.7 ps in
+side by side, run counts from both room    the row buffers, -36.6 ps from the run list, and
+outcomes, fill stage without enable, row   -46.8 and -38.3 ps into the front end's
+lanes merged before the drop, front-end    parameters (runs/rm_timing.rst)
+B' and symbols per layer registered
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -847,3 +855,17 @@ engine setup at 1 GHz*.
 The size cut (its row in the change table) leaves 6,809 cells below the
 limit (143,191 logic cells, commit 1df921f), more than three times that
 spread.
+
+The rate-matcher and front-end timing change (last row of the table of
+changes) keeps every cycle. It was made on the RTL before the turbo setup
+change and the size cut, and its placements carry the turbo engine's misses
+of that RTL. The unit tests of both units give the same
+cycle counts on every case, and the bench gives the figures of the area cut
+above for every family-change pair, with ``ldpc_bg1_cycles`` at 290 and
+``output_bubble_cycles`` at 0. On the placed design of commit 37f200a
+(``make place FLOW_THREADS=4``, placement parasitics at SS) the rate
+matcher's worst group is -2.7 ps. The front end's parameter sequencer still
+misses by 58.9 ps, from the block count through the select and subtraction
+of the LTE excess. Flat synthesis of that commit gave 150,384 logic cells
+and 29,600 flops. The figures of each placement are in the run record
+*Rate matcher and front-end parameters at 1 GHz*.

@@ -226,8 +226,9 @@ module fe_params
   logic        multiply_running;
   logic        multiply_done;
   logic [3:0]  multiply_count;
-  logic [23:0] multiply_addend;
+  logic [15:0] multiply_held;
   logic [7:0]  multiply_bits;
+  logic [16:0] multiply_sum;
   logic [23:0] product;
 
   always_ff @(posedge clk) begin
@@ -245,18 +246,20 @@ module fe_params
     end
   end
 
+  // The partial product shifts right under a fixed operand, so that each
+  // step is a 16-bit addition rather than a 24-bit one
+  assign multiply_sum = {1'b0, product[23:8]} + (multiply_bits[0] ? {1'b0, multiply_held} : 17'd0);
+
   always_ff @(posedge clk) begin
     if (multiply_start) begin
-      multiply_count  <= 4'd8;
-      multiply_addend <= {8'd0, multiply_a};
-      multiply_bits   <= multiply_b;
-      product         <= '0;
+      multiply_count <= 4'd8;
+      multiply_held  <= multiply_a;
+      multiply_bits  <= multiply_b;
+      product        <= '0;
     end else if (multiply_running) begin
-      multiply_count  <= multiply_count - 4'd1;
-      multiply_addend <= multiply_addend << 1;
-      multiply_bits   <= multiply_bits >> 1;
-      if (multiply_bits[0])
-        product <= product + multiply_addend;
+      multiply_count <= multiply_count - 4'd1;
+      multiply_bits  <= multiply_bits >> 1;
+      product        <= {multiply_sum, product[7:1]};
     end
   end
 
@@ -312,6 +315,7 @@ module fe_params
   logic [21:0] b;
   logic [5:0]  search_low;
   logic [5:0]  search_high;
+  logic [5:0]  search_middle;
   logic [13:0] search_capacity;
   logic        e_overflow;
   logic [14:0] n_coded;
@@ -352,29 +356,39 @@ module fe_params
   logic        single_block;
   logic [8:0]  zc;
   logic [21:0] b_prime;
+  logic [25:0] ceil_dividend;
   logic [21:0] excess;
   logic [13:0] lte_size;
   logic [23:0] share;
   logic [8:0]  gamma;
   logic [25:0] nref_dividend;
 
-  assign polar_k       = 8'(tbs) + 8'd24;
-  assign polar_e       = g[15:0];
-  assign per_symbol    = 6'(layers) * 6'(qm);
+  // B of a polar block is K, and it is registered, so K is read from it
+  assign polar_k       = b[7:0];
   assign c             = record.blocks;
   assign single_block  = (record.blocks == 9'd1);
   assign zc            = record.zc;
-  assign b_prime       = b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
   assign excess        = (single_block ? 22'(record.k_plus) : 22'(product)) - b_prime;
   assign lte_size      = single_block ? 14'(b) : quotient[13:0];
   assign share         = quotient[23:0];
   assign gamma         = remainder[8:0];
-  assign nref_dividend = 26'(soft_size) * 26'd3;
+  assign nref_dividend = 26'(n_ir) * 26'd3;
 
-  // Search step
-  logic [5:0] search_middle;
+  // B' follows its sources by a cycle. It is read in the filler state, long
+  // after the block count is written.
+  always_ff @(posedge clk) begin
+    b_prime <= b + (record.cb_crc ? 22'(c) * 22'd24 : 22'd0);
+  end
 
-  assign search_middle = 6'((7'(search_low) + 7'(search_high)) >> 1);
+  // Dividend of ceil(B / C) for NR and ceil(B' / C) for LTE, registered in
+  // the same way, because the divider samples it in the cycle after the
+  // block count is written
+  always_ff @(posedge clk) begin
+    if (record.family == FAMILY_TURBO)
+      ceil_dividend <= 26'(b) + (record.cb_crc ? 26'(c) * 26'd24 : 26'd0) + 26'(c) - 26'd1;
+    else
+      ceil_dividend <= 26'(b) + 26'(c) - 26'd1;
+  end
 
   // Sub-block interleaver rows and Kw of the block size in work
   logic [7:0]  lte_rows;
@@ -402,14 +416,14 @@ module fe_params
         divide_divisor  = bg ? 16'd3816 : 16'd8424;
       end
       P_NR_DATA: begin
-        divide_dividend = 26'(b) + 26'(c) - 26'd1;
+        divide_dividend = ceil_dividend;
       end
       P_LTE_BLOCKS: begin
         divide_dividend = 26'(b) + 26'd6119;
         divide_divisor  = 16'd6120;
       end
       P_LTE_SIZE: begin
-        divide_dividend = 26'(b_prime) + 26'(c) - 26'd1;
+        divide_dividend = ceil_dividend;
       end
       P_LTE_SPLIT: begin
         multiply_a = 16'(record.k_plus);
@@ -505,6 +519,8 @@ module fe_params
           record.mask      <= (family == FAMILY_POLAR) ? mask : '0;
           record.blocks    <= 9'd1;
           record.e_split   <= 9'd1;
+          per_symbol       <= 6'(layers) * 6'(qm);
+          polar_e          <= g[15:0];
           crc16            <= (tbs <= 21'd3824);
           case (family)
             FAMILY_LDPC: begin
@@ -625,11 +641,14 @@ module fe_params
             record.kb <= 5'd8;
           else
             record.kb <= 5'd6;
-          search_low  <= 6'd0;
-          search_high <= 6'd50;
+          search_low    <= 6'd0;
+          search_high   <= 6'd50;
+          search_middle <= 6'd25;
         end
 
-        // Smallest Zc with Kb x Zc >= K', binary search over the sizes
+        // Smallest Zc with Kb x Zc >= K', binary search over the sizes. The
+        // middle of the range is registered with its bounds, so that the
+        // table and the product start at a flop.
         P_NR_SEARCH_READ: begin
           search_capacity <= 14'(record.kb) * 14'(lifting_size(search_middle));
           if (search_low == search_high) begin
@@ -641,10 +660,13 @@ module fe_params
         end
 
         P_NR_SEARCH_STEP: begin
-          if (search_capacity >= record.kprime)
-            search_high <= search_middle;
-          else
-            search_low <= search_middle + 6'd1;
+          if (search_capacity >= record.kprime) begin
+            search_high   <= search_middle;
+            search_middle <= 6'((7'(search_low) + 7'(search_middle)) >> 1);
+          end else begin
+            search_low    <= search_middle + 6'd1;
+            search_middle <= 6'((7'(search_middle) + 7'd1 + 7'(search_high)) >> 1);
+          end
           state <= P_NR_SEARCH_READ;
         end
 
@@ -804,7 +826,9 @@ module fe_params
         // ----------------------------------------------------------------
 
         // Nref = floor(3 TBS_LBRM / 2C). A quotient of 2^15 or more cannot
-        // limit Ncb, so the divider is skipped then.
+        // limit Ncb, so the divider is skipped then. TBS_LBRM is read from
+        // n_ir, which holds the descriptor's value on the NR path, to keep
+        // the descriptor word out of this compare.
         P_NR_LIMIT: begin
           if (!lbrm || nref_dividend >= (26'(c) << 16))
             state <= P_NR_K0_PRODUCT;

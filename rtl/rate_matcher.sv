@@ -137,7 +137,6 @@ module rate_matcher
   logic         fill_start;
   logic         setup_pending;
   logic         setup_start;
-  logic         setup_half;
   logic         pending_half;
   logic         params_ready;
   logic         read_busy;
@@ -145,6 +144,7 @@ module rate_matcher
   logic         read_start;
   logic [1:0]   half_full;
   job_fields_t  half_job [2];
+  job_fields_t  setup_fields;
   enc_job_t     read_job;
   read_params_t read_params;
   enc_job_t     setup_job;
@@ -195,7 +195,7 @@ module rate_matcher
                                     && fill_family == FAMILY_TURBO) ? turbo_frontier_seen : 8'hff;
 
   assign read_job    = restored_job(half_job[read_half]);
-  assign setup_job   = restored_job(half_job[setup_half]);
+  assign setup_job   = restored_job(setup_fields);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,7 +203,6 @@ module rate_matcher
       fill_busy     <= 1'b0;
       fill_half     <= 1'b0;
       setup_pending <= 1'b0;
-      setup_half    <= 1'b0;
       pending_half  <= 1'b0;
       params_ready  <= 1'b0;
       read_busy     <= 1'b0;
@@ -217,10 +216,8 @@ module rate_matcher
         pending_half  <= fill_half;
       end
 
-      if (setup_start) begin
+      if (setup_start)
         setup_pending <= 1'b0;
-        setup_half    <= pending_half;
-      end
 
       if (packer_done) begin
         fill_busy            <= 1'b0;
@@ -266,6 +263,13 @@ module rate_matcher
     assign half_job[half] = job_fields;
   end
 
+  // The setup reads its own copy of the job, taken as it starts, so that
+  // the half select stays out of its arithmetic
+  always_ff @(posedge clk) begin
+    if (setup_start)
+      setup_fields <= half_job[pending_half];
+  end
+
   assign fill_grant = packer_active & ~packer_last_taken & ~rst;
 
   // ==========================================================================
@@ -295,7 +299,7 @@ module rate_matcher
   // Fill side, on the gated clock
   // ==========================================================================
 
-  logic         run_request;
+  logic         run_pending;
   logic         run_hold;
   logic         run_contends;
   logic         same_half;
@@ -322,7 +326,6 @@ module rate_matcher
     .clk        (clk),
     .gated_clk  (fill_clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .start      (fill_start),
     .word_mode  (fill_word_mode),
     .active     (packer_active),
@@ -466,9 +469,12 @@ module rate_matcher
   // read must not meet at the macro port a cycle later. The read wins while
   // its row holds less than half of its capacity, the fill otherwise, so the
   // read keeps its 64 bits a cycle and the fill takes the rest.
+  // An urgent row has at least 320 bits of room and a run in flight takes
+  // at most 255, so the pending run is known to request without the room
+  // subtraction. That keeps the adder off the word-accept select.
   assign same_half    = fill_busy && (fill_half == read_half);
   assign read_urgent  = (room[0] >= 10'd320);
-  assign run_contends = same_half && read_urgent && run_request;
+  assign run_contends = same_half && read_urgent && run_pending;
   assign run_hold     = same_half && !read_urgent && word_valid && fill_word_ready;
 
   rm_read_issue #(
@@ -500,7 +506,7 @@ module rate_matcher
     .fetched      (fetched),
     .reads_done   (reads_done),
     .run_valid    (run_valid),
-    .run_request  (run_request),
+    .run_pending  (run_pending),
     .run_hold     (run_hold),
     .run_ready    (run_ready),
     .run_addr     (run_addr),

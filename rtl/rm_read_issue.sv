@@ -34,7 +34,7 @@ module rm_read_issue #(
   output logic                 reads_done,
 
   input  logic                 run_valid,
-  output logic                 run_request,
+  output logic                 run_pending,
   input  logic                 run_hold,
   output logic                 run_ready,
   input  logic [7:0]           run_addr,
@@ -85,6 +85,9 @@ module rm_read_issue #(
   logic [15:0] init_sum;
   logic [14:0] init_next;
   logic        init_upper;
+  logic        init_wrap;
+  logic        init_upper_next;
+  logic [15:0] wrap_bound;
 
   // Select
   logic [ROWS-1:0] wanted;
@@ -116,6 +119,14 @@ module rm_read_issue #(
   logic [8:0]  two_words;
   logic [6:0]  to_half_end;
   logic [7:0]  part_word;
+  logic [8:0]  to_pair_end;
+  logic        distance_below_word;
+  logic        remaining_below_word;
+  logic        distance_below_pair;
+  logic        remaining_below_pair;
+  logic        distance_below_half;
+  logic        remaining_below_half;
+  logic        remaining_below_limit;
 
   // Decide
   logic        decide_on;
@@ -155,7 +166,11 @@ module rm_read_issue #(
   // Turbo runs
   logic        run_finished;
   logic [9:0]  run_room;
-  logic [7:0]  run_length_cut;
+  logic [7:0]  run_rest;
+  logic        run_cut;
+  logic [15:0] run_after_whole;
+  logic [15:0] run_after_part;
+  logic        run_request;
   logic        run_take;
   logic        run_read;
   logic        run_issued;
@@ -202,6 +217,7 @@ module rm_read_issue #(
       has_gap      <= gap;
       valid_total  <= valid_bits;
       filler_bits  <= filler_size;
+      wrap_bound   <= {1'b0, filler_start} + {1'b0, valid_bits};
     end
   end
 
@@ -210,9 +226,14 @@ module rm_read_issue #(
   // ==========================================================================
 
   // Row j starts j * E/Qm valid bits after k0, counted modulo the valid bits
-  assign init_sum   = {1'b0, init_index} + {1'b0, row_step};
-  assign init_next  = (init_sum >= {1'b0, valid_total}) ? 15'(init_sum - {1'b0, valid_total}) : init_sum[14:0];
-  assign init_upper = (init_index >= lower_end);
+  assign init_sum  = {1'b0, init_index} + {1'b0, row_step};
+  assign init_wrap = (init_sum >= {1'b0, valid_total});
+  assign init_next = init_wrap ? 15'(init_sum - {1'b0, valid_total}) : init_sum[14:0];
+
+  // Whether the next start lies above the fillers is registered with it, so
+  // that the row's pointer is selected by a flop. After a wrap the sum is
+  // compared with the lower end plus the valid bits.
+  assign init_upper_next = init_wrap ? (init_sum >= wrap_bound) : (init_sum >= {1'b0, lower_end});
 
   // ==========================================================================
   // Select
@@ -290,20 +311,39 @@ module rm_read_issue #(
   assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
   assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
 
+  // Each is the least of three bounds, with the three compares made side
+  // by side rather than one after the other. The 64-bit boundary is never
+  // beyond the word end, so the part needs only its own bound.
+  assign to_pair_end           = {1'b0, to_word_end} + 9'd128;
+  assign distance_below_word   = (distance_limit < {1'b0, to_word_end});
+  assign remaining_below_word  = (remaining_limit < {1'b0, to_word_end});
+  assign distance_below_pair   = (distance_limit < to_pair_end);
+  assign remaining_below_pair  = (remaining_limit < to_pair_end);
+  assign distance_below_half   = (distance_limit < {2'b00, to_half_end});
+  assign remaining_below_half  = (remaining_limit < {2'b00, to_half_end});
+  assign remaining_below_limit = (remaining_limit < distance_limit);
+
   always_comb begin
-    one_word = to_word_end;
-    if (distance_limit < {1'b0, one_word})
-      one_word = distance_limit[7:0];
-    if (remaining_limit < {1'b0, one_word})
+    if (distance_below_word ? remaining_below_limit : remaining_below_word)
       one_word = remaining_limit[7:0];
+    else if (distance_below_word)
+      one_word = distance_limit[7:0];
+    else
+      one_word = to_word_end;
 
-    two_words = {1'b0, to_word_end} + 9'd128;
-    if (distance_limit < two_words)
-      two_words = distance_limit;
-    if (remaining_limit < two_words)
+    if (distance_below_pair ? remaining_below_limit : remaining_below_pair)
       two_words = remaining_limit;
+    else if (distance_below_pair)
+      two_words = distance_limit;
+    else
+      two_words = to_pair_end;
 
-    part_word = (to_half_end < one_word[6:0] || one_word[7]) ? {1'b0, to_half_end} : one_word;
+    if (distance_below_half ? remaining_below_limit : remaining_below_half)
+      part_word = remaining_limit[7:0];
+    else if (distance_below_half)
+      part_word = distance_limit[7:0];
+    else
+      part_word = {1'b0, to_half_end};
   end
 
   // The room is taken a cycle early. A row is chosen again only after its
@@ -342,18 +382,25 @@ module rm_read_issue #(
   assign first_length   = (take_word || take_pair) ? word_length : part_length;
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
-  // counts, so it is taken off the room here. A run that does not fit is
-  // read in parts, the first part as far as the room goes, because the row
-  // is primed only near full and a run shorter than a word can leave it
-  // short of that.
-  assign run_room       = room[0] - (run_issued ? {2'b00, run_issued_length} : 10'd0);
-  assign run_length_cut = (remaining[0][15:8] == '0 && remaining[0][7:0] < run_length - run_part)
-                          ? remaining[0][7:0] : run_length - run_part;
-  assign run_left       = run_length_cut;
-  assign run_whole      = (run_room >= {2'b00, run_left});
-  assign run_piece      = run_whole ? run_left : run_room[7:0];
-  assign run_request    = (phase == FETCH) && run && !run_finished && run_valid &&
-                          (remaining[0] == '0 || run_room != 10'd0);
+  // counts, so it is taken off the room here. Its length register is zero
+  // when no run was read, so that no select stands before the subtraction.
+  // A run that does not fit is read in parts, the first part as far as the
+  // room goes, because the row is primed only near full and a run shorter
+  // than a word can leave it short of that.
+  assign run_room       = room[0] - {2'b00, run_issued_length};
+  assign run_rest       = run_length - run_part;
+  assign run_cut        = (remaining[0][15:8] == '0) && (remaining[0][7:0] < run_rest);
+  assign run_left       = run_cut ? remaining[0][7:0] : run_rest;
+
+  // Both outcomes of the room compare are worked out beside it, so that the
+  // compare selects the new count instead of feeding a subtraction
+  assign run_whole       = run_cut ? (run_room >= {2'b00, remaining[0][7:0]}) : (run_room >= {2'b00, run_rest});
+  assign run_piece       = run_whole ? run_left : run_room[7:0];
+  assign run_after_whole = run_cut ? 16'd0 : remaining[0] - {8'b0, run_rest};
+  assign run_after_part  = remaining[0] - {8'b0, run_room[7:0]};
+
+  assign run_pending    = (phase == FETCH) && run && !run_finished && run_valid;
+  assign run_request    = run_pending && (remaining[0] == '0 || run_room != 10'd0);
   assign run_take       = run_request && !run_hold;
   assign run_read       = run_take && (remaining[0] != '0);
   assign run_ready      = run_take && (run_whole || remaining[0] == '0);
@@ -370,7 +417,7 @@ module rm_read_issue #(
     update_remaining  <= decide_remaining;
     update_upper      <= decide_upper;
     update_length     <= pointer_length;
-    run_issued_length <= run_piece;
+    run_issued_length <= run_read ? run_piece : 8'd0;
   end
 
   // ==========================================================================
@@ -503,6 +550,7 @@ module rm_read_issue #(
           if (start) begin
             init_row       <= '0;
             init_index     <= start_index;
+            init_upper     <= (start_index >= filler_start);
             run_finished   <= 1'b0;
             run_part       <= 8'd0;
             fetch_complete <= 1'b0;
@@ -517,6 +565,7 @@ module rm_read_issue #(
         INIT: begin
           remaining[init_row] <= bits_per_row;
           init_index          <= init_next;
+          init_upper          <= init_upper_next;
           init_row            <= init_row + 4'd1;
           if (init_row == row_count - 4'd1)
             phase <= FETCH;
@@ -524,8 +573,8 @@ module rm_read_issue #(
 
         FETCH: begin
           if (run_take) begin
-            remaining[0] <= remaining[0] - {8'b0, run_piece};
-            run_part     <= run_whole ? 8'd0 : run_part + run_piece;
+            remaining[0] <= run_whole ? run_after_whole : run_after_part;
+            run_part     <= run_whole ? 8'd0 : run_part + run_room[7:0];
             if (run_last && run_whole)
               run_finished <= 1'b1;
           end
@@ -580,7 +629,7 @@ module rm_read_issue #(
     end else if (pointer_issue || run_read) begin
       read_addr     <= run ? run_addr : decide_position[14:7];
       tag_row[0]    <= run ? 4'd0 : decide_row;
-      tag_tail[0]   <= run ? tail[0] + (run_issued ? run_issued_length[5:0] : 6'd0) : tail[decide_row];
+      tag_tail[0]   <= run ? tail[0] + run_issued_length[5:0] : tail[decide_row];
       tag_offset[0] <= run ? run_offset + 7'(run_part) : decide_position[6:0];
       tag_length[0] <= run ? run_piece : first_length;
     end

@@ -89,7 +89,7 @@ then a select that is buffered to about 50 loads.
 This RTL cannot close at 1.0 GHz by repair, so the clock tree, routing and
 sign-off were not run on it. The turbo engine and the rate matcher were
 pipelined where the table shows (run records *Turbo engine setup at 1 GHz*
-and *Rate matcher and front end setup at 1 GHz*). The unit loop
+and *Rate matcher and front-end parameters at 1 GHz*). The unit loop
 ``make unit-timing UNIT=<module>`` (flow/unit_timing.tcl) synthesises one
 module alone and lists its register groups at the slow corner without wires.
 On this RTL it gave -158.5 ps for the turbo tile's capture group and +7.1 ps
