@@ -141,7 +141,29 @@ port step (``flow/port_buffers.tcl``) prints -79.9 ps after its repair, but
 that figure is against its 800 ps port budgets, not the project's
 constraints.
 
-5. Not run
+5. Clock tree of 35cbd57
+========================
+
+``make cts FLOW_THREADS=8`` built the tree on that placement in 12 min 25 s.
+The SRAM clock chains ended within 12 ps of their target (40 ps before the
+flops' mean of 526.1 ps at SS) after three passes. Before repair, setup was
+-202.3 ps at the enable pins of the new clock gates (the gate's clock pin
+sits early on the tree, so its enable has less time) and at the scan outputs,
+and repair took it to +0.4 ps. Hold repair found 4,778 endpoints (worst
+-68.2 ps, mostly data inputs of the descriptor queue and the payload stream
+behind the SRAMs and gated entries) and inserted 8,683 hold buffers, against
+3,942 in ``second_pass_spread``.
+
+The flops' clock arrival ranged from 440.6 to 599.6 ps at SS. Grouped by the
+clock gate above each flop, the mean arrival of the 133 groups spread from
+537.7 ps (a ping-pong read gate) through 540.6 ps (8,039 flops with no gate)
+to 639.0 ps (the LDPC row unit 0's gate, 768 flops), so the gated trees end
+up to 100 ps after the ungated one. That difference is the likely cause of
+the doubled hold buffers, since the 50 clock gates that the size cut added
+made more gated trees. The hold buffers were not traced path by path. A tree built with ``-balance_levels`` gave the same arrivals and the
+same 11,719 hold endpoints before repair as the flow's own tree.
+
+6. Not run
 ==========
 
 On c7528e9: the clock tree, routing and every sign-off check; the hold side
