@@ -242,9 +242,23 @@ CHAIN_CLOCKS    = ["clk"] * (CHAINS - 1) + ["reg_clk"]
 MAX_IMBALANCE   = 0.02
 
 
+SOURCE_CACHE = {}
+
+
 def source_port(net, through_gates=False):
     """Input port that drives a net, followed back through buffers and,
     for clock nets, through clock gates."""
+    if net is None:
+        return None
+    key = (net.getName(), through_gates)
+    if key not in SOURCE_CACHE:
+        SOURCE_CACHE[key] = trace_source(net, through_gates)
+    return SOURCE_CACHE[key]
+
+
+def trace_source(net, through_gates):
+    # An unbuffered scan enable has one net for every flop, and reading its
+    # pins once for each of them took minutes, hence the cache above
     for _ in range(64):
         if net is None:
             return None
