@@ -131,6 +131,7 @@ route-repair:
 	touch $(FLOW_RESULTS)/5_3_route_repair.done
 
 final: route
+	$(MAKE) --no-print-directory route-repair
 	$(ORFS) finish $(FLOW_CORNERS)
 
 # ============================================================================
