@@ -163,7 +163,17 @@ the doubled hold buffers, since the 50 clock gates that the size cut added
 made more gated trees. The hold buffers were not traced path by path. A tree built with ``-balance_levels`` gave the same arrivals and the
 same 11,719 hold endpoints before repair as the flow's own tree.
 
-6. Not run
+6. Placement, tree and global route of 3555303
+==============================================
+
+Commit 3555303 adds the rate matcher's and front end's setup change (run
+record *Rate matcher and front-end parameters at 1 GHz*) to 35cbd57. It was
+taken from synthesis with ``make global-route FLOW_THREADS=8``. Synthesis
+gave 158,249 cells, 143,826 of them logic cells, and 29,960 flops. The L
+was at 51.3%, global placement took 10 min 17 s, and setup after the
+placement stage's repair was +20.3 ps at SS with no failing endpoint.
+
+7. Not run
 ==========
 
 On c7528e9: the clock tree, routing and every sign-off check; the hold side

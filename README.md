@@ -11,47 +11,50 @@ ports and registers in `doc/interface.rst`, and the review findings in
 ![Routed floorplan](runs/layout.png)
 
 The picture is the routed layout of run `second_pass_spread`
-(runs/second_pass_spread.rst), drawn by `make layout-picture` from its
-database: each unit's cells by colour, the SRAMs in grey, the pins by group
+(runs/second_pass_spread.rst), of the RTL before the turbo redesign, drawn
+by `make layout-picture` from its database: each unit's cells by colour, the SRAMs in grey, the pins by group
 and the mapper's notch in the northeast.
 
 ## Targets and results
 
 The table below sets the specification's targets against the measured
 figures. The RTL on this branch is the frozen RTL with the changes of
-section 9.1 of `doc/spec.rst`, the last of them the size cut. Its bench
+section 9.1 of `doc/spec.rst`, the last of them the setup changes of the
+turbo engine, rate matcher and front end and the size cut. Its bench
 figures come from `signoff run signoff/channel_encoder.toml --only
-design,bench` on commit 1df921f, and its size from `make synth`. No layout
-of this RTL exists yet. The layout figures come from run
-`second_pass_spread`, which placed and routed the netlist of the previous
-RTL (commit 26cea21) with the flow of commit 296e50d,
-and from `signoff run --only` on it (layout, timing and netlist checks, not
-the bench). The only whole sign-off run so far is that of `first_pass`
+design,bench` on commit 3555303, and its size from `make synth` of the same
+commit. This RTL has been taken through placement, the clock tree and global
+routing (run `third_pass`, runs/third_pass_place.rst) but not routed in
+detail. The routed figures therefore come from run `second_pass_spread`,
+which placed and routed the netlist of an older RTL (commit 26cea21, before
+the turbo redesign) with the flow of commit 296e50d, and from `signoff run
+--only` on it. The only whole sign-off run so far is that of `first_pass`
 (runs/first_pass.rst, `runs/signoff.csv`). The base revision is not signed
 off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | bench on b6b443a and on 1df921f |
-| `output_bubble_cycles` | 0 | 0 | bench on b6b443a and on 1df921f, every run |
-| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on b6b443a, `+case=family_change +pairs=1` |
-| Logic cells | sign-off allows 150,000 | 143,191 after the size cut (commit 1df921f); 149,368 with the turbo setup change alone (commit b6b443a); 151,569 before both (commit fec205e, not met) | `make synth`, sign-off `size`, runs/synth_size_cut.rst |
-| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
-| Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
-| DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows) | `second_pass_spread`, sign-off `drc` |
-| LVS | every pin on its net | clean, 0 shorts, 0 opens | `second_pass_spread`, sign-off `lvs` |
-| Setup and hold, SS and FF, both modes | 0 or more | setup -22.5 ps at SS in func (11 endpoints), hold -4.6 ps at FF in both modes (14 endpoints), with no repair of the routed database yet (not met) | `second_pass_spread`, sign-off `slack` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 43 to 55 pins over 320 ps of slew, worst 378 ps at FF (not met) | `second_pass_spread`, sign-off `electrical` |
-| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 70.0 ps at SS (4 port registers), clock-pin slew 87.2 ps at TT (3 pins) (not met) | `second_pass_spread`, sign-off `clocks` |
-| Static IR drop, TT | at most 3% per rail | 1.08% on VDD, 1.93% on VSS, at the bumps with the workload's power | `second_pass_spread`, sign-off `ir` |
-| Utilisation of the L | 46% at the start | 47.9% routed | `second_pass_spread`, layout figures |
-| SLVT cells | at most 25% | 5.6% | `second_pass_spread`, layout figures |
-| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps (not met) | `second_pass_spread`, layout figures with sign-off's extraction |
-| SRAM clock lead on the flops' mean | about 40 ps | 21.4 ps at TT | `second_pass_spread`, layout figures |
-| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; 10,073 of 29,531 on the synthesised netlist of the current RTL (commit 1df921f), 10,083 before the size cut, mostly in the turbo engine (not met) | sign-off `rtl`, runs/synth_size_cut.rst |
+| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 3555303 |
+| `output_bubble_cycles` | 0 | 0 | bench on 3555303, every run |
+| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on 3555303 and on b6b443a, `+case=family_change +pairs=1` |
+| Logic cells | sign-off allows 150,000 | 143,826 (commit 3555303); 151,569 before the size cut (commit fec205e) | `make synth`, runs/synth_size_cut.rst, `third_pass` |
+| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.3% of the L filled at synthesis | `third_pass` |
+| Setup, SS, before routing | 0 or more | +20.3 ps after placement, no failing endpoint (GRT_SETUP) | `third_pass` on 3555303 |
+| Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads), older RTL | `second_pass_spread` |
+| DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows), older RTL | `second_pass_spread`, sign-off `drc` |
+| LVS | every pin on its net | clean, 0 shorts, 0 opens, older RTL | `second_pass_spread`, sign-off `lvs` |
+| Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -22.5 ps at SS in func (11 endpoints), hold -4.6 ps at FF (14 endpoints), older RTL, no repair of the routed database (not met) | `second_pass_spread`, sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 43 to 55 pins over 320 ps of slew, worst 378 ps at FF, older RTL (not met) | `second_pass_spread`, sign-off `electrical` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 70.0 ps at SS (4 port registers), clock-pin slew 87.2 ps at TT (3 pins), older RTL (not met) | `second_pass_spread`, sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.08% on VDD, 1.93% on VSS, at the bumps with the workload's power, older RTL | `second_pass_spread`, sign-off `ir` |
+| SLVT cells | at most 25% | 11.2% at synthesis (3555303); 5.6% routed (older RTL) | `third_pass`, `second_pass_spread` |
+| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps, older RTL (not met) | `second_pass_spread`, layout figures |
+| SRAM clock lead on the flops' mean | about 40 ps | within 12 ps of 40 ps at SS on the tree (estimate); 21.4 ps at TT routed, older RTL | `third_pass` (35cbd57), `second_pass_spread` |
+| Hold buffers | as few as the tree allows | 8,683 after the tree (35cbd57), 3,942 on the older RTL | `third_pass`, `second_pass_spread` |
+| RTL against the netlist | every register shown equal | 10,073 of 29,531 registers not shown equal on the synthesised netlist (commit 1df921f), mostly in the turbo engine (not met) | sign-off `rtl`, runs/synth_size_cut.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
-| Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
-| Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
+| Scan chains | 16, flushed | 16 of 16 traced on the placed database (3555303 in CI); 16 of 16 flushed on the routed netlist of the older RTL | `make check-floorplan`, `make scan-shift` on `second_pass_spread` |
+| Reset simulation | no unknown control output | 11 of 11 on the RTL of 3555303, and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
 
@@ -70,14 +73,17 @@ Closed:
 - RTL of every unit at full size, with unit testbenches against the model,
   frozen and changed since only for the reports in section 9.1 of
   `doc/spec.rst`.
-- The family-change figure, 970 against 1,000 at the largest E of every
-  family and every rv, after the turbo engine was rebuilt (sections 2.4, 2.6
-  and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
-  `doc/design_review.rst`), at 149,496 logic cells. The turbo engine's setup
-  change (section 9.1) adds one cycle, to 971.
-- The size limit: 143,191 logic cells against 150,000 after hold
-  multiplexers gave way to clock gates (runs/synth_size_cut.rst), 6,809
-  below the limit against a spread of about 2,000 between equal netlists.
+- The family-change figure, 971 against 1,000 at the largest E of every
+  family and every rv (sections 2.4, 2.6 and 5.3 of `doc/spec.rst`, review
+  findings F1 to F5 in `doc/design_review.rst`).
+- The size limit: 143,826 logic cells against 150,000 after hold
+  multiplexers gave way to clock gates (runs/synth_size_cut.rst).
+- Setup at 1.0 GHz before routing: the turbo engine (-392.9 ps on commit
+  c7528e9), the rate matcher (-131.6 ps) and the front end (-46.8 ps) were
+  pipelined, and placement of commit 3555303 meets setup with +20.3 ps
+  (runs/turbo_timing.rst, runs/rm_timing.rst, runs/third_pass_place.rst).
+- The outline is fixed at the freeze's die in the flow (`flow/outline.tcl`),
+  which now reports the share of the L that a netlist fills.
 - The self-checking top-level testbench: twelve runs, all passing, with
   coverage and mutant counts above the bars.
 - The four-state reset simulation under Icarus, on the RTL and on the flat
@@ -85,37 +91,36 @@ Closed:
 - Scan: 16 chains stitched by location and regrouped by clock leaf and
   clock latency after the tree, held by `scripts/check_floorplan.py` and
   flushed by `tests/scan_shift`.
-- Detailed routing to zero markers (`second_pass_spread`), with the cells
-  spread over the L. The router needs six passes, about three hours and
-  46.5 GB at eight threads for this netlist (table in
-  runs/second_pass_spread.rst), so the build machine needs swap space beside
-  its 47 GB when other jobs run.
+- Detailed routing to zero markers of the older RTL (`second_pass_spread`).
+  The router needed six passes, about three hours and 46.5 GB at eight
+  threads for that netlist (table in runs/second_pass_spread.rst), so the
+  build machine needs swap space beside its 47 GB.
 - DRC and LVS of that layout pass in sign-off.
+- A repair stage for the routed database (`make route-repair`, run by
+  `make final`), tried on a routed example block (runs/route_repair_trial.rst).
 - The ECO revision's script (`make eco`), its disturbance list and sign-off
   configuration, and the hand-off views (`make handoff`), tried on the first
   pass's database (runs/eco_trial_first_pass.rst).
 
 Open, each listed in `signoff/pending`:
-- No layout of the current RTL exists yet. Its routing, timing with
-  extraction, drop and `rtl` comparison on the final netlist are therefore
-  not known, and the whole sign-off has to run on it.
-- On the routed `second_pass_spread`: setup -22.5 ps and hold -4.6 ps with
-  extraction, 43 to 55 pins over the slew limit, and sign-off's `clocks`
-  (port skew 70.0 ps against 50 ps, three register clock pins over 60 ps of
-  slew). The scripted repair of
-  the routed database is not written yet.
-- The project's clock-slew check on `second_pass_spread`: 280 tree pins over
-  60 ps at TT, worst 143.4 ps, on tree-level nets of up to 16 leaf buffers;
-  skew 104.9 ps, SRAM lead 21.4 ps against about 40 ps.
-- ECO readiness (R7) is met on a clock-tree database of the new output stage
+- The current RTL is not routed, so its routing, timing with extraction,
+  electrical checks, drop and the comparison of the final netlist with the
+  RTL are not known, and the whole sign-off has to run on it. The routed
+  figures above belong to the older RTL.
+- Sign-off's `rtl` check on the synthesised netlist: about 10,000 registers
+  not shown equal, in the turbo engine's tile, loader, accumulators and
+  packer, the front end's payload stream and the circular-buffer read
+  registers, since the turbo redesign (runs/synth_size_cut.rst).
+- Clock trees: the gated trees end up to 100 ps after the ungated one on the
+  third pass's tree, and 8,683 hold buffers followed. The project's
+  clock-slew check and sign-off's `clocks` failed on the older RTL's routed
+  tree; four changes of the tree builder's settings and a split of slow tree
+  nets did not help (runs/clock_split_trial.rst).
+- ECO readiness (R7) is met on a clock-tree database of the output stage
   (runs/output_stage_r7.rst) and has to be measured again on the final
   database.
-- Sign-off's `rtl` check on the synthesised netlist of the current RTL:
-  about 10,000 registers not shown equal, in the turbo engine's tile,
-  loader, accumulators and packer, the front end's payload stream and the
-  circular-buffer read registers, since the turbo redesign
-  (runs/synth_size_cut.rst).
-- CI takes about 29 minutes against the aim of 20 (runs/ci_time.rst).
+- The ECO revision, the hand-off views of the final base and release 1.0
+  wait for a routed base that passes.
 
 ## Running
 
