@@ -34,7 +34,11 @@ export CORNER                  = WC
 # Flat synthesis removes job and record fields that no consumer reads, which
 # the module boundaries kept (runs/synth_flat.rst)
 export SYNTH_HIERARCHICAL      = 0
-export SYNTH_ARGS              = -noabc
+
+# State machines keep the encoding of the RTL. Recoded one-hot, they left
+# sign-off's rtl check, which pairs registers by name, without partners for
+# the turbo engine's and the payload stream's states (runs/rtl_check.rst).
+export SYNTH_ARGS              = -noabc -nofsm
 export ABC_AREA                = 0
 
 # The stock full-adder map gives slow carry chains at the slow corner
