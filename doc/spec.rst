@@ -776,6 +776,10 @@ entries, payload FIFO, held row and        150,000 after the output stage's sele
 rate-matcher registers behind clock        (commit fec205e)
 gates, LDPC core-parity sums and column
 FIFO entries in inverted polarity
+Synthesis keeps the state encoding of      sign-off ``rtl`` on the synthesised netlist:
+the RTL (Yosys ``-nofsm``, no RTL          10,073 of 29,531 registers not shown equal on
+change)                                    commit 1df921f, behind state machines that
+                                           synthesis had recoded one-hot
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -844,3 +848,10 @@ engine setup at 1 GHz*.
 The size cut (its row in the change table) leaves 6,809 cells below the
 limit (143,191 logic cells, commit 1df921f), more than three times that
 spread.
+
+The last row of the change table leaves the RTL as it is. Synthesis keeps
+each state register under its RTL name and encoding, so the ``rtl`` check
+pairs it by name. On the synthesised netlist of commit 2ec9337 the check
+passes, with 30,036 of 30,097 registers proved and 61 resting on random
+runs, at 142,464 logic cells and 29,768 flops. It is recorded in the run
+record *Sign-off rtl check on the synthesised netlist*.

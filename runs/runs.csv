@@ -19,3 +19,4 @@ synth_turbo_area,2,synthesis,,,,,,22372,164743,synth_turbo_area.rst
 second_pass_spread,2,sign-off of the routed database (extracted; layout and timing checks only),-0.0225,-0.0652,-0.0046,0,0,21764,150755,second_pass_spread.rst
 turbo_timing,2,placement of b6b443a (register groups after the last placement repair; area and cells of its synthesis),0.0210,0.000,,,,22406,164436,turbo_timing.rst
 synth_size_cut,2,synthesis,,,,,,21674,157365,synth_size_cut.rst
+rtl_check,2,synthesis (sign-off rtl passes on the synthesised netlist of 2ec9337),,,,,,21652,156535,rtl_check.rst

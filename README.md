@@ -35,7 +35,7 @@ off.
 | `ldpc_bg1_cycles` | at most 300 | 290 | bench on b6b443a and on 1df921f |
 | `output_bubble_cycles` | 0 | 0 | bench on b6b443a and on 1df921f, every run |
 | `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on b6b443a, `+case=family_change +pairs=1` |
-| Logic cells | sign-off allows 150,000 | 143,191 after the size cut (commit 1df921f); 149,368 with the turbo setup change alone (commit b6b443a); 151,569 before both (commit fec205e, not met) | `make synth`, sign-off `size`, runs/synth_size_cut.rst |
+| Logic cells | sign-off allows 150,000 | 142,464 with the RTL's state encoding kept (commit 2ec9337), 142,815 without (56815d9); 143,191 after the size cut (commit 1df921f); 149,368 with the turbo setup change alone (commit b6b443a); 151,569 before both (commit fec205e, not met) | `make synth`, sign-off `size`, runs/synth_size_cut.rst, runs/rtl_check.rst |
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze | every layout |
 | Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads); sign-off's routing check passes: every net routed, no open, no short, no rule of the technology LEF broken | `second_pass_spread` |
 | DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows) | `second_pass_spread`, sign-off `drc` |
@@ -48,7 +48,7 @@ off.
 | SLVT cells | at most 25% | 5.6% | `second_pass_spread`, layout figures |
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps (not met) | `second_pass_spread`, layout figures with sign-off's extraction |
 | SRAM clock lead on the flops' mean | about 40 ps | 21.4 ps at TT | `second_pass_spread`, layout figures |
-| RTL against the final netlist | every register shown equal | 1,537 registers left on the layout of the previous RTL; 10,073 of 29,531 on the synthesised netlist of the current RTL (commit 1df921f), 10,083 before the size cut, mostly in the turbo engine (not met) | sign-off `rtl`, runs/synth_size_cut.rst |
+| RTL against the final netlist | every register shown equal | passes on the synthesised netlist of commit 2ec9337 (30,036 of 30,097 registers proved, 61 on random runs); no layout of the current RTL checked yet | sign-off `rtl`, runs/rtl_check.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the routed netlist | `make scan-shift` on `second_pass_spread` |
 | Reset simulation | no unknown control output | 11 of 11 on the RTL of fec205e (CI), and 11 of 11 on the routed netlist of `second_pass_spread` | `make reset-x`, `make reset-x-netlist` |
@@ -110,11 +110,9 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7) is met on a clock-tree database of the new output stage
   (runs/output_stage_r7.rst) and has to be measured again on the final
   database.
-- Sign-off's `rtl` check on the synthesised netlist of the current RTL:
-  about 10,000 registers not shown equal, in the turbo engine's tile,
-  loader, accumulators and packer, the front end's payload stream and the
-  circular-buffer read registers, since the turbo redesign
-  (runs/synth_size_cut.rst).
+- Sign-off's `rtl` check passes on the synthesised netlist of the current
+  RTL since synthesis keeps the RTL's state encoding (runs/rtl_check.rst),
+  but it has not been run on a placed, routed or final netlist of that RTL.
 - CI takes about 29 minutes against the aim of 20 (runs/ci_time.rst).
 
 ## Running
