@@ -787,6 +787,10 @@ side by side, run counts from both room    the row buffers, -36.6 ps from the ru
 outcomes, fill stage without enable, row   -46.8 and -38.3 ps into the front end's
 lanes merged before the drop, front-end    parameters (runs/rm_timing.rst)
 B' and symbols per layer registered
+Synthesis keeps the state encoding of      sign-off ``rtl`` on the synthesised netlist:
+the RTL (Yosys ``-nofsm``, no RTL          10,073 of 29,531 registers not shown equal on
+change)                                    commit 1df921f, behind state machines that
+                                           synthesis had recoded one-hot
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -869,3 +873,10 @@ misses by 58.9 ps, from the block count through the select and subtraction
 of the LTE excess. Flat synthesis of that commit gave 150,384 logic cells
 and 29,600 flops. The figures of each placement are in the run record
 *Rate matcher and front-end parameters at 1 GHz*.
+
+The last row of the change table leaves the RTL as it is. Synthesis keeps
+each state register under its RTL name and encoding, so the ``rtl`` check
+pairs it by name. On the synthesised netlist of commit 2ec9337 the check
+passes, with 30,036 of 30,097 registers proved and 61 resting on random
+runs, at 142,464 logic cells and 29,768 flops. It is recorded in the run
+record *Sign-off rtl check on the synthesised netlist*.

@@ -21,3 +21,4 @@ turbo_timing,2,placement of b6b443a (register groups after the last placement re
 synth_size_cut,2,synthesis,,,,,,21674,157365,synth_size_cut.rst
 rm_timing_place3,2,placement (3_place.odb with placement parasitics; setup only),-0.2721,-884.110,,,not run,22540,150754,rm_timing.rst
 rm_timing_place4,2,placement (3_place.odb with placement parasitics; setup only),-0.2235,-717.287,,,not run,22573,150384,rm_timing.rst
+rtl_check,2,synthesis (sign-off rtl passes on the synthesised netlist of 2ec9337),,,,,,21652,156535,rtl_check.rst
