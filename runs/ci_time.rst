@@ -217,7 +217,76 @@ with six timing runs at once), while the function lane would need about 8 on
 minutes, which matches the 31 to 40 reported. These two figures are
 estimates, not runs.
 
-The aim of 20 minutes is therefore not reached. What is left is one chain of
+The aim of 20 minutes was therefore not reached then. What was left is one chain of
 mostly single-threaded work (synthesis with its single ABC mapping, global
 placement, and the early run's two audits), which the CI scripts cannot
 shorten without changing the flow's settings or the checks themselves.
+
+6. Placement for CI
+===================
+
+Global placement was the longest step of the flow lane (11 to 21 minutes).
+CI places only to judge the floorplan, the constraints, the taps and the
+chains (``ci-checks``, ``signoff run --early``, ``check-floorplan``), and
+none of them rests on where timing or congestion move a cell. ``make
+ci-place`` therefore places without the timing- and routability-driven
+modes. On the synthesised netlist of commit c7528e9 that placement took
+100 s on two threads against about 11 minutes, and the early sign-off run
+and both modes of ``ci-checks`` passed on it.
+
+Two faults showed up on that placement, and both were fixed in the flow and
+the check rather than in CI. Five cells lay in the ECO corridor, whose
+blockage is soft and so unseen by global placement: a step after global
+placement now moves such cells west of the corridor, as it does for the
+notch (``flow/notch_cleanup.tcl``). And ``scripts/check_floorplan.py`` took
+5 min 53 s, because without timing-driven buffering the scan enable is one
+net of 30,000 pins, which the check read again for each flop while it traced
+that flop's enable to its port. It now keeps each net's port once found and
+takes 5 s, with the same 22 results, and a copy with one flop's enable cut
+off still fails the scan-enable check.
+
+The table below gives the runs of ``.ci/run`` from a clean clone with an
+empty ``HOME`` after these changes. Run ``ci1`` was held to
+``CI_THREADS=6`` on a machine running a layout and two other jobs, and ran
+before the cache in the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``ci1``, commit 35cbd57 (m:s)
+     - ``ci2``, commit f89af0e (m:s)
+   * - ``model-test``, ``cases-check``
+     - 0:14
+     - 0:17
+   * - ``unit-test``
+     - 1:56
+     - 2:02
+   * - ``reset-x``
+     - 0:23
+     - 0:23
+   * - ``signoff-function``
+     - 11:45 (5 threads)
+     - 7:37 (12 threads)
+   * - ``ci-place``
+     - 13:05
+     - 15:04
+   * - ``ci-checks``
+     - 0:52
+     - 0:59
+   * - ``signoff-early``
+     - 2:44
+     - 3:18
+   * - ``check-floorplan``
+     - 5:40
+     - 0:05
+   * - whole run
+     - 20:58
+     - 18:24
+
+Run ``ci2`` used the default 14 threads while one single-threaded layout
+job ran beside it. Inside ``ci-place`` synthesis took 10:15, the floorplan
+steps about 1:30 and global placement 2:41. Both lanes now end within a
+minute of each other, and the run stays under the aim of 20 minutes. No
+check, bench run, mutant or coverage item was dropped. Synthesis, one Yosys
+run with one ABC mapping, is now the longest single step.

@@ -140,11 +140,11 @@ step's log is printed whole when the step ends, with its status and time, and
 the run ends with a summary and a line `N passed, N failed`. `make test` runs
 the same steps one after another.
 
-Synthesis, global placement and the early sign-off run follow one another
-and are mostly single-threaded, so they set the time of CI. On three cores
-of the loaded build machine CI took 46.6 minutes as single steps (run
-`before`) and 29.5 minutes in lanes (run `final`), both in the run record
-"CI time". The aim of 20 minutes is not reached.
+Synthesis and the early sign-off run follow one another in the flow lane,
+and CI places without the timing- and routability-driven modes, since its
+checks judge the floorplan, constraints and chains only. From a clean clone
+with an empty `HOME`, CI took 18 min 24 s on commit f89af0e with the default
+threads (run `ci2` in the run record "CI time"), against 29.5 minutes before.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
