@@ -880,3 +880,11 @@ pairs it by name. On the synthesised netlist of commit 2ec9337 the check
 passes, with 30,036 of 30,097 registers proved and 61 resting on random
 runs, at 142,464 logic cells and 29,768 flops. It is recorded in the run
 record *Sign-off rtl check on the synthesised netlist*.
+
+With the turbo setup change, the size cut and the rate-matcher and
+front-end change together (commit 3555303, before the state encoding was
+kept), flat synthesis gave 143,826 logic cells and 29,960 flops, the netlist
+filled 51.3% of the fixed L, and placement met setup at the slow corner with
+20.3 ps to spare (run record *Third pass of the base revision*). The bench
+gave 16 of 16 runs with ``family_change_idle_cycles`` at 971,
+``ldpc_bg1_cycles`` at 290 and ``output_bubble_cycles`` at 0.

@@ -144,7 +144,8 @@ Synthesis and the early sign-off run follow one another in the flow lane,
 and CI places without the timing- and routability-driven modes, since its
 checks judge the floorplan, constraints and chains only. From a clean clone
 with an empty `HOME`, CI took 18 min 24 s on commit f89af0e with the default
-threads (run `ci2` in the run record "CI time"), against 29.5 minutes before.
+threads (run `ci2` in the run record "CI time"), against 29.5 minutes on
+three cores before.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
