@@ -173,8 +173,40 @@ gave 158,249 cells, 143,826 of them logic cells, and 29,960 flops. The L
 was at 51.3%, global placement took 10 min 17 s, and setup after the
 placement stage's repair was +20.3 ps at SS with no failing endpoint.
 
+The clock tree took 11 min 51 s. Setup after the tree's repair was +0.4 ps
+at SS, and hold repair found 4,973 endpoints and inserted 7,745 hold
+buffers. Global routing with the layer adjustments of 0.65 on M2, 0.50 on
+M3 and 0.15 above needed extra iterations and then ended with no overflow,
+33.6% of the routing resources and 1.962 m of wire, in 895 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              626435        387107           61.80%             0 /  0 /  0
+   M3             1350418        741419           54.90%             0 /  0 /  0
+   M4             1744053        714472           40.97%             0 /  0 /  0
+   M5             1780694        521207           29.27%             0 /  0 /  0
+   M6             1352355        284818           21.06%             0 /  0 /  0
+   M7             1319573         94675            7.17%             0 /  0 /  0
+   Total          8173528       2743698           33.57%             0 /  0 /  0
+
+With global-route parasitics, ``repair_design`` found 898 slew and 61
+capacitance violations and inserted 2,149 buffers in 894 nets (41 min on one
+thread), and setup repair ended at +0.16 ps (the LDPC rotator inputs of row
+unit 1 again). Hold repair then found 3,679 endpoints, worst -95.0 ps at the
+scan inputs of LDPC row unit 1, although the tree's own repair had left hold
+met with a margin of 10 ps on the M5 estimate. The clock wires of global
+routing therefore move the arrivals by up to about 100 ps against the
+estimate that the tree was built and repaired on, which matches the slew
+that extraction read on the routed tree of ``second_pass_spread``. The run
+was stopped during that hold repair (401 buffers in), so no global-route
+database of this RTL was written.
+
 7. Not run
 ==========
+
+Detailed routing, the routed-database repair and every sign-off check on
+the current RTL.
 
 On c7528e9: the clock tree, routing and every sign-off check; the hold side
 was not looked at. On 35cbd57 the later stages are in the sections below.

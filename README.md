@@ -39,7 +39,7 @@ off.
 | `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on 3555303 and on b6b443a, `+case=family_change +pairs=1` |
 | Logic cells | sign-off allows 150,000 | 143,826 (commit 3555303, state machines recoded by synthesis); 142,464 with the RTL's state encoding kept (commit 2ec9337); 151,569 before the size cut (commit fec205e) | `make synth`, runs/synth_size_cut.rst, runs/rtl_check.rst, `third_pass` |
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.3% of the L filled at synthesis | `third_pass` |
-| Setup, SS, before routing | 0 or more | +20.3 ps after placement, no failing endpoint (GRT_SETUP) | `third_pass` on 3555303 |
+| Setup, SS, before routing | 0 or more | +20.3 ps after placement, no failing endpoint; +0.16 ps after repair with global-route parasitics, where hold read -95.0 ps at 3,679 endpoints before its repair (not met yet) | `third_pass` on 3555303 |
 | Routing | no marker, no short | router clean after six passes (2 h 56 min, 46.5 GB at eight threads), older RTL | `second_pass_spread` |
 | DRC | no error beyond a stock block's | no judged marker (deck on 165 of 825 windows), older RTL | `second_pass_spread`, sign-off `drc` |
 | LVS | every pin on its net | clean, 0 shorts, 0 opens, older RTL | `second_pass_spread`, sign-off `lvs` |
@@ -50,7 +50,7 @@ off.
 | SLVT cells | at most 25% | 11.2% at synthesis (3555303); 5.6% routed (older RTL) | `third_pass`, `second_pass_spread` |
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 280 tree pins over, worst 143.4 ps, older RTL (not met) | `second_pass_spread`, layout figures |
 | SRAM clock lead on the flops' mean | about 40 ps | within 12 ps of 40 ps at SS on the tree (estimate); 21.4 ps at TT routed, older RTL | `third_pass` (35cbd57), `second_pass_spread` |
-| Hold buffers | as few as the tree allows | 8,683 after the tree (35cbd57), 3,942 on the older RTL | `third_pass`, `second_pass_spread` |
+| Hold buffers | as few as the tree allows | 7,745 after the tree (3555303), 8,683 (35cbd57), 3,942 on the older RTL | `third_pass`, `second_pass_spread` |
 | RTL against the netlist | every register shown equal | passes on the synthesised netlist of commit 2ec9337 (30,036 of 30,097 registers proved, 61 on random runs); not run on a placed, routed or final netlist of the current RTL | sign-off `rtl`, runs/rtl_check.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 traced on the placed database (3555303 in CI); 16 of 16 flushed on the routed netlist of the older RTL | `make check-floorplan`, `make scan-shift` on `second_pass_spread` |
@@ -108,7 +108,9 @@ Open, each listed in `signoff/pending`:
   RTL are not known, and the whole sign-off has to run on it. The routed
   figures above belong to the older RTL.
 - Clock trees: the gated trees end up to 100 ps after the ungated one on the
-  third pass's tree, and 8,683 hold buffers followed. The project's
+  third pass's tree, 7,745 to 8,683 hold buffers followed, and global
+  routing moved clock arrivals by up to about 100 ps against the estimate
+  the tree was built on (hold -95.0 ps at 3,679 endpoints). The project's
   clock-slew check and sign-off's `clocks` failed on the older RTL's routed
   tree; four changes of the tree builder's settings and a split of slow tree
   nets did not help (runs/clock_split_trial.rst).
