@@ -22,3 +22,5 @@ synth_size_cut,2,synthesis,,,,,,21674,157365,synth_size_cut.rst
 rm_timing_place3,2,placement (3_place.odb with placement parasitics; setup only),-0.2721,-884.110,,,not run,22540,150754,rm_timing.rst
 rm_timing_place4,2,placement (3_place.odb with placement parasitics; setup only),-0.2235,-717.287,,,not run,22573,150384,rm_timing.rst
 rtl_check,2,synthesis (sign-off rtl passes on the synthesised netlist of 2ec9337),,,,,,21652,156535,rtl_check.rst
+third_pass_place_c7528e9,2,placement (die sized from the netlist; setup only),-0.2799,-918.202,,,not run,22462,166742,third_pass_place.rst
+third_pass,2,global route of 3555303 (stopped during hold repair; setup after repair),0.00016,0.000,-0.0950,0,not run,21916,158249,third_pass_place.rst

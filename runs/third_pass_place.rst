@@ -199,7 +199,7 @@ met with a margin of 10 ps on the M5 estimate. The clock wires of global
 routing therefore move the arrivals by up to about 100 ps against the
 estimate that the tree was built and repaired on, which matches the slew
 that extraction read on the routed tree of ``second_pass_spread``. The run
-was stopped during that hold repair (401 buffers in), so no global-route
+was stopped during that hold repair (418 buffers in, 170 iterations), so no global-route
 database of this RTL was written.
 
 7. Not run
