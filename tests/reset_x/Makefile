@@ -25,7 +25,7 @@ NETLIST_PATH := $(if $(filter /%,$(NETLIST)),$(NETLIST),$(ROOT)/$(NETLIST))
 CELL_DIR  ?= $(ROOT)/build/scan/cells
 CELLS     := $(CELL_DIR)/asap7_cells.v
 
-# Start state of the netlist flops: random from SEED, or x
+# Start state of the netlist flops and macros: random from SEED, or x
 FLOP_START ?= random
 SEED       ?= 1
 
@@ -98,7 +98,7 @@ all:
 run: $($(SOURCE)_FILES) $($(SOURCE)_CONES)
 	@mkdir -p $(BUILD)/$(SOURCE)
 	python3 probes.py --probes probes.txt $(if $($(SOURCE)_NETLIST),--netlist $($(SOURCE)_NETLIST)) \
-	  $(if $($(SOURCE)_CONES),--cones $($(SOURCE)_CONES)) $(if $($(SOURCE)_SEED),--seed $($(SOURCE)_SEED)) \
+	  $(if $($(SOURCE)_CONES),--cones $($(SOURCE)_CONES)) $(if $($(SOURCE)_SEED),--seed $($(SOURCE)_SEED) --models $(MODELS)) \
 	  --output $(BUILD)/$(SOURCE)/probes.svh
 	$(IVERILOG) -g2012 $($(SOURCE)_DEFINES) -I $(BUILD)/$(SOURCE) -s reset_x_tb \
 	  -o $(BUILD)/$(SOURCE)/sim.vvp $(BENCH) $($(SOURCE)_FILES)
@@ -115,7 +115,12 @@ $(BUILD)/generic/generic.v: $(PACKAGES) $(DESIGN) $(MODELS) generic.ys
 	cd $(BUILD)/generic && $(YOSYS) -q -l yosys.log -s $(CURDIR)/generic.ys
 
 # Logic from the registers to each probe, for a flat netlist without the probe nets
-$(BUILD)/cones/probe_cones.json $(BUILD)/cones/probe_cones.v &: $(PACKAGES) $(DESIGN) $(MODELS) cones.ys probes.txt
+FLOW_SYNTH_ARGS := $(strip $(shell sed -n 's/^export SYNTH_ARGS *= *//p' $(ROOT)/flow/config.mk))
+
+$(BUILD)/cones/probe_cones.json $(BUILD)/cones/probe_cones.v &: $(PACKAGES) $(DESIGN) $(MODELS) cones.ys probes.txt \
+    $(ROOT)/flow/config.mk
+	@test "$$(sed -n 's/^synth .* -run [^ ]* *//p' cones.ys | sort -u)" = "$(FLOW_SYNTH_ARGS)" || \
+	  { echo "error: synth options of cones.ys differ from SYNTH_ARGS of flow/config.mk ($(FLOW_SYNTH_ARGS))"; exit 1; }
 	@mkdir -p $(BUILD)/cones
 	printf "%s\n" $(PACKAGES) $(DESIGN) $(MODELS) > $(BUILD)/cones/sources.f
 	awk '$$1 != "gate" { names = names " w:" $$2 } END { print "select -set probes" names }' probes.txt \

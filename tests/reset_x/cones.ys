@@ -17,9 +17,14 @@ script probes.ys
 setattr -set keep 1 @probes
 
 # The flow's own steps up to the cell mapping, so that the registers carry
-# the names, widths and state encodings of the placed netlist
-synth -flatten -top channel_encoder -noabc -run :fine
-synth -flatten -top channel_encoder -noabc -run fine:check
+# the names, widths and state encodings of the placed netlist. The memory
+# passes are those of flow/synth_canonicalize.tcl, and make checks the synth
+# options against SYNTH_ARGS in flow/config.mk, because cones with recoded
+# state machines read the netlist's binary state bits as one-hot ones.
+memory_collect
+memory_map
+synth -flatten -top channel_encoder -run :fine -noabc -nofsm
+synth -flatten -top channel_encoder -run fine:check -noabc -nofsm
 opt
 setundef -zero
 

@@ -13,6 +13,9 @@ DECLARATION = re.compile(
     r"^\s*(?:wire|input|output|reg|logic)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_]\w*)\s*;")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 FLOP_CELL = re.compile(r"^(SDFH|DFFHQN)\w*_ASAP7_75t_\w+$")
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+MEMORY = re.compile(r"^\s*logic\s+\[(\d+):0\]\s+memory\s+\[(\d+)\]\s*;", re.MULTILINE)
+READ_PORT = re.compile(r"^\s*output\s+logic\s+\[(\d+):0\]\s+(\w+)", re.MULTILINE)
 
 
 def read_probes(path):
@@ -305,12 +308,37 @@ def cone_probes(probes, cones_path, flops, nets, top_ports):
 # Random start state of a gate-level netlist
 # ============================================================================
 
-def flop_init(flops, seed):
-    """Initial values for every flop, as silicon leaves them at power-up."""
+def macro_models(paths):
+    """Word width, depth and read port of each macro model that holds a memory array."""
+    models = {}
+    for path in paths:
+        text = open(path).read()
+        module = MODULE.search(text)
+        memory = MEMORY.search(text)
+        read_port = READ_PORT.search(text)
+        if module and memory and read_port:
+            models[module.group(1)] = (int(memory.group(1)) + 1, int(memory.group(2)), read_port.group(2))
+    return models
+
+
+def start_state(flops, netlist_text, models, seed):
+    """Initial values for every flop and macro word, as silicon leaves them at power-up."""
     generator = random.Random(seed)
-    lines = ["initial begin", f"  $display(\"NOTE every flop starts at a random value (seed {seed})\");"]
+    lines = ["initial begin",
+             f"  $display(\"NOTE every flop and macro word starts at a random value (seed {seed})\");"]
     for instance in sorted(flops.values()):
         lines.append(f"  dut.{escaped(instance)}.IQN = 1'b{generator.getrandbits(1)};")
+
+    # Macro words and read ports
+    for line in netlist_text.splitlines():
+        match = INSTANCE.match(line)
+        if match is None or match.group(1) not in models:
+            continue
+        width, depth, read_port = models[match.group(1)]
+        instance = escaped(match.group(2).lstrip("\\"))
+        for word in range(depth):
+            lines.append(f"  dut.{instance}.memory[{word}] = {width}'h{generator.getrandbits(width):x};")
+        lines.append(f"  dut.{instance}.{read_port} = {width}'h{generator.getrandbits(width):x};")
     lines.append("end")
     return lines
 
@@ -324,7 +352,8 @@ def main():
     parser.add_argument("--probes", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--cones", help="probe cones of a flat gate-level netlist (Yosys JSON)")
-    parser.add_argument("--seed", type=int, help="random start state of every flop")
+    parser.add_argument("--seed", type=int, help="random start state of every flop and macro word")
+    parser.add_argument("--models", nargs="*", default=[], help="macro models whose memories get a start state")
     parser.add_argument("--top", default="channel_encoder")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
@@ -392,7 +421,7 @@ def main():
     if options.seed is not None:
         if not flops:
             sys.exit("probes.py: --seed needs a gate-level netlist")
-        lines.extend(flop_init(flops, options.seed))
+        lines.extend(start_state(flops, netlist_text, macro_models(options.models), options.seed))
 
     for name, reason in missing_probes:
         print(f"probes.py: probe {name} is missing ({reason})")

@@ -54,7 +54,7 @@ run. The base revision is not signed off.
 | RTL against the netlist | every register shown equal | passes on the final netlists of `fifth_pass` and `fourth_pass` (62 of 91,727 compare points on 20,000 random cycles, the rest proved) and on the synthesised netlist (58 of 91,730); `equiv` and `structure` pass on both | sign-off `rtl`, `equiv`, `structure`, runs/rtl_check.rst |
 | ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the final netlist of `fifth_pass`; 16 of 16 traced on the placed database in CI | `make scan-shift`, `make check-floorplan` |
-| Reset simulation | no unknown control output | 11 of 11 on the RTL of 3555303; 6 of 11 on the synthesised and on the final netlist of `fifth_pass` (`core_busy` and `fe_busy` high after reset, one unknown output nibble; not met, cause not found) | `make reset-x`, `make reset-x-netlist` |
+| Reset simulation | no unknown control output | 11 of 11 on the RTL, and 11 of 11 on the synthesised and the final netlist of `fifth_pass` (seeds 1, 2, 3 and 7) once the probe cones were built with the flow's synthesis options | `make reset-x`, `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
 

@@ -63,7 +63,9 @@ The standard cells take the models that `tests/scan_shift/cell_models.py` builds
 
 The placed netlist is flat and keeps almost none of the probe nets. Its registers survive as flops named after the register and bit, with the Yosys cell type appended (`u_reg_block.core_ack$_SDFF_PP0_`). Each flop has a QN output only, so a register bit reads as the inverse of that flop's QN.
 
-`cones.ys` rebuilds the logic between the registers and each probe from the RTL. It runs the flow's own Yosys steps up to the cell mapping, so the registers get the names, widths and state encodings of the netlist, then cuts the design at every flop, latch, clock gate and macro and keeps only what drives a probe. The result is the module `probe_cones` (`build/xsim/reset_x/cones/`), whose inputs are register bits and whose outputs are the probes. `probes.py` connects each input bit to `~QN` of the flop that carries any of the bit's names in the RTL, or else to a netlist net of that name (macro outputs). Top-level inputs are connected to the ports of the same name.
+`cones.ys` rebuilds the logic between the registers and each probe from the RTL. It runs the flow's own Yosys steps up to the cell mapping, which are the memory passes of `flow/synth_canonicalize.tcl` and `synth` with the `SYNTH_ARGS` of `flow/config.mk`, so the registers get the names, widths and state encodings of the netlist. It then cuts the design at every flop, latch, clock gate and macro and keeps only what drives a probe. The result is the module `probe_cones` (`build/xsim/reset_x/cones/`), whose inputs are register bits and whose outputs are the probes. `probes.py` connects each input bit to `~QN` of the flop that carries any of the bit's names in the RTL, or else to a netlist net of that name (macro outputs). Top-level inputs are connected to the ports of the same name.
+
+Make compares the `synth` options of `cones.ys` with `SYNTH_ARGS` before it builds the cones, and stops when they differ. The cones must keep the binary state encoding of the netlist (`-nofsm`). With the state machines recoded one-hot, a probe such as `fe_busy` reads the bits of the binary state flops `u_front_end.u_stream.state` as one-hot bits, and reads 1 in the idle state.
 
 The probe cones are built from `rtl/`, so the netlist must come from the same RTL. Register bits that synthesis removed cannot be found. They are handled as listed below.
 
@@ -73,13 +75,15 @@ The probe cones are built from `rtl/`, so the netlist must come from the same RT
 | an idle or ready probe reads a register bit that is not in the netlist | `PROBE MISSING`, fails the run |
 | no register behind a probe is in the netlist | `PROBE MISSING`, fails the run |
 
-On the placed netlist of the current RTL three probes get a note. `fe_job` reads 8 bits of `u_front_end.u_params.record` as 0, and `dispatch_job` and `rm_job` read 8 bits of `u_job_dispatch.entries[0]` and `entries[1]` as 0, because synthesis removed these flops.
+On the placed netlist of the current RTL three probes get a note. `fe_job` reads 8 bits of `u_front_end.u_params.record` as 0, and `dispatch_job` and `rm_job` each read bit 79 of `u_job_dispatch.g_entry[0].entry` to `g_entry[3].entry` as 0, because synthesis removed these flops.
 
 ### 5.3 Start state
 
-By default every flop of the netlist starts at a random value drawn from `SEED`, as silicon leaves it at power-up, instead of at x. `probes.py` writes the start values into `probes.svh` as assignments to the state register `IQN` of each cell model, so the mechanism depends on the models of section 5.1. Latches, macros and undriven nets still start at x. The netlist run therefore checks reset from a random start in the gate-level logic. The four-state check of every register that the reset misses is left to the RTL run.
+By default every flop of the netlist starts at a random value drawn from `SEED`, as silicon leaves it at power-up, instead of at x. So does every word of each SRAM macro, and its read output. `probes.py` writes the start values into `probes.svh` as assignments to the state register `IQN` of each cell model and to `memory` and the read output of each macro model, so the mechanism depends on the models of section 5.1. Latches and undriven nets still start at x. The netlist run therefore checks reset from a random start in the gate-level logic. The four-state check of every register and memory word that the reset misses is left to the RTL run, where both start at x.
 
-`FLOP_START=x` starts every flop at x instead. On the placed netlist that run fails `ports_known_traffic`, `state_known_traffic`, `smoke_output_beats` and `state_idle_after_traffic`, because a four-state simulator cannot resolve a register whose next state reads its own output on two paths. The first such register is `u_ldpc.u_schedule.group_base[3]`, which is loaded at the start of a job and has no reset. Its D input is built as `(QN | A) & ~QN`, which equals `A & ~QN` and is 0 at the load for either value of QN, but which stays x while QN is x. The path of the x from there is listed below.
+Macros start at random values because the gate-level logic cannot resolve some reads of a word that was never written. The turbo merge reads row 0x30 of the code-block buffer before the first write to it (cycle 1,250 of the smoke case) and takes bits 0 to 4 of the merged word from its own data. In the netlist bit 1 is built as `(A | S) & ~S` from a read bit `S`. With `A` at 0 this is 0 for either value of `S`, but it stays x while `S` is x. That x was written back to the buffer, passed the turbo tile, packer and circular buffer, and reached bit 55 of output beat 19, which the RTL gives as 0.
+
+`FLOP_START=x` starts every flop and macro word at x instead. On the placed netlist that run fails `ports_known_traffic`, `state_known_traffic`, `smoke_output_beats` and `state_idle_after_traffic`, because a four-state simulator cannot resolve a register whose next state reads its own output on two paths. The first such register is `u_ldpc.u_schedule.group_base[3]`, which is loaded at the start of a job and has no reset. Its D input is built as `(QN | A) & ~QN`, which equals `A & ~QN` and is 0 at the load for either value of QN, but which stays x while QN is x. The path of the x from there is listed below.
 
 | Step | Signal | First x |
 |---|---|---|
@@ -100,8 +104,10 @@ The ways in which a netlist run fails are listed below.
 | `FAIL netlist: no result` with a make error about the netlist | `NETLIST` names a file that does not exist |
 | `FAIL netlist: no result` with Icarus errors | a cell or macro without a model, or a netlist that Icarus cannot read |
 | `FAIL netlist:probe_<net>` | the probe's registers are not in the netlist (section 5.2) |
-| a gate output or control flag goes x during traffic | an x from an undriven net, a floating input or a macro read reaches control logic, or the run starts at x (section 5.3) |
+| a gate output or control flag goes x during traffic | an x from an undriven net, a floating input or a latch reaches control logic, or the run starts at x (section 5.3) |
 | `core_reset_end` or `state_idle_after_traffic` reports a flag at 1 | a flop that the reset should clear does not, for example because its D input is tied |
+| `FAIL netlist: no result` with `error: synth options of cones.ys differ` | `cones.ys` and `SYNTH_ARGS` in `flow/config.mk` disagree (section 5.2) |
+| an output beat differs from `out.hex` with no x | a read of a macro word that the job did not write reaches the output |
 
 ## 6. Running
 
@@ -118,7 +124,7 @@ The make variables of the netlist run are listed below.
 |---|---|---|
 | `NETLIST` | `build/flow/results/6_final.v` | netlist under test, relative to the repository root unless absolute |
 | `FLOP_START` | `random` | `random` or `x` (section 5.3) |
-| `SEED` | 1 | seed of the random start state |
+| `SEED` | 1 | seed of the random start state of flops and macros |
 | `CELL_DIR` | `build/scan/cells` | folder of the cell models |
 | `BUILD` | `build/xsim/reset_x` | logs, probe cones and simulation files |
 
