@@ -152,8 +152,23 @@ so the detour that global routing predicted is in the routed wire too.
   output beat 19 of the smoke traffic carried an unknown nibble. The
   synthesised netlist of the same RTL (``1_synth.v``) fails the same five,
   so the layout is not the cause; the RTL passes all 11 (``make
-  reset-x``). The cause has not been found; the miss is listed in
-  ``signoff/pending`` (``reset_x_netlist``).
+  reset-x``).
+
+  The cause was in the bench. Its probe cones were synthesised without the
+  flow's ``-nofsm`` and memory passes, so they recoded the front end's
+  state machines to one-hot and read the netlist's binary state bits
+  (000 in idle) as a busy state. The netlist's own flops were idle. The
+  unknown nibble came from a read of a code-block buffer word that was
+  never written: the RTL masks it with known bits, while the netlist's
+  ``(A | S) & ~S`` stays unknown in a four-state simulator. With the cones
+  built from the flow's options (make now stops when they differ) and every
+  SRAM word starting at a random value, as the flops already did, the
+  final and the synthesised netlist pass 11 of 11 (seeds 1, 2, 3 and 7).
+  With every flop and word at x (``FLOP_START=x``) they pass 7 of 11, the
+  four misses of the pessimism described in tests/reset_x/README.md. The
+  fixed bench fails on a netlist whose front-end state flop is tied
+  (5 checks), on one whose circular-buffer write enable is tied low (the
+  output beats), and stops when the cone options are changed.
 * ``make layout-figures`` on the final database with sign-off's TT
   parasitics, func mode: utilisation of the L 54.47%, SLVT 5.01% of cells,
   flop clock arrivals 304.2 to 562.7 ps (skew 258.5 ps), SRAMs 30.7 ps ahead
