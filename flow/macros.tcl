@@ -50,6 +50,39 @@ place_sram u_cb_buffer/u_bank_0/u_macro $bank_x $bank_y R0
 place_sram u_cb_buffer/u_bank_1/u_macro [expr {$bank_x + 16.72}] $bank_y MY
 place_sram u_cb_buffer/u_bank_2/u_macro [expr {$bank_x + 2 * 16.72 + 2 * $channel}] $bank_y MY
 
+# The channel between banks 1 and 2 is kept free of cells. Bank 1's pins
+# leave through it to the south, and on run fifth_pass the placer had filled
+# it with LDPC logic: its global routes used 9.5 to 10.7 M5 tracks a gcell
+# against about 8.6 free, and the clock nets that the router moved out of it
+# ran over and around the banks at up to five times their length
+# (runs/sixth_pass.rst). Global placement ignores placement blockages (725
+# cells stood in a blocked channel), so the rows across the channel are cut
+# as at the notch.
+lassign [lmap v [list [expr {$bank_x + 2 * 16.72}] $bank_y [expr {$bank_x + 2 * 16.72 + 2 * $channel}] $core_top] \
+  {expr {round($v * $dbu)}}] channel_x1 channel_y1 channel_x2 channel_y2
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_y1 || [$box yMax] > $channel_y2 ||
+      [$box xMin] >= $channel_x1 || [$box xMax] <= $channel_x2} {
+    continue
+  }
+  set site    [$row getSite]
+  set name    [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set count   [$row getSiteCount]
+  set west_count [expr {($channel_x1 - $origin_x) / $spacing}]
+  set east_index [expr {($channel_x2 - $origin_x + $spacing - 1) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_count $spacing
+  odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_index * $spacing}] $origin_y $orient \
+    HORIZONTAL [expr {$count - $east_index}] $spacing
+  incr cut
+}
+puts "macros: $cut rows cut across the channel between banks 1 and 2"
+
 # ============================================================================
 # Polar masks and turbo ping-pong
 # ============================================================================

@@ -16,13 +16,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # Parasitics
 # ============================================================================
 
-# Nets that repair changes get global-route estimates. Every other net keeps
-# the extraction of its routed wires, read for each corner on its own, since
-# one SPEF read for both corners left the fast corner's hold off.
-if {![grt::have_routes]} {
-  utl::error FLW 930 "route_repair: the routed database holds no global routes"
-}
-estimate_parasitics -global_routing
+# Every net keeps the extraction of its routed wires, read for each corner
+# on its own, since one SPEF read for both corners left the fast corner's
+# hold off. A net that repair changes gets a placement estimate with the
+# flow's scaled wire model. The routed database keeps no global routes for
+# routed nets, and global-route estimates stopped repair_design with RSZ-0074
+# on run fifth_pass.
+source [file join [file dirname [info script]] wire_rc.tcl]
+estimate_parasitics -placement
 
 # Extraction rewrites the wires in a form that the router then reads as
 # open, so the routed database is extracted in a session of its own
@@ -81,10 +82,9 @@ foreach inst [$block getInsts] {
 # Repair
 # ============================================================================
 
-global_route -start_incremental
 
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 
 # Unchanged cells are locked, so that only new and resized cells move
@@ -103,8 +103,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-global_route -end_incremental
 
 # ============================================================================
 # Wires of the changed nets
@@ -140,6 +138,13 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $added cells added, $resized resized, $changed nets to route again"
 global_connect
+
+# Guides for the changed nets. The global router takes up only the nets
+# without wires, and incremental global routing stopped repair with GRT-0703
+# on nets whose routes the routed database no longer holds.
+source [file join [file dirname [info script]] global_route_pre.tcl]
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # ============================================================================
 # Detailed route of the changed nets
