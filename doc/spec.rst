@@ -570,7 +570,8 @@ West centre, north edge    the three code-block buffer macros as columns
                            against the north core edge: banks 0 and 1 back to
                            back (pins west and east), bank 2 one 20 um
                            channel east of them (pins east, facing the LDPC
-                           row units)
+                           row units). The channel has no rows, so that
+                           bank 1's pins leave through it to the south
 Centre                     LDPC row units and schedule
 South centre               turbo engine and ping-pong macros, polar engine and
                            mask macro near the register port

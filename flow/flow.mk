@@ -138,7 +138,8 @@ route: global-route
 # Repair of the routed database. The router's own result is kept as
 # 5_2_route_drt.odb, and the repaired database takes the name that the fill
 # and final stages read.
-ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=5 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=5
+ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=5 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=5 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L
 
 route-repair:
 	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \

@@ -79,6 +79,90 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Port registers near the mean clock arrival
+# ============================================================================
+
+# Sign-off holds the registers on port paths within 50 ps of the mean clock
+# arrival of clk. Some of them, chain ends among them, sit on short branches
+# near the clock root (99 ps early at global route on run sixth_pass), so
+# each early one gets buffers ahead of its clock pin.
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk reg_clk rst_n reg_rst_n}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 40 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+              dict set registers [$inst getName] 1
+            }
+            continue
+          }
+          if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND} ||
+                ($forward ? ![$other isOutputSignal] : ![$other isInputSignal]) ||
+                [dict exists $seen [$other_net getName]]} {
+              continue
+            }
+            dict set seen [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set total 0.0
+foreach pin $clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean_arrival [expr {$total / [llength $clock_pins]}]
+set port_skew_target $::env(ROUTE_REPAIR_PORT_SKEW)
+set delay_buffers 0
+foreach name [port_registers $block] {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin eq "" || [lsearch -exact $clock_pins $pin] < 0} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set start [get_property $pin arrival_max_rise]
+  for {set step 1} {$step <= 4 && $mean_arrival - [get_property $pin arrival_max_rise] > $port_skew_target} {incr step} {
+    lassign [$inst getLocation] x y
+    set net [get_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net $net -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_skew_$delay_buffers
+    estimate_parasitics -placement
+    incr delay_buffers
+  }
+  set end [get_property $pin arrival_max_rise]
+  if {$end != $start || $mean_arrival - $end > $port_skew_target} {
+    puts [format "route_repair: port register %s clock %.1f ps to %.1f ps against the mean %.1f ps" $name $start $end $mean_arrival]
+  }
+}
+puts "route_repair: $delay_buffers delay buffers ahead of port registers' clock pins"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
