@@ -138,7 +138,10 @@ route: global-route
 # Repair of the routed database. The router's own result is kept as
 # 5_2_route_drt.odb, and the repaired database takes the name that the fill
 # and final stages read.
-ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=5 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=5 \
+# With 5 ps margins the repair of fifth_pass's routed database came back
+# at -8.2 ps of setup and -5.7 ps of hold in sign-off once its changed nets
+# were routed (runs/sixth_pass.rst).
+ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=15 ROUTE_REPAIR_SLEW_MARGIN=5 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L
 
 route-repair:
