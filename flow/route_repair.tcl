@@ -152,7 +152,6 @@ foreach name [port_registers $block] {
     set net [get_name [get_nets -of_objects $pin]]
     insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net $net -load_pins $pin \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_skew_$delay_buffers
-    estimate_parasitics -placement
     incr delay_buffers
   }
   set end [get_property $pin arrival_max_rise]
