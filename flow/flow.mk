@@ -142,7 +142,7 @@ route: global-route
 # at -8.2 ps of setup and -5.7 ps of hold in sign-off once its changed nets
 # were routed (runs/sixth_pass.rst).
 ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=15 ROUTE_REPAIR_SLEW_MARGIN=5 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
 
 route-repair:
 	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \

@@ -220,6 +220,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route_repair: $added cells added, $resized resized, $changed nets to route again"
+
+# Every signal net is routed again once many nets changed. On run
+# sixth_pass 11,755 new cells and 23,439 rerouted nets stopped the
+# incremental detailed route after 40 minutes with DRT-1231 (pins of
+# untouched nets without an access point next to new cells).
+proc destroy_signal_wires {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set full_route [expr {$changed > $::env(ROUTE_REPAIR_FULL_NETS)}]
+if {$full_route} {
+  destroy_signal_wires $block
+  puts "route_repair: more than $::env(ROUTE_REPAIR_FULL_NETS) nets changed, every signal net is routed again"
+}
 global_connect
 
 # Guides for the changed nets. The global router takes up only the nets
@@ -238,7 +255,16 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1 {*}$route_args
+set drc_report $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
+  if {$full_route} {
+    error $message
+  }
+  puts "route_repair: incremental detailed route stopped ($message), every signal net is routed again"
+  destroy_signal_wires $block
+  global_route -allow_congestion -verbose
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas.log
 if {![design_is_routed]} {
