@@ -10,11 +10,12 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Routed floorplan](runs/layout.png)
 
-The picture is the routed layout of run `fifth_pass` (runs/fifth_pass.rst),
-the current RTL with the flow of commit df7ce78, drawn by
+The picture is the routed layout of run `sixth_pass` (runs/sixth_pass.rst),
+the current RTL with the flow of commit 1f70a79, drawn by
 `scripts/layout_picture.py` from its final database: each unit's cells by
 colour, the SRAMs in grey, the pins by group and the mapper's notch in the
-northeast.
+northeast. The channel between the second and third code-block buffer
+columns is kept free of cells.
 
 ## Targets and results
 
@@ -22,15 +23,15 @@ The table below sets the specification's targets against the measured
 figures. The RTL is the frozen RTL with the changes of section 9.1 of
 `doc/spec.rst` (commit 3555303); synthesis keeps the RTL's state encoding.
 Its bench figures come from `signoff run signoff/channel_encoder.toml
---only design,bench` on commit 3555303 and its size from `make synth`. Two
-layouts of this RTL are routed: `fourth_pass` (flow of commit 279fe3e,
-runs/fourth_pass.rst) and `fifth_pass` (flow of commit df7ce78, the
-code-block buffer against the north edge and a scaled wire model,
-runs/fifth_pass.rst). Neither ran the routed-database repair
-(`make route-repair`). Their sign-off figures come from `signoff run
---only` in groups, each with its own output folder; no whole sign-off run
-has been made on them, so `runs/signoff.csv` still holds the first pass's
-run. The base revision is not signed off.
+--only design,bench` on commit 3555303 and its size from `make synth`. The
+latest layout of this RTL is `sixth_pass` (flow of commit 1f70a79, with the
+channel between code-block buffer banks 1 and 2 kept free of cells,
+runs/sixth_pass.rst). Its routed-database repair stopped in its detailed
+route, so its final database is the detailed router's own result. The
+layout figures come from `signoff run --only` in groups on commit 7ee1533,
+each with its own output folder; no whole sign-off run has been made on the
+current RTL, so `runs/signoff.csv` still holds the first pass's run. The
+base revision is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,23 +39,23 @@ run. The base revision is not signed off.
 | `output_bubble_cycles` | 0 | 0 | bench on 3555303, every run |
 | `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on 3555303 and on b6b443a, `+case=family_change +pairs=1` |
 | Logic cells | sign-off allows 150,000 | 142,464 with the RTL's state encoding kept (commit 2ec9337; 143,826 when synthesis recoded the state machines, commit 3555303) | `make synth`, runs/synth_size_cut.rst, runs/rtl_check.rst |
-| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.3% of the L filled at synthesis, 46.6% of the core in sign-off's placement figures (172,739 placed cells) | `fifth_pass`, sign-off `placement` |
-| Setup, SS, before routing | 0 or more | -27.3 ps at 12 endpoints (TNS -0.06 ns) and hold +1.4 ps with global-route parasitics after three repair rounds (from -103.2 ps at 52 endpoints and hold -220.2 ps) | `fifth_pass` |
-| Routing | no marker, no short | the router ended with 0 violations (65 min 18 s, 28.0 GB at eight threads; `fourth_pass` 56 min 43 s, 29.1 GB); sign-off's routing check not run on these layouts | `fifth_pass`, `fourth_pass` |
+| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.2% of the L filled after global placement, 54.6% routed, 46.7% of the core in sign-off's placement figures (174,400 placed cells) | `sixth_pass`, sign-off `placement`, layout figures |
+| Setup, SS, before routing | 0 or more | -25.8 ps at 6 endpoints (TNS -0.08 ns) and hold +3.3 ps with global-route parasitics after three repair rounds (from -18.2 ps at 6 endpoints and hold -82.1 ps); `fifth_pass` -27.3 ps at 12 endpoints from -103.2 ps at 52 | `sixth_pass` |
+| Routing | no marker, no short | the router ended with 0 violations (58 min 15 s, 27.4 GB at eight threads; `fifth_pass` 65 min 18 s, 28.0 GB); sign-off's routing check not run on the current RTL's layouts | `sixth_pass`, `fifth_pass` |
 | DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 110,763 markers in 17 rules that stock blocks break too, not judged) | `fifth_pass`, sign-off `drc` |
-| LVS | every pin on its net | clean: 0 shorts, 0 of 171,263 nets open, every port labelled | `fifth_pass` and `fourth_pass`, sign-off `lvs` |
-| Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -47.3 ps at SS in func (143 endpoints, TNS -1.69 ns), hold -18.8 ps at FF (41 endpoints) and -7.2 ps at TT (3), both modes; no repair of the routed database (not met). `fourth_pass`: -143.6 ps (584) and -26.2 ps (117) | `fifth_pass`, sign-off `slack` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 19 pins over 320 ps of slew at SS (35 at FF), worst 532 ps at two LDPC clock leaf buffers' inputs (not met); `fourth_pass` 81 pins | `fifth_pass`, sign-off `electrical` |
+| LVS | every pin on its net | clean: 0 shorts, every port labelled, the GDS holds every wire and cell of the database | `sixth_pass`, sign-off `lvs` |
+| Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -30.8 ps at SS in func (8 endpoints, TNS -0.13 ns), hold -10.0 ps at FF (29 endpoints), -9.5 ps at TT (5) and -8.4 ps at SS (3), both modes, without the routed-database repair (not met). The repair on `fifth_pass`'s routed database gave -8.2 ps at 6 endpoints and -5.7 ps at 3 (from -47.3 ps at 143 and -18.8 ps at 41) | `sixth_pass`, sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 13 pins over 320 ps of slew at SS (worst 386.7 ps at a scan input), 6 at TT (worst 321.8 ps), 36 at FF, none on the clock tree (not met); `fifth_pass` 19 at SS, worst 532 ps at LDPC clock leaf buffers | `sixth_pass`, sign-off `electrical` |
 | Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 64.4 ps at SS (9 of 303 port registers), 53.4 ps at TT; clock-pin slew 224.5 ps at TT (1 pin) (not met); `fourth_pass` 255.1 ps and 99.7 ps | `fifth_pass`, sign-off `clocks` |
-| Static IR drop, TT | at most 3% per rail | 1.10% on VDD, 1.96% on VSS, at the bumps with the workload's power (88.5 mW) | `fifth_pass`, sign-off `ir` and `power` |
-| SLVT cells | at most 25% | 5.0% of the routed cells (11.2% at synthesis) | `fifth_pass`, layout figures |
-| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 514 tree pins over, worst 524.7 ps at an LDPC leaf buffer's input; flop skew 258.5 ps at TT (not met) | `fifth_pass`, layout figures |
-| SRAM clock lead on the flops' mean | about 40 ps | 30.7 ps at TT routed | `fifth_pass`, layout figures |
-| Hold buffers | as few as the tree allows | 7,309 in three rounds on global-route parasitics, most of them behind LDPC tree nets that global routing ran over the code-block buffer banks (runs/fourth_pass.rst, section 5); 8,168 on `fourth_pass` | `fifth_pass` |
-| RTL against the netlist | every register shown equal | passes on the final netlists of `fifth_pass` and `fourth_pass` (62 of 91,727 compare points on 20,000 random cycles, the rest proved) and on the synthesised netlist (58 of 91,730); `equiv` and `structure` pass on both | sign-off `rtl`, `equiv`, `structure`, runs/rtl_check.rst |
-| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 361.9 ps and 348.5 ps, and 111.0 ps and 248.5 ps with the ECO's pins and budgets, on a clock-tree database of the output stage's RTL | `make eco-whatif`, run `output_stage_r7` |
-| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist of `fifth_pass`; 16 of 16 traced on the placed database in CI | `make scan-shift`, `make check-floorplan` |
-| Reset simulation | no unknown control output | 11 of 11 on the RTL, and 11 of 11 on the synthesised and the final netlist of `fifth_pass` (seeds 1, 2, 3 and 7) once the probe cones were built with the flow's synthesis options | `make reset-x`, `make reset-x-netlist` |
+| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS, at the bumps with the workload's power (88.3 mW) | `sixth_pass`, sign-off `ir` and `power` |
+| SLVT cells | at most 25% | 5.0% of the routed cells (11.2% at synthesis) | `sixth_pass`, layout figures |
+| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 196 tree pins over, worst 120.2 ps at an SRAM clock buffer's input; flop skew 111.0 ps at TT (not met); `fifth_pass` 514 pins, worst 524.7 ps, skew 258.5 ps | `sixth_pass`, layout figures |
+| SRAM clock lead on the flops' mean | about 40 ps | 28.8 ps at TT routed | `sixth_pass`, layout figures |
+| Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics (`fifth_pass` 7,309, whose LDPC tree nets ran over the code-block buffer banks) | `sixth_pass` |
+| RTL against the netlist | every register shown equal | passes on the final netlist of `sixth_pass` (30,208 of 30,267 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles); `equiv` and `structure` pass | sign-off `rtl`, `equiv`, `structure`, runs/rtl_check.rst |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 279.1 ps on the output stream (not met, worst port `out_tready`) and 323.4 ps on the payload in the base; 164.7 ps and 223.4 ps with the ECO's pins and budgets | `make eco-whatif` on `sixth_pass` |
+| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist of `sixth_pass`; 16 of 16 traced on the placed database in CI | `make scan-shift`, `make check-floorplan` |
+| Reset simulation | no unknown control output | 11 of 11 on the RTL and on the final netlist of `sixth_pass`, and on both netlists of `fifth_pass` (seeds 1, 2, 3 and 7), since the probe cones are built with the flow's synthesis options | `make reset-x`, `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
 
@@ -92,10 +93,10 @@ Closed:
   clock latency after the tree, held by `scripts/check_floorplan.py` and
   flushed by `tests/scan_shift`.
 - Detailed routing of the current RTL to zero violations in about an hour
-  at eight threads and 28 to 29 GB (`fourth_pass`, `fifth_pass`); the
-  older RTL had needed three hours and 46.5 GB.
-- DRC, LVS, the static drop, the grid, macros and placement pass in
-  sign-off on the current RTL's layouts, and the final netlists are shown equal to the
+  at eight threads and 27 to 29 GB (`fourth_pass`, `fifth_pass`,
+  `sixth_pass`); the older RTL had needed three hours and 46.5 GB.
+- LVS, the static drop, power, the grid, macros and placement pass in
+  sign-off on `sixth_pass`, and its final netlist is shown equal to the
   synthesised netlist (`equiv`) and to the RTL (`rtl`).
 - Hold is repaired on global-route parasitics in rounds
   (`flow/grt_repair.tcl`); the tree carries no non-default rule; the
@@ -106,34 +107,43 @@ Closed:
   -143.6 ps at 584 endpoints to -47.3 ps at 143.
 - `make clock-estimate` and `make rc-correlate` compare the tree's and the
   placement's wire estimates with global routing.
+- The channel between code-block buffer banks 1 and 2 carries only routes
+  (rows cut, `flow/macros.tcl`). On `sixth_pass` global routing took 149 s
+  instead of 425 s, the tree's arrivals at global route stayed within
+  23.7 ps of its estimate (262.9 ps before), setup at global route was
+  -18.2 ps at 6 endpoints before repair (-103.2 ps at 52), and no clock
+  tree pin is over the slew limit after routing (runs/sixth_pass.rst).
 - A repair stage for the routed database (`make route-repair`, run by
-  `make final`), tried on a routed example block (runs/route_repair_trial.rst).
+  `make final`) with delay buffers for port registers far ahead of the mean
+  clock arrival, tried on a routed example block
+  (runs/route_repair_trial.rst) and on `fifth_pass` (runs/sixth_pass.rst,
+  section 5).
+- The netlist reset simulation: its probe cones are built with the flow's
+  synthesis options and SRAM words start at random, and it passes 11 of 11
+  on the synthesised and final netlists (runs/fifth_pass.rst, section 6).
 - The ECO revision's script (`make eco`), its disturbance list and sign-off
   configuration, and the hand-off views (`make handoff`), tried on the first
   pass's database (runs/eco_trial_first_pass.rst).
 
 Open, each listed in `signoff/pending`:
-- Timing after routing (`fifth_pass`): setup -47.3 ps at 143 endpoints,
-  hold -18.8 ps at 41, and 19 to 35 pins over the slew limit, with no repair
-  of the routed database yet. The slowest slews and most of the 7,309 hold
-  buffers come from LDPC tree nets that cross the code-block buffer banks,
-  where the clock has only M5 to M7 and global routing runs them several
-  times their length (runs/fourth_pass.rst, section 5).
-- Sign-off's `clocks` check (port skew 64.4 ps, one register clock pin at
-  224.5 ps of slew) and its `routing` check, which has not run on the
-  current RTL's layouts (the router itself reported no violation).
-- The four-state reset simulation fails 5 of 11 checks on the synthesised
-  and on the final netlist of the current RTL (`core_busy` and `fe_busy`
-  stay high after reset, one unknown output nibble), while the RTL passes
-  all 11; the cause is not found yet (runs/fifth_pass.rst, section 6).
-- `fifth_pass` was built with the code-block buffer banks 24 nm above the
-  core edge (inside the die); the flow places them inside the core since
-  commit dccb07d, and the next layout carries the fix.
+- Timing after routing (`sixth_pass`): setup -30.8 ps at 8 endpoints, hold
+  -10.0 ps at 29, and 13 to 36 data pins over the slew limit, because the
+  routed-database repair did not finish. With 15 ps margins it placed about
+  11,600 hold buffers, and the incremental detailed route of the 23,439
+  changed nets stopped with DRT-1231 after 40 minutes. The repair now routes
+  every signal net again when more than 5,000 nets change (commit 7ee1533),
+  which has not run yet. On `fifth_pass` the same repair with 5 ps margins
+  left -8.2 ps of setup and -5.7 ps of hold in sign-off.
+- Sign-off's `clocks` check on `sixth_pass` (see the table) and its
+  `routing` check, which has not run on the current RTL's layouts (the
+  router itself reported no violation).
+- The project's clock-slew figure (196 tree pins over 60 ps at TT, the
+  worst on the SRAM clock chains) and the SRAM lead (28.8 ps against about
+  40 ps).
+- ECO readiness (R7): the output stream has 279.1 ps on the routed base
+  against 350 ps (361.9 ps on a clock-tree database of the output stage).
 - No whole sign-off run has been made on the current RTL, so
   `runs/signoff.csv` still holds the first pass's run.
-- ECO readiness (R7) is met on a clock-tree database of the output stage
-  (runs/output_stage_r7.rst) and has to be measured again on the final
-  database.
 - The ECO revision, the hand-off views of the final base and release 1.0
   wait for a routed base that passes.
 
@@ -171,9 +181,10 @@ the scan shift simulation through every chain of the final netlist
 (`make scan-shift`), the four-state reset simulation on that netlist
 (`make reset-x-netlist`), the layout figures (`make layout-figures`) and the
 ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
-of the current RTL takes about an hour at eight threads and 28 to 29 GB
-(runs/fifth_pass.rst), so a machine with 48 GB runs it with nothing large
-beside it; the whole target takes several hours.
+of the current RTL takes about an hour at eight threads and 27 to 29 GB,
+and the detailed route of the routed-database repair 31 to 40 minutes at
+34 to 36 GB (runs/sixth_pass.rst), so a machine with 48 GB runs them with
+nothing large beside them; the whole target takes several hours.
 
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
