@@ -654,6 +654,16 @@ and the tree step use the platform's signal wire model scaled by 1.2, the
 ratio of global-route to estimated wire capacitance measured over the
 signal nets of the fourth pass (runs/fourth_pass.rst).
 
+The routed database is repaired once more on its own extraction
+(``flow/route_repair.tcl``). Registers on port paths whose clock arrives
+more than 25 ps before the mean of ``clk`` get up to four BUFx2 delay
+buffers ahead of their clock pins, since sign-off holds them within 50 ps
+of the mean. Slew, setup and hold are then repaired with 15 ps margins, and
+the nets whose pins changed are routed again. When more than 5,000 nets
+changed, every signal net is routed again, since an incremental detailed
+route of 23,439 nets stopped on pins of untouched nets without an access
+point (runs/sixth_pass.rst).
+
 6.3 Power grid
 --------------
 
