@@ -278,6 +278,10 @@ the flow), four groups side by side, on commit 7ee1533:
          fail slew/func/SS: 13 pins over; worst u_ldpc.u_parity_solve.total_inverted[205]$_SDFF_PP1_/SI 0.3867 ns
          fail slew/func/TT: 6 pins over; worst _248877_/A 0.3218 ns
          fail slew/func/FF: 36 pins over; worst _248877_/A 0.3412 ns (shift alike)
+   OPEN  clocks       14 of 16 items passed
+         fail port_skew/func/SS/clk: 0.079621 ns (at most 0.05), u_rate_matcher.u_fill.stage_bits[5]$_SDFF_PP0_/CLK
+              at 0.3805, mean 0.4602; 12 of 303 port registers over
+         fail port_skew/func/TT/clk: 0.058554 ns (at most 0.05), the same register; 1 of 303 over
    PASS  parasitics, corners
    PASS  placement, grid, macros
    PASS  lvs          0 shorts, 0 of 322 ports without a label, GDS and database agree
@@ -288,7 +292,10 @@ the flow), four groups side by side, on commit 7ee1533:
    N/A   antenna      the kit has no antenna rules
 
 No clock tree pin is among the slew misses, against 17 LDPC leaf buffer
-inputs at up to 532 ps on the fifth pass. The routing check was not run.
+inputs at up to 532 ps on the fifth pass, and every register clock pin is
+within sign-off's 60 ps at TT (one at 224.5 ps on the fifth pass). The port
+skew comes from registers that the routed-database repair would have
+delayed (section 6). The routing check was not run.
 
 The project's own checks on the same database:
 

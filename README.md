@@ -46,7 +46,7 @@ base revision is not signed off.
 | LVS | every pin on its net | clean: 0 shorts, every port labelled, the GDS holds every wire and cell of the database | `sixth_pass`, sign-off `lvs` |
 | Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -30.8 ps at SS in func (8 endpoints, TNS -0.13 ns), hold -10.0 ps at FF (29 endpoints), -9.5 ps at TT (5) and -8.4 ps at SS (3), both modes, without the routed-database repair (not met). The repair on `fifth_pass`'s routed database gave -8.2 ps at 6 endpoints and -5.7 ps at 3 (from -47.3 ps at 143 and -18.8 ps at 41) | `sixth_pass`, sign-off `slack` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 13 pins over 320 ps of slew at SS (worst 386.7 ps at a scan input), 6 at TT (worst 321.8 ps), 36 at FF, none on the clock tree (not met); `fifth_pass` 19 at SS, worst 532 ps at LDPC clock leaf buffers | `sixth_pass`, sign-off `electrical` |
-| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 64.4 ps at SS (9 of 303 port registers), 53.4 ps at TT; clock-pin slew 224.5 ps at TT (1 pin) (not met); `fourth_pass` 255.1 ps and 99.7 ps | `fifth_pass`, sign-off `clocks` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | clock-pin slew within 60 ps at TT on every register; port skew 79.6 ps at SS (12 of 303 port registers, a rate matcher chain end 79.6 ps early), 58.6 ps at TT (1) without the routed-database repair, whose delay buffers would take those registers to within 25 ps (not met); `fifth_pass` 64.4 ps and one pin at 224.5 ps | `sixth_pass`, sign-off `clocks` |
 | Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS, at the bumps with the workload's power (88.3 mW) | `sixth_pass`, sign-off `ir` and `power` |
 | SLVT cells | at most 25% | 5.0% of the routed cells (11.2% at synthesis) | `sixth_pass`, layout figures |
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 196 tree pins over, worst 120.2 ps at an SRAM clock buffer's input; flop skew 111.0 ps at TT (not met); `fifth_pass` 514 pins, worst 524.7 ps, skew 258.5 ps | `sixth_pass`, layout figures |
@@ -134,9 +134,11 @@ Open, each listed in `signoff/pending`:
   every signal net again when more than 5,000 nets change (commit 7ee1533),
   which has not run yet. On `fifth_pass` the same repair with 5 ps margins
   left -8.2 ps of setup and -5.7 ps of hold in sign-off.
-- Sign-off's `clocks` check on `sixth_pass` (see the table) and its
-  `routing` check, which has not run on the current RTL's layouts (the
-  router itself reported no violation).
+- Sign-off's port skew on `sixth_pass` (79.6 ps at SS against 50 ps, from
+  chain ends and port registers on short branches near the clock root; the
+  routed-database repair buffers their clock pins but did not finish), and
+  sign-off's `routing` check, which has not run on the current RTL's
+  layouts (the router itself reported no violation).
 - The project's clock-slew figure (196 tree pins over 60 ps at TT, the
   worst on the SRAM clock chains) and the SRAM lead (28.8 ps against about
   40 ps).
