@@ -42,7 +42,7 @@ base revision is not signed off.
 | Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.2% of the L filled after global placement, 54.6% routed, 46.7% of the core in sign-off's placement figures (174,400 placed cells) | `sixth_pass`, sign-off `placement`, layout figures |
 | Setup, SS, before routing | 0 or more | -25.8 ps at 6 endpoints (TNS -0.08 ns) and hold +3.3 ps with global-route parasitics after three repair rounds (from -18.2 ps at 6 endpoints and hold -82.1 ps); `fifth_pass` -27.3 ps at 12 endpoints from -103.2 ps at 52 | `sixth_pass` |
 | Routing | no marker, no short | the router ended with 0 violations (58 min 15 s, 27.4 GB at eight threads; `fifth_pass` 65 min 18 s, 28.0 GB); sign-off's routing check not run on the current RTL's layouts | `sixth_pass`, `fifth_pass` |
-| DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 110,763 markers in 17 rules that stock blocks break too, not judged) | `fifth_pass`, sign-off `drc` |
+| DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 106,743 markers in 16 rules that stock blocks break too, not judged) | `sixth_pass`, sign-off `drc` |
 | LVS | every pin on its net | clean: 0 shorts, every port labelled, the GDS holds every wire and cell of the database | `sixth_pass`, sign-off `lvs` |
 | Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -30.8 ps at SS in func (8 endpoints, TNS -0.13 ns), hold -10.0 ps at FF (29 endpoints), -9.5 ps at TT (5) and -8.4 ps at SS (3), both modes, without the routed-database repair (not met). The repair on `fifth_pass`'s routed database gave -8.2 ps at 6 endpoints and -5.7 ps at 3 (from -47.3 ps at 143 and -18.8 ps at 41) | `sixth_pass`, sign-off `slack` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 13 pins over 320 ps of slew at SS (worst 386.7 ps at a scan input), 6 at TT (worst 321.8 ps), 36 at FF, none on the clock tree (not met); `fifth_pass` 19 at SS, worst 532 ps at LDPC clock leaf buffers | `sixth_pass`, sign-off `electrical` |
@@ -95,7 +95,7 @@ Closed:
 - Detailed routing of the current RTL to zero violations in about an hour
   at eight threads and 27 to 29 GB (`fourth_pass`, `fifth_pass`,
   `sixth_pass`); the older RTL had needed three hours and 46.5 GB.
-- LVS, the static drop, power, the grid, macros and placement pass in
+- DRC, LVS, the static drop, power, the grid, macros and placement pass in
   sign-off on `sixth_pass`, and its final netlist is shown equal to the
   synthesised netlist (`equiv`) and to the RTL (`rtl`).
 - Hold is repaired on global-route parasitics in rounds
