@@ -315,3 +315,21 @@ The run before it, on commit 2f65e69, failed ``check-floorplan`` and
 ``ci-checks``: the code-block buffer banks stood 24 nm above the core edge.
 Commit dccb07d moved them inside, and the macro step now stops on a macro
 outside the core.
+
+On commit 065b990, which cuts the rows across the channel between two
+code-block buffer columns, a clean clone with an empty ``HOME`` and
+``CI_THREADS=4`` beside a sign-off run and an ECO trial on the same machine
+gave:
+
+.. code-block:: text
+
+   model-test         passed  0:14
+   cases-check        passed  0:04
+   unit-test          passed  2:45
+   reset-x            passed  0:29
+   signoff-function   passed  14:05
+   ci-place           passed  14:39
+   ci-checks          passed  1:05
+   signoff-early      passed  3:21
+   check-floorplan    passed  0:07
+   9 passed, 0 failed in 18:51

@@ -173,8 +173,9 @@ and CI places without the timing- and routability-driven modes, since its
 checks judge the floorplan, constraints and chains only. From a clean clone
 with an empty `HOME`, CI took 18 min 24 s on commit f89af0e with the default
 threads (run `ci2` in the run record "CI time"), against 29.5 minutes on
-three cores before, and 20 min 12 s on commit dccb07d with `CI_THREADS=4`
-beside layout runs on the same machine.
+three cores before, and 20 min 12 s on commit dccb07d and 18 min 51 s on
+commit 065b990 with `CI_THREADS=4` beside layout and sign-off runs on the
+same machine.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
