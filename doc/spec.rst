@@ -658,11 +658,15 @@ The routed database is repaired once more on its own extraction
 (``flow/route_repair.tcl``). Registers on port paths whose clock arrives
 more than 25 ps before the mean of ``clk`` get up to four BUFx2 delay
 buffers ahead of their clock pins, since sign-off holds them within 50 ps
-of the mean. Slew, setup and hold are then repaired with 15 ps margins, and
-the nets whose pins changed are routed again. When more than 5,000 nets
-changed, every signal net is routed again, since an incremental detailed
-route of 23,439 nets stopped on pins of untouched nets without an access
-point (runs/sixth_pass.rst).
+of the mean. Slew, setup and hold are then repaired with margins of 5 ps
+(slew), 15 ps (setup) and 10 ps (hold), and the nets whose pins changed are
+routed again. The hold margin is 10 ps because 13,937 endpoints of the sixth
+pass lay within 15 ps of hold at FF, and 1,396 within 10 ps. When more than
+5,000 nets changed, every signal net is routed again, since an incremental
+detailed route of 23,439 nets stopped on pins of untouched nets without an
+access point (DRT-1231, runs/sixth_pass.rst). A smaller route that stops so
+is run again once with the signal wires at the named pins' cells taken off
+too, and then in full.
 
 6.3 Power grid
 --------------

@@ -243,10 +243,78 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -repair_tns 100 -skip_gate_cloning -verbose
 
-# Hold is not repaired, because buffering only lengthens the stream paths.
-# The resizer's hold repair also stops with RSZ-3009 where a held register
-# sits behind a stream net. A resized cell could still shorten a path, so
-# the stream ports' hold may not get worse than the base's, nor negative.
+# ============================================================================
+# Hold of the moved ports
+# ============================================================================
+
+# The placement estimate of a moved port net holds more wire than the route
+# gives it. On the fifth pass's routed database the output stream had
+# +17.8 ps of hold at FF on this estimate and -2.1 ps once routed and
+# extracted (out_tready into u_output_stage.out_tvalid, 69.1 ps on the
+# estimate and 38.0 ps routed; runs/eco_trial_fifth_pass.rst). A wire-free
+# estimate is no better guide: it took out_tready's arrival from 84.4 ps to
+# 4.1 ps, against 38.0 ps routed. So each moved port is held to
+# ECO_HOLD_MARGIN on the estimate, which covers the 19.9 ps that the trial
+# lost. The resizer's hold repair stops with RSZ-3009 where a held register
+# sits behind a stream net, so a port below the margin gets a delay buffer
+# between its pin and its cells, at most three in turn.
+proc estimate_moved {} {
+  foreach name $::output_stream {
+    est::estimate_parasitic_net [get_nets [[[$::block findBTerm $name] getNet] getName]]
+  }
+  foreach net [get_nets -quiet eco_hold_net_*] {
+    est::estimate_parasitic_net $net
+  }
+  # A net's estimate alone leaves its old delays in place
+  sta::delays_invalid
+}
+
+proc port_hold {name} {
+  return [lindex [worst_port_slack [list $name] BC min] 0]
+}
+
+set hold_margin [setting ECO_HOLD_MARGIN 30]
+set delay_cell  [setting ECO_DELAY_CELL BUFx2_ASAP7_75t_L]
+set delay_buffers 0
+foreach name $output_stream {
+  set bterm [$block findBTerm $name]
+  for {set step 1} {$step <= 3} {incr step} {
+    set slack [port_hold $name]
+    if {$slack eq "n/a" || $slack >= $hold_margin} {
+      break
+    }
+    # Beside the port's first cell; the register that drives an output pin
+    # or the loads of an input pin keep their dont_touch flag around the edit
+    set net [$bterm getNet]
+    set near [lindex [$net getITerms] 0]
+    lassign [[$near getInst] getLocation] x y
+    set freed {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend freed $inst
+      }
+    }
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$delay_buffers -net_name eco_hold_net_$delay_buffers
+    foreach inst $freed {
+      $inst setDoNotTouch 1
+    }
+    incr delay_buffers
+    estimate_moved
+    puts [format "eco: hold of %s %.1f ps against the margin of %.1f ps, delay buffer %d" $name $slack $hold_margin $delay_buffers]
+  }
+}
+set bound [lindex [worst_port_slack $output_stream BC min] 0]
+puts "eco: output_stream hold at BC $bound ps on the estimate, $delay_buffers delay buffers"
+if {$bound ne "n/a" && $bound < $hold_margin} {
+  utl::error FLW 923 "eco: output stream hold at BC is $bound ps, below the margin of $hold_margin ps"
+}
+
+# A resized cell could still shorten a path, so no port group's hold may
+# get worse than the base's on the estimate, nor negative
 foreach {group names} [list payload $payload output_stream $output_stream] {
   set after [lindex [worst_port_slack $names BC min] 0]
   if {$after ne "n/a" && $after < 0 && $after < $hold_before($group)} {

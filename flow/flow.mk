@@ -140,8 +140,11 @@ route: global-route
 # and final stages read.
 # With 5 ps margins the repair of fifth_pass's routed database came back
 # at -8.2 ps of setup and -5.7 ps of hold in sign-off once its changed nets
-# were routed (runs/sixth_pass.rst).
-ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=15 ROUTE_REPAIR_SLEW_MARGIN=5 \
+# were routed (runs/sixth_pass.rst). On sixth_pass's routed database, with
+# sign-off's SS and FF extraction, 13,937 endpoints lie within 15 ps of hold
+# at FF and 1,396 within 10 ps (29 below 0); a 15 ps hold margin placed about
+# 11,600 hold buffers, so the hold margin is 10 ps.
+ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=10 ROUTE_REPAIR_SLEW_MARGIN=5 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
 
 route-repair:

@@ -256,14 +256,59 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set drc_report $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
+
+# The pins that the router names in DRT-1231, read back from this step's log
+proc pins_without_access {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log]} {
+    return {}
+  }
+  after 2000
+  set handle [open $log]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+# An incremental route that stops with DRT-1231 is run again once with the
+# signal wires at the named pins' instances taken off as well, as the
+# sign-off tool's guide advises for this kit (section "asap7, at 20,000 cells
+# and more"), and after that every signal net is routed again
+set attempt 0
+while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
+  incr attempt
   if {$full_route} {
     error $message
   }
-  puts "route_repair: incremental detailed route stopped ($message), every signal net is routed again"
-  destroy_signal_wires $block
+  set pins [pins_without_access]
+  if {$attempt == 1 && [llength $pins] > 0} {
+    set freed 0
+    foreach pin $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
+            [[$iterm getMTerm] getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    puts "route_repair: detailed route stopped ($message) on [llength $pins] pins, $freed more nets routed again"
+  } else {
+    puts "route_repair: detailed route stopped ($message), every signal net is routed again"
+    destroy_signal_wires $block
+    set full_route 1
+  }
   global_route -allow_congestion -verbose
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas.log
