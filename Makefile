@@ -60,7 +60,7 @@ signoff: final power-sources
 	done; echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
 
 signoff-run:
-	signoff run signoff/channel_encoder.toml --record
+	signoff run signoff/channel_encoder.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb signoff/power_sources.toml
@@ -128,7 +128,7 @@ eco-disturbance:
 	  --list $(ECO_LIST) --run "$(ECO_RUN), commit $$(git rev-parse --short HEAD)"
 
 eco-signoff-run:
-	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record
+	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 eco-scan-shift:
 	$(MAKE) -C tests/scan_shift NETLIST=$(ECO_RESULTS)/6_final.v BUILD=$(CURDIR)/build/scan/shift_eco THREADS=3

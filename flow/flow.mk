@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair final ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -147,17 +147,39 @@ route: global-route
 ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=10 ROUTE_REPAIR_SLEW_MARGIN=5 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
 
+# A second round repairs what the first round's new wires broke, on the
+# flow's extraction of its database. On sixth_pass a 130-load net that the
+# first round routed again came out at 363 ps of slew and -48.8 ps of setup.
+# Its hold margin is small, since the first round left every endpoint at 10
+# ps on its estimate.
+ROUTE_REPAIR_MARGINS_2 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=5 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
+
+ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_extract.tcl
+
 route-repair:
 	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \
 	    [ ! $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_3_route_repair.done ] && \
-	    [ ! flow/route_repair.tcl -nt $(FLOW_RESULTS)/5_3_route_repair.done ]; then \
+	    [ -z "$$(find $(ROUTE_REPAIR_SCRIPTS) -newer $(FLOW_RESULTS)/5_3_route_repair.done)" ]; then \
 	  echo "route-repair: up to date"; exit 0; fi; \
 	if [ ! -f $(FLOW_RESULTS)/5_2_route_drt.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
 	  cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb; fi; \
 	$(if $(ROUTE_REPAIR_SPEF_DIR),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract $(FLOW_CORNERS) &&) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
 	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS) $(if $(ROUTE_REPAIR_SPEF_DIR),ROUTE_REPAIR_SPEF_DIR=$(ROUTE_REPAIR_SPEF_DIR)) && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean \
+	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_drc.rpt && \
+	$(MAKE) --no-print-directory route-repair-2 && \
 	touch $(FLOW_RESULTS)/5_3_route_repair.done
+
+# The second round alone, on the first round's database
+route-repair-2:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_2 \
+	  $(FLOW_CORNERS) ROUTE_REPAIR_INPUT=5_2_route.odb && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair_2 \
+	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS_2) ROUTE_REPAIR_INPUT=5_2_route.odb ROUTE_REPAIR_DRC=5_3_route_repair_2_drc.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean_2 \
+	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_2_drc.rpt
 
 final: route
 	$(MAKE) --no-print-directory route-repair

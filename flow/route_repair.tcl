@@ -3,7 +3,12 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+# The router's own result, or the database of an earlier repair round
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_INPUT]} {
+  load_design $::env(ROUTE_REPAIR_INPUT) 5_1_grt.sdc
+} else {
+  load_design 5_2_route_drt.odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -255,7 +260,7 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set drc_report $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
+set drc_report $::env(REPORTS_DIR)/[expr {[env_var_exists_and_non_empty ROUTE_REPAIR_DRC] ? $::env(ROUTE_REPAIR_DRC) : "5_3_route_repair_drc.rpt"}]
 
 # The pins that the router names in DRT-1231, read back from this step's log
 proc pins_without_access {} {
