@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 final ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -155,6 +155,13 @@ ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=10 
 ROUTE_REPAIR_MARGINS_2 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=5 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
 
+# The third round takes slew to 20% below the limit. On sixth_pass the
+# second round buffered the 130-load net on its placement estimate, and its
+# routed loads still read 339 ps (limit 320 ps), with -54.8 ps of setup
+# through it at SS.
+ROUTE_REPAIR_MARGINS_3 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=20 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
+
 ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_extract.tcl
 
 route-repair:
@@ -170,16 +177,25 @@ route-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean \
 	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_drc.rpt && \
 	$(MAKE) --no-print-directory route-repair-2 && \
+	$(MAKE) --no-print-directory route-repair-3 && \
 	touch $(FLOW_RESULTS)/5_3_route_repair.done
 
-# The second round alone, on the first round's database
-route-repair-2:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_2 \
+# A later round alone, on the database of the round before
+# (make route-repair-2, make route-repair-3)
+define route_repair_round
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_$(1) \
 	  $(FLOW_CORNERS) ROUTE_REPAIR_INPUT=5_2_route.odb && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair_2 \
-	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS_2) ROUTE_REPAIR_INPUT=5_2_route.odb ROUTE_REPAIR_DRC=5_3_route_repair_2_drc.rpt && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean_2 \
-	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_2_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair_$(1) \
+	  $(FLOW_CORNERS) $(2) ROUTE_REPAIR_INPUT=5_2_route.odb ROUTE_REPAIR_DRC=5_3_route_repair_$(1)_drc.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean_$(1) \
+	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_$(1)_drc.rpt
+endef
+
+route-repair-2:
+	$(call route_repair_round,2,$(ROUTE_REPAIR_MARGINS_2))
+
+route-repair-3:
+	$(call route_repair_round,3,$(ROUTE_REPAIR_MARGINS_3))
 
 final: route
 	$(MAKE) --no-print-directory route-repair
