@@ -249,9 +249,8 @@ The limits known at this time are listed below.
 
 * Neither revision is signed off yet. What is open stands in
   ``signoff/pending`` with its figure.
-* ``family_change_idle_cycles`` is 1,863 against the specification's 1,000, so
-  a change to turbo can idle the output stream for about 1,860 cycles
-  (specification, section 5.3).
+* A change of code family idles the output stream for up to 971 cycles (DCI
+  to turbo), within the specification's 1,000 (specification, section 5.3).
 * The output stream's margin for the ECO (150 ps on the payload and 350 ps
   on the output stream in the base) is not yet met in the base.
 * The kit's technology LEF has no overlap layer, so the abstract is a

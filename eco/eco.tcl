@@ -138,6 +138,49 @@ puts [format "eco: %d pins on M4 at the east edge from y = %.3f to %.3f um, pitc
   [expr {double($pitch) / $dbu}]]
 
 # ============================================================================
+# Port buffers follow their pins
+# ============================================================================
+
+# A moved input pin that drives one buffer takes that buffer with it, beside
+# the pin inside the core, and the legalizer then finds it a site. On the
+# final base of sixth_pass out_tready drove a BUFx12f repeater that the
+# routed-database repair had placed at the old pin, 250 um from the new one,
+# so the ECO's path ran out to the old pin and back (-75.9 ps of setup in
+# the what-if). Output pins keep their drivers, since a register would then
+# drive the long wire.
+set moved_cells {}
+set core_x2 [[$block getCoreArea] xMax]
+foreach name $output_stream {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$core_x2 - $width - [microns 2]}] $pin_y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend moved_cells [$inst getName]
+  puts [format "eco: %s moves with %s to (%.3f, %.3f) um" [$inst getName] $name \
+    [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+}
+
+# ============================================================================
 # Parasitics and constraints
 # ============================================================================
 
@@ -241,7 +284,10 @@ foreach inst [$block getInsts] {
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -repair_tns 100 -skip_gate_cloning -verbose
+# Buffer removal is left out: on the final base of sixth_pass it joined a
+# held net to a stream cell and stopped the run with ODB-0373
+repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -repair_tns 100 -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 
 # ============================================================================
 # Hold of the moved ports
@@ -332,7 +378,8 @@ set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]} {
+  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName] &&
+      $name ni $moved_cells} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
