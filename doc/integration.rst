@@ -116,8 +116,18 @@ every port in ``shift``    4.0 ns       4.0 ns       own clock
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. No logic
 stands between a pin and its first or last register, except the output
 stream's two-way multiplexer on ``out_tdata`` and ``out_tlast`` and the four
-flops that ``out_tready`` reaches. The slack at each port group on the final
-databases is open.
+flops that ``out_tready`` reaches. The worst slack of each stream group on
+the final base database is given in the table below, from ``make
+eco-whatif`` (OpenSTA with the flow's extraction, SS for setup and FF for
+hold, the base constraints) on commit 0e05482. The ECO revision's figures
+are in section 8.
+
+=====================  ===========  ==========
+Group                  Setup, SS    Hold, FF
+=====================  ===========  ==========
+``pld_*``              +326.6 ps    +14.7 ps
+``out_*``              +298.5 ps    +34.6 ps
+=====================  ===========  ==========
 
 5. Resets
 =========
@@ -159,14 +169,15 @@ Bumps over the notch belong to the mapper and feed nothing in the block.
 The specification allows 3% static drop on each rail, counting 1.5 mW for
 each accessed SRAM. That limit is the block's own share, and the top's grid
 drop comes on top of it. The figures of the final databases are given in the
-table below.
+table below, from the whole sign-off run of each revision (base on commit
+86ecca0).
 
 ===================================  ==========  ==========
 Figure                               Base        ECO
 ===================================  ==========  ==========
-Static drop on ``VDD``, TT           open        open
-Static drop on ``VSS``, TT           open        open
-Power at TT over the workload run    open        open
+Static drop on ``VDD``, TT           1.03%       ECO_IR_VDD
+Static drop on ``VSS``, TT           2.03%       ECO_IR_VSS
+Power at TT over the workload run    88.32 mW    ECO_POWER
 ===================================  ==========  ==========
 
 The workload is the testbench's sustained run (``+case=workload``), and

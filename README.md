@@ -10,61 +10,74 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Routed floorplan](runs/layout.png)
 
-The picture is the routed layout of run `sixth_pass` (runs/sixth_pass.rst),
-the current RTL with the flow of commit 1f70a79, drawn by
-`scripts/layout_picture.py` from its final database: each unit's cells by
-colour, the SRAMs in grey, the pins by group and the mapper's notch in the
-northeast. The channel between the second and third code-block buffer
-columns is kept free of cells.
+The picture is the routed base (run `sixth_pass` after its routed-database
+repair, runs/sixth_pass_repair.rst), drawn by `scripts/layout_picture.py`
+from its final database: each unit's cells by colour, the SRAMs in grey, the
+pins by group and the mapper's notch in the northeast. The channel between
+the second and third code-block buffer columns is kept free of cells.
 
-## Targets and results
+## Status
 
-The table below sets the specification's targets against the measured
-figures. The RTL is the frozen RTL with the changes of section 9.1 of
-`doc/spec.rst` (commit 3555303); synthesis keeps the RTL's state encoding.
-Its bench figures come from `signoff run signoff/channel_encoder.toml
---only design,bench` on commit 3555303 and its size from `make synth`. The
-latest layout of this RTL is `sixth_pass` (flow of commit 1f70a79, with the
-channel between code-block buffer banks 1 and 2 kept free of cells,
-runs/sixth_pass.rst). Its routed-database repair stopped in its detailed
-route, so its final database is the detailed router's own result. The
-layout figures come from `signoff run --only` in groups on commit 7ee1533,
-each with its own output folder; no whole sign-off run has been made on the
-current RTL, so `runs/signoff.csv` still holds the first pass's run. The
-base revision is not signed off.
+Neither revision is signed off. The base revision's whole sign-off run
+(`signoff run signoff/channel_encoder.toml --record`, on commit 86ecca0,
+`runs/signoff.csv`) is open on two items, setup at SS in `func` (-45.5 ps at
+50 turbo tile endpoints) and sign-off's port skew (63.3 ps against 50 ps),
+and passes every other check, routing, DRC, LVS, IR drop, hold at every
+corner and the RTL check among them. The ECO revision's figures are given in
+the second table. Release 1.0 is marked below with what it lacks.
+
+## Targets and results: base revision
+
+The RTL is the frozen RTL with the changes of section 9.1 of `doc/spec.rst`
+(commit 3555303); synthesis keeps the RTL's state encoding. The layout is
+`sixth_pass` (flow of commit 1f70a79, runs/sixth_pass.rst), repaired on its
+routed database in three rounds with the scripts of commits a9b4834 to
+86ecca0 (runs/sixth_pass_repair.rst). Unless a row says otherwise, a
+figure comes from the whole sign-off run on commit 86ecca0 or from the
+project's own checks on the same final database, run on commit 0e05482.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | bench on 3555303 |
-| `output_bubble_cycles` | 0 | 0 | bench on 3555303, every run |
-| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | bench on 3555303 and on b6b443a, `+case=family_change +pairs=1` |
-| Logic cells | sign-off allows 150,000 | 142,464 with the RTL's state encoding kept (commit 2ec9337; 143,826 when synthesis recoded the state machines, commit 3555303) | `make synth`, runs/synth_size_cut.rst, runs/rtl_check.rst |
-| Die | at most 79,518 um2 | 79,518 um2 (321.516 x 247.320 um), fixed at the freeze; 51.2% of the L filled after global placement, 54.6% routed, 46.7% of the core in sign-off's placement figures (174,400 placed cells) | `sixth_pass`, sign-off `placement`, layout figures |
-| Setup, SS, before routing | 0 or more | -25.8 ps at 6 endpoints (TNS -0.08 ns) and hold +3.3 ps with global-route parasitics after three repair rounds (from -18.2 ps at 6 endpoints and hold -82.1 ps); `fifth_pass` -27.3 ps at 12 endpoints from -103.2 ps at 52 | `sixth_pass` |
-| Routing | no marker, no short | the router ended with 0 violations (58 min 15 s, 27.4 GB at eight threads; `fifth_pass` 65 min 18 s, 28.0 GB); sign-off's routing check not run on the current RTL's layouts | `sixth_pass`, `fifth_pass` |
-| DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 106,743 markers in 16 rules that stock blocks break too, not judged) | `sixth_pass`, sign-off `drc` |
-| LVS | every pin on its net | clean: 0 shorts, every port labelled, the GDS holds every wire and cell of the database | `sixth_pass`, sign-off `lvs` |
-| Setup and hold with extraction, SS and FF, both modes | 0 or more | setup -30.8 ps at SS in func (8 endpoints, TNS -0.13 ns), hold -10.0 ps at FF (29 endpoints), -9.5 ps at TT (5) and -8.4 ps at SS (3), both modes, without the routed-database repair (not met). The repair on `fifth_pass`'s routed database gave -8.2 ps at 6 endpoints and -5.7 ps at 3 (from -47.3 ps at 143 and -18.8 ps at 41) | `sixth_pass`, sign-off `slack` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 13 pins over 320 ps of slew at SS (worst 386.7 ps at a scan input), 6 at TT (worst 321.8 ps), 36 at FF, none on the clock tree (not met); `fifth_pass` 19 at SS, worst 532 ps at LDPC clock leaf buffers | `sixth_pass`, sign-off `electrical` |
-| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | clock-pin slew within 60 ps at TT on every register; port skew 79.6 ps at SS (12 of 303 port registers, a rate matcher chain end 79.6 ps early), 58.6 ps at TT (1) without the routed-database repair, whose delay buffers would take those registers to within 25 ps (not met); `fifth_pass` 64.4 ps and one pin at 224.5 ps | `sixth_pass`, sign-off `clocks` |
-| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS, at the bumps with the workload's power (88.3 mW) | `sixth_pass`, sign-off `ir` and `power` |
-| SLVT cells | at most 25% | 5.0% of the routed cells (11.2% at synthesis) | `sixth_pass`, layout figures |
-| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 196 tree pins over, worst 120.2 ps at an SRAM clock buffer's input; flop skew 111.0 ps at TT (not met); `fifth_pass` 514 pins, worst 524.7 ps, skew 258.5 ps | `sixth_pass`, layout figures |
-| SRAM clock lead on the flops' mean | about 40 ps | 28.8 ps at TT routed | `sixth_pass`, layout figures |
-| Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics (`fifth_pass` 7,309, whose LDPC tree nets ran over the code-block buffer banks) | `sixth_pass` |
-| RTL against the netlist | every register shown equal | passes on the final netlist of `sixth_pass` (30,208 of 30,267 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles); `equiv` and `structure` pass | sign-off `rtl`, `equiv`, `structure`, runs/rtl_check.rst |
-| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload | 279.1 ps on the output stream (not met, worst port `out_tready`) and 323.4 ps on the payload in the base; 164.7 ps and 223.4 ps with the ECO's pins and budgets | `make eco-whatif` on `sixth_pass` |
-| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist of `sixth_pass`; 16 of 16 traced on the placed database in CI | `make scan-shift`, `make check-floorplan` |
-| Reset simulation | no unknown control output | 11 of 11 on the RTL and on the final netlist of `sixth_pass`, and on both netlists of `fifth_pass` (seeds 1, 2, 3 and 7), since the probe cones are built with the flow's synthesis options | `make reset-x`, `make reset-x-netlist` |
-| Coverage | 90% of lines and branches | 96.4% of lines, 93.6% of branches | bench on 1df921f |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | bench on 1df921f |
+| `ldpc_bg1_cycles` | at most 300 | 290 | sign-off `bench` |
+| `output_bubble_cycles` | 0 | 0 | sign-off `bench`, every run |
+| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | sign-off `bench`; bench on b6b443a, `+case=family_change +pairs=1` |
+| Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside (142,464 logic cells at synthesis of 2ec9337, runs/synth_size_cut.rst) | sign-off `size` |
+| Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 175,795 placed cells, 46.9% of the core in sign-off's placement figures | sign-off `placement` |
+| Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens, 1,519,590 um of wire, 2,033,844 vias | sign-off `routing` |
+| DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 106,849 markers in 16 rules that stock blocks break too, not judged) | sign-off `drc` |
+| LVS | every pin on its net | clean: 0 shorts, 0 opens, every port labelled, GDS and database agree | sign-off `lvs` |
+| Setup, both modes | 0 or more | SS func -45.5 ps at 50 endpoints, TNS -0.89 ns (not met); TT +155.5 ps, FF +261.4 ps; shift +412.3 ps at SS | sign-off `slack` |
+| Hold, both modes | 0 or more | +5.3 ps at SS, +4.5 ps at TT, +0.03 ps at FF | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | clock-pin slew at most 58.1 ps; port skew 63.3 ps at SS (10 of 303 port registers, late turbo tile registers; not met) | sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS, at the bumps with the workload's power | sign-off `ir` |
+| Power, TT, workload | reported | 88.32 mW (SRAMs 50.3 mW by their Liberty and 1.5 mW each) | sign-off `power` |
+| RTL against the netlist | every register shown equal | 30,208 of 30,267 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles; `equiv` and `structure` pass | sign-off `rtl`, `equiv`, `structure` |
+| SLVT cells | at most 25% | 4.97% of the 175,795 placed cells; utilisation of the L 54.8% | `make layout-figures` |
+| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 194 tree pins over, worst 120.2 ps at an SRAM clock chain buffer, most of the rest at leaf buffers behind the LDPC clock gates (not met); flop skew 94.1 ps at TT | `make layout-figures` |
+| SRAM clock lead on the flops' mean | about 40 ps | 28.6 ps at TT | `make layout-figures` |
+| Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics and 1,232 in the first round of the routed-database repair | runs/sixth_pass.rst, runs/sixth_pass_repair.rst |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 298.5 ps (not met, worst port `out_tready`); payload 326.6 ps | `make eco-whatif` |
+| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist | `make scan-shift` |
+| Reset simulation | no unknown control output | 11 of 11 on the final netlist | `make reset-x-netlist` |
+| Coverage | 90% of lines and branches | 96.5% of lines, 93.7% of branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
 
 The design is one flat level, so there is no flat-timing check across levels.
 The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
 only the routing over and around them, and LVS takes each as a black box
 with its LEF pins. Their power and their part of the IR drop rest on the
 Liberty views and the 1.5 mW that the specification adds for each, so they
-are estimates.
+are estimates, and so are the slow and fast timing of paths through them,
+since their Liberty views are typical only.
+
+## Targets and results: ECO revision
+
+ECO_TABLE
+
+## Release 1.0
+
+RELEASE_TEXT
 
 ## Closed and open
 
@@ -77,77 +90,44 @@ Closed:
 - The family-change figure, 971 against 1,000 at the largest E of every
   family and every rv (sections 2.4, 2.6 and 5.3 of `doc/spec.rst`, review
   findings F1 to F5 in `doc/design_review.rst`).
-- The size limit: 143,826 logic cells against 150,000 after hold
-  multiplexers gave way to clock gates (runs/synth_size_cut.rst).
-- Setup at 1.0 GHz before routing: the turbo engine (-392.9 ps on commit
-  c7528e9), the rate matcher (-131.6 ps) and the front end (-46.8 ps) were
-  pipelined, and placement of commit 3555303 meets setup with +20.3 ps
-  (runs/turbo_timing.rst, runs/rm_timing.rst, runs/third_pass_place.rst).
-- The outline is fixed at the freeze's die in the flow (`flow/outline.tcl`),
-  which now reports the share of the L that a netlist fills.
-- The self-checking top-level testbench: twelve runs, all passing, with
-  coverage and mutant counts above the bars.
-- The four-state reset simulation under Icarus, on the RTL and on the flat
-  netlist.
+- The size limit: 142,464 logic cells against 150,000.
+- The self-checking top-level testbench, with coverage and mutant counts
+  above the bars, and the four-state reset simulation on the RTL and on the
+  final netlist.
 - Scan: 16 chains stitched by location and regrouped by clock leaf and
   clock latency after the tree, held by `scripts/check_floorplan.py` and
-  flushed by `tests/scan_shift`.
-- Detailed routing of the current RTL to zero violations in about an hour
-  at eight threads and 27 to 29 GB (`fourth_pass`, `fifth_pass`,
-  `sixth_pass`); the older RTL had needed three hours and 46.5 GB.
-- DRC, LVS, the static drop, power, the grid, macros and placement pass in
-  sign-off on `sixth_pass`, and its final netlist is shown equal to the
-  synthesised netlist (`equiv`) and to the RTL (`rtl`).
-- Hold is repaired on global-route parasitics in rounds
-  (`flow/grt_repair.tcl`); the tree carries no non-default rule; the
-  code-block buffer stands against the north edge; placement, repair and
-  the tree use the platform's wire model scaled by the measured 1.2
-  (runs/fourth_pass.rst). Together they took setup at global route from
-  -315.8 ps at 1,299 endpoints to -27.3 ps at 12, and after routing from
-  -143.6 ps at 584 endpoints to -47.3 ps at 143.
-- `make clock-estimate` and `make rc-correlate` compare the tree's and the
-  placement's wire estimates with global routing.
-- The channel between code-block buffer banks 1 and 2 carries only routes
-  (rows cut, `flow/macros.tcl`). On `sixth_pass` global routing took 149 s
-  instead of 425 s, the tree's arrivals at global route stayed within
-  23.7 ps of its estimate (262.9 ps before), setup at global route was
-  -18.2 ps at 6 endpoints before repair (-103.2 ps at 52), and no clock
-  tree pin is over the slew limit after routing (runs/sixth_pass.rst).
-- A repair stage for the routed database (`make route-repair`, run by
-  `make final`) with delay buffers for port registers far ahead of the mean
-  clock arrival, tried on a routed example block
-  (runs/route_repair_trial.rst) and on `fifth_pass` (runs/sixth_pass.rst,
-  section 5).
-- The netlist reset simulation: its probe cones are built with the flow's
-  synthesis options and SRAM words start at random, and it passes 11 of 11
-  on the synthesised and final netlists (runs/fifth_pass.rst, section 6).
-- The ECO revision's script (`make eco`), its disturbance list and sign-off
-  configuration, and the hand-off views (`make handoff`), tried on the first
-  pass's database (runs/eco_trial_first_pass.rst).
+  flushed through every chain of the final netlist by `tests/scan_shift`.
+- In sign-off of the base: routing (0 violations, shorts and opens), DRC,
+  LVS, electrical limits, hold at every corner in both modes, IR drop
+  (1.03% and 2.03%), power, the grid, macros, placement, crossings, the
+  RTL check and equivalence.
+- The routed-database repair (`make route-repair`, run by `make final`):
+  delay buffers for early port registers, slew, setup and hold repair on
+  the routed extraction in three rounds, and the nets at any marker left by
+  the router routed again (`flow/route_clean.tcl`); on `sixth_pass` it took
+  hold from -10.0 ps to 0.0 ps and the slew misses from 13 to 0
+  (runs/sixth_pass_repair.rst).
+- The ECO revision's script (`make eco`), with the moved pins' buffers
+  following them and hold at the moved ports held to 30 ps on the estimate;
+  its disturbance list and sign-off configuration; and the hand-off views
+  (`make handoff`).
 
 Open, each listed in `signoff/pending`:
-- Timing after routing (`sixth_pass`): setup -30.8 ps at 8 endpoints, hold
-  -10.0 ps at 29, and 13 to 36 data pins over the slew limit, because the
-  routed-database repair did not finish. With 15 ps margins it placed about
-  11,600 hold buffers, and the incremental detailed route of the 23,439
-  changed nets stopped with DRT-1231 after 40 minutes. The repair now routes
-  every signal net again when more than 5,000 nets change (commit 7ee1533),
-  which has not run yet. On `fifth_pass` the same repair with 5 ps margins
-  left -8.2 ps of setup and -5.7 ps of hold in sign-off.
-- Sign-off's port skew on `sixth_pass` (79.6 ps at SS against 50 ps, from
-  chain ends and port registers on short branches near the clock root; the
-  routed-database repair buffers their clock pins but did not finish), and
-  sign-off's `routing` check, which has not run on the current RTL's
-  layouts (the router itself reported no violation).
-- The project's clock-slew figure (196 tree pins over 60 ps at TT, the
-  worst on the SRAM clock chains) and the SRAM lead (28.8 ps against about
-  40 ps).
-- ECO readiness (R7): the output stream has 279.1 ps on the routed base
-  against 350 ps (361.9 ps on a clock-tree database of the output stage).
-- No whole sign-off run has been made on the current RTL, so
-  `runs/signoff.csv` still holds the first pass's run.
-- The ECO revision, the hand-off views of the final base and release 1.0
-  wait for a routed base that passes.
+- Setup at SS in `func`: -45.5 ps at 50 turbo tile endpoints, all from
+  `u_turbo.slot_rows_used[0]` through a select net whose last wire buffer
+  drives 110 loads across the tile, with the tile's segment clocks 74.6 ps
+  ahead of the launching engine clock. The routed-database repair routed
+  that net again in each round, and its routes came out 40 to 60 ps slower
+  than their placement estimates (-30.8 ps at 8 endpoints on the router's
+  database). The fix belongs before routing: a fanout limit on the select
+  and the tile's gated branches balanced against the engine clock.
+- Sign-off's port skew: 63.3 ps at SS, from late registers on the turbo
+  tile's segment clocks, which the repair's delay buffers cannot advance.
+- The project's clock-slew figure on every tree pin and the SRAM lead, from
+  the LDPC engine's gated branches and the SRAM clock chains.
+- ECO readiness (R7): 298.5 ps on the output stream in the base against
+  350 ps.
+- The ECO revision's open items, in its table above.
 
 ## Running
 
