@@ -26,3 +26,6 @@ third_pass_place_c7528e9,2,placement (die sized from the netlist; setup only),-0
 third_pass,2,global route of 3555303 (stopped during hold repair; setup after repair),0.00016,0.000,-0.0950,0,not run,21916,158249,third_pass_place.rst
 fourth_pass,2,routed without routed-database repair (flow 279fe3e); sign-off --only timing logic layout groups,-0.14356,-25.05,-0.026173,0,not run,25694,167778,fourth_pass.rst
 fifth_pass,2,routed without routed-database repair (flow df7ce78); sign-off --only groups,-0.047295,-1.689,-0.018771,0,0 judged,26132,172739,fifth_pass.rst
+sixth_pass,2,routed without routed-database repair (flow 1f70a79); sign-off --only groups,-0.030766,-0.128,-0.00996,0,0 judged,26245,174400,sixth_pass.rst
+sixth_pass_repair,2,routed-database repair in three rounds; whole sign-off run on 86ecca0,-0.045458,-0.8932,0.000026,0,0 judged,26360,175795,sixth_pass_repair.rst
+eco_trial_fifth_pass,2,ECO routed on the fifth pass (flow extraction; output stream hold -2.1 ps),-0.0482,,-0.0188,,0 (router),,181775,eco_trial_fifth_pass.rst

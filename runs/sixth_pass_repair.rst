@@ -217,3 +217,74 @@ FF) of each round's database, except the first column, which is sign-off's.
      - 51 min 9 s and 20 min 21 s
      - 30 min 9 s
      - 27 min 53 s
+
+7. Final stage and sign-off
+===========================
+
+The flow's ``finish`` target (fill, final report, GDS) took 8 min 36 s on
+round 3's database. ``make power-sources`` wrote the same feed points as
+before. The whole sign-off run, ``make signoff-run SIGNOFF_JOBS=8`` on
+commit 86ecca0, took 50 min 24 s:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed   (only: nothing fails under the pending row: remove the row)
+   FAIL  electrical   13 of 14 items passed (only: nothing fails under the pending row: remove the row)
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.045458 ns, u_turbo.slot_rows_used[0]$_DFF_P_/QN to
+              u_turbo.u_tile.g_segment[3].g_half[1].g_slot[2].bits[2]$_DFF_P_/D; 50 of 61127 endpoints miss, by 0.8932 ns in all
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.063345 ns (at most 0.05),
+              u_turbo.u_tile.g_segment[3].g_half[0].g_slot[2].bits[3]$_DFF_P_/CLK at 0.5192, mean 0.4558; 10 of 303 port registers over
+   PASS  lock, size, structure, bench, design, equiv, coverage, placement, grid, gatesim, lvs,
+         parasitics, corners, crossings, power, mutants, drc, rtl, constrained, exceptions, sdc,
+         macros, ir, goals
+   SIGNOFF FAIL channel_encoder (not signed off): 24 passed; failed: routing, electrical; open: slack, clocks
+
+The two failures are the pending rows of routing and electrical, which no
+longer have anything to cover; they were removed after the run, so the
+same database now stands at two open items. The figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - -45.5 ps
+     - +155.5 ps
+     - +261.4 ps
+   * - Hold, func and shift
+     - +5.3 ps
+     - +4.5 ps
+     - +0.03 ps
+   * - Setup, shift
+     - +412.3 ps
+     - +575.8 ps
+     - +655.5 ps
+
+Routing: 0 router violations, 0 shorts, 0 of 174,287 nets open, 1,519,590 um
+of wire and 2,033,844 vias. DRC: no judged marker on 165 of 825 windows,
+106,849 markers in 16 stock rules. LVS clean. IR drop 1.03% on VDD and
+2.03% on VSS, both at the descriptor queue's register file. Power 88.32 mW
+at TT on the workload. Placement: 175,795 cells, 26,360 um2. The rtl check
+proved 30,208 of 30,267 registers' next states and found no difference in
+64 random runs.
+
+The project's own checks on the same database, on commit 0e05482:
+
+* ``make scan-shift``: 16 chains passed, 0 failed.
+* ``make reset-x-netlist``: 11 passed, 0 failed.
+* ``make layout-figures`` with sign-off's TT parasitics: utilisation of the
+  L 54.79%, SLVT 4.97% of 175,795 cells, flop clock arrivals 304.7 to
+  398.8 ps at TT (skew 94.1 ps, against 111.0 ps before the repair's delay
+  buffers), SRAMs 28.6 ps ahead of the flops' mean, and 194 of 40,747 clk
+  tree pins over 60 ps of slew, worst 120.2 ps at
+  ``sram_clock_buffer_1_1/A``. The check fails on the tree slew.
+* ``make eco-whatif``: payload 326.6 ps against 150 ps and output stream
+  298.5 ps against 350 ps in the base (fails); with the ECO's pins and
+  budgets -75.9 ps on the output stream, through the repeater that round 3
+  placed at the old ``out_tready`` pin (``wire44324``, at (205.7, 191.7) um,
+  250 um from the new pin), and +226.6 ps on the payload.
