@@ -213,12 +213,14 @@ RTL, netlist function, scan chains  unchanged
 Clock trees                         unchanged: no clock cell added, moved or resized
 SRAMs and flops                     unchanged in place, and no flop added
 Cells added or moved                at most 2% of the base's standard cells, listed
-                                    in ``runs/``; figure open
+                                    in ``runs/eco_disturbance.csv``; ECO_DISTURBANCE
 Nets rerouted                       the output stream's nets and the nets of the
-                                    buffers that the ECO adds
+                                    cells that the ECO adds or moves
 ==================================  ===================================================
 
-Scan shift keeps the base constraints. The ECO revision has its own sign-off
+The buffer that ``out_tready`` drives moves with the pin to the east edge,
+and a moved port whose hold at FF is under 30 ps on the placement estimate
+gets delay buffers (``eco/eco.tcl``). Scan shift keeps the base constraints. The ECO revision has its own sign-off
 configuration, which holds it to the locked limits, its port budgets and the
 base database's clock tree, logic, ports and outline.
 
@@ -258,12 +260,14 @@ supplier's layout.
 
 The limits known at this time are listed below.
 
-* Neither revision is signed off yet. What is open stands in
-  ``signoff/pending`` with its figure.
+* Neither revision is signed off. Both miss setup at SS in ``func`` by
+  45.5 ps at 50 turbo tile endpoints and sign-off's port skew (63.3 ps
+  against 50 ps); both lie inside the block, on paths that no port budget
+  touches. What is open stands in ``signoff/pending`` with its figure.
 * A change of code family idles the output stream for up to 971 cycles (DCI
   to turbo), within the specification's 1,000 (specification, section 5.3).
-* The output stream's margin for the ECO (150 ps on the payload and 350 ps
-  on the output stream in the base) is not yet met in the base.
+* The base's margin for the ECO on the output stream is 298.5 ps at SS
+  against the review's 350 ps (the payload has 326.6 ps against 150 ps).
 * The kit's technology LEF has no overlap layer, so the abstract is a
   rectangle. The notch carries no obstruction in it, and the top must allow
   the mapper inside the block's bounding box.
