@@ -77,7 +77,25 @@ ECO_TABLE
 
 ## Release 1.0
 
-RELEASE_TEXT
+Release 1.0 is the commit that carries this section (see `git log` for the
+release note); it is **not signed off**. It holds the base revision of run
+`sixth_pass` after its routed-database repair and the ECO revision built on
+it, with the hand-off views of both (`make handoff`). The runs that support
+it:
+
+- `signoff run signoff/channel_encoder.toml --record` on commit 86ecca0
+  (`runs/signoff.csv`): open on setup at SS and port skew, every other check
+  passed (runs/sixth_pass_repair.rst, section 7).
+- `signoff run signoff/channel_encoder.toml --release` on commit 7f49842,
+  on the same database: `SIGNOFF FAIL channel_encoder (not signed off): 27
+  passed; failed: slack, clocks`. The release bars count the two open items
+  as failures.
+- ECO_RELEASE_LINES
+
+The release therefore stands with these misses, each in `signoff/pending`
+with its figure and attempts: setup at SS (-45.5 ps), port skew (63.3 ps),
+the project's clock-slew figure (194 tree pins over 60 ps at TT) and the
+base's ECO margin on the output stream (298.5 ps against 350 ps).
 
 ## Closed and open
 
@@ -128,6 +146,12 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7): 298.5 ps on the output stream in the base against
   350 ps.
 - The ECO revision's open items, in its table above.
+- Surviving mutants: the bench meets the mutant bars (28 of 30 and 17 of
+  20 caught in the whole run), but sign-off lists five survivors, in
+  `rtl/ldpc_engine.sv` lines 321 and 708, `rtl/turbo_cbuf_runs.sv` line 85,
+  `rtl/fe_stream.sv` line 415 and `rtl/turbo_engine.sv` line 1573; some
+  may be among the mutants that sign-off proved equivalent. None has a
+  better test yet.
 
 ## Running
 
