@@ -170,14 +170,14 @@ The specification allows 3% static drop on each rail, counting 1.5 mW for
 each accessed SRAM. That limit is the block's own share, and the top's grid
 drop comes on top of it. The figures of the final databases are given in the
 table below, from the whole sign-off run of each revision (base on commit
-86ecca0).
+86ecca0, ECO on commit 9f33d1e).
 
 ===================================  ==========  ==========
 Figure                               Base        ECO
 ===================================  ==========  ==========
-Static drop on ``VDD``, TT           1.03%       ECO_IR_VDD
-Static drop on ``VSS``, TT           2.03%       ECO_IR_VSS
-Power at TT over the workload run    88.32 mW    ECO_POWER
+Static drop on ``VDD``, TT           1.03%       1.03%
+Static drop on ``VSS``, TT           2.03%       2.03%
+Power at TT over the workload run    88.32 mW    88.29 mW
 ===================================  ==========  ==========
 
 The workload is the testbench's sustained run (``+case=workload``), and
@@ -213,7 +213,8 @@ RTL, netlist function, scan chains  unchanged
 Clock trees                         unchanged: no clock cell added, moved or resized
 SRAMs and flops                     unchanged in place, and no flop added
 Cells added or moved                at most 2% of the base's standard cells, listed
-                                    in ``runs/eco_disturbance.csv``; ECO_DISTURBANCE
+                                    in ``runs/eco_disturbance.csv``: 0 added and 1
+                                    moved of 184,209
 Nets rerouted                       the output stream's nets and the nets of the
                                     cells that the ECO adds or moves
 ==================================  ===================================================

@@ -333,3 +333,22 @@ gave:
    signoff-early      passed  3:21
    check-floorplan    passed  0:07
    9 passed, 0 failed in 18:51
+
+On commits bdca05e and 9f33d1e, again from a clean clone with an empty
+``HOME`` and ``CI_THREADS=4``, the first beside the routed-database repair
+at 8 threads and the second beside the ECO revision's route and a sign-off
+release run:
+
+.. code-block:: text
+
+   step               bdca05e  9f33d1e
+   model-test         0:12     0:11
+   cases-check        0:02     0:03
+   unit-test          1:59     1:52
+   reset-x            0:20     0:17
+   signoff-function   14:07    12:42
+   ci-place           12:34    10:48
+   ci-checks          0:58     0:41
+   signoff-early      2:38     2:26
+   check-floorplan    0:06     0:04
+   total              17:46    15:51   (9 passed, 0 failed each)

@@ -65,8 +65,9 @@ added.
 =================
 
 ``eco/eco_route.tcl`` at 6 threads, on the global-route database of section
-3. Each start's pin access took about 8 minutes, and the first two passes
-covered the whole die (about 9 minutes each). The first start stopped in
+3. Each start's pin access took about 2 minutes, and its first two passes
+covered the whole die (12 min 54 s and 8 min 54 s in the first start,
+9 min 6 s and 8 min 53 s in the second). The first start stopped in
 its third pass on a pin of a net that the ECO had not touched:
 
 .. code-block:: text
@@ -109,3 +110,48 @@ database, netlist, SPEF and GDS. ``make eco-disturbance`` wrote
 
 The one moved cell is ``wire44324`` (section 2). No clock cell, flop or
 SRAM changed.
+
+6. Sign-off and own checks
+==========================
+
+``make eco-signoff-run SIGNOFF_JOBS=13`` (``signoff run
+signoff/channel_encoder_eco.toml -D base=build/flow/results -D
+eco=build/eco/results --record``) on commit 9f33d1e took about 46 minutes:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.048162 ns, u_turbo.slot_rows_used[0]$_DFF_P_/QN to
+              u_turbo.u_tile.g_segment[3].g_half[1].g_slot[2].bits[2]$_DFF_P_/D; 51 of 61127 endpoints miss, by 0.9202 ns in all
+         fail hold/func/FF: -0.001661 ns, out_tready to u_output_stage.out_tvalid$_SDFF_PP0_/D; 3 of 60610 endpoints miss
+         fail hold/shift/FF: the same
+   OPEN  clocks       15 of 16 items passed   (the base's port skew)
+   PASS  lock, size, structure, bench, placement, equiv, design, crossings, coverage, frozen,
+         mutants, gatesim, lvs, grid, drc, electrical, parasitics, corners, power, rtl,
+         exceptions, constrained, sdc, macros, ir, routing, goals
+   SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed; open: slack, clocks
+
+``equiv`` proves the ECO netlist equal to the base's synthesised netlist of
+the frozen RTL, and ``frozen`` holds ports, clock tree, logic and outline
+against the base. Sign-off's routing check found 0 rule violations, 0
+shorts and 0 opens, where the ECO's router had reported 4 markers (section
+4); they were not looked into further. IR drop 1.03% and 2.03%, power
+88.29 mW.
+
+The hold miss is the one that the ECO's hold margin was meant to cover:
+with its repeater beside the new pin, the routed ``out_tready`` net carries
+2.66 fF, and the estimate that judged it (+30.1 ps) was 31.8 ps above the
+routed figure. The pending row gives the next step.
+
+Own checks on the ECO's final database, on commit 9f33d1e:
+
+* ``make eco-scan-shift``: 16 chains passed, 0 failed.
+* ``make eco-reset-x-netlist``: 11 passed, 0 failed.
+* ``make eco-layout-figures`` with sign-off's TT parasitics of the ECO:
+  the base's figures (utilisation of the L 54.79%, SLVT 4.97%, flop skew
+  94.1 ps, SRAM lead 28.3 ps), and 194 tree pins over 60 ps of slew at TT;
+  fails on the tree slew as the base does.
+* ``make handoff-eco`` wrote every view (GDS, LEF, Liberty at the slow,
+  typical and fast corners, netlist, SPEF, SDC of both modes).
+
+The ECO revision's ``--release`` run was not made.

@@ -73,7 +73,30 @@ since their Liberty views are typical only.
 
 ## Targets and results: ECO revision
 
-ECO_TABLE
+The ECO revision (`make eco`, runs/eco_sixth_pass.rst) is built on the
+final base above with the scripts of commit 9f33d1e; its figures come from
+its whole sign-off run (`make eco-signoff-run`, `signoff run
+signoff/channel_encoder_eco.toml --record`, on commit 9f33d1e) and from the
+project's own checks on its final database. Its verdict: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
+open: slack, clocks`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Pins | east edge below the notch, mapper's order, base layer and pitch | 67 pins on M4 from y = 144.060 to 55.356 um at 1.344 um, `out_tdata[0]` north to `out_tvalid` south | `make eco` |
+| Disturbance | at most 2% of the base's cells added or moved; no clock cell, flop or SRAM changed | 0 added, 1 moved (`out_tready`'s repeater, with its pin), of 184,209 (3,684 allowed); 0 resized or removed | `make eco-disturbance`, `runs/eco_disturbance.csv` |
+| Frozen against the base | ports, clock tree, logic, outline | pass | sign-off `frozen` |
+| Equivalence to the frozen RTL | proved | `equiv` and `rtl` pass | sign-off `equiv`, `rtl` |
+| Setup, both modes | 0 or more | SS func -48.2 ps at 51 endpoints (the base's turbo tile paths, 2.7 ps worse; not met) | sign-off `slack` |
+| Hold, both modes | 0 or more | -1.7 ps at FF at 3 endpoints, `out_tready` into `u_output_stage.out_tvalid` (not met): the repeater moved beside the pin left the port net at 2.7 fF, and the ECO's estimate had given 30.1 ps | sign-off `slack` |
+| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 opens in sign-off (1,514,830 um, 2,034,130 vias); the ECO's own router report ended with 4 markers (runs/eco_sixth_pass.rst, section 4) | sign-off `routing` |
+| DRC, LVS | as the base | both pass | sign-off `drc`, `lvs` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
+| Clocks | as the base | the base's port skew on the frozen tree (open) | sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS; 88.29 mW at TT on the workload | sign-off `ir` |
+| Scan chains | 16, flushed | 16 of 16 | `make eco-scan-shift` |
+| Reset simulation | no unknown control output | 11 of 11 | `make eco-reset-x-netlist` |
+| Layout figures | as the base | the base's: 194 tree pins over 60 ps at TT (not met), SLVT 4.97%, SRAM lead 28.3 ps | `make eco-layout-figures` |
+
 
 ## Release 1.0
 
@@ -90,10 +113,17 @@ it:
   on the same database: `SIGNOFF FAIL channel_encoder (not signed off): 27
   passed; failed: slack, clocks`. The release bars count the two open items
   as failures.
-- ECO_RELEASE_LINES
+- `signoff run signoff/channel_encoder_eco.toml --record` on commit
+  9f33d1e: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
+  open: slack, clocks` (runs/eco_sixth_pass.rst, section 6). Its
+  `--release` run was not made: the whole run above ended 9 minutes before
+  this release was landed, and by the base's release run it would fail on
+  the same open items.
 
 The release therefore stands with these misses, each in `signoff/pending`
-with its figure and attempts: setup at SS (-45.5 ps), port skew (63.3 ps),
+with its figure and attempts: setup at SS (-45.5 ps in the base, -48.2 ps
+in the ECO revision), the ECO revision's hold at FF on `out_tready` (-1.7 ps),
+port skew (63.3 ps),
 the project's clock-slew figure (194 tree pins over 60 ps at TT) and the
 base's ECO margin on the output stream (298.5 ps against 350 ps).
 
@@ -177,9 +207,10 @@ and CI places without the timing- and routability-driven modes, since its
 checks judge the floorplan, constraints and chains only. From a clean clone
 with an empty `HOME`, CI took 18 min 24 s on commit f89af0e with the default
 threads (run `ci2` in the run record "CI time"), against 29.5 minutes on
-three cores before, and 20 min 12 s on commit dccb07d and 18 min 51 s on
-commit 065b990 with `CI_THREADS=4` beside layout and sign-off runs on the
-same machine.
+three cores before, and with `CI_THREADS=4` beside layout and sign-off runs
+on the same machine 18 min 51 s on commit 065b990, 17 min 46 s on commit
+bdca05e and 15 min 51 s on commit 9f33d1e (runs/ci_time.rst); later commits
+change only records, pending rows and documents.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
@@ -188,10 +219,14 @@ the scan shift simulation through every chain of the final netlist
 (`make scan-shift`), the four-state reset simulation on that netlist
 (`make reset-x-netlist`), the layout figures (`make layout-figures`) and the
 ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
-of the current RTL takes about an hour at eight threads and 27 to 29 GB,
-and the detailed route of the routed-database repair 31 to 40 minutes at
-34 to 36 GB (runs/sixth_pass.rst), so a machine with 48 GB runs them with
-nothing large beside them; the whole target takes several hours.
+of the current RTL takes about an hour at eight threads and 27 to 29 GB.
+The routed-database repair runs three rounds, each with an incremental
+detailed route whose first two passes cover the whole die (28 to 51 minutes
+a round at eight threads, 35 GB), and the ECO's route takes 45 minutes at
+six threads and 30 GB (runs/sixth_pass_repair.rst, runs/eco_sixth_pass.rst).
+A machine with 48 GB runs one of them at a time. By the stage times of
+these runs the whole target takes about eight hours; it has not been run in
+one piece.
 
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
