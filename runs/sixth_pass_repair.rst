@@ -96,7 +96,7 @@ was stopped in its first pass, and the names are now split on white space.
 The second start freed all 222 nets and routed them to 0 markers (1,174,
 then 49, 11 and 0) in 20 min 21 s at a peak of 30.5 GB.
 
-Its script file was changed on disk while it ran, and the session failed
+Its script file was changed on disk while it ran, and the OpenROAD run failed
 after writing the database on reading the changed file (``invalid command
 name "s_routed]}"``); the database had been written by then, and round 2
 read it.
