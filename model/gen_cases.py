@@ -313,6 +313,13 @@ def case_errors():
     follow()
     add_tb(case, dict(turbo, tbs=50000, g=1800), expect="length", beats=785, last=784)
     follow()
+
+    # The same blocks are dropped when the early tlast ends the payload
+    # at most one beat before the last payload bit of code block 7
+    add_tb(case, dict(ldpc, tbs=36000, g=2000), expect="length", beats=450)
+    follow()
+    add_tb(case, dict(turbo, tbs=50000, g=1800), expect="length", beats=693)
+    follow()
     return case
 
 

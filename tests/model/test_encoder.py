@@ -155,3 +155,17 @@ def test_stream_errors_and_recovery():
     assert len(result["tbs"]) == 1 and result["tbs"][0]["descriptor"] == 3
     alone = encoder.run_stream(list(pack(GOOD)), good_beats)
     assert result["beats"] == alone["beats"]
+
+
+def test_early_tlast_around_code_block_7():
+    # Payload bits of code blocks 0 to 7: 8 x (3627 - 24) for LDPC BG2, and
+    # 7 x 5568 + 5632 less eight CRC24B for turbo, which has no fillers
+    large = ((dict(family=LDPC, tbs=36000, bg=1, qm=2, layers=1, g=2000), 28824),
+             (dict(family=TURBO, tbs=50000, qm=2, layers=1, g=1800, soft=1 << 20), 44416))
+    for fields, held in large:
+        a = random_bits(fields["tbs"], fields["family"])
+        shortest = ceil(held / 64)
+        for count, completed in ((shortest - 1, False), (shortest, True)):
+            result = encoder.run_stream(list(pack(fields)), beats(a, count=count))
+            assert result["dropped"] == [(0, "length")]
+            assert bool(result["tbs"]) == completed, (fields["family"], count)

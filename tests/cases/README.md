@@ -13,7 +13,7 @@ Each folder holds one case for the top-level testbench, written by the Python re
 | turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR |
 | polar | DCI at N = 64 to 512 with repetition, puncturing and shortening, several RNTIs, and a mask pair in rows 62 and 63 |
 | family_change | Every ordered pair of families, each as the shortest block of the first family (smallest A and G) followed by one code block of the largest K with the largest E of the second: turbo K = 6144 and LDPC BG1 K = 8448 with G = 65,534 at every redundancy version, and a DCI with A = 140 and E = 8192 (N = 512). Also turbo K = 6144 with G = 2 after and before another family |
-| errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block |
+| errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block. Blocks of more than eight code blocks are completed when an early tlast comes after the payload of code block 7, and dropped when it ends the payload at most one beat before that block's last payload bit |
 | workload | About 20,000 output beats of all three families back to back |
 
 The family_change TBs come in pairs. With `+pairs=1` the bench offers each pair only once every earlier output beat has been taken and STATUS shows the encoder idle, so that the second TB of a pair gains nothing from work done during an earlier pair.
