@@ -220,8 +220,9 @@ Nets rerouted                       the output stream's nets and the nets of the
 ==================================  ===================================================
 
 The buffer that ``out_tready`` drives moves with the pin to the east edge,
-and a moved port whose hold at FF is under 30 ps on the placement estimate
-gets delay buffers (``eco/eco.tcl``). Scan shift keeps the base constraints. The ECO revision has its own sign-off
+and a moved port whose hold at FF is under 45 ps on the placement estimate
+gets delay buffers (``eco/eco.tcl``). Scan shift keeps the base constraints.
+The ECO revision has its own sign-off
 configuration, which holds it to the locked limits, its port budgets and the
 base database's clock tree, logic, ports and outline.
 

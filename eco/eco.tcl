@@ -300,8 +300,10 @@ repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -repair_tns 100
 # estimate and 38.0 ps routed; runs/eco_trial_fifth_pass.rst). A wire-free
 # estimate is no better guide: it took out_tready's arrival from 84.4 ps to
 # 4.1 ps, against 38.0 ps routed. So each moved port is held to
-# ECO_HOLD_MARGIN on the estimate, which covers the 19.9 ps that the trial
-# lost. The resizer's hold repair stops with RSZ-3009 where a held register
+# ECO_HOLD_MARGIN on the estimate. The trial lost 19.9 ps, and the ECO on
+# the sixth pass's final base 31.8 ps (out_tready +30.1 ps on the estimate,
+# -1.7 ps at FF in sign-off, runs/eco_sixth_pass.rst), so the margin is
+# 45 ps. The resizer's hold repair stops with RSZ-3009 where a held register
 # sits behind a stream net, so a port below the margin gets a delay buffer
 # between its pin and its cells, at most three in turn.
 proc estimate_moved {} {
@@ -319,7 +321,7 @@ proc port_hold {name} {
   return [lindex [worst_port_slack [list $name] BC min] 0]
 }
 
-set hold_margin [setting ECO_HOLD_MARGIN 30]
+set hold_margin [setting ECO_HOLD_MARGIN 45]
 set delay_cell  [setting ECO_DELAY_CELL BUFx2_ASAP7_75t_L]
 set delay_buffers 0
 foreach name $output_stream {

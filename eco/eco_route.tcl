@@ -63,6 +63,14 @@ if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} me
   detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 }
 
+# On the sixth pass the ECO's route ended with 4 markers, which the nets at
+# them cleared once routed again on the base's repair
+source [file join [file dirname [info script]] .. flow route_markers.tcl]
+clean_markers $block $drc_report 3 $route_args
+if {![design_is_routed]} {
+  utl::error FLW 934 "eco_route: nets left unrouted"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

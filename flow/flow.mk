@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 final ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 route-repair-4 route-repair-5 final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -162,7 +162,29 @@ ROUTE_REPAIR_MARGINS_2 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=3
 ROUTE_REPAIR_MARGINS_3 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=20 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
 
-ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_extract.tcl
+# The fourth round balances the turbo tile's segment clocks and splits the
+# long nets of the paths within the setup margin. On sixth_pass the tile's
+# segment clocks spread from 444 to 547 ps at SS around a mean of 486 ps
+# for every clk register, so each segment is held to 5 to 38 ps after the
+# mean: late enough for the tile's setup paths from the engine, and early
+# enough for the port skew limit of 50 ps. One BUFx12 ahead of a gate adds
+# about 25 ps, as the tree builder's own delay buffers do. A long net is
+# one with more than 15 ps of wire delay and at least 6 loads, split into
+# clusters of at most 16 loads and 30 um.
+ROUTE_REPAIR_MARGINS_4 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=20 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
+	ROUTE_REPAIR_GATE_PATTERN=^u_turbo.u_tile. ROUTE_REPAIR_GATE_LOW=5 ROUTE_REPAIR_GATE_HIGH=38 \
+	ROUTE_REPAIR_CLOCK_DELAY_CELL=BUFx12_ASAP7_75t_L \
+	ROUTE_REPAIR_SPLIT_WIRE=15 ROUTE_REPAIR_SPLIT_FANOUT=6 ROUTE_REPAIR_SPLIT_LOADS=16 ROUTE_REPAIR_SPLIT_SPAN=30 \
+	ROUTE_REPAIR_SPLIT_CELL=BUFx6f_ASAP7_75t_SL
+
+# The fifth round repairs what the fourth round's moved clock pins left of
+# hold, on the flow's extraction. On sixth_pass the fourth round ended at
+# +22.2 ps of setup and -4.5 ps of hold.
+ROUTE_REPAIR_MARGINS_5 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=20 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
+
+ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_markers.tcl flow/route_extract.tcl
 
 route-repair:
 	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \
@@ -178,10 +200,12 @@ route-repair:
 	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_drc.rpt && \
 	$(MAKE) --no-print-directory route-repair-2 && \
 	$(MAKE) --no-print-directory route-repair-3 && \
+	$(MAKE) --no-print-directory route-repair-4 && \
+	$(MAKE) --no-print-directory route-repair-5 && \
 	touch $(FLOW_RESULTS)/5_3_route_repair.done
 
 # A later round alone, on the database of the round before
-# (make route-repair-2, make route-repair-3)
+# (make route-repair-2 to make route-repair-5)
 define route_repair_round
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_$(1) \
 	  $(FLOW_CORNERS) ROUTE_REPAIR_INPUT=5_2_route.odb && \
@@ -196,6 +220,12 @@ route-repair-2:
 
 route-repair-3:
 	$(call route_repair_round,3,$(ROUTE_REPAIR_MARGINS_3))
+
+route-repair-4:
+	$(call route_repair_round,4,$(ROUTE_REPAIR_MARGINS_4))
+
+route-repair-5:
+	$(call route_repair_round,5,$(ROUTE_REPAIR_MARGINS_5))
 
 final: route
 	$(MAKE) --no-print-directory route-repair

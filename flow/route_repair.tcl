@@ -84,6 +84,303 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Gated branches near the mean clock arrival
+# ============================================================================
+
+# On run sixth_pass the turbo tile's 32 segment clocks reached their flops
+# between 444 and 547 ps at SS, against a mean of 486 ps over every clk
+# register. The early segments took the tile's setup paths 45 ps short, and
+# the late ones broke the port skew. So a gate whose flops are early gets a
+# clock buffer ahead of its clock pin, and a late one takes its clock pin
+# from the net ahead of its driving buffer, until its flops' mean lies in
+# the window above the mean arrival.
+proc gate_clock_pins {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          lappend pins [get_pins "[$load getName]/CLK"]
+        } elseif {[regexp {^(BUF|INV)} $master] ||
+                  ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc mean_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc refresh_nets {names} {
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  sta::delays_invalid
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The buffer ahead of a gate's clock pin and that buffer's input net
+proc upstream_net {clock_iterm} {
+  set driver [net_driver [$clock_iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set gate_buffers 0
+set gate_moves 0
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_GATE_PATTERN]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+  set mean_arrival [mean_clock_arrival $clock_pins]
+  set window_low  [expr {$mean_arrival + $::env(ROUTE_REPAIR_GATE_LOW)}]
+  set window_high [expr {$mean_arrival + $::env(ROUTE_REPAIR_GATE_HIGH)}]
+  puts [format "route_repair: gates held between %.1f and %.1f ps, mean clk arrival %.1f ps" \
+    $window_low $window_high $mean_arrival]
+  set delay_master [[ord::get_db] findMaster $::env(ROUTE_REPAIR_CLOCK_DELAY_CELL)]
+  set gate_nets {}
+  set gates {}
+  foreach gate [$block getInsts] {
+    if {[regexp {^ICG} [[$gate getMaster] getName]] &&
+        [regexp $::env(ROUTE_REPAIR_GATE_PATTERN) [$gate getName]]} {
+      lappend gates $gate
+    }
+  }
+  # Gates share their upstream nets, so a second pass takes up what the
+  # later moves of the first changed
+  foreach gate [concat $gates $gates] {
+    set pins [gate_clock_pins $gate]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set start [mean_clock_arrival $pins]
+    set arrival $start
+    for {set step 0} {$step < 4} {incr step} {
+      if {$arrival > $window_high} {
+        set upstream [upstream_net $clock_iterm]
+        if {$upstream eq "NULL"} {
+          break
+        }
+        set old [$clock_iterm getNet]
+        set old_name [$old getName]
+        $clock_iterm disconnect
+        $clock_iterm connect $upstream
+        incr gate_moves
+        # A buffer left without loads goes
+        if {[llength [net_loads $old]] == 0} {
+          set driver [net_driver $old]
+          odb::dbInst_destroy [$driver getInst]
+          odb::dbNet_destroy $old
+        }
+        lappend gate_nets $old_name [$upstream getName]
+        refresh_nets [list $old_name [$upstream getName]]
+      } elseif {$arrival < $window_low} {
+        lassign [$gate getLocation] x y
+        set net [$clock_iterm getNet]
+        set buffer [odb::dbInst_create $block $delay_master gate_delay_$gate_buffers]
+        set delay_net [odb::dbNet_create $block gate_delay_net_$gate_buffers]
+        $delay_net setSigType [$net getSigType]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delay_net
+        $clock_iterm disconnect
+        $clock_iterm connect $delay_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_buffers
+        lappend gate_nets [$net getName] [$delay_net getName]
+        refresh_nets [list [$net getName] [$delay_net getName]]
+      } else {
+        break
+      }
+      set arrival [mean_clock_arrival $pins]
+    }
+    puts [format "route_repair: gate %s flops %.1f ps to %.1f ps (%d flops)" [$gate getName] $start $arrival [llength $pins]]
+  }
+  puts "route_repair: $gate_buffers clock buffers ahead of gates, $gate_moves gate clock pins moved ahead of a buffer"
+
+  # The edits above are made in the database, which leaves the estimator
+  # with nets to update that the resizer refuses (EST-0104). So every net is
+  # estimated again, the extraction read back, and the changed nets estimated.
+  estimate_parasitics -placement
+  read_spef -corner WC $spef_slow
+  read_spef -corner BC $spef_fast
+  refresh_nets [lsort -unique $gate_nets]
+  report_state "gates"
+}
+
+# ============================================================================
+# Long nets on failing paths
+# ============================================================================
+
+# On run sixth_pass every failing setup path crossed the turbo tile's select
+# net, where one BUFx24 drives 110 loads in a 16 um square with 89 ps of
+# wire delay on sign-off's extraction, and then one of the tile's capture
+# nets (up to 78 ps over 87 um). The resizer's rebuffering of them came out
+# 40 to 60 ps slower once routed than on its estimate. So such a net gets a
+# buffer at the centre of each cluster of its loads instead.
+proc cluster_loads {iterms count} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set size [expr {double([llength $sorted]) / $count}]
+  set centres {}
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set chunk [lrange $sorted [expr {int($cluster * $size)}] [expr {int(($cluster + 1) * $size) - 1}]]
+    lappend centres [list [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / double([llength $chunk])}] \
+                          [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / double([llength $chunk])}]]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance Inf
+      for {set cluster 0} {$cluster < $count} {incr cluster} {
+        lassign [lindex $centres $cluster] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $cluster
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    for {set cluster 0} {$cluster < $count} {incr cluster} {
+      set chunk [lindex $members $cluster]
+      if {[llength $chunk] > 0} {
+        lset centres $cluster [list [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / double([llength $chunk])}] \
+                                    [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / double([llength $chunk])}]]
+      }
+    }
+  }
+  set result {}
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set chunk [lindex $members $cluster]
+    if {[llength $chunk] > 0} {
+      lappend result [list [lindex $centres $cluster] [lmap p $chunk {lindex $p 0}]]
+    }
+  }
+  return $result
+}
+
+set split_buffers 0
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_SPLIT_WIRE]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set long_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::env(ROUTE_REPAIR_SETUP_MARGIN)] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" &&
+          $arrival - $previous > $::env(ROUTE_REPAIR_SPLIT_WIRE)} {
+        dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+      set previous $arrival
+    }
+  }
+  foreach name [dict keys $long_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] < $::env(ROUTE_REPAIR_SPLIT_FANOUT) || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                               [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / $dbu}]
+    set count [expr {max(int(ceil(double([llength $loads]) / $::env(ROUTE_REPAIR_SPLIT_LOADS))),
+                         int(ceil($span / $::env(ROUTE_REPAIR_SPLIT_SPAN))))}]
+    if {$count < 2} {
+      continue
+    }
+    set clusters [cluster_loads $loads $count]
+    foreach cluster $clusters {
+      lassign $cluster centre members
+      lassign $centre x y
+      set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_SPLIT_CELL) -net [get_nets $name] -load_pins $pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name split_$split_buffers -net_name split_net_$split_buffers
+      refresh_nets [list split_net_$split_buffers]
+      incr split_buffers
+    }
+    refresh_nets [list $name]
+    puts [format "route_repair: net %s with %d loads over %.1f um split in %d" $name [llength $loads] $span [llength $clusters]]
+  }
+  sta::delays_invalid
+  puts "route_repair: $split_buffers buffers on long nets"
+  report_state "split"
+}
+
+# ============================================================================
 # Port registers near the mean clock arrival
 # ============================================================================
 
@@ -165,6 +462,16 @@ foreach name [port_registers $block] {
   }
 }
 puts "route_repair: $delay_buffers delay buffers ahead of port registers' clock pins"
+set latest ""
+set latest_arrival -Inf
+foreach name [port_registers $block] {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin ne "" && [lsearch -exact $clock_pins $pin] >= 0 && [get_property $pin arrival_max_rise] > $latest_arrival} {
+    set latest $name
+    set latest_arrival [get_property $pin arrival_max_rise]
+  }
+}
+puts [format "route_repair: latest port register %s at %.1f ps, %.1f ps after the mean" $latest $latest_arrival [expr {$latest_arrival - $mean_arrival}]]
 
 # ============================================================================
 # Repair
@@ -174,6 +481,12 @@ puts "route_repair: $delay_buffers delay buffers ahead of port registers' clock 
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+
+# A trial stops at the estimate, with the database untouched
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_ESTIMATE_ONLY]} {
+  report_state "estimate"
+  exit 0
+}
 
 # Unchanged cells are locked, so that only new and resized cells move
 set locked {}
