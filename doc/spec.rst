@@ -735,6 +735,53 @@ specification and the interface specification, independently of the RTL. One
 of its runs is the sustained workload that measures the
 throughput and gives the activity for power.
 
+8.1 Surviving mutants
+---------------------
+
+Sign-off's mutant check left five mutants alive in the whole run of the base.
+The table gives what each changes and how it stands. The errors case now
+holds two blocks of more than eight code blocks whose early ``pld_tlast``
+ends the payload just before the last payload bit of code block 7, which
+the stream must drop (interface specification, section 5), and it catches
+the first mutant. A bench and mutant run with that case caught 18 of the 20
+control mutants, against 17 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Mutation
+     - Status
+   * - ``rtl/fe_stream.sv`` 415
+     - ``pad_touch`` never rises, so such a block is completed with zeros
+     - caught by the errors case
+   * - ``rtl/ldpc_engine.sv`` 708
+     - ``op_d1.valid`` inverted in ``core_in_flight``
+     - equivalent at two row units: ``op_d1`` holds a valid operation or
+       zeros, so the mutated term is always 0, and the term can only decide
+       ``release_slot`` on a core-unload step that is also a systematic
+       capture, which at two row units reads column 0, never systematic.
+       At one row unit the argument does not hold
+   * - ``rtl/turbo_cbuf_runs.sv`` 85
+     - ``listing`` held at 1 in cycles without a step
+     - equivalent: every use of the lister's outputs is gated by a pending
+       run, the final run is taken whole, so ``run_finished`` is set on that
+       edge, and the lister restarts with the next start
+   * - ``rtl/ldpc_engine.sv`` 321
+     - the capture bit of ``op_b`` inverted in ``capture_in_flight``
+     - open: LDPC output starts 1 to 18 cycles later, inside every bound of
+       section 5 (``ldpc_bg1_cycles`` stays at 290); no test catches it
+   * - ``rtl/turbo_engine.sv`` 1573
+     - a capture may issue while the last read is in tag stage 0
+     - open: a capture ends one cycle earlier and no data changes; no test
+       catches it
+
+The two equivalence arguments were worked by hand from the RTL, with
+instrumented simulations that never met the deciding condition. The two
+open mutants change only cycle timing within the specified bounds, and a
+test that catches them would need exact cycle counts, which this
+specification does not set.
+
 9. Sign-off
 ===========
 

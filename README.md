@@ -176,12 +176,14 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7): 298.5 ps on the output stream in the base against
   350 ps.
 - The ECO revision's open items, in its table above.
-- Surviving mutants: the bench meets the mutant bars (28 of 30 and 17 of
-  20 caught in the whole run), but sign-off lists five survivors, in
-  `rtl/ldpc_engine.sv` lines 321 and 708, `rtl/turbo_cbuf_runs.sv` line 85,
-  `rtl/fe_stream.sv` line 415 and `rtl/turbo_engine.sv` line 1573; some
-  may be among the mutants that sign-off proved equivalent. None has a
-  better test yet.
+- Surviving mutants: the bench meets the mutant bars, and of the five
+  survivors of the whole run the errors case now catches `rtl/fe_stream.sv`
+  line 415 (18 of 20 control mutants in a bench and mutant run). Two are
+  equivalent by the arguments in section 8.1 of `doc/spec.rst`
+  (`rtl/ldpc_engine.sv` line 708 at two row units, `rtl/turbo_cbuf_runs.sv`
+  line 85). Two change only cycle timing inside the specified bounds and no
+  test catches them: `rtl/ldpc_engine.sv` line 321 and
+  `rtl/turbo_engine.sv` line 1573.
 
 ## Running
 
