@@ -35,7 +35,7 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 route-repair-4 route-repair-5 final ci-flow check-floorplan signoff-early layout-image
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 route-repair-4 route-repair-5 route-repair-6 final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
@@ -180,9 +180,19 @@ ROUTE_REPAIR_MARGINS_4 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=5
 
 # The fifth round repairs what the fourth round's moved clock pins left of
 # hold, on the flow's extraction. On sixth_pass the fourth round ended at
-# +22.2 ps of setup and -4.5 ps of hold.
+# +22.2 ps of setup and -4.5 ps of hold, at 42 endpoints.
 ROUTE_REPAIR_MARGINS_5 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=20 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
+
+# The sixth round takes up the hold that the fifth round's buffers lost once
+# routed. On sixth_pass the fifth round held 5 ps on its estimate and came
+# back at -0.4 ps at 3 endpoints on the flow's extraction. A margin of 8 ps
+# placed 492 buffers and the route stopped twice on DRT-1231, so only the
+# endpoints under 3 ps of hold after the resizer's repair to 0 ps get delay
+# buffers, each its own, up to 8 ps.
+ROUTE_REPAIR_MARGINS_6 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=0 ROUTE_REPAIR_SLEW_MARGIN=20 \
+	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
+	ROUTE_REPAIR_HOLD_SELECT=3 ROUTE_REPAIR_HOLD_FLOOR=8
 
 ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_markers.tcl flow/route_extract.tcl
 
@@ -202,10 +212,11 @@ route-repair:
 	$(MAKE) --no-print-directory route-repair-3 && \
 	$(MAKE) --no-print-directory route-repair-4 && \
 	$(MAKE) --no-print-directory route-repair-5 && \
+	$(MAKE) --no-print-directory route-repair-6 && \
 	touch $(FLOW_RESULTS)/5_3_route_repair.done
 
 # A later round alone, on the database of the round before
-# (make route-repair-2 to make route-repair-5)
+# (make route-repair-2 to make route-repair-6)
 define route_repair_round
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_$(1) \
 	  $(FLOW_CORNERS) ROUTE_REPAIR_INPUT=5_2_route.odb && \
@@ -226,6 +237,9 @@ route-repair-4:
 
 route-repair-5:
 	$(call route_repair_round,5,$(ROUTE_REPAIR_MARGINS_5))
+
+route-repair-6:
+	$(call route_repair_round,6,$(ROUTE_REPAIR_MARGINS_6))
 
 final: route
 	$(MAKE) --no-print-directory route-repair

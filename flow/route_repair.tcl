@@ -482,6 +482,42 @@ repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(R
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 
+# Endpoints under ROUTE_REPAIR_HOLD_SELECT get delay buffers ahead of their
+# pins up to the hold floor, at most three each, after the resizer's hold
+# repair (ahead of it, insert_buffer crashed in the global router's net
+# list). On sixth_pass the fifth round's hold buffers, placed to 5 ps on
+# the estimate, came back at -0.4 ps at 3 endpoints once routed, and a round
+# at an 8 ps margin placed 492 buffers among the tile's flops, whose
+# detailed route then stopped twice on DRT-1231.
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_FLOOR]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set floor_buffers 0
+  # The path ends are freed once a buffer goes in, so their pins are taken first
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                              -slack_max $::env(ROUTE_REPAIR_HOLD_SELECT)] {get_property $path endpoint}]
+  foreach pin $endpoints {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set start [get_property $pin slack_min]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    for {set step 0} {$step < 3} {incr step} {
+      if {[get_property $pin slack_min] >= $::env(ROUTE_REPAIR_HOLD_FLOOR) ||
+          [get_property $pin slack_max] < $::env(ROUTE_REPAIR_SETUP_MARGIN) + 20} {
+        break
+      }
+      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_floor_$floor_buffers -net_name hold_floor_net_$floor_buffers
+      incr floor_buffers
+    }
+    puts [format "route_repair: hold of %s %.1f ps to %.1f ps" $name $start [get_property $pin slack_min]]
+  }
+  puts "route_repair: $floor_buffers delay buffers for the hold floor"
+}
+
 # A trial stops at the estimate, with the database untouched
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_ESTIMATE_ONLY]} {
   report_state "estimate"
@@ -593,10 +629,12 @@ proc pins_without_access {} {
   return [lsort -unique $pins]
 }
 
-# An incremental route that stops with DRT-1231 is run again once with the
+# An incremental route that stops with DRT-1231 is run again with the
 # signal wires at the named pins' instances taken off as well, as the
 # sign-off tool's guide advises for this kit (section "asap7, at 20,000 cells
-# and more"), and after that every signal net is routed again
+# and more"), up to three times, and after that every signal net is routed
+# again. On sixth_pass the sixth round's route stopped a second time on
+# another tile flop's pin.
 set attempt 0
 while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
   incr attempt
@@ -604,7 +642,7 @@ while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args}
     error $message
   }
   set pins [pins_without_access]
-  if {$attempt == 1 && [llength $pins] > 0} {
+  if {$attempt <= 3 && [llength $pins] > 0} {
     set freed 0
     foreach pin $pins {
       set inst [$block findInst [file dirname $pin]]
