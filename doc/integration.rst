@@ -119,14 +119,14 @@ stream's two-way multiplexer on ``out_tdata`` and ``out_tlast`` and the four
 flops that ``out_tready`` reaches. The worst slack of each stream group on
 the final base database is given in the table below, from ``make
 eco-whatif`` (OpenSTA with the flow's extraction, SS for setup and FF for
-hold, the base constraints) on commit 0e05482. The ECO revision's figures
-are in section 8.
+hold, the base constraints) on commit b9225ec, on the database of repair
+round 6. The ECO revision's figures are in section 8.
 
 =====================  ===========  ==========
 Group                  Setup, SS    Hold, FF
 =====================  ===========  ==========
-``pld_*``              +326.6 ps    +14.7 ps
-``out_*``              +298.5 ps    +34.6 ps
+``pld_*``              +327.8 ps    +13.8 ps
+``out_*``              +298.6 ps    +34.4 ps
 =====================  ===========  ==========
 
 5. Resets
@@ -170,14 +170,14 @@ The specification allows 3% static drop on each rail, counting 1.5 mW for
 each accessed SRAM. That limit is the block's own share, and the top's grid
 drop comes on top of it. The figures of the final databases are given in the
 table below, from the whole sign-off run of each revision (base on commit
-86ecca0, ECO on commit 9f33d1e).
+b9225ec, ECO on commit 9f33d1e, on the base before repair rounds 4 to 6).
 
 ===================================  ==========  ==========
 Figure                               Base        ECO
 ===================================  ==========  ==========
 Static drop on ``VDD``, TT           1.03%       1.03%
 Static drop on ``VSS``, TT           2.03%       2.03%
-Power at TT over the workload run    88.32 mW    88.29 mW
+Power at TT over the workload run    88.36 mW    88.29 mW
 ===================================  ==========  ==========
 
 The workload is the testbench's sustained run (``+case=workload``), and

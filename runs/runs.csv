@@ -29,3 +29,4 @@ fifth_pass,2,routed without routed-database repair (flow df7ce78); sign-off --on
 sixth_pass,2,routed without routed-database repair (flow 1f70a79); sign-off --only groups,-0.030766,-0.128,-0.00996,0,0 judged,26245,174400,sixth_pass.rst
 sixth_pass_repair,2,routed-database repair in three rounds; whole sign-off run on 86ecca0,-0.045458,-0.8932,0.000026,0,0 judged,26360,175795,sixth_pass_repair.rst
 eco_trial_fifth_pass,2,ECO routed on the fifth pass (flow extraction; output stream hold -2.1 ps),-0.0482,,-0.0188,,0 (router),,181775,eco_trial_fifth_pass.rst
+sixth_pass_round6,2,routed-database repair rounds 4 to 6; whole sign-off run on b9225ec: SIGNOFF PASS,0.022239,0,0.003138,0,0 judged,26452,177022,sixth_pass_rounds4_6.rst

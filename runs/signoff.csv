@@ -4,19 +4,19 @@ channel_encoder,bench_ldpc_bg1_cycles,290
 channel_encoder,bench_output_bubble_cycles,0
 channel_encoder,bench_traffic_end_ns,114252
 channel_encoder,bench_traffic_start_ns,3179
-channel_encoder,cell_area_um2,26360.1
+channel_encoder,cell_area_um2,26452.1
 channel_encoder,core_area_um2,77078.6
 channel_encoder,die_area_um2,79517.3
 channel_encoder,excepted_endpoints,2440
 channel_encoder,exceptions,14
-channel_encoder,hold_slack_ns,2.6e-05
+channel_encoder,hold_slack_ns,0.003138
 channel_encoder,max_delays_ns,1
 channel_encoder,period_ns,1
-channel_encoder,power_mw,88.3206
-channel_encoder,setup_slack_ns,-0.045458
+channel_encoder,power_mw,88.3616
+channel_encoder,setup_slack_ns,0.022239
 channel_encoder,synth_cells,157775
 channel_encoder,timed_endpoints,122488
-channel_encoder,wire_length_um,1.51959e+06
+channel_encoder,wire_length_um,1.52085e+06
 channel_encoder_eco,bench_family_change_idle_cycles,971
 channel_encoder_eco,bench_ldpc_bg1_cycles,290
 channel_encoder_eco,bench_output_bubble_cycles,0

@@ -10,31 +10,36 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Routed floorplan](runs/layout.png)
 
-The picture is the routed base (run `sixth_pass` after its routed-database
-repair, runs/sixth_pass_repair.rst), drawn by `scripts/layout_picture.py`
+The picture is the routed base (run `sixth_pass` after repair rounds 1 to 6
+on its routed database, runs/sixth_pass_repair.rst and
+runs/sixth_pass_rounds4_6.rst), drawn by `scripts/layout_picture.py`
 from its final database: each unit's cells by colour, the SRAMs in grey, the
 pins by group and the mapper's notch in the northeast. The channel between
 the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
-Neither revision is signed off. The base revision's whole sign-off run
-(`signoff run signoff/channel_encoder.toml --record`, on commit 86ecca0,
-`runs/signoff.csv`) is open on two items, setup at SS in `func` (-45.5 ps at
-50 turbo tile endpoints) and sign-off's port skew (63.3 ps against 50 ps),
-and passes every other check, routing, DRC, LVS, IR drop, hold at every
-corner and the RTL check among them. The ECO revision's figures are given in
-the second table. Release 1.0 is marked below with what it lacks.
+The base revision is signed off: its whole sign-off run (`signoff run
+signoff/channel_encoder.toml --record`, on commit b9225ec, `runs/signoff.csv`)
+ended `SIGNOFF PASS channel_encoder: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, on the database of repair round 6
+(runs/sixth_pass_rounds4_6.rst). Two of the project's own layout checks still
+miss their bars (the clock slew of every tree pin and the ECO what-if), as
+the table shows. The ECO revision is not signed off, and its figures in the
+second table come from an ECO built on the base before repair rounds 4 to 6;
+it has not been built again on the signed-off base. Release 1.0 is marked
+below with what it lacks.
 
 ## Targets and results: base revision
 
 The RTL is the frozen RTL with the changes of section 9.1 of `doc/spec.rst`
 (commit 3555303); synthesis keeps the RTL's state encoding. The layout is
 `sixth_pass` (flow of commit 1f70a79, runs/sixth_pass.rst), repaired on its
-routed database in three rounds with the scripts of commits a9b4834 to
-86ecca0 (runs/sixth_pass_repair.rst). Unless a row says otherwise, a
-figure comes from the whole sign-off run on commit 86ecca0 or from the
-project's own checks on the same final database, run on commit 0e05482.
+routed database in six rounds with the scripts of commits a9b4834 to
+c6f3692 (runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst). Unless
+a row says otherwise, a figure comes from the whole sign-off run on commit
+b9225ec or from the project's own checks on the same final database, run on
+commit b9225ec.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,26 +47,26 @@ project's own checks on the same final database, run on commit 0e05482.
 | `output_bubble_cycles` | 0 | 0 | sign-off `bench`, every run |
 | `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; LDPC to turbo 852; each pair in section 9.1 of `doc/spec.rst`) | sign-off `bench`; bench on b6b443a, `+case=family_change +pairs=1` |
 | Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside (142,464 logic cells at synthesis of 2ec9337, runs/synth_size_cut.rst) | sign-off `size` |
-| Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 175,795 placed cells, 46.9% of the core in sign-off's placement figures | sign-off `placement` |
-| Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens, 1,519,590 um of wire, 2,033,844 vias | sign-off `routing` |
-| DRC | no error beyond a stock block's | no judged marker (deck on 165 of the die's 825 windows; 106,849 markers in 16 rules that stock blocks break too, not judged) | sign-off `drc` |
+| Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 177,022 placed cells, 47.0% of the core in sign-off's placement figures | sign-off `placement` |
+| Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens, 1,520,849 um of wire, 2,041,074 vias | sign-off `routing` |
+| DRC | no error beyond a stock block's | no judged marker (106,507 markers in rules that stock blocks break too, not judged) | sign-off `drc` |
 | LVS | every pin on its net | clean: 0 shorts, 0 opens, every port labelled, GDS and database agree | sign-off `lvs` |
-| Setup, both modes | 0 or more | SS func -45.5 ps at 50 endpoints, TNS -0.89 ns (not met); TT +155.5 ps, FF +261.4 ps; shift +412.3 ps at SS | sign-off `slack` |
-| Hold, both modes | 0 or more | +5.3 ps at SS, +4.5 ps at TT, +0.03 ps at FF | sign-off `slack` |
+| Setup, both modes | 0 or more | func +22.2 ps at SS, +263.8 ps at TT, +289.8 ps at FF; shift +412.3 ps at SS | sign-off `slack` |
+| Hold, both modes | 0 or more | +6.6 ps at SS, +8.7 ps at TT, +3.1 ps at FF, in both modes | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
-| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | clock-pin slew at most 58.1 ps; port skew 63.3 ps at SS (10 of 303 port registers, late turbo tile registers; not met) | sign-off `clocks` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | clock-pin slew at most 58.1 ps; port skew 39.1 ps at SS (0 of 303 port registers over) | sign-off `clocks` |
 | Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS, at the bumps with the workload's power | sign-off `ir` |
-| Power, TT, workload | reported | 88.32 mW (SRAMs 50.3 mW by their Liberty and 1.5 mW each) | sign-off `power` |
+| Power, TT, workload | reported | 88.36 mW (SRAMs 50.3 mW by their Liberty and 1.5 mW each) | sign-off `power` |
 | RTL against the netlist | every register shown equal | 30,208 of 30,267 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles; `equiv` and `structure` pass | sign-off `rtl`, `equiv`, `structure` |
-| SLVT cells | at most 25% | 4.97% of the 175,795 placed cells; utilisation of the L 54.8% | `make layout-figures` |
-| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 194 tree pins over, worst 120.2 ps at an SRAM clock chain buffer, most of the rest at leaf buffers behind the LDPC clock gates (not met); flop skew 94.1 ps at TT | `make layout-figures` |
-| SRAM clock lead on the flops' mean | about 40 ps | 28.6 ps at TT | `make layout-figures` |
-| Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics and 1,232 in the first round of the routed-database repair | runs/sixth_pass.rst, runs/sixth_pass_repair.rst |
-| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 298.5 ps (not met, worst port `out_tready`); payload 326.6 ps | `make eco-whatif` |
+| SLVT cells | at most 25% | 4.95% of the 177,022 placed cells; utilisation of the L 54.9% | `make layout-figures` |
+| Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 199 tree pins over, worst 120.2 ps at an SRAM clock chain buffer, most of the rest at leaf buffers behind the LDPC clock gates (not met); flop skew 96.0 ps at TT | `make layout-figures` |
+| SRAM clock lead on the flops' mean | about 40 ps | 28.5 ps at TT | `make layout-figures` |
+| Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics, 1,232 in the first round of the routed-database repair, about 1,170 in round 4 after its clock moves, and 37 in rounds 5 and 6 | runs/sixth_pass.rst, runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 298.6 ps (not met, worst port `out_tready`); payload 327.8 ps | `make eco-whatif` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the final netlist | `make scan-shift` |
 | Reset simulation | no unknown control output | 11 of 11 on the final netlist | `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 96.5% of lines, 93.7% of branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
 The design is one flat level, so there is no flat-timing check across levels.
 The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
@@ -73,8 +78,10 @@ since their Liberty views are typical only.
 
 ## Targets and results: ECO revision
 
-The ECO revision (`make eco`, runs/eco_sixth_pass.rst) is built on the
-final base above with the scripts of commit 9f33d1e; its figures come from
+The ECO revision (`make eco`, runs/eco_sixth_pass.rst) was built on the
+base after repair rounds 1 to 3 (sign-off run on commit 86ecca0, before
+rounds 4 to 6 changed the base) with the scripts of commit 9f33d1e, and has
+not been built again on the signed-off base; its figures come from
 its whole sign-off run (`make eco-signoff-run`, `signoff run
 signoff/channel_encoder_eco.toml --record`, on commit 9f33d1e) and from the
 project's own checks on its final database. Its verdict: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
@@ -101,31 +108,32 @@ open: slack, clocks`.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section (see `git log` for the
-release note); it is **not signed off**. It holds the base revision of run
-`sixth_pass` after its routed-database repair and the ECO revision built on
-it, with the hand-off views of both (`make handoff`). The runs that support
-it:
+release note); it is **not signed off** as a whole, since its ECO revision
+is not. It holds the base revision of run `sixth_pass` after repair rounds
+1 to 6, which is signed off, and the ECO revision built on that base before
+rounds 4 to 6, with the hand-off views of both (`make handoff`; the base's
+views were written again from the signed-off database). The runs that
+support it:
 
-- `signoff run signoff/channel_encoder.toml --record` on commit 86ecca0
-  (`runs/signoff.csv`): open on setup at SS and port skew, every other check
-  passed (runs/sixth_pass_repair.rst, section 7).
+- `signoff run signoff/channel_encoder.toml --record` on commit b9225ec
+  (`runs/signoff.csv`): `SIGNOFF PASS channel_encoder: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record`
+  (runs/sixth_pass_rounds4_6.rst, section 7).
 - `signoff run signoff/channel_encoder.toml --release` on commit 7f49842,
-  on the same database: `SIGNOFF FAIL channel_encoder (not signed off): 27
-  passed; failed: slack, clocks`. The release bars count the two open items
-  as failures.
+  on the database before rounds 4 to 6: `SIGNOFF FAIL channel_encoder (not
+  signed off): 27 passed; failed: slack, clocks`. It has not been run again
+  on the signed-off database.
 - `signoff run signoff/channel_encoder_eco.toml --record` on commit
   9f33d1e: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
-  open: slack, clocks` (runs/eco_sixth_pass.rst, section 6). Its
-  `--release` run was not made: the whole run above ended 9 minutes before
-  this release was landed, and by the base's release run it would fail on
-  the same open items.
+  open: slack, clocks` (runs/eco_sixth_pass.rst, section 6), on the ECO
+  built on the earlier base. Its `--release` run was not made.
 
 The release therefore stands with these misses, each in `signoff/pending`
-with its figure and attempts: setup at SS (-45.5 ps in the base, -48.2 ps
-in the ECO revision), the ECO revision's hold at FF on `out_tready` (-1.7 ps),
-port skew (63.3 ps),
-the project's clock-slew figure (194 tree pins over 60 ps at TT) and the
-base's ECO margin on the output stream (298.5 ps against 350 ps).
+with its figure and attempts: the ECO revision's setup at SS (-48.2 ps) and
+hold at FF on `out_tready` (-1.7 ps) and its port skew (63.3 ps), all on the
+earlier base; the project's clock-slew figure (199 tree pins over 60 ps at
+TT); and the base's ECO margin on the output stream (298.6 ps against
+350 ps).
 
 ## Closed and open
 
@@ -145,35 +153,36 @@ Closed:
 - Scan: 16 chains stitched by location and regrouped by clock leaf and
   clock latency after the tree, held by `scripts/check_floorplan.py` and
   flushed through every chain of the final netlist by `tests/scan_shift`.
-- In sign-off of the base: routing (0 violations, shorts and opens), DRC,
-  LVS, electrical limits, hold at every corner in both modes, IR drop
-  (1.03% and 2.03%), power, the grid, macros, placement, crossings, the
-  RTL check and equivalence.
+- Sign-off of the base: SIGNOFF PASS on commit b9225ec, with setup
+  +22.2 ps and hold +3.1 ps at their worst corners, port skew 39.1 ps,
+  routing (0 violations, shorts and opens), DRC, LVS, electrical limits,
+  IR drop (1.03% and 2.03%), power, the grid, macros, placement, crossings,
+  the RTL check and equivalence.
 - The routed-database repair (`make route-repair`, run by `make final`):
   delay buffers for early port registers, slew, setup and hold repair on
-  the routed extraction in three rounds, and the nets at any marker left by
-  the router routed again (`flow/route_clean.tcl`); on `sixth_pass` it took
+  the routed extraction, and the nets at any marker left by the router
+  routed again (`flow/route_clean.tcl`), in six rounds. Rounds 1 to 3 took
   hold from -10.0 ps to 0.0 ps and the slew misses from 13 to 0
-  (runs/sixth_pass_repair.rst).
+  (runs/sixth_pass_repair.rst). Round 4 held the turbo tile's 32 segment
+  clock gates 5 to 38 ps after the mean clock arrival and split the long
+  nets of the near-failing paths into clusters of loads, which took setup
+  at SS from -45.5 ps to +22.2 ps and the latest port register from 63 ps
+  to 26 ps after the mean; rounds 5 and 6 repaired the hold that the moved
+  clock pins left (runs/sixth_pass_rounds4_6.rst).
 - The ECO revision's script (`make eco`), with the moved pins' buffers
-  following them and hold at the moved ports held to 30 ps on the estimate;
-  its disturbance list and sign-off configuration; and the hand-off views
-  (`make handoff`).
+  following them and hold at the moved ports held on the estimate; its
+  disturbance list and sign-off configuration; and the hand-off views
+  (`make handoff`). The script's 45 ps hold margin at moved ports and the
+  rerouting of its route's last markers came after its last run and have
+  not run yet.
 
 Open, each listed in `signoff/pending`:
-- Setup at SS in `func`: -45.5 ps at 50 turbo tile endpoints, all from
-  `u_turbo.slot_rows_used[0]` through a select net whose last wire buffer
-  drives 110 loads across the tile, with the tile's segment clocks 74.6 ps
-  ahead of the launching engine clock. The routed-database repair routed
-  that net again in each round, and its routes came out 40 to 60 ps slower
-  than their placement estimates (-30.8 ps at 8 endpoints on the router's
-  database). The fix belongs before routing: a fanout limit on the select
-  and the tile's gated branches balanced against the engine clock.
-- Sign-off's port skew: 63.3 ps at SS, from late registers on the turbo
-  tile's segment clocks, which the repair's delay buffers cannot advance.
+- The ECO revision: built again on the signed-off base (`make eco`, with
+  its 45 ps hold margin and marker rerouting), its sign-off and `--release`
+  runs; and the base's `--release` run on the signed-off database.
 - The project's clock-slew figure on every tree pin and the SRAM lead, from
   the LDPC engine's gated branches and the SRAM clock chains.
-- ECO readiness (R7): 298.5 ps on the output stream in the base against
+- ECO readiness (R7): 298.6 ps on the output stream in the base against
   350 ps.
 - The ECO revision's open items, in its table above.
 - Surviving mutants: the bench meets the mutant bars, and of the five
@@ -222,13 +231,13 @@ the scan shift simulation through every chain of the final netlist
 (`make reset-x-netlist`), the layout figures (`make layout-figures`) and the
 ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
 of the current RTL takes about an hour at eight threads and 27 to 29 GB.
-The routed-database repair runs three rounds, each with an incremental
-detailed route whose first two passes cover the whole die (28 to 51 minutes
-a round at eight threads, 35 GB), and the ECO's route takes 45 minutes at
-six threads and 30 GB (runs/sixth_pass_repair.rst, runs/eco_sixth_pass.rst).
-A machine with 48 GB runs one of them at a time. By the stage times of
-these runs the whole target takes about eight hours; it has not been run in
-one piece.
+The routed-database repair runs six rounds, each with an incremental
+detailed route whose first two passes cover the whole die (23 minutes to
+1 h 9 min a round at eight threads, 35 GB), and the ECO's route takes 45
+minutes at six threads and 30 GB (runs/sixth_pass_repair.rst,
+runs/sixth_pass_rounds4_6.rst, runs/eco_sixth_pass.rst). A machine with
+48 GB runs one of them at a time. By the stage times of these runs the
+whole target takes about ten hours; it has not been run in one piece.
 
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
