@@ -352,3 +352,23 @@ release run:
    signoff-early      2:38     2:26
    check-floorplan    0:06     0:04
    total              17:46    15:51   (9 passed, 0 failed each)
+
+On commits 8cf0f07 and 17693cd, from a clean clone with an empty ``HOME``
+and ``CI_THREADS=4``, the first beside a routed-database repair round at 8
+threads and the second alone:
+
+.. code-block:: text
+
+   step               17693cd
+   model-test         0:10
+   cases-check        0:03
+   unit-test          1:49
+   reset-x            0:17
+   signoff-function   10:36
+   ci-place           9:48
+   ci-checks          0:42
+   signoff-early      2:02
+   check-floorplan    0:04
+   total              13:42   (9 passed, 0 failed)
+
+The run on 8cf0f07 passed 9 of 9 in 14:11; its step times were not kept.

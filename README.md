@@ -220,8 +220,9 @@ with an empty `HOME`, CI took 18 min 24 s on commit f89af0e with the default
 threads (run `ci2` in the run record "CI time"), against 29.5 minutes on
 three cores before, and with `CI_THREADS=4` beside layout and sign-off runs
 on the same machine 18 min 51 s on commit 065b990, 17 min 46 s on commit
-bdca05e and 15 min 51 s on commit 9f33d1e (runs/ci_time.rst); later commits
-change only records, pending rows and documents.
+bdca05e, 15 min 51 s on commit 9f33d1e, 14 min 11 s on commit 8cf0f07 and
+13 min 42 s on commit 17693cd (runs/ci_time.rst); later commits change only
+documents.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
