@@ -22,16 +22,16 @@ channel_encoder_eco,bench_ldpc_bg1_cycles,290
 channel_encoder_eco,bench_output_bubble_cycles,0
 channel_encoder_eco,bench_traffic_end_ns,114252
 channel_encoder_eco,bench_traffic_start_ns,3179
-channel_encoder_eco,cell_area_um2,26360.1
+channel_encoder_eco,cell_area_um2,26452.2
 channel_encoder_eco,core_area_um2,77078.6
 channel_encoder_eco,die_area_um2,79517.3
 channel_encoder_eco,excepted_endpoints,2440
 channel_encoder_eco,exceptions,14
-channel_encoder_eco,hold_slack_ns,-0.001661
+channel_encoder_eco,hold_slack_ns,0.003066
 channel_encoder_eco,max_delays_ns,1
 channel_encoder_eco,period_ns,1
-channel_encoder_eco,power_mw,88.2931
-channel_encoder_eco,setup_slack_ns,-0.048162
+channel_encoder_eco,power_mw,88.3345
+channel_encoder_eco,setup_slack_ns,0.022168
 channel_encoder_eco,synth_cells,157775
 channel_encoder_eco,timed_endpoints,122488
-channel_encoder_eco,wire_length_um,1.51483e+06
+channel_encoder_eco,wire_length_um,1.51609e+06
