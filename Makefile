@@ -8,14 +8,14 @@ THREADS ?= 4
 
 UNITS := ldpc turbo rm fe misc
 
-.PHONY: test model-test cases-check unit-test reset-x signoff-function \
+.PHONY: test model-test cases-check cycle-record-check cycle-record unit-test reset-x signoff-function \
         signoff signoff-run power-sources scan-shift reset-x-netlist layout-figures eco-whatif
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
+test: model-test cases-check cycle-record-check unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
 	@echo "make test: every step passed"
 
 model-test:
@@ -23,6 +23,15 @@ model-test:
 
 cases-check:
 	$(PYTHON) -m model.gen_cases --check
+
+# The bench's cycle records (tests/cycles): every steady run matches its
+# record, and an altered record fails. make cycle-record writes them again
+# after a change that is meant to move the RTL's cycle timing.
+cycle-record-check:
+	$(PYTHON) scripts/cycle_record.py --check --build build/cycle_record_check --jobs $(THREADS)
+
+cycle-record:
+	$(PYTHON) scripts/cycle_record.py --build build/cycle_record --jobs $(THREADS)
 
 # Every unit runs, so that one failure hides no other
 unit-test:

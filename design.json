@@ -36,7 +36,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases", "tests/cycles"
     ],
     "seconds": 20,
     "plusargs": [

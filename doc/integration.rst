@@ -23,8 +23,8 @@ stream to the east edge below the notch and tightens two port budgets. Both
 come from the same RTL, and the ECO revision is made by a script on the
 routed base database (section 8).
 
-Figures marked open in this document have not yet been measured on the final
-routed database of either revision.
+Every figure in this document comes from the final routed database of its
+revision, and names the run that made it.
 
 2. Pins
 =======
@@ -116,18 +116,26 @@ every port in ``shift``    4.0 ns       4.0 ns       own clock
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. No logic
 stands between a pin and its first or last register, except the output
 stream's two-way multiplexer on ``out_tdata`` and ``out_tlast`` and the four
-flops that ``out_tready`` reaches. The worst slack of each stream group on
-the final base database is given in the table below, from ``make
-eco-whatif`` (OpenSTA with the flow's extraction, SS for setup and FF for
-hold, the base constraints) on commit b9225ec, on the database of repair
-round 6. The ECO revision's figures are in section 8.
+flops that ``out_tready`` reaches. The worst slack of each port group on
+the final base database is given in the table below, from
+``flow/port_slacks.tcl`` (OpenSTA with the flow's extraction of the final
+database, each corner in a session of its own, the base's functional
+constraints), run on commit 6a03d0f on the signed-off base (the database of
+the whole sign-off run on commit b9225ec). The ECO revision's figures are in
+section 8.
 
-=====================  ===========  ==========
-Group                  Setup, SS    Hold, FF
-=====================  ===========  ==========
-``pld_*``              +327.8 ps    +13.8 ps
-``out_*``              +298.6 ps    +34.4 ps
-=====================  ===========  ==========
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+Ports           Setup, SS   Setup, TT   Setup, FF   Hold, SS    Hold, TT    Hold, FF
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+``desc_*``      +275.3 ps   +352.7 ps   +391.2 ps   +35.9 ps    +18.9 ps    +7.4 ps
+``pld_*``       +327.8 ps   +403.2 ps   +440.4 ps   +50.1 ps    +28.2 ps    +13.8 ps
+``out_*``       +298.6 ps   +358.2 ps   +389.1 ps   +55.3 ps    +42.3 ps    +34.4 ps
+``reg_*``       +841.0 ps   +885.5 ps   +910.8 ps   +34.4 ps    +21.3 ps    +10.6 ps
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup port of ``out_*`` is ``out_tready`` at every corner. ``reg_rst_n``
+is timed by a maximum delay alone and gives the register group's setup
+figure.
 
 5. Resets
 =========
@@ -170,14 +178,14 @@ The specification allows 3% static drop on each rail, counting 1.5 mW for
 each accessed SRAM. That limit is the block's own share, and the top's grid
 drop comes on top of it. The figures of the final databases are given in the
 table below, from the whole sign-off run of each revision (base on commit
-b9225ec, ECO on commit 9f33d1e, on the base before repair rounds 4 to 6).
+b9225ec; ECO, built on the signed-off base, on commit feef579).
 
 ===================================  ==========  ==========
 Figure                               Base        ECO
 ===================================  ==========  ==========
 Static drop on ``VDD``, TT           1.03%       1.03%
 Static drop on ``VSS``, TT           2.03%       2.03%
-Power at TT over the workload run    88.36 mW    88.29 mW
+Power at TT over the workload run    88.36 mW    88.33 mW
 ===================================  ==========  ==========
 
 The workload is the testbench's sustained run (``+case=workload``), and
@@ -213,15 +221,35 @@ RTL, netlist function, scan chains  unchanged
 Clock trees                         unchanged: no clock cell added, moved or resized
 SRAMs and flops                     unchanged in place, and no flop added
 Cells added or moved                at most 2% of the base's standard cells, listed
-                                    in ``runs/eco_disturbance.csv``: 0 added and 1
-                                    moved of 184,209
+                                    in ``runs/eco_disturbance.csv``: 2 added and 1
+                                    moved of 185,436 (3,709 allowed)
 Nets rerouted                       the output stream's nets and the nets of the
                                     cells that the ECO adds or moves
 ==================================  ===================================================
 
 The buffer that ``out_tready`` drives moves with the pin to the east edge,
 and a moved port whose hold at FF is under 45 ps on the placement estimate
-gets delay buffers (``eco/eco.tcl``). Scan shift keeps the base constraints.
+gets delay buffers (``eco/eco.tcl``); ``out_tready`` got two. Scan shift
+keeps the base constraints.
+
+The worst slack of each port group of the ECO revision is given in the
+table below, from ``flow/port_slacks.tcl`` on the ECO's final database with
+its own functional constraints (payload 500 ps, output stream 550 ps), run
+on commit 6a03d0f (ECO of runs/eco_round6.rst).
+
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+Ports           Setup, SS   Setup, TT   Setup, FF   Hold, SS    Hold, TT    Hold, FF
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+``desc_*``      +276.9 ps   +353.4 ps   +391.9 ps   +36.3 ps    +18.6 ps    +7.3 ps
+``pld_*``       +229.4 ps   +303.8 ps   +341.1 ps   +50.4 ps    +28.0 ps    +13.7 ps
+``out_*``       +159.4 ps   +229.9 ps   +266.5 ps   +49.4 ps    +29.5 ps    +17.9 ps
+``reg_*``       +841.0 ps   +885.5 ps   +910.8 ps   +34.4 ps    +21.3 ps    +10.6 ps
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Against the base at SS, the payload loses 98.4 ps of setup, about its
+budget's 100 ps, and the output stream 139.2 ps: its budget takes 150 ps,
+and the new pins beside the output stage give 10.8 ps back, with the two
+delay buffers on ``out_tready`` counted.
 The ECO revision has its own sign-off
 configuration, which holds it to the locked limits, its port budgets and the
 base database's clock tree, logic, ports and outline.

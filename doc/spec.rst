@@ -735,6 +735,18 @@ specification and the interface specification, independently of the RTL. One
 of its runs is the sustained workload that measures the
 throughput and gives the activity for power.
 
+The bench also holds the RTL's cycle timing. In every steady run (output
+ready held high, no reset, no register traffic, no source gaps) it compares
+the cycle of each transport block's first and last output beat, and the sum
+of the cycles of all its beats, counted from the start of the traffic, with
+a record of that case in ``tests/cycles``. The record is not a requirement of
+this specification: it is the RTL's own timing, written by the bench
+(``make cycle-record``, ``scripts/cycle_record.py``), so that a change which
+moves any output beat by a cycle fails until the record is written again
+with its reason. ``make cycle-record-check`` runs every steady case against
+its record and checks that the bench fails on a record with one cycle
+changed.
+
 8.1 Surviving mutants
 ---------------------
 
@@ -744,7 +756,10 @@ holds two blocks of more than eight code blocks whose early ``pld_tlast``
 ends the payload just before the last payload bit of code block 7, which
 the stream must drop (interface specification, section 5), and it catches
 the first mutant. A bench and mutant run with that case caught 18 of the 20
-control mutants, against 17 before.
+control mutants, against 17 before. With the cycle record of section 8 a
+run of sign-off's design, bench, gate simulation and mutant checks caught
+28 of 30 and 19 of 20, and only the three mutants of ``rtl/ldpc_engine.sv``
+708, ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/turbo_engine.sv`` 1573 survived.
 
 .. list-table::
    :header-rows: 1
@@ -769,18 +784,23 @@ control mutants, against 17 before.
        edge, and the lister restarts with the next start
    * - ``rtl/ldpc_engine.sv`` 321
      - the capture bit of ``op_b`` inverted in ``capture_in_flight``
-     - open: LDPC output starts 1 to 18 cycles later, inside every bound of
-       section 5 (``ldpc_bg1_cycles`` stays at 290); no test catches it
+     - caught by the cycle record: LDPC output starts 1 to 18 cycles later,
+       inside every bound of section 5 (``ldpc_bg1_cycles`` stays at 290),
+       and the steady runs of the workload, family_change, ldpc_bg2, errors
+       and smoke cases differ from their records
    * - ``rtl/turbo_engine.sv`` 1573
      - a capture may issue while the last read is in tag stage 0
-     - open: a capture ends one cycle earlier and no data changes; no test
-       catches it
+     - open: a capture ends one cycle earlier and no data changes; in all
+       ten steady runs of the cases every output beat comes in the cycle of
+       the record, so the cycle record does not catch it either
 
 The two equivalence arguments were worked by hand from the RTL, with
 instrumented simulations that never met the deciding condition. The two
-open mutants change only cycle timing within the specified bounds, and a
-test that catches them would need exact cycle counts, which this
-specification does not set.
+mutants left open in the whole run change only cycle timing within the
+specified bounds. The cycle record of section 8 now catches the first: with
+the mutation applied by hand to a copy of the RTL, 109 of the workload's 117
+transport blocks differ from its record. The second moved no output beat in
+any steady run of the ten records, and no test catches it.
 
 9. Sign-off
 ===========

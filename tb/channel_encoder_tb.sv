@@ -379,6 +379,7 @@ module channel_encoder_tb;
   bit     regs_loaded        = 1'b0;
   bit     traffic_done       = 1'b0;
   real    traffic_start_time = 0.0;
+  longint traffic_start_cycle = 0;
   real    traffic_end_time   = 0.0;
   int     restart_tb         = 0;
   int     restart_count      = 0;
@@ -817,6 +818,7 @@ module channel_encoder_tb;
     @(negedge clk);
     source_hold        = 1'b0;
     traffic_start_time = $realtime;
+    traffic_start_cycle = cycle;
 
     // Reset events in mid-traffic
     if (core_resets) begin
@@ -1362,10 +1364,98 @@ module channel_encoder_tb;
     if (probes_checked > 0) $display("STATUS showed busy at %0d payload holds", probes_checked);
 
     final_checks();
+    cycle_record();
     report_figures();
     if (!failed) $display("BENCH PASS");
     $finish;
   end
+
+  // ==========================================================================
+  // Cycle record
+  // ==========================================================================
+  //
+  // In a steady run (out_tready high, no reset, no register traffic, no
+  // source gaps) the cycle of every output beat, counted from the start of
+  // the traffic, is compared with the record of the case and its +pairs
+  // setting in tests/cycles/, or in the folder given by +cycle_dir. Each
+  // line holds one transport block with output, in output order: {first
+  // beat's cycle, last beat's cycle, sum of all its beats' cycles modulo
+  // 2**32}, 32 bits each. The record is the RTL's own timing, printed by
+  // this bench with +cycles=write and written by scripts/cycle_record.py
+  // (the bench writes no file), so any change of cycle timing fails here
+  // until the record is written again with a reason. Other runs print that
+  // they were not compared.
+  localparam int MAX_RECORD = MAX_TBS;
+
+  task automatic cycle_record();
+    string       mode;
+    string       folder;
+    string       path;
+    bit          steady;
+    int          recorded;
+    int          differing;
+    logic [95:0] record [MAX_RECORD];
+    logic [31:0] first_cycle;
+    logic [31:0] last_cycle;
+    logic [31:0] cycle_sum;
+
+    if (!$value$plusargs("cycles=%s", mode)) mode = "check";
+    if (!(mode inside {"check", "write"})) begin
+      fail({"unknown +cycles=", mode});
+      return;
+    end
+    steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0;
+    if (!steady) begin
+      $display("cycle record: not compared, the run has +ready, +reset, +regs or +gaps");
+      return;
+    end
+    if (failed || expected_beat != output_count) begin
+      $display("cycle record: not compared, the run failed");
+      return;
+    end
+
+    if (!$value$plusargs("cycle_dir=%s", folder)) folder = "tests/cycles";
+    path = {folder, "/", case_name, pairs_on != 0 ? "_pairs" : "", ".hex"};
+
+    if (mode == "write") begin
+      $display("cycle record: writing %0d transport blocks for %s", tb_count, path);
+    end else begin
+      for (int i = 0; i < MAX_RECORD; i++) record[i] = '1;
+      $readmemh(path, record);
+      recorded = 0;
+      while (recorded < MAX_RECORD && record[recorded] != '1) recorded++;
+      if (recorded != tb_count) begin
+        fail($sformatf("cycle record %s holds %0d transport blocks, the run %0d", path, recorded, tb_count));
+        return;
+      end
+    end
+
+    differing = 0;
+    for (int t = 0; t < tb_count; t++) begin
+      first_cycle = 32'(beat_cycle[tb_out_first[t]] - traffic_start_cycle);
+      last_cycle  = 32'(beat_cycle[tb_out_first[t] + tb_out_beats[t] - 1] - traffic_start_cycle);
+      cycle_sum   = '0;
+      for (int b = tb_out_first[t]; b < tb_out_first[t] + tb_out_beats[t]; b++)
+        cycle_sum += 32'(beat_cycle[b] - traffic_start_cycle);
+      if (mode == "write") begin
+        $display("cycle record line: %08h%08h%08h", first_cycle, last_cycle, cycle_sum);
+      end else if ({first_cycle, last_cycle, cycle_sum} !== record[t]) begin
+        if (differing < 5)
+          $display("cycle record: TB %0d (%s): first beat at cycle %0d, last at %0d, sum %08h; recorded %0d, %0d, %08h",
+                   t, family_name(tb_family[t]), first_cycle, last_cycle, cycle_sum,
+                   record[t][95:64], record[t][63:32], record[t][31:0]);
+        differing++;
+      end
+    end
+
+    if (mode == "write") begin
+      $display("cycle record: %0d transport blocks printed for %s", tb_count, path);
+    end else if (differing > 0) begin
+      fail($sformatf("cycle record: %0d of %0d transport blocks differ from %s", differing, tb_count, path));
+    end else begin
+      $display("cycle record: %0d transport blocks match %s", tb_count, path);
+    end
+  endtask
 
   // ==========================================================================
   // Throughput figures

@@ -185,14 +185,15 @@ Open, each listed in `signoff/pending`:
 - ECO readiness (R7): 298.6 ps on the output stream in the base against
   350 ps.
 - The ECO revision's open items, in its table above.
-- Surviving mutants: the bench meets the mutant bars, and of the five
-  survivors of the whole run the errors case now catches `rtl/fe_stream.sv`
-  line 415 (18 of 20 control mutants in a bench and mutant run). Two are
-  equivalent by the arguments in section 8.1 of `doc/spec.rst`
-  (`rtl/ldpc_engine.sv` line 708 at two row units, `rtl/turbo_cbuf_runs.sv`
-  line 85). Two change only cycle timing inside the specified bounds and no
-  test catches them: `rtl/ldpc_engine.sv` line 321 and
-  `rtl/turbo_engine.sv` line 1573.
+- Surviving mutants: the bench meets the mutant bars. Of the five survivors
+  of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
+  line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
+  catches `rtl/ldpc_engine.sv` line 321, which delays LDPC output by 1 to 18
+  cycles. Two are equivalent by the arguments in section 8.1 of
+  `doc/spec.rst` (`rtl/ldpc_engine.sv` line 708 at two row units,
+  `rtl/turbo_cbuf_runs.sv` line 85). `rtl/turbo_engine.sv` line 1573 ends a
+  capture one cycle earlier, moves no output beat in any steady case, and
+  no test catches it.
 
 ## Running
 
@@ -204,7 +205,8 @@ It installs the Python packages the model imports (py3gpp and pytest), then
 runs two lanes side by side. The flow lane synthesizes and places the design
 up to global placement (`make ci-place`) and then runs `signoff run --early`
 on the placed database. The function lane runs the model's tests, the check
-of the committed bench cases, the unit testbenches, the four-state reset
+of the committed bench cases, the check of the bench's cycle records
+(`make cycle-record-check`), the unit testbenches, the four-state reset
 simulation and `signoff run signoff/channel_encoder.toml --only
 lock,design,bench,coverage,mutants`, and once the placement exists, the
 flow's own checks in both modes (`make ci-checks`) and the floorplan check.
@@ -263,7 +265,7 @@ command. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` behavioural SRAM and clock-gate models |
 | `tb/` | top-level testbench |
 | `model/` | Python reference model and the case generator |
-| `tests/` | model tests, unit testbenches, bench cases (`tests/cases/`), reset and scan simulations, fail-once tests of the layout scripts |
+| `tests/` | model tests, unit testbenches, bench cases (`tests/cases/`) and the bench's cycle records (`tests/cycles/`), reset and scan simulations, fail-once tests of the layout scripts |
 | `constraints/` | SDC by mode, and the ECO revision's functional SDC |
 | `flow/` | flow configuration and Tcl stages |
 | `scripts/` | generators and the project's own checks |
