@@ -88,9 +88,21 @@ Clock          Pin     ``func``       ``shift``       Ports timed against it
 =============  ======  =============  ==============  ==========================================
 
 Each clock drives its own tree inside the block, built from BUFx12 buffers.
-The SRAMs are clocked about 40 ps before the flops. The insertion delay of
-``clk`` from its pin to the mean of the port registers is contained in the
-Liberty models of section 9. Its figure on the final database is open.
+The SRAMs were planned about 40 ps before the flops, and lead the flops'
+mean by 28.5 ps at TT on the final base (``make layout-figures`` on commit
+b9225ec). The insertion delay from each clock pin to the mean of its port
+registers is contained in the Liberty models of section 9, and is given in
+the table below from the whole sign-off run of the base on commit b9225ec
+(the ECO revision keeps the tree, and its run gives ``clk`` within 0.7 ps
+of these).
+
+=============  ==========  ==========  ==========  ======================
+Clock          SS          TT          FF          Port skew at SS
+=============  ==========  ==========  ==========  ======================
+``clk``        453.1 ps    340.6 ps    277.0 ps    39.1 ps of 303 ports
+``reg_clk``    105.9 ps    78.9 ps     63.4 ps     3.6 ps of 83 ports
+=============  ==========  ==========  ==========  ======================
+
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes.
 
 4. Port budgets
@@ -290,14 +302,18 @@ supplier's layout.
 
 The limits known at this time are listed below.
 
-* Neither revision is signed off. Both miss setup at SS in ``func`` by
-  45.5 ps at 50 turbo tile endpoints and sign-off's port skew (63.3 ps
-  against 50 ps); both lie inside the block, on paths that no port budget
-  touches. What is open stands in ``signoff/pending`` with its figure.
+* Both revisions pass sign-off (``signoff run --release`` on commit
+  0e8683f; the README gives the verdicts). Two of the project's own layout
+  checks are not met and stand in ``signoff/pending``: the clock slew of
+  every clock tree pin at TT (199 pins over 60 ps, worst 120.2 ps on an
+  SRAM clock chain; sign-off's own bar on register clock pins is met), and
+  the base's margin for a later output-stream change (below).
 * A change of code family idles the output stream for up to 971 cycles (DCI
   to turbo), within the specification's 1,000 (specification, section 5.3).
-* The base's margin for the ECO on the output stream is 298.5 ps at SS
-  against the review's 350 ps (the payload has 326.6 ps against 150 ps).
+* The base's margin for the ECO on the output stream is 298.6 ps at SS
+  against the review's 350 ps (the payload has 327.8 ps against 150 ps);
+  the ECO revision still closes its tighter budgets with 159.4 ps
+  (section 8).
 * The kit's technology LEF has no overlap layer, so the abstract is a
   rectangle. The notch carries no obstruction in it, and the top must allow
   the mapper inside the block's bounding box.

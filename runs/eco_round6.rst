@@ -109,3 +109,82 @@ at FF is 17.9 ps routed, where the ECO's estimate after the two delay
 buffers gave at least 45 ps: the estimate again lay about 28 ps above the
 routed figure, as it did in the earlier ECO (31.8 ps), and the 45 ps margin
 covered it.
+
+6. Sign-off
+===========
+
+6.1 Whole run with --record
+---------------------------
+
+``make eco-signoff-run SIGNOFF_JOBS=8`` (``signoff run
+signoff/channel_encoder_eco.toml -D base=build/flow/results -D
+eco=build/eco/results --record -j 8``) on commit feef579 took 47 min 45 s,
+beside the base's ``--release`` run for its first 9 minutes:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 294 s
+         error run: the bench did not start: prlimit: failed to execute
+         .../mutants/bench0/case=workload.sh: Text file busy
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row channel_encoder_eco:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row channel_encoder_eco:clocks: remove the row
+   PASS  lock, size, structure, design, bench, coverage, equiv, crossings, frozen, gatesim,
+         lvs, grid, placement, power, electrical, parasitics, corners, drc, rtl, exceptions,
+         constrained, sdc, macros, ir, routing, goals
+   N/A   antenna, rebuilt, levels, faults, record (18 figures written to runs/signoff.csv)
+   SIGNOFF FAIL channel_encoder_eco (not signed off): 26 passed; failed: mutants, slack, clocks
+
+Every timing and clock item passed: setup +22.2 ps at SS, +229.9 ps at TT
+and +266.5 ps at FF in ``func``, +412.3 ps at SS in ``shift``; hold +5.9 ps
+at SS, +6.1 ps at TT and +3.1 ps at FF in both modes; port skew 38.2 ps at
+SS (0 of 303 port registers over), register clock-pin slew at most
+58.1 ps. The two pending rows of the ECO (setup and port skew, measured on
+the earlier base) therefore went, in commit 6a03d0f. The mutant check did
+not run its bench: the operating system refused to start the run's script
+while it was still open for writing (``Text file busy``), before any mutant
+ran. The check passed in the ``--release`` run of section 6.2; the cause
+inside the sign-off command was not looked into further.
+
+``frozen``: ports, clock tree, logic and outline unchanged against the
+base, with 2 cells added, 1 moved, 0 resized or removed and 75 nets
+rerouted. ``equiv``: 101 of 101 outputs and 29,936 of 29,936 registers
+proved equal to the synthesised netlist of the frozen RTL. ``routing``:
+0 violations, 0 shorts, 0 of 175,516 nets open. ``drc``: no judged marker
+(106,438 stock markers). ``lvs``: clean. ``ir``: 1.03% on VDD and 2.03% on
+VSS. ``power``: 88.33 mW at TT on the workload.
+
+6.2 Release run
+---------------
+
+With the pending rows gone, ``signoff run signoff/channel_encoder_eco.toml
+-D base=build/flow/results -D eco=build/eco/results --release --out
+build/signoff/channel_encoder_eco_release -j 7`` on commit 0e8683f (which
+adds the bench's cycle record) took 57 min 42 s beside the base's release
+run and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_encoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check passed, the mutant check among them (28 of 30 and 19 of 20
+caught), and ``record`` found every main figure within 2% of the figures of
+section 6.1. The checks are listed in runs/release_1_0.rst, section 1.2.
+
+7. Own checks and hand-off
+==========================
+
+On the ECO's final database, on commit feef579:
+
+* ``make eco-scan-shift``: 16 chains passed, 0 failed.
+* ``make eco-reset-x-netlist``: 11 passed, 0 failed.
+* ``make eco-layout-figures`` with the TT parasitics of the ECO's sign-off
+  run of section 6.1: the base's figures (utilisation of the L 54.93%,
+  SLVT 4.95%, flop skew 96.0 ps at TT, SRAM lead 28.2 ps at TT) and 199
+  tree pins over 60 ps of slew at TT, worst 120.2 ps at
+  ``sram_clock_buffer_1_1/A``; it fails on the tree slew as the base does,
+  since the ECO keeps the base's clock tree.
+* ``make handoff-eco THREADS=2``: every view (GDS, LEF, Liberty at the
+  slow, typical and fast corners, netlist, SPEF, SDC of both modes), each
+  timing view in a session of its own.

@@ -30,3 +30,4 @@ sixth_pass,2,routed without routed-database repair (flow 1f70a79); sign-off --on
 sixth_pass_repair,2,routed-database repair in three rounds; whole sign-off run on 86ecca0,-0.045458,-0.8932,0.000026,0,0 judged,26360,175795,sixth_pass_repair.rst
 eco_trial_fifth_pass,2,ECO routed on the fifth pass (flow extraction; output stream hold -2.1 ps),-0.0482,,-0.0188,,0 (router),,181775,eco_trial_fifth_pass.rst
 sixth_pass_round6,2,routed-database repair rounds 4 to 6; whole sign-off run on b9225ec: SIGNOFF PASS,0.022239,0,0.003138,0,0 judged,26452,177022,sixth_pass_rounds4_6.rst
+eco_round6,2,ECO on the signed-off base; whole sign-off run on feef579 and --release on 0e8683f: SIGNOFF PASS,0.022168,0,0.003066,0,0 judged,26452,177024,eco_round6.rst

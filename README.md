@@ -19,16 +19,17 @@ the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
-The base revision is signed off: its whole sign-off run (`signoff run
-signoff/channel_encoder.toml --record`, on commit b9225ec, `runs/signoff.csv`)
-ended `SIGNOFF PASS channel_encoder: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, on the database of repair round 6
-(runs/sixth_pass_rounds4_6.rst). Two of the project's own layout checks still
-miss their bars (the clock slew of every tree pin and the ECO what-if), as
-the table shows. The ECO revision is not signed off, and its figures in the
-second table come from an ECO built on the base before repair rounds 4 to 6;
-it has not been built again on the signed-off base. Release 1.0 is marked
-below with what it lacks.
+Both revisions are signed off. On commit 0e8683f, `signoff run
+signoff/channel_encoder.toml --release` ended `SIGNOFF PASS channel_encoder`
+and `signoff run signoff/channel_encoder_eco.toml --release` ended `SIGNOFF
+PASS channel_encoder_eco` (runs/release_1_0.rst). The base's figures come
+from its whole sign-off run with `--record` on commit b9225ec, on the
+database of repair round 6 (runs/sixth_pass_rounds4_6.rst); the ECO
+revision was built again on that signed-off base (runs/eco_round6.rst).
+Two of the project's own layout checks still miss their bars in both
+revisions (the clock slew of every tree pin, and the base's ECO what-if on
+the output stream), as the tables show; each stands in `signoff/pending`
+with three recorded attempts. Release 1.0 is marked below.
 
 ## Targets and results: base revision
 
@@ -62,11 +63,11 @@ commit b9225ec.
 | Clock-pin slew at TT (own check, every tree pin) | at most 60 ps | 199 tree pins over, worst 120.2 ps at an SRAM clock chain buffer, most of the rest at leaf buffers behind the LDPC clock gates (not met); flop skew 96.0 ps at TT | `make layout-figures` |
 | SRAM clock lead on the flops' mean | about 40 ps | 28.5 ps at TT | `make layout-figures` |
 | Hold buffers | as few as the tree allows | 5,236 in three rounds on global-route parasitics, 1,232 in the first round of the routed-database repair, about 1,170 in round 4 after its clock moves, and 37 in rounds 5 and 6 | runs/sixth_pass.rst, runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst |
-| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 298.6 ps (not met, worst port `out_tready`); payload 327.8 ps | `make eco-whatif` |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 298.6 ps (not met, worst port `out_tready`; three attempts in `signoff/pending`, the last in runs/eco_whatif_repeater.rst); payload 327.8 ps | `make eco-whatif` |
 | Scan chains | 16, flushed | 16 of 16 flushed on the final netlist | `make scan-shift` |
 | Reset simulation | no unknown control output | 11 of 11 on the final netlist | `make reset-x-netlist` |
 | Coverage | 90% of lines and branches | 96.5% of lines, 93.7% of branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 with the bench's cycle record (18 of 20 in the run on b9225ec); survivors in section 8.1 of `doc/spec.rst` | sign-off `mutants`, `--release` run on 0e8683f |
 
 The design is one flat level, so there is no flat-timing check across levels.
 The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
@@ -78,62 +79,60 @@ since their Liberty views are typical only.
 
 ## Targets and results: ECO revision
 
-The ECO revision (`make eco`, runs/eco_sixth_pass.rst) was built on the
-base after repair rounds 1 to 3 (sign-off run on commit 86ecca0, before
-rounds 4 to 6 changed the base) with the scripts of commit 9f33d1e, and has
-not been built again on the signed-off base; its figures come from
-its whole sign-off run (`make eco-signoff-run`, `signoff run
-signoff/channel_encoder_eco.toml --record`, on commit 9f33d1e) and from the
-project's own checks on its final database. Its verdict: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
-open: slack, clocks`.
+The ECO revision (`make eco`, runs/eco_round6.rst) was built on the
+signed-off base by the scripts of commit feef579. Unless a row says
+otherwise, its figures come from its whole sign-off run (`make
+eco-signoff-run`, `signoff run signoff/channel_encoder_eco.toml --record`,
+on commit feef579, whose only misses were the two pending rows that the
+run showed to be met and a tool error in the mutant check; section 6 of the
+run record), from its `--release` run on commit 0e8683f, and from the
+project's own checks on its final database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pins | east edge below the notch, mapper's order, base layer and pitch | 67 pins on M4 from y = 144.060 to 55.356 um at 1.344 um, `out_tdata[0]` north to `out_tvalid` south | `make eco` |
-| Disturbance | at most 2% of the base's cells added or moved; no clock cell, flop or SRAM changed | 0 added, 1 moved (`out_tready`'s repeater, with its pin), of 184,209 (3,684 allowed); 0 resized or removed | `make eco-disturbance`, `runs/eco_disturbance.csv` |
-| Frozen against the base | ports, clock tree, logic, outline | pass | sign-off `frozen` |
-| Equivalence to the frozen RTL | proved | `equiv` and `rtl` pass | sign-off `equiv`, `rtl` |
-| Setup, both modes | 0 or more | SS func -48.2 ps at 51 endpoints (the base's turbo tile paths, 2.7 ps worse; not met) | sign-off `slack` |
-| Hold, both modes | 0 or more | -1.7 ps at FF at 3 endpoints, `out_tready` into `u_output_stage.out_tvalid` (not met): the repeater moved beside the pin left the port net at 2.7 fF, and the ECO's estimate had given 30.1 ps | sign-off `slack` |
-| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 opens in sign-off (1,514,830 um, 2,034,130 vias); the ECO's own router report ended with 4 markers (runs/eco_sixth_pass.rst, section 4) | sign-off `routing` |
-| DRC, LVS | as the base | both pass | sign-off `drc`, `lvs` |
+| Disturbance | at most 2% of the base's cells added or moved; no clock cell, flop or SRAM changed | 2 added (hold buffers at `out_tready`), 1 moved (`out_tready`'s repeater, with its pin), of 185,436 (3,709 allowed); 0 resized or removed; 75 nets rerouted | `make eco-disturbance`, `runs/eco_disturbance.csv`; sign-off `frozen` |
+| Frozen against the base | ports, clock tree, logic, outline | 0 changes in each | sign-off `frozen` |
+| Equivalence to the frozen RTL | proved | 29,936 of 29,936 registers and 101 of 101 outputs proved equal to the synthesised netlist; `rtl` passes | sign-off `equiv`, `rtl` |
+| Setup, both modes | 0 or more | func +22.2 ps at SS, +229.9 ps at TT, +266.5 ps at FF; shift +412.3 ps at SS | sign-off `slack` |
+| Hold, both modes | 0 or more | +5.9 ps at SS, +6.1 ps at TT, +3.1 ps at FF, in both modes | sign-off `slack` |
+| ECO port budgets | payload 500 ps, output stream 550 ps | payload +229.4 ps, output stream +159.4 ps of setup at SS; hold +13.7 ps and +17.9 ps at FF; every group at every corner in `runs/port_slacks_eco.csv` | `flow/port_slacks.tcl` |
+| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 opens (1,516,094 um, 2,041,380 vias); the ECO's router ended at 0 markers | sign-off `routing` |
+| DRC, LVS | as the base | no judged marker (106,438 stock markers); LVS clean | sign-off `drc`, `lvs` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
-| Clocks | as the base | the base's port skew on the frozen tree (open) | sign-off `clocks` |
-| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS; 88.29 mW at TT on the workload | sign-off `ir` |
+| Clocks | as the base | port skew 38.2 ps at SS (0 of 303 port registers over), register clock-pin slew at most 58.1 ps | sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.03% on VDD, 2.03% on VSS; 88.33 mW at TT on the workload | sign-off `ir`, `power` |
 | Scan chains | 16, flushed | 16 of 16 | `make eco-scan-shift` |
 | Reset simulation | no unknown control output | 11 of 11 | `make eco-reset-x-netlist` |
-| Layout figures | as the base | the base's: 194 tree pins over 60 ps at TT (not met), SLVT 4.97%, SRAM lead 28.3 ps | `make eco-layout-figures` |
+| Layout figures | as the base | the base's: 199 tree pins over 60 ps at TT (not met), SLVT 4.95%, SRAM lead 28.2 ps, utilisation of the L 54.93% | `make eco-layout-figures` |
 
+The own ECO checks ran on commit feef579 on the ECO's final database; the
+layout figures read the parasitics of the ECO's sign-off run.
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section (see `git log` for the
-release note); it is **not signed off** as a whole, since its ECO revision
-is not. It holds the base revision of run `sixth_pass` after repair rounds
-1 to 6, which is signed off, and the ECO revision built on that base before
-rounds 4 to 6, with the hand-off views of both (`make handoff`; the base's
-views were written again from the signed-off database). The runs that
-support it:
+release note). It holds the base revision of run `sixth_pass` after repair
+rounds 1 to 6 and the ECO revision built on it, with the hand-off views of
+both (`make handoff`, written from these two databases). Both revisions are
+signed off; the runs that support the release (runs/release_1_0.rst):
 
+- `signoff run signoff/channel_encoder.toml --release` on commit 0e8683f:
+  `SIGNOFF PASS channel_encoder`.
+- `signoff run signoff/channel_encoder_eco.toml --release` on commit
+  0e8683f: `SIGNOFF PASS channel_encoder_eco`.
 - `signoff run signoff/channel_encoder.toml --record` on commit b9225ec
-  (`runs/signoff.csv`): `SIGNOFF PASS channel_encoder: 28 passed; not
-  applicable: frozen, antenna, rebuilt, levels, faults, record`
+  (`runs/signoff.csv`): `SIGNOFF PASS channel_encoder: 28 passed`
   (runs/sixth_pass_rounds4_6.rst, section 7).
-- `signoff run signoff/channel_encoder.toml --release` on commit 7f49842,
-  on the database before rounds 4 to 6: `SIGNOFF FAIL channel_encoder (not
-  signed off): 27 passed; failed: slack, clocks`. It has not been run again
-  on the signed-off database.
-- `signoff run signoff/channel_encoder_eco.toml --record` on commit
-  9f33d1e: `SIGNOFF OPEN channel_encoder_eco (not signed off): 27 passed;
-  open: slack, clocks` (runs/eco_sixth_pass.rst, section 6), on the ECO
-  built on the earlier base. Its `--release` run was not made.
+- `signoff run signoff/channel_encoder_eco.toml --record` on commit feef579
+  (`runs/signoff.csv`), section 6 of runs/eco_round6.rst.
 
-The release therefore stands with these misses, each in `signoff/pending`
-with its figure and attempts: the ECO revision's setup at SS (-48.2 ps) and
-hold at FF on `out_tready` (-1.7 ps) and its port skew (63.3 ps), all on the
-earlier base; the project's clock-slew figure (199 tree pins over 60 ps at
-TT); and the base's ECO margin on the output stream (298.6 ps against
-350 ps).
+Two of the project's own checks miss their bars in both revisions and are
+listed in `signoff/pending` with their figures and three recorded attempts
+each: the clock slew of every tree pin at TT (199 pins over 60 ps), and the
+base's ECO margin on the output stream (298.6 ps against 350 ps), which the
+ECO revision itself does not need, since it closes its budgets with
+159.4 ps.
 
 ## Closed and open
 
@@ -169,22 +168,26 @@ Closed:
   at SS from -45.5 ps to +22.2 ps and the latest port register from 63 ps
   to 26 ps after the mean; rounds 5 and 6 repaired the hold that the moved
   clock pins left (runs/sixth_pass_rounds4_6.rst).
-- The ECO revision's script (`make eco`), with the moved pins' buffers
-  following them and hold at the moved ports held on the estimate; its
-  disturbance list and sign-off configuration; and the hand-off views
-  (`make handoff`). The script's 45 ps hold margin at moved ports and the
-  rerouting of its route's last markers came after its last run and have
-  not run yet.
+- The ECO revision: built by `make eco` on the signed-off base in 34
+  minutes (2 hold buffers added and 1 repeater moved with its pin, 3 of the
+  3,709 cells allowed), routed to 0 markers, and signed off with setup
+  +22.2 ps at SS, hold +3.1 ps at FF, its port budgets met with 229.4 ps
+  and 159.4 ps, equivalence to the frozen RTL proved and the frozen clock
+  tree, ports, logic and outline unchanged (runs/eco_round6.rst).
+- The hand-off views of both revisions (`make handoff`), written from the
+  signed-off databases.
+- Both revisions' `--release` runs.
 
-Open, each listed in `signoff/pending`:
-- The ECO revision: built again on the signed-off base (`make eco`, with
-  its 45 ps hold margin and marker rerouting), its sign-off and `--release`
-  runs; and the base's `--release` run on the signed-off database.
+Open (the first two stand in `signoff/pending`):
 - The project's clock-slew figure on every tree pin and the SRAM lead, from
-  the LDPC engine's gated branches and the SRAM clock chains.
+  the LDPC engine's gated branches and the SRAM clock chains, in both
+  revisions.
 - ECO readiness (R7): 298.6 ps on the output stream in the base against
-  350 ps.
-- The ECO revision's open items, in its table above.
+  350 ps, from the distance between the base pin and the output stage and
+  the output stage's early clock (runs/eco_whatif_repeater.rst).
+- One `make signoff` from a clean checkout, which would rebuild both
+  revisions and take about ten hours by the stage times, has not been run
+  in one piece.
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
