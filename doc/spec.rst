@@ -792,7 +792,10 @@ run of sign-off's design, bench, gate simulation and mutant checks caught
      - a capture may issue while the last read is in tag stage 0
      - open: a capture ends one cycle earlier and no data changes; in all
        ten steady runs of the cases every output beat comes in the cycle of
-       the record, so the cycle record does not catch it either
+       the record, so the cycle record does not catch it either, and in 12
+       more runs with random output ready, source gaps, register traffic
+       or resets (the bench's other sign-off runs among them) every output
+       beat came in the same cycle as without the mutation
 
 The two equivalence arguments were worked by hand from the RTL, with
 instrumented simulations that never met the deciding condition. The two
@@ -800,7 +803,10 @@ mutants left open in the whole run change only cycle timing within the
 specified bounds. The cycle record of section 8 now catches the first: with
 the mutation applied by hand to a copy of the RTL, 109 of the workload's 117
 transport blocks differ from its record. The second moved no output beat in
-any steady run of the ten records, and no test catches it.
+any of those 22 runs, with the mutation applied by hand to a copy of the
+RTL and each output beat's cycle compared with the unmutated RTL's under the
+same seed; it may change no output at all, but that was not proved, and no
+test catches it.
 
 9. Sign-off
 ===========

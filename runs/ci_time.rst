@@ -372,3 +372,25 @@ threads and the second alone:
    total              13:42   (9 passed, 0 failed)
 
 The run on 8cf0f07 passed 9 of 9 in 14:11; its step times were not kept.
+
+Commit 0e8683f added the step ``cycle-record-check`` (the bench's cycle
+records and their fail-once test). On commit 0e8683f, from a clean clone
+with an empty ``HOME`` and ``CI_THREADS=2``, beside the two ``--release``
+runs at 7 cores each, CI passed 10 of 10 in 38:38. On commit 68480ba, from
+a clean clone with an empty ``HOME`` and ``CI_THREADS=4``, alone on the
+machine:
+
+.. code-block:: text
+
+   step                 68480ba
+   model-test           0:11
+   cases-check          0:02
+   cycle-record-check   0:22
+   unit-test            1:42
+   reset-x              0:18
+   signoff-function     9:58
+   ci-place             9:16
+   ci-checks            0:42
+   signoff-early        2:02
+   check-floorplan      0:04
+   total                13:20   (10 passed, 0 failed)

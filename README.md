@@ -226,8 +226,9 @@ threads (run `ci2` in the run record "CI time"), against 29.5 minutes on
 three cores before, and with `CI_THREADS=4` beside layout and sign-off runs
 on the same machine 18 min 51 s on commit 065b990, 17 min 46 s on commit
 bdca05e, 15 min 51 s on commit 9f33d1e, 14 min 11 s on commit 8cf0f07 and
-13 min 42 s on commit 17693cd (runs/ci_time.rst); later commits change only
-documents.
+13 min 42 s on commit 17693cd, and alone on the machine 13 min 20 s on
+commit 68480ba with the cycle-record step, 10 of 10 steps passed
+(runs/ci_time.rst); later commits change only documents.
 
 `make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
 writes the bump feed points, and then runs the whole sign-off (`signoff run
