@@ -88,9 +88,12 @@ turbo redesign for the family-change figure (specification, sections 2.4,
      - ``make eco-whatif``. Met on the clock-tree database of run
        ``output_stage_r7``: 361.9 ps on the output stream and 348.5 ps on the
        payload, and 111.0 and 248.5 ps with the ECO's pins and budgets. Not
-       met on the routed base (``sixth_pass`` after its routed-database
-       repair): 298.5 ps on the output stream and 326.6 ps on the payload;
-       the ECO itself is in ``runs/eco_sixth_pass.rst``. Before this, 131.2 ps at
+       met on the signed-off base (``sixth_pass`` after repair rounds 1 to
+       6): 298.6 ps on the output stream and 327.8 ps on the payload; a
+       repeater trial on ``out_tready``'s net gained at most 5.7 ps
+       (``runs/eco_whatif_repeater.rst``). The ECO built on that base closes
+       its budgets with 159.4 ps on the output stream and 229.4 ps on the
+       payload at SS (``runs/eco_round6.rst``). Before this, 131.2 ps at
        ``out_tready`` (first pass, final database) and 203.8 ps through the
        port multiplexer (second pass, clock-tree database)
    * - R8
