@@ -747,6 +747,26 @@ with its reason. ``make cycle-record-check`` runs every steady case against
 its record and checks that the bench fails on a record with one cycle
 changed.
 
+Synthesis of the turbo engine prints 168 warnings "Wire ... is used but has
+no driver" (84 wire bits, each reported for the module and again for the flat
+design). All of them are read multiplexers of the three-entry arrays
+``segment_size``, ``segment_budget``, ``segment_drop``, ``segment_column``,
+``segment_base`` and ``written`` at a two-bit index of 3, where the arrays have
+no entry, so synthesis may give that entry any value. No read is taken at that
+index. ``segment_size`` is read only in the layout state that steps
+``layout_segment`` from 0 to 2. ``segment_budget``, ``segment_column`` and
+``segment_drop`` are read at ``segment_next``, and ``written`` at
+``word_segment``, which are 0, 1 or 2 by construction. ``segment_base`` and
+``segment_drop`` are also read at ``tile_segment``, which is 3 once the last
+segment of a mode is done, but the packer takes these values only at a segment
+start, where ``tile_segment`` has just been set from ``segment_next``. This was
+worked by hand from the RTL for every state reachable from reset and any port
+input, and is not proved formally. The turbo unit testbench holds it with four
+immediate assertions, each sampled on the clock edge where its read is taken
+and only when it is taken. ``make -C tests/unit/turbo index-check``, part of the
+unit test, forces each index to 3 in turn and passes only when that index's
+assertion stops the run.
+
 8.1 Surviving mutants
 ---------------------
 

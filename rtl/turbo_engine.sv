@@ -370,7 +370,7 @@ module turbo_engine
   logic        start_in_systematic;
   logic [14:0] systematic_bits;
   logic [14:0] segment_budget [3];
-  logic [14:0] segment_size   [3];
+  logic [14:0] segment_size   [3];  // read only in LAYOUT_WORDS, which steps layout_segment from 0 to 2
   logic        segment_part   [3];
   logic [4:0]  segment_column [3];
   logic [8:0]  segment_drop   [3];
@@ -1916,7 +1916,7 @@ module turbo_engine
   // Segment selection: the next segment of the current mode with bits. The
   // bits that the packer drops at a segment start count in its budget.
   logic        segment_found;
-  logic [1:0]  segment_next;
+  logic [1:0]  segment_next;  // 0 to 2 by the loop below, so every read at it stays in range
 
   always_comb begin
     segment_found = 1'b0;
@@ -2077,8 +2077,8 @@ module turbo_engine
     .rst           (rst || phase == IDLE),
     .scan_en       (scan_en),
     .segment_start (segment_begin),
-    .segment_base  (segment_base[tile_segment[1:0]]),
-    .segment_drop  (segment_drop[tile_segment[1:0]]),
+    .segment_base  (segment_base[tile_segment[1:0]]),  // taken only in TILE_START, where tile_segment is
+    .segment_drop  (segment_drop[tile_segment[1:0]]),  // segment_next and not the 3 that ends a mode
     .segment_ready (pack_segment_ready),
     .in_valid      (pack_valid),
     .in_ready      (pack_ready),
@@ -2131,7 +2131,7 @@ module turbo_engine
       stream_ready <= 1'b0;
     end else begin
       if (word_taken)
-        written[word_segment] <= written[word_segment] + 8'd1;
+        written[word_segment] <= written[word_segment] + 8'd1;  // word_segment is 0 to 2 by its select
       begin
         logic [7:0] reach;
         logic       open;

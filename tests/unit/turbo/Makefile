@@ -42,10 +42,10 @@ sweep_ARGS  := +stall=25 +seed=8
 late_SEED   := 17
 late_ARGS   := +stall=10 +seed=9 +grant_wait=1200
 
-.PHONY: all lint clean $(RUNS)
+.PHONY: all lint clean index-check $(RUNS)
 
 # A run that ends without its summary line counts as one more failure
-all: $(RUNS)
+all: $(RUNS) index-check
 	@pass=0; fail=0; \
 	 for run in $(RUNS); do \
 	   log=$(BUILD)/$$run.log; \
@@ -70,6 +70,34 @@ $(RUNS): %: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_%/count.hex
 	$(BUILD)/obj/Vtb_turbo +vectors=$(BUILD)/vectors_$* $($*_ARGS) +corrupt=$(CORRUPT) \
 	  > $(BUILD)/$*.log 2>&1 || true
 	@grep "passed," $(BUILD)/$*.log || echo "$*: no result"
+
+# ============================================================================
+# Index checks: each must fail once
+# ============================================================================
+
+# The flow run with one of the engine's array indices forced to 3 where its
+# read is taken. It passes only when that index's assertion stops the run.
+# A forced index that the assertion misses can hang the engine and then the
+# job handshake, so each run has a time limit in seconds.
+INDEX_FAULTS  := layout_segment segment_next tile_segment word_segment
+INDEX_TIMEOUT := 30
+
+index-check: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_flow/count.hex
+	@failed=0; \
+	 for fault in $(INDEX_FAULTS); do \
+	   log=$(BUILD)/index_$$fault.log; \
+	   if timeout $(INDEX_TIMEOUT) $(BUILD)/obj/Vtb_turbo +vectors=$(BUILD)/vectors_flow $(flow_ARGS) \
+	        +index_fault=$$fault > $$log 2>&1; then status=0; else status=$$?; fi; \
+	   if [ $$status -ne 0 ] && [ $$(grep -c "index check:" $$log) -eq 1 ] \
+	      && grep -q "Assertion failed.*index check: $$fault is 3" $$log; then \
+	     echo "failed as it must  $$fault forced to 3: $$(grep -m1 'Assertion failed' $$log)"; \
+	   else \
+	     echo "NOT CAUGHT  $$fault forced to 3 (exit $$status, log $$log)"; \
+	     failed=$$((failed + 1)); \
+	   fi; \
+	 done; \
+	 echo "index-check: $$failed of $(words $(INDEX_FAULTS)) forced indices not caught"; \
+	 test $$failed -eq 0
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

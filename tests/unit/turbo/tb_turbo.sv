@@ -25,6 +25,7 @@ module tb_turbo;
   int    reset_delay;
   int    trace;
   int    grant_wait;
+  string index_fault;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -43,6 +44,8 @@ module tb_turbo;
       trace = 0;
     if (!$value$plusargs("grant_wait=%d", grant_wait))
       grant_wait = 40;
+    if (!$value$plusargs("index_fault=%s", index_fault))
+      index_fault = "";
     void'($urandom(seed));
   end
 
@@ -146,6 +149,64 @@ module tb_turbo;
   // The job is offered from a flop, as by the dispatcher
   always @(posedge clk)
     job_valid <= job_request && !(job_valid && job_ready);
+
+  // ==========================================================================
+  // Index checks of the engine's three-entry arrays
+  // ==========================================================================
+
+  // Each of these indices has two bits and selects one of three entries, so
+  // synthesis leaves the value of a fourth entry open. Each check samples the
+  // index on the edge where its read is taken, and only when it is taken.
+
+  // segment_size (layout), segment_next (tile start) and written (frontier)
+  always @(posedge u_dut.engine_clk) begin
+    if (u_dut.layout_state == u_dut.LAYOUT_WORDS)
+      assert (u_dut.layout_segment < 2'd3)
+        else $error("index check: layout_segment is %0d", u_dut.layout_segment);
+    if (!(u_dut.rst || u_dut.phase == u_dut.IDLE || u_dut.phase == u_dut.LOAD)
+        && u_dut.tile_state == u_dut.TILE_SEGMENT && u_dut.segment_found
+        && u_dut.pack_segment_ready && !u_dut.pack_valid)
+      assert (u_dut.segment_next < 2'd3)
+        else $error("index check: segment_next is %0d", u_dut.segment_next);
+    if (!(u_dut.rst || u_dut.job_accept) && u_dut.word_taken)
+      assert (u_dut.word_segment < 2'd3)
+        else $error("index check: word_segment is %0d", u_dut.word_segment);
+  end
+
+  // segment_base and segment_drop, taken by the packer at a segment start
+  always @(posedge u_dut.u_packer.clk) begin
+    if (u_dut.u_packer.segment_start && !u_dut.u_packer.rst)
+      assert (u_dut.tile_segment < 3'd3)
+        else $error("index check: tile_segment is %0d", u_dut.tile_segment);
+  end
+
+  // +index_fault=NAME forces that index to 3 from the first cycle in which
+  // its read is taken, so that its check must fail. The choice waits for the
+  // first clock edge, after the settings are read.
+  initial begin
+    @(negedge clk);
+    case (index_fault)
+      "layout_segment": begin
+        do @(negedge clk); while (u_dut.layout_state != u_dut.LAYOUT_WORDS);
+        force u_dut.layout_segment = 2'd3;
+      end
+      "segment_next": begin
+        do @(negedge clk); while (!(u_dut.tile_state == u_dut.TILE_SEGMENT && u_dut.segment_found
+                                    && u_dut.pack_segment_ready && !u_dut.pack_valid));
+        force u_dut.segment_next = 2'd3;
+      end
+      "tile_segment": begin
+        do @(negedge clk); while (!u_dut.u_packer.segment_start);
+        force u_dut.tile_segment = 3'd3;
+      end
+      "word_segment": begin
+        do @(negedge clk); while (!u_dut.word_taken);
+        force u_dut.word_segment = 2'd3;
+      end
+      "": ;
+      default: $fatal(1, "unknown index_fault %s", index_fault);
+    endcase
+  end
 
   // ==========================================================================
   // Code-block buffer model, read data two cycles after the request
