@@ -29,7 +29,7 @@ RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
 # up to 1,200 cycles after the job, so that the systematic columns and the
 # first encoder follow the pass of the largest block.
 CORRUPT     ?= 0
-RUNS        := flow stall reset sweep late
+RUNS        := flow stall reset sweep late capture
 flow_SEED   := 7
 flow_ARGS   := +stall=0 +seed=1
 stall_SEED  := 11
@@ -42,10 +42,19 @@ sweep_ARGS  := +stall=25 +seed=8
 late_SEED   := 17
 late_ARGS   := +stall=10 +seed=9 +grant_wait=1200
 
-.PHONY: all lint clean index-check $(RUNS)
+# The capture run holds each case's first and last word to the cycle of
+# capture_cycles.hex. K = 384 ends its capture with a segment that has no
+# stored row. Only a change that is meant to move the engine's cycle timing
+# writes the record again (make capture-record).
+CAPTURE_PLUSARGS := +stall=0 +seed=2 +grant_wait=0
+capture_SEED := 19
+capture_GEN  := --capture
+capture_ARGS := $(CAPTURE_PLUSARGS) +cycles=$(CURDIR)/capture_cycles.hex
+
+.PHONY: all lint clean index-check capture-check capture-record $(RUNS)
 
 # A run that ends without its summary line counts as one more failure
-all: $(RUNS) index-check
+all: $(RUNS) index-check capture-check
 	@pass=0; fail=0; \
 	 for run in $(RUNS); do \
 	   log=$(BUILD)/$$run.log; \
@@ -98,6 +107,31 @@ index-check: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_flow/count.hex
 	 done; \
 	 echo "index-check: $$failed of $(words $(INDEX_FAULTS)) forced indices not caught"; \
 	 test $$failed -eq 0
+
+# ============================================================================
+# Cycle record of the capture run
+# ============================================================================
+
+# The capture run with case 0's record one cycle later. It passes only when
+# that case, and no other, fails on its record.
+capture-check: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_capture/count.hex
+	@log=$(BUILD)/capture_check.log; \
+	 $(BUILD)/obj/Vtb_turbo +vectors=$(BUILD)/vectors_capture $(capture_ARGS) +cycles_shift=1 > $$log 2>&1 || true; \
+	 if grep -q "^case 0: first and last word" $$log && grep -qE "^case 0 K.*: FAIL" $$log \
+	    && grep -q " passed, 1 failed" $$log; then \
+	   echo "failed as it must  capture record of case 0 moved by one cycle: $$(grep -m1 '^case 0: first' $$log)"; \
+	 else \
+	   echo "NOT CAUGHT  capture record of case 0 moved by one cycle (log $$log)"; \
+	   exit 1; \
+	 fi
+
+capture-record: $(BUILD)/obj/Vtb_turbo $(BUILD)/vectors_capture/count.hex
+	$(BUILD)/obj/Vtb_turbo +vectors=$(BUILD)/vectors_capture $(CAPTURE_PLUSARGS) +cycles_write=1 \
+	  > $(BUILD)/capture_record.log 2>&1
+	grep -q " passed, 0 failed" $(BUILD)/capture_record.log
+	(echo "// Written by make -C tests/unit/turbo capture-record: {first, last} word"; \
+	 echo "// of each case of the capture run, in cycles after the job"; \
+	 sed -n 's/^cycles //p' $(BUILD)/capture_record.log) > capture_cycles.hex
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

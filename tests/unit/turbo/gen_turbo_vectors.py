@@ -86,6 +86,18 @@ def sweep_list(seed):
     return cases
 
 
+# K = 384 fills exactly one slot row, so its tail bits lie in a segment with
+# no stored row, and the capture of that segment follows the last capture
+# read. In its neighbours every segment has a stored row.
+def capture_list():
+    cases = []
+    for k in (352, 384, 416):
+        for filler in (0, 30):
+            for rv in range(4):
+                cases.append((k, filler, rv, None, ratematch.lte_kw(k) // 2))
+    return cases
+
+
 # ----------------------------------------------------------------------------
 # Encoding and files
 # ----------------------------------------------------------------------------
@@ -111,13 +123,19 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--sweep", action="store_true", help="one case for every block size")
+    parser.add_argument("--capture", action="store_true", help="block sizes around one full slot row")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     generator = random.Random(args.seed)
     jobs, rows, meta, expect = [], [], [], []
-    cases = sweep_list(args.seed) if args.sweep else case_list(args.seed)
+    if args.capture:
+        cases = capture_list()
+    elif args.sweep:
+        cases = sweep_list(args.seed)
+    else:
+        cases = case_list(args.seed)
     for index, case in enumerate(cases):
         job, slot_rows, output = build(case, index % 8, generator)
         jobs.append(f"{job:036x}")

@@ -26,6 +26,9 @@ module tb_turbo;
   int    trace;
   int    grant_wait;
   string index_fault;
+  string cycles;
+  int    cycles_write;
+  int    cycles_shift;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -46,6 +49,12 @@ module tb_turbo;
       grant_wait = 40;
     if (!$value$plusargs("index_fault=%s", index_fault))
       index_fault = "";
+    if (!$value$plusargs("cycles=%s", cycles))
+      cycles = "";
+    if (!$value$plusargs("cycles_write=%d", cycles_write))
+      cycles_write = 0;
+    if (!$value$plusargs("cycles_shift=%d", cycles_shift))
+      cycles_shift = 0;
     void'($urandom(seed));
   end
 
@@ -297,6 +306,7 @@ module tb_turbo;
   logic [39:0]  meta_words   [256];
   logic [63:0]  expect_words [65536];
   logic [15:0]  case_count [1];
+  logic [31:0]  cycle_record [256];
 
   // ==========================================================================
   // Run-list reader
@@ -350,6 +360,8 @@ module tb_turbo;
     int          accept_cycle;
     int          timeout;
     logic        saw_last;
+    logic [31:0] figures;
+    logic [31:0] recorded;
 
     job    = enc_job_t'(job_words[index]);
     e      = int'(meta_words[index][15:0]);
@@ -456,6 +468,20 @@ module tb_turbo;
       errors++;
     end
 
+    // Cycle record: first and last word, in cycles after the job. A shift
+    // moves case 0's record by one cycle, which the check must catch.
+    figures = {16'(first_word_cycle - accept_cycle), 16'(last_word_cycle - accept_cycle)};
+    if (cycles_write != 0)
+      $display("cycles %08x", figures);
+    if (cycles != "") begin
+      recorded = cycle_record[index] + ((index == 0 && cycles_shift != 0) ? 32'd1 : 32'd0);
+      if (figures !== recorded) begin
+        $display("case %0d: first and last word %0d and %0d cycles after the job, record %0d and %0d",
+                 index, figures[31:16], figures[15:0], recorded[31:16], recorded[15:0]);
+        errors++;
+      end
+    end
+
     $display("case %0d K %0d F %0d Ncb %0d k0 %0d E %0d: %s, first word %0d, last word %0d cycles after the job, %0d runs, %0.1f bits per run, %0d errors",
              index, job.k, job.filler, job.ncb, job.k0, e, (errors == 0) ? "PASS" : "FAIL",
              first_word_cycle - accept_cycle, last_word_cycle - accept_cycle, runs,
@@ -478,6 +504,8 @@ module tb_turbo;
     $readmemh(path, meta_words);
     path = {vectors, "/expect.hex"};
     $readmemh(path, expect_words);
+    if (cycles != "")
+      $readmemh(cycles, cycle_record);
 
     job       = '0;
     repeat (20) @(posedge clk);
