@@ -792,16 +792,20 @@ run of sign-off's design, bench, gate simulation and mutant checks caught
      - caught by the errors case
    * - ``rtl/ldpc_engine.sv`` 708
      - ``op_d1.valid`` inverted in ``core_in_flight``
-     - equivalent at two row units: ``op_d1`` holds a valid operation or
-       zeros, so the mutated term is always 0, and the term can only decide
-       ``release_slot`` on a core-unload step that is also a systematic
-       capture, which at two row units reads column 0, never systematic.
-       At one row unit the argument does not hold
+     - undecided: the equivalence proof reached PDR frame 36 in 90 minutes
+       without a counterexample, so no output changes within 35 cycles of a
+       start of zeros. Beyond that the argument worked by hand stands
+       unproved: ``op_d1`` holds a valid operation or zeros, and the term can
+       only decide ``release_slot`` on a core-unload step that is also a
+       systematic capture, which at two row units reads column 0, never
+       systematic. At one row unit the argument does not hold
    * - ``rtl/turbo_cbuf_runs.sv`` 85
      - ``listing`` held at 1 in cycles without a step
-     - equivalent: every use of the lister's outputs is gated by a pending
-       run, the final run is taken whole, so ``run_finished`` is set on that
-       edge, and the lister restarts with the next start
+     - proved equivalent at the ports of the rate matcher, from a start of
+       zeros: every use of the lister's outputs is gated by a pending run,
+       and the final run is taken whole. At the ports of
+       ``turbo_cbuf_runs`` alone it is not equivalent, since the mutated
+       lister lists without a start
    * - ``rtl/ldpc_engine.sv`` 321
      - the capture bit of ``op_b`` inverted in ``capture_in_flight``
      - caught by the cycle record: LDPC output starts 1 to 18 cycles later,
@@ -810,23 +814,43 @@ run of sign-off's design, bench, gate simulation and mutant checks caught
        and smoke cases differ from their records
    * - ``rtl/turbo_engine.sv`` 1573
      - a capture may issue while the last read is in tag stage 0
-     - open: a capture ends one cycle earlier and no data changes; in all
-       ten steady runs of the cases every output beat comes in the cycle of
-       the record, so the cycle record does not catch it either, and in 12
-       more runs with random output ready, source gaps, register traffic
-       or resets (the bench's other sign-off runs among them) every output
-       beat came in the same cycle as without the mutation
+     - caught by the turbo unit test's capture run: at K = 384 the capture
+       of the segment without a stored row issues a cycle earlier, and the
+       last word comes 7 to 11 cycles earlier with the same data. No run of
+       the top-level testbench catches it, so it still survives sign-off's
+       check
 
-The two equivalence arguments were worked by hand from the RTL, with
-instrumented simulations that never met the deciding condition. The two
-mutants left open in the whole run change only cycle timing within the
-specified bounds. The cycle record of section 8 now catches the first: with
-the mutation applied by hand to a copy of the RTL, 109 of the workload's 117
-transport blocks differ from its record. The second moved no output beat in
-any of those 22 runs, with the mutation applied by hand to a copy of the
-RTL and each output beat's cycle compared with the unmutated RTL's under the
-same seed; it may change no output at all, but that was not proved, and no
-test catches it.
+The cycle record of section 8 catches the mutant of ``rtl/ldpc_engine.sv``
+321: with the mutation applied by hand to a copy of the RTL, 109 of the
+workload's 117 transport blocks differ from its record.
+
+The mutants of ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/ldpc_engine.sv`` 708
+were put to sequential equivalence proofs (run record *Mutant equivalence
+proofs*, ``make -C tests/formal/mutants``). Each proof is a miter of the
+original and the mutated unit with the same inputs, and every output is
+compared in every cycle. Both copies start with every register at zero and
+take any inputs, resets among them. The read data of the SRAM macros is a
+free input that both copies share, and the macros' pins are compared like
+outputs. SBY's ``abc pdr`` engine ended PASS on the rate matcher in 279 s.
+A second run of the same model timed out after 1,800 s, because the
+solver's schedule depends on the machine's load, so the proof is not fit
+for CI. On the LDPC engine no run decided, and the deepest PDR frame was 36 in a
+90-minute run. Power-up values other than zero in registers without a reset
+are not covered by either proof.
+
+The mutant of ``rtl/turbo_engine.sv`` 1573 changes the turbo engine's
+output timing. A block of K = 384 fills exactly one slot row, so its tail
+bits lie in a segment without a stored row, and the mutated engine captures
+that segment while the last read is still in tag stage 0. In the turbo unit
+test's capture run (``make -C tests/unit/turbo``), which holds the first
+and last word of each case to a cycle record, all eight K = 384 cases fail
+with the mutation applied to a copy of the RTL, and the run passes on the
+RTL. In the ten steady runs of the cases, and in 12 more runs with random
+output ready, source gaps, register traffic or resets (the bench's other
+sign-off runs among them), every output beat of the whole encoder came in
+the same cycle as without the mutation, with each beat's cycle compared
+with the unmutated RTL's under the same seed. No other transport block was
+run to look for a moved output beat.
 
 9. Sign-off
 ===========

@@ -73,10 +73,6 @@ MACROS = ("fakeram7_256x32", "fakeram_256x64")
 CLOCK_GATE = "ICGx2_ASAP7_75t_L"
 FLOPS = ("$dff",)
 
-# One assertion for each shared register, which names the register that
-# parts first (slower, for diagnosis)
-SPLIT = False
-
 # ============================================================================
 # Mutation
 # ============================================================================
@@ -123,9 +119,8 @@ def yosys(folder, name, script):
 
 def elaborate(folder, name, rtl, proof):
     files = " ".join(str(rtl / file) for file in proof["files"])
-    boxes = " ".join(f"--blackboxed-module {box}" for box in proof.get("boxes", ()))
     yosys(folder, name, f"""read_verilog -sv -lib {HERE / 'boxes.v'}
-read_slang --top {proof['unit']} --single-unit --compat vcs --ignore-timing --ignore-assertions --unroll-limit 100000 {boxes} -I{rtl} {files}
+read_slang --top {proof['unit']} --single-unit --compat vcs --ignore-timing --ignore-assertions --unroll-limit 100000 -I{rtl} {files}
 hierarchy -top {proof['unit']}
 proc
 flatten
@@ -140,7 +135,7 @@ write_json {name}_flat.json
     fresh = iter(range(1 + max(bit for net in module["netnames"].values() for bit in net["bits"]
                                if isinstance(bit, int)), 1 << 31))
     ungate(module, fresh)
-    evert(module, MACROS + tuple(proof.get("boxes", ())))
+    evert(module)
     settle(module)
     expose_undriven(module)
     (folder / f"{name}.json").write_text(json.dumps({"modules": {name: module}}))
@@ -244,10 +239,10 @@ def expose_undriven(module):
         raise SystemExit(f"{len(loose - exposed)} undriven bits without a name")
 
 
-def evert(module, kinds):
-    """A macro's or open unit's inputs become outputs of the unit and its outputs inputs."""
+def evert(module):
+    """A macro's inputs become outputs of the unit and its read data an input."""
     cells = module["cells"]
-    for name in [name for name, c in cells.items() if c["type"].lstrip("\\").split("$")[0] in kinds]:
+    for name in [name for name, c in cells.items() if c["type"] in MACROS]:
         c = cells.pop(name)
         for pin, bits in c["connections"].items():
             direction = "output" if c["port_directions"][pin] == "input" else "input"
@@ -295,7 +290,7 @@ write_json miter_flat.json
     for net_name, net in nets.items():
         if net_name.startswith("gold.") and any(net_name[5:].startswith(prefix) for prefix in own):
             inside.update(net["bits"])
-    gold, gate, taken, names = [], [], set(), []
+    gold, gate, taken = [], [], set()
     for net_name, net in sorted(nets.items()):
         if not net_name.startswith("gold."):
             continue
@@ -308,7 +303,6 @@ write_json miter_flat.json
                 if bit not in inside:
                     gold.append(bit)
                     gate.append(other)
-                    names.append(net_name[5:])
     unpaired = sum(1 for bit in following if bit not in taken)
     if unpaired:
         raise SystemExit(f"{unpaired} flop bits without a twin in the other copy")
@@ -328,20 +322,13 @@ write_json miter_flat.json
         port["bits"] = [shared.get(bit, bit) for bit in port["bits"]]
     for net in nets.values():
         net["bits"] = [shared.get(bit, bit) for bit in net["bits"]]
-    if gold and SPLIT:
-        for name in sorted(set(names)):
-            pick = [index for index, owner in enumerate(names) if owner == name]
-            equal = next(fresh)
-            cells[f"$shared$next${name}"] = gate2("$eq", [following[gold[i]] for i in pick],
-                                                  [shared.get(following[gate[i]], following[gate[i]]) for i in pick],
-                                                  [equal])
-            cells[f"$shared$assert${name}"] = cell("$assert", {"A": [equal], "EN": ["1"]}, {})
-    elif gold:
-        next_same = next(fresh)
+    # The miter asserts equal outputs, and this equal next values
+    if gold:
+        equal = next(fresh)
         cells["$shared$next"] = gate2("$eq", [following[bit] for bit in gold],
-                                      [shared.get(following[bit], following[bit]) for bit in gate], [next_same])
-        cells["$shared$assert"] = cell("$assert", {"A": [next_same], "EN": ["1"]}, {})
-        nets["shared_next_equal"] = {"hide_name": 0, "bits": [next_same], "attributes": {}}
+                                      [shared.get(following[bit], following[bit]) for bit in gate], [equal])
+        cells["$shared$assert"] = cell("$assert", {"A": [equal], "EN": ["1"]}, {})
+        nets["shared_next_equal"] = {"hide_name": 0, "bits": [equal], "attributes": {}}
     (folder / "miter.json").write_text(json.dumps(design))
     return len(following) // 2, len(gold)
 
@@ -351,14 +338,16 @@ write_json miter_flat.json
 # ============================================================================
 
 
-def prove(folder, name, script, timeout):
+def prove(folder, name, script, timeout, engine):
     sby = folder / f"{name}.sby"
     text = (HERE / f"{script}.sby").read_text()
     if timeout:
         text = re.sub(r"^timeout \d+$", f"timeout {timeout}", text, flags=re.M)
+    if engine:
+        text = re.sub(r"^abc .*$", engine, text, flags=re.M)
     sby.write_text(text)
     start = time.monotonic()
-    done = subprocess.run(["sby", "-f", sby.name], cwd=folder, stdout=subprocess.PIPE,
+    done = subprocess.run(["sby", "-j", "1", "-f", sby.name], cwd=folder, stdout=subprocess.PIPE,
                           stderr=subprocess.STDOUT, text=True)
     seconds = time.monotonic() - start
     (folder / "sby.log").write_text(done.stdout)
@@ -371,11 +360,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build" / "mutant_proofs"))
     parser.add_argument("--timeout", type=int, help="seconds, in place of the .sby file's")
-    parser.add_argument("--split", action="store_true", help="one assertion for each shared register")
+    parser.add_argument("--engine", help="engine line, in place of the .sby file's")
     parser.add_argument("names", nargs="+", choices=sorted(PROOFS))
     args = parser.parse_args()
-    global SPLIT
-    SPLIT = args.split
     failed = 0
     for name in args.names:
         proof = PROOFS[name]
@@ -389,7 +376,7 @@ def main():
         elaborate(folder, "gold", original, proof)
         elaborate(folder, "gate", mutated, proof)
         pairs, shared = build_miter(folder, proof.get("own", ()))
-        result, seconds, log = prove(folder, name, proof.get("sby", name), args.timeout)
+        result, seconds, log = prove(folder, name, proof.get("sby", name), args.timeout, args.engine)
         for text in log.splitlines():
             if re.search(r"summary|DONE|Status|engine_\d+: .*(frame|induction|step)", text):
                 print(f"  {text}")
