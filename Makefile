@@ -57,16 +57,35 @@ signoff-function:
 # Sign-off of the base revision
 # ----------------------------------------------------------------------------
 
-# Rebuilds the base from RTL to GDS, runs the whole sign-off and then the
-# checks that sign-off does not make. Every step runs, and any failure fails
-# the target.
-SIGNOFF_STEPS := signoff-run scan-shift reset-x-netlist layout-figures eco-whatif
+# Rebuilds the base from RTL to GDS and the ECO revision on it, runs both
+# whole sign-off runs and the checks that sign-off does not make. The ECO is
+# built first, beside the base's ECO what-if, since its detailed route
+# needs most of the memory; then the two sign-off runs run side by side (17
+# and 23 GB at their peaks in the release 1.0 runs, 7 jobs each) with the
+# netlist simulations, and each run is followed by its layout figures,
+# which read its TT extraction. Every step runs, and any failure fails the
+# target (make -k).
+SIGNOFF_STEPS := signoff-run scan-shift reset-x-netlist layout-figures eco-whatif \
+	eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
 
-signoff: final power-sources
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "==== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "==== make $$step FAILED"; failed=$$((failed + 1)); }; \
-	done; echo "make signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+.PHONY: signoff-steps
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory final power-sources || { echo "make signoff: the base was not built"; exit 1; }; \
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=target SIGNOFF_ORDER=1 SIGNOFF_JOBS=$(or $(SIGNOFF_JOBS),7) \
+	  signoff-steps; status=$$?; \
+	echo "make signoff: ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	exit $$status
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# The order of the steps within make signoff
+ifeq ($(SIGNOFF_ORDER),1)
+signoff-run eco-signoff-run: | eco
+layout-figures: | signoff-run
+eco-layout-figures: | eco-signoff-run
+scan-shift reset-x-netlist eco-scan-shift eco-reset-x-netlist eco-disturbance: | eco
+endif
 
 signoff-run:
 	signoff run signoff/channel_encoder.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -102,7 +121,7 @@ eco-whatif:
 ECO_BASE    ?= $(FLOW_RESULTS)
 ECO_DIR     ?= $(CURDIR)/build/eco
 ECO_RESULTS  = $(ECO_DIR)/results
-ECO_THREADS ?= $(THREADS)
+ECO_THREADS ?= $(FLOW_THREADS)
 ECO_LIST    ?= runs/eco_disturbance.csv
 ECO_RUN     ?= eco on $(ECO_BASE)
 
@@ -120,17 +139,25 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SDC_FILE=$(CURDIR)/constraints/eco_func.sdc \
 	$(FLOW_CORNERS)
 
-.PHONY: eco eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance layout-picture
+.PHONY: eco eco-build eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance layout-picture
+
+# The ECO's stamp follows the base's final stage (scripts/stage.py), so the
+# ECO is built again when the base or the ECO's own files change
+ECO_INPUTS = $(wildcard eco/*) constraints/eco_func.sdc flow/config.mk Makefile scripts/stage.py
 
 eco:
 	@test -f $(ECO_BASE)/6_final.odb || { echo "no routed base $(ECO_BASE)/6_final.odb"; exit 1; }
+	$(PYTHON) scripts/stage.py run eco --stamps $(ECO_DIR)/../eco_stamps --after $(ECO_BASE)/stamps/final \
+	  --inputs $(ECO_INPUTS) --setting "threads $(ECO_THREADS)" --outputs $(ECO_RESULTS)/6_final.odb -- \
+	  $(MAKE) --no-print-directory eco-build
+
+eco-build:
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_DIR)/reports
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_4_eco_base.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_BASE_SPEF=$(if $(wildcard $(ECO_BASE)/6_final.spef),$(ECO_BASE)/6_final.spef)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS_ECO) do-6_report do-gds
-	$(MAKE) --no-print-directory eco-disturbance
 
 eco-disturbance:
 	$(PYTHON) scripts/eco_disturbance.py $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_final.odb \
@@ -156,13 +183,6 @@ PICTURE_RUN ?= routed base
 layout-picture:
 	$(PYTHON) scripts/layout_picture.py $(PICTURE_ODB) runs/layout.svg --png runs/layout.png \
 	  --note "$(PICTURE_RUN), commit $$(git rev-parse --short HEAD)"
-
-# make signoff rebuilds the ECO after the base and signs off both
-signoff: eco
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-eco: final power-sources
-endif
-SIGNOFF_STEPS += eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -625,48 +625,87 @@ hold ``scan_en`` by case analysis in ``func`` and at 1 in ``shift``.
 
 The trees are built from BUFx12 buffers and estimated on M5, whose resistance
 is far below the platform's clock wire figure, and clock nets are routed on M5
-to M7 so that the built tree sees the wires it was designed for. The SRAM clock
-pins are taken off the clock net before the tree is built, since the tree
-builder would give the macros a tree of their own, clocked well ahead of the
-flops. After the tree each SRAM clock pin is driven by a chain of BUFx4 buffers
-whose first stage sits at a tree buffer that arrives 60 to 180 ps ahead of the
-target, and whose other stages sit beside the macro. The chain length is set by
-measurement, with each pin's own delay a stage, so that the macro clock arrives
-40 ps before the flops' mean at the slow corner (section 7). Each scan chain
-is then regrouped by clock leaf net, keeping its flops and its stripe, so that
-neighbours on a chain share a branch and the shift paths see little skew. The
-leaf groups are taken in bands of 10 ps of clock arrival at the slow corner,
-latest band first, and in the chain's old order within a band, so that a
-change of band always steps to an earlier clock. The
-SDC is read again, so that the port budgets count from the built tree's mean
+to M7 so that the built tree sees the wires it was designed for. The tree is
+built to its targets in the tree step (``flow/cts_pre.tcl``,
+``flow/cts_post.tcl``, ``flow/clock_edits.tcl``), on the tree's estimate at
+the slow corner, and no clock cell is added or moved after global routing:
+
+* A branch of the tree drives at most 6 sinks (the builder's default is 15),
+  and the builder balances the number of buffer levels across the clock
+  gates' trees. With 15 sinks the leaf-level branches under the LDPC
+  engine's gates drove 12 to 18 leaf buffers over up to 80 um, at up to
+  110 ps of slew at SS once routed, and the turbo tile's 32 segment gates
+  hung at five depths (run sixth_pass).
+* Every tree net whose loads see more than 45 ps of slew at SS on the
+  estimate gets the next stronger driver (BUFx12, BUFx16f, BUFx24), and a
+  net that still misses with BUFx24 gets a repeater halfway to its loads'
+  centre, up to two. The 45 ps lie below the project's clock slew limit of
+  60 ps at every pin of the tree by what routing added on run sixth_pass.
+  Nets driven by a clock gate are not resized (the gate's cell is fixed by
+  its wrapper) and are listed by the step.
+* Each of the turbo tile's segment gates is held 5 to 38 ps after the mean
+  ``clk`` arrival at its flops: late enough for the tile's setup paths from
+  the engine, early enough for the port skew limit of 50 ps. An early gate
+  gets a BUFx12 ahead of its clock pin; a late one takes its clock pin from
+  the net ahead of its driving buffer.
+* The SRAM clock pins are taken off the clock net before the tree is built,
+  since the tree builder would give the macros a tree of their own, clocked
+  well ahead of the flops. After the tree each SRAM clock pin is driven by a
+  chain of BUFx12 buffers whose first stage sits at a tree buffer that
+  arrives 60 to 180 ps ahead of the target, and whose other stages sit
+  beside the macro. The chain length is set by measurement, with each pin's
+  own delay a stage, so that the macro clock arrives 46 ps before the flops'
+  mean at the slow corner on the estimate; on run sixth_pass the routed lead
+  came out 5.7 ps below the lead asked for, and the plan is about 40 ps
+  (section 7). BUFx4 stages drove the macros' 25 fF clock pins at up to
+  145 ps of slew.
+* Registers on port paths whose clock arrives more than 25 ps before the
+  mean of ``clk`` get up to four BUFx2 delay buffers ahead of their clock
+  pins, since sign-off holds them within 50 ps of the mean.
+
+Each scan chain is then regrouped by clock leaf net, keeping its flops and its
+stripe, so that neighbours on a chain share a branch and the shift paths see
+little skew. The leaf groups are taken in bands of 10 ps of clock arrival at
+the slow corner, latest band first, and in the chain's old order within a
+band, so that a change of band always steps to an earlier clock. The SDC is
+read again, so that the port budgets count from the built tree's mean
 arrival, and setup is repaired at the slow and the fast corner. The tree's
 nets take no non-default rule: with the builder's default rule on the root
 nets, global routing ran the LDPC engine's gated roots three to five times
 their length, and those flops were clocked about 100 ps later than the tree
 step had estimated.
 
-Hold is repaired once, after global routing, on global-route parasitics
-with 10 ps of margin (``flow/grt_repair.tcl``), together with slew and
-setup. Each round starts from the global-route estimate of every net, read
-back as SPEF for each corner; the nets that repair changes are estimated
-from placement and routed again at the end of the round. Placement, repair
-and the tree step use the platform's signal wire model scaled by 1.2, the
-ratio of global-route to estimated wire capacitance measured over the
-signal nets of the fourth pass (runs/fourth_pass.rst).
+Hold is repaired after global routing, on global-route parasitics
+(``flow/grt_repair.tcl``), together with slew and setup, with margins of
+15 ps for setup and 10 ps for hold: on run sixth_pass a repair there to 0 ps
+of setup and 10 ps of hold left the routed database at -30.8 ps and -10.0 ps
+on its extraction, and on run seventh_pass a hold margin of 15 ps took
+20,582 cells in one round on a tree whose gates were not yet balanced. In
+the first round, each net with more than 15 ps of wire
+delay and at least 6 loads on a path within the setup margin gets a BUFx6f
+at the centre of each cluster of its loads (at most 16 loads and 30 um a
+cluster, ``flow/net_split.tcl``): on run sixth_pass every failing setup path
+of the routed database crossed such a net, and the resizer's own rebuffering
+of them came out 40 to 60 ps slower once routed than on its estimate. Each
+round starts from the global-route estimate of every net, read back as SPEF
+for each corner; the nets that repair changes are estimated from placement
+and routed again at the end of the round. Placement, repair and the tree
+step use the platform's signal wire model scaled by 1.2, the ratio of
+global-route to estimated wire capacitance measured over the signal nets of
+the fourth pass (runs/fourth_pass.rst).
 
-The routed database is repaired once more on its own extraction
-(``flow/route_repair.tcl``). Registers on port paths whose clock arrives
-more than 25 ps before the mean of ``clk`` get up to four BUFx2 delay
-buffers ahead of their clock pins, since sign-off holds them within 50 ps
-of the mean. Slew, setup and hold are then repaired with margins of 5 ps
-(slew), 15 ps (setup) and 10 ps (hold), and the nets whose pins changed are
-routed again. The hold margin is 10 ps because 13,937 endpoints of the sixth
-pass lay within 15 ps of hold at FF, and 1,396 within 10 ps. When more than
-5,000 nets changed, every signal net is routed again, since an incremental
-detailed route of 23,439 nets stopped on pins of untouched nets without an
-access point (DRT-1231, runs/sixth_pass.rst). A smaller route that stops so
-is run again once with the signal wires at the named pins' cells taken off
-too, and then in full.
+The routed database is repaired once on its own extraction
+(``flow/route_repair.tcl``, ``make route-repair``): port registers more than
+25 ps ahead of the mean arrival get delay buffers as in the tree step, slew
+is repaired 20% inside its limits, setup to 10 ps, and hold to 0 ps by the
+resizer, after which each endpoint still under 3 ps gets its own delay
+buffers up to 8 ps. The nets whose pins changed are routed again in one
+incremental detailed route, and ``flow/route_clean.tcl`` routes the nets of
+any marker left again. When more than 5,000 nets changed, every signal net is
+routed again, since an incremental detailed route of 23,439 nets stopped on
+pins of untouched nets without an access point (DRT-1231, runs/sixth_pass.rst).
+A smaller route that stops so is run again with the signal wires at the named
+pins' cells taken off too, up to three times, and then in full.
 
 6.3 Power grid
 --------------

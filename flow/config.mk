@@ -112,6 +112,29 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree builder balances the number of buffer levels across the clock
+# gates' trees (-balance_levels). On run sixth_pass it had hung the turbo
+# tile's 32 segment gates at five depths, and round 4 of the routed-database
+# repair moved their clock pins.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
+# Sinks a branch of the tree at most (cts_pre.tcl)
+export CTS_MAX_FANOUT         = 6
+# Slew on every tree pin at the slow corner on the tree's estimate, and the
+# turbo tile's gate window and the port registers' lead on the mean arrival
+# (cts_post.tcl, clock_edits.tcl). The window is round 4's of run
+# sixth_pass: late enough for the tile's setup paths from the engine, early
+# enough for the port skew limit of 50 ps.
+export CTS_SLEW_TARGET        = 45
+export CTS_GATE_PATTERN       = ^u_turbo.u_tile.
+export CTS_GATE_LOW           = 5
+export CTS_GATE_HIGH          = 38
+export CTS_CLOCK_DELAY_CELL   = BUFx12_ASAP7_75t_L
+# Every other gate's flops within 20 ps of the mean arrival
+export CTS_GATE_ALL_EXCLUDE   = ^(?!u_turbo\.u_tile\.)
+export CTS_GATE_ALL_LOW       = -20
+export CTS_GATE_ALL_HIGH      = 20
+export CTS_PORT_SKEW          = 25
+export CTS_PORT_DELAY_CELL    = BUFx2_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
 # The tree's nets take no non-default rule (cts_pre.tcl). With the builder's

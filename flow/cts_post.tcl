@@ -22,6 +22,63 @@ source [file join $project_dir flow scan_reorder.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 
+# The tree builder took its fanout limit from cts_pre.tcl. The limit is
+# lifted here, since the SDC that this step writes is read by every later
+# step, whose design repair would otherwise hold every signal net to it.
+set_max_fanout 1e9 [current_design]
+
+# ============================================================================
+# Clock tree edits on the tree's estimate
+# ============================================================================
+
+# The slow corner's slew on every tree pin is held below the target on the
+# tree's wire estimate, which lies below the 60 ps of the project's clock
+# slew check by what routing added on run sixth_pass (flow/clock_edits.tcl).
+# The turbo tile's segment gates are held just after the mean arrival, and
+# early port registers get delay buffers, here rather than on the routed
+# database.
+source [file join $project_dir flow clock_edits.tcl]
+proc cts_refresh {names} {
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+set clock_edits::refresh_command cts_refresh
+proc report_tree_slew {label} {
+  lassign [clock_edits::tree_slew_state [ord::get_db_block] $::env(CTS_SLEW_TARGET)] over worst pin
+  puts [format "cts_post: %s: %d tree pins over %s ps, worst %.1f ps at %s" $label $over $::env(CTS_SLEW_TARGET) $worst $pin]
+}
+set tree_sizes {x4 x12 x16f x24}
+
+report_tree_slew "tree as built"
+clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes
+estimate_parasitics -placement
+report_tree_slew "after slew repair"
+
+if {[env_var_exists_and_non_empty CTS_GATE_PATTERN]} {
+  clock_edits::balance_gates $block $::env(CTS_GATE_PATTERN) $::env(CTS_GATE_LOW) $::env(CTS_GATE_HIGH) \
+    $::env(CTS_CLOCK_DELAY_CELL) cts
+  estimate_parasitics -placement
+  clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes
+  estimate_parasitics -placement
+  report_tree_slew "after gate balancing"
+}
+
+# Every other gate's flops are held within CTS_GATE_ALL_LOW to
+# CTS_GATE_ALL_HIGH ps of the mean arrival. On run seventh_pass the tree
+# builder left the gates' flops between 63 ps before and 82 ps after it.
+if {[env_var_exists_and_non_empty CTS_GATE_ALL_LOW]} {
+  clock_edits::balance_gates $block $::env(CTS_GATE_ALL_EXCLUDE) $::env(CTS_GATE_ALL_LOW) $::env(CTS_GATE_ALL_HIGH) \
+    $::env(CTS_CLOCK_DELAY_CELL) cts_all
+  estimate_parasitics -placement
+  clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes
+  estimate_parasitics -placement
+  report_tree_slew "after balancing every gate"
+}
+
 # ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
@@ -60,9 +117,11 @@ set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrival
 puts [format "cts_post: flop clock arrival min %.1f mean %.1f max %.1f ps" \
   [tcl::mathfunc::min {*}$flop_arrivals] $flop_mean [tcl::mathfunc::max {*}$flop_arrivals]]
 
-# The SRAMs are clocked 40 ps before the flops' mean at the slow corner,
-# which covers their 50 ps input hold and gives the read paths the time
-set sram_lead   40
+# The SRAMs are clocked about 40 ps before the flops' mean at the slow
+# corner, which covers their 50 ps input hold and gives the read paths the
+# time. On run sixth_pass the routed lead came out 5.7 ps below the lead
+# asked for here (34.3 ps at SS), so 46 ps are asked for.
+set sram_lead   46
 set sram_target [expr {$flop_mean - $sram_lead}]
 
 # Taps are the tree's buffers ahead of any clock gate
@@ -91,7 +150,10 @@ if {[llength $taps] == 0} {
   utl::error FLW 912 "cts_post: the clock tree has no buffers to tap"
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# BUFx4 stages drove their wire and the macro's 25 fF clock pin at up to
+# 145 ps of slew at SS on run sixth_pass; BUFx12 stages hold it inside the
+# tree's slew target
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu           [$block getDbUnitsPerMicron]
 
 # Near an SRAM the tree's buffers are already within about 50 ps of the
@@ -235,6 +297,21 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 puts [format "cts_post: flop mean arrival %.1f ps, SRAM target %.1f ps" $flop_mean $sram_target]
 
 # ============================================================================
+# Slew of the SRAM chains and port registers
+# ============================================================================
+
+estimate_parasitics -placement
+clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes
+estimate_parasitics -placement
+report_tree_slew "after the SRAM chains"
+
+# Port registers more than CTS_PORT_SKEW ps ahead of the mean get delay
+# buffers ahead of their clock pins (sign-off allows 50 ps)
+clock_edits::hold_port_registers $block $::env(CTS_PORT_SKEW) $::env(CTS_PORT_DELAY_CELL) cts
+estimate_parasitics -placement
+report_tree_slew "tree done"
+
+# ============================================================================
 # Timing repair and legalisation
 # ============================================================================
 
@@ -245,5 +322,16 @@ puts [format "cts_post: flop mean arrival %.1f ps, SRAM target %.1f ps" $flop_me
 # on global-route parasitics (grt_repair.tcl).
 repair_timing_helper -setup
 detailed_placement
+
+# Legalisation moves the tree's new cells, the SRAM chains' stages among
+# them, so the slew is repaired once more on the legal placement
+estimate_parasitics -placement
+report_tree_slew "legalised"
+lassign [clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes] resized repeaters
+if {$resized + $repeaters > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_tree_slew "legalised and repaired"
+}
 check_placement -verbose
 global_connect

@@ -34,3 +34,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# The tree builder ends a branch at no more than the design's fanout limit
+# of sinks (15 by default). On run sixth_pass the leaf-level branches under
+# the LDPC engine's gates drove 12 to 18 leaf buffers over up to 80 um, at up
+# to 110 ps of slew at SS once routed. With a limit of 6 the builder adds a
+# level instead: on the sixth pass's placement the tree pins over 60 ps at
+# SS on the tree's estimate fell from 401 to 20, with 8,329 tree cells
+# against 6,600. cts_post.tcl lifts the limit again.
+set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]

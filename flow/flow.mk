@@ -1,9 +1,13 @@
 # ============================================================================
-# flow.mk -- synthesis, floorplan and placement targets
+# flow.mk -- the base revision's flow from RTL to GDS, stage by stage
 # ============================================================================
 
 LDPC_ROW_UNITS ?= 2
-FLOW_THREADS   ?= 6
+
+# Every stage of the base and of the ECO runs at one thread count, so that
+# a rebuild gives the same databases. The detailed router's peak memory
+# sets it (runs/release_1_1.rst).
+FLOW_THREADS   ?= 12
 
 # The planned two row units build in build/flow, the others beside it
 FLOW_DIR ?= $(CURDIR)/build/flow$(if $(filter-out 2,$(LDPC_ROW_UNITS)),/rows$(LDPC_ROW_UNITS))
@@ -35,15 +39,30 @@ FLOW_CORNERS = CORNERS="WC BC"
 
 FLOW_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair route-repair-2 route-repair-3 route-repair-4 route-repair-5 route-repair-6 final ci-flow check-floorplan signoff-early layout-image
+# A stage runs when the content of its inputs changed: the stamp of the
+# stage before it, its scripts and its settings (scripts/stage.py). A build
+# folder got back from an earlier run restarts from the stage that changed,
+# whatever the files' dates.
+FLOW_STAMPS  = $(FLOW_RESULTS)/stamps
+FLOW_SETTING = --setting "threads $(FLOW_THREADS)" --setting "rows $(LDPC_ROW_UNITS)" \
+	--setting "dont_use $(FLOW_DONT_USE)" --setting "openroad $$(openroad -version 2>&1 | head -1)"
+STAGE = $(PYTHON) scripts/stage.py run --stamps $(FLOW_STAMPS)
+
+# Files that every stage reads
+FLOW_COMMON = flow/config.mk flow/flow.mk scripts/stage.py constraints/func.sdc flow/wire_rc.tcl \
+	flow/global_connect.tcl
+
+.PHONY: synth synth-sweep floorplan place place-timing cts global-route clock-estimate rc-correlate route route-repair final ci-flow check-floorplan signoff-early layout-image
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
 synth:
-	$(ORFS) synth
-	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	@mkdir -p $(FLOW_LOGS)
+	$(STAGE) synth --inputs $(sort $(wildcard rtl/*.sv)) $(FLOW_COMMON) flow/synth_canonicalize.tcl \
+	  $(FLOW_SETTING) --setting "yosys $$(yosys -V 2>&1 | head -1)" --outputs $(FLOW_RESULTS)/1_synth.odb -- \
+	  bash -c '$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v'
 
 synth-sweep:
 	$(MAKE) --no-print-directory synth LDPC_ROW_UNITS=1
@@ -87,15 +106,21 @@ unit-timing:
 # Floorplan and placement
 # ============================================================================
 
-$(FLOW_OUTLINE): $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl
-	FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_OPENROAD) flow/outline.tcl > $(FLOW_LOGS)/2_0_outline.log
+FLOORPLAN_SCRIPTS = flow/lib.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/notch_cleanup.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS     = flow/lib.tcl flow/global_place_post.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/notch_cleanup.tcl
 
+# The outline comes from the synthesised netlist, and the flow's floorplan
+# step reads it as a make file, so it is written in a run of its own
 floorplan: synth
-	$(MAKE) --no-print-directory $(FLOW_OUTLINE)
-	$(ORFS) floorplan
+	$(STAGE) floorplan --after synth --inputs $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(FLOW_SETTING) \
+	  --outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_OUTLINE) -- \
+	  bash -c 'FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_OPENROAD) flow/outline.tcl > $(FLOW_LOGS)/2_0_outline.log && \
+	           $(ORFS) do-floorplan'
 
 place: floorplan
-	$(ORFS) place
+	$(STAGE) place --after floorplan --inputs $(FLOW_COMMON) $(PLACE_SCRIPTS) $(FLOW_SETTING) \
+	  --outputs $(FLOW_RESULTS)/3_place.odb -- $(ORFS) do-place
 
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
@@ -104,23 +129,39 @@ place-timing:
 # Clock tree, routing and GDS
 # ============================================================================
 
+# The tree step builds the tree to its slew, gate and port targets on the
+# tree's estimate (cts_pre.tcl, cts_post.tcl, clock_edits.tcl)
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_edits.tcl flow/scan_reorder.tcl
+
 cts: place
-	$(ORFS) cts $(FLOW_CORNERS)
+	$(STAGE) cts --after place --inputs $(FLOW_COMMON) $(CTS_SCRIPTS) $(FLOW_SETTING) \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(ORFS) do-cts $(FLOW_CORNERS)
 
 # The stock step only routes (SKIP_INCREMENTAL_REPAIR in config.mk); repair
-# on global-route parasitics follows in an OpenROAD run of its own. The router's
-# database is kept as 5_1_grt_plain.odb, and the repaired one takes the name
-# that detailed routing reads.
+# on global-route parasitics follows in an OpenROAD run of its own. The
+# router's database is kept as 5_1_grt_plain.odb, and the repaired one takes
+# the name that detailed routing reads.
+#
+# On run sixth_pass the routed database's extraction read -30.8 ps of setup
+# and -10.0 ps of hold after a repair here to 0 and 10 ps, and six rounds of
+# routed-database repair followed. Setup now keeps 15 ps here, and long
+# nets on paths within that margin are split by load clusters
+# (net_split.tcl), as round 4 of that repair did on the routed database.
+# A hold margin of 15 ps took 20,582 cells in the first round on run
+# seventh_pass's first tree (without the balancing of every gate), and left
+# setup at -25.9 ps after the second, so hold keeps 10 ps.
+GRT_REPAIR_SETTINGS = GRT_REPAIR_SETUP_MARGIN=15 GRT_REPAIR_HOLD_MARGIN=10 \
+	GRT_REPAIR_SPLIT_WIRE=15 GRT_REPAIR_SPLIT_FANOUT=6 GRT_REPAIR_SPLIT_LOADS=16 GRT_REPAIR_SPLIT_SPAN=30 \
+	GRT_REPAIR_SPLIT_CELL=BUFx6f_ASAP7_75t_SL
+GRT_SCRIPTS = flow/global_route_pre.tcl flow/grt_repair.tcl flow/net_split.tcl
+
 global-route: cts
-	$(ORFS) grt $(FLOW_CORNERS)
-	@if [ -f $(FLOW_RESULTS)/5_1_grt_repair.done ] && \
-	    [ ! $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_1_grt_repair.done ] && \
-	    [ ! flow/grt_repair.tcl -nt $(FLOW_RESULTS)/5_1_grt_repair.done ]; then \
-	  echo "grt-repair: up to date"; exit 0; fi; \
-	if [ ! -f $(FLOW_RESULTS)/5_1_grt_plain.odb ] || [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_1_grt_plain.odb ]; then \
-	  cp -p $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_plain.odb; fi; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair $(FLOW_CORNERS) && \
-	touch $(FLOW_RESULTS)/5_1_grt_repair.done
+	$(STAGE) global-route --after cts --inputs $(FLOW_COMMON) $(GRT_SCRIPTS) $(FLOW_SETTING) \
+	  --setting "$(GRT_REPAIR_SETTINGS)" --outputs $(FLOW_RESULTS)/5_1_grt.odb -- \
+	  bash -c '$(ORFS) do-5_1_grt $(FLOW_CORNERS) && \
+	           cp -p $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_plain.odb && \
+	           $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	             $(FLOW_CORNERS) $(GRT_REPAIR_SETTINGS)'
 
 # The tree's wire model against global routing, on the unrepaired
 # global-route database (flow/clock_estimate.tcl)
@@ -132,118 +173,41 @@ rc-correlate:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rc_correlate.tcl RUN_LOG_NAME_STEM=5_1_rc_correlate \
 	  RC_CORRELATE_ODB=$(FLOW_RESULTS)/$(or $(RC_CORRELATE_DB),5_1_grt_plain.odb) RC_CORRELATE_OUT=$(FLOW_DIR)/reports/rc_correlate.csv
 
+# The router's own result is kept as 5_2_route_drt.odb, which the repair
+# of the routed database reads
 route: global-route
-	$(ORFS) route $(FLOW_CORNERS)
+	$(STAGE) route --after global-route --inputs $(FLOW_COMMON) $(FLOW_SETTING) \
+	  --outputs $(FLOW_RESULTS)/5_2_route_drt.odb -- \
+	  bash -c '$(ORFS) do-5_2_route $(FLOW_CORNERS) && \
+	           cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-# Repair of the routed database. The router's own result is kept as
-# 5_2_route_drt.odb, and the repaired database takes the name that the fill
-# and final stages read.
-# With 5 ps margins the repair of fifth_pass's routed database came back
-# at -8.2 ps of setup and -5.7 ps of hold in sign-off once its changed nets
-# were routed (runs/sixth_pass.rst). On sixth_pass's routed database, with
-# sign-off's SS and FF extraction, 13,937 endpoints lie within 15 ps of hold
-# at FF and 1,396 within 10 ps (29 below 0); a 15 ps hold margin placed about
-# 11,600 hold buffers, so the hold margin is 10 ps.
-ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=10 ROUTE_REPAIR_SLEW_MARGIN=5 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
-
-# A second round repairs what the first round's new wires broke, on the
-# flow's extraction of its database. On sixth_pass a 130-load net that the
-# first round routed again came out at 363 ps of slew and -48.8 ps of setup.
-# Its hold margin is small, since the first round left every endpoint at 10
-# ps on its estimate.
-ROUTE_REPAIR_MARGINS_2 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=5 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
-
-# The third round takes slew to 20% below the limit. On sixth_pass the
-# second round buffered the 130-load net on its placement estimate, and its
-# routed loads still read 339 ps (limit 320 ps), with -54.8 ps of setup
-# through it at SS.
-ROUTE_REPAIR_MARGINS_3 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=3 ROUTE_REPAIR_SLEW_MARGIN=20 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
-
-# The fourth round balances the turbo tile's segment clocks and splits the
-# long nets of the paths within the setup margin. On sixth_pass the tile's
-# segment clocks spread from 444 to 547 ps at SS around a mean of 486 ps
-# for every clk register, so each segment is held to 5 to 38 ps after the
-# mean: late enough for the tile's setup paths from the engine, and early
-# enough for the port skew limit of 50 ps. One BUFx12 ahead of a gate adds
-# about 25 ps, as the tree builder's own delay buffers do. A long net is
-# one with more than 15 ps of wire delay and at least 6 loads, split into
-# clusters of at most 16 loads and 30 um.
-ROUTE_REPAIR_MARGINS_4 = ROUTE_REPAIR_SETUP_MARGIN=15 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=20 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
-	ROUTE_REPAIR_GATE_PATTERN=^u_turbo.u_tile. ROUTE_REPAIR_GATE_LOW=5 ROUTE_REPAIR_GATE_HIGH=38 \
-	ROUTE_REPAIR_CLOCK_DELAY_CELL=BUFx12_ASAP7_75t_L \
-	ROUTE_REPAIR_SPLIT_WIRE=15 ROUTE_REPAIR_SPLIT_FANOUT=6 ROUTE_REPAIR_SPLIT_LOADS=16 ROUTE_REPAIR_SPLIT_SPAN=30 \
-	ROUTE_REPAIR_SPLIT_CELL=BUFx6f_ASAP7_75t_SL
-
-# The fifth round repairs what the fourth round's moved clock pins left of
-# hold, on the flow's extraction. On sixth_pass the fourth round ended at
-# +22.2 ps of setup and -4.5 ps of hold, at 42 endpoints.
-ROUTE_REPAIR_MARGINS_5 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_SLEW_MARGIN=20 \
-	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000
-
-# The sixth round takes up the hold that the fifth round's buffers lost once
-# routed. On sixth_pass the fifth round held 5 ps on its estimate and came
-# back at -0.4 ps at 3 endpoints on the flow's extraction. A margin of 8 ps
-# placed 492 buffers and the route stopped twice on DRT-1231, so only the
-# endpoints under 3 ps of hold after the resizer's repair to 0 ps get delay
-# buffers, each its own, up to 8 ps.
-ROUTE_REPAIR_MARGINS_6 = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=0 ROUTE_REPAIR_SLEW_MARGIN=20 \
+# One repair of the routed database for the last violations, on the flow's
+# extraction of it: setup to 10 ps, slew 20% inside its limits, hold to 0 ps
+# by the resizer and then, at each endpoint still under 3 ps, delay buffers
+# up to 8 ps (run sixth_pass, rounds 5 and 6), port registers within 25 ps
+# of the mean arrival. One incremental detailed route of the changed nets
+# follows, and route_clean.tcl routes the nets of any markers left again.
+ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=0 ROUTE_REPAIR_SLEW_MARGIN=20 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
 	ROUTE_REPAIR_HOLD_SELECT=3 ROUTE_REPAIR_HOLD_FLOOR=8
 
-ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_markers.tcl flow/route_extract.tcl
+ROUTE_REPAIR_SCRIPTS = flow/route_repair.tcl flow/route_clean.tcl flow/route_markers.tcl flow/route_extract.tcl \
+	flow/clock_edits.tcl flow/net_split.tcl flow/global_route_pre.tcl
 
-route-repair:
-	@if [ -f $(FLOW_RESULTS)/5_3_route_repair.done ] && \
-	    [ ! $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_3_route_repair.done ] && \
-	    [ -z "$$(find $(ROUTE_REPAIR_SCRIPTS) -newer $(FLOW_RESULTS)/5_3_route_repair.done)" ]; then \
-	  echo "route-repair: up to date"; exit 0; fi; \
-	if [ ! -f $(FLOW_RESULTS)/5_2_route_drt.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(FLOW_RESULTS)/5_2_route_drt.odb ]; then \
-	  cp -p $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb; fi; \
-	$(if $(ROUTE_REPAIR_SPEF_DIR),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract $(FLOW_CORNERS) &&) \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
-	  $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS) $(if $(ROUTE_REPAIR_SPEF_DIR),ROUTE_REPAIR_SPEF_DIR=$(ROUTE_REPAIR_SPEF_DIR)) && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean \
-	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_drc.rpt && \
-	$(MAKE) --no-print-directory route-repair-2 && \
-	$(MAKE) --no-print-directory route-repair-3 && \
-	$(MAKE) --no-print-directory route-repair-4 && \
-	$(MAKE) --no-print-directory route-repair-5 && \
-	$(MAKE) --no-print-directory route-repair-6 && \
-	touch $(FLOW_RESULTS)/5_3_route_repair.done
+route-repair: route
+	$(STAGE) route-repair --after route --inputs $(FLOW_COMMON) $(ROUTE_REPAIR_SCRIPTS) $(FLOW_SETTING) \
+	  --setting "$(ROUTE_REPAIR_MARGINS)" --outputs $(FLOW_RESULTS)/5_2_route.odb -- \
+	  bash -c '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract $(FLOW_CORNERS) && \
+	           $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
+	             $(FLOW_CORNERS) $(ROUTE_REPAIR_MARGINS) && \
+	           $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean \
+	             $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_drc.rpt'
 
-# A later round alone, on the database of the round before
-# (make route-repair-2 to make route-repair-6)
-define route_repair_round
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract_$(1) \
-	  $(FLOW_CORNERS) ROUTE_REPAIR_INPUT=5_2_route.odb && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair_$(1) \
-	  $(FLOW_CORNERS) $(2) ROUTE_REPAIR_INPUT=5_2_route.odb ROUTE_REPAIR_DRC=5_3_route_repair_$(1)_drc.rpt && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean_$(1) \
-	  $(FLOW_CORNERS) ROUTE_CLEAN_ROUNDS=3 REPORT_OF_ROUTE=5_3_route_repair_$(1)_drc.rpt
-endef
-
-route-repair-2:
-	$(call route_repair_round,2,$(ROUTE_REPAIR_MARGINS_2))
-
-route-repair-3:
-	$(call route_repair_round,3,$(ROUTE_REPAIR_MARGINS_3))
-
-route-repair-4:
-	$(call route_repair_round,4,$(ROUTE_REPAIR_MARGINS_4))
-
-route-repair-5:
-	$(call route_repair_round,5,$(ROUTE_REPAIR_MARGINS_5))
-
-route-repair-6:
-	$(call route_repair_round,6,$(ROUTE_REPAIR_MARGINS_6))
-
-final: route
-	$(MAKE) --no-print-directory route-repair
-	$(ORFS) finish $(FLOW_CORNERS)
+# Fill cells, metal fill, reports and GDS
+final: route-repair
+	$(STAGE) final --after route-repair --inputs $(FLOW_COMMON) flow/supply_rc.tcl $(FLOW_SETTING) \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v -- \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds $(FLOW_CORNERS)
 
 # ============================================================================
 # CI

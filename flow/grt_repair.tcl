@@ -33,6 +33,17 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Margins of this step, when given, in place of the flow's (config.mk):
+# setup and hold are repaired here past what the routed database's
+# extraction took from them on run sixth_pass (flow.mk)
+foreach {name flow_name} {GRT_REPAIR_SETUP_MARGIN SETUP_SLACK_MARGIN GRT_REPAIR_HOLD_MARGIN HOLD_SLACK_MARGIN} {
+  if {[env_var_exists_and_non_empty $name]} {
+    set ::env($flow_name) $::env($name)
+  }
+}
+puts "grt_repair: setup margin $::env(SETUP_SLACK_MARGIN) ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
+source [file join [file dirname [info script]] net_split.tcl]
+
 if {![grt::have_routes]} {
   utl::error FLW 940 "grt_repair: 5_1_grt_plain.odb holds no global routes"
 }
@@ -107,6 +118,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   repair_design_helper
   report_state "round $round, after design repair"
+  # Long nets on near-critical paths are split by load clusters before the
+  # setup repair, in the first round (net_split.tcl)
+  if {$round == 1 && [env_var_exists_and_non_empty GRT_REPAIR_SPLIT_WIRE]} {
+    net_split::split_long_nets $block $::env(SETUP_SLACK_MARGIN) $::env(GRT_REPAIR_SPLIT_WIRE) \
+      $::env(GRT_REPAIR_SPLIT_FANOUT) $::env(GRT_REPAIR_SPLIT_LOADS) $::env(GRT_REPAIR_SPLIT_SPAN) \
+      $::env(GRT_REPAIR_SPLIT_CELL) grt
+    report_state "round $round, after splitting long nets"
+  }
   # Removing a buffer merges two nets, which incremental global routing
   # does not follow (GRT-0013 on a routed gcd block)
   repair_timing_helper -setup -skip_buffer_removal

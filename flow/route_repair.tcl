@@ -84,55 +84,15 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Gated branches near the mean clock arrival
+# Clock gates, long nets and port registers
 # ============================================================================
 
-# On run sixth_pass the turbo tile's 32 segment clocks reached their flops
-# between 444 and 547 ps at SS, against a mean of 486 ps over every clk
-# register. The early segments took the tile's setup paths 45 ps short, and
-# the late ones broke the port skew. So a gate whose flops are early gets a
-# clock buffer ahead of its clock pin, and a late one takes its clock pin
-# from the net ahead of its driving buffer, until its flops' mean lies in
-# the window above the mean arrival.
-proc gate_clock_pins {gate} {
-  set pins {}
-  set front [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-          lappend pins [get_pins "[$load getName]/CLK"]
-        } elseif {[regexp {^(BUF|INV)} $master] ||
-                  ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-          foreach output [$load getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $pins
-}
-
-proc mean_clock_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+# The tree step holds the turbo tile's gates and the port registers near
+# the mean arrival, and global-route repair splits the long nets
+# (cts_post.tcl, grt_repair.tcl); the same edits can run here, each when
+# its settings are given, for what routing moved.
+source [file join [file dirname [info script]] clock_edits.tcl]
+source [file join [file dirname [info script]] net_split.tcl]
 
 proc refresh_nets {names} {
   foreach name $names {
@@ -144,334 +104,45 @@ proc refresh_nets {names} {
   sta::delays_invalid
 }
 
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
+set edited_nets {}
+proc record_and_refresh {names} {
+  lappend ::edited_nets {*}$names
+  refresh_nets $names
 }
+set clock_edits::refresh_command record_and_refresh
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-# The buffer ahead of a gate's clock pin and that buffer's input net
-proc upstream_net {clock_iterm} {
-  set driver [net_driver [$clock_iterm getNet]]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return "NULL"
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-set gate_buffers 0
-set gate_moves 0
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_GATE_PATTERN]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
-  set mean_arrival [mean_clock_arrival $clock_pins]
-  set window_low  [expr {$mean_arrival + $::env(ROUTE_REPAIR_GATE_LOW)}]
-  set window_high [expr {$mean_arrival + $::env(ROUTE_REPAIR_GATE_HIGH)}]
-  puts [format "route_repair: gates held between %.1f and %.1f ps, mean clk arrival %.1f ps" \
-    $window_low $window_high $mean_arrival]
-  set delay_master [[ord::get_db] findMaster $::env(ROUTE_REPAIR_CLOCK_DELAY_CELL)]
-  set gate_nets {}
-  set gates {}
-  foreach gate [$block getInsts] {
-    if {[regexp {^ICG} [[$gate getMaster] getName]] &&
-        [regexp $::env(ROUTE_REPAIR_GATE_PATTERN) [$gate getName]]} {
-      lappend gates $gate
-    }
-  }
-  # Gates share their upstream nets, so a second pass takes up what the
-  # later moves of the first changed
-  foreach gate [concat $gates $gates] {
-    set pins [gate_clock_pins $gate]
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set clock_iterm [$gate findITerm CLK]
-    set start [mean_clock_arrival $pins]
-    set arrival $start
-    for {set step 0} {$step < 4} {incr step} {
-      if {$arrival > $window_high} {
-        set upstream [upstream_net $clock_iterm]
-        if {$upstream eq "NULL"} {
-          break
-        }
-        set old [$clock_iterm getNet]
-        set old_name [$old getName]
-        $clock_iterm disconnect
-        $clock_iterm connect $upstream
-        incr gate_moves
-        # A buffer left without loads goes
-        if {[llength [net_loads $old]] == 0} {
-          set driver [net_driver $old]
-          odb::dbInst_destroy [$driver getInst]
-          odb::dbNet_destroy $old
-        }
-        lappend gate_nets $old_name [$upstream getName]
-        refresh_nets [list $old_name [$upstream getName]]
-      } elseif {$arrival < $window_low} {
-        lassign [$gate getLocation] x y
-        set net [$clock_iterm getNet]
-        set buffer [odb::dbInst_create $block $delay_master gate_delay_$gate_buffers]
-        set delay_net [odb::dbNet_create $block gate_delay_net_$gate_buffers]
-        $delay_net setSigType [$net getSigType]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $delay_net
-        $clock_iterm disconnect
-        $clock_iterm connect $delay_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr gate_buffers
-        lappend gate_nets [$net getName] [$delay_net getName]
-        refresh_nets [list [$net getName] [$delay_net getName]]
-      } else {
-        break
-      }
-      set arrival [mean_clock_arrival $pins]
-    }
-    puts [format "route_repair: gate %s flops %.1f ps to %.1f ps (%d flops)" [$gate getName] $start $arrival [llength $pins]]
-  }
-  puts "route_repair: $gate_buffers clock buffers ahead of gates, $gate_moves gate clock pins moved ahead of a buffer"
-
+  clock_edits::balance_gates $block $::env(ROUTE_REPAIR_GATE_PATTERN) $::env(ROUTE_REPAIR_GATE_LOW) \
+    $::env(ROUTE_REPAIR_GATE_HIGH) $::env(ROUTE_REPAIR_CLOCK_DELAY_CELL) rr
   # The edits above are made in the database, which leaves the estimator
-  # with nets to update that the resizer refuses (EST-0104). So every net is
-  # estimated again, the extraction read back, and the changed nets estimated.
+  # with nets to update that the resizer refuses (EST-0104). So every net
+  # is estimated again, the extraction read back, and the changed nets
+  # estimated.
   estimate_parasitics -placement
   read_spef -corner WC $spef_slow
   read_spef -corner BC $spef_fast
-  refresh_nets [lsort -unique $gate_nets]
+  set still [lmap name [lsort -unique $edited_nets] {expr {[get_nets -quiet $name] ne "" ? $name : [continue]}}]
+  refresh_nets $still
   report_state "gates"
 }
 
-# ============================================================================
-# Long nets on failing paths
-# ============================================================================
-
-# On run sixth_pass every failing setup path crossed the turbo tile's select
-# net, where one BUFx24 drives 110 loads in a 16 um square with 89 ps of
-# wire delay on sign-off's extraction, and then one of the tile's capture
-# nets (up to 78 ps over 87 um). The resizer's rebuffering of them came out
-# 40 to 60 ps slower once routed than on its estimate. So such a net gets a
-# buffer at the centre of each cluster of its loads instead.
-proc cluster_loads {iterms count} {
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set sorted [lsort -real -index $axis $points]
-  set size [expr {double([llength $sorted]) / $count}]
-  set centres {}
-  for {set cluster 0} {$cluster < $count} {incr cluster} {
-    set chunk [lrange $sorted [expr {int($cluster * $size)}] [expr {int(($cluster + 1) * $size) - 1}]]
-    lappend centres [list [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / double([llength $chunk])}] \
-                          [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / double([llength $chunk])}]]
-  }
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance Inf
-      for {set cluster 0} {$cluster < $count} {incr cluster} {
-        lassign [lindex $centres $cluster] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $cluster
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    for {set cluster 0} {$cluster < $count} {incr cluster} {
-      set chunk [lindex $members $cluster]
-      if {[llength $chunk] > 0} {
-        lset centres $cluster [list [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / double([llength $chunk])}] \
-                                    [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / double([llength $chunk])}]]
-      }
-    }
-  }
-  set result {}
-  for {set cluster 0} {$cluster < $count} {incr cluster} {
-    set chunk [lindex $members $cluster]
-    if {[llength $chunk] > 0} {
-      lappend result [list [lindex $centres $cluster] [lmap p $chunk {lindex $p 0}]]
-    }
-  }
-  return $result
-}
-
-set split_buffers 0
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_SPLIT_WIRE]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set long_nets [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $::env(ROUTE_REPAIR_SETUP_MARGIN)] {
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "input" &&
-          $arrival - $previous > $::env(ROUTE_REPAIR_SPLIT_WIRE)} {
-        dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
-      }
-      set previous $arrival
+  set split [net_split::split_long_nets $block $::env(ROUTE_REPAIR_SETUP_MARGIN) $::env(ROUTE_REPAIR_SPLIT_WIRE) \
+    $::env(ROUTE_REPAIR_SPLIT_FANOUT) $::env(ROUTE_REPAIR_SPLIT_LOADS) $::env(ROUTE_REPAIR_SPLIT_SPAN) \
+    $::env(ROUTE_REPAIR_SPLIT_CELL) rr]
+  set names {}
+  foreach net [$block getNets] {
+    if {[string match rr_split_net_* [$net getName]]} {
+      lappend names [$net getName]
     }
   }
-  foreach name [dict keys $long_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set loads [net_loads $net]
-    if {[llength $loads] < $::env(ROUTE_REPAIR_SPLIT_FANOUT) || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                               [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / $dbu}]
-    set count [expr {max(int(ceil(double([llength $loads]) / $::env(ROUTE_REPAIR_SPLIT_LOADS))),
-                         int(ceil($span / $::env(ROUTE_REPAIR_SPLIT_SPAN))))}]
-    if {$count < 2} {
-      continue
-    }
-    set clusters [cluster_loads $loads $count]
-    foreach cluster $clusters {
-      lassign $cluster centre members
-      lassign $centre x y
-      set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_SPLIT_CELL) -net [get_nets $name] -load_pins $pins \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name split_$split_buffers -net_name split_net_$split_buffers
-      refresh_nets [list split_net_$split_buffers]
-      incr split_buffers
-    }
-    refresh_nets [list $name]
-    puts [format "route_repair: net %s with %d loads over %.1f um split in %d" $name [llength $loads] $span [llength $clusters]]
-  }
-  sta::delays_invalid
-  puts "route_repair: $split_buffers buffers on long nets"
+  refresh_nets $names
   report_state "split"
 }
 
-# ============================================================================
-# Port registers near the mean clock arrival
-# ============================================================================
-
-# Sign-off holds the registers on port paths within 50 ps of the mean clock
-# arrival of clk. Some of them, chain ends among them, sit on short branches
-# near the clock root (99 ps early at global route on run sixth_pass), so
-# each early one gets buffers ahead of its clock pin.
-proc port_registers {block} {
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk reg_clk rst_n reg_rst_n}} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set front [list $net]
-    set seen [dict create [$net getName] 1]
-    for {set depth 0} {$depth < 40 && [llength $front] > 0} {incr depth} {
-      set next {}
-      foreach net $front {
-        foreach iterm [$net getITerms] {
-          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[regexp {^(SDF|DFF)} [$master getName]]} {
-            if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
-              dict set registers [$inst getName] 1
-            }
-            continue
-          }
-          if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
-            continue
-          }
-          foreach other [$inst getITerms] {
-            set other_net [$other getNet]
-            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND} ||
-                ($forward ? ![$other isOutputSignal] : ![$other isInputSignal]) ||
-                [dict exists $seen [$other_net getName]]} {
-              continue
-            }
-            dict set seen [$other_net getName] 1
-            lappend next $other_net
-          }
-        }
-      }
-      set front $next
-    }
-  }
-  return [dict keys $registers]
-}
-
-set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
-set total 0.0
-foreach pin $clock_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-}
-set mean_arrival [expr {$total / [llength $clock_pins]}]
-set port_skew_target $::env(ROUTE_REPAIR_PORT_SKEW)
-set delay_buffers 0
-foreach name [port_registers $block] {
-  set pin [get_pins -quiet "$name/CLK"]
-  if {$pin eq "" || [lsearch -exact $clock_pins $pin] < 0} {
-    continue
-  }
-  set inst [$block findInst $name]
-  set start [get_property $pin arrival_max_rise]
-  for {set step 1} {$step <= 4 && $mean_arrival - [get_property $pin arrival_max_rise] > $port_skew_target} {incr step} {
-    lassign [$inst getLocation] x y
-    set net [get_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net $net -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_skew_$delay_buffers
-    incr delay_buffers
-  }
-  set end [get_property $pin arrival_max_rise]
-  if {$end != $start || $mean_arrival - $end > $port_skew_target} {
-    puts [format "route_repair: port register %s clock %.1f ps to %.1f ps against the mean %.1f ps" $name $start $end $mean_arrival]
-  }
-}
-puts "route_repair: $delay_buffers delay buffers ahead of port registers' clock pins"
-set latest ""
-set latest_arrival -Inf
-foreach name [port_registers $block] {
-  set pin [get_pins -quiet "$name/CLK"]
-  if {$pin ne "" && [lsearch -exact $clock_pins $pin] >= 0 && [get_property $pin arrival_max_rise] > $latest_arrival} {
-    set latest $name
-    set latest_arrival [get_property $pin arrival_max_rise]
-  }
-}
-puts [format "route_repair: latest port register %s at %.1f ps, %.1f ps after the mean" $latest $latest_arrival [expr {$latest_arrival - $mean_arrival}]]
+# Registers on port paths more than ROUTE_REPAIR_PORT_SKEW ps ahead of the
+# mean arrival get delay buffers ahead of their clock pins
+clock_edits::hold_port_registers $block $::env(ROUTE_REPAIR_PORT_SKEW) $::env(ROUTE_REPAIR_DELAY_CELL) rr
 
 # ============================================================================
 # Repair

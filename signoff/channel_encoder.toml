@@ -9,10 +9,15 @@ design  = "design.json"
 # default time
 patience = 2
 
+# The results folder can be named on the command line (-D base=...), for a
+# build made in another folder
+[vars]
+base = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "$base/1_synth.v"
+odb   = "$base/6_final.odb"
+gds   = "$base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

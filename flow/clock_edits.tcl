@@ -1,0 +1,443 @@
+# ============================================================================
+# clock_edits.tcl -- edits of the built clock tree, shared by the tree step
+# (cts_post.tcl) and the routed-database repair (route_repair.tcl)
+# ============================================================================
+#
+# Each edit changes the database and then calls the caller's refresh
+# command with the names of the nets that it changed, so that the caller
+# keeps its parasitics (placement estimate or extraction) up to date.
+#
+#   clock_edits::repair_tree_slew   tree nets over a slew target get a
+#                                   stronger driver or a repeater
+#   clock_edits::balance_gates      clock gates whose flops' mean arrival lies
+#                                   outside a window move up or down the tree
+#   clock_edits::hold_port_registers early port registers get delay buffers
+#                                   ahead of their clock pins
+
+namespace eval clock_edits {
+  variable refresh_command {}
+  variable repeater_count 0
+  variable repeater_depth {}
+}
+
+proc clock_edits::refresh {names} {
+  variable refresh_command
+  if {$refresh_command ne ""} {
+    {*}$refresh_command $names
+  }
+  sta::delays_invalid
+}
+
+proc clock_edits::net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_edits::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_edits::sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_edits::pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Worst slew over a net's load pins, in the SDC's time unit (ps)
+proc clock_edits::net_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set pin [sta_pin $iterm]
+    if {$pin ne "" && $pin ne "NULL"} {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_edits::tree_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [net_loads $net]] > 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Count and worst pin of the tree pins over a slew
+proc clock_edits::tree_slew_state {block limit} {
+  set over 0
+  set worst 0.0
+  set worst_pin -
+  foreach net [tree_nets $block] {
+    foreach iterm [net_loads $net] {
+      set pin [sta_pin $iterm]
+      if {$pin eq "" || $pin eq "NULL"} {
+        continue
+      }
+      set slew [pin_slew $pin]
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $over $worst $worst_pin]
+}
+
+# ============================================================================
+# Slew of the tree's nets
+# ============================================================================
+
+# A tree net whose loads see more than the target gets the next stronger
+# buffer as its driver, pass by pass. A net that still misses with the
+# strongest one is a long wire, and gets repeaters of that size (below).
+# Nets driven by a clock gate or by a port are left, and reported.
+proc clock_edits::stronger_buffer {master sizes} {
+  if {![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+    return ""
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return [[ord::get_db] findMaster "BUF[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt"]
+}
+
+proc clock_edits::repair_tree_slew {block target sizes {passes 6}} {
+  set db [ord::get_db]
+  set resized 0
+  set repeaters 0
+  set left {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed {}
+    set left {}
+    foreach net [tree_nets $block] {
+      if {[net_slew $net] <= $target} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        lappend left [$net getName]
+        continue
+      }
+      set inst   [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx} $master]} {
+        lappend left [$net getName]
+        continue
+      }
+      set stronger [stronger_buffer $master $sizes]
+      if {$stronger ne "" && $stronger ne "NULL"} {
+        $inst swapMaster $stronger
+        incr resized
+        lappend changed [$net getName] [[[$inst findITerm A] getNet] getName]
+        continue
+      }
+      # The strongest driver still misses, so the wire is long. The net gets
+      # a repeater of the same size halfway between the driver and the
+      # centre of its loads, which takes every load, so that every load
+      # keeps the same number of stages; at most two repeaters follow one
+      # another. A macro's clock pin gets none, since the macro's own edge
+      # sets its nearest legal sites.
+      set macro_load 0
+      foreach iterm [net_loads $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro_load 1
+        }
+      }
+      variable repeater_depth
+      set depth [expr {[dict exists $repeater_depth [$net getName]] ? [dict get $repeater_depth [$net getName]] : 0}]
+      if {$macro_load || $depth >= 2} {
+        lappend left [$net getName]
+        continue
+      }
+      set loads [net_loads $net]
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set cx [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs]) + $dx) / 2.0}]
+      set cy [expr {([tcl::mathop::+ {*}$ys] / double([llength $ys]) + $dy) / 2.0}]
+      variable repeater_count
+      incr repeater_count
+      set name "clock_slew_repeater_$repeater_count"
+      set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $out setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $out
+      $repeater setLocation [expr {round($cx)}] [expr {round($cy)}]
+      $repeater setPlacementStatus PLACED
+      dict set repeater_depth [$out getName] [expr {$depth + 1}]
+      dict set repeater_depth [$net getName] 2
+      incr repeaters
+      lappend changed [$net getName] [$out getName]
+    }
+    if {[llength $changed] == 0} {
+      break
+    }
+    refresh [lsort -unique $changed]
+  }
+  puts "clock_edits: tree slew target $target ps: $resized drivers resized, $repeaters repeaters, [llength $left] nets left over"
+  foreach name $left {
+    puts [format "clock_edits:   left %s at %.1f ps" $name [net_slew [$block findNet $name]]]
+  }
+  return [list $resized $repeaters]
+}
+
+# ============================================================================
+# Gated branches near the mean clock arrival
+# ============================================================================
+
+# Clock pins of the flops behind a gate, through buffers, inverters and
+# further gates
+proc clock_edits::gate_clock_pins {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          lappend pins [get_pins "[$load getName]/CLK"]
+        } elseif {[regexp {^(BUF|INV)} $master] ||
+                  ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc clock_edits::mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The buffer ahead of a gate's clock pin and that buffer's input net
+proc clock_edits::upstream_net {clock_iterm} {
+  set driver [net_driver [$clock_iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# A gate whose flops are early gets a clock buffer ahead of its clock pin,
+# and a late one takes its clock pin from the net ahead of its driving
+# buffer, until its flops' mean lies between low and high ps after the
+# mean arrival of every clk register. Gates share their upstream nets, so a
+# second pass takes up what the later moves of the first changed.
+proc clock_edits::balance_gates {block pattern low high delay_cell prefix} {
+  set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+  set mean [mean_arrival $clock_pins]
+  set window_low  [expr {$mean + $low}]
+  set window_high [expr {$mean + $high}]
+  puts [format "clock_edits: gates held between %.1f and %.1f ps, mean clk arrival %.1f ps" $window_low $window_high $mean]
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  set gates {}
+  foreach gate [$block getInsts] {
+    if {[regexp {^ICG} [[$gate getMaster] getName]] && [regexp -- $pattern [$gate getName]]} {
+      lappend gates $gate
+    }
+  }
+  set buffers 0
+  set moves 0
+  foreach gate [concat $gates $gates] {
+    set pins [gate_clock_pins $gate]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set start [mean_arrival $pins]
+    set arrival $start
+    for {set step 0} {$step < 4} {incr step} {
+      if {$arrival > $window_high} {
+        set upstream [upstream_net $clock_iterm]
+        if {$upstream eq "NULL"} {
+          break
+        }
+        set old [$clock_iterm getNet]
+        set old_name [$old getName]
+        $clock_iterm disconnect
+        $clock_iterm connect $upstream
+        incr moves
+        # A buffer left without loads goes
+        set names [list [$upstream getName]]
+        if {[llength [net_loads $old]] == 0} {
+          set driver [net_driver $old]
+          odb::dbInst_destroy [$driver getInst]
+          odb::dbNet_destroy $old
+        } else {
+          lappend names $old_name
+        }
+        refresh $names
+      } elseif {$arrival < $window_low} {
+        lassign [$gate getLocation] x y
+        set net [$clock_iterm getNet]
+        set buffer [odb::dbInst_create $block $delay_master ${prefix}_gate_delay_$buffers]
+        set delay_net [odb::dbNet_create $block ${prefix}_gate_delay_net_$buffers]
+        $delay_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delay_net
+        $clock_iterm disconnect
+        $clock_iterm connect $delay_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffers
+        refresh [list [$net getName] [$delay_net getName]]
+      } else {
+        break
+      }
+      set arrival [mean_arrival $pins]
+    }
+    puts [format "clock_edits: gate %s flops %.1f ps to %.1f ps (%d flops)" [$gate getName] $start $arrival [llength $pins]]
+  }
+  puts "clock_edits: $buffers clock buffers ahead of gates, $moves gate clock pins moved ahead of a buffer"
+  return [list $buffers $moves]
+}
+
+# ============================================================================
+# Port registers near the mean clock arrival
+# ============================================================================
+
+# Registers on port paths: those that an input port reaches through logic,
+# and those that reach an output port
+proc clock_edits::port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk reg_clk rst_n reg_rst_n}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 40 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+              dict set registers [$inst getName] 1
+            }
+            continue
+          }
+          if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND} ||
+                ($forward ? ![$other isOutputSignal] : ![$other isInputSignal]) ||
+                [dict exists $seen [$other_net getName]]} {
+              continue
+            }
+            dict set seen [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Sign-off holds the port registers of clk within 50 ps of the mean clock
+# arrival. Each one more than target ps early gets delay buffers ahead of
+# its clock pin, up to four.
+proc clock_edits::hold_port_registers {block target delay_cell prefix} {
+  set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+  set mean [mean_arrival $clock_pins]
+  set buffers 0
+  set latest -
+  set latest_arrival -Inf
+  set earliest -
+  set earliest_arrival Inf
+  foreach name [port_registers $block] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin eq "" || [lsearch -exact $clock_pins $pin] < 0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set start [get_property $pin arrival_max_rise]
+    for {set step 1} {$step <= 4 && $mean - [get_property $pin arrival_max_rise] > $target} {incr step} {
+      lassign [$inst getLocation] x y
+      set net [get_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ${prefix}_port_skew_$buffers -net_name ${prefix}_port_skew_net_$buffers
+      refresh [list $net ${prefix}_port_skew_net_$buffers]
+      incr buffers
+    }
+    set end [get_property $pin arrival_max_rise]
+    if {$end != $start} {
+      puts [format "clock_edits: port register %s clock %.1f ps to %.1f ps against the mean %.1f ps" $name $start $end $mean]
+    }
+    if {$end > $latest_arrival} {
+      set latest $name
+      set latest_arrival $end
+    }
+    if {$end < $earliest_arrival} {
+      set earliest $name
+      set earliest_arrival $end
+    }
+  }
+  puts "clock_edits: $buffers delay buffers ahead of port registers' clock pins"
+  puts [format "clock_edits: port registers from %.1f ps (%s) to %.1f ps (%s) against the mean %.1f ps" \
+    [expr {$earliest_arrival - $mean}] $earliest [expr {$latest_arrival - $mean}] $latest $mean]
+  return $buffers
+}
