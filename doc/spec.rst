@@ -696,8 +696,11 @@ the fourth pass (runs/fourth_pass.rst).
 
 The routed database is repaired once on its own extraction
 (``flow/route_repair.tcl``, ``make route-repair``): port registers more than
-25 ps ahead of the mean arrival get delay buffers as in the tree step, slew
-is repaired 20% inside its limits, setup to 10 ps, and hold to 0 ps by the
+25 ps ahead of the mean arrival get delay buffers as in the tree step, the
+long nets on paths within the setup margin are split by load clusters as at
+global route (on run seventh_pass the turbo tile's 130-load select net,
+which the resizer's own rebuffering had left 29.3 ps short once routed),
+slew is repaired 20% inside its limits, setup to 10 ps, and hold to 0 ps by the
 resizer, after which each endpoint still under 3 ps gets its own delay
 buffers up to 8 ps. The nets whose pins changed are routed again in one
 incremental detailed route, and ``flow/route_clean.tcl`` routes the nets of

@@ -19,17 +19,31 @@ the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
-Both revisions are signed off. On commit 0e8683f, `signoff run
-signoff/channel_encoder.toml --release` ended `SIGNOFF PASS channel_encoder`
-and `signoff run signoff/channel_encoder_eco.toml --release` ended `SIGNOFF
-PASS channel_encoder_eco` (runs/release_1_0.rst). The base's figures come
-from its whole sign-off run with `--record` on commit b9225ec, on the
-database of repair round 6 (runs/sixth_pass_rounds4_6.rst); the ECO
-revision was built again on that signed-off base (runs/eco_round6.rst).
-Two of the project's own layout checks still miss their bars in both
-revisions (the clock slew of every tree pin, and the base's ECO what-if on
-the output stream), as the tables show; each stands in `signoff/pending`
-with three recorded attempts. Release 1.0 is marked below.
+Release 1.0 (commit 8213540) passes sign-off with the release bars in both
+revisions, on databases that no single `make signoff` has built:
+`signoff run signoff/channel_encoder.toml --release` on commit 0e8683f ended
+`SIGNOFF PASS channel_encoder`, and `signoff run
+signoff/channel_encoder_eco.toml --release` on the same commit ended
+`SIGNOFF PASS channel_encoder_eco` (runs/release_1_0.rst). The base's
+database is run `sixth_pass`, every stage at 8 threads, repaired on its
+routed database in six rounds started by hand with the scripts of commits
+a9b4834 to cbbe770, the first round on sign-off's parasitics
+(runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst); the ECO was
+built on it at 6 threads (runs/eco_round6.rst). The base's figures below
+come from its whole sign-off run with `--record` on commit b9225ec, the
+ECO's from its whole run on commit feef579. The flow of those commits would
+build other databases, and nothing shows that they pass.
+
+The flow at this commit is the one meant for release 1.1: every stage of
+both revisions at one thread count, each stage run again only when the
+content of its inputs changed, the clock tree built to its targets in the
+tree step, and one repair of the routed database (section "Flow" below).
+Its trial, run `seventh_pass` from the clock tree on (runs/seventh_pass.rst),
+is the only evidence for it so far; one `make signoff` from a clean
+checkout has not been run, so the design at this commit is not signed off.
+Two of the project's own checks miss their bars in release 1.0 and stand
+in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
+what-if on the output stream).
 
 ## Targets and results: base revision
 
@@ -230,21 +244,36 @@ bdca05e, 15 min 51 s on commit 9f33d1e, 14 min 11 s on commit 8cf0f07 and
 commit 68480ba with the cycle-record step, 10 of 10 steps passed
 (runs/ci_time.rst); later commits change only documents.
 
-`make signoff` rebuilds the base revision from the RTL to GDS (`make final`),
-writes the bump feed points, and then runs the whole sign-off (`signoff run
-signoff/channel_encoder.toml --record`) and the project's own layout checks:
-the scan shift simulation through every chain of the final netlist
-(`make scan-shift`), the four-state reset simulation on that netlist
-(`make reset-x-netlist`), the layout figures (`make layout-figures`) and the
-ECO what-if timing (`make eco-whatif`). Detailed routing of the flat netlist
-of the current RTL takes about an hour at eight threads and 27 to 29 GB.
-The routed-database repair runs six rounds, each with an incremental
-detailed route whose first two passes cover the whole die (23 minutes to
-1 h 9 min a round at eight threads, 35 GB), and the ECO's route takes 45
-minutes at six threads and 30 GB (runs/sixth_pass_repair.rst,
-runs/sixth_pass_rounds4_6.rst, runs/eco_sixth_pass.rst). A machine with
-48 GB runs one of them at a time. By the stage times of these runs the
-whole target takes about ten hours; it has not been run in one piece.
+## Flow
+
+`make signoff` builds the base revision from the RTL to GDS (`make final`:
+synthesis, floorplan, placement, clock tree, global route and its repair,
+detailed route, one repair of the routed database, fill and GDS), writes
+the bump feed points, builds the ECO revision on it (`make eco`), and then
+runs both whole sign-off runs with `--record` side by side, 7 cores each,
+with the project's own checks on both final netlists: the scan shift
+simulation through every chain (`make scan-shift`), the four-state reset
+simulation (`make reset-x-netlist`), the layout figures (`make
+layout-figures`, after each sign-off run, whose TT extraction it reads), the
+ECO what-if (`make eco-whatif`) and the ECO's disturbance list. Every step
+runs, and any failure fails the target.
+
+Every stage of the base and of the ECO runs at `FLOW_THREADS` (12), so that
+a rebuild gives the same databases; the detailed router peaked at 30.5 GB
+at 12 threads on run `seventh_pass`. A stage runs again only when the
+content of its inputs changed: the stamp of the stage before it, its
+scripts and its settings (`scripts/stage.py`, stamps in
+`build/flow/results/stamps`), so a build folder got back from an earlier
+run restarts from the stage that changed, whatever the files' dates.
+`STAGE_FORCE=1` runs a stage again regardless.
+
+The stage times of run `seventh_pass` (runs/seventh_pass.rst) were 25 min
+for the tree at 4 threads, 3 min for global routing and 21 min for its
+repair at 8 threads, 32 min for detailed routing at 12 threads, and for
+synthesis, floorplan and placement 6 min 29 s, 44 s and about 14 min
+(sixth pass). By those times the base takes about 2 h 30 min, the ECO about
+35 minutes and the two sign-off runs about an hour side by side, so the
+whole target takes about 4 h 30 min; it has not been run in one piece.
 
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
