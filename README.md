@@ -171,17 +171,17 @@ Closed:
   routing (0 violations, shorts and opens), DRC, LVS, electrical limits,
   IR drop (1.03% and 2.03%), power, the grid, macros, placement, crossings,
   the RTL check and equivalence.
-- The routed-database repair (`make route-repair`, run by `make final`):
-  delay buffers for early port registers, slew, setup and hold repair on
-  the routed extraction, and the nets at any marker left by the router
-  routed again (`flow/route_clean.tcl`), in six rounds. Rounds 1 to 3 took
-  hold from -10.0 ps to 0.0 ps and the slew misses from 13 to 0
-  (runs/sixth_pass_repair.rst). Round 4 held the turbo tile's 32 segment
+- Release 1.0's routed-database repair: six rounds on run `sixth_pass`,
+  started by hand (runs/sixth_pass_repair.rst,
+  runs/sixth_pass_rounds4_6.rst). Round 4 held the turbo tile's 32 segment
   clock gates 5 to 38 ps after the mean clock arrival and split the long
   nets of the near-failing paths into clusters of loads, which took setup
-  at SS from -45.5 ps to +22.2 ps and the latest port register from 63 ps
-  to 26 ps after the mean; rounds 5 and 6 repaired the hold that the moved
-  clock pins left (runs/sixth_pass_rounds4_6.rst).
+  at SS from -45.5 ps to +22.2 ps; rounds 5 and 6 repaired the hold that
+  the moved clock pins left. These steps now stand in the tree step, the
+  global-route repair and one routed-database repair (section "Flow").
+- The synthesis warnings on the turbo engine's three-entry arrays: no read
+  index leaves its array where the read is used (specification, section 8),
+  held by index assertions in the turbo unit bench with a fail-once check.
 - The ECO revision: built by `make eco` on the signed-off base in 34
   minutes (2 hold buffers added and 1 repeater moved with its pin, 3 of the
   3,709 cells allowed), routed to 0 markers, and signed off with setup
@@ -199,18 +199,24 @@ Open (the first two stand in `signoff/pending`):
 - ECO readiness (R7): 298.6 ps on the output stream in the base against
   350 ps, from the distance between the base pin and the output stage and
   the output stage's early clock (runs/eco_whatif_repeater.rst).
-- One `make signoff` from a clean checkout, which would rebuild both
-  revisions and take about ten hours by the stage times, has not been run
-  in one piece.
+- One `make signoff` from a clean checkout of this flow, rebuilding both
+  revisions and running both sign-off runs with `--record` (about 4 h 30 min
+  by the stage times of run `seventh_pass`), has not been run, so no
+  database of this commit is signed off and release 1.1 is not marked.
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
-  catches `rtl/ldpc_engine.sv` line 321, which delays LDPC output by 1 to 18
-  cycles. Two are equivalent by the arguments in section 8.1 of
-  `doc/spec.rst` (`rtl/ldpc_engine.sv` line 708 at two row units,
-  `rtl/turbo_cbuf_runs.sv` line 85). `rtl/turbo_engine.sv` line 1573 ends a
-  capture one cycle earlier, moves no output beat in any steady case, and
-  no test catches it.
+  catches `rtl/ldpc_engine.sv` line 321. `rtl/turbo_engine.sv` line 1573 is
+  not equivalent: it issues a K = 384 capture one cycle early and moves its
+  words 7 to 11 cycles, which the turbo unit bench's capture run now
+  catches (`tests/unit/turbo`, with a fail-once check); sign-off's mutant
+  check runs the top-level bench only, so it still counts it as a
+  survivor. `rtl/turbo_cbuf_runs.sv` line 85 is proved equivalent at the
+  rate matcher's ports from a start of zeros (SBY, abc pdr with aigsmt z3,
+  PASS in 279 s; three later runs of the same model timed out, so the proof
+  is not in CI). `rtl/ldpc_engine.sv` line 708 is undecided: its proof
+  timed out at PDR frame 36, and the hand argument of section 8.1 stands
+  unproved (runs/mutant_proofs.rst, `make -C tests/formal/mutants`).
 
 ## Running
 
@@ -278,8 +284,10 @@ whole target takes about 4 h 30 min; it has not been run in one piece.
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
 `eco/eco.tcl`, writes its database, netlist, SPEF and GDS to
-`build/eco/results`, and lists the instances that it added, moved or resized
-with `scripts/eco_disturbance.py`. `make signoff` builds it after the base,
+`build/eco/results`; `make eco-disturbance` lists the instances that it
+added, moved or resized with `scripts/eco_disturbance.py`. Its stamp follows
+the base's final stage, so it is built again when the base or the ECO's
+own files change. `make signoff` builds it after the base,
 runs `signoff run signoff/channel_encoder_eco.toml --record`, and repeats the
 scan shift, netlist reset and layout figure checks on it. `make handoff`
 writes the GDS, LEF, Liberty at the slow, typical and fast corners, netlist,
@@ -288,7 +296,8 @@ integration is described in `doc/integration.rst`.
 
 Tools the project needs, all installed on the build machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy, and `signoff`, the sign-off
+Icarus Verilog, KLayout, SymbiYosys with Z3 (the mutant proofs), Python 3
+with NumPy, and `signoff`, the sign-off
 command. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
