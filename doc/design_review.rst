@@ -186,7 +186,11 @@ turbo redesign for the family-change figure (specification, sections 2.4,
        and clock nets are routed on M5 to M7. On the clock-tree database of
        the second pass 43 tree pins are over 60 ps (worst 106.9 ps at the
        root behind the ``clk`` port), 35 of them at leaf buffers and five on
-       the SRAM clock chains.
+       the SRAM clock chains. The tree step now builds the tree to a slew
+       target with BUFx12 chain stages (specification, section 6.2); on the
+       trial run seventh_pass 11 tree pins are over 60 ps at SS, 4 at TT and
+       2 at FF on the final database, against 390, 199 and 163 in release
+       1.0 (runs/seventh_pass.rst).
      - ``make layout-figures`` on the final database
    * - S7
      - Scan chains stitched by location join flops on different clock

@@ -394,3 +394,23 @@ machine:
    signoff-early        2:02
    check-floorplan      0:04
    total                13:20   (10 passed, 0 failed)
+
+Commit d4b2f0a runs synthesis and the floorplan as content-stamped stages
+(``scripts/stage.py``) and adds the turbo unit bench's index and capture
+checks. From a clean clone with an empty ``HOME`` and ``CI_THREADS=4``,
+beside a whole sign-off run at 10 cores:
+
+.. code-block:: text
+
+   step                 d4b2f0a
+   model-test           0:10
+   cases-check          0:02
+   cycle-record-check   0:26
+   unit-test            1:44
+   reset-x              0:18
+   signoff-function     10:20
+   ci-place             9:36   (synthesis stage 6:48)
+   ci-checks            0:42
+   signoff-early        2:10
+   check-floorplan      0:04
+   total                13:47   (10 passed, 0 failed)

@@ -31,3 +31,4 @@ sixth_pass_repair,2,routed-database repair in three rounds; whole sign-off run o
 eco_trial_fifth_pass,2,ECO routed on the fifth pass (flow extraction; output stream hold -2.1 ps),-0.0482,,-0.0188,,0 (router),,181775,eco_trial_fifth_pass.rst
 sixth_pass_round6,2,routed-database repair rounds 4 to 6; whole sign-off run on b9225ec: SIGNOFF PASS,0.022239,0,0.003138,0,0 judged,26452,177022,sixth_pass_rounds4_6.rst
 eco_round6,2,ECO on the signed-off base; whole sign-off run on feef579 and --release on 0e8683f: SIGNOFF PASS,0.022168,0,0.003066,0,0 judged,26452,177024,eco_round6.rst
+seventh_pass,2,tree built to its targets; one routed-database repair; whole sign-off run without --record (trial from placement): hold -6.3 ps at SS on one port path and port skew 98.4 ps,0.016141,0,-0.006344,0,0 judged,27326,182395,seventh_pass.rst

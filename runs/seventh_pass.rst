@@ -15,8 +15,9 @@ This is a trial of the flow, not the release build: the release is one
 ``make signoff`` from a clean checkout, which has not run yet.
 
 A first tree of the same flow without the balancing of every clock gate
-(trial ``seventh_pass`` a, section 3) was taken to global-route repair and
-stopped there.
+(trial a, section 3) was taken to global-route repair and stopped there. A
+first routed-database repair without the long-net split (section 5) was
+replaced by the flow's.
 
 2. Cause and fix
 ================
@@ -208,9 +209,214 @@ The repair on global-route parasitics (setup margin 15 ps, hold 10 ps,
 5. Detailed route and the routed-database repair
 ================================================
 
-FIGURES OF ROUTING
+``do-5_2_route`` of the flow at 12 threads took 32 min 25 s at a peak of
+30.5 GB (the router's own peak 29.8 GB) and ended with 0 violations, with
+1,564,009 um of wire and 2,106,087 vias (sixth pass: 58 min 15 s at 8
+threads, 27.4 GB, 1,518,130 um). The flow's extraction of the router's
+database (``flow/route_extract.tcl``, 1 min 30 s) read -14.7 ps of setup
+(TNS -0.22 ns) and -7.5 ps of hold (sixth pass: -30.8 ps and -10.0 ps).
+
+The routed-database repair ran twice on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the long-net split
+     - With the split (the flow's)
+   * - Long nets split
+     - none
+     - 13 BUFx6f on 3 nets (130 loads over 21.3 um in 9 clusters, 28 and
+       18 loads in 2 each)
+   * - Slew repair
+     - 154 buffers in 79 nets
+     - 153 buffers in 78 nets
+   * - Hold repair, hold floor
+     - 29 buffers (28 endpoints), 35 delay buffers
+     - 29 buffers, 35 delay buffers
+   * - Cells added, nets routed again
+     - 219, 356
+     - 231, 370
+   * - Incremental detailed route
+     - 11 min 17 s, peak 35.6 GB, 0 violations
+     - peak 35.8 GB, 0 violations
+   * - Flow's extraction after it
+     - setup -29.3 ps (136 endpoints, TNS -1.55 ns), hold +2.7 ps
+     - setup +16.1 ps, hold +0.6 ps
+   * - Whole step
+     - 23 min 24 s
+     - 21 min 3 s, and ``route_clean.tcl`` 19 s (0 markers)
+
+Without the split, every failing path ran from
+``u_turbo.capture_issue_segment`` through the turbo tile's select net, which
+the resizer's slew repair had buffered with one BUFx24 driving 129 loads
+(89 fF, 146 ps into the next gate once routed), into the tile's segment
+registers. The split took the select net into nine clusters on the routed
+database, as round 4 of run ``sixth_pass`` had done. At global route the
+same net's paths were above the split's 15 ps margin, so the split there
+left it.
+
+The flow's final stage (fill, reports, GDS) took about 8 min 30 s.
 
 6. Sign-off and own checks
 ==========================
 
-FIGURES OF SIGN-OFF
+``signoff run signoff/channel_encoder.toml -D base=<trial folder> -j 10``
+with the configuration of commit 5998b92, on the final database, took
+51 min 31 s at a peak of 23.2 GB, beside the netlist checks and a CI run.
+It is not a sign-off of the design: the trial folder holds no
+``1_synth.v``, since the trial began at placement, so ``equiv``, ``gatesim``
+and ``size`` could not run, and the run was not made with ``--record``, so
+``record`` compared its figures with release 1.0's.
+
+.. code-block:: text
+
+   SIGNOFF FAIL channel_encoder (not signed off): 22 passed; failed: gatesim, size, equiv, slack, clocks, record
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/SS: -0.006344 ns (at least 0), scan_in[5] to u_ldpc.u_parity_solve.rotate_select[2]$_DFF_P_/SI; 1 of 60610 endpoints miss
+         fail hold/shift/SS: the same endpoint
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.098441 ns (at most 0.05), u_ldpc.rotate_mask[224]$_DFF_P_/CLK at 0.5661, mean 0.4677; 7 of 303 port registers over
+         fail port_skew/func/TT/clk: 0.078979 ns; 6 of 303 over
+         fail port_skew/func/FF/clk: 0.06875 ns; 6 of 303 over
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed (0 violations, 0 shorts, 0 of 182129 nets open)
+   PASS  drc, lvs, grid, ir, power, placement, parasitics, corners, rtl, crossings, mutants, coverage, bench, design
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (sixth pass, round 6)
+     - Seventh pass
+   * - Setup, func, SS / TT / FF
+     - +22.2 / +263.8 / +289.8 ps
+     - +16.1 / +259.1 / +356.2 ps
+   * - Setup, shift, SS
+     - +412.3 ps
+     - +415.3 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +6.6 / +8.7 / +3.1 ps
+     - -6.3 / +5.4 / +0.6 ps
+   * - Port skew, SS
+     - 39.1 ps
+     - 98.4 ps (7 of 303 port registers over 50 ps)
+   * - IR drop, VDD / VSS
+     - 1.03% / 2.03%
+     - 1.10% / 2.05%
+   * - Power, TT, workload
+     - 88.36 mW
+     - 92.65 mW
+   * - Cell area
+     - 26,452 um2
+     - 27,326 um2
+   * - Wire
+     - 1,520,849 um
+     - 1,564,319 um
+   * - Hold buffers
+     - about 7,600 in all
+     - 6,316 at global route, 64 on the routed database
+   * - Routed-database repair
+     - six rounds, by hand, about 4 h 40 min
+     - one stage, 21 min 22 s
+
+Both misses come from what the flow does not yet model:
+
+* The hold miss is a port path, ``scan_in[5]`` into the first flop of chain
+  5. The flow's extraction of the same database gives it +5.6 ps at its
+  slow corner and +12.0 ps at its fast one; sign-off times the slow corner
+  with 5% OCV on a 450 ps capture clock, which the flow's repair does not
+  apply, so the hold floor (endpoints under 3 ps) did not select it. The
+  next step is the sign-off's derate in the routed-database repair, so that
+  its hold floor sees what sign-off sees.
+* The port skew comes from late port registers (``u_ldpc.rotate_mask[224]``
+  98.4 ps after the mean at SS): the tree step delays early port registers
+  only, and the flow's view of it put every port register within 17 ps of
+  the mean. The next step is a port register on a late branch taking its
+  clock pin ahead of its leaf buffer, as the gate balancing does for gates.
+
+The project's own checks on the final database (worktree of commit 5998b92):
+
+* Scan shift simulation: 16 chains passed, 0 failed (3 min 32 s).
+* Four-state reset simulation on the netlist: 11 passed, 0 failed.
+* ECO what-if: payload 333.8 ps at SS against 150 ps (met), output stream
+  305.9 ps against 350 ps (not met, worst port ``out_tready``; release 1.0
+  298.6 ps); with the ECO's pins and budgets -66.6 ps on the output stream,
+  since the what-if keeps ``out_tready``'s repeater at the old pin.
+* Layout figures with sign-off's TT extraction (one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tree pins over 60 ps (of 45,541)
+     - Worst pin
+     - Flop skew
+     - SRAM lead
+   * - SS
+     - 11 (release 1.0: 390)
+     - 78.4 ps, ``u_rate_matcher.u_cbuf_1.u_read_gate.u_icg/CLK``
+     - 171.6 ps
+     - 33.6 ps
+   * - TT
+     - 4 (release 1.0: 199)
+     - 74.3 ps, the same pin
+     - 139.4 ps
+     - 23.0 ps
+   * - FF
+     - 2 (release 1.0: 163)
+     - 73.4 ps, the same pin
+     - 121.2 ps
+     - 17.2 ps
+
+  The 11 pins at SS are clock gates' clock pins on the macro tree's leaf
+  nets (the circular buffers' read gates, the fill gate, an issue row's
+  gate), three leaf and repeater inputs, the first turbo accumulator's
+  level buffers and the code-block buffer bank 1 macro pin at 60.5 ps. The
+  gates count as macros for the tree builder, which clusters them up to
+  168 um apart; the step's repeaters end at two in a row. SLVT 4.37% of
+  182,395 cells, utilisation of the L 56.25%.
+
+7. Stage times and memory
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+     - Peak memory
+   * - Clock tree (``do-cts``)
+     - 4
+     - 25 min 20 s
+     - 4.0 GB
+   * - Global route
+     - 8
+     - 3 min 21 s
+     - 5.5 GB
+   * - Global-route repair, two rounds
+     - 8
+     - 21 min
+     - not recorded
+   * - Detailed route
+     - 12
+     - 32 min 25 s
+     - 30.5 GB
+   * - Routed-database extraction, repair, incremental route, clean
+     - 12
+     - 1 min 30 s, 21 min 3 s, 19 s
+     - 35.8 GB
+   * - Final stage (fill, reports, GDS)
+     - 12
+     - 8 min 43 s
+     - not recorded
+   * - Whole sign-off run
+     - 10 cores
+     - 51 min 31 s
+     - 23.2 GB
+
+Synthesis ran as a stage of the new flow in a folder of its own in 6 min
+29 s at 4 threads (netlist equal to the release's but for the source paths
+in its attributes), and in CI in 6 min 48 s. The ECO revision was not built
+on this trial.

@@ -39,7 +39,11 @@ both revisions at one thread count, each stage run again only when the
 content of its inputs changed, the clock tree built to its targets in the
 tree step, and one repair of the routed database (section "Flow" below).
 Its trial, run `seventh_pass` from the clock tree on (runs/seventh_pass.rst),
-is the only evidence for it so far; one `make signoff` from a clean
+is the only evidence for it so far: routed to 0 violations with one repair
+stage, setup +16.1 ps at SS, 11 clock tree pins over 60 ps at SS against
+390 in release 1.0, but a whole sign-off run on it failed on hold at one
+port path (-6.3 ps at SS, the flow's repair applies no OCV) and on port
+skew (98.4 ps, late port registers). One `make signoff` from a clean
 checkout has not been run, so the design at this commit is not signed off.
 Two of the project's own checks miss their bars in release 1.0 and stand
 in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
@@ -247,8 +251,10 @@ three cores before, and with `CI_THREADS=4` beside layout and sign-off runs
 on the same machine 18 min 51 s on commit 065b990, 17 min 46 s on commit
 bdca05e, 15 min 51 s on commit 9f33d1e, 14 min 11 s on commit 8cf0f07 and
 13 min 42 s on commit 17693cd, and alone on the machine 13 min 20 s on
-commit 68480ba with the cycle-record step, 10 of 10 steps passed
-(runs/ci_time.rst); later commits change only documents.
+commit 68480ba with the cycle-record step, 10 of 10 steps passed, and on
+commit d4b2f0a, with the staged synthesis and the turbo unit bench's new
+checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed
+(runs/ci_time.rst); later commits change only documents and records.
 
 ## Flow
 
