@@ -65,6 +65,9 @@ signoff-function:
 # netlist simulations, and each run is followed by its layout figures,
 # which read its TT extraction. Every step runs, and any failure fails the
 # target (make -k).
+# With RELEASE=1 both sign-off runs apply the release bars as well, so that
+# one make signoff gives the release runs of the databases that it built.
+SIGNOFF_RELEASE_FLAG = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS := signoff-run scan-shift reset-x-netlist layout-figures eco-whatif \
 	eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
 
@@ -88,7 +91,7 @@ scan-shift reset-x-netlist eco-scan-shift eco-reset-x-netlist eco-disturbance: |
 endif
 
 signoff-run:
-	signoff run signoff/channel_encoder.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	signoff run signoff/channel_encoder.toml --record $(SIGNOFF_RELEASE_FLAG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb signoff/power_sources.toml
@@ -164,7 +167,7 @@ eco-disturbance:
 	  --list $(ECO_LIST) --run "$(ECO_RUN), commit $$(git rev-parse --short HEAD)"
 
 eco-signoff-run:
-	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record $(SIGNOFF_RELEASE_FLAG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 eco-scan-shift:
 	$(MAKE) -C tests/scan_shift NETLIST=$(ECO_RESULTS)/6_final.v BUILD=$(CURDIR)/build/scan/shift_eco THREADS=3

@@ -349,7 +349,8 @@ proc clock_edits::balance_gates {block pattern low high delay_cell prefix} {
 # ============================================================================
 
 # Registers on port paths: those that an input port reaches through logic,
-# and those that reach an output port
+# at the data or the scan input (sign-off counts the first register of
+# each scan chain in every mode), and those that reach an output port
 proc clock_edits::port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -370,7 +371,7 @@ proc clock_edits::port_registers {block} {
           set inst [$iterm getInst]
           set master [$inst getMaster]
           if {[regexp {^(SDF|DFF)} [$master getName]]} {
-            if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+            if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
               dict set registers [$inst getName] 1
             }
             continue
@@ -397,24 +398,75 @@ proc clock_edits::port_registers {block} {
 }
 
 # Sign-off holds the port registers of clk within 50 ps of the mean clock
-# arrival. Each one more than target ps early gets delay buffers ahead of
-# its clock pin, up to four.
-proc clock_edits::hold_port_registers {block target delay_cell prefix} {
+# arrival. Each one more than target ps late takes its clock pin from the
+# net ahead of its driving buffer, up to four buffers up in each of up to
+# three rounds and never across a clock gate (one that its gate drives
+# directly moves with its gate); each one more than target ps early then gets delay buffers
+# ahead of its clock pin, up to four. On run seventh_pass the first
+# registers of the LDPC engine's scan chains were 98 ps late at SS, behind
+# three repeaters of a long branch.
+proc clock_edits::hold_port_registers {block target delay_cell prefix {settle {}}} {
   set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
   set mean [mean_arrival $clock_pins]
   set buffers 0
-  set latest -
-  set latest_arrival -Inf
-  set earliest -
-  set earliest_arrival Inf
+  set moves 0
+  set names {}
+  set start [dict create]
   foreach name [port_registers $block] {
     set pin [get_pins -quiet "$name/CLK"]
-    if {$pin eq "" || [lsearch -exact $clock_pins $pin] < 0} {
-      continue
+    if {$pin ne "" && [lsearch -exact $clock_pins $pin] >= 0} {
+      lappend names $name
+      dict set start $name [get_property $pin arrival_max_rise]
     }
+  }
+  # Late registers first. The resizer's parasitics are settled once these
+  # edits are done, since insert_buffer stops on a net list that odb edits
+  # changed under it (EST-0104).
+  # Registers share the nets that they move to, so with a settle command
+  # the moves are made in up to three rounds, each on settled parasitics.
+  for {set round 1} {$round <= ($settle eq "" ? 1 : 3)} {incr round} {
+  set round_moves 0
+  foreach name $names {
+    set clock_iterm [[$block findInst $name] findITerm CLK]
+    for {set step 1} {$step <= 4 && [get_property [get_pins "$name/CLK"] arrival_max_rise] - $mean > $target} {incr step} {
+      # A register that its clock gate drives directly moves with its gate
+      set moving $clock_iterm
+      set driver [net_driver [$clock_iterm getNet]]
+      if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        set moving [[$driver getInst] findITerm CLK]
+      }
+      set upstream [upstream_net $moving]
+      if {$upstream eq "NULL"} {
+        break
+      }
+      set old [$moving getNet]
+      set old_name [$old getName]
+      $moving disconnect
+      $moving connect $upstream
+      incr moves
+      incr round_moves
+      set changed [list [$upstream getName]]
+      if {[llength [net_loads $old]] == 0} {
+        odb::dbInst_destroy [[net_driver $old] getInst]
+        odb::dbNet_destroy $old
+      } else {
+        lappend changed $old_name
+      }
+      refresh $changed
+    }
+  }
+  if {$round_moves == 0} {
+    break
+  }
+  if {$settle ne ""} {
+    {*}$settle
+  }
+  }
+  # Then early ones
+  foreach name $names {
     set inst [$block findInst $name]
-    set start [get_property $pin arrival_max_rise]
-    for {set step 1} {$step <= 4 && $mean - [get_property $pin arrival_max_rise] > $target} {incr step} {
+    for {set step 1} {$step <= 4 && $mean - [get_property [get_pins "$name/CLK"] arrival_max_rise] > $target} {incr step} {
+      set pin [get_pins "$name/CLK"]
       lassign [$inst getLocation] x y
       set net [get_name [get_nets -of_objects $pin]]
       insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
@@ -423,9 +475,15 @@ proc clock_edits::hold_port_registers {block target delay_cell prefix} {
       refresh [list $net ${prefix}_port_skew_net_$buffers]
       incr buffers
     }
-    set end [get_property $pin arrival_max_rise]
-    if {$end != $start} {
-      puts [format "clock_edits: port register %s clock %.1f ps to %.1f ps against the mean %.1f ps" $name $start $end $mean]
+  }
+  set latest -
+  set latest_arrival -Inf
+  set earliest -
+  set earliest_arrival Inf
+  foreach name $names {
+    set end [get_property [get_pins "$name/CLK"] arrival_max_rise]
+    if {$end != [dict get $start $name]} {
+      puts [format "clock_edits: port register %s clock %.1f ps to %.1f ps against the mean %.1f ps" $name [dict get $start $name] $end $mean]
     }
     if {$end > $latest_arrival} {
       set latest $name
@@ -436,7 +494,7 @@ proc clock_edits::hold_port_registers {block target delay_cell prefix} {
       set earliest_arrival $end
     }
   }
-  puts "clock_edits: $buffers delay buffers ahead of port registers' clock pins"
+  puts "clock_edits: $buffers delay buffers ahead of port registers' clock pins, $moves clock pins moved ahead of a buffer"
   puts [format "clock_edits: port registers from %.1f ps (%s) to %.1f ps (%s) against the mean %.1f ps" \
     [expr {$earliest_arrival - $mean}] $earliest [expr {$latest_arrival - $mean}] $latest $mean]
   return $buffers

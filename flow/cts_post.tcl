@@ -305,9 +305,11 @@ clock_edits::repair_tree_slew $block $::env(CTS_SLEW_TARGET) $tree_sizes
 estimate_parasitics -placement
 report_tree_slew "after the SRAM chains"
 
-# Port registers more than CTS_PORT_SKEW ps ahead of the mean get delay
-# buffers ahead of their clock pins (sign-off allows 50 ps)
-clock_edits::hold_port_registers $block $::env(CTS_PORT_SKEW) $::env(CTS_PORT_DELAY_CELL) cts
+# Port registers more than CTS_PORT_SKEW ps after the mean take an earlier
+# clock pin, and those as far ahead of it get delay buffers ahead of their
+# clock pins (sign-off allows 50 ps)
+clock_edits::hold_port_registers $block $::env(CTS_PORT_SKEW) $::env(CTS_PORT_DELAY_CELL) cts \
+  {estimate_parasitics -placement}
 estimate_parasitics -placement
 report_tree_slew "tree done"
 

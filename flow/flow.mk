@@ -186,14 +186,16 @@ route: global-route
 # nets on paths within the setup margin split by load clusters, slew 20%
 # inside its limits, setup to 10 ps, hold to 0 ps by the resizer and then,
 # at each endpoint still under 3 ps, delay buffers up to 8 ps (run
-# sixth_pass, rounds 4 to 6). One incremental detailed route of the changed
+# sixth_pass, rounds 4 to 6), and on paths from input ports up to 15 ps
+# (run seventh_pass: +5.6 ps on the flow's extraction, -6.3 ps on
+# sign-off's). One incremental detailed route of the changed
 # nets follows, and route_clean.tcl routes the nets of any markers left
 # again. On run seventh_pass the repair without the split rebuffered the
 # turbo tile's 130-load select net on its estimate and took setup from
 # -14.7 ps to -29.3 ps once routed (runs/seventh_pass.rst).
 ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=0 ROUTE_REPAIR_SLEW_MARGIN=20 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
-	ROUTE_REPAIR_HOLD_SELECT=3 ROUTE_REPAIR_HOLD_FLOOR=8 \
+	ROUTE_REPAIR_HOLD_SELECT=3 ROUTE_REPAIR_HOLD_FLOOR=8 ROUTE_REPAIR_PORT_HOLD_FLOOR=15 \
 	ROUTE_REPAIR_SPLIT_WIRE=15 ROUTE_REPAIR_SPLIT_FANOUT=6 ROUTE_REPAIR_SPLIT_LOADS=16 ROUTE_REPAIR_SPLIT_SPAN=30 \
 	ROUTE_REPAIR_SPLIT_CELL=BUFx6f_ASAP7_75t_SL
 

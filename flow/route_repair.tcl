@@ -111,18 +111,21 @@ proc record_and_refresh {names} {
 }
 set clock_edits::refresh_command record_and_refresh
 
+# Edits made in the database leave the estimator with nets to update that
+# the resizer refuses (EST-0104). So every net is estimated again, the
+# extraction read back, and the changed nets estimated.
+proc settle_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner WC $::spef_slow
+  read_spef -corner BC $::spef_fast
+  set still [lmap name [lsort -unique $::edited_nets] {expr {[get_nets -quiet $name] ne "" ? $name : [continue]}}]
+  refresh_nets $still
+}
+
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_GATE_PATTERN]} {
   clock_edits::balance_gates $block $::env(ROUTE_REPAIR_GATE_PATTERN) $::env(ROUTE_REPAIR_GATE_LOW) \
     $::env(ROUTE_REPAIR_GATE_HIGH) $::env(ROUTE_REPAIR_CLOCK_DELAY_CELL) rr
-  # The edits above are made in the database, which leaves the estimator
-  # with nets to update that the resizer refuses (EST-0104). So every net
-  # is estimated again, the extraction read back, and the changed nets
-  # estimated.
-  estimate_parasitics -placement
-  read_spef -corner WC $spef_slow
-  read_spef -corner BC $spef_fast
-  set still [lmap name [lsort -unique $edited_nets] {expr {[get_nets -quiet $name] ne "" ? $name : [continue]}}]
-  refresh_nets $still
+  settle_parasitics
   report_state "gates"
 }
 
@@ -140,9 +143,10 @@ if {[env_var_exists_and_non_empty ROUTE_REPAIR_SPLIT_WIRE]} {
   report_state "split"
 }
 
-# Registers on port paths more than ROUTE_REPAIR_PORT_SKEW ps ahead of the
-# mean arrival get delay buffers ahead of their clock pins
-clock_edits::hold_port_registers $block $::env(ROUTE_REPAIR_PORT_SKEW) $::env(ROUTE_REPAIR_DELAY_CELL) rr
+# Registers on port paths more than ROUTE_REPAIR_PORT_SKEW ps after the mean
+# arrival take an earlier clock pin, and those as far ahead of it get delay
+# buffers ahead of their clock pins
+clock_edits::hold_port_registers $block $::env(ROUTE_REPAIR_PORT_SKEW) $::env(ROUTE_REPAIR_DELAY_CELL) rr settle_parasitics
 
 # ============================================================================
 # Repair
@@ -160,12 +164,10 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN
 # the estimate, came back at -0.4 ps at 3 endpoints once routed, and a round
 # at an 8 ps margin placed 492 buffers among the tile's flops, whose
 # detailed route then stopped twice on DRT-1231.
-if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_FLOOR]} {
+proc hold_floor {endpoints floor} {
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set floor_buffers 0
-  # The path ends are freed once a buffer goes in, so their pins are taken first
-  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                              -slack_max $::env(ROUTE_REPAIR_HOLD_SELECT)] {get_property $path endpoint}]
   foreach pin $endpoints {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} {
@@ -175,18 +177,37 @@ if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_FLOOR]} {
     set start [get_property $pin slack_min]
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     for {set step 0} {$step < 3} {incr step} {
-      if {[get_property $pin slack_min] >= $::env(ROUTE_REPAIR_HOLD_FLOOR) ||
+      if {[get_property $pin slack_min] >= $floor ||
           [get_property $pin slack_max] < $::env(ROUTE_REPAIR_SETUP_MARGIN) + 20} {
         break
       }
+      set index $::hold_floor_buffers
       insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_floor_$floor_buffers -net_name hold_floor_net_$floor_buffers
+        -buffer_name hold_floor_$index -net_name hold_floor_net_$index
+      incr ::hold_floor_buffers
       incr floor_buffers
     }
     puts [format "route_repair: hold of %s %.1f ps to %.1f ps" $name $start [get_property $pin slack_min]]
   }
-  puts "route_repair: $floor_buffers delay buffers for the hold floor"
+  return $floor_buffers
+}
+set ::hold_floor_buffers 0
+
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_FLOOR]} {
+  # The path ends are freed once a buffer goes in, so their pins are taken first
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                              -slack_max $::env(ROUTE_REPAIR_HOLD_SELECT)] {get_property $path endpoint}]
+  puts "route_repair: [hold_floor $endpoints $::env(ROUTE_REPAIR_HOLD_FLOOR)] delay buffers for the hold floor"
+}
+
+# Paths from input ports keep a floor of their own. On run seventh_pass the
+# path from scan_in[5] through three repeaters of its 200 um wire held
+# +5.6 ps at SS on the flow's extraction and -6.3 ps on sign-off's.
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_PORT_HOLD_FLOOR]} {
+  set endpoints [lmap path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 200 -endpoint_path_count 1 \
+                              -slack_max $::env(ROUTE_REPAIR_PORT_HOLD_FLOOR)] {get_property $path endpoint}]
+  puts "route_repair: [hold_floor $endpoints $::env(ROUTE_REPAIR_PORT_HOLD_FLOOR)] delay buffers for the port hold floor"
 }
 
 # A trial stops at the estimate, with the database untouched

@@ -25,6 +25,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import resource
 import time
 
 
@@ -122,6 +123,9 @@ def main():
     start = time.time()
     status = subprocess.call(command)
     seconds = time.time() - start
+    # The largest resident set of any process that the command started
+    # (this process runs one command, so the children's maximum is its own)
+    peak_kb = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss
     if status != 0:
         print("stage %s: failed with status %d after %d s" % (options.name, status, seconds))
         return status
@@ -133,10 +137,11 @@ def main():
         stream.write("key %s\n" % key)
         stream.write("output %s\n" % file_digest(options.outputs[0]))
         stream.write("seconds %d\n" % seconds)
+        stream.write("peak_kb %d\n" % peak_kb)
         for line in lines:
             stream.write("# %s\n" % line)
     os.replace(stamp_path + ".tmp", stamp_path)
-    print("stage %s: done in %d min %d s" % (options.name, seconds // 60, seconds % 60))
+    print("stage %s: done in %d min %d s, peak %.1f GB" % (options.name, seconds // 60, seconds % 60, peak_kb / 1048576.0))
     return 0
 
 
