@@ -401,11 +401,13 @@ proc clock_edits::port_registers {block} {
 # arrival. Each one more than target ps late takes its clock pin from the
 # net ahead of its driving buffer, up to four buffers up in each of up to
 # three rounds and never across a clock gate (one that its gate drives
-# directly moves with its gate); each one more than target ps early then gets delay buffers
+# directly moves with its gate), as long as the net that it moves to stays
+# within slew_limit ps of slew and the register no more than target ps
+# early; each one more than target ps early then gets delay buffers
 # ahead of its clock pin, up to four. On run seventh_pass the first
 # registers of the LDPC engine's scan chains were 98 ps late at SS, behind
 # three repeaters of a long branch.
-proc clock_edits::hold_port_registers {block target delay_cell prefix {settle {}}} {
+proc clock_edits::hold_port_registers {block target delay_cell prefix {settle {}} {slew_limit 45}} {
   set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
   set mean [mean_arrival $clock_pins]
   set buffers 0
@@ -425,42 +427,62 @@ proc clock_edits::hold_port_registers {block target delay_cell prefix {settle {}
   # Registers share the nets that they move to, so with a settle command
   # the moves are made in up to three rounds, each on settled parasitics.
   for {set round 1} {$round <= ($settle eq "" ? 1 : 3)} {incr round} {
-  set round_moves 0
-  foreach name $names {
-    set clock_iterm [[$block findInst $name] findITerm CLK]
-    for {set step 1} {$step <= 4 && [get_property [get_pins "$name/CLK"] arrival_max_rise] - $mean > $target} {incr step} {
-      # A register that its clock gate drives directly moves with its gate
-      set moving $clock_iterm
-      set driver [net_driver [$clock_iterm getNet]]
-      if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
-        set moving [[$driver getInst] findITerm CLK]
+    set round_moves 0
+    set round_edits 0
+    foreach name $names {
+      set clock_iterm [[$block findInst $name] findITerm CLK]
+      for {set step 1} {$step <= 4 && [get_property [get_pins "$name/CLK"] arrival_max_rise] - $mean > $target} {incr step} {
+        # A register that its clock gate drives directly moves with its gate
+        set moving $clock_iterm
+        set driver [net_driver [$clock_iterm getNet]]
+        if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+          set moving [[$driver getInst] findITerm CLK]
+        }
+        set upstream [upstream_net $moving]
+        if {$upstream eq "NULL"} {
+          break
+        }
+        set old [$moving getNet]
+        set old_name [$old getName]
+        $moving disconnect
+        $moving connect $upstream
+        incr round_edits
+        if {[llength [net_loads $old]] == 0} {
+          refresh [list [$upstream getName]]
+        } else {
+          refresh [list [$upstream getName] $old_name]
+        }
+        # A move that leaves the net's slew over the limit or the register
+        # more than target ps early is taken back. In the tree step of run
+        # eighth_pass (make signoff on commit a943157), without this test,
+        # a scan chain's first register hung on a long repeater net with
+        # 270 ps of clock slew, and another moved 73 ps early.
+        if {[net_slew $upstream] > $slew_limit ||
+            $mean - [get_property [get_pins "$name/CLK"] arrival_max_rise] > $target} {
+          $moving disconnect
+          $moving connect $old
+          refresh [list [$upstream getName] $old_name]
+          break
+        }
+        incr moves
+        incr round_moves
+        set changed [list [$upstream getName]]
+        if {[llength [net_loads $old]] == 0} {
+          odb::dbInst_destroy [[net_driver $old] getInst]
+          odb::dbNet_destroy $old
+        } else {
+          lappend changed $old_name
+        }
+        refresh $changed
       }
-      set upstream [upstream_net $moving]
-      if {$upstream eq "NULL"} {
-        break
-      }
-      set old [$moving getNet]
-      set old_name [$old getName]
-      $moving disconnect
-      $moving connect $upstream
-      incr moves
-      incr round_moves
-      set changed [list [$upstream getName]]
-      if {[llength [net_loads $old]] == 0} {
-        odb::dbInst_destroy [[net_driver $old] getInst]
-        odb::dbNet_destroy $old
-      } else {
-        lappend changed $old_name
-      }
-      refresh $changed
     }
-  }
-  if {$round_moves == 0} {
-    break
-  }
-  if {$settle ne ""} {
-    {*}$settle
-  }
+    # A move taken back is an edit too
+    if {$round_edits > 0 && $settle ne ""} {
+      {*}$settle
+    }
+    if {$round_moves == 0} {
+      break
+    }
   }
   # Then early ones
   foreach name $names {

@@ -11,6 +11,13 @@
 # The leaf groups are therefore taken in bands of clock latency, latest
 # first, so that a change of band always steps to an earlier clock, and in
 # the chain's old order within a band.
+#
+# The first register of a chain is a port register for sign-off, which holds
+# it within 50 ps of the mean clock arrival. On run seventh_pass the latest
+# band came first, and the first registers of the LDPC engine's chains were
+# 98 ps late at SS. So each chain of clk starts with the leaf group clocked
+# nearest the mean arrival of every clk register; one change of band on each
+# chain then steps to a later clock.
 
 set block [ord::get_db_block]
 
@@ -76,6 +83,13 @@ set chain_count 16
 
 # Width of a latency band at the slow corner, in ps
 set reorder_band 10.0
+set reorder_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set reorder_mean 0.0
+foreach pin $reorder_pins {
+  set reorder_mean [expr {$reorder_mean + [get_property $pin arrival_max_rise]}]
+}
+set reorder_mean [expr {$reorder_mean / [llength $reorder_pins]}]
+set heads_moved 0
 set ::reorder_passed {}
 set transitions_before 0
 set transitions_after  0
@@ -117,10 +131,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [lindex $members 0 0]
     set latency [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
     set band [expr {-int(floor($latency / $reorder_band))}]
-    lappend ranked [list $leaf [expr {double($sum) / [llength $members]}] $band]
+    lappend ranked [list $leaf [expr {double($sum) / [llength $members]}] $band $latency]
+  }
+  set ranked [lsort -integer -index 2 [lsort -real -index 1 $ranked]]
+  # The leaf group of clk clocked nearest the mean goes first
+  set head -1
+  set nearest Inf
+  for {set i 0} {$i < [llength $ranked]} {incr i} {
+    lassign [lindex $ranked $i] leaf position band latency
+    set first [lindex [dict get $groups $leaf] 0 0]
+    if {[lsearch -exact $reorder_pins [get_pins [$first getName]/CLK]] >= 0 &&
+        abs($latency - $reorder_mean) < $nearest} {
+      set head $i
+      set nearest [expr {abs($latency - $reorder_mean)}]
+    }
+  }
+  if {$head > 0} {
+    set ranked [linsert [lreplace $ranked $head $head] 0 [lindex $ranked $head]]
+    incr heads_moved
   }
   set order {}
-  foreach group [lsort -integer -index 2 [lsort -real -index 1 $ranked]] {
+  foreach group $ranked {
     foreach member [dict get $groups [lindex $group 0]] {
       lappend order [lindex $member 0]
     }
@@ -163,3 +194,5 @@ while {$changed} {
 }
 puts "scan_reorder: $removed shift-path buffers without loads removed"
 puts "scan_reorder: leaf changes along the chains $transitions_before before, $transitions_after after"
+puts [format "scan_reorder: %d chains start with the leaf group nearest the mean arrival %.1f ps" \
+  $heads_moved $reorder_mean]
