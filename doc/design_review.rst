@@ -201,6 +201,10 @@ turbo redesign for the family-change figure (specification, sections 2.4,
        that neighbours share a branch (``flow/scan_reorder.tcl``). On the
        first pass's placement that cut the hold buffers after the tree from
        9,571 to 2,815. The second pass, with 61 more clock gates, took 4,710.
+       The groups run latest clock first, except that each chain now starts
+       with the group nearest the mean arrival, since its first register is
+       a port register for sign-off (98 ps late on run seventh_pass;
+       runs/eighth_pass.rst).
      - hold buffer count of the clock-tree and global-route stages
        (``runs/first_pass.rst``)
    * - F1

@@ -659,15 +659,23 @@ the slow corner, and no clock cell is added or moved after global routing:
   came out 5.7 ps below the lead asked for, and the plan is about 40 ps
   (section 7). BUFx4 stages drove the macros' 25 fF clock pins at up to
   145 ps of slew.
-* Registers on port paths whose clock arrives more than 25 ps before the
-  mean of ``clk`` get up to four BUFx2 delay buffers ahead of their clock
-  pins, since sign-off holds them within 50 ps of the mean.
+* Registers on port paths, the first register of each scan chain among
+  them, are held within 25 ps of the mean of ``clk``, since sign-off holds
+  them within 50 ps of it. One that is late takes its clock pin from the net
+  ahead of its leaf buffer, or moves with its clock gate where the gate
+  drives it, as long as that net stays within 45 ps of slew and the
+  register does not turn early; one that is early gets up to four BUFx2
+  delay buffers ahead of its clock pin.
 
 Each scan chain is then regrouped by clock leaf net, keeping its flops and its
 stripe, so that neighbours on a chain share a branch and the shift paths see
 little skew. The leaf groups are taken in bands of 10 ps of clock arrival at
 the slow corner, latest band first, and in the chain's old order within a
-band, so that a change of band always steps to an earlier clock. The SDC is
+band, so that a change of band always steps to an earlier clock. The one
+exception is the chain's first group, the leaf group of ``clk`` clocked
+nearest the mean arrival, since the first register is a port register (from
+the scan input) in every mode: on run seventh_pass, whose chains began with
+the latest band, those registers were up to 98 ps late at SS. The SDC is
 read again, so that the port budgets count from the built tree's mean
 arrival, and setup is repaired at the slow and the fast corner. The tree's
 nets take no non-default rule: with the builder's default rule on the root
@@ -696,13 +704,15 @@ the fourth pass (runs/fourth_pass.rst).
 
 The routed database is repaired once on its own extraction
 (``flow/route_repair.tcl``, ``make route-repair``): port registers more than
-25 ps ahead of the mean arrival get delay buffers as in the tree step, the
+25 ps from the mean arrival are moved or delayed as in the tree step, the
 long nets on paths within the setup margin are split by load clusters as at
 global route (on run seventh_pass the turbo tile's 130-load select net,
 which the resizer's own rebuffering had left 29.3 ps short once routed),
 slew is repaired 20% inside its limits, setup to 10 ps, and hold to 0 ps by the
 resizer, after which each endpoint still under 3 ps gets its own delay
-buffers up to 8 ps. The nets whose pins changed are routed again in one
+buffers up to 8 ps, and each endpoint of a path from an input port up to
+15 ps (on run seventh_pass the path from ``scan_in[5]`` held +5.6 ps at SS on
+the flow's extraction and -6.3 ps on sign-off's). The nets whose pins changed are routed again in one
 incremental detailed route, and ``flow/route_clean.tcl`` routes the nets of
 any marker left again. When more than 5,000 nets changed, every signal net is
 routed again, since an incremental detailed route of 23,439 nets stopped on

@@ -414,3 +414,23 @@ beside a whole sign-off run at 10 cores:
    signoff-early        2:10
    check-floorplan      0:04
    total                13:47   (10 passed, 0 failed)
+
+Commit a943157 (the tree step's port registers, the routed repair's port
+hold floor, stage stamps with peak memory). From a clean clone with an
+empty ``HOME`` and ``CI_THREADS=3``, beside the tree step of ``make
+signoff`` at 12 threads (run ``eighth_pass``):
+
+.. code-block:: text
+
+   step                 a943157
+   model-test           0:11
+   cases-check          0:02
+   cycle-record-check   0:33
+   unit-test            2:08
+   reset-x              0:18
+   signoff-function     13:42
+   ci-place             9:42
+   ci-checks            0:42
+   signoff-early        2:04
+   check-floorplan      0:04
+   total                17:41   (10 passed, 0 failed)

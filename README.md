@@ -38,13 +38,21 @@ The flow at this commit is the one meant for release 1.1: every stage of
 both revisions at one thread count, each stage run again only when the
 content of its inputs changed, the clock tree built to its targets in the
 tree step, and one repair of the routed database (section "Flow" below).
-Its trial, run `seventh_pass` from the clock tree on (runs/seventh_pass.rst),
-is the only evidence for it so far: routed to 0 violations with one repair
-stage, setup +16.1 ps at SS, 11 clock tree pins over 60 ps at SS against
-390 in release 1.0, but a whole sign-off run on it failed on hold at one
-port path (-6.3 ps at SS, the flow's repair applies no OCV) and on port
-skew (98.4 ps, late port registers). One `make signoff` from a clean
-checkout has not been run, so the design at this commit is not signed off.
+Its first trial, run `seventh_pass` from the clock tree on
+(runs/seventh_pass.rst), routed to 0 violations with one repair stage,
+setup +16.1 ps at SS, 11 clock tree pins over 60 ps at SS against 390 in
+release 1.0, but a whole sign-off run on it failed on hold at one port path
+(-6.3 ps at SS) and on port skew (98.4 ps, the scan chains' first
+registers). The first `make signoff` from a clean checkout (run
+`eighth_pass`, commit a943157, runs/eighth_pass.rst) moved those registers'
+clock pins onto long repeater nets (270 ps of clock slew) and was stopped in
+detailed routing; the chains now start with the leaf group nearest the mean
+clock arrival (commit be2d284). Its trial `ninth_pass`, from the tree step
+on (same record), held the port registers within 20.6 ps of the mean on the
+routed database's extraction, routed to 0 violations and ended its one
+routed repair at setup +11.7 ps and hold -0.6 ps on the flow's extraction;
+no sign-off run has read it yet. One `make signoff` of this flow has not run
+to its end, so the design at this commit is not signed off.
 Two of the project's own checks miss their bars in release 1.0 and stand
 in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
 what-if on the output stream).
@@ -203,10 +211,13 @@ Open (the first two stand in `signoff/pending`):
 - ECO readiness (R7): 298.6 ps on the output stream in the base against
   350 ps, from the distance between the base pin and the output stage and
   the output stage's early clock (runs/eco_whatif_repeater.rst).
-- One `make signoff` from a clean checkout of this flow, rebuilding both
-  revisions and running both sign-off runs with `--record` (about 4 h 30 min
-  by the stage times of run `seventh_pass`), has not been run, so no
-  database of this commit is signed off and release 1.1 is not marked.
+- One `make signoff RELEASE=1` from a clean checkout of this flow,
+  rebuilding both revisions and running both sign-off runs with `--record`
+  and the release bars, has not run to its end: the first (run
+  `eighth_pass` on commit a943157) was stopped in detailed routing after
+  its tree step had hung two scan chains' first registers on long repeater
+  nets (runs/eighth_pass.rst). No database of this commit is signed off and
+  release 1.1 is not marked.
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
@@ -253,8 +264,9 @@ bdca05e, 15 min 51 s on commit 9f33d1e, 14 min 11 s on commit 8cf0f07 and
 13 min 42 s on commit 17693cd, and alone on the machine 13 min 20 s on
 commit 68480ba with the cycle-record step, 10 of 10 steps passed, and on
 commit d4b2f0a, with the staged synthesis and the turbo unit bench's new
-checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed
-(runs/ci_time.rst); later commits change only documents and records.
+checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed, and on
+commit a943157 with `CI_THREADS=3` beside the tree step of `make signoff`
+17 min 41 s, 10 of 10 passed (runs/ci_time.rst).
 
 ## Flow
 
@@ -262,7 +274,8 @@ checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed
 synthesis, floorplan, placement, clock tree, global route and its repair,
 detailed route, one repair of the routed database, fill and GDS), writes
 the bump feed points, builds the ECO revision on it (`make eco`), and then
-runs both whole sign-off runs with `--record` side by side, 7 cores each,
+runs both whole sign-off runs with `--record` side by side, 7 cores each
+(`RELEASE=1` adds the release bars to both),
 with the project's own checks on both final netlists: the scan shift
 simulation through every chain (`make scan-shift`), the four-state reset
 simulation (`make reset-x-netlist`), the layout figures (`make
@@ -279,13 +292,16 @@ scripts and its settings (`scripts/stage.py`, stamps in
 run restarts from the stage that changed, whatever the files' dates.
 `STAGE_FORCE=1` runs a stage again regardless.
 
-The stage times of run `seventh_pass` (runs/seventh_pass.rst) were 25 min
-for the tree at 4 threads, 3 min for global routing and 21 min for its
-repair at 8 threads, 32 min for detailed routing at 12 threads, and for
-synthesis, floorplan and placement 6 min 29 s, 44 s and about 14 min
-(sixth pass). By those times the base takes about 2 h 30 min, the ECO about
-35 minutes and the two sign-off runs about an hour side by side, so the
-whole target takes about 4 h 30 min; it has not been run in one piece.
+In the first `make signoff` (run `eighth_pass`, runs/eighth_pass.rst, at
+12 threads on a shared machine) synthesis took 6 min 30 s (7.0 GB),
+the floorplan 43 s, placement 12 min 50 s (2.3 GB) and the tree 32 min
+(3.9 GB); its global-route repair took 84 minutes on a tree that the fix of
+commit be2d284 replaces (run `seventh_pass`: 21 minutes). With detailed
+routing at 32 min and the routed repair at 21 min (run `seventh_pass`), the
+base takes about 2 h 30 min, the ECO about 35 minutes and the two sign-off
+runs about an hour side by side, so the whole target takes about 4 h 30 min;
+it has not run to its end. Each stage's stamp records its time and the
+peak memory of its largest process.
 
 `make eco` builds the ECO revision on a copy of the routed base
 (`build/flow/results`, or the folder named by `ECO_BASE`) with
