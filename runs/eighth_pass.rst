@@ -126,14 +126,27 @@ repair the flow's extraction gives setup +11.7 ps and hold -0.6 ps (run
 ``seventh_pass``: +16.1 ps and +0.6 ps, and sign-off then -6.3 ps of hold at
 SS on a port path).
 
-The final stage (fill, reports, GDS) started at 19:40. No sign-off run on
-this trial's database is part of this record.
+The final stage (fill, reports, GDS) took 8 min 37 s.
+
+``signoff run signoff/channel_encoder.toml -D base=<trial results> --only
+slack,clocks -j 8`` on commit 2a1dab3 (25 min, a part run and so no
+sign-off): ``clocks`` PASS 16 of 16, port skew 20.4 ps at SS, 16.7 ps at TT,
+14.7 ps at FF (0 of 303 port registers over; run ``seventh_pass``: 98.4 ps),
+register clock-pin slew at most 37.7 ps at TT; ``slack`` FAIL 34 of 36:
+setup +11.7 ps at SS, +267.4 ps at TT, +315.0 ps at FF, shift +409.7 ps;
+hold +2.7 ps at SS and +11.3 ps at TT, and -0.6 ps at FF at one endpoint in
+both modes, ``u_turbo.u_tile.g_segment[12].g_half[0].g_slot[5].bits[3]`` to
+``u_turbo.u_tile.held[2214]/D`` (the flow's extraction gave the same
+-0.6 ps after its repair, whose hold target was 0 ps and whose floor takes
+only endpoints under 3 ps before the resizer's hold repair).
 
 5. Left open
 ============
 
 * ``make signoff`` from a clean checkout of the fixed flow, in one piece.
-* Hold on the trial's routed database: -0.6 ps on the flow's extraction
-  after the one repair stage; sign-off's figure is not measured yet.
+* Hold on the trial's routed database: -0.6 ps at FF at one endpoint, on
+  sign-off's extraction and the flow's alike; the routed repair's hold floor
+  is chosen before the resizer's hold repair, which leaves that endpoint
+  under 0 ps.
 * The combined ``--record --release`` sign-off runs and the ECO's build
   inside ``make signoff`` have not run yet.

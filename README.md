@@ -51,7 +51,8 @@ clock arrival (commit be2d284). Its trial `ninth_pass`, from the tree step
 on (same record), held the port registers within 20.6 ps of the mean on the
 routed database's extraction, routed to 0 violations and ended its one
 routed repair at setup +11.7 ps and hold -0.6 ps on the flow's extraction;
-no sign-off run has read it yet. One `make signoff` of this flow has not run
+sign-off's `clocks` check passes on it (port skew 20.4 ps at SS) and its
+`slack` check fails on hold at one endpoint (-0.6 ps at FF). One `make signoff` of this flow has not run
 to its end, so the design at this commit is not signed off.
 Two of the project's own checks miss their bars in release 1.0 and stand
 in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
