@@ -434,3 +434,6 @@ signoff`` at 12 threads (run ``eighth_pass``):
    signoff-early        2:04
    check-floorplan      0:04
    total                17:41   (10 passed, 0 failed)
+
+Commit 2a1dab3, the same way with ``CI_THREADS=4``, beside the trial's
+final stage and a sign-off run at 8 cores: 13 min 31 s, 10 of 10 passed.
