@@ -185,8 +185,10 @@ route: global-route
 # extraction of it: port registers within 25 ps of the mean arrival, long
 # nets on paths within the setup margin split by load clusters, slew 20%
 # inside its limits, setup to 10 ps, hold to 0 ps by the resizer and then,
-# at each endpoint still under 3 ps, delay buffers up to 8 ps (run
-# sixth_pass, rounds 4 to 6), and on paths from input ports up to 15 ps
+# at each endpoint still under 6 ps, delay buffers up to 8 ps (run
+# sixth_pass, rounds 4 to 6; on run ninth_pass an endpoint that held at
+# least 3 ps on the estimate, and so was not selected at 3 ps, came back at
+# -0.6 ps at FF once its neighbours were routed again), and on paths from input ports up to 15 ps
 # (run seventh_pass: +5.6 ps on the flow's extraction, -6.3 ps on
 # sign-off's). One incremental detailed route of the changed
 # nets follows, and route_clean.tcl routes the nets of any markers left
@@ -195,7 +197,7 @@ route: global-route
 # -14.7 ps to -29.3 ps once routed (runs/seventh_pass.rst).
 ROUTE_REPAIR_MARGINS = ROUTE_REPAIR_SETUP_MARGIN=10 ROUTE_REPAIR_HOLD_MARGIN=0 ROUTE_REPAIR_SLEW_MARGIN=20 \
 	ROUTE_REPAIR_PORT_SKEW=25 ROUTE_REPAIR_DELAY_CELL=BUFx2_ASAP7_75t_L ROUTE_REPAIR_FULL_NETS=5000 \
-	ROUTE_REPAIR_HOLD_SELECT=3 ROUTE_REPAIR_HOLD_FLOOR=8 ROUTE_REPAIR_PORT_HOLD_FLOOR=15 \
+	ROUTE_REPAIR_HOLD_SELECT=6 ROUTE_REPAIR_HOLD_FLOOR=8 ROUTE_REPAIR_PORT_HOLD_FLOOR=15 \
 	ROUTE_REPAIR_SPLIT_WIRE=15 ROUTE_REPAIR_SPLIT_FANOUT=6 ROUTE_REPAIR_SPLIT_LOADS=16 ROUTE_REPAIR_SPLIT_SPAN=30 \
 	ROUTE_REPAIR_SPLIT_CELL=BUFx6f_ASAP7_75t_SL
 

@@ -137,8 +137,10 @@ setup +11.7 ps at SS, +267.4 ps at TT, +315.0 ps at FF, shift +409.7 ps;
 hold +2.7 ps at SS and +11.3 ps at TT, and -0.6 ps at FF at one endpoint in
 both modes, ``u_turbo.u_tile.g_segment[12].g_half[0].g_slot[5].bits[3]`` to
 ``u_turbo.u_tile.held[2214]/D`` (the flow's extraction gave the same
--0.6 ps after its repair, whose hold target was 0 ps and whose floor takes
-only endpoints under 3 ps before the resizer's hold repair).
+-0.6 ps after its repair, whose hold target was 0 ps and whose floor, run
+after the resizer's hold repair, took only endpoints under 3 ps; this
+endpoint was not among the 43 that it took, so it held at least 3 ps on
+the repair's estimate).
 
 5. Left open
 ============
@@ -146,7 +148,8 @@ only endpoints under 3 ps before the resizer's hold repair).
 * ``make signoff`` from a clean checkout of the fixed flow, in one piece.
 * Hold on the trial's routed database: -0.6 ps at FF at one endpoint, on
   sign-off's extraction and the flow's alike; the routed repair's hold floor
-  is chosen before the resizer's hold repair, which leaves that endpoint
-  under 0 ps.
+  took only endpoints under 3 ps on its estimate, and this one lost more
+  than 3.6 ps once its neighbours were routed again. The flow after this run
+  selects endpoints under 6 ps (flow/flow.mk).
 * The combined ``--record --release`` sign-off runs and the ECO's build
   inside ``make signoff`` have not run yet.
