@@ -709,9 +709,12 @@ long nets on paths within the setup margin are split by load clusters as at
 global route (on run seventh_pass the turbo tile's 130-load select net,
 which the resizer's own rebuffering had left 29.3 ps short once routed),
 slew is repaired 20% inside its limits, setup to 10 ps, and hold to 0 ps by the
-resizer, after which each endpoint still under 6 ps gets its own delay
-buffers up to 8 ps (on run ninth_pass an endpoint over 3 ps on the estimate
-came back at -0.6 ps at FF once routed), and each endpoint of a path from an input port up to
+resizer, after which every net whose pins the resizer left as routed gets
+its extraction back (on run ninth_pass a net that the resizer buffered and
+unbuffered again kept a placement estimate that gave its path +13.2 ps of
+hold at FF where its unchanged wires gave -0.6 ps), and each endpoint still
+under 6 ps gets its own delay buffers, placed at its pin, up to 8 ps (a
+buffer that takes setup under the setup margin is taken back), and each endpoint of a path from an input port up to
 15 ps (on run seventh_pass the path from ``scan_in[5]`` held +5.6 ps at SS on
 the flow's extraction and -6.3 ps on sign-off's). The nets whose pins changed are routed again in one
 incremental detailed route, and ``flow/route_clean.tcl`` routes the nets of

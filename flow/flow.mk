@@ -185,10 +185,11 @@ route: global-route
 # extraction of it: port registers within 25 ps of the mean arrival, long
 # nets on paths within the setup margin split by load clusters, slew 20%
 # inside its limits, setup to 10 ps, hold to 0 ps by the resizer and then,
-# at each endpoint still under 6 ps, delay buffers up to 8 ps (run
-# sixth_pass, rounds 4 to 6; on run ninth_pass an endpoint that held at
-# least 3 ps on the estimate, and so was not selected at 3 ps, came back at
-# -0.6 ps at FF once its neighbours were routed again), and on paths from input ports up to 15 ps
+# with the extraction back on every net whose pins are as routed, at each
+# endpoint still under 6 ps, delay buffers up to 8 ps (run sixth_pass,
+# rounds 4 to 6; run ninth_pass, whose repair chose at 3 ps on the
+# estimate and left -0.6 ps at FF on a net that the resizer had buffered
+# and unbuffered again), and on paths from input ports up to 15 ps
 # (run seventh_pass: +5.6 ps on the flow's extraction, -6.3 ps on
 # sign-off's). One incremental detailed route of the changed
 # nets follows, and route_clean.tcl routes the nets of any markers left

@@ -157,6 +157,30 @@ repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(R
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 
+# The resizer's repair inserts buffers and removes some again, and a net
+# that it touched keeps the placement estimate although its pins are back
+# as routed. So every net whose pins are unchanged gets its extraction back
+# before the hold floor is chosen. On run ninth_pass the net from
+# u_turbo.u_tile.g_segment[12].g_half[0].g_slot[5].bits[3] lost such a
+# buffer again, and the estimate gave its path to u_turbo.u_tile.held[2214]
+# +13.2 ps of hold at FF where its unchanged wires gave -0.6 ps.
+proc changed_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::signature $name] || [dict get $::signature $name] ne [net_signature $net]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set ::edited_nets [changed_nets]
+settle_parasitics
+report_state "settled"
+
 # Endpoints under ROUTE_REPAIR_HOLD_SELECT get delay buffers ahead of their
 # pins up to the hold floor, at most three each, after the resizer's hold
 # repair (ahead of it, insert_buffer crashed in the global router's net
@@ -175,17 +199,35 @@ proc hold_floor {endpoints floor} {
     }
     set name [get_full_name $pin]
     set start [get_property $pin slack_min]
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    # Each buffer goes at the pin, since a macro's location is its corner: on
+    # run ninth_pass's database a buffer at bank 0's corner took the path to
+    # its data pin wd_in[98] from over 30 ps of setup to -45.2 ps on the
+    # estimate
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     for {set step 0} {$step < 3} {incr step} {
       if {[get_property $pin slack_min] >= $floor ||
           [get_property $pin slack_max] < $::env(ROUTE_REPAIR_SETUP_MARGIN) + 20} {
         break
       }
       set index $::hold_floor_buffers
+      incr ::hold_floor_buffers
+      set net [$iterm getNet]
       insert_buffer -buffer_cell $::env(ROUTE_REPAIR_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_floor_$index -net_name hold_floor_net_$index
-      incr ::hold_floor_buffers
+      # A buffer that takes setup under its margin is taken back
+      if {[get_property $pin slack_max] < $::env(ROUTE_REPAIR_SETUP_MARGIN)} {
+        puts [format "route_repair: hold buffer at %s taken back, setup %.1f ps" $name [get_property $pin slack_max]]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy [$block findInst hold_floor_$index]
+        odb::dbNet_destroy [$block findNet hold_floor_net_$index]
+        break
+      }
       incr floor_buffers
     }
     puts [format "route_repair: hold of %s %.1f ps to %.1f ps" $name $start [get_property $pin slack_min]]

@@ -148,8 +148,20 @@ the repair's estimate).
 * ``make signoff`` from a clean checkout of the fixed flow, in one piece.
 * Hold on the trial's routed database: -0.6 ps at FF at one endpoint, on
   sign-off's extraction and the flow's alike; the routed repair's hold floor
-  took only endpoints under 3 ps on its estimate, and this one lost more
-  than 3.6 ps once its neighbours were routed again. The flow after this run
-  selects endpoints under 6 ps (flow/flow.mk).
+  took only endpoints under 3 ps on its estimate. A trial of the repair up to
+  its estimate on this run's routed database (the flow of commit 2175f33
+  with reports added) showed the cause: the path is -0.6 ps on the routed
+  extraction, the resizer's hold repair buffered the launching flop's net
+  and took the buffer out again, and that net then kept a placement estimate
+  that gave the path +13.2 ps. The flow after this run gives every net whose
+  pins are as routed its extraction back before the floor is chosen, and
+  chooses endpoints under 6 ps. The same trial at 6 ps with commit
+  2175f33's placement of each floor buffer at its cell's location put one
+  at the corner of bank 0's SRAM, ahead of its data pin ``wd_in[98]``, and
+  took that path to -45.2 ps of setup on the estimate; each buffer now goes
+  at its pin, and one that takes setup under the margin is taken back. With
+  both changes the trial's estimate ended at setup +10.8 ps and hold
+  +6.0 ps, with 164 floor buffers and 49 on port paths, and
+  ``held[2214]/D`` at +32.0 ps behind one buffer.
 * The combined ``--record --release`` sign-off runs and the ECO's build
   inside ``make signoff`` have not run yet.
