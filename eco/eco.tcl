@@ -305,7 +305,10 @@ repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -repair_tns 100
 # -1.7 ps at FF in sign-off, runs/eco_sixth_pass.rst), so the margin is
 # 45 ps. The resizer's hold repair stops with RSZ-3009 where a held register
 # sits behind a stream net, so a port below the margin gets a delay buffer
-# between its pin and its cells, at most three in turn.
+# between its pin and its cells, at most ECO_HOLD_STEPS in turn. Three were
+# enough on the sixth pass's base; on the base of commit 7fcfda9's make
+# signoff out_tready began at -13.5 ps and three buffers took it to 15.9 ps,
+# about 9.5 ps each, so up to eight are allowed.
 proc estimate_moved {} {
   foreach name $::output_stream {
     est::estimate_parasitic_net [get_nets [[[$::block findBTerm $name] getNet] getName]]
@@ -323,10 +326,11 @@ proc port_hold {name} {
 
 set hold_margin [setting ECO_HOLD_MARGIN 45]
 set delay_cell  [setting ECO_DELAY_CELL BUFx2_ASAP7_75t_L]
+set hold_steps  [setting ECO_HOLD_STEPS 8]
 set delay_buffers 0
 foreach name $output_stream {
   set bterm [$block findBTerm $name]
-  for {set step 1} {$step <= 3} {incr step} {
+  for {set step 1} {$step <= $hold_steps} {incr step} {
     set slack [port_hold $name]
     if {$slack eq "n/a" || $slack >= $hold_margin} {
       break
