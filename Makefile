@@ -154,13 +154,17 @@ eco:
 	  --inputs $(ECO_INPUTS) --setting "threads $(ECO_THREADS)" --outputs $(ECO_RESULTS)/6_final.odb -- \
 	  $(MAKE) --no-print-directory eco-build
 
+# The report and the GDS run one after the other: under make signoff's -j 6
+# the GDS merge of commit b56b030 started before the report had written
+# 6_final.def and failed
 eco-build:
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_DIR)/reports
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_4_eco_base.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_BASE_SPEF=$(if $(wildcard $(ECO_BASE)/6_final.spef),$(ECO_BASE)/6_final.spef)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	$(ORFS_ECO) do-6_report do-gds
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
 
 eco-disturbance:
 	$(PYTHON) scripts/eco_disturbance.py $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_final.odb \
