@@ -65,13 +65,15 @@ signoff-function:
 # netlist simulations, and each run is followed by its layout figures,
 # which read its TT extraction. Every step runs, and any failure fails the
 # target (make -k).
-# With RELEASE=1 both sign-off runs apply the release bars as well, so that
-# one make signoff gives the release runs of the databases that it built.
-SIGNOFF_RELEASE_FLAG = $(if $(filter 1,$(RELEASE)),--release)
+# With RELEASE=1 both configurations are then run again with the release
+# bars, after both --record runs, since sign-off takes no --record and
+# --release in one run ("CI and releases compare figures with the record;
+# write it in a run of your own", make signoff of commit 9c48e8f).
 SIGNOFF_STEPS := signoff-run scan-shift reset-x-netlist layout-figures eco-whatif \
-	eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance
+	eco-signoff-run eco-scan-shift eco-reset-x-netlist eco-layout-figures eco-disturbance \
+	$(if $(filter 1,$(RELEASE)),release-run eco-release-run)
 
-.PHONY: signoff-steps
+.PHONY: signoff-steps netlist-cells release-run eco-release-run
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory final power-sources || { echo "make signoff: the base was not built"; exit 1; }; \
@@ -82,16 +84,30 @@ signoff:
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-# The order of the steps within make signoff
+# The order of the steps within make signoff. The four netlist simulations
+# share one set of cell models, built once ahead of them (built by each at
+# once, they declared every cell twice in make signoff of commit 9c48e8f).
 ifeq ($(SIGNOFF_ORDER),1)
 signoff-run eco-signoff-run: | eco
 layout-figures: | signoff-run
 eco-layout-figures: | eco-signoff-run
 scan-shift reset-x-netlist eco-scan-shift eco-reset-x-netlist eco-disturbance: | eco
+scan-shift reset-x-netlist eco-scan-shift eco-reset-x-netlist: | netlist-cells
+release-run eco-release-run: | signoff-run eco-signoff-run
 endif
 
+netlist-cells:
+	$(MAKE) -s -C tests/scan_shift cells
+
+release-run:
+	signoff run signoff/channel_encoder.toml --release --out build/signoff/channel_encoder_release $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+eco-release-run:
+	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --release \
+	  --out build/signoff/channel_encoder_eco_release $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 signoff-run:
-	signoff run signoff/channel_encoder.toml --record $(SIGNOFF_RELEASE_FLAG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	signoff run signoff/channel_encoder.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb signoff/power_sources.toml
@@ -171,7 +187,7 @@ eco-disturbance:
 	  --list $(ECO_LIST) --run "$(ECO_RUN), commit $$(git rev-parse --short HEAD)"
 
 eco-signoff-run:
-	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record $(SIGNOFF_RELEASE_FLAG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	signoff run signoff/channel_encoder_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_RESULTS) --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 eco-scan-shift:
 	$(MAKE) -C tests/scan_shift NETLIST=$(ECO_RESULTS)/6_final.v BUILD=$(CURDIR)/build/scan/shift_eco THREADS=3

@@ -276,7 +276,8 @@ synthesis, floorplan, placement, clock tree, global route and its repair,
 detailed route, one repair of the routed database, fill and GDS), writes
 the bump feed points, builds the ECO revision on it (`make eco`), and then
 runs both whole sign-off runs with `--record` side by side, 7 cores each
-(`RELEASE=1` adds the release bars to both),
+(`RELEASE=1` then runs both again with `--release`, once both records are
+written, since sign-off takes the two flags only in runs of their own),
 with the project's own checks on both final netlists: the scan shift
 simulation through every chain (`make scan-shift`), the four-state reset
 simulation (`make reset-x-netlist`), the layout figures (`make
