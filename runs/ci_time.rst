@@ -437,3 +437,13 @@ signoff`` at 12 threads (run ``eighth_pass``):
 
 Commit 2a1dab3, the same way with ``CI_THREADS=4``, beside the trial's
 final stage and a sign-off run at 8 cores: 13 min 31 s, 10 of 10 passed.
+
+Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
+``HOME``:
+
+.. code-block:: text
+
+   commit    CI_THREADS  beside                                        total
+   2175f33   3           make signoff of 2175f33, stopped in placement 13:39   (10 passed, 0 failed)
+   7fcfda9   3           synthesis and placement of run tenth_pass      17:56   (10 passed, 0 failed)
+   9c48e8f   3           the ECO build of run tenth_pass               17:26   (10 passed, 0 failed)

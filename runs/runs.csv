@@ -34,3 +34,4 @@ eco_round6,2,ECO on the signed-off base; whole sign-off run on feef579 and --rel
 seventh_pass,2,tree built to its targets; one routed-database repair; whole sign-off run without --record (trial from placement): hold -6.3 ps at SS on one port path and port skew 98.4 ps,0.016141,0,-0.006344,0,0 judged,27326,182395,seventh_pass.rst
 eighth_pass,2,make signoff RELEASE=1 from a clean checkout of a943157: stopped in detailed routing (tree step hung two scan chain heads on long repeater nets; 270 ps clock slew; slacks on the global-route repair's estimate),-0.0469,,0.0064,,,,,eighth_pass.rst
 ninth_pass,2,trial of be2d284 from the tree on (eighth_pass placement): routed 0 violations; one routed repair; sign-off --only slack and clocks: clocks pass (port skew 20.4 ps) and hold -0.6 ps at FF at one endpoint,0.011697,0,-0.000617,0,,,,eighth_pass.rst
+tenth_pass,2,make signoff RELEASE=1 from a clean checkout of 7fcfda9 (base) and the ECO and sign-off steps at cf8b14e: SIGNOFF PASS for channel_encoder and channel_encoder_eco (--record); own checks: layout figures and ECO what-if miss,0.010984,0,0.002702,0,,79517.3,181974,tenth_pass.rst

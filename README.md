@@ -34,26 +34,23 @@ come from its whole sign-off run with `--record` on commit b9225ec, the
 ECO's from its whole run on commit feef579. The flow of those commits would
 build other databases, and nothing shows that they pass.
 
-The flow at this commit is the one meant for release 1.1: every stage of
-both revisions at one thread count, each stage run again only when the
-content of its inputs changed, the clock tree built to its targets in the
-tree step, and one repair of the routed database (section "Flow" below).
-Its first trial, run `seventh_pass` from the clock tree on
-(runs/seventh_pass.rst), routed to 0 violations with one repair stage,
-setup +16.1 ps at SS, 11 clock tree pins over 60 ps at SS against 390 in
-release 1.0, but a whole sign-off run on it failed on hold at one port path
-(-6.3 ps at SS) and on port skew (98.4 ps, the scan chains' first
-registers). The first `make signoff` from a clean checkout (run
-`eighth_pass`, commit a943157, runs/eighth_pass.rst) moved those registers'
-clock pins onto long repeater nets (270 ps of clock slew) and was stopped in
-detailed routing; the chains now start with the leaf group nearest the mean
-clock arrival (commit be2d284). Its trial `ninth_pass`, from the tree step
-on (same record), held the port registers within 20.6 ps of the mean on the
-routed database's extraction, routed to 0 violations and ended its one
-routed repair at setup +11.7 ps and hold -0.6 ps on the flow's extraction;
-sign-off's `clocks` check passes on it (port skew 20.4 ps at SS) and its
-`slack` check fails on hold at one endpoint (-0.6 ps at FF). One `make signoff` of this flow has not run
-to its end, so the design at this commit is not signed off.
+The flow at this commit is the one meant for release 1.1 (section "Flow"
+below). Run `tenth_pass` (runs/tenth_pass.rst) built the base with `make
+signoff RELEASE=1` from a clean checkout of commit 7fcfda9 in 2 h 13 min
+(largest process 34.3 GB, the routed repair); the ECO stage then stopped
+twice and the sign-off runs were refused once, and the ECO and the steps
+after it ran at commit cf8b14e on that base, started by hand in the same
+clone. On those databases, with `--record` on commit cf8b14e:
+`SIGNOFF PASS channel_encoder: 27 passed` and `SIGNOFF PASS
+channel_encoder_eco: 28 passed` (lock not applicable in the clone).
+Base: setup +11.0 ps at SS, hold +2.7 ps at FF, port skew 20.6 ps, 0
+routing violations, IR 1.10% / 2.05%, 92.64 mW; ECO: 16 cells added and 1
+moved of 190,388, frozen tree, ports, logic and outline unchanged. The
+`--release` runs of these databases have not run, so release 1.1 is not
+marked, and the tables below still give release 1.0's figures. The
+project's clock-slew check now finds 5 tree pins over 60 ps at SS, 1 at TT
+and 1 at FF (199 at TT in release 1.0), and the ECO what-if 282.3 ps
+against 350 ps; both stay in `signoff/pending`.
 Two of the project's own checks miss their bars in release 1.0 and stand
 in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
 what-if on the output stream).
@@ -212,13 +209,12 @@ Open (the first two stand in `signoff/pending`):
 - ECO readiness (R7): 298.6 ps on the output stream in the base against
   350 ps, from the distance between the base pin and the output stage and
   the output stage's early clock (runs/eco_whatif_repeater.rst).
-- One `make signoff RELEASE=1` from a clean checkout of this flow,
-  rebuilding both revisions and running both sign-off runs with `--record`
-  and the release bars, has not run to its end: the first (run
-  `eighth_pass` on commit a943157) was stopped in detailed routing after
-  its tree step had hung two scan chains' first registers on long repeater
-  nets (runs/eighth_pass.rst). No database of this commit is signed off and
-  release 1.1 is not marked.
+- One `make signoff RELEASE=1` of one commit from an empty build folder
+  to its end: run `tenth_pass` built the base in one piece at 7fcfda9, and
+  its ECO and sign-off steps ran at cf8b14e after three fixes (ECO hold
+  buffers, the ECO's GDS order, the record and release runs apart);
+  both `--record` runs pass. The `--release` runs, the ECO's hand-off
+  views and release 1.1 are open (runs/tenth_pass.rst).
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
