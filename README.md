@@ -10,10 +10,8 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Routed floorplan](runs/layout.png)
 
-The picture is the routed base (run `sixth_pass` after repair rounds 1 to 6
-on its routed database, runs/sixth_pass_repair.rst and
-runs/sixth_pass_rounds4_6.rst), drawn by `scripts/layout_picture.py`
-from its final database: each unit's cells by colour, the SRAMs in grey, the
+The picture is the routed base of run `tenth_pass` (runs/tenth_pass.rst),
+drawn by `scripts/layout_picture.py` from its final database: each unit's cells by colour, the SRAMs in grey, the
 pins by group and the mapper's notch in the northeast. The channel between
 the second and third code-block buffer columns is kept free of cells.
 
