@@ -93,7 +93,11 @@ turbo redesign for the family-change figure (specification, sections 2.4,
        repeater trial on ``out_tready``'s net gained at most 5.7 ps
        (``runs/eco_whatif_repeater.rst``). The ECO built on that base closes
        its budgets with 159.4 ps on the output stream and 229.4 ps on the
-       payload at SS (``runs/eco_round6.rst``). Before this, 131.2 ps at
+       payload at SS (``runs/eco_round6.rst``). Not met on release 1.1's
+       base (run ``eleventh_pass``, ``make signoff RELEASE=1`` of commit
+       afc62df): 279.4 ps on the output stream and 331.4 ps on the payload;
+       the ECO built on it closes its budgets (58.3 ps on the output
+       stream and 230.0 ps on the payload at SS). Before this, 131.2 ps at
        ``out_tready`` (first pass, final database) and 203.8 ps through the
        port multiplexer (second pass, clock-tree database)
    * - R8

@@ -89,18 +89,19 @@ Clock          Pin     ``func``       ``shift``       Ports timed against it
 
 Each clock drives its own tree inside the block, built from BUFx12 buffers.
 The SRAMs were planned about 40 ps before the flops, and lead the flops'
-mean by 28.5 ps at TT on the final base (``make layout-figures`` on commit
-b9225ec). The insertion delay from each clock pin to the mean of its port
-registers is contained in the Liberty models of section 9, and is given in
-the table below from the whole sign-off run of the base on commit b9225ec
-(the ECO revision keeps the tree, and its run gives ``clk`` within 0.7 ps
-of these).
+mean by 23.0 ps at TT on the final base of release 1.1 (``make
+layout-figures`` in run ``eleventh_pass``, ``make signoff RELEASE=1`` of
+commit afc62df). The insertion delay from each clock pin to the mean of its
+port registers is contained in the Liberty models of section 9, and is
+given in the table below from the base's sign-off run with ``--record`` in
+run ``eleventh_pass`` (the ECO revision keeps the tree, and its run gives
+the same means).
 
 =============  ==========  ==========  ==========  ======================
 Clock          SS          TT          FF          Port skew at SS
 =============  ==========  ==========  ==========  ======================
-``clk``        453.1 ps    340.6 ps    277.0 ps    39.1 ps of 303 ports
-``reg_clk``    105.9 ps    78.9 ps     63.4 ps     3.6 ps of 83 ports
+``clk``        463.9 ps    349.6 ps    284.5 ps    20.4 ps of 303 ports
+``reg_clk``    106.6 ps    79.2 ps     63.5 ps     1.6 ps of 83 ports
 =============  ==========  ==========  ==========  ======================
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes.
@@ -132,17 +133,17 @@ flops that ``out_tready`` reaches. The worst slack of each port group on
 the final base database is given in the table below, from
 ``flow/port_slacks.tcl`` (OpenSTA with the flow's extraction of the final
 database, each corner in a session of its own, the base's functional
-constraints), run on commit 6a03d0f on the signed-off base (the database of
-the whole sign-off run on commit b9225ec). The ECO revision's figures are in
+constraints), run on the final base of run ``eleventh_pass`` (release
+1.1, ``runs/port_slacks_base.csv``). The ECO revision's figures are in
 section 8.
 
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 Ports           Setup, SS   Setup, TT   Setup, FF   Hold, SS    Hold, TT    Hold, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
-``desc_*``      +275.3 ps   +352.7 ps   +391.2 ps   +35.9 ps    +18.9 ps    +7.4 ps
-``pld_*``       +327.8 ps   +403.2 ps   +440.4 ps   +50.1 ps    +28.2 ps    +13.8 ps
-``out_*``       +298.6 ps   +358.2 ps   +389.1 ps   +55.3 ps    +42.3 ps    +34.4 ps
-``reg_*``       +841.0 ps   +885.5 ps   +910.8 ps   +34.4 ps    +21.3 ps    +10.6 ps
+``desc_*``      +282.6 ps   +355.0 ps   +391.8 ps   +47.8 ps    +26.6 ps    +12.2 ps
+``pld_*``       +331.4 ps   +404.1 ps   +440.7 ps   +46.2 ps    +26.3 ps    +12.3 ps
+``out_*``       +279.4 ps   +344.0 ps   +377.1 ps   +86.1 ps    +62.7 ps    +51.9 ps
+``reg_*``       +839.1 ps   +884.3 ps   +909.9 ps   +46.0 ps    +28.4 ps    +15.1 ps
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst setup port of ``out_*`` is ``out_tready`` at every corner. ``reg_rst_n``
@@ -189,15 +190,15 @@ Bumps over the notch belong to the mapper and feed nothing in the block.
 The specification allows 3% static drop on each rail, counting 1.5 mW for
 each accessed SRAM. That limit is the block's own share, and the top's grid
 drop comes on top of it. The figures of the final databases are given in the
-table below, from the whole sign-off run of each revision (base on commit
-b9225ec; ECO, built on the signed-off base, on commit feef579).
+table below, from the sign-off run with ``--record`` of each revision in
+run ``eleventh_pass`` (release 1.1).
 
 ===================================  ==========  ==========
 Figure                               Base        ECO
 ===================================  ==========  ==========
-Static drop on ``VDD``, TT           1.03%       1.03%
-Static drop on ``VSS``, TT           2.03%       2.03%
-Power at TT over the workload run    88.36 mW    88.33 mW
+Static drop on ``VDD``, TT           1.10%       1.10%
+Static drop on ``VSS``, TT           2.05%       2.05%
+Power at TT over the workload run    92.64 mW    92.62 mW
 ===================================  ==========  ==========
 
 The workload is the testbench's sustained run (``+case=workload``), and
@@ -233,35 +234,38 @@ RTL, netlist function, scan chains  unchanged
 Clock trees                         unchanged: no clock cell added, moved or resized
 SRAMs and flops                     unchanged in place, and no flop added
 Cells added or moved                at most 2% of the base's standard cells, listed
-                                    in ``runs/eco_disturbance.csv``: 2 added and 1
-                                    moved of 185,436 (3,709 allowed)
+                                    in ``runs/eco_disturbance.csv``: 24 added and 1
+                                    moved of 190,332 (3,807 allowed)
 Nets rerouted                       the output stream's nets and the nets of the
                                     cells that the ECO adds or moves
 ==================================  ===================================================
 
 The buffer that ``out_tready`` drives moves with the pin to the east edge,
 and a moved port whose hold at FF is under 45 ps on the placement estimate
-gets delay buffers (``eco/eco.tcl``); ``out_tready`` got two. Scan shift
-keeps the base constraints.
+gets up to eight delay buffers (``eco/eco.tcl``); in release 1.1
+``out_tready`` got six and 18 other output-stream pins one each. Scan
+shift keeps the base constraints.
 
 The worst slack of each port group of the ECO revision is given in the
 table below, from ``flow/port_slacks.tcl`` on the ECO's final database with
-its own functional constraints (payload 500 ps, output stream 550 ps), run
-on commit 6a03d0f (ECO of runs/eco_round6.rst).
+its own functional constraints (payload 500 ps, output stream 550 ps), on
+the ECO of run ``eleventh_pass`` (release 1.1, ``runs/port_slacks_eco.csv``).
 
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 Ports           Setup, SS   Setup, TT   Setup, FF   Hold, SS    Hold, TT    Hold, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
-``desc_*``      +276.9 ps   +353.4 ps   +391.9 ps   +36.3 ps    +18.6 ps    +7.3 ps
-``pld_*``       +229.4 ps   +303.8 ps   +341.1 ps   +50.4 ps    +28.0 ps    +13.7 ps
-``out_*``       +159.4 ps   +229.9 ps   +266.5 ps   +49.4 ps    +29.5 ps    +17.9 ps
-``reg_*``       +841.0 ps   +885.5 ps   +910.8 ps   +34.4 ps    +21.3 ps    +10.6 ps
+``desc_*``      +281.3 ps   +355.1 ps   +391.9 ps   +46.2 ps    +26.6 ps    +12.1 ps
+``pld_*``       +230.0 ps   +304.2 ps   +340.8 ps   +44.6 ps    +26.3 ps    +12.2 ps
+``out_*``       +58.3 ps    +149.4 ps   +194.5 ps   +73.8 ps    +53.7 ps    +42.4 ps
+``reg_*``       +839.1 ps   +884.3 ps   +909.9 ps   +46.0 ps    +28.4 ps    +15.1 ps
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
-Against the base at SS, the payload loses 98.4 ps of setup, about its
-budget's 100 ps, and the output stream 139.2 ps: its budget takes 150 ps,
-and the new pins beside the output stage give 10.8 ps back, with the two
-delay buffers on ``out_tready`` counted.
+Against the base at SS, the payload loses 101.4 ps of setup, about its
+budget's 100 ps, and the output stream 221.1 ps: its budget takes 150 ps,
+and the six delay buffers that ``out_tready`` needed for its hold margin at
+the new pin took its setup from 228.4 to 98.0 ps on the ECO's placement
+estimate (``eco/eco.tcl`` log of run ``eleventh_pass``). Release 1.0's ECO,
+with two delay buffers on ``out_tready``, kept 159.4 ps.
 The ECO revision has its own sign-off
 configuration, which holds it to the locked limits, its port budgets and the
 base database's clock tree, logic, ports and outline.
@@ -302,17 +306,19 @@ supplier's layout.
 
 The limits known at this time are listed below.
 
-* Both revisions pass sign-off (``signoff run --release`` on commit
-  0e8683f; the README gives the verdicts). Two of the project's own layout
-  checks are not met and stand in ``signoff/pending``: the clock slew of
-  every clock tree pin at TT (199 pins over 60 ps, worst 120.2 ps on an
-  SRAM clock chain; sign-off's own bar on register clock pins is met), and
-  the base's margin for a later output-stream change (below).
+* Both revisions of release 1.1 are from one ``make signoff RELEASE=1``
+  (run ``eleventh_pass``; the README gives the verdicts). Two of the
+  project's own layout checks are not met and stand in
+  ``signoff/pending``: the clock slew of every clock tree pin (5 pins over
+  60 ps at SS, 1 at TT and 1 at FF, worst 73.1 ps at SS, all at one clock
+  gate of the rate matcher; sign-off's own bar on register clock pins is
+  met with 38.2 ps), and the base's margin for a later output-stream
+  change (below).
 * A change of code family idles the output stream for up to 971 cycles (DCI
   to turbo), within the specification's 1,000 (specification, section 5.3).
-* The base's margin for the ECO on the output stream is 298.6 ps at SS
-  against the review's 350 ps (the payload has 327.8 ps against 150 ps);
-  the ECO revision still closes its tighter budgets with 159.4 ps
+* The base's margin for the ECO on the output stream is 279.4 ps at SS
+  against the review's 350 ps (the payload has 331.4 ps against 150 ps);
+  the ECO revision still closes its tighter budgets with 58.3 ps
   (section 8).
 * The kit's technology LEF has no overlap layer, so the abstract is a
   rectangle. The notch carries no obstruction in it, and the top must allow

@@ -35,3 +35,4 @@ seventh_pass,2,tree built to its targets; one routed-database repair; whole sign
 eighth_pass,2,make signoff RELEASE=1 from a clean checkout of a943157: stopped in detailed routing (tree step hung two scan chain heads on long repeater nets; 270 ps clock slew; slacks on the global-route repair's estimate),-0.0469,,0.0064,,,,,eighth_pass.rst
 ninth_pass,2,trial of be2d284 from the tree on (eighth_pass placement): routed 0 violations; one routed repair; sign-off --only slack and clocks: clocks pass (port skew 20.4 ps) and hold -0.6 ps at FF at one endpoint,0.011697,0,-0.000617,0,,,,eighth_pass.rst
 tenth_pass,2,make signoff RELEASE=1 from a clean checkout of 7fcfda9 (base) and the ECO and sign-off steps at cf8b14e: SIGNOFF PASS for channel_encoder and channel_encoder_eco (--record); own checks: layout figures and ECO what-if miss,0.010984,0,0.002702,0,,79517.3,181974,tenth_pass.rst
+eleventh_pass,2,make signoff RELEASE=1 from a clean checkout of afc62df in one piece: SIGNOFF PASS for channel_encoder and channel_encoder_eco with --record and SIGNOFF PASS for both with --release; own checks: layout figures and ECO what-if miss,0.010736,0,0.003787,0,,79517.3,181918,eleventh_pass.rst

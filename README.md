@@ -10,50 +10,156 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ![Routed floorplan](runs/layout.png)
 
-The picture is the routed base of run `tenth_pass` (runs/tenth_pass.rst),
+The picture is the routed base of run `eleventh_pass` (runs/eleventh_pass.rst), release 1.1,
 drawn by `scripts/layout_picture.py` from its final database: each unit's cells by colour, the SRAMs in grey, the
 pins by group and the mapper's notch in the northeast. The channel between
 the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
-Release 1.0 (commit 8213540) passes sign-off with the release bars in both
-revisions, on databases that no single `make signoff` has built:
-`signoff run signoff/channel_encoder.toml --release` on commit 0e8683f ended
-`SIGNOFF PASS channel_encoder`, and `signoff run
-signoff/channel_encoder_eco.toml --release` on the same commit ended
-`SIGNOFF PASS channel_encoder_eco` (runs/release_1_0.rst). The base's
-database is run `sixth_pass`, every stage at 8 threads, repaired on its
-routed database in six rounds started by hand with the scripts of commits
-a9b4834 to cbbe770, the first round on sign-off's parasitics
-(runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst); the ECO was
-built on it at 6 threads (runs/eco_round6.rst). The base's figures below
-come from its whole sign-off run with `--record` on commit b9225ec, the
-ECO's from its whole run on commit feef579. The flow of those commits would
-build other databases, and nothing shows that they pass.
+Release 1.1 (the commit that carries the section "Release 1.1") is run
+`eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
+clean checkout of commit afc62df with an empty build folder, run to its end
+in one piece in 4 h 30 min 36 s on this machine (the base in 2 h 6 min, every
+stage at 12 threads). It built both revisions and ended:
 
-The flow at this commit is the one meant for release 1.1 (section "Flow"
-below). Run `tenth_pass` (runs/tenth_pass.rst) built the base with `make
-signoff RELEASE=1` from a clean checkout of commit 7fcfda9 in 2 h 13 min
-(largest process 34.3 GB, the routed repair); the ECO stage then stopped
-twice and the sign-off runs were refused once, and the ECO and the steps
-after it ran at commit cf8b14e on that base, started by hand in the same
-clone. On those databases, with `--record` on commit cf8b14e:
-`SIGNOFF PASS channel_encoder: 27 passed` and `SIGNOFF PASS
-channel_encoder_eco: 28 passed` (lock not applicable in the clone).
-Base: setup +11.0 ps at SS, hold +2.7 ps at FF, port skew 20.6 ps, 0
-routing violations, IR 1.10% / 2.05%, 92.64 mW; ECO: 16 cells added and 1
-moved of 190,388, frozen tree, ports, logic and outline unchanged. The
-`--release` runs of these databases have not run, so release 1.1 is not
-marked, and the tables below still give release 1.0's figures. The
-project's clock-slew check now finds 5 tree pins over 60 ps at SS, 1 at TT
-and 1 at FF (199 at TT in release 1.0), and the ECO what-if 282.3 ps
-against 350 ps; both stay in `signoff/pending`.
-Two of the project's own checks miss their bars in release 1.0 and stand
-in `signoff/pending` (the clock slew of every tree pin, and the base's ECO
-what-if on the output stream).
+- `signoff run signoff/channel_encoder.toml --record`: `SIGNOFF PASS
+  channel_encoder: 28 passed`;
+- `signoff run signoff/channel_encoder_eco.toml --record`: `SIGNOFF PASS
+  channel_encoder_eco: 29 passed`;
+- `signoff run signoff/channel_encoder.toml --release`: `SIGNOFF PASS channel_encoder: 29 passed`;
+- `signoff run signoff/channel_encoder_eco.toml --release`: `SIGNOFF PASS channel_encoder_eco: 30 passed`.
+
+Two of the project's own checks miss their bars on those databases and
+stand in `signoff/pending`: the clock slew of every tree pin (5 pins over
+60 ps at SS, 1 at TT and 1 at FF, all at one clock gate of the rate
+matcher; 199 at TT in release 1.0), and the base's ECO what-if on the
+output stream (279.4 ps against 350 ps; the ECO revision closes its own
+budgets). `make signoff` therefore ended with status 2, its only failed
+steps these three own checks (the layout figures of each revision and the
+ECO what-if). The scan shift and netlist reset simulations and the ECO's
+disturbance list pass. Every figure in the two tables below comes from
+run `eleventh_pass` at commit afc62df; release 1.0's are in its section.
 
 ## Targets and results: base revision
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `ldpc_bg1_cycles` | at most 300 | 290 | sign-off `bench` |
+| `output_bubble_cycles` | 0 | 0 | sign-off `bench`, every run |
+| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; each pair in section 9.1 of `doc/spec.rst`) | sign-off `bench` |
+| Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside | sign-off `size` |
+| Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 181,918 placed cells | sign-off `placement` |
+| Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens of 181,652 nets; 1,564,515 um of wire, 2,108,652 vias | sign-off `routing` |
+| DRC | no error beyond a stock block's | no judged marker (109,732 markers in rules that stock blocks break too, not judged) | sign-off `drc` |
+| LVS | every pin on its net | clean | sign-off `lvs` |
+| Setup, both modes | 0 or more | func +10.7 ps at SS, +269.3 ps at TT, +315.1 ps at FF; shift +409.9 ps at SS | sign-off `slack` |
+| Hold, both modes | 0 or more | +6.4 ps at SS, +11.8 ps at TT, +3.8 ps at FF, in both modes | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
+| Clocks (sign-off) | port skew at most 50 ps, register clock-pin slew at most 60 ps | port skew 20.4 ps at SS, 16.7 ps at TT, 14.6 ps at FF (0 of 303 port registers over); register clock-pin slew at most 38.2 ps | sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.10% on VDD, 2.05% on VSS, at the bumps with the workload's power | sign-off `ir` |
+| Power, TT, workload | reported | 92.64 mW (SRAMs 50.3 mW by their Liberty and 1.5 mW each) | sign-off `power` |
+| RTL against the netlist | every register shown equal | 30,209 of 30,267 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles; `equiv` (29,936 of 29,936 registers) and `structure` pass | sign-off `rtl`, `equiv`, `structure` |
+| Coverage | 90% of lines and branches | 96.5% of lines, 93.7% of branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 19 of 20; survivors in section 8.1 of `doc/spec.rst` | sign-off `mutants` |
+| SLVT cells | at most 25% | 4.35% of 181,918 placed cells; utilisation of the L 56.2% | `make layout-figures` |
+| Clock-pin slew (own check, every tree pin) | at most 60 ps | clk: 5 tree pins over at SS (worst 73.1 ps), 1 at TT (68.9 ps), 1 at FF (67.9 ps), each at `u_rate_matcher.u_cbuf_1.u_read_gate.u_icg/CLK` (not met); reg_clk none; flop skew 173.2 / 139.8 / 121.0 ps at SS / TT / FF | `make layout-figures` |
+| SRAM clock lead on the flops' mean | about 40 ps | 33.5 / 23.0 / 17.3 ps at SS / TT / FF | `make layout-figures` |
+| Hold buffers | as few as the tree allows | 6,211 at global route; in the routed-database repair 18 by the resizer and 204 floor delay buffers (144 on endpoints, 60 on paths from input ports) | `make final`, runs/eleventh_pass.rst |
+| ECO readiness (R7) | 350 ps on the output stream, 150 ps on the payload, in the base | output stream 279.4 ps (not met, worst port `out_tready`; attempts in `signoff/pending`); payload 331.4 ps | `make eco-whatif` |
+| Scan chains | 16, flushed | 16 of 16 flushed on the final netlist | `make scan-shift` |
+| Reset simulation | no unknown control output | 11 of 11 on the final netlist | `make reset-x-netlist` |
+
+The design is one flat level, so there is no flat-timing check across levels.
+The SRAMs have no layout in the kit: their GDS cells are empty, DRC sees
+only the routing over and around them, and LVS takes each as a black box
+with its LEF pins. Their power and their part of the IR drop rest on the
+Liberty views and the 1.5 mW that the specification adds for each, so they
+are estimates, and so are the slow and fast timing of paths through them,
+since their Liberty views are typical only.
+
+## Targets and results: ECO revision
+
+The ECO revision was built by `make eco` inside run `eleventh_pass` on
+that run's base, and signed off in the same run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Pins | east edge below the notch, mapper's order, base layer and pitch | 67 pins on M4 from y = 144.060 to 55.356 um at 1.344 um | `make eco` |
+| Disturbance | at most 2% of the base's cells added or moved; no clock cell, flop or SRAM changed | 24 added (delay buffers at the moved output-stream pins, 6 of them on `out_tready`), 1 moved (`out_tready`'s repeater, with its pin), of 190,332 (3,807 allowed); 0 resized or removed; 92 nets rerouted | `make eco-disturbance`, `runs/eco_disturbance.csv`; sign-off `frozen` |
+| Frozen against the base | ports, clock tree, logic, outline | 0 changes in each | sign-off `frozen` |
+| Equivalence to the frozen RTL | proved | 29,936 of 29,936 registers proved equal to the synthesised netlist; `rtl` passes | sign-off `equiv`, `rtl` |
+| Setup, both modes | 0 or more | func +10.7 ps at SS, +149.4 ps at TT, +194.5 ps at FF; shift +409.9 ps at SS | sign-off `slack` |
+| Hold, both modes | 0 or more | +6.4 ps at SS, +11.8 ps at TT, +3.8 ps at FF, in both modes | sign-off `slack` |
+| ECO port budgets | payload 500 ps, output stream 550 ps | payload +230.0 ps, output stream +58.3 ps of setup at SS; hold +12.2 ps and +42.4 ps at FF; every group at every corner in `runs/port_slacks_eco.csv` | `flow/port_slacks.tcl`, `runs/port_slacks_eco.csv` |
+| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 opens (1,559,757 um, 2,109,080 vias); the ECO's router ended at 0 markers | sign-off `routing` |
+| DRC, LVS | as the base | no judged marker; LVS clean | sign-off `drc`, `lvs` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | sign-off `electrical` |
+| Clocks | as the base | port skew 20.2 ps at SS (0 of 303 port registers over), register clock-pin slew at most 38.2 ps | sign-off `clocks` |
+| Static IR drop, TT | at most 3% per rail | 1.10% on VDD, 2.05% on VSS; 92.62 mW at TT on the workload | sign-off `ir`, `power` |
+| Scan chains | 16, flushed | 16 of 16 | `make eco-scan-shift` |
+| Reset simulation | no unknown control output | 11 of 11 | `make eco-reset-x-netlist` |
+| Layout figures | as the base | the base's: 1 tree pin over 60 ps at TT (not met), SLVT 4.35%, SRAM lead 23.0 ps at TT | `make eco-layout-figures` |
+
+## Release 1.1
+
+Release 1.1 is the commit that carries this section (see `git log` for
+the release note). It holds the base and ECO revisions of run
+`eleventh_pass`, built by `make signoff RELEASE=1` from a clean checkout of
+commit afc62df in one piece, and the hand-off views of both (`make
+handoff`, written from these two databases beside the run's sign-off
+steps). The runs that support it (runs/eleventh_pass.rst, section 3):
+
+- `signoff run signoff/channel_encoder.toml --record`: `SIGNOFF PASS
+  channel_encoder: 28 passed` (`runs/signoff.csv`).
+- `signoff run signoff/channel_encoder_eco.toml --record`: `SIGNOFF PASS
+  channel_encoder_eco: 29 passed` (`runs/signoff.csv`).
+- `signoff run signoff/channel_encoder.toml --release`: `SIGNOFF PASS channel_encoder: 29 passed`.
+- `signoff run signoff/channel_encoder_eco.toml --release`: `SIGNOFF PASS channel_encoder_eco: 30 passed`.
+
+Against release 1.0 every sign-off bar still passes. Setup at SS is
++10.7 ps against +22.2 ps, hold at FF +3.8 ps against +3.1 ps, port skew
+20.4 ps against 39.1 ps, register clock-pin slew 38.2 ps against 58.1 ps,
+IR drop 1.10% / 2.05% against 1.03% / 2.03%, and power 92.64 mW against
+88.36 mW (runs/eleventh_pass.rst, section 3). The project's clock-slew
+check finds 1 tree pin over 60 ps at TT against 199, and the ECO what-if
+279.4 ps against 298.6 ps; both stay in `signoff/pending`. Setup at SS
+is lower than release 1.0's and stays above 0. The ECO's output stream
+keeps +58.3 ps of setup at SS within its 550 ps budget (159.4 ps in
+release 1.0), since `out_tready` needed six delay buffers at its new pin
+for the ECO's 45 ps hold margin.
+
+## Release 1.0
+
+Release 1.0 is commit 8213540 (see `git log` for its release note). It holds the base revision of run `sixth_pass` after repair
+rounds 1 to 6 and the ECO revision built on it, with the hand-off views of
+both (`make handoff`, written from these two databases). Both revisions are
+signed off; the runs that support the release (runs/release_1_0.rst):
+
+- `signoff run signoff/channel_encoder.toml --release` on commit 0e8683f:
+  `SIGNOFF PASS channel_encoder`.
+- `signoff run signoff/channel_encoder_eco.toml --release` on commit
+  0e8683f: `SIGNOFF PASS channel_encoder_eco`.
+- `signoff run signoff/channel_encoder.toml --record` on commit b9225ec
+  (`runs/signoff.csv`): `SIGNOFF PASS channel_encoder: 28 passed`
+  (runs/sixth_pass_rounds4_6.rst, section 7).
+- `signoff run signoff/channel_encoder_eco.toml --record` on commit feef579
+  (`runs/signoff.csv`), section 6 of runs/eco_round6.rst.
+
+Two of the project's own checks miss their bars in both revisions and are
+listed in `signoff/pending` with their figures and three recorded attempts
+each: the clock slew of every tree pin at TT (199 pins over 60 ps), and the
+base's ECO margin on the output stream (298.6 ps against 350 ps), which the
+ECO revision itself does not need, since it closes its budgets with
+159.4 ps.
+
+Release 1.0's databases were built in steps started by hand
+(runs/sixth_pass_repair.rst, runs/sixth_pass_rounds4_6.rst), and no `make
+signoff` of its commit rebuilds them; release 1.1 closes that gap.
+
+The figures of release 1.0 as they were given for it:
+
+### Release 1.0: base revision
 
 The RTL is the frozen RTL with the changes of section 9.1 of `doc/spec.rst`
 (commit 3555303); synthesis keeps the RTL's state encoding. The layout is
@@ -99,7 +205,7 @@ Liberty views and the 1.5 mW that the specification adds for each, so they
 are estimates, and so are the slow and fast timing of paths through them,
 since their Liberty views are typical only.
 
-## Targets and results: ECO revision
+### Release 1.0: ECO revision
 
 The ECO revision (`make eco`, runs/eco_round6.rst) was built on the
 signed-off base by the scripts of commit feef579. Unless a row says
@@ -131,31 +237,6 @@ project's own checks on its final database.
 The own ECO checks ran on commit feef579 on the ECO's final database; the
 layout figures read the parasitics of the ECO's sign-off run.
 
-## Release 1.0
-
-Release 1.0 is the commit that carries this section (see `git log` for the
-release note). It holds the base revision of run `sixth_pass` after repair
-rounds 1 to 6 and the ECO revision built on it, with the hand-off views of
-both (`make handoff`, written from these two databases). Both revisions are
-signed off; the runs that support the release (runs/release_1_0.rst):
-
-- `signoff run signoff/channel_encoder.toml --release` on commit 0e8683f:
-  `SIGNOFF PASS channel_encoder`.
-- `signoff run signoff/channel_encoder_eco.toml --release` on commit
-  0e8683f: `SIGNOFF PASS channel_encoder_eco`.
-- `signoff run signoff/channel_encoder.toml --record` on commit b9225ec
-  (`runs/signoff.csv`): `SIGNOFF PASS channel_encoder: 28 passed`
-  (runs/sixth_pass_rounds4_6.rst, section 7).
-- `signoff run signoff/channel_encoder_eco.toml --record` on commit feef579
-  (`runs/signoff.csv`), section 6 of runs/eco_round6.rst.
-
-Two of the project's own checks miss their bars in both revisions and are
-listed in `signoff/pending` with their figures and three recorded attempts
-each: the clock slew of every tree pin at TT (199 pins over 60 ps), and the
-base's ECO margin on the output stream (298.6 ps against 350 ps), which the
-ECO revision itself does not need, since it closes its budgets with
-159.4 ps.
-
 ## Closed and open
 
 Closed:
@@ -167,14 +248,15 @@ Closed:
 - The family-change figure, 971 against 1,000 at the largest E of every
   family and every rv (sections 2.4, 2.6 and 5.3 of `doc/spec.rst`, review
   findings F1 to F5 in `doc/design_review.rst`).
-- The size limit: 142,464 logic cells against 150,000.
+- The size limit: 143,330 cells against 150,000, buffers and ties aside
+  (142,464 logic cells at synthesis).
 - The self-checking top-level testbench, with coverage and mutant counts
   above the bars, and the four-state reset simulation on the RTL and on the
   final netlist.
 - Scan: 16 chains stitched by location and regrouped by clock leaf and
   clock latency after the tree, held by `scripts/check_floorplan.py` and
   flushed through every chain of the final netlist by `tests/scan_shift`.
-- Sign-off of the base: SIGNOFF PASS on commit b9225ec, with setup
+- Release 1.0's sign-off of the base: SIGNOFF PASS on commit b9225ec, with setup
   +22.2 ps and hold +3.1 ps at their worst corners, port skew 39.1 ps,
   routing (0 violations, shorts and opens), DRC, LVS, electrical limits,
   IR drop (1.03% and 2.03%), power, the grid, macros, placement, crossings,
@@ -190,29 +272,33 @@ Closed:
 - The synthesis warnings on the turbo engine's three-entry arrays: no read
   index leaves its array where the read is used (specification, section 8),
   held by index assertions in the turbo unit bench with a fail-once check.
-- The ECO revision: built by `make eco` on the signed-off base in 34
+- Release 1.0's ECO revision: built by `make eco` on the signed-off base in 34
   minutes (2 hold buffers added and 1 repeater moved with its pin, 3 of the
   3,709 cells allowed), routed to 0 markers, and signed off with setup
   +22.2 ps at SS, hold +3.1 ps at FF, its port budgets met with 229.4 ps
   and 159.4 ps, equivalence to the frozen RTL proved and the frozen clock
   tree, ports, logic and outline unchanged (runs/eco_round6.rst).
-- The hand-off views of both revisions (`make handoff`), written from the
-  signed-off databases.
-- Both revisions' `--release` runs.
+- The hand-off views of both revisions (`make handoff`), written for
+  release 1.0 from its databases and for release 1.1 from run
+  `eleventh_pass`'s.
+- Both revisions' `--release` runs of release 1.0.
+- One `make signoff RELEASE=1` from a clean checkout, in one piece: run
+  `eleventh_pass` on commit afc62df (release 1.1), both revisions built,
+  both `--record` and both `--release` runs, and every own check run.
 
 Open (the first two stand in `signoff/pending`):
-- The project's clock-slew figure on every tree pin and the SRAM lead, from
-  the LDPC engine's gated branches and the SRAM clock chains, in both
-  revisions.
-- ECO readiness (R7): 298.6 ps on the output stream in the base against
+- The project's clock-slew figure on every tree pin and the SRAM lead: on
+  run `eleventh_pass`, 5 / 1 / 1 tree pins over 60 ps at SS / TT / FF, all
+  at the rate matcher's code-block buffer read gate, whose clock pin sits on
+  the macro tree's leaf net; SRAM lead 23.0 ps at TT against about 40, in
+  both revisions.
+- ECO readiness (R7): 279.4 ps on the output stream in the base against
   350 ps, from the distance between the base pin and the output stage and
   the output stage's early clock (runs/eco_whatif_repeater.rst).
-- One `make signoff RELEASE=1` of one commit from an empty build folder
-  to its end: run `tenth_pass` built the base in one piece at 7fcfda9, and
-  its ECO and sign-off steps ran at cf8b14e after three fixes (ECO hold
-  buffers, the ECO's GDS order, the record and release runs apart);
-  both `--record` runs pass. The `--release` runs, the ECO's hand-off
-  views and release 1.1 are open (runs/tenth_pass.rst).
+- The detailed router at 12 threads does not give the same wires from one
+  run to the next, so a second `make signoff` of the same commit gives
+  routed figures a few picoseconds apart (runs/eleventh_pass.rst, section
+  1); the release's figures are those of run `eleventh_pass`.
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
@@ -261,7 +347,8 @@ commit 68480ba with the cycle-record step, 10 of 10 steps passed, and on
 commit d4b2f0a, with the staged synthesis and the turbo unit bench's new
 checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed, and on
 commit a943157 with `CI_THREADS=3` beside the tree step of `make signoff`
-17 min 41 s, 10 of 10 passed (runs/ci_time.rst).
+17 min 41 s, 10 of 10 passed, and on commit afc62df with `CI_THREADS=4`
+alone on the machine 13 min 57 s, 10 of 10 passed (runs/ci_time.rst).
 
 ## Flow
 
@@ -288,15 +375,16 @@ scripts and its settings (`scripts/stage.py`, stamps in
 run restarts from the stage that changed, whatever the files' dates.
 `STAGE_FORCE=1` runs a stage again regardless.
 
-In the first `make signoff` (run `eighth_pass`, runs/eighth_pass.rst, at
-12 threads on a shared machine) synthesis took 6 min 30 s (7.0 GB),
-the floorplan 43 s, placement 12 min 50 s (2.3 GB) and the tree 32 min
-(3.9 GB); its global-route repair took 84 minutes on a tree that the fix of
-commit be2d284 replaces (run `seventh_pass`: 21 minutes). With detailed
-routing at 32 min and the routed repair at 21 min (run `seventh_pass`), the
-base takes about 2 h 30 min, the ECO about 35 minutes and the two sign-off
-runs about an hour side by side, so the whole target takes about 4 h 30 min;
-it has not run to its end. Each stage's stamp records its time and the
+In run `eleventh_pass` (runs/eleventh_pass.rst), `make signoff
+RELEASE=1` from a clean checkout of commit afc62df at 12 threads ran to
+its end in 4 h 30 min 36 s: synthesis 6 min 36 s (7.0 GB), floorplan 45 s,
+placement 12 min 49 s (2.3 GB), tree 18 min 30 s (3.8 GB), global route
+and its repair 22 min 48 s (6.3 GB), detailed route 30 min 56 s (29.0 GB),
+routed repair 24 min 55 s (35.7 GB), final 8 min 17 s (6.5 GB): the base
+in 2 h 6 min; then the ECO in 28 min 42 s (28.3 GB), the two `--record`
+runs side by side with the own checks in about 1 h 24 min (the machine
+at 48.2 GB of memory and 19.0 GB of swap at their peak), and the two
+`--release` runs side by side in 31 minutes (07:00 to 07:31), both ending SIGNOFF PASS. Each stage's stamp records its time and the
 peak memory of its largest process.
 
 `make eco` builds the ECO revision on a copy of the routed base
