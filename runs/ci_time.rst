@@ -448,3 +448,4 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    7fcfda9   3           synthesis and placement of run tenth_pass      17:56   (10 passed, 0 failed)
    9c48e8f   3           the ECO build of run tenth_pass               17:26   (10 passed, 0 failed)
    afc62df   4           nothing (the machine idle)                    13:57   (10 passed, 0 failed)
+   d5d99f0   4           nothing (the machine idle)                    13:54   (10 passed, 0 failed)
