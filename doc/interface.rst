@@ -91,7 +91,7 @@ Word    Bits     Field      Meaning
 ------------------------
 
 The ranges below are supported. A descriptor outside them is rejected as
-unsupported (section 5).
+unsupported, except for Qm and N_L, which are malformed (section 5).
 
 ========  ==================================================================
 Family    Supported values
@@ -112,8 +112,8 @@ by code rate is made by the scheduler.
 A transport block's payload is ceil(A/64) beats, with ``pld_tlast`` on the last
 one. Bit 0 of the first beat is the first bit a\ :sub:`0` of the transport block.
 Unused bits of the last beat are ignored. Payloads are taken in descriptor
-order. After a core reset, the payload source must restart at a transport-block
-boundary.
+order, and beats may be offered before their descriptor. After a core reset,
+the payload source must restart at a transport-block boundary.
 
 4. Output stream
 ================
@@ -132,18 +132,21 @@ blocks leave in descriptor order.
 =================
 
 A transport block with an error is dropped, except as stated at the end of
-this section. It produces no output beat, its
-payload is consumed, the matching bit of the ERROR register is set and
-TB_DROPPED is incremented. The encoder then goes on with the next descriptor.
-The outcomes are listed in the table below.
+this section. It produces no output beat, its payload is consumed and
+TB_DROPPED is incremented. A dropped descriptor sets one ERROR bit, malformed
+ahead of unsupported. The payload of a descriptor dropped as malformed or
+unsupported is taken up to and including the next ``pld_tlast``, without a
+length check. The encoder then goes on with the next descriptor. The outcomes
+are listed in the table below.
 
 =============  ==============================================================
 Error          Condition and outcome
 =============  ==============================================================
-malformed      Reserved family, reserved bits set, Qm or N_L out of range, or
-               word 0 followed by another word 0. In the last case the first
-               word is dropped and the second is taken as word 0.
-unsupported    A parameter outside section 2.2.
+malformed      Reserved family, reserved bits set, Qm or N_L outside section
+               2.2 (not checked for a DCI), or word 0 followed by another
+               word 0. In the last case the first word is dropped, with no
+               payload, and the second is taken as word 0.
+unsupported    Any other parameter outside section 2.2.
 length         ``pld_tlast`` early, or missing on beat ceil(A/64). An early
                ``pld_tlast`` ends the block. A missing one makes the front end
                discard beats up to and including the next ``pld_tlast``.
@@ -183,8 +186,8 @@ Address     Name             Access  Contents
 ==========  ===============  ======  =============================================
 0x0000      ID               RO      0x454E_0001
 0x0004      STATUS           RO      [0] busy, [1] mask commit pending,
-                                     [7:2] descriptor queue level, [8] core in
-                                     reset
+                                     [7:2] descriptors in the queue, [8] core
+                                     in reset
 0x0008      ERROR            RW1C    [0] malformed, [1] unsupported, [2] length
 0x000C      TB_DONE          RO      transport blocks completed
 0x0010      CB_DONE          RO      code blocks completed
@@ -195,7 +198,12 @@ Address     Name             Access  Contents
 0x0080      MASK_COMMIT      WO      [5:0] row, [8] pair
 ==========  ===============  ======  =============================================
 
-Counters wrap at 2\ :sup:`32`. STATUS and the counters are sampled in the core
+Unused bits, and reads of MASK_COMMIT, return 0. A descriptor is counted in
+STATUS bits 7:2 until the front end has its parameters, and a DCI until its
+payload has been taken. Counters wrap at 2\ :sup:`32`. TB_DONE counts a
+transport block when its last beat enters the two-register output stage, and
+CB_DONE counts a code block when its last bits enter the output packer, so both
+can count ahead of the port. STATUS and the counters are sampled in the core
 clock domain when the read is requested. STATUS bit 0 is high while any unit
 works on a transport block. It can stay high for about 1,000 cycles after the
 block's last output beat, because the turbo engine finishes its encoding pass
@@ -209,12 +217,12 @@ N up to 256 uses the low N bits of its row. A block with N = 512 uses rows
 ``mask`` and ``mask + 1``, which hold bits 0 to 255 and 256 to 511. A DCI
 with N = 512 and ``mask`` = 63 is unsupported.
 Software writes a mask into the staging register and then writes MASK_COMMIT.
-A commit with pair set writes staging bits 255:0 to the row and bits 511:256 to
-the next row. From the commit until the rows are written, STATUS bit 1 reads 1,
+A commit is acknowledged when the core takes it. A commit with pair set writes
+staging bits 255:0 to the row and bits 511:256 to the next row (row 0 after
+row 63). From the commit until the rows are written, STATUS bit 1 reads 1,
 the front end pops no DCI descriptor, and the rows are written only after
-every DCI already popped has read its mask. A DCI is therefore encoded with the
-mask committed before its descriptor was popped. A commit written while another
-is pending waits for it.
+every DCI already popped has read its mask. The mask that a DCI uses, and the
+writes that wait for a pending commit, are given in section 7.
 
 7. Requests that meet
 =====================
@@ -225,10 +233,15 @@ resource.
 =============================================  =================================
 Requests                                       Outcome
 =============================================  =================================
-Mask commit while a DCI using the row is       The DCI uses the old mask if its
-queued                                         descriptor was popped before the
-                                               commit, else the new one.
-MASK_DATA write while a commit is pending      The write waits for the commit.
+Mask commit while a DCI using the row is       The DCI uses the new mask if the
+queued                                         commit is acknowledged before the
+                                               DCI's last payload beat is
+                                               transferred, the old mask if the
+                                               commit is requested after the
+                                               DCI's first output beat, and
+                                               either in between.
+MASK_DATA or MASK_COMMIT write while a         The write is acknowledged once
+commit is pending                              that commit's rows are written.
 Register access while the core is in reset     Completes with no effect. ID reads
                                                its value, STATUS reads 0x100 and
                                                every other register reads 0.
@@ -250,15 +263,20 @@ the same cycle
 =========
 
 Each reset pin is synchronised by two flops in its own domain and then acts
-synchronously. A reset of one domain alone leaves the other working. No port
-accepts a transfer while the logic behind it is in reset, so ``desc_ready``,
-``pld_tready`` and ``out_tvalid`` are low during a core reset, and ``reg_ack``
-is low during a register-port reset. The minimum lengths are given in the
-table below and derived in the specification.
+synchronously. A reset of one domain alone leaves the other working. A core
+reset also clears ERROR and the counters. A register-port reset keeps them,
+and neither reset changes the mask staging register.
 
-==============  ==========================
+No port accepts a transfer while the logic behind it is in reset. During a core
+reset ``desc_ready``, ``pld_tready`` and ``out_tvalid`` are low from the third
+``clk`` edge after ``rst_n`` falls, and a transfer up to that edge is lost with
+the transport blocks in flight. ``reg_ack`` is low during a register-port
+reset. The minimum lengths are given in the table below and derived in the
+specification.
+
+==============  ======================================================
 Reset           Minimum low time
-==============  ==========================
-``rst_n``       16 ``clk`` cycles
+==============  ======================================================
+``rst_n``       16 ``clk`` cycles, and at least two ``reg_clk`` cycles
 ``reg_rst_n``   8 ``reg_clk`` cycles
-==============  ==========================
+==============  ======================================================

@@ -92,12 +92,12 @@ sections. With LBRM, Nref = floor(TBS_LBRM / (C x 2/3)). Divisions use one
 sequential divider shared by the transport block's calculations.
 
 When B' is not a multiple of C, K' is rounded up and the last code block is
-padded with zeros ahead of its CRC. A transport block's jobs are held until its
-payload length has been checked, so that a dropped block produces no output. A
-block of more than eight code blocks cannot be held whole, so the oldest held
-job is released when every slot is taken. The dispatcher holds four jobs. When
-a transport block releases more, the front end takes its next transport block
-only after the engines have taken enough of them.
+padded with zeros, which its CRC covers. A transport block's jobs are held
+until its payload length has been checked, so that a dropped block produces no
+output. A block of more than eight code blocks cannot be held whole, so the
+oldest held job is released when every slot is taken. The dispatcher holds four
+jobs. When a transport block releases more, the front end takes its next
+transport block only after the engines have taken enough of them.
 
 A DCI is not segmented. The front end writes the A payload bits to one buffer
 row, and the polar engine appends the CRC.
@@ -268,10 +268,11 @@ choice of a read to its data, so the prefetch is sized by the Qm in use: 768,
 more, in ten lanes of 256 bits that are linked when fewer rows are used. The
 read side has 128 bits a cycle against 64 out, so the output keeps 64 bits a
 cycle within a code block. The exception is a circular buffer that averages
-fewer than about 75 valid bits per 128-bit word, which needs Ncb below about
-350 bits with fillers. Such a Ncb needs a TBS_LBRM far below any that
-TS 38.214 gives, and the data stays correct, but the output can then bubble. A 64-bit packer
-joins the code blocks of a transport block with no padding between them.
+fewer than about 75 valid bits per 128-bit word, which needs fillers and a
+Ncb below the bound of section 5.1. Such a Ncb needs a TBS_LBRM far below any
+that TS 38.214 gives, and the data stays correct, but the output can then
+bubble. A 64-bit packer joins the code blocks of a transport block with no
+padding between them.
 
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
@@ -394,8 +395,8 @@ The minimum reset lengths follow from what each reset must clear.
 * ``rst_n``: two cycles for the synchroniser, one for the clock-gate latch to
   open, and one for the gated registers to take the reset. The register side
   must also see the core reset through its own two-flop synchroniser, which
-  needs the reset to last two ``reg_clk`` periods (10 ``clk`` cycles). Together
-  with two cycles of margin this is 16 ``clk`` cycles.
+  needs the reset to last at least two ``reg_clk`` periods (10 ``clk`` cycles
+  at 200 MHz). Together with two cycles of margin this is 16 ``clk`` cycles.
 * ``reg_rst_n``: two ``reg_clk`` cycles for the synchroniser, two for the
   handshake flags to return to idle, and two for the core side to see the
   request line low. With two cycles of margin this is 8 ``reg_clk`` cycles.
@@ -415,8 +416,9 @@ Figure                           Bound  Measuring condition
 ``ldpc_bg1_cycles``              300    Largest interval between the transfers of the
                                         beats holding the first bits of code blocks r and
                                         r + 1, r at least 1, in BG1 transport blocks with
-                                        K = 8448, Zc = 384 and E at most 12,800, with
-                                        ``out_tready`` high.
+                                        K = 8448, Zc = 384 and E from 64 to 12,800, with
+                                        ``out_tready`` high and the payload offered
+                                        without gaps.
 ``family_change_idle_cycles``    1000   Largest number of cycles with ``out_tvalid`` low
                                         between the last beat of a transport block and
                                         the first beat of the next one of another family,
@@ -426,7 +428,8 @@ Figure                           Bound  Measuring condition
 ``output_bubble_cycles``         0      Cycles with ``out_tready`` high and ``out_tvalid``
                                         low between beats b and b + 1 of one transport
                                         block, where every code block with bits in beat
-                                        b + 1 also has bits in beat b.
+                                        b + 1 also has bits in beat b. Code blocks with
+                                        Ncb below 400 bits are not counted.
 ===============================  =====  =================================================
 
 A beat shared by the end of one code block and the start of the next is ready
