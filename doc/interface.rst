@@ -280,3 +280,6 @@ Reset           Minimum low time
 ``rst_n``       16 ``clk`` cycles, and at least two ``reg_clk`` cycles
 ``reg_rst_n``   8 ``reg_clk`` cycles
 ==============  ======================================================
+
+``reg_clk`` may stop between register accesses, but not from the start of a
+core reset until two ``reg_clk`` cycles after it ends.
