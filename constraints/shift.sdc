@@ -17,8 +17,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every scan flop shifts from SI and every clock gate is open in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its setup and hold are timed at every SE and
+# clock-gate test pin, and the gated registers keep their clocks
 
 # ============================================================================
 # Drive, load and derating

@@ -122,9 +122,13 @@ Ports                      Base         ECO          Clock
 ``pld_*``                  400 ps       500 ps       ``clk``
 ``out_*``                  400 ps       550 ps       ``clk``
 ``reg_*``                  2.5 ns       2.5 ns       ``reg_clk``
-``scan_en``, ``scan_*``    400 ps       400 ps       own clock
+``scan_in``, ``scan_out``  400 ps       400 ps       own clock
 every port in ``shift``    4.0 ns       4.0 ns       own clock
 =========================  ===========  ===========  ==========
+
+``scan_en`` must be held low in ``func``, where it is not timed. In
+``shift`` it is timed like the other ports, with its setup and hold at
+every scan flop's SE pin and every clock gate's test enable.
 
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. No logic
 stands between a pin and its first or last register, except the output

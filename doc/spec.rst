@@ -350,7 +350,7 @@ below. SDC clock names are the port names.
 Mode     ``clk``     ``reg_clk``  scan_en
 =======  ==========  ===========  =========
 func     1.000 ns    5.000 ns     0
-shift    10.0 ns     10.0 ns      1
+shift    10.0 ns     10.0 ns      free
 =======  ==========  ===========  =========
 
 Clock gates sit behind the ``clock_gate`` wrapper, an ASAP7 ICG with its test
@@ -620,8 +620,10 @@ Chains     Clock        Flops each   Inverting
 =========  ===========  ===========  ==========
 
 The flow times ``scan_en`` free so that the shift paths get hold repair, and
-leaves its setup to the shift mode, whose period is 10 ns. The sign-off modes
-hold ``scan_en`` by case analysis in ``func`` and at 1 in ``shift``.
+leaves its setup to the shift mode, whose period is 10 ns. The ``func`` mode
+holds ``scan_en`` at 0 by case analysis. The ``shift`` mode leaves it free with
+a 4.0 ns input delay, so its setup and hold are timed at every SE pin and
+clock-gate test enable, and the gated registers keep their clocks.
 
 6.2 Clock trees
 ---------------

@@ -33,13 +33,7 @@ report_check "sdc names" [expr {$unmatched == 0}] "$unmatched unmatched names in
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift
-# mode every gated register and what it feeds read as unconstrained.
-# Sign-off times them, so endpoints are only judged here in func mode.
-set setup_checks {-no_clock -no_input_delay -multiple_clock -loops}
-if {$::env(CHECK_MODE) eq "func"} {
-  lappend setup_checks -unconstrained_endpoints
-}
+set setup_checks {-no_clock -no_input_delay -multiple_clock -loops -unconstrained_endpoints}
 
 utl::teeStringBegin
 check_setup -verbose {*}$setup_checks
