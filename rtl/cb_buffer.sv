@@ -1,5 +1,5 @@
 // ============================================================================
-// cb_buffer.sv -- code-block buffer, three banks with fixed priority
+// cb_buffer.sv -- code-block buffer, three banks and their port arbiter
 // ============================================================================
 
 module cb_buffer (
@@ -14,6 +14,7 @@ module cb_buffer (
 
   input  logic         turbo_req_valid,
   output logic         turbo_req_ready,
+  input  logic         turbo_req_yield,
   input  logic         turbo_req_write,
   input  logic [7:0]   turbo_req_row,
   input  logic [2:0]   turbo_req_bank,
@@ -41,17 +42,42 @@ module cb_buffer (
   // Arbitration
   // ==========================================================================
 
+  // A turbo request marked yield waits while the LDPC engine reads its
+  // columns, so a turbo block behind an LDPC block does not stretch the
+  // LDPC schedule. The LDPC claim is taken from the last two cycles of
+  // its requests, which keeps the refusal on flops and bridges the short
+  // gaps between column reads. The second-parity writes of the turbo pass
+  // are never marked and keep the first place.
+  logic ldpc_seen_1;
+  logic ldpc_seen_2;
+  logic ldpc_claim;
+  logic turbo_hold;
+  logic turbo_first;
   logic grant_turbo;
   logic grant_ldpc;
   logic grant_polar;
   logic grant_fe;
 
-  assign turbo_req_ready = 1'b1;
-  assign ldpc_req_ready  = ~turbo_req_valid;
-  assign polar_req_ready = ~turbo_req_valid & ~ldpc_req_valid;
-  assign fe_wr_ready     = ~turbo_req_valid & ~ldpc_req_valid & ~polar_req_valid;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ldpc_seen_1 <= 1'b0;
+      ldpc_seen_2 <= 1'b0;
+    end else begin
+      ldpc_seen_1 <= ldpc_req_valid;
+      ldpc_seen_2 <= ldpc_seen_1;
+    end
+  end
 
-  assign grant_turbo = turbo_req_valid;
+  assign ldpc_claim  = ldpc_seen_1 | ldpc_seen_2;
+  assign turbo_hold  = turbo_req_valid & turbo_req_yield & ldpc_claim;
+  assign turbo_first = turbo_req_valid & ~turbo_hold;
+
+  assign turbo_req_ready = ~turbo_hold;
+  assign ldpc_req_ready  = ~turbo_first;
+  assign polar_req_ready = ~turbo_first & ~ldpc_req_valid;
+  assign fe_wr_ready     = ~turbo_first & ~ldpc_req_valid & ~polar_req_valid;
+
+  assign grant_turbo = turbo_first;
   assign grant_ldpc  = ldpc_req_valid & ldpc_req_ready;
   assign grant_polar = polar_req_valid & polar_req_ready;
   assign grant_fe    = fe_wr_valid & fe_wr_ready;

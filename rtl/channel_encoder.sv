@@ -147,6 +147,7 @@ module channel_encoder
 
   logic         turbo_req_valid;
   logic         turbo_req_ready;
+  logic         turbo_req_yield;
   logic         turbo_req_write;
   logic [7:0]   turbo_req_row;
   logic [2:0]   turbo_req_bank;
@@ -176,6 +177,7 @@ module channel_encoder
     .fe_wr_data      (fe_wr_data),
     .turbo_req_valid (turbo_req_valid),
     .turbo_req_ready (turbo_req_ready),
+    .turbo_req_yield (turbo_req_yield),
     .turbo_req_write (turbo_req_write),
     .turbo_req_row   (turbo_req_row),
     .turbo_req_bank  (turbo_req_bank),
@@ -294,6 +296,7 @@ module channel_encoder
     .req_ready   (turbo_req_ready),
     .req_write   (turbo_req_write),
     .req_row     (turbo_req_row),
+    .req_yield   (turbo_req_yield),
     .req_bank    (turbo_req_bank),
     .req_data    (turbo_req_data),
     .rd_valid    (turbo_rd_valid),

@@ -15,6 +15,7 @@ module turbo_engine
 
   output logic         req_valid,
   input  logic         req_ready,
+  output logic         req_yield,
   output logic         req_write,
   output logic [7:0]   req_row,
   output logic [2:0]   req_bank,
@@ -2169,10 +2170,11 @@ module turbo_engine
   // Code-block buffer port
   // ==========================================================================
 
-  // Requests leave from a register. Turbo requests are never refused by the
-  // buffer, so a second-parity word is written in the cycle after it is
-  // complete and needs no holding register. Priority: second-parity words,
-  // loader, merge, capture, first encoder.
+  // Requests leave from a register. A second-parity word is written in the
+  // cycle after it is complete and has no holding register, so the buffer
+  // may refuse only requests marked req_yield. These are the loads and the
+  // captures of the parity phase, where no second-parity word can complete.
+  // Priority: second-parity words, loader, merge, capture, first encoder.
   logic         issue_valid;
   logic         issue_write;
   logic [7:0]   issue_row;
@@ -2258,6 +2260,7 @@ module turbo_engine
       req_bank            <= issue_bank;
       req_full_row        <= issue_full_row;
       req_kind            <= issue_kind;
+      req_yield           <= (phase == LOAD) || (phase == PARITY);
       req_load_buffer     <= load_buffer;
       req_load_window     <= load_window;
       req_load_part       <= load_part;

@@ -171,6 +171,7 @@ module fe_tb;
     .fe_wr_data      (fe_wr_data),
     .turbo_req_valid (request_valid[1]),
     .turbo_req_ready (request_ready[1]),
+    .turbo_req_yield (1'b1),
     .turbo_req_write (1'b0),
     .turbo_req_row   (request_row[1]),
     .turbo_req_data  ('0),

@@ -27,20 +27,22 @@ RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
 # run has one case for every block size. CORRUPT=1 inverts one expected bit
 # in every run to show that the check fails. The late run grants the fill
 # up to 1,200 cycles after the job, so that the systematic columns and the
-# first encoder follow the pass of the largest block.
+# first encoder follow the pass of the largest block. REFUSE sets the share
+# of cycles in which a request marked yield is refused.
 CORRUPT     ?= 0
+REFUSE      ?= 30
 RUNS        := flow stall reset sweep late capture
 flow_SEED   := 7
 flow_ARGS   := +stall=0 +seed=1
 stall_SEED  := 11
-stall_ARGS  := +stall=40 +seed=5
+stall_ARGS  := +stall=40 +seed=5 +refuse=$(REFUSE)
 reset_SEED  := 7
-reset_ARGS  := +stall=20 +seed=3 +reset_case=20 +reset_delay=900
+reset_ARGS  := +stall=20 +seed=3 +reset_case=20 +reset_delay=900 +refuse=$(REFUSE)
 sweep_SEED  := 13
 sweep_GEN   := --sweep
-sweep_ARGS  := +stall=25 +seed=8
+sweep_ARGS  := +stall=25 +seed=8 +refuse=$(REFUSE)
 late_SEED   := 17
-late_ARGS   := +stall=10 +seed=9 +grant_wait=1200
+late_ARGS   := +stall=10 +seed=9 +grant_wait=1200 +refuse=$(REFUSE)
 
 # The capture run holds each case's first and last word to the cycle of
 # capture_cycles.hex. K = 384 ends its capture with a segment that has no

@@ -29,6 +29,7 @@ module tb_turbo;
   string cycles;
   int    cycles_write;
   int    cycles_shift;
+  int    refuse_percent;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -55,6 +56,8 @@ module tb_turbo;
       cycles_write = 0;
     if (!$value$plusargs("cycles_shift=%d", cycles_shift))
       cycles_shift = 0;
+    if (!$value$plusargs("refuse=%d", refuse_percent))
+      refuse_percent = 0;
     void'($urandom(seed));
   end
 
@@ -81,6 +84,7 @@ module tb_turbo;
   logic         job_ready;
   enc_job_t     job;
   logic         req_valid;
+  logic         req_yield;
   logic         req_ready;
   logic         req_write;
   logic [7:0]   req_row;
@@ -111,6 +115,7 @@ module tb_turbo;
     .job         (job),
     .req_valid   (req_valid),
     .req_ready   (req_ready),
+    .req_yield   (req_yield),
     .req_write   (req_write),
     .req_row     (req_row),
     .req_bank    (req_bank),
@@ -221,14 +226,25 @@ module tb_turbo;
   // Code-block buffer model, read data two cycles after the request
   // ==========================================================================
 
-  // The buffer never refuses a turbo request, which the engine relies on
-  // for its second-parity word writes
+  // Requests marked yield are refused at random, as the LDPC engine's
+  // column reads refuse them in the design. Every other request is taken,
+  // which the engine relies on for its second-parity word writes.
 
   logic [383:0] cb_memory [256];
   logic [383:0] read_pipe [2];
   logic         read_valid_pipe [2];
+  logic         refuse;
+  int           refused;
 
-  assign req_ready = 1'b1;
+  always @(posedge clk) begin
+    refuse <= (refuse_percent != 0) && ($urandom_range(0, 99) < refuse_percent);
+    if (rst)
+      refused <= 0;
+    else if (req_valid && !req_ready)
+      refused <= refused + 1;
+  end
+
+  assign req_ready = !(req_yield && refuse);
 
   always @(posedge clk) begin
     if (trace > 3 && u_dut.pack_valid && u_dut.pack_ready)
@@ -515,6 +531,8 @@ module tb_turbo;
     for (int index = 0; index < int'(case_count[0]); index++)
       run_case(index);
 
+    if (refuse_percent != 0)
+      $display("%0d request cycles refused", refused);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
