@@ -212,6 +212,7 @@ module channel_encoder
   logic     rm_job_valid;
   logic     rm_job_ready;
   enc_job_t rm_job;
+  logic     dispatch_busy;
 
   job_dispatch u_job_dispatch (
     .clk             (clk),
@@ -229,7 +230,8 @@ module channel_encoder
     .polar_job_ready (polar_job_ready),
     .rm_job_valid    (rm_job_valid),
     .rm_job_ready    (rm_job_ready),
-    .rm_job          (rm_job)
+    .rm_job          (rm_job),
+    .busy            (dispatch_busy)
   );
 
   // ==========================================================================
@@ -294,9 +296,9 @@ module channel_encoder
     .job         (dispatch_job),
     .req_valid   (turbo_req_valid),
     .req_ready   (turbo_req_ready),
+    .req_yield   (turbo_req_yield),
     .req_write   (turbo_req_write),
     .req_row     (turbo_req_row),
-    .req_yield   (turbo_req_yield),
     .req_bank    (turbo_req_bank),
     .req_data    (turbo_req_data),
     .rd_valid    (turbo_rd_valid),
@@ -423,6 +425,8 @@ module channel_encoder
   // Output stage
   // ==========================================================================
 
+  logic output_busy;
+
   output_stage u_output_stage (
     .clk        (clk),
     .rst        (rst),
@@ -433,16 +437,19 @@ module channel_encoder
     .out_tvalid (out_tvalid),
     .out_tready (out_tready),
     .out_tdata  (out_tdata),
-    .out_tlast  (out_tlast)
+    .out_tlast  (out_tlast),
+    .busy       (output_busy)
   );
 
   // ==========================================================================
   // Register block
   // ==========================================================================
 
+  // Busy from a descriptor in the queue to the last beat's transfer
   logic core_busy;
 
-  assign core_busy = fe_busy | ldpc_busy | turbo_busy | polar_busy | rm_busy;
+  assign core_busy = (dq_level != '0) | fe_busy | dispatch_busy | ldpc_busy | turbo_busy |
+                     polar_busy | rm_busy | output_busy;
 
   reg_block u_reg_block (
     .reg_clk             (reg_clk),

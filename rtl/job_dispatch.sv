@@ -23,7 +23,9 @@ module job_dispatch
 
   output logic     rm_job_valid,
   input  logic     rm_job_ready,
-  output enc_job_t rm_job
+  output enc_job_t rm_job,
+
+  output logic     busy
 );
 
   // A transport block of several code blocks releases its jobs in a burst,
@@ -249,6 +251,7 @@ module job_dispatch
   logic engine_ready;
 
   assign head_valid   = (count != '0);
+  assign busy         = head_valid;
   assign dispatch_job = head_job;
   assign rm_job       = head_job;
 

@@ -14,7 +14,9 @@ module output_stage (
   output logic        out_tvalid,
   input  logic        out_tready,
   output logic [63:0] out_tdata,
-  output logic        out_tlast
+  output logic        out_tlast,
+
+  output logic        busy
 );
 
   localparam int GROUPS     = 4;
@@ -94,6 +96,9 @@ module output_stage (
       rm_ready   <= out_tready | space;
     end
   end
+
+  // A register keeps its valid for a cycle after its beat has left
+  assign busy = valid_a | valid_b;
 
   always_ff @(posedge clk) begin
     if (rst)

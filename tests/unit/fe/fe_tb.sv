@@ -214,7 +214,8 @@ module fe_tb;
     .polar_job_ready (engine_job_ready[2]),
     .rm_job_valid    (rm_job_valid),
     .rm_job_ready    (rm_job_ready),
-    .rm_job          (rm_job)
+    .rm_job          (rm_job),
+    .busy            ()
   );
 
   // ==========================================================================

@@ -14,6 +14,7 @@ module tb_output_stage;
   logic        out_tready;
   logic [63:0] out_tdata;
   logic        out_tlast;
+  logic        busy;
 
   always #1 clk = ~clk;
 
@@ -27,7 +28,8 @@ module tb_output_stage;
     .out_tvalid (out_tvalid),
     .out_tready (out_tready),
     .out_tdata  (out_tdata),
-    .out_tlast  (out_tlast)
+    .out_tlast  (out_tlast),
+    .busy       (busy)
   );
 
   // ==========================================================================
@@ -75,6 +77,7 @@ module tb_output_stage;
   int          errors;
   int          received;
   int          occupancy;
+  int          previous_occupancy;
   int          full_cycles;
   int          refill_cycles;
   logic        reset_applied;
@@ -127,7 +130,14 @@ module tb_output_stage;
           else fail($sformatf("out_tvalid %0d with %0d beats inside", out_tvalid, occupancy));
         assert (rm_ready == (occupancy < 2))
           else fail($sformatf("rm_ready %0d with %0d beats inside", rm_ready, occupancy));
+
+        // Busy while a beat is inside, and at most one cycle longer
+        assert (busy || occupancy == 0)
+          else fail($sformatf("busy low with %0d beats inside", occupancy));
+        assert (!busy || occupancy != 0 || previous_occupancy != 0)
+          else fail("busy high two cycles after the last beat left");
       end
+      previous_occupancy <= occupancy;
       if (occupancy == 2)
         full_cycles <= full_cycles + 1;
       if (out_tvalid && out_tready && rm_valid && rm_ready)
@@ -160,7 +170,7 @@ module tb_output_stage;
   always @(posedge clk) begin
     reset_seen <= rst | reset_seen;
     if (reset_seen && !rst) begin
-      assert ((^{rm_ready, out_tvalid, out_tlast}) !== 1'bx)
+      assert ((^{rm_ready, out_tvalid, out_tlast, busy}) !== 1'bx)
         else fail("unknown control output");
       assert (!out_tvalid || (^out_tdata) !== 1'bx)
         else fail("unknown data on a valid beat");
