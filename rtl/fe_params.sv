@@ -374,6 +374,12 @@ module fe_params
   assign gamma         = remainder[8:0];
   assign nref_dividend = 26'(n_ir) * 26'd3;
 
+  // The larger E of a segmented block. Product bits 23:16 and the carry
+  // both mean an E above 65,535.
+  logic [16:0] e_high_sum;
+
+  assign e_high_sum = 17'(product[15:0]) + ((gamma != '0) ? 17'(per_symbol) : 17'd0);
+
   // B' follows its sources by a cycle. It is read in the filler state, long
   // after the block count is written.
   always_ff @(posedge clk) begin
@@ -800,7 +806,8 @@ module fe_params
             operation_issued <= 1'b1;
           end else if (multiply_done) begin
             record.e_low     <= product[15:0];
-            {e_overflow, record.e_high} <= 17'(product) + ((gamma != '0) ? 17'(per_symbol) : 17'd0);
+            record.e_high    <= e_high_sum[15:0];
+            e_overflow       <= e_high_sum[16] || (product[23:16] != '0);
             record.e_split   <= c - gamma;
             operation_issued <= 1'b0;
             state            <= P_E_CHECK;
