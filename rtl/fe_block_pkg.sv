@@ -17,10 +17,12 @@ package fe_block_pkg;
   // use the plus fields only. data_plus and data_minus are the payload
   // shares of the blocks, less the fillers in block 0, and data_last the
   // real payload bits of the last LDPC block, which is zero-padded to
-  // data_plus. Rows are Zc bits wide for LDPC and 384 otherwise.
+  // data_plus. Rows are Zc bits wide for LDPC and 384 otherwise. A
+  // descriptor with A = 0 owns no payload beat.
   typedef struct packed {
     logic [1:0]  family;
     logic [2:0]  error;
+    logic        no_payload;
     logic [15:0] last_beat;
     logic [5:0]  tail_bits;
     logic        tb_crc;

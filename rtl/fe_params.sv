@@ -517,6 +517,7 @@ module fe_params
         P_DECODE: begin
           record           <= '0;
           record.family    <= family;
+          record.no_payload <= (tbs == '0);
           record.last_beat <= 16'((22'(tbs) - 22'd1) >> 6);
           record.tail_bits <= tbs[5:0];
           record.bg        <= (family == FAMILY_LDPC) & bg;

@@ -261,7 +261,7 @@ module front_end
   assign slot_grant   = (state == B_ALLOC) && !busy_slots[next_slot] && !abandon;
   assign tb_take      = (state == B_IDLE) && tb_valid && stream_idle;
   assign tb_done      = (state == B_IDLE);
-  assign stream_start = tb_take;
+  assign stream_start = tb_take && !tb.no_payload;
   assign stream_drain = (tb.error != ERROR_NONE);
   assign packer_start = slot_grant;
   assign packer_flush = (state == B_FLUSH) && !chunk_valid;
