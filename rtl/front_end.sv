@@ -555,9 +555,11 @@ module front_end
 
   // Jobs wait for the transport block's length check and its final
   // parameters, so a dropped transport block produces no output. One with
-  // more blocks than slots would stall, so its oldest block is released
-  // once all eight slots hold its unreleased blocks. The job record is
-  // formed from registers and is registered by the dispatch FIFO.
+  // more blocks than slots would stall. Its jobs are released once all
+  // eight slots hold them, which is when its payload has passed code block
+  // 7, and from then on each job leaves as its block is written, because
+  // a length error can no longer drop the transport block. The job record
+  // is formed from registers and is registered by the dispatch FIFO.
   logic       release_allowed;
   logic [8:0] release_left;
   logic [8:0] minus_release_left;
@@ -566,7 +568,7 @@ module front_end
 
   assign release_allowed = tb_final_seen && !tb_dropped &&
                            ((tb_good && (tb.family != FAMILY_POLAR || tb_popped)) ||
-                            (waiting == 9'd8));
+                            (waiting == 9'd8) || !release_first);
   assign job_valid       = (waiting != '0) && release_allowed && active && !abandon;
   assign job_release     = job_valid && job_ready;
   assign job             = record;

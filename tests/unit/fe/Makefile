@@ -19,6 +19,9 @@ RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv fe_block_pkg.sv clock_gate.sv f
 
 CASES     := align errors family ldpc_bg1 ldpc_bg2 ldpc_many polar random reset tolerant turbo
 
+# Runs with engines that never wait, which check when jobs are released
+FAST      := ldpc_many tolerant turbo
+
 # ============================================================================
 # Build
 # ============================================================================
@@ -55,6 +58,15 @@ run: $(BUILD)/obj/Vfe_tb $(BUILD)/vectors/.done
 	      failed=$$((failed + 1)); echo "FAIL $$name seed $$seed"; grep -m 5 ERROR $$log; \
 	    fi; \
 	  done; \
+	done; \
+	for name in $(FAST); do \
+	  log=$(BUILD)/$$name.fast.log; \
+	  $(BUILD)/obj/Vfe_tb +vectors=$(BUILD)/vectors/$$name +seed=1 +fast > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$name fast: $$(grep -m 1 " jobs, " $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name fast"; grep -m 5 ERROR $$log; \
+	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

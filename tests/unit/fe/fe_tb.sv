@@ -288,6 +288,8 @@ module fe_tb;
 
   int job_index;
   int row_base;
+  int tb_jobs;
+  int previous_release;
   int error_index;
   int misaligned;
   int polar_pops;
@@ -379,6 +381,15 @@ module fe_tb;
         if (trace)
           $display("job %0d family %0d block size %0d at cycle %0d after %0d beats", job_index,
                    fe_job.family, fe_job.k, cycle, beat_index);
+        // With engines that never wait, a transport block of more than
+        // eight code blocks releases its jobs from code block 8 on as each
+        // block is written, never in a burst with the job before
+        tb_jobs = fe_job.first_cb ? 1 : tb_jobs + 1;
+        if (fast && tb_jobs > 8 && cycle - previous_release < 8)
+          fail($sformatf("job %0d: code block %0d released %0d cycles after the one before",
+                         job_index, tb_jobs - 1, cycle - previous_release));
+        previous_release = cycle;
+
         slot_owned[fe_job.slot] = 1'b1;
         job_index               = job_index + 1;
         if (fe_job.family == FAMILY_POLAR)
@@ -444,6 +455,8 @@ module fe_tb;
     pending_timer  = 0;
     job_index      = 0;
     row_base       = 0;
+    tb_jobs        = 0;
+    previous_release = 0;
     error_index    = 0;
     misaligned     = 0;
     polar_pops     = 0;
