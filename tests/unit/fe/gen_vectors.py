@@ -55,7 +55,7 @@ class Stream:
 
     def tb(self, fields, beat_change=0):
         self.words += list(descriptor.pack(fields))
-        beats = max(1, ceil(fields["tbs"] / BEAT_BITS) + beat_change)
+        beats = max(1, ceil(fields["tbs"] / BEAT_BITS) + beat_change) if fields["tbs"] else 0
 
         # Bits above A in the last beat are random and must be ignored
         for index in range(beats):
@@ -96,7 +96,9 @@ def expected(stream):
         fields = descriptor.unpack(word0, word1)
         error = check(fields)
         if error:
-            position = skip_to_last(beats, position)
+            # A descriptor with A = 0 owns no payload beat
+            if fields["tbs"]:
+                position = skip_to_last(beats, position)
             errors.append(ERROR_CODES[error])
             continue
         needed = ceil(fields["tbs"] / BEAT_BITS)
@@ -212,6 +214,23 @@ def case_errors(s):
     s.tb(good)
     s.tb(polar(100, 600, mask=63))
     s.tb(polar(100, 600, mask=62))
+    # E of 2^17 or more in a code block
+    s.tb({**ldpc(15848, qm=4, layers=2), "g": 266144})
+    s.tb(good)
+    s.tb({**ldpc(32000, bg=1, qm=8, layers=4), "g": 9 * 140000})
+    s.tb(ldpc(600, bg=1))
+    s.tb({**turbo(12000, qm=4), "g": 2 * 131072})
+    s.tb(good)
+    s.tb({**ldpc(15848, qm=4), "g": 2 * 65532})
+    # A = 0, with no payload beat, of each family
+    s.tb({**ldpc(500), "tbs": 0})
+    s.tb(ldpc(600, bg=1))
+    s.tb({**turbo(500), "tbs": 0})
+    s.tb(good)
+    s.tb({**polar(20, 100), "tbs": 0})
+    s.tb(polar(20, 100))
+    s.tb({**ldpc(500), "tbs": 0, "family": 3})
+    s.tb(good)
     # Length
     s.tb(ldpc(1000), beat_change=-1)
     s.tb(good)
