@@ -284,9 +284,11 @@ def run_stream(words, beats, masks=None):
         if position >= len(beats):
             break
 
-        # Bad descriptors still consume their payload up to tlast
+        # Bad descriptors still consume their payload up to tlast, except
+        # that one with A = 0 owns no payload beat
         if error:
-            position = skip_to_last(beats, position)
+            if fields["tbs"]:
+                position = skip_to_last(beats, position)
             result["dropped"].append((index, error))
             continue
 

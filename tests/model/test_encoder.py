@@ -157,6 +157,29 @@ def test_stream_errors_and_recovery():
     assert result["beats"] == alone["beats"]
 
 
+def test_empty_descriptor_owns_no_payload():
+    a = random_bits(300, "empty")
+    empty = (dict(GOOD, tbs=0), dict(family=TURBO, tbs=0, qm=2, layers=1, g=120, soft=1 << 20),
+             dict(family=POLAR, tbs=0, g=100, rnti=1, mask=1))
+    for fields in empty:
+        words = list(pack(fields)) + list(pack(GOOD))
+        result = encoder.run_stream(words, beats(a))
+        assert result["dropped"] == [(0, "unsupported")]
+        assert len(result["tbs"]) == 1 and result["tbs"][0]["descriptor"] == 1
+        assert result["beats"] == encoder.run_stream(list(pack(GOOD)), beats(a))["beats"]
+
+
+def test_e_above_limit_in_every_code_block():
+    # E of 2**17 and more per code block, where 17 bits of the product would wrap
+    large = (dict(family=LDPC, tbs=15848, bg=0, qm=4, layers=2, g=266144),
+             dict(family=LDPC, tbs=33000, bg=1, qm=8, layers=4, g=9 * 140000),
+             dict(family=LDPC, tbs=184000, bg=0, qm=4, layers=2, g=22 * 150000))
+    for fields in large:
+        sizes = ratematch.e_sizes(fields["g"], encoder.code_block_count(fields), fields["layers"], fields["qm"])
+        assert len(sizes) in (2, 9, 22) and min(sizes) >= 1 << 17
+        assert encoder.check(fields) == "unsupported"
+
+
 def test_early_tlast_around_code_block_7():
     # Payload bits of code blocks 0 to 7: 8 x (3627 - 24) for LDPC BG2, and
     # 7 x 5568 + 5632 less eight CRC24B for turbo, which has no fillers
