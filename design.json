@@ -40,7 +40,7 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+case=smoke +regs=1 +ready=random +gaps=1",
+      "+case=smoke +regs=1 +ready=random +gaps=1 +hold=200",
       "+case=ldpc_bg1",
       "+case=ldpc_bg2 +reset=reg",
       "+case=nr_qm +gaps=1",

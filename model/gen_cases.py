@@ -125,12 +125,31 @@ def case_smoke():
     add_ldpc(case, 256, 2, 1200)
     add_turbo(case, 16, 132)
     add_dci(case, 12, 56, 0x0001)
+
+    # Blocks of two beats, which the output stage holds whole
+    add_ldpc(case, 100, 2, 100)
+    add_turbo(case, 100, 120, soft=1000)
     return case
 
 
 def case_ldpc_bg1():
     case = new_case("ldpc_bg1")
     add_ldpc(case, 49200, 1, 2 * (6 * 6000 + 3))
+
+    # Eight code blocks with a turbo block queued behind them
+    add_ldpc(case, 66868, 1, 8 * 4000)
+    add_turbo(case, 6120, 12000, soft=20000)
+
+    # Nine, ten and 14 code blocks, more than the buffer's eight slots
+    add_ldpc(case, 75792, 1, 9 * 4000)
+    add_ldpc(case, 84216, 1, 10 * 4000)
+    add_ldpc(case, 117912, 1, 14 * 4000)
+
+    # One small code block at Qm of 6 to 10, with Ncb of 528 to 1980
+    for a, g, rv, qm, layers in ((628, 11964, 0, 6, 2), (628, 5994, 0, 6, 3), (200, 6024, 0, 6, 4),
+                                 (150, 6008, 0, 8, 1), (230, 6024, 2, 8, 3), (230, 6010, 2, 10, 1),
+                                 (230, 6020, 0, 10, 2), (230, 6040, 0, 10, 4)):
+        add_ldpc(case, a, 1, g, rv=rv, qm=qm, layers=layers)
     return case
 
 
@@ -179,6 +198,14 @@ def case_turbo():
 
     # N_IR limits Ncb to 12000 of Kw = 18528
     add_turbo(case, 12200, 2 * (2 * 6000 + 1), rv=2, qm=2, soft=24000)
+
+    # One code block read while its half fills: rv 3 and 2 with the whole
+    # circular buffer, and rv 1 with Ncb limited by N_IR
+    add_turbo(case, 3816, 63978, rv=3, soft=11616)
+    add_turbo(case, 3041, 7808, rv=2, qm=4)
+    add_turbo(case, 2237, 8224, rv=2, qm=8)
+    add_turbo(case, 1999, 10200, rv=1, qm=8, soft=5216)
+    add_turbo(case, 1914, 9568, rv=1, qm=4, layers=2, soft=5511)
     return case
 
 
@@ -248,6 +275,17 @@ def case_family_change():
     for after in (LDPC, POLAR):
         largest(TURBO, 3, g=2)
         largest(after, 0)
+
+    # Second blocks of several code blocks with E = 12,800: turbo K = 6144
+    # and LDPC BG1 K = 8448, eight code blocks each, and four turbo blocks.
+    # Pairs of one family follow for comparison.
+    several = {8: (lambda: add_turbo(case, 48936, 8 * 12800, soft=148224),
+                   lambda: add_ldpc(case, 67368, 1, 8 * 12800)),
+               4: (lambda: add_turbo(case, 24456, 4 * 12800), None)}
+    for before, after, blocks in ((LDPC, TURBO, 8), (POLAR, LDPC, 8), (TURBO, LDPC, 8), (POLAR, TURBO, 4),
+                                  (LDPC, LDPC, 8), (TURBO, TURBO, 8)):
+        shortest(before)
+        several[blocks][after == LDPC]()
     return case
 
 
@@ -295,6 +333,16 @@ def case_errors():
     bad(dict(dci, tbs=11), "unsupported")
     bad(dict(dci, g=54), "unsupported")
     bad(dict(dci, g=8193), "unsupported")
+
+    # E of 2**17 and more in every code block, for two, nine and 22 code blocks
+    bad(dict(ldpc, tbs=15848, bg=0, qm=4, layers=2, g=266144), "unsupported")
+    bad(dict(ldpc, tbs=33000, qm=8, layers=4, g=9 * 140000), "unsupported")
+    bad(dict(ldpc, tbs=184000, bg=0, qm=4, layers=2, g=22 * 150000), "unsupported")
+
+    # A = 0 in each family, with no payload beat
+    bad(dict(ldpc, tbs=0, bg=0, g=100), "unsupported")
+    bad(dict(turbo, tbs=0, g=120), "unsupported")
+    bad(dict(dci, tbs=0, g=100), "unsupported")
 
     # Short and long payloads
     add_tb(case, dict(ldpc, tbs=1000), expect="length", beats=10)
@@ -389,8 +437,8 @@ def write_case(folder, case):
     write_lines(folder / "out.hex", [(last << 64) | data for data, last in result["beats"]], 17)
     regs = [(address << 32) | data for address, data in case["regs"]]
     write_lines(folder / "regs.hex", regs or [0], 13)
-    write_lines(folder / "count.hex", [len(case["words"]), len(case["beats"]),
-                                       len(result["beats"]), len(case["regs"])], 8)
+    write_lines(folder / "count.hex", [len(case["words"]), len(case["beats"]), len(result["beats"]),
+                                       len(case["regs"]), len(result["dropped"]) + result["misaligned"]], 8)
     write_lines(folder / "blocks.hex",
                 [(block["tb"] << 52) | (block["family"] << 48) | (block["offset"] << 24) | block["e"]
                  for block in result["blocks"]], 17)

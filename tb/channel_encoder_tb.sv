@@ -21,6 +21,12 @@ module channel_encoder_tb;
   localparam int ACK_TIMEOUT     = 400;
   localparam int POLL_LIMIT      = 4000;
   localparam int DRAIN_CYCLES    = 300;
+  localparam int BUBBLES_SHOWN   = 10;
+
+  // Bounds of the specification's figures
+  localparam int LDPC_BG1_LIMIT      = 300;
+  localparam int FAMILY_CHANGE_LIMIT = 1000;
+  localparam int BUBBLE_LIMIT        = 0;
 
   // Ports may still move for this many cycles after a reset pin falls, since the
   // reset passes two synchroniser flops before it clears the port registers.
@@ -29,9 +35,6 @@ module channel_encoder_tb;
   // The rate matcher reads ahead of its output, so a block can be counted this
   // many beats before its last beat leaves the port.
   localparam int COUNTER_SLACK   = 64;
-
-  // Output beats that can wait in the output stage after the core has let go of them
-  localparam int OUTPUT_HELD     = 4;
 
   // Payload beats of a turbo TB with K = 6144
   localparam int TURBO_LONG_BEATS = 96;
@@ -118,6 +121,7 @@ module channel_encoder_tb;
   int    gaps_on;
   int    regs_on;
   int    pairs_on;
+  int    hold_cycles;
   int    seed;
   real   clk_period;
 
@@ -143,7 +147,7 @@ module channel_encoder_tb;
   logic [64:0] pld_beats   [MAX_BEATS];
   logic [64:0] out_beats   [MAX_BEATS];
   logic [51:0] reg_writes  [MAX_WRITES];
-  logic [31:0] counts      [4];
+  logic [31:0] counts      [5];
   logic [67:0] block_lines [MAX_BLOCKS];
   logic [51:0] tb_lines    [MAX_TBS];
 
@@ -151,6 +155,7 @@ module channel_encoder_tb;
   int payload_count;
   int output_count;
   int write_count;
+  int dropped_count;
   int tb_count;
   int block_count;
   int encoded_tb_count;
@@ -195,12 +200,12 @@ module channel_encoder_tb;
 
     folder = {"tests/cases/", case_name, "/"};
 
-    for (int i = 0; i < 4; i++) counts[i] = '1;
+    for (int i = 0; i < 5; i++) counts[i] = '1;
     for (int i = 0; i < MAX_TBS; i++) tb_lines[i] = '1;
     for (int i = 0; i < MAX_BLOCKS; i++) block_lines[i] = '1;
 
     $readmemh({folder, "count.hex"}, counts);
-    if (counts[0] == '1 || counts[3] == '1) begin
+    if (counts[0] == '1 || counts[4] == '1) begin
       fail({"cannot read ", folder, "count.hex"});
       return;
     end
@@ -208,6 +213,7 @@ module channel_encoder_tb;
     payload_count    = int'(counts[1]);
     output_count     = int'(counts[2]);
     write_count      = int'(counts[3]);
+    dropped_count    = int'(counts[4]);
     if (descriptor_count > MAX_WORDS || payload_count > MAX_BEATS || output_count > MAX_BEATS || write_count > MAX_WRITES)
       fail("case too large for the bench arrays");
 
@@ -331,6 +337,7 @@ module channel_encoder_tb;
     if (!$value$plusargs("gaps=%d", gaps_on)) gaps_on = 0;
     if (!$value$plusargs("regs=%d", regs_on)) regs_on = 0;
     if (!$value$plusargs("pairs=%d", pairs_on)) pairs_on = 0;
+    if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     void'($urandom(seed));
@@ -442,6 +449,7 @@ module channel_encoder_tb;
         desc_valid <= 1'b1;
         desc_data  <= desc_stale_word;
       end else if (desc_next < desc_limit && desc_next < pair_words && desc_next < descriptor_count
+                   && (desc_next < hold_words || !mask_test_done)
                    && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         desc_valid <= 1'b1;
         desc_data  <= desc_words[desc_next];
@@ -477,6 +485,7 @@ module channel_encoder_tb;
       pld_tvalid <= 1'b0;
     end else if (!(pld_tvalid && !pld_tready)) begin
       if (pld_next < payload_count && pld_next < pld_limit && pld_next < pair_beats
+          && (pld_next < hold_beats || (!mask_test_done && 2 * pld_tb[pld_next] < desc_limit))
           && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         pld_tvalid <= 1'b1;
         pld_tdata  <= pld_beats[pld_next][63:0];
@@ -525,22 +534,29 @@ module channel_encoder_tb;
   int     ready_gap;
   int     valid_gap;
   int     bubble_cycles;
+  int     bubble_count;
   longint beat_cycle  [MAX_BEATS];
   int     idle_before [MAX_BEATS];
+  logic   ready_draw;
+  bit     hold_low;
+
+  assign out_tready = ready_draw && !hold_low;
 
   initial begin
-    out_tready          = 1'b0;
+    ready_draw          = 1'b0;
+    hold_low            = 1'b0;
     expected_beat       = 0;
     current_tb          = 0;
     previous_beat_known = 1'b0;
     ready_gap           = 0;
     valid_gap           = 0;
     bubble_cycles       = 0;
+    bubble_count        = 0;
   end
 
   always @(posedge clk) begin
-    if (ready_mode == "random") out_tready <= $urandom_range(99) < 60;
-    else out_tready <= 1'b1;
+    if (ready_mode == "random") ready_draw <= $urandom_range(99) < 60;
+    else ready_draw <= 1'b1;
   end
 
   always @(posedge clk) begin
@@ -560,8 +576,16 @@ module channel_encoder_tb;
       beat_cycle[expected_beat]  = cycle;
       idle_before[expected_beat] = valid_gap;
       if (previous_beat_known && beat_tb[expected_beat] == beat_tb[expected_beat - 1]
-          && beat_block[expected_beat] == beat_block[expected_beat - 1])
+          && beat_block[expected_beat] == beat_block[expected_beat - 1] && ready_gap > 0) begin
+        if (bubble_count < BUBBLES_SHOWN)
+          $display("output bubble: %0d cycles before beat %0d of %0d of TB %0d (%s, code block %0d)",
+                   ready_gap, expected_beat - tb_out_first[beat_tb[expected_beat]],
+                   tb_out_beats[beat_tb[expected_beat]], beat_tb[expected_beat],
+                   family_name(tb_family[beat_tb[expected_beat]]),
+                   beat_block[expected_beat] - tb_block_first[beat_tb[expected_beat]]);
         bubble_cycles += ready_gap;
+        bubble_count++;
+      end
       previous_beat_known = 1'b1;
       ready_gap           = 0;
       valid_gap           = 0;
@@ -574,6 +598,58 @@ module channel_encoder_tb;
     end else begin
       if (!out_tvalid) valid_gap++;
       if (out_tready && !out_tvalid) ready_gap++;
+    end
+  end
+
+  // ==========================================================================
+  // Output holds
+  // ==========================================================================
+
+  // With +hold=N the sink holds out_tready low at the first beat of each TB
+  // until that beat has waited N cycles at the port and STATUS has been read.
+  // The next descriptor and payload are offered only after that, so a TB
+  // whose beats all fit in the output stage then has no work left in the
+  // core, and STATUS must still show it busy. While the mask test runs, the
+  // TBs up to its DCI are offered freely, and a TB with a later descriptor
+  // taken is not held.
+  bit hold_waiting;
+  int hold_words;
+  int hold_beats;
+  int holds_checked;
+
+  initial begin
+    hold_waiting  = 1'b0;
+    hold_words    = MAX_WORDS;
+    hold_beats    = MAX_BEATS;
+    holds_checked = 0;
+  end
+
+  task automatic release_hold(input int next);
+    hold_words = 2 * (next + 1);
+    hold_beats = next + 1 < tb_count ? tb_pld_first[next + 1] : MAX_BEATS;
+  endtask
+
+  initial begin : output_hold
+    int waited;
+    wait (regs_loaded);
+    if (hold_cycles > 0) begin
+      if (!normal_case || core_resets) fail("+hold needs a case without dropped TBs and no core reset");
+      release_hold(0);
+      for (int t = 0; t < tb_count; t++) begin
+        while (expected_beat < tb_out_first[t]) @(negedge clk);
+        if (desc_next <= 2 * t + 2 && expected_beat == tb_out_first[t]) begin
+          hold_low = 1'b1;
+          waited   = 0;
+          while (waited < hold_cycles) begin
+            @(negedge clk);
+            if (out_tvalid) waited++;
+          end
+          hold_waiting = 1'b1;
+          while (hold_waiting) @(negedge clk);
+          hold_low = 1'b0;
+        end
+        release_hold(t + 1);
+      end
     end
   end
 
@@ -987,7 +1063,6 @@ module channel_encoder_tb;
 
   // A TB is in flight over the whole access when its payload had started before
   // the access and either its payload or its output is still unfinished after it.
-  // The output test leaves room for the beats that the output stage can hold.
   function automatic bit tb_in_flight();
     int payload_tb;
     if (access_low_payload < payload_count) begin
@@ -995,7 +1070,7 @@ module channel_encoder_tb;
       if (access_low_payload > tb_pld_first[payload_tb] && pld_next < tb_pld_end[payload_tb]) return 1'b1;
     end
     if (current_tb < tb_count && access_low_payload > tb_pld_first[current_tb]
-        && expected_beat + OUTPUT_HELD < tb_out_first[current_tb] + tb_out_beats[current_tb])
+        && expected_beat < tb_out_first[current_tb] + tb_out_beats[current_tb])
       return 1'b1;
     return 1'b0;
   endfunction
@@ -1128,6 +1203,20 @@ module channel_encoder_tb;
     pld_limit = MAX_BEATS;
   endtask
 
+  task automatic hold_probe();
+    logic [31:0] value;
+    bit          completed;
+    reg_access(1'b0, ADDR_STATUS, '0, value, completed);
+    if (!completed) return;
+    $display("output held %0d cycles at the first beat of TB %0d (%s, %0d beats): STATUS %08h",
+             hold_cycles, current_tb, family_name(tb_family[current_tb]), tb_out_beats[current_tb], value);
+    if (!value[0])
+      fail($sformatf("STATUS read %08h: not busy while the first beat of TB %0d (%s, %0d beats) waits at the output",
+                     value, current_tb, family_name(tb_family[current_tb]), tb_out_beats[current_tb]));
+    holds_checked++;
+    hold_waiting = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Mask commits
   // --------------------------------------------------------------------------
@@ -1252,6 +1341,7 @@ module channel_encoder_tb;
     bit          completed;
     int          done_tbs;
     int          done_blocks;
+    int          dropped;
 
     done_tbs    = normal_case ? tb_count - restart_tb : encoded_tb_count;
     done_blocks = normal_case ? block_count - (restart_tb < tb_count ? tb_block_first[restart_tb] : block_count) : block_count;
@@ -1266,8 +1356,10 @@ module channel_encoder_tb;
     expect_register(ADDR_UNUSED,  32'h0,         "unused address");
 
     reg_access(1'b0, ADDR_TB_DROPPED, '0, value, completed);
+    dropped = int'(value);
     if (normal_case && int'(value) > stale_words) fail($sformatf("TB_DROPPED read %0d at the end", value));
-    if (!normal_case && value == 0) fail("TB_DROPPED read 0 at the end of a case with dropped TBs");
+    if (!normal_case && int'(value) != dropped_count)
+      fail($sformatf("TB_DROPPED read %0d at the end, expected %0d", value, dropped_count));
 
     reg_access(1'b0, ADDR_ERROR, '0, value, completed);
     if (value[31:3] != 0) fail($sformatf("ERROR read %08h at the end", value));
@@ -1278,7 +1370,8 @@ module channel_encoder_tb;
       fail($sformatf("ERROR read %08h at the end of the errors case, expected all three kinds", value));
     write_register(ADDR_ERROR, value | 32'h7);
     expect_register(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
-    $display("registers at the end: TB_DONE %0d, CB_DONE %0d, ERROR cleared from %03b", done_tbs, done_blocks, value[2:0]);
+    $display("registers at the end: TB_DONE %0d, CB_DONE %0d, TB_DROPPED %0d, ERROR cleared from %03b",
+             done_tbs, done_blocks, dropped, value[2:0]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1331,6 +1424,8 @@ module channel_encoder_tb;
       if (!mask_test_done) begin
         mask_commit_test();
         if (normal_case) write_register(ADDR_ERROR, 32'h7);
+      end else if (hold_waiting) begin
+        hold_probe();
       end else if (drain_request) begin
         wait_status(32'h0000_0001, "the encoder idle before the next pair");
         drain_request = 1'b0;
@@ -1362,6 +1457,8 @@ module channel_encoder_tb;
     end
     if (reg_resets && next_reset <= 8) $display("register-port resets: %0d of 8 done before the traffic ended", next_reset - 1);
     if (probes_checked > 0) $display("STATUS showed busy at %0d payload holds", probes_checked);
+    if (hold_cycles > 0) $display("STATUS showed busy at %0d output holds", holds_checked);
+    if (hold_cycles > 0 && holds_checked == 0) fail("+hold: no output hold was checked");
 
     final_checks();
     cycle_record();
@@ -1375,16 +1472,16 @@ module channel_encoder_tb;
   // ==========================================================================
   //
   // In a steady run (out_tready high, no reset, no register traffic, no
-  // source gaps) the cycle of every output beat, counted from the start of
-  // the traffic, is compared with the record of the case and its +pairs
-  // setting in tests/cycles/, or in the folder given by +cycle_dir. Each
-  // line holds one transport block with output, in output order: {first
-  // beat's cycle, last beat's cycle, sum of all its beats' cycles modulo
-  // 2**32}, 32 bits each. The record is the RTL's own timing, printed by
-  // this bench with +cycles=write and written by scripts/cycle_record.py
-  // (the bench writes no file), so any change of cycle timing fails here
-  // until the record is written again with a reason. Other runs print that
-  // they were not compared.
+  // source gaps, no output hold) the cycle of every output beat, counted
+  // from the start of the traffic, is compared with the record of the case
+  // and its +pairs setting in tests/cycles/, or in the folder given by
+  // +cycle_dir. Each line holds one transport block with output, in output
+  // order: {first beat's cycle, last beat's cycle, sum of all its beats'
+  // cycles modulo 2**32}, 32 bits each. The record is the RTL's own timing,
+  // printed by this bench with +cycles=write and written by
+  // scripts/cycle_record.py (the bench writes no file), so any change of
+  // cycle timing fails here until the record is written again with a
+  // reason. Other runs print that they were not compared.
   localparam int MAX_RECORD = MAX_TBS;
 
   task automatic cycle_record();
@@ -1404,9 +1501,9 @@ module channel_encoder_tb;
       fail({"unknown +cycles=", mode});
       return;
     end
-    steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0;
+    steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0 && hold_cycles == 0;
     if (!steady) begin
-      $display("cycle record: not compared, the run has +ready, +reset, +regs or +gaps");
+      $display("cycle record: not compared, the run has +ready, +reset, +regs, +gaps or +hold");
       return;
     end
     if (failed || expected_beat != output_count) begin
@@ -1473,75 +1570,136 @@ module channel_encoder_tb;
     return int'((desc_words[2 * tb] >> low) & ((64'd1 << width) - 1));
   endfunction
 
+  // The BG1 blocks of ldpc_bg1_cycles: K = 8448 with Zc = 384, which needs
+  // K' above 22 x 352, and E at most 12,800 in every code block
+  function automatic bit full_bg1(input int tb);
+    int blocks;
+    blocks = tb_block_end[tb] - tb_block_first[tb];
+    if (tb_family[tb] != FAMILY_LDPC || descriptor_field(tb, 24, 1) != 0 || blocks < 2) return 1'b0;
+    if (ceil_div(descriptor_field(tb, 3, 21) + 24 * (blocks + 1), blocks) <= 22 * 352) return 1'b0;
+    for (int i = tb_block_first[tb]; i < tb_block_end[tb]; i++)
+      if (block_length[i] > 12800) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic report_figures();
     bit    steady;
+    bit    several;
     int    worst;
     int    pairs;
+    int    tb_worst;
+    int    interval;
+    int    blocks;
     int    first_beat;
     int    next_beat;
-    int    pair_worst [3][3];
-    int    pair_count [3][3];
+    int    multi_worst;
+    int    multi_pairs;
+    int    pair_worst [2][3][3];
+    int    pair_count [2][3][3];
     string change;
+    string kind;
     string noun;
 
-    steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0;
+    steady = ready_mode == "high" && reset_mode == "none" && regs_on == 0 && gaps_on == 0 && hold_cycles == 0;
 
+    // LDPC BG1 code-block interval
     if (case_name == "ldpc_bg1" && steady) begin
       worst = 0;
       pairs = 0;
-      for (int i = 0; i + 1 < block_count; i++) begin
-        if (block_tb[i] != block_tb[i + 1] || tb_family[block_tb[i]] != FAMILY_LDPC || i == tb_block_first[block_tb[i]]) continue;
-        first_beat = tb_out_first[block_tb[i]] + block_offset[i] / 64;
-        next_beat  = tb_out_first[block_tb[i]] + block_offset[i + 1] / 64;
-        if (int'(beat_cycle[next_beat] - beat_cycle[first_beat]) > worst) worst = int'(beat_cycle[next_beat] - beat_cycle[first_beat]);
-        pairs++;
+      for (int t = 0; t < tb_count; t++) begin
+        if (!full_bg1(t)) continue;
+        tb_worst = 0;
+        for (int i = tb_block_first[t] + 1; i + 1 < tb_block_end[t]; i++) begin
+          first_beat = tb_out_first[t] + block_offset[i] / 64;
+          next_beat  = tb_out_first[t] + block_offset[i + 1] / 64;
+          interval   = int'(beat_cycle[next_beat] - beat_cycle[first_beat]);
+          if (interval > tb_worst) tb_worst = interval;
+          pairs++;
+        end
+        $display("ldpc_bg1_cycles in TB %0d (A %0d, G %0d, %0d code blocks): %0d", t, descriptor_field(t, 3, 21),
+                 descriptor_field(t, 34, 24), tb_block_end[t] - tb_block_first[t], tb_worst);
+        if (tb_worst > worst) worst = tb_worst;
       end
       $display("ldpc_bg1_cycles over %0d pairs of code blocks", pairs);
       if (pairs > 0) $display("FIGURE ldpc_bg1_cycles %0d", worst);
+      if (pairs == 0) fail("ldpc_bg1_cycles: no pair of code blocks in the case");
+      if (worst > LDPC_BG1_LIMIT) fail($sformatf("ldpc_bg1_cycles %0d above the bound of %0d", worst, LDPC_BG1_LIMIT));
     end
 
+    // Idle output at a change of family
     if (case_name == "family_change" && steady) begin
-      worst = 0;
-      pairs = 0;
-      for (int i = 0; i < 3; i++)
-        for (int j = 0; j < 3; j++) begin
-          pair_worst[i][j] = -1;
-          pair_count[i][j] = 0;
-        end
+      worst       = 0;
+      pairs       = 0;
+      multi_worst = 0;
+      multi_pairs = 0;
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 3; i++)
+          for (int j = 0; j < 3; j++) begin
+            pair_worst[k][i][j] = -1;
+            pair_count[k][i][j] = 0;
+          end
 
+      // A second TB of several code blocks goes to its own figure, which is
+      // printed but not held to the bound. Pairs of one family are printed
+      // beside them for comparison.
       for (int t = 0; t + 1 < tb_count; t++) begin
-        if (tb_family[t] == tb_family[t + 1]) continue;
+        blocks  = tb_block_end[t + 1] - tb_block_first[t + 1];
+        several = blocks > 1;
         first_beat = tb_out_first[t];
         next_beat  = tb_out_first[t + 1];
-        change     = $sformatf("family change %s to %s, TB %0d (A %0d, G %0d) to TB %0d (A %0d, G %0d%s)",
+        kind       = "family change";
+        if (tb_family[t] == tb_family[t + 1]) kind = "same family";
+        change     = $sformatf("%s %s to %s, TB %0d (A %0d, G %0d) to TB %0d (A %0d, G %0d%s%s)", kind,
                                family_name(tb_family[t]), family_name(tb_family[t + 1]),
                                t, descriptor_field(t, 3, 21), descriptor_field(t, 34, 24),
                                t + 1, descriptor_field(t + 1, 3, 21), descriptor_field(t + 1, 34, 24),
-                               tb_family[t + 1] == FAMILY_POLAR ? "" : $sformatf(", rv %0d", descriptor_field(t + 1, 25, 2)));
+                               tb_family[t + 1] == FAMILY_POLAR ? "" : $sformatf(", rv %0d", descriptor_field(t + 1, 25, 2)),
+                               several ? $sformatf(", %0d code blocks", blocks) : "");
         if (desc_offer_cycle[t + 1] >= beat_cycle[first_beat] || pld_offer_cycle[t + 1] >= beat_cycle[first_beat]) begin
-          $display("%s: not measured, TB %0d was offered after TB %0d started its output", change, t + 1, t);
+          if (tb_family[t] != tb_family[t + 1])
+            $display("%s: not measured, TB %0d was offered after TB %0d started its output", change, t + 1, t);
           continue;
         end
         $display("%s: %0d idle cycles", change, idle_before[next_beat]);
-        if (idle_before[next_beat] > worst) worst = idle_before[next_beat];
-        if (idle_before[next_beat] > pair_worst[tb_family[t]][tb_family[t + 1]])
-          pair_worst[tb_family[t]][tb_family[t + 1]] = idle_before[next_beat];
-        pair_count[tb_family[t]][tb_family[t + 1]]++;
-        pairs++;
+        if (tb_family[t] == tb_family[t + 1]) continue;
+
+        if (several) begin
+          if (idle_before[next_beat] > multi_worst) multi_worst = idle_before[next_beat];
+          multi_pairs++;
+        end else begin
+          if (idle_before[next_beat] > worst) worst = idle_before[next_beat];
+          pairs++;
+        end
+        if (idle_before[next_beat] > pair_worst[several][tb_family[t]][tb_family[t + 1]])
+          pair_worst[several][tb_family[t]][tb_family[t + 1]] = idle_before[next_beat];
+        pair_count[several][tb_family[t]][tb_family[t + 1]]++;
       end
 
-      for (int i = 0; i < 3; i++)
-        for (int j = 0; j < 3; j++)
-          if (pair_count[i][j] > 0) begin
-            noun = "changes";
-            if (pair_count[i][j] == 1) noun = "change";
-            $display("family change %s to %s: at most %0d idle cycles, %0d %s measured",
-                     family_name(i), family_name(j), pair_worst[i][j], pair_count[i][j], noun);
-          end
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 3; i++)
+          for (int j = 0; j < 3; j++)
+            if (pair_count[k][i][j] > 0) begin
+              noun = "changes";
+              if (pair_count[k][i][j] == 1) noun = "change";
+              kind = "";
+              if (k == 1) kind = " with several code blocks";
+              $display("family change %s to %s%s: at most %0d idle cycles, %0d %s measured",
+                       family_name(i), family_name(j), kind, pair_worst[k][i][j], pair_count[k][i][j], noun);
+            end
       if (pairs > 0) $display("FIGURE family_change_idle_cycles %0d", worst);
+      if (worst > FAMILY_CHANGE_LIMIT)
+        fail($sformatf("family_change_idle_cycles %0d above the bound of %0d", worst, FAMILY_CHANGE_LIMIT));
+      if (multi_pairs > 0) $display("FIGURE family_change_multi_idle_cycles %0d", multi_worst);
+      if (multi_worst > FAMILY_CHANGE_LIMIT)
+        $display("family_change_multi_idle_cycles %0d above %0d, which this run does not fail on", multi_worst, FAMILY_CHANGE_LIMIT);
     end
 
-    if (ready_mode == "high") $display("FIGURE output_bubble_cycles %0d", bubble_cycles);
+    // Idle cycles inside code blocks
+    if (ready_mode == "high") begin
+      $display("FIGURE output_bubble_cycles %0d", bubble_cycles);
+      if (bubble_cycles > BUBBLE_LIMIT)
+        fail($sformatf("output_bubble_cycles %0d above the bound of %0d", bubble_cycles, BUBBLE_LIMIT));
+    end
     $display("FIGURE traffic_start_ns %0.1f", traffic_start_time);
     $display("FIGURE traffic_end_ns %0.1f", traffic_end_time);
   endtask

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import pytest
 
-from model import polar, segmentation
+from model import encoder, polar, segmentation
 from model.descriptor import LDPC, POLAR, TURBO, unpack
 from model.encoder import DCI_MAX_E, MAX_E, align_descriptors, check
 
@@ -43,7 +43,7 @@ def test_case_consistency(name):
     words, payload, output, regs = (read(name, file) for file in
                                     ("desc.hex", "pld.hex", "out.hex", "regs.hex"))
     counts = read(name, "count.hex")
-    assert counts == [len(words), len(payload), len(output), counts[3]]
+    assert counts == [len(words), len(payload), len(output), counts[3], counts[4]]
     assert len(regs) == max(counts[3], 1)
 
     # TB table against the tlast flags of the output
@@ -129,10 +129,15 @@ def test_family_change_pairs():
     fields = [unpack(word0, word1) for word0, word1 in pairs]
     assert len(fields) % 2 == 0 and not any(check(tb) for tb in fields)
 
-    # Shortest TB of one family, then the largest code block of another
+    # Shortest TB of one family, then the largest code block of another.
+    # Pairs of one family have a second TB of several code blocks.
     seen = set()
+    several = set()
     for first, second in zip(fields[0::2], fields[1::2]):
-        assert first["family"] != second["family"]
+        blocks = encoder.code_block_count(second) if second["family"] != POLAR else 1
+        assert first["family"] != second["family"] or blocks > 1
+        if blocks > 1:
+            several.add((first["family"], second["family"], blocks))
         if family_change_role(first) == "shortest" and family_change_role(second) == "largest":
             rv = second["rv"] if second["family"] != POLAR else 0
             seen.add((first["family"], second["family"], rv))
@@ -141,6 +146,8 @@ def test_family_change_pairs():
     expected = {(before, after, rv) for before in families for after in families if before != after
                 for rv in (range(4) if after != POLAR else (0,))}
     assert expected <= seen, sorted(expected - seen)
+    assert several == {(LDPC, TURBO, 8), (POLAR, LDPC, 8), (TURBO, LDPC, 8), (POLAR, TURBO, 4),
+                       (LDPC, LDPC, 8), (TURBO, TURBO, 8)}
 
     # Turbo K = 6144 with the smallest E after and before another family
     short_turbo = [index for index, tb in enumerate(fields) if tb["family"] == TURBO

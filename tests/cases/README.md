@@ -6,14 +6,14 @@ Each folder holds one case for the top-level testbench, written by the Python re
 
 | Case | Contents |
 |---|---|
-| smoke | One small transport block of each family: LDPC BG2 (A = 256), turbo K = 40 and a DCI with N = 64 |
-| ldpc_bg1 | One BG1 transport block of six code blocks with K = 8448, Qm = 2 and E of 12,000 and 12,002 |
+| smoke | One small transport block of each family: LDPC BG2 (A = 256), turbo K = 40 and a DCI with N = 64. Then an LDPC and a turbo block of two output beats each (A = 100), which the output stage can hold whole |
+| ldpc_bg1 | BG1 transport blocks with K = 8448 and Qm = 2: six code blocks with E of 12,000 and 12,002, eight code blocks of E = 4000 with a turbo block (K = 6144) queued behind them, and 9, 10 and 14 code blocks of E = 4000. Then eight blocks of one small code block at Qm of 6, 8 and 10, one to four layers and Ncb of 528 to 1980. Every BG1 block of more than one code block has K = 8448 with Zc = 384 |
 | ldpc_bg2 | BG2 blocks with Kb of 6, 8, 9 and 10 at every redundancy version, and one two-block LBRM block with Ncb = 6000 |
 | nr_qm | LDPC blocks at Qm of 2 to 10 and one to four layers, with E not a multiple of 64 |
-| turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR |
+| turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR. Then single code blocks of K = 1952 to 3840 that are read while their half fills: at rv 3 and rv 2 with the whole circular buffer, and at rv 1 with Ncb limited by N_IR |
 | polar | DCI at N = 64 to 512 with repetition, puncturing and shortening, several RNTIs, and a mask pair in rows 62 and 63 |
-| family_change | Every ordered pair of families, each as the shortest block of the first family (smallest A and G) followed by one code block of the largest K with the largest E of the second: turbo K = 6144 and LDPC BG1 K = 8448 with G = 65,534 at every redundancy version, and a DCI with A = 140 and E = 8192 (N = 512). Also turbo K = 6144 with G = 2 after and before another family |
-| errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block. Blocks of more than eight code blocks are completed when an early tlast comes after the payload of code block 7, and dropped when it ends the payload at most one beat before that block's last payload bit |
+| family_change | Every ordered pair of families, each as the shortest block of the first family (smallest A and G) followed by one code block of the largest K with the largest E of the second: turbo K = 6144 and LDPC BG1 K = 8448 with G = 65,534 at every redundancy version, and a DCI with A = 140 and E = 8192 (N = 512). Also turbo K = 6144 with G = 2 after and before another family. Then second blocks of several code blocks with E = 12,800 each: LDPC BG2 A = 24 followed by eight turbo code blocks of K = 6144, a DCI and a turbo block with G = 2 each followed by eight LDPC BG1 code blocks of K = 8448, and a DCI followed by four turbo code blocks of K = 6144. Two pairs of one family (LDPC and turbo, with the same second blocks) follow for comparison |
+| errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block. Blocks of more than eight code blocks are completed when an early tlast comes after the payload of code block 7, and dropped when it ends the payload at most one beat before that block's last payload bit. LDPC blocks of 2, 9 and 22 code blocks with E of 133,072 to 150,000 in every code block are unsupported, and so is A = 0 in each family |
 | workload | About 20,000 output beats of all three families back to back |
 
 The family_change TBs come in pairs. With `+pairs=1` the bench offers each pair only once every earlier output beat has been taken and STATUS shows the encoder idle, so that the second TB of a pair gains nothing from work done during an earlier pair.
@@ -30,13 +30,13 @@ All files are read with `$readmemh`, one value a line. The files are listed belo
 | pld.hex | 17 | payload beat, bit 64 = `pld_tlast` |
 | out.hex | 17 | expected output beat, bit 64 = `out_tlast` |
 | regs.hex | 13 | register write before traffic, {address[15:0], data[31:0]} |
-| count.hex | 8 | descriptor words, payload beats, output beats and register writes |
+| count.hex | 8 | descriptor words, payload beats, output beats, register writes and the expected TB_DROPPED count |
 | blocks.hex | 17 | code block, {tb[15:0], family[3:0], first bit offset in its transport block's output[23:0], e[23:0]} |
 | tbs.hex | 13 | transport block, {family[3:0], first beat in out.hex[23:0], beats[23:0]} |
 
 tbs.hex lists only the transport blocks that produce output, in output order, and the tb field of blocks.hex is a line number of tbs.hex. A dropped block has no line in either file. When a case has no register write, regs.hex holds one line of zeros and its count is 0.
 
-Payload bits past A in the last beat of a block carry random values in every case except smoke, since the encoder must ignore them. The payload of a dropped block is still sent up to its `pld_tlast`, except for a lone word 0 or an unmarked word, which has no payload.
+Payload bits past A in the last beat of a block carry random values in every case except smoke, since the encoder must ignore them. The payload of a dropped block is still sent up to its `pld_tlast`, except for a lone word 0, an unmarked word and a descriptor with A = 0, which have no payload.
 
 Each DCI mask is loaded through MASK_DATA0 to MASK_DATA15 and MASK_COMMIT. Mask bits above N are written as ones (frozen). A mask row serves every DCI of the case with the same K and E.
 
