@@ -142,6 +142,7 @@ module rm_read_issue #(
   logic        take_pair;
   logic        take_word;
   logic        take_part;
+  logic        take_fit;
   logic        stall;
   logic        decide_accept;
   logic        prepare_accept;
@@ -243,7 +244,8 @@ module rm_read_issue #(
   // goes first and may read part of a word. Any other row reads only when a
   // whole word fits. Rows take turns after the last one chosen, and a row in
   // the prepare or decide stage waits until its pointer is written back.
-  // The flags are a cycle old, so the choice starts at flops. A row that has
+  // The flags are registered from the rooms that the counts take next, so
+  // the choice starts at flops without losing a cycle. A row that has
   // just read its last bits may still be chosen once and then reads nothing.
   always_comb begin
     wanted = has_bits & ~prepare_mask & ~decide_mask & (low | hungry);
@@ -368,18 +370,24 @@ module rm_read_issue #(
 
   // A read takes two words when they fit, else one word, else the part up to
   // the next 64-bit boundary, so that no short piece of a word is left for a
-  // later read. The second word of a pair holds the port for one cycle, in
-  // which a waiting decision and the stages behind it hold.
+  // later read. A row whose room falls just short of that boundary reads the
+  // room instead, once it is 32 bits or more, because a 256-bit row at six or
+  // more rows cannot wait for the next drop. The second word of a pair holds
+  // the port for one cycle, in which a waiting decision and the stages behind
+  // it hold.
   assign stall          = second_valid;
   assign decide_accept  = !(stall && decide_on);
   assign prepare_accept = decide_accept || !prepare_on;
   assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length});
   assign take_word      = (decide_room >= {2'b00, word_length});
   assign take_part      = (decide_room >= {2'b00, part_length});
-  assign pointer_issue  = decide_on && !run && !stall && (decide_remaining != '0) && (take_word || take_part);
+  assign take_fit       = (decide_room[9:5] != '0);
+  assign pointer_issue  = decide_on && !run && !stall && (decide_remaining != '0) && (take_word || take_part || take_fit);
   assign pointer_length = take_pair ? pair_length :
-                          take_word ? {1'b0, word_length} : {1'b0, part_length};
-  assign first_length   = (take_word || take_pair) ? word_length : part_length;
+                          take_word ? {1'b0, word_length} :
+                          take_part ? {1'b0, part_length} : {3'b000, decide_room[5:0]};
+  assign first_length   = (take_word || take_pair) ? word_length :
+                          take_part ? part_length : {2'b00, decide_room[5:0]};
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
   // counts, so it is taken off the room here. Its length register is zero

@@ -56,6 +56,15 @@ module rm_row_buffers #(
     endcase
   endfunction
 
+  // Rows that the spare lanes extend at six and eight rows
+  function automatic logic long_row(logic [3:0] row_count, int row);
+    return (row_count == 4'd6 && row < 4) || (row_count == 4'd8 && row < 2);
+  endfunction
+
+  function automatic logic [9:0] row_capacity(logic [3:0] row_count, int row);
+    return long_row(row_count, row) ? 10'd512 : capacity(row_count);
+  endfunction
+
   // Widest share of a chunk that the row gives, over the orders that use it
   function automatic int head_bits(int row);
     case (row)
@@ -92,7 +101,8 @@ module rm_row_buffers #(
 
   // Storage is ten lanes of four 64-bit words. Lane r is the start of row
   // r. With four rows or fewer lane r + 4 continues row r, and with one row
-  // lane 8 continues lane 4.
+  // lane 8 continues lane 4. The lanes that six and eight rows leave over
+  // continue rows 0 to 3 (lanes 6 to 9) and rows 0 and 1 (lanes 8 and 9).
   localparam int LANE_WORDS = 4;
   localparam int LANE_BITS  = 64 * LANE_WORDS;
 
@@ -121,6 +131,8 @@ module rm_row_buffers #(
   logic [10:0]     in_flight;
   logic            chain_four;
   logic            chain_eight;
+  logic            chain_six_rows;
+  logic            chain_eight_rows;
 
   // Shared read offset and clearing
   logic [5:0]      offset;
@@ -260,11 +272,15 @@ module rm_row_buffers #(
   // Lane links, fixed for the block
   always_ff @(posedge clk) begin
     if (rst) begin
-      chain_four  <= 1'b0;
-      chain_eight <= 1'b0;
+      chain_four       <= 1'b0;
+      chain_eight      <= 1'b0;
+      chain_six_rows   <= 1'b0;
+      chain_eight_rows <= 1'b0;
     end else if (start) begin
-      chain_four  <= (rows <= 4'd4);
-      chain_eight <= (rows == 4'd1);
+      chain_four       <= (rows <= 4'd4);
+      chain_eight      <= (rows == 4'd1);
+      chain_six_rows   <= (rows == 4'd6);
+      chain_eight_rows <= (rows == 4'd8);
     end
   end
 
@@ -283,6 +299,14 @@ module rm_row_buffers #(
       if (lane == 8 && chain_eight) begin
         lane_row[lane]  = 4'd0;
         lane_part[lane] = 2'd2;
+      end
+      if (lane >= 6 && chain_six_rows) begin
+        lane_row[lane]  = 4'(lane - 6);
+        lane_part[lane] = 2'd1;
+      end
+      if (lane >= 8 && chain_eight_rows) begin
+        lane_row[lane]  = 4'(lane - 8);
+        lane_part[lane] = 2'd1;
       end
     end
   end
@@ -308,8 +332,15 @@ module rm_row_buffers #(
     // Bits above the level are kept at zero, so that a segment can be ORed in
     assign lane_merged[lane] = lane_data[lane] | (rotated & write_mask);
 
-    if (lane < 4) begin : gen_linked
-      assign lane_in[lane] = (linked && chain_four) ? lane_merged[lane + 4][63:0] : '0;
+    if (lane < 2) begin : gen_linked_spare
+      assign lane_in[lane] = !linked          ? '0 :
+                             chain_four       ? lane_merged[lane + 4][63:0] :
+                             chain_six_rows   ? lane_merged[lane + 6][63:0] :
+                             chain_eight_rows ? lane_merged[lane + 8][63:0] : '0;
+    end else if (lane < 4) begin : gen_linked
+      assign lane_in[lane] = !linked          ? '0 :
+                             chain_four       ? lane_merged[lane + 4][63:0] :
+                             chain_six_rows   ? lane_merged[lane + 6][63:0] : '0;
     end else if (lane == 4) begin : gen_linked_eight
       assign lane_in[lane] = (linked && chain_eight) ? lane_merged[8][63:0] : '0;
     end else begin : gen_end
@@ -343,25 +374,33 @@ module rm_row_buffers #(
     // included, and room is what is left after the reads in flight. Every
     // row takes the same bits, so the data held is level - offset and the
     // data held or in flight is capacity - room - offset.
-    logic issue;
+    logic       issue;
+    logic [9:0] room_kept;
+    logic [9:0] room_dropped;
+    logic [9:0] row_low_room;
 
     assign issue = issue_valid && (issue_row == 4'(row));
+
+    // The flags are taken from the next room, a cycle sooner than from the
+    // room register. Both outcomes of the drop are compared beside the sum,
+    // so that the late drop only selects a flag.
+    assign room_kept    = room[row] - (issue ? {1'b0, issue_length} : 10'd0);
+    assign room_dropped = room_kept + 10'd64;
+    assign row_low_room = long_row(block_rows, row) ? low_room + 10'd256 : low_room;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
         level[row]     <= '0;
-        room[row]      <= rst ? capacity(4'd1) : capacity(rows);
+        room[row]      <= rst ? capacity(4'd1) : row_capacity(rows, row);
         low[row]       <= 1'b0;
         hungry[row]    <= 1'b0;
       end else begin
         level[row]     <= level[row]
                           + (write ? {2'b00, segment_length} : 10'd0)
                           - (word_shift ? 10'd64 : 10'd0);
-        room[row]      <= room[row]
-                          - (issue ? {1'b0, issue_length} : 10'd0)
-                          + (word_shift ? 10'd64 : 10'd0);
-        low[row]       <= (room[row] > low_room);
-        hungry[row]    <= (room[row] >= 10'd128);
+        room[row]      <= word_shift ? room_dropped : room_kept;
+        low[row]       <= word_shift ? (room_dropped > row_low_room) : (room_kept > row_low_room);
+        hungry[row]    <= word_shift ? (room_dropped >= 10'd128) : (room_kept >= 10'd128);
       end
     end
 
@@ -437,7 +476,9 @@ module rm_row_buffers #(
   assign consume   = streaming && all_ready && slot_free;
 
   // A row may read part of a word while its data held or in flight stays
-  // below the capacity less one word, which is room + offset > 64
+  // below the capacity less one word, which is room + offset > 64. A row that
+  // a spare lane extends uses the bound of the 256-bit rows, so it reads
+  // whole words and leaves the port to them.
   assign low_room = 10'd64 - {4'b0, offset};
 
   // The capacity is decoded from the block's row count rather than held.

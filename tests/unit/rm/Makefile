@@ -17,7 +17,7 @@ RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv clock_gate.sv sram_cbuf_bank.sv
              rate_matcher.sv) \
              $(addprefix $(ROOT)/rtl/models/,ICGx2_ASAP7_75t_L.sv fakeram_256x64.sv)
 
-CASES     := ldpc_bg1 ldpc_kb nr_qm ldpc_ncb ldpc_lbrm ldpc_small polar turbo mixed
+CASES     := ldpc_bg1 ldpc_kb nr_qm nr_rows ldpc_ncb ldpc_lbrm ldpc_small polar turbo mixed
 
 # Each case runs with every handshake open, under back-pressure, and with a
 # reset in mid-traffic after which the case starts again

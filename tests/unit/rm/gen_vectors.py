@@ -49,6 +49,13 @@ CASES = {
                   (4000, 2, 9010, 2, 10, 1), (4000, 2, 9080, 3, 10, 2),
                   (9000, 1, 20010, 0, 10, 3))],
 
+    # Six, eight and ten rows where every row drains at once and the reads
+    # must keep whole words
+    "nr_rows": [nr(628, 1, 11964, rv=0, qm=6, layers=2), nr(5850, 2, 10710, rv=1, qm=6, layers=3),
+                nr(2994, 2, 3810, rv=2, qm=6), nr(865, 1, 4776, rv=1, qm=6, layers=4, lbrm=1, soft=1147),
+                nr(6614, 1, 12978, rv=1, qm=6), nr(1211, 1, 3440, rv=3, qm=8, layers=2, lbrm=1, soft=2025),
+                nr(5987, 2, 10100, rv=3, qm=10, layers=2)],
+
     # E above and below Ncb, and limited-buffer rate matching
     "ldpc_ncb": [nr(300, 2, 4000, rv=1, qm=2), nr(300, 2, 400, rv=3, qm=4),
                  nr(4000, 1, 30000, rv=2, qm=6), nr(4000, 1, 1200, rv=0, qm=8),
