@@ -168,14 +168,24 @@ module rate_matcher
   // A turbo half may also be read while it is filled, once the engine's
   // frontier is far enough ahead (section Rate matcher of the specification)
   logic [7:0] turbo_frontier_seen;
+  logic       turbo_lead;
   logic       turbo_streaming;
 
   always_ff @(posedge clk) begin
     turbo_frontier_seen <= turbo_frontier;
   end
 
+  // Below K = 6144 the engine can emit a parity group in less time than it
+  // takes to capture the next one, so the fill pauses between groups and
+  // falls behind the read. Such a block is read only once its first segment
+  // is complete, which matters where that segment is parity (k0 in the
+  // parity part). The flag is registered, so it lags the frontier by a cycle.
+  always_ff @(posedge clk) begin
+    turbo_lead <= (half_job[fill_half].k == 14'd6144) || (turbo_frontier >= turbo_segment_words[7:0]);
+  end
+
   assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
-                           && !half_full[read_half] && turbo_stream_ready;
+                           && !half_full[read_half] && turbo_stream_ready && turbo_lead;
   assign read_start  = !read_busy && rows_idle && params_ready
                        && (half_full[read_half] || turbo_streaming);
 
