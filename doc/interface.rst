@@ -110,7 +110,7 @@ by code rate is made by the scheduler.
 =================
 
 A transport block's payload is ceil(A/64) beats, with ``pld_tlast`` on the last
-one. Bit 0 of the first beat is the first bit a\ :sub:`0` of the transport block.
+one, so a descriptor with A = 0 owns no beat. Bit 0 of the first beat is the first bit a\ :sub:`0` of the transport block.
 Unused bits of the last beat are ignored. Payloads are taken in descriptor
 order, and beats may be offered before their descriptor. After a core reset,
 the payload source must restart at a transport-block boundary.
@@ -131,13 +131,13 @@ blocks leave in descriptor order.
 5. Error outcomes
 =================
 
-A transport block with an error is dropped, except as stated at the end of
-this section. It produces no output beat, its payload is consumed and
-TB_DROPPED is incremented. A dropped descriptor sets one ERROR bit, malformed
-ahead of unsupported. The payload of a descriptor dropped as malformed or
-unsupported is taken up to and including the next ``pld_tlast``, without a
-length check. The encoder then goes on with the next descriptor. The outcomes
-are listed in the table below.
+A transport block with an error is dropped, except as stated at the end of this
+section. It produces no output beat, its payload, if it has one, is consumed
+and TB_DROPPED is incremented. A dropped descriptor sets one ERROR bit,
+malformed ahead of unsupported. The payload of a descriptor dropped as
+malformed or unsupported with A above 0 is taken up to and including the next
+``pld_tlast``, without a length check. The encoder then goes on with the next
+descriptor. The outcomes are listed in the table below.
 
 =============  ==============================================================
 Error          Condition and outcome
@@ -204,10 +204,11 @@ payload has been taken. Counters wrap at 2\ :sup:`32`. TB_DONE counts a
 transport block when its last beat enters the two-register output stage, and
 CB_DONE counts a code block when its last bits enter the output packer, so both
 can count ahead of the port. STATUS and the counters are sampled in the core
-clock domain when the read is requested. STATUS bit 0 is high while any unit
-works on a transport block. It can stay high for about 1,000 cycles after the
-block's last output beat, because the turbo engine finishes its encoding pass
-even when a short E has already been read out.
+clock domain when the read is requested. STATUS bit 0 is high from the taking
+of a descriptor until the last beat of its transport block has been
+transferred, or until the block has been dropped. It can stay high for about
+1,000 cycles after a turbo block's last output beat, because the turbo engine
+finishes its encoding pass even when a short E has already been read out.
 
 6.3 Polar masks
 ---------------

@@ -56,7 +56,9 @@ Unit               Function
 ``front_end``      Payload port registers, descriptor checks, transport-block
                    CRC, segmentation, code-block CRC and fillers, per-block
                    parameters, writes into the code-block buffer
-``cb_buffer``      256 rows of 384 bits in three banks, eight slots of 32 rows
+``cb_buffer``      256 rows of 384 bits in three banks, eight slots of 32 rows,
+                   LDPC column reads ahead of turbo loads and parity-phase
+                   captures
 ``job_dispatch``   In-order hand-off of code-block jobs to the engines and to
                    the rate matcher
 ``ldpc_engine``    NR LDPC for BG1 and BG2 at all 51 lifting sizes
@@ -94,8 +96,10 @@ sequential divider shared by the transport block's calculations.
 When B' is not a multiple of C, K' is rounded up and the last code block is
 padded with zeros, which its CRC covers. A transport block's jobs are held
 until its payload length has been checked, so that a dropped block produces no
-output. A block of more than eight code blocks cannot be held whole, so the
-oldest held job is released when every slot is taken. The dispatcher holds four
+output. A block of more than eight code blocks cannot be held whole, so its
+jobs are held until its eighth code block has been written, which is when its
+payload has passed the last payload bit of code block 7, and from then on each
+job is released as its code block is written. The dispatcher holds four
 jobs. When a transport block releases more, the front end takes its next
 transport block only after the engines have taken enough of them.
 
@@ -171,8 +175,9 @@ in the cycle after it is complete, so the second parity ends up in natural
 order in the slot. Window w runs w x d cycles late, with d = 1 for even L and
 d = 2 for odd L. Two windows w and w' then complete words in cycles that differ
 by (w - w')(d - L) mod 128, which is never 0 because d - L is odd, so one
-write a cycle suffices. The code-block buffer never refuses a turbo request,
-which these writes rely on. Where a window ends inside a word, that word is
+write a cycle suffices. The code-block buffer never refuses a second-parity
+write, which these writes rely on. It refuses turbo loads and parity-phase
+captures while the LDPC engine reads its columns. Where a window ends inside a word, that word is
 merged after the chain by one read-modify-write: the ending window's last bits
 come from its accumulator, and both windows' parts are corrected there. The
 accumulator is turned into place by the packer's rotator, which takes no
@@ -407,30 +412,35 @@ The minimum reset lengths follow from what each reset must clear.
 5.1 Figures
 -----------
 
-The testbench measures the three figures in the table below and prints them as
-``FIGURE`` lines. The bounds are the specification's limits.
+The testbench measures the figures in the table below, prints them as
+``FIGURE`` lines and fails a run whose figure is over its bound, except
+``family_change_multi_idle_cycles``. The bounds are the specification's limits.
 
-===============================  =====  =================================================
-Figure                           Bound  Measuring condition
-===============================  =====  =================================================
-``ldpc_bg1_cycles``              300    Largest interval between the transfers of the
-                                        beats holding the first bits of code blocks r and
-                                        r + 1, r at least 1, in BG1 transport blocks with
-                                        K = 8448, Zc = 384 and E from 64 to 12,800, with
-                                        ``out_tready`` high and the payload offered
-                                        without gaps.
-``family_change_idle_cycles``    1000   Largest number of cycles with ``out_tvalid`` low
-                                        between the last beat of a transport block and
-                                        the first beat of the next one of another family,
-                                        with the second one's descriptor and payload
-                                        offered before the first one's first output
-                                        beat and ``out_tready`` high.
-``output_bubble_cycles``         0      Cycles with ``out_tready`` high and ``out_tvalid``
-                                        low between beats b and b + 1 of one transport
-                                        block, where every code block with bits in beat
-                                        b + 1 also has bits in beat b. Code blocks with
-                                        Ncb below 400 bits are not counted.
-===============================  =====  =================================================
+=====================================  =====  =================================================
+Figure                                 Bound  Measuring condition
+=====================================  =====  =================================================
+``ldpc_bg1_cycles``                    300    Largest interval between the transfers of the
+                                              beats holding the first bits of code blocks r and
+                                              r + 1, r at least 1, in BG1 transport blocks with
+                                              K = 8448, Zc = 384 and E from 64 to 12,800, with
+                                              ``out_tready`` high and the payload offered
+                                              without gaps, for any number of code blocks and
+                                              whatever transport blocks follow.
+``family_change_idle_cycles``          1000   Largest number of cycles with ``out_tvalid`` low
+                                              between the last beat of a transport block and
+                                              the first beat of the next one of another family,
+                                              with the second one's descriptor and payload
+                                              offered before the first one's first output
+                                              beat and ``out_tready`` high. The second block
+                                              has one code block.
+``family_change_multi_idle_cycles``    1000   As ``family_change_idle_cycles``, with a second
+                                              block of several code blocks.
+``output_bubble_cycles``               0      Cycles with ``out_tready`` high and ``out_tvalid``
+                                              low between beats b and b + 1 of one transport
+                                              block, where every code block with bits in beat
+                                              b + 1 also has bits in beat b. Code blocks with
+                                              Ncb below 400 bits are not counted.
+=====================================  =====  =================================================
 
 A beat shared by the end of one code block and the start of the next is ready
 only once both blocks' bits are available. The wait before it therefore belongs
@@ -443,6 +453,14 @@ is the shortest of its family, with the smallest A and G. The second is one
 code block of the largest size with the largest E that the interface
 specification allows: turbo with K = 6144 and LDPC BG1 with K = 8448 and
 Zc = 384, each at every redundancy version, and a DCI with N = 512.
+
+The second blocks of ``family_change_multi_idle_cycles`` are eight turbo code
+blocks of K = 6144, eight LDPC BG1 code blocks of K = 8448 and four turbo code
+blocks of K = 6144, each with E = 12,800. Their jobs wait for the whole payload
+(section 2.2), so the idle time grows with the payload and the engine's latency,
+as it does between blocks of one family. The bound is not met for such blocks,
+so the bench prints this figure without failing on it, and
+``signoff/pending`` lists it with its value.
 
 5.2 LDPC budget
 ---------------
@@ -459,6 +477,10 @@ Extension rows 4 to 45, 21 pairs, unions      190
 Buffer writes of the next code block          22
 Pipeline fill and drain                       8
 ============================================  ======
+
+Turbo second-parity writes, merges, first-encoder and pass captures can still
+take the buffer port from the LDPC engine, in about 15% of the cycles of a
+turbo pass.
 
 5.3 Family change
 -----------------
