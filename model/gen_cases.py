@@ -440,8 +440,8 @@ def write_case(folder, case):
     write_lines(folder / "count.hex", [len(case["words"]), len(case["beats"]), len(result["beats"]),
                                        len(case["regs"]), len(result["dropped"]) + result["misaligned"]], 8)
     write_lines(folder / "blocks.hex",
-                [(block["tb"] << 52) | (block["family"] << 48) | (block["offset"] << 24) | block["e"]
-                 for block in result["blocks"]], 17)
+                [(block["tb"] << 68) | (block["family"] << 64) | (block["offset"] << 40) | (block["e"] << 16)
+                 | block["ncb"] for block in result["blocks"]], 21)
     write_lines(folder / "tbs.hex",
                 [(tb["family"] << 48) | (tb["first_beat"] << 24) | tb["beats"]
                  for tb in result["tbs"]], 13)

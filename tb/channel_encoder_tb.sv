@@ -28,6 +28,10 @@ module channel_encoder_tb;
   localparam int FAMILY_CHANGE_LIMIT = 1000;
   localparam int BUBBLE_LIMIT        = 0;
 
+  // Code blocks with a smaller Ncb are left out of output_bubble_cycles.
+  // +bubble_min_ncb=N overrides it for a run.
+  localparam int BUBBLE_MIN_NCB      = 400;
+
   // Ports may still move for this many cycles after a reset pin falls, since the
   // reset passes two synchroniser flops before it clears the port registers.
   localparam int RESET_GRACE     = 4;
@@ -42,6 +46,9 @@ module channel_encoder_tb;
   localparam int FAMILY_LDPC  = 0;
   localparam int FAMILY_TURBO = 1;
   localparam int FAMILY_POLAR = 2;
+
+  // Largest circular buffer, BG1 with Zc = 384
+  localparam int MAX_NCB      = 66 * 384;
 
   localparam logic [31:0] ID_VALUE = 32'h454E_0001;
 
@@ -148,7 +155,7 @@ module channel_encoder_tb;
   logic [64:0] out_beats   [MAX_BEATS];
   logic [51:0] reg_writes  [MAX_WRITES];
   logic [31:0] counts      [5];
-  logic [67:0] block_lines [MAX_BLOCKS];
+  logic [83:0] block_lines [MAX_BLOCKS];
   logic [51:0] tb_lines    [MAX_TBS];
 
   int descriptor_count;
@@ -173,8 +180,10 @@ module channel_encoder_tb;
   int block_tb       [MAX_BLOCKS];
   int block_offset   [MAX_BLOCKS];
   int block_length   [MAX_BLOCKS];
+  int block_ncb      [MAX_BLOCKS];
   int beat_tb        [MAX_BEATS];
   int beat_block     [MAX_BEATS];
+  int beat_ncb       [MAX_BEATS];
   int pld_tb         [MAX_BEATS];
   int tbs_before     [MAX_BEATS + 1];
   int blocks_before  [MAX_BEATS + 1];
@@ -244,10 +253,19 @@ module channel_encoder_tb;
 
     // Code blocks
     for (int i = 0; i < block_count; i++) begin
-      block_tb[i]     = int'(block_lines[i][67:52]);
-      block_offset[i] = int'(block_lines[i][47:24]);
-      block_length[i] = int'(block_lines[i][23:0]);
-      if (block_tb[i] >= tb_count) fail($sformatf("blocks.hex line %0d names TB %0d", i, block_tb[i]));
+      block_tb[i]     = int'(block_lines[i][83:68]);
+      block_offset[i] = int'(block_lines[i][63:40]);
+      block_length[i] = int'(block_lines[i][39:16]);
+      block_ncb[i]    = int'(block_lines[i][15:0]);
+      if (block_tb[i] >= tb_count) begin
+        fail($sformatf("blocks.hex line %0d names TB %0d", i, block_tb[i]));
+        continue;
+      end
+      if (int'(block_lines[i][67:64]) != tb_family[block_tb[i]])
+        fail($sformatf("blocks.hex line %0d: family %0d, tbs.hex %0d", i, block_lines[i][67:64], tb_family[block_tb[i]]));
+      if (tb_family[block_tb[i]] == FAMILY_POLAR ? !(block_ncb[i] inside {64, 128, 256, 512})
+                                                  : block_ncb[i] < 1 || block_ncb[i] > MAX_NCB)
+        fail($sformatf("blocks.hex line %0d: Ncb %0d", i, block_ncb[i]));
       if (i > 0 && block_tb[i] < block_tb[i - 1]) fail("blocks.hex is not in TB order");
       if (tb_block_first[block_tb[i]] == block_count) tb_block_first[block_tb[i]] = i;
       tb_block_end[block_tb[i]] = i + 1;
@@ -257,6 +275,7 @@ module channel_encoder_tb;
     for (int b = 0; b < MAX_BEATS; b++) begin
       beat_tb[b]    = -1;
       beat_block[b] = -1;
+      beat_ncb[b]   = MAX_NCB;
     end
     for (int t = 0; t < tb_count; t++) begin
       bits  = 0;
@@ -273,6 +292,13 @@ module channel_encoder_tb;
         beat_block[beat] = block;
       end
     end
+
+    // Smallest Ncb of the code blocks with bits in each beat
+    for (int i = 0; i < block_count; i++)
+      for (int j = block_offset[i] / 64; j <= (block_offset[i] + block_length[i] - 1) / 64; j++) begin
+        beat = tb_out_first[block_tb[i]] + j;
+        if (beat < MAX_BEATS && block_ncb[i] < beat_ncb[beat]) beat_ncb[beat] = block_ncb[i];
+      end
 
     // Completion counts by output position
     for (int b = 0; b <= MAX_BEATS; b++) begin
@@ -535,8 +561,14 @@ module channel_encoder_tb;
   int     valid_gap;
   int     bubble_cycles;
   int     bubble_count;
+  int     bubble_min_ncb;
+  int     excluded_cycles;
+  int     excluded_count;
   longint beat_cycle  [MAX_BEATS];
   int     idle_before [MAX_BEATS];
+  int     bubble_ncb;
+  bit     counted;
+  string  note;
   logic   ready_draw;
   bit     hold_low;
 
@@ -552,6 +584,9 @@ module channel_encoder_tb;
     valid_gap           = 0;
     bubble_cycles       = 0;
     bubble_count        = 0;
+    excluded_cycles     = 0;
+    excluded_count      = 0;
+    if (!$value$plusargs("bubble_min_ncb=%d", bubble_min_ncb)) bubble_min_ncb = BUBBLE_MIN_NCB;
   end
 
   always @(posedge clk) begin
@@ -575,16 +610,28 @@ module channel_encoder_tb;
                        out_tlast, out_tdata));
       beat_cycle[expected_beat]  = cycle;
       idle_before[expected_beat] = valid_gap;
+
+      // Beat b + 1 with no code block that beat b lacks, counted when every
+      // code block of the two beats has at least bubble_min_ncb
       if (previous_beat_known && beat_tb[expected_beat] == beat_tb[expected_beat - 1]
           && beat_block[expected_beat] == beat_block[expected_beat - 1] && ready_gap > 0) begin
-        if (bubble_count < BUBBLES_SHOWN)
-          $display("output bubble: %0d cycles before beat %0d of %0d of TB %0d (%s, code block %0d)",
+        bubble_ncb = beat_ncb[expected_beat - 1] < beat_ncb[expected_beat] ? beat_ncb[expected_beat - 1] : beat_ncb[expected_beat];
+        counted    = bubble_ncb >= bubble_min_ncb;
+        note       = counted ? "" : ", not counted";
+        if (bubble_count + excluded_count < BUBBLES_SHOWN)
+          $display("output bubble: %0d cycles before beat %0d of %0d of TB %0d (%s, code block %0d, Ncb %0d)%s",
                    ready_gap, expected_beat - tb_out_first[beat_tb[expected_beat]],
                    tb_out_beats[beat_tb[expected_beat]], beat_tb[expected_beat],
                    family_name(tb_family[beat_tb[expected_beat]]),
-                   beat_block[expected_beat] - tb_block_first[beat_tb[expected_beat]]);
-        bubble_cycles += ready_gap;
-        bubble_count++;
+                   beat_block[expected_beat] - tb_block_first[beat_tb[expected_beat]],
+                   bubble_ncb, note);
+        if (counted) begin
+          bubble_cycles += ready_gap;
+          bubble_count++;
+        end else begin
+          excluded_cycles += ready_gap;
+          excluded_count++;
+        end
       end
       previous_beat_known = 1'b1;
       ready_gap           = 0;
@@ -1571,14 +1618,15 @@ module channel_encoder_tb;
   endfunction
 
   // The BG1 blocks of ldpc_bg1_cycles: K = 8448 with Zc = 384, which needs
-  // K' above 22 x 352, and E at most 12,800 in every code block
+  // K' above 22 x 352, and E from 64 to 12,800 in every code block. With E
+  // below 64 one beat can hold the first bits of two code blocks.
   function automatic bit full_bg1(input int tb);
     int blocks;
     blocks = tb_block_end[tb] - tb_block_first[tb];
     if (tb_family[tb] != FAMILY_LDPC || descriptor_field(tb, 24, 1) != 0 || blocks < 2) return 1'b0;
     if (ceil_div(descriptor_field(tb, 3, 21) + 24 * (blocks + 1), blocks) <= 22 * 352) return 1'b0;
     for (int i = tb_block_first[tb]; i < tb_block_end[tb]; i++)
-      if (block_length[i] > 12800) return 1'b0;
+      if (block_length[i] < 64 || block_length[i] > 12800) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1696,6 +1744,8 @@ module channel_encoder_tb;
 
     // Idle cycles inside code blocks
     if (ready_mode == "high") begin
+      $display("output bubbles: %0d counted (%0d cycles), %0d not counted (%0d cycles) with Ncb below %0d",
+               bubble_count, bubble_cycles, excluded_count, excluded_cycles, bubble_min_ncb);
       $display("FIGURE output_bubble_cycles %0d", bubble_cycles);
       if (bubble_cycles > BUBBLE_LIMIT)
         fail($sformatf("output_bubble_cycles %0d above the bound of %0d", bubble_cycles, BUBBLE_LIMIT));

@@ -17,7 +17,7 @@ CASES = REPO / "tests" / "cases"
 NAMES = ("smoke", "ldpc_bg1", "ldpc_bg2", "nr_qm", "turbo", "polar",
          "family_change", "errors", "workload")
 FILES = {"desc.hex": 16, "pld.hex": 17, "out.hex": 17, "regs.hex": 13,
-         "count.hex": 8, "blocks.hex": 17, "tbs.hex": 13}
+         "count.hex": 8, "blocks.hex": 21, "tbs.hex": 13}
 
 
 def read(name, file):
@@ -61,14 +61,22 @@ def test_case_consistency(name):
     blocks = read(name, "blocks.hex")
     for index, line in enumerate(tbs):
         family, first, beats = line >> 48, (line >> 24) & 0xFFFFFF, line & 0xFFFFFF
-        own = [block for block in blocks if block >> 52 == index]
-        assert own and all((block >> 48) & 0xF == family for block in own)
+        own = [block for block in blocks if block >> 68 == index]
+        assert own and all((block >> 64) & 0xF == family for block in own)
         offset = 0
         for block in own:
-            assert (block >> 24) & 0xFFFFFF == offset
-            offset += block & 0xFFFFFF
+            assert (block >> 40) & 0xFFFFFF == offset
+            offset += (block >> 16) & 0xFFFFFF
         assert (offset + 63) // 64 == beats
         assert (output[first + beats - 1] & ((1 << 64) - 1)) >> (offset - 64 * (beats - 1)) == 0
+
+        # Ncb, which is N for a DCI and one value for all code blocks of an LDPC TB
+        ncb = [block & 0xFFFF for block in own]
+        assert all(value > 0 for value in ncb)
+        if family == POLAR:
+            assert ncb[0] in (64, 128, 256, 512)
+        if family == LDPC:
+            assert len(set(ncb)) == 1
 
 
 @pytest.mark.parametrize("name", ("smoke", "polar", "family_change", "errors", "workload"))

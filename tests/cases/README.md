@@ -31,10 +31,10 @@ All files are read with `$readmemh`, one value a line. The files are listed belo
 | out.hex | 17 | expected output beat, bit 64 = `out_tlast` |
 | regs.hex | 13 | register write before traffic, {address[15:0], data[31:0]} |
 | count.hex | 8 | descriptor words, payload beats, output beats, register writes and the expected TB_DROPPED count |
-| blocks.hex | 17 | code block, {tb[15:0], family[3:0], first bit offset in its transport block's output[23:0], e[23:0]} |
+| blocks.hex | 21 | code block, {tb[15:0], family[3:0], first bit offset in its transport block's output[23:0], e[23:0], ncb[15:0]} |
 | tbs.hex | 13 | transport block, {family[3:0], first beat in out.hex[23:0], beats[23:0]} |
 
-tbs.hex lists only the transport blocks that produce output, in output order, and the tb field of blocks.hex is a line number of tbs.hex. A dropped block has no line in either file. When a case has no register write, regs.hex holds one line of zeros and its count is 0.
+tbs.hex lists only the transport blocks that produce output, in output order, and the tb field of blocks.hex is a line number of tbs.hex. The ncb field of blocks.hex is the length of the code block's circular buffer (Ncb), which is N for a DCI. A dropped block has no line in either file. When a case has no register write, regs.hex holds one line of zeros and its count is 0.
 
 Payload bits past A in the last beat of a block carry random values in every case except smoke, since the encoder must ignore them. The payload of a dropped block is still sent up to its `pld_tlast`, except for a lone word 0, an unmarked word and a descriptor with A = 0, which have no payload.
 
