@@ -177,11 +177,40 @@ module rate_matcher
 
   // Below K = 6144 the engine can emit a parity group in less time than it
   // takes to capture the next one, so the fill pauses between groups and
-  // falls behind the read. Such a block is read only once its first segment
-  // is complete, which matters where that segment is parity (k0 in the
-  // parity part). The flag is registered, so it lags the frontier by a cycle.
+  // may average three cycles a word against the read's two. Such a block is
+  // read during its fill only once its first segment is complete and the
+  // words still to come, at three cycles each plus TURBO_LEAD_MARGIN, are
+  // written before the read reaches the last parity word. Both counts are
+  // kept in thirds of a cycle of the read, so one compare decides.
+  localparam logic [10:0] TURBO_LEAD_MARGIN = 11'd32;
+
+  logic        turbo_systematic_first;
+  logic [10:0] turbo_written;
+  logic [10:0] turbo_needed;
+  logic        turbo_ahead;
+  logic [13:0] turbo_columns;
+
+  assign turbo_columns = half_job[fill_half].k + 14'd35;
+
   always_ff @(posedge clk) begin
-    turbo_lead <= (half_job[fill_half].k == 14'd6144) || (turbo_frontier >= turbo_segment_words[7:0]);
+    turbo_systematic_first <= (half_job[fill_half].k0 < {1'b0, turbo_columns[13:5], 5'b00000});
+    turbo_needed           <= 11'(turbo_segment_words[7:0]) + 11'(turbo_segment_words[15:8])
+                              + (turbo_systematic_first ? 11'(turbo_segment_words[23:16]) * 11'd3
+                                                        : 11'(turbo_segment_words[23:16]))
+                              + TURBO_LEAD_MARGIN;
+    turbo_ahead            <= (turbo_written >= turbo_needed);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fill_start)
+      turbo_written <= '0;
+    else if (word_valid && word_ready)
+      turbo_written <= turbo_written + 11'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    turbo_lead <= (half_job[fill_half].k == 14'd6144)
+                  || ((turbo_frontier >= turbo_segment_words[7:0]) && turbo_ahead);
   end
 
   assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
