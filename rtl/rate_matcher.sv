@@ -476,6 +476,7 @@ module rate_matcher
   logic [ROWS-1:0][9:0] room;
   logic [ROWS-1:0]      row_low;
   logic [ROWS-1:0]      row_hungry;
+  logic [ROWS-1:0][ROWS-1:0] row_ahead;
   logic [ROWS-1:0][5:0] row_tail;
   logic [ROWS-1:0]      fetched;
   logic                 data_valid;
@@ -538,6 +539,7 @@ module rate_matcher
     .room         (room),
     .low          (row_low),
     .hungry       (row_hungry),
+    .ahead        (row_ahead),
     .tail         (row_tail),
     .issue_valid  (issue_valid),
     .issue_row    (issue_row),
@@ -585,6 +587,7 @@ module rate_matcher
     .room          (room),
     .low           (row_low),
     .hungry        (row_hungry),
+    .ahead         (row_ahead),
     .tail          (row_tail),
     .fetched       (fetched),
     .data_valid    (data_valid),

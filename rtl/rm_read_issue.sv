@@ -26,6 +26,7 @@ module rm_read_issue #(
   input  logic [ROWS-1:0][9:0] room,
   input  logic [ROWS-1:0]      low,
   input  logic [ROWS-1:0]      hungry,
+  input  logic [ROWS-1:0][ROWS-1:0] ahead,
   input  logic [ROWS-1:0][5:0] tail,
   output logic                 issue_valid,
   output logic [3:0]           issue_row,
@@ -91,11 +92,11 @@ module rm_read_issue #(
 
   // Select
   logic [ROWS-1:0] wanted;
-  logic [ROWS-1:0] later;
   logic [ROWS-1:0] has_bits;
   logic [ROWS-1:0] prepare_mask;
   logic [ROWS-1:0] decide_mask;
-  logic [ROWS-1:0] passed_mask;
+  logic [ROWS-1:0] update_mask;
+  logic [ROWS-1:0][ROWS-1:0] precedes;
   logic [ROWS-1:0] slot_pick;
   logic [3:0]      slot_row;
   logic            slot_on;
@@ -240,24 +241,34 @@ module rm_read_issue #(
   // Select
   // ==========================================================================
 
-  // Every row drains at the same rate, so a row with little data committed
-  // goes first and may read part of a word. Any other row reads only when a
-  // whole word fits. Rows take turns after the last one chosen, and a row in
-  // the prepare or decide stage waits until its pointer is written back.
-  // The flags are registered from the rooms that the counts take next, so
-  // the choice starts at flops without losing a cycle. A row that has
-  // just read its last bits may still be chosen once and then reads nothing.
+  // Every row drains at the same rate, so the wanted row with the least data
+  // held or in flight goes first. The order is registered from the rooms
+  // that the counts take next, so a read that reaches the counts in this
+  // cycle is not yet in it, and its row goes behind the others for that
+  // cycle. A row in the prepare or decide stage waits until its pointer is
+  // written back. A row that has just read its last bits may still be
+  // chosen once and then reads nothing.
   always_comb begin
     wanted = has_bits & ~prepare_mask & ~decide_mask & (low | hungry);
-    if ((wanted & low) != '0)
-      wanted = wanted & low;
-    later = wanted & ~passed_mask;
-    if (later == '0)
-      later = wanted;
 
-    slot_on   = (later != '0);
-    slot_pick = later & ~(later - ROWS'(1));
-    slot_row  = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < ROWS; j++) begin
+        if (i == j)
+          precedes[i][j] = 1'b1;
+        else if (update_mask[i] != update_mask[j])
+          precedes[i][j] = update_mask[j];
+        else if (i < j)
+          precedes[i][j] = ahead[i][j];
+        else
+          precedes[i][j] = !ahead[j][i];
+      end
+    end
+
+    slot_on = (wanted != '0);
+    for (int i = 0; i < ROWS; i++)
+      slot_pick[i] = wanted[i] && ((~wanted | precedes[i]) == '1);
+
+    slot_row = '0;
     for (int row = 0; row < ROWS; row++) begin
       if (slot_pick[row])
         slot_row = slot_row | 4'(row);
@@ -524,7 +535,7 @@ module rm_read_issue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       phase          <= IDLE;
-      passed_mask    <= '0;
+      update_mask    <= '0;
       has_bits       <= '0;
       prepare_on     <= 1'b0;
       decide_on      <= 1'b0;
@@ -539,6 +550,7 @@ module rm_read_issue #(
         remaining[row] <= '0;
     end else begin
       update_valid <= pointer_issue;
+      update_mask  <= pointer_issue ? decide_mask : '0;
       run_issued   <= run_read;
       for (int row = 0; row < ROWS; row++)
         has_bits[row] <= (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0);
@@ -549,8 +561,6 @@ module rm_read_issue #(
       if (prepare_accept) begin
         prepare_on   <= (phase == FETCH) && slot_on && !reads_done;
         prepare_mask <= ((phase == FETCH) && !reads_done) ? slot_pick : '0;
-        if (slot_on)
-          passed_mask <= slot_pick | (slot_pick - ROWS'(1));
       end
 
       case (phase)

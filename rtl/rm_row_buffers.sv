@@ -21,6 +21,7 @@ module rm_row_buffers #(
   output logic [ROWS-1:0][9:0] room,
   output logic [ROWS-1:0]      low,
   output logic [ROWS-1:0]      hungry,
+  output logic [ROWS-1:0][ROWS-1:0] ahead,
   output logic [ROWS-1:0][5:0] tail,
   input  logic [ROWS-1:0]      fetched,
 
@@ -173,6 +174,7 @@ module rm_row_buffers #(
   logic [ROWS-1:0] row_kept;
   logic            all_ready;
   logic [ROWS-1:0] row_primed;
+  logic [5:0]      urgency   [ROWS];
 
   // Chunk
   logic [69:0] interleaved [6];
@@ -404,6 +406,11 @@ module rm_row_buffers #(
       end
     end
 
+    // Urgency is the room in 32-bit units, with the short rows raised by the
+    // 256 bits that a long row holds more, so that it ranks the rows by the
+    // data held or in flight
+    assign urgency[row] = {1'b0, room_kept[9:5]} + (long_row(block_rows, row) ? 6'd0 : 6'd8);
+
     // Room is a multiple of 64 less the reads, so the next read lands at
     // the negated room within a word
     assign tail[row] = 6'(-room[row]);
@@ -442,6 +449,20 @@ module rm_row_buffers #(
     assign row_kept[row]   = !row_active[row] || ready_kept;
     assign row_primed[row] = !row_active[row] ||
                              (fetched[row] ? (in_flight == '0) : (level[row] >= full_level));
+  end
+
+  // Row order by urgency, registered from the rooms after this cycle's read.
+  // A drop adds the same word to every room and leaves the order as it is.
+  // Row i is ahead of row j (i < j) when its urgency is at least that of j.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < ROWS; j++) begin
+        if (j > i)
+          ahead[i][j] <= (urgency[i] >= urgency[j]);
+        else
+          ahead[i][j] <= 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
