@@ -174,7 +174,7 @@ module rm_row_buffers #(
   logic [ROWS-1:0] row_kept;
   logic            all_ready;
   logic [ROWS-1:0] row_primed;
-  logic [5:0]      urgency   [ROWS];
+  logic [6:0]      urgency   [ROWS];
 
   // Chunk
   logic [69:0] interleaved [6];
@@ -406,10 +406,10 @@ module rm_row_buffers #(
       end
     end
 
-    // Urgency is the room in 32-bit units, with the short rows raised by the
+    // Urgency is the room in 16-bit units, with the short rows raised by the
     // 256 bits that a long row holds more, so that it ranks the rows by the
     // data held or in flight
-    assign urgency[row] = {1'b0, room_kept[9:5]} + (long_row(block_rows, row) ? 6'd0 : 6'd8);
+    assign urgency[row] = {1'b0, room_kept[9:4]} + (long_row(block_rows, row) ? 7'd0 : 7'd16);
 
     // Room is a multiple of 64 less the reads, so the next read lands at
     // the negated room within a word
