@@ -174,7 +174,7 @@ module rm_row_buffers #(
   logic [ROWS-1:0] row_kept;
   logic            all_ready;
   logic [ROWS-1:0] row_primed;
-  logic [6:0]      urgency   [ROWS];
+  logic [4:0]      urgency   [ROWS];
 
   // Chunk
   logic [69:0] interleaved [6];
@@ -406,10 +406,15 @@ module rm_row_buffers #(
       end
     end
 
-    // Urgency is the room in 16-bit units, with the short rows raised by the
-    // 256 bits that a long row holds more, so that it ranks the rows by the
-    // data held or in flight
-    assign urgency[row] = {1'b0, room_kept[9:4]} + (long_row(block_rows, row) ? 7'd0 : 7'd16);
+    // Urgency is the room in 16-bit units, with a long row's room taken less
+    // the 256 bits that it holds more, so that it ranks the rows by the data
+    // held or in flight. Rooms of 496 bits and more rank alike, which keeps
+    // the key at five bits.
+    logic [9:0] ranked_room;
+
+    assign ranked_room   = !long_row(block_rows, row) ? room_kept :
+                           (room_kept[9:8] != 2'b00)  ? room_kept - 10'd256 : 10'd0;
+    assign urgency[row]  = ranked_room[9] ? 5'd31 : ranked_room[8:4];
 
     // Room is a multiple of 64 less the reads, so the next read lands at
     // the negated room within a word
@@ -452,7 +457,8 @@ module rm_row_buffers #(
   end
 
   // Row order by urgency, registered from the rooms after this cycle's read.
-  // A drop adds the same word to every room and leaves the order as it is.
+  // A drop adds the same word to every room, which leaves the order as it
+  // is away from the clamped ends of the key, so it is taken before the drop.
   // Row i is ahead of row j (i < j) when its urgency is at least that of j.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++) begin
