@@ -21,6 +21,7 @@ module rm_row_buffers #(
   output logic [ROWS-1:0][9:0] room,
   output logic [ROWS-1:0]      low,
   output logic [ROWS-1:0]      hungry,
+  output logic [ROWS-1:0][ROWS-1:0] ahead,
   output logic [ROWS-1:0][5:0] tail,
   input  logic [ROWS-1:0]      fetched,
 
@@ -173,6 +174,7 @@ module rm_row_buffers #(
   logic [ROWS-1:0] row_kept;
   logic            all_ready;
   logic [ROWS-1:0] row_primed;
+  logic [4:0]      urgency   [ROWS];
 
   // Chunk
   logic [69:0] interleaved [6];
@@ -404,6 +406,16 @@ module rm_row_buffers #(
       end
     end
 
+    // Urgency is the room in 16-bit units, with a long row's room taken less
+    // the 256 bits that it holds more, so that it ranks the rows by the data
+    // held or in flight. Rooms of 496 bits and more rank alike, which keeps
+    // the key at five bits.
+    logic [9:0] ranked_room;
+
+    assign ranked_room   = !long_row(block_rows, row) ? room_kept :
+                           (room_kept[9:8] != 2'b00)  ? room_kept - 10'd256 : 10'd0;
+    assign urgency[row]  = ranked_room[9] ? 5'd31 : ranked_room[8:4];
+
     // Room is a multiple of 64 less the reads, so the next read lands at
     // the negated room within a word
     assign tail[row] = 6'(-room[row]);
@@ -442,6 +454,21 @@ module rm_row_buffers #(
     assign row_kept[row]   = !row_active[row] || ready_kept;
     assign row_primed[row] = !row_active[row] ||
                              (fetched[row] ? (in_flight == '0) : (level[row] >= full_level));
+  end
+
+  // Row order by urgency, registered from the rooms after this cycle's read.
+  // A drop adds the same word to every room, which leaves the order as it
+  // is away from the clamped ends of the key, so it is taken before the drop.
+  // Row i is ahead of row j (i < j) when its urgency is at least that of j.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < ROWS; j++) begin
+        if (j > i)
+          ahead[i][j] <= (urgency[i] >= urgency[j]);
+        else
+          ahead[i][j] <= 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
