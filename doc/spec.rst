@@ -268,16 +268,35 @@ The read side streams E bits of each code block from k0, wrapping at Ncb and
 skipping filler and dummy bits. For NR it keeps one read pointer for each of
 the Qm rows of the bit interleaver, TS 38.212, section 5.4.2.2, each with a
 small prefetch. A row must hold the reads in flight, about nine cycles from the
-choice of a read to its data, so the prefetch is sized by the Qm in use: 768,
-512, 384 and 256 bits a row for one row, two rows, four rows and six rows or
-more, in ten lanes of 256 bits that are linked when fewer rows are used. The
-read side has 128 bits a cycle against 64 out, so the output keeps 64 bits a
-cycle within a code block. The exception is a circular buffer that averages
-fewer than about 75 valid bits per 128-bit word, which needs fillers and a
-Ncb below the bound of section 5.1. Such a Ncb needs a TBS_LBRM far below any
-that TS 38.214 gives, and the data stays correct, but the output can then
-bubble. A 64-bit packer joins the code blocks of a transport block with no
-padding between them.
+choice of a read to its data, so the prefetch is sized by the Qm in use. Ten
+lanes of 256 bits are linked into rows as given in the table below.
+
+==========  ====================================================
+Rows (Qm)   Prefetch a row
+==========  ====================================================
+1           768 bits
+2           512 bits
+4           384 bits
+6           512 bits for rows 0 to 3, 256 bits for rows 4 and 5
+8           512 bits for rows 0 and 1, 256 bits for rows 2 to 7
+10          256 bits
+==========  ====================================================
+
+Each cycle the read side chooses, among the rows with room for a read, the row
+with the least data held or in flight. The order of the rows is registered from
+the counts of the cycle before, with rooms compared in 16-bit units and a
+512-bit row counted less the 256 bits that it holds more, and a row whose read
+reaches the counts in the current cycle is chosen last. A read takes two words
+when they fit, else one word, else the part up to the next 64-bit boundary or
+as much as a room of 32 bits or more holds, and it ends at a wrap, at the
+fillers and at the row's end. A 512-bit row reads part of a word only while it
+holds less than 192 bits. The read side has 128 bits a cycle against 64 out,
+so the output keeps 64 bits a cycle within a code block whose Ncb is 400 bits
+or more. With a smaller Ncb the reads are cut at every wrap and can fall
+behind the output, so the output can bubble (section 5.1) while the data stays
+correct. Such a Ncb needs a TBS_LBRM far below any that TS 38.214 gives. This
+rests on simulation and is not proved. A 64-bit packer joins the code blocks of
+a transport block with no padding between them.
 
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
@@ -299,16 +318,24 @@ run that does not fit the room of its row is read in parts, because the row is
 primed only near full and segment ends leave runs shorter than a word.
 
 A turbo half may be read while it is filled, once the engine's stream flag is
-set and the read of the other half is done. A run is then issued only below
-the frontier. The fill and the read share the half's single-port macros, so a
+set (12 parity words written) and the read of the other half is done. Below
+K = 6144 the engine emits a parity group in less time than it captures the
+next, so its fill pauses between groups and can fall to three cycles a word
+against the two cycles a word of the read. The read of such a half therefore
+starts only once the frontier has passed the first segment of the layout and
+3(T - W) + 32 is at most 2D, where T is the number of words in the half, W
+the number written, and D the words up to the end of the last parity word in
+read order (the first two segments when the first is systematic, otherwise
+all T words). A run is then issued only below the frontier. The fill and the read share the half's single-port macros, so a
 word write and a read must not meet: the read has the port while its row holds
 at most 448 bits, the fill otherwise, and a word is not taken in a cycle in
 which a run is taken, nor a run in a cycle in which a word is taken. The
-streaming rate is set by this sharing. The engine's parity fill, with the
-capture of the next group hidden behind the emission of the last, keeps up
-with the 64 bits a cycle of the read once the 12-word lead is in. No bubble
-arises inside a code block in any bench run. This rests on simulation and is
-not proved.
+streaming rate is set by this sharing. At K = 6144 the engine's parity fill,
+with the capture of the next group hidden behind the emission of the last,
+keeps up with the 64 bits a cycle of the read once the 12-word lead is in. No
+bubble arises inside a code block with Ncb of 400 bits or more in any bench
+run. Turbo blocks with Ncb of 192 bits or less (K = 40 and 104) can bubble
+when E is far above Ncb. This rests on simulation and is not proved.
 
 3. Memories
 ===========
@@ -439,7 +466,8 @@ Figure                                 Bound  Measuring condition
                                               low between beats b and b + 1 of one transport
                                               block, where every code block with bits in beat
                                               b + 1 also has bits in beat b. Code blocks with
-                                              Ncb below 400 bits are not counted.
+                                              Ncb below 400 bits are not counted, where Ncb of
+                                              a DCI is N.
 =====================================  =====  =================================================
 
 A beat shared by the end of one code block and the start of the next is ready
