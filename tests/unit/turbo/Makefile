@@ -28,10 +28,12 @@ RTL       := $(ROOT)/rtl/enc_pkg.sv $(ROOT)/rtl/models/ICGx2_ASAP7_75t_L.sv \
 # in every run to show that the check fails. The late run grants the fill
 # up to 1,200 cycles after the job, so that the systematic columns and the
 # first encoder follow the pass of the largest block. REFUSE sets the share
-# of cycles in which a request marked yield is refused.
+# of cycles in which a refusal of requests marked yield starts. The short
+# run takes blocks of at most ten rows and holds each refusal for up to 60
+# cycles, as the LDPC engine's column reads do.
 CORRUPT     ?= 0
 REFUSE      ?= 30
-RUNS        := flow stall reset sweep late capture
+RUNS        := flow stall reset sweep late short capture
 flow_SEED   := 7
 flow_ARGS   := +stall=0 +seed=1
 stall_SEED  := 11
@@ -43,6 +45,9 @@ sweep_GEN   := --sweep
 sweep_ARGS  := +stall=25 +seed=8 +refuse=$(REFUSE)
 late_SEED   := 17
 late_ARGS   := +stall=10 +seed=9 +grant_wait=1200 +refuse=$(REFUSE)
+short_SEED  := 23
+short_GEN   := --short
+short_ARGS  := +stall=10 +seed=4 +refuse=$(REFUSE) +refuse_run=60
 
 # The capture run holds each case's first and last word to the cycle of
 # capture_cycles.hex. K = 384 ends its capture with a segment that has no

@@ -86,6 +86,21 @@ def sweep_list(seed):
     return cases
 
 
+# Blocks of at most ten interleaver rows, where both tail bits of the second
+# encoder can fall in one word of a systematic segment, at every rv and with
+# fillers. The short run refuses their loads for long runs of cycles.
+def short_list(seed):
+    generator = random.Random(seed)
+    cases = []
+    for k in [size for size in TURBO_K if size <= 312]:
+        kw = ratematch.lte_kw(k)
+        for rv in range(4):
+            filler = generator.choice((0, 0, generator.randrange(0, 8)))
+            ncb = kw if generator.random() < 0.6 else generator.randrange(kw // 3, kw)
+            cases.append((k, filler, rv, ncb, generator.randrange(32, 2 * ncb)))
+    return cases
+
+
 # K = 384 fills exactly one slot row, so its tail bits lie in a segment with
 # no stored row, and the capture of that segment follows the last capture
 # read. In its neighbours every segment has a stored row.
@@ -124,6 +139,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--sweep", action="store_true", help="one case for every block size")
     parser.add_argument("--capture", action="store_true", help="block sizes around one full slot row")
+    parser.add_argument("--short", action="store_true", help="block sizes of at most ten rows")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -132,6 +148,8 @@ def main():
     jobs, rows, meta, expect = [], [], [], []
     if args.capture:
         cases = capture_list()
+    elif args.short:
+        cases = short_list(args.seed)
     elif args.sweep:
         cases = sweep_list(args.seed)
     else:

@@ -30,6 +30,7 @@ module tb_turbo;
   int    cycles_write;
   int    cycles_shift;
   int    refuse_percent;
+  int    refuse_run;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -58,6 +59,8 @@ module tb_turbo;
       cycles_shift = 0;
     if (!$value$plusargs("refuse=%d", refuse_percent))
       refuse_percent = 0;
+    if (!$value$plusargs("refuse_run=%d", refuse_run))
+      refuse_run = 1;
     void'($urandom(seed));
   end
 
@@ -233,11 +236,24 @@ module tb_turbo;
   logic [383:0] cb_memory [256];
   logic [383:0] read_pipe [2];
   logic         read_valid_pipe [2];
-  logic         refuse;
+  logic         refuse = 1'b0;
   int           refused;
 
+  // A refusal lasts 1 to refuse_run cycles, since the LDPC claim holds the
+  // port for whole runs of column reads and can stretch the load of a short
+  // block past the end of its layout.
+  int           refuse_left;
+
   always @(posedge clk) begin
-    refuse <= (refuse_percent != 0) && ($urandom_range(0, 99) < refuse_percent);
+    if (refuse_left > 0) begin
+      refuse      <= 1'b1;
+      refuse_left <= refuse_left - 1;
+    end else if ((refuse_percent != 0) && ($urandom_range(0, 99) < refuse_percent)) begin
+      refuse      <= 1'b1;
+      refuse_left <= $urandom_range(0, refuse_run - 1);
+    end else begin
+      refuse <= 1'b0;
+    end
     if (rst)
       refused <= 0;
     else if (req_valid && !req_ready)
