@@ -2068,10 +2068,22 @@ module turbo_engine
   assign segment_begin = (tile_state == TILE_START);
 
   // The systematic segments go once the layout is known and the load is
-  // over, the parity segments once the merge and the first encoder are done
+  // over, the parity segments once the merge and the first encoder are done.
+  // In a block of at most ten rows both tail holes of the second encoder can
+  // fall in one packer word, and the packer patches one hole a word. Its
+  // systematic columns wait for the chain, so the tile holds the final tail
+  // bits. A load held up by refusals would otherwise let them start early.
+  logic short_block;
+
+  always_ff @(posedge engine_clk) begin
+    short_block <= (rows <= 8'd10);
+  end
+
   assign tile_mode_request = (phase == PARITY) ? PART_PARITY : PART_SYSTEMATIC;
   assign tile_go           = layout_ready
-                             && ((phase == PARITY) || (phase >= PASS && tile_state == TILE_IDLE));
+                             && ((phase == PARITY)
+                                 || (phase >= PASS && tile_state == TILE_IDLE
+                                     && (chain_done || !short_block)));
 
   turbo_packer u_packer (
     .clk           (clk),
