@@ -166,21 +166,21 @@ classes give the first constituent encoder's end state, and with it its tail
 bits, before the pass starts. A K = 6144 block loads in 129 cycles.
 
 **Pass.** The second constituent encoder runs once, one step a cycle in each
-window, each window from the zero state. Its true start state follows from
-the end states of the windows before it (an eight-cycle chain after the last
-step), and its parity is corrected by the zero-input response of that state.
-Window w shifts its zero-start parity into a 128-bit accumulator. A word
-aligned to its natural position is written into one bank of slot rows 16 to 31
-in the cycle after it is complete, so the second parity ends up in natural
-order in the slot. Window w runs w x d cycles late, with d = 1 for even L and
-d = 2 for odd L. Two windows w and w' then complete words in cycles that differ
-by (w - w')(d - L) mod 128, which is never 0 because d - L is odd, so one
-write a cycle suffices. The code-block buffer never refuses a second-parity
-write, which these writes rely on. It refuses turbo loads and parity-phase
-captures while the LDPC engine reads its columns. Where a window ends inside a word, that word is
-merged after the chain by one read-modify-write: the ending window's last bits
-come from its accumulator, and both windows' parts are corrected there. The
-accumulator is turned into place by the packer's rotator, which takes no
+window, each window from the zero state. Its true start state follows from the
+end states of the windows before it (an eight-cycle chain after the last step),
+and its parity is corrected by the zero-input response of that state. Window w
+shifts its zero-start parity into a 128-bit accumulator. A word aligned to its
+natural position is written into one bank of slot rows 16 to 31 in the cycle
+after it is complete, so the second parity ends up in natural order in the
+slot. Window w runs w x d cycles late, with d = 1 for even L and d = 2 for odd
+L. Two windows w and w' then complete words in cycles that differ by (w - w')(d
+- L) mod 128, which is never 0 because d - L is odd, so one write a cycle
+suffices. The code-block buffer never refuses a second-parity write, which
+these writes rely on. It refuses turbo loads and parity-phase captures while
+the LDPC engine reads its columns. Where a window ends inside a word, that word
+is merged after the chain by one read-modify-write: the ending window's last
+bits come from its accumulator, and both windows' parts are corrected there.
+The accumulator is turned into place by the packer's rotator, which takes no
 chunk while the merge waits for its read. Every other word lies in one window
 and is corrected when it is read into the tile.
 
@@ -188,7 +188,9 @@ and is corrected when it is read into the tile.
 columns are read from the code block in slot rows 0 to 15 through the column
 tile and written to the circular buffer. The bits x'_K and z'_K+1 of the last
 row of columns 30 and 31 are known only after the chain, so their two words
-are held back and written once patched. Then the first constituent encoder
+are held back and written once patched. In a block of at most ten interleaver
+rows both bits can fall in one packer word, which holds one patch, so there
+the systematic columns are read only after the chain. Then the first constituent encoder
 runs serially, 32 steps a cycle, and writes its parity shifted by one (bit x
 holds z[x - 1]) over c, so that z[x - 1] lies beside its partner z'[x] of the
 same interleaver row. It must not start before every systematic column has
