@@ -189,11 +189,15 @@ module rate_matcher
   logic [10:0] turbo_needed;
   logic        turbo_ahead;
   logic [13:0] turbo_columns;
+  job_fields_t fill_fields;
 
-  assign turbo_columns = half_job[fill_half].k + 14'd35;
+  // Icarus cannot select a member of an unpacked array element by a variable
+  // index, so the half being filled is copied out first
+  assign fill_fields   = half_job[fill_half];
+  assign turbo_columns = fill_fields.k + 14'd35;
 
   always_ff @(posedge clk) begin
-    turbo_systematic_first <= (half_job[fill_half].k0 < {1'b0, turbo_columns[13:5], 5'b00000});
+    turbo_systematic_first <= (fill_fields.k0 < {1'b0, turbo_columns[13:5], 5'b00000});
     turbo_needed           <= 11'(turbo_segment_words[7:0]) + 11'(turbo_segment_words[15:8])
                               + (turbo_systematic_first ? 11'(turbo_segment_words[23:16]) * 11'd3
                                                         : 11'(turbo_segment_words[23:16]))
@@ -209,7 +213,7 @@ module rate_matcher
   end
 
   always_ff @(posedge clk) begin
-    turbo_lead <= (half_job[fill_half].k == 14'd6144)
+    turbo_lead <= (fill_fields.k == 14'd6144)
                   || ((turbo_frontier >= turbo_segment_words[7:0]) && turbo_ahead);
   end
 

@@ -248,21 +248,20 @@ module rm_read_issue #(
   // cycle. A row in the prepare or decide stage waits until its pointer is
   // written back. A row that has just read its last bits may still be
   // chosen once and then reads nothing.
-  always_comb begin
-    wanted = has_bits & ~prepare_mask & ~decide_mask & (low | hungry);
-
-    for (int i = 0; i < ROWS; i++) begin
-      for (int j = 0; j < ROWS; j++) begin
-        if (i == j)
-          precedes[i][j] = 1'b1;
-        else if (update_mask[i] != update_mask[j])
-          precedes[i][j] = update_mask[j];
-        else if (i < j)
-          precedes[i][j] = ahead[i][j];
-        else
-          precedes[i][j] = !ahead[j][i];
+  for (genvar i = 0; i < ROWS; i++) begin : g_precedes
+    for (genvar j = 0; j < ROWS; j++) begin : g_other
+      if (i == j) begin : g_self
+        assign precedes[i][j] = 1'b1;
+      end else if (i < j) begin : g_below
+        assign precedes[i][j] = (update_mask[i] != update_mask[j]) ? update_mask[j] : ahead[i][j];
+      end else begin : g_above
+        assign precedes[i][j] = (update_mask[i] != update_mask[j]) ? update_mask[j] : !ahead[j][i];
       end
     end
+  end
+
+  always_comb begin
+    wanted = has_bits & ~prepare_mask & ~decide_mask & (low | hungry);
 
     slot_on = (wanted != '0);
     for (int i = 0; i < ROWS; i++)

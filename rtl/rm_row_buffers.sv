@@ -460,16 +460,20 @@ module rm_row_buffers #(
   // A drop adds the same word to every room, which leaves the order as it
   // is away from the clamped ends of the key, so it is taken before the drop.
   // Row i is ahead of row j (i < j) when its urgency is at least that of j.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ROWS; i++) begin
-      for (int j = 0; j < ROWS; j++) begin
-        if (j > i)
-          ahead[i][j] <= (urgency[i] >= urgency[j]);
-        else
-          ahead[i][j] <= 1'b0;
+  logic [ROWS-1:0][ROWS-1:0] ahead_next;
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_ahead
+    for (genvar j = 0; j < ROWS; j++) begin : g_other
+      if (j > i) begin : g_below
+        assign ahead_next[i][j] = (urgency[i] >= urgency[j]);
+      end else begin : g_unused
+        assign ahead_next[i][j] = 1'b0;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    ahead <= ahead_next;
 
   // ==========================================================================
   // Chunk assembly
