@@ -571,12 +571,13 @@ Idle cycles                                      851            970
 ===============================================  =============  =============
 
 The packer's input register (section 2.4) was added after this trace and
-delays the parity words by one cycle, so the two pairs now come to 852 and
-971 cycles.
+delays the parity words by one cycle, and the turbo load now waits while the
+LDPC block before it reads its columns, so the two pairs come to 952 and 971
+cycles.
 
 The budget of the worst pair, DCI to turbo at rv 3, is given in the table
 below. The DCI leaves its last beat 16 cycles after the turbo job is taken.
-LDPC to turbo has 135 cycles of head start and comes to 852.
+LDPC to turbo comes to 952.
 
 ==============================================================  ======
 Step                                                            Cycles
@@ -1051,6 +1052,22 @@ Synthesis keeps the state encoding of      sign-off ``rtl`` on the synthesised n
 the RTL (Yosys ``-nofsm``, no RTL          10,073 of 29,531 registers not shown equal on
 change)                                    commit 1df921f, behind state machines that
                                            synthesis had recoded one-hot
+Rate matcher: spare row lanes at six and   ``output_bubble_cycles`` 16 and 13 cycles in
+eight rows, row chosen by least data       the bench cases ``ldpc_bg1`` and ``turbo``
+held, reads that fit the room; turbo read  (LDPC at Qm 6 to 10, turbo read while it
+start below K = 6144 from the fill's lead  fills at rv 1 to 3)
+Code-block buffer: LDPC column reads       ``ldpc_bg1_cycles`` 412 with a turbo block
+ahead of turbo loads and parity-phase      behind an eight-block BG1 block
+captures; short turbo blocks read their
+systematic columns after the chain
+Front end: jobs of a block over eight      ``ldpc_bg1_cycles`` 462 at C = 14
+code blocks released once past code
+block 7
+STATUS busy counts the descriptor queue,   STATUS read 0 with beats waiting at the
+the job FIFO and the output registers      output (bench ``smoke`` with ``+hold=200``)
+E of 2\ :sup:`17` or more rejected, and     a block with E of 133,072 encoded; an A = 0
+a dropped A = 0 descriptor takes no beat   descriptor taking the next block's payload
+                                           (bench ``errors``)
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
@@ -1082,22 +1099,23 @@ f0f541a), after the turbo setup change (commits 0f8acf2 and b6b443a) and
 after the size cut (commit 1df921f, which does not hold the turbo setup
 change). The idle cycles of each pair are given in the table below, the
 largest over rv 0 to 3 (after the turbo change they are the same at every
-rv). The short-E pairs have a second block with G = 2.
+rv). The short-E pairs have a second block with G = 2. The column Repairs is
+the bench on commit c4ad537, after the last five changes of the change table.
 
-=======================  ===============  ===============  ===============  ===============  ===============
-Pair                     Before (freeze)  Turbo change     Area cut         Turbo setup      Size cut
-=======================  ===============  ===============  ===============  ===============  ===============
-LDPC to turbo            2,642            851              851              852              851
-DCI to turbo             2,761            970              970              971              970
-turbo to LDPC            358              397              395              394              395
-DCI to LDPC              354              354              354              354              354
-LDPC to DCI              78               78               78               78               78
-turbo to DCI             117              161              159              158              159
-LDPC to turbo, G = 2     203              44               44               45               44
-DCI to turbo, G = 2      1,387            947              947              948              947
-turbo (G = 2) to LDPC    248              301              301              301              301
-turbo (G = 2) to DCI     19               47               47               47               47
-=======================  ===============  ===============  ===============  ===============  ===============
+=======================  ===============  ===============  ===============  ===============  ===============  ===============
+Pair                     Before (freeze)  Turbo change     Area cut         Turbo setup      Size cut         Repairs
+=======================  ===============  ===============  ===============  ===============  ===============  ===============
+LDPC to turbo            2,642            851              851              852              851              952
+DCI to turbo             2,761            970              970              971              970              971
+turbo to LDPC            358              397              395              394              395              395
+DCI to LDPC              354              354              354              354              354              355
+LDPC to DCI              78               78               78               78               78               78
+turbo to DCI             117              161              159              158              159              158
+LDPC to turbo, G = 2     203              44               44               45               44               145
+DCI to turbo, G = 2      1,387            947              947              948              947              948
+turbo (G = 2) to LDPC    248              301              301              301              301              302
+turbo (G = 2) to DCI     19               47               47               47               47               47
+=======================  ===============  ===============  ===============  ===============  ===============  ===============
 
 ``ldpc_bg1_cycles`` stays at 290 and ``output_bubble_cycles`` at 0 in every
 bench run. Synthesis of the turbo change (``make synth``,
