@@ -1,0 +1,123 @@
+==================================================
+Throughput, STATUS and error-path repairs
+==================================================
+
+1. Reports
+==========
+
+Seven defects were reported at the ports against the RTL of commit
+b22c284, each with a case from reset: bubbles inside LDPC code blocks at
+Qm 6 to 10, bubbles inside turbo code blocks read while they fill,
+``ldpc_bg1_cycles`` of 412 with a turbo block behind an eight-block BG1
+block and 462 at C = 14, STATUS bit 0 low while beats wait in the output
+stage, E of 2\ :sup:`17` or more per code block accepted, and a dropped
+A = 0 descriptor taking the next block's payload. Each was first turned into
+a failing run of the top-level bench (commits 20d5342 and df88aba, with the
+Ncb field and the measuring conditions of specification section 5.1 in
+81fff16). The figure limits now fail a bench run, not only sign-off's
+goals. The failures on the RTL of b22c284 are given in the table below.
+
+=====  ======================================  ===========================================================
+Item   Bench run                               Failure on b22c284
+=====  ======================================  ===========================================================
+1      ``+case=ldpc_bg1``                      output_bubble_cycles 16 above the bound of 0 (eight small
+                                               blocks at Qm 6 to 10)
+2      ``+case=turbo``                         output_bubble_cycles 13 above the bound of 0 (6 cycles
+                                               before beat 30 at K = 3840, rv 3)
+3      ``+case=ldpc_bg1``                      412 cycles between code-block starts, turbo block behind
+4      ``+case=ldpc_bg1``                      401 at C = 10, 462 at C = 14
+5      ``+case=smoke ... +hold=200``           STATUS read 00000000: not busy while the first beat of
+                                               TB 2 waits at the output
+6      ``+case=errors +ready=random +gaps=1``  output beat 174 expected ... got ... (C = 2, E = 133,072
+                                               encoded)
+7      scratch cases of the same blocks        watchdog: no transfer for 20000 cycles (each A = 0
+                                               descriptor alone; in the errors case it sits behind item 6)
+=====  ======================================  ===========================================================
+
+2. Causes and repairs
+=====================
+
+Items 1 and 2 (rate matcher). At six and eight rows the lanes that the rows
+left unused now extend rows 0 to 3, or 0 and 1, to 512 bits. Each cycle the
+read side picks, among the rows able to take a read, the one with the least
+data held or in flight, from a pairwise order registered from the rooms of
+the cycle before. Reads take what fits the room. A turbo half below
+K = 6144 is read during its fill only once its first segment is complete
+and the words still to come, at three cycles each plus 32, are written
+before the read reaches the last parity word, since the engine's fill
+pauses between parity groups there (34 cycles at K = 3840).
+
+Items 3 and 4 (code-block buffer and front end). Turbo loads and
+parity-phase captures wait while the LDPC engine has requested in either of
+the last two cycles. Second-parity writes keep the first place, because
+they have no holding register. A block of more than eight code blocks
+releases every job once its eighth code block has been written, instead of
+one job each time the slots were full.
+
+The buffer's refusals moved a turbo schedule and exposed a data error that
+the random 200-block scratch case of a rate-matcher sweep found at TB 117
+(turbo K = 48, rv 1, Ncb 69): in a block of at most ten interleaver rows
+both held tail bits of the second encoder can fall in one packer word,
+which holds one patch. Bisection over the repair commits gave correct data
+on the parent of 462607e and the error from 462607e on. Such blocks now read
+their systematic columns after the chain (35a0705), and the turbo unit
+bench holds refusals for up to 60 cycles on 140 short blocks
+(``+refuse_run=60``): 139 of 140 passed before the repair, 140 after.
+
+Items 5 to 7. STATUS busy adds the descriptor queue, the job FIFO and the
+two output registers. The E check takes product bits 23:16 with the carry.
+A descriptor with A = 0 starts no payload drain.
+
+Icarus 13 stopped on two constructs of the rate-matcher repair (a member
+select of a variably indexed array, and variable indices into two packed
+dimensions), which Verilator and Yosys took. Commit c4ad537 writes them
+without those constructs, so that the four-state reset simulation runs.
+
+3. Figures
+==========
+
+The figures before and after are given in the table below, from the bench
+runs of ``design.json`` (Verilator, ``+verilator+seed+1``).
+
+=================================================  ==================  ==================
+Figure                                             b22c284             c4ad537
+=================================================  ==================  ==================
+output_bubble_cycles, worst bench run              16                  0
+ldpc_bg1_cycles                                    462                 291
+family_change_idle_cycles (DCI to turbo)           971                 971
+LDPC to turbo, second block one code block         852                 952
+family_change_multi_idle_cycles (LDPC to turbo)    1932                1932
+Steady workload, end of traffic                    not comparable      116,720.5 ns
+=================================================  ==================  ==================
+
+The workload case gained no blocks, but its cycle record moved in all 117
+transport blocks and was written again with the others (commit 1baf6ad). The rate matcher's random sweeps, run
+from scratch cases outside the repository, gave the largest bubbling Ncb
+of LDPC code blocks as 393 (Qm 2), 273 (Qm 4), 300 (Qm 6), 274 (Qm 8)
+and 307 (Qm 10) over 1,200 small-Ncb blocks, none at 400 or more, and no
+bubble in about 2,950 other LDPC and 870 turbo code blocks with Ncb above
+192 bits. This is the basis of the 400-bit bound of specification section
+5.1, from simulation only.
+
+4. Scan enable in the shift mode
+================================
+
+The shift constraints held ``scan_en`` at 1, so OpenSTA passed no edge
+through the clock gates and no check reached an SE pin. They now leave it
+free with its 4.0 ns input delay (commit 6e4eff1). On the CI placement of
+commit cc0f43f all 30,062 SE pins have a setup path from ``scan_en`` in
+shift, and ``check_setup -unconstrained_endpoints`` passes in both modes;
+with the case analysis put back it reports 29,444 unconstrained endpoints
+and fails.
+
+5. Not done here
+================
+
+The repaired RTL has not yet been through a whole ``make signoff`` with
+its ECO revision, so the layout figures of the README stay those of run
+``eleventh_pass`` until that run exists. The family change with a second
+block of several code blocks is not met (``signoff/pending``). Timing of
+the repairs was read on two trial layouts: placement and the tree of the
+front-end and buffer changes alone (worst setup -2.1 ps at SS on the tree
+database with placement parasitics, ideal-clock placement +7.1 ps), not
+the final one.

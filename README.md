@@ -17,6 +17,17 @@ the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
+The RTL on `main` carries repairs made after release 1.1 and not yet laid
+out in full (runs/rtl_repairs.rst): output bubbles inside LDPC and turbo
+code blocks, `ldpc_bg1_cycles` with a turbo block behind or more than eight
+code blocks, STATUS busy while beats wait at the output, E of 2^17 or more,
+and A = 0 descriptors. The shift mode now times `scan_en` at every SE pin
+and clock-gate test enable. The bench figures of the targets table below
+(`ldpc_bg1_cycles`, `output_bubble_cycles`, the family changes) come from
+the repaired RTL at commit c4ad537. Its layout, the ECO revision on it and
+their sign-off runs are open, so every layout and sign-off figure below
+still comes from release 1.1 and the RTL before the repairs.
+
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
 clean checkout of commit afc62df with an empty build folder, run to its end
@@ -38,16 +49,18 @@ output stream (279.4 ps against 350 ps; the ECO revision closes its own
 budgets). `make signoff` therefore ended with status 2, its only failed
 steps these three own checks (the layout figures of each revision and the
 ECO what-if). The scan shift and netlist reset simulations and the ECO's
-disturbance list pass. Every figure in the two tables below comes from
-run `eleventh_pass` at commit afc62df; release 1.0's are in its section.
+disturbance list pass. Every layout and sign-off figure in the two tables
+below comes from run `eleventh_pass` at commit afc62df; release 1.0's are in
+its section.
 
 ## Targets and results: base revision
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 290 | sign-off `bench` |
-| `output_bubble_cycles` | 0 | 0 | sign-off `bench`, every run |
-| `family_change_idle_cycles` | at most 1000 | 971 (DCI to turbo; each pair in section 9.1 of `doc/spec.rst`) | sign-off `bench` |
+| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on c4ad537, `+case=ldpc_bg1`; sign-off `bench` |
+| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every run on the repaired RTL | bench on c4ad537, every run |
+| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on c4ad537, `+case=family_change +pairs=1` |
+| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,932 (LDPC to turbo with eight code blocks of K = 6144), not met, in `signoff/pending` | bench on c4ad537, `+case=family_change +pairs=1` |
 | Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside | sign-off `size` |
 | Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 181,918 placed cells | sign-off `placement` |
 | Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens of 181,652 nets; 1,564,515 um of wire, 2,108,652 vias | sign-off `routing` |
@@ -245,9 +258,18 @@ Closed:
 - RTL of every unit at full size, with unit testbenches against the model,
   frozen and changed since only for the reports in section 9.1 of
   `doc/spec.rst`.
-- The family-change figure, 971 against 1,000 at the largest E of every
-  family and every rv (sections 2.4, 2.6 and 5.3 of `doc/spec.rst`, review
-  findings F1 to F5 in `doc/design_review.rst`).
+- The family-change figure with a second block of one code block, 971
+  against 1,000 at the largest E of every family and every rv (sections 2.4,
+  2.6 and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
+  `doc/design_review.rst`).
+- The RTL repairs of runs/rtl_repairs.rst, each with a bench run that failed
+  before it and passes after it: no output bubble inside a code block with
+  Ncb of 400 bits or more, `ldpc_bg1_cycles` 291 with a turbo block behind
+  and with up to 14 code blocks, STATUS busy until a block's last beat,
+  E of 2^17 or more rejected, A = 0 descriptors owning no beat.
+- `scan_en` timed in the shift mode at every SE pin and clock-gate test
+  enable, with `check_setup -unconstrained_endpoints` clean in both modes on
+  the CI placement.
 - The size limit: 143,330 cells against 150,000, buffers and ties aside
   (142,464 logic cells at synthesis).
 - The self-checking top-level testbench, with coverage and mutant counts
@@ -286,7 +308,14 @@ Closed:
   `eleventh_pass` on commit afc62df (release 1.1), both revisions built,
   both `--record` and both `--release` runs, and every own check run.
 
-Open (the first two stand in `signoff/pending`):
+Open (the first three stand in `signoff/pending`):
+- The family change with a second block of several code blocks:
+  `family_change_multi_idle_cycles` 1,932 against 1,000 (LDPC to turbo with
+  eight code blocks of K = 6144), since a block's jobs wait for its whole
+  payload (section 2.2 of `doc/spec.rst`); the same-family pairs idle as long.
+- The layout of the repaired RTL at commit c4ad537, the ECO revision on it
+  and both sign-off runs. Until they exist, the layout and sign-off figures
+  are release 1.1's, on the RTL before the repairs.
 - The project's clock-slew figure on every tree pin and the SRAM lead: on
   run `eleventh_pass`, 5 / 1 / 1 tree pins over 60 ps at SS / TT / FF, all
   at the rate matcher's code-block buffer read gate, whose clock pin sits on
