@@ -175,6 +175,10 @@ def case_nr_qm():
                 add_ldpc(case, 9000, 1, qm * layers * symbols, rv=layers - 1, qm=qm, layers=layers)
             else:
                 add_ldpc(case, 1500, 2, qm * layers * symbols, rv=layers - 1, qm=qm, layers=layers)
+
+    # Qm 10 at rv 2, where rows 0 and 8 often want the read port together
+    add_ldpc(case, 976, 1, 3080, rv=2, qm=10)
+    add_ldpc(case, 2912, 2, 10310, rv=2, qm=10, lbrm=1, soft=4956)
     return case
 
 

@@ -9,7 +9,7 @@ Each folder holds one case for the top-level testbench, written by the Python re
 | smoke | One small transport block of each family: LDPC BG2 (A = 256), turbo K = 40 and a DCI with N = 64. Then an LDPC and a turbo block of two output beats each (A = 100), which the output stage can hold whole |
 | ldpc_bg1 | BG1 transport blocks with K = 8448 and Qm = 2: six code blocks with E of 12,000 and 12,002, eight code blocks of E = 4000 with a turbo block (K = 6144) queued behind them, and 9, 10 and 14 code blocks of E = 4000. Then eight blocks of one small code block at Qm of 6, 8 and 10, one to four layers and Ncb of 528 to 1980. Every BG1 block of more than one code block has K = 8448 with Zc = 384 |
 | ldpc_bg2 | BG2 blocks with Kb of 6, 8, 9 and 10 at every redundancy version, and one two-block LBRM block with Ncb = 6000 |
-| nr_qm | LDPC blocks at Qm of 2 to 10 and one to four layers, with E not a multiple of 64 |
+| nr_qm | LDPC blocks at Qm of 2 to 10 and one to four layers, with E not a multiple of 64, and two Qm 10 blocks at rv 2 whose rows compete for the read port |
 | turbo | K = 40 at every redundancy version, two K = 6144 blocks with 16 fillers, K- and K+ blocks with 24 fillers, and one block whose Ncb is limited by N_IR. Then single code blocks of K = 1952 to 3840 that are read while their half fills: at rv 3 and rv 2 with the whole circular buffer, and at rv 1 with Ncb limited by N_IR |
 | polar | DCI at N = 64 to 512 with repetition, puncturing and shortening, several RNTIs, and a mask pair in rows 62 and 63 |
 | family_change | Every ordered pair of families, each as the shortest block of the first family (smallest A and G) followed by one code block of the largest K with the largest E of the second: turbo K = 6144 and LDPC BG1 K = 8448 with G = 65,534 at every redundancy version, and a DCI with A = 140 and E = 8192 (N = 512). Also turbo K = 6144 with G = 2 after and before another family. Then second blocks of several code blocks with E = 12,800 each: LDPC BG2 A = 24 followed by eight turbo code blocks of K = 6144, a DCI and a turbo block with G = 2 each followed by eight LDPC BG1 code blocks of K = 8448, and a DCI followed by four turbo code blocks of K = 6144. Two pairs of one family (LDPC and turbo, with the same second blocks) follow for comparison |
