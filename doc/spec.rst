@@ -893,7 +893,7 @@ the first mutant. A bench and mutant run with that case caught 18 of the 20
 control mutants, against 17 before. With the cycle record of section 8 a
 run of sign-off's design, bench, gate simulation and mutant checks caught
 28 of 30 and 19 of 20, and only the three mutants of ``rtl/ldpc_engine.sv``
-708, ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/turbo_engine.sv`` 1573 survived.
+708, ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/turbo_engine.sv`` 1574 survived.
 
 .. list-table::
    :header-rows: 1
@@ -926,7 +926,7 @@ run of sign-off's design, bench, gate simulation and mutant checks caught
        inside every bound of section 5 (``ldpc_bg1_cycles`` stays at 290),
        and the steady runs of the workload, family_change, ldpc_bg2, errors
        and smoke cases differ from their records
-   * - ``rtl/turbo_engine.sv`` 1573
+   * - ``rtl/turbo_engine.sv`` 1574
      - a capture may issue while the last read is in tag stage 0
      - caught by the turbo unit test's capture run: at K = 384 the capture
        of the segment without a stored row issues a cycle earlier, and the
@@ -952,7 +952,7 @@ for CI. On the LDPC engine no run decided, and the deepest PDR frame was 36 in a
 90-minute run. Power-up values other than zero in registers without a reset
 are not covered by either proof.
 
-The mutant of ``rtl/turbo_engine.sv`` 1573 changes the turbo engine's
+The mutant of ``rtl/turbo_engine.sv`` 1574 changes the turbo engine's
 output timing. A block of K = 384 fills exactly one slot row, so its tail
 bits lie in a segment without a stored row, and the mutated engine captures
 that segment while the last read is still in tag stage 0. In the turbo unit

@@ -331,7 +331,7 @@ Open (the first three stand in `signoff/pending`):
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
-  catches `rtl/ldpc_engine.sv` line 321. `rtl/turbo_engine.sv` line 1573 is
+  catches `rtl/ldpc_engine.sv` line 321. `rtl/turbo_engine.sv` line 1574 is
   not equivalent: it issues a K = 384 capture one cycle early and moves its
   words 7 to 11 cycles, which the turbo unit bench's capture run now
   catches (`tests/unit/turbo`, with a fail-once check); sign-off's mutant
