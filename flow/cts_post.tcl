@@ -5,6 +5,11 @@
 set block       [ord::get_db_block]
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
+# Gates that cts_pre.tcl kept in place move freely again
+foreach gate $::held_clock_gates {
+  $gate setPlacementStatus PLACED
+}
+
 # ============================================================================
 # Constraints with the built tree
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl -- clock wire model and SRAM clock pins
+# cts_pre.tcl -- clock wire model, SRAM clock pins, held gates
 # ============================================================================
 
 # The tree is routed on M5, whose resistance lies far below the platform's
@@ -43,3 +43,71 @@ puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off the clock 
 # SS on the tree's estimate fell from 401 to 20, with 8,329 tree cells
 # against 6,600. cts_post.tcl lifts the limit again.
 set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]
+
+# The tree builder moves each clock gate to the centre of its output net's
+# bounding box. Where that centre lies on an SRAM or the notch, the gate
+# lands beyond the legaliser's reach, and the tree step stops with DPL-0036
+# (run twelfth_pass: the front end's packer gate, moved 52 um into
+# code-block bank 1). Such gates stay where placement left them, fixed for
+# the tree builder and freed again in cts_post.tcl.
+set block [ord::get_db_block]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend obstacles [$blockage getBBox]
+  }
+}
+
+proc on_obstacle {x y obstacles} {
+  foreach box $obstacles {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::held_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set gate_box [$inst getBBox]
+  set sink_x {}
+  set sink_y {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $sink_x] == 0} {
+    continue
+  }
+  set sinks_x [lsort -integer $sink_x]
+  set sinks_y [lsort -integer $sink_y]
+  set gate_x  [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set gate_y  [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+
+  # Centre of the sinks alone and of the whole net, gate pin included
+  set x1 [expr {([lindex $sinks_x 0] + [lindex $sinks_x end]) / 2}]
+  set y1 [expr {([lindex $sinks_y 0] + [lindex $sinks_y end]) / 2}]
+  set x2 [expr {(min([lindex $sinks_x 0], $gate_x) + max([lindex $sinks_x end], $gate_x)) / 2}]
+  set y2 [expr {(min([lindex $sinks_y 0], $gate_y) + max([lindex $sinks_y end], $gate_y)) / 2}]
+  if {[on_obstacle $x1 $y1 $obstacles] || [on_obstacle $x2 $y2 $obstacles]} {
+    $inst setPlacementStatus FIRM
+    lappend ::held_clock_gates $inst
+  }
+}
+puts "cts_pre: [llength $::held_clock_gates] clock gates kept in place, their centres on an SRAM or the notch: [lmap gate $::held_clock_gates {$gate getName}]"
