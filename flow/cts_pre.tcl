@@ -48,9 +48,13 @@ set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]
 # bounding box. Where that centre lies on an SRAM or the notch, the gate
 # lands beyond the legaliser's reach, and the tree step stops with DPL-0036
 # (run twelfth_pass: the front end's packer gate, moved 52 um into
-# code-block bank 1). Such gates stay where placement left them, fixed for
-# the tree builder and freed again in cts_post.tcl.
-set block [ord::get_db_block]
+# code-block bank 1). Such a gate is moved here towards that centre as far
+# as the free area allows, legalised, and fixed for the tree builder, and
+# cts_post.tcl frees it again. Left at its placed site instead, the LDPC
+# engine's gate drove its tree's root 80 um away at 155 ps of slew.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set clearance [expr {3 * $dbu}]
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -63,9 +67,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc on_obstacle {x y obstacles} {
+proc on_obstacle {x y obstacles clearance} {
   foreach box $obstacles {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+        $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
       return 1
     }
   }
@@ -99,15 +104,30 @@ foreach inst [$block getInsts] {
   set sinks_y [lsort -integer $sink_y]
   set gate_x  [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
   set gate_y  [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-
-  # Centre of the sinks alone and of the whole net, gate pin included
-  set x1 [expr {([lindex $sinks_x 0] + [lindex $sinks_x end]) / 2}]
-  set y1 [expr {([lindex $sinks_y 0] + [lindex $sinks_y end]) / 2}]
-  set x2 [expr {(min([lindex $sinks_x 0], $gate_x) + max([lindex $sinks_x end], $gate_x)) / 2}]
-  set y2 [expr {(min([lindex $sinks_y 0], $gate_y) + max([lindex $sinks_y end], $gate_y)) / 2}]
-  if {[on_obstacle $x1 $y1 $obstacles] || [on_obstacle $x2 $y2 $obstacles]} {
-    $inst setPlacementStatus FIRM
-    lappend ::held_clock_gates $inst
+  set centre_x [expr {([lindex $sinks_x 0] + [lindex $sinks_x end]) / 2}]
+  set centre_y [expr {([lindex $sinks_y 0] + [lindex $sinks_y end]) / 2}]
+  if {![on_obstacle $centre_x $centre_y $obstacles 0]} {
+    continue
   }
+
+  # Last free point on the way from the placed site to the centre
+  set free_x $gate_x
+  set free_y $gate_y
+  for {set step 1} {$step <= 100} {incr step} {
+    set x [expr {$gate_x + ($centre_x - $gate_x) * $step / 100}]
+    set y [expr {$gate_y + ($centre_y - $gate_y) * $step / 100}]
+    if {![on_obstacle $x $y $obstacles $clearance]} {
+      set free_x $x
+      set free_y $y
+    }
+  }
+  $inst setLocation [expr {$free_x - [$gate_box getDX] / 2}] [expr {$free_y - [$gate_box getDY] / 2}]
+  lappend ::held_clock_gates $inst
 }
-puts "cts_pre: [llength $::held_clock_gates] clock gates kept in place, their centres on an SRAM or the notch: [lmap gate $::held_clock_gates {$gate getName}]"
+if {[llength $::held_clock_gates] > 0} {
+  detailed_placement
+}
+foreach gate $::held_clock_gates {
+  $gate setPlacementStatus FIRM
+}
+puts "cts_pre: [llength $::held_clock_gates] clock gates moved short of an SRAM or the notch and kept there: [lmap gate $::held_clock_gates {set location [$gate getLocation]; format {%s at (%.1f, %.1f)} [$gate getName] [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]}]"
