@@ -706,6 +706,10 @@ the slow corner, and no clock cell is added or moved after global routing:
   the engine, early enough for the port skew limit of 50 ps. An early gate
   gets a BUFx12 ahead of its clock pin; a late one takes its clock pin from
   the net ahead of its driving buffer.
+* The tree builder moves each clock gate to the centre of its registers. A
+  gate whose centre lies on an SRAM or the notch is moved beforehand towards
+  it as far as the free area allows, legalised and fixed while the tree is
+  built, since the builder would put it where no row can take it.
 * The SRAM clock pins are taken off the clock net before the tree is built,
   since the tree builder would give the macros a tree of their own, clocked
   well ahead of the flops. After the tree each SRAM clock pin is driven by a
