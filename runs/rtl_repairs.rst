@@ -99,6 +99,15 @@ bubble in about 2,950 other LDPC and 870 turbo code blocks with Ncb above
 192 bits. This is the basis of the 400-bit bound of specification section
 5.1, from simulation only.
 
+Sign-off's function checks in CI (``--only lock,design,bench,coverage,mutants``)
+on commit 86f6a36 caught 27 of 30 and 19 of 20 mutants. The new survivor,
+``rtl/rm_read_issue.sv`` 258 (``ahead[8]`` stuck at 0, which lets rows 0
+and 8 both be picked at Qm 10), survived every bench run; two Qm 10 blocks
+at rv 2 in the case ``nr_qm`` (commit a3f8cf4) fail with a hand-built copy
+of it. In the CI run on commit 5a639d2 the check caught 28 of 30 and 19 of
+20, the three survivors being those of specification section 8.1, and
+coverage was 96.7% of lines and 94.0% of branches.
+
 4. Scan enable in the shift mode
 ================================
 
@@ -115,7 +124,8 @@ and fails.
 
 The repaired RTL has not yet been through a whole ``make signoff`` with
 its ECO revision, so the layout figures of the README stay those of run
-``eleventh_pass`` until that run exists. The family change with a second
+``eleventh_pass`` until that run exists. Run ``twelfth_pass``
+(runs/twelfth_pass.rst) took it from synthesis towards the routed base. The family change with a second
 block of several code blocks is not met (``signoff/pending``). Timing of
 the repairs was read on two trial layouts: placement and the tree of the
 front-end and buffer changes alone (worst setup -2.1 ps at SS on the tree
