@@ -26,7 +26,11 @@ and clock-gate test enable. The bench figures of the targets table below
 (`ldpc_bg1_cycles`, `output_bubble_cycles`, the family changes) come from
 the repaired RTL at commit c4ad537. Its layout, the ECO revision on it and
 their sign-off runs are open, so every layout and sign-off figure below
-still comes from release 1.1 and the RTL before the repairs.
+still comes from release 1.1 and the RTL before the repairs. Run
+`twelfth_pass` (runs/twelfth_pass.rst) took the repaired RTL from
+synthesis through the tree step, after a repair of the tree step for clock
+gates that the tree builder put on an SRAM, into global routing; it is a
+trial, not a signed-off layout.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
