@@ -451,7 +451,13 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    d5d99f0   4           nothing (the machine idle)                    13:54   (10 passed, 0 failed)
    86f6a36   3           synthesis to tree step of twelfth_pass        27:21   (10 passed, 0 failed)
    5a639d2   3           tree step of run twelfth_pass                 27:01   (10 passed, 0 failed)
+   7c272ec   3           detailed route of run thirteenth_pass         32:01   (10 passed, 0 failed)
 
 The two runs of the repaired RTL took about twice as long as the runs
 before, with the layout run beside them on 12 threads of the 15.
 signoff-function took 19:18 and 18:28, against 13:42 on commit a943157.
+
+Commit 7c272ec ran on a replaced machine of the same kind (15 cores of an
+Intel Xeon at 2.00 GHz), beside the detailed route of run
+``thirteenth_pass`` on 12 threads: ci-place 24:30 and signoff-function
+20:36 of the 32:01.

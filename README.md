@@ -27,10 +27,13 @@ and clock-gate test enable. The bench figures of the targets table below
 the repaired RTL at commit c4ad537. Its layout, the ECO revision on it and
 their sign-off runs are open, so every layout and sign-off figure below
 still comes from release 1.1 and the RTL before the repairs. Run
-`twelfth_pass` (runs/twelfth_pass.rst) took the repaired RTL from
-synthesis through the tree step, after a repair of the tree step for clock
-gates that the tree builder put on an SRAM, into global routing; it is a
-trial, not a signed-off layout.
+`thirteenth_pass` (runs/thirteenth_pass.rst, `make signoff RELEASE=1` from a
+clean clone of commit 7c272ec) took the repaired RTL through global route
+(no overflow; repair to setup +1.4 ps and hold +4.0 ps) and detailed route
+(0 violations), but the incremental route of its routed-database repair
+stopped converging at 6,049 violations after two DRT-1231 retries, and the
+run ended there: the base of the repaired RTL has no final database yet,
+and neither the ECO revision on it nor any sign-off run of it exists.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
@@ -317,9 +320,14 @@ Open (the first three stand in `signoff/pending`):
   `family_change_multi_idle_cycles` 1,932 against 1,000 (LDPC to turbo with
   eight code blocks of K = 6144), since a block's jobs wait for its whole
   payload (section 2.2 of `doc/spec.rst`); the same-family pairs idle as long.
-- The layout of the repaired RTL at commit c4ad537, the ECO revision on it
-  and both sign-off runs. Until they exist, the layout and sign-off figures
-  are release 1.1's, on the RTL before the repairs.
+- The layout of the repaired RTL, the ECO revision on it and both sign-off
+  runs. Run `thirteenth_pass` on commit 7c272ec routed the base to 0
+  violations, and its routed-database repair's incremental route stayed at
+  6,049 violations after two DRT-1231 retries (runs/thirteenth_pass.rst,
+  section 4, with the cause inferred and the next step). Until the layout
+  exists, the layout and sign-off figures are release 1.1's, on the RTL
+  before the repairs, and `scan_en` in the shift mode has been timed on the
+  CI placement only.
 - The project's clock-slew figure on every tree pin and the SRAM lead: on
   run `eleventh_pass`, 5 / 1 / 1 tree pins over 60 ps at SS / TT / FF, all
   at the rate matcher's code-block buffer read gate, whose clock pin sits on
@@ -454,3 +462,10 @@ command. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `eco/` | ECO revision script |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, design review, integration notes |
+
+Scripts kept in the tree outside the build and CI: `flow/eco_whatif_repeater.tcl`,
+the trial of runs/eco_whatif_repeater.rst, which names cells of release
+1.0's routed base and runs at commit 6a03d0f. The present layout is a new
+run from the RTL, not a metal change of an earlier one, so no earlier ECO
+patch or metal change is needed by it; `eco/eco.tcl` and
+`eco/eco_route.tcl` build the ECO revision on the present base.
