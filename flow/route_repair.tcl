@@ -280,6 +280,7 @@ check_placement -verbose
 # ============================================================================
 
 set changed 0
+set reroute_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -292,6 +293,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend reroute_nets $name
   if {[info exists ::env(ROUTE_REPAIR_LIST)]} {
     puts "route_repair: net $name"
   }
@@ -377,7 +379,21 @@ while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args}
   }
   set pins [pins_without_access]
   if {$attempt <= 3 && [llength $pins] > 0} {
+    # On run thirteenth_pass the third route began at 9,446 violations,
+    # above either stopped route, and stayed at 6,049 for 60 iterations,
+    # which points at wires that a stopped route writes and the next
+    # incremental route, rerouting only nets without wires, then keeps
+    # (inferred from the counts; this retry has not run yet). Every net of
+    # the repair's set is therefore taken off again, with those at the
+    # named pins.
     set freed 0
+    foreach name $reroute_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
     foreach pin $pins {
       set inst [$block findInst [file dirname $pin]]
       if {$inst eq "NULL"} {
@@ -388,11 +404,13 @@ while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args}
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
             [[$iterm getMTerm] getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
+          lappend reroute_nets [$net getName]
           incr freed
         }
       }
     }
-    puts "route_repair: detailed route stopped ($message) on [llength $pins] pins, $freed more nets routed again"
+    set reroute_nets [lsort -unique $reroute_nets]
+    puts "route_repair: detailed route stopped ($message) on [llength $pins] pins, $freed nets routed again"
   } else {
     puts "route_repair: detailed route stopped ($message), every signal net is routed again"
     destroy_signal_wires $block

@@ -121,6 +121,7 @@ database. The next step is to take off, before each retry, the wires of
 every net in the repair's set (the 828 nets and those of the named pins),
 not only those at the named pins, and to run the stage again from the
 routed database (its stamp is kept), judging it by the router's count.
+``flow/route_repair.tcl`` now retries so; that retry has not run yet.
 
 The run was ended at that point with the session's time; the cleaning
 rounds of ``flow/route_clean.tcl`` that follow had not run.
