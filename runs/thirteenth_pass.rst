@@ -123,8 +123,11 @@ not only those at the named pins, and to run the stage again from the
 routed database (its stamp is kept), judging it by the router's count.
 ``flow/route_repair.tcl`` now retries so; that retry has not run yet.
 
-The run was ended at that point with the session's time; the cleaning
-rounds of ``flow/route_clean.tcl`` that follow had not run.
+The repair wrote its database with 6,049 markers (setup +11.7 ps and
+hold -9.4 ps on the flow's extraction), and the first cleaning round of
+``flow/route_clean.tcl`` rerouted the nets at the markers: its first
+iteration ended at 13,170 violations. The run was ended in that round's
+second iteration with the session's time.
 
 5. Not done
 ===========
