@@ -17,7 +17,7 @@ RTL       := $(addprefix $(ROOT)/rtl/,enc_pkg.sv clock_gate.sv sram_cbuf_bank.sv
              rate_matcher.sv) \
              $(addprefix $(ROOT)/rtl/models/,ICGx2_ASAP7_75t_L.sv fakeram_256x64.sv)
 
-CASES     := ldpc_bg1 ldpc_kb nr_qm nr_rows ldpc_ncb ldpc_lbrm ldpc_small polar turbo mixed
+CASES     := ldpc_bg1 ldpc_kb nr_qm nr_rows ldpc_ncb ldpc_lbrm ldpc_small ldpc_short polar turbo mixed
 
 # Each case runs with every handshake open, under back-pressure, and with a
 # reset in mid-traffic after which the case starts again
@@ -30,7 +30,7 @@ reset_ARGS := +ready=80 +fill=60 +jobs=60 +seed=3 +reset_at=200
 # Build
 # ============================================================================
 
-.PHONY: all run vectors clean
+.PHONY: all run sweep vectors clean
 
 all: run
 
@@ -67,6 +67,17 @@ run: $(BUILD)/obj/Vrm_tb $(BUILD)/vectors/.done
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Random short LDPC blocks, counted for bubbles
+# ============================================================================
+
+SEEDS  ?= 1-3
+BLOCKS ?= 300
+
+sweep: $(BUILD)/obj/Vrm_tb
+	cd $(ROOT) && $(PYTHON) tests/unit/rm/sweep.py --bench $(BUILD)/obj/Vrm_tb --out $(BUILD)/sweep \
+	  --seeds $(SEEDS) --blocks $(BLOCKS) --jobs $(JOBS)
 
 clean:
 	rm -rf $(BUILD)

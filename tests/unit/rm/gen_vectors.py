@@ -7,7 +7,7 @@ import random
 import sys
 from math import ceil
 
-from model import encoder, ldpc, polar, ratematch, turbo
+from model import encoder, ldpc, polar, ratematch, segmentation, turbo
 from model.descriptor import LDPC, POLAR, TURBO
 
 BEAT_BITS   = 64
@@ -85,11 +85,52 @@ CASES = {
               lte(2000, 6000, rv=3, qm=8), lte(6120, 9000, rv=0, qm=2),
               lte(12000, 36000, rv=1, qm=6, layers=2), lte(6120, 20000, rv=2, qm=2, soft=12000)],
 
+    # Short circular buffers (Ncb of 400 to 3,600 bits) with E far above Ncb,
+    # whose reads are cut at the fillers and the wrap on every pass
+    "ldpc_short": [nr(28, 2, 12970, rv=3, qm=2), nr(27, 2, 16376, rv=2, qm=8),
+                   nr(32, 2, 16380, rv=2, qm=2, layers=2), nr(29, 2, 16380, rv=1, qm=2, layers=3),
+                   nr(33, 2, 16368, rv=3, qm=8, layers=2), nr(58, 2, 16376, rv=3, qm=2, layers=4),
+                   nr(213, 2, 16392, rv=3, qm=6, layers=4), nr(541, 2, 6400, rv=3, qm=10, layers=4)],
+
     # Families and block counts back to back
     "mixed": [nr(1000, 2, 2200, rv=1, qm=4), dci(30, 108), nr(12000, 1, 30000, rv=0, qm=6),
               lte(40, 300, rv=3, qm=2), dci(70, 432), nr(24, 2, 600, rv=2, qm=10),
               lte(3000, 7000, rv=1, qm=4), dci(12, 48), nr(3000, 1, 6006, rv=3, qm=2)],
 }
+
+# ----------------------------------------------------------------------------
+# Random single code blocks with a short circular buffer
+# ----------------------------------------------------------------------------
+
+SWEEP_NCB = (400, 4000)
+
+
+def short_block(rng):
+    # One code block with Ncb in SWEEP_NCB, from the whole buffer or from a
+    # limited one, at any rv, Qm and layer count, with E above Ncb. A is drawn
+    # on a log scale, so that the shortest buffers come up most often.
+    while True:
+        bg = rng.choice((1, 2))
+        low, high = (24, 640) if bg == 2 else (120, 1300)
+        tbs = round(low * (high / low) ** rng.random())
+        qm = rng.choice((2, 4, 6, 8, 10))
+        layers = rng.randint(1, 4)
+        symbols = rng.randint(4000, 16400) // (qm * layers)
+        fields = nr(tbs, bg, qm * layers * symbols, rv=rng.randint(0, 3), qm=qm, layers=layers)
+        shape = segmentation.nr_parameters(tbs, bg)
+        n = ratematch.CODED_COLUMNS[bg] * shape["zc"]
+        ncb = n
+        if n >= SWEEP_NCB[0] and rng.random() < 0.25:
+            target = rng.randint(SWEEP_NCB[0], n)
+            fields.update(lbrm=1, soft=(2 * shape["c"] * target + 2) // 3)
+            ncb = ratematch.nr_ncb(bg, shape["zc"], shape["c"], fields["soft"])
+        if shape["c"] == 1 and SWEEP_NCB[0] <= ncb <= SWEEP_NCB[1] and encoder.check(fields) is None:
+            return fields
+
+
+def sweep_blocks(seed, count):
+    rng = random.Random(seed)
+    return [short_block(rng) for _ in range(count)]
 
 # ----------------------------------------------------------------------------
 # Fill data as the engines deliver it
@@ -171,6 +212,7 @@ def write_case(folder, tbs, rng):
     words = []
     beats = []
     layouts = []
+    index_lines = []
 
     for fields in tbs:
         assert encoder.check(fields) is None, fields
@@ -198,6 +240,12 @@ def write_case(folder, tbs, rng):
                 columns.append((last << 393) | (len(column) << 384) | to_int(column))
             spans.append((len(output), len(output) + len(bits) - 1))
             output += bits
+            if job["family"] == LDPC:
+                first_beat, last_beat = (bit // BEAT_BITS for bit in spans[-1])
+                index_lines.append(f"{len(beats) + first_beat} {last_beat - first_beat + 1} "
+                                   f"{job['ncb']} {job['zc']} "
+                                   f"{job['k0']} {job['e']} {fields['qm']} {fields['layers']} {fields['bg'] + 1} "
+                                   f"{fields['tbs']} {fields['rv']} {fields['lbrm']}\n")
 
         # A gap before a beat counts as a bubble only when every block with
         # bits in the beat also has bits in the beat before it
@@ -221,13 +269,22 @@ def write_case(folder, tbs, rng):
         handle.writelines(f"{value:016x}\n" for value in layouts)
     with open(os.path.join(folder, "out.hex"), "w") as handle:
         handle.writelines(f"{value:017x}\n" for value in beats)
+    with open(os.path.join(folder, "blocks.txt"), "w") as handle:
+        handle.write("# first_beat beats ncb zc k0 e qm layers bg a rv lbrm (LDPC code blocks)\n")
+        handle.writelines(index_lines)
     with open(os.path.join(folder, "count.hex"), "w") as handle:
         handle.write(f"{len(jobs):08x}\n{len(columns):08x}\n{len(beats):08x}\n{len(tbs):08x}\n"
                      f"{len(words):08x}\n")
 
 
 def main():
+    # gen_vectors.py FOLDER writes every case, and gen_vectors.py FOLDER
+    # SEED COUNT writes COUNT random short blocks drawn from SEED
     root = sys.argv[1]
+    if len(sys.argv) == 4:
+        seed, count = int(sys.argv[2]), int(sys.argv[3])
+        write_case(root, sweep_blocks(seed, count), random.Random(seed))
+        return
     for name, tbs in CASES.items():
         write_case(os.path.join(root, name), tbs, random.Random(name))
 

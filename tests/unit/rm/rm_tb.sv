@@ -8,11 +8,10 @@ module rm_tb;
 
   import enc_pkg::*;
 
-  localparam int MAX_JOBS    = 256;
-  localparam int MAX_COLUMNS = 8192;
+  localparam int MAX_JOBS    = 1024;
+  localparam int MAX_COLUMNS = 65536;
   localparam int MAX_WORDS   = 8192;
-  localparam int MAX_BEATS   = 16384;
-  localparam int TIMEOUT     = 400000;
+  localparam int MAX_BEATS   = 131072;
   localparam int RESET_TIME  = 6;
 
   // ==========================================================================
@@ -30,6 +29,7 @@ module rm_tb;
   int    job_percent   = 100;
   int    seed          = 1;
   int    reset_at      = 0;
+  int    timeout       = 400000;
 
   // ==========================================================================
   // Device under test
@@ -119,6 +119,7 @@ module rm_tb;
     void'($value$plusargs("jobs=%d", job_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("timeout=%d", timeout));
     void'($urandom(seed));
 
     $readmemh({vectors, "/count.hex"}, counts);
@@ -261,8 +262,10 @@ module rm_tb;
       end
 
       // Bit 65 of a beat marks a gap before it as a bubble
-      if (rm_ready && !rm_valid && beat_index < beat_count && beats[beat_index][65])
+      if (rm_ready && !rm_valid && beat_index < beat_count && beats[beat_index][65]) begin
         bubbles <= bubbles + 1;
+        $display("bubble before beat %0d", beat_index);
+      end
 
       cb_pulses <= cb_pulses + int'(cb_done);
       tb_pulses <= tb_pulses + int'(tb_done);
@@ -275,11 +278,11 @@ module rm_tb;
 
   initial begin
     wait (clock_count > reset_at + RESET_TIME + 1);
-    while (beat_index < beat_count && cycles < TIMEOUT)
+    while (beat_index < beat_count && cycles < timeout)
       @(posedge clk);
     repeat (20) @(posedge clk);
 
-    if (cycles >= TIMEOUT) begin
+    if (cycles >= timeout) begin
       errors = errors + 1;
       $display("ERROR timeout after %0d beats of %0d", beat_index, beat_count);
     end
