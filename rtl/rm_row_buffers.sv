@@ -46,14 +46,25 @@ module rm_row_buffers #(
   // Geometry
   // ==========================================================================
 
-  // A row holds the bits in flight for it plus a word of room. With one row
-  // it alone carries the stream, with two rows half of it.
+  // Every lane that a row count leaves over extends a row. One and two rows
+  // take three lanes a row, four rows two.
   function automatic logic [9:0] capacity(logic [3:0] row_count);
     case (row_count)
-      4'd1:    return 10'd768;
-      4'd2:    return 10'd512;
-      4'd4:    return 10'd384;
-      default: return 10'd256;
+      4'd1, 4'd2: return 10'd768;
+      4'd4:       return 10'd512;
+      default:    return 10'd256;
+    endcase
+  endfunction
+
+  // Streaming starts at the level that covers the reads in flight plus a
+  // word, below the capacity of one, two and four rows, so that the first
+  // beat does not wait for the extra lanes to fill
+  function automatic logic [9:0] prime_level(logic [3:0] row_count);
+    case (row_count)
+      4'd1:    return 10'd704;
+      4'd2:    return 10'd448;
+      4'd4:    return 10'd320;
+      default: return 10'd192;
     endcase
   endfunction
 
@@ -101,9 +112,10 @@ module rm_row_buffers #(
   endfunction
 
   // Storage is ten lanes of four 64-bit words. Lane r is the start of row
-  // r. With four rows or fewer lane r + 4 continues row r, and with one row
-  // lane 8 continues lane 4. The lanes that six and eight rows leave over
-  // continue rows 0 to 3 (lanes 6 to 9) and rows 0 and 1 (lanes 8 and 9).
+  // r. With four rows or fewer lane r + 4 continues row r, and with one or
+  // two rows lane r + 8 continues lane r + 4. The lanes that six and eight
+  // rows leave over continue rows 0 to 3 (lanes 6 to 9) and rows 0 and 1
+  // (lanes 8 and 9).
   localparam int LANE_WORDS = 4;
   localparam int LANE_BITS  = 64 * LANE_WORDS;
 
@@ -280,7 +292,7 @@ module rm_row_buffers #(
       chain_eight_rows <= 1'b0;
     end else if (start) begin
       chain_four       <= (rows <= 4'd4);
-      chain_eight      <= (rows == 4'd1);
+      chain_eight      <= (rows <= 4'd2);
       chain_six_rows   <= (rows == 4'd6);
       chain_eight_rows <= (rows == 4'd8);
     end
@@ -298,8 +310,8 @@ module rm_row_buffers #(
         lane_row[lane]  = 4'(lane - 4);
         lane_part[lane] = 2'd1;
       end
-      if (lane == 8 && chain_eight) begin
-        lane_row[lane]  = 4'd0;
+      if (lane >= 8 && chain_eight) begin
+        lane_row[lane]  = 4'(lane - 8);
         lane_part[lane] = 2'd2;
       end
       if (lane >= 6 && chain_six_rows) begin
@@ -343,8 +355,8 @@ module rm_row_buffers #(
       assign lane_in[lane] = !linked          ? '0 :
                              chain_four       ? lane_merged[lane + 4][63:0] :
                              chain_six_rows   ? lane_merged[lane + 6][63:0] : '0;
-    end else if (lane == 4) begin : gen_linked_eight
-      assign lane_in[lane] = (linked && chain_eight) ? lane_merged[8][63:0] : '0;
+    end else if (lane < 6) begin : gen_linked_eight
+      assign lane_in[lane] = (linked && chain_eight) ? lane_merged[lane + 4][63:0] : '0;
     end else begin : gen_end
       assign lane_in[lane] = '0;
     end
@@ -516,7 +528,7 @@ module rm_row_buffers #(
   // Synthesis took a register loaded only from the capacity table for a
   // state machine and recoded it, and sign-off's rtl check then could not
   // pair the streaming flag that it feeds.
-  assign full_level = capacity(block_rows) - 10'd64 + {4'b0, offset};
+  assign full_level = prime_level(block_rows) + {4'b0, offset};
 
   // Bits read but not yet written, over every row. A row that has read all
   // its bits is primed once nothing is in flight for any row.
