@@ -398,6 +398,7 @@ module rate_matcher
 
   logic         read_valid;
   logic [7:0]   read_addr;
+  logic [7:0]   read_addr_low;
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
   logic [7:0]   bank_addr  [4];
@@ -408,7 +409,7 @@ module rate_matcher
     for (int bank = 0; bank < 4; bank++) begin
       bank_we[bank]   = wr_valid && (fill_half == (bank >= 2));
       bank_ce[bank]   = bank_we[bank] || (read_valid && (read_half == (bank >= 2)));
-      bank_addr[bank] = bank_we[bank] ? wr_addr : read_addr;
+      bank_addr[bank] = bank_we[bank] ? wr_addr : ((bank % 2 == 0) ? read_addr_low : read_addr);
     end
   end
 
@@ -560,6 +561,7 @@ module rate_matcher
     .run_last     (run_last),
     .read_valid   (read_valid),
     .read_addr    (read_addr),
+    .read_addr_low  (read_addr_low),
     .data_valid   (data_valid),
     .data_row     (data_row),
     .data_tail    (data_tail),

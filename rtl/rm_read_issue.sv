@@ -45,6 +45,7 @@ module rm_read_issue #(
 
   output logic                 read_valid,
   output logic [7:0]           read_addr,
+  output logic [7:0]           read_addr_low,
   output logic                 data_valid,
   output logic [3:0]           data_row,
   output logic [5:0]           data_tail,
@@ -186,6 +187,8 @@ module rm_read_issue #(
   logic        second_valid;
   logic [3:0]  second_row;
   logic [7:0]  second_addr;
+  logic [7:0]  second_addr_low;
+  logic        second_upper;
   logic [5:0]  second_tail;
   logic [7:0]  second_length;
   logic        tag_valid;
@@ -318,7 +321,7 @@ module rm_read_issue #(
   // Segment lengths of the candidate for one word, two words and up to the
   // next 64-bit boundary, each cut at the next NULL bit or wrap and at the
   // row's end. The decide stage then only compares them with the room.
-  assign to_word_end     = 8'd128 - {1'b0, cand_position[6:0]};
+  assign to_word_end     = 8'd128 - {2'b00, cand_position[5:0]};
   assign to_half_end     = 7'd64 - {1'b0, cand_position[5:0]};
   assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
   assign remaining_limit = (cand_remaining[15:9] != '0) ? 9'h1FF : cand_remaining[8:0];
@@ -633,18 +636,22 @@ module rm_read_issue #(
     if (pointer_issue) begin
       second_row    <= decide_row;
       second_addr   <= decide_position[14:7] + 8'd1;
+      second_addr_low <= decide_position[14:7] + (decide_position[6] ? 8'd2 : 8'd1);
+      second_upper  <= decide_position[6];
       second_tail   <= tail[decide_row] + first_length[5:0];
       second_length <= 8'(pair_length - {1'b0, word_length});
     end
 
     if (second_valid) begin
       read_addr     <= second_addr;
+      read_addr_low <= second_addr_low;
       tag_row[0]    <= second_row;
       tag_tail[0]   <= second_tail;
-      tag_offset[0] <= 7'd0;
+      tag_offset[0] <= {second_upper, 6'd0};
       tag_length[0] <= second_length;
     end else if (pointer_issue || run_read) begin
       read_addr     <= run ? run_addr : decide_position[14:7];
+      read_addr_low <= run ? run_addr : decide_position[14:7] + {7'b0, decide_position[6]};
       tag_row[0]    <= run ? 4'd0 : decide_row;
       tag_tail[0]   <= run ? tail[0] + run_issued_length[5:0] : tail[decide_row];
       tag_offset[0] <= run ? run_offset + 7'(run_part) : decide_position[6:0];

@@ -199,7 +199,8 @@ module rm_row_buffers #(
   // First stage keeps the bits of the segment and rotates them so that its
   // first bit sits at the row's tail position. The rotation is modulo 128,
   // so bits below the tail are the ones that belong in the third word.
-  assign read_window = ({128{1'b1}} << data_offset) & ~({128{1'b1}} << data_end);
+  assign read_window = data_end[7] ? (({128{1'b1}} << data_offset) | ~({128{1'b1}} << data_end[6:0]))
+                                    : (({128{1'b1}} << data_offset) & ~({128{1'b1}} << data_end[6:0]));
   assign read_masked = read_data & read_window;
   assign turn_stage[0] = read_masked;
 
