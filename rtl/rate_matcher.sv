@@ -490,6 +490,9 @@ module rate_matcher
   logic [6:0]           data_offset;
   logic [6:0]           data_turn;
   logic [7:0]           data_end;
+  logic [6:0]           data_resume;
+  logic [7:0]           data_resume_end;
+  logic [6:0]           data_resume_turn;
   logic [7:0]           data_length;
 
   assign run_mode = (read_job.family == FAMILY_TURBO);
@@ -568,6 +571,9 @@ module rate_matcher
     .data_offset  (data_offset),
     .data_turn    (data_turn),
     .data_end     (data_end),
+    .data_resume      (data_resume),
+    .data_resume_end  (data_resume_end),
+    .data_resume_turn (data_resume_turn),
     .data_length  (data_length)
   );
 
@@ -602,6 +608,9 @@ module rate_matcher
     .data_offset   (data_offset),
     .data_turn     (data_turn),
     .data_end      (data_end),
+    .data_resume      (data_resume),
+    .data_resume_end  (data_resume_end),
+    .data_resume_turn (data_resume_turn),
     .data_length   (data_length),
     .read_data     (read_data),
     .chunk_ready   (chunk_ready),

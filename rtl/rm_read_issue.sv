@@ -52,6 +52,9 @@ module rm_read_issue #(
   output logic [6:0]           data_offset,
   output logic [6:0]           data_turn,
   output logic [7:0]           data_end,
+  output logic [6:0]           data_resume,
+  output logic [7:0]           data_resume_end,
+  output logic [6:0]           data_resume_turn,
   output logic [7:0]           data_length
 );
 
@@ -74,6 +77,10 @@ module rm_read_issue #(
   logic        has_gap;
   logic [14:0] valid_total;
   logic [14:0] filler_bits;
+  logic        filler_short;
+  logic [6:0]  filler_skip;
+  logic [6:0]  wrap_span;
+  logic [8:0]  upper_limit;
 
   // Row pointers
   logic [14:0] position  [ROWS];
@@ -129,6 +136,13 @@ module rm_read_issue #(
   logic        distance_below_half;
   logic        remaining_below_half;
   logic        remaining_below_limit;
+  logic        cut_filler;
+  logic [9:0]  filler_reach;
+  logic        resume_fits;
+  logic        resume_ok;
+  logic [9:0]  resume_bound_a;
+  logic [9:0]  resume_bound_b;
+  logic [8:0]  resume_total;
 
   // Decide
   logic        decide_on;
@@ -140,6 +154,11 @@ module rm_read_issue #(
   logic [7:0]  word_length;
   logic [8:0]  pair_length;
   logic [7:0]  part_length;
+  logic        decide_resume_ok;
+  logic        decide_cut_filler;
+  logic [8:0]  resume_length;
+  logic        take_resume;
+  logic [6:0]  resume_skip;
   logic [9:0]  decide_room;
   logic        take_pair;
   logic        take_word;
@@ -160,6 +179,12 @@ module rm_read_issue #(
   logic [15:0] update_remaining;
   logic        update_upper;
   logic [8:0]  update_length;
+  logic        update_resume;
+  logic        update_cut_filler;
+  logic [7:0]  update_second;
+  logic [14:0] resume_position;
+  logic [14:0] resume_distance;
+  logic        resume_boundary;
   logic        boundary;
   logic [14:0] next_position;
   logic [14:0] next_distance;
@@ -196,6 +221,9 @@ module rm_read_issue #(
   logic [5:0]  tag_tail   [2];
   logic [6:0]  tag_offset [2];
   logic [7:0]  tag_length [2];
+  logic [7:0]  tag_first  [2];
+  logic [6:0]  tag_skip   [2];
+  logic [6:0]  resume_start;
   logic        fetch_complete;
 
   // ==========================================================================
@@ -222,6 +250,10 @@ module rm_read_issue #(
       has_gap      <= gap;
       valid_total  <= valid_bits;
       filler_bits  <= filler_size;
+      filler_short <= (filler_size < 15'd128);
+      filler_skip  <= filler_size[6:0];
+      wrap_span    <= (filler_start < 15'd64) ? filler_start[6:0] : 7'd64;
+      upper_limit  <= (tail_bits[14:9] != '0) ? 9'h1FF : tail_bits[8:0];
       wrap_bound   <= {1'b0, filler_start} + {1'b0, valid_bits};
     end
   end
@@ -361,6 +393,29 @@ module rm_read_issue #(
       part_word = {1'b0, to_half_end};
   end
 
+  // A read that meets a cut inside its window resumes after it in the same
+  // read: past the fillers when they end inside the window, or at bit 0
+  // after the end of the buffer, whose low half then comes from word 0. The
+  // total is the least of the window, the region after the cut and the
+  // remaining bits.
+  assign cut_filler     = !cand_upper && has_gap;
+  assign filler_reach   = {1'b0, distance_limit} + {3'b000, filler_skip};
+  assign resume_fits    = cut_filler ? (filler_short && (filler_reach < {2'b00, to_word_end}))
+                                     : (cand_position[6] && !({2'b00, to_half_end} < distance_limit));
+  assign resume_ok      = resume_fits && (distance_limit < remaining_limit);
+  assign resume_bound_a = cut_filler ? ({2'b00, to_word_end} - {3'b000, filler_skip})
+                                     : ({1'b0, distance_limit} + {3'b000, wrap_span});
+  assign resume_bound_b = cut_filler ? ({1'b0, distance_limit} + {1'b0, upper_limit}) : 10'h3FF;
+
+  always_comb begin
+    if ((resume_bound_a <= resume_bound_b) && (resume_bound_a <= {1'b0, remaining_limit}))
+      resume_total = resume_bound_a[8:0];
+    else if (resume_bound_b <= {1'b0, remaining_limit})
+      resume_total = resume_bound_b[8:0];
+    else
+      resume_total = remaining_limit;
+  end
+
   // The room is taken a cycle early. A row is chosen again only after its
   // last read has reached the counts, and rooms of other rows only grow.
   always_ff @(posedge clk) begin
@@ -374,6 +429,9 @@ module rm_read_issue #(
       word_length      <= one_word;
       pair_length      <= two_words;
       part_length      <= part_word;
+      decide_resume_ok  <= resume_ok;
+      decide_cut_filler <= cut_filler;
+      resume_length     <= resume_total;
     end
   end
 
@@ -393,13 +451,16 @@ module rm_read_issue #(
   assign prepare_accept = decide_accept || !prepare_on;
   assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length});
   assign take_word      = (decide_room >= {2'b00, word_length});
+  assign take_resume    = decide_resume_ok && (decide_room >= {1'b0, resume_length});
   assign take_part      = (decide_room >= {2'b00, part_length});
   assign take_fit       = (decide_room[9:5] != '0);
   assign pointer_issue  = decide_on && !run && !stall && (decide_remaining != '0) && (take_word || take_part || take_fit);
   assign pointer_length = take_pair ? pair_length :
+                          take_resume ? resume_length :
                           take_word ? {1'b0, word_length} :
                           take_part ? {1'b0, part_length} : {3'b000, decide_room[5:0]};
-  assign first_length   = (take_word || take_pair) ? word_length :
+  assign first_length   = take_resume ? resume_length[7:0] :
+                          (take_word || take_pair) ? word_length :
                           take_part ? part_length : {2'b00, decide_room[5:0]};
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
@@ -431,6 +492,11 @@ module rm_read_issue #(
   assign issue_row    = run ? 4'd0 : update_row;
   assign issue_length = run ? {1'b0, run_issued_length} : update_length;
 
+  // Bits skipped inside the read, the fillers or the buffer's end up to the
+  // word end
+  assign resume_skip  = decide_cut_filler ? filler_skip
+                                          : 7'(7'd64 - {1'b0, decide_position[5:0]} - decide_distance[6:0]);
+
   always_ff @(posedge clk) begin
     update_row        <= decide_row;
     update_position   <= decide_position;
@@ -438,6 +504,9 @@ module rm_read_issue #(
     update_remaining  <= decide_remaining;
     update_upper      <= decide_upper;
     update_length     <= pointer_length;
+    update_resume     <= take_resume;
+    update_cut_filler <= decide_cut_filler;
+    update_second     <= 8'(resume_length - {1'b0, word_length});
     run_issued_length <= run_read ? run_piece : 8'd0;
   end
 
@@ -448,8 +517,24 @@ module rm_read_issue #(
   assign boundary       = (update_distance[14:9] == '0) && (update_distance[8:0] == update_length);
   assign next_remaining = update_remaining - {7'b0, update_length};
 
+  assign resume_position = update_cut_filler ? upper_start : 15'd0;
+  assign resume_distance = update_cut_filler ? upper_bits : lower_end;
+  assign resume_boundary = (resume_distance == {7'b0, update_second});
+
   always_comb begin
-    if (!boundary) begin
+    if (update_resume && !resume_boundary) begin
+      next_position = resume_position + {7'b0, update_second};
+      next_distance = resume_distance - {7'b0, update_second};
+      next_upper    = update_cut_filler;
+    end else if (update_resume && !update_cut_filler && has_gap) begin
+      next_position = upper_start;
+      next_distance = upper_bits;
+      next_upper    = 1'b1;
+    end else if (update_resume) begin
+      next_position = '0;
+      next_distance = lower_end;
+      next_upper    = 1'b0;
+    end else if (!boundary) begin
       next_position = update_position + {6'b0, update_length};
       next_distance = update_distance - {6'b0, update_length};
       next_upper    = update_upper;
@@ -618,6 +703,8 @@ module rm_read_issue #(
   // ==========================================================================
 
   // The tags follow the request through the macro and the wrapper register
+  assign resume_start = tag_offset[1] + tag_first[1][6:0] + tag_skip[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid   <= 1'b0;
@@ -649,24 +736,34 @@ module rm_read_issue #(
       tag_tail[0]   <= second_tail;
       tag_offset[0] <= {second_upper, 6'd0};
       tag_length[0] <= second_length;
+      tag_first[0]  <= second_length;
+      tag_skip[0]   <= '0;
     end else if (pointer_issue || run_read) begin
       read_addr     <= run ? run_addr : decide_position[14:7];
-      read_addr_low <= run ? run_addr : decide_position[14:7] + {7'b0, decide_position[6]};
+      read_addr_low <= run ? run_addr :
+                       (take_resume && !decide_cut_filler) ? 8'd0 : decide_position[14:7] + {7'b0, decide_position[6]};
       tag_row[0]    <= run ? 4'd0 : decide_row;
       tag_tail[0]   <= run ? tail[0] + run_issued_length[5:0] : tail[decide_row];
       tag_offset[0] <= run ? run_offset + 7'(run_part) : decide_position[6:0];
       tag_length[0] <= run ? run_piece : first_length;
+      tag_first[0]  <= run ? run_piece : take_resume ? word_length : first_length;
+      tag_skip[0]   <= (!run && take_resume) ? resume_skip : 7'd0;
     end
 
     tag_row[1]    <= tag_row[0];
     tag_tail[1]   <= tag_tail[0];
     tag_offset[1] <= tag_offset[0];
     tag_length[1] <= tag_length[0];
+    tag_first[1]  <= tag_first[0];
+    tag_skip[1]   <= tag_skip[0];
     data_row      <= tag_row[1];
     data_tail     <= tag_tail[1];
     data_offset   <= tag_offset[1];
     data_turn     <= tag_offset[1] - {1'b0, tag_tail[1]};
-    data_end      <= {1'b0, tag_offset[1]} + tag_length[1];
+    data_end      <= {1'b0, tag_offset[1]} + tag_first[1];
+    data_resume   <= resume_start;
+    data_resume_end  <= {1'b0, resume_start} + (tag_length[1] - tag_first[1]);
+    data_resume_turn <= tag_offset[1] - {1'b0, tag_tail[1]} + tag_skip[1];
     data_length   <= tag_length[1];
   end
 

@@ -31,6 +31,9 @@ module rm_row_buffers #(
   input  logic [6:0]           data_offset,
   input  logic [6:0]           data_turn,
   input  logic [7:0]           data_end,
+  input  logic [6:0]           data_resume,
+  input  logic [7:0]           data_resume_end,
+  input  logic [6:0]           data_resume_turn,
   input  logic [7:0]           data_length,
   input  logic [127:0]         read_data,
 
@@ -165,6 +168,8 @@ module rm_row_buffers #(
   logic [127:0]          read_window;
   logic [127:0]          read_masked;
   logic [127:0]          turn_stage [8];
+  logic [127:0]          resume_window;
+  logic [127:0]          resume_stage [8];
   logic [63:0]           above_tail;
   logic [191:0]          aligned;
   logic [3:0]            write_word;
@@ -198,17 +203,28 @@ module rm_row_buffers #(
 
   // First stage keeps the bits of the segment and rotates them so that its
   // first bit sits at the row's tail position. The rotation is modulo 128,
-  // so bits below the tail are the ones that belong in the third word.
+  // so bits below the tail are the ones that belong in the third word. A
+  // window may wrap past bit 127 into the low half, which then holds the
+  // next word or, after a wrap of the buffer, word 0.
   assign read_window = data_end[7] ? (({128{1'b1}} << data_offset) | ~({128{1'b1}} << data_end[6:0]))
                                     : (({128{1'b1}} << data_offset) & ~({128{1'b1}} << data_end[6:0]));
   assign read_masked = read_data & read_window;
   assign turn_stage[0] = read_masked;
 
+  // A read that meets the fillers or the end of the buffer resumes after
+  // them in the same word pair. That piece has its own window and turns by
+  // the skipped bits more, in a rotator beside the first.
+  assign resume_window = data_resume_end[7] ? (({128{1'b1}} << data_resume) | ~({128{1'b1}} << data_resume_end[6:0]))
+                                            : (({128{1'b1}} << data_resume) & ~({128{1'b1}} << data_resume_end[6:0]));
+  assign resume_stage[0] = read_data & resume_window;
+
   for (genvar step = 0; step < 7; step++) begin : gen_turn
     localparam int STEP = 1 << step;
 
-    assign turn_stage[step + 1] = data_turn[step] ? {turn_stage[step][STEP-1:0], turn_stage[step][127:STEP]}
-                                                  : turn_stage[step];
+    assign turn_stage[step + 1]   = data_turn[step] ? {turn_stage[step][STEP-1:0], turn_stage[step][127:STEP]}
+                                                    : turn_stage[step];
+    assign resume_stage[step + 1] = data_resume_turn[step] ? {resume_stage[step][STEP-1:0], resume_stage[step][127:STEP]}
+                                                           : resume_stage[step];
   end
 
   always_ff @(posedge clk) begin
@@ -216,7 +232,7 @@ module rm_row_buffers #(
       segment_valid <= 1'b0;
     else
       segment_valid <= data_valid;
-    segment        <= turn_stage[7];
+    segment        <= turn_stage[7] | resume_stage[7];
     segment_pick   <= ROWS'(1) << data_row;
     segment_tail   <= data_tail;
     segment_length <= data_length;

@@ -124,6 +124,17 @@ def short_block(rng):
             target = rng.randint(SWEEP_NCB[0], n)
             fields.update(lbrm=1, soft=(2 * shape["c"] * target + 2) // 3)
             ncb = ratematch.nr_ncb(bg, shape["zc"], shape["c"], fields["soft"])
+
+        # In a third of the blocks E/Qm is a few bits more or less than a
+        # multiple of the valid bits, so that every row meets the fillers and
+        # the wrap in the same few cycles
+        if rng.random() < 0.33:
+            first = shape["kprime"] - 2 * shape["zc"]
+            last = shape["k"] - 2 * shape["zc"]
+            valid = ncb - max(0, min(last, ncb) - first)
+            row_bits = valid * rng.randint(max(1, 4000 // (qm * valid)), 16400 // (qm * valid) + 1)
+            row_bits += rng.randint(-3 * layers, 3 * layers)
+            fields["g"] = qm * layers * max(1, row_bits // layers)
         if shape["c"] == 1 and SWEEP_NCB[0] <= ncb <= SWEEP_NCB[1] and encoder.check(fields) is None:
             return fields
 
