@@ -158,6 +158,8 @@ module rm_read_issue #(
   logic        decide_cut_filler;
   logic [8:0]  resume_length;
   logic        take_resume;
+  logic        take_whole;
+  logic        fit_resumes;
   logic [6:0]  resume_skip;
   logic [9:0]  decide_room;
   logic        take_pair;
@@ -281,8 +283,8 @@ module rm_read_issue #(
   // that the counts take next, so a read that reaches the counts in this
   // cycle is not yet in it, and its row goes behind the others for that
   // cycle. A row in the prepare or decide stage waits until its pointer is
-  // written back. A row that has just read its last bits may still be
-  // chosen once and then reads nothing.
+  // written back. A row whose last bits reach the counts in this cycle may
+  // still be chosen once, behind every other row, and then reads nothing.
   for (genvar i = 0; i < ROWS; i++) begin : g_precedes
     for (genvar j = 0; j < ROWS; j++) begin : g_other
       if (i == j) begin : g_self
@@ -439,29 +441,32 @@ module rm_read_issue #(
   // Decide
   // ==========================================================================
 
-  // A read takes two words when they fit, else one word, else the part up to
-  // the next 64-bit boundary, so that no short piece of a word is left for a
-  // later read. A row whose room falls just short of that boundary reads the
-  // room instead, once it is 32 bits or more, because a 256-bit row at six or
-  // more rows cannot wait for the next drop. The second word of a pair holds
-  // the port for one cycle, in which a waiting decision and the stages behind
-  // it hold.
+  // A read takes two windows when they fit, else one window with its resume
+  // after a cut, else as much of that as the room holds once the room is 32
+  // bits or more, else the part up to the next 64-bit boundary. A window
+  // starts on any 64-bit boundary, so a read cut short by the room leaves no
+  // short piece behind. The second word of a pair holds the port for one
+  // cycle, in which a waiting decision and the stages behind it hold.
   assign stall          = second_valid;
   assign decide_accept  = !(stall && decide_on);
   assign prepare_accept = decide_accept || !prepare_on;
   assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length});
   assign take_word      = (decide_room >= {2'b00, word_length});
-  assign take_resume    = decide_resume_ok && (decide_room >= {1'b0, resume_length});
+  assign take_whole     = decide_resume_ok ? (decide_room >= {1'b0, resume_length}) : take_word;
   assign take_part      = (decide_room >= {2'b00, part_length});
   assign take_fit       = (decide_room[9:5] != '0);
+  assign fit_resumes    = take_fit && (decide_room > {2'b00, word_length});
+  assign take_resume    = decide_resume_ok && (take_whole || fit_resumes);
   assign pointer_issue  = decide_on && !run && !stall && (decide_remaining != '0) && (take_word || take_part || take_fit);
   assign pointer_length = take_pair ? pair_length :
-                          take_resume ? resume_length :
-                          take_word ? {1'b0, word_length} :
-                          take_part ? {1'b0, part_length} : {3'b000, decide_room[5:0]};
-  assign first_length   = take_resume ? resume_length[7:0] :
-                          (take_word || take_pair) ? word_length :
-                          take_part ? part_length : {2'b00, decide_room[5:0]};
+                          (take_whole && decide_resume_ok) ? resume_length :
+                          take_whole ? {1'b0, word_length} :
+                          take_fit ? {1'b0, decide_room[7:0]} :
+                          take_word ? {1'b0, word_length} : {1'b0, part_length};
+  assign first_length   = (take_whole && decide_resume_ok) ? resume_length[7:0] :
+                          (take_whole || take_pair) ? word_length :
+                          take_fit ? decide_room[7:0] :
+                          take_word ? word_length : part_length;
 
   // Turbo runs, cut at E. The run taken in the last cycle is not yet in the
   // counts, so it is taken off the room here. Its length register is zero
@@ -506,7 +511,7 @@ module rm_read_issue #(
     update_length     <= pointer_length;
     update_resume     <= take_resume;
     update_cut_filler <= decide_cut_filler;
-    update_second     <= 8'(resume_length - {1'b0, word_length});
+    update_second     <= take_whole ? 8'(resume_length - {1'b0, word_length}) : 8'(decide_room[7:0] - word_length);
     run_issued_length <= run_read ? run_piece : 8'd0;
   end
 
@@ -640,7 +645,8 @@ module rm_read_issue #(
       update_mask  <= pointer_issue ? decide_mask : '0;
       run_issued   <= run_read;
       for (int row = 0; row < ROWS; row++)
-        has_bits[row] <= (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0);
+        has_bits[row] <= (phase == FETCH) && (row < int'(row_count)) && (remaining[row] != '0) &&
+                         !(update_valid && (update_row == 4'(row)) && (next_remaining == '0));
       if (decide_accept) begin
         decide_on   <= prepare_on && !reads_done;
         decide_mask <= reads_done ? '0 : prepare_mask;
