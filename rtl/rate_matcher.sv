@@ -405,6 +405,8 @@ module rate_matcher
   logic [63:0]  bank_rdata [4];
   logic [127:0] read_data;
 
+  // The low macro of a half has its own read address, a word on when a read
+  // starts in the upper half
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_we[bank]   = wr_valid && (fill_half == (bank >= 2));
@@ -564,15 +566,15 @@ module rate_matcher
     .run_last     (run_last),
     .read_valid   (read_valid),
     .read_addr    (read_addr),
-    .read_addr_low  (read_addr_low),
+    .read_addr_low (read_addr_low),
     .data_valid   (data_valid),
     .data_row     (data_row),
     .data_tail    (data_tail),
     .data_offset  (data_offset),
     .data_turn    (data_turn),
     .data_end     (data_end),
-    .data_resume      (data_resume),
-    .data_resume_end  (data_resume_end),
+    .data_resume  (data_resume),
+    .data_resume_end (data_resume_end),
     .data_resume_turn (data_resume_turn),
     .data_length  (data_length)
   );
@@ -608,8 +610,8 @@ module rate_matcher
     .data_offset   (data_offset),
     .data_turn     (data_turn),
     .data_end      (data_end),
-    .data_resume      (data_resume),
-    .data_resume_end  (data_resume_end),
+    .data_resume   (data_resume),
+    .data_resume_end (data_resume_end),
     .data_resume_turn (data_resume_turn),
     .data_length   (data_length),
     .read_data     (read_data),

@@ -352,9 +352,10 @@ module rm_read_issue #(
   // Prepare
   // ==========================================================================
 
-  // Segment lengths of the candidate for one word, two words and up to the
-  // next 64-bit boundary, each cut at the next NULL bit or wrap and at the
-  // row's end. The decide stage then only compares them with the room.
+  // Segment lengths of the candidate for one window, two windows and up to
+  // the next 64-bit boundary, each cut at the next NULL bit or wrap and at
+  // the row's end. A window runs from the candidate to the second 64-bit
+  // boundary after it. The decide stage then only compares them with the room.
   assign to_word_end     = 8'd128 - {2'b00, cand_position[5:0]};
   assign to_half_end     = 7'd64 - {1'b0, cand_position[5:0]};
   assign distance_limit  = (cand_distance[14:9] != '0)  ? 9'h1FF : cand_distance[8:0];
@@ -511,7 +512,8 @@ module rm_read_issue #(
     update_length     <= pointer_length;
     update_resume     <= take_resume;
     update_cut_filler <= decide_cut_filler;
-    update_second     <= take_whole ? 8'(resume_length - {1'b0, word_length}) : 8'(decide_room[7:0] - word_length);
+    update_second     <= take_whole ? 8'(resume_length - {1'b0, word_length})
+                                    : 8'(decide_room[7:0] - word_length);
     run_issued_length <= run_read ? run_piece : 8'd0;
   end
 
@@ -728,9 +730,9 @@ module rm_read_issue #(
   always_ff @(posedge clk) begin
     if (pointer_issue) begin
       second_row    <= decide_row;
-      second_addr   <= decide_position[14:7] + 8'd1;
+      second_addr     <= decide_position[14:7] + 8'd1;
       second_addr_low <= decide_position[14:7] + (decide_position[6] ? 8'd2 : 8'd1);
-      second_upper  <= decide_position[6];
+      second_upper    <= decide_position[6];
       second_tail   <= tail[decide_row] + first_length[5:0];
       second_length <= 8'(pair_length - {1'b0, word_length});
     end
@@ -767,7 +769,7 @@ module rm_read_issue #(
     data_offset   <= tag_offset[1];
     data_turn     <= tag_offset[1] - {1'b0, tag_tail[1]};
     data_end      <= {1'b0, tag_offset[1]} + tag_first[1];
-    data_resume   <= resume_start;
+    data_resume      <= resume_start;
     data_resume_end  <= {1'b0, resume_start} + (tag_length[1] - tag_first[1]);
     data_resume_turn <= tag_offset[1] - {1'b0, tag_tail[1]} + tag_skip[1];
     data_length   <= tag_length[1];
