@@ -270,15 +270,18 @@ The read side streams E bits of each code block from k0, wrapping at Ncb and
 skipping filler and dummy bits. For NR it keeps one read pointer for each of
 the Qm rows of the bit interleaver, TS 38.212, section 5.4.2.2, each with a
 small prefetch. A row must hold the reads in flight, about nine cycles from the
-choice of a read to its data, so the prefetch is sized by the Qm in use. Ten
-lanes of 256 bits are linked into rows as given in the table below.
+choice of a read to its data. Ten lanes of 256 bits are linked into rows, and
+every lane that the Qm in use leaves over extends a row, as given in the table
+below. Streaming starts once every row holds its capacity less 64 bits, or
+448 bits with two rows, 320 bits with four rows and 192 bits with six and
+eight rows, so that the first beat does not wait for the extra lanes.
 
 ==========  ====================================================
 Rows (Qm)   Prefetch a row
 ==========  ====================================================
 1           768 bits
-2           512 bits
-4           384 bits
+2           768 bits
+4           512 bits
 6           512 bits for rows 0 to 3, 256 bits for rows 4 and 5
 8           512 bits for rows 0 and 1, 256 bits for rows 2 to 7
 10          256 bits
@@ -287,18 +290,31 @@ Rows (Qm)   Prefetch a row
 Each cycle the read side chooses, among the rows with room for a read, the row
 with the least data held or in flight. The order of the rows is registered from
 the counts of the cycle before, with rooms compared in 16-bit units and a
-512-bit row counted less the 256 bits that it holds more, and a row whose read
-reaches the counts in the current cycle is chosen last. A read takes two words
-when they fit, else one word, else the part up to the next 64-bit boundary or
-as much as a room of 32 bits or more holds, and it ends at a wrap, at the
-fillers and at the row's end. A 512-bit row reads part of a word only while it
-holds less than 192 bits. The read side has 128 bits a cycle against 64 out,
-so the output keeps 64 bits a cycle within a code block whose Ncb is 400 bits
-or more. With a smaller Ncb the reads are cut at every wrap and can fall
-behind the output, so the output can bubble (section 5.1) while the data stays
-correct. Such a Ncb needs a TBS_LBRM far below any that TS 38.214 gives. This
-rests on simulation and is not proved. A 64-bit packer joins the code blocks of
-a transport block with no padding between them.
+512-bit row at six and eight rows counted less the 256 bits that it holds more,
+and a row whose read reaches the counts in the current cycle is chosen last.
+The two macros of a half are addressed apart, so a read covers a window of 128
+bits from any 64-bit boundary, the upper half of one word and the lower half of
+the next. A read takes two windows when they fit, else one window, else as much
+of the window as the room holds once that is 32 bits or more, else the part up
+to the next 64-bit boundary. It ends at the row's end, and at a wrap or at the
+fillers unless the bits after them lie in the same window. Fillers that end
+inside the window are skipped, and after a buffer end in the upper half of a
+word the lower half is read from word 0. Such a read carries both pieces, and
+the row buffers turn the second piece into place with a rotator of its own. A
+512-bit row at six and eight rows reads part of a window only while it holds
+less than 192 bits.
+
+The read side has 128 bits a cycle against 64 out, so the output keeps 64 bits
+a cycle within a code block whose Ncb is 400 bits or more. With a smaller Ncb
+the reads are cut at every wrap and can fall behind the output, so the output
+can bubble (section 5.1) while the data stays correct. Such a Ncb needs a
+TBS_LBRM far below any that TS 38.214 gives. This rests on simulation and is
+not proved. The sweep of the rate-matcher unit testbench (``make -C
+tests/unit/rm sweep``) draws single LDPC code blocks with Ncb of 400 to 4,000
+bits at every rv, Qm and layer count, a third of them with E/Qm a few bits off
+a multiple of the valid bits so that every row meets the fillers and the wrap
+at once. SWEEP_RESULT A 64-bit packer joins the code blocks of a transport
+block with no padding between them.
 
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
@@ -306,7 +322,7 @@ which starts once the read of the code block before it has started, because
 the parameters have one register set. The setup works on its own copy of the
 job, taken as it starts. When a code block streams for fewer
 cycles than that, the gap before the next code block grows by the difference.
-No bubble arises inside a code block.
+No bubble arises inside a code block with Ncb of 400 bits or more.
 
 For DCI, Ncb is N and there are no filler bits. With E of at least N the bits
 repeat from 0. With puncturing, when K/E is at most 7/16, reading starts at

@@ -143,6 +143,7 @@ module rm_read_issue #(
   logic [9:0]  resume_bound_a;
   logic [9:0]  resume_bound_b;
   logic [8:0]  resume_total;
+  logic        pair_cut;
 
   // Decide
   logic        decide_on;
@@ -155,6 +156,7 @@ module rm_read_issue #(
   logic [8:0]  pair_length;
   logic [7:0]  part_length;
   logic        decide_resume_ok;
+  logic        decide_pair_cut;
   logic        decide_cut_filler;
   logic [8:0]  resume_length;
   logic        take_resume;
@@ -419,6 +421,10 @@ module rm_read_issue #(
       resume_total = remaining_limit;
   end
 
+  // A pair is not cut at the fillers or a wrap, so that its second window is
+  // read alone and can resume after the cut
+  assign pair_cut = distance_below_pair && (distance_limit < remaining_limit);
+
   // The room is taken a cycle early. A row is chosen again only after its
   // last read has reached the counts, and rooms of other rows only grow.
   always_ff @(posedge clk) begin
@@ -433,6 +439,7 @@ module rm_read_issue #(
       pair_length      <= two_words;
       part_length      <= part_word;
       decide_resume_ok  <= resume_ok;
+      decide_pair_cut   <= pair_cut;
       decide_cut_filler <= cut_filler;
       resume_length     <= resume_total;
     end
@@ -451,7 +458,7 @@ module rm_read_issue #(
   assign stall          = second_valid;
   assign decide_accept  = !(stall && decide_on);
   assign prepare_accept = decide_accept || !prepare_on;
-  assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length});
+  assign take_pair      = (decide_room >= {1'b0, pair_length}) && (pair_length != {1'b0, word_length}) && !decide_pair_cut;
   assign take_word      = (decide_room >= {2'b00, word_length});
   assign take_whole     = decide_resume_ok ? (decide_room >= {1'b0, resume_length}) : take_word;
   assign take_part      = (decide_room >= {2'b00, part_length});
