@@ -144,6 +144,7 @@ module rm_read_issue #(
   logic [9:0]  resume_bound_b;
   logic [8:0]  resume_total;
   logic        pair_cut;
+  logic        many_rows;
 
   // Decide
   logic        decide_on;
@@ -259,6 +260,7 @@ module rm_read_issue #(
       wrap_span    <= (filler_start < 15'd64) ? filler_start[6:0] : 7'd64;
       upper_limit  <= (tail_bits[14:9] != '0) ? 9'h1FF : tail_bits[8:0];
       wrap_bound   <= {1'b0, filler_start} + {1'b0, valid_bits};
+      many_rows    <= (rows >= 4'd6);
     end
   end
 
@@ -421,9 +423,10 @@ module rm_read_issue #(
       resume_total = remaining_limit;
   end
 
-  // A pair is not cut at the fillers or a wrap, so that its second window is
-  // read alone and can resume after the cut
-  assign pair_cut = distance_below_pair && (distance_limit < remaining_limit);
+  // From six rows on, where the port rather than the row turnaround limits
+  // the reads, a pair is not cut at the fillers or a wrap. Its second window
+  // is then read alone and can resume after the cut.
+  assign pair_cut = many_rows && distance_below_pair && (distance_limit < remaining_limit);
 
   // The room is taken a cycle early. A row is chosen again only after its
   // last read has reached the counts, and rooms of other rows only grow.
