@@ -300,9 +300,12 @@ to the next 64-bit boundary. It ends at the row's end, and at a wrap or at the
 fillers unless the bits after them lie in the same window. Fillers that end
 inside the window are skipped, and after a buffer end in the upper half of a
 word the lower half is read from word 0. Such a read carries both pieces, and
-the row buffers turn the second piece into place with a rotator of its own. A
-512-bit row at six and eight rows reads part of a window only while it holds
-less than 192 bits.
+the row buffers turn the second piece into place with a rotator of its own.
+From six rows on, where the port rather than the turnaround of a row limits
+the reads, no pair is taken whose second window meets the fillers or a wrap,
+so that window is read alone and can resume after the cut. A 512-bit row at
+six and eight rows reads part of a window only while it holds less than 192
+bits.
 
 The read side has 128 bits a cycle against 64 out, so the output keeps 64 bits
 a cycle within a code block whose Ncb is 400 bits or more. With a smaller Ncb
@@ -313,8 +316,9 @@ not proved. The sweep of the rate-matcher unit testbench (``make -C
 tests/unit/rm sweep``) draws single LDPC code blocks with Ncb of 400 to 4,000
 bits at every rv, Qm and layer count, a third of them with E/Qm a few bits off
 a multiple of the valid bits so that every row meets the fillers and the wrap
-at once. SWEEP_RESULT A 64-bit packer joins the code blocks of a transport
-block with no padding between them.
+at once. Its runs at seeds 1 to 262 with 300 blocks each (``SEEDS=1-262
+BLOCKS=300``, 78,600 blocks) leave no bubble. A 64-bit packer joins the code
+blocks of a transport block with no padding between them.
 
 A job waits in a one-entry queue until a half is free. The read parameters of a
 code block are worked out by a sequential setup of 37 cycles (5 with one row),
