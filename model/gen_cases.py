@@ -13,7 +13,7 @@ from math import ceil
 from pathlib import Path
 
 from model import polar, segmentation
-from model.descriptor import LDPC, POLAR, TURBO, pack
+from model.descriptor import LDPC, POLAR, TURBO, pack, unpack
 from model.encoder import (BEAT_BITS, DCI_MAX_A, DCI_MAX_E, DCI_MIN_A, LDPC_MIN_A, MAX_E,
                            TURBO_MIN_A, bits_to_int, check, run_stream)
 
@@ -179,6 +179,35 @@ def case_nr_qm():
     # Qm 10 at rv 2, where rows 0 and 8 often want the read port together
     add_ldpc(case, 976, 1, 3080, rv=2, qm=10)
     add_ldpc(case, 2912, 2, 10310, rv=2, qm=10, lbrm=1, soft=4956)
+    return case
+
+
+def case_ldpc_small_ncb():
+    case = new_case("ldpc_small_ncb")
+    rng = case["random"]
+
+    # Single code blocks given by word 0, with word 1 zero
+    for word0 in (0x0000_CAA8_9700_00E1, 0x0000_FFE0_C500_00D9, 0x0000_FFF1_1500_0101,
+                  0x0000_FFF1_9300_00E9, 0x0000_FFC1_4700_0109, 0x0000_FFE2_1700_01D1,
+                  0x0001_0022_3700_06A9, 0x0000_6402_5700_10E9):
+        fields = {name: value for name, value in unpack(word0, 0).items() if value}
+        assert pack(fields) == (word0, 0)
+        add_tb(case, fields)
+
+    # Random single code blocks, half with Ncb below 1000. A ranges give Ncb
+    # of 462 to 3960 for BG1 and 400 to 4000 for BG2.
+    ranges = {(1, 0): (117, 314), (1, 1): (315, 1216), (2, 0): (27, 92), (2, 1): (93, 784)}
+    drawn = set()
+    for index in range(48):
+        bg = 1 + index % 2
+        a = rng.randint(*ranges[bg, index // 2 % 2])
+        rv = index // 4 % 4
+        qm = rng.choice((2, 4, 6, 8, 10))
+        layers = rng.randint(1, 4)
+        symbols = rng.randint(200, 700) * BEAT_BITS // (qm * layers)
+        add_ldpc(case, a, bg, symbols * qm * layers, rv=rv, qm=qm, layers=layers)
+        drawn |= {("bg", bg), ("rv", rv), ("qm", qm), ("layers", layers)}
+    assert len(drawn) == 2 + 4 + 5 + 4
     return case
 
 
@@ -415,7 +444,7 @@ def case_workload():
 
 
 CASE_BUILDERS = (
-    case_smoke, case_ldpc_bg1, case_ldpc_bg2, case_nr_qm, case_turbo,
+    case_smoke, case_ldpc_bg1, case_ldpc_bg2, case_nr_qm, case_ldpc_small_ncb, case_turbo,
     case_polar, case_family_change, case_errors, case_workload,
 )
 
