@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module channel_encoder_tb;
+module channel_encoder_tb #(
+  parameter int ROW_UNITS = 2
+);
 
   // ==========================================================================
   // Limits and register map
@@ -91,7 +93,13 @@ module channel_encoder_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // The row units are passed only in builds that define BENCH_ROW_UNITS, so
+  // that sign-off runs test the design at its own default.
+`ifdef BENCH_ROW_UNITS
+  channel_encoder #(.LDPC_ROW_UNITS(ROW_UNITS)) dut (
+`else
   channel_encoder dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .desc_valid (desc_valid),
@@ -128,6 +136,8 @@ module channel_encoder_tb;
   int    gaps_on;
   int    regs_on;
   int    pairs_on;
+  int    alone_on;
+  int    group_size;
   int    hold_cycles;
   int    seed;
   real   clk_period;
@@ -363,6 +373,7 @@ module channel_encoder_tb;
     if (!$value$plusargs("gaps=%d", gaps_on)) gaps_on = 0;
     if (!$value$plusargs("regs=%d", regs_on)) regs_on = 0;
     if (!$value$plusargs("pairs=%d", pairs_on)) pairs_on = 0;
+    if (!$value$plusargs("alone=%d", alone_on)) alone_on = 0;
     if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
@@ -373,6 +384,11 @@ module channel_encoder_tb;
     min_resets  = reset_mode == "min";
     if (!(reset_mode inside {"none", "core", "reg", "both", "min"})) fail({"unknown +reset=", reset_mode});
     if (!(ready_mode inside {"high", "random"})) fail({"unknown +ready=", ready_mode});
+    if (pairs_on != 0 && alone_on != 0) fail("+pairs and +alone exclude each other");
+    group_size = pairs_on != 0 ? 2 : alone_on != 0 ? 1 : 0;
+`ifdef BENCH_ROW_UNITS
+    $display("LDPC row units %0d", ROW_UNITS);
+`endif
 
     clk       = 1'b0;
     rst_n     = 1'b0;
@@ -423,9 +439,10 @@ module channel_encoder_tb;
   int     reg_resets_done    = 0;
   int     register_accesses  = 0;
   bit     checks_on          = 1'b0;
-  int     pair_words         = MAX_WORDS;
-  int     pair_beats         = MAX_BEATS;
+  int     group_words        = MAX_WORDS;
+  int     group_beats        = MAX_BEATS;
   bit     drain_request      = 1'b0;
+  longint status_idle_cycle  = -1;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -474,13 +491,15 @@ module channel_encoder_tb;
       if (desc_stale) begin
         desc_valid <= 1'b1;
         desc_data  <= desc_stale_word;
-      end else if (desc_next < desc_limit && desc_next < pair_words && desc_next < descriptor_count
+      end else if (desc_next < desc_limit && desc_next < group_words && desc_next < descriptor_count
                    && (desc_next < hold_words || !mask_test_done)
                    && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         desc_valid <= 1'b1;
         desc_data  <= desc_words[desc_next];
-        if (normal_case && desc_next % 2 == 0 && desc_offer_cycle[desc_next / 2] < 0)
+        if (normal_case && desc_next % 2 == 0 && desc_offer_cycle[desc_next / 2] < 0) begin
           desc_offer_cycle[desc_next / 2] = cycle;
+          check_group_offer(desc_next / 2, "descriptor");
+        end
       end else begin
         desc_valid <= 1'b0;
       end
@@ -510,14 +529,16 @@ module channel_encoder_tb;
     if (source_hold) begin
       pld_tvalid <= 1'b0;
     end else if (!(pld_tvalid && !pld_tready)) begin
-      if (pld_next < payload_count && pld_next < pld_limit && pld_next < pair_beats
+      if (pld_next < payload_count && pld_next < pld_limit && pld_next < group_beats
           && (pld_next < hold_beats || (!mask_test_done && 2 * pld_tb[pld_next] < desc_limit))
           && !(gaps_on != 0 && $urandom_range(3) == 0)) begin
         pld_tvalid <= 1'b1;
         pld_tdata  <= pld_beats[pld_next][63:0];
         pld_tlast  <= pld_beats[pld_next][64];
-        if (normal_case && pld_offer_cycle[pld_tb[pld_next]] < 0)
+        if (normal_case && pld_offer_cycle[pld_tb[pld_next]] < 0) begin
           pld_offer_cycle[pld_tb[pld_next]] = cycle;
+          check_group_offer(pld_tb[pld_next], "payload");
+        end
       end else begin
         pld_tvalid <= 1'b0;
       end
@@ -525,30 +546,44 @@ module channel_encoder_tb;
   end
 
   // ==========================================================================
-  // Pairs from an idle encoder
+  // Groups from an idle encoder
   // ==========================================================================
 
-  // With +pairs=1 the TBs are offered two at a time, each pair only once every
-  // earlier output beat has been taken and STATUS shows the encoder idle. The
-  // second TB of a pair then finds no work of an earlier pair done ahead of it.
-  task automatic release_pair(input int first);
-    pair_words = 2 * (first + 2);
-    pair_beats = first + 2 < tb_count ? tb_pld_first[first + 2] : MAX_BEATS;
+  // With +pairs=1 the TBs are offered two at a time, and with +alone=1 one at
+  // a time. Each group is offered only once every earlier output beat has been
+  // taken and STATUS shows the encoder idle, so that no TB finds work of an
+  // earlier group done ahead of it.
+  task automatic release_group(input int first);
+    group_words = 2 * (first + group_size);
+    group_beats = first + group_size < tb_count ? tb_pld_first[first + group_size] : MAX_BEATS;
   endtask
 
-  initial begin : pair_control
+  initial begin : group_control
     wait (setup_done);
-    if (pairs_on != 0) begin
-      if (!normal_case) fail("+pairs needs a case without dropped TBs");
-      release_pair(0);
-      for (int t = 2; t < tb_count; t += 2) begin
+    if (group_size > 0) begin
+      if (!normal_case) fail("+pairs and +alone need a case without dropped TBs");
+      release_group(0);
+      for (int t = group_size; t < tb_count; t += group_size) begin
         while (expected_beat < tb_out_first[t]) @(negedge clk);
         drain_request = 1'b1;
         while (drain_request) @(negedge clk);
-        release_pair(t);
+        release_group(t);
       end
     end
   end
+
+  // The first offer of a group's TB must follow the last earlier output beat
+  // and a STATUS read started after it that showed the encoder idle.
+  task automatic check_group_offer(input int tb, input string what);
+    int last_beat;
+    if (group_size == 0 || tb == 0 || tb % group_size != 0) return;
+    last_beat = tb_out_first[tb] - 1;
+    if (expected_beat <= last_beat)
+      fail($sformatf("%s of TB %0d offered before output beat %0d was taken", what, tb, last_beat));
+    else if (status_idle_cycle <= beat_cycle[last_beat])
+      fail($sformatf("%s of TB %0d offered with no idle STATUS read since output beat %0d (cycle %0d)",
+                     what, tb, last_beat, beat_cycle[last_beat]));
+  endtask
 
   // ==========================================================================
   // Output sink and checker
@@ -562,6 +597,7 @@ module channel_encoder_tb;
   int     bubble_cycles;
   int     bubble_count;
   int     bubble_min_ncb;
+  int     bubbles_shown;
   int     excluded_cycles;
   int     excluded_count;
   longint beat_cycle  [MAX_BEATS];
@@ -587,6 +623,7 @@ module channel_encoder_tb;
     excluded_cycles     = 0;
     excluded_count      = 0;
     if (!$value$plusargs("bubble_min_ncb=%d", bubble_min_ncb)) bubble_min_ncb = BUBBLE_MIN_NCB;
+    if (!$value$plusargs("bubbles_shown=%d", bubbles_shown)) bubbles_shown = BUBBLES_SHOWN;
   end
 
   always @(posedge clk) begin
@@ -618,7 +655,7 @@ module channel_encoder_tb;
         bubble_ncb = beat_ncb[expected_beat - 1] < beat_ncb[expected_beat] ? beat_ncb[expected_beat - 1] : beat_ncb[expected_beat];
         counted    = bubble_ncb >= bubble_min_ncb;
         note       = counted ? "" : ", not counted";
-        if (bubble_count + excluded_count < BUBBLES_SHOWN)
+        if (bubble_count + excluded_count < bubbles_shown)
           $display("output bubble: %0d cycles before beat %0d of %0d of TB %0d (%s, code block %0d, Ncb %0d)%s",
                    ready_gap, expected_beat - tb_out_first[beat_tb[expected_beat]],
                    tb_out_beats[beat_tb[expected_beat]], beat_tb[expected_beat],
@@ -1278,10 +1315,15 @@ module channel_encoder_tb;
     logic [31:0] value;
     bit          completed;
     int          quiet_reads;
+    longint      started;
+    int          epoch;
     quiet_reads = 0;
     for (int i = 0; i < POLL_LIMIT && quiet_reads < 2; i++) begin
+      started = cycle;
+      epoch   = core_epoch;
       reg_access(1'b0, ADDR_STATUS, '0, value, completed);
       quiet_reads = completed && (value & mask) == 0 ? quiet_reads + 1 : 0;
+      if (completed && !value[0] && !core_in_reset && core_epoch == epoch) status_idle_cycle = started;
     end
     if (quiet_reads < 2) fail({"STATUS never showed ", what});
   endtask
@@ -1474,7 +1516,7 @@ module channel_encoder_tb;
       end else if (hold_waiting) begin
         hold_probe();
       end else if (drain_request) begin
-        wait_status(32'h0000_0001, "the encoder idle before the next pair");
+        wait_status(32'h0000_0001, "the encoder idle before the next group");
         drain_request = 1'b0;
       end else if (probes_on && !probe_armed) begin
         arm_probe();
@@ -1521,14 +1563,15 @@ module channel_encoder_tb;
   // In a steady run (out_tready high, no reset, no register traffic, no
   // source gaps, no output hold) the cycle of every output beat, counted
   // from the start of the traffic, is compared with the record of the case
-  // and its +pairs setting in tests/cycles/, or in the folder given by
-  // +cycle_dir. Each line holds one transport block with output, in output
+  // and its +pairs or +alone setting in tests/cycles/, or in the folder given
+  // by +cycle_dir. Each line holds one transport block with output, in output
   // order: {first beat's cycle, last beat's cycle, sum of all its beats'
   // cycles modulo 2**32}, 32 bits each. The record is the RTL's own timing,
   // printed by this bench with +cycles=write and written by
   // scripts/cycle_record.py (the bench writes no file), so any change of
   // cycle timing fails here until the record is written again with a
-  // reason. Other runs print that they were not compared.
+  // reason. Other runs, and builds that set the row units, print that they
+  // were not compared.
   localparam int MAX_RECORD = MAX_TBS;
 
   task automatic cycle_record();
@@ -1553,13 +1596,17 @@ module channel_encoder_tb;
       $display("cycle record: not compared, the run has +ready, +reset, +regs, +gaps or +hold");
       return;
     end
+`ifdef BENCH_ROW_UNITS
+    $display("cycle record: not compared, the records hold the design's default row units");
+    return;
+`endif
     if (failed || expected_beat != output_count) begin
       $display("cycle record: not compared, the run failed");
       return;
     end
 
     if (!$value$plusargs("cycle_dir=%s", folder)) folder = "tests/cycles";
-    path = {folder, "/", case_name, pairs_on != 0 ? "_pairs" : "", ".hex"};
+    path = {folder, "/", case_name, pairs_on != 0 ? "_pairs" : alone_on != 0 ? "_alone" : "", ".hex"};
 
     if (mode == "write") begin
       $display("cycle record: writing %0d transport blocks for %s", tb_count, path);
