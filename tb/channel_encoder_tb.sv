@@ -1616,7 +1616,7 @@ module channel_encoder_tb #(
       recorded = 0;
       while (recorded < MAX_RECORD && record[recorded] != '1) recorded++;
       if (recorded != tb_count) begin
-        fail($sformatf("cycle record %s holds %0d transport blocks, the run %0d", path, recorded, tb_count));
+        fail($sformatf("cycle record: %s holds %0d transport blocks, the run %0d", path, recorded, tb_count));
         return;
       end
     end
