@@ -8,14 +8,14 @@ THREADS ?= 4
 
 UNITS := ldpc turbo rm fe misc
 
-.PHONY: test model-test cases-check cycle-record-check cycle-record unit-test reset-x signoff-function \
+.PHONY: test model-test cases-check cycle-record-check cycle-record bubble-rows unit-test reset-x signoff-function \
         signoff signoff-run power-sources scan-shift reset-x-netlist layout-figures eco-whatif
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check cycle-record-check unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
+test: model-test cases-check cycle-record-check bubble-rows unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
 	@echo "make test: every step passed"
 
 model-test:
@@ -32,6 +32,10 @@ cycle-record-check:
 
 cycle-record:
 	$(PYTHON) scripts/cycle_record.py --build build/cycle_record --jobs $(THREADS)
+
+# The ldpc_small_ncb case at one and three row units, one TB at a time
+bubble-rows:
+	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
 
 # Every unit runs, so that one failure hides no other
 unit-test:

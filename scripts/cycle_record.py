@@ -5,12 +5,12 @@
 #
 # Builds the top-level bench on the RTL with Verilator, runs every case of
 # tests/cases in the steady setting (out_tready high, no reset, no register
-# traffic, no gaps; family_change also with +pairs=1) with +cycles=write, and
-# writes the lines that the bench prints to tests/cycles/<case>[_pairs].hex,
-# which the bench then compares in every steady run (tb/channel_encoder_tb.sv,
-# "Cycle record"). Run it
-# only after a change that is meant to move the RTL's cycle timing, and say
-# so in the commit.
+# traffic, no gaps; family_change also with +pairs=1, ldpc_small_ncb also with
+# +alone=1) with +cycles=write, and writes the lines that the bench prints to
+# tests/cycles/<case>[_pairs|_alone].hex, which the bench then compares in
+# every steady run (tb/channel_encoder_tb.sv, "Cycle record"). Run it only
+# after a change that is meant to move the RTL's cycle timing, and say so in
+# the commit.
 #
 #   python3 scripts/cycle_record.py [--build build/cycle_record] [--jobs 4]
 #
@@ -28,11 +28,12 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 RECORDS = ROOT / "tests" / "cycles"
 
-# The runs that get a record: each case alone, and family_change in pairs
-PAIRED = {"family_change"}
+# The runs that get a record: each case as it stands, family_change in pairs
+# and ldpc_small_ncb one TB at a time
+GROUPED = {"family_change": "pairs", "ldpc_small_ncb": "alone"}
 
 
-def build(folder, jobs):
+def build(folder, jobs, options=()):
     design = json.loads((ROOT / "design.json").read_text())
     models = sorted((ROOT / "rtl" / "models").glob("*.sv"))
     files = [str(path) for path in models]
@@ -45,7 +46,7 @@ def build(folder, jobs):
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--x-initial", "unique", "--x-assign", "unique", "-O1",
                "--Mdir", str(folder), "--top-module", design["bench"]["top"], "-o", "bench",
-               "-j", str(jobs), f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}", f"-I{ROOT}"] + files
+               "-j", str(jobs), f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}", f"-I{ROOT}", *options] + files
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (folder.parent / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -80,8 +81,8 @@ def main():
     runs = []
     for case in sorted(path.name for path in CASES.iterdir() if path.is_dir()):
         runs.append([f"+case={case}"])
-        if case in PAIRED:
-            runs.append([f"+case={case}", "+pairs=1"])
+        if case in GROUPED:
+            runs.append([f"+case={case}", f"+{GROUPED[case]}=1"])
 
     failures = 0
     for plusargs in runs:
@@ -92,7 +93,8 @@ def main():
         wanted = "match" if arguments.check else "printed"
         passed = passed and wanted in line
         if passed and not arguments.check:
-            record = RECORDS / (plusargs[0].split("=", 1)[1] + ("_pairs" if len(plusargs) > 1 else "") + ".hex")
+            case = plusargs[0].split("=", 1)[1]
+            record = RECORDS / (case + (f"_{GROUPED[case]}" if len(plusargs) > 1 else "") + ".hex")
             values = [text.split(": ", 1)[1] for text in log.read_text().splitlines()
                       if text.startswith("cycle record line: ")]
             count = int(line.split()[2])
