@@ -51,7 +51,8 @@
       "+case=workload",
       "+case=family_change +pairs=1 +reset=core +ready=random",
       "+case=family_change +reset=both +gaps=1",
-      "+case=workload +reset=min"
+      "+case=workload +reset=min",
+      "+case=ldpc_small_ncb +alone=1"
     ]
   },
   "spec": "doc/spec.rst",
