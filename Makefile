@@ -33,7 +33,7 @@ cycle-record-check:
 cycle-record:
 	$(PYTHON) scripts/cycle_record.py --build build/cycle_record --jobs $(THREADS)
 
-# The ldpc_small_ncb case at one and three row units, one TB at a time
+# The nr_qm case at one and three row units, one TB at a time
 bubble-rows:
 	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
 

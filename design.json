@@ -51,8 +51,7 @@
       "+case=workload",
       "+case=family_change +pairs=1 +reset=core +ready=random",
       "+case=family_change +reset=both +gaps=1",
-      "+case=workload +reset=min",
-      "+case=ldpc_small_ncb +alone=1"
+      "+case=workload +reset=min"
     ]
   },
   "spec": "doc/spec.rst",

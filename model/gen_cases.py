@@ -179,14 +179,10 @@ def case_nr_qm():
     # Qm 10 at rv 2, where rows 0 and 8 often want the read port together
     add_ldpc(case, 976, 1, 3080, rv=2, qm=10)
     add_ldpc(case, 2912, 2, 10310, rv=2, qm=10, lbrm=1, soft=4956)
-    return case
 
-
-def case_ldpc_small_ncb():
-    case = new_case("ldpc_small_ncb")
+    # Single code blocks with Ncb of 400 to 4000 bits, given by word 0 with
+    # word 1 zero, where each pass over Ncb is cut at the fillers and the wrap
     rng = case["random"]
-
-    # Single code blocks given by word 0, with word 1 zero
     for word0 in (0x0000_CAA8_9700_00E1, 0x0000_FFE0_C500_00D9, 0x0000_FFF1_1500_0101,
                   0x0000_FFF1_9300_00E9, 0x0000_FFC1_4700_0109, 0x0000_FFE2_1700_01D1,
                   0x0001_0022_3700_06A9, 0x0000_6402_5700_10E9):
@@ -444,7 +440,7 @@ def case_workload():
 
 
 CASE_BUILDERS = (
-    case_smoke, case_ldpc_bg1, case_ldpc_bg2, case_nr_qm, case_ldpc_small_ncb, case_turbo,
+    case_smoke, case_ldpc_bg1, case_ldpc_bg2, case_nr_qm, case_turbo,
     case_polar, case_family_change, case_errors, case_workload,
 )
 

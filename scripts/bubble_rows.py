@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bubble_rows.py -- small-Ncb output bubbles at other row units
+# bubble_rows.py -- nr_qm output bubbles at other row units
 # ============================================================================
 
 # The bench passes its ROW_UNITS to the design only when BENCH_ROW_UNITS is
@@ -14,11 +14,11 @@ from pathlib import Path
 
 from cycle_record import ROOT, build
 
-RUN = ["+case=ldpc_small_ncb", "+alone=1", "+bubbles_shown=1000"]
+RUN = ["+case=nr_qm", "+alone=1", "+bubbles_shown=1000"]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run ldpc_small_ncb at other row-unit settings.")
+    parser = argparse.ArgumentParser(description="Run nr_qm at other row-unit settings.")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "bubble_rows")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--units", type=int, nargs="+", default=[1, 3])

@@ -5,10 +5,9 @@
 #
 # Builds the top-level bench on the RTL with Verilator, runs every case of
 # tests/cases in the steady setting (out_tready high, no reset, no register
-# traffic, no gaps; family_change also with +pairs=1, ldpc_small_ncb also with
-# +alone=1) with +cycles=write, and writes the lines that the bench prints to
-# tests/cycles/<case>[_pairs|_alone].hex, which the bench then compares in
-# every steady run (tb/channel_encoder_tb.sv, "Cycle record"). Run it only
+# traffic, no gaps; family_change also with +pairs=1) with +cycles=write, and
+# writes the lines that the bench prints to tests/cycles/<case>[_pairs].hex,
+# which the bench then compares in every steady run (tb/channel_encoder_tb.sv, "Cycle record"). Run it only
 # after a change that is meant to move the RTL's cycle timing, and say so in
 # the commit.
 #
@@ -28,9 +27,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 RECORDS = ROOT / "tests" / "cycles"
 
-# The runs that get a record: each case as it stands, family_change in pairs
-# and ldpc_small_ncb one TB at a time
-GROUPED = {"family_change": "pairs", "ldpc_small_ncb": "alone"}
+# The runs that get a record: each case as it stands, and family_change in
+# pairs
+GROUPED = {"family_change": "pairs"}
 
 
 def build(folder, jobs, options=()):
