@@ -59,3 +59,55 @@ proc clean_markers {block report rounds route_args} {
   puts "route_markers: $markers markers left"
   return $report
 }
+
+# The pins that the router names in DRT-1231, read back from this step's log
+proc pins_without_access {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log]} {
+    return {}
+  }
+  after 2000
+  set handle [open $log]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+# Signal wires at the instances of the given pins, clock pins aside
+proc free_pin_nets {block pins} {
+  set freed 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
+          [[$iterm getMTerm] getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
+# Signal nets with two or more pins and no wires
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -347,84 +347,38 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set drc_report $::env(REPORTS_DIR)/[expr {[env_var_exists_and_non_empty ROUTE_REPAIR_DRC] ? $::env(ROUTE_REPAIR_DRC) : "5_3_route_repair_drc.rpt"}]
 
-# The pins that the router names in DRT-1231, read back from this step's log
-proc pins_without_access {} {
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {![file exists $log]} {
-    return {}
-  }
-  after 2000
-  set handle [open $log]
-  set pins {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return [lsort -unique $pins]
-}
+source [file join [file dirname [info script]] route_markers.tcl]
 
-# An incremental route that stops with DRT-1231 is run again with the
-# signal wires at the named pins' instances taken off as well, as the
-# sign-off tool's guide advises for this kit (section "asap7, at 20,000 cells
-# and more"), up to three times, and after that every signal net is routed
-# again. On sixth_pass the sixth round's route stopped a second time on
-# another tile flop's pin.
-set attempt 0
-while {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
-  incr attempt
-  if {$full_route} {
+# A route that stops with DRT-1231 is not run again here. On run
+# thirteenth_pass, and again on the same database with the repair's nets
+# taken off before the retry, the next detailed_route in this process began
+# at the stopped route's violation count (2,637 at its first 10%) and rose,
+# which points at state that the router keeps from the stopped route
+# (inferred from the counts). The signal wires at the
+# named pins' instances are taken off, as the sign-off tool's guide advises
+# for this kit (section "asap7, at 20,000 cells and more"), and
+# route_clean.tcl routes every net without wires in a process of its own.
+set stopped 0
+if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
+  set pins [pins_without_access]
+  if {$full_route || [llength $pins] == 0} {
     error $message
   }
-  set pins [pins_without_access]
-  if {$attempt <= 3 && [llength $pins] > 0} {
-    # On run thirteenth_pass the third route began at 9,446 violations,
-    # above either stopped route, and stayed at 6,049 for 60 iterations,
-    # which points at wires that a stopped route writes and the next
-    # incremental route, rerouting only nets without wires, then keeps
-    # (inferred from the counts; this retry has not run yet). Every net of
-    # the repair's set is therefore taken off again, with those at the
-    # named pins.
-    set freed 0
-    foreach name $reroute_nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-    foreach pin $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
-            [[$iterm getMTerm] getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend reroute_nets [$net getName]
-          incr freed
-        }
-      }
-    }
-    set reroute_nets [lsort -unique $reroute_nets]
-    puts "route_repair: detailed route stopped ($message) on [llength $pins] pins, $freed nets routed again"
-  } else {
-    puts "route_repair: detailed route stopped ($message), every signal net is routed again"
-    destroy_signal_wires $block
-    set full_route 1
+  set freed [free_pin_nets $block $pins]
+  puts "route_repair: detailed route stopped ($message) on [llength $pins] pins, $freed more nets lose their wires"
+  puts "route_repair: the nets without wires are routed by route_clean.tcl"
+  set stopped 1
+} else {
+  check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 931 "route_repair: nets left unrouted"
   }
-  global_route -allow_congestion -verbose
-}
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_repair_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 931 "route_repair: nets left unrouted"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {$stopped} {
+  exit 0
+}
 
 # ============================================================================
 # Timing after the new wires
