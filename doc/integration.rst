@@ -162,12 +162,12 @@ domain and then acts synchronously, so assertion and release may come at any
 time. A reset of one domain alone leaves the other working. The minimum
 lengths in the table below are set by what each reset must clear.
 
-==============  ==========================  ==========================
-Reset           Clock                       Minimum low time
-==============  ==========================  ==========================
-``rst_n``       ``clk``                     16 ``clk`` cycles
-``reg_rst_n``   ``reg_clk``                 8 ``reg_clk`` cycles
-==============  ==========================  ==========================
+==============  ===========  ======================================================
+Reset           Clock        Minimum low time
+==============  ===========  ======================================================
+``rst_n``       ``clk``      16 ``clk`` cycles, and at least two ``reg_clk`` cycles
+``reg_rst_n``   ``reg_clk``  8 ``reg_clk`` cycles
+==============  ===========  ======================================================
 
 While ``rst_n`` is low, ``desc_ready``, ``pld_tready`` and ``out_tvalid`` are
 low. While ``reg_rst_n`` is low, ``reg_ack`` is low. The behaviour of each
@@ -319,7 +319,11 @@ The limits known at this time are listed below.
   met with 38.2 ps), and the base's margin for a later output-stream
   change (below).
 * A change of code family idles the output stream for up to 971 cycles (DCI
-  to turbo), within the specification's 1,000 (specification, section 5.3).
+  to turbo) when the second transport block has one code block, within the
+  specification's 1,000 (specification, section 5.3). With several code
+  blocks in the second block the idle time reaches 1,954 cycles (LDPC to
+  turbo with eight code blocks of K = 6144, three row units), which misses
+  the 1,000 (specification, section 5.1).
 * The base's margin for the ECO on the output stream is 279.4 ps at SS
   against the review's 350 ps (the payload has 331.4 ps against 150 ps);
   the ECO revision still closes its tighter budgets with 58.3 ps

@@ -508,9 +508,11 @@ The second blocks of ``family_change_multi_idle_cycles`` are eight turbo code
 blocks of K = 6144, eight LDPC BG1 code blocks of K = 8448 and four turbo code
 blocks of K = 6144, each with E = 12,800. Their jobs wait for the whole payload
 (section 2.2), so the idle time grows with the payload and the engine's latency,
-as it does between blocks of one family. The bound is not met for such blocks,
-so the bench prints this figure without failing on it, and
-``signoff/pending`` lists it with its value.
+as it does between blocks of one family. The bound is not met for such blocks.
+The worst pair is LDPC BG2 (A = 24, G = 2) followed by the eight turbo code
+blocks, with 1,954 idle cycles at three row units (1,932 at two and 1,917 at
+one). The bench prints this figure without failing on it, and
+``signoff/pending`` lists it.
 
 5.2 LDPC budget
 ---------------

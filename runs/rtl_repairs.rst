@@ -119,7 +119,55 @@ shift, and ``check_setup -unconstrained_endpoints`` passes in both modes;
 with the case analysis put back it reports 29,444 unconstrained endpoints
 and fails.
 
-5. Not done here
+5. Read side at small Ncb
+=========================
+
+A later report gave one-cycle bubbles inside LDPC code blocks with Ncb of
+400 to 3,600 bits on commit 670155c, at Qm 2, 6, 8 and 10 and at one, two
+and three row units, with eight single code blocks given by their
+descriptor. The blocks were added to the case ``nr_qm`` (commits 7aea7fb
+and c750577), where they bubble as often back to back as offered one at a
+time, and ``make bubble-rows`` runs that case at one and three row units.
+
+============================================  ===================  ===================
+Run                                           670155c              0aeda1d and later
+============================================  ===================  ===================
+``+case=nr_qm +gaps=1``, two row units        13 cycles, 8 blocks  0
+``make bubble-rows``, one and three units     13 cycles each       0
+Unit case ``ldpc_short``                      13 cycles            0
+Unit sweep, seeds 1 to 12 (3,600 blocks)      109 blocks, 544      0
+Unit sweep, seeds 13 to 262 (75,000 blocks)   not run              0
+============================================  ===================  ===================
+
+Cause. Each row is chosen again only once its pointer is written back,
+about every third cycle, and its data arrives about nine cycles after the
+choice. Each pass over a small Ncb was cut at the fillers and at the wrap
+into three or more reads, and two rows held only 512 bits against about
+290 in flight, so a row's supply was barely above the 32 bits a cycle that
+it gives the output. At six and more rows the 256-bit rows were read in
+pieces of 6 to 42 bits for the same reasons.
+
+Repair (commits 72ef9ba to 754951e). Two rows take the idle lanes 8 and 9
+(768 bits a row) and four rows 512 bits, with streaming still started at
+448 and 320 bits. A read covers a 128-bit window from any 64-bit boundary,
+the low macro of the half being addressed one word on when the window
+starts in its upper half. A read that meets the fillers or the wrap inside
+its window resumes after them in the same read, through a second window
+mask and rotator in the row buffers. A read short of room takes what the
+room holds, from 32 bits. From six rows on, a pair whose second window
+meets a cut is not taken. Specification section 2.6 gives the rules.
+
+The unit sweep (``make -C tests/unit/rm sweep``) draws single LDPC code
+blocks from the model with Ncb of 400 to 4,000 bits at every Qm, rv and
+number of layers, a third of them with every row reaching the fillers and
+the wrap together. The bench figures did not move: ``ldpc_bg1_cycles``
+291, ``family_change_idle_cycles`` 971, ``family_change_multi_idle_cycles``
+1,932 at two row units (1,917 at one and 1,954 at three). First beats moved
+by -83 to +6 cycles in eight of the ten steady cases, whose cycle records
+were written again (commit 726a52c). The claim of 64 bits a cycle rests on
+simulation, not on a proof.
+
+6. Not done here
 ================
 
 The repaired RTL has not yet been through a whole ``make signoff`` with

@@ -19,21 +19,20 @@ the second and third code-block buffer columns is kept free of cells.
 
 The RTL on `main` carries repairs made after release 1.1 and not yet laid
 out in full (runs/rtl_repairs.rst): output bubbles inside LDPC and turbo
-code blocks, `ldpc_bg1_cycles` with a turbo block behind or more than eight
-code blocks, STATUS busy while beats wait at the output, E of 2^17 or more,
-and A = 0 descriptors. The shift mode now times `scan_en` at every SE pin
-and clock-gate test enable. The bench figures of the targets table below
+code blocks, among them LDPC code blocks with Ncb of 400 to 3,600 bits
+(the rate matcher's read side, specification section 2.6),
+`ldpc_bg1_cycles` with a turbo block behind or more than eight code
+blocks, STATUS busy while beats wait at the output, E of 2^17 or more, and
+A = 0 descriptors. The shift mode now times `scan_en` at every SE pin and
+clock-gate test enable. The bench figures of the targets table below
 (`ldpc_bg1_cycles`, `output_bubble_cycles`, the family changes) come from
-the repaired RTL at commit c4ad537. Its layout, the ECO revision on it and
-their sign-off runs are open, so every layout and sign-off figure below
-still comes from release 1.1 and the RTL before the repairs. Run
-`thirteenth_pass` (runs/thirteenth_pass.rst, `make signoff RELEASE=1` from a
-clean clone of commit 7c272ec) took the repaired RTL through global route
-(no overflow; repair to setup +1.4 ps and hold +4.0 ps) and detailed route
-(0 violations), but the incremental route of its routed-database repair
-stopped converging at 6,049 violations after two DRT-1231 retries, and the
-run ended there: the base of the repaired RTL has no final database yet,
-and neither the ECO revision on it nor any sign-off run of it exists.
+the RTL at commit 726a52c. Its layout, the ECO revision on it and their
+sign-off runs are open, so every layout and sign-off figure below still
+comes from release 1.1 and the RTL before the repairs. Run
+`thirteenth_pass` (runs/thirteenth_pass.rst, on the RTL of commit 7c272ec,
+before the read-side repair) reached a routed base with 0 violations, but
+the incremental route of its routed-database repair did not converge after
+DRT-1231 stops, and the run ended there.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
@@ -64,10 +63,10 @@ its section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on c4ad537, `+case=ldpc_bg1`; sign-off `bench` |
-| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every run on the repaired RTL | bench on c4ad537, every run |
-| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on c4ad537, `+case=family_change +pairs=1` |
-| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,932 (LDPC to turbo with eight code blocks of K = 6144), not met, in `signoff/pending` | bench on c4ad537, `+case=family_change +pairs=1` |
+| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on 726a52c, `+case=ldpc_bg1`; sign-off `bench` |
+| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every bench run on the repaired RTL, with the small-Ncb blocks of `nr_qm` at one, two and three row units, and in 78,600 random code blocks with Ncb of 400 to 4,000 bits in the rate matcher's unit testbench | bench on 726a52c, every run and `make bubble-rows`; `make -C tests/unit/rm sweep` seeds 1 to 262 on 0aeda1d |
+| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on 726a52c, `+case=family_change +pairs=1` |
+| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,954 (three row units; 1,932 at two), LDPC to turbo with eight code blocks of K = 6144, not met, in `signoff/pending` | bench on 726a52c, `+case=family_change +pairs=1`, at one and three row units on the builds of `make bubble-rows` |
 | Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside | sign-off `size` |
 | Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 181,918 placed cells | sign-off `placement` |
 | Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens of 181,652 nets; 1,564,515 um of wire, 2,108,652 vias | sign-off `routing` |
@@ -317,8 +316,8 @@ Closed:
 
 Open (the first three stand in `signoff/pending`):
 - The family change with a second block of several code blocks:
-  `family_change_multi_idle_cycles` 1,932 against 1,000 (LDPC to turbo with
-  eight code blocks of K = 6144), since a block's jobs wait for its whole
+  `family_change_multi_idle_cycles` 1,954 at three row units (1,932 at two)
+  against 1,000 (LDPC to turbo with eight code blocks of K = 6144), since a block's jobs wait for its whole
   payload (section 2.2 of `doc/spec.rst`); the same-family pairs idle as long.
 - The layout of the repaired RTL, the ECO revision on it and both sign-off
   runs. Run `thirteenth_pass` on commit 7c272ec routed the base to 0
