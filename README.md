@@ -365,7 +365,8 @@ runs two lanes side by side. The flow lane synthesizes and places the design
 up to global placement (`make ci-place`) and then runs `signoff run --early`
 on the placed database. The function lane runs the model's tests, the check
 of the committed bench cases, the check of the bench's cycle records
-(`make cycle-record-check`), the unit testbenches, the four-state reset
+(`make cycle-record-check`), the case `nr_qm` at one and three LDPC row
+units with its output-bubble count (`make bubble-rows`), the unit testbenches, the four-state reset
 simulation and `signoff run signoff/channel_encoder.toml --only
 lock,design,bench,coverage,mutants`, and once the placement exists, the
 flow's own checks in both modes (`make ci-checks`) and the floorplan check.
