@@ -452,6 +452,7 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    86f6a36   3           synthesis to tree step of twelfth_pass        27:21   (10 passed, 0 failed)
    5a639d2   3           tree step of run twelfth_pass                 27:01   (10 passed, 0 failed)
    7c272ec   3           detailed route of run thirteenth_pass         32:01   (10 passed, 0 failed)
+   5f5e19e   3           run fourteenth_pass's tree step and a trial   31:40   (11 passed, 0 failed)
 
 The two runs of the repaired RTL took about twice as long as the runs
 before, with the layout run beside them on 12 threads of the 15.
@@ -461,3 +462,9 @@ Commit 7c272ec ran on a replaced machine of the same kind (15 cores of an
 Intel Xeon at 2.00 GHz), beside the detailed route of run
 ``thirteenth_pass`` on 12 threads: ci-place 24:30 and signoff-function
 20:36 of the 32:01.
+
+Commit 5f5e19e adds the step bubble-rows (1:59), which builds the bench at
+one and three row units. It ran beside the placement and tree step of run
+``fourteenth_pass`` and a routed-database repair trial on the database of
+run ``thirteenth_pass``, each at 12 threads: signoff-function 20:11 and
+ci-place 20:05 of the 31:40.

@@ -390,6 +390,8 @@ checks, 13 min 47 s beside a whole sign-off run, 10 of 10 passed, and on
 commit a943157 with `CI_THREADS=3` beside the tree step of `make signoff`
 17 min 41 s, 10 of 10 passed, and on commit afc62df with `CI_THREADS=4`
 alone on the machine 13 min 57 s, 10 of 10 passed (runs/ci_time.rst).
+On commit 5f5e19e, with the step `bubble-rows` added, CI took 31 min 40 s
+at `CI_THREADS=3` beside two layout runs of 12 threads, 11 of 11 passed.
 
 ## Flow
 
