@@ -34,11 +34,6 @@ set unrouted [unrouted_nets $block]
 if {$unrouted > 0} {
   set depth [expr {[env_var_exists_and_non_empty ROUTE_CLEAN_DEPTH] ? $::env(ROUTE_CLEAN_DEPTH) : 0}]
   puts "route_clean: $unrouted nets without wires, route [expr {$depth + 1}]"
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
   global_route -allow_congestion -verbose
   set report $::env(REPORTS_DIR)/5_3_route_clean_unrouted_[expr {$depth + 1}].rpt
   if {[catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]} {

@@ -329,17 +329,6 @@ if {$full_route} {
 }
 global_connect
 
-# Access points of every pin are worked out again, as the stock flow does
-# ahead of global route. The routed database holds those of the first
-# route, and the repair's cells now stand beside some of those pins; the
-# routes that stopped with DRT-1231 on runs thirteenth_pass and after named
-# flop pins beside new cells each time (cause inferred, not proved).
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-
 # Guides for the changed nets. The global router takes up only the nets
 # without wires, and incremental global routing stopped repair with GRT-0703
 # on nets whose routes the routed database no longer holds.
