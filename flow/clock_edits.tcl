@@ -120,7 +120,83 @@ proc clock_edits::stronger_buffer {master sizes} {
   return [[ord::get_db] findMaster "BUF[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt"]
 }
 
-proc clock_edits::repair_tree_slew {block target sizes {passes 6}} {
+# Loads in groups, a load joining every group that has a member within
+# the distance (single linkage)
+proc clock_edits::load_groups {loads distance} {
+  set groups {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [$member getAvgXY] found mx my
+        if {abs($mx - $x) + abs($my - $y) <= $distance} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [linsert $joined end $iterm]]
+  }
+  return $groups
+}
+
+proc clock_edits::group_centre {loads} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+}
+
+proc clock_edits::nearest_group {groups dx dy} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# A repeater of the driver's size halfway between the driver and the centre
+# of the loads that it takes over
+proc clock_edits::insert_repeater {block driver_inst net loads dx dy} {
+  variable repeater_count
+  lassign [group_centre $loads] cx cy
+  incr repeater_count
+  set name "clock_slew_repeater_$repeater_count"
+  set repeater [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $out
+  $repeater setLocation [expr {round(($cx + $dx) / 2.0)}] [expr {round(($cy + $dy) / 2.0)}]
+  $repeater setPlacementStatus PLACED
+  return $out
+}
+
+proc clock_edits::repair_tree_slew {block target sizes {passes 6} {group_um 40}} {
   set db [ord::get_db]
   set resized 0
   set repeaters 0
@@ -168,35 +244,24 @@ proc clock_edits::repair_tree_slew {block target sizes {passes 6}} {
         lappend left [$net getName]
         continue
       }
-      set loads [net_loads $net]
-      set xs {}
-      set ys {}
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
+      # Where the loads lie in groups more than group_um apart (a flop or
+      # gate that the tree builder hung on a distant branch), the group
+      # nearest the driver stays on it and every other group gets a
+      # repeater of its own, one stage more for those loads only.
       lassign [$driver getAvgXY] found dx dy
-      set cx [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs]) + $dx) / 2.0}]
-      set cy [expr {([tcl::mathop::+ {*}$ys] / double([llength $ys]) + $dy) / 2.0}]
-      variable repeater_count
-      incr repeater_count
-      set name "clock_slew_repeater_$repeater_count"
-      set repeater [odb::dbInst_create $block [$inst getMaster] $name]
-      set out [odb::dbNet_create $block "${name}_net"]
-      $out setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $out
+      set groups [load_groups [net_loads $net] [expr {$group_um * [$block getDbUnitsPerMicron]}]]
+      if {[llength $groups] > 1} {
+        set nearest [nearest_group $groups $dx $dy]
+        set groups [lreplace $groups $nearest $nearest]
       }
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $out
-      $repeater setLocation [expr {round($cx)}] [expr {round($cy)}]
-      $repeater setPlacementStatus PLACED
-      dict set repeater_depth [$out getName] [expr {$depth + 1}]
+      foreach loads $groups {
+        set out [insert_repeater $block $inst $net $loads $dx $dy]
+        dict set repeater_depth [$out getName] [expr {$depth + 1}]
+        incr repeaters
+        lappend changed [$out getName]
+      }
       dict set repeater_depth [$net getName] 2
-      incr repeaters
-      lappend changed [$net getName] [$out getName]
+      lappend changed [$net getName]
     }
     if {[llength $changed] == 0} {
       break
