@@ -82,6 +82,11 @@ set_input_delay  {*}$register_clock -min 0    $reg_inputs
 set_output_delay {*}$register_clock -max 4000 $reg_outputs
 set_output_delay {*}$register_clock -min 0    $reg_outputs
 
+# scan_en also reaches the SE pins of the register port's flops, where it is
+# timed against reg_clk
+set_input_delay  {*}$register_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$register_clock -min 0    -add_delay [get_ports scan_en]
+
 # Scan chain 15
 set_input_delay  {*}$register_clock -max 4000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$register_clock -min 0    [get_ports {scan_in[15]}]
@@ -111,6 +116,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # bound of 1 ns without clock latency, so shift never relaxes a crossing.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# scan_en is timed against the clock of each register that it reaches, so
+# its paths take no crossing bound
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous clocks have no hold relation across the crossing
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
