@@ -12,7 +12,7 @@ import tempfile
 from math import ceil
 from pathlib import Path
 
-from model import polar, segmentation
+from model import polar, ratematch, segmentation
 from model.descriptor import LDPC, POLAR, TURBO, pack, unpack
 from model.encoder import (BEAT_BITS, DCI_MAX_A, DCI_MAX_E, DCI_MIN_A, LDPC_MIN_A, MAX_E,
                            TURBO_MIN_A, bits_to_int, check, run_stream)
@@ -26,6 +26,7 @@ MASK_WORDS  = 16
 MASK_BITS   = 512
 PAIR_BIT    = 8
 SOFT_LARGE  = 1 << 20
+TURBO_K_MAX = 6144
 
 # Largest G of one code block at Qm = 2 and one layer
 LARGEST_G   = MAX_E - MAX_E % 2
@@ -235,7 +236,45 @@ def case_turbo():
     add_turbo(case, 2237, 8224, rv=2, qm=8)
     add_turbo(case, 1999, 10200, rv=1, qm=8, soft=5216)
     add_turbo(case, 1914, 9568, rv=1, qm=4, layers=2, soft=5511)
+
+    # K = 6144 with Ncb limited by N_IR at rv 2 and 3, given by their words:
+    # seven code blocks with N_IR = 114,192 (LTE category 4), then four
+    # single code blocks
+    for word0, word1 in ((0x0004_2E00_9605_3A03, 0x0000_0000_0006_F840),
+                         (0x0000_D482_1600_BEEB, 0x0000_0000_0000_EC84),
+                         (0x0001_0922_1600_BE03, 0x0000_0000_0001_0FEC),
+                         (0x0002_73A0_A400_BDAB, 0x0000_0000_0000_E01C),
+                         (0x0001_DC41_3400_BE23, 0x0000_0000_0000_D788)):
+        fields = {name: value for name, value in unpack(word0, word1).items() if value}
+        assert pack(fields) == (word0, word1) and n_ir_limited(fields), fields
+        add_tb(case, fields)
+
+    # Random blocks of one to eight code blocks, each count at least once,
+    # with A where every code block has K = 6144, Ncb of 12,288 to Kw - 1
+    # and E of 8,000 to 16,000
+    rng = case["random"]
+    counts = list(range(1, 9)) + [rng.randint(1, 8) for _ in range(4)]
+    rng.shuffle(counts)
+    drawn = set()
+    for index, c in enumerate(counts):
+        a = rng.randint(6057, 6120) if c == 1 else rng.randint(6120 * c - 87, 6120 * c - 24)
+        ncb = rng.randint(2 * TURBO_K_MAX, ratematch.lte_kw(TURBO_K_MAX) - 1)
+        qm = rng.choice((2, 4, 6, 8))
+        layers = rng.randint(1, 4)
+        symbols = c * (rng.randint(8000, 16000) // (qm * layers)) + rng.randrange(c)
+        fields = dict(family=TURBO, tbs=a, rv=2 + index % 2, qm=qm, layers=layers,
+                      g=symbols * qm * layers, soft=c * ncb + rng.randrange(c))
+        assert n_ir_limited(fields), fields
+        add_tb(case, fields)
+        drawn |= {("qm", qm), ("layers", layers)}
+    assert len(drawn) == 4 + 4
     return case
+
+
+def n_ir_limited(fields):
+    shape = segmentation.lte_parameters(fields["tbs"])
+    ncb = ratematch.lte_ncb(TURBO_K_MAX, shape["c"], fields["soft"])
+    return set(shape["sizes"]) == {TURBO_K_MAX} and ncb < ratematch.lte_kw(TURBO_K_MAX)
 
 
 def case_polar():
