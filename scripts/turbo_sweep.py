@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# ============================================================================
+# turbo_sweep.py -- output bubbles of random turbo blocks
+# ============================================================================
+
+# Each seed draws a case of random turbo transport blocks into the build
+# folder, which the top-level bench runs with +alone=1, so that every block
+# starts from an idle encoder. The bench fails a run on any counted bubble,
+# so bubbles are read from its lines and any other failure is an error.
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from concurrent.futures import ProcessPoolExecutor, ThreadPoolExecutor
+from math import ceil
+from pathlib import Path
+
+from cycle_record import ROOT, build
+
+sys.path.insert(0, str(ROOT))
+
+from model import gen_cases, ratematch, segmentation  # noqa: E402
+from model.descriptor import TURBO, unpack  # noqa: E402
+from model.encoder import MAX_E  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+MAX_BEATS = 60000
+MIN_NCB = 400
+
+# Blocks of the defect report on the turbo read start, as descriptor words
+KNOWN = [
+    (0x0004_2E00_9605_3A03, 0x0000_0000_0006_F840),
+    (0x0000_D482_1600_BEEB, 0x0000_0000_0000_EC84),
+    (0x0001_0922_1600_BE03, 0x0000_0000_0001_0FEC),
+    (0x0002_73A0_A400_BDAB, 0x0000_0000_0000_E01C),
+    (0x0001_DC41_3400_BE23, 0x0000_0000_0000_D788),
+]
+
+BUBBLE = re.compile(r"output bubble: (\d+) cycles before beat (\d+) of \d+ of TB (\d+) "
+                    r"\(turbo, code block (\d+), Ncb (\d+)\)(, not counted)?")
+
+
+# ----------------------------------------------------------------------------
+# Drawing
+# ----------------------------------------------------------------------------
+
+def k_class(k):
+    if k == 6144:
+        return "6144"
+    if k > 4096:
+        return "4160-6080"
+    if k > 1024:
+        return "1056-4096"
+    return "40-1024"
+
+
+def draw_tb(rng):
+    rv = rng.randrange(4)
+    qm = rng.choice((2, 4, 6, 8))
+    layers = rng.randint(1, 4)
+    per_symbol = qm * layers
+
+    # Single blocks of any K, single blocks of K = 6144, 2 to 8 blocks of
+    # any size, and 2 to 8 blocks of mostly K = 6144, a quarter each
+    kind = rng.randrange(4)
+    c = rng.randint(2, 8)
+    if kind == 0:
+        a = rng.randint(16, 6120)
+    elif kind == 1:
+        a = rng.randint(6057, 6120)
+    elif kind == 2:
+        a = rng.randint((c - 1) * 6120 - 23, c * 6120 - 24)
+    else:
+        a = rng.randint(c * 6056 - 23, c * 6120 - 24)
+    shape = segmentation.lte_parameters(a)
+    c = shape["c"]
+    kw = ratematch.lte_kw(shape["k_plus"])
+
+    # N_IR unlimited in a quarter of the blocks, else Ncb of 400 bits to Kw
+    if rng.randrange(4) == 0 or kw <= MIN_NCB:
+        soft = gen_cases.SOFT_LARGE
+    else:
+        soft = c * rng.randint(MIN_NCB, kw) + rng.randrange(c)
+    ncb = ratematch.lte_ncb(shape["k_plus"], c, soft)
+
+    # E from an eighth of Ncb to twice Ncb, 24 bits to the descriptor
+    e_target = rng.randint(max(ncb // 8, 2 * per_symbol), 2 * ncb + 64)
+    symbols = max(1, e_target // per_symbol)
+    symbols = min(symbols, MAX_E // per_symbol - 1)
+    g = per_symbol * (c * symbols + rng.randrange(c))
+    return dict(family=TURBO, tbs=a, rv=rv, qm=qm, layers=layers, g=g, soft=soft)
+
+
+def blocks_of(fields):
+    shape = segmentation.lte_parameters(fields["tbs"])
+    sizes = ratematch.e_sizes(fields["g"], shape["c"], fields["layers"], fields["qm"])
+    result = []
+    for r, k in enumerate(shape["sizes"]):
+        ncb = ratematch.lte_ncb(k, shape["c"], fields["soft"])
+        result.append(dict(k=k, c=shape["c"], ncb=ncb, kw=ratematch.lte_kw(k), e=sizes[r],
+                           rv=fields["rv"], k0=ratematch.lte_k0(k, ncb, fields["rv"])))
+    return result
+
+
+def output_beats(fields):
+    return ceil(fields["g"] / 64)
+
+
+def write_seed(folder, seed, count):
+    rng = gen_cases.random.Random(f"turbo_sweep {seed}")
+    case = gen_cases.new_case(f"turbo_sweep_{seed}")
+    tbs = []
+    beats = 0
+    while len(tbs) < count:
+        fields = draw_tb(rng)
+        if beats + output_beats(fields) > MAX_BEATS:
+            continue
+        beats += output_beats(fields)
+        gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
+                            fields["layers"], fields["soft"])
+        tbs.append(fields)
+    gen_cases.write_case(folder, case)
+    return tbs
+
+
+def write_known(folder, index):
+    word0, word1 = KNOWN[index]
+    fields = unpack(word0, word1)
+    case = gen_cases.new_case(f"turbo_sweep_known_{index}")
+    gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
+                        fields["layers"], fields["soft"])
+    gen_cases.write_case(folder, case)
+    return [dict(family=TURBO, tbs=fields["tbs"], rv=fields["rv"], qm=fields["qm"],
+                 layers=fields["layers"], g=fields["g"], soft=fields["soft"])]
+
+
+# ----------------------------------------------------------------------------
+# Running
+# ----------------------------------------------------------------------------
+
+def run_case(bench, folder, alone, log):
+    name = os.path.relpath(folder, CASES)
+    command = [str(bench), "+verilator+seed+1", f"+case={name}", f"+alone={int(alone)}", "+cycles=write",
+               "+bubbles_shown=100000", "+period_ns=1"]
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=3600)
+        text = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        text, code = "time-out\n", -1
+    log.write_text(text)
+    lines = text.splitlines()
+    bubbles = []
+    for line in lines:
+        match = BUBBLE.match(line)
+        if match:
+            bubbles.append(dict(cycles=int(match[1]), beat=int(match[2]), tb=int(match[3]),
+                                block=int(match[4]), ncb=int(match[5]), counted=match[6] is None))
+    others = [line for line in lines if line.startswith("BENCH FAIL") and "output_bubble_cycles" not in line]
+    complete = "BENCH PASS" in lines or any("output_bubble_cycles" in line for line in lines
+                                             if line.startswith("BENCH FAIL"))
+    errors = others if complete and code in (0, 1) else (others or [f"run ended with code {code}"])
+    return bubbles, errors, time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count output bubbles of random turbo blocks.")
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "turbo_sweep")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--seeds", default="1-4", help="first-last or a comma list")
+    parser.add_argument("--blocks", type=int, default=40, help="transport blocks a seed")
+    parser.add_argument("--bench", type=Path, help="a bench built before, else one is built")
+    parser.add_argument("--known", action="store_true", help="also run the blocks of the defect report")
+    parser.add_argument("--together", action="store_true",
+                        help="also run every seed's blocks back to back, without +alone")
+    parser.add_argument("--shown", type=int, default=10, help="bubbles listed")
+    arguments = parser.parse_args()
+
+    seeds = []
+    for part in arguments.seeds.split(","):
+        first, _, last = part.partition("-")
+        seeds += list(range(int(first), int(last or first) + 1))
+
+    arguments.build.mkdir(parents=True, exist_ok=True)
+    bench = arguments.bench or build(arguments.build / "obj", arguments.jobs)
+
+    # Cases
+    folders = {f"seed {seed}": arguments.build / "cases" / f"seed_{seed}" for seed in seeds}
+    drawn = {}
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        futures = {f"seed {seed}": pool.submit(write_seed, folders[f"seed {seed}"], seed, arguments.blocks)
+                   for seed in seeds}
+        if arguments.known:
+            for index in range(len(KNOWN)):
+                name = f"known {index}"
+                folders[name] = arguments.build / "cases" / f"known_{index}"
+                futures[name] = pool.submit(write_known, folders[name], index)
+        for name, future in futures.items():
+            drawn[name] = future.result()
+
+    # Runs: the random blocks one at a time, the known ones each from reset
+    runs = [(name, name, not name.startswith("known")) for name in folders]
+    if arguments.together:
+        runs += [(f"{name} together", name, False) for name in folders if name.startswith("seed")]
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        futures = {name: (source, pool.submit(run_case, bench, folders[source], alone,
+                                              arguments.build / f"{name.replace(' ', '_')}.log"))
+                   for name, source, alone in runs}
+        results = {name: (source, *future.result()) for name, (source, future) in futures.items()}
+
+    # Tally by K class, rv and whether N_IR limits Ncb
+    table = defaultdict(lambda: [0, 0, 0])
+    failures = 0
+    listed = 0
+    for name, (source, bubbles, errors, seconds) in results.items():
+        for error in errors:
+            print(f"error in {name}: {error}")
+            failures += 1
+        hit = defaultdict(int)
+        for bubble in bubbles:
+            if bubble["counted"]:
+                hit[(bubble["tb"], bubble["block"])] += bubble["cycles"]
+        for t, fields in enumerate(drawn[source]):
+            for r, block in enumerate(blocks_of(fields)):
+                if block["ncb"] < MIN_NCB:
+                    continue
+                key = (k_class(block["k"]), block["rv"], "Ncb = Kw" if block["ncb"] == block["kw"] else "Ncb < Kw")
+                table[key][0] += 1
+                if (t, r) in hit:
+                    table[key][1] += 1
+                    table[key][2] += hit[(t, r)]
+                    if listed < arguments.shown:
+                        word = f"A {fields['tbs']}, G {fields['g']}, rv {fields['rv']}, Qm {fields['qm']}, "
+                        word += f"N_L {fields['layers']}, N_IR {fields['soft']}"
+                        print(f"bubbled: {name} TB {t} block {r} (K {block['k']}, C {block['c']}, Ncb {block['ncb']}, "
+                              f"k0 {block['k0']}, E {block['e']}; {word}): {hit[(t, r)]} cycles")
+                        listed += 1
+        print(f"{name}: {len(hit)} code blocks bubbled, {len(bubbles)} bubbles, ran in {seconds:.0f} s")
+
+    print(f"{'K':10s} {'rv':>2s} {'Ncb':9s} {'blocks':>7s} {'bubbled':>8s} {'cycles':>7s}")
+    total = [0, 0, 0]
+    for key in sorted(table):
+        count, bubbled, cycles = table[key]
+        print(f"{key[0]:10s} {key[1]:2d} {key[2]:9s} {count:7d} {bubbled:8d} {cycles:7d}")
+        total = [x + y for x, y in zip(total, table[key])]
+    print(f"turbo_sweep: {total[0]} code blocks with Ncb of {MIN_NCB} bits or more, {total[1]} bubbled "
+          f"({total[2]} cycles), {failures} other failures, logs in {arguments.build}")
+    return 1 if total[1] or failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
