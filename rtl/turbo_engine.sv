@@ -1707,8 +1707,22 @@ module turbo_engine
     group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193);
   end
 
-  assign prefetch_wanted = (tile_budget > 15'(group_rest)) || segment_later;
-  assign prefetch_column = (tile_budget > 15'(group_rest)) ? held_column + 5'd8 : segment_later_column;
+  // The segment's budget is compared as it stood at the column's start.
+  // It falls chunk by chunk while group_rest falls by whole columns, so a
+  // segment that ends a few bits into the next group (Ncb below Kw) would
+  // otherwise turn to the next segment in mid-column and overwrite the
+  // group that it still needs.
+  logic [14:0] column_budget;
+  logic        group_exceeded;
+
+  always_ff @(posedge engine_clk) begin
+    if (tile_state != TILE_EMIT)
+      column_budget <= tile_budget;
+  end
+
+  assign group_exceeded  = (column_budget > 15'(group_rest));
+  assign prefetch_wanted = group_exceeded || segment_later;
+  assign prefetch_column = group_exceeded ? held_column + 5'd8 : segment_later_column;
 
   // The first parity group gets its first half (z) while the pass is still
   // running, once the first encoder is done, so that after the merge it
