@@ -8,7 +8,7 @@ THREADS ?= 4
 
 UNITS := ldpc turbo rm fe misc
 
-.PHONY: test model-test cases-check cycle-record-check cycle-record bubble-rows unit-test reset-x signoff-function \
+.PHONY: test model-test cases-check cycle-record-check cycle-record bubble-rows turbo-sweep unit-test reset-x signoff-function \
         signoff signoff-run power-sources scan-shift reset-x-netlist layout-figures eco-whatif
 
 # ----------------------------------------------------------------------------
@@ -36,6 +36,15 @@ cycle-record:
 # The nr_qm case at one and three row units, one TB at a time
 bubble-rows:
 	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
+
+# Random turbo blocks, the listed blocks and the scan of K = 6144 through the
+# bench, failing on any counted output bubble. It takes about a quarter of an
+# hour at six threads, so it is not part of make test.
+SEEDS ?= 1-162
+
+turbo-sweep:
+	$(PYTHON) scripts/turbo_sweep.py --build build/turbo_sweep --jobs $(THREADS) --seeds $(SEEDS) \
+	  --together --listed --scan
 
 # Every unit runs, so that one failure hides no other
 unit-test:

@@ -5,11 +5,17 @@
 
 # Each seed draws a case of random turbo transport blocks into the build
 # folder, which the top-level bench runs with +alone=1, so that every block
-# starts from an idle encoder. The bench fails a run on any counted bubble,
-# so bubbles are read from its lines and any other failure is an error.
+# starts from an idle encoder, and with --together also back to back. The
+# bench fails a run on any counted bubble, so bubbles are read from its
+# lines and any other failure is an error. --listed adds five blocks of
+# K = 6144 with Ncb limited by N_IR, each run from reset, and --scan the
+# single blocks of K = 6144 whose first segment ends a few bits into a group
+# of columns: every E from 200 to Kw in steps of 2 with Ncb = Kw, and Ncb of
+# 1 to 24 bits into every parity column, at each redundancy version.
 
 import argparse
 import os
+import random
 import re
 import subprocess
 import sys
@@ -31,14 +37,19 @@ CASES = ROOT / "tests" / "cases"
 MAX_BEATS = 60000
 MIN_NCB = 400
 
-# Blocks of the defect report on the turbo read start, as descriptor words
-KNOWN = [
+# K = 6144 with Ncb limited by N_IR at rv 2 and 3, as descriptor words
+LISTED = [
     (0x0004_2E00_9605_3A03, 0x0000_0000_0006_F840),
     (0x0000_D482_1600_BEEB, 0x0000_0000_0000_EC84),
     (0x0001_0922_1600_BE03, 0x0000_0000_0001_0FEC),
     (0x0002_73A0_A400_BDAB, 0x0000_0000_0000_E01C),
     (0x0001_DC41_3400_BE23, 0x0000_0000_0000_D788),
 ]
+
+# Scan blocks: A = 6100 gives one code block of K = 6144 without fillers
+SCAN_A = 6100
+SCAN_KW = 18528
+SCAN_PARTS = 32
 
 BUBBLE = re.compile(r"output bubble: (\d+) cycles before beat (\d+) of \d+ of TB (\d+) "
                     r"\(turbo, code block (\d+), Ncb (\d+)\)(, not counted)?")
@@ -80,14 +91,22 @@ def draw_tb(rng):
     c = shape["c"]
     kw = ratematch.lte_kw(shape["k_plus"])
 
-    # N_IR unlimited in a quarter of the blocks, else Ncb of 400 bits to Kw
-    if rng.randrange(4) == 0 or kw <= MIN_NCB:
+    # N_IR unlimited in a quarter of the blocks, else Ncb of 400 bits to Kw,
+    # a third of these a few bits past the start of a parity column, where
+    # the last word of a segment comes from the next group of columns
+    rows = kw // 96
+    choice = rng.randrange(4)
+    if choice == 0 or kw <= MIN_NCB:
         soft = gen_cases.SOFT_LARGE
+    elif choice == 1:
+        column = rng.randrange(32)
+        ncb = max(MIN_NCB, 32 * rows + 2 * rows * column + rng.randint(1, 24))
+        soft = c * min(ncb, kw) + rng.randrange(c)
     else:
         soft = c * rng.randint(MIN_NCB, kw) + rng.randrange(c)
     ncb = ratematch.lte_ncb(shape["k_plus"], c, soft)
 
-    # E from an eighth of Ncb to twice Ncb, 24 bits to the descriptor
+    # E from an eighth of Ncb to twice Ncb
     e_target = rng.randint(max(ncb // 8, 2 * per_symbol), 2 * ncb + 64)
     symbols = max(1, e_target // per_symbol)
     symbols = min(symbols, MAX_E // per_symbol - 1)
@@ -110,9 +129,8 @@ def output_beats(fields):
     return ceil(fields["g"] / 64)
 
 
-def write_seed(folder, seed, count):
-    rng = gen_cases.random.Random(f"turbo_sweep {seed}")
-    case = gen_cases.new_case(f"turbo_sweep_{seed}")
+def seed_blocks(seed, count):
+    rng = random.Random(f"turbo_sweep {seed}")
     tbs = []
     beats = 0
     while len(tbs) < count:
@@ -120,22 +138,36 @@ def write_seed(folder, seed, count):
         if beats + output_beats(fields) > MAX_BEATS:
             continue
         beats += output_beats(fields)
-        gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
-                            fields["layers"], fields["soft"])
         tbs.append(fields)
-    gen_cases.write_case(folder, case)
     return tbs
 
 
-def write_known(folder, index):
-    word0, word1 = KNOWN[index]
-    fields = unpack(word0, word1)
-    case = gen_cases.new_case(f"turbo_sweep_known_{index}")
-    gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
-                        fields["layers"], fields["soft"])
-    gen_cases.write_case(folder, case)
+def listed_blocks(index):
+    fields = unpack(*LISTED[index])
     return [dict(family=TURBO, tbs=fields["tbs"], rv=fields["rv"], qm=fields["qm"],
                  layers=fields["layers"], g=fields["g"], soft=fields["soft"])]
+
+
+def scan_blocks(rv, part):
+    tbs = []
+    for e in range(200, SCAN_KW + 1, 2)[part::SCAN_PARTS]:
+        tbs.append(dict(family=TURBO, tbs=SCAN_A, rv=rv, qm=2, layers=1, g=e, soft=gen_cases.SOFT_LARGE))
+    cuts = [(column, bits) for column in range(32) for bits in range(1, 25)]
+    for column, bits in cuts[part::SCAN_PARTS]:
+        ncb = SCAN_KW // 3 + 386 * column + bits
+        tbs.append(dict(family=TURBO, tbs=SCAN_A, rv=rv, qm=2, layers=1, g=min(2 * ncb, 65534), soft=ncb))
+    return tbs
+
+
+def write_blocks(folder, name, tbs):
+    if sum(output_beats(fields) for fields in tbs) > MAX_BEATS:
+        raise ValueError(f"{name}: more output beats than the bench holds")
+    case = gen_cases.new_case(name)
+    for fields in tbs:
+        gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
+                            fields["layers"], fields["soft"])
+    gen_cases.write_case(folder, case)
+    return tbs
 
 
 # ----------------------------------------------------------------------------
@@ -175,7 +207,8 @@ def main():
     parser.add_argument("--seeds", default="1-4", help="first-last or a comma list")
     parser.add_argument("--blocks", type=int, default=40, help="transport blocks a seed")
     parser.add_argument("--bench", type=Path, help="a bench built before, else one is built")
-    parser.add_argument("--known", action="store_true", help="also run the blocks of the defect report")
+    parser.add_argument("--listed", action="store_true", help="also run the five listed blocks")
+    parser.add_argument("--scan", action="store_true", help="also run the scan of K = 6144")
     parser.add_argument("--together", action="store_true",
                         help="also run every seed's blocks back to back, without +alone")
     parser.add_argument("--shown", type=int, default=10, help="bubbles listed")
@@ -190,21 +223,20 @@ def main():
     bench = arguments.bench or build(arguments.build / "obj", arguments.jobs)
 
     # Cases
-    folders = {f"seed {seed}": arguments.build / "cases" / f"seed_{seed}" for seed in seeds}
-    drawn = {}
+    blocks = {f"seed {seed}": seed_blocks(seed, arguments.blocks) for seed in seeds}
+    if arguments.listed:
+        blocks.update({f"listed {index}": listed_blocks(index) for index in range(len(LISTED))})
+    if arguments.scan:
+        blocks.update({f"scan {rv} {part}": scan_blocks(rv, part)
+                       for rv in range(4) for part in range(SCAN_PARTS)})
+    folders = {name: arguments.build / "cases" / name.replace(" ", "_") for name in blocks}
     with ProcessPoolExecutor(arguments.jobs) as pool:
-        futures = {f"seed {seed}": pool.submit(write_seed, folders[f"seed {seed}"], seed, arguments.blocks)
-                   for seed in seeds}
-        if arguments.known:
-            for index in range(len(KNOWN)):
-                name = f"known {index}"
-                folders[name] = arguments.build / "cases" / f"known_{index}"
-                futures[name] = pool.submit(write_known, folders[name], index)
-        for name, future in futures.items():
-            drawn[name] = future.result()
+        futures = {name: pool.submit(write_blocks, folders[name], f"turbo_sweep_{folders[name].name}", tbs)
+                   for name, tbs in blocks.items()}
+        drawn = {name: future.result() for name, future in futures.items()}
 
-    # Runs: the random blocks one at a time, the known ones each from reset
-    runs = [(name, name, not name.startswith("known")) for name in folders]
+    # Runs: random and scan blocks one at a time, the listed ones each from reset
+    runs = [(name, name, not name.startswith("listed")) for name in folders]
     if arguments.together:
         runs += [(f"{name} together", name, False) for name in folders if name.startswith("seed")]
     with ThreadPoolExecutor(arguments.jobs) as pool:
@@ -216,7 +248,7 @@ def main():
     # Tally by K class, rv and whether N_IR limits Ncb
     table = defaultdict(lambda: [0, 0, 0])
     failures = 0
-    listed = 0
+    shown = 0
     for name, (source, bubbles, errors, seconds) in results.items():
         for error in errors:
             print(f"error in {name}: {error}")
@@ -234,12 +266,12 @@ def main():
                 if (t, r) in hit:
                     table[key][1] += 1
                     table[key][2] += hit[(t, r)]
-                    if listed < arguments.shown:
+                    if shown < arguments.shown:
                         word = f"A {fields['tbs']}, G {fields['g']}, rv {fields['rv']}, Qm {fields['qm']}, "
                         word += f"N_L {fields['layers']}, N_IR {fields['soft']}"
                         print(f"bubbled: {name} TB {t} block {r} (K {block['k']}, C {block['c']}, Ncb {block['ncb']}, "
                               f"k0 {block['k0']}, E {block['e']}; {word}): {hit[(t, r)]} cycles")
-                        listed += 1
+                        shown += 1
         print(f"{name}: {len(hit)} code blocks bubbled, {len(bubbles)} bubbles, ran in {seconds:.0f} s")
 
     print(f"{'K':10s} {'rv':>2s} {'Ncb':9s} {'blocks':>7s} {'bubbled':>8s} {'cycles':>7s}")
