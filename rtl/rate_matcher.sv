@@ -212,9 +212,21 @@ module rate_matcher
       turbo_written <= turbo_written + 11'd3;
   end
 
+  // At K = 6144 the fill keeps ahead of the read from the 12-word lead when
+  // the circular buffer is whole (Ncb = Kw = 18,528) and E reaches past the
+  // first segment. A parity segment that ends inside a column, at a smaller
+  // Ncb or cut short by E, leaves its last word to a group of columns that
+  // can be captured after the read has caught up. Such a block waits for
+  // the frontier as a smaller K does.
+  logic turbo_early;
+
   always_ff @(posedge clk) begin
-    turbo_lead <= (fill_fields.k == 14'd6144)
-                  || ((turbo_frontier >= turbo_segment_words[7:0]) && turbo_ahead);
+    turbo_early <= (fill_fields.k == 14'd6144) && (fill_fields.ncb == 15'd18528)
+                   && (turbo_segment_words[15:8] != 8'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    turbo_lead <= turbo_early || ((turbo_frontier >= turbo_segment_words[7:0]) && turbo_ahead);
   end
 
   assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
