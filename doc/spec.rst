@@ -208,7 +208,12 @@ permutation. Tail bits, z[K - 1] and the wrap of pair column 31 (always NULL,
 since Nd is at least 4) come from registers, and data row 192 (K = 6144 only)
 is made of them alone. The tile has a capture store and an emit store: a
 transfer copies a captured group into the emit store, which then gives one
-column after the other while the next group is captured. Emission takes five
+column after the other while the next group is captured. The next group is
+the segment's own when its budget at the start of the emitted column exceeds
+the rest of the group, counted at 193 or 386 bits a column, and otherwise the
+first group of the mode's next segment. The count includes the null rows, so
+a segment that ends a few bits into the next group gets that group only when
+its emission reaches it. Emission takes five
 segments a cycle (120 bits), drops the null rows at a column's head (dummy,
 fillers) and stops at the segment's end. The emit store holds the complement
 of the captured bits, because the kit's flops have only an inverted output and
@@ -340,24 +345,40 @@ run that does not fit the room of its row is read in parts, because the row is
 primed only near full and segment ends leave runs shorter than a word.
 
 A turbo half may be read while it is filled, once the engine's stream flag is
-set (12 parity words written) and the read of the other half is done. Below
-K = 6144 the engine emits a parity group in less time than it captures the
-next, so its fill pauses between groups and can fall to three cycles a word
-against the two cycles a word of the read. The read of such a half therefore
-starts only once the frontier has passed the first segment of the layout and
-3(T - W) + 32 is at most 2D, where T is the number of words in the half, W
-the number written, and D the words up to the end of the last parity word in
-read order (the first two segments when the first is systematic, otherwise
-all T words). A run is then issued only below the frontier. The fill and the read share the half's single-port macros, so a
-word write and a read must not meet: the read has the port while its row holds
-at most 448 bits, the fill otherwise, and a word is not taken in a cycle in
-which a run is taken, nor a run in a cycle in which a word is taken. The
-streaming rate is set by this sharing. At K = 6144 the engine's parity fill,
-with the capture of the next group hidden behind the emission of the last,
-keeps up with the 64 bits a cycle of the read once the 12-word lead is in. No
-bubble arises inside a code block with Ncb of 400 bits or more in any bench
-run. Turbo blocks with Ncb of 192 bits or less (K = 40 and 104) can bubble
-when E is far above Ncb. This rests on simulation and is not proved.
+set (12 parity words written) and the read of the other half is done. At
+K = 6144 with the whole circular buffer (Ncb = Kw = 18,528) and E reaching
+past the first segment, the read starts with the stream flag. The engine's
+parity fill then keeps up with the 64 bits a cycle of the read once the
+12-word lead is in, because the capture of the next group is hidden behind
+the emission of the last. The first segment then ends at the end of the
+parity part or is systematic, so a parity segment that E cuts short is read
+only after a systematic one. Every other turbo block waits for the frontier. Below K = 6144 the engine
+emits a parity group in less time than it captures the next, so its fill
+pauses between groups and can fall to three cycles a word against the two
+cycles a word of the read. At K = 6144 a parity segment that ends inside a
+column, at a smaller Ncb or cut short by E, can get its last group late
+(section 2.4). The read of such a half therefore starts only once the
+frontier has passed the first segment of the layout and 3(T - W) + 32 is at
+most 2D, where T is the number of words in the half, W the number written,
+and D the words up to the end of the last parity word in read order (the
+first two segments when the first is systematic, otherwise all T words). A
+run is then issued only below the frontier. The fill and the read share the
+half's single-port macros, so a word write and a read must not meet: the
+read has the port while its row holds at most 448 bits, the fill otherwise,
+and a word is not taken in a cycle in which a run is taken, nor a run in a
+cycle in which a word is taken. The streaming rate is set by this sharing.
+
+No turbo block with Ncb of 400 bits or more bubbles inside a code block in
+any bench case or in the sweep of the top-level testbench (``make
+turbo-sweep``). The sweep draws turbo transport blocks with K of 40 to 6144,
+every rv, Qm of 2 to 8, one to four layers, one to eight code blocks, Ncb of
+400 bits to Kw (a third of the limited ones 1 to 24 bits into a parity
+column) and E of Ncb/8 to 2Ncb, and runs them one at a time and back to
+back. It adds single blocks of K = 6144 at every rv with Ncb = Kw and every
+even E up to Kw, and with Ncb 1 to 24 bits into each parity column. Its run
+at seeds 1 to 162 covers 79,375 code-block runs with no bubble. Turbo blocks
+with Ncb of 192 bits or less (K = 40 and 104) can bubble when E is far above
+Ncb. This rests on simulation and is not proved.
 
 3. Memories
 ===========
@@ -1094,6 +1115,10 @@ the job FIFO and the output registers      output (bench ``smoke`` with ``+hold=
 E of 2\ :sup:`17` or more rejected, and     a block with E of 133,072 encoded; an A = 0
 a dropped A = 0 descriptor takes no beat   descriptor taking the next block's payload
                                            (bench ``errors``)
+Turbo tile prefetch judged from the        ``output_bubble_cycles`` 35 to 41 cycles in
+segment's budget at the column's start;    K = 6144 blocks at rv 2 and 3 with Ncb limited
+early turbo read start at K = 6144 only    by N_IR, in 217 of 39,643 code-block runs of
+with Ncb = Kw and a second segment         ``make turbo-sweep`` at seeds 1 to 162
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
