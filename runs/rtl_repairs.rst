@@ -167,13 +167,60 @@ by -83 to +6 cycles in eight of the ten steady cases, whose cycle records
 were written again (commit 726a52c). The claim of 64 bits a cycle rests on
 simulation, not on a proof.
 
-6. Not done here
+6. Turbo read start with a limited circular buffer
+==================================================
+
+A later report gave gaps of 35 to 41 cycles inside turbo code blocks of
+K = 6144 at rv 2 and 3 whose Ncb is limited by N_IR, with five transport
+blocks given by their descriptor words. The five blocks and 12 random
+blocks of the same kind were added to the case ``turbo`` (commit 707f870).
+On the RTL before the repair that run failed with ``output_bubble_cycles``
+655 (17 bubbles, 430 cycles of them in the five listed blocks). The sweep
+``make turbo-sweep`` (``scripts/turbo_sweep.py``) draws random turbo
+transport blocks through the top-level bench, one at a time and back to
+back.
+
+=================================================  ====================  =========================
+Run                                                before (469ff75)      after (85a8dd5 and later)
+=================================================  ====================  =========================
+``+case=turbo``                                    655 cycles, 17 gaps   0
+``make turbo-sweep``, seeds 1 to 162, random       217 code blocks,      0
+(39,643 code-block runs)                           5,506 cycles
+Same, with the engine repair alone (845d281)       92 code blocks, 544   \-
+``--scan`` single blocks (39,732 runs)             not run               0
+=================================================  ====================  =========================
+
+Cause. The turbo tile chose its next group of eight columns by comparing
+the segment's budget, which fell chunk by chunk, with the rest of the
+group, which fell by whole columns. A segment ending a few bits into the
+next group turned to the next segment in mid-column and overwrote the
+group it had just captured, which was captured again about 37 cycles
+late. The rest also counts the null rows, so such a segment gets its last
+group only when its emission reaches it. At K = 6144 the rate matcher
+started the read of a half still being filled at the engine's stream
+flag, whatever Ncb, and the read reached that late group.
+
+Repair. The tile compares the budget as it stood at the start of the
+emitted column (commit 845d281). The early read start at K = 6144 is kept
+only for the whole circular buffer (Ncb = Kw = 18,528) with E past the
+first segment, from a registered term; every other turbo block waits for
+the frontier condition that smaller K used already (commit 85a8dd5).
+``ldpc_bg1_cycles`` 291, ``family_change_idle_cycles`` 971 and
+``family_change_multi_idle_cycles`` 1,932 at two row units did not move.
+In the case ``turbo`` one record moved (TB 9, two K = 6144 blocks with Ncb
+12,000: first beat 52 cycles later, since it waits for the frontier) and
+the five behind it moved 11 cycles earlier; the other cases' records
+match. The claim rests on simulation, not on a proof.
+
+7. Not done here
 ================
 
 The repaired RTL has not yet been through a whole ``make signoff`` with
 its ECO revision, so the layout figures of the README stay those of run
 ``eleventh_pass`` until that run exists. Run ``twelfth_pass``
-(runs/twelfth_pass.rst) took it from synthesis towards the routed base. The family change with a second
+(runs/twelfth_pass.rst) took it from synthesis towards the routed base,
+run ``fourteenth_pass`` routed the read-side repair of section 5, and run
+``fifteenth_pass`` lays out the RTL with the repair of section 6. The family change with a second
 block of several code blocks is not met (``signoff/pending``). Timing of
 the repairs was read on two trial layouts: placement and the tree of the
 front-end and buffer changes alone (worst setup -2.1 ps at SS on the tree
