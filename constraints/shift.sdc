@@ -60,8 +60,8 @@ set_input_delay  {*}$core_clock -min 0    $stream_inputs
 set_output_delay {*}$core_clock -max 4000 $stream_outputs
 set_output_delay {*}$core_clock -min 0    $stream_outputs
 
-# Scan enable and chains 0 to 14
-set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+# Chains 0 to 14
+set scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay  {*}$core_clock -max 4000 $scan_inputs
 set_input_delay  {*}$core_clock -min 0    $scan_inputs
@@ -82,16 +82,23 @@ set_input_delay  {*}$register_clock -min 0    $reg_inputs
 set_output_delay {*}$register_clock -max 4000 $reg_outputs
 set_output_delay {*}$register_clock -min 0    $reg_outputs
 
-# scan_en also reaches the SE pins of the register port's flops, where it is
-# timed against reg_clk
-set_input_delay  {*}$register_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$register_clock -min 0    -add_delay [get_ports scan_en]
-
 # Scan chain 15
 set_input_delay  {*}$register_clock -max 4000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$register_clock -min 0    [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -min 0    [get_ports {scan_out[15]}]
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+# scan_en reaches the flops and clock gates of both clocks, and changes only
+# while both clocks are stopped (integration notes, section 7). It is bounded
+# like the resets, 1 ns from the pin to every SE and test-enable pin, and
+# has no hold relation to either clock.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # ============================================================================
 # Asynchronous resets
@@ -116,11 +123,6 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # bound of 1 ns without clock latency, so shift never relaxes a crossing.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-
-# scan_en is timed against the clock of each register that it reaches, so
-# its paths take no crossing bound
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous clocks have no hold relation across the crossing
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -124,11 +124,16 @@ Ports                      Base         ECO          Clock
 ``reg_*``                  2.5 ns       2.5 ns       ``reg_clk``
 ``scan_in``, ``scan_out``  400 ps       400 ps       own clock
 every port in ``shift``    4.0 ns       4.0 ns       own clock
+``scan_en`` in ``shift``   1 ns bound   1 ns bound   none
 =========================  ===========  ===========  ==========
 
 ``scan_en`` must be held low in ``func``, where it is not timed. In
-``shift`` it is timed like the other ports, with its setup and hold at
-every scan flop's SE pin and every clock gate's test enable.
+``shift`` it has no budget like the other ports. It must change only while
+``clk`` and ``reg_clk`` are both stopped, at least 1 ns after the last edge
+of either and 1 ns before the next, because it reaches the flops and clock
+gates of both clocks. A buffer tree of its own, built in the tree step,
+brings it to every scan flop's SE pin and every clock gate's test enable
+within 1 ns, the bound of the ``shift`` constraints.
 
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. No logic
 stands between a pin and its first or last register, except the output

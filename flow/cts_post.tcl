@@ -20,9 +20,12 @@ set ::clock_tree_built 1
 source [file join $project_dir constraints func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# scan_en switches only in shift mode, which sign-off times at 10 ns. The
-# flow leaves its setup to that mode and keeps its hold.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en is timed as in the shift constraints, 1 ns from its pin to every
+# SE and test-enable pin with no hold relation (cts_pre.tcl)
+unset_input_delay [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 source [file join $project_dir flow scan_reorder.tcl]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl -- clock wire model, SRAM clock pins, held gates
+# cts_pre.tcl -- scan enable tree, clock wire model, SRAM clock pins
 # ============================================================================
 
 # The tree is routed on M5, whose resistance lies far below the platform's
@@ -13,6 +13,145 @@ if {[info exists ::env(CTS_NDR)] && $::env(CTS_NDR) ne ""} {
   set_cts_config -apply_ndr $::env(CTS_NDR)
   puts "cts_pre: non-default rule strategy $::env(CTS_NDR)"
 }
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# Placement buffers the scan enable's SE and test-enable pins as a chain: on
+# run fourteenth_pass's tree-step database the farthest pin sat 30 buffers
+# and 3.6 ns behind scan_en at SS. The shift constraints bound scan_en at
+# 1 ns, so the chain is replaced here by a tree: the pins in groups of at
+# most SCAN_TREE_LEAF by halving along the longer side, a buffer for each
+# group next to its centre, and the buffers in groups of at most
+# SCAN_TREE_FANOUT, level by level, up to the port's input buffer.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set scan_tree_leaf   [expr {[info exists ::env(SCAN_TREE_LEAF)] ? $::env(SCAN_TREE_LEAF) : 16}]
+set scan_tree_fanout [expr {[info exists ::env(SCAN_TREE_FANOUT)] ? $::env(SCAN_TREE_FANOUT) : 4}]
+set scan_tree_cells  [list [$db findMaster BUFx4f_ASAP7_75t_L] [$db findMaster BUFx12f_ASAP7_75t_L]]
+
+# Port buffer and the net it drives
+set port_net [[$block findBTerm scan_en] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    if {$port_buffer ne "" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 960 "scan_enable_tree: scan_en does not drive one input buffer alone"
+    }
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  utl::error FLW 961 "scan_enable_tree: scan_en has no input buffer"
+}
+set root_net [[$port_buffer findITerm Y] getNet]
+
+# Chain buffers behind the port buffer, and the pins they serve
+set sinks {}
+set chain {}
+set front [list $root_net]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend chain $inst
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set front $next
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst $chain {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan_enable_tree: [llength $chain] chain buffers taken out, [llength $sinks] pins"
+
+# Groups of at most size items, halved along the longer side. An item is
+# {iterm x y}.
+proc scan_tree_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set groups [expr {int(ceil(double([llength $items]) / $size))}]
+  set half [expr {int(ceil($groups / 2.0)) * [llength $items] / $groups}]
+  return [concat [scan_tree_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [scan_tree_groups [lrange $sorted $half end] $size]]
+}
+
+proc scan_tree_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm $x $y]
+}
+
+# Level by level from the pins
+set items [lmap iterm $sinks {scan_tree_item $iterm}]
+set level 0
+set buffers 0
+while {[llength $items] > $scan_tree_fanout} {
+  set size   [expr {$level == 0 ? $scan_tree_leaf : $scan_tree_fanout}]
+  set master [lindex $scan_tree_cells [expr {$level == 0 ? 0 : 1}]]
+  set next {}
+  set count 0
+  foreach group [scan_tree_groups $items $size] {
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+
+    # Next to the member nearest the centre, which lies on a row
+    set site ""
+    set best Inf
+    foreach item $group {
+      set distance [expr {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy)}]
+      if {$distance < $best} {
+        set best $distance
+        set site [[[lindex $item 0] getInst] getLocation]
+      }
+    }
+    set name "scan_enable_buffer_${level}_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$site
+    $buffer setPlacementStatus PLACED
+    lappend next [scan_tree_item [$buffer findITerm A]]
+    incr count
+  }
+  puts "scan_enable_tree: level $level, $count [$master getName]"
+  incr buffers $count
+  set items $next
+  incr level
+}
+foreach item $items {
+  [lindex $item 0] connect $root_net
+}
+puts "scan_enable_tree: $buffers buffers in $level levels, [llength $items] on the port buffer [$port_buffer getName]"
+
+detailed_placement
+
+# ============================================================================
+# Clock pins and gates
+# ============================================================================
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their clock pins leave the clock net here and are

@@ -100,6 +100,12 @@ reason = "scan flops are swapped in and stitched after placement"
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "scan_en changes only while clk and reg_clk are stopped, and reaches every SE and clock-gate test pin within the 1 ns bound of the shift constraints"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 to     = ["u_reset_sync.stage_1", "u_reg_reset_sync.stage_1"]
