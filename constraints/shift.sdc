@@ -93,7 +93,7 @@ set_output_delay {*}$register_clock -min 0    [get_ports {scan_out[15]}]
 # ============================================================================
 
 # scan_en reaches the flops and clock gates of both clocks, and changes only
-# while both clocks are stopped (integration notes, section 7). It is bounded
+# while both clocks are stopped (integration notes, section 4). It is bounded
 # like the resets, 1 ns from the pin to every SE and test-enable pin, and
 # has no hold relation to either clock.
 set_input_delay 0 -clock clk [get_ports scan_en]

@@ -421,12 +421,12 @@ the macros, and figures that rest on them are estimates.
 There are two asynchronous clock domains and two modes, given in the table
 below. SDC clock names are the port names.
 
-=======  ==========  ===========  =========
+=======  ==========  ===========  ==========
 Mode     ``clk``     ``reg_clk``  scan_en
-=======  ==========  ===========  =========
+=======  ==========  ===========  ==========
 func     1.000 ns    5.000 ns     0
-shift    10.0 ns     10.0 ns      free
-=======  ==========  ===========  =========
+shift    10.0 ns     10.0 ns      1 ns bound
+=======  ==========  ===========  ==========
 
 Clock gates sit behind the ``clock_gate`` wrapper, an ASAP7 ICG with its test
 enable on ``scan_en``. There is one for each engine and row unit and one on the
@@ -715,11 +715,17 @@ Chains     Clock        Flops each   Inverting
 15         ``reg_clk``  130          no
 =========  ===========  ===========  ==========
 
-The flow times ``scan_en`` free so that the shift paths get hold repair, and
-leaves its setup to the shift mode, whose period is 10 ns. The ``func`` mode
-holds ``scan_en`` at 0 by case analysis. The ``shift`` mode leaves it free with
-a 4.0 ns input delay, so its setup and hold are timed at every SE pin and
-clock-gate test enable, and the gated registers keep their clocks.
+``scan_en`` reaches about 30,000 SE and clock-gate test-enable pins on both
+clocks, so it changes only while both clocks are stopped (integration notes,
+section 4). The ``func`` mode holds it at 0 by case analysis. The ``shift``
+mode and the flow from the tree step on bound it at 1 ns from the pin to
+every such pin, with no hold relation to either clock, and the gated
+registers keep their clocks. The tree step replaces the buffer chain that
+placement leaves on it with a tree (``flow/cts_pre.tcl``): the pins in
+groups of 16 by halving along the longer side, a BUFx4f for each group, and
+BUFx12f buffers above in groups of four, six levels in all. On run
+``fourteenth_pass``'s placement it reached the last pin in 578.6 ps at SS on
+the placement estimate, where the chain took 3.6 ns.
 
 6.2 Clock trees
 ---------------
