@@ -38,3 +38,4 @@ tenth_pass,2,make signoff RELEASE=1 from a clean checkout of 7fcfda9 (base) and 
 eleventh_pass,2,make signoff RELEASE=1 from a clean checkout of afc62df in one piece: SIGNOFF PASS for channel_encoder and channel_encoder_eco with --record and SIGNOFF PASS for both with --release; own checks: layout figures and ECO what-if miss,0.010736,0,0.003787,0,,79517.3,181918,eleventh_pass.rst
 twelfth_pass,2,make final from a clean clone of c4ad537 (repaired RTL): tree step stopped by DPL-0036 on a clock gate moved onto an SRAM; after the tree-step repair global route with no overflow and its repair at setup +1.4 ps and hold +1.8 ps; detailed route not recorded,0.0014,0,0.0018,0,,,,twelfth_pass.rst
 thirteenth_pass,2,make signoff RELEASE=1 from a clean clone of 7c272ec (repaired RTL): global route with no overflow and its repair at setup +1.4 ps and hold +4.0 ps; detailed route 0 violations; the routed-database repair's incremental route stuck at 6049 violations after two DRT-1231 retries; ended there,0.0014,0,0.0040,0,6049,,,thirteenth_pass.rst
+fourteenth_pass,2,make final from a clean clone of bca1753 (read-side repair) with the routed-database repair of 5f5e19e: routed repair at 0 violations with no DRT-1231 stop; base sign-off --record FAIL on shift setup (scan_en into the reg_clk flops) and one flop clock pin at 75.2 ps at TT; func setup +12.5 ps and hold +6.0 ps,-4.7765,-573.5,0.0060,0,0,79517.3,187234,fourteenth_pass.rst
