@@ -20,19 +20,27 @@ the second and third code-block buffer columns is kept free of cells.
 The RTL on `main` carries repairs made after release 1.1 and not yet laid
 out in full (runs/rtl_repairs.rst): output bubbles inside LDPC and turbo
 code blocks, among them LDPC code blocks with Ncb of 400 to 3,600 bits
-(the rate matcher's read side, specification section 2.6),
+(the rate matcher's read side, specification section 2.6) and turbo code
+blocks of K = 6144 whose circular buffer N_IR limits (the turbo tile's
+group prefetch and the read start, sections 2.4 and 2.6),
 `ldpc_bg1_cycles` with a turbo block behind or more than eight code
 blocks, STATUS busy while beats wait at the output, E of 2^17 or more, and
-A = 0 descriptors. The shift mode now times `scan_en` at every SE pin and
-clock-gate test enable. The bench figures of the targets table below
+A = 0 descriptors. The bench figures of the targets table below
 (`ldpc_bg1_cycles`, `output_bubble_cycles`, the family changes) come from
-the RTL at commit 726a52c. Its layout, the ECO revision on it and their
-sign-off runs are open, so every layout and sign-off figure below still
-comes from release 1.1 and the RTL before the repairs. Run
-`thirteenth_pass` (runs/thirteenth_pass.rst, on the RTL of commit 7c272ec,
-before the read-side repair) reached a routed base with 0 violations, but
-the incremental route of its routed-database repair did not converge after
-DRT-1231 stops, and the run ended there.
+the bench runs of CI on commit 06ab6f2. In the shift mode `scan_en` is now bounded at
+1 ns from its pin to every SE and clock-gate test pin, and the tree step
+gives it a buffer tree (specification section 6.1).
+
+The layout of this RTL, the ECO revision on it and their sign-off runs are
+open, so every layout and sign-off figure below still comes from release
+1.1 and the RTL before the repairs. Run `fourteenth_pass`
+(runs/fourteenth_pass.rst, RTL of commit bca1753, before the turbo
+read-start repair) is a trial base: its routed repair converged, and its
+sign-off run failed only the shift mode's `scan_en` paths into the register
+port and one flop clock pin at 75.2 ps at TT, which the tree-step changes
+of commits 19ac2af and e3ac502 answer. Run `fifteenth_pass` (`make signoff
+FLOW_THREADS=12` on commit e3ac502, the present RTL) was in its tree step
+when this README was written, and has no result yet.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
@@ -63,10 +71,10 @@ its section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on 726a52c, `+case=ldpc_bg1`; sign-off `bench` |
-| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every bench run on the repaired RTL, with the small-Ncb blocks of `nr_qm` at one, two and three row units, and in 78,600 random code blocks with Ncb of 400 to 4,000 bits in the rate matcher's unit testbench | bench on 726a52c, every run and `make bubble-rows`; `make -C tests/unit/rm sweep` seeds 1 to 262 on 0aeda1d |
-| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on 726a52c, `+case=family_change +pairs=1` |
-| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,954 (three row units; 1,932 at two), LDPC to turbo with eight code blocks of K = 6144, not met, in `signoff/pending` | bench on 726a52c, `+case=family_change +pairs=1`, at one and three row units on the builds of `make bubble-rows` |
+| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on 06ab6f2, `+case=ldpc_bg1`; sign-off `bench` |
+| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every bench run on the repaired RTL, with the small-Ncb blocks of `nr_qm` at one, two and three row units and the N_IR-limited K = 6144 blocks of `turbo`, in 78,600 random code blocks with Ncb of 400 to 4,000 bits in the rate matcher's unit testbench, and in 79,375 turbo code-block runs of the top-level sweep | bench on 06ab6f2, every run and `make bubble-rows`; `make -C tests/unit/rm sweep` seeds 1 to 262 on 0aeda1d; `make turbo-sweep` seeds 1 to 162 on 85a8dd5 |
+| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on 06ab6f2, `+case=family_change +pairs=1` |
+| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,954 (three row units; 1,932 at two), LDPC to turbo with eight code blocks of K = 6144, not met, in `signoff/pending` | bench on 06ab6f2, `+case=family_change +pairs=1`, at one and three row units on the builds of `make bubble-rows` |
 | Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside | sign-off `size` |
 | Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 181,918 placed cells | sign-off `placement` |
 | Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens of 181,652 nets; 1,564,515 um of wire, 2,108,652 vias | sign-off `routing` |
@@ -273,9 +281,10 @@ Closed:
   Ncb of 400 bits or more, `ldpc_bg1_cycles` 291 with a turbo block behind
   and with up to 14 code blocks, STATUS busy until a block's last beat,
   E of 2^17 or more rejected, A = 0 descriptors owning no beat.
-- `scan_en` timed in the shift mode at every SE pin and clock-gate test
-  enable, with `check_setup -unconstrained_endpoints` clean in both modes on
-  the CI placement.
+- `scan_en` bounded in the shift mode at 1 ns from its pin to every SE pin
+  and clock-gate test enable, with no hold relation, and `check_setup
+  -unconstrained_endpoints` clean in both modes on the CI placement;
+  sign-off's early run passes exceptions, constrained and sdc with it.
 - The size limit: 143,330 cells against 150,000, buffers and ties aside
   (142,464 logic cells at synthesis).
 - The self-checking top-level testbench, with coverage and mutant counts
@@ -320,13 +329,15 @@ Open (the first three stand in `signoff/pending`):
   against 1,000 (LDPC to turbo with eight code blocks of K = 6144), since a block's jobs wait for its whole
   payload (section 2.2 of `doc/spec.rst`); the same-family pairs idle as long.
 - The layout of the repaired RTL, the ECO revision on it and both sign-off
-  runs. Run `thirteenth_pass` on commit 7c272ec routed the base to 0
-  violations, and its routed-database repair's incremental route stayed at
-  6,049 violations after two DRT-1231 retries (runs/thirteenth_pass.rst,
-  section 4, with the cause inferred and the next step). Until the layout
-  exists, the layout and sign-off figures are release 1.1's, on the RTL
-  before the repairs, and `scan_en` in the shift mode has been timed on the
-  CI placement only.
+  runs. Run `thirteenth_pass` (commit 7c272ec) stopped in its routed
+  repair on DRT-1231 (runs/thirteenth_pass.rst); run `fourteenth_pass`
+  (commit bca1753) reached a final base whose sign-off failed the shift
+  mode's `scan_en` paths and one flop clock pin (runs/fourteenth_pass.rst);
+  run `fifteenth_pass` on commit e3ac502 carries the answers to both and
+  the turbo read-start repair, and had not finished when this was written.
+  The hand-over route for a DRT-1231 stop has not yet routed to 0 on any
+  database. Until the layout exists, the layout and sign-off figures are
+  release 1.1's, on the RTL before the repairs.
 - The project's clock-slew figure on every tree pin and the SRAM lead: on
   run `eleventh_pass`, 5 / 1 / 1 tree pins over 60 ps at SS / TT / FF, all
   at the rate matcher's code-block buffer read gate, whose clock pin sits on
