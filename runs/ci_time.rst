@@ -453,6 +453,8 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    5a639d2   3           tree step of run twelfth_pass                 27:01   (10 passed, 0 failed)
    7c272ec   3           detailed route of run thirteenth_pass         32:01   (10 passed, 0 failed)
    5f5e19e   3           run fourteenth_pass's tree step and a trial   31:40   (11 passed, 0 failed)
+   06ab6f2   6           run fourteenth_pass's sign-off, placement     29:04   (10 passed, 1 failed)
+   baa6b64   3           tree step and global route of fifteenth_pass  28:59   (11 passed, 0 failed)
 
 The two runs of the repaired RTL took about twice as long as the runs
 before, with the layout run beside them on 12 threads of the 15.
@@ -468,3 +470,9 @@ one and three row units. It ran beside the placement and tree step of run
 ``fourteenth_pass`` and a routed-database repair trial on the database of
 run ``thirteenth_pass``, each at 12 threads: signoff-function 20:11 and
 ci-place 20:05 of the 31:40.
+
+Commit 06ab6f2 failed signoff-early: its shift constraints timed
+``scan_en`` against both clocks with false paths between them, which the
+early run's constrained and exceptions checks rejected (runs/fourteenth_pass.rst,
+section 5). Commit baa6b64 carries the bound that replaced them, and passed
+every step, signoff-function in 19:25 and ci-place in 18:38.

@@ -39,8 +39,10 @@ read-start repair) is a trial base: its routed repair converged, and its
 sign-off run failed only the shift mode's `scan_en` paths into the register
 port and one flop clock pin at 75.2 ps at TT, which the tree-step changes
 of commits 19ac2af and e3ac502 answer. Run `fifteenth_pass` (`make signoff
-FLOW_THREADS=12` on commit e3ac502, the present RTL) was in its tree step
-when this README was written, and has no result yet.
+FLOW_THREADS=12` on commit e3ac502, the present RTL) had finished its tree
+step (worst tree pin 58.1 ps on the estimate) and routed globally with no
+overflow when this README was written (runs/fifteenth_pass.rst), and has
+no routed result yet.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
@@ -402,7 +404,10 @@ commit a943157 with `CI_THREADS=3` beside the tree step of `make signoff`
 17 min 41 s, 10 of 10 passed, and on commit afc62df with `CI_THREADS=4`
 alone on the machine 13 min 57 s, 10 of 10 passed (runs/ci_time.rst).
 On commit 5f5e19e, with the step `bubble-rows` added, CI took 31 min 40 s
-at `CI_THREADS=3` beside two layout runs of 12 threads, 11 of 11 passed.
+at `CI_THREADS=3` beside two layout runs of 12 threads, 11 of 11 passed,
+and on commit baa6b64, with the scan-enable bound and the turbo case's new
+blocks, 28 min 59 s at `CI_THREADS=3` beside the tree step and global route
+of run `fifteenth_pass`, 11 of 11 passed.
 
 ## Flow
 
