@@ -27,6 +27,7 @@ synthesis              16 min 33 s   7.0 GB
 floorplan              1 min 58 s    1.1 GB
 placement              29 min 56 s   2.3 GB
 tree                   39 min 24 s   4.0 GB
+global route, repair   1 h 0 min     6.5 GB
 =====================  ============  ==============================
 
 2. Synthesis, placement and tree
@@ -55,14 +56,22 @@ in run ``fourteenth_pass``.
 ===============
 
 Global route ended with no overflow (33.94% of the resource used,
-1,993,311 um). Its repair began at setup -4.4 ps and hold -123.1 ps on the
-global-route parasitics (1 setup and 5,431 hold endpoints, 541 slew
-violations), and was running when this record was written.
+1,993,311 um). Its repair, from the stage's log:
+
+.. code-block:: text
+
+   first             setup  -4.4 ps   hold -123.1 ps   1 setup and 5,431 hold endpoints, 541 slew violations
+   round 1           16,874 cells added, 11 resized
+   round 1, fresh    setup  +3.6 ps   hold  -73.8 ps
+   round 2           1,541 cells added
+   round 2, fresh    setup  +3.6 ps   hold   +2.0 ps   18,415 cells added in all
+
+Run ``fourteenth_pass`` ended the same step at -0.4 ps and +3.5 ps with
+17,983 cells. Detailed routing started at 10:29.
 
 4. Not done yet
 ===============
 
-The repair of the global route, detailed routing, the routed-database
-repair, the final database, the ECO revision and both sign-off runs. The
+Detailed routing (running at this writing), the routed-database repair, the final database, the ECO revision and both sign-off runs. The
 stage stamps are kept in the run's build folder, so that the run resumes
 with the stage that had not finished.

@@ -40,9 +40,10 @@ sign-off run failed only the shift mode's `scan_en` paths into the register
 port and one flop clock pin at 75.2 ps at TT, which the tree-step changes
 of commits 19ac2af and e3ac502 answer. Run `fifteenth_pass` (`make signoff
 FLOW_THREADS=12` on commit e3ac502, the present RTL) had finished its tree
-step (worst tree pin 58.1 ps on the estimate) and routed globally with no
-overflow when this README was written (runs/fifteenth_pass.rst), and has
-no routed result yet.
+step (worst tree pin 58.1 ps on the estimate) and its global route and
+repair (no overflow, setup +3.6 ps and hold +2.0 ps on the global-route
+parasitics) when this README was written, and was in detailed routing
+(runs/fifteenth_pass.rst); it has no routed result yet.
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
