@@ -17,8 +17,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en stays free, so that its setup and hold are timed at every SE and
-# clock-gate test pin, and the gated registers keep their clocks
+# scan_en has no case analysis, so the gated registers keep their clocks.
+# Its 1 ns bound is set under Scan enable.
 
 # ============================================================================
 # Drive, load and derating

@@ -15,7 +15,7 @@ foreach gate $::held_clock_gates {
 # ============================================================================
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again. The flow keeps scan_en free, as before the tree.
+# read again, with scan_en out of case analysis as before the tree.
 set ::clock_tree_built 1
 source [file join $project_dir constraints func.sdc]
 unset_case_analysis [get_ports scan_en]
