@@ -13,7 +13,7 @@ module channel_encoder_tb #(
   // ==========================================================================
 
   localparam int MAX_WORDS   = 16384;
-  localparam int MAX_BEATS   = 65536;
+  localparam int MAX_BEATS   = 131072;
   localparam int MAX_WRITES  = 4096;
   localparam int MAX_TBS     = 4096;
   localparam int MAX_BLOCKS  = 16384;
@@ -29,6 +29,10 @@ module channel_encoder_tb #(
   localparam int LDPC_BG1_LIMIT      = 300;
   localparam int FAMILY_CHANGE_LIMIT = 1000;
   localparam int BUBBLE_LIMIT        = 0;
+
+  // family_change_multi_idle_cycles misses its bound of 1000 and is held to
+  // the figure listed for the miss instead, the worst over the row units
+  localparam int FAMILY_CHANGE_MULTI_LISTED = 1954;
 
   // Code blocks with a smaller Ncb are left out of output_bubble_cycles.
   // +bubble_min_ncb=N overrides it for a run.
@@ -1735,8 +1739,8 @@ module channel_encoder_tb #(
           end
 
       // A second TB of several code blocks goes to its own figure, which is
-      // printed but not held to the bound. Pairs of one family are printed
-      // beside them for comparison.
+      // held to its listed figure. Pairs of one family are printed beside
+      // them for comparison.
       for (int t = 0; t + 1 < tb_count; t++) begin
         blocks  = tb_block_end[t + 1] - tb_block_first[t + 1];
         several = blocks > 1;
@@ -1744,11 +1748,12 @@ module channel_encoder_tb #(
         next_beat  = tb_out_first[t + 1];
         kind       = "family change";
         if (tb_family[t] == tb_family[t + 1]) kind = "same family";
-        change     = $sformatf("%s %s to %s, TB %0d (A %0d, G %0d) to TB %0d (A %0d, G %0d%s%s)", kind,
+        change     = $sformatf("%s %s to %s, TB %0d (A %0d, G %0d) to TB %0d (A %0d, G %0d%s%s%s)", kind,
                                family_name(tb_family[t]), family_name(tb_family[t + 1]),
                                t, descriptor_field(t, 3, 21), descriptor_field(t, 34, 24),
                                t + 1, descriptor_field(t + 1, 3, 21), descriptor_field(t + 1, 34, 24),
                                tb_family[t + 1] == FAMILY_POLAR ? "" : $sformatf(", rv %0d", descriptor_field(t + 1, 25, 2)),
+                               tb_family[t + 1] == FAMILY_TURBO ? $sformatf(", N_IR %0d", int'(desc_words[2 * t + 3][25:2])) : "",
                                several ? $sformatf(", %0d code blocks", blocks) : "");
         if (desc_offer_cycle[t + 1] >= beat_cycle[first_beat] || pld_offer_cycle[t + 1] >= beat_cycle[first_beat]) begin
           if (tb_family[t] != tb_family[t + 1])
@@ -1785,8 +1790,12 @@ module channel_encoder_tb #(
       if (worst > FAMILY_CHANGE_LIMIT)
         fail($sformatf("family_change_idle_cycles %0d above the bound of %0d", worst, FAMILY_CHANGE_LIMIT));
       if (multi_pairs > 0) $display("FIGURE family_change_multi_idle_cycles %0d", multi_worst);
-      if (multi_worst > FAMILY_CHANGE_LIMIT)
-        $display("family_change_multi_idle_cycles %0d above %0d, which this run does not fail on", multi_worst, FAMILY_CHANGE_LIMIT);
+      if (multi_worst > FAMILY_CHANGE_LIMIT && multi_worst <= FAMILY_CHANGE_MULTI_LISTED)
+        $display("family_change_multi_idle_cycles %0d above the bound of %0d, within the listed %0d",
+                 multi_worst, FAMILY_CHANGE_LIMIT, FAMILY_CHANGE_MULTI_LISTED);
+      if (multi_worst > FAMILY_CHANGE_MULTI_LISTED)
+        fail($sformatf("family_change_multi_idle_cycles %0d above the listed %0d (bound %0d)",
+                       multi_worst, FAMILY_CHANGE_MULTI_LISTED, FAMILY_CHANGE_LIMIT));
     end
 
     // Idle cycles inside code blocks
