@@ -318,11 +318,11 @@ def case_family_change():
 
     # One code block of the largest K with the largest E: BG1 K = 8448 with
     # Zc = 384, turbo K = 6144, and a DCI with N = 512
-    def largest(family, rv, g=LARGEST_G):
+    def largest(family, rv, g=LARGEST_G, soft=SOFT_LARGE):
         if family == LDPC:
             add_ldpc(case, 8424, 1, g, rv=rv)
         elif family == TURBO:
-            add_turbo(case, 6120, g, rv=rv)
+            add_turbo(case, 6120, g, rv=rv, soft=soft)
         else:
             add_dci(case, DCI_MAX_A, DCI_MAX_E, 0x0202)
 
@@ -336,6 +336,17 @@ def case_family_change():
                 shortest(before)
                 largest(after, rv)
 
+    # Turbo K = 6144 with N_IR below Kw = 18,528 after LDPC and after a DCI:
+    # Ncb of 18,400 and 12,000 at every redundancy version, and at rv 2 Ncb
+    # of Kw - 1 and 17,403, and N_IR of exactly Kw
+    kw = ratematch.lte_kw(TURBO_K_MAX)
+    limited = [(rv, soft) for soft in (18400, 12000) for rv in range(4)]
+    limited += [(2, kw - 1), (2, 17403), (2, kw)]
+    for rv, soft in limited:
+        for before in (LDPC, POLAR):
+            shortest(before)
+            largest(TURBO, rv, soft=soft)
+
     # Turbo K = 6144 with the smallest E, after and before another family
     for before, rv in ((LDPC, 0), (POLAR, 2)):
         shortest(before)
@@ -344,16 +355,31 @@ def case_family_change():
         largest(TURBO, 3, g=2)
         largest(after, 0)
 
-    # Second blocks of several code blocks with E = 12,800: turbo K = 6144
-    # and LDPC BG1 K = 8448, eight code blocks each, and four turbo blocks.
-    # Pairs of one family follow for comparison.
-    several = {8: (lambda: add_turbo(case, 48936, 8 * 12800, soft=148224),
-                   lambda: add_ldpc(case, 67368, 1, 8 * 12800)),
-               4: (lambda: add_turbo(case, 24456, 4 * 12800), None)}
-    for before, after, blocks in ((LDPC, TURBO, 8), (POLAR, LDPC, 8), (TURBO, LDPC, 8), (POLAR, TURBO, 4),
-                                  (LDPC, LDPC, 8), (TURBO, TURBO, 8)):
-        shortest(before)
-        several[blocks][after == LDPC]()
+    # Second blocks of several code blocks with E = 12,800, after each other
+    # family at every redundancy version: eight turbo code blocks of K = 6144
+    # with N_IR of 8 Kw, 139,224 (Ncb 17,403) and 114,192 (LTE category 4,
+    # Ncb 14,274), four with N_IR of 4 Kw and 69,612 (Ncb 17,403), and eight
+    # LDPC BG1 code blocks of K = 8448
+    several = ((TURBO, 48936, 8, (8 * kw, 139224, 114192)),
+               (TURBO, 24456, 4, (4 * kw, 69612)),
+               (LDPC, 67368, 8, (0,)))
+    for rv in range(4):
+        for after, a, blocks, buffers in several:
+            for before in (LDPC, TURBO, POLAR):
+                for soft in buffers:
+                    if before == after:
+                        continue
+                    shortest(before)
+                    if after == TURBO:
+                        add_turbo(case, a, blocks * 12800, rv=rv, soft=soft)
+                    else:
+                        add_ldpc(case, a, 1, blocks * 12800, rv=rv)
+
+    # Pairs of one family, for comparison
+    shortest(LDPC)
+    add_ldpc(case, 67368, 1, 8 * 12800)
+    shortest(TURBO)
+    add_turbo(case, 48936, 8 * 12800, soft=8 * kw)
     return case
 
 

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import pytest
 
-from model import encoder, polar, segmentation
+from model import encoder, polar, ratematch, segmentation
 from model.descriptor import LDPC, POLAR, TURBO, unpack
 from model.encoder import DCI_MAX_E, MAX_E, align_descriptors, check
 
@@ -154,8 +154,29 @@ def test_family_change_pairs():
     expected = {(before, after, rv) for before in families for after in families if before != after
                 for rv in (range(4) if after != POLAR else (0,))}
     assert expected <= seen, sorted(expected - seen)
-    assert several == {(LDPC, TURBO, 8), (POLAR, LDPC, 8), (TURBO, LDPC, 8), (POLAR, TURBO, 4),
-                       (LDPC, LDPC, 8), (TURBO, TURBO, 8)}
+    assert several == {(LDPC, TURBO, 8), (POLAR, TURBO, 8), (LDPC, TURBO, 4), (POLAR, TURBO, 4),
+                       (TURBO, LDPC, 8), (POLAR, LDPC, 8), (LDPC, LDPC, 8), (TURBO, TURBO, 8)}
+
+    # Second blocks of K = 6144 turbo code blocks and of BG1 code blocks
+    # after each other family at every rv, the turbo ones with Ncb = Kw and
+    # Ncb limited by N_IR
+    kw = ratematch.lte_kw(6144)
+    measured = set()
+    for first, second in zip(fields[0::2], fields[1::2]):
+        if first["family"] == second["family"] or second["family"] == POLAR:
+            continue
+        blocks = encoder.code_block_count(second)
+        ncb = ratematch.lte_ncb(6144, blocks, second["soft"]) if second["family"] == TURBO else 0
+        if second["g"] == blocks * (12800 if blocks > 1 else MAX_E - 1):
+            measured.add((first["family"], second["family"], blocks, second["rv"], ncb))
+    single = [(rv, ncb) for rv in range(4) for ncb in (kw, 18400, 12000)] + [(2, 18527), (2, 17403)]
+    expected = {(before, TURBO, 1, rv, ncb) for before in (LDPC, POLAR) for rv, ncb in single}
+    expected |= {(before, TURBO, blocks, rv, ncb) for before in (LDPC, POLAR) for rv in range(4)
+                 for blocks, buffers in ((8, (kw, 17403, 14274)), (4, (kw, 17403))) for ncb in buffers}
+    expected |= {(before, LDPC, 8, rv, 0) for before in (TURBO, POLAR) for rv in range(4)}
+    assert expected <= measured, sorted(expected - measured)
+    assert any(first["family"] != TURBO and second["family"] == TURBO and second["soft"] == kw
+               for first, second in zip(fields[0::2], fields[1::2]))
 
     # Turbo K = 6144 with the smallest E after and before another family
     short_turbo = [index for index, tb in enumerate(fields) if tb["family"] == TURBO
