@@ -8,7 +8,8 @@ THREADS ?= 4
 
 UNITS := ldpc turbo rm fe misc
 
-.PHONY: test model-test cases-check cycle-record-check cycle-record bubble-rows turbo-sweep unit-test reset-x signoff-function \
+.PHONY: test model-test cases-check cycle-record-check cycle-record bubble-rows family-change-rows turbo-sweep unit-test \
+        reset-x signoff-function \
         signoff signoff-run power-sources scan-shift reset-x-netlist layout-figures eco-whatif
 
 # ----------------------------------------------------------------------------
@@ -36,6 +37,13 @@ cycle-record:
 # The nr_qm case at one and three row units, one TB at a time
 bubble-rows:
 	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
+
+# The family_change case in pairs at one, two and three row units, which
+# prints the idle cycles of every pair and fails where a family-change figure
+# is over its bound or listed figure. It takes several minutes, so it is not
+# part of make test.
+family-change-rows:
+	$(PYTHON) scripts/bubble_rows.py --case family_change --build build/family_change_rows --jobs $(THREADS) --units 1 2 3
 
 # Random turbo blocks, the listed blocks and the scan of K = 6144 through the
 # bench, failing on any counted output bubble. It takes about a quarter of an
