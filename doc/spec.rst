@@ -483,8 +483,10 @@ The minimum reset lengths follow from what each reset must clear.
 -----------
 
 The testbench measures the figures in the table below, prints them as
-``FIGURE`` lines and fails a run whose figure is over its bound, except
-``family_change_multi_idle_cycles``. The bounds are the specification's limits.
+``FIGURE`` lines and fails a run whose figure is over its bound. The bounds
+are the specification's limits. ``family_change_multi_idle_cycles`` misses
+its bound, so the testbench fails a run only where it exceeds the figure
+listed for the miss (``FAMILY_CHANGE_MULTI_LISTED``).
 
 =====================================  =====  =================================================
 Figure                                 Bound  Measuring condition
@@ -523,17 +525,65 @@ pair offered to an idle encoder (STATUS bit 0 low). The first transport block
 is the shortest of its family, with the smallest A and G. The second is one
 code block of the largest size with the largest E that the interface
 specification allows: turbo with K = 6144 and LDPC BG1 with K = 8448 and
-Zc = 384, each at every redundancy version, and a DCI with N = 512.
+Zc = 384, each at every redundancy version, and a DCI with N = 512. The turbo
+block (A = 6,120, G = 65,534) is taken with a whole circular buffer and with
+Ncb limited by N_IR. At every redundancy version its N_IR is 2^20, 18,400 and
+12,000, and at rv 2 also 18,528 (Ncb = Kw), 18,527 and 17,403.
 
-The second blocks of ``family_change_multi_idle_cycles`` are eight turbo code
-blocks of K = 6144, eight LDPC BG1 code blocks of K = 8448 and four turbo code
-blocks of K = 6144, each with E = 12,800. Their jobs wait for the whole payload
-(section 2.2), so the idle time grows with the payload and the engine's latency,
-as it does between blocks of one family. The bound is not met for such blocks.
-The worst pair is LDPC BG2 (A = 24, G = 2) followed by the eight turbo code
-blocks, with 1,954 idle cycles at three row units (1,932 at two and 1,917 at
-one). The bench prints this figure without failing on it, and
-``signoff/pending`` lists it.
+The table below gives the idle cycles of the pairs with a turbo second block
+of one code block on the RTL of commit 11e1c87, measured by ``make
+family-change-rows``. They are the same at one, two and three row units. Each
+entry gives the pair with LDPC first, then the pair with a DCI first. Ten of
+these pairs are over the bound, all with Ncb limited by N_IR at rv 1 to 3, and
+the worst is a DCI followed by the turbo block at rv 2 with N_IR = 18,527
+(1,071 idle cycles).
+
+=================  ============  ============  ============  ============
+N_IR               rv 0          rv 1          rv 2          rv 3
+=================  ============  ============  ============  ============
+2^20               952, 971      952, 971      952, 971      952, 971
+18,528                                         952, 971
+18,527                                         1,052, 1,071
+18,400             955, 974      996, 1,015    1,051, 1,070  990, 1,009
+17,403                                         1,039, 1,058
+12,000             952, 971      955, 974      1,008, 1,027  967, 986
+=================  ============  ============  ============  ============
+
+The second blocks of ``family_change_multi_idle_cycles`` follow each other
+family at every redundancy version, each code block with E = 12,800. They are
+listed below.
+
+- Eight turbo code blocks of K = 6144 (A = 48,936) with N_IR of 148,224
+  (Ncb = Kw), 139,224 (Ncb = 17,403) and 114,192 (Ncb = 14,274).
+- Four turbo code blocks of K = 6144 (A = 24,456) with N_IR of 74,112
+  (Ncb = Kw) and 69,612 (Ncb = 17,403).
+- Eight LDPC BG1 code blocks of K = 8448 (A = 67,368).
+
+Their jobs wait for the whole payload (section 2.2), so the idle time grows
+with the payload and the engine's latency, as it does between blocks of one
+family. The bound is not met for such blocks. The figure listed for the miss
+is 1,954, and ``signoff/pending`` lists it.
+
+The table below gives the idle cycles of these pairs at three row units on
+the RTL of commit 11e1c87, measured by ``make family-change-rows``. Each entry
+gives the pair with LDPC first (turbo first for the BG1 blocks), then the pair
+with a DCI first. The turbo pairs with a DCI first take the same cycles at
+every row-unit setting, and with LDPC first they take 37 cycles fewer at one
+row unit and 22 fewer at two. The BG1 pairs take 63 cycles more at one row
+unit and 21 more at two. The worst pair is a DCI followed by the eight
+turbo code blocks at rv 2 with N_IR = 139,224, with 2,057 idle cycles, above
+the listed figure.
+
+=====================  ============  ============  ============  ============
+Second block, N_IR     rv 0          rv 1          rv 2          rv 3
+=====================  ============  ============  ============  ============
+8 turbo, 148,224       1,954, 1,973  1,954, 1,973  1,954, 1,973  1,954, 1,973
+8 turbo, 139,224       1,954, 1,973  1,995, 2,014  2,038, 2,057  1,980, 1,999
+8 turbo, 114,192       1,954, 1,973  1,972, 1,991  2,018, 2,037  1,964, 1,983
+4 turbo, 74,112        1,415, 1,434  1,415, 1,434  1,415, 1,434  1,415, 1,434
+4 turbo, 69,612        1,415, 1,434  1,456, 1,475  1,499, 1,518  1,441, 1,460
+8 BG1                  1,590, 1,550  1,590, 1,550  1,590, 1,550  1,590, 1,550
+=====================  ============  ============  ============  ============
 
 5.2 LDPC budget
 ---------------
