@@ -304,17 +304,19 @@ def case_polar():
     return case
 
 
+# Smallest A and G of each family, so that its output ends as early as
+# possible
+def add_shortest(case, family):
+    if family == LDPC:
+        add_ldpc(case, LDPC_MIN_A, 2, 2)
+    elif family == TURBO:
+        add_turbo(case, TURBO_MIN_A, 2)
+    else:
+        add_dci(case, DCI_MIN_A, DCI_MIN_A + polar.CRC_LENGTH + 1, 0x0101)
+
+
 def case_family_change():
     case = new_case("family_change")
-
-    # Smallest A and G of each family, so the output ends as early as possible
-    def shortest(family):
-        if family == LDPC:
-            add_ldpc(case, LDPC_MIN_A, 2, 2)
-        elif family == TURBO:
-            add_turbo(case, TURBO_MIN_A, 2)
-        else:
-            add_dci(case, DCI_MIN_A, DCI_MIN_A + polar.CRC_LENGTH + 1, 0x0101)
 
     # One code block of the largest K with the largest E: BG1 K = 8448 with
     # Zc = 384, turbo K = 6144, and a DCI with N = 512
@@ -333,7 +335,7 @@ def case_family_change():
     for rv in range(4):
         for before, after in changes:
             if after != POLAR or rv == 0:
-                shortest(before)
+                add_shortest(case, before)
                 largest(after, rv)
 
     # Turbo K = 6144 with N_IR below Kw = 18,528 after LDPC and after a DCI:
@@ -344,16 +346,22 @@ def case_family_change():
     limited += [(2, kw - 1), (2, 17403), (2, kw)]
     for rv, soft in limited:
         for before in (LDPC, POLAR):
-            shortest(before)
+            add_shortest(case, before)
             largest(TURBO, rv, soft=soft)
 
     # Turbo K = 6144 with the smallest E, after and before another family
     for before, rv in ((LDPC, 0), (POLAR, 2)):
-        shortest(before)
+        add_shortest(case, before)
         largest(TURBO, rv, g=2)
     for after in (LDPC, POLAR):
         largest(TURBO, 3, g=2)
         largest(after, 0)
+    return case
+
+
+def case_family_change_multi():
+    case = new_case("family_change_multi")
+    kw = ratematch.lte_kw(TURBO_K_MAX)
 
     # Second blocks of several code blocks with E = 12,800, after each other
     # family at every redundancy version: eight turbo code blocks of K = 6144
@@ -369,16 +377,16 @@ def case_family_change():
                 for soft in buffers:
                     if before == after:
                         continue
-                    shortest(before)
+                    add_shortest(case, before)
                     if after == TURBO:
                         add_turbo(case, a, blocks * 12800, rv=rv, soft=soft)
                     else:
                         add_ldpc(case, a, 1, blocks * 12800, rv=rv)
 
     # Pairs of one family, for comparison
-    shortest(LDPC)
+    add_shortest(case, LDPC)
     add_ldpc(case, 67368, 1, 8 * 12800)
-    shortest(TURBO)
+    add_shortest(case, TURBO)
     add_turbo(case, 48936, 8 * 12800, soft=8 * kw)
     return case
 
@@ -506,7 +514,7 @@ def case_workload():
 
 CASE_BUILDERS = (
     case_smoke, case_ldpc_bg1, case_ldpc_bg2, case_nr_qm, case_turbo,
-    case_polar, case_family_change, case_errors, case_workload,
+    case_polar, case_family_change, case_family_change_multi, case_errors, case_workload,
 )
 
 # ----------------------------------------------------------------------------
@@ -587,7 +595,7 @@ def main():
         if folder.is_dir():
             shutil.rmtree(folder)
     for name, tbs, blocks, beats in generate(arguments.out):
-        print(f"{name:14s} {tbs:4d} TBs {blocks:5d} code blocks {beats:6d} output beats")
+        print(f"{name:20s} {tbs:4d} TBs {blocks:5d} code blocks {beats:6d} output beats")
     return 0
 
 

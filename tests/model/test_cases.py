@@ -2,26 +2,28 @@
 # test_cases.py -- bench vectors in tests/cases
 # ============================================================================
 
+import shutil
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
 
 from model import encoder, polar, ratematch, segmentation
-from model.descriptor import LDPC, POLAR, TURBO, unpack
+from model.descriptor import LDPC, POLAR, TURBO, pack, unpack
 from model.encoder import DCI_MAX_E, MAX_E, align_descriptors, check
 
 REPO = Path(__file__).resolve().parents[2]
 CASES = REPO / "tests" / "cases"
 NAMES = ("smoke", "ldpc_bg1", "ldpc_bg2", "nr_qm", "turbo", "polar",
-         "family_change", "errors", "workload")
+         "family_change", "family_change_multi", "errors", "workload")
 FILES = {"desc.hex": 16, "pld.hex": 17, "out.hex": 17, "regs.hex": 13,
          "count.hex": 8, "blocks.hex": 21, "tbs.hex": 13}
 
 
-def read(name, file):
-    lines = (CASES / name / file).read_text().splitlines()
+def read(name, file, root=CASES):
+    lines = (root / name / file).read_text().splitlines()
     assert all(len(line) == FILES[file] for line in lines), file
     return [int(line, 16) for line in lines]
 
@@ -79,7 +81,7 @@ def test_case_consistency(name):
             assert len(set(ncb)) == 1
 
 
-@pytest.mark.parametrize("name", ("smoke", "polar", "family_change", "errors", "workload"))
+@pytest.mark.parametrize("name", ("smoke", "polar", "family_change", "family_change_multi", "errors", "workload"))
 def test_masks_follow_frozen_sets(name):
     staging = 0
     rows = {}
@@ -132,54 +134,102 @@ def family_change_role(fields):
     return None
 
 
-def test_family_change_pairs():
-    pairs, _ = align_descriptors(read("family_change", "desc.hex"))
+def case_pairs(name, root):
+    pairs, _ = align_descriptors(read(name, "desc.hex", root))
     fields = [unpack(word0, word1) for word0, word1 in pairs]
     assert len(fields) % 2 == 0 and not any(check(tb) for tb in fields)
+    return list(zip(fields[0::2], fields[1::2]))
 
-    # Shortest TB of one family, then the largest code block of another.
-    # Pairs of one family have a second TB of several code blocks.
+
+def blocks_of(fields):
+    return encoder.code_block_count(fields) if fields["family"] != POLAR else 1
+
+
+def check_family_change(root):
+    pairs = case_pairs("family_change", root)
+
+    # Shortest TB of one family, then the largest code block of another
     seen = set()
-    several = set()
-    for first, second in zip(fields[0::2], fields[1::2]):
-        blocks = encoder.code_block_count(second) if second["family"] != POLAR else 1
-        assert first["family"] != second["family"] or blocks > 1
-        if blocks > 1:
-            several.add((first["family"], second["family"], blocks))
+    for first, second in pairs:
+        assert first["family"] != second["family"] and blocks_of(second) == 1
         if family_change_role(first) == "shortest" and family_change_role(second) == "largest":
             rv = second["rv"] if second["family"] != POLAR else 0
             seen.add((first["family"], second["family"], rv))
-
     families = (LDPC, TURBO, POLAR)
     expected = {(before, after, rv) for before in families for after in families if before != after
                 for rv in (range(4) if after != POLAR else (0,))}
     assert expected <= seen, sorted(expected - seen)
-    assert several == {(LDPC, TURBO, 8), (POLAR, TURBO, 8), (LDPC, TURBO, 4), (POLAR, TURBO, 4),
-                       (TURBO, LDPC, 8), (POLAR, LDPC, 8), (LDPC, LDPC, 8), (TURBO, TURBO, 8)}
 
-    # Second blocks of K = 6144 turbo code blocks and of BG1 code blocks
-    # after each other family at every rv, the turbo ones with Ncb = Kw and
-    # Ncb limited by N_IR
-    kw = ratematch.lte_kw(6144)
-    measured = set()
-    for first, second in zip(fields[0::2], fields[1::2]):
-        if first["family"] == second["family"] or second["family"] == POLAR:
-            continue
-        blocks = encoder.code_block_count(second)
-        ncb = ratematch.lte_ncb(6144, blocks, second["soft"]) if second["family"] == TURBO else 0
-        if second["g"] == blocks * (12800 if blocks > 1 else MAX_E - 1):
-            measured.add((first["family"], second["family"], blocks, second["rv"], ncb))
-    single = [(rv, ncb) for rv in range(4) for ncb in (kw, 18400, 12000)] + [(2, 18527), (2, 17403)]
-    expected = {(before, TURBO, 1, rv, ncb) for before in (LDPC, POLAR) for rv, ncb in single}
-    expected |= {(before, TURBO, blocks, rv, ncb) for before in (LDPC, POLAR) for rv in range(4)
-                 for blocks, buffers in ((8, (kw, 17403, 14274)), (4, (kw, 17403))) for ncb in buffers}
-    expected |= {(before, LDPC, 8, rv, 0) for before in (TURBO, POLAR) for rv in range(4)}
-    assert expected <= measured, sorted(expected - measured)
-    assert any(first["family"] != TURBO and second["family"] == TURBO and second["soft"] == kw
-               for first, second in zip(fields[0::2], fields[1::2]))
+    # Turbo K = 6144 with the largest E after LDPC and after a DCI, each
+    # N_IR at its rv exactly once
+    measured = Counter((first["family"], second["rv"], second["soft"]) for first, second in pairs
+                       if family_change_role(second) == "largest" and second["family"] == TURBO)
+    single = [(rv, soft) for rv in range(4) for soft in (1 << 20, 18400, 12000)]
+    single += [(2, 18527), (2, 17403), (2, 18528)]
+    expected = Counter((before, rv, soft) for before in (LDPC, POLAR) for rv, soft in single)
+    assert measured == expected, (sorted((measured - expected).elements()), sorted((expected - measured).elements()))
 
     # Turbo K = 6144 with the smallest E after and before another family
+    fields = [tb for pair in pairs for tb in pair]
     short_turbo = [index for index, tb in enumerate(fields) if tb["family"] == TURBO
                    and tb["tbs"] == 6120 and tb["g"] == tb["qm"] * tb["layers"]]
     assert any(index % 2 == 1 for index in short_turbo)
     assert any(index % 2 == 0 for index in short_turbo)
+
+
+def check_family_change_multi(root):
+    pairs = case_pairs("family_change_multi", root)
+
+    # Second blocks of K = 6144 turbo code blocks and of BG1 code blocks
+    # with E = 12,800, after each other family at every rv, the turbo ones
+    # with Ncb = Kw and Ncb limited by N_IR. Two pairs of one family follow.
+    measured = Counter()
+    for first, second in pairs:
+        blocks = blocks_of(second)
+        assert family_change_role(first) == "shortest" and blocks > 1
+        assert second["g"] == blocks * 12800
+        if second["family"] == TURBO:
+            assert set(segmentation.lte_parameters(second["tbs"])["sizes"]) == {6144}
+        else:
+            shape = segmentation.nr_parameters(second["tbs"], second["bg"] + 1)
+            assert (shape["k"], shape["zc"]) == (8448, 384)
+        measured[(first["family"], second["family"], blocks, second["rv"], second["soft"])] += 1
+
+    kw = ratematch.lte_kw(6144)
+    assert [ratematch.lte_ncb(6144, 8, soft) for soft in (8 * kw, 139224, 114192)] == [kw, 17403, 14274]
+    assert [ratematch.lte_ncb(6144, 4, soft) for soft in (4 * kw, 69612)] == [kw, 17403]
+    expected = Counter((before, TURBO, blocks, rv, soft) for before in (LDPC, POLAR) for rv in range(4)
+                       for blocks, buffers in ((8, (8 * kw, 139224, 114192)), (4, (4 * kw, 69612)))
+                       for soft in buffers)
+    expected += Counter((before, LDPC, 8, rv, 0) for before in (TURBO, POLAR) for rv in range(4))
+    expected += Counter([(LDPC, LDPC, 8, 0, 0), (TURBO, TURBO, 8, 0, 8 * kw)])
+    assert measured == expected, (sorted((measured - expected).elements()), sorted((expected - measured).elements()))
+
+
+FAMILY_CHECKS = {"family_change": check_family_change, "family_change_multi": check_family_change_multi}
+
+
+@pytest.mark.parametrize("name", sorted(FAMILY_CHECKS))
+def test_family_change_pairs(name):
+    FAMILY_CHECKS[name](CASES)
+
+
+# Each pair check must fail on a copy of its case with one turbo N_IR raised
+# by eight, which moves Ncb by one
+ALTERED_N_IR = {"family_change": 17403, "family_change_multi": 139224}
+
+
+@pytest.mark.parametrize("name", sorted(FAMILY_CHECKS))
+def test_family_change_pairs_catch_one_n_ir(name, tmp_path):
+    shutil.copytree(CASES / name, tmp_path / name)
+    path = tmp_path / name / "desc.hex"
+    words = [int(line, 16) for line in path.read_text().splitlines()]
+    pairs, _ = align_descriptors(words)
+    fields = [unpack(word0, word1) for word0, word1 in pairs]
+    index = next(index for index, tb in enumerate(fields)
+                 if tb["family"] == TURBO and tb["soft"] == ALTERED_N_IR[name])
+    fields[index]["soft"] += 8
+    words[2 * index:2 * index + 2] = pack(fields[index])
+    path.write_text("".join(f"{word:016x}\n" for word in words))
+    with pytest.raises(AssertionError, match=str(ALTERED_N_IR[name] + 8)):
+        FAMILY_CHECKS[name](tmp_path)
