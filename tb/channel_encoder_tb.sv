@@ -1726,7 +1726,7 @@ module channel_encoder_tb #(
     end
 
     // Idle output at a change of family
-    if (case_name == "family_change" && steady) begin
+    if ((case_name == "family_change" || case_name == "family_change_multi") && steady) begin
       worst       = 0;
       pairs       = 0;
       multi_worst = 0;
