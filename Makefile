@@ -38,12 +38,14 @@ cycle-record:
 bubble-rows:
 	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
 
-# The family_change case in pairs at one, two and three row units, which
-# prints the idle cycles of every pair and fails where a family-change figure
-# is over its bound or listed figure. It takes several minutes, so it is not
-# part of make test.
+# The family_change and family_change_multi cases in pairs at one, two and
+# three row units, which print the idle cycles of every pair and fail where
+# a family-change figure is over its bound or listed figure. The builds are
+# those of bubble-rows, so only the two-unit bench is new after it. It is
+# not part of make test.
 family-change-rows:
-	$(PYTHON) scripts/bubble_rows.py --case family_change --build build/family_change_rows --jobs $(THREADS) --units 1 2 3
+	$(PYTHON) scripts/bubble_rows.py --case family_change family_change_multi --build build/bubble_rows \
+	  --jobs $(THREADS) --units 1 2 3
 
 # Random turbo blocks, the listed blocks and the scan of K = 6144 through the
 # bench, failing on any counted output bubble. It takes about a quarter of an

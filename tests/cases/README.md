@@ -17,7 +17,7 @@ Each folder holds one case for the top-level testbench, written by the Python re
 | errors | Malformed, misaligned and unsupported descriptors and short and long payloads, each followed by a good block. Blocks of more than eight code blocks are completed when an early tlast comes after the payload of code block 7, and dropped when it ends the payload at most one beat before that block's last payload bit. LDPC blocks of 2, 9 and 22 code blocks with E of 133,072 to 150,000 in every code block are unsupported, and so is A = 0 in each family |
 | workload | About 20,000 output beats of all three families back to back |
 
-The TBs of family_change and family_change_multi come in pairs. With `+pairs=1` the bench offers each pair only once every earlier output beat has been taken and STATUS shows the encoder idle, so that the second TB of a pair gains nothing from work done during an earlier pair. With `+alone=1` it offers each TB in the same way, one at a time, which is how `make bubble-rows` runs nr_qm at one and three row units. `make family-change-rows` runs family_change with `+pairs=1` at one, two and three row units. The bench fails a run in which a TB of a new group is offered before then.
+The TBs of family_change and family_change_multi come in pairs. With `+pairs=1` the bench offers each pair only once every earlier output beat has been taken and STATUS shows the encoder idle, so that the second TB of a pair gains nothing from work done during an earlier pair. With `+alone=1` it offers each TB in the same way, one at a time, which is how `make bubble-rows` runs nr_qm at one and three row units. `make family-change-rows` runs both family-change cases with `+pairs=1` at one, two and three row units. The bench fails a run in which a TB of a new group is offered before then.
 
 A DCI of this encoder never uses N = 32. With K = A + 24 of at least 36 and E above K, TS 38.212 section 5.3.1 always gives N of 64 or more.
 
