@@ -5,11 +5,12 @@
 #
 # Builds the top-level bench on the RTL with Verilator, runs every case of
 # tests/cases in the steady setting (out_tready high, no reset, no register
-# traffic, no gaps; family_change also with +pairs=1) with +cycles=write, and
-# writes the lines that the bench prints to tests/cycles/<case>[_pairs].hex,
-# which the bench then compares in every steady run (tb/channel_encoder_tb.sv, "Cycle record"). Run it only
-# after a change that is meant to move the RTL's cycle timing, and say so in
-# the commit.
+# traffic, no gaps; the family-change cases also with +pairs=1) with
+# +cycles=write, and writes the lines that the bench prints to
+# tests/cycles/<case>[_pairs].hex, which the bench then compares in every
+# steady run (tb/channel_encoder_tb.sv, "Cycle record"). Run it only after a
+# change that is meant to move the RTL's cycle timing, and say so in the
+# commit.
 #
 #   python3 scripts/cycle_record.py [--build build/cycle_record] [--jobs 4]
 #
@@ -27,9 +28,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 RECORDS = ROOT / "tests" / "cycles"
 
-# The runs that get a record: each case as it stands, and family_change in
-# pairs
-GROUPED = {"family_change": "pairs"}
+# The runs that get a record: each case as it stands, and the family-change
+# cases in pairs
+GROUPED = {"family_change": "pairs", "family_change_multi": "pairs"}
 
 
 def build(folder, jobs, options=()):
@@ -107,7 +108,7 @@ def main():
                 record.write_text("\n".join(header + values) + "\n")
                 line = f"{count} transport blocks written to {record.relative_to(ROOT)}"
         verb = "matched" if arguments.check else "written"
-        print(f"{verb if passed else 'FAILED '}  {' '.join(plusargs):28s} {line}")
+        print(f"{verb if passed else 'FAILED '}  {' '.join(plusargs):36s} {line}")
         if not passed:
             failures += 1
 
