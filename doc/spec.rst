@@ -520,23 +520,24 @@ only once both blocks' bits are available. The wait before it therefore belongs
 to the start of the second block and is not a bubble, although the first
 block's last bit travels in that beat.
 
-The family-change figure is taken over every ordered pair of families, each
-pair offered to an idle encoder (STATUS bit 0 low). The first transport block
-is the shortest of its family, with the smallest A and G. The second is one
-code block of the largest size with the largest E that the interface
-specification allows: turbo with K = 6144 and LDPC BG1 with K = 8448 and
-Zc = 384, each at every redundancy version, and a DCI with N = 512. The turbo
-block (A = 6,120, G = 65,534) is taken with a whole circular buffer and with
-Ncb limited by N_IR. At every redundancy version its N_IR is 2^20, 18,400 and
-12,000, and at rv 2 also 18,528 (Ncb = Kw), 18,527 and 17,403.
+``family_change_idle_cycles`` is taken in the bench case ``family_change`` over
+every ordered pair of families, each pair offered to an idle encoder (STATUS
+bit 0 low, ``+pairs=1``). The first transport block is the shortest of its
+family, with the smallest A and G. The second is one code block of the largest
+size with the largest E that the interface specification allows: turbo with
+K = 6144 and LDPC BG1 with K = 8448 and Zc = 384, each at every redundancy
+version, and a DCI with N = 512. The turbo block (A = 6,120, G = 65,534) is
+taken with a whole circular buffer and with Ncb limited by N_IR. At every
+redundancy version its N_IR is 2^20, 18,400 and 12,000, and at rv 2 also 18,528
+(Ncb = Kw), 18,527 and 17,403.
 
-The table below gives the idle cycles of the pairs with a turbo second block
-of one code block on the RTL of commit 11e1c87, measured by ``make
-family-change-rows``. They are the same at one, two and three row units. Each
-entry gives the pair with LDPC first, then the pair with a DCI first. Ten of
-these pairs are over the bound, all with Ncb limited by N_IR at rv 1 to 3, and
-the worst is a DCI followed by the turbo block at rv 2 with N_IR = 18,527
-(1,071 idle cycles).
+The table below gives the idle cycles of the pairs with a turbo second block of
+one code block on the RTL of commit 11e1c87, measured by
+``make family-change-rows`` in the case ``family_change``. They are the same at
+one, two and three row units. Each entry gives the pair with LDPC first, then
+the pair with a DCI first. Ten of these pairs are over the bound, all with Ncb
+limited by N_IR at rv 1 to 3, and the worst is a DCI followed by the turbo
+block at rv 2 with N_IR = 18,527 (1,071 idle cycles).
 
 =================  ============  ============  ============  ============
 N_IR               rv 0          rv 1          rv 2          rv 3
@@ -549,9 +550,10 @@ N_IR               rv 0          rv 1          rv 2          rv 3
 12,000             952, 971      955, 974      1,008, 1,027  967, 986
 =================  ============  ============  ============  ============
 
-The second blocks of ``family_change_multi_idle_cycles`` follow each other
-family at every redundancy version, each code block with E = 12,800. They are
-listed below.
+``family_change_multi_idle_cycles`` is taken in the same way in the bench
+case ``family_change_multi``. Its second blocks follow each other family at
+every redundancy version, each code block with E = 12,800. They are listed
+below.
 
 - Eight turbo code blocks of K = 6144 (A = 48,936) with N_IR of 148,224
   (Ncb = Kw), 139,224 (Ncb = 17,403) and 114,192 (Ncb = 14,274).
@@ -564,15 +566,15 @@ with the payload and the engine's latency, as it does between blocks of one
 family. The bound is not met for such blocks. The figure listed for the miss
 is 1,954, and ``signoff/pending`` lists it.
 
-The table below gives the idle cycles of these pairs at three row units on
-the RTL of commit 11e1c87, measured by ``make family-change-rows``. Each entry
-gives the pair with LDPC first (turbo first for the BG1 blocks), then the pair
-with a DCI first. The turbo pairs with a DCI first take the same cycles at
-every row-unit setting, and with LDPC first they take 37 cycles fewer at one
-row unit and 22 fewer at two. The BG1 pairs take 63 cycles more at one row
-unit and 21 more at two. The worst pair is a DCI followed by the eight
-turbo code blocks at rv 2 with N_IR = 139,224, with 2,057 idle cycles, above
-the listed figure.
+The table below gives the idle cycles of these pairs at three row units on the
+RTL of commit 11e1c87, measured by ``make family-change-rows`` in the case
+``family_change_multi``. Each entry gives the pair with LDPC first (turbo first
+for the BG1 blocks), then the pair with a DCI first. The turbo pairs with a DCI
+first take the same cycles at every row-unit setting, and with LDPC first they
+take 37 cycles fewer at one row unit and 22 fewer at two. The BG1 pairs take 63
+cycles more at one row unit and 21 more at two. The worst pair is a DCI
+followed by the eight turbo code blocks at rv 2 with N_IR = 139,224, with 2,057
+idle cycles, above the listed figure.
 
 =====================  ============  ============  ============  ============
 Second block, N_IR     rv 0          rv 1          rv 2          rv 3
