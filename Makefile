@@ -38,13 +38,14 @@ bubble-rows:
 	$(PYTHON) scripts/bubble_rows.py --build build/bubble_rows --jobs $(THREADS) --units 1 3
 
 # Random turbo blocks, the listed blocks and the scan of K = 6144 through the
-# bench, failing on any counted output bubble. It takes about a quarter of an
-# hour at six threads, so it is not part of make test.
+# bench, failing on any counted output bubble and on a single K = 6144 block
+# with Ncb limited by N_IR whose first beat comes later than with Ncb = Kw.
+# It takes about 20 minutes at six threads, so it is not part of make test.
 SEEDS ?= 1-162
 
 turbo-sweep:
 	$(PYTHON) scripts/turbo_sweep.py --build build/turbo_sweep --jobs $(THREADS) --seeds $(SEEDS) \
-	  --together --listed --scan
+	  --together --listed --scan --latency
 
 # Every unit runs, so that one failure hides no other
 unit-test:

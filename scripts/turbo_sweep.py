@@ -12,6 +12,15 @@
 # single blocks of K = 6144 whose first segment ends a few bits into a group
 # of columns: every E from 200 to Kw in steps of 2 with Ncb = Kw, and Ncb of
 # 1 to 24 bits into every parity column, at each redundancy version.
+# --latency measures the first beat of every single code block whose Ncb is
+# limited by N_IR (the random ones and the scan's), and of the same block
+# with Ncb = Kw, each behind an LDPC block of one beat and offered as a pair
+# to an idle encoder (+pairs=1), as the family-change figure is measured. A
+# limited block of K = 6144 whose E reaches the parity part, so that its read
+# starts while the parity is written, fails the run as a late read start
+# when its first beat comes more than LATE_LIMIT cycles after the whole
+# one's. Blocks read from the systematic part alone start once their layout
+# is written, which depends on the columns that k0 and E select.
 
 import argparse
 import os
@@ -50,6 +59,13 @@ LISTED = [
 SCAN_A = 6100
 SCAN_KW = 18528
 SCAN_PARTS = 32
+
+# Latency pairs: the leading LDPC block (A = 24, BG2, G = 2) and the
+# largest lateness of a limited block of K = 6144 against the whole one. The
+# 12th parity word and the priming of the read rows move by a few cycles
+# with the columns where the layout's segments start and end.
+LEAD_A = 24
+LATE_LIMIT = 4
 
 BUBBLE = re.compile(r"output bubble: (\d+) cycles before beat (\d+) of \d+ of TB (\d+) "
                     r"\(turbo, code block (\d+), Ncb (\d+)\)(, not counted)?")
@@ -148,10 +164,8 @@ def listed_blocks(index):
                  layers=fields["layers"], g=fields["g"], soft=fields["soft"])]
 
 
-def scan_blocks(rv, part):
+def scan_cuts(rv, part):
     tbs = []
-    for e in range(200, SCAN_KW + 1, 2)[part::SCAN_PARTS]:
-        tbs.append(dict(family=TURBO, tbs=SCAN_A, rv=rv, qm=2, layers=1, g=e, soft=gen_cases.SOFT_LARGE))
     cuts = [(column, bits) for column in range(32) for bits in range(1, 25)]
     for column, bits in cuts[part::SCAN_PARTS]:
         ncb = SCAN_KW // 3 + 386 * column + bits
@@ -159,11 +173,54 @@ def scan_blocks(rv, part):
     return tbs
 
 
-def write_blocks(folder, name, tbs):
-    if sum(output_beats(fields) for fields in tbs) > MAX_BEATS:
+def scan_blocks(rv, part):
+    tbs = []
+    for e in range(200, SCAN_KW + 1, 2)[part::SCAN_PARTS]:
+        tbs.append(dict(family=TURBO, tbs=SCAN_A, rv=rv, qm=2, layers=1, g=e, soft=gen_cases.SOFT_LARGE))
+    return tbs + scan_cuts(rv, part)
+
+
+def limited_single(fields):
+    shape = segmentation.lte_parameters(fields["tbs"])
+    if shape["c"] != 1:
+        return False
+    k = shape["sizes"][0]
+    ncb = ratematch.lte_ncb(k, 1, fields["soft"])
+    return MIN_NCB <= ncb < ratematch.lte_kw(k)
+
+
+def parity_read(block):
+    systematic = 32 * ratematch.subblock_rows(block["k"] + 4)
+    return block["ncb"] > systematic and (block["k0"] >= systematic or block["e"] > systematic - block["k0"])
+
+
+def latency_pairs(tbs):
+    pairs = []
+    for fields in tbs:
+        if limited_single(fields):
+            pairs += [fields, dict(fields, soft=gen_cases.SOFT_LARGE)]
+    return pairs
+
+
+# The second block of the family-change figure (A = 6120, G = 65,534) with
+# N_IR of 7,000 to 18,000 in steps of 1,000 and the two of the listed pairs
+LARGEST_A = 6120
+LARGEST_SOFT = list(range(7000, 18001, 1000)) + [17403, 18400]
+
+
+def latency_largest(rv):
+    return latency_pairs([dict(family=TURBO, tbs=LARGEST_A, rv=rv, qm=2, layers=1, g=gen_cases.LARGEST_G, soft=soft)
+                          for soft in LARGEST_SOFT])
+
+
+def write_blocks(folder, name, tbs, lead=False):
+    beats = sum(output_beats(fields) for fields in tbs) + (len(tbs) if lead else 0)
+    if beats > MAX_BEATS:
         raise ValueError(f"{name}: more output beats than the bench holds")
     case = gen_cases.new_case(name)
     for fields in tbs:
+        if lead:
+            gen_cases.add_ldpc(case, LEAD_A, 2, 2)
         gen_cases.add_turbo(case, fields["tbs"], fields["g"], fields["rv"], fields["qm"],
                             fields["layers"], fields["soft"])
     gen_cases.write_case(folder, case)
@@ -174,9 +231,9 @@ def write_blocks(folder, name, tbs):
 # Running
 # ----------------------------------------------------------------------------
 
-def run_case(bench, folder, alone, log):
+def run_case(bench, folder, grouping, log):
     name = os.path.relpath(folder, CASES)
-    command = [str(bench), "+verilator+seed+1", f"+case={name}", f"+alone={int(alone)}", "+cycles=write",
+    command = [str(bench), "+verilator+seed+1", f"+case={name}", grouping, "+cycles=write",
                "+bubbles_shown=100000", "+period_ns=1"]
     start = time.monotonic()
     try:
@@ -197,7 +254,16 @@ def run_case(bench, folder, alone, log):
     complete = "BENCH PASS" in lines or any("output_bubble_cycles" in line for line in lines
                                              if line.startswith("BENCH FAIL"))
     errors = others if complete and code in (0, 1) else (others or [f"run ended with code {code}"])
-    return bubbles, errors, time.monotonic() - start
+    records = [(int(line[-24:-16], 16), int(line[-16:-8], 16)) for line in lines
+               if line.startswith("cycle record line: ")]
+    return bubbles, errors, time.monotonic() - start, records
+
+
+def first_beats(records, tbs):
+    # Idle cycles between the leading block's beat and the turbo block's first
+    if len(records) != 2 * len(tbs):
+        return None
+    return [records[2 * t + 1][0] - records[2 * t][1] - 1 for t in range(len(tbs))]
 
 
 def main():
@@ -211,6 +277,8 @@ def main():
     parser.add_argument("--scan", action="store_true", help="also run the scan of K = 6144")
     parser.add_argument("--together", action="store_true",
                         help="also run every seed's blocks back to back, without +alone")
+    parser.add_argument("--latency", action="store_true",
+                        help="also compare the first beat of single blocks with Ncb limited and whole")
     parser.add_argument("--shown", type=int, default=10, help="bubbles listed")
     arguments = parser.parse_args()
 
@@ -229,30 +297,41 @@ def main():
     if arguments.scan:
         blocks.update({f"scan {rv} {part}": scan_blocks(rv, part)
                        for rv in range(4) for part in range(SCAN_PARTS)})
+    if arguments.latency:
+        blocks.update({f"latency seed {seed}": latency_pairs(blocks[f"seed {seed}"]) for seed in seeds})
+        blocks.update({f"latency scan {rv} {part}": latency_pairs(scan_cuts(rv, part))
+                       for rv in range(4) for part in range(SCAN_PARTS)})
+        blocks.update({f"latency largest {rv}": latency_largest(rv) for rv in range(4)})
+        blocks = {name: tbs for name, tbs in blocks.items() if tbs}
     folders = {name: arguments.build / "cases" / name.replace(" ", "_") for name in blocks}
     with ProcessPoolExecutor(arguments.jobs) as pool:
-        futures = {name: pool.submit(write_blocks, folders[name], f"turbo_sweep_{folders[name].name}", tbs)
+        futures = {name: pool.submit(write_blocks, folders[name], f"turbo_sweep_{folders[name].name}", tbs,
+                                     name.startswith("latency"))
                    for name, tbs in blocks.items()}
         drawn = {name: future.result() for name, future in futures.items()}
 
-    # Runs: random and scan blocks one at a time, the listed ones each from reset
-    runs = [(name, name, not name.startswith("listed")) for name in folders]
+    # Runs: random and scan blocks one at a time, the listed ones each from
+    # reset, the latency cases in pairs
+    groupings = {"listed": "+alone=0", "latency": "+pairs=1"}
+    runs = [(name, name, groupings.get(name.split()[0], "+alone=1")) for name in folders]
     if arguments.together:
-        runs += [(f"{name} together", name, False) for name in folders if name.startswith("seed")]
+        runs += [(f"{name} together", name, "+alone=0") for name in folders if name.startswith("seed")]
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        futures = {name: (source, pool.submit(run_case, bench, folders[source], alone,
+        futures = {name: (source, pool.submit(run_case, bench, folders[source], grouping,
                                               arguments.build / f"{name.replace(' ', '_')}.log"))
-                   for name, source, alone in runs}
+                   for name, source, grouping in runs}
         results = {name: (source, *future.result()) for name, (source, future) in futures.items()}
 
     # Tally by K class, rv and whether N_IR limits Ncb
     table = defaultdict(lambda: [0, 0, 0])
     failures = 0
     shown = 0
-    for name, (source, bubbles, errors, seconds) in results.items():
+    for name, (source, bubbles, errors, seconds, _) in results.items():
         for error in errors:
             print(f"error in {name}: {error}")
             failures += 1
+        if name.startswith("latency"):
+            continue
         hit = defaultdict(int)
         for bubble in bubbles:
             if bubble["counted"]:
@@ -282,7 +361,52 @@ def main():
         total = [x + y for x, y in zip(total, table[key])]
     print(f"turbo_sweep: {total[0]} code blocks with Ncb of {MIN_NCB} bits or more, {total[1]} bubbled "
           f"({total[2]} cycles), {failures} other failures, logs in {arguments.build}")
-    return 1 if total[1] or failures else 0
+    late = latency_table(results, drawn, arguments.shown) if arguments.latency else 0
+    return 1 if total[1] or failures or late else 0
+
+
+def latency_table(results, drawn, shown):
+    # First beat of each limited block against the whole one, by K class and rv
+    table = defaultdict(lambda: [0, 0, 0, None, None])
+    late = 0
+    missing = 0
+    for name, (source, bubbles, errors, seconds, records) in results.items():
+        if not name.startswith("latency"):
+            continue
+        tbs = drawn[source]
+        idle = first_beats(records, tbs)
+        if idle is None:
+            counted = sum(bubble["counted"] for bubble in bubbles)
+            print(f"latency: {name} gave no cycle record ({counted} counted bubbles, errors {errors})")
+            missing += 1
+            continue
+        for t in range(0, len(tbs), 2):
+            fields = tbs[t]
+            block = blocks_of(fields)[0]
+            delay = idle[t] - idle[t + 1]
+            row = table[(k_class(block["k"]), fields["rv"])]
+            held = block["k"] == 6144 and parity_read(block)
+            row[0] += 1
+            row[1] += held
+            row[3] = delay if row[3] is None else max(row[3], delay)
+            row[4] = delay if row[4] is None else min(row[4], delay)
+            if held and delay > LATE_LIMIT:
+                row[2] += 1
+                late += 1
+                if late <= shown:
+                    print(f"late: {name} (K {block['k']}, Ncb {block['ncb']}, k0 {block['k0']}, E {block['e']}, "
+                          f"rv {fields['rv']}, Qm {fields['qm']}, N_L {fields['layers']}): first beat after "
+                          f"{idle[t]} idle cycles, {idle[t + 1]} with Ncb = Kw")
+    print(f"{'K':10s} {'rv':>2s} {'pairs':>6s} {'held':>5s} {'late':>5s} {'latest':>7s} {'earliest':>9s}")
+    for key in sorted(table):
+        count, held, behind, latest, earliest = table[key]
+        print(f"{key[0]:10s} {key[1]:2d} {count:6d} {held:5d} {behind:5d} {latest:+7d} {earliest:+9d}")
+    pairs = sum(row[0] for row in table.values())
+    held = sum(row[1] for row in table.values())
+    print(f"turbo_sweep latency: {pairs} single blocks with Ncb < Kw against Ncb = Kw, {held} of them K = 6144 "
+          f"read from the parity part, {late} of these more than {LATE_LIMIT} cycles later, "
+          f"{missing} runs without a record")
+    return late + missing
 
 
 if __name__ == "__main__":
