@@ -212,17 +212,19 @@ module rate_matcher
       turbo_written <= turbo_written + 11'd3;
   end
 
-  // At K = 6144 the fill keeps ahead of the read from the 12-word lead when
-  // the circular buffer is whole (Ncb = Kw = 18,528) and E reaches past the
-  // first segment. A parity segment that ends inside a column, at a smaller
-  // Ncb or cut short by E, leaves its last word to a group of columns that
-  // can be captured after the read has caught up. Such a block waits for
-  // the frontier as a smaller K does.
+  // A K = 6144 half is read from the stream flag, or once the frontier has
+  // passed a first parity segment and the systematic segment behind it. The
+  // tile captures each group of a parity segment while it emits the one
+  // before, and the systematic segment covers the capture of the next
+  // parity segment's first group, so the fill stays ahead of the read.
   logic turbo_early;
+  logic turbo_through;
 
   always_ff @(posedge clk) begin
-    turbo_early <= (fill_fields.k == 14'd6144) && (fill_fields.ncb == 15'd18528)
-                   && (turbo_segment_words[15:8] != 8'd0);
+    turbo_early   <= (fill_fields.k == 14'd6144);
+    turbo_through <= (fill_fields.k == 14'd6144) && !turbo_systematic_first
+                     && (turbo_segment_words[15:8] != 8'd0)
+                     && (9'(turbo_frontier) >= 9'(turbo_segment_words[7:0]) + 9'(turbo_segment_words[15:8]));
   end
 
   always_ff @(posedge clk) begin
@@ -230,7 +232,7 @@ module rate_matcher
   end
 
   assign turbo_streaming = fill_busy && (fill_half == read_half) && (fill_family == FAMILY_TURBO)
-                           && !half_full[read_half] && turbo_stream_ready && turbo_lead;
+                           && !half_full[read_half] && ((turbo_stream_ready && turbo_lead) || turbo_through);
   assign read_start  = !read_busy && rows_idle && params_ready
                        && (half_full[read_half] || turbo_streaming);
 

@@ -1701,10 +1701,55 @@ module turbo_engine
     end
   end
 
-  // The rest of the group is registered, since held_column and tile_column
-  // settle at least a cycle before TILE_EMIT, where it is used
+  // Null bits of a column: the dummy row, the null head rows and the wrap
+  function automatic logic [2:0] null_bits(input logic [4:0] column, input logic mode);
+    logic [4:0] p;
+    logic       carry;
+    logic [2:0] count;
+    p     = permutation(column);
+    carry = mode ? (6'(p) + 6'd1 < 6'(dummies)) : (p < dummies);
+    count = mode ? {1'b0, carry, 1'b0} : {2'b00, carry};
+    for (int r = 0; r < 3; r++) begin
+      if (8'(32 * (r + 32'(carry))) + 8'(p) < 8'(null_reach))
+        count = count + 3'd1;
+    end
+    if (mode && p == 5'd31)
+      count = count + 3'd1;
+    return count;
+  endfunction
+
+  // Null bits of each column of the captured group, and of the emitted
+  // group from each column to its end. store_column is set at the capture's
+  // start, many cycles before the transfer, so the column counts are
+  // registered from it ahead of the sums.
+  logic [2:0] store_nulls [8];
+  logic [5:0] held_nulls  [8];
+
   always_ff @(posedge engine_clk) begin
-    group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193);
+    for (int i = 0; i < 8; i++)
+      store_nulls[i] <= (6'(store_column) + 6'(i) < 6'd32) ? null_bits(5'(store_column + 5'(i)), store_mode)
+                                                          : 3'd0;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (tile_transfer) begin
+      logic [5:0] sum;
+      sum = 6'd0;
+      for (int i = 7; i >= 0; i--) begin
+        sum = sum + 6'(store_nulls[i]);
+        held_nulls[i] <= sum;
+      end
+    end
+  end
+
+  // The rest of the group is registered, since held_column and tile_column
+  // settle at least a cycle before TILE_EMIT, where it is used. Its null
+  // bits are left out, because a segment that ends a few bits into the
+  // next group would otherwise look as if it ended in this one and lose
+  // the prefetch of its last group.
+  always_ff @(posedge engine_clk) begin
+    group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193)
+                  - 12'(held_nulls[held_slot[2:0]]);
   end
 
   // The segment's budget is compared as it stood at the column's start.
