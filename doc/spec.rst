@@ -210,10 +210,13 @@ is made of them alone. The tile has a capture store and an emit store: a
 transfer copies a captured group into the emit store, which then gives one
 column after the other while the next group is captured. The next group is
 the segment's own when its budget at the start of the emitted column exceeds
-the rest of the group, counted at 193 or 386 bits a column, and otherwise the
-first group of the mode's next segment. The count includes the null rows, so
-a segment that ends a few bits into the next group gets that group only when
-its emission reaches it. Emission takes five
+the rest of the group, and otherwise the first group of the mode's next
+segment. The rest is counted at 193 or 386 bits a column less the null bits
+of the group's remaining columns (the dummy row, the null head rows and the
+wrap of pair column 31), which is exact at K = 6144, so there a segment that
+ends a few bits into the next group has that group captured in time. Below
+K = 6144 a column holds fewer bits than counted, and such a segment's next
+group is captured when its emission reaches it. Emission takes five
 segments a cycle (120 bits), drops the null rows at a column's head (dummy,
 fillers) and stops at the segment's end. The emit store holds the complement
 of the captured bits, because the kit's flops have only an inverted output and
@@ -344,29 +347,36 @@ words, since the engine may start its next block before the half is read. A
 run that does not fit the room of its row is read in parts, because the row is
 primed only near full and segment ends leave runs shorter than a word.
 
-A turbo half may be read while it is filled, once the engine's stream flag is
-set (12 parity words written) and the read of the other half is done. At
-K = 6144 with the whole circular buffer (Ncb = Kw = 18,528) and E reaching
-past the first segment, the read starts with the stream flag. The engine's
-parity fill then keeps up with the 64 bits a cycle of the read once the
-12-word lead is in, because the capture of the next group is hidden behind
-the emission of the last. The first segment then ends at the end of the
-parity part or is systematic, so a parity segment that E cuts short is read
-only after a systematic one. Every other turbo block waits for the frontier. Below K = 6144 the engine
-emits a parity group in less time than it captures the next, so its fill
-pauses between groups and can fall to three cycles a word against the two
-cycles a word of the read. At K = 6144 a parity segment that ends inside a
-column, at a smaller Ncb or cut short by E, can get its last group late
-(section 2.4). The read of such a half therefore starts only once the
-frontier has passed the first segment of the layout and 3(T - W) + 32 is at
-most 2D, where T is the number of words in the half, W the number written,
-and D the words up to the end of the last parity word in read order (the
-first two segments when the first is systematic, otherwise all T words). A
-run is then issued only below the frontier. The fill and the read share the
-half's single-port macros, so a word write and a read must not meet: the
-read has the port while its row holds at most 448 bits, the fill otherwise,
-and a word is not taken in a cycle in which a run is taken, nor a run in a
-cycle in which a word is taken. The streaming rate is set by this sharing.
+A turbo half may be read while it is filled, once the read of the other half
+is done. At K = 6144 the read starts with the engine's stream flag (12 parity
+words written, or the whole layout), or once the frontier has passed a first
+parity segment and the systematic segment after it, whichever comes first, at
+every Ncb and E. The tile captures each group of a parity segment while it
+emits the one before (section 2.4), so from the 12-word lead the parity fill
+keeps up with the 64 bits a cycle of the read. The first group of the next
+parity segment can be captured late, but in read order a whole systematic
+segment (over 6,000 bits, some 95 cycles of the read) lies between the two. A
+first parity segment of fewer than 12 words is complete before 12 parity
+words of a longer one would be written. A block with Ncb below Kw is
+therefore read as early as the same block with Ncb = Kw, give or take the few
+cycles by which the 12th parity word moves with the column where the first
+parity segment starts.
+
+Below K = 6144 the engine emits a parity group in less time than it captures
+the next, so its fill pauses between groups and can fall to three cycles a
+word against the two cycles a word of the read. Such a half is read only once
+the stream flag is set, the frontier has passed the first segment of the
+layout and 3(T - W) + 32 is at most 2D, where T is the number of words in the
+half, W the number written, and D the words up to the end of the last parity
+word in read order (the first two segments when the first is systematic,
+otherwise all T words).
+
+At every K a run is issued only below the frontier. The fill and the read
+share the half's single-port macros, so a word write and a read must not
+meet: the read has the port while its row holds at most 448 bits, the fill
+otherwise, and a word is not taken in a cycle in which a run is taken, nor a
+run in a cycle in which a word is taken. The streaming rate is set by this
+sharing.
 
 No turbo block with Ncb of 400 bits or more bubbles inside a code block in
 any bench case or in the sweep of the top-level testbench (``make
@@ -375,8 +385,14 @@ every rv, Qm of 2 to 8, one to four layers, one to eight code blocks, Ncb of
 400 bits to Kw (a third of the limited ones 1 to 24 bits into a parity
 column) and E of Ncb/8 to 2Ncb, and runs them one at a time and back to
 back. It adds single blocks of K = 6144 at every rv with Ncb = Kw and every
-even E up to Kw, and with Ncb 1 to 24 bits into each parity column. Its run
-at seeds 1 to 162 covers 79,375 code-block runs with no bubble. Turbo blocks
+even E up to Kw, and with Ncb 1 to 24 bits into each parity column. It also
+takes every single block with Ncb below Kw and the same block with
+Ncb = Kw, each behind an LDPC block of one beat from an idle encoder, and
+fails when a K = 6144 block whose E reaches the parity part gives its first
+beat more than 4 cycles after its twin. The 12th parity word and the
+priming of the read rows move by that much with the columns where the
+segments start and end. Its run at seeds 1 to 162 covers 79,375 code-block
+runs with no bubble, and none of 4,011 such blocks starts late. Turbo blocks
 with Ncb of 192 bits or less (K = 40 and 104) can bubble when E is far above
 Ncb. This rests on simulation and is not proved.
 
@@ -1125,6 +1141,11 @@ Turbo tile prefetch judged from the        ``output_bubble_cycles`` 35 to 41 cyc
 segment's budget at the column's start;    K = 6144 blocks at rv 2 and 3 with Ncb limited
 early turbo read start at K = 6144 only    by N_IR, in 217 of 39,643 code-block runs of
 with Ncb = Kw and a second segment         ``make turbo-sweep`` at seeds 1 to 162
+Turbo tile's group rest less the null      ``family_change_idle_cycles`` 1,070 (DCI to
+bits of its columns; turbo read start at   turbo, rv 2, N_IR 18,400): K = 6144 blocks with
+K = 6144 from the stream flag at every     Ncb below Kw started up to 99 cycles later than
+Ncb and E, or past a first parity segment  with Ncb = Kw
+and the systematic segment after it
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but

@@ -212,7 +212,100 @@ In the case ``turbo`` one record moved (TB 9, two K = 6144 blocks with Ncb
 the five behind it moved 11 cycles earlier; the other cases' records
 match. The claim rests on simulation, not on a proof.
 
-7. Not done here
+7. Turbo read start with a limited circular buffer, second repair
+==================================================================
+
+The repair of section 6 kept the early read start at K = 6144 only for the
+whole circular buffer, so every K = 6144 block whose N_IR limits Ncb below
+Kw waited for the frontier to pass its first segment. Its first beat came
+up to 99 cycles later than the same block's with Ncb = Kw, and a change of
+family into such a block idled the output for up to 1,070 cycles (DCI to
+turbo, rv 2, N_IR 18,400), above the limit of 1,000. The sweep's new
+comparison (``make turbo-sweep``, ``--latency``) failed on the RTL of
+11e1c87 (seeds 1 to 10):
+
+.. code-block:: text
+
+   late: latency seed 3 (K 6144, Ncb 12103, k0 6562, E 15150, rv 2, Qm 6, N_L 1): first beat after 1009 idle cycles, 952 with Ncb = Kw
+   turbo_sweep latency: 3259 single blocks with Ncb < Kw against Ncb = Kw, 3176 of them K = 6144 read from the parity part, 1491 of these more than 4 cycles later, 0 runs without a record
+
+Cause. The restriction stood in for a fault of the tile. The rest of the
+group that the prefetch compares with the segment's budget was counted at
+386 bits (193 systematic) for every column, null bits included. A parity
+segment that ends up to about 16 bits into the next group therefore looked
+as if it ended in the current one, and its last group was captured only
+when its emission reached it. With the early start restored on the tile of
+section 6 alone (with E past the first segment), seeds 1 to 20 with the
+listed blocks and the scan left 68 bubbled code blocks of 1 to 8 cycles,
+all at rv 2 and 3 with Ncb < Kw. The two that were traced end their first
+segment 3 and 17 bits into a group. A second, smaller delay comes
+from the stream flag. When the first parity segment has fewer than 12 words,
+the flag waits for words of the next parity segment, whose first group is
+captured only after the first segment ends. With the tile repaired and the
+flag alone, 146 scan blocks at rv 3 started up to 30 cycles later than with
+Ncb = Kw.
+
+Repair. The tile subtracts the null bits of the group's remaining columns
+(the dummy row, the null head rows and the wrap of pair column 31) from the
+rest, which makes the compare exact at K = 6144 (specification section
+2.4). The rate matcher reads every K = 6144 half from the stream flag, or
+once the frontier has passed a first parity segment and the systematic
+segment after it (section 2.6). The column counts are registered from the
+capture store's column, and their sums at the transfer of a group, so the
+new terms sit between flops.
+
+The figures before and after are given in the table below. The pairs were
+run with the bench (``+pairs=1``) on scratch cases of the descriptors of
+the family change, second block G = 65,534 or E = 12,800 a code block, over
+rv 0 to 3, at two row units. One and three row units give the same figures
+with a DCI first, and 15 cycles less and 22 more with an LDPC first to the
+multi-block turbo TBs (1,917 and 1,954 after). The late blocks of
+``--latency`` are counted over seeds 1 to 10 before and 1 to 162 after, and
+the sweep's bubbles before are those of section 6 (85a8dd5, the same RTL).
+
+==================================================  ================  ================
+Run                                                 before (11e1c87)  after (39a7158)
+==================================================  ================  ================
+DCI to turbo, rv 2, N_IR 18,400                     1,070             971
+LDPC to turbo, rv 2, N_IR 18,400                    1,051             952
+DCI to turbo, rv 0 to 3, N_IR 12,000 to 18,528      971 to 1,070      971
+DCI to eight turbo code blocks, N_IR 139,224        1,973 to 2,057    1,973
+LDPC to eight turbo code blocks, N_IR 139,224       1,932 to 2,016    1,932
+DCI to four turbo code blocks, N_IR 69,612          1,434 to 1,518    1,434
+``--latency``, K = 6144 blocks over 4 cycles late    1,491 of 3,176    0 of 4,011
+``make turbo-sweep``, bubbled code-block runs       0 of 79,375       0 of 79,375
+``ldpc_bg1_cycles``                                 291               291
+==================================================  ================  ================
+
+Two cycle records were written again. In ``turbo.hex`` TB 9 (two K = 6144
+blocks with Ncb 12,000) starts 52 cycles earlier, as it did before section
+6, and TBs 10 to 14 follow 8 to 11 cycles later. The multi-block TBs of
+N_IR-limited K = 6144 blocks (TBs 15 to 31) last up to 69 cycles longer,
+because their halves are now read while they fill and share the macro port
+with the fill, as the whole-buffer halves always did (TB 20 alone: 5,339
+cycles against 5,289 before and 5,464 with Ncb = Kw). The case ends 445
+cycles later. In ``workload.hex``, which has no K = 6144 block, the records
+from TB 58 on move 1 to 33 cycles earlier, so the shift comes from the
+tile's count. The mechanism is inferred, not traced: the exact count picks
+a segment's own next group in some blocks of K above 5,000, and the turbo
+engine's use of the code-block buffer port, which the LDPC engine shares,
+moves.
+
+Not checked. The new logic has not been synthesised or placed, so its
+timing at 1 GHz and its cell count (about 73 flops) rest on its structure.
+The sweep is turbo traffic alone, so captures refused while the LDPC engine
+reads its columns are covered only by the mixed bench cases. Turbo blocks
+below K = 6144 keep their rule. The sweep reports them without holding
+them, and their first beats with Ncb < Kw lie from -816 to +37 cycles
+against Ncb = Kw. Blocks of K = 6144 read from the systematic part alone
+are not held either, since their first beat follows the columns that k0 and
+E select (up to 727 cycles later than with Ncb = Kw in one block whose E
+selects a column with a word written only after the chain, inferred from its
+columns). The README's targets table, ``signoff/pending`` and specification
+section 5.1 still give the figures of commit 06ab6f2 and were not changed
+here. The claim rests on simulation, not on a proof.
+
+8. Not done here
 ================
 
 The repaired RTL has not yet been through a whole ``make signoff`` with
@@ -220,7 +313,8 @@ its ECO revision, so the layout figures of the README stay those of run
 ``eleventh_pass`` until that run exists. Run ``twelfth_pass``
 (runs/twelfth_pass.rst) took it from synthesis towards the routed base,
 run ``fourteenth_pass`` routed the read-side repair of section 5, and run
-``fifteenth_pass`` lays out the RTL with the repair of section 6. The family change with a second
+``fifteenth_pass`` lays out the RTL with the repair of section 6, without
+that of section 7. The family change with a second
 block of several code blocks is not met (``signoff/pending``). Timing of
 the repairs was read on two trial layouts: placement and the tree of the
 front-end and buffer changes alone (worst setup -2.1 ps at SS on the tree
