@@ -16,7 +16,7 @@ UNITS := ldpc turbo rm fe misc
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check cycle-record-check bubble-rows unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
+test: model-test cases-check cycle-record-check bubble-rows family-change-rows unit-test reset-x signoff-function ci-flow signoff-early check-floorplan
 	@echo "make test: every step passed"
 
 model-test:
@@ -41,8 +41,7 @@ bubble-rows:
 # The family_change and family_change_multi cases in pairs at one, two and
 # three row units, which print the idle cycles of every pair and fail where
 # a family-change figure is over its bound or listed figure. The builds are
-# those of bubble-rows, so only the two-unit bench is new after it. It is
-# not part of make test.
+# those of bubble-rows, so only the two-unit bench is new after it.
 family-change-rows:
 	$(PYTHON) scripts/bubble_rows.py --case family_change family_change_multi --build build/bubble_rows \
 	  --jobs $(THREADS) --units 1 2 3

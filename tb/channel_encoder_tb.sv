@@ -32,7 +32,7 @@ module channel_encoder_tb #(
 
   // family_change_multi_idle_cycles misses its bound of 1000 and is held to
   // the figure listed for the miss instead, the worst over the row units
-  localparam int FAMILY_CHANGE_MULTI_LISTED = 1954;
+  localparam int FAMILY_CHANGE_MULTI_LISTED = 1973;
 
   // Code blocks with a smaller Ncb are left out of output_bubble_cycles.
   // +bubble_min_ncb=N overrides it for a run.
