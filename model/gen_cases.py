@@ -349,6 +349,18 @@ def case_family_change():
             add_shortest(case, before)
             largest(TURBO, rv, soft=soft)
 
+    # Turbo blocks of one code block just below K = 6144, without fillers,
+    # whose read start is not the one of K = 6144. At rv 2 one has N_IR
+    # below Kw as well.
+    for k in (5696, 5824, 6016, 6080):
+        for rv in range(4):
+            for before in (LDPC, POLAR):
+                add_shortest(case, before)
+                add_turbo(case, k - 24, LARGEST_G, rv=rv)
+    for before in (LDPC, POLAR):
+        add_shortest(case, before)
+        add_turbo(case, 6016 - 24, LARGEST_G, rv=2, soft=16794)
+
     # Turbo K = 6144 with the smallest E, after and before another family
     for before, rv in ((LDPC, 0), (POLAR, 2)):
         add_shortest(case, before)

@@ -169,6 +169,18 @@ def check_family_change(root):
     expected = Counter((before, rv, soft) for before in (LDPC, POLAR) for rv, soft in single)
     assert measured == expected, (sorted((measured - expected).elements()), sorted((expected - measured).elements()))
 
+    # Turbo K just below 6144 with the largest E, after LDPC and after a DCI
+    below = Counter()
+    for first, second in pairs:
+        if second["family"] == TURBO and second["g"] + second["qm"] * second["layers"] > MAX_E:
+            shape = segmentation.lte_parameters(second["tbs"])
+            if shape["c"] == 1 and shape["sizes"][0] < 6144:
+                below[(first["family"], shape["sizes"][0], second["rv"], second["soft"])] += 1
+    expected = Counter((before, k, rv, 1 << 20) for before in (LDPC, POLAR)
+                       for k in (5696, 5824, 6016, 6080) for rv in range(4))
+    expected += Counter((before, 6016, 2, 16794) for before in (LDPC, POLAR))
+    assert below == expected, (sorted((below - expected).elements()), sorted((expected - below).elements()))
+
     # Turbo K = 6144 with the smallest E after and before another family
     fields = [tb for pair in pairs for tb in pair]
     short_turbo = [index for index, tb in enumerate(fields) if tb["family"] == TURBO
@@ -216,20 +228,20 @@ def test_family_change_pairs(name):
 
 # Each pair check must fail on a copy of its case with one turbo N_IR raised
 # by eight, which moves Ncb by one
-ALTERED_N_IR = {"family_change": 17403, "family_change_multi": 139224}
+ALTERED_N_IR = [("family_change", 17403), ("family_change", 16794), ("family_change_multi", 139224)]
 
 
-@pytest.mark.parametrize("name", sorted(FAMILY_CHECKS))
-def test_family_change_pairs_catch_one_n_ir(name, tmp_path):
+@pytest.mark.parametrize("name, soft", ALTERED_N_IR)
+def test_family_change_pairs_catch_one_n_ir(name, soft, tmp_path):
     shutil.copytree(CASES / name, tmp_path / name)
     path = tmp_path / name / "desc.hex"
     words = [int(line, 16) for line in path.read_text().splitlines()]
     pairs, _ = align_descriptors(words)
     fields = [unpack(word0, word1) for word0, word1 in pairs]
     index = next(index for index, tb in enumerate(fields)
-                 if tb["family"] == TURBO and tb["soft"] == ALTERED_N_IR[name])
+                 if tb["family"] == TURBO and tb["soft"] == soft)
     fields[index]["soft"] += 8
     words[2 * index:2 * index + 2] = pack(fields[index])
     path.write_text("".join(f"{word:016x}\n" for word in words))
-    with pytest.raises(AssertionError, match=str(ALTERED_N_IR[name] + 8)):
+    with pytest.raises(AssertionError, match=str(soft + 8)):
         FAMILY_CHECKS[name](tmp_path)
