@@ -211,12 +211,11 @@ transfer copies a captured group into the emit store, which then gives one
 column after the other while the next group is captured. The next group is
 the segment's own when its budget at the start of the emitted column exceeds
 the rest of the group, and otherwise the first group of the mode's next
-segment. The rest is counted at 193 or 386 bits a column less the null bits
-of the group's remaining columns (the dummy row, the null head rows and the
-wrap of pair column 31), which is exact at K = 6144, so there a segment that
-ends a few bits into the next group has that group captured in time. Below
-K = 6144 a column holds fewer bits than counted, and such a segment's next
-group is captured when its emission reaches it. Emission takes five
+segment. The rest is counted at R bits a column (2R for parity, R being the
+interleaver's rows) less the null bits of the group's remaining columns (the
+dummy row, the null head rows and the wrap of pair column 31). The count is
+exact at every K, so a segment that ends a few bits into the next group has
+that group captured in time. Emission takes five
 segments a cycle (120 bits), drops the null rows at a column's head (dummy,
 fillers) and stops at the segment's end. The emit store holds the complement
 of the captured bits, because the kit's flops have only an inverted output and
@@ -348,28 +347,29 @@ run that does not fit the room of its row is read in parts, because the row is
 primed only near full and segment ends leave runs shorter than a word.
 
 A turbo half may be read while it is filled, once the read of the other half
-is done. At K = 6144 the read starts with the engine's stream flag (12 parity
-words written, or the whole layout), or once the frontier has passed a first
-parity segment and the systematic segment after it, whichever comes first, at
-every Ncb and E. The tile captures each group of a parity segment while it
-emits the one before (section 2.4), so from the 12-word lead the parity fill
-keeps up with the 64 bits a cycle of the read. The first group of the next
-parity segment can be captured late, but in read order a whole systematic
-segment (over 6,000 bits, some 95 cycles of the read) lies between the two. A
-first parity segment of fewer than 12 words is complete before 12 parity
-words of a longer one would be written. A block with Ncb below Kw is
-therefore read as early as the same block with Ncb = Kw, give or take the few
-cycles by which the 12th parity word moves with the column where the first
-parity segment starts.
+is done. From K = 3837 (121 rows a column) the read starts with the engine's
+stream flag (12 parity words written, or the whole layout), or once the
+frontier has passed a first parity segment and the systematic segment after
+it, whichever comes first, at every Ncb and E. The tile captures each group of
+a parity segment while it emits the one before (section 2.4), and with three
+or four chunks a column the parity fill keeps up with the 64 bits a cycle of
+the read from the 12-word lead. The threshold rests on the sweep below. The
+first group of the next parity segment can be
+captured late, but in read order a whole systematic segment (K bits, over 60
+cycles of the read) lies between the two. A first parity segment of fewer than
+12 words is complete before 12 parity words of a longer one would be written.
+A block with Ncb below Kw is therefore read as early as the same block with
+Ncb = Kw, give or take the few cycles by which the 12th parity word moves with
+the column where the first parity segment starts.
 
-Below K = 6144 the engine emits a parity group in less time than it captures
-the next, so its fill pauses between groups and can fall to three cycles a
-word against the two cycles a word of the read. Such a half is read only once
-the stream flag is set, the frontier has passed the first segment of the
-layout and 3(T - W) + 32 is at most 2D, where T is the number of words in the
-half, W the number written, and D the words up to the end of the last parity
-word in read order (the first two segments when the first is systematic,
-otherwise all T words).
+Below K = 3837 a parity group of two chunks a column or fewer can take longer
+to capture and emit than the read takes for its words, and the fill can fall
+to three cycles a word against the two cycles a word of the read. Such a half
+is read only once the stream flag is set, the frontier has passed the first
+segment of the layout and 3(T - W) + 32 is at most 2D, where T is the number
+of words in the half, W the number written, and D the words up to the end of
+the last parity word in read order (the first two segments when the first is
+systematic, otherwise all T words).
 
 At every K a run is issued only below the frontier. The fill and the read
 share the half's single-port macros, so a word write and a read must not

@@ -175,13 +175,14 @@ module rate_matcher
     turbo_frontier_seen <= turbo_frontier;
   end
 
-  // Below K = 6144 the engine can emit a parity group in less time than it
-  // takes to capture the next one, so the fill pauses between groups and
-  // may average three cycles a word against the read's two. Such a block is
-  // read during its fill only once its first segment is complete and the
-  // words still to come, at three cycles each plus TURBO_LEAD_MARGIN, are
-  // written before the read reaches the last parity word. Both counts are
-  // kept in thirds of a cycle of the read, so one compare decides.
+  // With fewer than 121 rows a column (K below 3837) the tile can take
+  // longer to capture a parity group than the read takes for its words, so
+  // the fill may average three cycles a word against the read's two. Such a
+  // block is read during its fill only once its first segment is complete
+  // and the words still to come, at three cycles each plus
+  // TURBO_LEAD_MARGIN, are written before the read reaches the last parity
+  // word. Both counts are kept in thirds of a cycle of the read, so one
+  // compare decides.
   localparam logic [10:0] TURBO_LEAD_MARGIN = 11'd32;
 
   logic        turbo_systematic_first;
@@ -212,17 +213,20 @@ module rate_matcher
       turbo_written <= turbo_written + 11'd3;
   end
 
-  // A K = 6144 half is read from the stream flag, or once the frontier has
-  // passed a first parity segment and the systematic segment behind it. The
-  // tile captures each group of a parity segment while it emits the one
-  // before, and the systematic segment covers the capture of the next
-  // parity segment's first group, so the fill stays ahead of the read.
+  // A half of K = 3837 or more (121 rows a column or more) is read from the
+  // stream flag, or once the frontier has passed a first parity segment and
+  // the systematic segment behind it. The tile emits such a group in three
+  // or four chunks a column while it captures the next, and the systematic
+  // segment covers the capture of the next parity segment's first group, so
+  // the fill stays ahead of the read.
+  localparam logic [13:0] TURBO_EARLY_MIN_K = 14'd3837;
+
   logic turbo_early;
   logic turbo_through;
 
   always_ff @(posedge clk) begin
-    turbo_early   <= (fill_fields.k == 14'd6144);
-    turbo_through <= (fill_fields.k == 14'd6144) && !turbo_systematic_first
+    turbo_early   <= (fill_fields.k >= TURBO_EARLY_MIN_K);
+    turbo_through <= (fill_fields.k >= TURBO_EARLY_MIN_K) && !turbo_systematic_first
                      && (turbo_segment_words[15:8] != 8'd0)
                      && (9'(turbo_frontier) >= 9'(turbo_segment_words[7:0]) + 9'(turbo_segment_words[15:8]));
   end

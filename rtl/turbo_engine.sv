@@ -1743,12 +1743,13 @@ module turbo_engine
   end
 
   // The rest of the group is registered, since held_column and tile_column
-  // settle at least a cycle before TILE_EMIT, where it is used. Its null
-  // bits are left out, because a segment that ends a few bits into the
-  // next group would otherwise look as if it ended in this one and lose
-  // the prefetch of its last group.
+  // settle at least a cycle before TILE_EMIT, where it is used. A column
+  // holds R rows of one bit (systematic) or two (parity), and the null bits
+  // of the remaining columns are left out, because a segment that ends a
+  // few bits into the next group would otherwise look as if it ended in
+  // this one and lose the prefetch of its last group.
   always_ff @(posedge engine_clk) begin
-    group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'd386 : 12'd193)
+    group_rest <= 12'(5'd8 - held_slot) * (tile_mode ? 12'({rows, 1'b0}) : 12'(rows))
                   - 12'(held_nulls[held_slot[2:0]]);
   end
 

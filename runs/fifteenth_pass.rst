@@ -1,5 +1,5 @@
 =====================================================================
-Fifteenth pass: the present RTL, with the scan enable tree (running)
+Fifteenth pass: the scan enable tree, stopped in detailed routing
 =====================================================================
 
 1. Run
@@ -16,8 +16,8 @@ and the run was started again at 08:38. Synthesis, floorplan and placement
 kept their stamps, since commit e3ac502 changes none of their inputs, and
 the run resumed with the tree step.
 
-The stages that had finished when this record was written are given in the
-table below, from the stage stamps. Two CI runs of CI_THREADS = 3 and 6
+The stages that finished are given in the table below, from the stage
+stamps. Two CI runs of CI_THREADS = 3 and 6
 ran beside synthesis, placement and the tree step.
 
 =====================  ============  ==============================
@@ -69,9 +69,11 @@ Global route ended with no overflow (33.94% of the resource used,
 Run ``fourteenth_pass`` ended the same step at -0.4 ps and +3.5 ps with
 17,983 cells. Detailed routing started at 10:29.
 
-4. Not done yet
-===============
+4. End of the run
+=================
 
-Detailed routing (running at this writing), the routed-database repair, the final database, the ECO revision and both sign-off runs. The
-stage stamps are kept in the run's build folder, so that the run resumes
-with the stage that had not finished.
+The run stopped in detailed routing when its machine was shut down, and its
+build folder was lost with the machine. It has no routed database, no ECO
+revision and no sign-off result, and none of its figures stand for a layout.
+Its RTL was superseded by the turbo read-start repairs that followed
+(runs/rtl_repairs.rst, sections 7 and 8), so it was not run again.

@@ -20,7 +20,9 @@
 # starts while the parity is written, fails the run as a late read start
 # when its first beat comes more than LATE_LIMIT cycles after the whole
 # one's. Blocks read from the systematic part alone start once their layout
-# is written, which depends on the columns that k0 and E select.
+# is written, which depends on the columns that k0 and E select. Every
+# measured block, limited or whole, of any K, also fails the run when its
+# first beat comes more than IDLE_LIMIT cycles after the LDPC block's beat.
 
 import argparse
 import os
@@ -66,6 +68,12 @@ SCAN_PARTS = 32
 # with the columns where the layout's segments start and end.
 LEAD_A = 24
 LATE_LIMIT = 4
+
+# The family-change bound of the requirements is 1,000 idle cycles after an
+# LDPC block or a DCI. In every pair of the bench cases family_change and
+# family_change_multi the DCI first idles the output 19 cycles longer than
+# the LDPC block of one beat, so the LDPC-first figure is held to 981.
+IDLE_LIMIT = 1000 - 19
 
 BUBBLE = re.compile(r"output bubble: (\d+) cycles before beat (\d+) of \d+ of TB (\d+) "
                     r"\(turbo, code block (\d+), Ncb (\d+)\)(, not counted)?")
@@ -370,6 +378,8 @@ def latency_table(results, drawn, shown):
     table = defaultdict(lambda: [0, 0, 0, None, None])
     late = 0
     missing = 0
+    over = 0
+    slowest = None
     for name, (source, bubbles, errors, seconds, records) in results.items():
         if not name.startswith("latency"):
             continue
@@ -384,6 +394,16 @@ def latency_table(results, drawn, shown):
             fields = tbs[t]
             block = blocks_of(fields)[0]
             delay = idle[t] - idle[t + 1]
+            for u in (t, t + 1):
+                block_u = blocks_of(tbs[u])[0]
+                if slowest is None or idle[u] > slowest[0]:
+                    slowest = (idle[u], name, block_u, tbs[u]["rv"])
+                if idle[u] > IDLE_LIMIT:
+                    over += 1
+                    if over <= shown:
+                        print(f"over: {name} (K {block_u['k']}, Ncb {block_u['ncb']}, k0 {block_u['k0']}, "
+                              f"E {block_u['e']}, rv {tbs[u]['rv']}, Qm {tbs[u]['qm']}, N_L {tbs[u]['layers']}): "
+                              f"first beat after {idle[u]} idle cycles, more than {IDLE_LIMIT}")
             row = table[(k_class(block["k"]), fields["rv"])]
             held = block["k"] == 6144 and parity_read(block)
             row[0] += 1
@@ -406,7 +426,10 @@ def latency_table(results, drawn, shown):
     print(f"turbo_sweep latency: {pairs} single blocks with Ncb < Kw against Ncb = Kw, {held} of them K = 6144 "
           f"read from the parity part, {late} of these more than {LATE_LIMIT} cycles later, "
           f"{missing} runs without a record")
-    return late + missing
+    if slowest is not None:
+        print(f"turbo_sweep latency: largest idle {slowest[0]} cycles ({slowest[1]}, K {slowest[2]['k']}, "
+              f"Ncb {slowest[2]['ncb']}, E {slowest[2]['e']}, rv {slowest[3]}), {over} blocks over {IDLE_LIMIT}")
+    return late + missing + over
 
 
 if __name__ == "__main__":
