@@ -500,9 +500,7 @@ The minimum reset lengths follow from what each reset must clear.
 
 The testbench measures the figures in the table below, prints them as
 ``FIGURE`` lines and fails a run whose figure is over its bound. The bounds
-are the specification's limits. ``family_change_multi_idle_cycles`` misses
-its bound, so the testbench fails a run only where it exceeds the figure
-listed for the miss (``FAMILY_CHANGE_MULTI_LISTED``).
+are the specification's limits.
 
 =====================================  =====  =================================================
 Figure                                 Bound  Measuring condition
@@ -539,32 +537,46 @@ block's last bit travels in that beat.
 ``family_change_idle_cycles`` is taken in the bench case ``family_change`` over
 every ordered pair of families, each pair offered to an idle encoder (STATUS
 bit 0 low, ``+pairs=1``). The first transport block is the shortest of its
-family, with the smallest A and G. The second is one code block of the largest
-size with the largest E that the interface specification allows: turbo with
-K = 6144 and LDPC BG1 with K = 8448 and Zc = 384, each at every redundancy
-version, and a DCI with N = 512. The turbo block (A = 6,120, G = 65,534) is
-taken with a whole circular buffer and with Ncb limited by N_IR. At every
-redundancy version its N_IR is 2^20, 18,400 and 12,000, and at rv 2 also 18,528
-(Ncb = Kw), 18,527 and 17,403.
+family, with the smallest A and G. The second is one code block with the
+largest E that the interface specification allows (G = 65,534), at every
+redundancy version. The second blocks are listed below.
 
-The table below gives the idle cycles of the pairs with a turbo second block of
-one code block on the RTL of commit 11e1c87, measured by
-``make family-change-rows`` in the case ``family_change``. They are the same at
-one, two and three row units. Each entry gives the pair with LDPC first, then
-the pair with a DCI first. Ten of these pairs are over the bound, all with Ncb
-limited by N_IR at rv 1 to 3, and the worst is a DCI followed by the turbo
-block at rv 2 with N_IR = 18,527 (1,071 idle cycles).
+- Turbo with K = 6144 (A = 6,120) and N_IR of 2^20 (Ncb = Kw), 18,400 and
+  12,000, and at rv 2 also 18,528 (Ncb = Kw), 18,527 and 17,403.
+- Turbo with K = 5696, 5824, 6016 and 6080 (A = K - 24) and N_IR of 2^20,
+  and K = 6016 at rv 2 with N_IR 16,794. Their windows end inside buffer
+  words, so the engine merges up to seven words after its pass (section
+  2.4), and these sizes take longer than K = 6144.
+- LDPC BG1 with K = 8448 and Zc = 384 (A = 8,424).
+- A DCI with N = 512 (A = 140, G = 8,192).
 
-=================  ============  ============  ============  ============
-N_IR               rv 0          rv 1          rv 2          rv 3
-=================  ============  ============  ============  ============
-2^20               952, 971      952, 971      952, 971      952, 971
-18,528                                         952, 971
-18,527                                         1,052, 1,071
-18,400             955, 974      996, 1,015    1,051, 1,070  990, 1,009
-17,403                                         1,039, 1,058
-12,000             952, 971      955, 974      1,008, 1,027  967, 986
-=================  ============  ============  ============  ============
+The idle cycles of the pairs with a turbo second block are given in the table
+below, measured by ``make family-change-rows`` on the RTL of commit 960df58.
+They are the same at one, two and three row units, at every redundancy
+version and at every N_IR listed. Each entry gives the pair with LDPC first,
+then the pair with a DCI first.
+
+===============  ============
+Turbo K          Idle cycles
+===============  ============
+5696             951, 964
+5824             972, 987
+6016             990, 1,008
+6080             1,009, 1,028
+6144             952, 971
+===============  ============
+
+The bound is not met for K = 6016 and 6080. The worst pair is a DCI followed
+by K = 6080, with 1,028 idle cycles, and ``signoff/pending`` lists it. The
+other pairs take at most 444 cycles (turbo to LDPC BG1 at rv 1 to 3, at one
+row unit).
+
+Run back to back from reset, without ``+pairs=1``, the case offers each
+transport block as soon as the one before it is taken. There a DCI followed
+by a turbo block of K = 6144 with G = 2 at rv 2, behind a turbo block of
+G = 2 whose code block the engine is still encoding, idles 1,040 cycles. The
+testbench fails such a run only above that figure
+(``FAMILY_CHANGE_BACK_TO_BACK_LISTED``), and ``signoff/pending`` lists it.
 
 ``family_change_multi_idle_cycles`` is taken in the same way in the bench
 case ``family_change_multi``. Its second blocks follow each other family at
@@ -579,29 +591,23 @@ below.
 
 Their jobs wait for the whole payload (section 2.2), so the idle time grows
 with the payload and the engine's latency, as it does between blocks of one
-family. The bound is not met for such blocks. The figure listed for the miss
-is 1,954, and ``signoff/pending`` lists it.
+family. The bound is not met for such blocks. The idle cycles are given in
+the table below, measured by ``make family-change-rows`` on the RTL of
+commit 960df58. They are the same at every redundancy version and at every
+N_IR listed. Each entry gives the pair with LDPC first (turbo first for the
+BG1 blocks), then the pair with a DCI first.
 
-The table below gives the idle cycles of these pairs at three row units on the
-RTL of commit 11e1c87, measured by ``make family-change-rows`` in the case
-``family_change_multi``. Each entry gives the pair with LDPC first (turbo first
-for the BG1 blocks), then the pair with a DCI first. The turbo pairs with a DCI
-first take the same cycles at every row-unit setting, and with LDPC first they
-take 37 cycles fewer at one row unit and 22 fewer at two. The BG1 pairs take 63
-cycles more at one row unit and 21 more at two. The worst pair is a DCI
-followed by the eight turbo code blocks at rv 2 with N_IR = 139,224, with 2,057
-idle cycles, above the listed figure.
+===================  ============  ============  ============
+Second block         1 row unit    2 row units   3 row units
+===================  ============  ============  ============
+8 turbo code blocks  1,917, 1,973  1,932, 1,973  1,954, 1,973
+4 turbo code blocks  1,378, 1,434  1,393, 1,434  1,415, 1,434
+8 BG1 code blocks    1,653, 1,613  1,611, 1,571  1,590, 1,550
+===================  ============  ============  ============
 
-=====================  ============  ============  ============  ============
-Second block, N_IR     rv 0          rv 1          rv 2          rv 3
-=====================  ============  ============  ============  ============
-8 turbo, 148,224       1,954, 1,973  1,954, 1,973  1,954, 1,973  1,954, 1,973
-8 turbo, 139,224       1,954, 1,973  1,995, 2,014  2,038, 2,057  1,980, 1,999
-8 turbo, 114,192       1,954, 1,973  1,972, 1,991  2,018, 2,037  1,964, 1,983
-4 turbo, 74,112        1,415, 1,434  1,415, 1,434  1,415, 1,434  1,415, 1,434
-4 turbo, 69,612        1,415, 1,434  1,456, 1,475  1,499, 1,518  1,441, 1,460
-8 BG1                  1,590, 1,550  1,590, 1,550  1,590, 1,550  1,590, 1,550
-=====================  ============  ============  ============  ============
+The worst pair is a DCI followed by the eight turbo code blocks, with 1,973
+idle cycles at every row-unit setting. That is the figure listed for the
+miss (``FAMILY_CHANGE_MULTI_LISTED``), and ``signoff/pending`` lists it.
 
 5.2 LDPC budget
 ---------------

@@ -37,7 +37,7 @@ module channel_encoder_tb #(
   // Back to back, a change of family can also wait for an earlier block of
   // the second family, which the figure's idle encoder leaves out. Such runs
   // are held to the worst figure listed for them.
-  localparam int FAMILY_CHANGE_BACK_TO_BACK_LISTED = 1053;
+  localparam int FAMILY_CHANGE_BACK_TO_BACK_LISTED = 1040;
 
   // Code blocks with a smaller Ncb are left out of output_bubble_cycles.
   // +bubble_min_ncb=N overrides it for a run.
