@@ -387,14 +387,19 @@ column) and E of Ncb/8 to 2Ncb, and runs them one at a time and back to
 back. It adds single blocks of K = 6144 at every rv with Ncb = Kw and every
 even E up to Kw, and with Ncb 1 to 24 bits into each parity column. It also
 takes every single block with Ncb below Kw and the same block with
-Ncb = Kw, each behind an LDPC block of one beat from an idle encoder, and
+Ncb = Kw, each behind an LDPC block of one beat from an idle encoder. It
 fails when a K = 6144 block whose E reaches the parity part gives its first
-beat more than 4 cycles after its twin. The 12th parity word and the
+beat more than 4 cycles after its twin, since the 12th parity word and the
 priming of the read rows move by that much with the columns where the
-segments start and end. Its run at seeds 1 to 162 covers 79,375 code-block
-runs with no bubble, and none of 4,011 such blocks starts late. Turbo blocks
-with Ncb of 192 bits or less (K = 40 and 104) can bubble when E is far above
-Ncb. This rests on simulation and is not proved.
+segments start and end. It also fails when any of these blocks gives its
+first beat more than 981 cycles after the LDPC block's beat, which is the
+bound of 1,000 less the 19 cycles that a DCI adds in every pair of section
+5.1. Its run at seeds 1 to 162 on commit 960df58 covers 79,375 code-block
+runs with no bubble, and none of 4,011 such K = 6144 blocks starts late.
+Fifty-four blocks of K = 5952 to 6080 are over 981 (at most 1,009), for the
+cause given in section 5.3, so the sweep fails. Turbo blocks with Ncb of 192
+bits or less (K = 40 and 104) can bubble when E is far above Ncb. This rests
+on simulation and is not proved.
 
 3. Memories
 ===========
@@ -633,86 +638,44 @@ turbo pass.
 -----------------
 
 The change to turbo is the tightest case. A K = 6144 block needs its payload,
-a load of 129 cycles and a pass of 771 cycles before any parity bit is final,
+a load and a pass of 771 cycles before any parity bit is final,
 so the time after the pass decides the figure. The engine therefore writes
 the second parity in natural order during the pass, turns columns through a
 tile of eight columns with the capture of the next group hidden behind the
 emission of the last, and lets the rate matcher read the half while it fills
 (sections 2.4 and 2.6).
 
-The built engine of the freeze gathered its parity after the pass at 12 bits a
-cycle and was read only once its fill was complete. The table below gives its
-timeline in the bench case ``family_change`` of the freeze (rv 0, E = 12,800),
-in cycles of ``clk`` from the start of the run, taken from a trace of the
-bench (not part of the repository).
+The read waits for 12 parity words in every layout, so the figure is the same
+at every redundancy version and N_IR. The table below gives the turbo
+engine's phases for the second block of the pair LDPC to turbo at rv 2
+(G = 65,534, N_IR 2^20), in cycles of ``clk``. They were read from a trace of
+the engine's phase register in a bench case of such pairs, run with
+``+pairs=1`` on the RTL of commit 960df58. The trace is not part of the
+repository.
 
-===============================================  =============  =============
-Event                                            LDPC to turbo  DCI to turbo
-===============================================  =============  =============
-First payload beat of the turbo block taken      1139           3795
-Turbo descriptor popped                          1247           3881
-Last payload beat                                1307           3968
-Turbo job taken (J)                              1324           4666
-Load start, load end                             1332, 1581     4674, 4923
-Pass start, pass end                             1582, 2351     4924, 5693
-Parity move, parity gather                       2369 to 3253   5711 to 6595
-First, last circular-buffer word                 1605, 3253     4947, 6595
-Rate-matcher read start, first read              3256, 3312     6598, 6654
-First output beat of the turbo block             3326           6668
-Last beat of the block before                    1462           4900
-Idle cycles                                      1863           1767
-===============================================  =============  =============
+=====================================  =========  =========
+Phase                                  K = 6144   K = 6080
+=====================================  =========  =========
+Setup                                  7          6
+Load                                   152        167
+Pass                                   771        763
+Start-state chain                      10         10
+Merge                                  2          50
+Parity phase to 12 parity words        49         51
+Idle cycles, LDPC first                952        1,009
+Idle cycles, DCI first                 971        1,028
+=====================================  =========  =========
 
-With the redesign the figure is the same at every redundancy version, since
-the read waits for 12 parity words in every layout. The table below gives the
-timeline of the two worst pairs in the bench case ``family_change +pairs=1``
-(every pair from an idle encoder, second block K = 6144 with G = 65,534), rv 0
-for LDPC to turbo and rv 3 for DCI to turbo.
-
-===============================================  =============  =============
-Event                                            LDPC to turbo  DCI to turbo
-===============================================  =============  =============
-First payload beat of the turbo block taken      1139           27575
-Turbo descriptor popped                          1247           27685
-Last payload beat                                1307           27706
-Turbo job taken (J)                              1324           27720
-Load start, load end                             1332, 1461     27728, 27857
-Pass start, last step                            1461, 2232     27857, 28628
-Chain and merge done, parity phase               2244           28640
-First circular-buffer word (systematic)          1490           27886
-Read start (12 parity words written)             2292           28688
-First output beat of the turbo block             2311           28707
-Last circular-buffer word                        2464           28888
-Last beat of the block before                    1459           27736
-Idle cycles                                      851            970
-===============================================  =============  =============
-
-The packer's input register (section 2.4) was added after this trace and
-delays the parity words by one cycle, and the turbo load now waits while the
-LDPC block before it reads its columns, so the two pairs come to 952 and 971
-cycles.
-
-The budget of the worst pair, DCI to turbo at rv 3, is given in the table
-below. The DCI leaves its last beat 16 cycles after the turbo job is taken.
-LDPC to turbo comes to 952.
-
-==============================================================  ======
-Step                                                            Cycles
-==============================================================  ======
-Head start (DCI's last beat after J)                            -16
-Setup                                                           8
-Load, 12 batches of 64 offsets                                  129
-Pass, 768 steps and the read pipeline                           771
-Start-state chain, merge (none at K = 6144)                     12
-Second half of the first parity group, 12 parity words          49
-Read start to first output beat                                 19
-Idle                                                            972
-Margin to the limit of 1,000                                    28
-==============================================================  ======
+The load covers 12 batches of 64 offsets a window and waits while the LDPC
+block before it reads its columns. At K = 6080 the windows of 760 bits end
+inside buffer words, and each of the seven merges reads and writes the
+code-block buffer in turn, about seven cycles each. The windows also start off
+the 64-bit offsets, so the load takes two slot reads for some batches. The
+pair therefore idles 57 cycles longer than at K = 6144, and 28 cycles over the
+bound with a DCI first (section 5.1).
 
 The short-E pair (DCI to turbo, G = 2, rv 2) comes to 948, since its two bits
-lie in the parity part. The figures of every pair are recorded in section
-9.1.
+lie in the parity part.
 
 6. Floorplan and power
 ======================
@@ -1204,13 +1167,17 @@ bits of its columns; turbo read start at   turbo, rv 2, N_IR 18,400): K = 6144 b
 K = 6144 from the stream flag at every     Ncb below Kw started up to 99 cycles later than
 Ncb and E, or past a first parity segment  with Ncb = Kw
 and the systematic segment after it
+Turbo tile's group rest counted at R rows  ``family_change_idle_cycles`` 1,124 (DCI to
+a column at every K; turbo read start of   turbo K = 6080, rv 2, bench ``family_change``):
+K = 6144 extended to K = 3837 and over     blocks below K = 6144 waited for the frontier
+                                           and the fill's lead
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
 ``family_change_idle_cycles``, which fell from 1884 to 1863, and the
 synthesised netlist of those five had 132,800 logic cells. The outline was
 fixed from that netlist and is given in the table below. The turbo changes
-took the figure to 970 (section 5.3) and the netlist to 149,496 logic cells
+took the figure to 970 and the netlist to 149,496 logic cells
 (commit 4479b74), inside the same outline. With the lane-select and capacity
 change as well, synthesis gave 150,432 logic cells (commit 35688b1), over
 the specification's limit, and the select pairs took it to 151,569 (commit

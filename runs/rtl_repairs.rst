@@ -305,7 +305,66 @@ columns). The README's targets table, ``signoff/pending`` and specification
 section 5.1 still give the figures of commit 06ab6f2 and were not changed
 here. The claim rests on simulation, not on a proof.
 
-8. Not done here
+8. Turbo blocks just below K = 6144
+==================================
+
+The family-change case was extended with single turbo code blocks of
+K = 5696, 5824, 6016 and 6080 at every rv (commit 6ced63a). On the RTL of
+section 7 the bench failed on them at one, two and three row units:
+
+.. code-block:: text
+
+   family change DCI to turbo, TB 138 (A 12, G 37) to TB 139 (A 6056, G 65534, rv 2, N_IR 1048576): 1124 idle cycles
+   BENCH FAIL family_change_idle_cycles 1124 above the bound of 1000
+
+Cause. Blocks below K = 6144 kept the read start written before the tile's
+count was exact: the frontier past the first segment and a lead of three
+cycles a word for the words still to come. The tile itself still counted
+the rest of a group at 193 (386) bits a column, so below K = 6144 a
+segment's last group was captured only when its emission reached it.
+
+Repair. The tile counts the rest at R (2R) bits a column less the null
+bits, exact at every K (specification section 2.4), and the rate matcher
+reads every half of K = 3837 or more, where a column has three or four
+chunks, as it reads K = 6144 (section 2.6). Below K = 3837 the old rule
+stays. The figures before and after are given in the table below, from
+``make family-change-rows`` (the same at one, two and three row units) and
+``make turbo-sweep`` at seeds 1 to 162 with five threads.
+
+==================================================  ================  ================
+Run                                                 before (6ced63a)  after (960df58)
+==================================================  ================  ================
+DCI to turbo K = 6080, rv 2                         1,124             1,028
+DCI to turbo K = 6080, rv 0                         1,029             1,028
+DCI to turbo K = 6016, rv 2                         1,104             1,008
+DCI to turbo K = 6144, every rv and N_IR            971               971
+DCI to eight turbo code blocks, every rv and N_IR   1,973             1,973
+``--latency``, blocks over 981 idle cycles          not held          54 (at most 1,009)
+``--latency``, K = 6144 blocks over 4 cycles late    0 of 4,011        0 of 4,011
+``make turbo-sweep``, bubbled code-block runs       0 of 79,375       0 of 79,375
+``ldpc_bg1_cycles``                                 291               291
+==================================================  ================  ================
+
+The 1,124 and 1,104 before are the bench case's, the 1,029 the same case at
+rv 0. The sweep's new idle bound (981, the bound less the 19 cycles that a
+DCI adds) fails both RTLs. What is left is the engine's own latency at
+these sizes. Its phases, read from a trace of the engine's phase register,
+are given in specification section 5.3: the merge after the pass takes 50
+cycles at K = 6080 against 2 at K = 6144, one read and write of the
+code-block buffer at a time, and the load 15 cycles longer. The bench
+case therefore still fails at 1,028, and ``signoff/pending`` lists it.
+
+The cycle records of the cases ``errors``, ``smoke``, ``turbo``,
+``workload`` and ``family_change`` (both runs) were written again, since
+the exact count moves the turbo engine's captures below K = 6144, and the
+turbo unit's capture record too (case 0, K = 352: last word 209 cycles
+after the job, 228 before).
+
+Not checked. The sweep is turbo traffic alone. The new terms (a product of
+R with the column count, and a compare of K with a constant) have not been
+synthesised here; the layout of run ``sixteenth_pass`` takes them in.
+
+9. Not done here
 ================
 
 The repaired RTL has not yet been through a whole ``make signoff`` with
