@@ -178,11 +178,15 @@ L. Two windows w and w' then complete words in cycles that differ by (w - w')(d
 suffices. The code-block buffer never refuses a second-parity write, which
 these writes rely on. It refuses turbo loads and parity-phase captures while
 the LDPC engine reads its columns. Where a window ends inside a word, that word
-is merged after the chain by one read-modify-write: the ending window's last
-bits come from its accumulator, and both windows' parts are corrected there.
-The accumulator is turned into place by the packer's rotator, which takes no
-chunk while the merge waits for its read. Every other word lies in one window
-and is corrected when it is read into the tile.
+is merged after the chain by a read-modify-write. The ending window's last
+bits come from its accumulator, turned into place by the packer's rotator, and
+both windows' parts are corrected there. The merges overlap. A read is issued
+in every cycle in which no merged word is written, and each word is written
+back in the cycle its read returns, so up to three reads are in flight. A read
+waits while a merge of the same word is in flight, which happens only where
+windows are shorter than a word. The rotator takes no chunk in a cycle in which
+a read returns. Every other word lies in one window and is corrected when it is
+read into the tile.
 
 **Systematic columns and first encoder.** During the pass the systematic
 columns are read from the code block in slot rows 0 to 15 through the column

@@ -552,6 +552,9 @@ module turbo_engine
   // A batch covers offsets 64b..64b+63 of every window. Each window's bits
   // need one slot row, or two where they cross a row boundary. Two segment
   // buffers alternate, one filled from the slot while the other is written.
+  // The reads of a buffer's next batch start while its last four pairs are
+  // written. A read returns three cycles or more after it leaves, so no
+  // entry changes before the write has taken its final pair.
   logic [3:0]  load_batch;
   logic [2:0]  load_window;
   logic        load_part;
@@ -571,6 +574,7 @@ module turbo_engine
   logic [4:0]  load_row;
   logic [8:0]  load_bit_now;
   logic        load_request;
+  logic        load_refill;
   logic        load_grant;
   logic        load_step;
   logic        load_advance;
@@ -580,8 +584,9 @@ module turbo_engine
   assign load_write_buffer = load_write_batch[0];
   assign load_second       = (load_bit_now > 9'd320);
   assign load_writing      = (phase == LOAD) && load_full[load_write_buffer];
-  assign load_request      = (phase == LOAD) && load_reading && !load_full[load_buffer]
-                             && !load_issued_all[load_buffer];
+  assign load_refill       = load_writing && load_write_buffer == load_buffer && load_write_pair[2];
+  assign load_request      = (phase == LOAD) && load_reading && !load_issued_all[load_buffer]
+                             && (!load_full[load_buffer] || load_refill);
   assign load_step         = load_grant && (!load_second || load_part);
   assign load_advance      = load_step && load_window == 3'd7;
 
@@ -833,18 +838,21 @@ module turbo_engine
       end
       if (load_tag_valid[1] && rd_valid)
         load_returned[load_tag_buffer[1]] <= load_returned[load_tag_buffer[1]] + 5'd1;
+      // The counts restart as the buffer fills, so that its next batch can
+      // be issued during the write
       for (int i = 0; i < 2; i++) begin
-        if (load_issued_all[i] && !load_full[i] && load_returned[i] == load_issued[i])
-          load_full[i] <= 1'b1;
+        if (load_issued_all[i] && !load_full[i] && load_returned[i] == load_issued[i]) begin
+          load_full[i]       <= 1'b1;
+          load_issued_all[i] <= 1'b0;
+          load_issued[i]     <= 5'd0;
+          load_returned[i]   <= 5'd0;
+        end
       end
       if (load_writing) begin
         load_write_pair <= load_write_pair + 3'd1;
         if (load_write_pair == 3'd7) begin
-          load_full[load_write_buffer]       <= 1'b0;
-          load_issued_all[load_write_buffer] <= 1'b0;
-          load_issued[load_write_buffer]     <= 5'd0;
-          load_returned[load_write_buffer]   <= 5'd0;
-          load_write_batch                   <= load_write_batch + 4'd1;
+          load_full[load_write_buffer] <= 1'b0;
+          load_write_batch             <= load_write_batch + 4'd1;
           if (load_write_batch + 4'd1 == load_batches)
             load_done <= 1'b1;
         end
@@ -1104,7 +1112,6 @@ module turbo_engine
 
   // One shared select of a window's accumulator serves the word writes and
   // the merge
-  logic [2:0]   merge_window;
   logic [2:0]   select_window;
   logic [127:0] selected_next;
   logic [127:0] selected;
@@ -1217,25 +1224,87 @@ module turbo_engine
   // corrected by the response of their own window. Where the next window ends
   // inside this word its bits come from its own merge, and the upper part is
   // kept as read.
-  typedef enum logic [2:0] {
-    MERGE_NEXT,
-    MERGE_READ,
-    MERGE_WAIT,
-    MERGE_WRITE,
-    MERGE_DONE
-  } merge_t;
-
-  merge_t       merge_state;
+  //
+  // The merges overlap. A read leaves whenever no merged word is being
+  // written, and each word is merged as its read returns and written back
+  // from that cycle's request, so up to three reads are in flight. A read
+  // waits while a merge of the same word is in flight, because windows
+  // shorter than a word end in one word and each merge must read the word
+  // that the one before it wrote.
+  logic         merge_valid;
+  logic [2:0]   merge_window;
+  logic [5:0]   merge_address;
+  logic [3:0]   merge_row;
+  logic         merge_same;
+  logic         merge_issued;
+  logic         merge_hazard;
   logic         merge_request;
   logic         merge_grant;
+  logic         merge_return;
   logic [1:0]   merge_tag;
-  logic [5:0]   merge_address;
+  logic [2:0]   req_merge_window;
+  logic [5:0]   req_merge_address;
+  logic [2:0]   merge_tag_window;
+  logic [5:0]   merge_tag_address;
 
-  assign merge_request = (merge_state == MERGE_READ) || (merge_state == MERGE_WRITE);
+  // The tags are reset, since a return left over from a reset in the merge
+  // would issue a write
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      merge_tag <= 2'b00;
+    else
+      merge_tag <= {merge_tag[0], read_accept && (req_kind == KIND_MERGE)};
+  end
 
   always_ff @(posedge engine_clk) begin
-    merge_tag <= {merge_tag[0], read_accept && (req_kind == KIND_MERGE)};
+    merge_tag_window  <= req_merge_window;
+    merge_tag_address <= req_merge_address;
   end
+
+  assign merge_return = merge_tag[1];
+
+  // Next window whose end needs a merge, from window 0 before the phase
+  logic [3:0] merge_base;
+  logic       merge_found;
+  logic [2:0] merge_next;
+
+  assign merge_base = (phase == MERGE) ? 4'(merge_window) + 4'd1 : 4'd0;
+
+  always_comb begin
+    merge_found = 1'b0;
+    merge_next  = 3'd0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (4'(w) >= merge_base && tail_end[w] != 7'd0) begin
+        merge_found = 1'b1;
+        merge_next  = 3'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+    end else if (phase != MERGE || merge_grant) begin
+      merge_valid   <= merge_found;
+      merge_window  <= merge_next;
+      merge_address <= tail_word[merge_next];
+      merge_row     <= row_of(tail_word[merge_next]);
+      merge_same    <= (phase == MERGE) && tail_word[merge_next] == merge_address;
+    end
+  end
+
+  // Merge reads are never refused, so a read returns three cycles after its
+  // grant and that cycle's request is its write. A read of the word that
+  // the merge before it reads waits out the two cycles between.
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      merge_issued <= 1'b0;
+    else
+      merge_issued <= merge_grant;
+  end
+
+  assign merge_hazard  = merge_same && (merge_issued || merge_tag[0]);
+  assign merge_request = (phase == MERGE) && merge_valid && !merge_hazard && !merge_return;
 
   // Correction of one word by a window's response, bit i taking response
   // bit (i + 2 q - wL) mod 7 for word q
@@ -1248,13 +1317,14 @@ module turbo_engine
     return result;
   endfunction
 
-  // Everything the merged word needs from the window is registered. The
-  // window is set two cycles or more before its read returns, and the word
-  // from the window select failed setup into the word register.
+  // Everything the merged word needs from the window is registered from
+  // the first tag stage, since the word from the window select failed setup
+  // into the word register
   logic [2:0]   merge_phase_word;
   logic [2:0]   merge_next_window;
   logic [6:0]   merge_own_turned;
   logic [6:0]   merge_next_turned;
+  logic [3:0]   merge_write_row;
   logic [2:0]   merge_bank;
   logic [6:0]   merge_begin;
   logic [6:0]   merge_end;
@@ -1266,22 +1336,23 @@ module turbo_engine
   logic [127:0] pack_rotated;
   logic [127:0] merge_result;
 
-  assign merge_phase_word  = mod7_of({7'd0, merge_address, 1'b0});
-  assign merge_next_window = merge_window + 3'd1;
+  assign merge_phase_word  = mod7_of({7'd0, merge_tag_address, 1'b0});
+  assign merge_next_window = merge_tag_window + 3'd1;
 
   always_ff @(posedge engine_clk) begin
-    merge_onehot     <= (phase == MERGE) ? 8'd1 << merge_window : 8'd0;
-    merge_own_turned <= rotate7(response[merge_window],
-                                mod7_sub(merge_phase_word, window_mod7[merge_window]));
-    merge_next_turned <= (merge_window != 3'd7
-                          && (tail_word[merge_next_window] != merge_address
+    merge_onehot     <= merge_tag[0] ? 8'd1 << merge_tag_window : 8'd0;
+    merge_own_turned <= rotate7(response[merge_tag_window],
+                                mod7_sub(merge_phase_word, window_mod7[merge_tag_window]));
+    merge_next_turned <= (merge_tag_window != 3'd7
+                          && (tail_word[merge_next_window] != merge_tag_address
                               || tail_end[merge_next_window] == 7'd0))
                          ? rotate7(response[merge_next_window],
                                    mod7_sub(merge_phase_word, window_mod7[merge_next_window]))
                          : 7'd0;
-    merge_bank       <= bank_of(merge_address);
-    merge_begin      <= tail_begin[merge_window];
-    merge_end        <= tail_end[merge_window];
+    merge_write_row  <= row_of(merge_tag_address);
+    merge_bank       <= bank_of(merge_tag_address);
+    merge_begin      <= tail_begin[merge_tag_window];
+    merge_end        <= tail_end[merge_tag_window];
   end
 
   assign merge_slot_word = (rd_data[383:256] & {128{merge_bank[2]}})
@@ -1297,59 +1368,6 @@ module turbo_engine
     end
     merge_result = (merge_slot_word & merge_low_mask) | (merge_next_word & merge_high_mask)
                    | (merge_own & ~merge_low_mask & ~merge_high_mask);
-  end
-
-  // Next window at or after the current one whose end needs a merge
-  logic       merge_found;
-  logic [2:0] merge_next;
-
-  always_comb begin
-    merge_found = 1'b0;
-    merge_next  = 3'd0;
-    for (int w = WINDOWS - 1; w >= 0; w--) begin
-      if (3'(w) >= merge_window && tail_end[w] != 7'd0) begin
-        merge_found = 1'b1;
-        merge_next  = 3'(w);
-      end
-    end
-  end
-
-  always_ff @(posedge engine_clk) begin
-    if (rst || phase != MERGE) begin
-      merge_state  <= MERGE_NEXT;
-      merge_window <= 3'd0;
-    end else begin
-      case (merge_state)
-        MERGE_NEXT: begin
-          if (merge_found) begin
-            merge_window  <= merge_next;
-            merge_address <= tail_word[merge_next];
-            merge_state  <= MERGE_READ;
-          end else begin
-            merge_state <= MERGE_DONE;
-          end
-        end
-        MERGE_READ: begin
-          if (merge_grant)
-            merge_state <= MERGE_WAIT;
-        end
-        MERGE_WAIT: begin
-          if (merge_tag[1] && rd_valid)
-            merge_state <= MERGE_WRITE;
-        end
-        MERGE_WRITE: begin
-          if (merge_grant) begin
-            if (merge_window == 3'd7) begin
-              merge_state <= MERGE_DONE;
-            end else begin
-              merge_window <= merge_window + 3'd1;
-              merge_state  <= MERGE_NEXT;
-            end
-          end
-        end
-        default: merge_state <= merge_state;
-      endcase
-    end
   end
 
   // ==========================================================================
@@ -2162,7 +2180,7 @@ module turbo_engine
     .in_hole_index (pack_hole_index),
     .patch_valid   (chain_done),
     .patch_bits    (patch_bits),
-    .borrow        (merge_state == MERGE_WAIT),
+    .borrow        (merge_return),
     .borrow_data   (selected),
     .borrow_turn   (merge_end),
     .borrow_result (pack_rotated),
@@ -2287,12 +2305,17 @@ module turbo_engine
         issue_kind  = KIND_LOAD;
         issue_row   = {slot, 5'(load_row + 5'(load_part))};
         load_grant  = 1'b1;
+      end else if (merge_return) begin
+        issue_valid        = 1'b1;
+        issue_write        = 1'b1;
+        issue_kind         = KIND_MERGE;
+        issue_row          = {slot, 1'b1, merge_write_row};
+        issue_bank         = merge_bank;
+        issue_full_row     = 1'b0;
       end else if (merge_request) begin
         issue_valid        = 1'b1;
-        issue_write        = (merge_state == MERGE_WRITE);
         issue_kind         = KIND_MERGE;
-        issue_row          = {slot, 1'b1, row_of(merge_address)};
-        issue_bank         = (merge_state == MERGE_WRITE) ? merge_bank : 3'b111;
+        issue_row          = {slot, 1'b1, merge_row};
         issue_full_row     = 1'b0;
         merge_grant        = 1'b1;
       end else if (capture_request) begin
@@ -2310,9 +2333,10 @@ module turbo_engine
     end
 
     // A merged word goes into the word register as its read returns, and
-    // waits there for its write. No second-parity word is complete in the
-    // merge phase.
-    if (merge_state == MERGE_WAIT && merge_tag[1] && rd_valid) begin
+    // its write leaves in the same cycle. Neither a second-parity word nor
+    // a load can take the port in the merge phase, and its requests are
+    // never refused, so the write is always granted.
+    if (merge_return) begin
       word_register_load = 1'b1;
       word_register_next = merge_result;
     end
@@ -2342,6 +2366,8 @@ module turbo_engine
       req_load_mod7       <= load_base_mod7;
       req_capture_half    <= capture_issue_half;
       req_capture_segment <= capture_issue_segment;
+      req_merge_window    <= merge_window;
+      req_merge_address   <= merge_address;
     end
   end
 
@@ -2420,7 +2446,7 @@ module turbo_engine
             phase <= MERGE;
         end
         MERGE: begin
-          if (merge_state == MERGE_DONE && first_phase == FIRST_DONE && !req_valid && !parity_write)
+          if (!merge_valid && merge_tag == 2'b00 && first_phase == FIRST_DONE && !req_valid && !parity_write)
             phase <= PARITY;
         end
         PARITY: begin

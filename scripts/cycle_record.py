@@ -20,7 +20,6 @@
 
 import argparse
 import json
-import re
 import subprocess
 import sys
 from pathlib import Path
@@ -56,21 +55,13 @@ def build(folder, jobs, options=()):
     return folder / "bench"
 
 
-# A run that fails only on a figure listed as missed in signoff/pending
-# still times its blocks, so its record is written all the same
-LISTED_MISS = re.compile(r"BENCH FAIL family_change_idle_cycles \d+ above the bound of 1000 ")
-
-
-def run(bench, plusargs, log, listed_ok=False):
+def run(bench, plusargs, log):
     result = subprocess.run([str(bench), "+verilator+seed+1", *plusargs, "+period_ns=1"],
                             cwd=ROOT, capture_output=True, text=True, timeout=600)
     log.write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines()
              if line.startswith("cycle record:") or line.startswith("BENCH FAIL cycle record:")]
-    failed = [line for line in result.stdout.splitlines() if line.startswith("BENCH FAIL")]
-    passed = result.returncode == 0 and "BENCH PASS" in result.stdout and not failed
-    if listed_ok and failed and all(LISTED_MISS.match(line) for line in failed):
-        passed = True
+    passed = result.returncode == 0 and "BENCH PASS" in result.stdout and "BENCH FAIL" not in result.stdout
     return passed, lines[-1] if lines else "no cycle record line"
 
 
@@ -98,7 +89,7 @@ def main():
         name = ",".join(argument.lstrip("+") for argument in plusargs)
         extra = [] if arguments.check else ["+cycles=write"]
         log = arguments.build / f"{name}.log"
-        passed, line = run(bench, plusargs + extra, log, listed_ok=not arguments.check)
+        passed, line = run(bench, plusargs + extra, log)
         wanted = "match" if arguments.check else "printed"
         passed = passed and wanted in line
         if passed and not arguments.check:

@@ -32,12 +32,7 @@ module channel_encoder_tb #(
 
   // family_change_multi_idle_cycles misses its bound of 1000 and is held to
   // the figure listed for the miss instead, the worst over the row units
-  localparam int FAMILY_CHANGE_MULTI_LISTED = 1973;
-
-  // Back to back, a change of family can also wait for an earlier block of
-  // the second family, which the figure's idle encoder leaves out. Such runs
-  // are held to the worst figure listed for them.
-  localparam int FAMILY_CHANGE_BACK_TO_BACK_LISTED = 1040;
+  localparam int FAMILY_CHANGE_MULTI_LISTED = 1952;
 
   // Code blocks with a smaller Ncb are left out of output_bubble_cycles.
   // +bubble_min_ncb=N overrides it for a run.
@@ -1792,14 +1787,8 @@ module channel_encoder_tb #(
                        family_name(i), family_name(j), kind, pair_worst[k][i][j], pair_count[k][i][j], noun);
             end
       if (pairs > 0) $display("FIGURE family_change_idle_cycles %0d", worst);
-      if (pairs_on != 0 && worst > FAMILY_CHANGE_LIMIT)
+      if (worst > FAMILY_CHANGE_LIMIT)
         fail($sformatf("family_change_idle_cycles %0d above the bound of %0d", worst, FAMILY_CHANGE_LIMIT));
-      if (pairs_on == 0 && worst > FAMILY_CHANGE_LIMIT && worst <= FAMILY_CHANGE_BACK_TO_BACK_LISTED)
-        $display("family_change_idle_cycles %0d back to back, above the bound of %0d, within the listed %0d",
-                 worst, FAMILY_CHANGE_LIMIT, FAMILY_CHANGE_BACK_TO_BACK_LISTED);
-      if (pairs_on == 0 && worst > FAMILY_CHANGE_BACK_TO_BACK_LISTED)
-        fail($sformatf("family_change_idle_cycles %0d back to back, above the listed %0d (bound %0d)",
-                       worst, FAMILY_CHANGE_BACK_TO_BACK_LISTED, FAMILY_CHANGE_LIMIT));
       if (multi_pairs > 0) $display("FIGURE family_change_multi_idle_cycles %0d", multi_worst);
       if (multi_worst > FAMILY_CHANGE_LIMIT && multi_worst <= FAMILY_CHANGE_MULTI_LISTED)
         $display("family_change_multi_idle_cycles %0d above the bound of %0d, within the listed %0d",
