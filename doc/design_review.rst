@@ -35,10 +35,9 @@ turbo redesign for the family-change figure (specification, sections 2.4,
        the first block of a transport block loads over both ping-pong halves;
        the loader has priority on the buffer port.
      - bench case ``family_change`` (``FIGURE family_change_idle_cycles``);
-       unit bench of the turbo engine. Met for K = 6144 after the redesign of
-       S5: 971 idle cycles at every rv and N_IR on commit 960df58. Turbo
-       blocks of K = 6016 and 6080 in the same case miss with 1,008 and
-       1,028 (specification section 5.1, ``signoff/pending``)
+       unit bench of the turbo engine. Met after the redesign of S5: 950 idle
+       cycles for K = 6144 at every rv and N_IR, and 977 for K = 6080, the
+       worst single code block, on commit 9b79c06
    * - R2
      - NR TBS 256 gives BG2 with Zc = 36. One column in three 128-bit words
        carries at most 36 valid bits a read, so an 18-beat output had at least
@@ -258,10 +257,11 @@ turbo redesign for the family-change figure (specification, sections 2.4,
      - budget
      - The time after the pass was cut: chain at the last step, merge only
        where a window ends inside a word, z half of the first parity group
-       taken during the pass. The budget of specification section 5.3 is
-       counted from this pair: 971 with 29 cycles of margin.
+       taken during the pass, merges overlapped. The phases of
+       specification section 5.3 give 950 for this pair, 50 cycles of
+       margin.
      - bench run ``+case=family_change +pairs=1``, DCI to turbo K = 6144 at
-       rv 0 to 3: 971 on commit 960df58
+       rv 0 to 3: 950 on commit 9b79c06
    * - F5
      - A turbo transport block of two K = 6144 blocks, rv 3, E = 12,800. The
        next block's fill starts while the first block's half is still read,

@@ -163,7 +163,9 @@ code-block buffer into one of two segment buffers of 8 x 64 bits, one or two
 slot reads a window. While the bits pass, it adds them up in seven classes of
 (K - 1 - i) mod 7. The zero-input state transition has period 7, so the
 classes give the first constituent encoder's end state, and with it its tail
-bits, before the pass starts. A K = 6144 block loads in 129 cycles.
+bits, before the pass starts. The reads of a segment buffer's next batch
+start while the buffer's last four pairs are written, so a K = 6144 block
+loads in 132 cycles after an LDPC block (section 5.3).
 
 **Pass.** The second constituent encoder runs once, one step a cycle in each
 window, each window from the zero state. Its true start state follows from the
@@ -560,7 +562,7 @@ redundancy version. The second blocks are listed below.
 - A DCI with N = 512 (A = 140, G = 8,192).
 
 The idle cycles of the pairs with a turbo second block are given in the table
-below, measured by ``make family-change-rows`` on the RTL of commit 960df58.
+below, measured by ``make family-change-rows`` on the RTL of commit 9b79c06.
 They are the same at one, two and three row units, at every redundancy
 version and at every N_IR listed. Each entry gives the pair with LDPC first,
 then the pair with a DCI first.
@@ -568,24 +570,20 @@ then the pair with a DCI first.
 ===============  ============
 Turbo K          Idle cycles
 ===============  ============
-5696             951, 964
-5824             972, 987
-6016             990, 1,008
-6080             1,009, 1,028
-6144             952, 971
+5696             905, 918
+5824             926, 941
+6016             947, 965
+6080             958, 977
+6144             931, 950
 ===============  ============
 
-The bound is not met for K = 6016 and 6080. The worst pair is a DCI followed
-by K = 6080, with 1,028 idle cycles, and ``signoff/pending`` lists it. The
-other pairs take at most 444 cycles (turbo to LDPC BG1 at rv 1 to 3, at one
-row unit).
-
-Run back to back from reset, without ``+pairs=1``, the case offers each
-transport block as soon as the one before it is taken. There a DCI followed
-by a turbo block of K = 6144 with G = 2 at rv 2, behind a turbo block of
-G = 2 whose code block the engine is still encoding, idles 1,040 cycles. The
-testbench fails such a run only above that figure
-(``FAMILY_CHANGE_BACK_TO_BACK_LISTED``), and ``signoff/pending`` lists it.
+The worst pair is a DCI followed by K = 6080, with 977 idle cycles. The other
+pairs take at most 444 cycles (turbo to LDPC BG1 at rv 1 to 3, at one row
+unit). Run back to back from reset, without ``+pairs=1``, the case offers
+each transport block as soon as the one before it is taken, and its worst
+change idles 998 cycles (a DCI followed by turbo K = 6144 with G = 2 at rv 2,
+behind a turbo block of G = 2 whose code block the engine is still
+encoding). The testbench holds every run of the case to the bound.
 
 ``family_change_multi_idle_cycles`` is taken in the same way in the bench
 case ``family_change_multi``. Its second blocks follow each other family at
@@ -602,19 +600,19 @@ Their jobs wait for the whole payload (section 2.2), so the idle time grows
 with the payload and the engine's latency, as it does between blocks of one
 family. The bound is not met for such blocks. The idle cycles are given in
 the table below, measured by ``make family-change-rows`` on the RTL of
-commit 960df58. They are the same at every redundancy version and at every
+commit 9b79c06. They are the same at every redundancy version and at every
 N_IR listed. Each entry gives the pair with LDPC first (turbo first for the
 BG1 blocks), then the pair with a DCI first.
 
 ===================  ============  ============  ============
 Second block         1 row unit    2 row units   3 row units
 ===================  ============  ============  ============
-8 turbo code blocks  1,917, 1,973  1,932, 1,973  1,954, 1,973
-4 turbo code blocks  1,378, 1,434  1,393, 1,434  1,415, 1,434
+8 turbo code blocks  1,896, 1,952  1,911, 1,952  1,933, 1,952
+4 turbo code blocks  1,357, 1,413  1,372, 1,413  1,394, 1,413
 8 BG1 code blocks    1,653, 1,613  1,611, 1,571  1,590, 1,550
 ===================  ============  ============  ============
 
-The worst pair is a DCI followed by the eight turbo code blocks, with 1,973
+The worst pair is a DCI followed by the eight turbo code blocks, with 1,952
 idle cycles at every row-unit setting. That is the figure listed for the
 miss (``FAMILY_CHANGE_MULTI_LISTED``), and ``signoff/pending`` lists it.
 
@@ -654,31 +652,30 @@ at every redundancy version and N_IR. The table below gives the turbo
 engine's phases for the second block of the pair LDPC to turbo at rv 2
 (G = 65,534, N_IR 2^20), in cycles of ``clk``. They were read from a trace of
 the engine's phase register in a bench case of such pairs, run with
-``+pairs=1`` on the RTL of commit 960df58. The trace is not part of the
+``+pairs=1`` on the RTL of commit 9b79c06. The trace is not part of the
 repository.
 
 =====================================  =========  =========
 Phase                                  K = 6144   K = 6080
 =====================================  =========  =========
 Setup                                  7          6
-Load                                   152        167
+Load                                   132        147
 Pass                                   771        763
 Start-state chain                      10         10
-Merge                                  2          50
+Merge                                  1          19
 Parity phase to 12 parity words        49         51
-Idle cycles, LDPC first                952        1,009
-Idle cycles, DCI first                 971        1,028
+Idle cycles, LDPC first                931        958
+Idle cycles, DCI first                 950        977
 =====================================  =========  =========
 
 The load covers 12 batches of 64 offsets a window and waits while the LDPC
 block before it reads its columns. At K = 6080 the windows of 760 bits end
-inside buffer words, and each of the seven merges reads and writes the
-code-block buffer in turn, about seven cycles each. The windows also start off
-the 64-bit offsets, so the load takes two slot reads for some batches. The
-pair therefore idles 57 cycles longer than at K = 6144, and 28 cycles over the
-bound with a DCI first (section 5.1).
+inside buffer words, so seven words are merged, with up to three reads in
+flight (section 2.4). The windows also start off the 64-bit offsets, so the
+load takes two slot reads for some batches. The pair idles 27 cycles longer
+than at K = 6144, and 23 cycles inside the bound with a DCI first.
 
-The short-E pair (DCI to turbo, G = 2, rv 2) comes to 948, since its two bits
+The short-E pair (DCI to turbo, G = 2, rv 2) comes to 927, since its two bits
 lie in the parity part.
 
 6. Floorplan and power
@@ -1175,6 +1172,10 @@ Turbo tile's group rest counted at R rows  ``family_change_idle_cycles`` 1,124 (
 a column at every K; turbo read start of   turbo K = 6080, rv 2, bench ``family_change``):
 K = 6144 extended to K = 3837 and over     blocks below K = 6144 waited for the frontier
                                            and the fill's lead
+Turbo merges overlapped, up to three      ``family_change_idle_cycles`` 1,028 (DCI to
+reads in flight; the loader reads a        turbo K = 6080): seven merges one at a time
+segment buffer's next batch while it is    took 50 cycles after the pass
+written
 =========================================  =================================================
 
 Every throughput figure is unchanged by the first five changes but
