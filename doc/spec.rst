@@ -400,10 +400,10 @@ priming of the read rows move by that much with the columns where the
 segments start and end. It also fails when any of these blocks gives its
 first beat more than 981 cycles after the LDPC block's beat, which is the
 bound of 1,000 less the 19 cycles that a DCI adds in every pair of section
-5.1. Its run at seeds 1 to 162 on commit 960df58 covers 79,375 code-block
-runs with no bubble, and none of 4,011 such K = 6144 blocks starts late.
-Fifty-four blocks of K = 5952 to 6080 are over 981 (at most 1,009), for the
-cause given in section 5.3, so the sweep fails. Turbo blocks with Ncb of 192
+5.1. Its run at seeds 1 to 162 on commit 9b79c06 covers 79,375 code-block
+runs with no bubble, none of 4,011 such K = 6144 blocks starts late, and the
+latest first beat of the 10,958 measured blocks comes 958 cycles after the
+LDPC block's (K = 6080). Turbo blocks with Ncb of 192
 bits or less (K = 40 and 104) can bubble when E is far above Ncb. This rests
 on simulation and is not proved.
 

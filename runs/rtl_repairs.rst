@@ -323,46 +323,57 @@ cycles a word for the words still to come. The tile itself still counted
 the rest of a group at 193 (386) bits a column, so below K = 6144 a
 segment's last group was captured only when its emission reached it.
 
-Repair. The tile counts the rest at R (2R) bits a column less the null
-bits, exact at every K (specification section 2.4), and the rate matcher
-reads every half of K = 3837 or more, where a column has three or four
-chunks, as it reads K = 6144 (section 2.6). Below K = 3837 the old rule
-stays. The figures before and after are given in the table below, from
-``make family-change-rows`` (the same at one, two and three row units) and
-``make turbo-sweep`` at seeds 1 to 162 with five threads.
+Repair, in two steps. First (commit 960df58) the tile counts the rest at R
+(2R) bits a column less the null bits, exact at every K (specification
+section 2.4), and the rate matcher reads every half of K = 3837 or more,
+where a column has three or four chunks, as it reads K = 6144 (section
+2.6). Below K = 3837 the old rule stays. That left the engine's own latency
+at these sizes: a trace of its phase register showed the merge after the
+pass at 50 cycles at K = 6080 against 2 at K = 6144, seven words merged one
+read and write at a time, and a load 15 cycles longer. Second (commit
+9b79c06) the merges overlap, with up to three reads in flight and each word
+written back in the cycle its read returns, and the loader reads a segment
+buffer's next batch while the buffer is written (section 2.4). The merge
+takes 19 cycles at K = 6080 and the load 147, and every load is 20 cycles
+shorter, K = 6144 included (section 5.3).
 
-==================================================  ================  ================
-Run                                                 before (6ced63a)  after (960df58)
-==================================================  ================  ================
-DCI to turbo K = 6080, rv 2                         1,124             1,028
-DCI to turbo K = 6080, rv 0                         1,029             1,028
-DCI to turbo K = 6016, rv 2                         1,104             1,008
-DCI to turbo K = 6144, every rv and N_IR            971               971
-DCI to eight turbo code blocks, every rv and N_IR   1,973             1,973
-``--latency``, blocks over 981 idle cycles          not held          54 (at most 1,009)
-``--latency``, K = 6144 blocks over 4 cycles late    0 of 4,011        0 of 4,011
-``make turbo-sweep``, bubbled code-block runs       0 of 79,375       0 of 79,375
-``ldpc_bg1_cycles``                                 291               291
-==================================================  ================  ================
+The figures are given in the table below, from ``make family-change-rows``
+(the same at one, two and three row units) and ``make turbo-sweep`` at
+seeds 1 to 162 with five threads.
 
-The 1,124 and 1,104 before are the bench case's, the 1,029 the same case at
-rv 0. The sweep's new idle bound (981, the bound less the 19 cycles that a
-DCI adds) fails both RTLs. What is left is the engine's own latency at
-these sizes. Its phases, read from a trace of the engine's phase register,
-are given in specification section 5.3: the merge after the pass takes 50
-cycles at K = 6080 against 2 at K = 6144, one read and write of the
-code-block buffer at a time, and the load 15 cycles longer. The bench
-case therefore still fails at 1,028, and ``signoff/pending`` lists it.
+==================================================  ========  ========  ========
+Run                                                 6ced63a   960df58   9b79c06
+==================================================  ========  ========  ========
+DCI to turbo K = 6080, rv 2                         1,124     1,028     977
+DCI to turbo K = 6080, rv 0                         1,029     1,028     977
+DCI to turbo K = 6016, rv 2                         1,104     1,008     965
+DCI to turbo K = 6144, every rv and N_IR            971       971       950
+Back to back, worst change of the case              1,053     1,040     998
+DCI to eight turbo code blocks, every rv and N_IR   1,973     1,973     1,952
+``--latency``, blocks over 981 idle cycles          not held  54        0
+``--latency``, K = 6144 blocks over 4 cycles late    0         0         0
+``make turbo-sweep``, bubbled code-block runs       0         0         0
+``ldpc_bg1_cycles``                                 291       291       291
+==================================================  ========  ========  ========
 
-The cycle records of the cases ``errors``, ``smoke``, ``turbo``,
-``workload`` and ``family_change`` (both runs) were written again, since
-the exact count moves the turbo engine's captures below K = 6144, and the
-turbo unit's capture record too (case 0, K = 352: last word 209 cycles
-after the job, 228 before).
+The 6ced63a figures of the bench case are the case's at rv 2 and the same
+case at rv 0. The sweep's idle bound (981, the bound less the 19 cycles that
+a DCI adds) failed 960df58 with 54 blocks of K = 5952 to 6080 (at most
+1,009). On 6ced63a the sweep was run before the bound existed, with the
+figures of section 7. The bench case now meets the bound in every run,
+back to back included, and the testbench holds every run of the case to it.
 
-Not checked. The sweep is turbo traffic alone. The new terms (a product of
-R with the column count, and a compare of K with a constant) have not been
-synthesised here; the layout of run ``sixteenth_pass`` takes them in.
+The cycle records of every case but ``ldpc_bg2``, ``nr_qm`` and ``polar``
+were written again, and the turbo unit's capture record too, since both
+steps move the turbo engine's timing. The LDPC records move only where a
+turbo block shares the buffer port (``ldpc_bg1`` with a turbo block
+behind), and ``ldpc_bg1_cycles`` stays at 291.
+
+Not checked. The sweep is turbo traffic alone. The new logic (the product
+of R with the column count, the compare of K with a constant, 26 merge and
+loader flops) was synthesised with the engine alone, where its worst
+register path kept +260.6 ps at SS without placement; run
+``sixteenth_pass`` lays it out.
 
 9. Not done here
 ================

@@ -17,33 +17,28 @@ the second and third code-block buffer columns is kept free of cells.
 
 ## Status
 
-The RTL on `main` carries repairs made after release 1.1 and not yet laid
-out in full (runs/rtl_repairs.rst): output bubbles inside LDPC and turbo
-code blocks, among them LDPC code blocks with Ncb of 400 to 3,600 bits
-(the rate matcher's read side, specification section 2.6) and turbo code
-blocks of K = 6144 whose circular buffer N_IR limits (the turbo tile's
-group prefetch and the read start, sections 2.4 and 2.6),
-`ldpc_bg1_cycles` with a turbo block behind or more than eight code
-blocks, STATUS busy while beats wait at the output, E of 2^17 or more, and
-A = 0 descriptors. The bench figures of the targets table below
-(`ldpc_bg1_cycles`, `output_bubble_cycles`, the family changes) come from
-the bench runs of CI on commit 06ab6f2. In the shift mode `scan_en` is now bounded at
-1 ns from its pin to every SE and clock-gate test pin, and the tree step
-gives it a buffer tree (specification section 6.1).
+The RTL on `main` carries repairs made after release 1.1
+(runs/rtl_repairs.rst): output bubbles inside LDPC code blocks with Ncb of
+400 to 3,600 bits and inside turbo code blocks read while they fill (the
+rate matcher's read side and the turbo tile's group prefetch, specification
+sections 2.4 and 2.6), the turbo read start at every K and N_IR,
+overlapped turbo merges, `ldpc_bg1_cycles` with a turbo block behind or
+more than eight code blocks, STATUS busy while beats wait at the output,
+E of 2^17 or more, and A = 0 descriptors. Its last RTL change is commit
+9b79c06, and the bench figures of the targets table below are that RTL's.
+In the shift mode `scan_en` is bounded at 1 ns from its pin to every SE
+and clock-gate test pin, and the tree step gives it a buffer tree
+(specification section 6.1).
 
-The layout of this RTL, the ECO revision on it and their sign-off runs are
-open, so every layout and sign-off figure below still comes from release
-1.1 and the RTL before the repairs. Run `fourteenth_pass`
-(runs/fourteenth_pass.rst, RTL of commit bca1753, before the turbo
-read-start repair) is a trial base: its routed repair converged, and its
-sign-off run failed only the shift mode's `scan_en` paths into the register
-port and one flop clock pin at 75.2 ps at TT, which the tree-step changes
-of commits 19ac2af and e3ac502 answer. Run `fifteenth_pass` (`make signoff
-FLOW_THREADS=12` on commit e3ac502, the present RTL) had finished its tree
-step (worst tree pin 58.1 ps on the estimate) and its global route and
-repair (no overflow, setup +3.6 ps and hold +2.0 ps on the global-route
-parasitics) when this README was written, and was in detailed routing
-(runs/fifteenth_pass.rst); it has no routed result yet.
+Run `sixteenth_pass` lays out this RTL: `make signoff RELEASE=1
+FLOW_THREADS=12` on a clean clone of commit 619df93 (RTL of 9b79c06),
+started at 02:23 (runs/sixteenth_pass.rst). RUN_STATE Until it ends,
+every layout and sign-off figure below comes from release 1.1 and the RTL
+before the repairs. Earlier runs of the repaired RTL did not reach a
+signed-off layout: `fourteenth_pass` (commit bca1753) failed the shift
+mode's `scan_en` paths, and `fifteenth_pass` (commit e3ac502) stopped in
+detailed routing when its machine was shut down (runs/fourteenth_pass.rst,
+runs/fifteenth_pass.rst).
 
 Release 1.1 (the commit that carries the section "Release 1.1") is run
 `eleventh_pass` (runs/eleventh_pass.rst): one `make signoff RELEASE=1` from a
@@ -74,10 +69,10 @@ its section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `ldpc_bg1_cycles` | at most 300 | 291 on the repaired RTL, including a turbo block behind and 9 to 14 code blocks (290 in release 1.1's narrower case) | bench on 06ab6f2, `+case=ldpc_bg1`; sign-off `bench` |
-| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every bench run on the repaired RTL, with the small-Ncb blocks of `nr_qm` at one, two and three row units and the N_IR-limited K = 6144 blocks of `turbo`, in 78,600 random code blocks with Ncb of 400 to 4,000 bits in the rate matcher's unit testbench, and in 79,375 turbo code-block runs of the top-level sweep | bench on 06ab6f2, every run and `make bubble-rows`; `make -C tests/unit/rm sweep` seeds 1 to 262 on 0aeda1d; `make turbo-sweep` seeds 1 to 162 on 85a8dd5 |
-| `family_change_idle_cycles` | at most 1000, second block of one code block | 971 (DCI to turbo; LDPC to turbo 952; each pair in section 9.1 of `doc/spec.rst`) | bench on 06ab6f2, `+case=family_change +pairs=1` |
-| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,954 (three row units; 1,932 at two), LDPC to turbo with eight code blocks of K = 6144, not met, in `signoff/pending` | bench on 06ab6f2, `+case=family_change +pairs=1`, at one and three row units on the builds of `make bubble-rows` |
+| `ldpc_bg1_cycles` | at most 300 | 291, including a turbo block behind and 9 to 14 code blocks | bench on 9b79c06, `+case=ldpc_bg1` |
+| `output_bubble_cycles` | 0, code blocks with Ncb of 400 bits or more | 0 in every bench run, with the small-Ncb blocks of `nr_qm` at one, two and three row units, in 78,600 random code blocks with Ncb of 400 to 4,000 bits in the rate matcher's unit testbench, and in 79,375 turbo code-block runs of the top-level sweep | bench on 9b79c06, every run and `make bubble-rows`; `make -C tests/unit/rm sweep` seeds 1 to 262 on 0aeda1d; `make turbo-sweep` seeds 1 to 162 on 9b79c06 |
+| `family_change_idle_cycles` | at most 1000, second block of one code block | 977 (DCI to turbo K = 6080; K = 6144 950 at every rv and N_IR; back to back 998), the same at one, two and three row units | `make family-change-rows` on 9b79c06 |
+| `family_change_multi_idle_cycles` | at most 1000, second block of several code blocks | 1,952 (DCI to turbo with eight code blocks of K = 6144, at every rv and N_IR and row-unit setting), not met, in `signoff/pending` | `make family-change-rows` on 9b79c06 |
 | Logic cells | sign-off allows 150,000 | 143,330 cells, buffers and ties aside | sign-off `size` |
 | Die | at most 79,518 um2 | 79,517 um2 (321.516 x 247.320 um); 181,918 placed cells | sign-off `placement` |
 | Routing | no marker, no short | 0 router violations, 0 shorts, 0 opens of 181,652 nets; 1,564,515 um of wire, 2,108,652 vias | sign-off `routing` |
@@ -275,10 +270,11 @@ Closed:
 - RTL of every unit at full size, with unit testbenches against the model,
   frozen and changed since only for the reports in section 9.1 of
   `doc/spec.rst`.
-- The family-change figure with a second block of one code block, 971
-  against 1,000 at the largest E of every family and every rv (sections 2.4,
-  2.6 and 5.3 of `doc/spec.rst`, review findings F1 to F5 in
-  `doc/design_review.rst`).
+- The family-change figure with a second block of one code block, 977
+  against 1,000 at the largest E of every family and every rv, with turbo
+  second blocks of K = 5696 to 6144 and N_IR whole and limited, in pairs and
+  back to back (sections 2.4, 2.6, 5.1 and 5.3 of `doc/spec.rst`, review
+  findings F1 to F5 in `doc/design_review.rst`).
 - The RTL repairs of runs/rtl_repairs.rst, each with a bench run that failed
   before it and passes after it: no output bubble inside a code block with
   Ncb of 400 bits or more, `ldpc_bg1_cycles` 291 with a turbo block behind
@@ -328,9 +324,10 @@ Closed:
 
 Open (the first three stand in `signoff/pending`):
 - The family change with a second block of several code blocks:
-  `family_change_multi_idle_cycles` 1,954 at three row units (1,932 at two)
-  against 1,000 (LDPC to turbo with eight code blocks of K = 6144), since a block's jobs wait for its whole
-  payload (section 2.2 of `doc/spec.rst`); the same-family pairs idle as long.
+  `family_change_multi_idle_cycles` 1,952 against 1,000 (DCI to turbo with
+  eight code blocks of K = 6144, at every rv, N_IR and row-unit setting),
+  since a block's jobs wait for its whole payload (section 2.2 of
+  `doc/spec.rst`); the same-family pairs idle as long.
 - The layout of the repaired RTL, the ECO revision on it and both sign-off
   runs. Run `thirteenth_pass` (commit 7c272ec) stopped in its routed
   repair on DRT-1231 (runs/thirteenth_pass.rst); run `fourteenth_pass`
@@ -380,7 +377,9 @@ up to global placement (`make ci-place`) and then runs `signoff run --early`
 on the placed database. The function lane runs the model's tests, the check
 of the committed bench cases, the check of the bench's cycle records
 (`make cycle-record-check`), the case `nr_qm` at one and three LDPC row
-units with its output-bubble count (`make bubble-rows`), the unit testbenches, the four-state reset
+units with its output-bubble count (`make bubble-rows`), both family-change
+cases at one, two and three row units (`make family-change-rows`), the unit
+testbenches, the four-state reset
 simulation and `signoff run signoff/channel_encoder.toml --only
 lock,design,bench,coverage,mutants`, and once the placement exists, the
 flow's own checks in both modes (`make ci-checks`) and the floorplan check.
