@@ -32,7 +32,8 @@ and clock-gate test pin, and the tree step gives it a buffer tree
 
 Run `sixteenth_pass` lays out this RTL: `make signoff RELEASE=1
 FLOW_THREADS=12` on a clean clone of commit 619df93 (RTL of 9b79c06),
-started at 02:23 (runs/sixteenth_pass.rst). RUN_STATE Until it ends,
+started at 02:23 (runs/sixteenth_pass.rst), and was in placement when this
+was written. Until it ends,
 every layout and sign-off figure below comes from release 1.1 and the RTL
 before the repairs. Earlier runs of the repaired RTL did not reach a
 signed-off layout: `fourteenth_pass` (commit bca1753) failed the shift
