@@ -984,7 +984,7 @@ the first mutant. A bench and mutant run with that case caught 18 of the 20
 control mutants, against 17 before. With the cycle record of section 8 a
 run of sign-off's design, bench, gate simulation and mutant checks caught
 28 of 30 and 19 of 20, and only the three mutants of ``rtl/ldpc_engine.sv``
-708, ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/turbo_engine.sv`` 1574 survived.
+708, ``rtl/turbo_cbuf_runs.sv`` 85 and ``rtl/turbo_engine.sv`` 1592 survived.
 
 .. list-table::
    :header-rows: 1
@@ -1017,12 +1017,12 @@ run of sign-off's design, bench, gate simulation and mutant checks caught
        inside every bound of section 5 (``ldpc_bg1_cycles`` stays at 290),
        and the steady runs of the workload, family_change, ldpc_bg2, errors
        and smoke cases differ from their records
-   * - ``rtl/turbo_engine.sv`` 1574
+   * - ``rtl/turbo_engine.sv`` 1592
      - a capture may issue while the last read is in tag stage 0
      - caught by the turbo unit test's capture run: at K = 384 the capture
-       of the segment without a stored row issues a cycle earlier, and the
-       last word comes 7 to 11 cycles earlier with the same data. No run of
-       the top-level testbench catches it, so it still survives sign-off's
+       of the segment without a stored row issues earlier, and the last
+       word comes 2 to 4 cycles earlier with the same data. No run of the
+       top-level testbench catches it, so it still survives sign-off's
        check
 
 The cycle record of section 8 catches the mutant of ``rtl/ldpc_engine.sv``
@@ -1043,19 +1043,21 @@ for CI. On the LDPC engine no run decided, and the deepest PDR frame was 36 in a
 90-minute run. Power-up values other than zero in registers without a reset
 are not covered by either proof.
 
-The mutant of ``rtl/turbo_engine.sv`` 1574 changes the turbo engine's
+The mutant of ``rtl/turbo_engine.sv`` 1592 changes the turbo engine's
 output timing. A block of K = 384 fills exactly one slot row, so its tail
 bits lie in a segment without a stored row, and the mutated engine captures
 that segment while the last read is still in tag stage 0. In the turbo unit
 test's capture run (``make -C tests/unit/turbo``), which holds the first
 and last word of each case to a cycle record, all eight K = 384 cases fail
-with the mutation applied to a copy of the RTL, and the run passes on the
-RTL. In the ten steady runs of the cases, and in 12 more runs with random
-output ready, source gaps, register traffic or resets (the bench's other
-sign-off runs among them), every output beat of the whole encoder came in
-the same cycle as without the mutation, with each beat's cycle compared
-with the unmutated RTL's under the same seed. No other transport block was
-run to look for a moved output beat.
+with the mutation applied to a copy of the RTL of commit 9b79c06, and the
+run passes on the RTL. On the RTL before the overlapped merges, in the ten
+steady runs of the cases and in 12 more runs with random output ready,
+source gaps, register traffic or resets (the bench's other sign-off runs
+among them), every output beat of the whole encoder came in the same cycle
+as without the mutation, with each beat's cycle compared with the
+unmutated RTL's under the same seed. That comparison was not repeated on
+the present RTL, and no other transport block was run to look for a moved
+output beat.
 
 9. Sign-off
 ===========

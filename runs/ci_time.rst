@@ -455,6 +455,8 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    5f5e19e   3           run fourteenth_pass's tree step and a trial   31:40   (11 passed, 0 failed)
    06ab6f2   6           run fourteenth_pass's sign-off, placement     29:04   (10 passed, 1 failed)
    baa6b64   3           tree step and global route of fifteenth_pass  28:59   (11 passed, 0 failed)
+   2e089e0   3           synthesis to placement of two layout runs     16:11   (9 passed, 3 failed)
+   bef498c   3           placement and tree step of sixteenth_pass     25:03   (12 passed, 0 failed)
 
 The two runs of the repaired RTL took about twice as long as the runs
 before, with the layout run beside them on 12 threads of the 15.
@@ -476,3 +478,11 @@ Commit 06ab6f2 failed signoff-early: its shift constraints timed
 early run's constrained and exceptions checks rejected (runs/fourteenth_pass.rst,
 section 5). Commit baa6b64 carries the bound that replaced them, and passed
 every step, signoff-function in 19:25 and ci-place in 18:38.
+
+Commit 2e089e0 adds the step family-change-rows (0:56) and failed three
+steps on its RTL, whose bench case ``family_change`` idled 1,028 cycles
+against the bound (cycle-record-check, family-change-rows and
+signoff-function, the last with its coverage and mutant runs stopped by the
+failing bench run). Commit bef498c carries the RTL that meets the bound and
+passed every step, signoff-function in 17:33 and ci-place in 13:10.
+

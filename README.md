@@ -354,9 +354,9 @@ Open (the first three stand in `signoff/pending`):
 - Surviving mutants: the bench meets the mutant bars. Of the five survivors
   of the base's whole run, the errors case now catches `rtl/fe_stream.sv`
   line 415, and the bench's cycle record (section 8 of `doc/spec.rst`)
-  catches `rtl/ldpc_engine.sv` line 321. `rtl/turbo_engine.sv` line 1574 is
-  not equivalent: it issues a K = 384 capture one cycle early and moves its
-  words 7 to 11 cycles, which the turbo unit bench's capture run now
+  catches `rtl/ldpc_engine.sv` line 321. `rtl/turbo_engine.sv` line 1592 is
+  not equivalent: it issues a K = 384 capture early and moves its last
+  words 2 to 4 cycles, which the turbo unit bench's capture run now
   catches (`tests/unit/turbo`, with a fail-once check); sign-off's mutant
   check runs the top-level bench only, so it still counts it as a
   survivor. `rtl/turbo_cbuf_runs.sv` line 85 is proved equivalent at the
@@ -406,9 +406,11 @@ commit a943157 with `CI_THREADS=3` beside the tree step of `make signoff`
 alone on the machine 13 min 57 s, 10 of 10 passed (runs/ci_time.rst).
 On commit 5f5e19e, with the step `bubble-rows` added, CI took 31 min 40 s
 at `CI_THREADS=3` beside two layout runs of 12 threads, 11 of 11 passed,
-and on commit baa6b64, with the scan-enable bound and the turbo case's new
+on commit baa6b64, with the scan-enable bound and the turbo case's new
 blocks, 28 min 59 s at `CI_THREADS=3` beside the tree step and global route
-of run `fifteenth_pass`, 11 of 11 passed.
+of run `fifteenth_pass`, 11 of 11 passed, and on commit bef498c, with the
+step `family-change-rows`, 25 min 3 s at `CI_THREADS=3` beside the placement
+and tree step of run `sixteenth_pass`, 12 of 12 passed.
 
 ## Flow
 
