@@ -323,12 +323,16 @@ The limits known at this time are listed below.
   gate of the rate matcher; sign-off's own bar on register clock pins is
   met with 38.2 ps), and the base's margin for a later output-stream
   change (below).
-* A change of code family idles the output stream for up to 977 cycles (DCI
-  to turbo with K = 6080) when the second transport block has one code
-  block, within the specification's 1,000. With several code blocks in the
-  second block the idle time reaches 1,952 cycles (DCI to turbo with eight
-  code blocks of K = 6144), which misses the 1,000 (specification, section
-  5.1).
+* Release 1.1 carries the RTL before the repairs of the run record
+  *Throughput, STATUS and error-path repairs*. The repaired RTL (commit
+  9b79c06) has been laid out (run ``sixteenth_pass``) but not yet signed
+  off: its sign-off runs miss hold at FF by 4.3 ps on one scan input, and
+  its views are not handed off. On that RTL a change of code family idles
+  the output stream for up to 977 cycles (DCI to turbo with K = 6080) when
+  the second transport block has one code block, within the
+  specification's 1,000. With several code blocks in the second block the
+  idle time reaches 1,952 cycles (DCI to turbo with eight code blocks of
+  K = 6144), which misses the 1,000 (specification, section 5.1).
 * The base's margin for the ECO on the output stream is 279.4 ps at SS
   against the review's 350 ps (the payload has 331.4 ps against 150 ps);
   the ECO revision still closes its tighter budgets with 58.3 ps

@@ -373,20 +373,16 @@ Not checked. The sweep is turbo traffic alone. The new logic (the product
 of R with the column count, the compare of K with a constant, 26 merge and
 loader flops) was synthesised with the engine alone, where its worst
 register path kept +260.6 ps at SS without placement; run
-``sixteenth_pass`` lays it out.
+``sixteenth_pass`` laid it out (section 9).
 
-9. Not done here
-================
+9. Layout of the repairs
+========================
 
-The repaired RTL has not yet been through a whole ``make signoff`` with
-its ECO revision, so the layout figures of the README stay those of run
-``eleventh_pass`` until that run exists. Run ``twelfth_pass``
-(runs/twelfth_pass.rst) took it from synthesis towards the routed base,
-run ``fourteenth_pass`` routed the read-side repair of section 5, and run
-``fifteenth_pass`` lays out the RTL with the repair of section 6, without
-that of section 7. The family change with a second
-block of several code blocks is not met (``signoff/pending``). Timing of
-the repairs was read on two trial layouts: placement and the tree of the
-front-end and buffer changes alone (worst setup -2.1 ps at SS on the tree
-database with placement parasitics, ideal-clock placement +7.1 ps), not
-the final one.
+Run ``sixteenth_pass`` (runs/sixteenth_pass.rst) laid out the RTL of
+commit 9b79c06 with every repair above, built the ECO revision on it and
+ran both sign-off runs in one ``make signoff``. Both failed only hold at
+FF, by 4.3 ps on one scan input, so the repaired RTL is not signed off
+yet; every other check of both runs passed, the bench figures among them
+(``ldpc_bg1_cycles`` 291, ``family_change_idle_cycles`` 977,
+``output_bubble_cycles`` 0). The family change with a second block of
+several code blocks is not met (``signoff/pending``).

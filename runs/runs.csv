@@ -39,4 +39,5 @@ eleventh_pass,2,make signoff RELEASE=1 from a clean checkout of afc62df in one p
 twelfth_pass,2,make final from a clean clone of c4ad537 (repaired RTL): tree step stopped by DPL-0036 on a clock gate moved onto an SRAM; after the tree-step repair global route with no overflow and its repair at setup +1.4 ps and hold +1.8 ps; detailed route not recorded,0.0014,0,0.0018,0,,,,twelfth_pass.rst
 thirteenth_pass,2,make signoff RELEASE=1 from a clean clone of 7c272ec (repaired RTL): global route with no overflow and its repair at setup +1.4 ps and hold +4.0 ps; detailed route 0 violations; the routed-database repair's incremental route stuck at 6049 violations after two DRT-1231 retries; ended there,0.0014,0,0.0040,0,6049,,,thirteenth_pass.rst
 fourteenth_pass,2,make final from a clean clone of bca1753 (read-side repair) with the routed-database repair of 5f5e19e: routed repair at 0 violations with no DRT-1231 stop; base sign-off --record FAIL on shift setup (scan_en into the reg_clk flops) and one flop clock pin at 75.2 ps at TT; func setup +12.5 ps and hold +6.0 ps,-4.7765,-573.5,0.0060,0,0,79517.3,187234,fourteenth_pass.rst
-fifteenth_pass,2,make signoff FLOW_THREADS=12 from a clean clone (resumed at the tree step on e3ac502: scan-enable tree and grouped slew repair): tree step worst tree pin 58.1 ps on the estimate; global route no overflow and its repair at setup +3.6 ps and hold +2.0 ps; detailed route running,0.0036,0,0.0020,0,,,,fifteenth_pass.rst
+fifteenth_pass,2,make signoff FLOW_THREADS=12 from a clean clone (resumed at the tree step on e3ac502: scan-enable tree and grouped slew repair): tree step worst tree pin 58.1 ps on the estimate; global route no overflow and its repair at setup +3.6 ps and hold +2.0 ps; stopped in detailed routing when its machine was shut down (build folder lost),0.0036,0,0.0020,0,,,,fifteenth_pass.rst
+sixteenth_pass,2,make signoff RELEASE=1 FLOW_THREADS=12 from a clean clone of 619df93 (RTL of 9b79c06) in one piece: base in 2 h 36 min; routed repair's DRT-1231 stop routed to 0 by the hand-over route; both --record runs SIGNOFF FAIL on hold at FF only (-4.3 ps on one scan input); func setup +7.3 ps at SS; --release runs not started,0.0073,0,-0.0043,0,0,79517.3,188633,sixteenth_pass.rst
