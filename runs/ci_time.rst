@@ -457,6 +457,7 @@ Commits 2175f33, 7fcfda9 and 9c48e8f, each from a clean clone with an empty
    baa6b64   3           tree step and global route of fifteenth_pass  28:59   (11 passed, 0 failed)
    2e089e0   3           synthesis to placement of two layout runs     16:11   (9 passed, 3 failed)
    bef498c   3           placement and tree step of sixteenth_pass     25:03   (12 passed, 0 failed)
+   a5fce87   3           layout figures of sixteenth_pass's revisions  23:30   (12 passed, 0 failed)
 
 The two runs of the repaired RTL took about twice as long as the runs
 before, with the layout run beside them on 12 threads of the 15.

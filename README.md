@@ -416,7 +416,9 @@ on commit baa6b64, with the scan-enable bound and the turbo case's new
 blocks, 28 min 59 s at `CI_THREADS=3` beside the tree step and global route
 of run `fifteenth_pass`, 11 of 11 passed, and on commit bef498c, with the
 step `family-change-rows`, 25 min 3 s at `CI_THREADS=3` beside the placement
-and tree step of run `sixteenth_pass`, 12 of 12 passed.
+and tree step of run `sixteenth_pass`, 12 of 12 passed, and on commit
+a5fce87, with the sign-off records of that run, 23 min 30 s at
+`CI_THREADS=3` beside its layout-figure runs, 12 of 12 passed.
 
 ## Flow
 
